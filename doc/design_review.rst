@@ -1,0 +1,225 @@
+=============
+Design review
+=============
+
+Before design work the plan was reviewed against the requirements by engineers who had no
+part in it. They worked concrete cases through it step by step and recomputed its budgets,
+and reported only faults that they could show with a failing case. The plan was then fixed.
+A second review of the fixed plan worked five more cases (rows 21 to 25). Row 26 was found
+while deriving the in-place staging margin for the specification.
+
+Section names refer to *chickadee-dcmp design specification* unless another document is
+named. Bench runs are the acceptance testbench's ``+test=`` runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - Two listed copies patch the same 16-byte line. The second merge reads the line before
+       the first write lands and writes stale bytes back. A decoder masked write and a
+       resolver chunk on one line race the same way.
+     - serious
+     - Every masked write is a read-modify-write in two adjacent port cycles that the
+       wrapper's arbiter never splits. The resolver sends data with a byte mask and no
+       longer reads the destination early (Banks).
+     - ``+test=review``: two short listed copies in one line with a decoder write beside
+       them
+   * - 2
+     - A copy with an offset below 16 near a segment's start takes stale bytes from the
+       history flops: after a continuation head, after staged Snappy literals, or within
+       16 bytes of a filled head or a retired entry.
+     - serious
+     - Each history byte has a valid bit, set only for bytes that this decoder produced in
+       this segment. An invalid byte is read from the bank or the copy is listed. A
+       continuation loads the history from [H-16, H).
+     - ``+test=review``: short copies after each of these starts
+   * - 3
+     - An LZ4 literal carry into a segment covered whole (H = 4096). The offset and length
+       bytes sit in the successor's prefix, the head fill overwrites them, and the next
+       segment has no valid carried state. With R close to 4096 the prefix is longer than
+       the bank (F > 4096).
+     - serious
+     - The resolver parses [R, F) into the bank's record before the head fill. Prefix bytes
+       past 4095 go to the lane's prefix record. A covered segment's carry comes from the
+       record, and F is checked only against P (Heads, prefixes and carried state).
+     - ``+test=formats``: a long literal run then a long match across two boundaries, and
+       the R = 4095 edge
+   * - 4
+     - In a continuation with an offset near 4096, the prefix written at [0, F) overwrites
+       predecessor bytes that the head fill still reads.
+     - serious
+     - In a continuation R is known, so only [0, R) goes to the bank and [R, F) goes to the
+       prefix record (Dispatch).
+     - ``+test=review``: a continuation with offset 4096
+   * - 5
+     - A continuation hands the predecessor's bank to the successor, and the predecessor's
+       pending release then frees it before the successor is drained.
+     - serious
+     - The release rule belongs to the bank and the segment it holds now. A continuation
+       cancels the predecessor's release (Banks).
+     - ``+test=continuation``: 16 interleaved streams that force continuations, every
+       output byte checked
+   * - 6
+     - A stream's last segment in which no token starts is drained as 4096 bytes, most of
+       them another stream's data.
+     - serious
+     - The descriptor carries the decoded length L. The head fill stops at L and the merger
+       sends L bytes.
+     - ``+test=formats``: last segments of both formats covered by a carried literal and by
+       a carried copy
+   * - 7
+     - At 6 lanes (12 banks) a 13th open stream's first packet finds no bank, and the
+       frontiers' successors queue behind it, so the input stops.
+     - serious
+     - At most 2 x ``LANES`` streams are open. A packet beyond the limit is dropped and
+       counted, never waited on (Dispatch).
+     - the message-level model (``make model``). At 8 lanes the limit equals the 16 stream
+       numbers and cannot be reached, so no bench run covers it.
+   * - 8
+     - After a core reset alone the fetch engine carries on mid-stream. A non-first segment
+       of a stream that is not open never resolves and its banks leak until the input
+       stops. A missing last bit leaks a bank the same way.
+     - serious
+     - The dispatcher checks first and last bits against the context. An orphan is decoded
+       as a first segment with zeros before it and flagged. A first packet for an open
+       stream closes the old stream with an error. The fetch engine restarts at a packet
+       boundary.
+     - ``+test=core_reset`` (reset in mid-traffic), ``+test=errors`` (missing last bit,
+       orphan)
+   * - 9
+     - After a core reset alone the core's copy of the configuration is cleared while the
+       ring still reads the old values, so the next packet decodes with defaults.
+     - serious
+     - One copy of the configuration, in the core domain, read and written through the
+       handshake. A core reset clears it, and a sticky ring bit reports the reset.
+     - ``+test=core_reset``: reads the ring after the reset
+   * - 10
+     - The resolver serves one segment at a time and is held by a segment that is still
+       decoding, so other streams' lanes stall for hundreds of cycles.
+     - serious
+     - One open segment per stream, with chunks issued from any open segment (Resolution).
+     - ``+test=workload``: lane rate and stall counts
+   * - 11
+     - A segment covered whole by a carried match with an offset of 8 to 143 resolves at 2
+       to 8 bytes a cycle, because each chunk waits for the previous chunk's write and does a
+       read and a write. That is up to ten segment periods, blocking other streams.
+     - serious
+     - Whole-line chunks skip the read, and the resolver forwards from the last 144 bytes
+       it wrote. The specification states the resolver bytes per segment (Resolver bytes
+       per segment).
+     - ``+test=resolver``: long runs of 8, 16, 20 and 32-byte records, with its figure
+   * - 12
+     - A 24 um spine holds 656 usable M4 and M6 tracks, and the buses need about 875 wires.
+     - serious
+     - Spine about 40 um, lanes about 105 x 110 um, die about 906 x 150 um (Spine wires).
+     - global route of the top with no overflow
+   * - 13
+     - A spine register every 300 um adds up to three cycles to the resolver's path for the
+       lanes at the ends, breaking the 9-cycle limit.
+     - serious
+     - One cycle per leg of up to 450 um, with the resolver's bus registers within 30 um of
+       the die's centre line (Spine legs).
+     - placed timing of the top's resolver legs, and the cycle-level resolver model
+       (``make model``)
+   * - 14
+     - The lanes' clock insertion (about 290 ps at SS, 134 ps at FF) makes every top-to-lane
+       leg fail hold by about 97 ps, and a trunk fed from the west end leaves the two ends'
+       port registers about 62 ps apart.
+     - serious
+     - The lane's insertion is a budget, and the top's tree reaches a lane's pin that much
+       earlier than the registers facing it. ``clk`` enters at the middle of the north edge
+       with two equal arms (Clock insertion).
+     - flat timing across the hierarchy at SS and FF, and the port-register skew of the
+       top's sign-off timing
+   * - 15
+     - Banks in use are about n + 9 for n interleaved streams, so from eight streams on,
+       continuation packets hold the input bus at one lane's pace.
+     - serious above seven streams
+     - No hardware change. Full rate is stated for up to seven streams, and the bench
+       counts continuations (Banks against open streams).
+     - ``+test=eight_streams``: rate and continuation count
+   * - 16
+     - A Snappy first segment has F of 1 to 5 and H = 0, so a check of F <= H flags every
+       Snappy stream.
+     - minor
+     - F is checked only against P.
+     - ``+test=formats``: the first segment of every Snappy stream
+   * - 17
+     - The lane's area took the macros' Liberty area and no growth.
+     - minor
+     - Sized from the LEF footprints (2,809 um2) with 15% growth for taps, tree and repair
+       (Lane area and outline).
+     - placed utilization of the lane
+   * - 18
+     - The top's cell estimate leaves out about 7,000 spine repeaters and the hold buffers.
+     - minor
+     - They are added in layout and count in the placed total, not in the synthesized top.
+     - placed cell count of the top
+   * - 19
+     - At 6 lanes the same lane gives a 4.5:1 outline.
+     - minor
+     - At 6 lanes the lane is reshaped to about 125 x 93 um to keep 6:1 (Floorplan).
+     - the floorplan script and the floorplan check in CI
+   * - 20
+     - The delays of the handshake return signals could be read two ways.
+     - minor
+     - Every core-clock input on ``fs_`` and ``sf_`` has 380 ps and every output 425 ps,
+       ``sf_tready`` and ``fs_tready`` included.
+     - the SDC against the locked limits in sign-off timing
+   * - 21
+     - In-place overwrite of unread input. An LZ4 column of 3,000 bytes of A then 500,000
+       of B puts a 1,981-byte packet at [2115, 4096), and the A match writes up to 2,999
+       over the second token's length bytes before they are read.
+     - serious
+     - Staging is decided by the descriptor's ``inplace`` bit, which the writer computes
+       exactly, and such a packet is streamed (In-place staging).
+     - ``+test=review2``
+   * - 22
+     - The resolver reads source bytes that are still in the lane's assembly register. A
+       listed copy is followed by literals whose line stays incomplete, and a later entry's
+       source reaches into that line.
+     - serious
+     - A lane offers a listed entry only when every decoded byte before its destination is
+       in the bank. It flushes a partial line with a masked write rather than hold it while
+       an entry waits (Listed copies).
+     - ``+test=review2``, with the input paused at that point
+   * - 23
+     - One carried state per stream is overwritten. Segment 1 finishes before segment 0 and
+       carries a match (offset 8, 20 bytes left) while segment 0 carries a literal (R = 5).
+     - serious
+     - The carried state is kept per bank until the successor takes it, and the context
+       points to the stream's oldest unresolved segment (Heads, prefixes and carried
+       state).
+     - ``+test=review2``, and the message-level model (``make model``)
+   * - 24
+     - A reused stream number. A stream's last packet is followed at once by a first packet
+       with the same ``fs_tid``, whose context and output mix with the old stream's
+       unfinished segments.
+     - serious
+     - A first packet for a stream number whose older segments are not all resolved and
+       drained is held at the input until they are (Dispatch).
+     - ``+test=review2``, and the message-level model (``make model``)
+   * - 25
+     - At six lanes with the open-stream limit full, the second packet of a dropped stream is
+       taken as an orphan, needs a new stream, and blocks the input.
+     - serious
+     - At the limit every packet of a stream that is not open is dropped and counted, not
+       only first packets (Dispatch).
+     - the message-level model (``make model``). ``+test=review2`` sends the case, but at 8
+       lanes the limit cannot be reached, so the bench does not exercise the drop.
+   * - 26
+     - A staged packet whose body starts below H. A 10,000-byte incompressible run after a
+       100-byte carried match gives P = 4,037 and a body at [59, 4096), every literal in
+       place. The head fill [0, 100) can land on the token and its length bytes before the
+       decoder reads them, or before staging writes them.
+     - serious
+     - Head bytes need no body byte, so the in-place rule requires H <= 4096 - (P - F), and
+       the writer clears ``inplace`` otherwise (In-place staging).
+     - not covered yet: the case is to be added to the ``review2`` set, and the port
+       interface's statement of the rule does not yet name the head
