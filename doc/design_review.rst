@@ -15,7 +15,7 @@ named. Bench runs are the acceptance testbench's ``+test=`` runs.
    :header-rows: 1
    :widths: 4 34 8 32 22
 
-   * - #
+   * - row
      - failing case
      - severity
      - fix, or reason for none
