@@ -199,7 +199,8 @@ last byte is bank position 4095 never overwrites a byte that has not been read. 
 for a packet with P at most 4096: body byte *j* (F <= j < P) is stored at position
 4096 - P + j, and every decoded byte must lie below the position of the body byte that
 follows the last body byte needed to produce it. A literal byte needs itself, and a match
-byte needs the last byte of its token. The block stages a packet into a bank only when
+byte needs the last byte of its token. A head byte needs no body byte, so the head must
+also end at or below the body's first position (H <= 4096 - P + F). The block stages a packet into a bank only when
 ``inplace`` is set and P <= 4096, and streams it through the lane at the lane's pace
 otherwise. Both give the same output.
 
@@ -208,7 +209,9 @@ Output
 
 Each segment is sent as one output packet of L bytes: ceil(L/32) beats, all full but the
 last, with ``sf_tlast`` on the last. ``sf_tid`` and ``sf_tuser`` hold for every beat of the
-segment. Within a stream, segments leave in order. Beats of two streams may interleave, so
+segment. Within a stream, segments leave in order. A stream's segments leave after every segment of
+an earlier stream with the same ``fs_tid``, since a first packet for that number is held
+(``fs_tready`` low) until the older segments have drained. Beats of two streams may interleave, so
 the scan filter separates them by ``sf_tid``. The block holds ``sf_tvalid`` and the beat
 until ``sf_tready`` is high, for any number of cycles.
 
@@ -240,7 +243,8 @@ Every error below leaves the block running, and the stream goes on with its next
      - the old stream ends at its newest segment, which is sent with ``sf_tuser[1]``
        set; the packet starts the new stream once the old one has drained; counted as an error
    * - packet for a stream that is not open while 2 x LANES streams are open
-     - consumed and dropped, the drop counter counts it
+     - consumed and dropped, the drop counter counts it (reachable only with LANES below 8,
+       since there are 16 stream numbers)
 
 Configuration and status ring
 =============================
