@@ -1,0 +1,970 @@
+// Acceptance testbench of dcmp_top
+module dcmp_tb;
+
+  // register map
+  localparam logic [7:0] ID = 8'h00;
+  localparam logic [7:0] CONTROL = 8'h01;
+  localparam logic [7:0] STATUS = 8'h02;
+  localparam logic [7:0] ERRORS = 8'h03;
+  localparam logic [7:0] DROPS = 8'h04;
+  localparam logic [7:0] CONTINUATIONS = 8'h05;
+  localparam logic [7:0] STAGED = 8'h06;
+  localparam logic [7:0] SEGMENTS = 8'h10;
+  localparam logic [7:0] STALLS = 8'h12;
+  localparam logic [7:0] RESOLVED_BYTES = 8'h14;
+  localparam logic [7:0] LISTED = 8'h16;
+  localparam logic [7:0] STREAM_BASE = 8'h20;
+  localparam logic [7:0] RING_STATUS = 8'hFF;
+
+  localparam int STREAMS = 16;
+  localparam real RING_PERIOD_NS = 10.0;
+  localparam real RESET_MIN_NS = 40.0;
+  localparam int STALL_CYCLES = 20000;
+
+  // sf_tready patterns of the sink
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_STALLS = 2;
+
+  logic         clk;
+  logic         rst_n;
+  logic         ring_clk;
+  logic         ring_rst_n;
+
+  logic         fs_tvalid;
+  logic         fs_tready;
+  logic [127:0] fs_tdata;
+  logic [15:0]  fs_tkeep;
+  logic         fs_tlast;
+  logic [3:0]   fs_tid;
+  logic [63:0]  fs_tuser;
+
+  logic         sf_tvalid;
+  logic         sf_tready;
+  logic [255:0] sf_tdata;
+  logic [31:0]  sf_tkeep;
+  logic         sf_tlast;
+  logic [3:0]   sf_tid;
+  logic [1:0]   sf_tuser;
+
+  logic [15:0]  rg_in;
+  logic         rg_in_vld;
+  logic [15:0]  rg_out;
+  logic         rg_out_vld;
+  logic [4:0]   scan_out;
+
+  real period_ns;
+  string test;
+  string case_name;
+  string cases;
+  int errors;
+  int lanes;
+  real deadline_ns;
+
+  // current case: ring configuration and the model's figures
+  logic [27:0] ring_words [256];
+  int ring_count;
+  longint figures [string];
+
+  dcmp_top dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .fs_tvalid  (fs_tvalid),
+    .fs_tready  (fs_tready),
+    .fs_tdata   (fs_tdata),
+    .fs_tkeep   (fs_tkeep),
+    .fs_tlast   (fs_tlast),
+    .fs_tid     (fs_tid),
+    .fs_tuser   (fs_tuser),
+    .sf_tvalid  (sf_tvalid),
+    .sf_tready  (sf_tready),
+    .sf_tdata   (sf_tdata),
+    .sf_tkeep   (sf_tkeep),
+    .sf_tlast   (sf_tlast),
+    .sf_tid     (sf_tid),
+    .sf_tuser   (sf_tuser),
+    .ring_clk   (ring_clk),
+    .ring_rst_n (ring_rst_n),
+    .rg_in      (rg_in),
+    .rg_in_vld  (rg_in_vld),
+    .rg_out     (rg_out),
+    .rg_out_vld (rg_out_vld),
+    .scan_en    (1'b0),
+    .test_mode  (1'b0),
+    .scan_in    (5'b0),
+    .scan_out   (scan_out)
+  );
+
+  dcmp_tb_fetch fetch (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .fs_tvalid (fs_tvalid),
+    .fs_tready (fs_tready),
+    .fs_tdata  (fs_tdata),
+    .fs_tkeep  (fs_tkeep),
+    .fs_tlast  (fs_tlast),
+    .fs_tid    (fs_tid),
+    .fs_tuser  (fs_tuser)
+  );
+
+  dcmp_tb_filter filter (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .sf_tvalid (sf_tvalid),
+    .sf_tready (sf_tready),
+    .sf_tdata  (sf_tdata),
+    .sf_tkeep  (sf_tkeep),
+    .sf_tlast  (sf_tlast),
+    .sf_tid    (sf_tid),
+    .sf_tuser  (sf_tuser)
+  );
+
+  dcmp_tb_ring ring (
+    .ring_clk   (ring_clk),
+    .ring_rst_n (ring_rst_n),
+    .rst_n      (rst_n),
+    .rg_in      (rg_in),
+    .rg_in_vld  (rg_in_vld),
+    .rg_out     (rg_out),
+    .rg_out_vld (rg_out_vld)
+  );
+
+  function automatic void fail(string text);
+    errors++;
+    $display("BENCH ERROR @%0t: %s", $realtime, text);
+  endfunction
+
+  function automatic int total_errors();
+    return errors + fetch.errors + filter.errors + ring.errors;
+  endfunction
+
+  task automatic finish();
+    int count;
+    count = total_errors();
+    $display("test %s: %0d errors (fetch %0d, filter %0d, ring %0d, sequence %0d)", test, count,
+             fetch.errors, filter.errors, ring.errors, errors);
+    if (count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish(0);
+  endtask
+
+  // clocks
+  initial begin
+    real high_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.943;
+    end
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    clk = 1'b0;
+    forever begin
+      #(period_ns - high_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // ring clock starts at a phase that no core edge repeats
+  initial begin
+    ring_clk = 1'b0;
+    #(3.217);
+    forever begin
+      #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+    end
+  end
+
+  // watchdog
+  initial begin
+    deadline_ns = 400000.0;
+    forever begin
+      #(1000.0);
+      if (total_errors() >= 100) begin
+        $display("stopping after %0d errors", total_errors());
+        finish();
+      end
+      if ($realtime > deadline_ns) begin
+        fail($sformatf("watchdog: test %s still running at %0.0f ns;%s", test, $realtime,
+                       filter.missing()));
+        finish();
+      end
+    end
+  end
+
+  // case files
+
+  function automatic bit load_ring(string path);
+    int file;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return 1'b0;
+    end
+    $fclose(file);
+    for (int i = 0; i < 256; i++) begin
+      ring_words[i] = '0;
+    end
+    $readmemh(path, ring_words);
+    ring_count = -1;
+    for (int i = 0; i < 256 && ring_count < 0; i++) begin
+      if (ring_words[i][27:24] == 4'hE) begin
+        ring_count = i;
+      end else if (ring_words[i][27:24] != 4'h1) begin
+        fail($sformatf("%s word %0d: leading digit %h, expected 1 or E", path, i,
+                       ring_words[i][27:24]));
+        return 1'b0;
+      end
+    end
+    if (ring_count < 0) begin
+      fail($sformatf("%s has no end word", path));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // optional NAME VALUE lines from the model
+  function automatic bit load_figures(string path);
+    int file;
+    string line;
+    string name;
+    longint value;
+    figures.delete();
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      return 1'b1;
+    end
+    while ($fgets(line, file) > 0) begin
+      if (line.len() > 1) begin
+        if ($sscanf(line, "%s %d", name, value) == 2) begin
+          figures[name] = value;
+        end else begin
+          fail($sformatf("%s: cannot read line '%s'", path, line));
+          $fclose(file);
+          return 1'b0;
+        end
+      end
+    end
+    $fclose(file);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(string name);
+    string folder;
+    bit ok;
+    folder = {cases, "/", name, "/"};
+    ok = fetch.load({folder, "input.hex"});
+    ok &= filter.load(name, {folder, "expect.hex"});
+    ok &= load_ring({folder, "ring.hex"});
+    ok &= load_figures({folder, "figures.txt"});
+    if (!ok) begin
+      fail($sformatf("case %s cannot be loaded", name));
+      finish();
+    end
+    case_name = name;
+    $display("case %s: %0d input beats in %0d packets, %0d output beats, %0d ring writes", name,
+             fetch.count, fetch.packets, filter.count, ring_count);
+  endtask
+
+  // resets
+
+  task automatic core_reset(real length_ns);
+    #($urandom_range(999) / 1000.0 * period_ns);
+    rst_n = 1'b0;
+    fetch.ready_allowed = 1'b0;
+    #(length_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset(real length_ns);
+    #($urandom_range(9999) / 1000.0);
+    ring_rst_n = 1'b0;
+    #(length_ns);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic power_on();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(100.0);
+    fork
+      core_reset(0.0);
+      ring_reset(0.0);
+    join
+    repeat (4) @(negedge ring_clk);
+  endtask
+
+  // configuration and traffic
+
+  task automatic configure();
+    for (int i = 0; i < ring_count; i++) begin
+      if (ring_words[i][23:16] == CONTROL && ring_words[i][0]) begin
+        fetch.ready_allowed = 1'b1;
+      end
+      ring.write(ring_words[i][23:16], ring_words[i][15:0]);
+    end
+  endtask
+
+  task automatic start_case(string name);
+    load_case(name);
+    fetch.running = 1'b1;
+    filter.armed = 1'b1;
+    configure();
+  endtask
+
+  // until every beat is in and out, or nothing moves for too long
+  task automatic wait_traffic();
+    longint seen;
+    int quiet;
+    seen = -1;
+    quiet = 0;
+    while (!(fetch.done() && filter.remaining == 0)) begin
+      @(posedge clk);
+      if (fetch.accepted + filter.transfers != seen) begin
+        seen = fetch.accepted + filter.transfers;
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+      if (quiet > STALL_CYCLES) begin
+        fail($sformatf("case %s: no transfer for %0d cycles; input at beat %0d of %0d;%s",
+                       case_name, STALL_CYCLES, fetch.next, fetch.count, filter.missing()));
+        finish();
+      end
+    end
+  endtask
+
+  task automatic expect_value(string what, logic [15:0] value, logic [15:0] expected);
+    if (value !== expected) begin
+      fail($sformatf("%s: read %h, expected %h", what, value, expected));
+    end
+  endtask
+
+  // STATUS once the output is complete
+  task automatic check_idle();
+    logic [15:0] status;
+    int polls;
+    longint open;
+    open = figures.exists("open_streams") ? figures["open_streams"] : 0;
+    polls = 0;
+    ring.read(STATUS, status);
+    while ((status[0] != (open == 0) || status[8:4] != 5'(open)) && polls < 20) begin
+      repeat (20) @(negedge ring_clk);
+      ring.read(STATUS, status);
+      polls++;
+    end
+    if (status[0] != (open == 0) || status[8:4] != 5'(open)) begin
+      fail($sformatf("case %s: STATUS %h after the last beat, expected idle %0d with %0d open streams",
+                     case_name, status, open == 0, open));
+    end
+  endtask
+
+  // counters read over the ring
+  longint counter_errors;
+  longint counter_drops;
+  longint counter_continuations;
+  longint counter_staged;
+  longint counter_segments;
+  longint counter_stalls;
+  longint counter_resolved;
+  longint counter_listed;
+
+  task automatic read_counters();
+    logic [15:0] value;
+    logic [31:0] wide;
+    ring.read(ERRORS, value);
+    counter_errors = value;
+    ring.read(DROPS, value);
+    counter_drops = value;
+    ring.read(CONTINUATIONS, value);
+    counter_continuations = value;
+    ring.read(STAGED, value);
+    counter_staged = value;
+    ring.read32(SEGMENTS, wide);
+    counter_segments = wide;
+    ring.read32(STALLS, wide);
+    counter_stalls = wide;
+    ring.read32(RESOLVED_BYTES, wide);
+    counter_resolved = wide;
+    ring.read32(LISTED, wide);
+    counter_listed = wide;
+    $display("case %s counters: ERRORS %0d DROPS %0d CONTINUATIONS %0d STAGED %0d SEGMENTS %0d STALLS %0d RESOLVED_BYTES %0d LISTED %0d",
+             case_name, counter_errors, counter_drops, counter_continuations, counter_staged,
+             counter_segments, counter_stalls, counter_resolved, counter_listed);
+  endtask
+
+  task automatic compare_counter(string figure, string counter, longint value);
+    if (figures.exists(figure) && figures[figure] != value) begin
+      fail($sformatf("case %s: %s read %0d, the model gives %s %0d", case_name, counter, value,
+                     figure, figures[figure]));
+    end
+  endtask
+
+  // the counters that the specification fixes for a case
+  task automatic check_counters();
+    read_counters();
+    compare_counter("segments", "SEGMENTS", counter_segments);
+    compare_counter("errors", "ERRORS", counter_errors);
+    compare_counter("drops", "DROPS", counter_drops);
+    compare_counter("staged", "STAGED", counter_staged);
+    if (counter_segments != filter.case_segments) begin
+      fail($sformatf("case %s: SEGMENTS read %0d, %0d segments were sent", case_name,
+                     counter_segments, filter.case_segments));
+    end
+  endtask
+
+  task automatic finish_case();
+    wait_traffic();
+    check_idle();
+    check_counters();
+    filter.armed = 1'b0;
+    fetch.running = 1'b0;
+  endtask
+
+  task automatic run_case(string name);
+    start_case(name);
+    finish_case();
+  endtask
+
+  task automatic read_lanes();
+    logic [15:0] value;
+    ring.read(ID, value);
+    if (value[15:4] != 12'hDC0 || value[3:0] < 4'd6 || value[3:0] > 4'd8) begin
+      fail($sformatf("ID read %h, expected DC0 with LANES of 6 to 8 in the low bits", value));
+    end
+    lanes = value[3:0] == 0 ? 1 : int'(value[3:0]);
+  endtask
+
+  // rate over the case: decoded bytes from the first input beat to the last output beat
+  function automatic real lane_rate();
+    longint cycles;
+    cycles = filter.last_cycle - fetch.first_cycle + 1;
+    if (cycles <= 0 || lanes == 0) begin
+      return 0.0;
+    end
+    return real'(filter.case_bytes) / real'(cycles) / real'(lanes);
+  endfunction
+
+  function automatic longint case_cycles();
+    return filter.last_cycle - fetch.first_cycle + 1;
+  endfunction
+
+  function automatic real fraction(longint numerator, longint denominator);
+    return denominator == 0 ? 0.0 : real'(numerator) / real'(denominator);
+  endfunction
+
+  // register access rules and reset values
+  task automatic check_registers();
+    logic [15:0] value;
+    read_lanes();
+    ring.write(ID, 16'h0000);
+    ring.read(ID, value);
+    expect_value("ID after a write", value[15:4], 16'h0DC0);
+    ring.read(CONTROL, value);
+    expect_value("CONTROL after reset", value, 16'h0000);
+    ring.read(STATUS, value);
+    expect_value("STATUS after reset", value, 16'h0001);
+    ring.write(STATUS, 16'h0000);
+    ring.read(STATUS, value);
+    expect_value("STATUS after a write", value, 16'h0001);
+    for (int address = ERRORS; address <= STAGED; address++) begin
+      ring.read(8'(address), value);
+      expect_value($sformatf("counter %h after reset", address), value, 16'h0000);
+    end
+    for (int address = SEGMENTS; address <= LISTED + 1; address++) begin
+      ring.read(8'(address), value);
+      expect_value($sformatf("counter %h after reset", address), value, 16'h0000);
+    end
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      ring.read(STREAM_BASE + 8'(stream), value);
+      expect_value($sformatf("STREAM[%0d] after reset", stream), value, 16'h0000);
+    end
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      ring.write(STREAM_BASE + 8'(stream), 16'(stream % 4));
+    end
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      ring.read(STREAM_BASE + 8'(stream), value);
+      expect_value($sformatf("STREAM[%0d] after a write", stream), value, 16'(stream % 4));
+      ring.write(STREAM_BASE + 8'(stream), 16'h0000);
+    end
+    ring.write(RING_STATUS, 16'h0001);
+    ring.read(RING_STATUS, value);
+    expect_value("RING_STATUS after clearing the sticky bit", value, 16'h0000);
+  endtask
+
+  // a write clears a counter, whatever it held
+  task automatic check_counter_clear();
+    logic [15:0] value;
+    for (int address = ERRORS; address <= STAGED; address++) begin
+      ring.write(8'(address), 16'h1234);
+      ring.read(8'(address), value);
+      expect_value($sformatf("counter %h after a write", address), value, 16'h0000);
+    end
+    for (int address = SEGMENTS; address <= LISTED + 1; address += 2) begin
+      ring.write(8'(address), 16'h1234);
+      ring.read(8'(address), value);
+      expect_value($sformatf("counter %h after a write", address), value, 16'h0000);
+      ring.read(8'(address + 1), value);
+      expect_value($sformatf("counter %h after a write", address + 1), value, 16'h0000);
+    end
+  endtask
+
+  // tests
+
+  task automatic stop_ring_traffic();
+    ring.traffic_percent = 0;
+    while (ring.send_queue.size() > 0 || ring.send_position != 0) begin
+      @(negedge ring_clk);
+    end
+    repeat (4) @(negedge ring_clk);
+  endtask
+
+  task automatic wait_output_fraction(int percent);
+    while (filter.remaining > filter.count - filter.count * percent / 100) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // a core reset between two cases of one run
+  task automatic between_cases();
+    logic [15:0] value;
+    core_reset(100.0);
+    repeat (4) @(negedge ring_clk);
+    ring.write(RING_STATUS, 16'h0001);
+    ring.read(RING_STATUS, value);
+    expect_value("RING_STATUS after clearing the sticky bit", value, 16'h0000);
+  endtask
+
+  task automatic print_rate_figures(string prefix);
+    $display("FIGURE %slane_bytes_per_cycle %0.3f", prefix, lane_rate());
+    $display("FIGURE %slane_stall_cycles %0d", prefix, counter_stalls);
+    $display("FIGURE %scontinuations %0d", prefix, counter_continuations);
+    $display("FIGURE %sresolver_bytes_per_segment %0.1f", prefix,
+             fraction(counter_resolved, counter_segments));
+    $display("FIGURE %sstaged_fraction %0.3f", prefix, fraction(counter_staged, fetch.packets));
+  endtask
+
+  task automatic test_workload();
+    power_on();
+    read_lanes();
+    fetch.gap_percent = 0;
+    filter.ready_mode = READY_ALWAYS;
+    run_case("workload");
+    $display("FIGURE cycles %0d", case_cycles());
+    print_rate_figures("");
+  endtask
+
+  task automatic test_formats();
+    power_on();
+    check_registers();
+    fetch.gap_percent = 10;
+    filter.ready_mode = READY_RANDOM;
+    filter.ready_percent = 85;
+    run_case("formats");
+  endtask
+
+  task automatic test_review();
+    power_on();
+    fetch.gap_percent = 5;
+    filter.ready_mode = READY_RANDOM;
+    filter.ready_percent = 70;
+    run_case("review");
+    check_counter_clear();
+  endtask
+
+  task automatic test_continuation();
+    power_on();
+    fetch.gap_percent = 0;
+    filter.ready_mode = READY_ALWAYS;
+    run_case("continuation");
+    if (counter_continuations == 0) begin
+      fail("case continuation: CONTINUATIONS read 0, no packet was decoded in its predecessor's bank");
+    end
+    between_cases();
+    fetch.gap_percent = 10;
+    filter.ready_mode = READY_RANDOM;
+    filter.ready_percent = 80;
+    run_case("limit");
+    if (counter_drops == 0) begin
+      fail("case limit: DROPS read 0, no packet was dropped at the open-stream limit");
+    end
+  endtask
+
+  task automatic test_errors();
+    power_on();
+    fetch.gap_percent = 10;
+    filter.ready_mode = READY_RANDOM;
+    filter.ready_percent = 85;
+    run_case("errors");
+    if (counter_errors == 0) begin
+      fail("case errors: ERRORS read 0");
+    end
+  endtask
+
+  task automatic test_backpressure();
+    power_on();
+    fetch.gap_percent = 40;
+    filter.ready_mode = READY_STALLS;
+    run_case("formats");
+  endtask
+
+  // core reset alone in mid-traffic, then a ring read in the first ring cycle after it
+  task automatic test_core_reset();
+    logic [15:0] value;
+    bit returned;
+    bit answered;
+    int attempts;
+    power_on();
+    fetch.gap_percent = 0;
+    filter.ready_mode = READY_RANDOM;
+    filter.ready_percent = 90;
+    start_case("workload");
+    ring.traffic_percent = 20;
+    wait_output_fraction(30);
+    stop_ring_traffic();
+
+    @(posedge clk);
+    #($urandom_range(999) / 1000.0 * period_ns);
+    rst_n = 1'b0;
+    fetch.ready_allowed = 1'b0;
+    fetch.running = 1'b0;
+    filter.armed = 1'b0;
+    $display("core reset asserted at input beat %0d, %0d output beats missing", fetch.next,
+             filter.remaining);
+
+    // during the reset: core registers refused, ring status answered
+    repeat (2) @(negedge ring_clk);
+    ring.try_once(1'b0, CONTROL, 16'h0, returned, answered, value);
+    if (!returned || answered) begin
+      fail($sformatf("read of CONTROL during the core reset: returned %b answered %b", returned,
+                     answered));
+    end
+    ring.read(RING_STATUS, value);
+    expect_value("RING_STATUS during the core reset", value, 16'h0003);
+
+    // the next case waits at a packet boundary with fs_tvalid high
+    load_case("formats");
+    fetch.running = 1'b1;
+    #(100.0);
+
+    @(negedge ring_clk);
+    fork
+      begin
+        @(posedge ring_clk);
+        #(0.1 + $urandom_range(9800) / 1000.0);
+        rst_n = 1'b1;
+      end
+      ring.access(1'b0, CONTROL, 16'h0, value, attempts);
+    join
+    if (attempts < 2) begin
+      fail("read of CONTROL in the first ring cycle after the core reset was answered at once");
+    end
+    expect_value("CONTROL after the core reset", value, 16'h0000);
+
+    // configuration, counters and sticky bit after the reset
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      ring.read(STREAM_BASE + 8'(stream), value);
+      expect_value($sformatf("STREAM[%0d] after the core reset", stream), value, 16'h0000);
+    end
+    read_counters();
+    if (counter_errors != 0 || counter_drops != 0 || counter_continuations != 0
+        || counter_staged != 0 || counter_segments != 0 || counter_stalls != 0
+        || counter_resolved != 0 || counter_listed != 0) begin
+      fail("counters not cleared by the core reset");
+    end
+    ring.read(STATUS, value);
+    expect_value("STATUS after the core reset", value, 16'h0001);
+    ring.read(RING_STATUS, value);
+    expect_value("RING_STATUS after the core reset", value, 16'h0001);
+    ring.write(RING_STATUS, 16'h0001);
+    ring.read(RING_STATUS, value);
+    expect_value("RING_STATUS after clearing the sticky bit", value, 16'h0000);
+
+    // the first packet goes in as soon as the block is enabled
+    filter.armed = 1'b1;
+    configure();
+    finish_case();
+  endtask
+
+  // the configured value of a register from the case's ring writes
+  function automatic logic [15:0] configured(logic [7:0] address);
+    logic [15:0] value;
+    value = 16'h0;
+    for (int i = 0; i < ring_count; i++) begin
+      if (ring_words[i][23:16] == address) begin
+        value = ring_words[i][15:0];
+      end
+    end
+    return value;
+  endfunction
+
+  bit interrupted_done;
+
+  // ring reset alone in mid-traffic, with an access in the node when it asserts
+  task automatic test_ring_reset();
+    logic [15:0] value;
+    logic [7:0] address;
+    bit returned;
+    bit answered;
+    bit second_answered;
+    int attempts;
+    power_on();
+    fetch.gap_percent = 5;
+    filter.ready_mode = READY_RANDOM;
+    filter.ready_percent = 85;
+    start_case("workload");
+    ring.traffic_percent = 25;
+    wait_output_fraction(30);
+    stop_ring_traffic();
+
+    // rewrite a configured value, so that either outcome leaves it unchanged
+    address = STREAM_BASE;
+    for (int stream = STREAMS - 1; stream >= 0; stream--) begin
+      if (configured(STREAM_BASE + 8'(stream)) != 0) begin
+        address = STREAM_BASE + 8'(stream);
+      end
+    end
+    interrupted_done = 1'b0;
+    fork
+      begin
+        ring.try_once(1'b1, address, configured(address), returned, answered, value);
+        interrupted_done = 1'b1;
+      end
+    join_none
+    repeat (3) @(posedge ring_clk);
+    #($urandom_range(9800) / 1000.0);
+    ring_rst_n = 1'b0;
+    ring.noise = 1'b1;
+    wait (interrupted_done);
+    #(100.0);
+
+    @(negedge ring_clk);
+    ring.noise = 1'b0;
+    fork
+      begin
+        @(posedge ring_clk);
+        #(0.1 + $urandom_range(9800) / 1000.0);
+        ring_rst_n = 1'b1;
+      end
+      ring.access(1'b0, ID, 16'h0, value, attempts);
+    join
+    expect_value("ID in the first ring cycle after the ring reset", value[15:4], 16'h0DC0);
+
+    // no core register changed
+    ring.read(CONTROL, value);
+    expect_value("CONTROL after the ring reset", value, configured(CONTROL));
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      ring.read(STREAM_BASE + 8'(stream), value);
+      expect_value($sformatf("STREAM[%0d] after the ring reset", stream), value,
+                   configured(STREAM_BASE + 8'(stream)));
+    end
+    ring.read(RING_STATUS, value);
+    expect_value("RING_STATUS after the ring reset", value, 16'h0000);
+
+    // a second access while one is performed goes round again
+    ring.double_access(ID, CONTROL, value, second_answered);
+    if (second_answered) begin
+      fail("second access sent while the first was performed was answered");
+    end
+
+    ring.traffic_percent = 25;
+    finish_case();
+    stop_ring_traffic();
+  endtask
+
+  // random inputs, then resets; the ring goes quiet as its reset asserts, so a header comes first after it
+  task automatic resets_from_random(bit core, bit ring_too, real core_delay_ns, real ring_delay_ns);
+    fetch.noise = 1'b1;
+    filter.checking = 1'b0;
+    filter.armed = 1'b0;
+    filter.ready_mode = READY_RANDOM;
+    filter.ready_percent = 50;
+    if (ring_too) begin
+      ring.checking = 1'b0;
+      ring.noise = 1'b1;
+    end
+    #(200.0);
+    fork
+      if (core) begin
+        #(core_delay_ns);
+        rst_n = 1'b0;
+        fetch.ready_allowed = 1'b0;
+        #(RESET_MIN_NS);
+        fetch.noise = 1'b0;
+        rst_n = 1'b1;
+      end
+      if (ring_too) begin
+        #(ring_delay_ns);
+        ring_rst_n = 1'b0;
+        ring.noise = 1'b0;
+        ring.checking = 1'b1;
+        #(RESET_MIN_NS);
+        ring_rst_n = 1'b1;
+      end
+    join
+    fetch.noise = 1'b0;
+    filter.checking = 1'b1;
+    filter.ready_mode = READY_RANDOM;
+    filter.ready_percent = 80;
+    repeat (4) @(negedge ring_clk);
+  endtask
+
+  // a write to a core register with a reset at one point of its transfer
+  task automatic reset_in_transfer(int step, bit core, bit ring_too);
+    logic [15:0] old_value;
+    logic [15:0] written;
+    logic [15:0] value;
+    logic [7:0] address;
+    bit returned;
+    bit answered;
+    real phase;
+    address = STREAM_BASE + 8'd5;
+    ring.read(address, old_value);
+    written = old_value ^ 16'h0003;
+    phase = (step * 3.7) - 10.0 * $floor(step * 3.7 / 10.0);
+    @(negedge ring_clk);
+    fork
+      ring.try_once(1'b1, address, written, returned, answered, value);
+      begin
+        @(posedge ring_clk);
+        repeat (step) @(posedge ring_clk);
+        #(phase);
+        fork
+          if (core) begin
+            rst_n = 1'b0;
+            fetch.ready_allowed = 1'b0;
+            #(RESET_MIN_NS);
+            rst_n = 1'b1;
+          end
+          if (ring_too) begin
+            ring_rst_n = 1'b0;
+            #(RESET_MIN_NS);
+            ring_rst_n = 1'b1;
+          end
+        join
+      end
+    join
+    repeat (4) @(negedge ring_clk);
+    ring.read(address, value);
+    if (core && value != 16'h0 && value != written) begin
+      fail($sformatf("core reset %0d ring cycles into a write of %h: read %h", step, written,
+                     value));
+    end
+    if (!core && value != old_value && value != written) begin
+      fail($sformatf("ring reset %0d ring cycles into a write of %h over %h: read %h", step,
+                     written, old_value, value));
+    end
+  endtask
+
+  task automatic test_reset_min();
+    logic [15:0] value;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    fetch.ready_allowed = 1'b1;
+
+    // both from a random start state
+    resets_from_random(1'b1, 1'b1, 0.0, 0.0);
+    ring.read(CONTROL, value);
+    expect_value("CONTROL after both resets", value, 16'h0000);
+    ring.read(STATUS, value);
+    expect_value("STATUS after both resets", value, 16'h0001);
+    fetch.gap_percent = 5;
+    run_case("formats");
+
+    // core reset alone over random input
+    resets_from_random(1'b1, 1'b0, 0.0, 0.0);
+    ring.read(RING_STATUS, value);
+    expect_value("RING_STATUS after a core reset alone", value, 16'h0001);
+    ring.write(RING_STATUS, 16'h0001);
+    run_case("review");
+
+    // ring reset alone over random ring words
+    resets_from_random(1'b0, 1'b1, 0.0, 0.0);
+    ring.read(RING_STATUS, value);
+    expect_value("RING_STATUS after a ring reset alone", value, 16'h0000);
+
+    // both, overlapping in three ways
+    resets_from_random(1'b1, 1'b1, 0.0, 20.0);
+    resets_from_random(1'b1, 1'b1, 25.0, 0.0);
+    resets_from_random(1'b1, 1'b1, 3.3, 3.3);
+    ring.read(CONTROL, value);
+    expect_value("CONTROL after both resets", value, 16'h0000);
+
+    // at each ring cycle of a transfer into the core
+    for (int step = 0; step < 12; step++) begin
+      reset_in_transfer(step, 1'b1, 1'b0);
+      reset_in_transfer(step, 1'b0, 1'b1);
+      reset_in_transfer(step, 1'b1, 1'b1);
+    end
+
+    between_cases();
+    run_case("formats");
+  endtask
+
+  task automatic test_eight_streams();
+    power_on();
+    read_lanes();
+    fetch.gap_percent = 0;
+    filter.ready_mode = READY_ALWAYS;
+    run_case("eight_streams");
+    $display("FIGURE eight_streams_lane_bytes_per_cycle %0.3f", lane_rate());
+    $display("FIGURE eight_streams_continuations %0d", counter_continuations);
+  endtask
+
+  task automatic test_resolver();
+    power_on();
+    fetch.gap_percent = 0;
+    filter.ready_mode = READY_ALWAYS;
+    run_case("resolver");
+    $display("FIGURE resolver_case_bytes_per_segment %0.1f",
+             fraction(counter_resolved, counter_segments));
+    $display("FIGURE resolver_case_stall_cycles %0d", counter_stalls);
+  endtask
+
+  task automatic test_review2();
+    power_on();
+    fetch.gap_percent = 5;
+    filter.ready_mode = READY_RANDOM;
+    filter.ready_percent = 80;
+    run_case("review2");
+  endtask
+
+  initial begin
+    int seed;
+    errors = 0;
+    lanes = 8;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    if (!$value$plusargs("cases=%s", cases)) begin
+      cases = "tests/cases";
+    end
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+      foreach (test[i]) begin
+        seed = seed * 31 + int'(test[i]);
+      end
+    end
+    void'($urandom(seed));
+    $display("test %s, seed %0d, clk period %0.3f ns", test, seed, period_ns);
+
+    case (test)
+      "workload": test_workload();
+      "formats": test_formats();
+      "review": test_review();
+      "continuation": test_continuation();
+      "errors": test_errors();
+      "backpressure": test_backpressure();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "reset_min": test_reset_min();
+      "eight_streams": test_eight_streams();
+      "resolver": test_resolver();
+      "review2": test_review2();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish();
+  end
+
+endmodule
