@@ -1,5 +1,7 @@
 // Split-stream LZ4/Snappy decompression engine
-module dcmp_top #(
+module dcmp_top
+  import dcmp_pkg::*;
+#(
   parameter int LANES = 8
 ) (
   input  logic         clk,
@@ -34,15 +36,679 @@ module dcmp_top #(
   output logic [4:0]   scan_out
 );
 
-  assign fs_tready = 1'b0;
-  assign sf_tvalid = 1'b0;
-  assign sf_tdata = '0;
-  assign sf_tkeep = '0;
-  assign sf_tlast = 1'b0;
-  assign sf_tid = '0;
-  assign sf_tuser = '0;
-  assign rg_out = rg_in;
-  assign rg_out_vld = rg_in_vld;
+  localparam int BANKS = 2 * LANES;
+  localparam int BANK_WIDTH = $clog2(BANKS);
+  localparam int LANE_WIDTH = (LANES > 1) ? $clog2(LANES) : 1;
+  localparam int WEST_LANES = (LANES + 1) / 2;
+  localparam int EAST_LANES = LANES - WEST_LANES;
+  localparam int INDEX_WIDTH = $clog2(WEST_LANES);
+  localparam int STG_WIDTH = 135 + INDEX_WIDTH;
+  localparam int STALL_WIDTH = $clog2(LANES + 1);
+  localparam int DRAIN_WIDTH = LANE_WIDTH + 9;
+
+  // Resets
+
+  logic core_reset;
+  logic rst;
+  logic lane_reset;
+  logic ring_reset;
+
+  dcmp_reset_sync u_core_reset (
+    .clk(clk),
+    .rst_n(rst_n),
+    .rst(core_reset)
+  );
+
+  dcmp_reset_sync u_ring_reset (
+    .clk(ring_clk),
+    .rst_n(ring_rst_n),
+    .rst(ring_reset)
+  );
+
+  // The lanes take the reset one spine leg later, and the top's logic is held
+  // for the same cycle so that both leave reset together.
+  always_ff @(posedge clk) begin
+    rst <= core_reset;
+    lane_reset <= core_reset;
+  end
+
+  // Lane ports
+
+  logic [LANES-1:0]         lane_cmd_valid;
+  logic [LANES-1:0]         lane_cmd_ready;
+  logic [LANES-1:0]         lane_stg_valid;
+  logic [LANES-1:0]         lane_stg_ready;
+  logic [STG_WIDTH-1:0]     lane_stg_entry [LANES];
+
+  logic [LANES-1:0]         pfx_valid;
+  logic [LANES-1:0]         pfx_bank;
+  logic [LANES-1:0][13:0]   pfx_count;
+  logic [LANES-1:0][7:0]    pfx_byte0;
+  logic [LANES-1:0][7:0]    pfx_byte1;
+  logic [LANES-1:0][23:0]   pfx_sum;
+  logic [LANES-1:0]         done_valid;
+  logic [LANES-1:0]         done_bank;
+  logic [LANES-1:0]         done_error;
+  logic [LANES-1:0][1:0]    done_carry;
+  logic [LANES-1:0][23:0]   done_carry_run;
+  logic [LANES-1:0][12:0]   done_carry_offset;
+  logic [LANES-1:0][3:0]    done_carry_nibble;
+  logic [LANES-1:0]         stall;
+
+  logic [LANES-1:0]         rsv_valid;
+  logic [LANES-1:0]         rsv_ready;
+  logic [LANES-1:0][1:0]    rsv_kind;
+  logic [LANES-1:0]         rsv_bank;
+  logic [LANES-1:0][7:0]    rsv_line;
+  logic [127:0]             rsv_data;
+  logic [15:0]              rsv_mask;
+  logic [LANES-1:0]         rsv_rd_valid;
+  logic [LANES-1:0][127:0]  rsv_rd_data;
+
+  logic [LANES-1:0]         entry_valid;
+  logic [LANES-1:0]         entry_end;
+  logic [LANES-1:0]         entry_seq;
+  logic [LANES-1:0]         entry_bank;
+  logic [LANES-1:0][12:0]   entry_dst;
+  logic [LANES-1:0][12:0]   entry_offset;
+  logic [LANES-1:0][12:0]   entry_length;
+  logic [LANES-1:0]         entry_take;
+  logic                     entry_take_seq;
+
+  logic [LANES-1:0]         drn_valid;
+  logic [LANES-1:0]         drn_ready;
+  logic [LANES-1:0]         drn_bank;
+  logic [LANES-1:0][7:0]    drn_line;
+  logic [LANES-1:0]         drn_rd_valid;
+  logic [LANES-1:0][127:0]  drn_rd_data;
+
+  logic [3:0]               chain [LANES+1];
+
+  assign chain[0] = scan_in[3:0];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic [STG_WIDTH-1:0] entry;
+
+    assign entry = lane_stg_entry[l];
+
+    dcmp_lane u_lane (
+      .clk(clk),
+      .rst(lane_reset),
+      .scan_en(scan_en),
+      .test_mode(test_mode),
+      .scan_in(chain[l]),
+      .scan_out(chain[l+1]),
+      .seg_cmd_valid(lane_cmd_valid[l]),
+      .seg_cmd_ready(lane_cmd_ready[l]),
+      .seg_cmd_bank(entry[0]),
+      .seg_cmd_head(entry[13:1]),
+      .seg_cmd_length(entry[26:14]),
+      .seg_cmd_prefix(entry[40:27]),
+      .seg_cmd_packet(entry[54:41]),
+      .seg_cmd_snappy(entry[55]),
+      .seg_cmd_first(entry[56]),
+      .seg_cmd_staged(entry[57]),
+      .seg_cmd_continue(entry[58]),
+      .seg_cmd_literal(entry[71:59]),
+      .seg_pfx_valid(pfx_valid[l]),
+      .seg_pfx_bank(pfx_bank[l]),
+      .seg_pfx_count(pfx_count[l]),
+      .seg_pfx_byte0(pfx_byte0[l]),
+      .seg_pfx_byte1(pfx_byte1[l]),
+      .seg_pfx_sum(pfx_sum[l]),
+      .seg_done_valid(done_valid[l]),
+      .seg_done_bank(done_bank[l]),
+      .seg_done_error(done_error[l]),
+      .seg_done_carry(done_carry[l]),
+      .seg_done_carry_run(done_carry_run[l]),
+      .seg_done_carry_offset(done_carry_offset[l]),
+      .seg_done_carry_nibble(done_carry_nibble[l]),
+      .seg_stall(stall[l]),
+      .stg_valid(lane_stg_valid[l]),
+      .stg_ready(lane_stg_ready[l]),
+      .stg_data(entry[127:0]),
+      .stg_keep(16'((17'd1 << entry[132:128]) - 17'd1)),
+      .stg_last(entry[133]),
+      .rsv_req_valid(rsv_valid[l]),
+      .rsv_req_ready(rsv_ready[l]),
+      .rsv_req_kind(rsv_kind[l]),
+      .rsv_req_bank(rsv_bank[l]),
+      .rsv_req_line(rsv_line[l]),
+      .rsv_req_data(rsv_data),
+      .rsv_req_mask(rsv_mask),
+      .rsv_rd_valid(rsv_rd_valid[l]),
+      .rsv_rd_data(rsv_rd_data[l]),
+      .rsv_entry_valid(entry_valid[l]),
+      .rsv_entry_end(entry_end[l]),
+      .rsv_entry_seq(entry_seq[l]),
+      .rsv_entry_bank(entry_bank[l]),
+      .rsv_entry_dst(entry_dst[l]),
+      .rsv_entry_offset(entry_offset[l]),
+      .rsv_entry_length(entry_length[l]),
+      .rsv_entry_take(entry_take[l]),
+      .rsv_entry_take_seq(entry_take_seq),
+      .drn_req_valid(drn_valid[l]),
+      .drn_req_ready(drn_ready[l]),
+      .drn_req_bank(drn_bank[l]),
+      .drn_req_line(drn_line[l]),
+      .drn_rd_valid(drn_rd_valid[l]),
+      .drn_rd_data(drn_rd_data[l])
+    );
+  end
+
+  // The flow stitches the chains through the top's registers and the lanes.
   assign scan_out = '0;
+
+  // Configuration and counters
+
+  logic                   cfg_enable;
+  logic [STREAMS-1:0]     cfg_configured;
+  logic [STREAMS-1:0]     cfg_snappy;
+  logic                   dispatch_idle;
+  logic                   resolve_idle;
+  logic                   merge_idle;
+  logic [4:0]             open_streams;
+  logic                   count_drop;
+  logic                   count_continue;
+  logic                   count_staged;
+  logic                   count_reopen;
+  logic [4:0]             count_bytes;
+  logic                   count_listed;
+  logic                   count_segment;
+  logic                   count_flagged;
+  logic [STALL_WIDTH-1:0] stall_count;
+  logic                   node_out_vld;
+
+  always_ff @(posedge clk) begin
+    stall_count <= STALL_WIDTH'($countones(stall));
+  end
+
+  dcmp_ring #(
+    .LANES(LANES)
+  ) u_ring (
+    .ring_clk(ring_clk),
+    .ring_rst(ring_reset),
+    .core_reset_seen(!rst_n),
+    .rg_in(rg_in),
+    .rg_in_vld(rg_in_vld),
+    .rg_out(rg_out),
+    .rg_out_vld(node_out_vld),
+    .clk(clk),
+    .rst(rst),
+    .cfg_enable(cfg_enable),
+    .cfg_configured(cfg_configured),
+    .cfg_snappy(cfg_snappy),
+    .status_idle(dispatch_idle && resolve_idle && merge_idle),
+    .status_open(open_streams),
+    .inc_errors(2'(count_flagged) + 2'(count_reopen)),
+    .inc_drops(count_drop),
+    .inc_continuations(count_continue),
+    .inc_staged(count_staged),
+    .inc_segments(count_segment),
+    .inc_stalls(stall_count),
+    .inc_bytes(count_bytes),
+    .inc_listed(count_listed)
+  );
+
+  // No port takes a transfer while the logic behind it is in reset, including
+  // the cycles before the synchronized reset has arrived.
+  assign rg_out_vld = node_out_vld && ring_rst_n;
+
+  // Dispatcher and staging queues
+
+  logic                  dispatch_tready;
+  logic [1:0]            stg_push_valid;
+  logic [STG_WIDTH-1:0]  stg_push_entry;
+  logic [1:0]            stg_credit;
+  logic                  east_push_valid;
+  logic [STG_WIDTH-1:0]  east_push_entry;
+  logic                  east_credit;
+  logic [STG_WIDTH-1:0]  west_head;
+  logic [STG_WIDTH-1:0]  east_head;
+
+  logic                  place_valid;
+  logic [BANK_WIDTH-1:0] place_bank;
+  logic [3:0]            place_tid;
+  logic [12:0]           place_head;
+  logic [12:0]           place_length;
+  logic [13:0]           place_prefix;
+  logic                  place_first;
+  logic                  place_last;
+  logic                  place_snappy;
+  logic                  place_continue;
+  logic                  place_error;
+  logic                  place_pred_valid;
+  logic [BANK_WIDTH-1:0] place_pred;
+  logic                  close_valid;
+  logic [BANK_WIDTH-1:0] close_bank;
+  logic                  fault_valid;
+  logic [BANK_WIDTH-1:0] fault_bank;
+
+  logic                  resolved_valid;
+  logic [BANK_WIDTH-1:0] resolved_bank;
+  logic                  resolved_error;
+  logic [12:0]           resolved_literal;
+  logic [BANKS-1:0]      drained;
+  logic [BANKS-1:0]      released;
+
+  dcmp_dispatch #(
+    .LANES(LANES)
+  ) u_dispatch (
+    .clk(clk),
+    .rst(rst),
+    .test_mode(test_mode),
+    .fs_tvalid(fs_tvalid),
+    .fs_tready(dispatch_tready),
+    .fs_tdata(fs_tdata),
+    .fs_tkeep(fs_tkeep),
+    .fs_tlast(fs_tlast),
+    .fs_tid(fs_tid),
+    .fs_tuser(fs_tuser),
+    .cfg_enable(cfg_enable),
+    .cfg_configured(cfg_configured),
+    .cfg_snappy(cfg_snappy),
+    .stg_push_valid(stg_push_valid),
+    .stg_push_entry(stg_push_entry),
+    .stg_credit(stg_credit),
+    .lane_done(lane_done_west),
+    .resolved_valid(resolved_west_valid),
+    .resolved_bank(resolved_west_bank),
+    .resolved_literal(resolved_west_literal),
+    .drained(drained_west),
+    .released(released_west),
+    .place_valid(place_valid),
+    .place_bank(place_bank),
+    .place_tid(place_tid),
+    .place_head(place_head),
+    .place_length(place_length),
+    .place_prefix(place_prefix),
+    .place_first(place_first),
+    .place_last(place_last),
+    .place_snappy(place_snappy),
+    .place_continue(place_continue),
+    .place_error(place_error),
+    .place_pred_valid(place_pred_valid),
+    .place_pred(place_pred),
+    .close_valid(close_valid),
+    .close_bank(close_bank),
+    .fault_valid(fault_valid),
+    .fault_bank(fault_bank),
+    .count_drop(count_drop),
+    .count_continue(count_continue),
+    .count_staged(count_staged),
+    .count_reopen(count_reopen),
+    .idle(dispatch_idle),
+    .open_streams(open_streams)
+  );
+
+  assign fs_tready = dispatch_tready && rst_n;
+
+  dcmp_spine_stg #(
+    .GROUP_LANES(WEST_LANES),
+    .WIDTH(STG_WIDTH)
+  ) u_stg_west (
+    .clk(clk),
+    .rst(rst),
+    .test_mode(test_mode),
+    .push_valid(stg_push_valid[0]),
+    .push_entry(stg_push_entry),
+    .credit(stg_credit[0]),
+    .head_entry(west_head),
+    .cmd_valid(lane_cmd_valid[WEST_LANES-1:0]),
+    .cmd_ready(lane_cmd_ready[WEST_LANES-1:0]),
+    .stg_valid(lane_stg_valid[WEST_LANES-1:0]),
+    .stg_ready(lane_stg_ready[WEST_LANES-1:0])
+  );
+
+  dcmp_spine_pipe #(
+    .WIDTH(STG_WIDTH)
+  ) u_stg_east_leg (
+    .clk(clk),
+    .rst(rst),
+    .in_valid(stg_push_valid[1]),
+    .in_data(stg_push_entry),
+    .out_valid(east_push_valid),
+    .out_data(east_push_entry)
+  );
+
+  dcmp_spine_stg #(
+    .GROUP_LANES(EAST_LANES),
+    .WIDTH(STG_WIDTH)
+  ) u_stg_east (
+    .clk(clk),
+    .rst(rst),
+    .test_mode(test_mode),
+    .push_valid(east_push_valid),
+    .push_entry(east_push_entry),
+    .credit(east_credit),
+    .head_entry(east_head),
+    .cmd_valid(lane_cmd_valid[LANES-1:WEST_LANES]),
+    .cmd_ready(lane_cmd_ready[LANES-1:WEST_LANES]),
+    .stg_valid(lane_stg_valid[LANES-1:WEST_LANES]),
+    .stg_ready(lane_stg_ready[LANES-1:WEST_LANES])
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stg_credit[1] <= 1'b0;
+    end else begin
+      stg_credit[1] <= east_credit;
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_stg_entry[l] = (l < WEST_LANES) ? west_head : east_head;
+    end
+  end
+
+  // Events between the units, one register for each spine leg
+
+  logic [LANES-1:0]      lane_done_west;
+  logic                  resolved_west_valid;
+  logic [BANK_WIDTH-1:0] resolved_west_bank;
+  logic [12:0]           resolved_west_literal;
+  logic [BANKS-1:0]      drained_middle;
+  logic [BANKS-1:0]      released_middle;
+  logic [BANKS-1:0]      drained_west;
+  logic [BANKS-1:0]      released_west;
+
+  logic                  place_centre_valid;
+  logic [BANK_WIDTH-1:0] place_centre_bank;
+  logic [3:0]            place_centre_tid;
+  logic [12:0]           place_centre_head;
+  logic [12:0]           place_centre_length;
+  logic [13:0]           place_centre_prefix;
+  logic                  place_centre_first;
+  logic                  place_centre_last;
+  logic                  place_centre_snappy;
+  logic                  place_centre_continue;
+  logic                  place_centre_error;
+  logic                  place_centre_pred_valid;
+  logic [BANK_WIDTH-1:0] place_centre_pred;
+  logic                  close_centre_valid;
+  logic [BANK_WIDTH-1:0] close_centre_bank;
+  logic                  fault_centre_valid;
+  logic [BANK_WIDTH-1:0] fault_centre_bank;
+
+  logic                  place_east_valid;
+  logic [BANK_WIDTH-1:0] place_east_bank;
+  logic [3:0]            place_east_tid;
+  logic [12:0]           place_east_length;
+  logic                  place_east_last;
+  logic                  place_east_error;
+  logic                  place_east_pred_valid;
+  logic [BANK_WIDTH-1:0] place_east_pred;
+  logic                  close_east_valid;
+  logic [BANK_WIDTH-1:0] close_east_bank;
+  logic                  resolved_east_valid;
+  logic [BANK_WIDTH-1:0] resolved_east_bank;
+  logic                  resolved_east_error;
+
+  dcmp_spine_pipe #(
+    .WIDTH(2 * BANK_WIDTH + 50)
+  ) u_place_centre (
+    .clk(clk),
+    .rst(rst),
+    .in_valid(place_valid),
+    .in_data({place_bank, place_tid, place_head, place_length, place_prefix, place_first, place_last, place_snappy, place_continue, place_error, place_pred_valid, place_pred}),
+    .out_valid(place_centre_valid),
+    .out_data({place_centre_bank, place_centre_tid, place_centre_head, place_centre_length, place_centre_prefix, place_centre_first, place_centre_last, place_centre_snappy, place_centre_continue, place_centre_error, place_centre_pred_valid, place_centre_pred})
+  );
+
+  dcmp_spine_pipe #(
+    .WIDTH(2 * BANK_WIDTH + 20)
+  ) u_place_east (
+    .clk(clk),
+    .rst(rst),
+    .in_valid(place_centre_valid),
+    .in_data({place_centre_bank, place_centre_tid, place_centre_length, place_centre_last, place_centre_error, place_centre_pred_valid, place_centre_pred}),
+    .out_valid(place_east_valid),
+    .out_data({place_east_bank, place_east_tid, place_east_length, place_east_last, place_east_error, place_east_pred_valid, place_east_pred})
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      close_centre_valid <= 1'b0;
+      close_east_valid <= 1'b0;
+      fault_centre_valid <= 1'b0;
+      resolved_west_valid <= 1'b0;
+      resolved_east_valid <= 1'b0;
+      drained_middle <= '0;
+      released_middle <= '0;
+      drained_west <= '0;
+      released_west <= '0;
+      lane_done_west <= '0;
+    end else begin
+      close_centre_valid <= close_valid;
+      close_east_valid <= close_centre_valid;
+      fault_centre_valid <= fault_valid;
+      resolved_west_valid <= resolved_valid;
+      resolved_east_valid <= resolved_valid;
+      drained_middle <= drained;
+      released_middle <= released;
+      drained_west <= drained_middle;
+      released_west <= released_middle;
+      lane_done_west <= done_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    close_centre_bank <= close_bank;
+    close_east_bank <= close_centre_bank;
+    fault_centre_bank <= fault_bank;
+    resolved_west_bank <= resolved_bank;
+    resolved_west_literal <= resolved_literal;
+    resolved_east_bank <= resolved_bank;
+    resolved_east_error <= resolved_error;
+  end
+
+  // Copy resolver
+
+  logic [LANE_WIDTH-1:0] entry_select;
+  logic [LANE_WIDTH-1:0] read_lane;
+
+  dcmp_resolve #(
+    .LANES(LANES)
+  ) u_resolve (
+    .clk(clk),
+    .rst(rst),
+    .test_mode(test_mode),
+    .place_valid(place_centre_valid),
+    .place_bank(place_centre_bank),
+    .place_head(place_centre_head),
+    .place_length(place_centre_length),
+    .place_prefix(place_centre_prefix),
+    .place_first(place_centre_first),
+    .place_snappy(place_centre_snappy),
+    .place_continue(place_centre_continue),
+    .place_error(place_centre_error),
+    .place_pred_valid(place_centre_pred_valid),
+    .place_pred(place_centre_pred),
+    .fault_valid(fault_centre_valid),
+    .fault_bank(fault_centre_bank),
+    .pfx_valid(pfx_valid),
+    .pfx_bank(pfx_bank),
+    .pfx_count(pfx_count),
+    .pfx_byte0(pfx_byte0),
+    .pfx_byte1(pfx_byte1),
+    .pfx_sum(pfx_sum),
+    .done_valid(done_valid),
+    .done_bank(done_bank),
+    .done_error(done_error),
+    .done_carry(done_carry),
+    .done_carry_run(done_carry_run),
+    .done_carry_offset(done_carry_offset),
+    .done_carry_nibble(done_carry_nibble),
+    .entry_valid(entry_valid),
+    .entry_end(entry_end),
+    .entry_seq(entry_seq),
+    .entry_bank(entry_bank),
+    .entry_select(entry_select),
+    .entry_dst(entry_dst[entry_select]),
+    .entry_offset(entry_offset[entry_select]),
+    .entry_length(entry_length[entry_select]),
+    .entry_take(entry_take),
+    .entry_take_seq(entry_take_seq),
+    .req_valid(rsv_valid),
+    .req_ready(rsv_ready),
+    .req_kind(rsv_kind),
+    .req_bank(rsv_bank),
+    .req_line(rsv_line),
+    .req_data(rsv_data),
+    .req_mask(rsv_mask),
+    .read_lane(read_lane),
+    .read_valid(rsv_rd_valid[read_lane]),
+    .read_data(rsv_rd_data[read_lane]),
+    .resolved_valid(resolved_valid),
+    .resolved_bank(resolved_bank),
+    .resolved_error(resolved_error),
+    .resolved_literal(resolved_literal),
+    .count_bytes(count_bytes),
+    .count_listed(count_listed),
+    .idle(resolve_idle)
+  );
+
+  // Merger and drain buses
+
+  logic [1:0]                 drain_valid;
+  logic [1:0]                 drain_ready;
+  logic [1:0][LANE_WIDTH-1:0] drain_lane;
+  logic [1:0]                 drain_bank;
+  logic [1:0][7:0]            drain_line;
+  logic [1:0]                 drain_return_valid;
+  logic [1:0][127:0]          drain_return_data;
+  logic                       merge_tvalid;
+
+  dcmp_merge #(
+    .LANES(LANES)
+  ) u_merge (
+    .clk(clk),
+    .rst(rst),
+    .test_mode(test_mode),
+    .place_valid(place_east_valid),
+    .place_bank(place_east_bank),
+    .place_tid(place_east_tid),
+    .place_length(place_east_length),
+    .place_last(place_east_last),
+    .place_error(place_east_error),
+    .place_pred_valid(place_east_pred_valid),
+    .place_pred(place_east_pred),
+    .close_valid(close_east_valid),
+    .close_bank(close_east_bank),
+    .resolved_valid(resolved_east_valid),
+    .resolved_bank(resolved_east_bank),
+    .resolved_error(resolved_east_error),
+    .drain_valid(drain_valid),
+    .drain_ready(drain_ready),
+    .drain_lane(drain_lane),
+    .drain_bank(drain_bank),
+    .drain_line(drain_line),
+    .drain_return_valid(drain_return_valid),
+    .drain_return_data(drain_return_data),
+    .sf_tvalid(merge_tvalid),
+    .sf_tready(sf_tready),
+    .sf_tdata(sf_tdata),
+    .sf_tkeep(sf_tkeep),
+    .sf_tlast(sf_tlast),
+    .sf_tid(sf_tid),
+    .sf_tuser(sf_tuser),
+    .drained(drained),
+    .released(released),
+    .count_segment(count_segment),
+    .count_flagged(count_flagged),
+    .idle(merge_idle)
+  );
+
+  assign sf_tvalid = merge_tvalid && rst_n;
+
+  // Each engine's requests leave the merger through one stage and reach the
+  // west half through a second one. An engine drains one lane at a time, and the
+  // merger never gives one lane to both engines.
+  logic [1:0]                  east_valid;
+  logic [1:0]                  east_ready;
+  logic [1:0][DRAIN_WIDTH-1:0] east_request;
+  logic [1:0]                  west_in_valid;
+  logic [1:0]                  west_in_ready;
+  logic [1:0]                  west_valid;
+  logic [1:0]                  west_ready;
+  logic [1:0][DRAIN_WIDTH-1:0] west_request;
+  logic [1:0]                  west_return_valid;
+  logic [1:0][127:0]           west_return_data;
+
+  for (genvar e = 0; e < 2; e++) begin : g_drain
+    logic [LANE_WIDTH-1:0] east_lane;
+    logic [LANE_WIDTH-1:0] west_lane;
+    logic                  east_here;
+
+    dcmp_spine_skid #(
+      .WIDTH(DRAIN_WIDTH)
+    ) u_east_stage (
+      .clk(clk),
+      .rst(rst),
+      .in_valid(drain_valid[e]),
+      .in_ready(drain_ready[e]),
+      .in_data({drain_lane[e], drain_bank[e], drain_line[e]}),
+      .out_valid(east_valid[e]),
+      .out_ready(east_ready[e]),
+      .out_data(east_request[e])
+    );
+
+    assign east_lane = east_request[e][DRAIN_WIDTH-1:9];
+    assign east_here = int'(east_lane) >= WEST_LANES;
+    assign west_in_valid[e] = east_valid[e] && !east_here;
+    assign east_ready[e] = east_here ? drn_ready[east_lane] : west_in_ready[e];
+
+    dcmp_spine_skid #(
+      .WIDTH(DRAIN_WIDTH)
+    ) u_west_stage (
+      .clk(clk),
+      .rst(rst),
+      .in_valid(west_in_valid[e]),
+      .in_ready(west_in_ready[e]),
+      .in_data(east_request[e]),
+      .out_valid(west_valid[e]),
+      .out_ready(west_ready[e]),
+      .out_data(west_request[e])
+    );
+
+    assign west_lane = west_request[e][DRAIN_WIDTH-1:9];
+    assign west_ready[e] = drn_ready[west_lane];
+
+    // returns: the west half crosses one more register
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        west_return_valid[e] <= 1'b0;
+        drain_return_valid[e] <= 1'b0;
+      end else begin
+        west_return_valid[e] <= int'(drain_lane[e]) < WEST_LANES && drn_rd_valid[drain_lane[e]];
+        drain_return_valid[e] <= west_return_valid[e] || (int'(drain_lane[e]) >= WEST_LANES && drn_rd_valid[drain_lane[e]]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      west_return_data[e] <= drn_rd_data[drain_lane[e]];
+      drain_return_data[e] <= west_return_valid[e] ? west_return_data[e] : drn_rd_data[drain_lane[e]];
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      drn_valid[l] = 1'b0;
+      drn_bank[l] = 1'b0;
+      drn_line[l] = '0;
+      for (int e = 0; e < 2; e++) begin
+        logic [DRAIN_WIDTH-1:0] request;
+        logic                   valid;
+        request = (l < WEST_LANES) ? west_request[e] : east_request[e];
+        valid = (l < WEST_LANES) ? west_valid[e] : east_valid[e];
+        if (valid && int'(request[DRAIN_WIDTH-1:9]) == l) begin
+          drn_valid[l] = 1'b1;
+          drn_bank[l] = request[8];
+          drn_line[l] = request[7:0];
+        end
+      end
+    end
+  end
 
 endmodule

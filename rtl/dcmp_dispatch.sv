@@ -1,0 +1,489 @@
+// Packet dispatcher: stream contexts, bank allocation and staging onto the lanes.
+// Each packet's descriptor is checked against the stream's context entry, a lane
+// with an idle decoder and a free bank is chosen (or, with no free bank left, the
+// predecessor's own bank once it is resolved and drained), and the command and
+// beats are pushed, under credit, into the staging queue of the lane's group.
+module dcmp_dispatch
+  import dcmp_pkg::*;
+#(
+  parameter int LANES = 8,
+  parameter int BANKS = 2 * LANES,
+  parameter int BANK_WIDTH = $clog2(BANKS),
+  parameter int GROUP_LANES = (LANES + 1) / 2,
+  parameter int INDEX_WIDTH = $clog2(GROUP_LANES),
+  parameter int STG_WIDTH = 135 + INDEX_WIDTH,
+  parameter int STG_DEPTH = 4
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  test_mode,
+
+  input  logic                  fs_tvalid,
+  output logic                  fs_tready,
+  input  logic [127:0]          fs_tdata,
+  input  logic [15:0]           fs_tkeep,
+  input  logic                  fs_tlast,
+  input  logic [3:0]            fs_tid,
+  input  logic [63:0]           fs_tuser,
+
+  input  logic                  cfg_enable,
+  input  logic [STREAMS-1:0]    cfg_configured,
+  input  logic [STREAMS-1:0]    cfg_snappy,
+
+  output logic [1:0]            stg_push_valid,
+  output logic [STG_WIDTH-1:0]  stg_push_entry,
+  input  logic [1:0]            stg_credit,
+
+  input  logic [LANES-1:0]      lane_done,
+  input  logic                  resolved_valid,
+  input  logic [BANK_WIDTH-1:0] resolved_bank,
+  input  logic [12:0]           resolved_literal,
+  input  logic [BANKS-1:0]      drained,
+  input  logic [BANKS-1:0]      released,
+
+  output logic                  place_valid,
+  output logic [BANK_WIDTH-1:0] place_bank,
+  output logic [3:0]            place_tid,
+  output logic [12:0]           place_head,
+  output logic [12:0]           place_length,
+  output logic [13:0]           place_prefix,
+  output logic                  place_first,
+  output logic                  place_last,
+  output logic                  place_snappy,
+  output logic                  place_continue,
+  output logic                  place_error,
+  output logic                  place_pred_valid,
+  output logic [BANK_WIDTH-1:0] place_pred,
+  output logic                  close_valid,
+  output logic [BANK_WIDTH-1:0] close_bank,
+  output logic                  fault_valid,
+  output logic [BANK_WIDTH-1:0] fault_bank,
+
+  output logic                  count_drop,
+  output logic                  count_continue,
+  output logic                  count_staged,
+  output logic                  count_reopen,
+  output logic                  idle,
+  output logic [4:0]            open_streams
+);
+
+  localparam int LANE_WIDTH = (LANES > 1) ? $clog2(LANES) : 1;
+  localparam int LIMIT = 2 * LANES;
+  localparam int CREDIT_WIDTH = $clog2(STG_DEPTH + 1);
+
+  typedef enum logic [2:0] {
+    S_IDLE,
+    S_CHECK,
+    S_WAIT,
+    S_ALLOC,
+    S_BEATS,
+    S_DROP
+  } state_t;
+
+  // input buffer: a head slot and a spare slot behind a registered ready
+  typedef struct packed {
+    logic [56:0]  user;
+    logic [3:0]   tid;
+    logic         last;
+    logic [4:0]   count;
+    logic [127:0] data;
+  } beat_t;
+
+  beat_t       head;
+  beat_t       spare;
+  beat_t       incoming;
+  logic        head_valid;
+  logic        spare_valid;
+  logic        input_ready;
+  logic        take_input;
+  logic        pop;
+
+  state_t      state;
+
+  // latched descriptor
+  logic [3:0]  tid;
+  logic [12:0] desc_head;
+  logic [12:0] desc_length;
+  logic [13:0] desc_prefix;
+  logic [13:0] desc_packet;
+  logic        desc_first;
+  logic        desc_last;
+  logic        desc_inplace;
+  logic        desc_error;
+  logic [14:0] packet_bytes;
+
+  // stream contexts
+  logic [STREAMS-1:0]    stream_open;
+  logic                  stream_snappy [STREAMS];
+  logic [BANK_WIDTH-1:0] stream_front [STREAMS];
+  logic [STREAMS-1:0]    context_clk;
+
+  // banks and lanes
+  logic [BANKS-1:0]      bank_busy;
+  logic [BANKS-1:0]      bank_resolved;
+  logic [BANKS-1:0]      bank_drained;
+  logic [3:0]            bank_tid [BANKS];
+  logic [12:0]           bank_literal [BANKS];
+  logic [LANES-1:0]      lane_busy;
+  logic [LANE_WIDTH-1:0] lane_pointer;
+  logic [CREDIT_WIDTH-1:0] credits [2];
+
+  // placement decision
+  logic                  resident;
+  logic                  successor;
+  logic [BANK_WIDTH-1:0] front;
+  logic [LANE_WIDTH-1:0] front_lane;
+  logic [LANES-1:0]      lane_option;
+  logic                  any_free;
+  logic                  found;
+  logic [LANE_WIDTH-1:0] found_lane;
+  logic                  continue_option;
+  logic                  place_now;
+  logic [LANE_WIDTH-1:0] target_lane;
+  logic [BANK_WIDTH-1:0] target_bank;
+  logic                  target_group;
+  logic                  group;
+  logic [INDEX_WIDTH-1:0] group_index;
+  logic                  staged;
+  logic [12:0]           literal;
+  logic [12:0]           clamped_length;
+  logic [12:0]           clamped_head;
+  logic [13:0]           clamped_prefix;
+  logic                  beat_push;
+  logic [71:0]           command;
+
+  function automatic logic lane_group(input logic [LANE_WIDTH-1:0] lane);
+    return int'(lane) >= GROUP_LANES;
+  endfunction
+
+  function automatic logic [INDEX_WIDTH-1:0] lane_index(input logic [LANE_WIDTH-1:0] lane);
+    return lane_group(lane) ? INDEX_WIDTH'(int'(lane) - GROUP_LANES) : INDEX_WIDTH'(lane);
+  endfunction
+
+  // incoming beat
+  always_comb begin
+    incoming.data = fs_tdata;
+    incoming.count = '0;
+    for (int i = 0; i < 16; i++) begin
+      incoming.count = incoming.count + 5'(fs_tkeep[i]);
+    end
+    incoming.last = fs_tlast;
+    incoming.tid = fs_tid;
+    incoming.user = fs_tuser[56:0];
+  end
+
+  assign input_ready = !spare_valid;
+  assign fs_tready = input_ready && cfg_enable;
+  assign take_input = fs_tvalid && fs_tready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      if (!head_valid || pop) begin
+        head_valid <= spare_valid || take_input;
+        spare_valid <= 1'b0;
+      end else if (take_input) begin
+        spare_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!head_valid || pop) begin
+      if (spare_valid) begin
+        head <= spare;
+      end else if (take_input) begin
+        head <= incoming;
+      end
+    end
+    if (take_input && head_valid && !pop) begin
+      spare <= incoming;
+    end
+  end
+
+  // context lookup
+  assign successor = stream_open[tid];
+  assign front = stream_front[tid];
+  assign front_lane = LANE_WIDTH'(front >> 1);
+
+  always_comb begin
+    resident = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (bank_busy[b] && bank_tid[b] == tid) begin
+        resident = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    open_streams = '0;
+    for (int s = 0; s < STREAMS; s++) begin
+      open_streams = open_streams + 5'(stream_open[s]);
+    end
+  end
+
+  // lane and bank choice
+  always_comb begin
+    any_free = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      lane_option[l] = !lane_busy[l] && !(bank_busy[2*l] && bank_busy[2*l+1]) && credits[lane_group(LANE_WIDTH'(l))] != '0;
+      any_free = any_free || !bank_busy[2*l] || !bank_busy[2*l+1];
+    end
+  end
+
+  always_comb begin
+    found = 1'b0;
+    found_lane = '0;
+    for (int i = 0; i < LANES; i++) begin
+      logic [LANE_WIDTH-1:0] l;
+      l = LANE_WIDTH'((int'(lane_pointer) + i) % LANES);
+      if (!found && lane_option[l]) begin
+        found = 1'b1;
+        found_lane = l;
+      end
+    end
+  end
+
+  assign continue_option = successor && !any_free && bank_resolved[front] && bank_drained[front] && !lane_busy[front_lane] && credits[lane_group(front_lane)] != '0;
+  assign place_now = state == S_ALLOC && (found || continue_option);
+  assign target_lane = found ? found_lane : front_lane;
+  assign target_bank = found ? {found_lane, bank_busy[2*found_lane]} : front;
+  assign target_group = lane_group(target_lane);
+  assign staged = desc_inplace && desc_packet <= 14'd4096 && found;
+  assign literal = (!found && bank_literal[front] > clamped_head) ? clamped_head : bank_literal[front];
+
+  // descriptor clamps
+  assign clamped_length = (desc_length == '0 || desc_length > 13'd4096) ? 13'd4096 : desc_length;
+  assign clamped_head = (desc_head > clamped_length) ? clamped_length : desc_head;
+  assign clamped_prefix = (desc_prefix > desc_packet) ? desc_packet : desc_prefix;
+
+  // segment command as carried in the staging queue
+  always_comb begin
+    command = '0;
+    command[0] = target_bank[0];
+    command[13:1] = clamped_head;
+    command[26:14] = clamped_length;
+    command[40:27] = clamped_prefix;
+    command[54:41] = desc_packet;
+    command[55] = successor ? stream_snappy[tid] : cfg_configured[tid] && cfg_snappy[tid];
+    command[56] = !successor;
+    command[57] = staged;
+    command[58] = !found;
+    command[71:59] = found ? 13'd0 : literal;
+  end
+
+  // beats
+  assign beat_push = state == S_BEATS && head_valid && credits[group] != '0;
+  assign pop = beat_push || (state == S_DROP && head_valid);
+
+  always_comb begin
+    stg_push_valid = '0;
+    stg_push_entry = '0;
+    if (place_now) begin
+      stg_push_valid[target_group] = 1'b1;
+      stg_push_entry = {lane_index(target_lane), 1'b1, 1'b0, 5'd0, 56'd0, command};
+    end else if (beat_push) begin
+      stg_push_valid[group] = 1'b1;
+      stg_push_entry = {group_index, 1'b0, head.last, head.count, head.data};
+    end
+  end
+
+  // packet sequence
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= S_IDLE;
+      count_drop <= 1'b0;
+      count_reopen <= 1'b0;
+      close_valid <= 1'b0;
+      fault_valid <= 1'b0;
+    end else begin
+      count_drop <= 1'b0;
+      count_reopen <= 1'b0;
+      close_valid <= 1'b0;
+      fault_valid <= 1'b0;
+      case (state)
+        S_IDLE: begin
+          if (head_valid) begin
+            state <= S_CHECK;
+          end
+        end
+        S_CHECK: begin
+          if (!successor && open_streams >= 5'(LIMIT)) begin
+            state <= S_DROP;
+            count_drop <= 1'b1;
+          end else if (desc_first && successor) begin
+            state <= S_WAIT;
+            close_valid <= 1'b1;
+            count_reopen <= 1'b1;
+          end else if (!successor && resident) begin
+            state <= S_WAIT;
+          end else begin
+            state <= S_ALLOC;
+          end
+        end
+        S_WAIT: begin
+          if (!resident) begin
+            state <= S_ALLOC;
+          end
+        end
+        S_ALLOC: begin
+          if (place_now) begin
+            state <= S_BEATS;
+          end
+        end
+        S_BEATS: begin
+          if (beat_push && head.last) begin
+            state <= S_IDLE;
+            fault_valid <= packet_bytes + 15'(head.count) != 15'(desc_packet);
+          end
+        end
+        S_DROP: begin
+          if (pop && head.last) begin
+            state <= S_IDLE;
+          end
+        end
+        default: begin
+          state <= S_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == S_IDLE) begin
+      tid <= head.tid;
+      desc_head <= head.user[12:0];
+      desc_length <= head.user[25:13];
+      desc_prefix <= head.user[39:26];
+      desc_packet <= head.user[53:40];
+      desc_first <= head.user[54];
+      desc_last <= head.user[55];
+      desc_inplace <= head.user[56];
+      packet_bytes <= '0;
+    end else if (beat_push) begin
+      packet_bytes <= packet_bytes + 15'(head.count);
+    end
+    if (place_now) begin
+      group <= target_group;
+      group_index <= lane_index(target_lane);
+      fault_bank <= target_bank;
+    end
+    if (state == S_CHECK) begin
+      close_bank <= front;
+      desc_error <= desc_head > clamped_length || desc_prefix > desc_packet || desc_length == '0 || desc_length > 13'd4096;
+    end
+  end
+
+  // placement event
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      place_valid <= 1'b0;
+      count_continue <= 1'b0;
+      count_staged <= 1'b0;
+    end else begin
+      place_valid <= place_now;
+      count_continue <= place_now && !found;
+      count_staged <= place_now && staged;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (place_now) begin
+      place_bank <= target_bank;
+      place_tid <= tid;
+      place_head <= clamped_head;
+      place_length <= clamped_length;
+      place_prefix <= clamped_prefix;
+      place_first <= !successor;
+      place_last <= desc_last;
+      place_snappy <= command[55];
+      place_continue <= !found;
+      place_error <= desc_error || !cfg_configured[tid] || (!successor && !desc_first);
+      place_pred_valid <= successor;
+      place_pred <= front;
+    end
+  end
+
+  // stream contexts
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stream_open <= '0;
+    end else if (state == S_CHECK && desc_first && successor) begin
+      stream_open[tid] <= 1'b0;
+    end else if (place_now) begin
+      stream_open[tid] <= !desc_last;
+    end
+  end
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_context
+    dcmp_clock_gate u_gate (
+      .clk(clk),
+      .enable(place_now && tid == 4'(s)),
+      .test_mode(test_mode),
+      .gated_clk(context_clk[s])
+    );
+
+    logic                  snappy;
+    logic [BANK_WIDTH-1:0] front_bank;
+
+    always_ff @(posedge context_clk[s]) begin
+      snappy <= command[55];
+      front_bank <= target_bank;
+    end
+
+    assign stream_snappy[s] = snappy;
+    assign stream_front[s] = front_bank;
+  end
+
+  // bank and lane state
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_busy <= '0;
+      bank_resolved <= '0;
+      bank_drained <= '0;
+      lane_busy <= '0;
+      lane_pointer <= '0;
+    end else begin
+      bank_busy <= bank_busy & ~released;
+      bank_drained <= bank_drained | drained;
+      if (resolved_valid) begin
+        bank_resolved[resolved_bank] <= 1'b1;
+      end
+      lane_busy <= lane_busy & ~lane_done;
+      if (place_now) begin
+        bank_busy[target_bank] <= 1'b1;
+        bank_resolved[target_bank] <= 1'b0;
+        bank_drained[target_bank] <= 1'b0;
+        lane_busy[target_lane] <= 1'b1;
+        lane_pointer <= (int'(target_lane) == LANES - 1) ? '0 : target_lane + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (place_now && target_bank == BANK_WIDTH'(b)) begin
+        bank_tid[b] <= tid;
+      end
+      if (resolved_valid && resolved_bank == BANK_WIDTH'(b)) begin
+        bank_literal[b] <= resolved_literal;
+      end
+    end
+  end
+
+  // staging credits
+  for (genvar g = 0; g < 2; g++) begin : g_credit
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        credits[g] <= CREDIT_WIDTH'(STG_DEPTH);
+      end else begin
+        credits[g] <= credits[g] + CREDIT_WIDTH'(stg_credit[g]) - CREDIT_WIDTH'(stg_push_valid[g]);
+      end
+    end
+  end
+
+  assign idle = state == S_IDLE && !head_valid && bank_busy == '0;
+
+endmodule

@@ -1,0 +1,386 @@
+// In-order merger: two drain engines feed the 256-bit output.
+// An idle engine locks onto a bank whose segment is resolved and is next in its
+// stream, reads its lines at up to one a cycle while it holds room for the data,
+// and packs them into 32-byte beats of that stream. Banks are released here, when
+// the segment is drained and its successor resolved, or after drain for the last.
+module dcmp_merge
+  import dcmp_pkg::*;
+#(
+  parameter int LANES = 8,
+  parameter int BANKS = 2 * LANES,
+  parameter int BANK_WIDTH = $clog2(BANKS),
+  parameter int LANE_WIDTH = (LANES > 1) ? $clog2(LANES) : 1
+) (
+  input  logic                       clk,
+  input  logic                       rst,
+  input  logic                       test_mode,
+
+  input  logic                       place_valid,
+  input  logic [BANK_WIDTH-1:0]      place_bank,
+  input  logic [3:0]                 place_tid,
+  input  logic [12:0]                place_length,
+  input  logic                       place_last,
+  input  logic                       place_error,
+  input  logic                       place_pred_valid,
+  input  logic [BANK_WIDTH-1:0]      place_pred,
+  input  logic                       close_valid,
+  input  logic [BANK_WIDTH-1:0]      close_bank,
+  input  logic                       resolved_valid,
+  input  logic [BANK_WIDTH-1:0]      resolved_bank,
+  input  logic                       resolved_error,
+
+  output logic [1:0]                 drain_valid,
+  input  logic [1:0]                 drain_ready,
+  output logic [1:0][LANE_WIDTH-1:0] drain_lane,
+  output logic [1:0]                 drain_bank,
+  output logic [1:0][7:0]            drain_line,
+  input  logic [1:0]                 drain_return_valid,
+  input  logic [1:0][127:0]          drain_return_data,
+
+  output logic                       sf_tvalid,
+  input  logic                       sf_tready,
+  output logic [255:0]               sf_tdata,
+  output logic [31:0]                sf_tkeep,
+  output logic                       sf_tlast,
+  output logic [3:0]                 sf_tid,
+  output logic [1:0]                 sf_tuser,
+
+  output logic [BANKS-1:0]           drained,
+  output logic [BANKS-1:0]           released,
+  output logic                       count_segment,
+  output logic                       count_flagged,
+  output logic                       idle
+);
+
+  localparam int SLOTS = 4;
+  localparam int HALVES = 2 * SLOTS;
+
+  // bank records
+  logic [BANKS-1:0]      busy;
+  logic [BANKS-1:0]      resolved;
+  logic [BANKS-1:0]      sealed;
+  logic [BANKS-1:0]      last;
+  logic [BANKS-1:0]      error;
+  logic [BANKS-1:0]      done;
+  logic [BANKS-1:0]      pred_drained;
+  logic [BANKS-1:0]      locked;
+  logic [BANKS-1:0]      succ_valid;
+  logic [BANK_WIDTH-1:0] succ [BANKS];
+  logic [3:0]            bank_tid [BANKS];
+  logic [12:0]           bank_length [BANKS];
+
+  logic [BANKS-1:0]      eligible;
+  logic [BANKS-1:0]      drain_finish;
+  logic [BANKS-1:0]      release_now;
+  logic [BANK_WIDTH-1:0] rotate;
+  logic                  pick;
+  logic [BANK_WIDTH-1:0] pick_bank;
+  logic                  pick_engine;
+
+  // engines
+  logic [1:0]            engine_active;
+  logic [BANK_WIDTH-1:0] engine_bank [2];
+  logic [8:0]            engine_lines [2];
+  logic [8:0]            engine_requested [2];
+  logic [8:0]            engine_returned [2];
+  logic [3:0]            engine_reserved [2];
+  logic [3:0]            engine_tid [2];
+  logic [1:0]            engine_user [2];
+  logic [5:0]            engine_tail [2];
+  logic                  engine_finish [2];
+  logic                  engine_request [2];
+  logic [1:0]            engine_cost [2];
+
+  // beat slots
+  logic [127:0]          slot_low [2][SLOTS];
+  logic [127:0]          slot_high [2][SLOTS];
+  logic [5:0]            slot_count [2][SLOTS];
+  logic                  slot_last [2][SLOTS];
+  logic [3:0]            slot_tid [2][SLOTS];
+  logic [1:0]            slot_user [2][SLOTS];
+  logic [SLOTS-1:0]      slot_full [2];
+  logic [1:0]            slot_write [2];
+  logic [1:0]            slot_read [2];
+  logic [1:0]            head_ready;
+  logic                  output_free;
+  logic                  output_pick;
+  logic                  output_engine;
+  logic                  output_turn;
+
+  function automatic logic [LANE_WIDTH-1:0] bank_lane(input logic [BANK_WIDTH-1:0] bank);
+    return LANE_WIDTH'(bank >> 1);
+  endfunction
+
+  // drain choice
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      logic [LANE_WIDTH-1:0] lane;
+      lane = LANE_WIDTH'(b >> 1);
+      eligible[b] = busy[b] && resolved[b] && sealed[b] && !done[b] && pred_drained[b] && !locked[b];
+      for (int e = 0; e < 2; e++) begin
+        if (engine_active[e] && bank_lane(engine_bank[e]) == lane) begin
+          eligible[b] = 1'b0;
+        end
+      end
+    end
+    pick = 1'b0;
+    pick_bank = '0;
+    for (int i = 0; i < BANKS; i++) begin
+      logic [BANK_WIDTH-1:0] b;
+      b = BANK_WIDTH'((int'(rotate) + i) % BANKS);
+      if (!pick && eligible[b]) begin
+        pick = 1'b1;
+        pick_bank = b;
+      end
+    end
+    pick_engine = engine_active[0];
+    if (engine_active[0] && engine_active[1]) begin
+      pick = 1'b0;
+    end
+  end
+
+  // release rule
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      release_now[b] = busy[b] && done[b] && (last[b] || (succ_valid[b] && resolved[succ[b]]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy <= '0;
+      resolved <= '0;
+      sealed <= '0;
+      last <= '0;
+      error <= '0;
+      done <= '0;
+      pred_drained <= '0;
+      locked <= '0;
+      succ_valid <= '0;
+      rotate <= '0;
+      drained <= '0;
+      released <= '0;
+    end else begin
+      drained <= drain_finish;
+      released <= release_now;
+      busy <= busy & ~release_now;
+      done <= done | drain_finish;
+      locked <= locked & ~drain_finish;
+      for (int b = 0; b < BANKS; b++) begin
+        if (drain_finish[b] && succ_valid[b]) begin
+          pred_drained[succ[b]] <= 1'b1;
+        end
+      end
+      if (resolved_valid) begin
+        resolved[resolved_bank] <= 1'b1;
+        if (resolved_error) begin
+          error[resolved_bank] <= 1'b1;
+        end
+      end
+      if (close_valid) begin
+        sealed[close_bank] <= 1'b1;
+        last[close_bank] <= 1'b1;
+      end
+      if (pick) begin
+        locked[pick_bank] <= 1'b1;
+        rotate <= pick_bank + 1'b1;
+      end
+      if (place_valid) begin
+        if (place_pred_valid) begin
+          sealed[place_pred] <= 1'b1;
+          succ_valid[place_pred] <= 1'b1;
+        end
+        busy[place_bank] <= 1'b1;
+        resolved[place_bank] <= 1'b0;
+        sealed[place_bank] <= place_last;
+        last[place_bank] <= place_last;
+        error[place_bank] <= place_error;
+        done[place_bank] <= 1'b0;
+        pred_drained[place_bank] <= !place_pred_valid || done[place_pred] || drain_finish[place_pred];
+        locked[place_bank] <= 1'b0;
+        succ_valid[place_bank] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (place_valid && place_pred_valid && place_pred == BANK_WIDTH'(b)) begin
+        succ[b] <= place_bank;
+      end
+      if (place_valid && place_bank == BANK_WIDTH'(b)) begin
+        bank_tid[b] <= place_tid;
+        bank_length[b] <= place_length;
+      end
+    end
+  end
+
+  // engines
+  for (genvar e = 0; e < 2; e++) begin : g_engine
+    logic [8:0] lines_needed;
+    logic       odd_tail;
+    logic       room;
+    logic       returned_last;
+    logic [1:0] freed;
+
+    assign lines_needed = 9'((13'(bank_length[pick_bank]) + 13'd15) >> 4);
+    assign odd_tail = engine_requested[e] + 1'b1 == engine_lines[e] && engine_lines[e][0];
+    assign engine_cost[e] = odd_tail ? 2'd2 : 2'd1;
+    assign room = 5'(engine_reserved[e]) + 5'(engine_cost[e]) <= 5'(HALVES);
+    assign engine_request[e] = engine_active[e] && engine_requested[e] != engine_lines[e] && room;
+    assign drain_valid[e] = engine_request[e];
+    assign drain_lane[e] = bank_lane(engine_bank[e]);
+    assign drain_bank[e] = engine_bank[e][0];
+    assign drain_line[e] = engine_requested[e][7:0];
+    assign returned_last = drain_return_valid[e] && engine_returned[e] + 1'b1 == engine_lines[e];
+    assign engine_finish[e] = engine_active[e] && returned_last;
+    assign freed = (output_pick && output_engine == 1'(e)) ? 2'd2 : 2'd0;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        engine_active[e] <= 1'b0;
+        engine_reserved[e] <= '0;
+      end else begin
+        if (returned_last) begin
+          engine_active[e] <= 1'b0;
+        end else if (pick && pick_engine == 1'(e)) begin
+          engine_active[e] <= 1'b1;
+        end
+        engine_reserved[e] <= engine_reserved[e] + ((engine_request[e] && drain_ready[e]) ? 4'(engine_cost[e]) : 4'd0) - 4'(freed);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (pick && pick_engine == 1'(e)) begin
+        engine_bank[e] <= pick_bank;
+        engine_lines[e] <= lines_needed;
+        engine_requested[e] <= '0;
+        engine_returned[e] <= '0;
+        engine_tid[e] <= bank_tid[pick_bank];
+        engine_user[e] <= {last[pick_bank], error[pick_bank]};
+        engine_tail[e] <= 6'(((bank_length[pick_bank] - 13'd1) & 13'd31) + 13'd1);
+      end else begin
+        if (engine_request[e] && drain_ready[e]) begin
+          engine_requested[e] <= engine_requested[e] + 1'b1;
+        end
+        if (drain_return_valid[e]) begin
+          engine_returned[e] <= engine_returned[e] + 1'b1;
+        end
+      end
+    end
+
+    // beat slots: even lines fill the low half, odd lines the high half
+    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+      logic low_clk;
+      logic high_clk;
+      logic low_write;
+      logic high_write;
+      logic [127:0] low;
+      logic [127:0] high;
+
+      assign low_write = drain_return_valid[e] && !engine_returned[e][0] && slot_write[e] == 2'(s);
+      assign high_write = drain_return_valid[e] && engine_returned[e][0] && slot_write[e] == 2'(s);
+
+      dcmp_clock_gate u_low_gate (
+        .clk(clk),
+        .enable(low_write),
+        .test_mode(test_mode),
+        .gated_clk(low_clk)
+      );
+
+      dcmp_clock_gate u_high_gate (
+        .clk(clk),
+        .enable(high_write),
+        .test_mode(test_mode),
+        .gated_clk(high_clk)
+      );
+
+      always_ff @(posedge low_clk) begin
+        low <= drain_return_data[e];
+      end
+
+      always_ff @(posedge high_clk) begin
+        high <= drain_return_data[e];
+      end
+
+      assign slot_low[e][s] = low;
+      assign slot_high[e][s] = high;
+
+      always_ff @(posedge clk) begin
+        if (low_write) begin
+          slot_last[e][s] <= engine_returned[e] + 9'd2 >= engine_lines[e];
+          slot_count[e][s] <= (engine_returned[e] + 9'd2 >= engine_lines[e]) ? engine_tail[e] : 6'd32;
+          slot_tid[e][s] <= engine_tid[e];
+          slot_user[e][s] <= engine_user[e];
+        end
+      end
+    end
+
+    // a slot is complete after its high half, or after the segment's last line
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        slot_full[e] <= '0;
+        slot_write[e] <= '0;
+        slot_read[e] <= '0;
+      end else begin
+        if (drain_return_valid[e] && (engine_returned[e][0] || returned_last)) begin
+          slot_full[e][slot_write[e]] <= 1'b1;
+          slot_write[e] <= slot_write[e] + 1'b1;
+        end
+        if (output_pick && output_engine == 1'(e)) begin
+          slot_full[e][slot_read[e]] <= 1'b0;
+          slot_read[e] <= slot_read[e] + 1'b1;
+        end
+      end
+    end
+
+    assign head_ready[e] = slot_full[e][slot_read[e]];
+  end
+
+  always_comb begin
+    drain_finish = '0;
+    for (int e = 0; e < 2; e++) begin
+      if (engine_finish[e]) begin
+        drain_finish[engine_bank[e]] = 1'b1;
+      end
+    end
+  end
+
+  // output beat register
+  assign output_free = !sf_tvalid || sf_tready;
+  assign output_engine = (head_ready[0] && head_ready[1]) ? output_turn : head_ready[1];
+  assign output_pick = output_free && head_ready != '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sf_tvalid <= 1'b0;
+      output_turn <= 1'b0;
+      count_segment <= 1'b0;
+      count_flagged <= 1'b0;
+    end else begin
+      if (output_free) begin
+        sf_tvalid <= head_ready != '0;
+      end
+      if (output_pick) begin
+        output_turn <= !output_engine;
+      end
+      count_segment <= sf_tvalid && sf_tready && sf_tlast;
+      count_flagged <= sf_tvalid && sf_tready && sf_tlast && sf_tuser[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_pick) begin
+      sf_tdata <= {slot_high[output_engine][slot_read[output_engine]], slot_low[output_engine][slot_read[output_engine]]};
+      for (int j = 0; j < 32; j++) begin
+        sf_tkeep[j] <= 6'(j) < slot_count[output_engine][slot_read[output_engine]];
+      end
+      sf_tlast <= slot_last[output_engine][slot_read[output_engine]];
+      sf_tid <= slot_tid[output_engine][slot_read[output_engine]];
+      sf_tuser <= slot_user[output_engine][slot_read[output_engine]];
+    end
+  end
+
+  assign idle = busy == '0 && engine_active == '0 && slot_full[0] == '0 && slot_full[1] == '0 && !sf_tvalid;
+
+endmodule

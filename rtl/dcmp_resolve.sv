@@ -1,0 +1,1432 @@
+// Copy resolver: finishes each segment once its predecessor is resolved.
+// A job is the head of one open segment (prefix parse, head fill, head done), one
+// listed entry, or the closing fence read, and jobs of different streams follow
+// each other as their lanes offer work. A copy runs in 16-byte destination chunks
+// through read, spine return, byte alignment and a masked write, and the last 144
+// bytes written are forwarded to chunks whose source is still in flight.
+module dcmp_resolve
+  import dcmp_pkg::*;
+#(
+  parameter int LANES = 8,
+  parameter int BANKS = 2 * LANES,
+  parameter int BANK_WIDTH = $clog2(BANKS),
+  parameter int LANE_WIDTH = (LANES > 1) ? $clog2(LANES) : 1
+) (
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic                        test_mode,
+
+  input  logic                        place_valid,
+  input  logic [BANK_WIDTH-1:0]       place_bank,
+  input  logic [12:0]                 place_head,
+  input  logic [12:0]                 place_length,
+  input  logic [13:0]                 place_prefix,
+  input  logic                        place_first,
+  input  logic                        place_snappy,
+  input  logic                        place_continue,
+  input  logic                        place_error,
+  input  logic                        place_pred_valid,
+  input  logic [BANK_WIDTH-1:0]       place_pred,
+  input  logic                        fault_valid,
+  input  logic [BANK_WIDTH-1:0]       fault_bank,
+
+  input  logic [LANES-1:0]            pfx_valid,
+  input  logic [LANES-1:0]            pfx_bank,
+  input  logic [LANES-1:0][13:0]      pfx_count,
+  input  logic [LANES-1:0][7:0]       pfx_byte0,
+  input  logic [LANES-1:0][7:0]       pfx_byte1,
+  input  logic [LANES-1:0][23:0]      pfx_sum,
+
+  input  logic [LANES-1:0]            done_valid,
+  input  logic [LANES-1:0]            done_bank,
+  input  logic [LANES-1:0]            done_error,
+  input  logic [LANES-1:0][1:0]       done_carry,
+  input  logic [LANES-1:0][23:0]      done_carry_run,
+  input  logic [LANES-1:0][12:0]      done_carry_offset,
+  input  logic [LANES-1:0][3:0]       done_carry_nibble,
+
+  input  logic [LANES-1:0]            entry_valid,
+  input  logic [LANES-1:0]            entry_end,
+  input  logic [LANES-1:0]            entry_seq,
+  input  logic [LANES-1:0]            entry_bank,
+  output logic [LANE_WIDTH-1:0]       entry_select,
+  input  logic [12:0]                 entry_dst,
+  input  logic [12:0]                 entry_offset,
+  input  logic [12:0]                 entry_length,
+  output logic [LANES-1:0]            entry_take,
+  output logic                        entry_take_seq,
+
+  output logic [LANES-1:0]            req_valid,
+  input  logic [LANES-1:0]            req_ready,
+  output logic [LANES-1:0][1:0]       req_kind,
+  output logic [LANES-1:0]            req_bank,
+  output logic [LANES-1:0][7:0]       req_line,
+  output logic [127:0]                req_data,
+  output logic [15:0]                 req_mask,
+
+  output logic [LANE_WIDTH-1:0]       read_lane,
+  input  logic                        read_valid,
+  input  logic [127:0]                read_data,
+
+  output logic                        resolved_valid,
+  output logic [BANK_WIDTH-1:0]       resolved_bank,
+  output logic                        resolved_error,
+  output logic [12:0]                 resolved_literal,
+  output logic [4:0]                  count_bytes,
+  output logic                        count_listed,
+  output logic                        idle
+);
+
+  localparam int OP_DEPTH = 8;
+  localparam int RETURN_DEPTH = 8;
+  localparam int FORWARD_DEPTH = 9;
+  localparam int HISTORY = 7;
+
+  typedef enum logic [2:0] {
+    OP_DATA,
+    OP_PREFETCH,
+    OP_PARSE,
+    OP_FENCE,
+    OP_HEAD_DONE
+  } op_kind_t;
+
+  typedef struct packed {
+    op_kind_t              kind;
+    logic                  read;
+    logic                  a_cached;
+    logic                  crossing;
+    logic [BANK_WIDTH-1:0] a_bank;
+    logic [7:0]            a_line;
+    logic [BANK_WIDTH-1:0] b_bank;
+    logic [7:0]            b_line;
+    logic [BANK_WIDTH-1:0] dst_bank;
+    logic [7:0]            dst_line;
+    logic [15:0]           mask;
+    logic [3:0]            shift;
+    logic                  low_only;
+    logic                  retire;
+    logic                  lo_valid;
+    logic [3:0]            lo_index;
+    logic                  hi_valid;
+    logic [3:0]            hi_index;
+    logic                  parse_last;
+  } op_t;
+
+  typedef struct packed {
+    logic [LANE_WIDTH-1:0] lane;
+    logic [1:0]            kind;
+    logic                  bank;
+    logic [7:0]            line;
+    logic [15:0]           mask;
+    logic [127:0]          data;
+  } write_t;
+
+  typedef struct packed {
+    logic [LANE_WIDTH-1:0] lane;
+    logic                  bank;
+    logic [7:0]            line;
+  } read_t;
+
+  typedef enum logic [3:0] {
+    J_IDLE,
+    J_ENTRY_WAIT,
+    J_ENTRY_LOAD,
+    J_HEAD_LOAD,
+    J_HEAD_PLAN,
+    J_PARSE_ISSUE,
+    J_PARSE_WAIT,
+    J_HEAD_OFFSET,
+    J_HEAD_RANGE,
+    J_COPY,
+    J_HEAD_DONE
+  } job_state_t;
+
+  function automatic logic [LANE_WIDTH-1:0] bank_lane(input logic [BANK_WIDTH-1:0] bank);
+    return LANE_WIDTH'(bank >> 1);
+  endfunction
+
+  // Per-bank records
+
+  logic [BANKS-1:0]      active;
+  logic [BANKS-1:0]      resolved;
+  logic [BANKS-1:0]      pred_resolved;
+  logic [BANKS-1:0]      pfx_seen;
+  logic [BANKS-1:0]      done_seen;
+  logic [BANKS-1:0]      head_started;
+  logic [BANKS-1:0]      head_done;
+  logic [BANKS-1:0]      marker;
+  logic [BANKS-1:0]      fenced;
+  logic [BANKS-1:0]      carry_locked;
+  logic [BANKS-1:0]      error;
+  logic [BANKS-1:0]      succ_valid;
+  logic [BANK_WIDTH-1:0] succ [BANKS];
+
+  logic [12:0]           rec_head [BANKS];
+  logic [12:0]           rec_length [BANKS];
+  logic [13:0]           rec_prefix [BANKS];
+  logic                  rec_first [BANKS];
+  logic                  rec_snappy [BANKS];
+  logic                  rec_continue [BANKS];
+  logic [BANK_WIDTH-1:0] rec_pred [BANKS];
+  logic [13:0]           rec_pfx_count [BANKS];
+  logic [7:0]            rec_pfx_byte0 [BANKS];
+  logic [7:0]            rec_pfx_byte1 [BANKS];
+  logic [23:0]           rec_pfx_sum [BANKS];
+  logic [1:0]            rec_carry [BANKS];
+  logic [23:0]           rec_carry_run [BANKS];
+  logic [12:0]           rec_carry_offset [BANKS];
+  logic [3:0]            rec_carry_nibble [BANKS];
+
+  // resolver-side record updates
+  logic                  carry_write;
+  logic [BANK_WIDTH-1:0] carry_write_bank;
+  logic [1:0]            carry_write_kind;
+  logic [23:0]           carry_write_run;
+  logic [12:0]           carry_write_offset;
+  logic [3:0]            carry_write_nibble;
+  logic                  head_finish;
+  logic                  head_finish_error;
+  logic                  head_begin;
+  logic                  fence_begin;
+  logic                  marker_take;
+  logic                  fence_done;
+  logic [BANK_WIDTH-1:0] fence_done_bank;
+
+  // Job state
+
+  job_state_t            job_state;
+  logic [BANK_WIDTH-1:0] job_bank;
+  logic [BANK_WIDTH-1:0] job_pred;
+  logic                  job_head;
+  logic [LANE_WIDTH-1:0] job_lane;
+
+  logic                  head_first;
+  logic                  head_continue;
+  logic                  head_snappy;
+  logic [12:0]           head_length_desc;
+  logic [12:0]           head_h;
+  logic [13:0]           head_prefix;
+  logic [1:0]            head_kind;
+  logic [23:0]           head_run;
+  logic [12:0]           head_offset_carried;
+  logic [3:0]            head_nibble;
+  logic [13:0]           head_pcount;
+  logic [7:0]            head_pbyte0;
+  logic [7:0]            head_pbyte1;
+  logic [23:0]           head_psum;
+
+  logic [7:0]            parse_line;
+  logic [7:0]            parse_last_line;
+  logic [12:0]           parse_bank_end;
+  logic [7:0]            parse_lo;
+  logic [7:0]            parse_hi;
+  logic [23:0]           parse_sum;
+  logic                  parse_complete;
+
+  logic [12:0]           match_offset;
+  logic [24:0]           match_length;
+  logic                  match_error;
+  logic                  head_error;
+
+  // copy generator
+  logic [12:0]           copy_pos;
+  logic [12:0]           copy_end;
+  logic [12:0]           copy_eff;
+  logic [12:0]           copy_start;
+  logic                  copy_retire;
+  logic [12:0]           history [HISTORY];
+  logic [2:0]            history_count;
+  logic                  mirror_valid;
+  logic [BANK_WIDTH-1:0] mirror_bank;
+  logic [7:0]            mirror_line;
+
+  // offers
+  logic [LANES-1:0]      offer_valid;
+  logic [LANES-1:0]      offer_end;
+  logic [LANES-1:0]      offer_seq;
+  logic [LANES-1:0]      offer_bank;
+  logic [LANES-1:0]      taken_any;
+  logic [LANES-1:0]      taken_seq;
+  logic [12:0]           field_dst;
+  logic [12:0]           field_offset;
+  logic [12:0]           field_length;
+  logic                  field_end;
+  logic                  field_seq;
+  logic                  field_bank;
+
+  // Pipeline state
+
+  op_t                   op_slot [OP_DEPTH];
+  logic [2:0]            op_write_pointer;
+  logic [2:0]            op_read_pointer;
+  logic [3:0]            op_fill;
+  logic [3:0]            in_flight;
+  op_t                   issue_op;
+  logic                  issue_valid;
+  read_t                 issue_read;
+  logic                  op_head_valid;
+  op_t                   op_head;
+
+  logic [127:0]          return_slot [RETURN_DEPTH];
+  logic [2:0]            return_write_pointer;
+  logic [2:0]            return_read_pointer;
+  logic [3:0]            return_fill;
+  logic [3:0]            reads_pending;
+  logic [3:0]            read_credit_used;
+  logic                  return_valid;
+  logic [127:0]          return_data;
+  logic                  return_available;
+  logic [127:0]          return_line;
+  logic                  return_consume;
+
+  logic                  forward_valid [FORWARD_DEPTH];
+  logic [BANK_WIDTH-1:0] forward_bank [FORWARD_DEPTH];
+  logic [7:0]            forward_line [FORWARD_DEPTH];
+  logic [15:0]           forward_mask [FORWARD_DEPTH];
+  logic [127:0]          forward_data [FORWARD_DEPTH];
+  logic [127:0]          cache_data;
+
+  write_t                write_main;
+  write_t                write_spare;
+  logic                  write_main_valid;
+  logic                  write_spare_valid;
+  logic                  write_accept;
+  logic                  write_load;
+  write_t                write_candidate;
+  logic                  write_next_valid;
+  logic [LANE_WIDTH-1:0] write_next_lane;
+  write_t                write_new;
+  logic                  write_push;
+
+  read_t                 read_main;
+  read_t                 read_spare;
+  logic                  read_main_valid;
+  logic                  read_spare_valid;
+  logic                  read_accept;
+  read_t                 read_candidate;
+  logic                  read_candidate_valid;
+  logic                  read_blocked;
+  logic                  read_push;
+
+  logic                  align;
+  logic                  align_write;
+  logic [127:0]          a_line;
+  logic [127:0]          b_line;
+  logic [127:0]          aligned;
+  logic                  op_done_no_write;
+
+  // Lane reports and offers, registered at the end of their spine leg
+
+  logic [LANES-1:0]       pfx_valid_q;
+  logic [LANES-1:0]       pfx_bank_q;
+  logic [LANES-1:0][13:0] pfx_count_q;
+  logic [LANES-1:0][7:0]  pfx_byte0_q;
+  logic [LANES-1:0][7:0]  pfx_byte1_q;
+  logic [LANES-1:0][23:0] pfx_sum_q;
+  logic [LANES-1:0]       done_valid_q;
+  logic [LANES-1:0]       done_bank_q;
+  logic [LANES-1:0]       done_error_q;
+  logic [LANES-1:0][1:0]  done_carry_q;
+  logic [LANES-1:0][23:0] done_run_q;
+  logic [LANES-1:0][12:0] done_offset_q;
+  logic [LANES-1:0][3:0]  done_nibble_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pfx_valid_q <= '0;
+      done_valid_q <= '0;
+      offer_valid <= '0;
+      return_valid <= 1'b0;
+    end else begin
+      pfx_valid_q <= pfx_valid;
+      done_valid_q <= done_valid;
+      offer_valid <= entry_valid;
+      return_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pfx_bank_q <= pfx_bank;
+    pfx_count_q <= pfx_count;
+    pfx_byte0_q <= pfx_byte0;
+    pfx_byte1_q <= pfx_byte1;
+    pfx_sum_q <= pfx_sum;
+    done_bank_q <= done_bank;
+    done_error_q <= done_error;
+    done_carry_q <= done_carry;
+    done_run_q <= done_carry_run;
+    done_offset_q <= done_carry_offset;
+    done_nibble_q <= done_carry_nibble;
+    offer_end <= entry_end;
+    offer_seq <= entry_seq;
+    offer_bank <= entry_bank;
+    return_data <= read_data;
+  end
+
+  // Record control flags
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active <= '0;
+      resolved <= '0;
+      pred_resolved <= '0;
+      pfx_seen <= '0;
+      done_seen <= '0;
+      head_started <= '0;
+      head_done <= '0;
+      marker <= '0;
+      fenced <= '0;
+      carry_locked <= '0;
+      error <= '0;
+      succ_valid <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        logic [LANE_WIDTH-1:0] lane;
+        lane = LANE_WIDTH'(b >> 1);
+        if (pfx_valid_q[lane] && pfx_bank_q[lane] == b[0]) begin
+          pfx_seen[b] <= 1'b1;
+        end
+        if (done_valid_q[lane] && done_bank_q[lane] == b[0]) begin
+          done_seen[b] <= 1'b1;
+          if (done_error_q[lane]) begin
+            error[b] <= 1'b1;
+          end
+        end
+      end
+
+      if (fault_valid) begin
+        error[fault_bank] <= 1'b1;
+      end
+
+      if (head_begin) begin
+        head_started[job_bank] <= 1'b1;
+      end
+      if (head_finish) begin
+        head_done[job_bank] <= 1'b1;
+        if (head_finish_error) begin
+          error[job_bank] <= 1'b1;
+        end
+      end
+      if (carry_write) begin
+        carry_locked[carry_write_bank] <= 1'b1;
+      end
+      if (marker_take) begin
+        marker[job_bank] <= 1'b1;
+      end
+      if (fence_begin) begin
+        fenced[pick_fence_bank] <= 1'b1;
+      end
+
+      if (fence_done) begin
+        resolved[fence_done_bank] <= 1'b1;
+        active[fence_done_bank] <= 1'b0;
+        if (succ_valid[fence_done_bank]) begin
+          pred_resolved[succ[fence_done_bank]] <= 1'b1;
+        end
+      end
+
+      // a placement restarts the bank's record; in continuation the bank is
+      // its own predecessor and keeps its carried state until the head job
+      if (place_valid) begin
+        if (place_pred_valid) begin
+          succ_valid[place_pred] <= 1'b1;
+        end
+        active[place_bank] <= 1'b1;
+        resolved[place_bank] <= 1'b0;
+        pred_resolved[place_bank] <= !place_pred_valid || resolved[place_pred] || (fence_done && fence_done_bank == place_pred);
+        pfx_seen[place_bank] <= 1'b0;
+        done_seen[place_bank] <= 1'b0;
+        head_started[place_bank] <= 1'b0;
+        head_done[place_bank] <= 1'b0;
+        marker[place_bank] <= 1'b0;
+        fenced[place_bank] <= 1'b0;
+        carry_locked[place_bank] <= 1'b0;
+        error[place_bank] <= place_error;
+        succ_valid[place_bank] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (place_valid && place_pred_valid) begin
+      succ[place_pred] <= place_bank;
+    end
+  end
+
+  // Record data, each group behind its own clock gate
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_record
+    localparam int LANE = b / 2;
+    logic                  descriptor_clk;
+    logic                  prefix_clk;
+    logic                  carry_clk;
+    logic                  place_here;
+    logic                  prefix_here;
+    logic                  done_here;
+    logic                  resolver_here;
+
+    logic [12:0]           head;
+    logic [12:0]           length;
+    logic [13:0]           prefix;
+    logic                  first;
+    logic                  snappy;
+    logic                  continuation;
+    logic [BANK_WIDTH-1:0] pred;
+    logic [13:0]           pfx_count_r;
+    logic [7:0]            pfx_byte0_r;
+    logic [7:0]            pfx_byte1_r;
+    logic [23:0]           pfx_sum_r;
+    logic [1:0]            carry;
+    logic [23:0]           carry_run;
+    logic [12:0]           carry_offset;
+    logic [3:0]            carry_nibble;
+
+    assign place_here = place_valid && place_bank == BANK_WIDTH'(b);
+    assign prefix_here = pfx_valid_q[LANE] && pfx_bank_q[LANE] == 1'(b % 2);
+    assign done_here = done_valid_q[LANE] && done_bank_q[LANE] == 1'(b % 2) && !carry_locked[b];
+    assign resolver_here = carry_write && carry_write_bank == BANK_WIDTH'(b);
+
+    dcmp_clock_gate u_descriptor_gate (
+      .clk(clk),
+      .enable(place_here),
+      .test_mode(test_mode),
+      .gated_clk(descriptor_clk)
+    );
+
+    dcmp_clock_gate u_prefix_gate (
+      .clk(clk),
+      .enable(prefix_here),
+      .test_mode(test_mode),
+      .gated_clk(prefix_clk)
+    );
+
+    dcmp_clock_gate u_carry_gate (
+      .clk(clk),
+      .enable(done_here || resolver_here),
+      .test_mode(test_mode),
+      .gated_clk(carry_clk)
+    );
+
+    always_ff @(posedge descriptor_clk) begin
+      head <= place_head;
+      length <= place_length;
+      prefix <= place_prefix;
+      first <= place_first;
+      snappy <= place_snappy;
+      continuation <= place_continue;
+      pred <= place_pred;
+    end
+
+    always_ff @(posedge prefix_clk) begin
+      pfx_count_r <= pfx_count_q[LANE];
+      pfx_byte0_r <= pfx_byte0_q[LANE];
+      pfx_byte1_r <= pfx_byte1_q[LANE];
+      pfx_sum_r <= pfx_sum_q[LANE];
+    end
+
+    // the resolver's own carried state of a covered segment wins
+    always_ff @(posedge carry_clk) begin
+      if (resolver_here) begin
+        carry <= carry_write_kind;
+        carry_run <= carry_write_run;
+        carry_offset <= carry_write_offset;
+        carry_nibble <= carry_write_nibble;
+      end else begin
+        carry <= done_carry_q[LANE];
+        carry_run <= done_run_q[LANE];
+        carry_offset <= done_offset_q[LANE];
+        carry_nibble <= done_nibble_q[LANE];
+      end
+    end
+
+    assign rec_head[b] = head;
+    assign rec_length[b] = length;
+    assign rec_prefix[b] = prefix;
+    assign rec_first[b] = first;
+    assign rec_snappy[b] = snappy;
+    assign rec_continue[b] = continuation;
+    assign rec_pred[b] = pred;
+    assign rec_pfx_count[b] = pfx_count_r;
+    assign rec_pfx_byte0[b] = pfx_byte0_r;
+    assign rec_pfx_byte1[b] = pfx_byte1_r;
+    assign rec_pfx_sum[b] = pfx_sum_r;
+    assign rec_carry[b] = carry;
+    assign rec_carry_run[b] = carry_run;
+    assign rec_carry_offset[b] = carry_offset;
+    assign rec_carry_nibble[b] = carry_nibble;
+  end
+
+  // Job choice
+
+  logic [BANKS-1:0]      head_ready;
+  logic [BANKS-1:0]      fence_ready;
+  logic [LANES-1:0]      offer_usable;
+  logic                  pick_head;
+  logic [BANK_WIDTH-1:0] pick_head_bank;
+  logic                  pick_fence;
+  logic [BANK_WIDTH-1:0] pick_fence_bank;
+  logic                  pick_entry;
+  logic [LANE_WIDTH-1:0] pick_entry_lane;
+  logic [BANK_WIDTH-1:0] rotate;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      head_ready[b] = active[b] && pred_resolved[b] && pfx_seen[b] && !head_started[b];
+      fence_ready[b] = active[b] && marker[b] && done_seen[b] && !fenced[b];
+    end
+    for (int l = 0; l < LANES; l++) begin
+      logic [BANK_WIDTH-1:0] bank;
+      bank = BANK_WIDTH'({l[LANE_WIDTH-1:0], offer_bank[l]});
+      offer_usable[l] = offer_valid[l] && !(taken_any[l] && offer_seq[l] == taken_seq[l]) && active[bank] && head_done[bank] && !marker[bank];
+    end
+  end
+
+  always_comb begin
+    pick_head = 1'b0;
+    pick_head_bank = '0;
+    pick_fence = 1'b0;
+    pick_fence_bank = '0;
+    for (int i = 0; i < BANKS; i++) begin
+      logic [BANK_WIDTH-1:0] b;
+      b = BANK_WIDTH'((int'(rotate) + i) % BANKS);
+      if (!pick_head && head_ready[b]) begin
+        pick_head = 1'b1;
+        pick_head_bank = b;
+      end
+      if (!pick_fence && fence_ready[b]) begin
+        pick_fence = 1'b1;
+        pick_fence_bank = b;
+      end
+    end
+    pick_entry = 1'b0;
+    pick_entry_lane = '0;
+    for (int i = 0; i < LANES; i++) begin
+      logic [LANE_WIDTH-1:0] l;
+      l = LANE_WIDTH'((int'(rotate[BANK_WIDTH-1:1]) + i) % LANES);
+      if (!pick_entry && offer_usable[l]) begin
+        pick_entry = 1'b1;
+        pick_entry_lane = l;
+      end
+    end
+  end
+
+  // Copy chunk arithmetic
+
+  logic [4:0]            chunk_room;
+  logic [12:0]           chunk_remaining;
+  logic [4:0]            chunk_length;
+  logic [13:0]           chunk_source;
+  logic [9:0]            chunk_a_line;
+  logic [7:0]            chunk_b_line;
+  logic                  chunk_cross;
+  logic                  chunk_skip;
+  logic                  chunk_a_cached;
+  logic [15:0]           chunk_mask;
+  logic [12:0]           window_start;
+  logic [BANK_WIDTH-1:0] chunk_a_bank;
+  logic [BANK_WIDTH-1:0] chunk_b_bank;
+  logic                  chunk_last;
+
+  assign chunk_room = 5'd16 - 5'(copy_pos[3:0]);
+  assign chunk_remaining = copy_end - copy_pos;
+
+  always_comb begin
+    chunk_length = chunk_room;
+    if (chunk_remaining < 13'(chunk_length)) begin
+      chunk_length = chunk_remaining[4:0];
+    end
+    if (copy_eff < 13'(chunk_length)) begin
+      chunk_length = copy_eff[4:0];
+    end
+  end
+
+  assign chunk_source = {1'b0, copy_pos} - {1'b0, copy_eff};
+  assign chunk_a_line = chunk_source[13:4];
+  assign chunk_b_line = chunk_a_line[7:0] + 8'd1;
+  assign chunk_cross = 6'(chunk_source[3:0]) + 6'(chunk_length) > 6'd16;
+  assign chunk_a_bank = chunk_a_line[9] ? job_pred : job_bank;
+  assign chunk_b_bank = chunk_a_line[9] && chunk_a_line != 10'h3ff ? job_pred : job_bank;
+  assign window_start = (history_count == 3'(HISTORY)) ? history[HISTORY-1] : copy_start;
+  assign chunk_skip = !chunk_source[13] && chunk_source[12:0] >= window_start;
+  assign chunk_a_cached = mirror_valid && mirror_bank == chunk_a_bank && mirror_line == chunk_a_line[7:0];
+  assign chunk_last = 13'(chunk_length) == chunk_remaining;
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      chunk_mask[j] = j >= int'(copy_pos[3:0]) && j < int'(copy_pos[3:0]) + int'(chunk_length);
+    end
+  end
+
+  // Issue: one op a cycle from the current job
+
+  logic        op_room;
+  logic        read_room;
+  logic        copy_step;
+  logic        copy_empty_retire;
+  logic [15:0] parse_sum_mask;
+  logic [12:0] parse_base;
+
+  assign op_room = in_flight < 4'(OP_DEPTH);
+  assign read_room = !read_spare_valid && read_credit_used < 4'(RETURN_DEPTH);
+
+  function automatic logic read_allowed(input logic [LANE_WIDTH-1:0] lane);
+    return reads_pending == '0 || read_lane == lane;
+  endfunction
+
+  assign parse_base = {1'b0, parse_line, 4'd0};
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      parse_sum_mask[j] = 13'(parse_base + 13'(j)) >= 13'(head_run[12:0] + 13'd2) && 13'(parse_base + 13'(j)) < parse_bank_end;
+    end
+  end
+
+  always_comb begin
+    issue_valid = 1'b0;
+    issue_op = '0;
+    issue_read = '0;
+    copy_step = 1'b0;
+    copy_empty_retire = 1'b0;
+    issue_op.dst_bank = job_bank;
+    issue_op.a_bank = job_bank;
+    issue_op.b_bank = job_bank;
+    case (job_state)
+      J_IDLE: begin
+        if (pick_fence && in_flight == '0 && read_room && read_allowed(bank_lane(pick_fence_bank))) begin
+          issue_valid = 1'b1;
+          issue_op.kind = OP_FENCE;
+          issue_op.read = 1'b1;
+          issue_op.dst_bank = pick_fence_bank;
+          issue_op.a_bank = pick_fence_bank;
+          issue_read.lane = bank_lane(pick_fence_bank);
+          issue_read.bank = pick_fence_bank[0];
+          issue_read.line = '0;
+        end
+      end
+      J_PARSE_ISSUE: begin
+        if (op_room && read_room && read_allowed(bank_lane(job_bank))) begin
+          issue_valid = 1'b1;
+          issue_op.kind = OP_PARSE;
+          issue_op.read = 1'b1;
+          issue_op.a_line = parse_line;
+          issue_op.mask = parse_sum_mask;
+          issue_op.lo_valid = head_run[12:4] == {1'b0, parse_line};
+          issue_op.lo_index = head_run[3:0];
+          issue_op.hi_valid = 13'(head_run[12:0] + 13'd1) < parse_bank_end && 9'((head_run[12:0] + 13'd1) >> 4) == {1'b0, parse_line};
+          issue_op.hi_index = 4'(head_run[3:0] + 4'd1);
+          issue_op.parse_last = parse_line == parse_last_line;
+          issue_read.lane = bank_lane(job_bank);
+          issue_read.bank = job_bank[0];
+          issue_read.line = parse_line;
+        end
+      end
+      J_COPY: begin
+        if (copy_pos == copy_end) begin
+          // an entry clipped to nothing still has to be retired
+          if (copy_retire && op_room) begin
+            issue_valid = 1'b1;
+            issue_op.kind = OP_DATA;
+            issue_op.a_cached = 1'b1;
+            issue_op.dst_line = copy_pos[11:4];
+            issue_op.retire = 1'b1;
+            copy_empty_retire = 1'b1;
+          end
+        end else if (op_room) begin
+          issue_op.a_bank = chunk_a_bank;
+          issue_op.a_line = chunk_a_line[7:0];
+          issue_op.b_bank = chunk_b_bank;
+          issue_op.b_line = chunk_b_line;
+          issue_op.dst_line = copy_pos[11:4];
+          issue_op.mask = chunk_mask;
+          issue_op.shift = chunk_source[3:0] - copy_pos[3:0];
+          issue_op.low_only = chunk_source[3:0] < copy_pos[3:0];
+          issue_op.crossing = chunk_cross;
+          issue_op.retire = copy_retire && chunk_last;
+          if (chunk_skip) begin
+            issue_valid = 1'b1;
+            issue_op.kind = OP_DATA;
+            issue_op.a_cached = 1'b1;
+            copy_step = 1'b1;
+          end else if (chunk_cross && !chunk_a_cached) begin
+            if (read_room && read_allowed(bank_lane(chunk_a_bank))) begin
+              issue_valid = 1'b1;
+              issue_op.kind = OP_PREFETCH;
+              issue_op.read = 1'b1;
+              issue_op.crossing = 1'b0;
+              issue_read.lane = bank_lane(chunk_a_bank);
+              issue_read.bank = chunk_a_bank[0];
+              issue_read.line = chunk_a_line[7:0];
+            end
+          end else if (chunk_cross) begin
+            if (read_room && read_allowed(bank_lane(chunk_b_bank))) begin
+              issue_valid = 1'b1;
+              issue_op.kind = OP_DATA;
+              issue_op.read = 1'b1;
+              issue_op.a_cached = 1'b1;
+              issue_read.lane = bank_lane(chunk_b_bank);
+              issue_read.bank = chunk_b_bank[0];
+              issue_read.line = chunk_b_line;
+              copy_step = 1'b1;
+            end
+          end else if (chunk_a_cached) begin
+            issue_valid = 1'b1;
+            issue_op.kind = OP_DATA;
+            issue_op.a_cached = 1'b1;
+            copy_step = 1'b1;
+          end else begin
+            if (read_room && read_allowed(bank_lane(chunk_a_bank))) begin
+              issue_valid = 1'b1;
+              issue_op.kind = OP_DATA;
+              issue_op.read = 1'b1;
+              issue_read.lane = bank_lane(chunk_a_bank);
+              issue_read.bank = chunk_a_bank[0];
+              issue_read.line = chunk_a_line[7:0];
+              copy_step = 1'b1;
+            end
+          end
+        end
+      end
+      J_HEAD_DONE: begin
+        if (op_room) begin
+          issue_valid = 1'b1;
+          issue_op.kind = OP_HEAD_DONE;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign read_push = issue_valid && issue_op.read;
+
+  // Head arithmetic
+
+  logic [23:0] extension;
+  logic [7:0]  offset_low;
+  logic [7:0]  offset_high;
+  logic        parse_fault;
+  logic [24:0] literal_end;
+  logic [12:0] fill_start;
+  logic [12:0] fill_end;
+  logic [12:0] fill_offset;
+  logic [12:0] expect_head;
+  logic        covered;
+  logic [1:0]  carry_out_kind;
+  logic [23:0] carry_out_run;
+  logic [12:0] carry_out_offset;
+  logic        range_fault;
+  logic [12:0] bank_end;
+  logic        parse_needed;
+
+  assign bank_end = (head_prefix > 14'd4096) ? 13'd4096 : head_prefix[12:0];
+  assign parse_needed = !head_first && head_kind == CARRY_LITERAL && !head_snappy && head_run < 24'(head_length_desc) && !head_continue && head_run[12:0] < bank_end;
+
+  always_comb begin
+    if (head_continue) begin
+      offset_low = head_pbyte0;
+      offset_high = head_pbyte1;
+      extension = head_psum;
+      parse_fault = head_pcount < 14'd2;
+    end else begin
+      offset_low = parse_lo;
+      offset_high = (head_run[12:0] == 13'd4095) ? head_pbyte0 : parse_hi;
+      extension = parse_sum + head_psum;
+      if (head_run[12:0] <= 13'd4094 && head_pcount >= 14'd1) begin
+        extension = extension + 24'(head_pbyte0);
+      end
+      if (head_pcount >= 14'd2) begin
+        extension = extension + 24'(head_pbyte1);
+      end
+      parse_fault = {1'b0, head_prefix} < 15'(head_run[12:0]) + 15'd2;
+    end
+  end
+
+  // carried token against the segment
+  always_comb begin
+    fill_start = '0;
+    fill_end = '0;
+    fill_offset = match_offset;
+    expect_head = '0;
+    carry_out_kind = CARRY_NONE;
+    carry_out_run = '0;
+    carry_out_offset = '0;
+    range_fault = 1'b0;
+    literal_end = 25'(head_run) + match_length;
+    if (head_first || head_kind == CARRY_NONE) begin
+      expect_head = '0;
+    end else if (head_kind == CARRY_MATCH) begin
+      fill_offset = head_offset_carried;
+      fill_end = (head_run > 24'(head_length_desc)) ? head_length_desc : head_run[12:0];
+      expect_head = fill_end;
+      if (head_run > 24'(head_length_desc)) begin
+        carry_out_kind = CARRY_MATCH;
+        carry_out_run = head_run - 24'(head_length_desc);
+        carry_out_offset = head_offset_carried;
+      end
+      range_fault = head_offset_carried == '0 || head_offset_carried > 13'd4096;
+    end else if (head_snappy || head_run >= 24'(head_length_desc)) begin
+      expect_head = (head_run > 24'(head_length_desc)) ? head_length_desc : head_run[12:0];
+      if (head_run > 24'(head_length_desc) || (!head_snappy && head_run == 24'(head_length_desc))) begin
+        carry_out_kind = CARRY_LITERAL;
+        carry_out_run = head_run - 24'(head_length_desc);
+        carry_out_offset = '0;
+      end
+    end else begin
+      fill_start = head_run[12:0];
+      fill_end = (literal_end > 25'(head_length_desc)) ? head_length_desc : literal_end[12:0];
+      expect_head = fill_end;
+      if (literal_end > 25'(head_length_desc)) begin
+        carry_out_kind = CARRY_MATCH;
+        carry_out_run = 24'(literal_end - 25'(head_length_desc));
+        carry_out_offset = match_offset;
+      end
+      range_fault = match_error;
+    end
+    covered = expect_head == head_length_desc;
+    if (range_fault) begin
+      fill_end = fill_start;
+    end
+  end
+
+  // Job sequencing
+
+  assign head_begin = job_state == J_HEAD_LOAD;
+  assign marker_take = job_state == J_ENTRY_LOAD && field_end;
+  assign fence_begin = job_state == J_IDLE && issue_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      job_state <= J_IDLE;
+      taken_any <= '0;
+      entry_take <= '0;
+      count_listed <= 1'b0;
+      head_finish <= 1'b0;
+      carry_write <= 1'b0;
+      mirror_valid <= 1'b0;
+      rotate <= '0;
+    end else begin
+      entry_take <= '0;
+      count_listed <= 1'b0;
+      head_finish <= 1'b0;
+      carry_write <= 1'b0;
+      case (job_state)
+        J_IDLE: begin
+          mirror_valid <= 1'b0;
+          if (issue_valid) begin
+            rotate <= rotate + 1'b1;
+          end else if (pick_entry) begin
+            job_state <= J_ENTRY_WAIT;
+            job_lane <= pick_entry_lane;
+          end else if (pick_head) begin
+            job_state <= J_HEAD_LOAD;
+            job_bank <= pick_head_bank;
+            rotate <= pick_head_bank + 1'b1;
+          end
+        end
+        J_ENTRY_WAIT: begin
+          job_state <= J_ENTRY_LOAD;
+        end
+        J_ENTRY_LOAD: begin
+          entry_take[job_lane] <= 1'b1;
+          taken_any[job_lane] <= 1'b1;
+          taken_seq[job_lane] <= field_seq;
+          if (field_end) begin
+            job_state <= J_IDLE;
+            rotate <= rotate + BANK_WIDTH'(2);
+          end else begin
+            job_state <= J_COPY;
+            count_listed <= 1'b1;
+          end
+        end
+        J_HEAD_LOAD: begin
+          job_state <= J_HEAD_PLAN;
+        end
+        J_HEAD_PLAN: begin
+          if (parse_needed) begin
+            job_state <= J_PARSE_ISSUE;
+          end else begin
+            job_state <= J_HEAD_OFFSET;
+          end
+        end
+        J_PARSE_ISSUE: begin
+          if (issue_valid && issue_op.parse_last) begin
+            job_state <= J_PARSE_WAIT;
+          end
+        end
+        J_PARSE_WAIT: begin
+          if (parse_complete) begin
+            job_state <= J_HEAD_OFFSET;
+          end
+        end
+        J_HEAD_OFFSET: begin
+          job_state <= J_HEAD_RANGE;
+        end
+        J_HEAD_RANGE: begin
+          job_state <= (fill_end > fill_start) ? J_COPY : J_HEAD_DONE;
+        end
+        J_COPY: begin
+          if (copy_empty_retire || (copy_step && chunk_last)) begin
+            job_state <= job_head ? J_HEAD_DONE : J_IDLE;
+            rotate <= rotate + BANK_WIDTH'(2);
+          end
+        end
+        J_HEAD_DONE: begin
+          if (issue_valid) begin
+            job_state <= J_IDLE;
+            head_finish <= 1'b1;
+            carry_write <= covered;
+            rotate <= job_bank + 1'b1;
+          end
+        end
+        default: begin
+          job_state <= J_IDLE;
+        end
+      endcase
+
+      // The cached line serves only the op right after its read, so that
+      // every write since the read is still in the forward buffer.
+      if (job_state != J_COPY) begin
+        mirror_valid <= 1'b0;
+      end else if (issue_valid) begin
+        mirror_valid <= issue_op.read;
+      end
+    end
+  end
+
+  assign entry_take_seq = taken_seq[job_lane];
+
+  always_ff @(posedge clk) begin
+    if (issue_valid && issue_op.read) begin
+      mirror_bank <= (issue_op.kind == OP_PREFETCH || !issue_op.crossing) ? issue_op.a_bank : issue_op.b_bank;
+      mirror_line <= (issue_op.kind == OP_PREFETCH || !issue_op.crossing) ? issue_op.a_line : issue_op.b_line;
+    end
+  end
+
+  // job registers
+  always_ff @(posedge clk) begin
+    case (job_state)
+      J_IDLE: begin
+        if (pick_entry) begin
+          entry_select <= pick_entry_lane;
+        end
+      end
+      J_ENTRY_WAIT: begin
+        field_dst <= entry_dst;
+        field_offset <= entry_offset;
+        field_length <= entry_length;
+        field_end <= offer_end[job_lane];
+        field_seq <= offer_seq[job_lane];
+        field_bank <= offer_bank[job_lane];
+      end
+      J_ENTRY_LOAD: begin
+        job_bank <= BANK_WIDTH'({job_lane, field_bank});
+        job_pred <= rec_pred[BANK_WIDTH'({job_lane, field_bank})];
+        job_head <= 1'b0;
+        copy_pos <= field_dst;
+        copy_start <= field_dst;
+        copy_end <= (14'(field_dst) + 14'(field_length) > 14'd4096) ? 13'd4096 : field_dst + field_length;
+        copy_eff <= (field_offset == '0 || field_offset > 13'd4096) ? 13'd4096 : field_offset;
+        copy_retire <= 1'b1;
+        history_count <= '0;
+      end
+      J_HEAD_LOAD: begin
+        job_pred <= rec_pred[job_bank];
+        job_head <= 1'b1;
+        head_first <= rec_first[job_bank];
+        head_continue <= rec_continue[job_bank];
+        head_snappy <= rec_snappy[job_bank];
+        head_length_desc <= rec_length[job_bank];
+        head_h <= rec_head[job_bank];
+        head_prefix <= rec_prefix[job_bank];
+        head_pcount <= rec_pfx_count[job_bank];
+        head_pbyte0 <= rec_pfx_byte0[job_bank];
+        head_pbyte1 <= rec_pfx_byte1[job_bank];
+        head_psum <= rec_pfx_sum[job_bank];
+        head_kind <= rec_carry[rec_pred[job_bank]];
+        head_run <= rec_carry_run[rec_pred[job_bank]];
+        head_offset_carried <= rec_carry_offset[rec_pred[job_bank]];
+        head_nibble <= rec_carry_nibble[rec_pred[job_bank]];
+      end
+      J_HEAD_PLAN: begin
+        parse_bank_end <= bank_end;
+        parse_line <= head_run[11:4];
+        parse_last_line <= 8'((bank_end - 13'd1) >> 4);
+      end
+      J_PARSE_ISSUE: begin
+        if (issue_valid) begin
+          parse_line <= parse_line + 1'b1;
+        end
+      end
+      J_HEAD_OFFSET: begin
+        match_offset <= 13'({offset_high, offset_low});
+        match_length <= 25'd4 + 25'(head_nibble) + ((head_nibble == 4'd15) ? 25'(extension) : 25'd0);
+        match_error <= parse_fault || {offset_high, offset_low} == 16'd0 || {offset_high, offset_low} > 16'd4096;
+      end
+      J_HEAD_RANGE: begin
+        copy_pos <= fill_start;
+        copy_start <= fill_start;
+        copy_end <= fill_end;
+        copy_eff <= fill_offset;
+        copy_retire <= 1'b0;
+        history_count <= '0;
+        head_error <= range_fault || (head_first ? head_h != '0 : expect_head != head_h);
+        carry_write_kind <= carry_out_kind;
+        carry_write_run <= carry_out_run;
+        carry_write_offset <= carry_out_offset;
+        carry_write_nibble <= head_nibble;
+      end
+      J_COPY: begin
+        if (copy_step) begin
+          copy_pos <= copy_pos + 13'(chunk_length);
+          if (copy_eff < 13'd16 && 13'(chunk_length) == copy_eff) begin
+            copy_eff <= {copy_eff[11:0], 1'b0};
+          end
+          for (int i = HISTORY - 1; i > 0; i--) begin
+            history[i] <= history[i-1];
+          end
+          history[0] <= copy_pos;
+          if (history_count != 3'(HISTORY)) begin
+            history_count <= history_count + 1'b1;
+          end
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign carry_write_bank = job_bank;
+  assign head_finish_error = head_error;
+
+  // Op queue between issue and alignment
+
+  assign op_head_valid = op_fill != '0;
+  assign op_head = op_slot[op_read_pointer];
+
+  always_ff @(posedge clk) begin
+    if (issue_valid) begin
+      op_slot[op_write_pointer] <= issue_op;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      op_write_pointer <= '0;
+      op_read_pointer <= '0;
+      op_fill <= '0;
+      in_flight <= '0;
+    end else begin
+      if (issue_valid) begin
+        op_write_pointer <= op_write_pointer + 1'b1;
+      end
+      if (align) begin
+        op_read_pointer <= op_read_pointer + 1'b1;
+      end
+      op_fill <= op_fill + 4'(issue_valid) - 4'(align);
+      in_flight <= in_flight + 4'(issue_valid) - 4'(op_done_no_write) - 4'(write_accept);
+    end
+  end
+
+  // Read requests, one lane at a time so that returns never collide
+
+  assign read_candidate_valid = read_spare_valid || read_push;
+  assign read_candidate = read_spare_valid ? read_spare : issue_read;
+  assign read_accept = read_main_valid && req_ready[read_main.lane];
+  assign read_blocked = write_next_valid && write_next_lane == read_candidate.lane;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_main_valid <= 1'b0;
+      read_spare_valid <= 1'b0;
+    end else begin
+      if (!read_main_valid || read_accept) begin
+        read_main_valid <= read_candidate_valid && !read_blocked;
+        read_spare_valid <= read_candidate_valid && read_blocked;
+      end else if (read_push) begin
+        read_spare_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!read_main_valid || read_accept) begin
+      if (read_candidate_valid && !read_blocked) begin
+        read_main <= read_candidate;
+      end
+    end
+    if (read_push && !((!read_main_valid || read_accept) && !read_spare_valid && !read_blocked)) begin
+      read_spare <= issue_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_lane <= '0;
+      reads_pending <= '0;
+      read_credit_used <= '0;
+    end else begin
+      if (read_push) begin
+        read_lane <= issue_read.lane;
+      end
+      reads_pending <= reads_pending + 4'(read_push) - 4'(return_valid);
+      read_credit_used <= read_credit_used + 4'(read_push) - 4'(return_consume);
+    end
+  end
+
+  // Returned lines, taken straight from the spine when nothing waits
+
+  assign return_available = return_fill != '0 || return_valid;
+  assign return_line = (return_fill != '0) ? return_slot[return_read_pointer] : return_data;
+
+  always_ff @(posedge clk) begin
+    if (return_valid && !(return_fill == '0 && return_consume)) begin
+      return_slot[return_write_pointer] <= return_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      return_write_pointer <= '0;
+      return_read_pointer <= '0;
+      return_fill <= '0;
+    end else begin
+      if (return_valid && !(return_fill == '0 && return_consume)) begin
+        return_write_pointer <= return_write_pointer + 1'b1;
+      end
+      if (return_fill != '0 && return_consume) begin
+        return_read_pointer <= return_read_pointer + 1'b1;
+      end
+      return_fill <= return_fill + 4'(return_valid && !(return_fill == '0 && return_consume)) - 4'(return_fill != '0 && return_consume);
+    end
+  end
+
+  // Alignment
+
+  assign align_write = op_head.kind == OP_DATA || op_head.kind == OP_HEAD_DONE;
+  assign align = op_head_valid && (!op_head.read || return_available) && (!align_write || !write_spare_valid);
+  assign return_consume = align && op_head.read;
+  assign op_done_no_write = align && !align_write;
+
+  function automatic logic [127:0] forward(input logic [127:0] base, input logic [BANK_WIDTH-1:0] bank, input logic [7:0] line);
+    logic [127:0] value;
+    value = base;
+    for (int e = FORWARD_DEPTH - 1; e >= 0; e--) begin
+      if (forward_valid[e] && forward_bank[e] == bank && forward_line[e] == line) begin
+        for (int j = 0; j < 16; j++) begin
+          if (forward_mask[e][j]) begin
+            value[8*j +: 8] = forward_data[e][8*j +: 8];
+          end
+        end
+      end
+    end
+    return value;
+  endfunction
+
+  assign a_line = forward(op_head.a_cached ? cache_data : return_line, op_head.a_bank, op_head.a_line);
+  assign b_line = forward(return_line, op_head.b_bank, op_head.b_line);
+
+  always_comb begin
+    logic [255:0] window;
+    window = op_head.low_only ? {a_line, a_line} : {b_line, a_line};
+    for (int j = 0; j < 16; j++) begin
+      aligned[8*j +: 8] = window[8*(j + int'(op_head.shift)) +: 8];
+    end
+  end
+
+  always_comb begin
+    write_new.lane = bank_lane(op_head.dst_bank);
+    write_new.bank = op_head.dst_bank[0];
+    write_new.line = op_head.dst_line;
+    write_new.mask = (op_head.kind == OP_DATA) ? op_head.mask : 16'd0;
+    write_new.data = aligned;
+    if (op_head.kind == OP_HEAD_DONE) begin
+      write_new.kind = RSV_HEAD_DONE;
+    end else if (op_head.retire) begin
+      write_new.kind = RSV_WRITE_RETIRE;
+    end else begin
+      write_new.kind = RSV_WRITE;
+    end
+  end
+
+  assign write_push = align && align_write;
+
+  // line cache, parse sums and fence completion
+  always_ff @(posedge clk) begin
+    if (align && op_head.read) begin
+      cache_data <= op_head.crossing ? b_line : a_line;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      parse_complete <= 1'b0;
+      fence_done <= 1'b0;
+      count_bytes <= '0;
+    end else begin
+      fence_done <= align && op_head.kind == OP_FENCE;
+      count_bytes <= '0;
+      if (write_push && op_head.kind == OP_DATA) begin
+        count_bytes <= 5'($countones(op_head.mask));
+      end
+      if (job_state == J_HEAD_PLAN) begin
+        parse_complete <= 1'b0;
+      end else if (align && op_head.kind == OP_PARSE && op_head.parse_last) begin
+        parse_complete <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (align && op_head.kind == OP_FENCE) begin
+      fence_done_bank <= op_head.dst_bank;
+    end
+    if (job_state == J_HEAD_PLAN) begin
+      parse_lo <= '0;
+      parse_hi <= '0;
+      parse_sum <= '0;
+    end else if (align && op_head.kind == OP_PARSE) begin
+      logic [23:0] line_sum;
+      line_sum = '0;
+      for (int j = 0; j < 16; j++) begin
+        if (op_head.mask[j]) begin
+          line_sum = line_sum + 24'(a_line[8*j +: 8]);
+        end
+      end
+      parse_sum <= parse_sum + line_sum;
+      if (op_head.lo_valid) begin
+        parse_lo <= a_line[8*op_head.lo_index +: 8];
+      end
+      if (op_head.hi_valid) begin
+        parse_hi <= a_line[8*op_head.hi_index +: 8];
+      end
+    end
+  end
+
+  // Forward buffer of the last nine chunks written
+
+  logic forward_clk;
+  logic forward_shift;
+
+  assign forward_shift = write_push && op_head.kind == OP_DATA && op_head.mask != '0;
+
+  dcmp_clock_gate u_forward_gate (
+    .clk(clk),
+    .enable(forward_shift),
+    .test_mode(test_mode),
+    .gated_clk(forward_clk)
+  );
+
+  always_ff @(posedge forward_clk) begin
+    for (int e = FORWARD_DEPTH - 1; e > 0; e--) begin
+      forward_bank[e] <= forward_bank[e-1];
+      forward_line[e] <= forward_line[e-1];
+      forward_mask[e] <= forward_mask[e-1];
+      forward_data[e] <= forward_data[e-1];
+    end
+    forward_bank[0] <= op_head.dst_bank;
+    forward_line[0] <= op_head.dst_line;
+    forward_mask[0] <= op_head.mask;
+    forward_data[0] <= aligned;
+  end
+
+  // A new segment in a bank must never see the old segment's writes.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int e = 0; e < FORWARD_DEPTH; e++) begin
+        forward_valid[e] <= 1'b0;
+      end
+    end else begin
+      for (int e = 0; e < FORWARD_DEPTH; e++) begin
+        logic shifted;
+        logic [BANK_WIDTH-1:0] bank;
+        shifted = (e == 0) ? 1'b1 : forward_valid[e-1];
+        bank = (e == 0) ? op_head.dst_bank : forward_bank[e-1];
+        if (forward_shift) begin
+          forward_valid[e] <= shifted && !(place_valid && place_bank == bank);
+        end else if (place_valid && place_bank == forward_bank[e]) begin
+          forward_valid[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Write requests: data, retire and head done, in op order
+
+  assign write_candidate = write_spare_valid ? write_spare : write_new;
+  assign write_accept = write_main_valid && req_ready[write_main.lane];
+  assign write_load = (!write_main_valid || write_accept) && (write_spare_valid || write_push) && !(read_main_valid && !read_accept && read_main.lane == write_candidate.lane);
+
+  always_comb begin
+    if (write_load) begin
+      write_next_valid = 1'b1;
+      write_next_lane = write_candidate.lane;
+    end else begin
+      write_next_valid = write_main_valid && !write_accept;
+      write_next_lane = write_main.lane;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_main_valid <= 1'b0;
+      write_spare_valid <= 1'b0;
+    end else begin
+      if (write_load) begin
+        write_main_valid <= 1'b1;
+        write_spare_valid <= write_spare_valid && write_push;
+      end else begin
+        if (write_accept) begin
+          write_main_valid <= 1'b0;
+        end
+        if (write_push) begin
+          write_spare_valid <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_load) begin
+      write_main <= write_candidate;
+    end
+    if (write_push && (!write_load || write_spare_valid)) begin
+      write_spare <= write_new;
+    end
+  end
+
+  // lane ports
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      logic write_here;
+      write_here = write_main_valid && write_main.lane == LANE_WIDTH'(l);
+      req_valid[l] = write_here || (read_main_valid && read_main.lane == LANE_WIDTH'(l));
+      req_kind[l] = write_here ? write_main.kind : RSV_READ;
+      req_bank[l] = write_here ? write_main.bank : read_main.bank;
+      req_line[l] = write_here ? write_main.line : read_main.line;
+    end
+  end
+
+  assign req_data = write_main.data;
+  assign req_mask = write_main.mask;
+
+  // Resolution reports
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      resolved_valid <= 1'b0;
+    end else begin
+      resolved_valid <= fence_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fence_done) begin
+      resolved_bank <= fence_done_bank;
+      resolved_error <= error[fence_done_bank];
+      resolved_literal <= (rec_carry[fence_done_bank] != CARRY_LITERAL) ? 13'd0 : (rec_carry_run[fence_done_bank] > 24'd4096) ? 13'd4096 : rec_carry_run[fence_done_bank][12:0];
+    end
+  end
+
+  assign idle = job_state == J_IDLE && in_flight == '0 && active == '0;
+
+endmodule
