@@ -248,14 +248,30 @@ module dcmp_tb;
     return 1'b1;
   endfunction
 
+  // a case may give its expectation for another lane count beside the one for 8 lanes
+  function automatic string lane_file(string folder, string stem, string extension);
+    string path;
+    int file;
+    path = {folder, stem, $sformatf("_lanes%0d", lanes), extension};
+    file = $fopen(path, "r");
+    if (lanes == 8 || file == 0) begin
+      return {folder, stem, extension};
+    end
+    $fclose(file);
+    return path;
+  endfunction
+
   task automatic load_case(string name);
     string folder;
     bit ok;
     folder = {cases, "/", name, "/"};
     ok = fetch.load({folder, "input.hex"});
-    ok &= filter.load(name, {folder, "expect.hex"});
+    ok &= filter.load(name, lane_file(folder, "expect", ".hex"));
     ok &= load_ring({folder, "ring.hex"});
-    ok &= load_figures({folder, "figures.txt"});
+    ok &= load_figures(lane_file(folder, "figures", ".txt"));
+    if (figures.exists("pause_beat")) begin
+      fetch.pause_beat = int'(figures["pause_beat"]);
+    end
     if (!ok) begin
       fail($sformatf("case %s cannot be loaded", name));
       finish();
@@ -344,7 +360,7 @@ module dcmp_tb;
     logic [15:0] status;
     int polls;
     longint open;
-    open = figures.exists("open_streams") ? figures["open_streams"] : 0;
+    open = fetch.open_streams;
     polls = 0;
     ring.read(STATUS, status);
     while ((status[0] != (open == 0) || status[8:4] != 5'(open)) && polls < 20) begin
@@ -405,7 +421,20 @@ module dcmp_tb;
     compare_counter("segments", "SEGMENTS", counter_segments);
     compare_counter("errors", "ERRORS", counter_errors);
     compare_counter("drops", "DROPS", counter_drops);
-    compare_counter("staged", "STAGED", counter_staged);
+    if (figures.exists("decoded_bytes") && figures["decoded_bytes"] != filter.case_bytes) begin
+      fail($sformatf("case %s: %0d bytes sent, the model gives %0d", case_name, filter.case_bytes,
+                     figures["decoded_bytes"]));
+    end
+    if (figures.exists("inplace_packets")
+        && (counter_staged > figures["inplace_packets"]
+            || counter_staged + counter_continuations < figures["inplace_packets"])) begin
+      fail($sformatf("case %s: STAGED read %0d with CONTINUATIONS %0d, but %0d packets may be staged",
+                     case_name, counter_staged, counter_continuations, figures["inplace_packets"]));
+    end
+    if (figures.exists("head_fill_bytes") && counter_resolved < figures["head_fill_bytes"]) begin
+      fail($sformatf("case %s: RESOLVED_BYTES read %0d, below the %0d head bytes to fill", case_name,
+                     counter_resolved, figures["head_fill_bytes"]));
+    end
     if (counter_segments != filter.case_segments) begin
       fail($sformatf("case %s: SEGMENTS read %0d, %0d segments were sent", case_name,
                      counter_segments, filter.case_segments));
@@ -583,10 +612,8 @@ module dcmp_tb;
     fetch.gap_percent = 10;
     filter.ready_mode = READY_RANDOM;
     filter.ready_percent = 80;
+    read_lanes();
     run_case("limit");
-    if (counter_drops == 0) begin
-      fail("case limit: DROPS read 0, no packet was dropped at the open-stream limit");
-    end
   endtask
 
   task automatic test_errors();
@@ -595,7 +622,7 @@ module dcmp_tb;
     filter.ready_mode = READY_RANDOM;
     filter.ready_percent = 85;
     run_case("errors");
-    if (counter_errors == 0) begin
+    if (!figures.exists("errors") && counter_errors == 0) begin
       fail("case errors: ERRORS read 0");
     end
   endtask

@@ -13,6 +13,7 @@ module dcmp_tb_fetch (
 
   localparam int DEPTH = 1 << 17;
   localparam int PAUSE_CYCLES = 2000;
+  localparam int STREAMS = 16;
 
   // word layout: {mark, tid, tuser, 3'b000, tlast, tkeep, tdata}
   localparam int MARK_LSB = 216;
@@ -24,6 +25,8 @@ module dcmp_tb_fetch (
   logic [223:0] beats [DEPTH];
   int count;
   int packets;
+  int pause_beat;
+  int open_streams;
   int next;
   int accepted;
   int gap_percent;
@@ -53,6 +56,8 @@ module dcmp_tb_fetch (
   // load a case's input.hex; returns 0 when the file is missing or malformed
   function automatic bit load(string path);
     int file;
+    bit first_beat;
+    bit open [STREAMS];
     file = $fopen(path, "r");
     if (file == 0) begin
       fail($sformatf("cannot open %s", path));
@@ -65,15 +70,29 @@ module dcmp_tb_fetch (
     $readmemh(path, beats);
     count = -1;
     packets = 0;
+    first_beat = 1'b1;
+    foreach (open[stream]) begin
+      open[stream] = 1'b0;
+    end
     for (int i = 0; i < DEPTH && count < 0; i++) begin
       if (mark_of(i) == 4'hE) begin
         count = i;
-      end else if (mark_of(i) != 4'h1 && mark_of(i) != 4'h2) begin
-        fail($sformatf("%s word %0d: leading digit %h, expected 1, 2 or E", path, i, mark_of(i)));
+      end else if (mark_of(i) != 4'h1) begin
+        fail($sformatf("%s word %0d: leading digit %h, expected 1 or E", path, i, mark_of(i)));
         return 1'b0;
-      end else if (beats[i][TLAST_BIT]) begin
-        packets++;
+      end else begin
+        if (first_beat) begin
+          open[beats[i][TID_LSB +: 4]] = !beats[i][TUSER_LSB + 55];
+        end
+        first_beat = beats[i][TLAST_BIT];
+        if (beats[i][TLAST_BIT]) begin
+          packets++;
+        end
       end
+    end
+    open_streams = 0;
+    foreach (open[stream]) begin
+      open_streams += int'(open[stream]);
     end
     if (count < 0) begin
       fail($sformatf("%s has no end word", path));
@@ -85,6 +104,7 @@ module dcmp_tb_fetch (
     last_cycle = -1;
     holding = 1'b0;
     pause_left = 0;
+    pause_beat = -1;
     return 1'b1;
   endfunction
 
@@ -134,9 +154,9 @@ module dcmp_tb_fetch (
       fs_tuser <= {$urandom, $urandom};
     end else if (running && !done()) begin
       if (!holding) begin
-        if (mark_of(next) == 4'h2 && pause_left == 0) begin
+        if (next == pause_beat) begin
           pause_left = PAUSE_CYCLES;
-          beats[next][MARK_LSB +: 4] = 4'h1;
+          pause_beat = -1;
         end
         if (pause_left > 0) begin
           pause_left--;
