@@ -133,6 +133,8 @@ class Outcome:
             flagged = orphan or not stream.configured or k in stream.faulty
             self.check(stream, k, segment, flagged, orphan)
             output = Output(tid, stream, k, descriptor.length, descriptor.last, flagged, segment.data)
+            output.segment = segment
+            output.descriptor = descriptor
             newest[tid] = output
             self.outputs.append(output)
             self.packets += 1
@@ -201,6 +203,23 @@ class Outcome:
         return figures
 
 
+def segment_lines(outcome):
+    """One line for each segment sent, in input order."""
+    lines = ["tid stream k H L F P inplace R carry run offset flagged listed head_fill replayed"]
+    for output in outcome.outputs:
+        descriptor = output.descriptor
+        segment = output.segment
+        carry = segment.carry_out
+        lines.append(" ".join(str(value) for value in (
+            output.tid, output.stream.name, output.index, descriptor.head, descriptor.length,
+            descriptor.prefix, descriptor.packet, int(descriptor.inplace),
+            output.stream.packets[output.index].carried_literals,
+            carry.kind if carry else "none", carry.run if carry else 0,
+            carry.offset if carry else 0, int(output.flagged), len(segment.entries),
+            segment.head_fill, segment.replayed)))
+    return lines
+
+
 def hex_word(value, digits):
     return "%0*X" % (digits, value)
 
@@ -247,4 +266,7 @@ def write_case(case, folder, lanes=8):
         with open(os.path.join(folder, "figures%s.txt" % suffix), "w") as handle:
             for name, value in outcome.figures().items():
                 handle.write("%s %s\n" % (name, value))
+        if outcome is main:
+            with open(os.path.join(folder, "segments.txt"), "w") as handle:
+                handle.write("\n".join(segment_lines(outcome)) + "\n")
     return outcomes

@@ -526,6 +526,11 @@ first digit is E. Byte *i* of a data field is bits [8i+7:8i].
    * - ``figures.txt``
      -
      - ``NAME VALUE`` lines computed by the model
+   * - ``segments.txt``
+     -
+     - one line for each segment sent, with a header line: descriptor, carried literals R,
+       carried state out, flag, and the listed copies, head fill and replayed bytes of the
+       segment decoded alone
 
 The input word has 220 bits, so it is written with 55 digits. ``tuser`` holds the segment
 descriptor on the first beat of a packet and zero on the others; a packet with P = 0 is one

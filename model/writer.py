@@ -109,6 +109,8 @@ def cut(stream, fmt, total):
             prefix = min(crossing.end, stop) - start if crossing.decoded_end > begin else 0
             literal_end = crossing.position + crossing.literals
             carried = max(literal_end - begin, 0)
+        if stop - start > 16383:
+            raise ValueError("packet %d holds %d bytes, above the descriptor's range" % (k, stop - start))
         inplace = inplace_rule(tokens, starts, begin, end, start, stop - start, head, prefix)
         descriptor = Descriptor(head, length, prefix, stop - start, k == 0, k == count - 1, inplace)
         packets.append(Packet(k, stream[start:stop], descriptor, carried))
