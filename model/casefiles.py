@@ -1,5 +1,6 @@
 # Case assembly: dispatcher outcome, expected beats and the hex files
 import os
+import statistics
 from dataclasses import dataclass, field
 
 from .segment import StreamState
@@ -8,6 +9,7 @@ from .writer import LZ4, SEGMENT, SNAPPY
 INPUT_DIGITS = 55
 EXPECT_DIGITS = 76
 RING_DIGITS = 7
+TABLE_ENTRIES = 32
 REGISTER_CONTROL = 0x01
 REGISTER_STREAM = 0x20
 
@@ -103,6 +105,7 @@ class Outcome:
         self.head_fill = 0
         self.listed = 0
         self.replayed = 0
+        self.table_positions = []
         self.problems = []
         self.run()
 
@@ -144,6 +147,8 @@ class Outcome:
                 self.head_fill += segment.head_fill
                 self.listed += len(segment.entries)
                 self.replayed += segment.replayed
+                if len(segment.entries) > TABLE_ENTRIES:
+                    self.table_positions.append(segment.entries[TABLE_ENTRIES].destination)
             else:
                 self.errors += 1
 
@@ -198,6 +203,9 @@ class Outcome:
             "replayed_isolated": self.replayed,
             "resolver_bytes_per_segment": "%.1f" % ((self.head_fill + self.replayed) / clean
                                                     if clean else 0.0),
+            "table_full_segments": len(self.table_positions),
+            "table_full_position": int(statistics.median(self.table_positions))
+            if self.table_positions else 0,
         }
         figures.update(self.case.extra_figures)
         return figures

@@ -571,6 +571,9 @@ Figures
        predecessor resolved and outside continuation; ``LISTED`` depends on timing
    * - ``resolver_bytes_per_segment``
      - (``head_fill_bytes`` + ``replayed_isolated``) over the unflagged segments
+   * - ``table_full_segments``, ``table_full_position``
+     - segments decoded alone that list more than 32 copies, and the median position of
+       the 33rd, where a lane stalls until the predecessor resolves
    * - ``pause_beat``, ``pause_stream``
      - review2 only: the 0-based line of ``input.hex`` before which the input is paused
 
