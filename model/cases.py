@@ -66,6 +66,10 @@ def workload_data(seed, size, kinds):
     return columns.mixed(seed, size, kinds, piece=3000)
 
 
+def column_text(kinds):
+    return "pieces of " + ", ".join(sorted(set(kinds)))
+
+
 def workload():
     case = Case("workload", "The reference workload: four realistic columns, two LZ4 and two "
                 "Snappy, interleaved at packet boundaries.")
@@ -73,7 +77,7 @@ def workload():
     sizes = (97_000, 98_500, 95_200, 99_800)
     for tid, ((name, fmt, kinds), size) in enumerate(zip(WORKLOAD_COLUMNS, sizes)):
         data = workload_data(100 + tid, size, kinds)
-        streams.append(case.add(column_stream(name, tid, fmt, data)))
+        streams.append(case.add(column_stream(name, tid, fmt, data, column_text(kinds))))
     interleave(case, streams, 1)
     return case
 
@@ -213,7 +217,7 @@ def many_streams(count, segments, seed, prefix):
         size = segments * SEGMENT - rng.randrange(200, 3000)
         kinds = WORKLOAD_COLUMNS[tid % len(WORKLOAD_COLUMNS)][2]
         streams.append(column_stream("%s_%d" % (prefix, tid), tid, fmt,
-                                     workload_data(seed + tid, size, kinds)))
+                                     workload_data(seed + tid, size, kinds), column_text(kinds)))
     return streams
 
 
