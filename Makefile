@@ -1,0 +1,131 @@
+# chickadee-dcmp build
+# A result is rebuilt when the content of its inputs changes: each one depends on a stamp
+# that flow/scripts/stamp.sh rewrites only when the hash of those inputs moves.
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+THREADS ?= 6
+BUILD := build/flow
+PLATFORM_DIR := $(BUILD)/platform/asap7
+FLOW_SETUP := $(PLATFORM_DIR)/dcmp.tcl
+STAMP := flow/scripts/stamp.sh
+OPENROAD := openroad -exit -no_init -no_splash
+
+LANE_RTL ?= $(shell jq -r '.files[]' designs/dcmp_lane.json)
+TOP_RTL ?= $(shell jq -r '.files[]' designs/dcmp_top.json)
+
+.PHONY: all synth lane-synth top-synth lane-floorplan lane-gpl lane-place lane-views \
+	top-floorplan top-gpl top-place place check-floorplan ci-flow clean-flow FORCE
+all: place
+synth: lane-synth top-synth
+place: lane-place top-place
+
+# technology set-up
+
+KIT := $(FLOW_HOME)/platforms/asap7
+$(BUILD)/.platform.stamp: flow/tech/platform.py FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(KIT)/config.mk
+$(FLOW_SETUP): $(BUILD)/.platform.stamp
+	python3 flow/tech/platform.py --kit $(KIT) --out $(PLATFORM_DIR) --dont-use 'DFFHQx4_ASAP7_75t_*'
+
+# synthesis in OpenROAD-flow-scripts
+
+# DFFHQx4 has no scan twin. The platform's config.mk sets DONT_USE_CELLS, so only the
+# command line can add to it.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile PROJECT_DIR=$(CURDIR) \
+	WORK_HOME=$(CURDIR)/$(BUILD)/orfs FLOW_VARIANT=base NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS='$(DONT_USE)'
+
+define synthesis
+$(BUILD)/$(1)/.synth.stamp: $(2) flow/synth/synth.tcl flow/$(1)/config.mk $(FLOW_SETUP) FORCE
+	@$(STAMP) $$@ $$(filter-out FORCE,$$^) '$(DONT_USE)'
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/.synth.stamp
+	mkdir -p $(BUILD)/$(1)/logs
+	$(ORFS) DESIGN_CONFIG=flow/$(1)/config.mk VERILOG_FILES='$(abspath $(2))' \
+		do-yosys-canonicalize do-yosys >$(BUILD)/$(1)/logs/1_synth.log 2>&1 \
+		|| { tail -n 30 $(BUILD)/$(1)/logs/1_synth.log; exit 1; }
+	cp $(BUILD)/orfs/results/asap7/$(1)/base/1_2_yosys.v $$@
+	cp $(BUILD)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(BUILD)/$(1)/1_synth_stat.txt
+endef
+$(eval $(call synthesis,dcmp_lane,$(LANE_RTL)))
+$(eval $(call synthesis,dcmp_top,$(TOP_RTL)))
+lane-synth: $(BUILD)/dcmp_lane/1_synth.v
+top-synth: $(BUILD)/dcmp_top/1_synth.v
+
+# physical stages in OpenROAD: level, result, script, further inputs
+
+LANE_ENV = LEVEL=dcmp_lane BUILD=$(BUILD)/dcmp_lane SDC=constraints/dcmp_lane/flow.sdc \
+	MACRO_LEFS='$(PLATFORM_DIR)/lef/fakeram_256x128.lef' \
+	MACRO_LIBS_SLOW='$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib' \
+	MACRO_LIBS_FAST='$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib' \
+	MACRO_LIBS_TYPICAL='$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib' \
+	PLACE_DENSITY=0.55
+LANE_VIEWS := $(addprefix $(BUILD)/dcmp_lane/views/,dcmp_lane.lef dcmp_lane_slow.lib dcmp_lane_fast.lib dcmp_lane_typical.lib)
+TOP_ENV = LEVEL=dcmp_top BUILD=$(BUILD)/dcmp_top SDC=constraints/dcmp_top/flow.sdc \
+	MACRO_LEFS='$(BUILD)/dcmp_lane/views/dcmp_lane.lef' \
+	MACRO_LIBS_SLOW='$(BUILD)/dcmp_lane/views/dcmp_lane_slow.lib' \
+	MACRO_LIBS_FAST='$(BUILD)/dcmp_lane/views/dcmp_lane_fast.lib' \
+	MACRO_LIBS_TYPICAL='$(BUILD)/dcmp_lane/views/dcmp_lane_typical.lib' \
+	PLACE_DENSITY=0.60
+STAGE_COMMON := flow/scripts/open.tcl $(FLOW_SETUP)
+LANE_SDC := $(wildcard constraints/dcmp_lane/*.sdc)
+TOP_SDC := $(wildcard constraints/dcmp_top/*.sdc)
+
+define stage
+$(BUILD)/$(1)/.$(2).stamp: $(3) $(4) $(STAGE_COMMON) FORCE
+	@$(STAMP) $$@ $$(filter-out FORCE,$$^) THREADS=$(THREADS) '$$($(5))'
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/.$(2).stamp
+	mkdir -p $(BUILD)/$(1)/logs
+	$$($(5)) FLOW_SETUP=$(FLOW_SETUP) THREADS=$(THREADS) \
+		$(OPENROAD) $(3) >$(BUILD)/$(1)/logs/$(2).log 2>&1 \
+		|| { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+endef
+
+$(eval $(call stage,dcmp_lane,2_1_floorplan,flow/dcmp_lane/floorplan.tcl,$(BUILD)/dcmp_lane/1_synth.v $(LANE_SDC),LANE_ENV))
+$(eval $(call stage,dcmp_lane,2_2_scan,flow/scripts/scan_swap.tcl,$(BUILD)/dcmp_lane/2_1_floorplan.odb,LANE_ENV))
+$(eval $(call stage,dcmp_lane,2_3_pdn,flow/dcmp_lane/pdn.tcl,$(BUILD)/dcmp_lane/2_2_scan.odb,LANE_ENV))
+$(eval $(call stage,dcmp_lane,3_place_gpl,flow/scripts/global_place.tcl,$(BUILD)/dcmp_lane/2_3_pdn.odb $(LANE_SDC),LANE_ENV))
+$(eval $(call stage,dcmp_lane,3_2_scan,flow/scripts/scan_stitch.tcl,$(BUILD)/dcmp_lane/3_place_gpl.odb,LANE_ENV))
+$(eval $(call stage,dcmp_lane,3_place,flow/scripts/detail_place.tcl,$(BUILD)/dcmp_lane/3_2_scan.odb $(LANE_SDC),LANE_ENV))
+
+$(eval $(call stage,dcmp_top,2_1_floorplan,flow/dcmp_top/floorplan.tcl,$(BUILD)/dcmp_top/1_synth.v $(LANE_VIEWS) $(TOP_SDC),TOP_ENV))
+$(eval $(call stage,dcmp_top,2_2_scan,flow/scripts/scan_swap.tcl,$(BUILD)/dcmp_top/2_1_floorplan.odb,TOP_ENV))
+$(eval $(call stage,dcmp_top,2_3_pdn,flow/dcmp_top/pdn.tcl,$(BUILD)/dcmp_top/2_2_scan.odb,TOP_ENV))
+$(eval $(call stage,dcmp_top,3_place_gpl,flow/scripts/global_place.tcl,$(BUILD)/dcmp_top/2_3_pdn.odb $(TOP_SDC),TOP_ENV))
+$(eval $(call stage,dcmp_top,3_2_scan,flow/scripts/scan_stitch.tcl,$(BUILD)/dcmp_top/3_place_gpl.odb,TOP_ENV))
+$(eval $(call stage,dcmp_top,3_place,flow/scripts/detail_place.tcl,$(BUILD)/dcmp_top/3_2_scan.odb $(TOP_SDC),TOP_ENV))
+
+# lane views for the top, one session a corner, from an SDC without port drivers
+$(BUILD)/dcmp_lane/.views.stamp: flow/scripts/views.tcl $(BUILD)/dcmp_lane/3_place.odb $(LANE_SDC) $(STAGE_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(LANE_VIEWS) &: $(BUILD)/dcmp_lane/.views.stamp
+	mkdir -p $(BUILD)/dcmp_lane/views $(BUILD)/dcmp_lane/logs
+	for corner in slow fast typical; do \
+		$(LANE_ENV) FLOW_SETUP=$(FLOW_SETUP) THREADS=$(THREADS) CORNERS=$$corner \
+		$(OPENROAD) flow/scripts/views.tcl >$(BUILD)/dcmp_lane/logs/views_$$corner.log 2>&1 \
+		|| { tail -n 30 $(BUILD)/dcmp_lane/logs/views_$$corner.log; exit 1; }; \
+	done
+
+lane-floorplan: $(BUILD)/dcmp_lane/2_3_pdn.odb
+lane-gpl: $(BUILD)/dcmp_lane/3_place_gpl.odb
+lane-place: $(BUILD)/dcmp_lane/3_place.odb
+lane-views: $(LANE_VIEWS)
+top-floorplan: $(BUILD)/dcmp_top/2_3_pdn.odb
+top-gpl: $(BUILD)/dcmp_top/3_place_gpl.odb
+top-place: $(BUILD)/dcmp_top/3_place.odb
+
+# floorplan and scan targets of the placed levels
+check-floorplan: $(BUILD)/dcmp_lane/3_place.odb
+	$(LANE_ENV) FLOW_SETUP=$(FLOW_SETUP) THREADS=1 $(OPENROAD) scripts/check_floorplan.tcl
+	if [ -f $(BUILD)/dcmp_top/3_place.odb ]; then \
+		$(TOP_ENV) FLOW_SETUP=$(FLOW_SETUP) THREADS=1 $(OPENROAD) scripts/check_floorplan.tcl; \
+	fi
+
+clean-flow:
+	rm -rf $(BUILD)/dcmp_lane $(BUILD)/dcmp_top $(BUILD)/orfs
+
+FORCE:
+
+# reference model: test cases and unit tests
+include model/Makefile.inc

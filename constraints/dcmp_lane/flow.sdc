@@ -1,0 +1,6 @@
+# dcmp_lane, for placement, tree and repair (ps, fF)
+# Functional clocks with scan_en and test_mode left free, so that shift paths get hold repair too.
+
+create_clock -name clk -period 943 [get_ports clk]
+
+source [file join [file dirname [info script]] boundary.sdc]

@@ -1,0 +1,48 @@
+{
+  "top": "dcmp_top",
+  "files": [
+    "rtl/dcmp_pkg.sv",
+    "rtl/dcmp_sync.sv",
+    "rtl/dcmp_reset_sync.sv",
+    "rtl/dcmp_clock_gate.sv",
+    "rtl/dcmp_sram_256x128.sv",
+    "rtl/dcmp_lane_fifo.sv",
+    "rtl/dcmp_lane_stage.sv",
+    "rtl/dcmp_lane_readahead.sv",
+    "rtl/dcmp_lane_parse.sv",
+    "rtl/dcmp_lane_classify.sv",
+    "rtl/dcmp_lane_source.sv",
+    "rtl/dcmp_lane_copy.sv",
+    "rtl/dcmp_lane_place.sv",
+    "rtl/dcmp_lane_table.sv",
+    "rtl/dcmp_lane.sv",
+    "rtl/dcmp_ring.sv",
+    "rtl/dcmp_dispatch.sv",
+    "rtl/dcmp_spine_skid.sv",
+    "rtl/dcmp_spine_pipe.sv",
+    "rtl/dcmp_spine_stg.sv",
+    "rtl/dcmp_resolve.sv",
+    "rtl/dcmp_merge.sv",
+    "rtl/dcmp_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "dcmp_tb",
+    "files": ["tb/dcmp_tb.sv"],
+    "inc": [],
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": null,
+  "macros": ["fakeram_256x128", "dcmp_lane"],
+  "platform": "asap7",
+  "flow": {"config": "flow/dcmp_top/config.mk", "sdc": ["constraints/dcmp_top/func.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,97 @@
+# dcmp_lane floorplan: outline from the synthesized area, banks on the south edge, pins north
+source flow/scripts/open.tcl
+read_physical_views
+read_verilog $build/1_synth.v
+link_design dcmp_lane
+read_level_sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# areas of the netlist
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+if {[llength $macros] != 2} {
+  error "dcmp_lane holds [llength $macros] macros, expected two banks"
+}
+
+# Outline at 54% utilization counting the banks, after the cells grow by 15% for taps,
+# the tree and repair. The lane keeps the 105:110 shape of the plan, so that eight of
+# them under a 40 um spine give a 6:1 top. Sizes snap to 0.432 um (eight sites, nine M5
+# tracks) in x and four rows in y.
+set utilization 0.54
+set growth 1.15
+set core_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
+set width [expr {0.432 * ceil(sqrt($core_area * 105.0 / 110.0) / 0.432)}]
+set height [expr {1.08 * ceil($core_area / $width / 1.08)}]
+set bank_height [expr {[[[lindex $macros 0] getMaster] getHeight] / double($dbu)}]
+if {$height < $bank_height + 10.8} {
+  set height [expr {1.08 * ceil(($bank_height + 10.8) / 1.08)}]
+}
+
+# Margins keep the outer rails and their vias inside the die. The south one is eight rows,
+# a multiple of the M4 pitch too, so that the banks' M4 pins sit on tracks.
+set margin 1.08
+set margin_y 2.16
+set die_width [expr {$width + 2 * $margin}]
+set die_height [expr {$height + 2 * $margin_y}]
+puts [format "dcmp_lane: cells %.0f um2, banks %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+  $cell_area $macro_area $width $height $die_width $die_height]
+initialize_floorplan -die_area "0 0 $die_width $die_height" -site $::site \
+  -core_area "$margin $margin_y [expr {$margin + $width}] [expr {$margin_y + $height}]"
+source $::make_tracks
+
+# Banks stand upright on the south edge, one at each side edge, with their pin columns
+# facing the logic between them: the west bank mirrored, the east one as drawn.
+set banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
+set bank_width [expr {[[[lindex $banks 0] getMaster] getWidth] / double($dbu)}]
+place_macro -macro_name [[lindex $banks 0] getName] -location [list $margin $margin_y] -orientation MY
+place_macro -macro_name [[lindex $banks 1] getName] -location [list [expr {$margin + $width - $bank_width}] $margin_y] -orientation R0
+foreach bank $banks {
+  $bank setPlacementStatus FIRM
+}
+
+# Rows stop 2 um short of each bank, with taps and end caps.
+set keepout 2.0
+tapcell -distance 25 -tapcell_master $::tap_cell -endcap_master $::tap_cell \
+  -halo_width_x $keepout -halo_width_y $keepout
+
+# Pins on the north edge on M5, grouped by interface: staging and segment commands to the
+# west, clock, reset and test in the middle, resolver and drain to the east.
+set groups [list \
+  {seg_cmd_* stg_*} \
+  {seg_pfx_* seg_done_*} \
+  {clk rst scan_en test_mode scan_in* scan_out*} \
+  {rsv_req_*} \
+  {rsv_rd_* rsv_entry_*} \
+  {drn_*}]
+set pins_total [llength [$block getBTerms]]
+set left [expr {$margin + 1.0}]
+set usable [expr {$width - 2.0}]
+foreach patterns $groups {
+  set names {}
+  foreach pattern $patterns {
+    foreach bterm [$block getBTerms] {
+      if {[string match $pattern [$bterm getName]] && [$bterm getSigType] ne "POWER" && [$bterm getSigType] ne "GROUND"} {
+        lappend names [$bterm getName]
+      }
+    }
+  }
+  set span [expr {$usable * [llength $names] / double($pins_total)}]
+  set right [expr {$left + $span}]
+  set_io_pin_constraint -pin_names $names -region [format "top:%.3f-%.3f" $left $right]
+  set left $right
+}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks
+
+write_db $build/2_1_floorplan.odb

@@ -1,0 +1,74 @@
+# Global placement, timing driven, with the checks that stop CI: every endpoint constrained,
+# every macro legal and every supply pin on its net
+source flow/scripts/open.tcl
+read_db $build/2_3_pdn.odb
+read_level_sdc
+set_level_layers
+foreach pattern $::dont_use_cells {
+  set_dont_use [get_lib_cells -quiet */$pattern]
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+global_connect
+write_db $build/3_place_gpl.odb
+
+# endpoints
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+set report [utl::teeStringEnd]
+if {[regexp -line {^.*(unconstrained|no clock|combinational loop|multiple clocks).*$} $report line]} {
+  error "constraints: $line"
+}
+
+# macros inside the core, on the manufacturing grid, apart from each other and fixed
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set core [$block getCoreArea]
+set boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    error "macro $name is [$inst getPlacementStatus], not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macro $name lies outside the core"
+  }
+  lassign [$inst getLocation] x y
+  if {$x % $grid || $y % $grid} {
+    error "macro $name at ($x, $y) is off the manufacturing grid"
+  }
+  foreach {other other_box} $boxes {
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "macros $name and $other overlap"
+    }
+  }
+  lappend boxes $name $box
+}
+
+# supply pins
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [$iterm getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      if {[incr open_supplies] <= 10} {
+        puts "supply: [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+      }
+    }
+  }
+}
+if {$open_supplies} {
+  error "supply: $open_supplies pins off their nets"
+}
+
+report_worst_slack -max
+report_tns

@@ -1,0 +1,16 @@
+# Abstract LEF and one corner's Liberty of the placed lane, for the top
+source flow/scripts/open.tcl
+read_db $build/3_place.odb
+set corner [lindex $corners 0]
+
+# Port drivers stay out of the views, or the clock port's driver would add to every arc.
+set ::views_without_drivers 1
+read_level_sdc
+set_level_layers
+estimate_parasitics -placement
+
+file mkdir $build/views
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build/views/dcmp_lane.lef
+}
+write_timing_model -library_name dcmp_lane_$corner -cell_name dcmp_lane $build/views/dcmp_lane_$corner.lib

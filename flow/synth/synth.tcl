@@ -1,0 +1,44 @@
+# Yosys synthesis for both levels, run by OpenROAD-flow-scripts as SYNTH_SCRIPT
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# units that placement finds by module
+foreach module [env_var_or_empty SYNTH_KEEP_MODULES] {
+  setattr -mod -set keep_hierarchy 1 $module
+}
+
+# coarse and fine synthesis, flattened below the kept units
+synth -top $::env(DESIGN_NAME) -flatten -run :fine {*}[env_var_or_empty SYNTH_ARGS]
+synth -top $::env(DESIGN_NAME) -run fine: {*}[env_var_or_empty SYNTH_ARGS]
+chformal -remove
+delete t:\$print
+opt -purge
+
+# Registers are named after the RTL signal they drive, bit by bit, so that equivalence
+# checking and the scan script can find them.
+splitnets
+yosys rename -wire -suffix _reg t:\$_*DFF*
+yosys rename -wire -suffix _reg t:\$_*DLATCH*
+
+# latches and flip-flops
+if {[env_var_exists_and_non_empty LATCH_MAP_FILE]} {
+  techmap -map $::env(LATCH_MAP_FILE)
+}
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+setundef -zero
+
+# logic
+log_cmd abc {*}$abc_args
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# reports and netlist
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat -top $::env(DESIGN_NAME) {*}$lib_args
+check -assert -mapped
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
+exec cp $::env(SDC_FILE) $::env(RESULTS_DIR)/1_synth.sdc
