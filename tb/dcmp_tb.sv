@@ -141,8 +141,8 @@ module dcmp_tb;
   task automatic finish();
     int count;
     count = total_errors();
-    $display("test %s: %0d errors (fetch %0d, filter %0d, ring %0d, sequence %0d)", test, count,
-             fetch.errors, filter.errors, ring.errors, errors);
+    $display("test %s: %0d errors (fetch %0d, filter %0d, ring %0d, sequence %0d) at %0.1f us", test, count,
+             fetch.errors, filter.errors, ring.errors, errors, $realtime / 1000.0);
     if (count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -176,7 +176,6 @@ module dcmp_tb;
 
   // watchdog
   initial begin
-    deadline_ns = 400000.0;
     forever begin
       #(1000.0);
       if (total_errors() >= 100) begin
@@ -328,24 +327,31 @@ module dcmp_tb;
   endtask
 
   // until every beat is in and out, or nothing moves for too long
-  task automatic wait_traffic();
-    longint seen;
-    int quiet;
-    seen = -1;
-    quiet = 0;
-    while (!(fetch.done() && filter.remaining == 0)) begin
-      @(posedge clk);
-      if (fetch.accepted + filter.transfers != seen) begin
-        seen = fetch.accepted + filter.transfers;
-        quiet = 0;
+  // progress watchdog while a case runs
+  longint progress_seen;
+  int quiet_cycles;
+
+  always @(posedge clk) begin
+    if (filter.armed && !(fetch.done() && filter.remaining == 0)) begin
+      if (fetch.accepted + filter.transfers != progress_seen) begin
+        progress_seen = fetch.accepted + filter.transfers;
+        quiet_cycles = 0;
       end else begin
-        quiet++;
+        quiet_cycles++;
       end
-      if (quiet > STALL_CYCLES) begin
+      if (quiet_cycles == STALL_CYCLES) begin
         fail($sformatf("case %s: no transfer for %0d cycles; input at beat %0d of %0d;%s",
                        case_name, STALL_CYCLES, fetch.next, fetch.count, filter.missing()));
         finish();
       end
+    end else begin
+      quiet_cycles = 0;
+    end
+  end
+
+  task automatic wait_traffic();
+    while (!(fetch.done() && filter.remaining == 0)) begin
+      @(posedge clk);
     end
   endtask
 
@@ -591,12 +597,33 @@ module dcmp_tb;
     run_case("formats");
   endtask
 
+  // a 32-bit counter read low half first while it counts never goes back
+  task automatic read_during_traffic(logic [7:0] address);
+    logic [31:0] value;
+    logic [31:0] last;
+    int reads;
+    last = 0;
+    reads = 0;
+    while (!(fetch.done() && filter.remaining == 0)) begin
+      ring.read32(address, value);
+      reads++;
+      if (value < last) begin
+        fail($sformatf("counter %h read %h after %h: the halves were not held together", address,
+                       value, last));
+      end
+      last = value;
+    end
+    $display("counter %h read %0d times during traffic, last %0d", address, reads, last);
+  endtask
+
   task automatic test_review();
     power_on();
     fetch.gap_percent = 5;
     filter.ready_mode = READY_RANDOM;
     filter.ready_percent = 70;
-    run_case("review");
+    start_case("review");
+    read_during_traffic(RESOLVED_BYTES);
+    finish_case();
     check_counter_clear();
   endtask
 
@@ -631,7 +658,14 @@ module dcmp_tb;
     power_on();
     fetch.gap_percent = 40;
     filter.ready_mode = READY_STALLS;
-    run_case("formats");
+    start_case("formats");
+    wait_output_fraction(40);
+    ring.write(CONTROL, 16'h0000);
+    fetch.ready_allowed = 1'b0;
+    repeat (3000) @(posedge clk);
+    fetch.ready_allowed = 1'b1;
+    ring.write(CONTROL, 16'h0001);
+    finish_case();
   endtask
 
   // core reset alone in mid-traffic, then a ring read in the first ring cycle after it
@@ -975,6 +1009,10 @@ module dcmp_tb;
     end
     void'($urandom(seed));
     $display("test %s, seed %0d, clk period %0.3f ns", test, seed, period_ns);
+    case (test)
+      "reset_min", "backpressure", "review2": deadline_ns = 300000.0;
+      default: deadline_ns = 150000.0;
+    endcase
 
     case (test)
       "workload": test_workload();

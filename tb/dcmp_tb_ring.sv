@@ -131,7 +131,10 @@ module dcmp_tb_ring (
       end
       frame.data = 16'($urandom);
       frame.tag = 0;
-      send_queue.push_back(frame);
+      repeat ($urandom_range(3, 1)) begin
+        send_queue.push_back(frame);
+        frame.data = frame.data + 16'd1;
+      end
     end
   end
 
