@@ -34,9 +34,24 @@
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "dcmp_tb",
-    "files": ["tb/dcmp_tb.sv"],
+    "files": ["tb/dcmp_tb_fetch.sv", "tb/dcmp_tb_filter.sv", "tb/dcmp_tb_ring.sv", "tb/dcmp_tb.sv"],
     "inc": [],
-    "plusargs": ["+test=workload"]
+    "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=formats",
+      "+test=review",
+      "+test=continuation",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=reset_min",
+      "+test=eight_streams",
+      "+test=resolver",
+      "+test=review2"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": null,
