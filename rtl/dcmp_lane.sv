@@ -1,4 +1,8 @@
-// Decode lane: token parser, match copy, listed-copy table and two bank slots
+// Decode lane. A segment command and its packet's beats go through the staging unit into
+// the bank (prefix, staged body) or the read-ahead (streamed body). The parser turns the body
+// into commands, which are placed, classified and copied into the bank a line at a time;
+// copies the lane cannot finish are listed for the resolver. The resolver and the drain reach
+// both banks through their own ports.
 module dcmp_lane
   import dcmp_pkg::*;
 (
@@ -72,35 +76,705 @@ module dcmp_lane
   output logic [127:0] drn_rd_data
 );
 
+
+  localparam logic [1:0] SOURCE_LOAD = 2'd1;
+  localparam logic [1:0] SOURCE_COPY = 2'd2;
+  localparam logic [1:0] SOURCE_AHEAD = 2'd3;
+
   assign scan_out = '0;
-  assign seg_cmd_ready = 1'b0;
-  assign seg_pfx_valid = 1'b0;
-  assign seg_pfx_bank = 1'b0;
-  assign seg_pfx_count = '0;
-  assign seg_pfx_byte0 = '0;
-  assign seg_pfx_byte1 = '0;
-  assign seg_pfx_sum = '0;
-  assign seg_done_valid = 1'b0;
-  assign seg_done_bank = 1'b0;
-  assign seg_done_error = 1'b0;
-  assign seg_done_carry = CARRY_NONE;
-  assign seg_done_carry_run = '0;
-  assign seg_done_carry_offset = '0;
-  assign seg_done_carry_nibble = '0;
-  assign seg_stall = 1'b0;
-  assign stg_ready = 1'b0;
-  assign rsv_req_ready = 1'b0;
-  assign rsv_rd_valid = 1'b0;
-  assign rsv_rd_data = '0;
-  assign rsv_entry_valid = 1'b0;
-  assign rsv_entry_end = 1'b0;
-  assign rsv_entry_seq = 1'b0;
-  assign rsv_entry_bank = 1'b0;
-  assign rsv_entry_dst = '0;
-  assign rsv_entry_offset = '0;
-  assign rsv_entry_length = '0;
-  assign drn_req_ready = 1'b0;
-  assign drn_rd_valid = 1'b0;
-  assign drn_rd_data = '0;
+
+  // segment command
+  logic        accept;
+  logic        start;
+  logic        active;
+  logic        finished_seen;
+  logic        bank;
+  logic [12:0] head_length;
+  logic [12:0] segment_length;
+  logic [13:0] prefix_length;
+  logic [13:0] packet_length;
+  logic        snappy;
+  logic        first;
+  logic        staged;
+  logic        continuation;
+  logic [12:0] literal_count;
+  logic [12:0] head_clipped;
+  logic [14:0] body_start;
+  logic [1:0]  head_done;
+  logic        segment_head_done;
+
+  assign accept = seg_cmd_valid & seg_cmd_ready;
+  assign head_clipped = head_length > segment_length ? segment_length : head_length;
+  assign body_start = staged ? 15'(14'd4096 - packet_length + prefix_length) : {1'b0, prefix_length};
+  assign segment_head_done = head_done[bank];
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      bank <= seg_cmd_bank;
+      head_length <= seg_cmd_head;
+      segment_length <= seg_cmd_length;
+      prefix_length <= seg_cmd_prefix;
+      packet_length <= seg_cmd_packet;
+      snappy <= seg_cmd_snappy;
+      first <= seg_cmd_first;
+      staged <= seg_cmd_staged & ~seg_cmd_continue & (seg_cmd_packet <= 14'd4096);
+      continuation <= seg_cmd_continue;
+      literal_count <= seg_cmd_literal;
+    end
+  end
+
+  // input queues
+  logic         stg_out_valid;
+  logic         stg_out_ready;
+  logic [127:0] stg_out_data;
+  logic [15:0]  stg_out_keep;
+  logic         stg_out_last;
+
+  dcmp_lane_fifo #(.WIDTH(145)) u_stg_fifo (
+    .clk       (clk),
+    .rst       (rst),
+    .test_mode (test_mode),
+    .in_valid  (stg_valid),
+    .in_ready  (stg_ready),
+    .in_data   ({stg_last, stg_keep, stg_data}),
+    .out_valid (stg_out_valid),
+    .out_ready (stg_out_ready),
+    .out_data  ({stg_out_last, stg_out_keep, stg_out_data})
+  );
+
+  logic         rsv_out_valid;
+  logic         rsv_out_ready;
+  logic [1:0]   rsv_out_kind;
+  logic         rsv_out_bank;
+  logic [7:0]   rsv_out_line;
+  logic [127:0] rsv_out_data;
+  logic [15:0]  rsv_out_mask;
+
+  dcmp_lane_fifo #(.WIDTH(155)) u_rsv_fifo (
+    .clk       (clk),
+    .rst       (rst),
+    .test_mode (test_mode),
+    .in_valid  (rsv_req_valid),
+    .in_ready  (rsv_req_ready),
+    .in_data   ({rsv_req_kind, rsv_req_bank, rsv_req_line, rsv_req_mask, rsv_req_data}),
+    .out_valid (rsv_out_valid),
+    .out_ready (rsv_out_ready),
+    .out_data  ({rsv_out_kind, rsv_out_bank, rsv_out_line, rsv_out_mask, rsv_out_data})
+  );
+
+  logic         drn_out_valid;
+  logic         drn_out_ready;
+  logic         drn_out_bank;
+  logic [7:0]   drn_out_line;
+
+  dcmp_lane_fifo #(.WIDTH(9)) u_drn_fifo (
+    .clk       (clk),
+    .rst       (rst),
+    .test_mode (test_mode),
+    .in_valid  (drn_req_valid),
+    .in_ready  (drn_req_ready),
+    .in_data   ({drn_req_bank, drn_req_line}),
+    .out_valid (drn_out_valid),
+    .out_ready (drn_out_ready),
+    .out_data  ({drn_out_bank, drn_out_line})
+  );
+
+  logic take;
+  logic take_seq;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      take <= 1'b0;
+    end else begin
+      take <= rsv_entry_take;
+    end
+    take_seq <= rsv_entry_take_seq;
+  end
+
+  // resolver requests in order; a head-done marker needs no bank access
+  logic       rsv_access;
+  logic [1:0] rsv_bank_ready;
+  logic       retire;
+
+  assign rsv_access = rsv_out_valid & (rsv_out_kind != RSV_HEAD_DONE);
+  assign rsv_out_ready = (rsv_out_kind == RSV_HEAD_DONE) | rsv_bank_ready[rsv_out_bank];
+  assign retire = rsv_out_valid & (rsv_out_kind == RSV_WRITE_RETIRE) & rsv_bank_ready[rsv_out_bank];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_done <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (rsv_out_valid & (rsv_out_kind == RSV_HEAD_DONE) & (rsv_out_bank == 1'(b))) begin
+          head_done[b] <= 1'b1;
+        end else if (accept & (seg_cmd_bank == 1'(b))) begin
+          head_done[b] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // staging
+  logic         stage_write_valid;
+  logic [7:0]   stage_write_line;
+  logic [127:0] stage_write_data;
+  logic [15:0]  stage_write_mask;
+  logic         stage_write_ready;
+  logic         body_valid;
+  logic         body_ready;
+  logic [127:0] body_data;
+  logic [14:0]  body_end;
+  logic [8:0]   staged_lines;
+  logic         stage_busy;
+  logic         stage_error;
+  logic         prefix_valid;
+
+  dcmp_lane_stage u_stage (
+    .clk           (clk),
+    .rst           (rst),
+    .start         (start),
+    .first         (first),
+    .staged        (staged),
+    .continuation  (continuation),
+    .literal_count (literal_count),
+    .prefix_length (prefix_length),
+    .packet_length (packet_length),
+    .beat_valid    (stg_out_valid & active),
+    .beat_ready    (stg_out_ready),
+    .beat_data     (stg_out_data),
+    .beat_keep     (stg_out_keep),
+    .beat_last     (stg_out_last),
+    .write_valid   (stage_write_valid),
+    .write_line    (stage_write_line),
+    .write_data    (stage_write_data),
+    .write_mask    (stage_write_mask),
+    .write_ready   (stage_write_ready),
+    .body_valid    (body_valid),
+    .body_ready    (body_ready),
+    .body_data     (body_data),
+    .body_end      (body_end),
+    .staged_lines  (staged_lines),
+    .busy          (stage_busy),
+    .error         (stage_error),
+    .prefix_valid  (prefix_valid),
+    .prefix_count  (seg_pfx_count),
+    .prefix_byte0  (seg_pfx_byte0),
+    .prefix_byte1  (seg_pfx_byte1),
+    .prefix_sum    (seg_pfx_sum)
+  );
+
+  // read-ahead
+  logic         ahead_read_valid;
+  logic [7:0]   ahead_read_line;
+  logic         ahead_read_ready;
+  logic         ahead_return;
+  logic [14:0]  parse_pointer;
+  logic [63:0]  parse_window;
+  logic [3:0]   parse_available;
+  logic         parse_more;
+  logic [14:0]  literal_pointer;
+  logic [63:0]  literal_window;
+  logic [3:0]   literal_available;
+  logic [14:0]  free_pointer;
+  logic [14:0]  copy_free_pointer;
+  logic         ahead_full;
+  logic         parse_holding;
+  logic [127:0] decoder_read_data;
+
+  dcmp_lane_readahead u_readahead (
+    .clk               (clk),
+    .rst               (rst),
+    .test_mode         (test_mode),
+    .start             (start),
+    .staged            (staged),
+    .start_pointer     (body_start[13:0]),
+    .body_end          (body_end),
+    .staged_lines      (staged_lines),
+    .read_valid        (ahead_read_valid),
+    .read_line         (ahead_read_line),
+    .read_ready        (ahead_read_ready),
+    .read_return       (ahead_return),
+    .read_data         (decoder_read_data),
+    .beat_valid        (body_valid),
+    .beat_ready        (body_ready),
+    .beat_data         (body_data),
+    .parse_pointer     (parse_pointer),
+    .parse_window      (parse_window),
+    .parse_available   (parse_available),
+    .parse_more        (parse_more),
+    .literal_pointer   (literal_pointer),
+    .literal_window    (literal_window),
+    .literal_available (literal_available),
+    .free_pointer      (free_pointer),
+    .full              (ahead_full)
+  );
+
+  // parser
+  logic        parsed_valid;
+  logic        parsed_ready;
+  logic        parsed_zero;
+  logic [13:0] parsed_literal_start;
+  logic [23:0] parsed_literal_total;
+  logic [13:0] parsed_literal_present;
+  logic        parsed_literal_cut;
+  logic        parsed_tail;
+  logic [3:0]  parsed_nibble;
+  logic        parsed_match;
+  logic [12:0] parsed_offset;
+  logic        parsed_offset_big;
+  logic [23:0] parsed_match_length;
+  logic        parsed_last;
+  logic        parsed_error;
+
+  dcmp_lane_parse u_parse (
+    .clk                 (clk),
+    .rst                 (rst),
+    .start               (start),
+    .snappy              (snappy),
+    .zero_head           (first & (head_clipped != 13'd0)),
+    .start_pointer       (body_start),
+    .body_end            (body_end),
+    .pointer             (parse_pointer),
+    .window              (parse_window),
+    .available           (parse_available),
+    .more                (parse_more),
+    .full                (ahead_full),
+    .holding             (parse_holding),
+    .cmd_valid           (parsed_valid),
+    .cmd_ready           (parsed_ready),
+    .cmd_zero            (parsed_zero),
+    .cmd_literal_start   (parsed_literal_start),
+    .cmd_literal_total   (parsed_literal_total),
+    .cmd_literal_present (parsed_literal_present),
+    .cmd_literal_cut     (parsed_literal_cut),
+    .cmd_tail            (parsed_tail),
+    .cmd_nibble          (parsed_nibble),
+    .cmd_match           (parsed_match),
+    .cmd_offset          (parsed_offset),
+    .cmd_offset_big      (parsed_offset_big),
+    .cmd_match_length    (parsed_match_length),
+    .cmd_last            (parsed_last),
+    .cmd_error           (parsed_error)
+  );
+
+  // placement
+  logic        placed_valid;
+  logic        placed_ready;
+  logic [13:0] placed_literal_start;
+  logic [12:0] placed_literal_length;
+  logic        placed_match;
+  logic        placed_zero;
+  logic [12:0] placed_destination;
+  logic [12:0] placed_match_length;
+  logic [12:0] placed_offset;
+  logic [13:0] placed_source;
+  logic [12:0] placed_source_end;
+  logic        placed_last;
+  logic        place_error;
+  logic [1:0]  carry;
+  logic [23:0] carry_run;
+  logic [12:0] carry_offset;
+  logic [3:0]  carry_nibble;
+
+  dcmp_lane_place u_place (
+    .clk                (clk),
+    .rst                (rst),
+    .start              (start),
+    .first              (first),
+    .head_length        (head_length),
+    .segment_length     (segment_length),
+    .in_valid           (parsed_valid),
+    .in_ready           (parsed_ready),
+    .in_zero            (parsed_zero),
+    .in_literal_start   (parsed_literal_start),
+    .in_literal_total   (parsed_literal_total),
+    .in_literal_present (parsed_literal_present),
+    .in_literal_cut     (parsed_literal_cut),
+    .in_tail            (parsed_tail),
+    .in_nibble          (parsed_nibble),
+    .in_match           (parsed_match),
+    .in_offset          (parsed_offset),
+    .in_offset_big      (parsed_offset_big),
+    .in_match_length    (parsed_match_length),
+    .in_last            (parsed_last),
+    .in_error           (parsed_error),
+    .out_valid          (placed_valid),
+    .out_ready          (placed_ready),
+    .out_literal_start  (placed_literal_start),
+    .out_literal_length (placed_literal_length),
+    .out_match          (placed_match),
+    .out_zero           (placed_zero),
+    .out_destination    (placed_destination),
+    .out_match_length   (placed_match_length),
+    .out_offset         (placed_offset),
+    .out_source         (placed_source),
+    .out_source_end     (placed_source_end),
+    .out_last           (placed_last),
+    .error              (place_error),
+    .carry              (carry),
+    .carry_run          (carry_run),
+    .carry_offset       (carry_offset),
+    .carry_nibble       (carry_nibble)
+  );
+
+  // classification and the listed-copy table
+  logic        classed_valid;
+  logic        classed_ready;
+  logic [13:0] classed_literal_start;
+  logic [12:0] classed_literal_length;
+  logic [2:0]  classed_kind;
+  logic [12:0] classed_destination;
+  logic [12:0] classed_match_length;
+  logic [13:0] classed_source;
+  logic [2:0]  classed_period;
+  logic        classed_last;
+  logic        classify_error;
+  logic        classify_stall;
+  logic [13:0] check_source;
+  logic [12:0] check_source_end;
+  logic        check_hit;
+  logic        table_full;
+  logic        list;
+  logic [12:0] list_end;
+  logic        marker;
+  logic        marker_stall;
+  logic        decoding;
+  logic [12:0] written;
+  logic        offer_waiting;
+
+  dcmp_lane_classify u_classify (
+    .clk                (clk),
+    .rst                (rst),
+    .start              (start),
+    .first              (first),
+    .continuation       (continuation),
+    .bank               (bank),
+    .head_length        (head_clipped),
+    .head_done          (segment_head_done),
+    .in_valid           (placed_valid),
+    .in_ready           (placed_ready),
+    .in_literal_start   (placed_literal_start),
+    .in_literal_length  (placed_literal_length),
+    .in_match           (placed_match),
+    .in_zero            (placed_zero),
+    .in_destination     (placed_destination),
+    .in_match_length    (placed_match_length),
+    .in_offset          (placed_offset),
+    .in_source          (placed_source),
+    .in_source_end      (placed_source_end),
+    .in_last            (placed_last),
+    .check_source       (check_source),
+    .check_source_end   (check_source_end),
+    .check_hit          (check_hit),
+    .table_full         (table_full),
+    .list               (list),
+    .list_end           (list_end),
+    .out_valid          (classed_valid),
+    .out_ready          (classed_ready),
+    .out_literal_start  (classed_literal_start),
+    .out_literal_length (classed_literal_length),
+    .out_kind           (classed_kind),
+    .out_destination    (classed_destination),
+    .out_match_length   (classed_match_length),
+    .out_source         (classed_source),
+    .out_period         (classed_period),
+    .out_last           (classed_last),
+    .error              (classify_error),
+    .stall              (classify_stall)
+  );
+
+  dcmp_lane_table u_table (
+    .clk                (clk),
+    .rst                (rst),
+    .test_mode          (test_mode),
+    .insert             (list | marker),
+    .insert_marker      (marker),
+    .insert_bank        (bank),
+    .insert_destination (placed_destination),
+    .insert_end         (list_end),
+    .insert_offset      (placed_offset),
+    .full               (table_full),
+    .check_bank         (bank),
+    .check_source       (check_source),
+    .check_source_end   (check_source_end),
+    .check_hit          (check_hit),
+    .decoding           (decoding),
+    .decoding_bank      (bank),
+    .written            (written),
+    .take               (take),
+    .take_seq           (take_seq),
+    .retire             (retire),
+    .waiting            (offer_waiting),
+    .offer_valid        (rsv_entry_valid),
+    .offer_end          (rsv_entry_end),
+    .offer_seq          (rsv_entry_seq),
+    .offer_bank         (rsv_entry_bank),
+    .offer_destination  (rsv_entry_dst),
+    .offer_offset       (rsv_entry_offset),
+    .offer_length       (rsv_entry_length)
+  );
+
+  // match copy and source lines
+  logic [2:0]   queue_count;
+  logic [11:0]  queue_kind;
+  logic [55:0]  queue_source;
+  logic [51:0]  queue_length;
+  logic         queue_pop;
+  logic         source_begin;
+  logic [3:0]   source_begin_offset;
+  logic [3:0]   source_consume;
+  logic         source_finish;
+  logic [63:0]  source_window;
+  logic [3:0]   source_available;
+  logic         copy_write_valid;
+  logic [7:0]   copy_write_line;
+  logic [127:0] copy_write_data;
+  logic [15:0]  copy_write_mask;
+  logic         copy_write_ready;
+  logic         load_valid;
+  logic [7:0]   load_line;
+  logic         load_ready;
+  logic         load_return;
+  logic         source_read_valid;
+  logic [7:0]   source_read_line;
+  logic         source_read_ready;
+  logic         source_return;
+  logic         finished;
+
+  dcmp_lane_copy u_copy (
+    .clk                 (clk),
+    .rst                 (rst),
+    .test_mode           (test_mode),
+    .start               (start),
+    .continuation        (continuation),
+    .start_position      (first ? 13'd0 : head_clipped),
+    .head_length         (head_clipped),
+    .start_pointer       (body_start[13:0]),
+    .head_done           (segment_head_done),
+    .in_valid            (classed_valid),
+    .in_ready            (classed_ready),
+    .in_literal_start    (classed_literal_start),
+    .in_literal_length   (classed_literal_length),
+    .in_kind             (classed_kind),
+    .in_destination      (classed_destination),
+    .in_match_length     (classed_match_length),
+    .in_source           (classed_source),
+    .in_period           (classed_period),
+    .in_last             (classed_last),
+    .literal_pointer     (literal_pointer),
+    .literal_window      (literal_window),
+    .literal_available   (literal_available),
+    .free_pointer        (copy_free_pointer),
+    .queue_count         (queue_count),
+    .queue_kind          (queue_kind),
+    .queue_source        (queue_source),
+    .queue_length        (queue_length),
+    .queue_pop           (queue_pop),
+    .source_begin        (source_begin),
+    .source_begin_offset (source_begin_offset),
+    .source_consume      (source_consume),
+    .source_finish       (source_finish),
+    .source_window       (source_window),
+    .source_available    (source_available),
+    .write_valid         (copy_write_valid),
+    .write_line          (copy_write_line),
+    .write_data          (copy_write_data),
+    .write_mask          (copy_write_mask),
+    .write_ready         (copy_write_ready),
+    .load_valid          (load_valid),
+    .load_line           (load_line),
+    .load_ready          (load_ready),
+    .load_return         (load_return),
+    .load_data           (decoder_read_data),
+    .offer_waiting       (offer_waiting),
+    .table_full          (table_full),
+    .marker              (marker),
+    .marker_stall        (marker_stall),
+    .decoding            (decoding),
+    .written             (written),
+    .finished            (finished)
+  );
+
+  dcmp_lane_source u_source (
+    .clk                (clk),
+    .rst                (rst),
+    .test_mode          (test_mode),
+    .start              (start),
+    .written            (written),
+    .queue_count        (queue_count),
+    .queue_kind         (queue_kind),
+    .queue_source       (queue_source),
+    .queue_length       (queue_length),
+    .queue_pop          (queue_pop),
+    .match_begin        (source_begin),
+    .match_begin_offset (source_begin_offset),
+    .consume            (source_consume),
+    .finish             (source_finish),
+    .window             (source_window),
+    .available          (source_available),
+    .read_valid         (source_read_valid),
+    .read_line          (source_read_line),
+    .read_ready         (source_read_ready),
+    .read_return        (source_return),
+    .read_data          (decoder_read_data)
+  );
+
+  // Bytes below the parser are released once no command holds literals in them.
+  assign free_pointer = (parsed_valid | placed_valid | classed_valid | (queue_count != 3'd0) | parse_holding) ?
+                        copy_free_pointer : parse_pointer;
+
+  // decoder port: line writes first, then reads
+  logic         decoder_valid;
+  logic         decoder_write;
+  logic [7:0]   decoder_line;
+  logic [1:0]   decoder_source;
+  logic         decoder_ready;
+  logic [1:0]   decoder_tag;
+  logic         decoder_return;
+
+  always_comb begin
+    decoder_valid = 1'b1;
+    decoder_write = 1'b0;
+    decoder_source = SOURCE_AHEAD;
+    decoder_line = ahead_read_line;
+    if (copy_write_valid) begin
+      decoder_write = 1'b1;
+      decoder_source = 2'd0;
+      decoder_line = copy_write_line;
+    end else if (load_valid) begin
+      decoder_source = SOURCE_LOAD;
+      decoder_line = load_line;
+    end else if (source_read_valid) begin
+      decoder_source = SOURCE_COPY;
+      decoder_line = source_read_line;
+    end else begin
+      decoder_valid = ahead_read_valid;
+    end
+  end
+
+  assign copy_write_ready = decoder_ready & (decoder_source == 2'd0);
+  assign load_ready = decoder_ready & (decoder_source == SOURCE_LOAD);
+  assign source_read_ready = decoder_ready & (decoder_source == SOURCE_COPY);
+  assign ahead_read_ready = decoder_ready & (decoder_source == SOURCE_AHEAD);
+
+  always_ff @(posedge clk) begin
+    if (decoder_ready & ~decoder_write) begin
+      decoder_tag <= decoder_source;
+    end
+  end
+
+  assign load_return = decoder_return & (decoder_tag == SOURCE_LOAD);
+  assign source_return = decoder_return & (decoder_tag == SOURCE_COPY);
+  assign ahead_return = decoder_return & (decoder_tag == SOURCE_AHEAD);
+
+  // banks
+  logic [127:0] bank_data [2];
+  logic [1:0]   bank_rsv;
+  logic [1:0]   bank_drn;
+  logic [1:0]   bank_dec;
+  logic [1:0]   bank_stg_ready;
+  logic [1:0]   bank_drn_ready;
+  logic [1:0]   bank_dec_ready;
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    dcmp_sram_256x128 u_sram (
+      .clk       (clk),
+      .rst       (rst),
+      .rsv_valid (rsv_access & (rsv_out_bank == 1'(b))),
+      .rsv_write (rsv_out_kind != RSV_READ),
+      .rsv_line  (rsv_out_line),
+      .rsv_data  (rsv_out_data),
+      .rsv_mask  (rsv_out_mask),
+      .rsv_ready (rsv_bank_ready[b]),
+      .stg_valid (stage_write_valid & (bank == 1'(b))),
+      .stg_line  (stage_write_line),
+      .stg_data  (stage_write_data),
+      .stg_mask  (stage_write_mask),
+      .stg_ready (bank_stg_ready[b]),
+      .drn_valid (drn_out_valid & (drn_out_bank == 1'(b))),
+      .drn_line  (drn_out_line),
+      .drn_ready (bank_drn_ready[b]),
+      .dec_valid (decoder_valid & active & (bank == 1'(b))),
+      .dec_write (decoder_write),
+      .dec_line  (decoder_line),
+      .dec_data  (copy_write_data),
+      .dec_mask  (copy_write_mask),
+      .dec_ready (bank_dec_ready[b]),
+      .rd_data   (bank_data[b]),
+      .rd_rsv    (bank_rsv[b]),
+      .rd_drn    (bank_drn[b]),
+      .rd_dec    (bank_dec[b])
+    );
+  end
+
+  assign stage_write_ready = bank_stg_ready[bank];
+  assign drn_out_ready = bank_drn_ready[drn_out_bank];
+  assign decoder_ready = bank_dec_ready[bank];
+  assign decoder_return = bank_dec[bank];
+  assign decoder_read_data = bank_data[bank];
+
+  // read data out
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rsv_rd_valid <= 1'b0;
+      drn_rd_valid <= 1'b0;
+    end else begin
+      rsv_rd_valid <= |bank_rsv;
+      drn_rd_valid <= |bank_drn;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|bank_rsv) begin
+      rsv_rd_data <= bank_rsv[1] ? bank_data[1] : bank_data[0];
+    end
+    if (|bank_drn) begin
+      drn_rd_data <= bank_drn[1] ? bank_data[1] : bank_data[0];
+    end
+  end
+
+  // segment life
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seg_cmd_ready <= 1'b0;
+      start <= 1'b0;
+      active <= 1'b0;
+      finished_seen <= 1'b0;
+      seg_done_valid <= 1'b0;
+      seg_pfx_valid <= 1'b0;
+      seg_stall <= 1'b0;
+    end else begin
+      start <= accept;
+      seg_pfx_valid <= prefix_valid;
+      seg_stall <= classify_stall | marker_stall;
+      seg_done_valid <= 1'b0;
+      if (accept) begin
+        active <= 1'b1;
+        finished_seen <= 1'b0;
+      end else if (finished) begin
+        finished_seen <= 1'b1;
+      end
+      if (active & ~start & (finished | finished_seen) & ~stage_busy) begin
+        active <= 1'b0;
+        finished_seen <= 1'b0;
+        seg_done_valid <= 1'b1;
+      end
+      seg_cmd_ready <= ~accept & ~active & ~start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (active & ~start & (finished | finished_seen) & ~stage_busy) begin
+      seg_done_bank <= bank;
+      seg_done_error <= place_error | classify_error | stage_error;
+      seg_done_carry <= carry;
+      seg_done_carry_run <= carry_run;
+      seg_done_carry_offset <= carry_offset;
+      seg_done_carry_nibble <= carry_nibble;
+    end
+    if (start) begin
+      seg_pfx_bank <= bank;
+    end
+  end
 
 endmodule

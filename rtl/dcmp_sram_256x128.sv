@@ -112,7 +112,7 @@ module dcmp_sram_256x128 (
   assign full_mask = &port_mask;
   assign start_merge = port_valid & port_write & ~full_mask & ~merge_busy;
   assign access = port_valid | merge_busy;
-  assign write_enable = port_write & (merge_busy | full_mask);
+  assign write_enable = port_valid & port_write & (merge_busy | full_mask);
 
   // merge of the read line with the masked bytes
   always_comb begin

@@ -1,0 +1,439 @@
+// Token parser for LZ4 block and Snappy raw bodies. It reads an 8-byte window at its own
+// pointer and skips over literal runs without reading them, so it stays ahead of the
+// copy. Each command carries one literal run and the match that follows it; an LZ4
+// offset is parsed together with the next token byte to give one token a cycle.
+module dcmp_lane_parse (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        start,
+  input  logic        snappy,
+  input  logic        zero_head,
+  input  logic [14:0] start_pointer,
+  input  logic [14:0] body_end,
+
+  output logic [14:0] pointer,
+  input  logic [63:0] window,
+  input  logic [3:0]  available,
+  input  logic        more,
+  input  logic        full,
+  output logic        holding,
+
+  output logic        cmd_valid,
+  input  logic        cmd_ready,
+  output logic        cmd_zero,
+  output logic [13:0] cmd_literal_start,
+  output logic [23:0] cmd_literal_total,
+  output logic [13:0] cmd_literal_present,
+  output logic        cmd_literal_cut,
+  output logic        cmd_tail,
+  output logic [3:0]  cmd_nibble,
+  output logic        cmd_match,
+  output logic [12:0] cmd_offset,
+  output logic        cmd_offset_big,
+  output logic [23:0] cmd_match_length,
+  output logic        cmd_last,
+  output logic        cmd_error
+);
+
+  typedef enum logic [2:0] {
+    S_IDLE,
+    S_ZERO,
+    S_TOKEN,
+    S_LITERAL_EXT,
+    S_OFFSET,
+    S_MATCH_EXT,
+    S_TAG
+  } state_t;
+
+  localparam logic [23:0] RUN_MAX = 24'hFFFFFF;
+  localparam logic [14:0] POINTER_MAX = 15'h7FFF;
+
+  state_t      state;
+  state_t      state_next;
+  logic [14:0] pointer_now;
+  logic [14:0] pointer_next;
+  logic [13:0] literal_start;
+  logic [13:0] literal_start_next;
+  logic [23:0] literal_total;
+  logic [23:0] literal_total_next;
+  logic [3:0]  nibble;
+  logic [3:0]  nibble_next;
+  logic [15:0] offset;
+  logic [15:0] offset_next;
+  logic [23:0] match_total;
+  logic [23:0] match_total_next;
+  logic        pending;
+  logic        pending_next;
+
+  logic        out_free;
+  logic        emit;
+  logic [13:0] emit_literal_start;
+  logic        emit_zero;
+  logic        emit_literal;
+  logic        emit_cut;
+  logic        emit_tail;
+  logic        emit_match;
+  logic [31:0] emit_offset;
+  logic [23:0] emit_match_length;
+  logic        emit_last;
+  logic        emit_error;
+
+  logic [7:0]  byte0;
+  logic [7:0]  byte1;
+  logic [7:0]  byte2;
+  logic [7:0]  byte3;
+  logic [7:0]  byte4;
+  logic [3:0]  run_index;
+  logic        run_found;
+  logic [23:0] run_sum;
+  logic        at_end;
+  logic        past_end;
+  logic [13:0] present_at_end;
+
+  assign byte0 = window[7:0];
+  assign byte1 = window[15:8];
+  assign byte2 = window[23:16];
+  assign byte3 = window[31:24];
+  assign byte4 = window[39:32];
+  assign pointer = pointer_now;
+
+  assign at_end = pointer_now == body_end;
+  assign past_end = pointer_now > body_end;
+  assign present_at_end = 14'(body_end - 15'(literal_start));
+  assign out_free = ~cmd_valid | cmd_ready;
+  assign holding = (state == S_OFFSET) | (state == S_MATCH_EXT) | pending;
+
+  function automatic logic [14:0] advance(input logic [14:0] base, input logic [23:0] step);
+    logic [24:0] sum;
+    sum = 25'(base) + 25'(step);
+    return sum > 25'(POINTER_MAX) ? POINTER_MAX : sum[14:0];
+  endfunction
+
+  function automatic logic [23:0] grow(input logic [23:0] base, input logic [23:0] step);
+    logic [24:0] sum;
+    sum = 25'(base) + 25'(step);
+    return sum[24] ? RUN_MAX : sum[23:0];
+  endfunction
+
+  // run of 255 bytes in an extended length
+  always_comb begin
+    run_found = 1'b0;
+    run_index = available;
+    for (int k = 7; k >= 0; k--) begin
+      if ((4'(k) < available) & (window[8*k +: 8] != 8'hFF)) begin
+        run_found = 1'b1;
+        run_index = 4'(k);
+      end
+    end
+    run_sum = 24'(run_index) * 24'd255;
+    if (run_found) begin
+      run_sum = run_sum + 24'(window[8*run_index +: 8]);
+    end
+  end
+
+  always_comb begin
+    state_next = state;
+    pointer_next = pointer_now;
+    literal_start_next = literal_start;
+    literal_total_next = literal_total;
+    nibble_next = nibble;
+    offset_next = offset;
+    match_total_next = match_total;
+    pending_next = pending;
+    emit = 1'b0;
+    emit_literal_start = literal_start;
+    emit_zero = 1'b0;
+    emit_literal = 1'b0;
+    emit_cut = 1'b0;
+    emit_tail = 1'b0;
+    emit_match = 1'b0;
+    emit_offset = 32'(offset);
+    emit_match_length = '0;
+    emit_last = 1'b0;
+    emit_error = 1'b0;
+
+    case (state)
+      S_ZERO: begin
+        if (out_free) begin
+          emit = 1'b1;
+          emit_zero = 1'b1;
+          emit_match = 1'b1;
+          state_next = snappy ? S_TAG : S_TOKEN;
+        end
+      end
+
+      S_TOKEN: begin
+        if (pointer_now >= body_end) begin
+          if (out_free) begin
+            emit = 1'b1;
+            emit_last = 1'b1;
+            state_next = S_IDLE;
+          end
+        end else if (available == 4'd0) begin
+          if (~more & out_free) begin
+            emit = 1'b1;
+            emit_last = 1'b1;
+            emit_error = 1'b1;
+            state_next = S_IDLE;
+          end
+        end else begin
+          nibble_next = byte0[3:0];
+          if (byte0[7:4] == 4'd15) begin
+            literal_total_next = 24'd15;
+            pointer_next = pointer_now + 15'd1;
+            state_next = S_LITERAL_EXT;
+          end else begin
+            literal_start_next = 14'(pointer_now + 15'd1);
+            literal_total_next = 24'(byte0[7:4]);
+            pointer_next = pointer_now + 15'd1 + 15'(byte0[7:4]);
+            state_next = S_OFFSET;
+          end
+        end
+      end
+
+      S_LITERAL_EXT: begin
+        if (run_found) begin
+          literal_total_next = grow(literal_total, run_sum);
+          literal_start_next = 14'(pointer_now + 15'(run_index) + 15'd1);
+          pointer_next = advance(pointer_now + 15'(run_index) + 15'd1, grow(literal_total, run_sum));
+          state_next = S_OFFSET;
+        end else if ((available == 4'd8) | (more & (available != 4'd0))) begin
+          literal_total_next = grow(literal_total, run_sum);
+          pointer_next = pointer_now + 15'(available);
+        end else if (~more & out_free) begin
+          emit = 1'b1;
+          emit_last = 1'b1;
+          emit_error = 1'b1;
+          state_next = S_IDLE;
+        end
+      end
+
+      S_OFFSET: begin
+        if (past_end | at_end) begin
+          if (out_free) begin
+            emit = 1'b1;
+            emit_literal = 1'b1;
+            emit_cut = past_end;
+            emit_tail = at_end;
+            emit_last = 1'b1;
+            state_next = S_IDLE;
+          end
+        end else if (available < 4'd2) begin
+          if (~more & out_free) begin
+            emit = 1'b1;
+            emit_last = 1'b1;
+            emit_error = 1'b1;
+            state_next = S_IDLE;
+          end else if (full & (literal_total != 24'd0) & out_free) begin
+            emit = 1'b1;
+            emit_literal = 1'b1;
+            literal_total_next = '0;
+            literal_start_next = 14'(pointer_now);
+          end
+        end else if (nibble == 4'd15) begin
+          offset_next = {byte1, byte0};
+          match_total_next = 24'd19;
+          pointer_next = pointer_now + 15'd2;
+          state_next = S_MATCH_EXT;
+        end else if (out_free) begin
+          emit = 1'b1;
+          emit_literal = 1'b1;
+          emit_match = 1'b1;
+          emit_offset = {16'd0, byte1, byte0};
+          emit_match_length = 24'(nibble) + 24'd4;
+          emit_last = pointer_now + 15'd2 >= body_end;
+          pointer_next = pointer_now + 15'd2;
+          if (emit_last) begin
+            state_next = S_IDLE;
+          end else if (available < 4'd3) begin
+            state_next = S_TOKEN;
+          end else begin
+            nibble_next = byte2[3:0];
+            if (byte2[7:4] == 4'd15) begin
+              literal_total_next = 24'd15;
+              pointer_next = pointer_now + 15'd3;
+              state_next = S_LITERAL_EXT;
+            end else begin
+              literal_start_next = 14'(pointer_now + 15'd3);
+              literal_total_next = 24'(byte2[7:4]);
+              pointer_next = pointer_now + 15'd3 + 15'(byte2[7:4]);
+              state_next = S_OFFSET;
+            end
+          end
+        end
+      end
+
+      S_MATCH_EXT: begin
+        if (run_found) begin
+          if (out_free) begin
+            emit = 1'b1;
+            emit_literal = 1'b1;
+            emit_match = 1'b1;
+            emit_match_length = grow(match_total, run_sum);
+            pointer_next = pointer_now + 15'(run_index) + 15'd1;
+            emit_last = pointer_next >= body_end;
+            state_next = emit_last ? S_IDLE : S_TOKEN;
+          end
+        end else if ((available == 4'd8) | (more & (available != 4'd0))) begin
+          match_total_next = grow(match_total, run_sum);
+          pointer_next = pointer_now + 15'(available);
+        end else if (more & full & (literal_total != 24'd0) & out_free) begin
+          emit = 1'b1;
+          emit_literal = 1'b1;
+          literal_total_next = '0;
+          literal_start_next = 14'(pointer_now);
+        end else if (~more & out_free) begin
+          emit = 1'b1;
+          emit_last = 1'b1;
+          emit_error = 1'b1;
+          state_next = S_IDLE;
+        end
+      end
+
+      S_TAG: begin
+        if (pointer_now >= body_end) begin
+          if (out_free) begin
+            emit = 1'b1;
+            emit_literal = pending;
+            emit_cut = pending & past_end;
+            emit_last = 1'b1;
+            pending_next = 1'b0;
+            state_next = S_IDLE;
+          end
+        end else if (pending & full & (available < 4'd5) & out_free) begin
+          emit = 1'b1;
+          emit_literal = 1'b1;
+          pending_next = 1'b0;
+          literal_start_next = 14'(pointer_now);
+        end else if (available == 4'd0) begin
+          if (~more & out_free) begin
+            emit = 1'b1;
+            emit_last = 1'b1;
+            emit_error = 1'b1;
+            state_next = S_IDLE;
+          end
+        end else if (byte0[1:0] == 2'b00) begin
+          logic [3:0]  header;
+          logic [31:0] length_field;
+          header = byte0[7:2] < 6'd60 ? 4'd1 : 4'(byte0[7:2] - 6'd58);
+          case (byte0[7:2])
+            6'd60: length_field = {24'd0, byte1};
+            6'd61: length_field = {16'd0, byte2, byte1};
+            6'd62: length_field = {8'd0, byte3, byte2, byte1};
+            6'd63: length_field = {byte4, byte3, byte2, byte1};
+            default: length_field = 32'(byte0[7:2]);
+          endcase
+          if (available < header) begin
+            if (~more & out_free) begin
+              emit = 1'b1;
+              emit_literal = pending;
+              emit_last = 1'b1;
+              emit_error = 1'b1;
+              pending_next = 1'b0;
+              state_next = S_IDLE;
+            end
+          end else if (~pending | out_free) begin
+            emit = pending;
+            emit_literal = pending;
+            pending_next = 1'b1;
+            literal_start_next = 14'(pointer_now + 15'(header));
+            literal_total_next = length_field >= 32'(RUN_MAX) ? RUN_MAX : length_field[23:0] + 24'd1;
+            pointer_next = advance(pointer_now + 15'(header), literal_total_next);
+          end
+        end else begin
+          logic [3:0] header;
+          header = byte0[1:0] == 2'b01 ? 4'd2 : (byte0[1:0] == 2'b10 ? 4'd3 : 4'd5);
+          if (available < header) begin
+            if (~more & out_free) begin
+              emit = 1'b1;
+              emit_literal = pending;
+              emit_last = 1'b1;
+              emit_error = 1'b1;
+              pending_next = 1'b0;
+              state_next = S_IDLE;
+            end
+          end else if (out_free) begin
+            emit = 1'b1;
+            emit_literal = pending;
+            emit_match = 1'b1;
+            case (byte0[1:0])
+              2'b01: begin
+                emit_offset = {21'd0, byte0[7:5], byte1};
+                emit_match_length = 24'(byte0[4:2]) + 24'd4;
+              end
+              2'b10: begin
+                emit_offset = {16'd0, byte2, byte1};
+                emit_match_length = 24'(byte0[7:2]) + 24'd1;
+              end
+              default: begin
+                emit_offset = {byte4, byte3, byte2, byte1};
+                emit_match_length = 24'(byte0[7:2]) + 24'd1;
+              end
+            endcase
+            pointer_next = pointer_now + 15'(header);
+            emit_last = pointer_next >= body_end;
+            if (~pending) begin
+              emit_literal_start = 14'(pointer_next);
+            end
+            pending_next = 1'b0;
+            state_next = emit_last ? S_IDLE : S_TAG;
+          end
+        end
+      end
+
+      default: begin
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= S_IDLE;
+      pending <= 1'b0;
+      cmd_valid <= 1'b0;
+    end else if (start) begin
+      state <= zero_head ? S_ZERO : (snappy ? S_TAG : S_TOKEN);
+      pending <= 1'b0;
+      cmd_valid <= 1'b0;
+    end else begin
+      state <= state_next;
+      pending <= pending_next;
+      cmd_valid <= emit | (cmd_valid & ~cmd_ready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      pointer_now <= start_pointer;
+      literal_start <= start_pointer[13:0];
+    end else begin
+      pointer_now <= pointer_next;
+      literal_start <= literal_start_next;
+    end
+    literal_total <= literal_total_next;
+    nibble <= nibble_next;
+    offset <= offset_next;
+    match_total <= match_total_next;
+  end
+
+  // command register
+  always_ff @(posedge clk) begin
+    if (emit) begin
+      cmd_zero <= emit_zero;
+      cmd_literal_start <= emit_literal_start;
+      cmd_literal_total <= emit_literal ? literal_total : 24'd0;
+      cmd_literal_present <= emit_literal ? (emit_cut ? present_at_end : literal_total[13:0]) : 14'd0;
+      cmd_literal_cut <= emit_cut;
+      cmd_tail <= emit_tail;
+      cmd_nibble <= nibble;
+      cmd_match <= emit_match;
+      cmd_offset <= emit_offset[12:0];
+      cmd_offset_big <= |emit_offset[31:13];
+      cmd_match_length <= emit_match_length;
+      cmd_last <= emit_last;
+      cmd_error <= emit_error;
+    end
+  end
+
+endmodule

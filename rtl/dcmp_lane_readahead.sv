@@ -1,0 +1,144 @@
+// Read-ahead of the compressed body: four 16-byte lines in a ring, filled from the bank
+// (staged packet) or from the staging beats (streamed packet). Two 8-byte windows look
+// into it, one for the token parser and one for the literal copy, so the parser can run
+// ahead of the literals it has skipped. A line is dropped once every literal in it has
+// been copied.
+module dcmp_lane_readahead (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         test_mode,
+
+  input  logic         start,
+  input  logic         staged,
+  input  logic [13:0]  start_pointer,
+  input  logic [14:0]  body_end,
+  input  logic [8:0]   staged_lines,
+
+  output logic         read_valid,
+  output logic [7:0]   read_line,
+  input  logic         read_ready,
+  input  logic         read_return,
+  input  logic [127:0] read_data,
+
+  input  logic         beat_valid,
+  output logic         beat_ready,
+  input  logic [127:0] beat_data,
+
+  input  logic [14:0]  parse_pointer,
+  output logic [63:0]  parse_window,
+  output logic [3:0]   parse_available,
+  output logic         parse_more,
+  output logic         full,
+
+  input  logic [14:0]  literal_pointer,
+  output logic [63:0]  literal_window,
+  output logic [3:0]   literal_available,
+
+  input  logic [14:0]  free_pointer
+);
+
+  localparam int SLOTS = 4;
+
+  logic [9:0]   head_line;
+  logic [2:0]   count;
+  logic [1:0]   inflight;
+  logic [9:0]   fill_line;
+  logic [9:0]   request_line;
+  logic [14:0]  loaded_end;
+  logic [14:0]  limit;
+  logic         fill;
+  logic [127:0] fill_data;
+  logic [1:0]   fill_slot;
+  logic [9:0]   free_line;
+  logic [2:0]   drop;
+  logic [127:0] line_data [SLOTS];
+  logic [SLOTS-1:0] slot_clk;
+
+  assign fill_line = head_line + 10'(count);
+  assign request_line = fill_line + 10'(inflight);
+  assign loaded_end = 15'({fill_line, 4'd0});
+  assign limit = loaded_end < body_end ? loaded_end : body_end;
+  assign parse_more = loaded_end < body_end;
+  assign full = count == 3'(SLOTS);
+
+  // bank reads for a staged body
+  assign read_valid = staged & ~start & (3'(count) + 3'(inflight) < 3'(SLOTS)) &
+                      ({request_line, 4'd0} < 14'(body_end)) & (request_line < {1'b0, staged_lines});
+  assign read_line = request_line[7:0];
+
+  // streamed beats
+  assign beat_ready = ~staged & ~start & (count < 3'(SLOTS));
+
+  assign fill = staged ? read_return : (beat_valid & beat_ready);
+  assign fill_data = staged ? read_data : beat_data;
+  assign fill_slot = fill_line[1:0];
+
+  // lines fully behind the literal copy
+  assign free_line = free_pointer[13:4];
+  always_comb begin
+    drop = 3'd0;
+    if (free_line > head_line) begin
+      drop = (free_line - head_line) > 10'(count) ? count : 3'(free_line - head_line);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_line <= '0;
+      count <= '0;
+      inflight <= '0;
+    end else if (start) begin
+      head_line <= start_pointer[13:4];
+      count <= '0;
+      inflight <= '0;
+    end else begin
+      head_line <= head_line + 10'(drop);
+      count <= count + 3'(fill) - drop;
+      inflight <= inflight + 2'(read_valid & read_ready) - 2'(staged & read_return);
+    end
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    dcmp_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (fill & (fill_slot == 2'(s))),
+      .test_mode (test_mode),
+      .gated_clk (slot_clk[s])
+    );
+
+    logic [127:0] stored;
+
+    always_ff @(posedge slot_clk[s]) begin
+      stored <= fill_data;
+    end
+
+    assign line_data[s] = stored;
+  end
+
+  // byte windows
+  function automatic logic [63:0] window(input logic [14:0] pointer, input logic [127:0] lines [SLOTS]);
+    logic [1:0]   slot;
+    logic [255:0] pair;
+    slot = pointer[5:4];
+    pair = {lines[slot + 2'd1], lines[slot]};
+    return pair[8*pointer[3:0] +: 64];
+  endfunction
+
+  function automatic logic [3:0] available(input logic [14:0] pointer, input logic [14:0] bound);
+    logic [14:0] left;
+    left = bound - pointer;
+    if (pointer >= bound) begin
+      return 4'd0;
+    end else if (left > 15'd8) begin
+      return 4'd8;
+    end else begin
+      return left[3:0];
+    end
+  endfunction
+
+  assign parse_window = window(parse_pointer, line_data);
+  assign parse_available = available(parse_pointer, limit);
+  assign literal_window = window(literal_pointer, line_data);
+  assign literal_available = parse_more ? available(literal_pointer, limit) : 4'd8;
+
+endmodule

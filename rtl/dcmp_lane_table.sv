@@ -1,0 +1,170 @@
+// Listed-copy table: 32 slots in order of listing, holding copies left for the resolver and
+// the end-of-segment markers. The oldest item not yet taken is offered; a slot is freed when
+// its entry is retired by the resolver, or at once for a taken marker. Every live entry of the
+// decoding bank is compared with the source range of a new copy, so a copy that reads an
+// unresolved destination is listed too.
+module dcmp_lane_table (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        test_mode,
+
+  input  logic        insert,
+  input  logic        insert_marker,
+  input  logic        insert_bank,
+  input  logic [12:0] insert_destination,
+  input  logic [12:0] insert_end,
+  input  logic [12:0] insert_offset,
+  output logic        full,
+
+  input  logic        check_bank,
+  input  logic [13:0] check_source,
+  input  logic [12:0] check_source_end,
+  output logic        check_hit,
+
+  input  logic        decoding,
+  input  logic        decoding_bank,
+  input  logic [12:0] written,
+
+  input  logic        take,
+  input  logic        take_seq,
+  input  logic        retire,
+
+  output logic        waiting,
+
+  output logic        offer_valid,
+  output logic        offer_end,
+  output logic        offer_seq,
+  output logic        offer_bank,
+  output logic [12:0] offer_destination,
+  output logic [12:0] offer_offset,
+  output logic [12:0] offer_length
+);
+
+  localparam int SLOTS = 32;
+
+  logic [5:0]        write_pointer;
+  logic [5:0]        offer_pointer;
+  logic [5:0]        retire_pointer;
+  logic [5:0]        count;
+  logic [5:0]        retire_pending;
+  logic [SLOTS-1:0]  slot_valid;
+  logic [SLOTS-1:0]  slot_marker;
+  logic [SLOTS-1:0]  slot_bank;
+  logic [12:0]       slot_destination [SLOTS];
+  logic [12:0]       slot_end [SLOTS];
+  logic [12:0]       slot_offset [SLOTS];
+  logic [SLOTS-1:0]  slot_clk;
+  logic [SLOTS-1:0]  hits;
+
+  logic              take_accept;
+  logic [5:0]        offer_next;
+  logic [4:0]        offer_slot;
+  logic              offer_present;
+  logic              offer_ready;
+  logic              free_marker;
+  logic              free_entry;
+  logic              free_slot;
+  logic [4:0]        retire_slot;
+
+  assign count = write_pointer - retire_pointer;
+  assign full = count == 6'(SLOTS);
+
+  // source range against live destinations
+  for (genvar e = 0; e < SLOTS; e++) begin : g_check
+    assign hits[e] = slot_valid[e] & ~slot_marker[e] & (slot_bank[e] == check_bank) &
+                     ~check_source[13] & (check_source[12:0] < slot_end[e]) &
+                     (slot_destination[e] < check_source_end);
+  end
+
+  assign check_hit = |hits;
+
+  // offer
+  assign take_accept = take & (take_seq == offer_seq) & offer_valid;
+  assign offer_next = offer_pointer + 6'(take_accept);
+  assign offer_slot = offer_next[4:0];
+  assign offer_present = offer_next != write_pointer;
+  assign offer_ready = slot_marker[offer_slot] | ~decoding | (slot_bank[offer_slot] != decoding_bank) |
+                       (slot_destination[offer_slot] <= written);
+
+  // an entry of the decoding bank held back for bytes not yet written
+  assign waiting = (offer_pointer != write_pointer) & decoding & ~slot_marker[offer_pointer[4:0]] &
+                   (slot_bank[offer_pointer[4:0]] == decoding_bank) &
+                   (slot_destination[offer_pointer[4:0]] > written);
+
+  // free the oldest slot
+  assign retire_slot = retire_pointer[4:0];
+  assign free_marker = (retire_pointer != offer_pointer) & slot_marker[retire_slot];
+  assign free_entry = (retire_pointer != offer_pointer) & ~slot_marker[retire_slot] &
+                      ((retire_pending != 6'd0) | retire);
+  assign free_slot = free_marker | free_entry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      offer_pointer <= '0;
+      retire_pointer <= '0;
+      retire_pending <= '0;
+      slot_valid <= '0;
+      offer_valid <= 1'b0;
+      offer_seq <= 1'b0;
+    end else begin
+      if (insert) begin
+        write_pointer <= write_pointer + 6'd1;
+      end
+      offer_pointer <= offer_next;
+      if (free_slot) begin
+        retire_pointer <= retire_pointer + 6'd1;
+      end
+      retire_pending <= retire_pending + 6'(retire) - 6'(free_entry);
+      for (int e = 0; e < SLOTS; e++) begin
+        if (insert & (write_pointer[4:0] == 5'(e))) begin
+          slot_valid[e] <= 1'b1;
+        end else if (free_slot & (retire_slot == 5'(e))) begin
+          slot_valid[e] <= 1'b0;
+        end
+      end
+      offer_valid <= offer_present & offer_ready;
+      if (take_accept) begin
+        offer_seq <= ~offer_seq;
+      end
+    end
+  end
+
+  for (genvar e = 0; e < SLOTS; e++) begin : g_slot
+    dcmp_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (insert & (write_pointer[4:0] == 5'(e))),
+      .test_mode (test_mode),
+      .gated_clk (slot_clk[e])
+    );
+
+    logic        marker;
+    logic        bank;
+    logic [12:0] destination;
+    logic [12:0] end_position;
+    logic [12:0] offset;
+
+    always_ff @(posedge slot_clk[e]) begin
+      marker <= insert_marker;
+      bank <= insert_bank;
+      destination <= insert_destination;
+      end_position <= insert_end;
+      offset <= insert_offset;
+    end
+
+    assign slot_marker[e] = marker;
+    assign slot_bank[e] = bank;
+    assign slot_destination[e] = destination;
+    assign slot_end[e] = end_position;
+    assign slot_offset[e] = offset;
+  end
+
+  always_ff @(posedge clk) begin
+    offer_end <= slot_marker[offer_slot];
+    offer_bank <= slot_bank[offer_slot];
+    offer_destination <= slot_destination[offer_slot];
+    offer_offset <= slot_offset[offer_slot];
+    offer_length <= slot_end[offer_slot] - slot_destination[offer_slot];
+  end
+
+endmodule
