@@ -297,10 +297,19 @@ module dcmp_tb;
     ring_rst_n = 1'b1;
   endtask
 
+  // the start state is random, so the reset rules are judged once the resets have acted
+  task automatic reset_checks_on();
+    fetch.reset_checks = 1'b1;
+    filter.reset_checks = 1'b1;
+    ring.reset_checks = 1'b1;
+  endtask
+
   task automatic power_on();
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    #(100.0);
+    #(50.0);
+    reset_checks_on();
+    #(50.0);
     fork
       core_reset(0.0);
       ring_reset(0.0);
@@ -834,11 +843,13 @@ module dcmp_tb;
 
   // random inputs, then resets; the ring goes quiet as its reset asserts, so a header comes first after it
   task automatic resets_from_random(bit core, bit ring_too, real core_delay_ns, real ring_delay_ns);
-    fetch.noise = 1'b1;
-    filter.checking = 1'b0;
-    filter.armed = 1'b0;
-    filter.ready_mode = READY_RANDOM;
-    filter.ready_percent = 50;
+    if (core) begin
+      fetch.noise = 1'b1;
+      filter.checking = 1'b0;
+      filter.armed = 1'b0;
+      filter.ready_mode = READY_RANDOM;
+      filter.ready_percent = 50;
+    end
     if (ring_too) begin
       ring.checking = 1'b0;
       ring.noise = 1'b1;
@@ -862,7 +873,7 @@ module dcmp_tb;
         ring_rst_n = 1'b1;
       end
     join
-    fetch.noise = 1'b0;
+    reset_checks_on();
     filter.checking = 1'b1;
     filter.ready_mode = READY_RANDOM;
     filter.ready_percent = 80;

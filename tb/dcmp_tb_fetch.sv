@@ -33,6 +33,7 @@ module dcmp_tb_fetch (
   bit running;
   bit noise;
   bit ready_allowed;
+  bit reset_checks;
   bit holding;
   int pause_left;
   longint cycle;
@@ -125,11 +126,9 @@ module dcmp_tb_fetch (
     cycle++;
 
     // no transfer while in reset or disabled
-    if (!rst_n) begin
-      if (fs_tready) begin
-        fail("fs_tready high while rst_n is low");
-      end
-    end else if (!ready_allowed && fs_tready && !noise) begin
+    if (reset_checks && !rst_n && fs_tready) begin
+      fail("fs_tready high while rst_n is low");
+    end else if (reset_checks && rst_n && !ready_allowed && fs_tready && !noise) begin
       fail("fs_tready high while CONTROL.enable is clear");
     end
 

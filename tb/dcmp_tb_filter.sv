@@ -34,6 +34,7 @@ module dcmp_tb_filter (
   int remaining;
   bit armed;
   bit checking = 1'b1;
+  bit reset_checks;
   string case_name;
 
   int ready_mode;
@@ -225,7 +226,7 @@ module dcmp_tb_filter (
 
     // no beat while in reset
     if (!rst_n) begin
-      if (sf_tvalid) begin
+      if (reset_checks && sf_tvalid) begin
         fail("sf_tvalid high while rst_n is low");
       end
       for (int stream = 0; stream < STREAMS; stream++) begin
