@@ -10,12 +10,14 @@ PLATFORM_DIR := $(BUILD)/platform/asap7
 FLOW_SETUP := $(PLATFORM_DIR)/dcmp.tcl
 STAMP := flow/scripts/stamp.sh
 OPENROAD := openroad -exit -no_init -no_splash
+PYTHON_EXE ?= python3
 
 LANE_RTL ?= $(shell jq -r '.files[]' designs/dcmp_lane.json)
 TOP_RTL ?= $(shell jq -r '.files[]' designs/dcmp_top.json)
 
 .PHONY: all synth lane-synth top-synth lane-floorplan lane-gpl lane-place lane-views \
-	top-floorplan top-gpl top-place place check-floorplan ci-flow clean-flow FORCE
+	top-floorplan top-gpl top-place place check-floorplan test-check-floorplan lane-early top-early \
+	ci-flow clean-flow FORCE
 all: place
 synth: lane-synth top-synth
 place: lane-place top-place
@@ -116,11 +118,37 @@ top-gpl: $(BUILD)/dcmp_top/3_place_gpl.odb
 top-place: $(BUILD)/dcmp_top/3_place.odb
 
 # floorplan and scan targets of the placed levels
-check-floorplan: $(BUILD)/dcmp_lane/3_place.odb
-	$(LANE_ENV) FLOW_SETUP=$(FLOW_SETUP) THREADS=1 $(OPENROAD) scripts/check_floorplan.tcl
+check-floorplan: $(BUILD)/dcmp_lane/3_place.odb test-check-floorplan
+	$(LANE_ENV) FLOW_SETUP=$(FLOW_SETUP) $(OPENROAD) scripts/check_floorplan.tcl
 	if [ -f $(BUILD)/dcmp_top/3_place.odb ]; then \
-		$(TOP_ENV) FLOW_SETUP=$(FLOW_SETUP) THREADS=1 $(OPENROAD) scripts/check_floorplan.tcl; \
+		$(TOP_ENV) FLOW_SETUP=$(FLOW_SETUP) $(OPENROAD) scripts/check_floorplan.tcl; \
 	fi
+
+# The check must fail on a lane with a turned bank and a pin on the wrong edge.
+test-check-floorplan: $(BUILD)/dcmp_lane/3_place.odb
+	mkdir -p $(BUILD)/tests
+	GOOD_DB=$< BAD_DB=$(BUILD)/tests/floorplan_bad_bank.odb \
+		$(OPENROAD) tests/cases/floorplan_bad_bank.tcl >$(BUILD)/tests/floorplan_bad_bank.log 2>&1
+	! $(LANE_ENV) FLOW_SETUP=$(FLOW_SETUP) CHECK_DB=$(BUILD)/tests/floorplan_bad_bank.odb \
+		$(OPENROAD) scripts/check_floorplan.tcl >$(BUILD)/tests/check_floorplan_bad.log 2>&1
+	grep -q "MISS dcmp_lane: east bank .* is MY, not R0" $(BUILD)/tests/check_floorplan_bad.log
+	grep -q "MISS dcmp_lane: pin stg_valid on the west edge" $(BUILD)/tests/check_floorplan_bad.log
+	@echo "test-check-floorplan: the check fails on the bad lane, as it must"
+
+# early sign-off of the constraints: the placed lane, and the top's netlist
+lane-early: $(BUILD)/dcmp_lane/3_place_gpl.odb
+	signoff run signoff/dcmp_lane.toml --early $< -j $(THREADS)
+top-early: $(BUILD)/dcmp_top/1_synth.v
+	signoff run signoff/dcmp_top.toml --early $< -j $(THREADS)
+
+# the flow's part of continuous integration
+ci-flow: lane-gpl lane-early top-early
+
+# picture of a placed level
+$(BUILD)/%/3_place.png: $(BUILD)/%/3_place.odb flow/scripts/picture.tcl flow/scripts/picture.py
+	FLOW_SETUP=$(FLOW_SETUP) PICTURE_DB=$< PICTURE_BOXES=$(BUILD)/$*/3_place.boxes \
+		$(OPENROAD) flow/scripts/picture.tcl >/dev/null
+	$(PYTHON_EXE) flow/scripts/picture.py $(BUILD)/$*/3_place.boxes $@ --width 600
 
 clean-flow:
 	rm -rf $(BUILD)/dcmp_lane $(BUILD)/dcmp_top $(BUILD)/orfs

@@ -4,7 +4,6 @@ export DESIGN_NICKNAME = dcmp_lane
 export PLATFORM = asap7
 export PLATFORM_DIR = $(PROJECT_DIR)/build/flow/platform/asap7
 
-export VERILOG_FILES ?= $(LANE_RTL)
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_DIR)/constraints/dcmp_lane/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 943

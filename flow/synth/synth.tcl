@@ -3,9 +3,10 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
-# units that placement finds by module
+# Units that placement finds by module. The slang front end names each elaborated module
+# after its definition and instance.
 foreach module [env_var_or_empty SYNTH_KEEP_MODULES] {
-  setattr -mod -set keep_hierarchy 1 $module
+  setattr -mod -set keep_hierarchy 1 $module "$module\$*"
 }
 
 # coarse and fine synthesis, flattened below the kept units
@@ -16,7 +17,9 @@ delete t:\$print
 opt -purge
 
 # Registers are named after the RTL signal they drive, bit by bit, so that equivalence
-# checking and the scan script can find them.
+# checking and the scan script can find them. A net with two drivers would give two
+# registers one name, so the check stops synthesis first.
+tee -o $::env(REPORTS_DIR)/synth_check_rtl.txt check -assert
 splitnets
 yosys rename -wire -suffix _reg t:\$_*DFF*
 yosys rename -wire -suffix _reg t:\$_*DLATCH*

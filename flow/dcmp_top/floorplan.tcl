@@ -1,0 +1,115 @@
+# dcmp_top floorplan: a row of lanes under a spine along the north edge, 6:1 outline
+source flow/scripts/open.tcl
+read_physical_views
+read_verilog $build/1_synth.v
+link_design dcmp_top
+read_level_sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+# lanes, west to east in the order of their names
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dcmp_lane"} {
+    lappend lanes $inst
+  }
+}
+set lanes [lsort -dictionary -command {apply {{a b} {string compare -dictionary [$a getName] [$b getName]}}} $lanes]
+set count [llength $lanes]
+if {$count < 6} {
+  error "dcmp_top holds $count lanes"
+}
+set lane_master [[lindex $lanes 0] getMaster]
+set lane_width [microns [$lane_master getWidth]]
+set lane_height [microns [$lane_master getHeight]]
+
+# Outline: the lanes stand on the south edge under a 40 um spine, which carries about 880
+# long wires on M4 and M6. The width follows from the 6:1 outline, and the channels
+# between and beside the lanes take what is left, at most 12 um each. Sizes snap to
+# 0.432 um in x (sites and M5 tracks) and 2.16 um in y (rows and M4 tracks).
+set spine 40.0
+set margin 1.08
+set margin_y 2.16
+set aspect 6.0
+set channel_limit 12.0
+set channel_least 4.32
+set core_height [expr {2.16 * ceil(($lane_height + $spine) / 2.16)}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+set core_width [expr {$aspect * $die_height - 2 * $margin}]
+set channel [expr {($core_width - $count * $lane_width) / ($count + 1)}]
+if {$channel > $channel_limit} {
+  set channel $channel_limit
+}
+if {$channel < $channel_least} {
+  set channel $channel_least
+}
+set channel [expr {0.432 * floor($channel / 0.432)}]
+set pitch [expr {0.432 * ceil(($lane_width + $channel) / 0.432)}]
+set core_width [expr {0.432 * ceil(($count * $pitch + $channel) / 0.432)}]
+set die_width [expr {$core_width + 2 * $margin}]
+puts [format "dcmp_top: %d lanes of %.3f x %.3f um at a %.3f um pitch, channels %.3f um, die %.3f x %.3f um (%.2f:1)" \
+  $count $lane_width $lane_height $pitch [expr {$pitch - $lane_width}] $die_width $die_height [expr {$die_width / $die_height}]]
+initialize_floorplan -die_area "0 0 $die_width $die_height" -site $::site \
+  -core_area "$margin $margin_y [expr {$margin + $core_width}] [expr {$margin_y + $core_height}]"
+source $::make_tracks
+
+# lanes as drawn, side by side on the south edge
+set index 0
+foreach lane $lanes {
+  set x [expr {$margin + $channel + $index * $pitch}]
+  place_macro -macro_name [$lane getName] -location [list $x $margin_y] -orientation R0
+  $lane setPlacementStatus FIRM
+  incr index
+}
+
+# The channels stay plain: rows stop at the lanes, and the spine's rows keep two rows clear
+# of the lanes' pins.
+set lane_top [expr {$margin_y + $lane_height}]
+tapcell -distance 25 -tapcell_master $::tap_cell -endcap_master $::tap_cell \
+  -halo_width_x [expr {$pitch - $lane_width}] -halo_width_y 0.54
+
+# The copy resolver stays within 50 um of the die's centre, in the spine.
+set centre [expr {$die_width / 2}]
+set region [odb::dbRegion_create $block resolver]
+odb::dbBox_create $region [expr {round(($centre - 50) * $dbu)}] [expr {round(($lane_top + 0.54) * $dbu)}] \
+  [expr {round(($centre + 50) * $dbu)}] [expr {round(($margin_y + $core_height) * $dbu)}]
+$region setRegionType INCLUSIVE
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match u_resolve/* [$inst getName]]} {
+    $region addInst $inst
+    incr members
+  }
+}
+if {!$members} {
+  error "no instance of u_resolve found"
+}
+puts "dcmp_top: $members resolver cells held within 50 um of x = [format %.1f $centre] um"
+
+# Pins: the fetch stream, ring, resets, scan inputs and test controls on the west edge,
+# the filter stream and scan outputs on the east edge, all beside the spine, and the core
+# clock at the middle of the north edge.
+set spine_pins [format "%.3f-%.3f" [expr {$lane_top + 1.0}] [expr {$margin_y + $core_height - 1.0}]]
+set west {}
+set east {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || $name eq "clk"} {
+    continue
+  }
+  if {[string match sf_* $name] || [string match scan_out* $name]} {
+    lappend east $name
+  } else {
+    lappend west $name
+  }
+}
+set_io_pin_constraint -pin_names $west -region left:$spine_pins
+set_io_pin_constraint -pin_names $east -region right:$spine_pins
+set_io_pin_constraint -pin_names clk -region [format "top:%.3f-%.3f" [expr {$centre - 1}] [expr {$centre + 1}]]
+place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 1 -min_distance_in_tracks
+
+write_db $build/2_1_floorplan.odb

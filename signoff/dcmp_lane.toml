@@ -1,0 +1,33 @@
+# dcmp_lane: one decode lane, hardened once and placed at every lane position of the top
+include = "signoff/dcmp_lane.limits.toml"
+design = "designs/dcmp_lane.json"
+
+[files]
+synth = "build/flow/dcmp_lane/1_synth.v"
+odb = "build/flow/dcmp_lane/6_final.odb"
+gds = "build/flow/dcmp_lane/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dcmp_lane/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dcmp_lane/shift.sdc"]
+
+# Every lane port meets a spine register, which takes 60% of the period.
+[[timing.port]]
+name = "*"
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are made in layout: flow/scripts/scan_swap.tcl and scan_stitch.tcl"
