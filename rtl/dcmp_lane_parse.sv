@@ -102,7 +102,7 @@ module dcmp_lane_parse (
   assign past_end = pointer_now > body_end;
   assign present_at_end = 14'(body_end - 15'(literal_start));
   assign out_free = ~cmd_valid | cmd_ready;
-  assign holding = (state == S_OFFSET) | (state == S_MATCH_EXT) | pending;
+  assign holding = (((state == S_OFFSET) | (state == S_MATCH_EXT)) & (literal_total != 24'd0)) | pending;
 
   function automatic logic [14:0] advance(input logic [14:0] base, input logic [23:0] step);
     logic [24:0] sum;

@@ -176,7 +176,7 @@ module dcmp_lane_stage (
       busy <= 1'b1;
       prefix_open <= prefix_length != 14'd0;
       prefix_valid <= prefix_length == 14'd0;
-      error <= 1'b0;
+      error <= prefix_length > packet_length;
       step <= '0;
     end else begin
       prefix_valid <= prefix_open & prefix_complete;
@@ -190,7 +190,7 @@ module dcmp_lane_stage (
       end
       if (pop & beat_last) begin
         busy <= 1'b0;
-        error <= {beat_index, 4'd0} + 14'(keep_count) != packet_length;
+        error <= error | ({beat_index, 4'd0} + 14'(keep_count) != packet_length);
       end
     end
   end

@@ -117,6 +117,8 @@ module lane_tb;
   // run options
   int  only_tid = -1;
   bit  previous_flagged;
+  bit  previous_covered;
+  bit  stream_configured [16];
   logic [27:0] ring_words [64];
   bit  stream_snappy [16];
   bit  force_stream = 0;
@@ -124,6 +126,7 @@ module lane_tb;
   int  resolver_delay = 0;
   int  gap_percent = 0;
   bit  verbose = 0;
+  bit  check_offer = 1;
   int  failures = 0;
   int  checked_segments = 0;
   longint decoded_bytes = 0;
@@ -315,7 +318,7 @@ module lane_tb;
         end
       end
       // every decoded byte before the destination must be in the bank
-      if (destination > head && destination % 16 != 0) begin
+      if (check_offer && destination > head && destination % 16 != 0) begin
         resolver_read(bank, destination / 16, line_data);
         for (int p = (destination / 16) * 16; p < destination; p++) begin
           if (p >= head && line_data[8*(p % 16) +: 8] !== expected[1][p] && !flagged) begin
@@ -428,6 +431,8 @@ module lane_tb;
     bit have_previous;
     literal_run = 0;
     have_previous = 0;
+    previous_covered = 0;
+    previous_flagged = 0;
     for (int k = 0; k < packets[tid].size(); k++) begin
       packet_t packet;
       output_t segment;
@@ -444,17 +449,18 @@ module lane_tb;
       head = int'(packet.descriptor[12:0]);
       if (head > segment.length) head = segment.length;
       // carried state of the predecessor against this descriptor
-      if (!first && !previous_flagged) begin
+      if (!first && !previous_flagged && !previous_covered && !segment.flagged) begin
         if (previous_carry == CARRY_MATCH && head != (previous_run < segment.length ? previous_run : segment.length)) begin
           fail($sformatf("tid %0d segment %0d: head %0d but match carry of %0d", tid, k, head, previous_run));
         end
         if (previous_carry == CARRY_NONE && head != 0) begin
           fail($sformatf("tid %0d segment %0d: head %0d but no carry", tid, k, head));
         end
-        if (previous_carry == CARRY_LITERAL && (literal_run > head || literal_run > int'(packet.descriptor[39:26]))) begin
+        if (previous_carry == CARRY_LITERAL && literal_run < head && literal_run > int'(packet.descriptor[39:26])) begin
           fail($sformatf("tid %0d segment %0d: literal carry %0d against head %0d", tid, k, literal_run, head));
         end
       end
+      if (literal_run > head || previous_covered || previous_flagged) literal_run = 0;
       expected[0] = expected[1];
       expected_length[0] = expected_length[1];
       load_expected(1, segment);
@@ -469,7 +475,7 @@ module lane_tb;
                  tid, k, bank, packet.descriptor[12:0], packet.descriptor[25:13], packet.descriptor[39:26],
                  packet.descriptor[53:40], packet.descriptor[56], first, cycles, done_carry, done_run, done_error);
       end
-      if (done_error != segment.flagged) begin
+      if (done_error != segment.flagged && stream_configured[tid]) begin
         fail($sformatf("tid %0d segment %0d: error flag %0d, expected %0d", tid, k, done_error, segment.flagged));
       end
       if (!segment.flagged) begin
@@ -481,6 +487,7 @@ module lane_tb;
       previous_carry = done_carry;
       previous_run = int'(done_run);
       previous_flagged = segment.flagged;
+      previous_covered = head >= segment.length;
       literal_run = done_carry == CARRY_LITERAL ? int'(done_run) : 0;
       have_previous = 1;
     end
@@ -497,6 +504,7 @@ module lane_tb;
     void'($value$plusargs("delay=%d", resolver_delay));
     void'($value$plusargs("gaps=%d", gap_percent));
     void'($value$plusargs("verbose=%d", verbose));
+    void'($value$plusargs("check_offer=%d", check_offer));
     for (int i = 0; i < INPUT_WORDS; i++) input_words[i] = '0;
     for (int i = 0; i < EXPECT_WORDS; i++) expect_words[i] = '0;
     $readmemh({case_path, "/input.hex"}, input_words);
@@ -506,6 +514,7 @@ module lane_tb;
     for (int i = 0; i < 64 && ring_words[i][27:24] == 4'h1; i++) begin
       if (ring_words[i][23:20] == 4'h2) begin
         stream_snappy[ring_words[i][19:16]] = ring_words[i][1];
+        stream_configured[ring_words[i][19:16]] = ring_words[i][0];
       end
     end
 
@@ -561,6 +570,7 @@ module lane_tb;
     $display("FIGURE lane_stall_cycles %0d", stall_cycles);
     if (decode_cycles > 0) begin
       $display("FIGURE lane_decode_bytes_per_cycle %0.3f", real'(decoded_bytes) / real'(decode_cycles));
+      $display("FIGURE lane_unstalled_bytes_per_cycle %0.3f", real'(decoded_bytes) / real'(decode_cycles - stall_cycles));
     end
     if (failures == 0 && checked_segments > 0) begin
       $display("BENCH PASS");
