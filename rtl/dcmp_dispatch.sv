@@ -474,8 +474,8 @@ module dcmp_dispatch
   end
 
   // staging credits
-  for (genvar g = 0; g < 2; g++) begin : g_credit
-    always_ff @(posedge clk) begin
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 2; g++) begin
       if (rst) begin
         credits[g] <= CREDIT_WIDTH'(STG_DEPTH);
       end else begin

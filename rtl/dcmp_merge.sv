@@ -222,6 +222,10 @@ module dcmp_merge
     logic       room;
     logic       returned_last;
     logic [1:0] freed;
+    logic       return_here;
+
+    // an idle engine's lane select is stale, so its returns belong to the other engine
+    assign return_here = drain_return_valid[e] && engine_active[e];
 
     assign lines_needed = 9'((13'(bank_length[pick_bank]) + 13'd15) >> 4);
     assign odd_tail = engine_requested[e] + 1'b1 == engine_lines[e] && engine_lines[e][0];
@@ -232,39 +236,65 @@ module dcmp_merge
     assign drain_lane[e] = bank_lane(engine_bank[e]);
     assign drain_bank[e] = engine_bank[e][0];
     assign drain_line[e] = engine_requested[e][7:0];
-    assign returned_last = drain_return_valid[e] && engine_returned[e] + 1'b1 == engine_lines[e];
+    assign returned_last = return_here && engine_returned[e] + 1'b1 == engine_lines[e];
     assign engine_finish[e] = engine_active[e] && returned_last;
     assign freed = (output_pick && output_engine == 1'(e)) ? 2'd2 : 2'd0;
 
+    logic                  active;
+    logic [3:0]            reserved;
+    logic [BANK_WIDTH-1:0] bank;
+    logic [8:0]            lines;
+    logic [8:0]            requested;
+    logic [8:0]            returned;
+    logic [3:0]            tid;
+    logic [1:0]            user;
+    logic [5:0]            tail;
+    logic [SLOTS-1:0]      full;
+    logic [1:0]            write_slot;
+    logic [1:0]            read_slot;
+
+    assign engine_active[e] = active;
+    assign engine_reserved[e] = reserved;
+    assign engine_bank[e] = bank;
+    assign engine_lines[e] = lines;
+    assign engine_requested[e] = requested;
+    assign engine_returned[e] = returned;
+    assign engine_tid[e] = tid;
+    assign engine_user[e] = user;
+    assign engine_tail[e] = tail;
+    assign slot_full[e] = full;
+    assign slot_write[e] = write_slot;
+    assign slot_read[e] = read_slot;
+
     always_ff @(posedge clk) begin
       if (rst) begin
-        engine_active[e] <= 1'b0;
-        engine_reserved[e] <= '0;
+        active <= 1'b0;
+        reserved <= '0;
       end else begin
         if (returned_last) begin
-          engine_active[e] <= 1'b0;
+          active <= 1'b0;
         end else if (pick && pick_engine == 1'(e)) begin
-          engine_active[e] <= 1'b1;
+          active <= 1'b1;
         end
-        engine_reserved[e] <= engine_reserved[e] + ((engine_request[e] && drain_ready[e]) ? 4'(engine_cost[e]) : 4'd0) - 4'(freed);
+        reserved <= reserved + ((engine_request[e] && drain_ready[e]) ? 4'(engine_cost[e]) : 4'd0) - 4'(freed);
       end
     end
 
     always_ff @(posedge clk) begin
       if (pick && pick_engine == 1'(e)) begin
-        engine_bank[e] <= pick_bank;
-        engine_lines[e] <= lines_needed;
-        engine_requested[e] <= '0;
-        engine_returned[e] <= '0;
-        engine_tid[e] <= bank_tid[pick_bank];
-        engine_user[e] <= {last[pick_bank], error[pick_bank]};
-        engine_tail[e] <= 6'(((bank_length[pick_bank] - 13'd1) & 13'd31) + 13'd1);
+        bank <= pick_bank;
+        lines <= lines_needed;
+        requested <= '0;
+        returned <= '0;
+        tid <= bank_tid[pick_bank];
+        user <= {last[pick_bank], error[pick_bank]};
+        tail <= 6'(((bank_length[pick_bank] - 13'd1) & 13'd31) + 13'd1);
       end else begin
         if (engine_request[e] && drain_ready[e]) begin
-          engine_requested[e] <= engine_requested[e] + 1'b1;
+          requested <= requested + 1'b1;
         end
-        if (drain_return_valid[e]) begin
-          engine_returned[e] <= engine_returned[e] + 1'b1;
+        if (return_here) begin
+          returned <= returned + 1'b1;
         end
       end
     end
@@ -278,8 +308,8 @@ module dcmp_merge
       logic [127:0] low;
       logic [127:0] high;
 
-      assign low_write = drain_return_valid[e] && !engine_returned[e][0] && slot_write[e] == 2'(s);
-      assign high_write = drain_return_valid[e] && engine_returned[e][0] && slot_write[e] == 2'(s);
+      assign low_write = return_here && !engine_returned[e][0] && slot_write[e] == 2'(s);
+      assign high_write = return_here && engine_returned[e][0] && slot_write[e] == 2'(s);
 
       dcmp_clock_gate u_low_gate (
         .clk(clk),
@@ -306,30 +336,40 @@ module dcmp_merge
       assign slot_low[e][s] = low;
       assign slot_high[e][s] = high;
 
+      logic       final_beat;
+      logic [5:0] count;
+      logic [3:0] beat_tid;
+      logic [1:0] beat_user;
+
       always_ff @(posedge clk) begin
         if (low_write) begin
-          slot_last[e][s] <= engine_returned[e] + 9'd2 >= engine_lines[e];
-          slot_count[e][s] <= (engine_returned[e] + 9'd2 >= engine_lines[e]) ? engine_tail[e] : 6'd32;
-          slot_tid[e][s] <= engine_tid[e];
-          slot_user[e][s] <= engine_user[e];
+          final_beat <= engine_returned[e] + 9'd2 >= engine_lines[e];
+          count <= (engine_returned[e] + 9'd2 >= engine_lines[e]) ? engine_tail[e] : 6'd32;
+          beat_tid <= engine_tid[e];
+          beat_user <= engine_user[e];
         end
       end
+
+      assign slot_last[e][s] = final_beat;
+      assign slot_count[e][s] = count;
+      assign slot_tid[e][s] = beat_tid;
+      assign slot_user[e][s] = beat_user;
     end
 
     // a slot is complete after its high half, or after the segment's last line
     always_ff @(posedge clk) begin
       if (rst) begin
-        slot_full[e] <= '0;
-        slot_write[e] <= '0;
-        slot_read[e] <= '0;
+        full <= '0;
+        write_slot <= '0;
+        read_slot <= '0;
       end else begin
-        if (drain_return_valid[e] && (engine_returned[e][0] || returned_last)) begin
-          slot_full[e][slot_write[e]] <= 1'b1;
-          slot_write[e] <= slot_write[e] + 1'b1;
+        if (return_here && (returned[0] || returned_last)) begin
+          full[write_slot] <= 1'b1;
+          write_slot <= write_slot + 1'b1;
         end
         if (output_pick && output_engine == 1'(e)) begin
-          slot_full[e][slot_read[e]] <= 1'b0;
-          slot_read[e] <= slot_read[e] + 1'b1;
+          full[read_slot] <= 1'b0;
+          read_slot <= read_slot + 1'b1;
         end
       end
     end

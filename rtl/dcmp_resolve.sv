@@ -411,7 +411,7 @@ module dcmp_resolve
         carry_locked[carry_write_bank] <= 1'b1;
       end
       if (marker_take) begin
-        marker[job_bank] <= 1'b1;
+        marker[BANK_WIDTH'({job_lane, field_bank})] <= 1'b1;
       end
       if (fence_begin) begin
         fenced[pick_fence_bank] <= 1'b1;
@@ -819,7 +819,7 @@ module dcmp_resolve
   logic        parse_needed;
 
   assign bank_end = (head_prefix > 14'd4096) ? 13'd4096 : head_prefix[12:0];
-  assign parse_needed = !head_first && head_kind == CARRY_LITERAL && !head_snappy && head_run < 24'(head_length_desc) && !head_continue && head_run[12:0] < bank_end;
+  assign parse_needed = !head_first && head_kind == CARRY_LITERAL && !head_snappy && head_run <= 24'(head_length_desc) && 24'(head_prefix) > head_run && !head_continue && head_run[12:0] < bank_end;
 
   always_comb begin
     if (head_continue) begin
@@ -828,13 +828,14 @@ module dcmp_resolve
       extension = head_psum;
       parse_fault = head_pcount < 14'd2;
     end else begin
-      offset_low = parse_lo;
-      offset_high = (head_run[12:0] == 13'd4095) ? head_pbyte0 : parse_hi;
+      // offset and length bytes past position 4095 come from the prefix record
+      offset_low = (head_run[12:0] < 13'd4096) ? parse_lo : head_pbyte0;
+      offset_high = (head_run[12:0] < 13'd4095) ? parse_hi : (head_run[12:0] == 13'd4095) ? head_pbyte0 : head_pbyte1;
       extension = parse_sum + head_psum;
       if (head_run[12:0] <= 13'd4094 && head_pcount >= 14'd1) begin
         extension = extension + 24'(head_pbyte0);
       end
-      if (head_pcount >= 14'd2) begin
+      if (head_run[12:0] <= 13'd4095 && head_pcount >= 14'd2) begin
         extension = extension + 24'(head_pbyte1);
       end
       parse_fault = {1'b0, head_prefix} < 15'(head_run[12:0]) + 15'd2;
@@ -864,13 +865,13 @@ module dcmp_resolve
         carry_out_offset = head_offset_carried;
       end
       range_fault = head_offset_carried == '0 || head_offset_carried > 13'd4096;
-    end else if (head_snappy || head_run >= 24'(head_length_desc)) begin
-      expect_head = (head_run > 24'(head_length_desc)) ? head_length_desc : head_run[12:0];
-      if (head_run > 24'(head_length_desc) || (!head_snappy && head_run == 24'(head_length_desc))) begin
-        carry_out_kind = CARRY_LITERAL;
-        carry_out_run = head_run - 24'(head_length_desc);
-        carry_out_offset = '0;
-      end
+    end else if (head_run > 24'(head_length_desc)) begin
+      expect_head = head_length_desc;
+      carry_out_kind = CARRY_LITERAL;
+      carry_out_run = head_run - 24'(head_length_desc);
+    end else if (head_snappy || 24'(head_prefix) <= head_run) begin
+      // a Snappy literal, or an LZ4 token whose literals end the block
+      expect_head = head_run[12:0];
     end else begin
       fill_start = head_run[12:0];
       fill_end = (literal_end > 25'(head_length_desc)) ? head_length_desc : literal_end[12:0];
