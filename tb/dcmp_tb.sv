@@ -768,6 +768,7 @@ module dcmp_tb;
   endfunction
 
   bit interrupted_done;
+  int interrupted_tag;
 
   // ring reset alone in mid-traffic, with an access in the node when it asserts
   task automatic test_ring_reset();
@@ -794,15 +795,23 @@ module dcmp_tb;
       end
     end
     interrupted_done = 1'b0;
+    interrupted_tag = ring.next_tag;
+    ring.traffic_percent = 80;
+    repeat (8) @(posedge ring_clk);
     fork
       begin
         ring.try_once(1'b1, address, configured(address), returned, answered, value);
         interrupted_done = 1'b1;
       end
     join_none
-    repeat (3) @(posedge ring_clk);
-    #($urandom_range(9800) / 1000.0);
+    while (ring.sent_tag != interrupted_tag) begin
+      @(posedge ring_clk);
+    end
+    repeat (4) @(posedge ring_clk);
+    #(0.1 + $urandom_range(9800) / 1000.0);
     ring_rst_n = 1'b0;
+    ring.traffic_percent = 0;
+    ring.send_queue.delete();
     ring.noise = 1'b1;
     wait (interrupted_done);
     #(100.0);

@@ -298,7 +298,7 @@ module dcmp_tb_ring (
             if (!rst_n && core_low_last_edge) begin
               in_must_bounce = 1'b1;
               in_reason = "core in reset";
-            end else if (!rst_n || core_low_last_edge) begin
+            end else if (!rst_n) begin
               in_may_bounce = 1'b1;
             end else if (core_release_edges <= 2) begin
               in_must_bounce = 1'b1;
