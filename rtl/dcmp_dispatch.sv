@@ -54,8 +54,9 @@ module dcmp_dispatch
   output logic                  place_error,
   output logic                  place_pred_valid,
   output logic [BANK_WIDTH-1:0] place_pred,
-  output logic                  close_valid,
-  output logic [BANK_WIDTH-1:0] close_bank,
+  output logic                  seal_valid,
+  output logic [BANK_WIDTH-1:0] seal_bank,
+  output logic                  seal_last,
   output logic                  fault_valid,
   output logic [BANK_WIDTH-1:0] fault_bank,
 
@@ -296,12 +297,12 @@ module dcmp_dispatch
       state <= S_IDLE;
       count_drop <= 1'b0;
       count_reopen <= 1'b0;
-      close_valid <= 1'b0;
+      seal_valid <= 1'b0;
       fault_valid <= 1'b0;
     end else begin
       count_drop <= 1'b0;
       count_reopen <= 1'b0;
-      close_valid <= 1'b0;
+      seal_valid <= 1'b0;
       fault_valid <= 1'b0;
       case (state)
         S_IDLE: begin
@@ -315,12 +316,13 @@ module dcmp_dispatch
             count_drop <= 1'b1;
           end else if (desc_first && successor) begin
             state <= S_WAIT;
-            close_valid <= 1'b1;
+            seal_valid <= 1'b1;
             count_reopen <= 1'b1;
           end else if (!successor && resident) begin
             state <= S_WAIT;
           end else begin
             state <= S_ALLOC;
+            seal_valid <= successor;
           end
         end
         S_WAIT: begin
@@ -371,7 +373,10 @@ module dcmp_dispatch
       fault_bank <= target_bank;
     end
     if (state == S_CHECK) begin
-      close_bank <= front;
+      // The frontier's segment may be drained once its stream's next packet is seen:
+      // a successor proves it is not the last, a new first packet closes it as the last.
+      seal_bank <= front;
+      seal_last <= desc_first;
       desc_error <= desc_head > clamped_length || desc_prefix > desc_packet || desc_length == '0 || desc_length > 13'd4096;
     end
   end

@@ -23,12 +23,14 @@ module dcmp_merge
   input  logic                       place_error,
   input  logic                       place_pred_valid,
   input  logic [BANK_WIDTH-1:0]      place_pred,
-  input  logic                       close_valid,
-  input  logic [BANK_WIDTH-1:0]      close_bank,
+  input  logic                       seal_valid,
+  input  logic [BANK_WIDTH-1:0]      seal_bank,
+  input  logic                       seal_last,
   input  logic                       resolved_valid,
   input  logic [BANK_WIDTH-1:0]      resolved_bank,
   input  logic                       resolved_error,
 
+  output logic [1:0]                 drain_active,
   output logic [1:0]                 drain_valid,
   input  logic [1:0]                 drain_ready,
   output logic [1:0][LANE_WIDTH-1:0] drain_lane,
@@ -177,9 +179,9 @@ module dcmp_merge
           error[resolved_bank] <= 1'b1;
         end
       end
-      if (close_valid) begin
-        sealed[close_bank] <= 1'b1;
-        last[close_bank] <= 1'b1;
+      if (seal_valid) begin
+        sealed[seal_bank] <= 1'b1;
+        last[seal_bank] <= seal_last;
       end
       if (pick) begin
         locked[pick_bank] <= 1'b1;
@@ -187,7 +189,6 @@ module dcmp_merge
       end
       if (place_valid) begin
         if (place_pred_valid) begin
-          sealed[place_pred] <= 1'b1;
           succ_valid[place_pred] <= 1'b1;
         end
         busy[place_bank] <= 1'b1;
@@ -224,7 +225,6 @@ module dcmp_merge
     logic [1:0] freed;
     logic       return_here;
 
-    // an idle engine's lane select is stale, so its returns belong to the other engine
     assign return_here = drain_return_valid[e] && engine_active[e];
 
     assign lines_needed = 9'((13'(bank_length[pick_bank]) + 13'd15) >> 4);
@@ -232,6 +232,7 @@ module dcmp_merge
     assign engine_cost[e] = odd_tail ? 2'd2 : 2'd1;
     assign room = 5'(engine_reserved[e]) + 5'(engine_cost[e]) <= 5'(HALVES);
     assign engine_request[e] = engine_active[e] && engine_requested[e] != engine_lines[e] && room;
+    assign drain_active[e] = engine_active[e];
     assign drain_valid[e] = engine_request[e];
     assign drain_lane[e] = bank_lane(engine_bank[e]);
     assign drain_bank[e] = engine_bank[e][0];

@@ -279,8 +279,11 @@ module dcmp_top
   logic                  place_error;
   logic                  place_pred_valid;
   logic [BANK_WIDTH-1:0] place_pred;
-  logic                  close_valid;
-  logic [BANK_WIDTH-1:0] close_bank;
+  logic                  seal_valid;
+  logic [BANK_WIDTH-1:0] seal_bank;
+  logic                  seal_last;
+  logic                  seal_centre_last;
+  logic                  seal_east_last;
   logic                  fault_valid;
   logic [BANK_WIDTH-1:0] fault_bank;
 
@@ -329,8 +332,9 @@ module dcmp_top
     .place_error(place_error),
     .place_pred_valid(place_pred_valid),
     .place_pred(place_pred),
-    .close_valid(close_valid),
-    .close_bank(close_bank),
+    .seal_valid(seal_valid),
+    .seal_bank(seal_bank),
+    .seal_last(seal_last),
     .fault_valid(fault_valid),
     .fault_bank(fault_bank),
     .count_drop(count_drop),
@@ -426,8 +430,8 @@ module dcmp_top
   logic                  place_centre_error;
   logic                  place_centre_pred_valid;
   logic [BANK_WIDTH-1:0] place_centre_pred;
-  logic                  close_centre_valid;
-  logic [BANK_WIDTH-1:0] close_centre_bank;
+  logic                  seal_centre_valid;
+  logic [BANK_WIDTH-1:0] seal_centre_bank;
   logic                  fault_centre_valid;
   logic [BANK_WIDTH-1:0] fault_centre_bank;
 
@@ -439,8 +443,8 @@ module dcmp_top
   logic                  place_east_error;
   logic                  place_east_pred_valid;
   logic [BANK_WIDTH-1:0] place_east_pred;
-  logic                  close_east_valid;
-  logic [BANK_WIDTH-1:0] close_east_bank;
+  logic                  seal_east_valid;
+  logic [BANK_WIDTH-1:0] seal_east_bank;
   logic                  resolved_east_valid;
   logic [BANK_WIDTH-1:0] resolved_east_bank;
   logic                  resolved_east_error;
@@ -469,8 +473,8 @@ module dcmp_top
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      close_centre_valid <= 1'b0;
-      close_east_valid <= 1'b0;
+      seal_centre_valid <= 1'b0;
+      seal_east_valid <= 1'b0;
       fault_centre_valid <= 1'b0;
       resolved_west_valid <= 1'b0;
       resolved_east_valid <= 1'b0;
@@ -480,8 +484,8 @@ module dcmp_top
       released_west <= '0;
       lane_done_west <= '0;
     end else begin
-      close_centre_valid <= close_valid;
-      close_east_valid <= close_centre_valid;
+      seal_centre_valid <= seal_valid;
+      seal_east_valid <= seal_centre_valid;
       fault_centre_valid <= fault_valid;
       resolved_west_valid <= resolved_valid;
       resolved_east_valid <= resolved_valid;
@@ -494,8 +498,10 @@ module dcmp_top
   end
 
   always_ff @(posedge clk) begin
-    close_centre_bank <= close_bank;
-    close_east_bank <= close_centre_bank;
+    seal_centre_bank <= seal_bank;
+    seal_centre_last <= seal_last;
+    seal_east_bank <= seal_centre_bank;
+    seal_east_last <= seal_centre_last;
     fault_centre_bank <= fault_bank;
     resolved_west_bank <= resolved_bank;
     resolved_west_literal <= resolved_literal;
@@ -571,6 +577,7 @@ module dcmp_top
 
   // Merger and drain buses
 
+  logic [1:0]                 drain_active;
   logic [1:0]                 drain_valid;
   logic [1:0]                 drain_ready;
   logic [1:0][LANE_WIDTH-1:0] drain_lane;
@@ -594,11 +601,13 @@ module dcmp_top
     .place_error(place_east_error),
     .place_pred_valid(place_east_pred_valid),
     .place_pred(place_east_pred),
-    .close_valid(close_east_valid),
-    .close_bank(close_east_bank),
+    .seal_valid(seal_east_valid),
+    .seal_bank(seal_east_bank),
+    .seal_last(seal_east_last),
     .resolved_valid(resolved_east_valid),
     .resolved_bank(resolved_east_bank),
     .resolved_error(resolved_east_error),
+    .drain_active(drain_active),
     .drain_valid(drain_valid),
     .drain_ready(drain_ready),
     .drain_lane(drain_lane),
@@ -675,14 +684,15 @@ module dcmp_top
     assign west_lane = west_request[e][DRAIN_WIDTH-1:9];
     assign west_ready[e] = drn_ready[west_lane];
 
-    // returns: the west half crosses one more register
+    // Returns from the west half cross one more register. An idle engine's lane
+    // select is stale and may point at the other engine's lane, so it takes nothing.
     always_ff @(posedge clk) begin
       if (rst) begin
         west_return_valid[e] <= 1'b0;
         drain_return_valid[e] <= 1'b0;
       end else begin
-        west_return_valid[e] <= int'(drain_lane[e]) < WEST_LANES && drn_rd_valid[drain_lane[e]];
-        drain_return_valid[e] <= west_return_valid[e] || (int'(drain_lane[e]) >= WEST_LANES && drn_rd_valid[drain_lane[e]]);
+        west_return_valid[e] <= drain_active[e] && int'(drain_lane[e]) < WEST_LANES && drn_rd_valid[drain_lane[e]];
+        drain_return_valid[e] <= west_return_valid[e] || (drain_active[e] && int'(drain_lane[e]) >= WEST_LANES && drn_rd_valid[drain_lane[e]]);
       end
     end
 
