@@ -175,9 +175,9 @@ def head_pattern(b, boundary, fmt):
 
 def review():
     case = Case("review", "Directed cases for the plan review. Four streams first, with "
-                "listed copies near every segment start; then sixteen streams at once, "
-                "so that their later segments are decoded as continuations, with carried "
-                "offsets of 4096.")
+                "listed copies near every segment start; then twelve streams at once, "
+                "which hold every bank at 6 lanes, so that their later segments are decoded "
+                "as continuations, with carried offsets of 4096.")
     patterns = (line_pattern, retired_pattern, head_pattern)
     early = []
     for tid in range(4):
@@ -192,7 +192,7 @@ def review():
     round_robin(case, early)
 
     late = []
-    for tid in range(16):
+    for tid in range(12):
         fmt = FORMATS[tid % 2]
         b = Builder(fmt, 60 + tid)
         b.filler(SEGMENT - 10).literals(13).match(4096, 20)
@@ -227,6 +227,7 @@ def continuation():
                 "are decoded as continuations.")
     streams = [case.add(stream) for stream in many_streams(16, 3, 300, "column")]
     round_robin(case, streams)
+    case.other_lanes = (6,)
     return case
 
 
@@ -451,6 +452,7 @@ def review2():
 
     case.extra_figures["pause_beat"] = beats_before + pause_index // 16
     case.extra_figures["pause_stream"] = pause.tid
+    case.other_lanes = (6,)
     return case
 
 
@@ -543,12 +545,12 @@ segments, but only the order within a stream number is defined, so the testbench
 stream number's beats against its own sub-list. With K = 1 every field is compared. With
 K = 2 the segment is flagged and its data is not compared.
 
-The expected output is for 8 lanes. At 8 lanes the open-stream limit (16) equals the
-number of stream numbers, so no packet can be dropped. The limit is reached at 6 lanes,
-and ``limit`` also holds ``expect_lanes6.hex`` and ``figures_lanes6.txt`` for that count;
-the testbench picks the pair from the lane count in the ``ID`` register. At 6 lanes
-``continuation``, ``review`` and ``review2`` also run over the limit, and
-``python3 -m model.cases --lanes 6 --out DIR`` writes their expectations. A stream counts
+The block is built with 6 lanes, so its open-stream limit is 12. ``expect.hex`` and
+``figures.txt`` hold the output at 8 lanes, where the limit (16) equals the number of
+stream numbers and no packet can be dropped. The cases that run over 12 open streams
+(``limit``, ``continuation`` and ``review2``) also hold ``expect_lanes6.hex`` and
+``figures_lanes6.txt``, and the testbench picks the pair from the lane count in the ``ID``
+register. A stream counts
 as open from its first packet until its last packet arrives.
 
 Figures
