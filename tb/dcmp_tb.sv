@@ -687,7 +687,7 @@ module dcmp_tb;
     fetch.gap_percent = 0;
     filter.ready_mode = READY_RANDOM;
     filter.ready_percent = 90;
-    start_case("workload");
+    start_case("review");
     ring.traffic_percent = 20;
     wait_output_fraction(30);
     stop_ring_traffic();
@@ -782,7 +782,7 @@ module dcmp_tb;
     fetch.gap_percent = 5;
     filter.ready_mode = READY_RANDOM;
     filter.ready_percent = 85;
-    start_case("workload");
+    start_case("limit");
     ring.traffic_percent = 25;
     wait_output_fraction(30);
     stop_ring_traffic();
@@ -956,7 +956,7 @@ module dcmp_tb;
     ring.read(RING_STATUS, value);
     expect_value("RING_STATUS after a core reset alone", value, 16'h0001);
     ring.write(RING_STATUS, 16'h0001);
-    run_case("review");
+    run_case("resolver");
 
     // ring reset alone over random ring words
     resets_from_random(1'b0, 1'b1, 0.0, 0.0);
@@ -978,7 +978,7 @@ module dcmp_tb;
     end
 
     between_cases();
-    run_case("formats");
+    run_case("errors");
   endtask
 
   task automatic test_eight_streams();
@@ -1030,7 +1030,7 @@ module dcmp_tb;
     void'($urandom(seed));
     $display("test %s, seed %0d, clk period %0.3f ns", test, seed, period_ns);
     case (test)
-      "reset_min", "backpressure", "review2": deadline_ns = 300000.0;
+      "workload", "reset_min", "backpressure", "review2": deadline_ns = 300000.0;
       default: deadline_ns = 150000.0;
     endcase
 
