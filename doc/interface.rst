@@ -3,7 +3,7 @@ dcmp_top port interface
 ==========================
 
 The block takes compressed column segments on a 128-bit AXI4-Stream from the page fetch
-engine, decodes them in eight lanes, and sends the decoded bytes of each segment to the
+engine, decodes them in six lanes (the parameter LANES), and sends the decoded bytes of each segment to the
 scan filter on a 256-bit AXI4-Stream. A 16-bit register ring on its own clock configures
 the streams and reads the counters. This document gives everything that can be seen at the
 ports, fully enough to verify the block from it.
@@ -300,7 +300,7 @@ high half, which the next read of the high address returns.
    * - 0x00
      - ``ID``
      - RO
-     - 0xDC08
+     - 0xDC06
      - block identifier, low four bits LANES
    * - 0x01
      - ``CONTROL``
