@@ -80,7 +80,6 @@ module dcmp_resolve
   localparam int OP_DEPTH = 8;
   localparam int RETURN_DEPTH = 8;
   localparam int FORWARD_DEPTH = 9;
-  localparam int HISTORY = 7;
 
   typedef enum logic [2:0] {
     OP_DATA,
@@ -129,8 +128,6 @@ module dcmp_resolve
 
   typedef enum logic [3:0] {
     J_IDLE,
-    J_ENTRY_WAIT,
-    J_ENTRY_LOAD,
     J_HEAD_LOAD,
     J_HEAD_PLAN,
     J_PARSE_ISSUE,
@@ -198,7 +195,6 @@ module dcmp_resolve
   logic [BANK_WIDTH-1:0] job_bank;
   logic [BANK_WIDTH-1:0] job_pred;
   logic                  job_head;
-  logic [LANE_WIDTH-1:0] job_lane;
 
   logic                  head_first;
   logic                  head_continue;
@@ -232,27 +228,30 @@ module dcmp_resolve
   logic [12:0]           copy_pos;
   logic [12:0]           copy_end;
   logic [12:0]           copy_eff;
-  logic [12:0]           copy_start;
   logic                  copy_retire;
-  logic [12:0]           history [HISTORY];
-  logic [2:0]            history_count;
   logic                  mirror_valid;
   logic [BANK_WIDTH-1:0] mirror_bank;
   logic [7:0]            mirror_line;
 
   // offers
   logic [LANES-1:0]      offer_valid;
-  logic [LANES-1:0]      offer_end;
   logic [LANES-1:0]      offer_seq;
   logic [LANES-1:0]      offer_bank;
   logic [LANES-1:0]      taken_any;
   logic [LANES-1:0]      taken_seq;
+  logic                  field_valid;
+  logic [LANE_WIDTH-1:0] field_lane;
   logic [12:0]           field_dst;
   logic [12:0]           field_offset;
   logic [12:0]           field_length;
   logic                  field_end;
   logic                  field_seq;
   logic                  field_bank;
+  logic [BANK_WIDTH-1:0] watch_bank;
+  logic                  watch_usable;
+  logic                  start_entry;
+  logic                  entry_finishing;
+  logic                  take_seq;
 
   // Pipeline state
 
@@ -357,7 +356,6 @@ module dcmp_resolve
     done_run_q <= done_carry_run;
     done_offset_q <= done_carry_offset;
     done_nibble_q <= done_carry_nibble;
-    offer_end <= entry_end;
     offer_seq <= entry_seq;
     offer_bank <= entry_bank;
     return_data <= read_data;
@@ -411,7 +409,7 @@ module dcmp_resolve
         carry_locked[carry_write_bank] <= 1'b1;
       end
       if (marker_take) begin
-        marker[BANK_WIDTH'({job_lane, field_bank})] <= 1'b1;
+        marker[watch_bank] <= 1'b1;
       end
       if (fence_begin) begin
         fenced[pick_fence_bank] <= 1'b1;
@@ -622,7 +620,10 @@ module dcmp_resolve
   logic                  chunk_skip;
   logic                  chunk_a_cached;
   logic [15:0]           chunk_mask;
-  logic [12:0]           window_start;
+  logic [15:0]           need_a;
+  logic [15:0]           need_b;
+  logic [15:0]           cover_a;
+  logic [15:0]           cover_b;
   logic [BANK_WIDTH-1:0] chunk_a_bank;
   logic [BANK_WIDTH-1:0] chunk_b_bank;
   logic                  chunk_last;
@@ -646,8 +647,67 @@ module dcmp_resolve
   assign chunk_cross = 6'(chunk_source[3:0]) + 6'(chunk_length) > 6'd16;
   assign chunk_a_bank = chunk_a_line[9] ? job_pred : job_bank;
   assign chunk_b_bank = chunk_a_line[9] && chunk_a_line != 10'h3ff ? job_pred : job_bank;
-  assign window_start = (history_count == 3'(HISTORY)) ? history[HISTORY-1] : copy_start;
-  assign chunk_skip = !chunk_source[13] && chunk_source[12:0] >= window_start;
+
+  // A chunk skips its read when the last nine chunks written hold every source
+  // byte it needs, because those chunks are exactly the forward buffer it will meet.
+  logic                  shadow_valid [FORWARD_DEPTH];
+  logic [BANK_WIDTH-1:0] shadow_bank [FORWARD_DEPTH];
+  logic [7:0]            shadow_line [FORWARD_DEPTH];
+  logic [15:0]           shadow_mask [FORWARD_DEPTH];
+  logic                  shadow_shift;
+
+  always_comb begin
+    cover_a = '0;
+    cover_b = '0;
+    for (int e = 0; e < FORWARD_DEPTH; e++) begin
+      if (shadow_valid[e] && shadow_bank[e] == chunk_a_bank && shadow_line[e] == chunk_a_line[7:0]) begin
+        cover_a = cover_a | shadow_mask[e];
+      end
+      if (shadow_valid[e] && shadow_bank[e] == chunk_b_bank && shadow_line[e] == chunk_b_line) begin
+        cover_b = cover_b | shadow_mask[e];
+      end
+    end
+    for (int j = 0; j < 16; j++) begin
+      need_a[j] = j >= int'(chunk_source[3:0]) && j < int'(chunk_source[3:0]) + int'(chunk_length);
+      need_b[j] = j + 16 < int'(chunk_source[3:0]) + int'(chunk_length);
+    end
+  end
+
+  assign chunk_skip = (need_a & ~cover_a) == '0 && (need_b & ~cover_b) == '0;
+  assign shadow_shift = issue_valid && issue_op.kind == OP_DATA && issue_op.mask != '0;
+
+  always_ff @(posedge clk) begin
+    if (shadow_shift) begin
+      for (int e = FORWARD_DEPTH - 1; e > 0; e--) begin
+        shadow_bank[e] <= shadow_bank[e-1];
+        shadow_line[e] <= shadow_line[e-1];
+        shadow_mask[e] <= shadow_mask[e-1];
+      end
+      shadow_bank[0] <= issue_op.dst_bank;
+      shadow_line[0] <= issue_op.dst_line;
+      shadow_mask[0] <= issue_op.mask;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int e = 0; e < FORWARD_DEPTH; e++) begin
+        shadow_valid[e] <= 1'b0;
+      end
+    end else begin
+      for (int e = 0; e < FORWARD_DEPTH; e++) begin
+        logic shifted;
+        logic [BANK_WIDTH-1:0] bank;
+        shifted = (e == 0) ? 1'b1 : shadow_valid[e-1];
+        bank = (e == 0) ? issue_op.dst_bank : shadow_bank[e-1];
+        if (shadow_shift) begin
+          shadow_valid[e] <= shifted && !(place_valid && place_bank == bank);
+        end else if (place_valid && place_bank == shadow_bank[e]) begin
+          shadow_valid[e] <= 1'b0;
+        end
+      end
+    end
+  end
   assign chunk_a_cached = mirror_valid && mirror_bank == chunk_a_bank && mirror_line == chunk_a_line[7:0];
   assign chunk_last = 13'(chunk_length) == chunk_remaining;
 
@@ -892,7 +952,7 @@ module dcmp_resolve
   // Job sequencing
 
   assign head_begin = job_state == J_HEAD_LOAD;
-  assign marker_take = job_state == J_ENTRY_LOAD && field_end;
+  assign marker_take = start_entry && field_end;
   assign fence_begin = job_state == J_IDLE && issue_valid;
 
   always_ff @(posedge clk) begin
@@ -915,28 +975,10 @@ module dcmp_resolve
           mirror_valid <= 1'b0;
           if (issue_valid) begin
             rotate <= rotate + 1'b1;
-          end else if (pick_entry) begin
-            job_state <= J_ENTRY_WAIT;
-            job_lane <= pick_entry_lane;
-          end else if (pick_head) begin
+          end else if (!watch_usable && pick_head) begin
             job_state <= J_HEAD_LOAD;
             job_bank <= pick_head_bank;
             rotate <= pick_head_bank + 1'b1;
-          end
-        end
-        J_ENTRY_WAIT: begin
-          job_state <= J_ENTRY_LOAD;
-        end
-        J_ENTRY_LOAD: begin
-          entry_take[job_lane] <= 1'b1;
-          taken_any[job_lane] <= 1'b1;
-          taken_seq[job_lane] <= field_seq;
-          if (field_end) begin
-            job_state <= J_IDLE;
-            rotate <= rotate + BANK_WIDTH'(2);
-          end else begin
-            job_state <= J_COPY;
-            count_listed <= 1'b1;
           end
         end
         J_HEAD_LOAD: begin
@@ -984,6 +1026,16 @@ module dcmp_resolve
         end
       endcase
 
+      // the next entry starts in the cycle that ends the previous copy
+      if (start_entry) begin
+        entry_take[field_lane] <= 1'b1;
+        taken_any[field_lane] <= 1'b1;
+        taken_seq[field_lane] <= field_seq;
+        take_seq <= field_seq;
+        job_state <= field_end ? J_IDLE : J_COPY;
+        count_listed <= !field_end;
+      end
+
       // The cached line serves only the op right after its read, so that
       // every write since the read is still in the forward buffer.
       if (job_state != J_COPY) begin
@@ -994,7 +1046,36 @@ module dcmp_resolve
     end
   end
 
-  assign entry_take_seq = taken_seq[job_lane];
+  assign entry_take_seq = take_seq;
+
+  // The watched lane's offer is captured every cycle. The watch moves to another
+  // lane with work when the watched one has nothing to give.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      field_valid <= 1'b0;
+      entry_select <= '0;
+    end else begin
+      field_valid <= entry_valid[entry_select];
+      if (!watch_usable && pick_entry) begin
+        entry_select <= pick_entry_lane;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    field_lane <= entry_select;
+    field_end <= entry_end[entry_select];
+    field_seq <= entry_seq[entry_select];
+    field_bank <= entry_bank[entry_select];
+    field_dst <= entry_dst;
+    field_offset <= entry_offset;
+    field_length <= entry_length;
+  end
+
+  assign watch_bank = BANK_WIDTH'({field_lane, field_bank});
+  assign watch_usable = field_valid && !(taken_any[field_lane] && field_seq == taken_seq[field_lane]) && active[watch_bank] && head_done[watch_bank] && !marker[watch_bank];
+  assign entry_finishing = job_state == J_COPY && !job_head && (copy_empty_retire || (copy_step && chunk_last));
+  assign start_entry = watch_usable && ((job_state == J_IDLE && !issue_valid) || entry_finishing);
 
   always_ff @(posedge clk) begin
     if (issue_valid && issue_op.read) begin
@@ -1006,30 +1087,6 @@ module dcmp_resolve
   // job registers
   always_ff @(posedge clk) begin
     case (job_state)
-      J_IDLE: begin
-        if (pick_entry) begin
-          entry_select <= pick_entry_lane;
-        end
-      end
-      J_ENTRY_WAIT: begin
-        field_dst <= entry_dst;
-        field_offset <= entry_offset;
-        field_length <= entry_length;
-        field_end <= offer_end[job_lane];
-        field_seq <= offer_seq[job_lane];
-        field_bank <= offer_bank[job_lane];
-      end
-      J_ENTRY_LOAD: begin
-        job_bank <= BANK_WIDTH'({job_lane, field_bank});
-        job_pred <= rec_pred[BANK_WIDTH'({job_lane, field_bank})];
-        job_head <= 1'b0;
-        copy_pos <= field_dst;
-        copy_start <= field_dst;
-        copy_end <= (14'(field_dst) + 14'(field_length) > 14'd4096) ? 13'd4096 : field_dst + field_length;
-        copy_eff <= (field_offset == '0 || field_offset > 13'd4096) ? 13'd4096 : field_offset;
-        copy_retire <= 1'b1;
-        history_count <= '0;
-      end
       J_HEAD_LOAD: begin
         job_pred <= rec_pred[job_bank];
         job_head <= 1'b1;
@@ -1065,11 +1122,9 @@ module dcmp_resolve
       end
       J_HEAD_RANGE: begin
         copy_pos <= fill_start;
-        copy_start <= fill_start;
         copy_end <= fill_end;
         copy_eff <= fill_offset;
         copy_retire <= 1'b0;
-        history_count <= '0;
         head_error <= range_fault || (head_first ? head_h != '0 : expect_head != head_h);
         carry_write_kind <= carry_out_kind;
         carry_write_run <= carry_out_run;
@@ -1082,18 +1137,20 @@ module dcmp_resolve
           if (copy_eff < 13'd16 && 13'(chunk_length) == copy_eff) begin
             copy_eff <= {copy_eff[11:0], 1'b0};
           end
-          for (int i = HISTORY - 1; i > 0; i--) begin
-            history[i] <= history[i-1];
-          end
-          history[0] <= copy_pos;
-          if (history_count != 3'(HISTORY)) begin
-            history_count <= history_count + 1'b1;
-          end
         end
       end
       default: begin
       end
     endcase
+    if (start_entry) begin
+      job_bank <= watch_bank;
+      job_pred <= rec_pred[watch_bank];
+      job_head <= 1'b0;
+      copy_pos <= field_dst;
+      copy_end <= (14'(field_dst) + 14'(field_length) > 14'd4096) ? 13'd4096 : field_dst + field_length;
+      copy_eff <= (field_offset == '0 || field_offset > 13'd4096) ? 13'd4096 : field_offset;
+      copy_retire <= 1'b1;
+    end
   end
 
   assign carry_write_bank = job_bank;

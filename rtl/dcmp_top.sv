@@ -2,7 +2,7 @@
 module dcmp_top
   import dcmp_pkg::*;
 #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
