@@ -315,6 +315,7 @@ module dcmp_tb;
       ring_reset(0.0);
     join
     repeat (4) @(negedge ring_clk);
+    read_lanes();
   endtask
 
   // configuration and traffic
@@ -589,7 +590,6 @@ module dcmp_tb;
 
   task automatic test_workload();
     power_on();
-    read_lanes();
     fetch.gap_percent = 0;
     filter.ready_mode = READY_ALWAYS;
     run_case("workload");
@@ -648,7 +648,6 @@ module dcmp_tb;
     fetch.gap_percent = 10;
     filter.ready_mode = READY_RANDOM;
     filter.ready_percent = 80;
-    read_lanes();
     run_case("limit");
   endtask
 
@@ -944,6 +943,7 @@ module dcmp_tb;
 
     // both from a random start state
     resets_from_random(1'b1, 1'b1, 0.0, 0.0);
+    read_lanes();
     ring.read(CONTROL, value);
     expect_value("CONTROL after both resets", value, 16'h0000);
     ring.read(STATUS, value);
@@ -983,7 +983,6 @@ module dcmp_tb;
 
   task automatic test_eight_streams();
     power_on();
-    read_lanes();
     fetch.gap_percent = 0;
     filter.ready_mode = READY_ALWAYS;
     run_case("eight_streams");
