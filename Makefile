@@ -10,6 +10,7 @@ PLATFORM_DIR := $(BUILD)/platform/asap7
 FLOW_SETUP := $(PLATFORM_DIR)/dcmp.tcl
 STAMP := flow/scripts/stamp.sh
 OPENROAD := openroad -exit -no_init -no_splash
+TIMED := env time -f "elapsed %e s, peak memory %M kB"
 PYTHON_EXE ?= python3
 
 LANE_RTL ?= $(shell jq -r '.files[]' designs/dcmp_lane.json)
@@ -17,7 +18,7 @@ TOP_RTL ?= $(shell jq -r '.files[]' designs/dcmp_top.json)
 
 .PHONY: all synth lane-synth top-synth lane-floorplan lane-gpl lane-place lane-views \
 	top-floorplan top-gpl top-place place check-floorplan test-check-floorplan lane-early top-early \
-	ci-flow clean-flow FORCE
+	lane-paths top-paths ci-flow clean-flow FORCE
 all: place
 synth: lane-synth top-synth
 place: lane-place top-place
@@ -80,7 +81,7 @@ $(BUILD)/$(1)/.$(2).stamp: $(3) $(4) $(STAGE_COMMON) FORCE
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/.$(2).stamp
 	mkdir -p $(BUILD)/$(1)/logs
 	$$($(5)) FLOW_SETUP=$(FLOW_SETUP) THREADS=$(THREADS) \
-		$(OPENROAD) $(3) >$(BUILD)/$(1)/logs/$(2).log 2>&1 \
+		$(TIMED) $(OPENROAD) $(3) >$(BUILD)/$(1)/logs/$(2).log 2>&1 \
 		|| { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 endef
 
@@ -105,7 +106,7 @@ $(LANE_VIEWS) &: $(BUILD)/dcmp_lane/.views.stamp
 	mkdir -p $(BUILD)/dcmp_lane/views $(BUILD)/dcmp_lane/logs
 	for corner in slow fast typical; do \
 		$(LANE_ENV) FLOW_SETUP=$(FLOW_SETUP) THREADS=$(THREADS) CORNERS=$$corner \
-		$(OPENROAD) flow/scripts/views.tcl >$(BUILD)/dcmp_lane/logs/views_$$corner.log 2>&1 \
+		$(TIMED) $(OPENROAD) flow/scripts/views.tcl >$(BUILD)/dcmp_lane/logs/views_$$corner.log 2>&1 \
 		|| { tail -n 30 $(BUILD)/dcmp_lane/logs/views_$$corner.log; exit 1; }; \
 	done
 
@@ -143,6 +144,15 @@ top-early: $(BUILD)/dcmp_top/1_synth.v
 
 # the flow's part of continuous integration
 ci-flow: lane-gpl lane-early top-early
+
+# worst setup paths of a placed level, grouped by register
+$(BUILD)/%/reports/3_place_paths.txt: $(BUILD)/%/3_place.odb flow/scripts/path_summary.tcl flow/scripts/path_summary.py
+	mkdir -p $(dir $@)
+	$(if $(filter dcmp_lane,$*),$(LANE_ENV),$(TOP_ENV)) FLOW_SETUP=$(FLOW_SETUP) THREADS=$(THREADS) \
+		SUMMARY_DB=$< SUMMARY_JSON=$(BUILD)/$*/reports/3_place_paths.json $(OPENROAD) flow/scripts/path_summary.tcl >/dev/null
+	python3 flow/scripts/path_summary.py $(BUILD)/$*/reports/3_place_paths.json 60 >$@
+lane-paths: $(BUILD)/dcmp_lane/reports/3_place_paths.txt
+top-paths: $(BUILD)/dcmp_top/reports/3_place_paths.txt
 
 # picture of a placed level
 $(BUILD)/%/3_place.png: $(BUILD)/%/3_place.odb flow/scripts/picture.tcl flow/scripts/picture.py

@@ -15,9 +15,12 @@ sdc = ["constraints/dcmp_top/func.sdc"]
 name = "shift"
 sdc = ["constraints/dcmp_top/shift.sdc"]
 
-# drivers and loads of every port; budgets of the stream and ring ports are the specification's
+# Drivers and loads of every port. The stream and ring budgets of functional mode are the
+# specification's; every other port and mode keeps at least the stream budgets.
 [[timing.port]]
 name = "*"
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.425]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 

@@ -7,26 +7,31 @@ read_level_sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# areas of the netlist
+# areas of the netlist, with each flop at the size of its scan replacement
+proc master_area {master} {
+  expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}
+}
+set scan_area [master_area [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]]
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
+    set macro_area [expr {$macro_area + [master_area $master]}]
     lappend macros $inst
+  } elseif {[string match DFFHQN* [$master getName]]} {
+    set cell_area [expr {$cell_area + $scan_area}]
   } else {
-    set cell_area [expr {$cell_area + $area}]
+    set cell_area [expr {$cell_area + [master_area $master]}]
   }
 }
 if {[llength $macros] != 2} {
   error "dcmp_lane holds [llength $macros] macros, expected two banks"
 }
 
-# Outline at 54% utilization counting the banks, after the cells grow by 15% for taps,
-# the tree and repair. The lane keeps the 105:110 shape of the plan, so that eight of
+# Outline at 54% utilization counting the banks, after the scan cells grow by 15% for
+# taps, the tree and repair. The lane keeps the 105:110 shape of the plan, so that eight of
 # them under a 40 um spine give a 6:1 top. Sizes snap to 0.432 um (eight sites, nine M5
 # tracks) in x and four rows in y.
 set utilization 0.54
@@ -45,7 +50,7 @@ set margin 1.08
 set margin_y 2.16
 set die_width [expr {$width + 2 * $margin}]
 set die_height [expr {$height + 2 * $margin_y}]
-puts [format "dcmp_lane: cells %.0f um2, banks %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+puts [format "dcmp_lane: scan cells %.0f um2, banks %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
   $cell_area $macro_area $width $height $die_width $die_height]
 initialize_floorplan -die_area "0 0 $die_width $die_height" -site $::site \
   -core_area "$margin $margin_y [expr {$margin + $width}] [expr {$margin_y + $height}]"

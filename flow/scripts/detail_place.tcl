@@ -20,7 +20,6 @@ check_placement -verbose
 global_connect
 
 estimate_parasitics -placement
-write_db $build/3_place.odb
 
 # reports
 set reports $build/reports
@@ -31,3 +30,17 @@ report_design_area
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# share of SLVT among the logic cells, taps and fill aside
+set counts {L 0 R 0 SL 0}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} $name -> vt] && ![string match TAPCELL* $name]} {
+    dict incr counts $vt
+  }
+}
+set total [expr {[dict get $counts L] + [dict get $counts R] + [dict get $counts SL]}]
+puts [format "cells by Vt: LVT %d, RVT %d, SLVT %d (%.1f%% SLVT)" [dict get $counts L] [dict get $counts R] \
+  [dict get $counts SL] [expr {100.0 * [dict get $counts SL] / $total}]]
+
+write_db $build/3_place.odb
