@@ -603,7 +603,33 @@ module dcmp_tb;
     fetch.gap_percent = 10;
     filter.ready_mode = READY_RANDOM;
     filter.ready_percent = 85;
-    run_case("formats");
+    start_case("formats");
+    flip_open_formats();
+    finish_case();
+  endtask
+
+  // a format written to an open stream reaches only its next first packet
+  task automatic flip_open_formats();
+    logic [15:0] open;
+    logic [7:0] address;
+    int flipped;
+    while (fetch.next < fetch.count / 2) begin
+      @(posedge clk);
+    end
+    open = fetch.open_now();
+    flipped = 0;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      address = STREAM_BASE + 8'(stream);
+      if (open[stream] && configured(address) != 0) begin
+        ring.write(address, configured(address) ^ 16'h0002);
+        flipped++;
+      end
+    end
+    if (flipped == 0) begin
+      fail($sformatf("case %s: no stream open at the middle of the input", case_name));
+    end
+    $display("case %s: format flipped on %0d open streams at input beat %0d", case_name, flipped,
+             fetch.next);
   endtask
 
   // a 32-bit counter read low half first while it counts never goes back
@@ -709,11 +735,13 @@ module dcmp_tb;
     end
     ring.read(RING_STATUS, value);
     expect_value("RING_STATUS during the core reset", value, 16'h0003);
+    ring.traffic_percent = 30;
 
     // the next case waits at a packet boundary with fs_tvalid high
     load_case("formats");
     fetch.running = 1'b1;
     #(100.0);
+    stop_ring_traffic();
 
     @(negedge ring_clk);
     fork

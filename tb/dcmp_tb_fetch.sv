@@ -109,6 +109,23 @@ module dcmp_tb_fetch (
     return 1'b1;
   endfunction
 
+  // streams whose first packet has gone in and whose last has not
+  function automatic logic [15:0] open_now();
+    logic [15:0] open;
+    bit first_beat;
+    logic [3:0] tid;
+    open = '0;
+    first_beat = 1'b1;
+    for (int i = 0; i < next; i++) begin
+      if (first_beat) begin
+        tid = beats[i][TID_LSB +: 4];
+        open[tid] = !beats[i][TUSER_LSB + 55];
+      end
+      first_beat = beats[i][TLAST_BIT];
+    end
+    return open;
+  endfunction
+
   function automatic bit done();
     return next >= count;
   endfunction
