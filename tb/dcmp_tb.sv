@@ -57,13 +57,13 @@ module dcmp_tb;
   string test;
   string case_name;
   string cases;
-  int errors;
-  int lanes;
+  int errors = 0;
+  int lanes = 0;
   real deadline_ns;
 
   // current case: ring configuration and the model's figures
   logic [27:0] ring_words [256];
-  int ring_count;
+  int ring_count = 0;
   longint figures [string];
 
   dcmp_top dut (
@@ -338,8 +338,8 @@ module dcmp_tb;
 
   // until every beat is in and out, or nothing moves for too long
   // progress watchdog while a case runs
-  longint progress_seen;
-  int quiet_cycles;
+  longint progress_seen = 0;
+  int quiet_cycles = 0;
 
   always @(posedge clk) begin
     if (filter.armed && !(fetch.done() && filter.remaining == 0)) begin
@@ -391,14 +391,14 @@ module dcmp_tb;
   endtask
 
   // counters read over the ring
-  longint counter_errors;
-  longint counter_drops;
-  longint counter_continuations;
-  longint counter_staged;
-  longint counter_segments;
-  longint counter_stalls;
-  longint counter_resolved;
-  longint counter_listed;
+  longint counter_errors = 0;
+  longint counter_drops = 0;
+  longint counter_continuations = 0;
+  longint counter_staged = 0;
+  longint counter_segments = 0;
+  longint counter_stalls = 0;
+  longint counter_resolved = 0;
+  longint counter_listed = 0;
 
   task automatic read_counters();
     logic [15:0] value;
@@ -794,8 +794,8 @@ module dcmp_tb;
     return value;
   endfunction
 
-  bit interrupted_done;
-  int interrupted_tag;
+  bit interrupted_done = 0;
+  int interrupted_tag = 0;
 
   // ring reset alone in mid-traffic, with an access in the node when it asserts
   task automatic test_ring_reset();

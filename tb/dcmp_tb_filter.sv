@@ -27,34 +27,34 @@ module dcmp_tb_filter (
   localparam int TKEEP_LSB = 256;
 
   logic [303:0] expected [DEPTH];
-  int count;
+  int count = 0;
   int position [STREAMS];
   int segment [STREAMS];
   int beat [STREAMS];
-  int remaining;
-  bit armed;
+  int remaining = 0;
+  bit armed = 0;
   bit checking = 1'b1;
-  bit reset_checks;
+  bit reset_checks = 0;
   string case_name;
 
-  int ready_mode;
-  int ready_percent;
-  int stall_left;
-  int run_left;
+  int ready_mode = 0;
+  int ready_percent = 0;
+  int stall_left = 0;
+  int run_left = 0;
 
-  longint cycle;
-  longint transfers;
-  longint case_bytes;
-  int case_segments;
-  longint last_cycle;
-  int errors;
-  int error_prints;
-  int mismatch_prints;
+  longint cycle = 0;
+  longint transfers = 0;
+  longint case_bytes = 0;
+  int case_segments = 0;
+  longint last_cycle = 0;
+  int errors = 0;
+  int error_prints = 0;
+  int mismatch_prints = 0;
 
   // previous cycle, for the hold rules
-  bit previous_valid;
-  bit previous_ready;
-  bit previous_reset;
+  bit previous_valid = 0;
+  bit previous_ready = 0;
+  bit previous_reset = 1;
   logic [255:0] previous_data;
   logic [31:0] previous_keep;
   logic previous_last;
@@ -293,6 +293,12 @@ module dcmp_tb_filter (
 
   initial begin
     sf_tready = 1'b0;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      position[stream] = 0;
+      segment[stream] = 0;
+      beat[stream] = 0;
+      open_segment[stream] = 1'b0;
+    end
   end
 
 endmodule

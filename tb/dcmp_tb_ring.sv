@@ -37,50 +37,50 @@ module dcmp_tb_ring (
     bit          answered;
   } returned_t;
 
-  int errors;
-  int error_prints;
+  int errors = 0;
+  int error_prints = 0;
   bit checking = 1'b1;
-  bit reset_checks;
-  bit noise;
-  int traffic_percent;
-  longint ring_edge;
-  int ring_resets;
-  int core_resets;
+  bit reset_checks = 0;
+  bit noise = 0;
+  int traffic_percent = 0;
+  longint ring_edge = 0;
+  int ring_resets = 0;
+  int core_resets = 0;
 
   // counts of what the monitor saw
-  int passed_frames;
-  int dropped_frames;
-  int answered_frames;
-  int bounced_frames;
+  int passed_frames = 0;
+  int dropped_frames = 0;
+  int answered_frames = 0;
+  int bounced_frames = 0;
 
   // sender
   frame_t send_queue[$];
-  int send_position;
+  int send_position = 0;
   frame_t sending;
-  int sent_tag;
-  longint sent_edge;
-  int sent_resets;
+  int sent_tag = 0;
+  longint sent_edge = 0;
+  int sent_resets = 0;
 
   // monitor
   access_t pending[$];
   returned_t returns[$];
-  int in_position;
+  int in_position = 0;
   logic [15:0] in_header;
-  bit in_pass;
-  bit in_optional;
-  bit in_must_bounce;
-  bit in_may_bounce;
+  bit in_pass = 0;
+  bit in_optional = 0;
+  bit in_must_bounce = 0;
+  bit in_may_bounce = 0;
   string in_reason;
-  int out_position;
+  int out_position = 0;
   logic [15:0] out_header;
   bit line_valid[2];
   logic [15:0] line_word[2];
   bit line_optional[2];
   bit line_is_header[2];
-  bit dropping;
-  int ring_release_edges;
-  int core_release_edges;
-  bit core_low_last_edge;
+  bit dropping = 0;
+  int ring_release_edges = 0;
+  int core_release_edges = 0;
+  bit core_low_last_edge = 0;
   int next_tag = 1;
 
   function automatic void fail(string text);
@@ -489,6 +489,8 @@ module dcmp_tb_ring (
   initial begin
     rg_in = '0;
     rg_in_vld = 1'b0;
+    line_valid[0] = 1'b0;
+    line_valid[1] = 1'b0;
     ring_release_edges = 1000;
     core_release_edges = 1000;
   end
