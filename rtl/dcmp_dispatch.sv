@@ -191,17 +191,29 @@ module dcmp_dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!head_valid || pop) begin
-      if (spare_valid) begin
-        head <= spare;
-      end else if (take_input) begin
-        head <= incoming;
-      end
-    end
-    if (take_input && head_valid && !pop) begin
-      spare <= incoming;
-    end
+  logic head_clk;
+  logic spare_clk;
+
+  dcmp_clock_gate u_head_gate (
+    .clk(clk),
+    .enable((!head_valid || pop) && (spare_valid || take_input)),
+    .test_mode(test_mode),
+    .gated_clk(head_clk)
+  );
+
+  dcmp_clock_gate u_spare_gate (
+    .clk(clk),
+    .enable(take_input && head_valid && !pop),
+    .test_mode(test_mode),
+    .gated_clk(spare_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= spare_valid ? spare : incoming;
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare <= incoming;
   end
 
   // context lookup
@@ -467,15 +479,36 @@ module dcmp_dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      if (place_now && target_bank == BANK_WIDTH'(b)) begin
-        bank_tid[b] <= tid;
-      end
-      if (resolved_valid && resolved_bank == BANK_WIDTH'(b)) begin
-        bank_literal[b] <= resolved_literal;
-      end
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic        tid_clk;
+    logic        literal_clk;
+    logic [3:0]  owner;
+    logic [12:0] carried;
+
+    dcmp_clock_gate u_tid_gate (
+      .clk(clk),
+      .enable(place_now && target_bank == BANK_WIDTH'(b)),
+      .test_mode(test_mode),
+      .gated_clk(tid_clk)
+    );
+
+    dcmp_clock_gate u_literal_gate (
+      .clk(clk),
+      .enable(resolved_valid && resolved_bank == BANK_WIDTH'(b)),
+      .test_mode(test_mode),
+      .gated_clk(literal_clk)
+    );
+
+    always_ff @(posedge tid_clk) begin
+      owner <= tid;
     end
+
+    always_ff @(posedge literal_clk) begin
+      carried <= resolved_literal;
+    end
+
+    assign bank_tid[b] = owner;
+    assign bank_literal[b] = carried;
   end
 
   // staging credits

@@ -209,11 +209,28 @@ module dcmp_merge
       if (place_valid && place_pred_valid && place_pred == BANK_WIDTH'(b)) begin
         succ[b] <= place_bank;
       end
-      if (place_valid && place_bank == BANK_WIDTH'(b)) begin
-        bank_tid[b] <= place_tid;
-        bank_length[b] <= place_length;
-      end
     end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_record
+    logic        record_clk;
+    logic [3:0]  tid;
+    logic [12:0] length;
+
+    dcmp_clock_gate u_gate (
+      .clk(clk),
+      .enable(place_valid && place_bank == BANK_WIDTH'(b)),
+      .test_mode(test_mode),
+      .gated_clk(record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      tid <= place_tid;
+      length <= place_length;
+    end
+
+    assign bank_tid[b] = tid;
+    assign bank_length[b] = length;
   end
 
   // engines
@@ -410,16 +427,23 @@ module dcmp_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (output_pick) begin
-      sf_tdata <= {slot_high[output_engine][slot_read[output_engine]], slot_low[output_engine][slot_read[output_engine]]};
-      for (int j = 0; j < 32; j++) begin
-        sf_tkeep[j] <= 6'(j) < slot_count[output_engine][slot_read[output_engine]];
-      end
-      sf_tlast <= slot_last[output_engine][slot_read[output_engine]];
-      sf_tid <= slot_tid[output_engine][slot_read[output_engine]];
-      sf_tuser <= slot_user[output_engine][slot_read[output_engine]];
+  logic output_clk;
+
+  dcmp_clock_gate u_output_gate (
+    .clk(clk),
+    .enable(output_pick),
+    .test_mode(test_mode),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    sf_tdata <= {slot_high[output_engine][slot_read[output_engine]], slot_low[output_engine][slot_read[output_engine]]};
+    for (int j = 0; j < 32; j++) begin
+      sf_tkeep[j] <= 6'(j) < slot_count[output_engine][slot_read[output_engine]];
     end
+    sf_tlast <= slot_last[output_engine][slot_read[output_engine]];
+    sf_tid <= slot_tid[output_engine][slot_read[output_engine]];
+    sf_tuser <= slot_user[output_engine][slot_read[output_engine]];
   end
 
   assign idle = busy == '0 && engine_active == '0 && slot_full[0] == '0 && slot_full[1] == '0 && !sf_tvalid;

@@ -78,7 +78,8 @@ module dcmp_resolve
 );
 
   localparam int OP_DEPTH = 8;
-  localparam int RETURN_DEPTH = 8;
+  localparam int RETURN_DEPTH = 4;
+  localparam int RETURN_POINTER = $clog2(RETURN_DEPTH);
   localparam int FORWARD_DEPTH = 9;
 
   typedef enum logic [2:0] {
@@ -191,6 +192,17 @@ module dcmp_resolve
 
   // Job state
 
+  logic [BANKS-1:0]      head_ready;
+  logic [BANKS-1:0]      fence_ready;
+  logic [LANES-1:0]      offer_usable;
+  logic                  pick_head;
+  logic [BANK_WIDTH-1:0] pick_head_bank;
+  logic                  pick_fence;
+  logic [BANK_WIDTH-1:0] pick_fence_bank;
+  logic                  pick_entry;
+  logic [LANE_WIDTH-1:0] pick_entry_lane;
+  logic [BANK_WIDTH-1:0] rotate;
+
   job_state_t            job_state;
   logic [BANK_WIDTH-1:0] job_bank;
   logic [BANK_WIDTH-1:0] job_pred;
@@ -267,8 +279,8 @@ module dcmp_resolve
   op_t                   op_head;
 
   logic [127:0]          return_slot [RETURN_DEPTH];
-  logic [2:0]            return_write_pointer;
-  logic [2:0]            return_read_pointer;
+  logic [RETURN_POINTER-1:0] return_write_pointer;
+  logic [RETURN_POINTER-1:0] return_read_pointer;
   logic [3:0]            return_fill;
   logic [3:0]            reads_pending;
   logic [3:0]            read_credit_used;
@@ -314,48 +326,19 @@ module dcmp_resolve
   logic [127:0]          aligned;
   logic                  op_done_no_write;
 
-  // Lane reports and offers, registered at the end of their spine leg
-
-  logic [LANES-1:0]       pfx_valid_q;
-  logic [LANES-1:0]       pfx_bank_q;
-  logic [LANES-1:0][13:0] pfx_count_q;
-  logic [LANES-1:0][7:0]  pfx_byte0_q;
-  logic [LANES-1:0][7:0]  pfx_byte1_q;
-  logic [LANES-1:0][23:0] pfx_sum_q;
-  logic [LANES-1:0]       done_valid_q;
-  logic [LANES-1:0]       done_bank_q;
-  logic [LANES-1:0]       done_error_q;
-  logic [LANES-1:0][1:0]  done_carry_q;
-  logic [LANES-1:0][23:0] done_run_q;
-  logic [LANES-1:0][12:0] done_offset_q;
-  logic [LANES-1:0][3:0]  done_nibble_q;
+  // Offers and read returns, registered at the end of their spine leg
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pfx_valid_q <= '0;
-      done_valid_q <= '0;
       offer_valid <= '0;
       return_valid <= 1'b0;
     end else begin
-      pfx_valid_q <= pfx_valid;
-      done_valid_q <= done_valid;
       offer_valid <= entry_valid;
       return_valid <= read_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    pfx_bank_q <= pfx_bank;
-    pfx_count_q <= pfx_count;
-    pfx_byte0_q <= pfx_byte0;
-    pfx_byte1_q <= pfx_byte1;
-    pfx_sum_q <= pfx_sum;
-    done_bank_q <= done_bank;
-    done_error_q <= done_error;
-    done_carry_q <= done_carry;
-    done_run_q <= done_carry_run;
-    done_offset_q <= done_carry_offset;
-    done_nibble_q <= done_carry_nibble;
     offer_seq <= entry_seq;
     offer_bank <= entry_bank;
     return_data <= read_data;
@@ -381,12 +364,12 @@ module dcmp_resolve
       for (int b = 0; b < BANKS; b++) begin
         logic [LANE_WIDTH-1:0] lane;
         lane = LANE_WIDTH'(b >> 1);
-        if (pfx_valid_q[lane] && pfx_bank_q[lane] == b[0]) begin
+        if (pfx_valid[lane] && pfx_bank[lane] == b[0]) begin
           pfx_seen[b] <= 1'b1;
         end
-        if (done_valid_q[lane] && done_bank_q[lane] == b[0]) begin
+        if (done_valid[lane] && done_bank[lane] == b[0]) begin
           done_seen[b] <= 1'b1;
-          if (done_error_q[lane]) begin
+          if (done_error[lane]) begin
             error[b] <= 1'b1;
           end
         end
@@ -432,8 +415,8 @@ module dcmp_resolve
         active[place_bank] <= 1'b1;
         resolved[place_bank] <= 1'b0;
         pred_resolved[place_bank] <= !place_pred_valid || resolved[place_pred] || (fence_done && fence_done_bank == place_pred);
-        pfx_seen[place_bank] <= 1'b0;
-        done_seen[place_bank] <= 1'b0;
+        pfx_seen[place_bank] <= pfx_valid[bank_lane(place_bank)] && pfx_bank[bank_lane(place_bank)] == place_bank[0];
+        done_seen[place_bank] <= done_valid[bank_lane(place_bank)] && done_bank[bank_lane(place_bank)] == place_bank[0];
         head_started[place_bank] <= 1'b0;
         head_done[place_bank] <= 1'b0;
         marker[place_bank] <= 1'b0;
@@ -480,8 +463,8 @@ module dcmp_resolve
     logic [3:0]            carry_nibble;
 
     assign place_here = place_valid && place_bank == BANK_WIDTH'(b);
-    assign prefix_here = pfx_valid_q[LANE] && pfx_bank_q[LANE] == 1'(b % 2);
-    assign done_here = done_valid_q[LANE] && done_bank_q[LANE] == 1'(b % 2) && !carry_locked[b];
+    assign prefix_here = pfx_valid[LANE] && pfx_bank[LANE] == 1'(b % 2);
+    assign done_here = done_valid[LANE] && done_bank[LANE] == 1'(b % 2) && !carry_locked[b];
     assign resolver_here = carry_write && carry_write_bank == BANK_WIDTH'(b);
 
     dcmp_clock_gate u_descriptor_gate (
@@ -516,10 +499,10 @@ module dcmp_resolve
     end
 
     always_ff @(posedge prefix_clk) begin
-      pfx_count_r <= pfx_count_q[LANE];
-      pfx_byte0_r <= pfx_byte0_q[LANE];
-      pfx_byte1_r <= pfx_byte1_q[LANE];
-      pfx_sum_r <= pfx_sum_q[LANE];
+      pfx_count_r <= pfx_count[LANE];
+      pfx_byte0_r <= pfx_byte0[LANE];
+      pfx_byte1_r <= pfx_byte1[LANE];
+      pfx_sum_r <= pfx_sum[LANE];
     end
 
     // the resolver's own carried state of a covered segment wins
@@ -530,10 +513,10 @@ module dcmp_resolve
         carry_offset <= carry_write_offset;
         carry_nibble <= carry_write_nibble;
       end else begin
-        carry <= done_carry_q[LANE];
-        carry_run <= done_run_q[LANE];
-        carry_offset <= done_offset_q[LANE];
-        carry_nibble <= done_nibble_q[LANE];
+        carry <= done_carry[LANE];
+        carry_run <= done_carry_run[LANE];
+        carry_offset <= done_carry_offset[LANE];
+        carry_nibble <= done_carry_nibble[LANE];
       end
     end
 
@@ -556,16 +539,6 @@ module dcmp_resolve
 
   // Job choice
 
-  logic [BANKS-1:0]      head_ready;
-  logic [BANKS-1:0]      fence_ready;
-  logic [LANES-1:0]      offer_usable;
-  logic                  pick_head;
-  logic [BANK_WIDTH-1:0] pick_head_bank;
-  logic                  pick_fence;
-  logic [BANK_WIDTH-1:0] pick_fence_bank;
-  logic                  pick_entry;
-  logic [LANE_WIDTH-1:0] pick_entry_lane;
-  logic [BANK_WIDTH-1:0] rotate;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -1161,10 +1134,22 @@ module dcmp_resolve
   assign op_head_valid = op_fill != '0;
   assign op_head = op_slot[op_read_pointer];
 
-  always_ff @(posedge clk) begin
-    if (issue_valid) begin
-      op_slot[op_write_pointer] <= issue_op;
+  for (genvar i = 0; i < OP_DEPTH; i++) begin : g_op
+    logic slot_clk;
+    op_t  op;
+
+    dcmp_clock_gate u_gate (
+      .clk(clk),
+      .enable(issue_valid && op_write_pointer == 3'(i)),
+      .test_mode(test_mode),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      op <= issue_op;
     end
+
+    assign op_slot[i] = op;
   end
 
   always_ff @(posedge clk) begin
@@ -1236,10 +1221,22 @@ module dcmp_resolve
   assign return_available = return_fill != '0 || return_valid;
   assign return_line = (return_fill != '0) ? return_slot[return_read_pointer] : return_data;
 
-  always_ff @(posedge clk) begin
-    if (return_valid && !(return_fill == '0 && return_consume)) begin
-      return_slot[return_write_pointer] <= return_data;
+  for (genvar i = 0; i < RETURN_DEPTH; i++) begin : g_return
+    logic         slot_clk;
+    logic [127:0] line;
+
+    dcmp_clock_gate u_gate (
+      .clk(clk),
+      .enable(return_valid && !(return_fill == '0 && return_consume) && return_write_pointer == RETURN_POINTER'(i)),
+      .test_mode(test_mode),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      line <= return_data;
     end
+
+    assign return_slot[i] = line;
   end
 
   always_ff @(posedge clk) begin
@@ -1309,10 +1306,17 @@ module dcmp_resolve
   assign write_push = align && align_write;
 
   // line cache, parse sums and fence completion
-  always_ff @(posedge clk) begin
-    if (align && op_head.read) begin
-      cache_data <= op_head.crossing ? b_line : a_line;
-    end
+  logic cache_clk;
+
+  dcmp_clock_gate u_cache_gate (
+    .clk(clk),
+    .enable(align && op_head.read),
+    .test_mode(test_mode),
+    .gated_clk(cache_clk)
+  );
+
+  always_ff @(posedge cache_clk) begin
+    cache_data <= op_head.crossing ? b_line : a_line;
   end
 
   always_ff @(posedge clk) begin
@@ -1443,13 +1447,29 @@ module dcmp_resolve
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_load) begin
-      write_main <= write_candidate;
-    end
-    if (write_push && (!write_load || write_spare_valid)) begin
-      write_spare <= write_new;
-    end
+  logic write_main_clk;
+  logic write_spare_clk;
+
+  dcmp_clock_gate u_write_main_gate (
+    .clk(clk),
+    .enable(write_load),
+    .test_mode(test_mode),
+    .gated_clk(write_main_clk)
+  );
+
+  dcmp_clock_gate u_write_spare_gate (
+    .clk(clk),
+    .enable(write_push && (!write_load || write_spare_valid)),
+    .test_mode(test_mode),
+    .gated_clk(write_spare_clk)
+  );
+
+  always_ff @(posedge write_main_clk) begin
+    write_main <= write_candidate;
+  end
+
+  always_ff @(posedge write_spare_clk) begin
+    write_spare <= write_new;
   end
 
   // lane ports

@@ -294,6 +294,47 @@ module dcmp_top
   logic [BANKS-1:0]      drained;
   logic [BANKS-1:0]      released;
 
+  logic [LANES-1:0]      lane_done_west;
+  logic                  resolved_west_valid;
+  logic [BANK_WIDTH-1:0] resolved_west_bank;
+  logic [12:0]           resolved_west_literal;
+  logic [BANKS-1:0]      drained_middle;
+  logic [BANKS-1:0]      released_middle;
+  logic [BANKS-1:0]      drained_west;
+  logic [BANKS-1:0]      released_west;
+
+  logic                  place_centre_valid;
+  logic [BANK_WIDTH-1:0] place_centre_bank;
+  logic [3:0]            place_centre_tid;
+  logic [12:0]           place_centre_head;
+  logic [12:0]           place_centre_length;
+  logic [13:0]           place_centre_prefix;
+  logic                  place_centre_first;
+  logic                  place_centre_last;
+  logic                  place_centre_snappy;
+  logic                  place_centre_continue;
+  logic                  place_centre_error;
+  logic                  place_centre_pred_valid;
+  logic [BANK_WIDTH-1:0] place_centre_pred;
+  logic                  seal_centre_valid;
+  logic [BANK_WIDTH-1:0] seal_centre_bank;
+  logic                  fault_centre_valid;
+  logic [BANK_WIDTH-1:0] fault_centre_bank;
+
+  logic                  place_east_valid;
+  logic [BANK_WIDTH-1:0] place_east_bank;
+  logic [3:0]            place_east_tid;
+  logic [12:0]           place_east_length;
+  logic                  place_east_last;
+  logic                  place_east_error;
+  logic                  place_east_pred_valid;
+  logic [BANK_WIDTH-1:0] place_east_pred;
+  logic                  seal_east_valid;
+  logic [BANK_WIDTH-1:0] seal_east_bank;
+  logic                  resolved_east_valid;
+  logic [BANK_WIDTH-1:0] resolved_east_bank;
+  logic                  resolved_east_error;
+
   dcmp_dispatch #(
     .LANES(LANES)
   ) u_dispatch (
@@ -408,57 +449,22 @@ module dcmp_top
 
   // Events between the units, one register for each spine leg
 
-  logic [LANES-1:0]      lane_done_west;
-  logic                  resolved_west_valid;
-  logic [BANK_WIDTH-1:0] resolved_west_bank;
-  logic [12:0]           resolved_west_literal;
-  logic [BANKS-1:0]      drained_middle;
-  logic [BANKS-1:0]      released_middle;
-  logic [BANKS-1:0]      drained_west;
-  logic [BANKS-1:0]      released_west;
-
-  logic                  place_centre_valid;
-  logic [BANK_WIDTH-1:0] place_centre_bank;
-  logic [3:0]            place_centre_tid;
-  logic [12:0]           place_centre_head;
-  logic [12:0]           place_centre_length;
-  logic [13:0]           place_centre_prefix;
-  logic                  place_centre_first;
-  logic                  place_centre_last;
-  logic                  place_centre_snappy;
-  logic                  place_centre_continue;
-  logic                  place_centre_error;
-  logic                  place_centre_pred_valid;
-  logic [BANK_WIDTH-1:0] place_centre_pred;
-  logic                  seal_centre_valid;
-  logic [BANK_WIDTH-1:0] seal_centre_bank;
-  logic                  fault_centre_valid;
-  logic [BANK_WIDTH-1:0] fault_centre_bank;
-
-  logic                  place_east_valid;
-  logic [BANK_WIDTH-1:0] place_east_bank;
-  logic [3:0]            place_east_tid;
-  logic [12:0]           place_east_length;
-  logic                  place_east_last;
-  logic                  place_east_error;
-  logic                  place_east_pred_valid;
-  logic [BANK_WIDTH-1:0] place_east_pred;
-  logic                  seal_east_valid;
-  logic [BANK_WIDTH-1:0] seal_east_bank;
-  logic                  resolved_east_valid;
-  logic [BANK_WIDTH-1:0] resolved_east_bank;
-  logic                  resolved_east_error;
-
-  dcmp_spine_pipe #(
-    .WIDTH(2 * BANK_WIDTH + 50)
-  ) u_place_centre (
-    .clk(clk),
-    .rst(rst),
-    .in_valid(place_valid),
-    .in_data({place_bank, place_tid, place_head, place_length, place_prefix, place_first, place_last, place_snappy, place_continue, place_error, place_pred_valid, place_pred}),
-    .out_valid(place_centre_valid),
-    .out_data({place_centre_bank, place_centre_tid, place_centre_head, place_centre_length, place_centre_prefix, place_centre_first, place_centre_last, place_centre_snappy, place_centre_continue, place_centre_error, place_centre_pred_valid, place_centre_pred})
-  );
+  // The dispatcher's event registers reach the resolver in one leg.
+  assign place_centre_valid = place_valid;
+  assign place_centre_bank = place_bank;
+  assign place_centre_tid = place_tid;
+  assign place_centre_head = place_head;
+  assign place_centre_length = place_length;
+  assign place_centre_prefix = place_prefix;
+  assign place_centre_first = place_first;
+  assign place_centre_last = place_last;
+  assign place_centre_snappy = place_snappy;
+  assign place_centre_continue = place_continue;
+  assign place_centre_error = place_error;
+  assign place_centre_pred_valid = place_pred_valid;
+  assign place_centre_pred = place_pred;
+  assign fault_centre_valid = fault_valid;
+  assign fault_centre_bank = fault_bank;
 
   dcmp_spine_pipe #(
     .WIDTH(2 * BANK_WIDTH + 20)
@@ -475,7 +481,6 @@ module dcmp_top
     if (rst) begin
       seal_centre_valid <= 1'b0;
       seal_east_valid <= 1'b0;
-      fault_centre_valid <= 1'b0;
       resolved_west_valid <= 1'b0;
       resolved_east_valid <= 1'b0;
       drained_middle <= '0;
@@ -486,7 +491,6 @@ module dcmp_top
     end else begin
       seal_centre_valid <= seal_valid;
       seal_east_valid <= seal_centre_valid;
-      fault_centre_valid <= fault_valid;
       resolved_west_valid <= resolved_valid;
       resolved_east_valid <= resolved_valid;
       drained_middle <= drained;
@@ -502,7 +506,6 @@ module dcmp_top
     seal_centre_last <= seal_last;
     seal_east_bank <= seal_centre_bank;
     seal_east_last <= seal_centre_last;
-    fault_centre_bank <= fault_bank;
     resolved_west_bank <= resolved_bank;
     resolved_west_literal <= resolved_literal;
     resolved_east_bank <= resolved_bank;
@@ -689,17 +692,19 @@ module dcmp_top
     always_ff @(posedge clk) begin
       if (rst) begin
         west_return_valid[e] <= 1'b0;
-        drain_return_valid[e] <= 1'b0;
       end else begin
         west_return_valid[e] <= drain_active[e] && int'(drain_lane[e]) < WEST_LANES && drn_rd_valid[drain_lane[e]];
-        drain_return_valid[e] <= west_return_valid[e] || (drain_active[e] && int'(drain_lane[e]) >= WEST_LANES && drn_rd_valid[drain_lane[e]]);
       end
     end
 
+    assign drain_return_valid[e] = west_return_valid[e] || (drain_active[e] && int'(drain_lane[e]) >= WEST_LANES && drn_rd_valid[drain_lane[e]]);
+
+    // The beat slots in the merger are the end of the east leg.
     always_ff @(posedge clk) begin
       west_return_data[e] <= drn_rd_data[drain_lane[e]];
-      drain_return_data[e] <= west_return_valid[e] ? west_return_data[e] : drn_rd_data[drain_lane[e]];
     end
+
+    assign drain_return_data[e] = west_return_valid[e] ? west_return_data[e] : drn_rd_data[drain_lane[e]];
   end
 
   always_comb begin
