@@ -336,7 +336,7 @@ module dcmp_lane
     .body_end            (body_end),
     .pointer             (parse_pointer),
     .window              (parse_window),
-    .available           (parse_available),
+    .loaded              (parse_available),
     .more                (parse_more),
     .full                (ahead_full),
     .holding             (parse_holding),
@@ -370,6 +370,7 @@ module dcmp_lane
   logic [13:0] placed_source;
   logic [12:0] placed_source_end;
   logic        placed_last;
+  logic        place_busy;
   logic        place_error;
   logic [1:0]  carry;
   logic [23:0] carry_run;
@@ -410,6 +411,7 @@ module dcmp_lane
     .out_source         (placed_source),
     .out_source_end     (placed_source_end),
     .out_last           (placed_last),
+    .busy               (place_busy),
     .error              (place_error),
     .carry              (carry),
     .carry_run          (carry_run),
@@ -620,7 +622,7 @@ module dcmp_lane
   );
 
   // Bytes below the parser are released once no command holds literals in them.
-  assign free_pointer = (parsed_valid | placed_valid | classed_valid | (queue_count != 3'd0) | parse_holding) ?
+  assign free_pointer = (parsed_valid | place_busy | classed_valid | (queue_count != 3'd0) | parse_holding) ?
                         copy_free_pointer : parse_pointer;
 
   // decoder port: line writes first, then reads

@@ -74,7 +74,6 @@ module dcmp_lane_copy (
   localparam logic [2:0] KIND_ZERO = 3'd3;
   localparam logic [2:0] KIND_LIST = 3'd4;
   localparam int DEPTH = 4;
-  localparam int WIDTH = 74;
 
   typedef enum logic [1:0] {
     S_IDLE,
@@ -86,9 +85,11 @@ module dcmp_lane_copy (
   typedef struct packed {
     logic [13:0] literal_start;
     logic [12:0] literal_length;
+    logic [3:0]  literal_small;
     logic [2:0]  kind;
     logic [12:0] destination;
     logic [12:0] match_length;
+    logic [3:0]  match_small;
     logic [13:0] source;
     logic [2:0]  period;
     logic        last;
@@ -108,7 +109,9 @@ module dcmp_lane_copy (
   logic        literal_phase;
   logic [14:0] literal_next;
   logic [12:0] literal_left;
+  logic [3:0]  literal_small;
   logic [12:0] match_left;
+  logic [3:0]  match_small;
   logic [4:0]  index [8];
   logic        progress;
 
@@ -116,6 +119,8 @@ module dcmp_lane_copy (
   logic [31:0] ring_clk;
   logic [7:0]  tag [2];
   logic [15:0] dirty [2];
+  logic [1:0]  clean;
+  logic [1:0]  touched;
   logic        write_half;
   logic        write_next_valid;
   logic        write_next_half;
@@ -126,7 +131,6 @@ module dcmp_lane_copy (
   logic        current_half;
   logic        current_open;
   logic        following_open;
-  logic [3:0]  space;
   logic [3:0]  match_count;
   logic [3:0]  literal_count;
   logic [3:0]  total_count;
@@ -145,8 +149,45 @@ module dcmp_lane_copy (
   logic [1:0]  load_returned;
   logic [9:0]  load_first;
 
-  function automatic logic [3:0] smallest(input logic [12:0] a, input logic [3:0] b);
-    return a < 13'(b) ? a[3:0] : b;
+  // small increment split at bit 4, so the upper part is a precomputed +1
+  function automatic logic [12:0] step_up(input logic [12:0] value, input logic [3:0] step);
+    logic [4:0] low;
+    low = {1'b0, value[3:0]} + {1'b0, step};
+    return {low[4] ? value[12:4] + 9'd1 : value[12:4], low[3:0]};
+  endfunction
+
+  function automatic logic [14:0] pointer_up(input logic [14:0] value, input logic [3:0] step);
+    logic [4:0] low;
+    low = {1'b0, value[3:0]} + {1'b0, step};
+    return {low[4] ? value[14:4] + 11'd1 : value[14:4], low[3:0]};
+  endfunction
+
+  function automatic logic [12:0] step_down(input logic [12:0] value, input logic [3:0] step);
+    logic [4:0] low;
+    low = {1'b0, value[3:0]} - {1'b0, step};
+    return {low[4] ? value[12:4] - 9'd1 : value[12:4], low[3:0]};
+  endfunction
+
+  function automatic logic [3:0] smallest(input logic [3:0] a, input logic [3:0] b);
+    return a < b ? a : b;
+  endfunction
+
+  // remaining lengths are also kept as min(length, 15), so the byte counts of a cycle
+  // come from 4-bit compares only
+  function automatic logic [3:0] saturate(input logic [12:0] length);
+    return length > 13'd15 ? 4'd15 : length[3:0];
+  endfunction
+
+  function automatic logic [3:0] saturate_step(input logic [12:0] length, input logic [3:0] step);
+    logic [4:0] low;
+    low = length[4:0] - 5'(step);
+    if (length[12:5] != 8'd0) begin
+      return 4'd15;
+    end else if (low > 5'd15) begin
+      return 4'd15;
+    end else begin
+      return low[3:0];
+    end
   endfunction
 
   function automatic logic [4:0] period_index(input int slot, input logic [2:0] period);
@@ -158,8 +199,8 @@ module dcmp_lane_copy (
   endfunction
 
   // command queue
-  assign incoming = '{in_literal_start, in_literal_length, in_kind, in_destination, in_match_length,
-                      in_source, in_period, in_last};
+  assign incoming = '{in_literal_start, in_literal_length, saturate(in_literal_length), in_kind, in_destination,
+                      in_match_length, saturate(in_match_length), in_source, in_period, in_last};
   assign head = queue[0];
   assign second = queue[1];
   assign in_ready = (state != S_IDLE) & (count < 3'(DEPTH));
@@ -198,12 +239,52 @@ module dcmp_lane_copy (
   // room in the ring: a half can take a new line only once its old line is written
   assign current_line = position[12:4];
   assign current_half = position[4];
-  assign current_open = (dirty[current_half] == 16'd0) | ({1'b0, tag[current_half]} == current_line);
-  assign following_open = (dirty[~current_half] == 16'd0) | ({1'b0, tag[~current_half]} == current_line + 9'd1);
-  assign space = ~current_open ? 4'd0 :
-                 ((following_open | (position[3:0] <= 4'd8)) ? 4'd8 : 4'(5'd16 - 5'(position[3:0])));
+  assign current_open = clean[current_half] | ({1'b0, tag[current_half]} == current_line);
+  assign following_open = clean[~current_half] | ({1'b0, tag[~current_half]} == current_line + 9'd1);
 
-  // byte counts of this cycle
+  // Byte counts of this cycle. Every count is at most 8, so they are formed as 8-bit
+  // thermometer codes, where a minimum is a bitwise AND.
+  function automatic logic [7:0] thermometer(input logic [3:0] value);
+    logic [7:0] code;
+    for (int i = 0; i < 8; i++) begin
+      code[i] = value > 4'(i);
+    end
+    return code;
+  endfunction
+
+  function automatic logic [3:0] count_of(input logic [7:0] code);
+    logic [3:0] total;
+    total = 4'd0;
+    for (int i = 0; i < 8; i++) begin
+      total = total + 4'(code[i]);
+    end
+    return total;
+  endfunction
+
+  logic [7:0] space_code;
+  logic [7:0] literal_code;
+  logic [7:0] source_code;
+  logic [7:0] match_small_code;
+  logic [7:0] literal_small_code;
+  logic [7:0] second_small_code;
+  logic [7:0] room_code;
+  logic [7:0] literal_take;
+  logic [7:0] match_take;
+  logic [7:0] combine_take;
+
+  assign literal_pointer = literal_phase ? literal_next : {1'b0, second.literal_start};
+  assign space_code = ~current_open ? 8'd0 :
+                      ((following_open | (position[3:0] <= 4'd8)) ? 8'hFF : thermometer(4'(5'd16 - 5'(position[3:0]))));
+  assign literal_code = thermometer(literal_available);
+  assign source_code = (head.kind == KIND_BANK) ? thermometer(source_available) : 8'hFF;
+  assign match_small_code = thermometer(match_small);
+  assign literal_small_code = thermometer(literal_small);
+  assign second_small_code = thermometer(second.literal_small);
+  assign room_code = space_code >> match_small;
+  assign literal_take = literal_small_code & literal_code & space_code;
+  assign match_take = match_small_code & source_code & space_code;
+  assign combine_take = second_small_code & literal_code & room_code;
+
   always_comb begin
     match_count = 4'd0;
     literal_count = 4'd0;
@@ -212,11 +293,10 @@ module dcmp_lane_copy (
     combine = 1'b0;
     skip = 1'b0;
     match_active = 1'b0;
-    literal_pointer = literal_phase ? literal_next : {1'b0, second.literal_start};
     if ((state == S_RUN) & loaded & (count != 3'd0)) begin
       if (literal_phase) begin
-        literal_count = smallest(literal_left, literal_available < space ? literal_available : space);
-        literals_done = literal_count == literal_left[3:0] && literal_left <= 13'd8;
+        literal_count = count_of(literal_take);
+        literals_done = (literal_small <= 4'd8) & ((literal_small_code & ~(literal_code & space_code)) == 8'd0);
       end else if (head.kind == KIND_LIST) begin
         skip = 1'b1;
         match_done = 1'b1;
@@ -224,20 +304,11 @@ module dcmp_lane_copy (
         match_done = 1'b1;
       end else begin
         match_active = 1'b1;
-        match_count = smallest(match_left, space);
-        if ((head.kind == KIND_BANK) & (source_available < match_count)) begin
-          match_count = source_available;
-        end
-        match_done = 13'(match_count) == match_left;
+        match_count = count_of(match_take);
+        match_done = (match_small <= 4'd8) & ((match_small_code & ~(source_code & space_code)) == 8'd0);
         if (match_done & (count >= 3'd2) & (second.literal_length != 13'd0)) begin
           combine = 1'b1;
-          literal_count = smallest(second.literal_length, 4'd8 - match_count);
-          if (literal_available < literal_count) begin
-            literal_count = literal_available;
-          end
-          if (space - match_count < literal_count) begin
-            literal_count = space - match_count;
-          end
+          literal_count = count_of(combine_take);
         end
       end
     end
@@ -313,6 +384,29 @@ module dcmp_lane_copy (
     assign ring[r] = stored;
   end
 
+  // A listed copy that starts or ends inside the current line leaves its bytes marked for
+  // the line write, so the line can go out whole; its entry is offered only after that
+  // write, so the resolver's bytes are never written over.
+  logic        skip_marks;
+  logic [15:0] skip_mask;
+  logic [13:0] skip_end;
+
+  assign skip_end = {1'b0, position} + {1'b0, match_left};
+  assign skip_marks = skip & current_open & ((position[3:0] != 4'd0) | (skip_end < {1'b0, current_line, 4'd0} + 14'd16));
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      skip_mask[b] = (4'(b) >= position[3:0]) & ({1'b0, current_line, 4'(b)} < skip_end);
+    end
+  end
+
+  always_comb begin
+    logic here;
+    logic beyond;
+    here = (total_count != 4'd0) | skip_marks;
+    beyond = {1'b0, position[3:0]} + {1'b0, total_count} > 5'd16;
+    touched = current_half ? {here, beyond} : {beyond, here};
+  end
+
   // line writes
   always_comb begin
     logic [1:0] candidate;
@@ -336,7 +430,18 @@ module dcmp_lane_copy (
     assign write_data[8*b +: 8] = ring[{write_half, 4'(b)}];
   end
 
-  // written position: the first byte still dirty
+  // written position: the first byte still dirty, registered (a value one cycle old is
+  // only more cautious, since it never decreases within a segment)
+  logic [12:0] written_now;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      written <= '0;
+    end else begin
+      written <= written_now;
+    end
+  end
+
   always_comb begin
     logic [12:0] first_dirty [2];
     for (int h = 0; h < 2; h++) begin
@@ -348,11 +453,11 @@ module dcmp_lane_copy (
       end
     end
     if ((dirty[0] != 16'd0) & ((dirty[1] == 16'd0) | (tag[0] < tag[1]))) begin
-      written = first_dirty[0];
+      written_now = first_dirty[0];
     end else if (dirty[1] != 16'd0) begin
-      written = first_dirty[1];
+      written_now = first_dirty[1];
     end else begin
-      written = position;
+      written_now = position;
     end
   end
 
@@ -374,6 +479,7 @@ module dcmp_lane_copy (
       write_valid <= 1'b0;
       dirty[0] <= '0;
       dirty[1] <= '0;
+      clean <= 2'b11;
       finished <= 1'b0;
       progress_last <= 1'b0;
     end else begin
@@ -385,9 +491,20 @@ module dcmp_lane_copy (
       end else if (~write_valid) begin
         write_valid <= write_next_valid;
       end
+      // a half stays clean unless this cycle writes or marks a byte in it
+      for (int h = 0; h < 2; h++) begin
+        if (write_valid & write_ready & (write_half == 1'(h))) begin
+          clean[h] <= ~touched[h];
+        end else begin
+          clean[h] <= clean[h] & ~touched[h];
+        end
+      end
       for (int h = 0; h < 2; h++) begin
         logic [15:0] added;
         added = new_write[16*h +: 16];
+        if ((h == int'(current_half)) & skip_marks) begin
+          added = added | skip_mask;
+        end
         if (write_valid & write_ready & (write_half == 1'(h))) begin
           dirty[h] <= added;
         end else begin
@@ -431,7 +548,7 @@ module dcmp_lane_copy (
       write_half <= write_next_half;
     end
     for (int h = 0; h < 2; h++) begin
-      if (new_write[16*h +: 16] != 16'd0) begin
+      if ((new_write[16*h +: 16] != 16'd0) | ((h == int'(current_half)) & skip_marks)) begin
         tag[h] <= (h == int'(current_half)) ? current_line[7:0] : 8'(current_line + 9'd1);
       end
     end
@@ -455,7 +572,7 @@ module dcmp_lane_copy (
       if (skip) begin
         position <= position + match_left;
       end else begin
-        position <= position + 13'(total_count);
+        position <= step_up(position, total_count);
       end
 
       if (state != S_RUN) begin
@@ -464,30 +581,36 @@ module dcmp_lane_copy (
         literal_phase <= head.literal_length != 13'd0;
         literal_next <= {1'b0, head.literal_start};
         literal_left <= head.literal_length;
+        literal_small <= head.literal_small;
         free_pointer <= {1'b0, head.literal_start};
         match_left <= head.match_length;
+        match_small <= head.match_small;
         for (int k = 0; k < 8; k++) begin
           index[k] <= head.source[4:0] + period_index(k, head.period);
         end
       end else if (pop & (count >= 3'd2)) begin
-        literal_phase <= second.literal_length != 13'(combined_count);
-        literal_next <= {1'b0, second.literal_start} + 15'(combined_count);
-        literal_left <= second.literal_length - 13'(combined_count);
-        free_pointer <= {1'b0, second.literal_start} + 15'(combined_count);
+        literal_phase <= second.literal_small != combined_count;
+        literal_next <= pointer_up({1'b0, second.literal_start}, combined_count);
+        literal_left <= step_down(second.literal_length, combined_count);
+        literal_small <= saturate_step(second.literal_length, combined_count);
+        free_pointer <= pointer_up({1'b0, second.literal_start}, combined_count);
         match_left <= second.match_length;
+        match_small <= second.match_small;
         for (int k = 0; k < 8; k++) begin
           index[k] <= second.source[4:0] + period_index(k, second.period);
         end
       end else if (pop) begin
       end else if (literal_phase) begin
-        literal_next <= literal_next + 15'(literal_count);
-        literal_left <= literal_left - 13'(literal_count);
-        free_pointer <= literal_next + 15'(literal_count);
+        literal_next <= pointer_up(literal_next, literal_count);
+        literal_left <= step_down(literal_left, literal_count);
+        literal_small <= saturate_step(literal_left, literal_count);
+        free_pointer <= pointer_up(literal_next, literal_count);
         if (literals_done) begin
           literal_phase <= 1'b0;
         end
       end else begin
-        match_left <= match_left - 13'(match_count);
+        match_left <= step_down(match_left, match_count);
+        match_small <= saturate_step(match_left, match_count);
         for (int k = 0; k < 8; k++) begin
           index[k] <= index[k] + 5'(match_count);
         end
@@ -498,7 +621,7 @@ module dcmp_lane_copy (
   // source lines of a bank match start at the match's first byte
   assign source_begin = ((state == S_RUN) & ~loaded & (count != 3'd0) & ~pop &
                          (head.literal_length == 13'd0) & (head.kind == KIND_BANK)) |
-                        (pop & (count >= 3'd2) & (second.literal_length == 13'(combined_count)) &
+                        (pop & (count >= 3'd2) & (second.literal_small == combined_count) &
                          (second.kind == KIND_BANK)) |
                         (literal_phase & literals_done & (head.kind == KIND_BANK));
   assign source_begin_offset = pop ? second.source[3:0] : head.source[3:0];

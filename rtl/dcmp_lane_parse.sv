@@ -1,7 +1,9 @@
 // Token parser for LZ4 block and Snappy raw bodies. It reads an 8-byte window at its own
 // pointer and skips over literal runs without reading them, so it stays ahead of the
 // copy. Each command carries one literal run and the match that follows it; an LZ4
-// offset is parsed together with the next token byte to give one token a cycle.
+// offset is parsed together with the next token byte to give one token a cycle. Extended
+// lengths are counted as runs of 255 bytes and summed in a following cycle, so that no
+// cycle holds more than one wide addition.
 module dcmp_lane_parse (
   input  logic        clk,
   input  logic        rst,
@@ -14,7 +16,7 @@ module dcmp_lane_parse (
 
   output logic [14:0] pointer,
   input  logic [63:0] window,
-  input  logic [3:0]  available,
+  input  logic [3:0]  loaded,
   input  logic        more,
   input  logic        full,
   output logic        holding,
@@ -36,14 +38,18 @@ module dcmp_lane_parse (
   output logic        cmd_error
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     S_IDLE,
     S_ZERO,
     S_TOKEN,
     S_LITERAL_EXT,
+    S_LITERAL_SUM,
+    S_LITERAL_SKIP,
     S_OFFSET,
     S_MATCH_EXT,
-    S_TAG
+    S_MATCH_SUM,
+    S_TAG,
+    S_TAG_SKIP
   } state_t;
 
   localparam logic [23:0] RUN_MAX = 24'hFFFFFF;
@@ -61,8 +67,10 @@ module dcmp_lane_parse (
   logic [3:0]  nibble_next;
   logic [15:0] offset;
   logic [15:0] offset_next;
-  logic [23:0] match_total;
-  logic [23:0] match_total_next;
+  logic [13:0] run_count;
+  logic [13:0] run_count_next;
+  logic [7:0]  run_final;
+  logic [7:0]  run_final_next;
   logic        pending;
   logic        pending_next;
 
@@ -86,10 +94,12 @@ module dcmp_lane_parse (
   logic [7:0]  byte4;
   logic [3:0]  run_index;
   logic        run_found;
-  logic [23:0] run_sum;
+  logic [15:0] left;
   logic        at_end;
   logic        past_end;
   logic [13:0] present_at_end;
+  logic [23:0] run_total;
+  logic [3:0]  available;
 
   assign byte0 = window[7:0];
   assign byte1 = window[15:8];
@@ -98,11 +108,15 @@ module dcmp_lane_parse (
   assign byte4 = window[39:32];
   assign pointer = pointer_now;
 
-  assign at_end = pointer_now == body_end;
-  assign past_end = pointer_now > body_end;
+  // bytes left in the body
+  assign left = {1'b0, body_end} - {1'b0, pointer_now};
+  assign past_end = left[15];
+  assign at_end = left == 16'd0;
+  assign available = past_end ? 4'd0 : ((left < 16'(loaded)) ? left[3:0] : loaded);
   assign present_at_end = 14'(body_end - 15'(literal_start));
   assign out_free = ~cmd_valid | cmd_ready;
-  assign holding = (((state == S_OFFSET) | (state == S_MATCH_EXT)) & (literal_total != 24'd0)) | pending;
+  assign holding = (((state == S_OFFSET) | (state == S_MATCH_EXT) | (state == S_MATCH_SUM)) &
+                    (literal_total != 24'd0)) | pending;
 
   function automatic logic [14:0] advance(input logic [14:0] base, input logic [23:0] step);
     logic [24:0] sum;
@@ -110,13 +124,14 @@ module dcmp_lane_parse (
     return sum > 25'(POINTER_MAX) ? POINTER_MAX : sum[14:0];
   endfunction
 
-  function automatic logic [23:0] grow(input logic [23:0] base, input logic [23:0] step);
-    logic [24:0] sum;
-    sum = 25'(base) + 25'(step);
-    return sum[24] ? RUN_MAX : sum[23:0];
+  // pointer plus a short step, with the upper part a precomputed +1
+  function automatic logic [14:0] forward(input logic [14:0] base, input logic [5:0] step);
+    logic [6:0] low;
+    low = {1'b0, base[5:0]} + {1'b0, step};
+    return {low[6] ? base[14:6] + 9'd1 : base[14:6], low[5:0]};
   endfunction
 
-  // run of 255 bytes in an extended length
+  // first byte of the window that is not 255
   always_comb begin
     run_found = 1'b0;
     run_index = available;
@@ -126,11 +141,10 @@ module dcmp_lane_parse (
         run_index = 4'(k);
       end
     end
-    run_sum = 24'(run_index) * 24'd255;
-    if (run_found) begin
-      run_sum = run_sum + 24'(window[8*run_index +: 8]);
-    end
   end
+
+  // base + 255 x runs + final byte
+  assign run_total = 24'({run_count, 8'd0}) - 24'(run_count) + 24'(run_final);
 
   always_comb begin
     state_next = state;
@@ -139,7 +153,8 @@ module dcmp_lane_parse (
     literal_total_next = literal_total;
     nibble_next = nibble;
     offset_next = offset;
-    match_total_next = match_total;
+    run_count_next = run_count;
+    run_final_next = run_final;
     pending_next = pending;
     emit = 1'b0;
     emit_literal_start = literal_start;
@@ -164,7 +179,7 @@ module dcmp_lane_parse (
       end
 
       S_TOKEN: begin
-        if (pointer_now >= body_end) begin
+        if (past_end | at_end) begin
           if (out_free) begin
             emit = 1'b1;
             emit_last = 1'b1;
@@ -180,13 +195,13 @@ module dcmp_lane_parse (
         end else begin
           nibble_next = byte0[3:0];
           if (byte0[7:4] == 4'd15) begin
-            literal_total_next = 24'd15;
-            pointer_next = pointer_now + 15'd1;
+            run_count_next = '0;
+            pointer_next = forward(pointer_now, 6'd1);
             state_next = S_LITERAL_EXT;
           end else begin
-            literal_start_next = 14'(pointer_now + 15'd1);
+            literal_start_next = 14'(forward(pointer_now, 6'd1));
             literal_total_next = 24'(byte0[7:4]);
-            pointer_next = pointer_now + 15'd1 + 15'(byte0[7:4]);
+            pointer_next = forward(pointer_now, 6'd1 + 6'(byte0[7:4]));
             state_next = S_OFFSET;
           end
         end
@@ -194,19 +209,30 @@ module dcmp_lane_parse (
 
       S_LITERAL_EXT: begin
         if (run_found) begin
-          literal_total_next = grow(literal_total, run_sum);
-          literal_start_next = 14'(pointer_now + 15'(run_index) + 15'd1);
-          pointer_next = advance(pointer_now + 15'(run_index) + 15'd1, grow(literal_total, run_sum));
-          state_next = S_OFFSET;
+          run_count_next = run_count + 14'(run_index);
+          run_final_next = window[8*run_index +: 8];
+          pointer_next = forward(pointer_now, 6'(run_index) + 6'd1);
+          state_next = S_LITERAL_SUM;
         end else if ((available == 4'd8) | (more & (available != 4'd0))) begin
-          literal_total_next = grow(literal_total, run_sum);
-          pointer_next = pointer_now + 15'(available);
+          run_count_next = run_count + 14'(available);
+          pointer_next = forward(pointer_now, 6'(available));
         end else if (~more & out_free) begin
           emit = 1'b1;
           emit_last = 1'b1;
           emit_error = 1'b1;
           state_next = S_IDLE;
         end
+      end
+
+      S_LITERAL_SUM: begin
+        literal_total_next = run_total + 24'd15;
+        literal_start_next = 14'(pointer_now);
+        state_next = S_LITERAL_SKIP;
+      end
+
+      S_LITERAL_SKIP: begin
+        pointer_next = advance(pointer_now, literal_total);
+        state_next = S_OFFSET;
       end
 
       S_OFFSET: begin
@@ -233,8 +259,8 @@ module dcmp_lane_parse (
           end
         end else if (nibble == 4'd15) begin
           offset_next = {byte1, byte0};
-          match_total_next = 24'd19;
-          pointer_next = pointer_now + 15'd2;
+          run_count_next = '0;
+          pointer_next = forward(pointer_now, 6'd2);
           state_next = S_MATCH_EXT;
         end else if (out_free) begin
           emit = 1'b1;
@@ -242,8 +268,8 @@ module dcmp_lane_parse (
           emit_match = 1'b1;
           emit_offset = {16'd0, byte1, byte0};
           emit_match_length = 24'(nibble) + 24'd4;
-          emit_last = pointer_now + 15'd2 >= body_end;
-          pointer_next = pointer_now + 15'd2;
+          emit_last = left <= 16'd2;
+          pointer_next = forward(pointer_now, 6'd2);
           if (emit_last) begin
             state_next = S_IDLE;
           end else if (available < 4'd3) begin
@@ -251,13 +277,13 @@ module dcmp_lane_parse (
           end else begin
             nibble_next = byte2[3:0];
             if (byte2[7:4] == 4'd15) begin
-              literal_total_next = 24'd15;
-              pointer_next = pointer_now + 15'd3;
+              run_count_next = '0;
+              pointer_next = forward(pointer_now, 6'd3);
               state_next = S_LITERAL_EXT;
             end else begin
-              literal_start_next = 14'(pointer_now + 15'd3);
+              literal_start_next = 14'(forward(pointer_now, 6'd3));
               literal_total_next = 24'(byte2[7:4]);
-              pointer_next = pointer_now + 15'd3 + 15'(byte2[7:4]);
+              pointer_next = forward(pointer_now, 6'd3 + 6'(byte2[7:4]));
               state_next = S_OFFSET;
             end
           end
@@ -266,18 +292,13 @@ module dcmp_lane_parse (
 
       S_MATCH_EXT: begin
         if (run_found) begin
-          if (out_free) begin
-            emit = 1'b1;
-            emit_literal = 1'b1;
-            emit_match = 1'b1;
-            emit_match_length = grow(match_total, run_sum);
-            pointer_next = pointer_now + 15'(run_index) + 15'd1;
-            emit_last = pointer_next >= body_end;
-            state_next = emit_last ? S_IDLE : S_TOKEN;
-          end
+          run_count_next = run_count + 14'(run_index);
+          run_final_next = window[8*run_index +: 8];
+          pointer_next = forward(pointer_now, 6'(run_index) + 6'd1);
+          state_next = S_MATCH_SUM;
         end else if ((available == 4'd8) | (more & (available != 4'd0))) begin
-          match_total_next = grow(match_total, run_sum);
-          pointer_next = pointer_now + 15'(available);
+          run_count_next = run_count + 14'(available);
+          pointer_next = forward(pointer_now, 6'(available));
         end else if (more & full & (literal_total != 24'd0) & out_free) begin
           emit = 1'b1;
           emit_literal = 1'b1;
@@ -291,8 +312,19 @@ module dcmp_lane_parse (
         end
       end
 
+      S_MATCH_SUM: begin
+        if (out_free) begin
+          emit = 1'b1;
+          emit_literal = 1'b1;
+          emit_match = 1'b1;
+          emit_match_length = run_total + 24'd19;
+          emit_last = past_end | at_end;
+          state_next = emit_last ? S_IDLE : S_TOKEN;
+        end
+      end
+
       S_TAG: begin
-        if (pointer_now >= body_end) begin
+        if (past_end | at_end) begin
           if (out_free) begin
             emit = 1'b1;
             emit_literal = pending;
@@ -309,8 +341,10 @@ module dcmp_lane_parse (
         end else if (available == 4'd0) begin
           if (~more & out_free) begin
             emit = 1'b1;
+            emit_literal = pending;
             emit_last = 1'b1;
             emit_error = 1'b1;
+            pending_next = 1'b0;
             state_next = S_IDLE;
           end
         end else if (byte0[1:0] == 2'b00) begin
@@ -321,8 +355,7 @@ module dcmp_lane_parse (
             6'd60: length_field = {24'd0, byte1};
             6'd61: length_field = {16'd0, byte2, byte1};
             6'd62: length_field = {8'd0, byte3, byte2, byte1};
-            6'd63: length_field = {byte4, byte3, byte2, byte1};
-            default: length_field = 32'(byte0[7:2]);
+            default: length_field = {byte4, byte3, byte2, byte1};
           endcase
           if (available < header) begin
             if (~more & out_free) begin
@@ -336,10 +369,17 @@ module dcmp_lane_parse (
           end else if (~pending | out_free) begin
             emit = pending;
             emit_literal = pending;
-            pending_next = 1'b1;
-            literal_start_next = 14'(pointer_now + 15'(header));
-            literal_total_next = length_field >= 32'(RUN_MAX) ? RUN_MAX : length_field[23:0] + 24'd1;
-            pointer_next = advance(pointer_now + 15'(header), literal_total_next);
+            literal_start_next = 14'(forward(pointer_now, 6'(header)));
+            if (byte0[7:2] < 6'd60) begin
+              pending_next = 1'b1;
+              literal_total_next = 24'(byte0[7:2]) + 24'd1;
+              pointer_next = forward(pointer_now, 6'(byte0[7:2]) + 6'd2);
+            end else begin
+              pending_next = 1'b0;
+              literal_total_next = length_field >= 32'(RUN_MAX) ? RUN_MAX : length_field[23:0] + 24'd1;
+              pointer_next = forward(pointer_now, 6'(header));
+              state_next = S_TAG_SKIP;
+            end
           end
         end else begin
           logic [3:0] header;
@@ -371,8 +411,8 @@ module dcmp_lane_parse (
                 emit_match_length = 24'(byte0[7:2]) + 24'd1;
               end
             endcase
-            pointer_next = pointer_now + 15'(header);
-            emit_last = pointer_next >= body_end;
+            pointer_next = forward(pointer_now, 6'(header));
+            emit_last = left <= 16'(header);
             if (~pending) begin
               emit_literal_start = 14'(pointer_next);
             end
@@ -380,6 +420,12 @@ module dcmp_lane_parse (
             state_next = emit_last ? S_IDLE : S_TAG;
           end
         end
+      end
+
+      S_TAG_SKIP: begin
+        pending_next = 1'b1;
+        pointer_next = advance(pointer_now, literal_total);
+        state_next = S_TAG;
       end
 
       default: begin
@@ -407,14 +453,16 @@ module dcmp_lane_parse (
     if (start) begin
       pointer_now <= start_pointer;
       literal_start <= start_pointer[13:0];
+      literal_total <= '0;
     end else begin
       pointer_now <= pointer_next;
       literal_start <= literal_start_next;
+      literal_total <= literal_total_next;
     end
-    literal_total <= literal_total_next;
     nibble <= nibble_next;
     offset <= offset_next;
-    match_total <= match_total_next;
+    run_count <= run_count_next;
+    run_final <= run_final_next;
   end
 
   // command register

@@ -1,5 +1,7 @@
 // Places each parsed command in the segment: destination positions, lengths clipped to L,
 // source position of the match, and the error and carried state of the segment's end.
+// The first stage forms the running position from two sums (after the literals and after
+// the match) compared with L; the second stage derives the lengths from them.
 module dcmp_lane_place
   import dcmp_pkg::*;
 (
@@ -39,6 +41,7 @@ module dcmp_lane_place
   output logic [13:0] out_source,
   output logic [12:0] out_source_end,
   output logic        out_last,
+  output logic        busy,
 
   output logic        error,
   output logic [1:0]  carry,
@@ -47,69 +50,135 @@ module dcmp_lane_place
   output logic [3:0]  carry_nibble
 );
 
+  // first stage
   logic [12:0] position;
-  logic [12:0] room;
-  logic [12:0] literal_length;
-  logic        literal_over;
-  logic [12:0] literal_end;
-  logic [12:0] match_room;
+  logic [12:0] head_clipped;
   logic [23:0] match_raw;
-  logic [12:0] match_length;
+  logic [14:0] literal_sum;
+  logic [24:0] match_sum;
+  logic [14:0] source_sum;
+  logic        literal_over;
   logic        match_over;
+  logic [12:0] literal_end;
   logic [12:0] match_end;
+  logic        take;
+
+  logic        a_valid;
+  logic        a_ready;
+  logic [12:0] a_position;
+  logic [12:0] a_literal_end;
+  logic [12:0] a_match_end;
+  logic [24:0] a_match_sum;
+  logic        a_literal_over;
+  logic        a_match_over;
+  logic [13:0] a_source;
+  logic        a_zero;
+  logic [13:0] a_literal_start;
+  logic [23:0] a_literal_total;
+  logic [13:0] a_literal_present;
+  logic        a_literal_cut;
+  logic        a_tail;
+  logic [3:0]  a_nibble;
+  logic        a_match;
+  logic [12:0] a_offset;
+  logic        a_offset_big;
+  logic        a_last;
+  logic        a_error;
+
+  assign head_clipped = head_length > segment_length ? segment_length : head_length;
+  assign match_raw = in_zero ? 24'(head_clipped) : in_match_length;
+  assign literal_sum = {2'b00, position} + {1'b0, in_literal_present};
+  assign match_sum = 25'(position) + 25'(in_literal_present) + 25'(match_raw);
+  assign source_sum = {1'b0, position} + in_literal_present - {1'b0, in_offset};
+  assign literal_over = literal_sum > {2'b00, segment_length};
+  assign match_over = match_sum > 25'(segment_length);
+  assign literal_end = literal_over ? segment_length : literal_sum[12:0];
+  assign match_end = (literal_over | match_over) ? segment_length : match_sum[12:0];
+
+  assign in_ready = ~a_valid | a_ready;
+  assign busy = a_valid | out_valid;
+  assign take = in_valid & in_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst | start) begin
+      a_valid <= 1'b0;
+    end else begin
+      a_valid <= take | (a_valid & ~a_ready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      position <= first ? 13'd0 : head_clipped;
+    end else if (take) begin
+      position <= match_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      a_position <= position;
+      a_literal_end <= literal_end;
+      a_match_end <= match_end;
+      a_match_sum <= match_sum;
+      a_literal_over <= literal_over;
+      a_match_over <= match_over;
+      a_source <= source_sum[13:0];
+      a_zero <= in_zero;
+      a_literal_start <= in_literal_start;
+      a_literal_total <= in_literal_total;
+      a_literal_present <= in_literal_present;
+      a_literal_cut <= in_literal_cut;
+      a_tail <= in_tail;
+      a_nibble <= in_nibble;
+      a_match <= in_match;
+      a_offset <= in_offset;
+      a_offset_big <= in_offset_big;
+      a_last <= in_last;
+      a_error <= in_error;
+    end
+  end
+
+  // second stage
+  logic [12:0] literal_length;
+  logic [12:0] match_length;
   logic        offset_bad;
   logic        full_segment;
-  logic        take;
   logic        bad;
   logic [1:0]  carry_next;
   logic [23:0] carry_run_next;
-  logic [13:0] source;
-  logic [12:0] head_clipped;
+  logic        pass;
 
-  assign in_ready = ~out_valid | out_ready;
-  assign take = in_valid & in_ready;
-  assign head_clipped = head_length > segment_length ? segment_length : head_length;
+  assign literal_length = a_literal_end - a_position;
+  assign match_length = a_match_end - a_literal_end;
+  assign offset_bad = a_offset_big | (a_offset == 13'd0) | (a_offset > 13'd4096);
   assign full_segment = segment_length == 13'd4096;
+  assign a_ready = ~out_valid | out_ready;
+  assign pass = a_valid & a_ready;
 
-  // literal run
-  assign room = segment_length - position;
-  assign literal_over = in_literal_present > 14'(room);
-  assign literal_length = literal_over ? room : in_literal_present[12:0];
-  assign literal_end = position + literal_length;
-
-  // match
-  assign match_room = segment_length - literal_end;
-  assign match_raw = in_zero ? 24'(head_clipped) : in_match_length;
-  assign match_over = match_raw > 24'(match_room);
-  assign match_length = match_over ? match_room : match_raw[12:0];
-  assign match_end = literal_end + match_length;
-  assign offset_bad = in_offset_big | (in_offset == 13'd0) | (in_offset > 13'd4096);
-  assign source = {1'b0, literal_end} - {1'b0, in_offset};
-
-  // segment end
   always_comb begin
-    bad = in_error | literal_over | (in_match & ~in_zero & offset_bad);
+    bad = a_error | a_literal_over | (a_match & ~a_zero & offset_bad);
     carry_next = CARRY_NONE;
     carry_run_next = '0;
-    if (in_match & match_over & ~in_zero) begin
-      if (in_last & full_segment & ~literal_over) begin
+    if (a_match & a_match_over & ~a_zero) begin
+      if (a_last & full_segment & ~a_literal_over) begin
         carry_next = CARRY_MATCH;
-        carry_run_next = match_raw - 24'(match_room);
+        carry_run_next = 24'(a_match_sum - 25'(segment_length));
       end else begin
         bad = 1'b1;
       end
     end
-    if (in_last) begin
-      if (in_literal_cut) begin
+    if (a_last) begin
+      if (a_literal_cut) begin
         carry_next = CARRY_LITERAL;
-        carry_run_next = in_literal_total - 24'(in_literal_present);
-        if (~full_segment | literal_over | (literal_end != 13'd4096)) begin
+        carry_run_next = a_literal_total - 24'(a_literal_present);
+        if (~full_segment | a_literal_over | (a_literal_end != 13'd4096)) begin
           bad = 1'b1;
         end
-      end else if (in_tail & full_segment & (literal_end == 13'd4096) & ~literal_over) begin
+      end else if (a_tail & full_segment & (a_literal_end == 13'd4096) & ~a_literal_over) begin
         carry_next = CARRY_LITERAL;
         carry_run_next = '0;
-      end else if (~(in_match & match_over) & (match_end != segment_length)) begin
+      end else if (~(a_match & a_match_over) & (a_match_end != segment_length)) begin
         bad = 1'b1;
       end
     end
@@ -125,41 +194,36 @@ module dcmp_lane_place
       error <= head_length > segment_length;
       carry <= CARRY_NONE;
     end else begin
-      out_valid <= take | (out_valid & ~out_ready);
-      if (take & bad) begin
+      out_valid <= pass | (out_valid & ~out_ready);
+      if (pass & bad) begin
         error <= 1'b1;
       end
-      if (take & in_last) begin
+      if (pass & a_last) begin
         carry <= carry_next;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      position <= first ? 13'd0 : head_clipped;
-    end else if (take) begin
-      position <= match_end;
-    end
-    if (take & in_last) begin
+    if (pass & a_last) begin
       carry_run <= carry_run_next;
-      carry_offset <= in_offset;
-      carry_nibble <= in_nibble;
+      carry_offset <= a_offset;
+      carry_nibble <= a_nibble;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
-      out_literal_start <= in_literal_start;
+    if (pass) begin
+      out_literal_start <= a_literal_start;
       out_literal_length <= literal_length;
-      out_match <= (in_match | in_zero) & (match_length != 13'd0);
-      out_zero <= in_zero | offset_bad;
-      out_destination <= literal_end;
+      out_match <= (a_match | a_zero) & (match_length != 13'd0);
+      out_zero <= a_zero | offset_bad;
+      out_destination <= a_literal_end;
       out_match_length <= match_length;
-      out_offset <= in_offset;
-      out_source <= source;
-      out_source_end <= match_length < in_offset ? 13'(source) + match_length : literal_end;
-      out_last <= in_last;
+      out_offset <= a_offset;
+      out_source <= a_source;
+      out_source_end <= match_length < a_offset ? 13'(a_source) + match_length : a_literal_end;
+      out_last <= a_last;
     end
   end
 

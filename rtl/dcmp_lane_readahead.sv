@@ -45,7 +45,6 @@ module dcmp_lane_readahead (
   logic [9:0]   fill_line;
   logic [9:0]   request_line;
   logic [14:0]  loaded_end;
-  logic [14:0]  limit;
   logic         fill;
   logic [127:0] fill_data;
   logic [1:0]   fill_slot;
@@ -54,10 +53,11 @@ module dcmp_lane_readahead (
   logic [127:0] line_data [SLOTS];
   logic [SLOTS-1:0] slot_clk;
 
-  assign fill_line = head_line + 10'(count);
+  logic [9:0]   tail_line;
+
+  assign fill_line = tail_line;
   assign request_line = fill_line + 10'(inflight);
   assign loaded_end = 15'({fill_line, 4'd0});
-  assign limit = loaded_end < body_end ? loaded_end : body_end;
   assign parse_more = loaded_end < body_end;
   assign full = count == 3'(SLOTS);
 
@@ -85,14 +85,17 @@ module dcmp_lane_readahead (
   always_ff @(posedge clk) begin
     if (rst) begin
       head_line <= '0;
+      tail_line <= '0;
       count <= '0;
       inflight <= '0;
     end else if (start) begin
       head_line <= start_pointer[13:4];
+      tail_line <= start_pointer[13:4];
       count <= '0;
       inflight <= '0;
     end else begin
       head_line <= head_line + 10'(drop);
+      tail_line <= tail_line + 10'(fill);
       count <= count + 3'(fill) - drop;
       inflight <= inflight + 2'(read_valid & read_ready) - 2'(staged & read_return);
     end
@@ -124,21 +127,32 @@ module dcmp_lane_readahead (
     return pair[8*pointer[3:0] +: 64];
   endfunction
 
-  function automatic logic [3:0] available(input logic [14:0] pointer, input logic [14:0] bound);
-    logic [14:0] left;
-    left = bound - pointer;
-    if (pointer >= bound) begin
-      return 4'd0;
-    end else if (left > 15'd8) begin
-      return 4'd8;
-    end else begin
-      return left[3:0];
-    end
-  endfunction
 
   assign parse_window = window(parse_pointer, line_data);
-  assign parse_available = available(parse_pointer, limit);
+  // the parser bounds this by the body end itself
+  always_comb begin
+    logic [9:0] line;
+    line = parse_pointer[13:4];
+    if (parse_pointer[14] | (line >= tail_line)) begin
+      parse_available = 4'd0;
+    end else if (line + 10'd1 < tail_line) begin
+      parse_available = 4'd8;
+    end else begin
+      parse_available = parse_pointer[3:0] <= 4'd8 ? 4'd8 : 4'(5'd16 - 5'(parse_pointer[3:0]));
+    end
+  end
   assign literal_window = window(literal_pointer, line_data);
-  assign literal_available = parse_more ? available(literal_pointer, limit) : 4'd8;
+  // Literal bytes never lie past the body end, so whole loaded lines are enough here.
+  always_comb begin
+    logic [9:0] line;
+    line = literal_pointer[13:4];
+    if (~parse_more | (line + 10'd1 < tail_line)) begin
+      literal_available = 4'd8;
+    end else if (line < tail_line) begin
+      literal_available = literal_pointer[3:0] <= 4'd8 ? 4'd8 : 4'(5'd16 - 5'(literal_pointer[3:0]));
+    end else begin
+      literal_available = 4'd0;
+    end
+  end
 
 endmodule

@@ -43,17 +43,24 @@ module dcmp_lane_stage (
 );
 
   logic [9:0]   beat_index;
+  logic [13:0]  beat_offset;
   logic [1:0]   step;
-  logic [13:0]  bank_prefix_end;
-  logic [13:0]  record_start;
   logic [12:0]  base;
   logic [3:0]   rotation;
-  logic [14:0]  received;
+  logic [8:0]   body_line;
   logic         prefix_open;
+  logic         sum_pending;
+
+  // positions of the class limits relative to this beat's first byte
+  logic signed [15:0] prefix_until;
+  logic signed [15:0] body_from;
+  logic signed [15:0] packet_until;
+  logic signed [15:0] record_from;
 
   logic [15:0]  prefix_mask;
   logic [15:0]  body_mask;
   logic [15:0]  record_mask;
+  logic [15:0]  sum_mask;
   logic [127:0] rotated;
   logic [15:0]  rotated_mask;
   logic [127:0] carry_data;
@@ -61,7 +68,6 @@ module dcmp_lane_stage (
   logic [127:0] line_data;
   logic [15:0]  line_mask;
   logic [15:0]  tail_mask;
-  logic [8:0]   body_line;
 
   logic         need_prefix;
   logic         need_body;
@@ -72,31 +78,45 @@ module dcmp_lane_stage (
   logic         pop;
   logic [4:0]   keep_count;
   logic [11:0]  beat_sum;
+  logic [11:0]  beat_sum_held;
   logic         prefix_complete;
 
-  assign base = 13'(14'd4096 - packet_length);
+  function automatic logic [4:0] clamp(input logic signed [15:0] value);
+    if (value < 16'sd0) begin
+      return 5'd0;
+    end else if (value > 16'sd16) begin
+      return 5'd16;
+    end else begin
+      return value[4:0];
+    end
+  endfunction
+
+  function automatic logic [15:0] below(input logic [4:0] limit);
+    logic [15:0] mask;
+    for (int k = 0; k < 16; k++) begin
+      mask[k] = 5'(k) < limit;
+    end
+    return mask;
+  endfunction
+
   assign rotation = base[3:0];
 
   // byte classes of this beat
-  for (genvar k = 0; k < 16; k++) begin : g_byte
-    logic [13:0] index;
-    assign index = {beat_index, 4'(k)};
-    assign prefix_mask[k] = beat_keep[k] & (index < bank_prefix_end);
-    assign body_mask[k] = beat_keep[k] & (index >= prefix_length) & (index < packet_length);
-    assign record_mask[k] = beat_keep[k] & (index >= record_start) & (index < prefix_length);
-  end
+  assign prefix_mask = beat_keep & below(clamp(prefix_until));
+  assign body_mask = beat_keep & ~below(clamp(body_from)) & below(clamp(packet_until));
+  assign record_mask = beat_keep & ~below(clamp(record_from)) & below(clamp(body_from));
+  assign sum_mask = record_mask & ~below(clamp(record_from + 16'sd2));
 
   // staged body rotated onto bank lines
   assign rotated = 128'({beat_data, beat_data} >> (8 * (5'd16 - 5'(rotation))));
   assign rotated_mask = 16'({body_mask, body_mask} >> (5'd16 - 5'(rotation)));
   for (genvar b = 0; b < 16; b++) begin : g_line
     logic high;
-    assign high = 4'(b) >= rotation;
+    assign high = rotation <= 4'(b);
     assign line_data[8*b +: 8] = high ? rotated[8*b +: 8] : carry_data[8*b +: 8];
     assign line_mask[b] = high ? rotated_mask[b] : carry_mask[b];
     assign tail_mask[b] = ~high & rotated_mask[b];
   end
-  assign body_line = 9'(base[12:4]) + 9'(beat_index);
 
   // actions of one beat: prefix line, body line or hand-off, last rotated line
   assign need_prefix = prefix_mask != 16'd0;
@@ -157,29 +177,32 @@ module dcmp_lane_stage (
     beat_sum = '0;
     for (int k = 0; k < 16; k++) begin
       keep_count = keep_count + 5'(beat_keep[k]);
-      if (record_mask[k] & ({beat_index, 4'(k)} >= record_start + 14'd2)) begin
+      if (sum_mask[k]) begin
         beat_sum = beat_sum + 12'(beat_data[8*k +: 8]);
       end
     end
   end
 
-  assign prefix_complete = pop & (beat_last | ({beat_index, 4'd0} + 14'd16 >= prefix_length));
+  assign prefix_complete = pop & (beat_last | (body_from <= 16'sd16));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 1'b0;
       prefix_open <= 1'b0;
       prefix_valid <= 1'b0;
+      sum_pending <= 1'b0;
       error <= 1'b0;
       step <= '0;
     end else if (start) begin
       busy <= 1'b1;
       prefix_open <= prefix_length != 14'd0;
       prefix_valid <= prefix_length == 14'd0;
+      sum_pending <= 1'b0;
       error <= prefix_length > packet_length;
       step <= '0;
     end else begin
-      prefix_valid <= prefix_open & prefix_complete;
+      sum_pending <= prefix_open & prefix_complete;
+      prefix_valid <= sum_pending;
       if (prefix_complete) begin
         prefix_open <= 1'b0;
       end
@@ -190,7 +213,7 @@ module dcmp_lane_stage (
       end
       if (pop & beat_last) begin
         busy <= 1'b0;
-        error <= error | ({beat_index, 4'd0} + 14'(keep_count) != packet_length);
+        error <= error | (packet_until != 16'(keep_count));
       end
     end
   end
@@ -198,41 +221,52 @@ module dcmp_lane_stage (
   always_ff @(posedge clk) begin
     if (start) begin
       beat_index <= '0;
+      beat_offset <= '0;
+      base <= 13'(14'd4096 - packet_length);
+      body_line <= 9'(13'(14'd4096 - packet_length) >> 4);
       carry_mask <= '0;
       staged_lines <= '0;
-      bank_prefix_end <= first ? 14'd0 :
-                         (continuation ? (14'(literal_count) < prefix_length ? 14'(literal_count) : prefix_length) :
-                          (prefix_length > 14'd4096 ? 14'd4096 : prefix_length));
-      record_start <= first ? prefix_length : (continuation ? 14'(literal_count) : 14'd4096);
+      prefix_until <= 16'(first ? 14'd0 :
+                          (continuation ? (14'(literal_count) < prefix_length ? 14'(literal_count) : prefix_length) :
+                           (prefix_length > 14'd4096 ? 14'd4096 : prefix_length)));
+      body_from <= 16'(prefix_length);
+      packet_until <= 16'(packet_length);
+      record_from <= 16'(first ? prefix_length : (continuation ? 14'(literal_count) : 14'd4096));
       prefix_count <= first ? 14'd0 :
                       (continuation ? (prefix_length > 14'(literal_count) ? prefix_length - 14'(literal_count) : 14'd0) :
                        (prefix_length > 14'd4096 ? prefix_length - 14'd4096 : 14'd0));
       prefix_sum <= '0;
-      received <= 15'(packet_length);
+      beat_sum_held <= '0;
+      body_end <= staged ? 15'd4096 : 15'(packet_length);
     end else begin
       if (pop) begin
         beat_index <= beat_index + 10'd1;
+        beat_offset <= beat_offset + 14'd16;
+        body_line <= body_line + 9'd1;
+        prefix_until <= prefix_until - 16'sd16;
+        body_from <= body_from - 16'sd16;
+        packet_until <= packet_until - 16'sd16;
+        record_from <= record_from - 16'sd16;
         carry_data <= rotated;
         carry_mask <= tail_mask;
         for (int k = 0; k < 16; k++) begin
-          if (record_mask[k] & ({beat_index, 4'(k)} == record_start)) begin
+          if (record_mask[k] & (record_from == 16'(k))) begin
             prefix_byte0 <= beat_data[8*k +: 8];
           end
-          if (record_mask[k] & ({beat_index, 4'(k)} == record_start + 14'd1)) begin
+          if (record_mask[k] & (record_from + 16'sd1 == 16'(k))) begin
             prefix_byte1 <= beat_data[8*k +: 8];
           end
         end
-        prefix_sum <= prefix_sum + 24'(beat_sum);
       end
-      if (pop & beat_last & ({beat_index, 4'd0} + 14'(keep_count) < packet_length)) begin
-        received <= 15'({beat_index, 4'd0} + 14'(keep_count));
+      beat_sum_held <= pop ? beat_sum : 12'd0;
+      prefix_sum <= prefix_sum + 24'(beat_sum_held);
+      if (pop & beat_last & (packet_until > $signed({11'd0, keep_count}))) begin
+        body_end <= staged ? 15'(base) + 15'(beat_offset) + 15'(keep_count) : 15'(beat_offset) + 15'(keep_count);
       end
       if (beat_valid & write_ready & (action != 2'd0)) begin
         staged_lines <= (action == 2'd2) ? body_line + 9'd2 : body_line + 9'd1;
       end
     end
   end
-
-  assign body_end = staged ? 15'(base) + received : received;
 
 endmodule

@@ -84,12 +84,12 @@ module dcmp_lane_table (
   assign offer_slot = offer_next[4:0];
   assign offer_present = offer_next != write_pointer;
   assign offer_ready = slot_marker[offer_slot] | ~decoding | (slot_bank[offer_slot] != decoding_bank) |
-                       (slot_destination[offer_slot] <= written);
+                       (slot_end[offer_slot] <= written);
 
   // an entry of the decoding bank held back for bytes not yet written
   assign waiting = (offer_pointer != write_pointer) & decoding & ~slot_marker[offer_pointer[4:0]] &
                    (slot_bank[offer_pointer[4:0]] == decoding_bank) &
-                   (slot_destination[offer_pointer[4:0]] > written);
+                   (slot_end[offer_pointer[4:0]] > written);
 
   // free the oldest slot
   assign retire_slot = retire_pointer[4:0];
