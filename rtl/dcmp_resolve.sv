@@ -94,7 +94,6 @@ module dcmp_resolve
     op_kind_t              kind;
     logic                  read;
     logic                  a_cached;
-    logic                  crossing;
     logic [BANK_WIDTH-1:0] a_bank;
     logic [7:0]            a_line;
     logic [BANK_WIDTH-1:0] b_bank;
@@ -130,6 +129,7 @@ module dcmp_resolve
   typedef enum logic [3:0] {
     J_IDLE,
     J_HEAD_LOAD,
+    J_HEAD_CARRY,
     J_HEAD_PLAN,
     J_PARSE_ISSUE,
     J_PARSE_WAIT,
@@ -593,8 +593,10 @@ module dcmp_resolve
   logic                  chunk_skip;
   logic                  chunk_a_cached;
   logic [15:0]           chunk_mask;
-  logic [15:0]           need_a;
-  logic [15:0]           need_b;
+  logic [15:0]           source_need;
+  logic [15:0]           source_cover;
+  logic [3:0]            chunk_shift;
+  logic                  chunk_low_only;
   logic [15:0]           cover_a;
   logic [15:0]           cover_b;
   logic [BANK_WIDTH-1:0] chunk_a_bank;
@@ -640,13 +642,15 @@ module dcmp_resolve
         cover_b = cover_b | shadow_mask[e];
       end
     end
-    for (int j = 0; j < 16; j++) begin
-      need_a[j] = j >= int'(chunk_source[3:0]) && j < int'(chunk_source[3:0]) + int'(chunk_length);
-      need_b[j] = j + 16 < int'(chunk_source[3:0]) + int'(chunk_length);
+    for (int i = 0; i < 16; i++) begin
+      logic a_side;
+      a_side = chunk_low_only || i >= int'(chunk_shift);
+      source_need[i] = chunk_mask[(i - int'(chunk_shift)) & 15];
+      source_cover[i] = a_side ? cover_a[i] : cover_b[i];
     end
   end
 
-  assign chunk_skip = (need_a & ~cover_a) == '0 && (need_b & ~cover_b) == '0;
+  assign chunk_skip = (source_need & ~source_cover) == '0;
   assign shadow_shift = issue_valid && issue_op.kind == OP_DATA && issue_op.mask != '0;
 
   always_ff @(posedge clk) begin
@@ -683,6 +687,8 @@ module dcmp_resolve
   end
   assign chunk_a_cached = mirror_valid && mirror_bank == chunk_a_bank && mirror_line == chunk_a_line[7:0];
   assign chunk_last = 13'(chunk_length) == chunk_remaining;
+  assign chunk_shift = chunk_source[3:0] - copy_pos[3:0];
+  assign chunk_low_only = chunk_source[3:0] < copy_pos[3:0];
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
@@ -771,9 +777,8 @@ module dcmp_resolve
           issue_op.b_line = chunk_b_line;
           issue_op.dst_line = copy_pos[11:4];
           issue_op.mask = chunk_mask;
-          issue_op.shift = chunk_source[3:0] - copy_pos[3:0];
-          issue_op.low_only = chunk_source[3:0] < copy_pos[3:0];
-          issue_op.crossing = chunk_cross;
+          issue_op.shift = chunk_shift;
+          issue_op.low_only = chunk_low_only;
           issue_op.retire = copy_retire && chunk_last;
           if (chunk_skip) begin
             issue_valid = 1'b1;
@@ -785,7 +790,6 @@ module dcmp_resolve
               issue_valid = 1'b1;
               issue_op.kind = OP_PREFETCH;
               issue_op.read = 1'b1;
-              issue_op.crossing = 1'b0;
               issue_read.lane = bank_lane(chunk_a_bank);
               issue_read.bank = chunk_a_bank[0];
               issue_read.line = chunk_a_line[7:0];
@@ -955,6 +959,9 @@ module dcmp_resolve
           end
         end
         J_HEAD_LOAD: begin
+          job_state <= J_HEAD_CARRY;
+        end
+        J_HEAD_CARRY: begin
           job_state <= J_HEAD_PLAN;
         end
         J_HEAD_PLAN: begin
@@ -1052,8 +1059,8 @@ module dcmp_resolve
 
   always_ff @(posedge clk) begin
     if (issue_valid && issue_op.read) begin
-      mirror_bank <= (issue_op.kind == OP_PREFETCH || !issue_op.crossing) ? issue_op.a_bank : issue_op.b_bank;
-      mirror_line <= (issue_op.kind == OP_PREFETCH || !issue_op.crossing) ? issue_op.a_line : issue_op.b_line;
+      mirror_bank <= (issue_op.kind == OP_PREFETCH || !chunk_cross) ? issue_op.a_bank : issue_op.b_bank;
+      mirror_line <= (issue_op.kind == OP_PREFETCH || !chunk_cross) ? issue_op.a_line : issue_op.b_line;
     end
   end
 
@@ -1073,10 +1080,12 @@ module dcmp_resolve
         head_pbyte0 <= rec_pfx_byte0[job_bank];
         head_pbyte1 <= rec_pfx_byte1[job_bank];
         head_psum <= rec_pfx_sum[job_bank];
-        head_kind <= rec_carry[rec_pred[job_bank]];
-        head_run <= rec_carry_run[rec_pred[job_bank]];
-        head_offset_carried <= rec_carry_offset[rec_pred[job_bank]];
-        head_nibble <= rec_carry_nibble[rec_pred[job_bank]];
+      end
+      J_HEAD_CARRY: begin
+        head_kind <= rec_carry[job_pred];
+        head_run <= rec_carry_run[job_pred];
+        head_offset_carried <= rec_carry_offset[job_pred];
+        head_nibble <= rec_carry_nibble[job_pred];
       end
       J_HEAD_PLAN: begin
         parse_bank_end <= bank_end;
@@ -1262,29 +1271,33 @@ module dcmp_resolve
   assign return_consume = align && op_head.read;
   assign op_done_no_write = align && !align_write;
 
-  function automatic logic [127:0] forward(input logic [127:0] base, input logic [BANK_WIDTH-1:0] bank, input logic [7:0] line);
-    logic [127:0] value;
-    value = base;
-    for (int e = FORWARD_DEPTH - 1; e >= 0; e--) begin
-      if (forward_valid[e] && forward_bank[e] == bank && forward_line[e] == line) begin
-        for (int j = 0; j < 16; j++) begin
-          if (forward_mask[e][j]) begin
-            value[8*j +: 8] = forward_data[e][8*j +: 8];
-          end
+  // Each byte position of a line feeds the output from exactly one of the two
+  // source lines, so the two are merged first and only 16 bytes are corrected from
+  // the forward buffer before the rotation into the destination's byte lanes.
+  logic [127:0] merged;
+  logic [15:0]  from_a;
+
+  assign a_line = op_head.a_cached ? cache_data : return_line;
+  assign b_line = return_line;
+
+  always_comb begin
+    logic [FORWARD_DEPTH-1:0] hit_a;
+    logic [FORWARD_DEPTH-1:0] hit_b;
+    for (int e = 0; e < FORWARD_DEPTH; e++) begin
+      hit_a[e] = forward_valid[e] && forward_bank[e] == op_head.a_bank && forward_line[e] == op_head.a_line;
+      hit_b[e] = forward_valid[e] && forward_bank[e] == op_head.b_bank && forward_line[e] == op_head.b_line;
+    end
+    for (int i = 0; i < 16; i++) begin
+      from_a[i] = op_head.low_only || i >= int'(op_head.shift);
+      merged[8*i +: 8] = from_a[i] ? a_line[8*i +: 8] : b_line[8*i +: 8];
+      for (int e = FORWARD_DEPTH - 1; e >= 0; e--) begin
+        if (forward_mask[e][i] && (from_a[i] ? hit_a[e] : hit_b[e])) begin
+          merged[8*i +: 8] = forward_data[e][8*i +: 8];
         end
       end
     end
-    return value;
-  endfunction
-
-  assign a_line = forward(op_head.a_cached ? cache_data : return_line, op_head.a_bank, op_head.a_line);
-  assign b_line = forward(return_line, op_head.b_bank, op_head.b_line);
-
-  always_comb begin
-    logic [255:0] window;
-    window = op_head.low_only ? {a_line, a_line} : {b_line, a_line};
     for (int j = 0; j < 16; j++) begin
-      aligned[8*j +: 8] = window[8*(j + int'(op_head.shift)) +: 8];
+      aligned[8*j +: 8] = merged[8*((j + int'(op_head.shift)) % 16) +: 8];
     end
   end
 
@@ -1315,8 +1328,10 @@ module dcmp_resolve
     .gated_clk(cache_clk)
   );
 
+  // The cache keeps the line as read. It is corrected again when used, and the
+  // forward buffer still holds every write that its read may have missed.
   always_ff @(posedge cache_clk) begin
-    cache_data <= op_head.crossing ? b_line : a_line;
+    cache_data <= return_line;
   end
 
   always_ff @(posedge clk) begin
@@ -1351,15 +1366,15 @@ module dcmp_resolve
       line_sum = '0;
       for (int j = 0; j < 16; j++) begin
         if (op_head.mask[j]) begin
-          line_sum = line_sum + 24'(a_line[8*j +: 8]);
+          line_sum = line_sum + 24'(return_line[8*j +: 8]);
         end
       end
       parse_sum <= parse_sum + line_sum;
       if (op_head.lo_valid) begin
-        parse_lo <= a_line[8*op_head.lo_index +: 8];
+        parse_lo <= return_line[8*op_head.lo_index +: 8];
       end
       if (op_head.hi_valid) begin
-        parse_hi <= a_line[8*op_head.hi_index +: 8];
+        parse_hi <= return_line[8*op_head.hi_index +: 8];
       end
     end
   end
