@@ -444,6 +444,34 @@ module dcmp_lane
   logic [12:0] written;
   logic        offer_waiting;
 
+  // queue with a registered ready, so classification does not reach back into placement
+  logic        queued_valid;
+  logic        queued_ready;
+  logic [13:0] queued_literal_start;
+  logic [12:0] queued_literal_length;
+  logic        queued_match;
+  logic        queued_zero;
+  logic [12:0] queued_destination;
+  logic [12:0] queued_match_length;
+  logic [12:0] queued_offset;
+  logic [13:0] queued_source;
+  logic [12:0] queued_source_end;
+  logic        queued_last;
+
+  dcmp_lane_fifo #(.WIDTH(109)) u_place_fifo (
+    .clk       (clk),
+    .rst       (rst | start),
+    .test_mode (test_mode),
+    .in_valid  (placed_valid),
+    .in_ready  (placed_ready),
+    .in_data   ({placed_literal_start, placed_literal_length, placed_match, placed_zero, placed_destination,
+                 placed_match_length, placed_offset, placed_source, placed_source_end, placed_last}),
+    .out_valid (queued_valid),
+    .out_ready (queued_ready),
+    .out_data  ({queued_literal_start, queued_literal_length, queued_match, queued_zero, queued_destination,
+                 queued_match_length, queued_offset, queued_source, queued_source_end, queued_last})
+  );
+
   dcmp_lane_classify u_classify (
     .clk                (clk),
     .rst                (rst),
@@ -453,18 +481,18 @@ module dcmp_lane
     .bank               (bank),
     .head_length        (head_clipped),
     .head_done          (segment_head_done),
-    .in_valid           (placed_valid),
-    .in_ready           (placed_ready),
-    .in_literal_start   (placed_literal_start),
-    .in_literal_length  (placed_literal_length),
-    .in_match           (placed_match),
-    .in_zero            (placed_zero),
-    .in_destination     (placed_destination),
-    .in_match_length    (placed_match_length),
-    .in_offset          (placed_offset),
-    .in_source          (placed_source),
-    .in_source_end      (placed_source_end),
-    .in_last            (placed_last),
+    .in_valid           (queued_valid),
+    .in_ready           (queued_ready),
+    .in_literal_start   (queued_literal_start),
+    .in_literal_length  (queued_literal_length),
+    .in_match           (queued_match),
+    .in_zero            (queued_zero),
+    .in_destination     (queued_destination),
+    .in_match_length    (queued_match_length),
+    .in_offset          (queued_offset),
+    .in_source          (queued_source),
+    .in_source_end      (queued_source_end),
+    .in_last            (queued_last),
     .check_source       (check_source),
     .check_source_end   (check_source_end),
     .check_hit          (check_hit),
@@ -492,9 +520,9 @@ module dcmp_lane
     .insert             (list | marker),
     .insert_marker      (marker),
     .insert_bank        (bank),
-    .insert_destination (placed_destination),
+    .insert_destination (queued_destination),
     .insert_end         (list_end),
-    .insert_offset      (placed_offset),
+    .insert_offset      (queued_offset),
     .full               (table_full),
     .check_bank         (bank),
     .check_source       (check_source),
@@ -622,7 +650,8 @@ module dcmp_lane
   );
 
   // Bytes below the parser are released once no command holds literals in them.
-  assign free_pointer = (parsed_valid | place_busy | classed_valid | (queue_count != 3'd0) | parse_holding) ?
+  assign free_pointer = (parsed_valid | place_busy | queued_valid | classed_valid | (queue_count != 3'd0) |
+                         parse_holding) ?
                         copy_free_pointer : parse_pointer;
 
   // decoder port: line writes first, then reads

@@ -50,6 +50,7 @@ module dcmp_lane_stage (
   logic [8:0]   body_line;
   logic         prefix_open;
   logic         sum_pending;
+  logic         sum_settled;
 
   // positions of the class limits relative to this beat's first byte
   logic signed [15:0] prefix_until;
@@ -101,11 +102,43 @@ module dcmp_lane_stage (
 
   assign rotation = base[3:0];
 
-  // byte classes of this beat
-  assign prefix_mask = beat_keep & below(clamp(prefix_until));
-  assign body_mask = beat_keep & ~below(clamp(body_from)) & below(clamp(packet_until));
-  assign record_mask = beat_keep & ~below(clamp(record_from)) & below(clamp(body_from));
-  assign sum_mask = record_mask & ~below(clamp(record_from + 16'sd2));
+  // byte classes of this beat, decoded one beat ahead from the relative limits
+  logic [15:0] prefix_below;
+  logic [15:0] body_below;
+  logic [15:0] packet_below;
+  logic [15:0] record_below;
+  logic [15:0] sum_below;
+  logic [15:0] first_record;
+  logic [15:0] second_record;
+  logic        prefix_ends;
+  logic        short_packet;
+  logic        finishing;
+  logic [13:0] received;
+
+  function automatic logic [15:0] at(input logic signed [15:0] value);
+    logic [15:0] mask;
+    for (int k = 0; k < 16; k++) begin
+      mask[k] = value == 16'(k);
+    end
+    return mask;
+  endfunction
+
+  task automatic decode(input logic signed [15:0] prefix, input logic signed [15:0] body,
+                        input logic signed [15:0] packet, input logic signed [15:0] record);
+    prefix_below <= below(clamp(prefix));
+    body_below <= below(clamp(body));
+    packet_below <= below(clamp(packet));
+    record_below <= below(clamp(record));
+    sum_below <= below(clamp(record + 16'sd2));
+    first_record <= at(record);
+    second_record <= at(record + 16'sd1);
+    prefix_ends <= body <= 16'sd16;
+  endtask
+
+  assign prefix_mask = beat_keep & prefix_below;
+  assign body_mask = beat_keep & ~body_below & packet_below;
+  assign record_mask = beat_keep & ~record_below & body_below;
+  assign sum_mask = record_mask & ~sum_below;
 
   // staged body rotated onto bank lines
   assign rotated = 128'({beat_data, beat_data} >> (8 * (5'd16 - 5'(rotation))));
@@ -135,31 +168,51 @@ module dcmp_lane_stage (
     end
   end
 
-  assign write_valid = beat_valid & ((action == 2'd0) | (staged & ((action == 2'd1) | (action == 2'd2))));
-  always_comb begin
-    case (action)
-      2'd0: begin
-        write_line = beat_index[7:0];
-        write_data = beat_data;
-        write_mask = prefix_mask;
-      end
-      2'd1: begin
-        write_line = body_line[7:0];
-        write_data = line_data;
-        write_mask = line_mask;
-      end
-      default: begin
-        write_line = 8'(body_line + 9'd1);
-        write_data = rotated;
-        write_mask = tail_mask;
-      end
-    endcase
+  // Bank writes leave through a register, so the bank's arbitration does not reach back
+  // into the beat decode.
+  logic         write_take;
+  logic         write_free;
+  logic         write_body;
+
+  assign write_take = beat_valid & ((action == 2'd0) | (staged & ((action == 2'd1) | (action == 2'd2)))) &
+                      write_free;
+  assign write_free = ~write_valid | write_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst | start) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= write_take | (write_valid & ~write_ready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_take) begin
+      write_body <= action != 2'd0;
+      case (action)
+        2'd0: begin
+          write_line <= beat_index[7:0];
+          write_data <= beat_data;
+          write_mask <= prefix_mask;
+        end
+        2'd1: begin
+          write_line <= body_line[7:0];
+          write_data <= line_data;
+          write_mask <= line_mask;
+        end
+        default: begin
+          write_line <= 8'(body_line + 9'd1);
+          write_data <= rotated;
+          write_mask <= tail_mask;
+        end
+      endcase
+    end
   end
 
   assign body_valid = beat_valid & ~staged & (action == 2'd1);
   assign body_data = beat_data;
 
-  assign action_done = (action == 2'd3) | (body_valid ? body_ready : write_ready);
+  assign action_done = (action == 2'd3) | (body_valid ? body_ready : write_free);
   always_comb begin
     last_action = 1'b1;
     if ((action == 2'd0) & (need_body | need_tail)) begin
@@ -171,19 +224,29 @@ module dcmp_lane_stage (
   assign pop = beat_valid & action_done & last_action;
   assign beat_ready = pop;
 
-  // prefix record
+  // prefix record: the masked bytes of a beat summed as a tree
   always_comb begin
+    logic [8:0]  pairs [8];
+    logic [9:0]  quads [4];
+    logic [10:0] octets [2];
     keep_count = '0;
-    beat_sum = '0;
     for (int k = 0; k < 16; k++) begin
       keep_count = keep_count + 5'(beat_keep[k]);
-      if (sum_mask[k]) begin
-        beat_sum = beat_sum + 12'(beat_data[8*k +: 8]);
-      end
     end
+    for (int k = 0; k < 8; k++) begin
+      pairs[k] = (sum_mask[2*k] ? 9'(beat_data[16*k +: 8]) : 9'd0) +
+                 (sum_mask[2*k+1] ? 9'(beat_data[16*k+8 +: 8]) : 9'd0);
+    end
+    for (int k = 0; k < 4; k++) begin
+      quads[k] = 10'(pairs[2*k]) + 10'(pairs[2*k+1]);
+    end
+    for (int k = 0; k < 2; k++) begin
+      octets[k] = 11'(quads[2*k]) + 11'(quads[2*k+1]);
+    end
+    beat_sum = 12'(octets[0]) + 12'(octets[1]);
   end
 
-  assign prefix_complete = pop & (beat_last | (body_from <= 16'sd16));
+  assign prefix_complete = pop & (beat_last | prefix_ends);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -191,6 +254,8 @@ module dcmp_lane_stage (
       prefix_open <= 1'b0;
       prefix_valid <= 1'b0;
       sum_pending <= 1'b0;
+      sum_settled <= 1'b0;
+      finishing <= 1'b0;
       error <= 1'b0;
       step <= '0;
     end else if (start) begin
@@ -198,11 +263,23 @@ module dcmp_lane_stage (
       prefix_open <= prefix_length != 14'd0;
       prefix_valid <= prefix_length == 14'd0;
       sum_pending <= 1'b0;
+      sum_settled <= 1'b0;
+      finishing <= 1'b0;
       error <= prefix_length > packet_length;
       step <= '0;
     end else begin
-      sum_pending <= prefix_open & prefix_complete;
-      prefix_valid <= sum_pending;
+      // the record's last sum lands two cycles after its beat, and the pulse also waits
+      // for the prefix's bank writes
+      if (prefix_open & prefix_complete) begin
+        sum_pending <= 1'b1;
+        sum_settled <= 1'b0;
+      end else if (sum_pending) begin
+        sum_settled <= 1'b1;
+        if (sum_settled & ~write_valid) begin
+          sum_pending <= 1'b0;
+        end
+      end
+      prefix_valid <= sum_pending & sum_settled & ~write_valid;
       if (prefix_complete) begin
         prefix_open <= 1'b0;
       end
@@ -212,7 +289,12 @@ module dcmp_lane_stage (
         step <= action + 2'd1;
       end
       if (pop & beat_last) begin
+        finishing <= 1'b1;
+      end else if (finishing & ~write_valid) begin
+        finishing <= 1'b0;
         busy <= 1'b0;
+      end
+      if (pop & beat_last) begin
         error <= error | (packet_until != 16'(keep_count));
       end
     end
@@ -232,6 +314,11 @@ module dcmp_lane_stage (
       body_from <= 16'(prefix_length);
       packet_until <= 16'(packet_length);
       record_from <= 16'(first ? prefix_length : (continuation ? 14'(literal_count) : 14'd4096));
+      decode(16'(first ? 14'd0 :
+                 (continuation ? (14'(literal_count) < prefix_length ? 14'(literal_count) : prefix_length) :
+                  (prefix_length > 14'd4096 ? 14'd4096 : prefix_length))),
+             16'(prefix_length), 16'(packet_length),
+             16'(first ? prefix_length : (continuation ? 14'(literal_count) : 14'd4096)));
       prefix_count <= first ? 14'd0 :
                       (continuation ? (prefix_length > 14'(literal_count) ? prefix_length - 14'(literal_count) : 14'd0) :
                        (prefix_length > 14'd4096 ? prefix_length - 14'd4096 : 14'd0));
@@ -247,24 +334,29 @@ module dcmp_lane_stage (
         body_from <= body_from - 16'sd16;
         packet_until <= packet_until - 16'sd16;
         record_from <= record_from - 16'sd16;
+        decode(prefix_until - 16'sd16, body_from - 16'sd16, packet_until - 16'sd16, record_from - 16'sd16);
         carry_data <= rotated;
         carry_mask <= tail_mask;
         for (int k = 0; k < 16; k++) begin
-          if (record_mask[k] & (record_from == 16'(k))) begin
+          if (record_mask[k] & first_record[k]) begin
             prefix_byte0 <= beat_data[8*k +: 8];
           end
-          if (record_mask[k] & (record_from + 16'sd1 == 16'(k))) begin
+          if (record_mask[k] & second_record[k]) begin
             prefix_byte1 <= beat_data[8*k +: 8];
           end
         end
       end
       beat_sum_held <= pop ? beat_sum : 12'd0;
       prefix_sum <= prefix_sum + 24'(beat_sum_held);
-      if (pop & beat_last & (packet_until > $signed({11'd0, keep_count}))) begin
-        body_end <= staged ? 15'(base) + 15'(beat_offset) + 15'(keep_count) : 15'(beat_offset) + 15'(keep_count);
+      if (pop & beat_last) begin
+        short_packet <= packet_until > $signed({11'd0, keep_count});
+        received <= beat_offset + 14'(keep_count);
       end
-      if (beat_valid & write_ready & (action != 2'd0)) begin
-        staged_lines <= (action == 2'd2) ? body_line + 9'd2 : body_line + 9'd1;
+      if (finishing & ~write_valid & short_packet) begin
+        body_end <= staged ? 15'(base) + 15'(received) : 15'(received);
+      end
+      if (write_valid & write_ready & write_body) begin
+        staged_lines <= 9'(write_line) + 9'd1;
       end
     end
   end

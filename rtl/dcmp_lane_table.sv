@@ -79,10 +79,12 @@ module dcmp_lane_table (
   assign check_hit = |hits;
 
   // offer
+  // The offer is read at the current pointer; after a take it is withdrawn for a cycle
+  // while the pointer moves on, which keeps the read and the take in separate cycles.
   assign take_accept = take & (take_seq == offer_seq) & offer_valid;
   assign offer_next = offer_pointer + 6'(take_accept);
-  assign offer_slot = offer_next[4:0];
-  assign offer_present = offer_next != write_pointer;
+  assign offer_slot = offer_pointer[4:0];
+  assign offer_present = (offer_pointer != write_pointer) & ~take_accept;
   assign offer_ready = slot_marker[offer_slot] | ~decoding | (slot_bank[offer_slot] != decoding_bank) |
                        (slot_end[offer_slot] <= written);
 
