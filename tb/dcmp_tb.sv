@@ -141,6 +141,8 @@ module dcmp_tb;
   task automatic finish();
     int count;
     count = total_errors();
+    $display("ring frames: %0d passed, %0d answered, %0d refused, %0d lost at a ring reset release",
+             ring.passed_frames, ring.answered_frames, ring.bounced_frames, ring.dropped_frames);
     $display("test %s: %0d errors (fetch %0d, filter %0d, ring %0d, sequence %0d) at %0.1f us", test, count,
              fetch.errors, filter.errors, ring.errors, errors, $realtime / 1000.0);
     if (count == 0) begin
