@@ -274,7 +274,7 @@ module dcmp_lane
   logic         parse_more;
   logic [14:0]  literal_pointer;
   logic [63:0]  literal_window;
-  logic [3:0]   literal_available;
+  logic [9:0]   loaded_line;
   logic [14:0]  free_pointer;
   logic [14:0]  copy_free_pointer;
   logic         ahead_full;
@@ -304,7 +304,7 @@ module dcmp_lane
     .parse_more        (parse_more),
     .literal_pointer   (literal_pointer),
     .literal_window    (literal_window),
-    .literal_available (literal_available),
+    .loaded_line       (loaded_line),
     .free_pointer      (free_pointer),
     .full              (ahead_full)
   );
@@ -523,6 +523,7 @@ module dcmp_lane
     .insert_destination (queued_destination),
     .insert_end         (list_end),
     .insert_offset      (queued_offset),
+    .insert_length      (queued_match_length),
     .full               (table_full),
     .check_bank         (bank),
     .check_source       (check_source),
@@ -593,7 +594,8 @@ module dcmp_lane
     .in_last             (classed_last),
     .literal_pointer     (literal_pointer),
     .literal_window      (literal_window),
-    .literal_available   (literal_available),
+    .loaded_line         (loaded_line),
+    .loaded_all          (~parse_more),
     .free_pointer        (copy_free_pointer),
     .queue_count         (queue_count),
     .queue_kind          (queue_kind),
@@ -683,13 +685,14 @@ module dcmp_lane
     end
   end
 
-  assign copy_write_ready = decoder_ready & (decoder_source == 2'd0);
-  assign load_ready = decoder_ready & (decoder_source == SOURCE_LOAD);
-  assign source_read_ready = decoder_ready & (decoder_source == SOURCE_COPY);
-  assign ahead_read_ready = decoder_ready & (decoder_source == SOURCE_AHEAD);
+  assign copy_write_ready = decoder_ready & copy_write_valid;
+  assign load_ready = decoder_grant & active & ~copy_write_valid & load_valid;
+  assign source_read_ready = decoder_grant & active & ~copy_write_valid & ~load_valid & source_read_valid;
+  assign ahead_read_ready = decoder_grant & active & ~copy_write_valid & ~load_valid & ~source_read_valid &
+                            ahead_read_valid;
 
   always_ff @(posedge clk) begin
-    if (decoder_ready & ~decoder_write) begin
+    if (load_ready | source_read_ready | ahead_read_ready) begin
       decoder_tag <= decoder_source;
     end
   end
@@ -706,6 +709,8 @@ module dcmp_lane
   logic [1:0]   bank_stg_ready;
   logic [1:0]   bank_drn_ready;
   logic [1:0]   bank_dec_ready;
+  logic [1:0]   bank_dec_grant;
+  logic         decoder_grant;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     dcmp_sram_256x128 u_sram (
@@ -731,6 +736,7 @@ module dcmp_lane
       .dec_data  (copy_write_data),
       .dec_mask  (copy_write_mask),
       .dec_ready (bank_dec_ready[b]),
+      .dec_grant (bank_dec_grant[b]),
       .rd_data   (bank_data[b]),
       .rd_rsv    (bank_rsv[b]),
       .rd_drn    (bank_drn[b]),
@@ -741,6 +747,7 @@ module dcmp_lane
   assign stage_write_ready = bank_stg_ready[bank];
   assign drn_out_ready = bank_drn_ready[drn_out_bank];
   assign decoder_ready = bank_dec_ready[bank];
+  assign decoder_grant = bank_dec_grant[bank];
   assign decoder_return = bank_dec[bank];
   assign decoder_read_data = bank_data[bank];
 

@@ -32,7 +32,8 @@ module dcmp_lane_copy (
 
   output logic [14:0]  literal_pointer,
   input  logic [63:0]  literal_window,
-  input  logic [3:0]   literal_available,
+  input  logic [9:0]   loaded_line,
+  input  logic         loaded_all,
   output logic [14:0]  free_pointer,
 
   output logic [2:0]   queue_count,
@@ -275,7 +276,22 @@ module dcmp_lane_copy (
   assign literal_pointer = literal_phase ? literal_next : {1'b0, second.literal_start};
   assign space_code = ~current_open ? 8'd0 :
                       ((following_open | (position[3:0] <= 4'd8)) ? 8'hFF : thermometer(4'(5'd16 - 5'(position[3:0]))));
-  assign literal_code = thermometer(literal_available);
+  // Literal bytes loaded at a pointer, for the literal run under way and for the next
+  // command's, both from registers; literals never lie past the body end.
+  function automatic logic [3:0] loaded_at(input logic [14:0] pointer, input logic [9:0] tail, input logic all);
+    if (all | (pointer[13:4] + 10'd1 < tail)) begin
+      return 4'd8;
+    end else if (pointer[13:4] < tail) begin
+      return pointer[3:0] <= 4'd8 ? 4'd8 : 4'(5'd16 - 5'(pointer[3:0]));
+    end else begin
+      return 4'd0;
+    end
+  endfunction
+
+  logic [7:0] second_code;
+
+  assign literal_code = thermometer(loaded_at(literal_next, loaded_line, loaded_all));
+  assign second_code = thermometer(loaded_at({1'b0, second.literal_start}, loaded_line, loaded_all));
   assign source_code = (head.kind == KIND_BANK) ? thermometer(source_available) : 8'hFF;
   assign match_small_code = thermometer(match_small);
   assign literal_small_code = thermometer(literal_small);
@@ -283,7 +299,7 @@ module dcmp_lane_copy (
   assign room_code = space_code >> match_small;
   assign literal_take = literal_small_code & literal_code & space_code;
   assign match_take = match_small_code & source_code & space_code;
-  assign combine_take = second_small_code & literal_code & room_code;
+  assign combine_take = second_small_code & second_code & room_code;
 
   always_comb begin
     match_count = 4'd0;

@@ -131,16 +131,27 @@ module dcmp_lane_parse (
     return {low[6] ? base[14:6] + 9'd1 : base[14:6], low[5:0]};
   endfunction
 
-  // first byte of the window that is not 255
+  // First byte that is not 255. A full window is scanned whole; near the body's end or a
+  // missing line the scan takes one byte a cycle, which keeps the byte count out of it.
+  logic        full_window;
+  logic [3:0]  run_step;
+
+  assign full_window = (loaded == 4'd8) & ~past_end & (left[15:3] != 13'd0);
+
   always_comb begin
     run_found = 1'b0;
-    run_index = available;
+    run_index = 4'd8;
     for (int k = 7; k >= 0; k--) begin
-      if ((4'(k) < available) & (window[8*k +: 8] != 8'hFF)) begin
+      if (window[8*k +: 8] != 8'hFF) begin
         run_found = 1'b1;
         run_index = 4'(k);
       end
     end
+    if (~full_window) begin
+      run_found = (available != 4'd0) & (byte0 != 8'hFF);
+      run_index = 4'd0;
+    end
+    run_step = full_window ? 4'd8 : ((available != 4'd0) ? 4'd1 : 4'd0);
   end
 
   // base + 255 x runs + final byte
@@ -213,9 +224,9 @@ module dcmp_lane_parse (
           run_final_next = window[8*run_index +: 8];
           pointer_next = forward(pointer_now, 6'(run_index) + 6'd1);
           state_next = S_LITERAL_SUM;
-        end else if ((available == 4'd8) | (more & (available != 4'd0))) begin
-          run_count_next = run_count + 14'(available);
-          pointer_next = forward(pointer_now, 6'(available));
+        end else if (run_step != 4'd0) begin
+          run_count_next = run_count + 14'(run_step);
+          pointer_next = forward(pointer_now, 6'(run_step));
         end else if (~more & out_free) begin
           emit = 1'b1;
           emit_last = 1'b1;
@@ -296,9 +307,9 @@ module dcmp_lane_parse (
           run_final_next = window[8*run_index +: 8];
           pointer_next = forward(pointer_now, 6'(run_index) + 6'd1);
           state_next = S_MATCH_SUM;
-        end else if ((available == 4'd8) | (more & (available != 4'd0))) begin
-          run_count_next = run_count + 14'(available);
-          pointer_next = forward(pointer_now, 6'(available));
+        end else if (run_step != 4'd0) begin
+          run_count_next = run_count + 14'(run_step);
+          pointer_next = forward(pointer_now, 6'(run_step));
         end else if (more & full & (literal_total != 24'd0) & out_free) begin
           emit = 1'b1;
           emit_literal = 1'b1;

@@ -56,6 +56,9 @@ module dcmp_lane_place
   logic [23:0] match_raw;
   logic [14:0] literal_sum;
   logic [24:0] match_sum;
+  logic [14:0] match_low;
+  logic [23:0] match_carry;
+  logic [23:0] literal_carry;
   logic [14:0] source_sum;
   logic        literal_over;
   logic        match_over;
@@ -68,13 +71,13 @@ module dcmp_lane_place
   logic [12:0] a_position;
   logic [12:0] a_literal_end;
   logic [12:0] a_match_end;
-  logic [24:0] a_match_sum;
+  logic [23:0] a_match_carry;
+  logic [23:0] a_literal_carry;
   logic        a_literal_over;
   logic        a_match_over;
   logic [13:0] a_source;
   logic        a_zero;
   logic [13:0] a_literal_start;
-  logic [23:0] a_literal_total;
   logic [13:0] a_literal_present;
   logic        a_literal_cut;
   logic        a_tail;
@@ -89,10 +92,13 @@ module dcmp_lane_place
   assign match_raw = in_zero ? 24'(head_clipped) : in_match_length;
   assign literal_sum = {2'b00, position} + {1'b0, in_literal_present};
   assign match_sum = 25'(position) + 25'(in_literal_present) + 25'(match_raw);
+  assign match_low = 15'(position) + 15'(in_literal_present) + 15'(match_raw[12:0]);
   assign source_sum = {1'b0, position} + in_literal_present - {1'b0, in_offset};
   assign literal_over = literal_sum > {2'b00, segment_length};
-  assign match_over = match_sum > 25'(segment_length);
+  assign match_over = (match_raw[23:13] != 11'd0) | (match_low > 15'(segment_length));
   assign literal_end = literal_over ? segment_length : literal_sum[12:0];
+  assign match_carry = 24'(match_sum - 25'(segment_length));
+  assign literal_carry = in_literal_total - 24'(in_literal_present);
   assign match_end = (literal_over | match_over) ? segment_length : match_sum[12:0];
 
   assign in_ready = ~a_valid | a_ready;
@@ -120,13 +126,13 @@ module dcmp_lane_place
       a_position <= position;
       a_literal_end <= literal_end;
       a_match_end <= match_end;
-      a_match_sum <= match_sum;
+      a_match_carry <= match_carry;
+      a_literal_carry <= literal_carry;
       a_literal_over <= literal_over;
       a_match_over <= match_over;
       a_source <= source_sum[13:0];
       a_zero <= in_zero;
       a_literal_start <= in_literal_start;
-      a_literal_total <= in_literal_total;
       a_literal_present <= in_literal_present;
       a_literal_cut <= in_literal_cut;
       a_tail <= in_tail;
@@ -163,7 +169,7 @@ module dcmp_lane_place
     if (a_match & a_match_over & ~a_zero) begin
       if (a_last & full_segment & ~a_literal_over) begin
         carry_next = CARRY_MATCH;
-        carry_run_next = 24'(a_match_sum - 25'(segment_length));
+        carry_run_next = a_match_carry;
       end else begin
         bad = 1'b1;
       end
@@ -171,7 +177,7 @@ module dcmp_lane_place
     if (a_last) begin
       if (a_literal_cut) begin
         carry_next = CARRY_LITERAL;
-        carry_run_next = a_literal_total - 24'(a_literal_present);
+        carry_run_next = a_literal_carry;
         if (~full_segment | a_literal_over | (a_literal_end != 13'd4096)) begin
           bad = 1'b1;
         end

@@ -32,7 +32,7 @@ module dcmp_lane_readahead (
 
   input  logic [14:0]  literal_pointer,
   output logic [63:0]  literal_window,
-  output logic [3:0]   literal_available,
+  output logic [9:0]   loaded_line,
 
   input  logic [14:0]  free_pointer
 );
@@ -60,6 +60,7 @@ module dcmp_lane_readahead (
   assign loaded_end = 15'({fill_line, 4'd0});
   assign parse_more = loaded_end < body_end;
   assign full = count == 3'(SLOTS);
+  assign loaded_line = tail_line;
 
   // bank reads for a staged body
   assign read_valid = staged & ~start & (3'(count) + 3'(inflight) < 3'(SLOTS)) &
@@ -127,8 +128,9 @@ module dcmp_lane_readahead (
     return pair[8*pointer[3:0] +: 64];
   endfunction
 
-
   assign parse_window = window(parse_pointer, line_data);
+  assign literal_window = window(literal_pointer, line_data);
+
   // the parser bounds this by the body end itself
   always_comb begin
     logic [9:0] line;
@@ -139,19 +141,6 @@ module dcmp_lane_readahead (
       parse_available = 4'd8;
     end else begin
       parse_available = parse_pointer[3:0] <= 4'd8 ? 4'd8 : 4'(5'd16 - 5'(parse_pointer[3:0]));
-    end
-  end
-  assign literal_window = window(literal_pointer, line_data);
-  // Literal bytes never lie past the body end, so whole loaded lines are enough here.
-  always_comb begin
-    logic [9:0] line;
-    line = literal_pointer[13:4];
-    if (~parse_more | (line + 10'd1 < tail_line)) begin
-      literal_available = 4'd8;
-    end else if (line < tail_line) begin
-      literal_available = literal_pointer[3:0] <= 4'd8 ? 4'd8 : 4'(5'd16 - 5'(literal_pointer[3:0]));
-    end else begin
-      literal_available = 4'd0;
     end
   end
 

@@ -14,6 +14,7 @@ module dcmp_lane_table (
   input  logic [12:0] insert_destination,
   input  logic [12:0] insert_end,
   input  logic [12:0] insert_offset,
+  input  logic [12:0] insert_length,
   output logic        full,
 
   input  logic        check_bank,
@@ -53,6 +54,7 @@ module dcmp_lane_table (
   logic [12:0]       slot_destination [SLOTS];
   logic [12:0]       slot_end [SLOTS];
   logic [12:0]       slot_offset [SLOTS];
+  logic [12:0]       slot_length [SLOTS];
   logic [SLOTS-1:0]  slot_clk;
   logic [SLOTS-1:0]  hits;
 
@@ -145,8 +147,10 @@ module dcmp_lane_table (
     logic [12:0] destination;
     logic [12:0] end_position;
     logic [12:0] offset;
+    logic [12:0] length;
 
     always_ff @(posedge slot_clk[e]) begin
+      length <= insert_length;
       marker <= insert_marker;
       bank <= insert_bank;
       destination <= insert_destination;
@@ -159,6 +163,7 @@ module dcmp_lane_table (
     assign slot_destination[e] = destination;
     assign slot_end[e] = end_position;
     assign slot_offset[e] = offset;
+    assign slot_length[e] = length;
   end
 
   always_ff @(posedge clk) begin
@@ -166,7 +171,7 @@ module dcmp_lane_table (
     offer_bank <= slot_bank[offer_slot];
     offer_destination <= slot_destination[offer_slot];
     offer_offset <= slot_offset[offer_slot];
-    offer_length <= slot_end[offer_slot] - slot_destination[offer_slot];
+    offer_length <= slot_length[offer_slot];
   end
 
 endmodule

@@ -31,6 +31,7 @@ module dcmp_sram_256x128 (
   input  logic [127:0] dec_data,
   input  logic [15:0]  dec_mask,
   output logic         dec_ready,
+  output logic         dec_grant,
 
   output logic [127:0] rd_data,
   output logic         rd_rsv,
@@ -109,6 +110,9 @@ module dcmp_sram_256x128 (
     endcase
   end
 
+  // the decoder port is served this cycle if nothing above it asks; the decoder picks
+  // its own read from this without waiting for the mux
+  assign dec_grant = ~merge_busy & ~rsv_valid & ~stg_valid & ~drn_valid;
   assign full_mask = &port_mask;
   assign start_merge = port_valid & port_write & ~full_mask & ~merge_busy;
   assign access = port_valid | merge_busy;
