@@ -73,6 +73,12 @@ type
 
   op_t : enum { OP_WAIT, OP_LITERAL, OP_COPY };
 
+  token_t : record
+    op : op_t;
+    offset : offset_t;
+    length : run_t;
+  end;
+
 var
   -- bank and the sequential result
   bank : array[position_t] of value_t;
@@ -91,6 +97,7 @@ var
   decoder_half : boolean;
   decoder_line : line_t;
   decoder_buffer : array[byte_t] of value_t;
+  held : token_t;
 
   -- listed-copy table
   table : array[0..TABLE-1] of entry_t;
@@ -224,6 +231,33 @@ begin
   mine[p] := true;
   made[p] := value;
   pending[line_of(p)] := true;
+end;
+
+function queued_line(l : line_t) : boolean;
+begin
+  return exists i : 0..WRITES-1 do i < write_count & writes[i] = l end;
+end;
+
+-- lines below the assembly register that still have to be handed over
+function leaving(limit : -1..LINES) : 0..LINES;
+var count : 0..LINES;
+begin
+  count := 0;
+  for l : line_t do
+    if l < limit & pending[l] & !queued_line(l) then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+procedure flush(limit : -1..LINES);
+begin
+  for l : line_t do
+    if l < limit & pending[l] & !queued_line(l) & write_count < WRITES then
+      hand_over(l);
+    end;
+  end;
 end;
 
 -- bank port and request queue
@@ -626,6 +660,7 @@ begin
   write_count := 0;
   decoder_half := false;
   undefine decoder_line;
+  undefine held;
   undefine table;
   entries := 0;
   offer_seq := false;
@@ -672,11 +707,11 @@ ruleset op : op_t; o : offset_t; n : run_t; go : boolean do
     & (op = OP_LITERAL -> o = 1)
     & (op != OP_WAIT -> pos + n <= SIZE)
     & (go -> !started)
+    -- a stalled decoder retries the same token
+    & (!isundefined(held.op) -> (op = OP_WAIT | (op = held.op & o = held.offset & n = held.length)))
   ==>
   var
-    stall : boolean;
     listed : boolean;
-    crossed : boolean;
     s : -WINDOW..SIZE-1;
     v : value_t;
   begin
@@ -696,24 +731,22 @@ ruleset op : op_t; o : offset_t; n : run_t; go : boolean do
       end;
     end;
 
-    -- decoder: one token a cycle
+    -- decoder: one token a cycle into a two-line assembly register
     if op != OP_WAIT & pos < SIZE then
-      stall := false;
       listed := op = OP_COPY & must_list(o, n);
-      crossed := line_of(pos + n - 1) != line_of(pos) | (pos + n) % LINE = 0;
       if listed & entries = TABLE then
         -- full table: the assembly register goes to the bank before the stall
-        stall := true;
         cover "decoder stalls on a full table" true;
-        if pending[line_of(pos)] & write_count < WRITES
-           & !(exists i : 0..WRITES-1 do i < write_count & writes[i] = line_of(pos) end) then
-          hand_over(line_of(pos));
-        end;
-      elsif crossed & write_count = WRITES then
-        stall := true;
-      end;
-
-      if !stall then
+        flush(LINES);
+        held.op := op;
+        held.offset := o;
+        held.length := n;
+      elsif pos + n < SIZE & leaving(line_of(pos + n) - 1) > WRITES - write_count then
+        held.op := op;
+        held.offset := o;
+        held.length := n;
+      else
+        undefine held;
         for i : 0..MAX_RUN-1 do
           if i < n then
             s := pos + i - o;
@@ -742,16 +775,14 @@ ruleset op : op_t; o : offset_t; n : run_t; go : boolean do
           table[entries].taken := false;
           entries := entries + 1;
         end;
-        if crossed & pending[line_of(pos)]
-           & !(exists i : 0..WRITES-1 do i < write_count & writes[i] = line_of(pos) end) then
-          hand_over(line_of(pos));
-        end;
         pos := pos + n;
-        if pos = SIZE & pending[SIZE / LINE - 1]
-           & !(exists i : 0..WRITES-1 do i < write_count & writes[i] = SIZE / LINE - 1 end) then
-          hand_over(SIZE / LINE - 1);
+        if pos < SIZE then
+          flush(line_of(pos) - 1);
         end;
       end;
+    end;
+    if pos = SIZE then
+      flush(LINES);
     end;
   end;
 end;

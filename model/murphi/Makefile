@@ -1,0 +1,3 @@
+# make -C model/murphi model, for use without the top Makefile
+MODEL_BUILD := ../../build/model
+include model.mk

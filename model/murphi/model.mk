@@ -1,0 +1,8 @@
+# Murphi models of the segment protocol, run outside CI
+MODEL_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+MODEL_BUILD ?= build/model
+MODEL_THREADS ?= 4
+
+.PHONY: model
+model:
+	bash $(MODEL_DIR)/run_models.sh $(MODEL_DIR) $(MODEL_BUILD) $(MODEL_THREADS)
