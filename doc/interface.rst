@@ -3,8 +3,8 @@ dcmp_top port interface
 ==========================
 
 The block takes compressed column segments on a 128-bit AXI4-Stream from the page fetch
-engine, decodes them in six lanes (the parameter LANES), and sends the decoded bytes of each segment to the
-scan filter on a 256-bit AXI4-Stream. A 16-bit register ring on its own clock configures
+engine, decodes them in six lanes (the parameter LANES), and sends the decoded bytes of
+each segment to the scan filter on a 256-bit AXI4-Stream. A 16-bit register ring on its own clock configures
 the streams and reads the counters. This document gives everything that can be seen at the
 ports, fully enough to verify the block from it.
 
@@ -382,7 +382,10 @@ have taken effect. After a core reset, the first beat taken is the first beat of
 so the fetch engine restarts at a packet boundary.
 
 A ring reset alone clears the ring node and its frame position, drops any frame in it, and
-changes no core register. A write being performed may or may not take effect.
+changes no core register. A write being performed may or may not take effect. The node is
+released two ``ring_clk`` edges after ``ring_rst_n`` rises, so a frame whose header arrives
+on one of those two edges is lost whole, never in part. ``rg_out_vld`` is low while
+``ring_rst_n`` is low.
 
 Order where requests meet
 =========================
