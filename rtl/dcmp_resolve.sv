@@ -230,6 +230,11 @@ module dcmp_resolve
   logic [7:0]            parse_hi;
   logic [23:0]           parse_sum;
   logic                  parse_complete;
+  logic                  parse_busy;
+  logic [1:0]            parse_step;
+  logic                  parse_final;
+  logic [127:0]          parse_bytes;
+  logic [9:0]            four_bytes;
 
   logic [12:0]           match_offset;
   logic [24:0]           match_length;
@@ -1267,7 +1272,7 @@ module dcmp_resolve
   // Alignment
 
   assign align_write = op_head.kind == OP_DATA || op_head.kind == OP_HEAD_DONE;
-  assign align = op_head_valid && (!op_head.read || return_available) && (!align_write || !write_spare_valid);
+  assign align = op_head_valid && (!op_head.read || return_available) && (!align_write || !write_spare_valid) && !(op_head.kind == OP_PARSE && parse_busy);
   assign return_consume = align && op_head.read;
   assign op_done_no_write = align && !align_write;
 
@@ -1337,6 +1342,7 @@ module dcmp_resolve
   always_ff @(posedge clk) begin
     if (rst) begin
       parse_complete <= 1'b0;
+      parse_busy <= 1'b0;
       fence_done <= 1'b0;
       count_bytes <= '0;
     end else begin
@@ -1347,8 +1353,38 @@ module dcmp_resolve
       end
       if (job_state == J_HEAD_PLAN) begin
         parse_complete <= 1'b0;
-      end else if (align && op_head.kind == OP_PARSE && op_head.parse_last) begin
-        parse_complete <= 1'b1;
+        parse_busy <= 1'b0;
+      end else if (align && op_head.kind == OP_PARSE) begin
+        parse_busy <= 1'b1;
+        parse_step <= '0;
+        parse_final <= op_head.parse_last;
+      end else if (parse_busy) begin
+        parse_step <= parse_step + 1'b1;
+        if (parse_step == 2'd3) begin
+          parse_busy <= 1'b0;
+          parse_complete <= parse_final;
+        end
+      end
+    end
+  end
+
+  // A parsed line is summed four bytes a cycle, since a prefix parse is rare and
+  // a whole-line sum in the alignment cycle would be far too deep.
+  logic parse_clk;
+
+  dcmp_clock_gate u_parse_gate (
+    .clk(clk),
+    .enable((align && op_head.kind == OP_PARSE) || parse_busy),
+    .test_mode(test_mode),
+    .gated_clk(parse_clk)
+  );
+
+  always_ff @(posedge parse_clk) begin
+    if (parse_busy) begin
+      parse_bytes <= {32'd0, parse_bytes[127:32]};
+    end else begin
+      for (int j = 0; j < 16; j++) begin
+        parse_bytes[8*j +: 8] <= op_head.mask[j] ? return_line[8*j +: 8] : 8'd0;
       end
     end
   end
@@ -1361,23 +1397,20 @@ module dcmp_resolve
       parse_lo <= '0;
       parse_hi <= '0;
       parse_sum <= '0;
-    end else if (align && op_head.kind == OP_PARSE) begin
-      logic [23:0] line_sum;
-      line_sum = '0;
-      for (int j = 0; j < 16; j++) begin
-        if (op_head.mask[j]) begin
-          line_sum = line_sum + 24'(return_line[8*j +: 8]);
-        end
+    end else begin
+      if (parse_busy) begin
+        parse_sum <= parse_sum + 24'(four_bytes);
       end
-      parse_sum <= parse_sum + line_sum;
-      if (op_head.lo_valid) begin
+      if (align && op_head.kind == OP_PARSE && op_head.lo_valid) begin
         parse_lo <= return_line[8*op_head.lo_index +: 8];
       end
-      if (op_head.hi_valid) begin
+      if (align && op_head.kind == OP_PARSE && op_head.hi_valid) begin
         parse_hi <= return_line[8*op_head.hi_index +: 8];
       end
     end
   end
+
+  assign four_bytes = (10'(parse_bytes[7:0]) + 10'(parse_bytes[15:8])) + (10'(parse_bytes[23:16]) + 10'(parse_bytes[31:24]));
 
   // Forward buffer of the last nine chunks written
 
@@ -1487,15 +1520,39 @@ module dcmp_resolve
     write_spare <= write_new;
   end
 
-  // lane ports
+  // Lane ports, decoded into flops of their own so that each lane's request
+  // leaves a register and crosses its spine leg with no logic after it.
+  logic   read_next_valid;
+  read_t  read_next;
+  logic [1:0] write_next_kind;
+  logic       write_next_bank;
+  logic [7:0] write_next_line;
+
   always_comb begin
+    if (!read_main_valid || read_accept) begin
+      read_next_valid = read_candidate_valid && !read_blocked;
+      read_next = read_candidate;
+    end else begin
+      read_next_valid = read_main_valid;
+      read_next = read_main;
+    end
+    write_next_kind = write_load ? write_candidate.kind : write_main.kind;
+    write_next_bank = write_load ? write_candidate.bank : write_main.bank;
+    write_next_line = write_load ? write_candidate.line : write_main.line;
+  end
+
+  always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       logic write_here;
-      write_here = write_main_valid && write_main.lane == LANE_WIDTH'(l);
-      req_valid[l] = write_here || (read_main_valid && read_main.lane == LANE_WIDTH'(l));
-      req_kind[l] = write_here ? write_main.kind : RSV_READ;
-      req_bank[l] = write_here ? write_main.bank : read_main.bank;
-      req_line[l] = write_here ? write_main.line : read_main.line;
+      write_here = write_next_valid && write_next_lane == LANE_WIDTH'(l);
+      if (rst) begin
+        req_valid[l] <= 1'b0;
+      end else begin
+        req_valid[l] <= write_here || (read_next_valid && read_next.lane == LANE_WIDTH'(l));
+      end
+      req_kind[l] <= write_here ? write_next_kind : RSV_READ;
+      req_bank[l] <= write_here ? write_next_bank : read_next.bank;
+      req_line[l] <= write_here ? write_next_line : read_next.line;
     end
   end
 
