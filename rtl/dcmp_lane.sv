@@ -425,7 +425,6 @@ module dcmp_lane
   logic [13:0] classed_literal_start;
   logic [12:0] classed_literal_length;
   logic [2:0]  classed_kind;
-  logic [12:0] classed_destination;
   logic [12:0] classed_match_length;
   logic [13:0] classed_source;
   logic [2:0]  classed_period;
@@ -478,7 +477,6 @@ module dcmp_lane
     .start              (start),
     .first              (first),
     .continuation       (continuation),
-    .bank               (bank),
     .head_length        (head_clipped),
     .head_done          (segment_head_done),
     .in_valid           (queued_valid),
@@ -504,7 +502,6 @@ module dcmp_lane
     .out_literal_start  (classed_literal_start),
     .out_literal_length (classed_literal_length),
     .out_kind           (classed_kind),
-    .out_destination    (classed_destination),
     .out_match_length   (classed_match_length),
     .out_source         (classed_source),
     .out_period         (classed_period),
@@ -587,7 +584,6 @@ module dcmp_lane
     .in_literal_start    (classed_literal_start),
     .in_literal_length   (classed_literal_length),
     .in_kind             (classed_kind),
-    .in_destination      (classed_destination),
     .in_match_length     (classed_match_length),
     .in_source           (classed_source),
     .in_period           (classed_period),
@@ -663,6 +659,7 @@ module dcmp_lane
   logic [1:0]   decoder_source;
   logic         decoder_ready;
   logic [1:0]   decoder_tag;
+  logic         decoder_grant;
   logic         decoder_return;
 
   always_comb begin
@@ -710,7 +707,6 @@ module dcmp_lane
   logic [1:0]   bank_drn_ready;
   logic [1:0]   bank_dec_ready;
   logic [1:0]   bank_dec_grant;
-  logic         decoder_grant;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     dcmp_sram_256x128 u_sram (

@@ -8,7 +8,6 @@ module dcmp_lane_classify (
   input  logic        start,
   input  logic        first,
   input  logic        continuation,
-  input  logic        bank,
   input  logic [12:0] head_length,
   input  logic        head_done,
 
@@ -37,7 +36,6 @@ module dcmp_lane_classify (
   output logic [13:0] out_literal_start,
   output logic [12:0] out_literal_length,
   output logic [2:0]  out_kind,
-  output logic [12:0] out_destination,
   output logic [12:0] out_match_length,
   output logic [13:0] out_source,
   output logic [2:0]  out_period,
@@ -123,7 +121,6 @@ module dcmp_lane_classify (
       out_literal_start <= in_literal_start;
       out_literal_length <= in_literal_length;
       out_kind <= kind;
-      out_destination <= in_destination;
       out_match_length <= in_match_length;
       out_source <= in_source;
       out_period <= in_offset < 13'd8 ? in_offset[2:0] : 3'd0;

@@ -24,7 +24,6 @@ module dcmp_lane_copy (
   input  logic [13:0]  in_literal_start,
   input  logic [12:0]  in_literal_length,
   input  logic [2:0]   in_kind,
-  input  logic [12:0]  in_destination,
   input  logic [12:0]  in_match_length,
   input  logic [13:0]  in_source,
   input  logic [2:0]   in_period,
@@ -88,7 +87,6 @@ module dcmp_lane_copy (
     logic [12:0] literal_length;
     logic [3:0]  literal_small;
     logic [2:0]  kind;
-    logic [12:0] destination;
     logic [12:0] match_length;
     logic [3:0]  match_small;
     logic [13:0] source;
@@ -144,7 +142,6 @@ module dcmp_lane_copy (
   logic [63:0] match_bytes;
   logic [7:0]  new_byte [32];
   logic [31:0] new_write;
-  logic [31:0] load_write;
 
   logic [1:0]  load_issued;
   logic [1:0]  load_returned;
@@ -200,7 +197,7 @@ module dcmp_lane_copy (
   endfunction
 
   // command queue
-  assign incoming = '{in_literal_start, in_literal_length, saturate(in_literal_length), in_kind, in_destination,
+  assign incoming = '{in_literal_start, in_literal_length, saturate(in_literal_length), in_kind,
                       in_match_length, saturate(in_match_length), in_source, in_period, in_last};
   assign head = queue[0];
   assign second = queue[1];
@@ -372,7 +369,6 @@ module dcmp_lane_copy (
     assign from_load = (state == S_LOAD) & load_return & (load_line_index[0] == r[4]) &
                        ($signed(load_position) >= $signed({1'b0, head_length} - 14'sd32)) &
                        ($signed(load_position) < $signed({1'b0, head_length}));
-    assign load_write[r] = from_load;
 
     always_comb begin
       if (from_load) begin

@@ -78,7 +78,6 @@ module dcmp_lane_place
   logic [13:0] a_source;
   logic        a_zero;
   logic [13:0] a_literal_start;
-  logic [13:0] a_literal_present;
   logic        a_literal_cut;
   logic        a_tail;
   logic [3:0]  a_nibble;
@@ -133,7 +132,6 @@ module dcmp_lane_place
       a_source <= source_sum[13:0];
       a_zero <= in_zero;
       a_literal_start <= in_literal_start;
-      a_literal_present <= in_literal_present;
       a_literal_cut <= in_literal_cut;
       a_tail <= in_tail;
       a_nibble <= in_nibble;
