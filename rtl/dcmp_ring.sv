@@ -51,6 +51,8 @@ module dcmp_ring
   logic        in_valid;
   logic [15:0] in_word;
   logic        position;
+  logic        raw_valid;
+  logic        drop;
   logic        header_here;
   logic        for_node;
   logic        accept;
@@ -94,27 +96,31 @@ module dcmp_ring
     .q(request_core)
   );
 
-  // input stage and frame position
+  // Input stage and frame position. A header that arrives on the last edge in
+  // reset is lost, and so is its data word on the first edge out of reset.
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       in_valid <= 1'b0;
-      position <= 1'b0;
+      position <= !raw_valid && rg_in_vld;
+      drop <= !raw_valid && rg_in_vld;
     end else begin
       in_valid <= rg_in_vld;
       if (in_valid) begin
         position <= !position;
+        drop <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge ring_clk) begin
     in_word <= rg_in;
+    raw_valid <= rg_in_vld;
   end
 
   assign header_here = in_valid && !position;
   assign for_node = header_here && in_word[13:8] == NODE && !in_word[14];
   assign accept = for_node && state == R_IDLE && (in_word[7:0] == RING_STATUS || (core_ready && !acknowledge_ring));
-  assign take = accept || (in_valid && position && state == R_DATA);
+  assign take = accept || (in_valid && position && (state == R_DATA || drop));
   assign pass = in_valid && !take;
 
   // core reset as seen from the ring, with two cycles of margin after it ends
@@ -126,7 +132,7 @@ module dcmp_ring
       core_reset_tail <= {core_reset_tail[0], core_reset_ring};
       if (core_reset_ring) begin
         sticky <= 1'b1;
-      end else if (state == R_DATA && take && frame_header[15] && frame_header[7:0] == RING_STATUS && in_word[0]) begin
+      end else if (state == R_DATA && in_valid && position && frame_header[15] && frame_header[7:0] == RING_STATUS && in_word[0]) begin
         sticky <= 1'b0;
       end
     end
@@ -149,7 +155,7 @@ module dcmp_ring
           end
         end
         R_DATA: begin
-          if (take) begin
+          if (in_valid && position) begin
             if (frame_header[7:0] == RING_STATUS) begin
               state <= R_RESPOND;
             end else begin
@@ -203,7 +209,7 @@ module dcmp_ring
     if (accept) begin
       frame_header <= in_word;
     end
-    if (state == R_DATA && take) begin
+    if (state == R_DATA && in_valid && position) begin
       frame_data <= in_word;
       answered <= 1'b1;
       if (frame_header[7:0] == RING_STATUS && !frame_header[15]) begin

@@ -59,11 +59,16 @@ module dcmp_top
     .rst(core_reset)
   );
 
-  dcmp_reset_sync u_ring_reset (
+  // The ring node leaves reset two ring_clk edges after the pin rises.
+  logic ring_released;
+
+  dcmp_sync u_ring_reset (
     .clk(ring_clk),
-    .rst_n(ring_rst_n),
-    .rst(ring_reset)
+    .d(ring_rst_n),
+    .q(ring_released)
   );
+
+  assign ring_reset = !ring_released;
 
   // The lanes take the reset one spine leg later, and the top's logic is held
   // for the same cycle so that both leave reset together.
