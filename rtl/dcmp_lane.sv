@@ -104,9 +104,14 @@ module dcmp_lane
   logic        segment_head_done;
 
   assign accept = seg_cmd_valid & seg_cmd_ready;
-  assign head_clipped = head_length > segment_length ? segment_length : head_length;
-  assign body_start = staged ? 15'(14'd4096 - packet_length + prefix_length) : {1'b0, prefix_length};
   assign segment_head_done = head_done[bank];
+
+  // The command is captured as it comes, and the values derived from it are formed in the
+  // next cycle, before the units start.
+  logic        prepare;
+  logic        staged_asked;
+  logic        zero_head;
+  logic [12:0] start_position;
 
   always_ff @(posedge clk) begin
     if (accept) begin
@@ -117,9 +122,20 @@ module dcmp_lane
       packet_length <= seg_cmd_packet;
       snappy <= seg_cmd_snappy;
       first <= seg_cmd_first;
-      staged <= seg_cmd_staged & ~seg_cmd_continue & (seg_cmd_packet <= 14'd4096);
+      staged_asked <= seg_cmd_staged;
       continuation <= seg_cmd_continue;
       literal_count <= seg_cmd_literal;
+    end
+    if (prepare) begin
+      logic [12:0] clipped;
+      logic        in_place;
+      clipped = head_length > segment_length ? segment_length : head_length;
+      in_place = staged_asked & ~continuation & (packet_length <= 14'd4096);
+      head_clipped <= clipped;
+      staged <= in_place;
+      body_start <= in_place ? 15'(14'd4096 - packet_length + prefix_length) : {1'b0, prefix_length};
+      zero_head <= first & (clipped != 13'd0);
+      start_position <= first ? 13'd0 : clipped;
     end
   end
 
@@ -239,7 +255,7 @@ module dcmp_lane
     .literal_count (literal_count),
     .prefix_length (prefix_length),
     .packet_length (packet_length),
-    .beat_valid    (stg_out_valid & active),
+    .beat_valid    (stg_out_valid & active & ~prepare & ~start),
     .beat_ready    (stg_out_ready),
     .beat_data     (stg_out_data),
     .beat_keep     (stg_out_keep),
@@ -331,7 +347,7 @@ module dcmp_lane
     .rst                 (rst),
     .start               (start),
     .snappy              (snappy),
-    .zero_head           (first & (head_clipped != 13'd0)),
+    .zero_head           (zero_head),
     .start_pointer       (body_start),
     .body_end            (body_end),
     .pointer             (parse_pointer),
@@ -575,7 +591,7 @@ module dcmp_lane
     .test_mode           (test_mode),
     .start               (start),
     .continuation        (continuation),
-    .start_position      (first ? 13'd0 : head_clipped),
+    .start_position      (start_position),
     .head_length         (head_clipped),
     .start_pointer       (body_start[13:0]),
     .head_done           (segment_head_done),
@@ -771,6 +787,7 @@ module dcmp_lane
   always_ff @(posedge clk) begin
     if (rst) begin
       seg_cmd_ready <= 1'b0;
+      prepare <= 1'b0;
       start <= 1'b0;
       active <= 1'b0;
       finished_seen <= 1'b0;
@@ -778,7 +795,8 @@ module dcmp_lane
       seg_pfx_valid <= 1'b0;
       seg_stall <= 1'b0;
     end else begin
-      start <= accept;
+      prepare <= accept;
+      start <= prepare;
       seg_pfx_valid <= prefix_valid;
       seg_stall <= classify_stall | marker_stall;
       seg_done_valid <= 1'b0;
@@ -788,17 +806,17 @@ module dcmp_lane
       end else if (finished) begin
         finished_seen <= 1'b1;
       end
-      if (active & ~start & (finished | finished_seen) & ~stage_busy) begin
+      if (active & ~prepare & ~start & (finished | finished_seen) & ~stage_busy) begin
         active <= 1'b0;
         finished_seen <= 1'b0;
         seg_done_valid <= 1'b1;
       end
-      seg_cmd_ready <= ~accept & ~active & ~start;
+      seg_cmd_ready <= ~accept & ~active & ~prepare & ~start;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (active & ~start & (finished | finished_seen) & ~stage_busy) begin
+    if (active & ~prepare & ~start & (finished | finished_seen) & ~stage_busy) begin
       seg_done_bank <= bank;
       seg_done_error <= place_error | classify_error | stage_error;
       seg_done_carry <= carry;
