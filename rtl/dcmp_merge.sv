@@ -78,6 +78,9 @@ module dcmp_merge
   logic                  pick;
   logic [BANK_WIDTH-1:0] pick_bank;
   logic                  pick_engine;
+  logic                  start;
+  logic [BANK_WIDTH-1:0] start_bank;
+  logic                  start_engine;
 
   // engines
   logic [1:0]            engine_active;
@@ -124,6 +127,9 @@ module dcmp_merge
           eligible[b] = 1'b0;
         end
       end
+      if (start && bank_lane(start_bank) == lane) begin
+        eligible[b] = 1'b0;
+      end
     end
     pick = 1'b0;
     pick_bank = '0;
@@ -135,8 +141,10 @@ module dcmp_merge
         pick_bank = b;
       end
     end
+    // The choice is registered and the engine starts a cycle later, so a
+    // second choice waits for that start.
     pick_engine = engine_active[0];
-    if (engine_active[0] && engine_active[1]) begin
+    if ((engine_active[0] && engine_active[1]) || start) begin
       pick = 1'b0;
     end
   end
@@ -160,6 +168,7 @@ module dcmp_merge
       locked <= '0;
       succ_valid <= '0;
       rotate <= '0;
+      start <= 1'b0;
       drained <= '0;
       released <= '0;
     end else begin
@@ -183,6 +192,7 @@ module dcmp_merge
         sealed[seal_bank] <= 1'b1;
         last[seal_bank] <= seal_last;
       end
+      start <= pick;
       if (pick) begin
         locked[pick_bank] <= 1'b1;
         rotate <= pick_bank + 1'b1;
@@ -201,6 +211,13 @@ module dcmp_merge
         locked[place_bank] <= 1'b0;
         succ_valid[place_bank] <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick) begin
+      start_bank <= pick_bank;
+      start_engine <= pick_engine;
     end
   end
 
@@ -244,7 +261,7 @@ module dcmp_merge
 
     assign return_here = drain_return_valid[e] && engine_active[e];
 
-    assign lines_needed = 9'((13'(bank_length[pick_bank]) + 13'd15) >> 4);
+    assign lines_needed = 9'((13'(bank_length[start_bank]) + 13'd15) >> 4);
     assign odd_tail = engine_requested[e] + 1'b1 == engine_lines[e] && engine_lines[e][0];
     assign engine_cost[e] = odd_tail ? 2'd2 : 2'd1;
     assign room = 5'(engine_reserved[e]) + 5'(engine_cost[e]) <= 5'(HALVES);
@@ -291,7 +308,7 @@ module dcmp_merge
       end else begin
         if (returned_last) begin
           active <= 1'b0;
-        end else if (pick && pick_engine == 1'(e)) begin
+        end else if (start && start_engine == 1'(e)) begin
           active <= 1'b1;
         end
         reserved <= reserved + ((engine_request[e] && drain_ready[e]) ? 4'(engine_cost[e]) : 4'd0) - 4'(freed);
@@ -299,14 +316,14 @@ module dcmp_merge
     end
 
     always_ff @(posedge clk) begin
-      if (pick && pick_engine == 1'(e)) begin
-        bank <= pick_bank;
+      if (start && start_engine == 1'(e)) begin
+        bank <= start_bank;
         lines <= lines_needed;
         requested <= '0;
         returned <= '0;
-        tid <= bank_tid[pick_bank];
-        user <= {last[pick_bank], error[pick_bank]};
-        tail <= 6'(((bank_length[pick_bank] - 13'd1) & 13'd31) + 13'd1);
+        tid <= bank_tid[start_bank];
+        user <= {last[start_bank], error[start_bank]};
+        tail <= 6'(((bank_length[start_bank] - 13'd1) & 13'd31) + 13'd1);
       end else begin
         if (engine_request[e] && drain_ready[e]) begin
           requested <= requested + 1'b1;

@@ -134,7 +134,9 @@ module dcmp_resolve
     J_PARSE_ISSUE,
     J_PARSE_WAIT,
     J_HEAD_OFFSET,
+    J_HEAD_END,
     J_HEAD_RANGE,
+    J_HEAD_START,
     J_COPY,
     J_HEAD_DONE
   } job_state_t;
@@ -848,6 +850,7 @@ module dcmp_resolve
   logic [7:0]  offset_high;
   logic        parse_fault;
   logic [24:0] literal_end;
+  logic        literal_beyond;
   logic [12:0] fill_start;
   logic [12:0] fill_end;
   logic [12:0] fill_offset;
@@ -894,7 +897,6 @@ module dcmp_resolve
     carry_out_run = '0;
     carry_out_offset = '0;
     range_fault = 1'b0;
-    literal_end = 25'(head_run) + match_length;
     if (head_first || head_kind == CARRY_NONE) begin
       expect_head = '0;
     end else if (head_kind == CARRY_MATCH) begin
@@ -916,9 +918,9 @@ module dcmp_resolve
       expect_head = head_run[12:0];
     end else begin
       fill_start = head_run[12:0];
-      fill_end = (literal_end > 25'(head_length_desc)) ? head_length_desc : literal_end[12:0];
+      fill_end = literal_beyond ? head_length_desc : literal_end[12:0];
       expect_head = fill_end;
-      if (literal_end > 25'(head_length_desc)) begin
+      if (literal_beyond) begin
         carry_out_kind = CARRY_MATCH;
         carry_out_run = 24'(literal_end - 25'(head_length_desc));
         carry_out_offset = match_offset;
@@ -987,10 +989,16 @@ module dcmp_resolve
           end
         end
         J_HEAD_OFFSET: begin
+          job_state <= J_HEAD_END;
+        end
+        J_HEAD_END: begin
           job_state <= J_HEAD_RANGE;
         end
         J_HEAD_RANGE: begin
-          job_state <= (fill_end > fill_start) ? J_COPY : J_HEAD_DONE;
+          job_state <= J_HEAD_START;
+        end
+        J_HEAD_START: begin
+          job_state <= (copy_end > copy_pos) ? J_COPY : J_HEAD_DONE;
         end
         J_COPY: begin
           if (copy_empty_retire || (copy_step && chunk_last)) begin
@@ -1106,6 +1114,10 @@ module dcmp_resolve
         match_offset <= 13'({offset_high, offset_low});
         match_length <= 25'd4 + 25'(head_nibble) + ((head_nibble == 4'd15) ? 25'(extension) : 25'd0);
         match_error <= parse_fault || {offset_high, offset_low} == 16'd0 || {offset_high, offset_low} > 16'd4096;
+      end
+      J_HEAD_END: begin
+        literal_end <= 25'(head_run) + match_length;
+        literal_beyond <= 25'(head_run) + match_length > 25'(head_length_desc);
       end
       J_HEAD_RANGE: begin
         copy_pos <= fill_start;
