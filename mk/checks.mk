@@ -85,3 +85,100 @@ check-reset-selftest:
 		>$(RESET_OUT)/mutant.log 2>&1
 	grep -q "MISS rtl together: sf_tvalid is X" $(RESET_OUT)/mutant.log
 	@echo "check-reset-selftest: the RTL without the reset of sf_tvalid fails, as it must"
+
+# flat timing across the hierarchy, beside the top's own timing
+
+.PHONY: check-flat check-flat-selftest flat-parasitics
+FLAT_STAGES := 6_final 5_route 4_cts 3_place
+FLAT_LANE_DB = $(call newest_db,dcmp_lane,$(FLAT_STAGES))
+FLAT_TOP_DB = $(call newest_db,dcmp_top,$(FLAT_STAGES))
+FLAT_OUT := $(CHECKS)/flat
+FLAT_SETUP := $(CHECK_FLOW)/platform/asap7/dcmp.tcl
+FLAT_VIEWS := $(CHECK_FLOW)/dcmp_lane/views
+# Clocks are propagated once both levels have their trees.
+FLAT_CLOCK_TREE = $(if $(filter %3_place.odb,$(FLAT_LANE_DB) $(FLAT_TOP_DB)),0,1)
+flat_sta = FLOW_SETUP=$(FLAT_SETUP) CHECK_DIR=$(1) CHECK_LANE_VIEWS=$(FLAT_VIEWS) \
+	CHECK_CLOCK_TREE=$(FLAT_CLOCK_TREE) $(CHECK_TIMED) sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/checks/flat_timing.tcl
+
+flat-parasitics:
+	@test -n "$(FLAT_LANE_DB)" || { echo "check-flat: FAIL, no placed lane database ($(FLAT_STAGES))"; exit 1; }
+	@test -n "$(FLAT_TOP_DB)" || { echo "check-flat: FAIL, no placed top database ($(FLAT_STAGES))"; exit 1; }
+	mkdir -p $(FLAT_OUT)
+	FLOW_SETUP=$(FLAT_SETUP) CHECK_DB=$(FLAT_LANE_DB) CHECK_OUT=$(FLAT_OUT)/dcmp_lane CHECK_LEVEL=dcmp_lane \
+		CHECK_MACRO_LIBS=$(CHECK_FLOW)/platform/asap7/lib/NLDM/fakeram_256x128.lib \
+		$(CHECK_OPENROAD) scripts/checks/level_parasitics.tcl >$(FLAT_OUT)/dcmp_lane.log 2>&1 \
+		|| { tail -n 5 $(FLAT_OUT)/dcmp_lane.log; exit 1; }
+	FLOW_SETUP=$(FLAT_SETUP) CHECK_DB=$(FLAT_TOP_DB) CHECK_OUT=$(FLAT_OUT)/dcmp_top CHECK_LEVEL=dcmp_top \
+		CHECK_MACRO_LIBS=$(FLAT_VIEWS)/dcmp_lane_slow.lib \
+		$(CHECK_OPENROAD) scripts/checks/level_parasitics.tcl >$(FLAT_OUT)/dcmp_top.log 2>&1 \
+		|| { tail -n 5 $(FLAT_OUT)/dcmp_top.log; exit 1; }
+	@grep -h "^parasitics:" $(FLAT_OUT)/dcmp_lane.log $(FLAT_OUT)/dcmp_top.log
+
+check-flat: flat-parasitics
+	@echo "check-flat: clocks $(if $(filter 1,$(FLAT_CLOCK_TREE)),propagated,ideal, since a level has no clock tree yet)"
+	for mode in func shift; do \
+		for view in top flat; do \
+			CHECK_VIEW=$$view CHECK_MODE=$$mode $(call flat_sta,$(FLAT_OUT)) >$(FLAT_OUT)/$${view}_$$mode.log 2>&1 \
+				|| { tail -n 5 $(FLAT_OUT)/$${view}_$$mode.log; exit 1; }; \
+			tail -n 1 $(FLAT_OUT)/$${view}_$$mode.log; \
+		done; \
+	done
+	python3 scripts/checks/flat_summary.py $(FLAT_OUT) $(foreach mode,func shift,$(foreach view,top flat,$(FLAT_OUT)/$(view)_$(mode).log))
+
+# The flat session must stop on a missing lane SPEF rather than time the lanes without wires.
+check-flat-selftest: flat-parasitics
+	rm -rf $(FLAT_OUT)_missing
+	mkdir -p $(FLAT_OUT)_missing/dcmp_lane $(FLAT_OUT)_missing/dcmp_top
+	ln -s $(abspath $(FLAT_OUT))/dcmp_top/* $(FLAT_OUT)_missing/dcmp_top/
+	ln -s $(abspath $(FLAT_OUT))/dcmp_lane/dcmp_lane.v $(FLAT_OUT)_missing/dcmp_lane/
+	! CHECK_VIEW=flat CHECK_MODE=func $(call flat_sta,$(FLAT_OUT)_missing) \
+		>$(FLAT_OUT)_missing.log 2>&1
+	grep -q "^FLAT MISSING $(FLAT_OUT)_missing/dcmp_lane/dcmp_lane.spef" $(FLAT_OUT)_missing.log
+	@echo "check-flat-selftest: the flat session stops on the missing lane SPEF, as it must"
+
+# stage-margin table and the endpoints that lose setup between the clock tree and routing
+
+.PHONY: stage-margins stage-margins-selftest
+MARGIN_LEVELS ?= dcmp_lane dcmp_top
+
+stage-margins:
+	status=0; \
+	for level in $(MARGIN_LEVELS); do \
+		python3 scripts/checks/stage_margins.py --level $$level --reports $(CHECK_FLOW)/$$level/reports || status=1; \
+	done; \
+	exit $$status
+
+# Of the five endpoints, only the one that passes after the tree and loses 36 ps must be named.
+stage-margins-selftest:
+	mkdir -p $(CHECKS)
+	! python3 scripts/checks/stage_margins.py --level dcmp_lane --reports tests/checks/stage_margins \
+		>$(CHECKS)/stage_margins_selftest.log 2>&1
+	grep -q "MISS dcmp_lane: u_parse.token_reg/D passes after 4_cts (+5.0 ps) and fails by 31.0 ps after 6_final" \
+		$(CHECKS)/stage_margins_selftest.log
+	test $$(grep -c "^MISS" $(CHECKS)/stage_margins_selftest.log) -eq 1
+	@echo "stage-margins-selftest: the endpoint that loses 36 ps fails, the others pass, as they must"
+
+# RC correlation of the routed lane: the flow's layer RC against OpenRCX
+
+.PHONY: check-rc check-rc-selftest
+RC_STAGES := 6_final 5_route
+RC_DB = $(call newest_db,dcmp_lane,$(RC_STAGES))
+RC_ESTIMATE ?= placement
+RC_OUT := $(CHECKS)/rc
+rc_run = @test -n "$(RC_DB)" || { echo "check-rc: FAIL, no routed lane database ($(RC_STAGES)) in $(CHECK_FLOW)/dcmp_lane"; exit 1; }; \
+	mkdir -p $(1); \
+	FLOW_SETUP=$(FLAT_SETUP) CHECK_DB=$(RC_DB) CHECK_OUT=$(1) CHECK_RC_ESTIMATE=$(RC_ESTIMATE) $(2) \
+		$(CHECK_TIMED) $(CHECK_OPENROAD) scripts/checks/rc_parasitics.tcl >$(1).log 2>&1 \
+		|| { tail -n 5 $(1).log; exit 1; }; \
+	grep -h "^rc:" $(1).log
+
+check-rc:
+	$(call rc_run,$(RC_OUT))
+	python3 scripts/checks/rc_correlation.py --dir $(RC_OUT)
+
+# With every layer's capacitance 25% high, the totals must fall apart.
+check-rc-selftest:
+	$(call rc_run,$(RC_OUT)_scaled,CHECK_RC_SCALE=1.25)
+	! python3 scripts/checks/rc_correlation.py --dir $(RC_OUT)_scaled >$(RC_OUT)_scaled_check.log 2>&1
+	grep -q "^all .* MISS$$" $(RC_OUT)_scaled_check.log
+	@echo "check-rc-selftest: the lane with every layer capacitance 25% high fails, as it must"

@@ -1,0 +1,73 @@
+# Timing of dcmp_top in one mode at SS and FF: flat, with every lane as its netlist and its
+# own parasitics, or as the top sees itself, with the lanes' Liberty views
+source $::env(FLOW_SETUP)
+set view $::env(CHECK_VIEW)
+set mode $::env(CHECK_MODE)
+set dir $::env(CHECK_DIR)
+set corners {slow fast}
+
+proc need {path} {
+  if {![file readable $path]} {
+    puts "FLAT MISSING $path"
+    exit 1
+  }
+  return $path
+}
+
+define_corners {*}$corners
+foreach corner $corners {
+  foreach library $::cell_libs($corner) {
+    read_liberty -corner $corner [need $library]
+  }
+  read_liberty -corner $corner [need $::platform_dir/lib/NLDM/fakeram_256x128.lib]
+  if {$view eq "top"} {
+    read_liberty -corner $corner [need $::env(CHECK_LANE_VIEWS)/dcmp_lane_$corner.lib]
+  }
+}
+
+if {$view eq "flat"} {
+  read_verilog [need $dir/dcmp_lane/dcmp_lane.v]
+}
+read_verilog [need $dir/dcmp_top/dcmp_top.v]
+link_design dcmp_top
+
+# parasitics: the top's, and each lane's under its instance
+set lanes [get_cells -quiet -filter "ref_name == dcmp_lane" *]
+if {![llength $lanes]} {
+  puts "FLAT MISSING lane instances in $dir/dcmp_top/dcmp_top.v"
+  exit 1
+}
+foreach corner $corners {
+  read_spef -corner $corner [need $dir/dcmp_top/dcmp_top.spef]
+  if {$view eq "flat"} {
+    foreach lane $lanes {
+      read_spef -corner $corner -path [get_full_name $lane] [need $dir/dcmp_lane/dcmp_lane.spef]
+    }
+  }
+}
+
+set ::clock_tree_built $::env(CHECK_CLOCK_TREE)
+read_sdc [need constraints/dcmp_top/$mode.sdc]
+
+# The lane's constraints give the SRAM's typical-only view 10% instead of 5%, and in the flat
+# view its instances sit under the top's constraints, which do not name it.
+if {$view eq "flat"} {
+  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+  set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+}
+
+# worst of all paths, and of the paths that cross a lane's boundary
+set boundary [get_pins -of_objects $lanes -filter "name != clk"]
+foreach corner $corners {
+  foreach {check side} {setup max hold min} {
+    set worst [sta::worst_slack -corner $corner -$side]
+    set total [sta::total_negative_slack -corner $corner -$side]
+    set crossing [find_timing_paths -path_delay $side -corner $corner -through $boundary -group_path_count 1]
+    set across [expr {[llength $crossing] ? [format %.1f [sta::time_sta_ui [[lindex $crossing 0] slack]]] : "none"}]
+    puts [format "FLAT %s %s %s %s %.1f %.1f %s %d" $view $mode $corner $check $worst $total $across [llength $lanes]]
+    report_checks -path_delay $side -corner $corner -group_path_count 5 -digits 1 \
+      > $dir/report_${view}_${mode}_${corner}_$check.txt
+    report_checks -path_delay $side -corner $corner -through $boundary -group_path_count 5 -digits 1 \
+      > $dir/report_${view}_${mode}_${corner}_${check}_across.txt
+  }
+}
