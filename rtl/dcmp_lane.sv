@@ -113,19 +113,29 @@ module dcmp_lane
   logic        zero_head;
   logic [12:0] start_position;
 
+  logic command_clk;
+
+  dcmp_clock_gate u_command_gate (
+    .clk       (clk),
+    .enable    (accept),
+    .test_mode (test_mode),
+    .gated_clk (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    bank <= seg_cmd_bank;
+    head_length <= seg_cmd_head;
+    segment_length <= seg_cmd_length;
+    prefix_length <= seg_cmd_prefix;
+    packet_length <= seg_cmd_packet;
+    snappy <= seg_cmd_snappy;
+    first <= seg_cmd_first;
+    staged_asked <= seg_cmd_staged;
+    continuation <= seg_cmd_continue;
+    literal_count <= seg_cmd_literal;
+  end
+
   always_ff @(posedge clk) begin
-    if (accept) begin
-      bank <= seg_cmd_bank;
-      head_length <= seg_cmd_head;
-      segment_length <= seg_cmd_length;
-      prefix_length <= seg_cmd_prefix;
-      packet_length <= seg_cmd_packet;
-      snappy <= seg_cmd_snappy;
-      first <= seg_cmd_first;
-      staged_asked <= seg_cmd_staged;
-      continuation <= seg_cmd_continue;
-      literal_count <= seg_cmd_literal;
-    end
     if (prepare) begin
       logic [12:0] clipped;
       logic        in_place;
@@ -396,6 +406,7 @@ module dcmp_lane
   dcmp_lane_place u_place (
     .clk                (clk),
     .rst                (rst),
+    .test_mode          (test_mode),
     .start              (start),
     .first              (first),
     .head_length        (head_length),

@@ -329,7 +329,11 @@ module dcmp_lane_copy (
     combined_count = combine ? literal_count : 4'd0;
   end
 
-  assign pop = match_done | (literals_done & (head.kind == KIND_NONE));
+  // a listed copy right after its literals is passed over in the same cycle
+  logic jump;
+
+  assign jump = literals_done & (head.kind == KIND_LIST);
+  assign pop = match_done | (literals_done & ((head.kind == KIND_NONE) | (head.kind == KIND_LIST)));
   assign progress = (total_count != 4'd0) | pop;
   assign queue_pop = pop;
 
@@ -583,6 +587,8 @@ module dcmp_lane_copy (
       end
       if (skip) begin
         position <= position + match_left;
+      end else if (jump) begin
+        position <= step_up(position + match_left, total_count);
       end else begin
         position <= step_up(position, total_count);
       end

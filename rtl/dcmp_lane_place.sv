@@ -7,6 +7,7 @@ module dcmp_lane_place
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,
 
   input  logic        start,
   input  logic        first,
@@ -208,12 +209,19 @@ module dcmp_lane_place
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pass & a_last) begin
-      carry_run <= carry_run_next;
-      carry_offset <= a_offset;
-      carry_nibble <= a_nibble;
-    end
+  logic carry_clk;
+
+  dcmp_clock_gate u_carry_gate (
+    .clk       (clk),
+    .enable    (pass & a_last),
+    .test_mode (test_mode),
+    .gated_clk (carry_clk)
+  );
+
+  always_ff @(posedge carry_clk) begin
+    carry_run <= carry_run_next;
+    carry_offset <= a_offset;
+    carry_nibble <= a_nibble;
   end
 
   always_ff @(posedge clk) begin

@@ -91,9 +91,14 @@ module dcmp_lane_table (
                        (slot_end[offer_slot] <= written);
 
   // an entry of the decoding bank held back for bytes not yet written
-  assign waiting = (offer_pointer != write_pointer) & decoding & ~slot_marker[offer_pointer[4:0]] &
-                   (slot_bank[offer_pointer[4:0]] == decoding_bank) &
-                   (slot_end[offer_pointer[4:0]] > written);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      waiting <= 1'b0;
+    end else begin
+      waiting <= (offer_pointer != write_pointer) & decoding & ~slot_marker[offer_slot] &
+                 (slot_bank[offer_slot] == decoding_bank) & (slot_end[offer_slot] > written);
+    end
+  end
 
   // free the oldest slot
   assign retire_slot = retire_pointer[4:0];
