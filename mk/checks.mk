@@ -2,7 +2,8 @@
 # RC correlation and floorplan figures. Each one always runs; build/checks holds its files.
 SHELL := /bin/bash
 CHECKS := build/checks
-CHECK_FLOW := build/flow
+CHECK_FLOW ?= build/flow
+CHECK_PLATFORM := build/flow/platform/asap7
 CHECK_THREADS ?= 3
 CHECK_OPENROAD := openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
 CHECK_TIMED := env time -f "elapsed %e s"
@@ -93,7 +94,7 @@ FLAT_STAGES := 6_final 5_route 4_cts 3_place
 FLAT_LANE_DB = $(call newest_db,dcmp_lane,$(FLAT_STAGES))
 FLAT_TOP_DB = $(call newest_db,dcmp_top,$(FLAT_STAGES))
 FLAT_OUT := $(CHECKS)/flat
-FLAT_SETUP := $(CHECK_FLOW)/platform/asap7/dcmp.tcl
+FLAT_SETUP := $(CHECK_PLATFORM)/dcmp.tcl
 FLAT_VIEWS := $(CHECK_FLOW)/dcmp_lane/views
 # Clocks are propagated once both levels have their trees.
 FLAT_CLOCK_TREE = $(if $(filter %3_place.odb,$(FLAT_LANE_DB) $(FLAT_TOP_DB)),0,1)
@@ -105,7 +106,7 @@ flat-parasitics:
 	@test -n "$(FLAT_TOP_DB)" || { echo "check-flat: FAIL, no placed top database ($(FLAT_STAGES))"; exit 1; }
 	mkdir -p $(FLAT_OUT)
 	FLOW_SETUP=$(FLAT_SETUP) CHECK_DB=$(FLAT_LANE_DB) CHECK_OUT=$(FLAT_OUT)/dcmp_lane CHECK_LEVEL=dcmp_lane \
-		CHECK_MACRO_LIBS=$(CHECK_FLOW)/platform/asap7/lib/NLDM/fakeram_256x128.lib \
+		CHECK_MACRO_LIBS=$(CHECK_PLATFORM)/lib/NLDM/fakeram_256x128.lib \
 		$(CHECK_OPENROAD) scripts/checks/level_parasitics.tcl >$(FLAT_OUT)/dcmp_lane.log 2>&1 \
 		|| { tail -n 5 $(FLAT_OUT)/dcmp_lane.log; exit 1; }
 	FLOW_SETUP=$(FLAT_SETUP) CHECK_DB=$(FLAT_TOP_DB) CHECK_OUT=$(FLAT_OUT)/dcmp_top CHECK_LEVEL=dcmp_top \
@@ -123,7 +124,14 @@ check-flat: flat-parasitics
 			tail -n 1 $(FLAT_OUT)/$${view}_$$mode.log; \
 		done; \
 	done
-	python3 scripts/checks/flat_summary.py $(FLAT_OUT) $(foreach mode,func shift,$(foreach view,top flat,$(FLAT_OUT)/$(view)_$(mode).log))
+	if [ $(FLAT_CLOCK_TREE) = 1 ]; then \
+		for corner in slow fast; do \
+			CHECK_VIEW=flat CHECK_MODE=func CHECK_PART=clock CHECK_CORNERS=$$corner $(call flat_sta,$(FLAT_OUT)) \
+				>$(FLAT_OUT)/clock_$$corner.log 2>&1 || { tail -n 5 $(FLAT_OUT)/clock_$$corner.log; exit 1; }; \
+		done; \
+	fi
+	python3 scripts/checks/flat_summary.py $(FLAT_OUT) $(foreach mode,func shift,$(foreach view,top flat,$(FLAT_OUT)/$(view)_$(mode).log)) \
+		$(if $(filter 1,$(FLAT_CLOCK_TREE)),$(FLAT_OUT)/clock_slow.log $(FLAT_OUT)/clock_fast.log)
 
 # The flat session must stop on a missing lane SPEF rather than time the lanes without wires.
 check-flat-selftest: flat-parasitics
@@ -182,3 +190,45 @@ check-rc-selftest:
 	! python3 scripts/checks/rc_correlation.py --dir $(RC_OUT)_scaled >$(RC_OUT)_scaled_check.log 2>&1
 	grep -q "^all .* MISS$$" $(RC_OUT)_scaled_check.log
 	@echo "check-rc-selftest: the lane with every layer capacitance 25% high fails, as it must"
+
+# utilization, channels, SLVT share, insertion delay and skew against the specification
+
+.PHONY: check-figures check-figures-selftest
+FIGURE_STAGES := 6_final 5_route 4_cts 3_place
+FIGURE_DB = $(call newest_db,$(LEVEL),$(FIGURE_STAGES))
+FIGURE_LANE_DB = $(call newest_db,dcmp_lane,$(FIGURE_STAGES))
+FIGURE_OUT = $(CHECKS)/$(LEVEL)/figures
+FIGURE_CLOCK_TREE = $(if $(filter %3_place.odb,$(FIGURE_DB)),0,1)
+figure_macro_libs = $(CHECK_PLATFORM)/lib/NLDM/fakeram_256x128.lib \
+	$(if $(filter dcmp_top,$(LEVEL)),$(CHECK_FLOW)/dcmp_lane/views/dcmp_lane_$(1).lib)
+# level, log: the session's verdict is its exit status, and the log keeps its figures
+figure_run = FLOW_SETUP=$(FLAT_SETUP) CHECK_LEVEL=$(1) CHECK_LANE_DB=$(FIGURE_LANE_DB) \
+	CHECK_SDC=constraints/$(1)/func.sdc CHECK_CLOCK_TREE=$(FIGURE_CLOCK_TREE) \
+	$(CHECK_OPENROAD) scripts/checks/figures.tcl >$(2) 2>&1; \
+	grep -E "^(FIGURE|check-figures)|ERROR|Error" $(2)
+
+check-figures:
+	@test -n "$(FIGURE_DB)" || { echo "check-figures: FAIL, no placed database of $(LEVEL) ($(FIGURE_STAGES))"; exit 1; }
+	mkdir -p $(FIGURE_OUT)
+	status=0; \
+	CHECK_DB=$(FIGURE_DB) CHECK_PART=layout $(call figure_run,$(LEVEL),$(FIGURE_OUT)/layout.log); \
+	grep -q "^check-figures: PASS" $(FIGURE_OUT)/layout.log || status=1; \
+	for corner in slow fast; do \
+		CHECK_DB=$(FIGURE_DB) CHECK_PART=clock CHECK_CORNER=$$corner CHECK_MACRO_LIBS="$(call figure_macro_libs,$$corner)" \
+			$(call figure_run,$(LEVEL),$(FIGURE_OUT)/clock_$$corner.log); \
+		grep -q "^check-figures: PASS" $(FIGURE_OUT)/clock_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# The layout figures must fail on a copy of the lane with 40% of its cells in SLVT.
+check-figures-selftest:
+	@test -n "$(FIGURE_LANE_DB)" || { echo "check-figures: FAIL, no placed lane database"; exit 1; }
+	mkdir -p $(CHECKS)/dcmp_lane
+	GOOD_DB=$(FIGURE_LANE_DB) BAD_DB=$(CHECKS)/dcmp_lane/figures_slvt.odb $(CHECK_OPENROAD) tests/checks/figures_slvt.tcl \
+		>$(CHECKS)/dcmp_lane/figures_slvt.log 2>&1 || { tail -n 5 $(CHECKS)/dcmp_lane/figures_slvt.log; exit 1; }
+	grep "^figures_slvt:" $(CHECKS)/dcmp_lane/figures_slvt.log
+	CHECK_DB=$(CHECKS)/dcmp_lane/figures_slvt.odb CHECK_PART=layout \
+		$(call figure_run,dcmp_lane,$(CHECKS)/dcmp_lane/figures_slvt_check.log)
+	grep -q "^FIGURE SLVT share, dcmp_lane cells .* MISS$$" $(CHECKS)/dcmp_lane/figures_slvt_check.log
+	grep -q "^check-figures: FAIL" $(CHECKS)/dcmp_lane/figures_slvt_check.log
+	@echo "check-figures-selftest: the lane with 40% SLVT cells fails, as it must"

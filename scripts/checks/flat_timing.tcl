@@ -4,7 +4,8 @@ source $::env(FLOW_SETUP)
 set view $::env(CHECK_VIEW)
 set mode $::env(CHECK_MODE)
 set dir $::env(CHECK_DIR)
-set corners {slow fast}
+set part [expr {[info exists ::env(CHECK_PART)] ? $::env(CHECK_PART) : "timing"}]
+set corners [expr {[info exists ::env(CHECK_CORNERS)] ? $::env(CHECK_CORNERS) : {slow fast}}]
 
 proc need {path} {
   if {![file readable $path]} {
@@ -54,6 +55,51 @@ read_sdc [need constraints/dcmp_top/$mode.sdc]
 if {$view eq "flat"} {
   set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+}
+
+# Clock arrival at the registers on each side of every lane boundary, at one corner without
+# derates: the lane's flops behind its pins against the spine registers that face them.
+if {$part eq "clock"} {
+  set corner [lindex $corners 0]
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  set_propagated_clock [all_clocks]
+  proc clock_pins {pins} {
+    set found {}
+    foreach pin $pins {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {[llength $cell] == 1 && [regexp {^(SDFH|DFF)} [get_property $cell ref_name]]} {
+        dict set found [get_full_name $cell] [get_pins -of_objects $cell -filter "name == CLK"]
+      }
+    }
+    return $found
+  }
+  foreach lane $lanes {
+    set prefix "[get_full_name $lane]/"
+    set inputs [get_pins -of_objects $lane -filter "direction == input && name != clk"]
+    set outputs [get_pins -of_objects $lane -filter "direction == output"]
+    set near [concat [get_fanin -to $inputs -startpoints_only -flat] [get_fanout -from $outputs -endpoints_only -flat]]
+    set far [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]]
+    set sides {}
+    foreach {side pins} [list top $near lane $far] {
+      set arrivals {}
+      dict for {name pin} [clock_pins $pins] {
+        set inside [string equal -length [string length $prefix] $prefix $name]
+        if {$inside == ($side eq "lane")} {
+          lappend arrivals [get_property $pin arrival_max_rise]
+        }
+      }
+      if {![llength $arrivals]} {
+        puts "FLAT MISSING $side registers at [get_full_name $lane]"
+        exit 1
+      }
+      dict set sides $side [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals]]
+    }
+    lassign [dict get $sides lane] lane_mean lane_count
+    lassign [dict get $sides top] top_mean top_count
+    puts [format "FLATCLOCK %s %s %.1f %d %.1f %d" $corner [get_full_name $lane] $lane_mean $lane_count $top_mean $top_count]
+  }
+  exit 0
 }
 
 # worst of all paths, and of the paths that cross a lane's boundary
