@@ -31,7 +31,7 @@ check() {
   model=${name%%.*}
   local options key out="$build_dir/$name"
   options=$(options_for "$model")
-  key=$(cat "$file" | sha256sum | cut -d' ' -f1)-$(echo "$version $options $threads" | sha256sum | cut -c1-16)
+  key=$(cat "$file" | sha256sum | cut -d' ' -f1)-$(echo "$version $options $threads $expect" | sha256sum | cut -c1-16)
   if [[ -f $out.key && $(cat "$out.key") == "$key" && -f $out.result ]]; then
     echo "$(cat "$out.result") (unchanged, not rerun)"
     return
@@ -60,8 +60,8 @@ check() {
       verdict="FAIL $name: $(grep -a -m1 -E 'failed|deadlock|undefined|out-of-range' "$out.log" | sed 's/^[[:space:]]*//')"
     fi
   else
-    if grep -aq -- "$expect" "$out.log" && grep -aq 'error(s) found' "$out.log"; then
-      verdict="PASS $name: caught ($expect) after $states in $seconds s"
+    if grep -aqE -- "$expect" "$out.log" && grep -aq 'error(s) found' "$out.log"; then
+      verdict="PASS $name: caught ($(grep -a -m1 -oE -- "$expect" "$out.log")) after $states in $seconds s"
     else
       verdict="FAIL $name: not caught, expected \"$expect\""
     fi
