@@ -58,7 +58,6 @@ module dcmp_lane_place
   logic [14:0] literal_sum;
   logic [24:0] match_sum;
   logic [14:0] match_low;
-  logic [23:0] match_carry;
   logic [23:0] literal_carry;
   logic [14:0] source_sum;
   logic        literal_over;
@@ -72,7 +71,7 @@ module dcmp_lane_place
   logic [12:0] a_position;
   logic [12:0] a_literal_end;
   logic [12:0] a_match_end;
-  logic [23:0] a_match_carry;
+  logic [24:0] a_match_sum;
   logic [23:0] a_literal_carry;
   logic        a_literal_over;
   logic        a_match_over;
@@ -97,7 +96,6 @@ module dcmp_lane_place
   assign literal_over = literal_sum > {2'b00, segment_length};
   assign match_over = (match_raw[23:13] != 11'd0) | (match_low > 15'(segment_length));
   assign literal_end = literal_over ? segment_length : literal_sum[12:0];
-  assign match_carry = 24'(match_sum - 25'(segment_length));
   assign literal_carry = in_literal_total - 24'(in_literal_present);
   assign match_end = (literal_over | match_over) ? segment_length : match_sum[12:0];
 
@@ -126,7 +124,7 @@ module dcmp_lane_place
       a_position <= position;
       a_literal_end <= literal_end;
       a_match_end <= match_end;
-      a_match_carry <= match_carry;
+      a_match_sum <= match_sum;
       a_literal_carry <= literal_carry;
       a_literal_over <= literal_over;
       a_match_over <= match_over;
@@ -168,7 +166,7 @@ module dcmp_lane_place
     if (a_match & a_match_over & ~a_zero) begin
       if (a_last & full_segment & ~a_literal_over) begin
         carry_next = CARRY_MATCH;
-        carry_run_next = a_match_carry;
+        carry_run_next = 24'(a_match_sum - 25'(segment_length));
       end else begin
         bad = 1'b1;
       end
