@@ -8,6 +8,7 @@ CHECK_THREADS ?= 3
 CHECK_OPENROAD := openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
 CHECK_TIMED := env time -f "elapsed %e s"
 LEVEL ?= dcmp_lane
+CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: checks checks-selftest check-scan check-scan-selftest check-reset check-reset-rtl \
 	check-reset-netlist check-reset-selftest
@@ -67,8 +68,8 @@ RESET_NETLISTS := $(CHECK_FLOW)/dcmp_top/1_synth.v $(CHECK_FLOW)/dcmp_lane/1_syn
 
 check-reset:
 	status=0; \
-	$(MAKE) --no-print-directory check-reset-rtl || status=1; \
-	$(MAKE) --no-print-directory check-reset-netlist || status=1; \
+	$(CHECK_MAKE) check-reset-rtl || status=1; \
+	$(CHECK_MAKE) check-reset-netlist || status=1; \
 	exit $$status
 
 check-reset-rtl:
@@ -232,3 +233,24 @@ check-figures-selftest:
 	grep -q "^FIGURE SLVT share, dcmp_lane cells .* MISS$$" $(CHECKS)/dcmp_lane/figures_slvt_check.log
 	grep -q "^check-figures: FAIL" $(CHECKS)/dcmp_lane/figures_slvt_check.log
 	@echo "check-figures-selftest: the lane with 40% SLVT cells fails, as it must"
+
+# every check, and every check's own test; each goes on after a failure and the list is printed
+CHECK_RUNS := "check-scan LEVEL=dcmp_lane" "check-scan LEVEL=dcmp_top" check-reset check-flat stage-margins \
+	check-rc "check-figures LEVEL=dcmp_lane" "check-figures LEVEL=dcmp_top"
+CHECK_SELFTESTS := check-scan-selftest check-reset-selftest check-flat-selftest stage-margins-selftest \
+	check-rc-selftest check-figures-selftest
+define run_all
+	failed=""; \
+	for run in $(1); do \
+		echo "== $$run"; \
+		$(CHECK_MAKE) $$run || failed="$$failed [$$run]"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$(2): FAIL:$$failed"; exit 1; fi; \
+	echo "$(2): PASS"
+endef
+
+checks:
+	$(call run_all,$(CHECK_RUNS),checks)
+
+checks-selftest:
+	$(call run_all,$(CHECK_SELFTESTS),checks-selftest)
