@@ -497,7 +497,7 @@ module lane_tb;
     string case_path;
     int    tid;
     int    beat;
-    if (!$value$plusargs("case=%s", case_path)) case_path = "build/lane_rtl/cases/workload";
+    if (!$value$plusargs("case=%s", case_path)) case_path = "tests/cases/workload";
     void'($value$plusargs("tid=%d", only_tid));
     void'($value$plusargs("streamed=%d", force_stream));
     void'($value$plusargs("continue=%d", continue_mode));
