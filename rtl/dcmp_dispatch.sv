@@ -2,16 +2,15 @@
 // Each packet's descriptor is checked against the stream's context entry, a lane
 // with an idle decoder and a free bank is chosen (or, with no free bank left, the
 // predecessor's own bank once it is resolved and drained), and the command and
-// beats are pushed, under credit, into the staging queue of the lane's group.
+// beats are pushed, under credit, into the staging queue in front of the lanes.
 module dcmp_dispatch
   import dcmp_pkg::*;
 #(
   parameter int LANES = 8,
   parameter int BANKS = 2 * LANES,
   parameter int BANK_WIDTH = $clog2(BANKS),
-  parameter int GROUP_LANES = (LANES + 1) / 2,
-  parameter int INDEX_WIDTH = $clog2(GROUP_LANES),
-  parameter int STG_WIDTH = 135 + INDEX_WIDTH,
+  parameter int LANE_WIDTH = (LANES > 1) ? $clog2(LANES) : 1,
+  parameter int STG_WIDTH = 135 + LANE_WIDTH,
   parameter int STG_DEPTH = 4
 ) (
   input  logic                  clk,
@@ -30,9 +29,9 @@ module dcmp_dispatch
   input  logic [STREAMS-1:0]    cfg_configured,
   input  logic [STREAMS-1:0]    cfg_snappy,
 
-  output logic [1:0]            stg_push_valid,
+  output logic                  stg_push_valid,
   output logic [STG_WIDTH-1:0]  stg_push_entry,
-  input  logic [1:0]            stg_credit,
+  input  logic                  stg_credit,
 
   input  logic [LANES-1:0]      lane_done,
   input  logic                  resolved_valid,
@@ -68,7 +67,6 @@ module dcmp_dispatch
   output logic [4:0]            open_streams
 );
 
-  localparam int LANE_WIDTH = (LANES > 1) ? $clog2(LANES) : 1;
   localparam int LIMIT = 2 * LANES;
   localparam int CREDIT_WIDTH = $clog2(STG_DEPTH + 1);
 
@@ -127,7 +125,7 @@ module dcmp_dispatch
   logic [12:0]           bank_literal [BANKS];
   logic [LANES-1:0]      lane_busy;
   logic [LANE_WIDTH-1:0] lane_pointer;
-  logic [CREDIT_WIDTH-1:0] credits [2];
+  logic [CREDIT_WIDTH-1:0] credits;
 
   // placement decision
   logic                  resident;
@@ -142,9 +140,7 @@ module dcmp_dispatch
   logic                  place_now;
   logic [LANE_WIDTH-1:0] target_lane;
   logic [BANK_WIDTH-1:0] target_bank;
-  logic                  target_group;
-  logic                  group;
-  logic [INDEX_WIDTH-1:0] group_index;
+  logic [LANE_WIDTH-1:0] beat_lane;
   logic                  staged;
   logic [12:0]           literal;
   logic [12:0]           clamped_length;
@@ -152,14 +148,6 @@ module dcmp_dispatch
   logic [13:0]           clamped_prefix;
   logic                  beat_push;
   logic [71:0]           command;
-
-  function automatic logic lane_group(input logic [LANE_WIDTH-1:0] lane);
-    return int'(lane) >= GROUP_LANES;
-  endfunction
-
-  function automatic logic [INDEX_WIDTH-1:0] lane_index(input logic [LANE_WIDTH-1:0] lane);
-    return lane_group(lane) ? INDEX_WIDTH'(int'(lane) - GROUP_LANES) : INDEX_WIDTH'(lane);
-  endfunction
 
   // incoming beat
   always_comb begin
@@ -241,7 +229,7 @@ module dcmp_dispatch
   always_comb begin
     any_free = 1'b0;
     for (int l = 0; l < LANES; l++) begin
-      lane_option[l] = !lane_busy[l] && !(bank_busy[2*l] && bank_busy[2*l+1]) && credits[lane_group(LANE_WIDTH'(l))] != '0;
+      lane_option[l] = !lane_busy[l] && !(bank_busy[2*l] && bank_busy[2*l+1]) && credits != '0;
       any_free = any_free || !bank_busy[2*l] || !bank_busy[2*l+1];
     end
   end
@@ -259,11 +247,10 @@ module dcmp_dispatch
     end
   end
 
-  assign continue_option = successor && !any_free && bank_resolved[front] && bank_drained[front] && !lane_busy[front_lane] && credits[lane_group(front_lane)] != '0;
+  assign continue_option = successor && !any_free && bank_resolved[front] && bank_drained[front] && !lane_busy[front_lane] && credits != '0;
   assign place_now = state == S_ALLOC && (found || continue_option);
   assign target_lane = found ? found_lane : front_lane;
   assign target_bank = found ? {found_lane, bank_busy[2*found_lane]} : front;
-  assign target_group = lane_group(target_lane);
   assign staged = desc_inplace && desc_packet <= 14'd4096 && found;
   assign literal = (!found && bank_literal[front] > clamped_head) ? clamped_head : bank_literal[front];
 
@@ -288,18 +275,15 @@ module dcmp_dispatch
   end
 
   // beats
-  assign beat_push = state == S_BEATS && head_valid && credits[group] != '0;
+  assign beat_push = state == S_BEATS && head_valid && credits != '0;
   assign pop = beat_push || (state == S_DROP && head_valid);
 
   always_comb begin
-    stg_push_valid = '0;
-    stg_push_entry = '0;
+    stg_push_valid = place_now || beat_push;
     if (place_now) begin
-      stg_push_valid[target_group] = 1'b1;
-      stg_push_entry = {lane_index(target_lane), 1'b1, 1'b0, 5'd0, 56'd0, command};
-    end else if (beat_push) begin
-      stg_push_valid[group] = 1'b1;
-      stg_push_entry = {group_index, 1'b0, head.last, head.count, head.data};
+      stg_push_entry = {target_lane, 1'b1, 1'b0, 5'd0, 56'd0, command};
+    end else begin
+      stg_push_entry = {beat_lane, 1'b0, head.last, head.count, head.data};
     end
   end
 
@@ -380,8 +364,7 @@ module dcmp_dispatch
       packet_bytes <= packet_bytes + 15'(head.count);
     end
     if (place_now) begin
-      group <= target_group;
-      group_index <= lane_index(target_lane);
+      beat_lane <= target_lane;
       fault_bank <= target_bank;
     end
     if (state == S_CHECK) begin
@@ -513,12 +496,10 @@ module dcmp_dispatch
 
   // staging credits
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 2; g++) begin
-      if (rst) begin
-        credits[g] <= CREDIT_WIDTH'(STG_DEPTH);
-      end else begin
-        credits[g] <= credits[g] + CREDIT_WIDTH'(stg_credit[g]) - CREDIT_WIDTH'(stg_push_valid[g]);
-      end
+    if (rst) begin
+      credits <= CREDIT_WIDTH'(STG_DEPTH);
+    end else begin
+      credits <= credits + CREDIT_WIDTH'(stg_credit) - CREDIT_WIDTH'(stg_push_valid);
     end
   end
 

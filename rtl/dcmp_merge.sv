@@ -54,7 +54,7 @@ module dcmp_merge
   output logic                       idle
 );
 
-  localparam int SLOTS = 4;
+  localparam int SLOTS = 3;
   localparam int HALVES = 2 * SLOTS;
 
   // bank records
@@ -400,11 +400,11 @@ module dcmp_merge
       end else begin
         if (return_here && (returned[0] || returned_last)) begin
           full[write_slot] <= 1'b1;
-          write_slot <= write_slot + 1'b1;
+          write_slot <= (write_slot == 2'(SLOTS - 1)) ? 2'd0 : write_slot + 1'b1;
         end
         if (output_pick && output_engine == 1'(e)) begin
           full[read_slot] <= 1'b0;
-          read_slot <= read_slot + 1'b1;
+          read_slot <= (read_slot == 2'(SLOTS - 1)) ? 2'd0 : read_slot + 1'b1;
         end
       end
     end

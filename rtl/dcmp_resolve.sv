@@ -96,8 +96,6 @@ module dcmp_resolve
     logic                  a_cached;
     logic [BANK_WIDTH-1:0] a_bank;
     logic [7:0]            a_line;
-    logic [BANK_WIDTH-1:0] b_bank;
-    logic [7:0]            b_line;
     logic [BANK_WIDTH-1:0] dst_bank;
     logic [7:0]            dst_line;
     logic [15:0]           mask;
@@ -735,7 +733,6 @@ module dcmp_resolve
     copy_empty_retire = 1'b0;
     issue_op.dst_bank = job_bank;
     issue_op.a_bank = job_bank;
-    issue_op.b_bank = job_bank;
     case (job_state)
       J_IDLE: begin
         if (pick_fence && in_flight == '0 && read_room && read_allowed(bank_lane(pick_fence_bank))) begin
@@ -780,8 +777,6 @@ module dcmp_resolve
         end else if (op_room) begin
           issue_op.a_bank = chunk_a_bank;
           issue_op.a_line = chunk_a_line[7:0];
-          issue_op.b_bank = chunk_b_bank;
-          issue_op.b_line = chunk_b_line;
           issue_op.dst_line = copy_pos[11:4];
           issue_op.mask = chunk_mask;
           issue_op.shift = chunk_shift;
@@ -1073,8 +1068,8 @@ module dcmp_resolve
 
   always_ff @(posedge clk) begin
     if (issue_valid && issue_op.read) begin
-      mirror_bank <= (issue_op.kind == OP_PREFETCH || !chunk_cross) ? issue_op.a_bank : issue_op.b_bank;
-      mirror_line <= (issue_op.kind == OP_PREFETCH || !chunk_cross) ? issue_op.a_line : issue_op.b_line;
+      mirror_bank <= (issue_op.kind == OP_PREFETCH || !chunk_cross) ? issue_op.a_bank : chunk_b_bank;
+      mirror_line <= (issue_op.kind == OP_PREFETCH || !chunk_cross) ? issue_op.a_line : chunk_b_line;
     end
   end
 
@@ -1293,6 +1288,13 @@ module dcmp_resolve
   // the forward buffer before the rotation into the destination's byte lanes.
   logic [127:0] merged;
   logic [15:0]  from_a;
+  logic [BANK_WIDTH-1:0] op_b_bank;
+  logic [7:0]   op_b_line;
+
+  // The second source line follows the first, into the segment's own bank
+  // when the first is the predecessor's last line.
+  assign op_b_line = op_head.a_line + 8'd1;
+  assign op_b_bank = (op_head.a_line == 8'hFF) ? op_head.dst_bank : op_head.a_bank;
 
   assign a_line = op_head.a_cached ? cache_data : return_line;
   assign b_line = return_line;
@@ -1302,7 +1304,7 @@ module dcmp_resolve
     logic [FORWARD_DEPTH-1:0] hit_b;
     for (int e = 0; e < FORWARD_DEPTH; e++) begin
       hit_a[e] = forward_valid[e] && forward_bank[e] == op_head.a_bank && forward_line[e] == op_head.a_line;
-      hit_b[e] = forward_valid[e] && forward_bank[e] == op_head.b_bank && forward_line[e] == op_head.b_line;
+      hit_b[e] = forward_valid[e] && forward_bank[e] == op_b_bank && forward_line[e] == op_b_line;
     end
     for (int i = 0; i < 16; i++) begin
       from_a[i] = op_head.low_only || i >= int'(op_head.shift);

@@ -1,6 +1,6 @@
-// Staging queue for one group of lanes: commands and packet beats in order
+// Staging queue in front of the lanes: commands and packet beats in order
 module dcmp_spine_stg #(
-  parameter int GROUP_LANES = 4,
+  parameter int LANES = 6,
   parameter int DEPTH = 4,
   parameter int WIDTH = 137
 ) (
@@ -13,10 +13,10 @@ module dcmp_spine_stg #(
   output logic                   credit,
 
   output logic [WIDTH-1:0]       head_entry,
-  output logic [GROUP_LANES-1:0] cmd_valid,
-  input  logic [GROUP_LANES-1:0] cmd_ready,
-  output logic [GROUP_LANES-1:0] stg_valid,
-  input  logic [GROUP_LANES-1:0] stg_ready
+  output logic [LANES-1:0] cmd_valid,
+  input  logic [LANES-1:0] cmd_ready,
+  output logic [LANES-1:0] stg_valid,
+  input  logic [LANES-1:0] stg_ready
 );
 
   localparam int POINTER_WIDTH = $clog2(DEPTH);
@@ -42,7 +42,7 @@ module dcmp_spine_stg #(
     cmd_valid = '0;
     stg_valid = '0;
     pop = 1'b0;
-    for (int i = 0; i < GROUP_LANES; i++) begin
+    for (int i = 0; i < LANES; i++) begin
       if (head_valid && head_lane == INDEX_WIDTH'(i)) begin
         cmd_valid[i] = head_cmd;
         stg_valid[i] = !head_cmd;

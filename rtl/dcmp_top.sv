@@ -40,9 +40,7 @@ module dcmp_top
   localparam int BANK_WIDTH = $clog2(BANKS);
   localparam int LANE_WIDTH = (LANES > 1) ? $clog2(LANES) : 1;
   localparam int WEST_LANES = (LANES + 1) / 2;
-  localparam int EAST_LANES = LANES - WEST_LANES;
-  localparam int INDEX_WIDTH = $clog2(WEST_LANES);
-  localparam int STG_WIDTH = 135 + INDEX_WIDTH;
+  localparam int STG_WIDTH = 135 + LANE_WIDTH;
   localparam int STALL_WIDTH = $clog2(LANES + 1);
   localparam int DRAIN_WIDTH = LANE_WIDTH + 9;
 
@@ -83,7 +81,6 @@ module dcmp_top
   logic [LANES-1:0]         lane_cmd_ready;
   logic [LANES-1:0]         lane_stg_valid;
   logic [LANES-1:0]         lane_stg_ready;
-  logic [STG_WIDTH-1:0]     lane_stg_entry [LANES];
 
   logic [LANES-1:0]         pfx_valid;
   logic [LANES-1:0]         pfx_bank;
@@ -127,6 +124,14 @@ module dcmp_top
   logic [LANES-1:0]         drn_rd_valid;
   logic [LANES-1:0][127:0]  drn_rd_data;
 
+  logic                  stg_push_valid;
+  logic [STG_WIDTH-1:0]  stg_push_entry;
+  logic                  stg_credit;
+  logic                  centre_push_valid;
+  logic [STG_WIDTH-1:0]  centre_push_entry;
+  logic                  centre_credit;
+  logic [STG_WIDTH-1:0]  stg_head;
+
   logic [3:0]               chain [LANES+1];
 
   assign chain[0] = scan_in[3:0];
@@ -134,7 +139,7 @@ module dcmp_top
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic [STG_WIDTH-1:0] entry;
 
-    assign entry = lane_stg_entry[l];
+    assign entry = stg_head;
 
     dcmp_lane u_lane (
       .clk(clk),
@@ -259,17 +264,9 @@ module dcmp_top
   // the cycles before the synchronized reset has arrived.
   assign rg_out_vld = node_out_vld && ring_rst_n;
 
-  // Dispatcher and staging queues
+  // Dispatcher and staging queue
 
   logic                  dispatch_tready;
-  logic [1:0]            stg_push_valid;
-  logic [STG_WIDTH-1:0]  stg_push_entry;
-  logic [1:0]            stg_credit;
-  logic                  east_push_valid;
-  logic [STG_WIDTH-1:0]  east_push_entry;
-  logic                  east_credit;
-  logic [STG_WIDTH-1:0]  west_head;
-  logic [STG_WIDTH-1:0]  east_head;
 
   logic                  place_valid;
   logic [BANK_WIDTH-1:0] place_bank;
@@ -393,62 +390,41 @@ module dcmp_top
 
   assign fs_tready = dispatch_tready && rst_n;
 
-  dcmp_spine_stg #(
-    .GROUP_LANES(WEST_LANES),
-    .WIDTH(STG_WIDTH)
-  ) u_stg_west (
-    .clk(clk),
-    .rst(rst),
-    .test_mode(test_mode),
-    .push_valid(stg_push_valid[0]),
-    .push_entry(stg_push_entry),
-    .credit(stg_credit[0]),
-    .head_entry(west_head),
-    .cmd_valid(lane_cmd_valid[WEST_LANES-1:0]),
-    .cmd_ready(lane_cmd_ready[WEST_LANES-1:0]),
-    .stg_valid(lane_stg_valid[WEST_LANES-1:0]),
-    .stg_ready(lane_stg_ready[WEST_LANES-1:0])
-  );
-
+  // The staging queue sits at the middle of the row, one leg from the
+  // dispatcher and one leg from every lane.
   dcmp_spine_pipe #(
     .WIDTH(STG_WIDTH)
-  ) u_stg_east_leg (
+  ) u_stg_leg (
     .clk(clk),
     .rst(rst),
-    .in_valid(stg_push_valid[1]),
+    .in_valid(stg_push_valid),
     .in_data(stg_push_entry),
-    .out_valid(east_push_valid),
-    .out_data(east_push_entry)
+    .out_valid(centre_push_valid),
+    .out_data(centre_push_entry)
   );
 
   dcmp_spine_stg #(
-    .GROUP_LANES(EAST_LANES),
+    .LANES(LANES),
     .WIDTH(STG_WIDTH)
-  ) u_stg_east (
+  ) u_stg (
     .clk(clk),
     .rst(rst),
     .test_mode(test_mode),
-    .push_valid(east_push_valid),
-    .push_entry(east_push_entry),
-    .credit(east_credit),
-    .head_entry(east_head),
-    .cmd_valid(lane_cmd_valid[LANES-1:WEST_LANES]),
-    .cmd_ready(lane_cmd_ready[LANES-1:WEST_LANES]),
-    .stg_valid(lane_stg_valid[LANES-1:WEST_LANES]),
-    .stg_ready(lane_stg_ready[LANES-1:WEST_LANES])
+    .push_valid(centre_push_valid),
+    .push_entry(centre_push_entry),
+    .credit(centre_credit),
+    .head_entry(stg_head),
+    .cmd_valid(lane_cmd_valid),
+    .cmd_ready(lane_cmd_ready),
+    .stg_valid(lane_stg_valid),
+    .stg_ready(lane_stg_ready)
   );
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      stg_credit[1] <= 1'b0;
+      stg_credit <= 1'b0;
     end else begin
-      stg_credit[1] <= east_credit;
-    end
-  end
-
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      lane_stg_entry[l] = (l < WEST_LANES) ? west_head : east_head;
+      stg_credit <= centre_credit;
     end
   end
 
