@@ -64,9 +64,9 @@ module dcmp_resolve
   output logic [127:0]                req_data,
   output logic [15:0]                 req_mask,
 
-  output logic [LANE_WIDTH-1:0]       read_lane,
-  input  logic                        read_valid,
-  input  logic [127:0]                read_data,
+  output logic [1:0][LANE_WIDTH-1:0]  read_lane,
+  input  logic [1:0]                  read_valid,
+  input  logic [1:0][127:0]           read_data,
 
   output logic                        resolved_valid,
   output logic [BANK_WIDTH-1:0]       resolved_bank,
@@ -78,6 +78,7 @@ module dcmp_resolve
 );
 
   localparam int OP_DEPTH = 8;
+  localparam int WEST_LANES = (LANES + 1) / 2;
   localparam int RETURN_DEPTH = 4;
   localparam int RETURN_POINTER = $clog2(RETURN_DEPTH);
   localparam int FORWARD_DEPTH = 9;
@@ -93,6 +94,7 @@ module dcmp_resolve
   typedef struct packed {
     op_kind_t              kind;
     logic                  read;
+    logic                  channel;
     logic                  a_cached;
     logic [BANK_WIDTH-1:0] a_bank;
     logic [7:0]            a_line;
@@ -283,14 +285,10 @@ module dcmp_resolve
   logic                  op_head_valid;
   op_t                   op_head;
 
-  logic [127:0]          return_slot [RETURN_DEPTH];
-  logic [RETURN_POINTER-1:0] return_write_pointer;
-  logic [RETURN_POINTER-1:0] return_read_pointer;
-  logic [3:0]            return_fill;
-  logic [3:0]            reads_pending;
-  logic [3:0]            read_credit_used;
-  logic                  return_valid;
-  logic [127:0]          return_data;
+  logic [1:0]            channel_available;
+  logic [127:0]          channel_line [2];
+  logic [1:0][3:0]       reads_pending;
+  logic [1:0][3:0]       read_credit_used;
   logic                  return_available;
   logic [127:0]          return_line;
   logic                  return_consume;
@@ -336,17 +334,14 @@ module dcmp_resolve
   always_ff @(posedge clk) begin
     if (rst) begin
       offer_valid <= '0;
-      return_valid <= 1'b0;
     end else begin
       offer_valid <= entry_valid;
-      return_valid <= read_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     offer_seq <= entry_seq;
     offer_bank <= entry_bank;
-    return_data <= read_data;
   end
 
   // Record control flags
@@ -411,8 +406,8 @@ module dcmp_resolve
         end
       end
 
-      // a placement restarts the bank's record; in continuation the bank is
-      // its own predecessor and keeps its carried state until the head job
+      // A placement restarts the bank's record. In continuation the bank is
+      // its own predecessor and keeps its carried state until the head job.
       if (place_valid) begin
         if (place_pred_valid) begin
           succ_valid[place_pred] <= 1'b1;
@@ -704,17 +699,22 @@ module dcmp_resolve
   // Issue: one op a cycle from the current job
 
   logic        op_room;
-  logic        read_room;
   logic        copy_step;
   logic        copy_empty_retire;
   logic [15:0] parse_sum_mask;
   logic [12:0] parse_base;
 
   assign op_room = in_flight < 4'(OP_DEPTH);
-  assign read_room = !read_spare_valid && read_credit_used < 4'(RETURN_DEPTH);
+  // Reads return over two channels, one for each half of the row. Within a
+  // channel only one lane has reads outstanding, so its returns never collide.
+  function automatic logic lane_channel(input logic [LANE_WIDTH-1:0] lane);
+    return int'(lane) >= WEST_LANES;
+  endfunction
 
-  function automatic logic read_allowed(input logic [LANE_WIDTH-1:0] lane);
-    return reads_pending == '0 || read_lane == lane;
+  function automatic logic read_ok(input logic [LANE_WIDTH-1:0] lane);
+    logic channel;
+    channel = lane_channel(lane);
+    return !read_spare_valid && read_credit_used[channel] < 4'(RETURN_DEPTH) && (reads_pending[channel] == '0 || read_lane[channel] == lane);
   endfunction
 
   assign parse_base = {1'b0, parse_line, 4'd0};
@@ -735,7 +735,7 @@ module dcmp_resolve
     issue_op.a_bank = job_bank;
     case (job_state)
       J_IDLE: begin
-        if (pick_fence && in_flight == '0 && read_room && read_allowed(bank_lane(pick_fence_bank))) begin
+        if (pick_fence && in_flight == '0 && read_ok(bank_lane(pick_fence_bank))) begin
           issue_valid = 1'b1;
           issue_op.kind = OP_FENCE;
           issue_op.read = 1'b1;
@@ -747,7 +747,7 @@ module dcmp_resolve
         end
       end
       J_PARSE_ISSUE: begin
-        if (op_room && read_room && read_allowed(bank_lane(job_bank))) begin
+        if (op_room && read_ok(bank_lane(job_bank))) begin
           issue_valid = 1'b1;
           issue_op.kind = OP_PARSE;
           issue_op.read = 1'b1;
@@ -788,7 +788,7 @@ module dcmp_resolve
             issue_op.a_cached = 1'b1;
             copy_step = 1'b1;
           end else if (chunk_cross && !chunk_a_cached) begin
-            if (read_room && read_allowed(bank_lane(chunk_a_bank))) begin
+            if (read_ok(bank_lane(chunk_a_bank))) begin
               issue_valid = 1'b1;
               issue_op.kind = OP_PREFETCH;
               issue_op.read = 1'b1;
@@ -797,7 +797,7 @@ module dcmp_resolve
               issue_read.line = chunk_a_line[7:0];
             end
           end else if (chunk_cross) begin
-            if (read_room && read_allowed(bank_lane(chunk_b_bank))) begin
+            if (read_ok(bank_lane(chunk_b_bank))) begin
               issue_valid = 1'b1;
               issue_op.kind = OP_DATA;
               issue_op.read = 1'b1;
@@ -813,7 +813,7 @@ module dcmp_resolve
             issue_op.a_cached = 1'b1;
             copy_step = 1'b1;
           end else begin
-            if (read_room && read_allowed(bank_lane(chunk_a_bank))) begin
+            if (read_ok(bank_lane(chunk_a_bank))) begin
               issue_valid = 1'b1;
               issue_op.kind = OP_DATA;
               issue_op.read = 1'b1;
@@ -834,6 +834,7 @@ module dcmp_resolve
       default: begin
       end
     endcase
+    issue_op.channel = lane_channel(issue_read.lane);
   end
 
   assign read_push = issue_valid && issue_op.read;
@@ -1223,58 +1224,84 @@ module dcmp_resolve
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      read_lane <= '0;
-      reads_pending <= '0;
-      read_credit_used <= '0;
-    end else begin
-      if (read_push) begin
-        read_lane <= issue_read.lane;
-      end
-      reads_pending <= reads_pending + 4'(read_push) - 4'(return_valid);
-      read_credit_used <= read_credit_used + 4'(read_push) - 4'(return_consume);
-    end
-  end
-
   // Returned lines, taken straight from the spine when nothing waits
+  for (genvar c = 0; c < 2; c++) begin : g_channel
+    logic                      push;
+    logic                      consume;
+    logic                      valid;
+    logic [127:0]              data;
+    logic [127:0]              slot [RETURN_DEPTH];
+    logic [RETURN_POINTER-1:0] write_pointer;
+    logic [RETURN_POINTER-1:0] read_pointer;
+    logic [3:0]                fill;
+    logic                      store;
+    logic                      unload;
+    logic [LANE_WIDTH-1:0]     lane;
+    logic [3:0]                pending;
+    logic [3:0]                used;
 
-  assign return_available = return_fill != '0 || return_valid;
-  assign return_line = (return_fill != '0) ? return_slot[return_read_pointer] : return_data;
+    assign push = read_push && issue_op.channel == 1'(c);
+    assign consume = return_consume && op_head.channel == 1'(c);
+    assign store = valid && !(fill == '0 && consume);
+    assign unload = fill != '0 && consume;
 
-  for (genvar i = 0; i < RETURN_DEPTH; i++) begin : g_return
-    logic         slot_clk;
-    logic [127:0] line;
-
-    dcmp_clock_gate u_gate (
-      .clk(clk),
-      .enable(return_valid && !(return_fill == '0 && return_consume) && return_write_pointer == RETURN_POINTER'(i)),
-      .test_mode(test_mode),
-      .gated_clk(slot_clk)
-    );
-
-    always_ff @(posedge slot_clk) begin
-      line <= return_data;
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        valid <= 1'b0;
+        lane <= LANE_WIDTH'(c * WEST_LANES);
+        pending <= '0;
+        used <= '0;
+        write_pointer <= '0;
+        read_pointer <= '0;
+        fill <= '0;
+      end else begin
+        valid <= read_valid[c] && pending != '0;
+        if (push) begin
+          lane <= issue_read.lane;
+        end
+        pending <= pending + 4'(push) - 4'(valid);
+        used <= used + 4'(push) - 4'(consume);
+        if (store) begin
+          write_pointer <= write_pointer + 1'b1;
+        end
+        if (unload) begin
+          read_pointer <= read_pointer + 1'b1;
+        end
+        fill <= fill + 4'(store) - 4'(unload);
+      end
     end
 
-    assign return_slot[i] = line;
+    always_ff @(posedge clk) begin
+      data <= read_data[c];
+    end
+
+    for (genvar i = 0; i < RETURN_DEPTH; i++) begin : g_slot
+      logic         slot_clk;
+      logic [127:0] line;
+
+      dcmp_clock_gate u_gate (
+        .clk(clk),
+        .enable(store && write_pointer == RETURN_POINTER'(i)),
+        .test_mode(test_mode),
+        .gated_clk(slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        line <= data;
+      end
+
+      assign slot[i] = line;
+    end
+
+    assign read_lane[c] = lane;
+    assign reads_pending[c] = pending;
+    assign read_credit_used[c] = used;
+    assign channel_available[c] = fill != '0 || valid;
+    assign channel_line[c] = (fill != '0) ? slot[read_pointer] : data;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      return_write_pointer <= '0;
-      return_read_pointer <= '0;
-      return_fill <= '0;
-    end else begin
-      if (return_valid && !(return_fill == '0 && return_consume)) begin
-        return_write_pointer <= return_write_pointer + 1'b1;
-      end
-      if (return_fill != '0 && return_consume) begin
-        return_read_pointer <= return_read_pointer + 1'b1;
-      end
-      return_fill <= return_fill + 4'(return_valid && !(return_fill == '0 && return_consume)) - 4'(return_fill != '0 && return_consume);
-    end
-  end
+  assign return_available = channel_available[op_head.channel];
+  assign return_line = channel_line[op_head.channel];
 
   // Alignment
 

@@ -2,7 +2,7 @@
 // The node runs on ring_clk: frames for other nodes pass in two cycles, and a frame
 // for this node is taken off the ring, performed, and sent back in the first two
 // idle output cycles. Core registers live in the clk domain and are reached through
-// a four-phase request and acknowledge handshake; RING_STATUS is answered locally.
+// a four-phase request and acknowledge handshake. RING_STATUS is answered locally.
 module dcmp_ring
   import dcmp_pkg::*;
 #(

@@ -495,8 +495,16 @@ module dcmp_top
 
   // Copy resolver
 
-  logic [LANE_WIDTH-1:0] entry_select;
-  logic [LANE_WIDTH-1:0] read_lane;
+  logic [LANE_WIDTH-1:0]      entry_select;
+  logic [1:0][LANE_WIDTH-1:0] read_lane;
+  logic [1:0]                 read_valid;
+  logic [1:0][127:0]          read_data;
+
+  // Read returns come back over one chain in each half of the row.
+  assign read_valid[0] = rsv_rd_valid[read_lane[0]];
+  assign read_data[0] = rsv_rd_data[read_lane[0]];
+  assign read_valid[1] = rsv_rd_valid[read_lane[1]];
+  assign read_data[1] = rsv_rd_data[read_lane[1]];
 
   dcmp_resolve #(
     .LANES(LANES)
@@ -548,8 +556,8 @@ module dcmp_top
     .req_data(rsv_data),
     .req_mask(rsv_mask),
     .read_lane(read_lane),
-    .read_valid(rsv_rd_valid[read_lane]),
-    .read_data(rsv_rd_data[read_lane]),
+    .read_valid(read_valid),
+    .read_data(read_data),
     .resolved_valid(resolved_valid),
     .resolved_bank(resolved_bank),
     .resolved_error(resolved_error),
