@@ -167,3 +167,7 @@ FORCE:
 
 # reference model: test cases and unit tests
 include model/Makefile.inc
+
+# project checks and continuous integration
+include mk/checks.mk
+include mk/ci.mk
