@@ -13,6 +13,9 @@ CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 .PHONY: checks checks-selftest check-scan check-scan-selftest check-reset check-reset-rtl \
 	check-reset-netlist check-reset-selftest
 
+# A level's results count only when its netlist came from the design's own files.
+sources_ok = python3 scripts/checks/netlist_sources.py $(CHECK_FLOW)/$(1)/1_synth.v designs/$(1).json
+
 # newest database of a level among the given stages
 newest_db = $(firstword $(wildcard $(addprefix $(CHECK_FLOW)/$(1)/,$(addsuffix .odb,$(2)))))
 
@@ -51,7 +54,10 @@ SCAN_ARGS = --level $(LEVEL) --chains $(CHECK_FLOW)/$(LEVEL)/scan_chains.txt \
 
 check-scan: $(CHECK_CELLS)
 	$(scan_netlists)
-	$(CHECK_TIMED) python3 scripts/checks/scan_shift.py $(SCAN_ARGS) --out $(SCAN_OUT)
+	status=0; \
+	$(call sources_ok,$(LEVEL)) || status=1; \
+	$(CHECK_TIMED) python3 scripts/checks/scan_shift.py $(SCAN_ARGS) --out $(SCAN_OUT) || status=1; \
+	exit $$status
 
 # The check must fail on a copy of the netlist with chain 1 cut in the middle.
 check-scan-selftest: $(CHECK_CELLS)
@@ -131,8 +137,12 @@ check-flat: flat-parasitics
 				>$(FLAT_OUT)/clock_$$corner.log 2>&1 || { tail -n 5 $(FLAT_OUT)/clock_$$corner.log; exit 1; }; \
 		done; \
 	fi
+	status=0; \
+	$(call sources_ok,dcmp_lane) || status=1; \
+	$(call sources_ok,dcmp_top) || status=1; \
 	python3 scripts/checks/flat_summary.py $(FLAT_OUT) $(foreach mode,func shift,$(foreach view,top flat,$(FLAT_OUT)/$(view)_$(mode).log)) \
-		$(if $(filter 1,$(FLAT_CLOCK_TREE)),$(FLAT_OUT)/clock_slow.log $(FLAT_OUT)/clock_fast.log)
+		$(if $(filter 1,$(FLAT_CLOCK_TREE)),$(FLAT_OUT)/clock_slow.log $(FLAT_OUT)/clock_fast.log) || status=1; \
+	exit $$status
 
 # The flat session must stop on a missing lane SPEF rather than time the lanes without wires.
 check-flat-selftest: flat-parasitics
@@ -154,6 +164,7 @@ stage-margins:
 	status=0; \
 	for level in $(MARGIN_LEVELS); do \
 		python3 scripts/checks/stage_margins.py --level $$level --reports $(CHECK_FLOW)/$$level/reports || status=1; \
+		$(call sources_ok,$$level) || status=1; \
 	done; \
 	exit $$status
 
@@ -183,7 +194,10 @@ rc_run = @test -n "$(RC_DB)" || { echo "check-rc: FAIL, no routed lane database 
 
 check-rc:
 	$(call rc_run,$(RC_OUT))
-	python3 scripts/checks/rc_correlation.py --dir $(RC_OUT)
+	status=0; \
+	$(call sources_ok,dcmp_lane) || status=1; \
+	python3 scripts/checks/rc_correlation.py --dir $(RC_OUT) || status=1; \
+	exit $$status
 
 # With every layer's capacitance 25% high, the totals must fall apart.
 check-rc-selftest:
@@ -212,6 +226,7 @@ check-figures:
 	@test -n "$(FIGURE_DB)" || { echo "check-figures: FAIL, no placed database of $(LEVEL) ($(FIGURE_STAGES))"; exit 1; }
 	mkdir -p $(FIGURE_OUT)
 	status=0; \
+	$(call sources_ok,$(LEVEL)) || status=1; \
 	CHECK_DB=$(FIGURE_DB) CHECK_PART=layout $(call figure_run,$(LEVEL),$(FIGURE_OUT)/layout.log); \
 	grep -q "^check-figures: PASS" $(FIGURE_OUT)/layout.log || status=1; \
 	for corner in slow fast; do \

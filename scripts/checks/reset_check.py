@@ -142,6 +142,10 @@ def main():
     print(f"check-reset: compiled in {seconds:.0f} s")
 
     misses = 0
+    if args.source == "netlist":
+        for netlist, design_json in zip(args.netlist, ["designs/dcmp_top.json", "designs/dcmp_lane.json"]):
+            if subprocess.call(["python3", "scripts/checks/netlist_sources.py", netlist, design_json], cwd=ROOT):
+                misses += 1
     for sequence in SEQUENCES:
         log_path = os.path.join(args.out, f"{sequence}.log")
         seconds = run(["vvp", "-n", simulation, f"+sequence={sequence}"], log_path, "vvp")
