@@ -402,6 +402,7 @@ begin
     case R_HEAD:
       push_request(b.lane, RSV_HEAD_DONE, b.slot, h.tag, FOR_FENCE, 0);
       if h.covered then
+        cover "covered segment takes its carried state from the head fill" true;
         h.carry := top[h.prev.lane][h.prev.slot].carry;
       end;
       resolver[s].wrote := true;
