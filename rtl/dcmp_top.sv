@@ -500,11 +500,22 @@ module dcmp_top
   logic [1:0]                 read_valid;
   logic [1:0][127:0]          read_data;
 
-  // Read returns come back over one chain in each half of the row.
-  assign read_valid[0] = rsv_rd_valid[read_lane[0]];
-  assign read_data[0] = rsv_rd_data[read_lane[0]];
-  assign read_valid[1] = rsv_rd_valid[read_lane[1]];
-  assign read_data[1] = rsv_rd_data[read_lane[1]];
+  // Read returns come back over one chain in each half of the row, and each
+  // chain passes only the lanes of its half.
+  always_comb begin
+    read_valid = '0;
+    read_data = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (l < WEST_LANES && read_lane[0] == LANE_WIDTH'(l)) begin
+        read_valid[0] = rsv_rd_valid[l];
+        read_data[0] = rsv_rd_data[l];
+      end
+      if (l >= WEST_LANES && read_lane[1] == LANE_WIDTH'(l)) begin
+        read_valid[1] = rsv_rd_valid[l];
+        read_data[1] = rsv_rd_data[l];
+      end
+    end
+  end
 
   dcmp_resolve #(
     .LANES(LANES)
@@ -676,24 +687,47 @@ module dcmp_top
     assign west_lane = west_request[e][DRAIN_WIDTH-1:9];
     assign west_ready[e] = drn_ready[west_lane];
 
-    // Returns from the west half cross one more register. An idle engine's lane
-    // select is stale and may point at the other engine's lane, so it takes nothing.
+    // Each half's return chain passes only its own lanes. Returns from the west
+    // half cross one more register. An idle engine's lane select is stale and may
+    // point at the other engine's lane, so it takes nothing.
+    logic         west_valid_here;
+    logic [127:0] west_data_here;
+    logic         east_valid_here;
+    logic [127:0] east_data_here;
+
+    always_comb begin
+      west_valid_here = 1'b0;
+      west_data_here = '0;
+      east_valid_here = 1'b0;
+      east_data_here = '0;
+      for (int l = 0; l < LANES; l++) begin
+        if (l < WEST_LANES && drain_lane[e] == LANE_WIDTH'(l)) begin
+          west_valid_here = drn_rd_valid[l];
+          west_data_here = drn_rd_data[l];
+        end
+        if (l >= WEST_LANES && drain_lane[e] == LANE_WIDTH'(l)) begin
+          east_valid_here = drn_rd_valid[l];
+          east_data_here = drn_rd_data[l];
+        end
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (rst) begin
         west_return_valid[e] <= 1'b0;
       end else begin
-        west_return_valid[e] <= drain_active[e] && int'(drain_lane[e]) < WEST_LANES && drn_rd_valid[drain_lane[e]];
+        west_return_valid[e] <= drain_active[e] && west_valid_here;
       end
     end
 
-    assign drain_return_valid[e] = west_return_valid[e] || (drain_active[e] && int'(drain_lane[e]) >= WEST_LANES && drn_rd_valid[drain_lane[e]]);
+    assign drain_return_valid[e] = west_return_valid[e] || (drain_active[e] && east_valid_here);
 
     // The beat slots in the merger are the end of the east leg.
     always_ff @(posedge clk) begin
-      west_return_data[e] <= drn_rd_data[drain_lane[e]];
+      west_return_data[e] <= west_data_here;
     end
 
-    assign drain_return_data[e] = west_return_valid[e] ? west_return_data[e] : drn_rd_data[drain_lane[e]];
+    assign drain_return_data[e] = west_return_valid[e] ? west_return_data[e] : east_data_here;
   end
 
   always_comb begin
