@@ -131,6 +131,7 @@ module dcmp_top
   logic [STG_WIDTH-1:0]  centre_push_entry;
   logic                  centre_credit;
   logic [STG_WIDTH-1:0]  stg_head;
+  logic [15:0]           stg_keep;
 
   logic [3:0]               chain [LANES+1];
 
@@ -177,7 +178,7 @@ module dcmp_top
       .stg_valid(lane_stg_valid[l]),
       .stg_ready(lane_stg_ready[l]),
       .stg_data(entry[127:0]),
-      .stg_keep(16'((17'd1 << entry[132:128]) - 17'd1)),
+      .stg_keep(stg_keep),
       .stg_last(entry[133]),
       .rsv_req_valid(rsv_valid[l]),
       .rsv_req_ready(rsv_ready[l]),
@@ -414,6 +415,7 @@ module dcmp_top
     .push_entry(centre_push_entry),
     .credit(centre_credit),
     .head_entry(stg_head),
+    .head_keep(stg_keep),
     .cmd_valid(lane_cmd_valid),
     .cmd_ready(lane_cmd_ready),
     .stg_valid(lane_stg_valid),
