@@ -418,7 +418,7 @@ begin
   end;
 end;
 
--- room for the writes that follow the read at the head of this lane's queue
+-- room for the write that follows the read at the head of this lane's queue
 function room_for_return(l : lane_t) : boolean;
 var
   d : lane_t;
@@ -824,6 +824,7 @@ ruleset s : stream_t do
   rule "merger drains a segment"
     !isundefined(context[s].drain.lane)
     & top[context[s].drain.lane][context[s].drain.slot].resolved
+    -- the newest segment waits for the next packet, which tells whether it ends the stream
     & (top[context[s].drain.lane][context[s].drain.slot].last
        | top[context[s].drain.lane][context[s].drain.slot].follow)
   ==>
