@@ -39,6 +39,22 @@ opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
 insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
 
+# The slang front end hands a black-boxed module's local parameters to its instances, and
+# the Verilog readers of OpenROAD and OpenSTA take no parameters, so they are dropped.
+foreach module [env_var_or_empty SYNTH_BLACKBOXES] {
+  set dump_file $::env(REPORTS_DIR)/synth_blackbox_$module.txt
+  tee -q -o $dump_file dump t:$module
+  set dump [open $dump_file]
+  set parameters {}
+  foreach {line name} [regexp -all -inline -line {^\s+parameter \\(\S+)} [read $dump]] {
+    lappend parameters $name
+  }
+  close $dump
+  foreach name [lsort -unique $parameters] {
+    setparam -unset $name t:$module
+  }
+}
+
 # reports and netlist
 tee -o $::env(REPORTS_DIR)/synth_check.txt check
 tee -o $::env(REPORTS_DIR)/synth_stat.txt stat -top $::env(DESIGN_NAME) {*}$lib_args
