@@ -429,12 +429,16 @@ module dcmp_merge
   always_ff @(posedge clk) begin
     if (rst) begin
       sf_tvalid <= 1'b0;
+      sf_tlast <= 1'b0;
       output_turn <= 1'b0;
       count_segment <= 1'b0;
       count_flagged <= 1'b0;
     end else begin
       if (output_free) begin
         sf_tvalid <= head_ready != '0;
+      end
+      if (output_pick) begin
+        sf_tlast <= slot_last[output_engine][slot_read[output_engine]];
       end
       if (output_pick) begin
         output_turn <= !output_engine;
@@ -458,7 +462,6 @@ module dcmp_merge
     for (int j = 0; j < 32; j++) begin
       sf_tkeep[j] <= 6'(j) < slot_count[output_engine][slot_read[output_engine]];
     end
-    sf_tlast <= slot_last[output_engine][slot_read[output_engine]];
     sf_tid <= slot_tid[output_engine][slot_read[output_engine]];
     sf_tuser <= slot_user[output_engine][slot_read[output_engine]];
   end
