@@ -171,3 +171,4 @@ include model/Makefile.inc
 # project checks and continuous integration
 include mk/checks.mk
 include mk/ci.mk
+include model/murphi/model.mk
