@@ -1364,6 +1364,15 @@ module dcmp_resolve
 
   assign write_push = align && align_write;
 
+  logic [4:0] written_bytes;
+
+  always_comb begin
+    written_bytes = '0;
+    for (int j = 0; j < 16; j++) begin
+      written_bytes = written_bytes + 5'(op_head.mask[j]);
+    end
+  end
+
   // line cache, parse sums and fence completion
   logic cache_clk;
 
@@ -1390,7 +1399,7 @@ module dcmp_resolve
       fence_done <= align && op_head.kind == OP_FENCE;
       count_bytes <= '0;
       if (write_push && op_head.kind == OP_DATA) begin
-        count_bytes <= 5'($countones(op_head.mask));
+        count_bytes <= written_bytes;
       end
       if (job_state == J_HEAD_PLAN) begin
         parse_complete <= 1'b0;

@@ -231,7 +231,12 @@ module dcmp_top
   logic                   node_out_vld;
 
   always_ff @(posedge clk) begin
-    stall_count <= STALL_WIDTH'($countones(stall));
+    logic [STALL_WIDTH-1:0] count;
+    count = '0;
+    for (int l = 0; l < LANES; l++) begin
+      count = count + STALL_WIDTH'(stall[l]);
+    end
+    stall_count <= count;
   end
 
   dcmp_ring #(
