@@ -4,8 +4,8 @@ dcmp_top port interface
 
 The block takes compressed column segments on a 128-bit AXI4-Stream from the page fetch
 engine, decodes them in six lanes (the parameter LANES), and sends the decoded bytes of
-each segment to the scan filter on a 256-bit AXI4-Stream. A 16-bit register ring on its own clock configures
-the streams and reads the counters. This document gives everything that can be seen at the
+each segment to the scan filter on a 256-bit AXI4-Stream. A 16-bit register ring on its own
+clock configures the streams and reads the counters. This document gives everything that can be seen at the
 ports, fully enough to verify the block from it.
 
 Ports
@@ -129,7 +129,9 @@ segments of 4096 bytes. Segment *k* covers decoded positions [4096k, 4096k + L),
 decoded length L is 4096 for every segment but the stream's last. Each segment is sent as
 one packet on the fetch stream. Within a stream, packets arrive in segment order. Packets
 of different streams may follow each other in any order, but a packet is never interleaved
-with another.
+with another. A stream is open from its first packet until its packet with ``last`` set,
+or until a first packet with the same ``fs_tid`` ends it. At most 2 x LANES = 12 streams can
+be open.
 
 A token starts in segment *k* when its first decoded byte lies in it (for an LZ4 token
 without literals, the first byte of its match). Packet *k* holds the compressed bytes from
@@ -209,11 +211,18 @@ Output
 
 Each segment is sent as one output packet of L bytes: ceil(L/32) beats, all full but the
 last, with ``sf_tlast`` on the last. ``sf_tid`` and ``sf_tuser`` hold for every beat of the
-segment. Within a stream, segments leave in order. A stream's segments leave after every segment of
-an earlier stream with the same ``fs_tid``, since a first packet for that number is held
-(``fs_tready`` low) until the older segments have drained. Beats of two streams may interleave, so
-the scan filter separates them by ``sf_tid``. The block holds ``sf_tvalid`` and the beat
-until ``sf_tready`` is high, for any number of cycles.
+segment. Within a stream, segments leave in order. A stream's segments leave after every
+segment of an earlier stream with the same ``fs_tid``, since a first packet for that number
+is held (``fs_tready`` low) until the older segments have drained. Beats of two streams may
+interleave, so the scan filter separates them by ``sf_tid``. The block holds ``sf_tvalid``
+and the beat until ``sf_tready`` is high, for any number of cycles.
+
+A stream's newest segment leaves only once its packet had ``last`` set or the descriptor of
+the next packet with the same ``fs_tid`` has been taken, because only then is it known
+whether the segment ends the stream. A stream whose last packet lacks the ``last`` bit
+therefore holds its newest segment, stays open, and keeps ``STATUS.idle`` clear until its
+stream number is used again. If that next packet is a first packet, the held segment leaves
+with ``sf_tuser[1]`` set (see `Errors`_).
 
 Errors
 ------
@@ -242,9 +251,9 @@ Every error below leaves the block running, and the stream goes on with its next
    * - first packet for a stream that is still open
      - the old stream ends at its newest segment, which is sent with ``sf_tuser[1]``
        set; the packet starts the new stream once the old one has drained; counted as an error
-   * - packet for a stream that is not open while 2 x LANES streams are open
-     - consumed and dropped, the drop counter counts it (reachable only with LANES below 8,
-       since there are 16 stream numbers)
+   * - packet for a stream that is not open while 2 x LANES streams (12) are open
+     - consumed and dropped, the drop counter counts it
+
 
 Configuration and status ring
 =============================
@@ -311,7 +320,9 @@ high half, which the next read of the high address returns.
      - ``STATUS``
      - RO
      - 1
-     - bit 0 ``idle`` (no segment held anywhere), bits [8:4] open streams
+     - bit 0 ``idle`` (no segment held anywhere, so clear while a stream that lacked its
+       ``last`` bit holds its newest segment), bits [8:4] open streams
+
    * - 0x03
      - ``ERRORS``
      - counter
