@@ -15,8 +15,9 @@ not yet measured, and the views below should be taken as early views.
 Placement and pins
 ==================
 
-The block is a single row of about 906 x 150 um, meant to sit between the hash-join unit to
-the north and the DMA ring to the south. Its own logic runs in a 40 um band along the north
+The block is a single row of about 960 x 160 um with six lanes (an estimate until the
+top's floorplan run), meant to sit between the hash-join unit to the north and the DMA ring
+to the south. Its own logic runs in a 40 um band along the north
 edge, and the top's pins sit within that band on the west and east edges.
 
 .. list-table::
@@ -115,6 +116,11 @@ A stream's format is read when its first packet arrives, so a new format takes e
 that stream's next first packet. Software that finds the sticky bit set has seen a core
 reset, must assume that every stream in flight was lost, and repeats steps 3 to 5.
 
+The fetch engine should set the ``last`` bit on every stream's last packet. The block sends
+a stream's newest segment only once it knows whether that segment ends the stream, so a
+stream that ends without the bit keeps its last segment, one of the 12 open streams and
+``STATUS.idle`` until its stream number is used again.
+
 The counters (``ERRORS``, ``DROPS``, ``CONTINUATIONS``, ``STAGED``, ``SEGMENTS``,
 ``STALLS``, ``RESOLVED_BYTES``, ``LISTED``) can be read at any time. A 32-bit counter is
 read low half first.
@@ -169,9 +175,38 @@ sign-off are listed in the block's sign-off configuration.
 
 The static IR drop limit of 3% per rail is shared between the levels: 1.0% inside a lane,
 from the lane's M6 power pins, and 2.0% in the top, from the bumps to the lanes and the
-spine. The chip's own drop up to the bumps is outside this budget. The 16 SRAM macros are
-assumed at 1.5 mW each, 24 mW in all. The block's total power comes from the sign-off power
+spine. The chip's own drop up to the bumps is outside this budget. The 12 SRAM macros are
+assumed at 1.5 mW each, 18 mW in all. The block's total power comes from the sign-off power
 run on the reference workload, once it exists.
+
+Throughput
+==========
+
+The specification asks for 3 decoded bytes a cycle from each lane, 18 bytes a cycle from
+the six lanes, or 19.1 GB/s at 1.06 GHz. The RTL does not reach it yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - measured on the RTL
+     - run
+   * - decoded bytes a cycle for each lane
+     - 3.0
+     - 0.62 to 0.76
+     - ``+test=workload``
+   * - decoded output at 1.06 GHz
+     - 19.1 GB/s
+     - 3.9 to 4.8 GB/s
+     - derived from the line above
+
+The lanes wait on full listed-copy tables until the segments before theirs are resolved,
+about a third of their cycles on the reference workload. The chip should plan with the
+measured figure until a run shows more. At most 12 streams can be open at once, and a packet
+of a further stream is dropped and counted in ``DROPS``. Above about five interleaved
+streams, some packets are decoded in their predecessor's bank and hold the input for that
+lane's decode (an estimate from the specification's bank count).
 
 Hand-off views
 ==============
