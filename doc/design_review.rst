@@ -6,10 +6,13 @@ Before design work the plan was reviewed against the requirements by engineers w
 part in it. They worked concrete cases through it step by step and recomputed its budgets,
 and reported only faults that they could show with a failing case. The plan was then fixed.
 A second review of the fixed plan worked five more cases (rows 21 to 25). Row 26 was found
-while deriving the in-place staging margin for the specification.
+while deriving the in-place staging margin for the specification. Rows 27 to 31 are the
+faults that the message-level protocol model found in the protocol as first written. The
+cycle-level model found none, and the rules it relies on are stated under Resolution.
 
 Section names refer to *chickadee-dcmp design specification* unless another document is
-named. Bench runs are the acceptance testbench's ``+test=`` runs.
+named. Bench runs are the acceptance testbench's ``+test=`` runs, on the RTL at six lanes,
+and all twelve pass. ``make model`` runs both protocol models with every seeded fault.
 
 .. list-table::
    :header-rows: 1
@@ -79,8 +82,9 @@ named. Bench runs are the acceptance testbench's ``+test=`` runs.
      - serious
      - At most 2 x ``LANES`` streams are open. A packet beyond the limit is dropped and
        counted, never waited on (Dispatch).
-     - the message-level model (``make model``). At 8 lanes the limit equals the 16 stream
-       numbers and cannot be reached, so no bench run covers it.
+     - ``+test=continuation``: in the ``limit`` case four streams arrive over the limit of 12
+       and their eight packets are dropped and counted. Also the message-level model
+       (``make model``)
    * - 8
      - After a core reset alone the fetch engine carries on mid-stream. A non-first segment
        of a stream that is not open never resolves and its banks leak until the input
@@ -104,7 +108,9 @@ named. Bench runs are the acceptance testbench's ``+test=`` runs.
        decoding, so other streams' lanes stall for hundreds of cycles.
      - serious
      - One open segment per stream, with chunks issued from any open segment (Resolution).
-     - ``+test=workload``: lane rate and stall counts
+     - ``+test=workload``: lane rate and stall counts. The lanes reach 0.62 to 0.76 bytes a
+       cycle against the target of 3.0, because they stall on full listed-copy tables until
+       their predecessors resolve (Throughput). Not met.
    * - 11
      - A segment covered whole by a carried match with an offset of 8 to 143 resolves at 2
        to 8 bytes a cycle, because each chunk waits for the previous chunk's write and does a
@@ -117,7 +123,8 @@ named. Bench runs are the acceptance testbench's ``+test=`` runs.
    * - 12
      - A 24 um spine holds 656 usable M4 and M6 tracks, and the buses need about 875 wires.
      - serious
-     - Spine about 40 um, lanes about 105 x 110 um, die about 906 x 150 um (Spine wires).
+     - Spine about 40 um. At six lanes the buses need about 872 wires, and the die is about
+       960 x 160 um (Spine wires, Floorplan).
      - global route of the top with no overflow
    * - 13
      - A spine register every 300 um adds up to three cycles to the resolver's path for the
@@ -138,10 +145,11 @@ named. Bench runs are the acceptance testbench's ``+test=`` runs.
      - flat timing across the hierarchy at SS and FF, and the port-register skew of the
        top's sign-off timing
    * - 15
-     - Banks in use are about n + 9 for n interleaved streams, so from eight streams on,
-       continuation packets hold the input bus at one lane's pace.
-     - serious above seven streams
-     - No hardware change. Full rate is stated for up to seven streams, and the bench
+     - Banks in use are about n + 7 for n interleaved streams at six lanes (n + 9 at the
+       planned eight), so from six streams on, continuation packets hold the input bus at
+       one lane's pace.
+     - serious above five streams
+     - No hardware change. Full rate is stated for up to five streams, and the bench
        counts continuations (Banks against open streams).
      - ``+test=eight_streams``: rate and continuation count
    * - 16
@@ -164,7 +172,8 @@ named. Bench runs are the acceptance testbench's ``+test=`` runs.
    * - 19
      - At 6 lanes the same lane gives a 4.5:1 outline.
      - minor
-     - At 6 lanes the lane is reshaped to about 125 x 93 um to keep 6:1 (Floorplan).
+     - The lane's floorplan script sizes the lane from its netlist and shapes it so that
+       six lanes under the spine give 6:1, about 150 x 110 um (Lane area and outline).
      - the floorplan script and the floorplan check in CI
    * - 20
      - The delays of the handshake return signals could be read two ways.
@@ -211,8 +220,9 @@ named. Bench runs are the acceptance testbench's ``+test=`` runs.
      - serious
      - At the limit every packet of a stream that is not open is dropped and counted, not
        only first packets (Dispatch).
-     - the message-level model (``make model``). ``+test=review2`` sends the case, but at 8
-       lanes the limit cannot be reached, so the bench does not exercise the drop.
+     - ``+test=review2``: the ``dropped`` stream's two packets arrive with twelve streams
+       open, are dropped and counted, and the input goes on. Also the message-level model
+       (``make model``)
    * - 26
      - A staged packet whose body starts below H. A 10,000-byte incompressible run after a
        100-byte carried match gives P = 4,037 and a body at [59, 4096), every literal in
@@ -221,5 +231,47 @@ named. Bench runs are the acceptance testbench's ``+test=`` runs.
      - serious
      - Head bytes need no body byte, so the in-place rule requires H <= 4096 - (P - F), and
        the writer clears ``inplace`` otherwise (In-place staging).
-     - not covered yet: the case is to be added to the ``review2`` set, and the port
-       interface's statement of the rule does not yet name the head
+     - The port interface states the head condition, and the reference model's writer
+       applies it to every test packet. No bench case sends such a packet yet.
+   * - 27
+     - A segment's end marker reaches the resolver before its done report reaches the top,
+       since the two travel apart. The successor's head fill then runs before the carried
+       state has arrived, or the report arrives for a bank already released.
+     - serious
+     - The resolver takes an end marker only after the segment's done report (Resolution).
+     - the message-level model (``make model``). No bench case of its own.
+   * - 28
+     - A resolver write still waits in the lane's request queue when the segment is
+       declared resolved, and the drain reads the line before the write lands.
+     - serious
+     - After a segment's last write the resolver reads the bank once more, and the segment
+       is resolved when that read returns (Resolution).
+     - the message-level model (``make model``). No bench case of its own.
+   * - 29
+     - A decoder stalls on a full table while its assembly register holds the bytes before
+       the oldest entry, so that entry is never offered and the lane hangs.
+     - serious
+     - The decoder writes its assembly register to the bank before it stalls (Listed
+       copies).
+     - both protocol models (``make model``). The hang needs 32 listed copies within the
+       register's bytes, which no bench case can build at full size. ``+test=workload``
+       stalls on full tables and always moves again.
+   * - 30
+     - For a segment covered whole (H = L) the resolver writes the carried state at the head
+       fill, and the lane's later done report overwrites it, so the next head fill uses the
+       wrong state.
+     - serious
+     - The top ignores the carried state in the done report of a covered segment (Heads,
+       prefixes and carried state).
+     - the message-level model (``make model``), and ``+test=formats``: segments covered by
+       a carried match and a long match across two boundaries
+   * - 31
+     - A stream whose last packet lacks its last bit has its newest segment sent before a
+       first packet on its number arrives, so the stream end bit that the port interface
+       promises cannot be set.
+     - serious
+     - The merger sends a stream's newest segment only once it is marked last or the
+       descriptor of the stream number's next packet has been read (Drain). Such a stream
+       holds its segment, and ``STATUS.idle`` stays clear, until its number is used again.
+     - the message-level model (``make model``), and ``+test=errors``: segments 0 and 1,
+       then a first packet on the same stream number, with segment 1 sent with the last bit
