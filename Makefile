@@ -14,6 +14,9 @@ TIMED := env time -f "elapsed %e s, peak memory %M kB"
 PYTHON_EXE ?= python3
 
 LANE_RTL ?= $(shell jq -r '.files[]' designs/dcmp_lane.json)
+
+# The lane's outline follows the number of lanes in the top.
+LANES ?= $(shell sed -n 's/^ *parameter int LANES = \([0-9]*\).*/\1/p' rtl/dcmp_top.sv)
 TOP_RTL ?= $(shell jq -r '.files[]' designs/dcmp_top.json)
 
 .PHONY: all synth lane-synth top-synth lane-floorplan lane-gpl lane-place lane-views \
@@ -58,7 +61,7 @@ top-synth: $(BUILD)/dcmp_top/1_synth.v
 
 # physical stages in OpenROAD: level, result, script, further inputs
 
-LANE_ENV = LEVEL=dcmp_lane BUILD=$(BUILD)/dcmp_lane SDC=constraints/dcmp_lane/flow.sdc \
+LANE_ENV = LEVEL=dcmp_lane BUILD=$(BUILD)/dcmp_lane SDC=constraints/dcmp_lane/flow.sdc LANES=$(LANES) \
 	MACRO_LEFS='$(PLATFORM_DIR)/lef/fakeram_256x128.lef' \
 	MACRO_LIBS_SLOW='$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib' \
 	MACRO_LIBS_FAST='$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib' \
@@ -70,7 +73,7 @@ TOP_ENV = LEVEL=dcmp_top BUILD=$(BUILD)/dcmp_top SDC=constraints/dcmp_top/flow.s
 	MACRO_LIBS_SLOW='$(BUILD)/dcmp_lane/views/dcmp_lane_slow.lib' \
 	MACRO_LIBS_FAST='$(BUILD)/dcmp_lane/views/dcmp_lane_fast.lib' \
 	MACRO_LIBS_TYPICAL='$(BUILD)/dcmp_lane/views/dcmp_lane_typical.lib' \
-	PLACE_DENSITY=0.60
+	PLACE_DENSITY=0.35
 STAGE_COMMON := flow/scripts/open.tcl $(FLOW_SETUP)
 LANE_SDC := $(wildcard constraints/dcmp_lane/*.sdc)
 TOP_SDC := $(wildcard constraints/dcmp_top/*.sdc)

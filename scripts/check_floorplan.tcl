@@ -215,7 +215,7 @@ if {$level eq "dcmp_lane"} {
   }
 
   # pins beside the spine: streams in and ring on the west, filter stream and scan out on the east, clk north in the middle
-  set spine_bottom [expr {[um [[lindex $lanes 0] getBBox] yMax]}]
+  set spine_bottom [um [[[lindex $lanes 0] getBBox] yMax]]
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
       continue
@@ -236,11 +236,11 @@ if {$level eq "dcmp_lane"} {
     }
   }
 
-  # resolver within 50 um of the die's centre
+  # resolver within 50 um of the die's centre; repeaters on its legs may leave
   set centre [expr {[um [$die dx]] / 2}]
   set far 0
   foreach cell $cells {
-    if {[string match u_resolve/* [$cell getName]]} {
+    if {[string match u_resolve/* [$cell getName]] && ![string match BUF* [[$cell getMaster] getName]]} {
       set box [$cell getBBox]
       if {abs([um [expr {([$box xMin] + [$box xMax]) / 2}]] - $centre) > 50.0} {
         incr far
@@ -252,48 +252,62 @@ if {$level eq "dcmp_lane"} {
   }
 }
 
-# scan chains traced in the database, from each scan_in port to its scan_out port
+# Scan chains traced in the database, from each scan_in port to its scan_out port. Repair
+# may have put buffers or inverter pairs into a chain net, so each step searches the
+# buffer tree behind the net for the next element.
+proc next_element {net index} {
+  set nets [list $net]
+  for {set level 0} {$level < 64 && [llength $nets]} {incr level} {
+    set further {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && $pin eq "SI"} {
+          return [list flop $inst [[$inst findITerm QN] getNet]]
+        } elseif {$master eq "dcmp_lane" && $pin eq "scan_in\[$index\]"} {
+          return [list lane $inst [[$inst findITerm "scan_out\[$index\]"] getNet]]
+        } elseif {[string match DLL* $master] && $pin eq "D"} {
+          return [list latch $inst [[$inst findITerm Q] getNet]]
+        } elseif {[regexp {^(BUF|INV)} $master] && $pin eq "A"} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend further $output
+          }
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "scan_out\[$index\]"} {
+          return [list port $bterm NULL]
+        }
+      }
+    }
+    set nets $further
+  }
+  return ""
+}
+
 proc chain_from {index} {
   set net [[$::block findBTerm "scan_in\[$index\]"] getNet]
   set elements {}
   set seen {}
   while {1} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master] && $pin eq "SI"} {
-        set next [list flop $inst [[$inst findITerm QN] getNet]]
-      } elseif {$master eq "dcmp_lane" && $pin eq "scan_in\[$index\]"} {
-        set next [list lane $inst [[$inst findITerm "scan_out\[$index\]"] getNet]]
-      } elseif {[string match DLL* $master] && $pin eq "D"} {
-        set next [list latch $inst [[$inst findITerm Q] getNet]]
-      } elseif {[string match BUF* $master] && $pin eq "A"} {
-        set next [list buffer $inst [[$inst findITerm Y] getNet]]
-      }
-      if {$next ne ""} {
-        break
-      }
-    }
+    set next [next_element $net $index]
     if {$next eq ""} {
-      foreach bterm [$net getBTerms] {
-        if {[$bterm getName] eq "scan_out\[$index\]"} {
-          return $elements
-        }
-      }
       miss "chain $index stops at net [$net getName] after [llength $elements] elements"
       return $elements
     }
     lassign $next kind inst net
+    if {$kind eq "port"} {
+      return $elements
+    }
     if {[dict exists $seen [$inst getName]]} {
       miss "chain $index loops at [$inst getName]"
       return $elements
     }
     dict set seen [$inst getName] 1
-    if {$kind ne "buffer"} {
-      lappend elements [list $kind $inst]
-    }
+    lappend elements [list $kind $inst]
     if {$net eq "NULL"} {
       miss "chain $index ends open at [$inst getName]"
       return $elements

@@ -31,25 +31,38 @@ if {[llength $macros] != 2} {
 }
 
 # Outline at 54% utilization counting the banks, after the scan cells grow by 15% for
-# taps, the tree and repair. The lane keeps the 105:110 shape of the plan, so that eight of
-# them under a 40 um spine give a 6:1 top. Sizes snap to 0.432 um (eight sites, nine M5
-# tracks) in x and four rows in y.
+# taps, the tree and repair. Margins keep the outer rails and their vias inside the die;
+# the south one is eight rows, a multiple of the M4 pitch too, so that the banks' M4 pins
+# sit on tracks. Sizes snap to 0.432 um (eight sites, nine M5 tracks) in x and four rows
+# in y.
 set utilization 0.54
 set growth 1.15
 set core_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
-set width [expr {0.432 * ceil(sqrt($core_area * 105.0 / 110.0) / 0.432)}]
-set height [expr {1.08 * ceil($core_area / $width / 1.08)}]
-set bank_height [expr {[[[lindex $macros 0] getMaster] getHeight] / double($dbu)}]
-if {$height < $bank_height + 10.8} {
-  set height [expr {1.08 * ceil(($bank_height + 10.8) / 1.08)}]
-}
-
-# Margins keep the outer rails and their vias inside the die. The south one is eight rows,
-# a multiple of the M4 pitch too, so that the banks' M4 pins sit on tracks.
 set margin 1.08
 set margin_y 2.16
+set bank_height [expr {[[[lindex $macros 0] getMaster] getHeight] / double($dbu)}]
+
+# Shape: the top places LANES lanes side by side with 6.48 um channels under a 40 um
+# spine and must come out at 6:1, so we take the width on the grid whose top is nearest
+# to that.
+set lanes $::env(LANES)
+set channel 6.48
+set spine 40.0
+set best ""
+for {set step [expr {int(0.5 * sqrt($core_area) / 0.432)}]} {$step <= int(2.5 * sqrt($core_area) / 0.432)} {incr step} {
+  set trial_width [expr {0.432 * $step}]
+  set trial_height [expr {max(1.08 * ceil($core_area / $trial_width / 1.08), 1.08 * ceil(($bank_height + 10.8) / 1.08))}]
+  set top_width [expr {$lanes * ($trial_width + 2 * $margin) + ($lanes + 1) * $channel + 2 * $margin}]
+  set top_height [expr {2.16 * ceil(($trial_height + 2 * $margin_y + $spine) / 2.16) + 2 * $margin_y}]
+  set miss [expr {abs($top_width / $top_height - 6.0)}]
+  if {$best eq "" || $miss < [lindex $best 0]} {
+    set best [list $miss $trial_width $trial_height [expr {$top_width / $top_height}]]
+  }
+}
+lassign $best miss width height top_aspect
 set die_width [expr {$width + 2 * $margin}]
 set die_height [expr {$height + 2 * $margin_y}]
+puts [format "dcmp_lane: %d lanes give the top %.2f:1" $lanes $top_aspect]
 puts [format "dcmp_lane: scan cells %.0f um2, banks %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
   $cell_area $macro_area $width $height $die_width $die_height]
 initialize_floorplan -die_area "0 0 $die_width $die_height" -site $::site \
@@ -72,7 +85,7 @@ tapcell -distance 25 -tapcell_master $::tap_cell -endcap_master $::tap_cell \
   -halo_width_x $keepout -halo_width_y $keepout
 
 # Pins on the north edge on M5, grouped by interface: staging and segment commands to the
-# west, clock, reset and test in the middle, resolver and drain to the east.
+# west, clock, reset, test and any other port in the middle, resolver and drain to the east.
 set groups [list \
   {seg_cmd_* stg_*} \
   {seg_pfx_* seg_done_*} \
@@ -80,20 +93,36 @@ set groups [list \
   {rsv_req_*} \
   {rsv_rd_* rsv_entry_*} \
   {drn_*}]
-set pins_total [llength [$block getBTerms]]
-set left [expr {$margin + 1.0}]
-set usable [expr {$width - 2.0}]
+set grouped {}
+set members {}
 foreach patterns $groups {
   set names {}
-  foreach pattern $patterns {
-    foreach bterm [$block getBTerms] {
-      if {[string match $pattern [$bterm getName]] && [$bterm getSigType] ne "POWER" && [$bterm getSigType] ne "GROUND"} {
-        lappend names [$bterm getName]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND} || [dict exists $grouped $name]} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        dict set grouped $name 1
+        break
       }
     }
   }
-  set span [expr {$usable * [llength $names] / double($pins_total)}]
-  set right [expr {$left + $span}]
+  lappend members $names
+}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $grouped $name]} {
+    lset members 2 [concat [lindex $members 2] [list $name]]
+    dict set grouped $name 1
+  }
+}
+set left [expr {$margin + 1.0}]
+set usable [expr {$width - 2.0}]
+foreach names $members {
+  set right [expr {$left + $usable * [llength $names] / double([dict size $grouped])}]
   set_io_pin_constraint -pin_names $names -region [format "top:%.3f-%.3f" $left $right]
   set left $right
 }

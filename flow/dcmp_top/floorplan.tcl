@@ -12,13 +12,13 @@ proc microns {value} {
 }
 
 # lanes, west to east in the order of their names
-set lanes {}
+set named {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "dcmp_lane"} {
-    lappend lanes $inst
+    lappend named [list [$inst getName] $inst]
   }
 }
-set lanes [lsort -dictionary -command {apply {{a b} {string compare -dictionary [$a getName] [$b getName]}}} $lanes]
+set lanes [lmap entry [lsort -dictionary -index 0 $named] {lindex $entry 1}]
 set count [llength $lanes]
 if {$count < 6} {
   error "dcmp_top holds $count lanes"
@@ -72,16 +72,18 @@ set lane_top [expr {$margin_y + $lane_height}]
 tapcell -distance 25 -tapcell_master $::tap_cell -endcap_master $::tap_cell \
   -halo_width_x [expr {$pitch - $lane_width}] -halo_width_y 0.54
 
-# The copy resolver stays within 50 um of the die's centre, in the spine.
+# The copy resolver stays within 50 um of the die's centre, in the spine. The region is
+# inclusive, so that the spine's other cells and the buses' repeaters may pass through it.
 set centre [expr {$die_width / 2}]
 set region [odb::dbRegion_create $block resolver]
+$region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {round(($centre - 50) * $dbu)}] [expr {round(($lane_top + 0.54) * $dbu)}] \
   [expr {round(($centre + 50) * $dbu)}] [expr {round(($margin_y + $core_height) * $dbu)}]
-$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region resolver]
 set members 0
 foreach inst [$block getInsts] {
   if {[string match u_resolve/* [$inst getName]]} {
-    $region addInst $inst
+    $group addInst $inst
     incr members
   }
 }

@@ -14,8 +14,40 @@ repair_design
 
 # Setup repair from the placed parasitics. Hold waits for the clock tree.
 repair_timing -setup -setup_margin 0 -skip_last_gasp -max_passes 10
-detailed_placement
+
+# Buffers from repair join no group, and the legalizer keeps them out of a region, so one
+# that landed inside a region joins that region's group.
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    set members [llength [$group getInsts]]
+    foreach box [$region getBoundaries] {
+      foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $group addInst $inst
+        }
+      }
+    }
+    puts "region [$region getName]: [expr {[llength [$group getInsts]] - $members}] repair cells joined [$group getName]"
+  }
+}
+
+# Repair can put a buffer over a hardened block, up to half its height from a row.
+detailed_placement -max_displacement {2000 300}
 optimize_mirroring
+
+# check_placement stops with a vector range error on a database that holds a region, so
+# the regions go once their cells are legal.
+foreach region [[ord::get_db_block] getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
 check_placement -verbose
 global_connect
 

@@ -14,12 +14,36 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 global_connect
 write_db $build/3_place_gpl.odb
 
-# endpoints
+# Endpoints. check_setup also lists endpoints that only a set_max_delay from an
+# asynchronous input constrains, so each one it names must show no timed path either.
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set report [utl::teeStringEnd]
-if {[regexp -line {^.*(unconstrained|no clock|combinational loop|multiple clocks).*$} $report line]} {
+if {[regexp -line {^.*(no clock|combinational loop|multiple clocks).*$} $report line]} {
   error "constraints: $line"
+}
+set unconstrained {}
+set listing 0
+foreach line [split $report "\n"] {
+  if {[string match "*unconstrained endpoints*" $line]} {
+    set listing 1
+  } elseif {$listing && [regexp {^\s+(\S+)$} $line -> name]} {
+    set object [get_pins -quiet $name]
+    if {$object eq ""} {
+      set object [get_ports -quiet $name]
+    }
+    sta::redirect_string_begin
+    report_checks -to $object -format end
+    set paths [sta::redirect_string_end]
+    if {![regexp {\((MET|VIOLATED)\)} $paths]} {
+      lappend unconstrained $name
+    }
+  } else {
+    set listing 0
+  }
+}
+if {[llength $unconstrained]} {
+  error "constraints: [llength $unconstrained] unconstrained endpoints, among them [lrange $unconstrained 0 4]"
 }
 
 # macros inside the core, on the manufacturing grid, apart from each other and fixed

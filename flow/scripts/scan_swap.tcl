@@ -36,8 +36,12 @@ foreach flop $flops {
   foreach pin {D CLK QN} {
     dict set nets $pin [[$flop findITerm $pin] getNet]
   }
+  set group [$flop getGroup]
   $flop rename ${name}__replaced
   set scan [odb::dbInst_create $block $scan_master $name]
+  if {$group ne "NULL"} {
+    $group addInst $scan
+  }
   dict for {pin net} $nets {
     if {$net ne "NULL"} {
       [$scan findITerm $pin] connect $net

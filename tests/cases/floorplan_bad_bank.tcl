@@ -9,7 +9,9 @@ foreach inst [$block getInsts] {
   }
 }
 set east [lindex [lsort -integer -index 0 $banks] end 1]
+$east setPlacementStatus PLACED
 $east setOrient MY
+$east setPlacementStatus FIRM
 
 set pin [lindex [[$block findBTerm stg_valid] getBPins] 0]
 set box [lindex [$pin getBoxes] 0]
