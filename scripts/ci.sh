@@ -24,12 +24,14 @@ step() {
 
 # A signoff run passes on SIGNOFF PASS, OPEN or PARTIAL, and on nothing else.
 signoff_step() {
-    signoff run "$@" >"$log_dir/signoff.$$.out" 2>&1
+    local output
+    output=$(mktemp)
+    signoff run "$@" >"$output" 2>&1
     local status=$?
-    cat "$log_dir/signoff.$$.out"
+    cat "$output"
     local verdict
-    verdict=$(tail -n 1 "$log_dir/signoff.$$.out")
-    rm -f "$log_dir/signoff.$$.out"
+    verdict=$(tail -n 1 "$output")
+    rm -f "$output"
     [ $status -eq 0 ] && [[ "$verdict" =~ ^SIGNOFF\ (PASS|OPEN|PARTIAL) ]]
 }
 
