@@ -31,7 +31,13 @@ source /opt/signoff/sdc.tcl
 set period [get_property [get_clocks clk] period]
 set outside [expr {0.6 * $period}]
 set core [at_mean_arrival clk]
-set_input_delay {*}$core -max $outside [all_inputs -no_clocks]
-set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_name $port] ni {scan_en test_mode}} {
+    lappend inputs $port
+  }
+}
+set_input_delay {*}$core -max $outside $inputs
+set_input_delay {*}$core -min 0 $inputs
 set_output_delay {*}$core -max $outside [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]

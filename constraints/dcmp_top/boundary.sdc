@@ -42,10 +42,6 @@ set_input_delay {*}$ring -min 0 [get_ports {scan_in[4]}]
 set_output_delay {*}$ring -max 5000 [get_ports {scan_out[4]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[4]}]
 
-# scan_en and test_mode are static in each sign-off mode, and free in the flow.
-set_input_delay {*}$core -max 380 [get_ports {scan_en test_mode}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
-
 # Ring and core registers meet only through dcmp_sync handshakes. Each crossing is bounded to
 # one core period, so that held data has settled before the synchronised request that
 # qualifies it arrives, and has no hold check.
