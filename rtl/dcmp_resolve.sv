@@ -245,7 +245,7 @@ module dcmp_resolve
 
   // copy generator
   logic [12:0]           copy_pos;
-  logic [12:0]           copy_end;
+  logic [12:0]           copy_remaining;
   logic [12:0]           copy_eff;
   logic                  copy_retire;
   logic                  mirror_valid;
@@ -604,7 +604,7 @@ module dcmp_resolve
   logic                  chunk_last;
 
   assign chunk_room = 5'd16 - 5'(copy_pos[3:0]);
-  assign chunk_remaining = copy_end - copy_pos;
+  assign chunk_remaining = copy_remaining;
 
   always_comb begin
     chunk_length = chunk_room;
@@ -764,7 +764,7 @@ module dcmp_resolve
         end
       end
       J_COPY: begin
-        if (copy_pos == copy_end) begin
+        if (copy_remaining == '0) begin
           // an entry clipped to nothing still has to be retired
           if (copy_retire && op_room) begin
             issue_valid = 1'b1;
@@ -994,7 +994,7 @@ module dcmp_resolve
           job_state <= J_HEAD_START;
         end
         J_HEAD_START: begin
-          job_state <= (copy_end > copy_pos) ? J_COPY : J_HEAD_DONE;
+          job_state <= (copy_remaining != '0) ? J_COPY : J_HEAD_DONE;
         end
         J_COPY: begin
           if (copy_empty_retire || (copy_step && chunk_last)) begin
@@ -1118,7 +1118,7 @@ module dcmp_resolve
       end
       J_HEAD_RANGE: begin
         copy_pos <= fill_start;
-        copy_end <= fill_end;
+        copy_remaining <= fill_end - fill_start;
         copy_eff <= fill_offset;
         copy_retire <= 1'b0;
         head_error <= range_fault || (head_first ? head_h != '0 : expect_head != head_h);
@@ -1130,6 +1130,7 @@ module dcmp_resolve
       J_COPY: begin
         if (copy_step) begin
           copy_pos <= copy_pos + 13'(chunk_length);
+          copy_remaining <= copy_remaining - 13'(chunk_length);
           if (copy_eff < 13'd16 && 13'(chunk_length) == copy_eff) begin
             copy_eff <= {copy_eff[11:0], 1'b0};
           end
@@ -1142,7 +1143,7 @@ module dcmp_resolve
       job_pred <= rec_pred[watch_bank];
       job_head <= 1'b0;
       copy_pos <= field_dst;
-      copy_end <= (14'(field_dst) + 14'(field_length) > 14'd4096) ? 13'd4096 : field_dst + field_length;
+      copy_remaining <= (14'(field_dst) + 14'(field_length) > 14'd4096) ? 13'd4096 - field_dst : field_length;
       copy_eff <= (field_offset == '0 || field_offset > 13'd4096) ? 13'd4096 : field_offset;
       copy_retire <= 1'b1;
     end
