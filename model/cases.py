@@ -280,6 +280,45 @@ def resolver():
     return case
 
 
+# Records
+
+def records():
+    case = Case("records", "Run straight after a core reset, so that the first six packets go "
+                "to six idle lanes. A last segment lists exactly 32 copies from its unfilled "
+                "head, so its end marker waits for a table entry while the predecessor "
+                "decodes; two covered segments keep long prefix records.")
+    b = Builder(LZ4, 900)
+    b.filler(SEGMENT - 200).literals(10).match(1500, 190 + 3900)
+    for _ in range(32):
+        b.literals(1, text=True).match(2000, 4)
+    full = case.add(built_stream(
+        "full_table", 0, b, "segment 1 (H = 3900, last) holds 32 copies that read its head, "
+        "each one listed, and nothing else before its tail"))
+
+    b = Builder(LZ4, 901)
+    b.filler(1000).literals(SEGMENT - 1000 + 4094).match(3000, 1900)
+    floor_filler(b, 2 * SEGMENT + 2500, b.position)
+    eight = case.add(built_stream(
+        "record_8", 1, b, "literal carry R = 4094, then a 1900-byte match: segment 1 is "
+        "covered and its prefix record holds 8 length bytes (F = 4104)"))
+
+    b = Builder(LZ4, 902)
+    b.filler(1500).literals(2 * SEGMENT - 1500).match(3000, 3900)
+    floor_filler(b, 3 * SEGMENT - 50, b.position)
+    long_record = case.add(built_stream(
+        "record_18", 2, b, "literal carry R = 4096, then a 3900-byte match: segment 1 is "
+        "covered and its prefix record holds the offset and 16 length bytes (F = 4114)"))
+
+    case.send(eight, [0])
+    case.send(full, [0, 1])
+    case.send(eight, [1])
+    case.send(long_record, [0, 1])
+    case.send(eight, [2])
+    case.send(long_record, [2])
+    case.extra_figures["stalls_min"] = 1
+    return case
+
+
 # Errors
 
 def floor_filler(b, until, floor):
@@ -490,6 +529,7 @@ CASES = {
     "limit": limit,
     "eight_streams": eight_streams,
     "resolver": resolver,
+    "records": records,
     "errors": errors,
     "review2": review2,
 }
@@ -582,6 +622,9 @@ Figures
        the 33rd, where a lane stalls until the predecessor resolves
    * - ``pause_beat``, ``pause_stream``
      - review2 only: the 0-based line of ``input.hex`` before which the input is paused
+   * - ``stalls_min``
+     - records only: the least ``STALLS`` may read, because the end marker of a segment
+       with 32 listed copies waits while its predecessor is still decoding
 
 Cases
 =====

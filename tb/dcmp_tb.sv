@@ -449,6 +449,10 @@ module dcmp_tb;
       fail($sformatf("case %s: STAGED read %0d with CONTINUATIONS %0d, but %0d packets may be staged",
                      case_name, counter_staged, counter_continuations, figures["inplace_packets"]));
     end
+    if (figures.exists("stalls_min") && counter_stalls < figures["stalls_min"]) begin
+      fail($sformatf("case %s: STALLS read %0d, but a full table must stall a lane at least %0d cycles",
+                     case_name, counter_stalls, figures["stalls_min"]));
+    end
     if (figures.exists("head_fill_bytes") && counter_resolved < figures["head_fill_bytes"]) begin
       fail($sformatf("case %s: RESOLVED_BYTES read %0d, below the %0d head bytes to fill", case_name,
                      counter_resolved, figures["head_fill_bytes"]));
@@ -1028,6 +1032,10 @@ module dcmp_tb;
     $display("FIGURE resolver_case_bytes_per_segment %0.1f",
              fraction(counter_resolved, counter_segments));
     $display("FIGURE resolver_case_stall_cycles %0d", counter_stalls);
+
+    // lanes are all idle after the reset, which the records case needs
+    between_cases();
+    run_case("records");
   endtask
 
   task automatic test_review2();
