@@ -587,6 +587,7 @@ module dcmp_resolve
   logic [12:0]           chunk_remaining;
   logic [4:0]            chunk_length;
   logic [13:0]           chunk_source;
+  logic [13:0]           copy_source;
   logic [9:0]            chunk_a_line;
   logic [7:0]            chunk_b_line;
   logic                  chunk_cross;
@@ -616,7 +617,7 @@ module dcmp_resolve
     end
   end
 
-  assign chunk_source = {1'b0, copy_pos} - {1'b0, copy_eff};
+  assign chunk_source = copy_source;
   assign chunk_a_line = chunk_source[13:4];
   assign chunk_b_line = chunk_a_line[7:0] + 8'd1;
   assign chunk_cross = 6'(chunk_source[3:0]) + 6'(chunk_length) > 6'd16;
@@ -1120,6 +1121,7 @@ module dcmp_resolve
         copy_pos <= fill_start;
         copy_remaining <= fill_end - fill_start;
         copy_eff <= fill_offset;
+        copy_source <= {1'b0, fill_start} - {1'b0, fill_offset};
         copy_retire <= 1'b0;
         head_error <= range_fault || (head_first ? head_h != '0 : expect_head != head_h);
         carry_write_kind <= carry_out_kind;
@@ -1131,8 +1133,12 @@ module dcmp_resolve
         if (copy_step) begin
           copy_pos <= copy_pos + 13'(chunk_length);
           copy_remaining <= copy_remaining - 13'(chunk_length);
+          // The source stays where it is when the offset doubles, since
+          // p + e - 2e is p - e.
           if (copy_eff < 13'd16 && 13'(chunk_length) == copy_eff) begin
             copy_eff <= {copy_eff[11:0], 1'b0};
+          end else begin
+            copy_source <= copy_source + 14'(chunk_length);
           end
         end
       end
@@ -1145,6 +1151,7 @@ module dcmp_resolve
       copy_pos <= field_dst;
       copy_remaining <= (14'(field_dst) + 14'(field_length) > 14'd4096) ? 13'd4096 - field_dst : field_length;
       copy_eff <= (field_offset == '0 || field_offset > 13'd4096) ? 13'd4096 : field_offset;
+      copy_source <= {1'b0, field_dst} - ((field_offset == '0 || field_offset > 13'd4096) ? 14'd4096 : {1'b0, field_offset});
       copy_retire <= 1'b1;
     end
   end
