@@ -8,5 +8,5 @@ Figures in the records come from the tool's own reports under ``build/flow/<leve
 
 ``dcmp_top_place.png`` and ``dcmp_lane_place.png`` are generated from the placed
 databases by ``flow/scripts/picture.tcl`` and ``flow/scripts/picture.py``
-(``make build/flow/<level>/3_place.png``). Cells are coloured by unit, macros are grey and
-pins are yellow.
+(``make build/flow/<level>/3_place.png``). Logic is blue, registers red,
+buffers green, macros grey and pins yellow.
