@@ -1,3 +1,7 @@
 run,level,rtl,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_um2,utilization_pct,cells,record
 lane-01,dcmp_lane,rtl/ working tree before its first commit,3_place,-915.4,-2921.2,-0.8,not routed,not routed,6235,56,43207 synthesized,lane_01_first_placement.rst
 lane-02,dcmp_lane,rtl/ working tree before its first commit,3_place,-934.2,-2790.3,-0.6,not routed,not routed,6044,56,42108 synthesized,lane_01_first_placement.rst
+lane-03,dcmp_lane,rtl/ working tree,3_place,-881.3,-3233.3,not recorded,not routed,not routed,6081,53,not recorded,lane_02_outline_and_scan_enable.rst
+lane-04,dcmp_lane,rtl/ working tree,3_place,-646.3,-2699.8,-0.5,not routed,not routed,6097,53,42228 synthesized,lane_02_outline_and_scan_enable.rst
+lane-05,dcmp_lane,rtl/ working tree,3_place,-647.0,-1975.9,-0.6,not routed,not routed,6368,51,45444 synthesized,lane_02_outline_and_scan_enable.rst
+lane-06,dcmp_lane,rtl/ working tree,3_place,-79.8,-2.1,0.1,not routed,not routed,6385,51,45338 synthesized,lane_03_placed.rst

@@ -74,23 +74,36 @@ tapcell -distance 25 -tapcell_master $::tap_cell -endcap_master $::tap_cell \
 
 # The copy resolver stays within 50 um of the die's centre, in the spine. The region is
 # inclusive, so that the spine's other cells and the buses' repeaters may pass through it.
-set centre [expr {$die_width / 2}]
-set region [odb::dbRegion_create $block resolver]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round(($centre - 50) * $dbu)}] [expr {round(($lane_top + 0.54) * $dbu)}] \
-  [expr {round(($centre + 50) * $dbu)}] [expr {round(($margin_y + $core_height) * $dbu)}]
-set group [odb::dbGroup_create $region resolver]
-set members 0
+# A resolver too large for 100 um of spine at 60% density gets a wider region, and the
+# floorplan check reports the miss.
+set resolver {}
+set resolver_area 0.0
+set scan_width [[[ord::get_db] findMaster SDFHx1_ASAP7_75t_R] getWidth]
 foreach inst [$block getInsts] {
   if {[string match u_resolve/* [$inst getName]]} {
-    $group addInst $inst
-    incr members
+    lappend resolver $inst
+    set master [$inst getMaster]
+    set width [expr {[string match DFFHQN* [$master getName]] ? $scan_width : [$master getWidth]}]
+    set resolver_area [expr {$resolver_area + [microns $width] * [microns [$master getHeight]]}]
   }
 }
-if {!$members} {
+if {![llength $resolver]} {
   error "no instance of u_resolve found"
 }
-puts "dcmp_top: $members resolver cells held within 50 um of x = [format %.1f $centre] um"
+set centre [expr {$die_width / 2}]
+set region_bottom [expr {$lane_top + 0.54}]
+set region_top [expr {$margin_y + $core_height}]
+set reach [expr {max(50.0, $resolver_area / 0.6 / ($region_top - $region_bottom) / 2)}]
+set region [odb::dbRegion_create $block resolver]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round(($centre - $reach) * $dbu)}] [expr {round($region_bottom * $dbu)}] \
+  [expr {round(($centre + $reach) * $dbu)}] [expr {round($region_top * $dbu)}]
+set group [odb::dbGroup_create $region resolver]
+foreach inst $resolver {
+  $group addInst $inst
+}
+puts [format "dcmp_top: %d resolver cells (%.0f um2 with scan) held within %.1f um of x = %.1f um" \
+  [llength $resolver] $resolver_area $reach $centre]
 
 # Pins: the fetch stream, ring, resets, scan inputs and test controls on the west edge,
 # the filter stream and scan outputs on the east edge, all beside the spine, and the core
