@@ -652,7 +652,9 @@ module dcmp_resolve
   end
 
   assign chunk_skip = (source_need & ~source_cover) == '0;
-  assign shadow_shift = issue_valid && issue_op.kind == OP_DATA && issue_op.mask != '0;
+  // Only copy steps issue data ops with bytes to write, the same ops that will
+  // shift the forward buffer at alignment.
+  assign shadow_shift = copy_step;
 
   always_ff @(posedge clk) begin
     if (shadow_shift) begin
