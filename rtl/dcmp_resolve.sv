@@ -588,6 +588,7 @@ module dcmp_resolve
   logic [4:0]            chunk_length;
   logic [13:0]           chunk_source;
   logic [13:0]           copy_source;
+  logic                  copy_step;
   logic [9:0]            chunk_a_line;
   logic [7:0]            chunk_b_line;
   logic                  chunk_cross;
@@ -702,7 +703,6 @@ module dcmp_resolve
   // Issue: one op a cycle from the current job
 
   logic        op_room;
-  logic        copy_step;
   logic        copy_empty_retire;
   logic [15:0] parse_sum_mask;
   logic [12:0] parse_base;
