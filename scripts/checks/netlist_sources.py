@@ -26,6 +26,9 @@ def main():
     # Synthesis names files relative to its own folder, so compare from the repository's root.
     foreign = []
     for path, count in sorted(counts.items()):
+        # Yosys names its own techmap library on the cells it maps.
+        if "/share/yosys/" in path:
+            continue
         short = path
         while short.startswith("../"):
             short = short[3:]
