@@ -108,7 +108,7 @@ and all twelve pass. ``make model`` runs both protocol models with every seeded 
        decoding, so other streams' lanes stall for hundreds of cycles.
      - serious
      - One open segment per stream, with chunks issued from any open segment (Resolution).
-     - ``+test=workload``: lane rate and stall counts. The lanes reach 0.62 to 0.76 bytes a
+     - ``+test=workload``: lane rate and stall counts. The lanes reach 0.62 to 0.80 bytes a
        cycle against the target of 3.0, because they stall on full listed-copy tables until
        their predecessors resolve (Throughput). Not met.
    * - 11

@@ -194,11 +194,11 @@ the six lanes, or 19.1 GB/s at 1.06 GHz. The RTL does not reach it yet.
      - run
    * - decoded bytes a cycle for each lane
      - 3.0
-     - 0.62 to 0.76
+     - 0.62 to 0.80
      - ``+test=workload``
    * - decoded output at 1.06 GHz
      - 19.1 GB/s
-     - 3.9 to 4.8 GB/s
+     - 3.9 to 5.1 GB/s
      - derived from the line above
 
 The lanes wait on full listed-copy tables until the segments before theirs are resolved,

@@ -59,10 +59,17 @@ module dcmp_lane_table (
   logic [SLOTS-1:0]  hits;
 
   logic              take_accept;
+  logic [5:0]        offer_following;
   logic [5:0]        offer_next;
   logic [4:0]        offer_slot;
-  logic              offer_present;
-  logic              offer_ready;
+  logic [4:0]        current_slot;
+  logic [4:0]        following_slot;
+  logic              current_present;
+  logic              following_present;
+  logic              current_ready;
+  logic              following_ready;
+  logic              current_waiting;
+  logic              following_waiting;
   logic              free_marker;
   logic              free_entry;
   logic              free_slot;
@@ -81,22 +88,31 @@ module dcmp_lane_table (
   assign check_hit = |hits;
 
   // offer
-  // The offer is read at the current pointer; after a take it is withdrawn for a cycle
-  // while the pointer moves on, which keeps the read and the take in separate cycles.
+  // A take moves the offer to the following item in the next cycle. The following item's
+  // pointer has a register of its own, and both candidates are checked side by side, so
+  // the take only selects between results and never starts a slot read.
   assign take_accept = take & (take_seq == offer_seq) & offer_valid;
-  assign offer_next = offer_pointer + 6'(take_accept);
-  assign offer_slot = offer_pointer[4:0];
-  assign offer_present = (offer_pointer != write_pointer) & ~take_accept;
-  assign offer_ready = slot_marker[offer_slot] | ~decoding | (slot_bank[offer_slot] != decoding_bank) |
-                       (slot_end[offer_slot] <= written);
+  assign offer_next = take_accept ? offer_following : offer_pointer;
+  assign offer_slot = offer_next[4:0];
+  assign current_slot = offer_pointer[4:0];
+  assign following_slot = offer_following[4:0];
+
+  assign current_present = offer_pointer != write_pointer;
+  assign current_ready = slot_marker[current_slot] | ~decoding | (slot_bank[current_slot] != decoding_bank) |
+                         (slot_end[current_slot] <= written);
+  assign current_waiting = current_present & ~current_ready;
+
+  assign following_present = offer_following != write_pointer;
+  assign following_ready = slot_marker[following_slot] | ~decoding | (slot_bank[following_slot] != decoding_bank) |
+                           (slot_end[following_slot] <= written);
+  assign following_waiting = following_present & ~following_ready;
 
   // an entry of the decoding bank held back for bytes not yet written
   always_ff @(posedge clk) begin
     if (rst) begin
       waiting <= 1'b0;
     end else begin
-      waiting <= (offer_pointer != write_pointer) & decoding & ~slot_marker[offer_slot] &
-                 (slot_bank[offer_slot] == decoding_bank) & (slot_end[offer_slot] > written);
+      waiting <= take_accept ? following_waiting : current_waiting;
     end
   end
 
@@ -111,6 +127,7 @@ module dcmp_lane_table (
     if (rst) begin
       write_pointer <= '0;
       offer_pointer <= '0;
+      offer_following <= 6'd1;
       retire_pointer <= '0;
       retire_pending <= '0;
       slot_valid <= '0;
@@ -121,6 +138,9 @@ module dcmp_lane_table (
         write_pointer <= write_pointer + 6'd1;
       end
       offer_pointer <= offer_next;
+      if (take_accept) begin
+        offer_following <= offer_following + 6'd1;
+      end
       if (free_slot) begin
         retire_pointer <= retire_pointer + 6'd1;
       end
@@ -132,7 +152,7 @@ module dcmp_lane_table (
           slot_valid[e] <= 1'b0;
         end
       end
-      offer_valid <= offer_present & offer_ready;
+      offer_valid <= take_accept ? (following_present & following_ready) : (current_present & current_ready);
       if (take_accept) begin
         offer_seq <= ~offer_seq;
       end
