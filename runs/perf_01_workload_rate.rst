@@ -36,7 +36,7 @@ Where the cycles go
        15%, idle with both banks held 8%, free 46%
    * - resolver
      - 26,238 operations issued (22,389 chunks, 19,774 reads), 0.30 a cycle, for 15,304
-       listed entries. Idle for lack of a usable offer 33,022 cycles
+       listed entries, 0.18 a cycle. Idle for lack of a usable offer 33,022 cycles
    * - open segments at the resolver
      - none 3%, one 26%, two 24%, three 26%, four 21% of cycles
    * - lanes with a usable offer
@@ -143,24 +143,26 @@ meets 943 ps in both versions.
 Fixes 1 and 2 should go in together. Each alone gains 12% to 14%, because the other half
 of the chain then sets the rate, and together they gain 50%.
 
-1. Reads returned from any lane. The resolver tags each
-   read with its lane, keeps eight return lines in issue order, and writes each lane's
-   return into that lane's oldest pending line, so reads to several lanes are outstanding
-   at once. This replaces the two return channels in ``dcmp_resolve`` and their rule of one
-   lane at a time. The top passes every lane's ``rsv_rd_valid`` and ``rsv_rd_data`` to the
-   resolver instead of one lane for each half.
-2. A packet that is not in place held whole in the lane. The copy stood a 260-beat queue in for the lane's staging queue. In
-   the design the packet would be staged at bus speed into the lane's other bank, which
-   must be free, and the decoder would read its body from there. The dispatcher then needs
-   a lane with both banks free for such a packet, and frees the second bank at the done
-   report. Packets longer than 4,096 bytes and continuations stay streamed.
+1. Reads returned from any lane. The resolver tags each read with its lane, keeps eight
+   return lines in issue order, and writes each lane's return into that lane's oldest
+   pending line, so reads to several lanes are outstanding at once. This replaces the two
+   return channels in ``dcmp_resolve`` and their rule of one lane at a time. The top passes
+   every lane's ``rsv_rd_valid`` and ``rsv_rd_data`` to the resolver instead of one lane
+   for each half.
+2. A packet that is not in place held whole in the lane. The copy stood a 260-beat queue
+   in for the lane's staging queue. In the design the packet would be staged at bus speed
+   into the lane's other bank, which must be free, and the decoder would read its body
+   from there. The dispatcher then needs a lane with both banks free for such a packet,
+   and frees the second bank at the done report. Packets longer than 4,096 bytes and
+   continuations stay streamed.
 3. Offers pushed under credit, more reads and operations in flight, and a write joined to
    a waiting write of the same line (+19% together). A lane sends its entries one a cycle
    into a queue of six for that lane in the resolver, and each started entry returns a
-   credit. Half of the chunk writes land in the same line as the write before them, so
-   joining them halves the read-modify-writes in the destination bank, which otherwise
-   starve the reads of copies whose source is in the segment's own bank. A joined write
-   carries up to four retires, which the lane's port does not have yet.
+   credit. Almost half of the chunk writes land in the same line as the write before them.
+   Joining a write to the one still waiting saved 19% of the read-modify-writes in the
+   destination bank, which otherwise starve the reads of copies whose source is in the
+   segment's own bank. A joined write carries up to four retires, which the lane's port
+   does not have yet.
 
 Even with all of them the streams stay serialized. The longest stream holds 99,800 bytes,
 and at the 3.7 bytes a cycle that a lane decodes in the system when not stalled it needs
@@ -173,6 +175,7 @@ that holds a whole segment's listed copies and a resolver about twice as fast.
 Not checked
 ===========
 
-The prototypes were measured only on ``+test=workload`` and are not timed. The committed
-change was not synthesized with the lane, and its take-to-offer path should be watched at
-the lane's next placement. The ceiling rests on the per-stream decode times, not on a run.
+The prototypes were measured only on ``+test=workload`` and are not timed. The time from
+a chunk's issue to its retire was not measured. The committed change was not synthesized
+with the lane, and its path from a take to the offer registers should be watched at the
+lane's next placement. The ceiling rests on the per-stream decode times, not on a run.
