@@ -54,3 +54,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # pins are bounded like a crossing and have no hold check.
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# Each reset pin also holds its domain's outputs low through a gate. Those paths get the
+# same period on the chip, so their bound adds the port's output delay, which the timer
+# takes off again.
+set_max_delay [expr {943 + 425}] -ignore_clock_latency -from [get_ports rst_n] -to $stream_outputs
+set_max_delay [expr {943 + 5000}] -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_ports {rg_out* rg_out_vld}]
