@@ -6,9 +6,12 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 source [file join [file dirname [info script]] boundary.sdc]
 
-# scan_en and test_mode are static in every sign-off mode. Here they get the whole period
-# against the core clock, and every net a fanout limit, so that their trees are built by
-# electrical repair and leave setup repair to the data paths.
+# scan_en and test_mode are static in every sign-off mode and held by the tester for many
+# cycles around a change. Here they get four core cycles, which their trees across the die
+# need (about 1 ns a millimetre at SS), and every net a fanout limit, so that electrical
+# repair builds the trees and setup repair stays with the data paths.
 set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+set_multicycle_path -setup 4 -from [get_ports {scan_en test_mode}]
+set_multicycle_path -hold 3 -from [get_ports {scan_en test_mode}]
 set_max_fanout 32 [current_design]
