@@ -5,5 +5,4 @@ lane-03,dcmp_lane,rtl/ working tree,3_place,-881.3,-3233.3,not recorded,not rout
 lane-04,dcmp_lane,rtl/ working tree,3_place,-646.3,-2699.8,-0.5,not routed,not routed,6097,53,42228 synthesized,lane_02_outline_and_scan_enable.rst
 lane-05,dcmp_lane,rtl/ working tree,3_place,-647.0,-1975.9,-0.6,not routed,not routed,6368,51,45444 synthesized,lane_02_outline_and_scan_enable.rst
 lane-06,dcmp_lane,rtl/ working tree,3_place,-79.8,-2.1,0.1,not routed,not routed,6385,51,45338 synthesized,lane_03_placed.rst
-top-01,dcmp_top,working tree at about d90b705,3_place,-372.7 (-4116.0 on ring_rst_n),-474.9,-0.3,not routed,not routed,not recorded,77,53725 synthesized,top_01_first_placement.rst
 top-01,dcmp_top,rtl/ committed and working tree,3_place,-4116.0,-474.9,-0.3,placement estimate 6.2% of tiles,not routed,not recorded,76.5,53725 synthesized,top_01_first_placement.rst
