@@ -217,7 +217,7 @@ FIGURE_CLOCK_TREE = $(if $(filter %3_place.odb,$(FIGURE_DB)),0,1)
 figure_macro_libs = $(CHECK_PLATFORM)/lib/NLDM/fakeram_256x128.lib \
 	$(if $(filter dcmp_top,$(LEVEL)),$(CHECK_FLOW)/dcmp_lane/views/dcmp_lane_$(1).lib)
 # level, log: the session's verdict is its exit status, and the log keeps its figures
-figure_run = FLOW_SETUP=$(FLAT_SETUP) CHECK_LEVEL=$(1) CHECK_LANE_DB=$(FIGURE_LANE_DB) \
+figure_run = FLOW_SETUP=$(FLAT_SETUP) CHECK_LEVEL=$(1) CHECK_LANE_DB=$(FIGURE_LANE_DB) CHECK_OUT=$(dir $(2)) \
 	CHECK_SDC=constraints/$(1)/func.sdc CHECK_CLOCK_TREE=$(FIGURE_CLOCK_TREE) \
 	$(CHECK_OPENROAD) scripts/checks/figures.tcl >$(2) 2>&1; \
 	grep -E "^(FIGURE|check-figures)|ERROR|Error" $(2)

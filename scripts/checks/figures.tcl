@@ -57,8 +57,12 @@ if {$part eq "layout"} {
   }
   set core [$block getCoreArea]
   set utilization [expr {100.0 * $area / ([$core dx] / double($dbu) * [$core dy] / $dbu)}]
-  if {$level eq "dcmp_lane"} {
+  # The partition's 54% holds for the routed lane. Before that the tree and repair are still to
+  # come, so only the upper bound applies.
+  if {$level eq "dcmp_lane" && [regexp {(5_route|6_final)\.odb$} $database]} {
     figure utilization [format %.1f $utilization] % "54 +- 2 (partition)" [expr {abs($utilization - 54.0) <= 2.0}]
+  } elseif {$level eq "dcmp_lane"} {
+    figure utilization [format %.1f $utilization] % "at most 56, 54 +- 2 once routed" [expr {$utilization <= 56.0}]
   } else {
     figure utilization [format %.1f $utilization] % "no target at the top" ""
   }
@@ -112,10 +116,29 @@ read_sdc $::env(CHECK_SDC)
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 set_propagated_clock [all_clocks]
-source $::set_rc
-set kind [expr {$level eq "dcmp_lane" ? "partition" : "top"}]
-set_routing_layers -signal [join $::signal_layers($kind) -] -clock [join $::clock_layers($kind) -]
-estimate_parasitics -placement
+
+# extracted wires once the level is routed, placement estimates before
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  set spef $::env(CHECK_OUT)/clock_$corner.spef
+  write_spef $spef
+  read_spef $spef
+  puts "check-figures: parasitics extracted"
+} else {
+  source $::set_rc
+  set kind [expr {$level eq "dcmp_lane" ? "partition" : "top"}]
+  set_routing_layers -signal [join $::signal_layers($kind) -] -clock [join $::clock_layers($kind) -]
+  estimate_parasitics -placement
+  puts "check-figures: parasitics estimated from placement"
+}
 
 # Figures from the specification: the lane's insertion is a budget, the top's an estimate.
 # Every register must lie within the allowed mismatch of its level's mean, because the
