@@ -15,6 +15,11 @@ sdc = ["constraints/dcmp_top/func.sdc"]
 name = "shift"
 sdc = ["constraints/dcmp_top/shift.sdc"]
 
+# Chains 0 to 3 end on a lockup latch, which leaves their outputs half a period.
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.0]
+
 # Drivers and loads of every port. The stream and ring budgets of functional mode are the
 # specification's; every other port and mode keeps at least the stream budgets.
 [[timing.port]]

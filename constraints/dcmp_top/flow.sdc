@@ -6,10 +6,10 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 source [file join [file dirname [info script]] boundary.sdc]
 
-# scan_en and test_mode are static in every sign-off mode and held by the tester for many
-# cycles around a change. Here they get four core cycles, which their trees across the die
-# need (about 1 ns a millimetre at SS), so that setup repair stays with the data paths.
+# scan_en and test_mode are static in every sign-off mode and change only in test, where
+# the clock runs at the 10 ns shift period. Ten core cycles (9.43 ns) keep their trees
+# within one shift period, and leave setup repair to the data paths.
 set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
-set_multicycle_path -setup 4 -from [get_ports {scan_en test_mode}]
-set_multicycle_path -hold 3 -from [get_ports {scan_en test_mode}]
+set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
+set_multicycle_path -hold 9 -from [get_ports {scan_en test_mode}]
