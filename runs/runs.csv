@@ -6,3 +6,7 @@ lane-04,dcmp_lane,rtl/ working tree,3_place,-646.3,-2699.8,-0.5,not routed,not r
 lane-05,dcmp_lane,rtl/ working tree,3_place,-647.0,-1975.9,-0.6,not routed,not routed,6368,51,45444 synthesized,lane_02_outline_and_scan_enable.rst
 lane-06,dcmp_lane,rtl/ working tree,3_place,-79.8,-2.1,0.1,not routed,not routed,6385,51,45338 synthesized,lane_03_placed.rst
 top-01,dcmp_top,rtl/ committed and working tree,3_place,-4116.0,-474.9,-0.3,placement estimate 6.2% of tiles,not routed,not recorded,76.5,53725 synthesized,top_01_first_placement.rst
+lane-07,dcmp_lane,rtl/ committed,3_place,-75.3,-10.4,0.2,not routed,not routed,not recorded,51.3,46162 synthesized,fanout_limit.rst
+top-02,dcmp_top,rtl/ committed,3_place,-608.0,-435.5,0.3,placement estimate 4.9% of tiles,not routed,not recorded,76.5,53725 synthesized,fanout_limit.rst
+lane-08,dcmp_lane,rtl/ committed,3_place,-56.6,-2.8,0.4,not routed,not routed,not recorded,51.3,46162 synthesized,fanout_limit.rst
+top-03,dcmp_top,rtl/ committed,3_place,-650.5,-460.5,-0.2,not recorded,not routed,not recorded,77,53725 synthesized,fanout_limit.rst
