@@ -41,11 +41,13 @@ changed nothing else, on the same netlists (lane synthesized once, top synthesiz
 Diagnosis
 =========
 
-In top 02 the worst resolver path carried five buffers that split fanouts of 9 to 24
-(``u_resolve/place34899``, fanout 24, 72 ps), which electrical repair inserted only for
-the limit. Without it the lane gained 19 ps and most of its TNS. The top did not gain:
-its resolver paths have 19 to 22 levels of logic and stay 600 to 650 ps short, and the
-top's netlist had changed between top 01 (-372.7 ps) and top 02.
+In top 02 the worst resolver path began with three buffers that split the start
+register's fanout into groups below 32 (``u_resolve/place34905``, fanout 14, and
+``u_resolve/place34899``, fanout 24, 72 ps), most likely added by electrical repair for
+the limit. Without the limit the lane gained 19 ps and most of its TNS on the same
+netlist. The top did not gain: its resolver paths have 19 to 22 levels of logic and stay
+600 to 650 ps short, and the top's netlist had changed between top 01 (-372.7 ps) and
+top 02.
 
 Top 03 showed two further paths of the flow's own making:
 
