@@ -10,3 +10,5 @@ lane-07,dcmp_lane,rtl/ committed,3_place,-75.3,-10.4,0.2,not routed,not routed,n
 top-02,dcmp_top,rtl/ committed,3_place,-608.0,-435.5,0.3,placement estimate 4.9% of tiles,not routed,not recorded,76.5,53725 synthesized,fanout_limit.rst
 lane-08,dcmp_lane,rtl/ committed,3_place,-56.6,-2.8,0.4,not routed,not routed,not recorded,51.3,46162 synthesized,fanout_limit.rst
 top-03,dcmp_top,rtl/ committed,3_place,-650.5,-460.5,-0.2,not recorded,not routed,not recorded,77,53725 synthesized,fanout_limit.rst
+lane-09,dcmp_lane,rtl/ committed,3_place,-56.6,-2.8,0.4,not routed,not routed,6537,52,46162 synthesized,top_02_scan_paths_fixed.rst
+top-04,dcmp_top,rtl/ committed,3_place,-559.5,-380.3,-0.4,placement estimate 10.4% of tiles,not routed,not recorded,77,53725 synthesized,top_02_scan_paths_fixed.rst
