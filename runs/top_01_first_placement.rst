@@ -123,7 +123,13 @@ What remains is the resolver, about 370 ps short, with 19 to 22 levels of logic:
      - 144
      - ``u_resolve/chunk_source[*]`` -> ``u_resolve/shadow_mask[*][*]``
 
-``chunk_source`` starts 42 of the 60 worst groups, each 280 to 340 ps short. These go to the resolver's owner, with its size.
+``chunk_source`` starts 42 of the 60 worst groups, each 280 to 340 ps short. The chunk
+arithmetic and the operation queue's read pointer feed the read admission and the lane
+request flops. The planned fix is in the RTL: compute the next chunk's source and the
+queue's next read entry a cycle ahead, so that the issue cycle only selects. That keeps
+the 9-cycle path; if it cannot, the extra cycle goes into the specification's leg table
+and the resolver's forward buffer grows to ten chunks. ``dcmp_top_place.png`` shows this
+placement.
 
 Not checked
 ===========
