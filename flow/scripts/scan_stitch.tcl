@@ -105,20 +105,32 @@ proc clock_source {iterm} {
   return ""
 }
 
-# a net left with nothing but a tie cell goes, with the tie
-proc release_tie {net} {
+# A net that no port or pin reads any more goes, with the cells that only drove it (the
+# tie and the buffer that synthesis put between the tie and the port). Left in place, the
+# old net keeps the port's name and the written netlist shows two drivers on the port.
+proc release_dead {net} {
   if {[llength [$net getBTerms]]} {
     return
   }
   foreach iterm [$net getITerms] {
-    if {![string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+    if {![$iterm isOutputSignal]} {
       return
     }
   }
+  set inputs {}
   foreach iterm [$net getITerms] {
-    odb::dbInst_destroy [$iterm getInst]
+    set inst [$iterm getInst]
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
   }
   odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    release_dead $input
+  }
 }
 
 # Wire one chain: from the net on scan_in through each element to scan_out. An element is
@@ -142,7 +154,7 @@ proc stitch {index in_net elements out_bterm} {
         $pin_in disconnect
         $pin_in connect $previous
         if {$old ne "NULL"} {
-          release_tie $old
+          release_dead $old
         }
         set pin_out [$inst findITerm "scan_out\[$index\]"]
         set net [$pin_out getNet]
@@ -162,11 +174,11 @@ proc stitch {index in_net elements out_bterm} {
     lappend names [$inst getName]
   }
 
-  # The port takes the last element's net. A tie that held only the port in the RTL goes.
+  # The port takes the last element's net.
   set old [$out_bterm getNet]
   $out_bterm connect $previous
   if {$old ne "NULL"} {
-    release_tie $old
+    release_dead $old
   }
   lappend ::chain_report [list $index [[lindex [$in_net getBTerms] 0] getName] $names [$out_bterm getName]]
 }
