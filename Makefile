@@ -20,6 +20,7 @@ LANES ?= $(shell sed -n 's/^ *parameter int LANES = \([0-9]*\).*/\1/p' rtl/dcmp_
 TOP_RTL ?= $(shell jq -r '.files[]' designs/dcmp_top.json)
 
 .PHONY: all synth lane-synth top-synth lane-floorplan lane-gpl lane-place lane-views \
+	lane-cts lane-grt lane-route lane-final top-cts top-grt top-route top-final \
 	top-floorplan top-gpl top-place place check-floorplan test-check-floorplan lane-early top-early \
 	lane-paths top-paths ci-flow clean-flow FORCE
 all: place
@@ -95,6 +96,11 @@ $(eval $(call stage,dcmp_lane,3_place_gpl,flow/scripts/global_place.tcl,$(BUILD)
 $(eval $(call stage,dcmp_lane,3_2_scan,flow/scripts/scan_stitch.tcl,$(BUILD)/dcmp_lane/3_place_gpl.odb,LANE_ENV))
 $(eval $(call stage,dcmp_lane,3_place,flow/scripts/detail_place.tcl,$(BUILD)/dcmp_lane/3_2_scan.odb $(LANE_SDC),LANE_ENV))
 
+$(eval $(call stage,dcmp_lane,4_cts,flow/scripts/clock_tree.tcl,$(BUILD)/dcmp_lane/3_place.odb $(LANE_SDC) scripts/checks/endpoint_slacks.tcl,LANE_ENV))
+$(eval $(call stage,dcmp_lane,5_1_grt,flow/scripts/global_route.tcl,$(BUILD)/dcmp_lane/4_cts.odb $(LANE_SDC) scripts/checks/endpoint_slacks.tcl,LANE_ENV))
+$(eval $(call stage,dcmp_lane,5_route,flow/scripts/detail_route.tcl,$(BUILD)/dcmp_lane/5_1_grt.odb $(LANE_SDC),LANE_ENV))
+$(eval $(call stage,dcmp_lane,6_final,flow/scripts/final.tcl,$(BUILD)/dcmp_lane/5_route.odb $(LANE_SDC) scripts/checks/endpoint_slacks.tcl,LANE_ENV))
+
 $(eval $(call stage,dcmp_top,2_1_floorplan,flow/dcmp_top/floorplan.tcl,$(BUILD)/dcmp_top/1_synth.v $(LANE_VIEWS) $(TOP_SDC),TOP_ENV))
 $(eval $(call stage,dcmp_top,2_2_scan,flow/scripts/scan_swap.tcl,$(BUILD)/dcmp_top/2_1_floorplan.odb,TOP_ENV))
 $(eval $(call stage,dcmp_top,2_3_pdn,flow/dcmp_top/pdn.tcl,$(BUILD)/dcmp_top/2_2_scan.odb,TOP_ENV))
@@ -102,8 +108,34 @@ $(eval $(call stage,dcmp_top,3_place_gpl,flow/scripts/global_place.tcl,$(BUILD)/
 $(eval $(call stage,dcmp_top,3_2_scan,flow/scripts/scan_stitch.tcl,$(BUILD)/dcmp_top/3_place_gpl.odb,TOP_ENV))
 $(eval $(call stage,dcmp_top,3_place,flow/scripts/detail_place.tcl,$(BUILD)/dcmp_top/3_2_scan.odb $(TOP_SDC),TOP_ENV))
 
-# lane views for the top, one session a corner, from an SDC without port drivers
-$(BUILD)/dcmp_lane/.views.stamp: flow/scripts/views.tcl $(BUILD)/dcmp_lane/3_place.odb $(LANE_SDC) $(STAGE_COMMON) FORCE
+$(eval $(call stage,dcmp_top,4_cts,flow/scripts/clock_tree.tcl,$(BUILD)/dcmp_top/3_place.odb $(TOP_SDC) scripts/checks/endpoint_slacks.tcl,TOP_ENV))
+$(eval $(call stage,dcmp_top,5_1_grt,flow/scripts/global_route.tcl,$(BUILD)/dcmp_top/4_cts.odb $(TOP_SDC) scripts/checks/endpoint_slacks.tcl,TOP_ENV))
+$(eval $(call stage,dcmp_top,5_route,flow/scripts/detail_route.tcl,$(BUILD)/dcmp_top/5_1_grt.odb $(TOP_SDC),TOP_ENV))
+$(eval $(call stage,dcmp_top,6_final,flow/scripts/final.tcl,$(BUILD)/dcmp_top/5_route.odb $(TOP_SDC) scripts/checks/endpoint_slacks.tcl,TOP_ENV))
+
+# GDS: the routed DEF with the cells' layouts; the banks have none and stay black boxes
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+gds_merge = $(PYTHON_EXE) flow/scripts/gds_merge.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	--lef $(CELL_LEFS) $(2) --def $(BUILD)/$(1)/6_final.def --gds $(CELL_GDS) $(3) \
+	--top $(1) --allow-empty 'fakeram_.*' --out $(BUILD)/$(1)/6_final.gds >$(BUILD)/$(1)/logs/6_gds.log 2>&1 \
+	|| { tail -n 20 $(BUILD)/$(1)/logs/6_gds.log; exit 1; }
+$(BUILD)/dcmp_lane/6_final.gds: $(BUILD)/dcmp_lane/6_final.odb flow/scripts/gds_merge.py
+	$(call gds_merge,dcmp_lane,$(PLATFORM_DIR)/lef/fakeram_256x128.lef)
+$(BUILD)/dcmp_top/6_final.gds: $(BUILD)/dcmp_top/6_final.odb $(BUILD)/dcmp_lane/6_final.gds flow/scripts/gds_merge.py
+	$(call gds_merge,dcmp_top,$(BUILD)/dcmp_lane/views/dcmp_lane.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef,$(BUILD)/dcmp_lane/6_final.gds)
+
+lane-cts: $(BUILD)/dcmp_lane/4_cts.odb
+lane-grt: $(BUILD)/dcmp_lane/5_1_grt.odb
+lane-route: $(BUILD)/dcmp_lane/5_route.odb
+lane-final: $(BUILD)/dcmp_lane/6_final.odb $(BUILD)/dcmp_lane/6_final.gds
+top-cts: $(BUILD)/dcmp_top/4_cts.odb
+top-grt: $(BUILD)/dcmp_top/5_1_grt.odb
+top-route: $(BUILD)/dcmp_top/5_route.odb
+top-final: $(BUILD)/dcmp_top/6_final.odb $(BUILD)/dcmp_top/6_final.gds
+
+# lane views for the top from the routed lane, one session a corner, from an SDC without port drivers
+$(BUILD)/dcmp_lane/.views.stamp: flow/scripts/views.tcl $(BUILD)/dcmp_lane/6_final.odb $(LANE_SDC) $(STAGE_COMMON) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(LANE_VIEWS) &: $(BUILD)/dcmp_lane/.views.stamp
 	mkdir -p $(BUILD)/dcmp_lane/views $(BUILD)/dcmp_lane/logs

@@ -1,13 +1,15 @@
-# Abstract LEF and one corner's Liberty of the placed lane, for the top
+# Abstract LEF and one corner's Liberty of the routed lane, for the top
 source flow/scripts/open.tcl
-read_db $build/3_place.odb
+read_db $build/6_final.odb
 set corner [lindex $corners 0]
 
 # Port drivers stay out of the views, or the clock port's driver would add to every arc.
 set ::views_without_drivers 1
+set ::clock_tree_built 1
 read_level_sdc
 set_level_layers
-estimate_parasitics -placement
+read_spef -corner $corner $build/6_final.spef
+set_propagated_clock [all_clocks]
 
 file mkdir $build/views
 if {$corner eq "slow"} {

@@ -1,0 +1,119 @@
+# Clock tree, then setup and hold repair against the built tree
+source flow/scripts/open.tcl
+source scripts/checks/endpoint_slacks.tcl
+read_db $build/3_place.odb
+read_level_sdc
+set_level_layers
+foreach pattern $::dont_use_cells {
+  set_dont_use [get_lib_cells -quiet */$pattern]
+}
+set block [ord::get_db_block]
+
+# Clock wires go on M5, whose resistance is a third of the platform's clock estimate.
+set_wire_rc -clock -layer M5
+
+# The tree builder would put the banks on a macro tree of their own, clocked well ahead of
+# the flops. Their clock pins leave the net here and join the nearest leaf after the tree.
+set banks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [string match fakeram* [$master getName]]} {
+    set pin [$inst findITerm clk]
+    lappend banks [list $inst [$pin getNet]]
+    $pin disconnect
+  }
+}
+
+# an LVT tree of strong buffers, which keeps the insertion delay near the budget
+set tree_buffers {}
+foreach size {4 8 12 16f} {
+  lappend tree_buffers BUFx${size}_ASAP7_75t_L
+}
+repair_clock_inverters
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $tree_buffers \
+  -sink_clustering_enable -repair_clock_nets
+
+# A bank joins the leaf net of the nearest register that the tree feeds from the bank's
+# own root through buffers alone, so never a gated branch.
+proc fed_from {net root} {
+  while {$net ne $root} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match {BUF*} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
+
+proc nearest_leaf {inst root} {
+  set box [[$inst findITerm clk] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set candidates {}
+  foreach other [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$other getMaster] getName]]} {
+      continue
+    }
+    set net [[$other findITerm CLK] getNet]
+    if {$net eq "NULL" || $net eq $root} {
+      continue
+    }
+    lassign [$other getLocation] ox oy
+    lappend candidates [list [expr {abs($ox - $x) + abs($oy - $y)}] $net]
+  }
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    set net [lindex $candidate 1]
+    if {[fed_from $net $root]} {
+      return $net
+    }
+  }
+  error "clock: no leaf of [$root getName] near [$inst getName]"
+}
+
+foreach bank $banks {
+  lassign $bank inst root
+  set leaf [nearest_leaf $inst $root]
+  [$inst findITerm clk] connect $leaf
+  puts "clock: [$inst getName]/clk joins [$leaf getName], from [$root getName]"
+}
+
+# Port budgets count from the mean arrival at the registers, so the SDC is read again.
+set ::clock_tree_built 1
+read_level_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair with the tree in place. The hold margin covers the few ps by which flat timing
+# across the hierarchy reads a block's hold worse than the block alone.
+repair_timing -setup -setup_margin 0 -skip_last_gasp -max_passes 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# reports
+set reports $build/reports
+file mkdir $reports
+report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/4_cts_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $reports/4_cts_hold.rpt
+report_clock_skew > $reports/4_cts_skew.rpt
+report_clock_latency > $reports/4_cts_latency.rpt
+write_endpoint_slacks $reports/4_cts_endpoints.tsv $level 4_cts
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $build/4_cts.odb

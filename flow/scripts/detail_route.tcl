@@ -1,0 +1,31 @@
+# Detailed routing and antenna repair
+source flow/scripts/open.tcl
+read_db $build/5_1_grt.odb
+set ::clock_tree_built 1
+read_level_sdc
+set_level_layers
+set_propagated_clock [all_clocks]
+set reports $build/reports
+file mkdir $reports
+
+set kind [expr {$level eq "dcmp_lane" ? "partition" : "top"}]
+set bottom [lindex $::signal_layers($kind) 0]
+set top [lindex $::signal_layers($kind) 1]
+set route_arguments [list -bottom_routing_layer $bottom -top_routing_layer $top \
+  -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_arguments
+
+# ASAP7's technology LEF has no antenna rules, so this normally finds nothing.
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_arguments
+  incr rounds
+}
+check_antennas -report_file $reports/5_route_antennas.rpt
+
+if {![design_is_routed]} {
+  error "route: the design has unrouted nets"
+}
+report_design_area
+write_db $build/5_route.odb

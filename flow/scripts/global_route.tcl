@@ -1,0 +1,47 @@
+# Global routing, repair from the routed parasitics, and antenna repair
+source flow/scripts/open.tcl
+source scripts/checks/endpoint_slacks.tcl
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_level_sdc
+set_level_layers
+foreach pattern $::dont_use_cells {
+  set_dont_use [get_lib_cells -quiet */$pattern]
+}
+set_propagated_clock [all_clocks]
+set reports $build/reports
+file mkdir $reports
+
+# Each routing layer keeps a share of its tracks for the detailed router.
+set kind [expr {$level eq "dcmp_lane" ? "partition" : "top"}]
+set_global_routing_layer_adjustment [join $::signal_layers($kind) -] 0.25
+
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# repair from the routed parasitics, then legal placement and the changed nets rerouted
+repair_design
+repair_timing -setup -setup_margin 0 -skip_last_gasp -max_passes 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repair.rpt
+
+repair_antennas -iterations 5
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+
+# reports
+report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/5_1_grt_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $reports/5_1_grt_hold.rpt
+write_endpoint_slacks $reports/5_1_grt_endpoints.tsv $level 5_1_grt
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $build/5_1_grt.odb
