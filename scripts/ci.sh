@@ -52,6 +52,8 @@ flow_checks() {
     step top_early signoff_step signoff/dcmp_top.toml --early build/flow/dcmp_top/1_synth.v \
         -j "$flow_threads" --out build/ci/early_top
     step floorplan_check make check-floorplan THREADS="$flow_threads"
+    step top_coverage signoff_step signoff/dcmp_top.toml --only coverage \
+        -j 2 --out build/ci/coverage_top
 }
 
 function_checks &
