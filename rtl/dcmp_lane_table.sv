@@ -159,10 +159,14 @@ module dcmp_lane_table (
     end
   end
 
+  // A slot's registers load in every cycle in which it is the free slot at the write
+  // pointer, inserted or not, so the gate's enable comes from the pointers alone and not
+  // from the late source check behind insert. Nothing reads a free slot, and a full table
+  // has none.
   for (genvar e = 0; e < SLOTS; e++) begin : g_slot
     dcmp_clock_gate u_gate (
       .clk       (clk),
-      .enable    (insert & (write_pointer[4:0] == 5'(e))),
+      .enable    (~full & (write_pointer[4:0] == 5'(e))),
       .test_mode (test_mode),
       .gated_clk (slot_clk[e])
     );
