@@ -21,6 +21,7 @@ TOP_RTL ?= $(shell jq -r '.files[]' designs/dcmp_top.json)
 
 .PHONY: all synth lane-synth top-synth lane-floorplan lane-gpl lane-place lane-views \
 	lane-cts lane-grt lane-route lane-final top-cts top-grt top-route top-final \
+	lane-handoff top-handoff handoff signoff \
 	top-floorplan top-gpl top-place place check-floorplan test-check-floorplan lane-early top-early \
 	lane-paths top-paths ci-flow clean-flow FORCE
 all: place
@@ -144,6 +145,46 @@ $(LANE_VIEWS) &: $(BUILD)/dcmp_lane/.views.stamp
 		$(TIMED) $(OPENROAD) flow/scripts/views.tcl >$(BUILD)/dcmp_lane/logs/views_$$corner.log 2>&1 \
 		|| { tail -n 30 $(BUILD)/dcmp_lane/logs/views_$$corner.log; exit 1; }; \
 	done
+
+TOP_VIEWS := $(addprefix $(BUILD)/dcmp_top/views/,dcmp_top.lef dcmp_top_slow.lib dcmp_top_fast.lib dcmp_top_typical.lib)
+$(BUILD)/dcmp_top/.views.stamp: flow/scripts/views.tcl $(BUILD)/dcmp_top/6_final.odb $(TOP_SDC) $(STAGE_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(TOP_VIEWS) &: $(BUILD)/dcmp_top/.views.stamp
+	mkdir -p $(BUILD)/dcmp_top/views $(BUILD)/dcmp_top/logs
+	for corner in slow fast typical; do \
+		$(TOP_ENV) FLOW_SETUP=$(FLOW_SETUP) THREADS=$(THREADS) CORNERS=$$corner \
+		$(TIMED) $(OPENROAD) flow/scripts/views.tcl >$(BUILD)/dcmp_top/logs/views_$$corner.log 2>&1 \
+		|| { tail -n 30 $(BUILD)/dcmp_top/logs/views_$$corner.log; exit 1; }; \
+	done
+
+# hand-off of a routed level: GDS, abstract LEF, Liberty of each corner, netlist, SPEF and
+# the sign-off SDC of each mode
+define handoff
+$(BUILD)/$(1)/handoff/manifest.txt: $(BUILD)/$(1)/6_final.gds $(2) $(wildcard constraints/$(1)/*.sdc)
+	rm -rf $(BUILD)/$(1)/handoff
+	mkdir -p $(BUILD)/$(1)/handoff
+	cp $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/handoff/$(1).gds
+	cp $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/handoff/$(1).v
+	cp $(BUILD)/$(1)/6_final.spef $(BUILD)/$(1)/handoff/$(1).spef
+	cp $(2) $(BUILD)/$(1)/handoff/
+	cp constraints/$(1)/*.sdc $(BUILD)/$(1)/handoff/
+	cd $(BUILD)/$(1)/handoff && sha256sum $$$$(ls | grep -v manifest.txt) > manifest.txt
+endef
+$(eval $(call handoff,dcmp_lane,$(LANE_VIEWS)))
+$(eval $(call handoff,dcmp_top,$(TOP_VIEWS)))
+lane-handoff: $(BUILD)/dcmp_lane/handoff/manifest.txt
+top-handoff: $(BUILD)/dcmp_top/handoff/manifest.txt
+handoff: lane-handoff top-handoff
+
+# Sign-off of both levels from the committed files: every stage to GDS, the hand-off views,
+# the machine's sign-off command on the lane and then the top, and the project's own checks.
+# Each part runs whatever the others give, and the target fails if any of them does.
+signoff: handoff
+	status=0; \
+	signoff run signoff/dcmp_lane.toml -j $(THREADS) || status=1; \
+	signoff run signoff/dcmp_top.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 lane-floorplan: $(BUILD)/dcmp_lane/2_3_pdn.odb
 lane-gpl: $(BUILD)/dcmp_lane/3_place_gpl.odb

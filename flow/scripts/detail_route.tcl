@@ -8,11 +8,8 @@ set_propagated_clock [all_clocks]
 set reports $build/reports
 file mkdir $reports
 
-set kind [expr {$level eq "dcmp_lane" ? "partition" : "top"}]
-set bottom [lindex $::signal_layers($kind) 0]
-set top [lindex $::signal_layers($kind) 1]
-set route_arguments [list -bottom_routing_layer $bottom -top_routing_layer $top \
-  -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1]
+# The level's routing layers come from set_level_layers.
+set route_arguments [list -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_arguments
 
 # ASAP7's technology LEF has no antenna rules, so this normally finds nothing.

@@ -19,7 +19,11 @@ write_db $build/6_final.odb
 write_def $build/6_final.def
 
 set physical {}
-foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster]}]] {
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] in $physical} {
+    continue
+  }
   set signals 0
   foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] ni {POWER GROUND}} {

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Stream a level's DEF to GDS with the cells' and macros' own layouts merged in."""
 import argparse
+import os
 import re
 import sys
 
@@ -18,12 +19,14 @@ def main():
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
-    # LEF paths are given whole, since the technology's own count from the DEF's folder.
+    # LEF paths are made absolute, since KLayout counts relative ones from the DEF's folder.
     technology = db.Technology()
     technology.load(arguments.tech)
     options = technology.load_layout_options
-    options.lefdef_config.lef_files = arguments.lef
-    options.lefdef_config.read_lef_with_def = False
+    config = options.lefdef_config
+    config.lef_files = [os.path.abspath(path) for path in arguments.lef]
+    config.read_lef_with_def = False
+    options.lefdef_config = config
 
     layout = db.Layout()
     layout.read(arguments.def_file, options)

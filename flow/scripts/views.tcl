@@ -1,4 +1,4 @@
-# Abstract LEF and one corner's Liberty of the routed lane, for the top
+# Abstract LEF and one corner's Liberty of a routed level
 source flow/scripts/open.tcl
 read_db $build/6_final.odb
 set corner [lindex $corners 0]
@@ -13,6 +13,6 @@ set_propagated_clock [all_clocks]
 
 file mkdir $build/views
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build/views/dcmp_lane.lef
+  write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
 }
-write_timing_model -library_name dcmp_lane_$corner -cell_name dcmp_lane $build/views/dcmp_lane_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $build/views/${level}_$corner.lib
