@@ -422,6 +422,9 @@ module dcmp_merge
   end
 
   // output beat register
+  logic last_taken;
+  logic flagged_taken;
+
   assign output_free = !sf_tvalid || sf_tready;
   assign output_engine = (head_ready[0] && head_ready[1]) ? output_turn : head_ready[1];
   assign output_pick = output_free && head_ready != '0;
@@ -431,6 +434,8 @@ module dcmp_merge
       sf_tvalid <= 1'b0;
       sf_tlast <= 1'b0;
       output_turn <= 1'b0;
+      last_taken <= 1'b0;
+      flagged_taken <= 1'b0;
       count_segment <= 1'b0;
       count_flagged <= 1'b0;
     end else begin
@@ -443,8 +448,12 @@ module dcmp_merge
       if (output_pick) begin
         output_turn <= !output_engine;
       end
-      count_segment <= sf_tvalid && sf_tready && sf_tlast;
-      count_flagged <= sf_tvalid && sf_tready && sf_tlast && sf_tuser[0];
+      // The handshake is registered beside the output port before it travels
+      // to the counters at the west end.
+      last_taken <= sf_tvalid && sf_tready && sf_tlast;
+      flagged_taken <= sf_tvalid && sf_tready && sf_tlast && sf_tuser[0];
+      count_segment <= last_taken;
+      count_flagged <= flagged_taken;
     end
   end
 
@@ -466,6 +475,6 @@ module dcmp_merge
     sf_tuser <= slot_user[output_engine][slot_read[output_engine]];
   end
 
-  assign idle = busy == '0 && engine_active == '0 && slot_full[0] == '0 && slot_full[1] == '0 && !sf_tvalid;
+  assign idle = busy == '0 && engine_active == '0 && slot_full[0] == '0 && slot_full[1] == '0 && !sf_tvalid && !last_taken;
 
 endmodule

@@ -98,6 +98,8 @@ module dcmp_resolve
     logic                  a_cached;
     logic [BANK_WIDTH-1:0] a_bank;
     logic [7:0]            a_line;
+    logic [BANK_WIDTH-1:0] b_bank;
+    logic [7:0]            b_line;
     logic [BANK_WIDTH-1:0] dst_bank;
     logic [7:0]            dst_line;
     logic [15:0]           mask;
@@ -131,8 +133,10 @@ module dcmp_resolve
     J_HEAD_LOAD,
     J_HEAD_CARRY,
     J_HEAD_PLAN,
+    J_PARSE_PREP,
     J_PARSE_ISSUE,
     J_PARSE_WAIT,
+    J_HEAD_EXTEND,
     J_HEAD_OFFSET,
     J_HEAD_END,
     J_HEAD_RANGE,
@@ -233,11 +237,15 @@ module dcmp_resolve
   logic [23:0]           parse_sum;
   logic                  parse_complete;
   logic                  parse_busy;
-  logic [1:0]            parse_step;
+  logic [2:0]            parse_step;
   logic                  parse_final;
   logic [127:0]          parse_bytes;
   logic [9:0]            four_bytes;
+  logic [9:0]            four_sum;
 
+  logic [23:0]           head_extension;
+  logic [15:0]           head_offset;
+  logic                  head_parse_fault;
   logic [12:0]           match_offset;
   logic [24:0]           match_length;
   logic                  match_error;
@@ -284,6 +292,12 @@ module dcmp_resolve
   read_t                 issue_read;
   logic                  op_head_valid;
   op_t                   op_head;
+  logic                  op_head_free;
+  logic                  op_head_from_slot;
+  logic                  op_slot_write;
+  op_t                   op_next;
+  logic [FORWARD_DEPTH-1:0] head_hit_a;
+  logic [FORWARD_DEPTH-1:0] head_hit_b;
 
   logic [1:0]            channel_available;
   logic [127:0]          channel_line [2];
@@ -293,6 +307,7 @@ module dcmp_resolve
   logic [127:0]          return_line;
   logic                  return_consume;
 
+  logic                  forward_shift;
   logic                  forward_valid [FORWARD_DEPTH];
   logic [BANK_WIDTH-1:0] forward_bank [FORWARD_DEPTH];
   logic [7:0]            forward_line [FORWARD_DEPTH];
@@ -583,6 +598,22 @@ module dcmp_resolve
 
   // Copy chunk arithmetic
 
+  typedef struct packed {
+    logic [BANK_WIDTH-1:0] a_bank;
+    logic [7:0]            a_line;
+    logic [BANK_WIDTH-1:0] b_bank;
+    logic [7:0]            b_line;
+    logic [7:0]            dst_line;
+    logic [15:0]           mask;
+    logic [15:0]           need;
+    logic [15:0]           a_side;
+    logic [3:0]            shift;
+    logic                  low_only;
+    logic                  crossing;
+    logic                  last;
+    logic                  retire;
+  } chunk_t;
+
   logic [4:0]            chunk_room;
   logic [12:0]           chunk_remaining;
   logic [4:0]            chunk_length;
@@ -597,6 +628,7 @@ module dcmp_resolve
   logic [15:0]           chunk_mask;
   logic [15:0]           source_need;
   logic [15:0]           source_cover;
+  logic [15:0]           chunk_a_side;
   logic [3:0]            chunk_shift;
   logic                  chunk_low_only;
   logic [15:0]           cover_a;
@@ -604,6 +636,7 @@ module dcmp_resolve
   logic [BANK_WIDTH-1:0] chunk_a_bank;
   logic [BANK_WIDTH-1:0] chunk_b_bank;
   logic                  chunk_last;
+  chunk_t                chunk_next;
 
   assign chunk_room = 5'd16 - 5'(copy_pos[3:0]);
   assign chunk_remaining = copy_remaining;
@@ -624,6 +657,47 @@ module dcmp_resolve
   assign chunk_cross = 6'(chunk_source[3:0]) + 6'(chunk_length) > 6'd16;
   assign chunk_a_bank = chunk_a_line[9] ? job_pred : job_bank;
   assign chunk_b_bank = chunk_a_line[9] && chunk_a_line != 10'h3ff ? job_pred : job_bank;
+  assign chunk_last = 13'(chunk_length) == chunk_remaining;
+  assign chunk_shift = chunk_source[3:0] - copy_pos[3:0];
+  assign chunk_low_only = chunk_source[3:0] < copy_pos[3:0];
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      chunk_mask[j] = j >= int'(copy_pos[3:0]) && j < int'(copy_pos[3:0]) + int'(chunk_length);
+    end
+    for (int i = 0; i < 16; i++) begin
+      chunk_a_side[i] = chunk_low_only || i >= int'(chunk_shift);
+      source_need[i] = chunk_mask[(i - int'(chunk_shift)) & 15];
+    end
+  end
+
+  always_comb begin
+    chunk_next.a_bank = chunk_a_bank;
+    chunk_next.a_line = chunk_a_line[7:0];
+    chunk_next.b_bank = chunk_b_bank;
+    chunk_next.b_line = chunk_b_line;
+    chunk_next.dst_line = copy_pos[11:4];
+    chunk_next.mask = chunk_mask;
+    chunk_next.need = source_need;
+    chunk_next.a_side = chunk_a_side;
+    chunk_next.shift = chunk_shift;
+    chunk_next.low_only = chunk_low_only;
+    chunk_next.crossing = chunk_cross;
+    chunk_next.last = chunk_last;
+    chunk_next.retire = copy_retire && chunk_last;
+  end
+
+  // The next chunk is planned into a register while the current one waits to
+  // issue, so the copy state runs one chunk ahead of issue and the issue cycle
+  // only checks the planned chunk against the shadows and the read channels.
+  // A new job has its first chunk planned in the cycle after it loads.
+  chunk_t                plan;
+  logic                  plan_valid;
+  logic                  plan_take;
+  logic [FORWARD_DEPTH-1:0] plan_hit_a;
+  logic [FORWARD_DEPTH-1:0] plan_hit_b;
+
+  assign plan_take = (job_state == J_COPY || job_state == J_HEAD_START) && copy_remaining != '0 && (!plan_valid || copy_step);
 
   // A chunk skips its read when the last nine chunks written hold every source
   // byte it needs, because those chunks are exactly the forward buffer it will meet.
@@ -633,41 +707,73 @@ module dcmp_resolve
   logic [15:0]           shadow_mask [FORWARD_DEPTH];
   logic                  shadow_shift;
 
+  // The shadows move only when a chunk issues, so a planned chunk is matched
+  // against them as they will stand after this cycle's issue.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      plan_valid <= 1'b0;
+    end else if (plan_take) begin
+      plan_valid <= 1'b1;
+    end else if (copy_step) begin
+      plan_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (plan_take) begin
+      logic [FORWARD_DEPTH:0] match_a;
+      logic [FORWARD_DEPTH:0] match_b;
+      match_a[0] = job_bank == chunk_next.a_bank && plan.dst_line == chunk_next.a_line;
+      match_b[0] = job_bank == chunk_next.b_bank && plan.dst_line == chunk_next.b_line;
+      for (int e = 0; e < FORWARD_DEPTH; e++) begin
+        match_a[e+1] = shadow_bank[e] == chunk_next.a_bank && shadow_line[e] == chunk_next.a_line;
+        match_b[e+1] = shadow_bank[e] == chunk_next.b_bank && shadow_line[e] == chunk_next.b_line;
+      end
+      plan <= chunk_next;
+      plan_hit_a <= copy_step ? match_a[FORWARD_DEPTH-1:0] : match_a[FORWARD_DEPTH:1];
+      plan_hit_b <= copy_step ? match_b[FORWARD_DEPTH-1:0] : match_b[FORWARD_DEPTH:1];
+    end
+  end
+
   always_comb begin
     cover_a = '0;
     cover_b = '0;
     for (int e = 0; e < FORWARD_DEPTH; e++) begin
-      if (shadow_valid[e] && shadow_bank[e] == chunk_a_bank && shadow_line[e] == chunk_a_line[7:0]) begin
+      if (shadow_valid[e] && plan_hit_a[e]) begin
         cover_a = cover_a | shadow_mask[e];
       end
-      if (shadow_valid[e] && shadow_bank[e] == chunk_b_bank && shadow_line[e] == chunk_b_line) begin
+      if (shadow_valid[e] && plan_hit_b[e]) begin
         cover_b = cover_b | shadow_mask[e];
       end
     end
     for (int i = 0; i < 16; i++) begin
-      logic a_side;
-      a_side = chunk_low_only || i >= int'(chunk_shift);
-      source_need[i] = chunk_mask[(i - int'(chunk_shift)) & 15];
-      source_cover[i] = a_side ? cover_a[i] : cover_b[i];
+      source_cover[i] = plan.a_side[i] ? cover_a[i] : cover_b[i];
     end
   end
 
-  assign chunk_skip = (source_need & ~source_cover) == '0;
+  assign chunk_skip = (plan.need & ~source_cover) == '0;
   // Only copy steps issue data ops with bytes to write, the same ops that will
   // shift the forward buffer at alignment.
   assign shadow_shift = copy_step;
 
-  always_ff @(posedge clk) begin
-    if (shadow_shift) begin
-      for (int e = FORWARD_DEPTH - 1; e > 0; e--) begin
-        shadow_bank[e] <= shadow_bank[e-1];
-        shadow_line[e] <= shadow_line[e-1];
-        shadow_mask[e] <= shadow_mask[e-1];
-      end
-      shadow_bank[0] <= issue_op.dst_bank;
-      shadow_line[0] <= issue_op.dst_line;
-      shadow_mask[0] <= issue_op.mask;
+  logic shadow_clk;
+
+  dcmp_clock_gate u_shadow_gate (
+    .clk(clk),
+    .enable(shadow_shift),
+    .test_mode(test_mode),
+    .gated_clk(shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
+    for (int e = FORWARD_DEPTH - 1; e > 0; e--) begin
+      shadow_bank[e] <= shadow_bank[e-1];
+      shadow_line[e] <= shadow_line[e-1];
+      shadow_mask[e] <= shadow_mask[e-1];
     end
+    shadow_bank[0] <= issue_op.dst_bank;
+    shadow_line[0] <= issue_op.dst_line;
+    shadow_mask[0] <= issue_op.mask;
   end
 
   always_ff @(posedge clk) begin
@@ -689,23 +795,19 @@ module dcmp_resolve
       end
     end
   end
-  assign chunk_a_cached = mirror_valid && mirror_bank == chunk_a_bank && mirror_line == chunk_a_line[7:0];
-  assign chunk_last = 13'(chunk_length) == chunk_remaining;
-  assign chunk_shift = chunk_source[3:0] - copy_pos[3:0];
-  assign chunk_low_only = chunk_source[3:0] < copy_pos[3:0];
-
-  always_comb begin
-    for (int j = 0; j < 16; j++) begin
-      chunk_mask[j] = j >= int'(copy_pos[3:0]) && j < int'(copy_pos[3:0]) + int'(chunk_length);
-    end
-  end
-
+  assign chunk_a_cached = mirror_valid && mirror_bank == plan.a_bank && mirror_line == plan.a_line;
   // Issue: one op a cycle from the current job
 
   logic        op_room;
   logic        copy_empty_retire;
   logic [15:0] parse_sum_mask;
   logic [12:0] parse_base;
+  logic [15:0] parse_op_mask;
+  logic        parse_op_lo_valid;
+  logic [3:0]  parse_op_lo_index;
+  logic        parse_op_hi_valid;
+  logic [3:0]  parse_op_hi_index;
+  logic        parse_op_last;
 
   assign op_room = in_flight < 4'(OP_DEPTH);
   // Reads return over two channels, one for each half of the row. Within a
@@ -725,6 +827,18 @@ module dcmp_resolve
   always_comb begin
     for (int j = 0; j < 16; j++) begin
       parse_sum_mask[j] = 13'(parse_base + 13'(j)) >= 13'(head_run[12:0] + 13'd2) && 13'(parse_base + 13'(j)) < parse_bank_end;
+    end
+  end
+
+  // parse op of the current line, one cycle ahead of its issue
+  always_ff @(posedge clk) begin
+    if (job_state == J_PARSE_PREP) begin
+      parse_op_mask <= parse_sum_mask;
+      parse_op_lo_valid <= head_run[12:4] == {1'b0, parse_line};
+      parse_op_lo_index <= head_run[3:0];
+      parse_op_hi_valid <= 13'(head_run[12:0] + 13'd1) < parse_bank_end && 9'((head_run[12:0] + 13'd1) >> 4) == {1'b0, parse_line};
+      parse_op_hi_index <= 4'(head_run[3:0] + 4'd1);
+      parse_op_last <= parse_line == parse_last_line;
     end
   end
 
@@ -755,59 +869,68 @@ module dcmp_resolve
           issue_op.kind = OP_PARSE;
           issue_op.read = 1'b1;
           issue_op.a_line = parse_line;
-          issue_op.mask = parse_sum_mask;
-          issue_op.lo_valid = head_run[12:4] == {1'b0, parse_line};
-          issue_op.lo_index = head_run[3:0];
-          issue_op.hi_valid = 13'(head_run[12:0] + 13'd1) < parse_bank_end && 9'((head_run[12:0] + 13'd1) >> 4) == {1'b0, parse_line};
-          issue_op.hi_index = 4'(head_run[3:0] + 4'd1);
-          issue_op.parse_last = parse_line == parse_last_line;
+          issue_op.mask = parse_op_mask;
+          issue_op.lo_valid = parse_op_lo_valid;
+          issue_op.lo_index = parse_op_lo_index;
+          issue_op.hi_valid = parse_op_hi_valid;
+          issue_op.hi_index = parse_op_hi_index;
+          issue_op.parse_last = parse_op_last;
           issue_read.lane = bank_lane(job_bank);
           issue_read.bank = job_bank[0];
           issue_read.line = parse_line;
         end
       end
       J_COPY: begin
-        if (copy_remaining == '0) begin
+        issue_op.a_bank = plan.a_bank;
+        issue_op.a_line = plan.a_line;
+        issue_op.b_bank = plan.b_bank;
+        issue_op.b_line = plan.b_line;
+        issue_op.dst_line = plan.dst_line;
+        issue_op.mask = plan.mask;
+        issue_op.shift = plan.shift;
+        issue_op.low_only = plan.low_only;
+        issue_op.retire = plan.retire;
+        if (!plan_valid) begin
           // an entry clipped to nothing still has to be retired
-          if (copy_retire && op_room) begin
+          if (copy_remaining == '0 && copy_retire && op_room) begin
             issue_valid = 1'b1;
             issue_op.kind = OP_DATA;
             issue_op.a_cached = 1'b1;
+            issue_op.a_bank = job_bank;
+            issue_op.a_line = '0;
+            issue_op.b_bank = '0;
+            issue_op.b_line = '0;
             issue_op.dst_line = copy_pos[11:4];
+            issue_op.mask = '0;
+            issue_op.shift = '0;
+            issue_op.low_only = 1'b0;
             issue_op.retire = 1'b1;
             copy_empty_retire = 1'b1;
           end
         end else if (op_room) begin
-          issue_op.a_bank = chunk_a_bank;
-          issue_op.a_line = chunk_a_line[7:0];
-          issue_op.dst_line = copy_pos[11:4];
-          issue_op.mask = chunk_mask;
-          issue_op.shift = chunk_shift;
-          issue_op.low_only = chunk_low_only;
-          issue_op.retire = copy_retire && chunk_last;
           if (chunk_skip) begin
             issue_valid = 1'b1;
             issue_op.kind = OP_DATA;
             issue_op.a_cached = 1'b1;
             copy_step = 1'b1;
-          end else if (chunk_cross && !chunk_a_cached) begin
-            if (read_ok(bank_lane(chunk_a_bank))) begin
+          end else if (plan.crossing && !chunk_a_cached) begin
+            if (read_ok(bank_lane(plan.a_bank))) begin
               issue_valid = 1'b1;
               issue_op.kind = OP_PREFETCH;
               issue_op.read = 1'b1;
-              issue_read.lane = bank_lane(chunk_a_bank);
-              issue_read.bank = chunk_a_bank[0];
-              issue_read.line = chunk_a_line[7:0];
+              issue_read.lane = bank_lane(plan.a_bank);
+              issue_read.bank = plan.a_bank[0];
+              issue_read.line = plan.a_line;
             end
-          end else if (chunk_cross) begin
-            if (read_ok(bank_lane(chunk_b_bank))) begin
+          end else if (plan.crossing) begin
+            if (read_ok(bank_lane(plan.b_bank))) begin
               issue_valid = 1'b1;
               issue_op.kind = OP_DATA;
               issue_op.read = 1'b1;
               issue_op.a_cached = 1'b1;
-              issue_read.lane = bank_lane(chunk_b_bank);
-              issue_read.bank = chunk_b_bank[0];
-              issue_read.line = chunk_b_line;
+              issue_read.lane = bank_lane(plan.b_bank);
+              issue_read.bank = plan.b_bank[0];
+              issue_read.line = plan.b_line;
               copy_step = 1'b1;
             end
           end else if (chunk_a_cached) begin
@@ -816,13 +939,13 @@ module dcmp_resolve
             issue_op.a_cached = 1'b1;
             copy_step = 1'b1;
           end else begin
-            if (read_ok(bank_lane(chunk_a_bank))) begin
+            if (read_ok(bank_lane(plan.a_bank))) begin
               issue_valid = 1'b1;
               issue_op.kind = OP_DATA;
               issue_op.read = 1'b1;
-              issue_read.lane = bank_lane(chunk_a_bank);
-              issue_read.bank = chunk_a_bank[0];
-              issue_read.line = chunk_a_line[7:0];
+              issue_read.lane = bank_lane(plan.a_bank);
+              issue_read.bank = plan.a_bank[0];
+              issue_read.line = plan.a_line;
               copy_step = 1'b1;
             end
           end
@@ -972,20 +1095,26 @@ module dcmp_resolve
         end
         J_HEAD_PLAN: begin
           if (parse_needed) begin
-            job_state <= J_PARSE_ISSUE;
+            job_state <= J_PARSE_PREP;
           end else begin
-            job_state <= J_HEAD_OFFSET;
+            job_state <= J_HEAD_EXTEND;
           end
         end
+        J_PARSE_PREP: begin
+          job_state <= J_PARSE_ISSUE;
+        end
         J_PARSE_ISSUE: begin
-          if (issue_valid && issue_op.parse_last) begin
-            job_state <= J_PARSE_WAIT;
+          if (issue_valid) begin
+            job_state <= parse_op_last ? J_PARSE_WAIT : J_PARSE_PREP;
           end
         end
         J_PARSE_WAIT: begin
           if (parse_complete) begin
-            job_state <= J_HEAD_OFFSET;
+            job_state <= J_HEAD_EXTEND;
           end
+        end
+        J_HEAD_EXTEND: begin
+          job_state <= J_HEAD_OFFSET;
         end
         J_HEAD_OFFSET: begin
           job_state <= J_HEAD_END;
@@ -1000,7 +1129,7 @@ module dcmp_resolve
           job_state <= (copy_remaining != '0) ? J_COPY : J_HEAD_DONE;
         end
         J_COPY: begin
-          if (copy_empty_retire || (copy_step && chunk_last)) begin
+          if (copy_empty_retire || (copy_step && plan.last)) begin
             job_state <= job_head ? J_HEAD_DONE : J_IDLE;
             rotate <= rotate + BANK_WIDTH'(2);
           end
@@ -1067,13 +1196,13 @@ module dcmp_resolve
 
   assign watch_bank = BANK_WIDTH'({field_lane, field_bank});
   assign watch_usable = field_valid && !(taken_any[field_lane] && field_seq == taken_seq[field_lane]) && active[watch_bank] && head_done[watch_bank] && !marker[watch_bank];
-  assign entry_finishing = job_state == J_COPY && !job_head && (copy_empty_retire || (copy_step && chunk_last));
+  assign entry_finishing = job_state == J_COPY && !job_head && (copy_empty_retire || (copy_step && plan.last));
   assign start_entry = watch_usable && ((job_state == J_IDLE && !issue_valid) || entry_finishing);
 
   always_ff @(posedge clk) begin
     if (issue_valid && issue_op.read) begin
-      mirror_bank <= (issue_op.kind == OP_PREFETCH || !chunk_cross) ? issue_op.a_bank : chunk_b_bank;
-      mirror_line <= (issue_op.kind == OP_PREFETCH || !chunk_cross) ? issue_op.a_line : chunk_b_line;
+      mirror_bank <= (issue_op.kind == OP_PREFETCH || !plan.crossing) ? issue_op.a_bank : plan.b_bank;
+      mirror_line <= (issue_op.kind == OP_PREFETCH || !plan.crossing) ? issue_op.a_line : plan.b_line;
     end
   end
 
@@ -1110,10 +1239,15 @@ module dcmp_resolve
           parse_line <= parse_line + 1'b1;
         end
       end
+      J_HEAD_EXTEND: begin
+        head_extension <= extension;
+        head_offset <= {offset_high, offset_low};
+        head_parse_fault <= parse_fault;
+      end
       J_HEAD_OFFSET: begin
-        match_offset <= 13'({offset_high, offset_low});
-        match_length <= 25'd4 + 25'(head_nibble) + ((head_nibble == 4'd15) ? 25'(extension) : 25'd0);
-        match_error <= parse_fault || {offset_high, offset_low} == 16'd0 || {offset_high, offset_low} > 16'd4096;
+        match_offset <= 13'(head_offset);
+        match_length <= 25'd4 + 25'(head_nibble) + ((head_nibble == 4'd15) ? 25'(head_extension) : 25'd0);
+        match_error <= head_parse_fault || head_offset == 16'd0 || head_offset > 16'd4096;
       end
       J_HEAD_END: begin
         literal_end <= 25'(head_run) + match_length;
@@ -1131,22 +1265,20 @@ module dcmp_resolve
         carry_write_offset <= carry_out_offset;
         carry_write_nibble <= head_nibble;
       end
-      J_COPY: begin
-        if (copy_step) begin
-          copy_pos <= copy_pos + 13'(chunk_length);
-          copy_remaining <= copy_remaining - 13'(chunk_length);
-          // The source stays where it is when the offset doubles, since
-          // p + e - 2e is p - e.
-          if (copy_eff < 13'd16 && 13'(chunk_length) == copy_eff) begin
-            copy_eff <= {copy_eff[11:0], 1'b0};
-          end else begin
-            copy_source <= copy_source + 14'(chunk_length);
-          end
-        end
-      end
       default: begin
       end
     endcase
+    if (plan_take) begin
+      copy_pos <= copy_pos + 13'(chunk_length);
+      copy_remaining <= copy_remaining - 13'(chunk_length);
+      // The source stays where it is when the offset doubles, since
+      // p + e - 2e is p - e.
+      if (copy_eff < 13'd16 && 13'(chunk_length) == copy_eff) begin
+        copy_eff <= {copy_eff[11:0], 1'b0};
+      end else begin
+        copy_source <= copy_source + 14'(chunk_length);
+      end
+    end
     if (start_entry) begin
       job_pred <= rec_pred[watch_bank];
       job_head <= 1'b0;
@@ -1163,8 +1295,14 @@ module dcmp_resolve
 
   // Op queue between issue and alignment
 
-  assign op_head_valid = op_fill != '0;
-  assign op_head = op_slot[op_read_pointer];
+  // The head of the queue is a register of its own, loaded from the oldest slot
+  // or straight from issue, so alignment starts from flops. Its forward buffer
+  // matches are found as it loads, against the buffer as it stands after this
+  // cycle's write, since the buffer moves only when the head aligns.
+  assign op_head_free = !op_head_valid || align;
+  assign op_head_from_slot = op_head_free && op_fill != '0;
+  assign op_slot_write = issue_valid && !(op_head_free && op_fill == '0);
+  assign op_next = (op_fill != '0) ? op_slot[op_read_pointer] : issue_op;
 
   for (genvar i = 0; i < OP_DEPTH; i++) begin : g_op
     logic slot_clk;
@@ -1172,7 +1310,7 @@ module dcmp_resolve
 
     dcmp_clock_gate u_gate (
       .clk(clk),
-      .enable(issue_valid && op_write_pointer == 3'(i)),
+      .enable(op_slot_write && op_write_pointer == 3'(i)),
       .test_mode(test_mode),
       .gated_clk(slot_clk)
     );
@@ -1184,20 +1322,47 @@ module dcmp_resolve
     assign op_slot[i] = op;
   end
 
+  logic head_clk;
+
+  dcmp_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(op_head_free),
+    .test_mode(test_mode),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    logic [FORWARD_DEPTH:0] match_a;
+    logic [FORWARD_DEPTH:0] match_b;
+    match_a[0] = op_head.dst_bank == op_next.a_bank && op_head.dst_line == op_next.a_line;
+    match_b[0] = op_head.dst_bank == op_next.b_bank && op_head.dst_line == op_next.b_line;
+    for (int e = 0; e < FORWARD_DEPTH; e++) begin
+      match_a[e+1] = forward_bank[e] == op_next.a_bank && forward_line[e] == op_next.a_line;
+      match_b[e+1] = forward_bank[e] == op_next.b_bank && forward_line[e] == op_next.b_line;
+    end
+    op_head <= op_next;
+    head_hit_a <= forward_shift ? match_a[FORWARD_DEPTH-1:0] : match_a[FORWARD_DEPTH:1];
+    head_hit_b <= forward_shift ? match_b[FORWARD_DEPTH-1:0] : match_b[FORWARD_DEPTH:1];
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      op_head_valid <= 1'b0;
       op_write_pointer <= '0;
       op_read_pointer <= '0;
       op_fill <= '0;
       in_flight <= '0;
     end else begin
-      if (issue_valid) begin
+      if (op_head_free) begin
+        op_head_valid <= op_fill != '0 || issue_valid;
+      end
+      if (op_slot_write) begin
         op_write_pointer <= op_write_pointer + 1'b1;
       end
-      if (align) begin
+      if (op_head_from_slot) begin
         op_read_pointer <= op_read_pointer + 1'b1;
       end
-      op_fill <= op_fill + 4'(issue_valid) - 4'(align);
+      op_fill <= op_fill + 4'(op_slot_write) - 4'(op_head_from_slot);
       in_flight <= in_flight + 4'(issue_valid) - 4'(op_done_no_write) - 4'(write_accept);
     end
   end
@@ -1325,13 +1490,6 @@ module dcmp_resolve
   // the forward buffer before the rotation into the destination's byte lanes.
   logic [127:0] merged;
   logic [15:0]  from_a;
-  logic [BANK_WIDTH-1:0] op_b_bank;
-  logic [7:0]   op_b_line;
-
-  // The second source line follows the first, into the segment's own bank
-  // when the first is the predecessor's last line.
-  assign op_b_line = op_head.a_line + 8'd1;
-  assign op_b_bank = (op_head.a_line == 8'hFF) ? op_head.dst_bank : op_head.a_bank;
 
   assign a_line = op_head.a_cached ? cache_data : return_line;
   assign b_line = return_line;
@@ -1340,8 +1498,8 @@ module dcmp_resolve
     logic [FORWARD_DEPTH-1:0] hit_a;
     logic [FORWARD_DEPTH-1:0] hit_b;
     for (int e = 0; e < FORWARD_DEPTH; e++) begin
-      hit_a[e] = forward_valid[e] && forward_bank[e] == op_head.a_bank && forward_line[e] == op_head.a_line;
-      hit_b[e] = forward_valid[e] && forward_bank[e] == op_b_bank && forward_line[e] == op_b_line;
+      hit_a[e] = forward_valid[e] && head_hit_a[e];
+      hit_b[e] = forward_valid[e] && head_hit_b[e];
     end
     for (int i = 0; i < 16; i++) begin
       from_a[i] = op_head.low_only || i >= int'(op_head.shift);
@@ -1420,7 +1578,7 @@ module dcmp_resolve
         parse_final <= op_head.parse_last;
       end else if (parse_busy) begin
         parse_step <= parse_step + 1'b1;
-        if (parse_step == 2'd3) begin
+        if (parse_step == 3'd4) begin
           parse_busy <= 1'b0;
           parse_complete <= parse_final;
         end
@@ -1429,7 +1587,8 @@ module dcmp_resolve
   end
 
   // A parsed line is summed four bytes a cycle, since a prefix parse is rare and
-  // a whole-line sum in the alignment cycle would be far too deep.
+  // a whole-line sum in the alignment cycle would be far too deep. Each group of
+  // four is registered before it joins the sum, a cycle later.
   logic parse_clk;
 
   dcmp_clock_gate u_parse_gate (
@@ -1459,7 +1618,10 @@ module dcmp_resolve
       parse_sum <= '0;
     end else begin
       if (parse_busy) begin
-        parse_sum <= parse_sum + 24'(four_bytes);
+        four_sum <= four_bytes;
+      end
+      if (parse_busy && parse_step != '0) begin
+        parse_sum <= parse_sum + 24'(four_sum);
       end
       if (align && op_head.kind == OP_PARSE && op_head.lo_valid) begin
         parse_lo <= return_line[8*op_head.lo_index +: 8];
@@ -1475,7 +1637,6 @@ module dcmp_resolve
   // Forward buffer of the last nine chunks written
 
   logic forward_clk;
-  logic forward_shift;
 
   assign forward_shift = write_push && op_head.kind == OP_DATA && op_head.mask != '0;
 
