@@ -205,6 +205,10 @@ module dcmp_resolve
   logic [BANK_WIDTH-1:0] pick_head_bank;
   logic                  pick_fence;
   logic [BANK_WIDTH-1:0] pick_fence_bank;
+  logic                  fence_held;
+  logic [BANK_WIDTH-1:0] fence_held_bank;
+  logic                  head_held;
+  logic [BANK_WIDTH-1:0] head_held_bank;
   logic                  pick_entry;
   logic [LANE_WIDTH-1:0] pick_entry_lane;
   logic [BANK_WIDTH-1:0] rotate;
@@ -244,6 +248,7 @@ module dcmp_resolve
   logic [9:0]            four_sum;
 
   logic [23:0]           head_extension;
+  logic [8:0]            head_extension_bytes;
   logic [15:0]           head_offset;
   logic                  head_parse_fault;
   logic [12:0]           match_offset;
@@ -298,6 +303,7 @@ module dcmp_resolve
   op_t                   op_next;
   logic [FORWARD_DEPTH-1:0] head_hit_a;
   logic [FORWARD_DEPTH-1:0] head_hit_b;
+  logic [15:0]           head_from_a;
 
   logic [1:0]            channel_available;
   logic [127:0]          channel_line [2];
@@ -410,7 +416,7 @@ module dcmp_resolve
         marker[watch_bank] <= 1'b1;
       end
       if (fence_begin) begin
-        fenced[pick_fence_bank] <= 1'b1;
+        fenced[fence_held_bank] <= 1'b1;
       end
 
       if (fence_done) begin
@@ -596,6 +602,24 @@ module dcmp_resolve
     end
   end
 
+  // The fence and head picks are held a cycle, so that an issue or a job start
+  // follows a pick made from flops. A bank stays ready until it is fenced or its
+  // head job starts, and neither can happen again before the pick is made anew.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fence_held <= 1'b0;
+      head_held <= 1'b0;
+    end else begin
+      fence_held <= pick_fence && !fence_begin;
+      head_held <= pick_head && !(job_state == J_IDLE && !issue_valid && !watch_usable && head_held);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fence_held_bank <= pick_fence_bank;
+    head_held_bank <= pick_head_bank;
+  end
+
   // Copy chunk arithmetic
 
   typedef struct packed {
@@ -641,13 +665,14 @@ module dcmp_resolve
   assign chunk_room = 5'd16 - 5'(copy_pos[3:0]);
   assign chunk_remaining = copy_remaining;
 
+  // the least of room, remaining and offset, with the three compares side by side
   always_comb begin
-    chunk_length = chunk_room;
-    if (chunk_remaining < 13'(chunk_length)) begin
-      chunk_length = chunk_remaining[4:0];
-    end
-    if (copy_eff < 13'(chunk_length)) begin
+    if (copy_eff < 13'(chunk_room) && copy_eff < chunk_remaining) begin
       chunk_length = copy_eff[4:0];
+    end else if (chunk_remaining < 13'(chunk_room)) begin
+      chunk_length = chunk_remaining[4:0];
+    end else begin
+      chunk_length = chunk_room;
     end
   end
 
@@ -852,14 +877,14 @@ module dcmp_resolve
     issue_op.a_bank = job_bank;
     case (job_state)
       J_IDLE: begin
-        if (pick_fence && in_flight == '0 && read_ok(bank_lane(pick_fence_bank))) begin
+        if (fence_held && in_flight == '0 && read_ok(bank_lane(fence_held_bank))) begin
           issue_valid = 1'b1;
           issue_op.kind = OP_FENCE;
           issue_op.read = 1'b1;
-          issue_op.dst_bank = pick_fence_bank;
-          issue_op.a_bank = pick_fence_bank;
-          issue_read.lane = bank_lane(pick_fence_bank);
-          issue_read.bank = pick_fence_bank[0];
+          issue_op.dst_bank = fence_held_bank;
+          issue_op.a_bank = fence_held_bank;
+          issue_read.lane = bank_lane(fence_held_bank);
+          issue_read.bank = fence_held_bank[0];
           issue_read.line = '0;
         end
       end
@@ -968,6 +993,7 @@ module dcmp_resolve
   // Head arithmetic
 
   logic [23:0] extension;
+  logic [8:0]  extension_bytes;
   logic [7:0]  offset_low;
   logic [7:0]  offset_high;
   logic        parse_fault;
@@ -989,6 +1015,7 @@ module dcmp_resolve
   assign parse_needed = !head_first && head_kind == CARRY_LITERAL && !head_snappy && head_run <= 24'(head_length_desc) && 24'(head_prefix) > head_run && !head_continue && head_run[12:0] < bank_end;
 
   always_comb begin
+    extension_bytes = '0;
     if (head_continue) begin
       offset_low = head_pbyte0;
       offset_high = head_pbyte1;
@@ -1000,10 +1027,10 @@ module dcmp_resolve
       offset_high = (head_run[12:0] < 13'd4095) ? parse_hi : (head_run[12:0] == 13'd4095) ? head_pbyte0 : head_pbyte1;
       extension = parse_sum + head_psum;
       if (head_run[12:0] <= 13'd4094 && head_pcount >= 14'd1) begin
-        extension = extension + 24'(head_pbyte0);
+        extension_bytes = extension_bytes + 9'(head_pbyte0);
       end
       if (head_run[12:0] <= 13'd4095 && head_pcount >= 14'd2) begin
-        extension = extension + 24'(head_pbyte1);
+        extension_bytes = extension_bytes + 9'(head_pbyte1);
       end
       parse_fault = {1'b0, head_prefix} < 15'(head_run[12:0]) + 15'd2;
     end
@@ -1081,10 +1108,10 @@ module dcmp_resolve
           mirror_valid <= 1'b0;
           if (issue_valid) begin
             rotate <= rotate + 1'b1;
-          end else if (!watch_usable && pick_head) begin
+          end else if (!watch_usable && head_held) begin
             job_state <= J_HEAD_LOAD;
-            job_bank <= pick_head_bank;
-            rotate <= pick_head_bank + 1'b1;
+            job_bank <= head_held_bank;
+            rotate <= head_held_bank + 1'b1;
           end
         end
         J_HEAD_LOAD: begin
@@ -1241,12 +1268,13 @@ module dcmp_resolve
       end
       J_HEAD_EXTEND: begin
         head_extension <= extension;
+        head_extension_bytes <= extension_bytes;
         head_offset <= {offset_high, offset_low};
         head_parse_fault <= parse_fault;
       end
       J_HEAD_OFFSET: begin
         match_offset <= 13'(head_offset);
-        match_length <= 25'd4 + 25'(head_nibble) + ((head_nibble == 4'd15) ? 25'(head_extension) : 25'd0);
+        match_length <= 25'd4 + 25'(head_nibble) + ((head_nibble == 4'd15) ? 25'(head_extension) + 25'(head_extension_bytes) : 25'd0);
         match_error <= head_parse_fault || head_offset == 16'd0 || head_offset > 16'd4096;
       end
       J_HEAD_END: begin
@@ -1341,6 +1369,9 @@ module dcmp_resolve
       match_b[e+1] = forward_bank[e] == op_next.b_bank && forward_line[e] == op_next.b_line;
     end
     op_head <= op_next;
+    for (int i = 0; i < 16; i++) begin
+      head_from_a[i] <= op_next.low_only || i >= int'(op_next.shift);
+    end
     head_hit_a <= forward_shift ? match_a[FORWARD_DEPTH-1:0] : match_a[FORWARD_DEPTH:1];
     head_hit_b <= forward_shift ? match_b[FORWARD_DEPTH-1:0] : match_b[FORWARD_DEPTH:1];
   end
@@ -1494,21 +1525,25 @@ module dcmp_resolve
   assign a_line = op_head.a_cached ? cache_data : return_line;
   assign b_line = return_line;
 
+  // The newest forward entry that holds a byte wins, picked one-hot per byte.
   always_comb begin
-    logic [FORWARD_DEPTH-1:0] hit_a;
-    logic [FORWARD_DEPTH-1:0] hit_b;
-    for (int e = 0; e < FORWARD_DEPTH; e++) begin
-      hit_a[e] = forward_valid[e] && head_hit_a[e];
-      hit_b[e] = forward_valid[e] && head_hit_b[e];
-    end
     for (int i = 0; i < 16; i++) begin
-      from_a[i] = op_head.low_only || i >= int'(op_head.shift);
-      merged[8*i +: 8] = from_a[i] ? a_line[8*i +: 8] : b_line[8*i +: 8];
-      for (int e = FORWARD_DEPTH - 1; e >= 0; e--) begin
-        if (forward_mask[e][i] && (from_a[i] ? hit_a[e] : hit_b[e])) begin
-          merged[8*i +: 8] = forward_data[e][8*i +: 8];
-        end
+      logic [FORWARD_DEPTH-1:0] take;
+      logic [FORWARD_DEPTH-1:0] first;
+      logic                     seen;
+      logic [7:0]               forwarded;
+      from_a[i] = head_from_a[i];
+      seen = 1'b0;
+      for (int e = 0; e < FORWARD_DEPTH; e++) begin
+        take[e] = forward_valid[e] && forward_mask[e][i] && (from_a[i] ? head_hit_a[e] : head_hit_b[e]);
+        first[e] = take[e] && !seen;
+        seen = seen || take[e];
       end
+      forwarded = '0;
+      for (int e = 0; e < FORWARD_DEPTH; e++) begin
+        forwarded = forwarded | ({8{first[e]}} & forward_data[e][8*i +: 8]);
+      end
+      merged[8*i +: 8] = (take != '0) ? forwarded : from_a[i] ? a_line[8*i +: 8] : b_line[8*i +: 8];
     end
     for (int j = 0; j < 16; j++) begin
       aligned[8*j +: 8] = merged[8*((j + int'(op_head.shift)) % 16) +: 8];
