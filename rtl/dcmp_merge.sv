@@ -73,6 +73,7 @@ module dcmp_merge
 
   logic [BANKS-1:0]      eligible;
   logic [BANKS-1:0]      drain_finish;
+  logic [BANKS-1:0]      finish_held;
   logic [BANKS-1:0]      release_now;
   logic [BANK_WIDTH-1:0] rotate;
   logic                  pick;
@@ -169,10 +170,15 @@ module dcmp_merge
       succ_valid <= '0;
       rotate <= '0;
       start <= 1'b0;
+      finish_held <= '0;
       drained <= '0;
       released <= '0;
     end else begin
-      drained <= drain_finish;
+      // The drained flags travel to the dispatcher at the west end, so they leave
+      // from a register fed by a register beside the engines. They still arrive no
+      // later than the release of the same bank.
+      finish_held <= drain_finish;
+      drained <= finish_held;
       released <= release_now;
       busy <= busy & ~release_now;
       done <= done | drain_finish;
