@@ -54,6 +54,14 @@ module dcmp_merge
   output logic                       idle
 );
 
+  // The merger stands at the east end, far from the top's reset flop, so it takes
+  // the reset through a flop of its own and leaves reset a cycle after the rest.
+  logic merge_reset;
+
+  always_ff @(posedge clk) begin
+    merge_reset <= rst;
+  end
+
   localparam int SLOTS = 3;
   localparam int HALVES = 2 * SLOTS;
 
@@ -158,7 +166,7 @@ module dcmp_merge
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (merge_reset) begin
       busy <= '0;
       resolved <= '0;
       sealed <= '0;
@@ -308,7 +316,7 @@ module dcmp_merge
     assign slot_read[e] = read_slot;
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (merge_reset) begin
         active <= 1'b0;
         reserved <= '0;
       end else begin
@@ -399,7 +407,7 @@ module dcmp_merge
 
     // a slot is complete after its high half, or after the segment's last line
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (merge_reset) begin
         full <= '0;
         write_slot <= '0;
         read_slot <= '0;
@@ -436,7 +444,7 @@ module dcmp_merge
   assign output_pick = output_free && head_ready != '0;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (merge_reset) begin
       sf_tvalid <= 1'b0;
       sf_tlast <= 1'b0;
       output_turn <= 1'b0;
