@@ -12,3 +12,6 @@ lane-08,dcmp_lane,rtl/ committed,3_place,-56.6,-2.8,0.4,not routed,not routed,no
 top-03,dcmp_top,rtl/ committed,3_place,-650.5,-460.5,-0.2,not recorded,not routed,not recorded,77,53725 synthesized,fanout_limit.rst
 lane-09,dcmp_lane,rtl/ committed,3_place,-56.6,-2.8,0.4,not routed,not routed,6537,52,46162 synthesized,top_02_scan_paths_fixed.rst
 top-04,dcmp_top,rtl/ committed,3_place,-559.5,-380.3,-0.4,placement estimate 10.4% of tiles,not routed,not recorded,77,53725 synthesized,top_02_scan_paths_fixed.rst
+top-05a,dcmp_top,rtl/ committed (5ed0625),3_place,-32.4,-0.4,0.8,placement estimate 1.1% of tiles,not routed,not recorded,76,53849 synthesized,top_05_resolver_pipeline.rst
+top-05b,dcmp_top,rtl/ committed (fad0b21),3_place,-264.6,-4.9,0.6,placement estimate 0.6% of tiles,not routed,not recorded,76,53641 synthesized,top_05_resolver_pipeline.rst
+top-05c,dcmp_top,rtl/ committed (89bffa8),3_place,-83.2,-0.7,0.6,placement estimate 1.4% of tiles,not routed,not recorded,76,53787 synthesized,top_05_resolver_pipeline.rst

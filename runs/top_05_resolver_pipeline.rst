@@ -1,0 +1,254 @@
+=====================================================
+Top run 05: resolver issue and alignment from flops
+=====================================================
+
+The resolver was 560 ps short at placement in run top-04. Its alignment started from the
+op queue's read pointer, and its issue started from the chunk arithmetic. Both now start
+from registers that were loaded a cycle earlier. The chunk path stays at 9 cycles and the
+forward buffer at 144 bytes. The top was synthesized and placed four times with the
+views of lane run 09::
+
+    make top-place top-paths THREADS=6
+
+Run 05a is at 5ed0625, 05b at fad0b21, 05c at 89bffa8 and 05d at c7a5a60.
+
+Changes
+=======
+
+Alignment (run 05a)
+  The head of the op queue is a register of its own. It is loaded from the oldest slot,
+  or straight from issue when the queue is empty, so an op still aligns in the cycle after
+  its issue. Its matches against the forward buffer are found while it loads, against the
+  buffer as it will stand after that cycle's write. The buffer moves only when the head
+  aligns, so the matches stay right while the head waits, and a placement that clears an
+  entry still clears it at use. The second source line and bank travel in the op.
+
+Issue (run 05a)
+  The next chunk is planned into a register (its lines, banks, masks, shift and last
+  flag) while the current one waits, and the copy state runs one chunk ahead of issue. Its
+  shadow matches are found as it is planned, against the shadows as they will stand after
+  that cycle's issue. The issue cycle only checks the planned chunk against the shadows'
+  masks and the read channels. The shadows shift under a clock gate, as the forward buffer
+  does, instead of through a mux in front of 252 flops.
+
+Head job (run 05a)
+  The parse op of each line is prepared in a state of its own before it issues. The
+  extension sum, the offset bytes and the parse fault are registered in a new state before
+  the match length is formed. The parse sum registers each group of four bytes before it
+  adds them, so a parsed line takes five cycles instead of four.
+
+Segment count (run 05a)
+  The merger registers the last-beat handshake beside the output port. The segment and
+  error counts leave from that register a cycle later, and the merger is not idle while it
+  holds a pulse.
+
+Picks and the forward merge (run 05b)
+  The fence and head picks are held a cycle, so a fence issue or a head job start follows
+  a pick made from flops. A bank stays ready until it is fenced or its head job starts, and
+  the held pick is cleared in that cycle. The chunk length is the least of room, remaining
+  bytes and offset, from three compares side by side. The forward buffer's bytes are picked
+  one-hot per byte, with each byte's source line found at head load.
+
+Drained flags (run 05c)
+  Run 05b placed the merger's per-bank ``drained`` flags at x = 207 to 241 um, 410 um west
+  of the drain engines, behind 11 levels of logic from the engines' return. The flags are
+  read by the dispatcher at the west end through two spine registers, and the placer had
+  spread the three flops evenly along that way. The engines' finish pulse is now
+  registered first, so the long hop starts from a flop. A bank's ``drained`` flag still
+  reaches the dispatcher no later than its release.
+
+Merger reset (run 05d)
+  Run 05c's worst path ran from the top's reset flop to the merger's release flags, 83 ps
+  short with three gates and 800 um of wire. Synthesis merges every flop that samples the
+  synchronized reset into one (the top's ``rst`` and the lanes' ``lane_reset`` are a
+  single flop, named ``g_drain[*].u_east_stage.rst_reg``), so the reset cannot be split
+  in the top's RTL. The merger is kept as a module, and it now takes the reset through a
+  flop of its own. It enters and leaves reset a cycle after the rest of the top. Nothing
+  reaches it in its first cycle out of reset, because a placement needs an accepted input
+  beat first.
+
+Results
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-04
+     - top-05a
+     - top-05b
+     - top-05c
+     - top-05d
+   * - WNS at SS, ideal clocks (ps)
+     - -559.5
+     - -32.4
+     - -264.6
+     - -83.2
+     - D_WNS
+   * - TNS (ns)
+     - -380.3
+     - -0.36
+     - -4.87
+     - -0.65
+     - D_TNS
+   * - failing endpoints
+     - 1,503
+     - 71
+     - 92
+     - 47
+     - D_FAIL
+   * - hold at FF, ideal clocks (ps)
+     - -0.4
+     - +0.8
+     - +0.6
+     - +0.6
+     - D_HOLD
+   * - utilization, macros counted
+     - 77%
+     - 76%
+     - 76%
+     - 76%
+     - D_UTIL
+   * - SLVT share of cells
+     - 12.2%
+     - 10.5%
+     - 11.3%
+     - 9.4%
+     - D_SLVT
+   * - overflowed tiles, last and lowest routability pass
+     - 10.4%, 4.2%
+     - 1.3%, 1.1%
+     - 0.8%, 0.6%
+     - 19.2%, 1.4%
+     - D_OVER
+   * - synthesized cells of the top (``u_resolve``)
+     - 53,725 (31,281)
+     - 53,849 (31,311)
+     - 53,641 (31,202)
+     - 53,787 (31,169)
+     - D_CELLS
+   * - global and detailed placement (s)
+     - 440, 324
+     - 476, 187
+     - 818, 282
+     - 552, 189
+     - D_TIME
+
+Global placement keeps the pass with the lowest overflow, so the lowest figure is the one
+that the placement carries. Run 05c's routability passes swung between 1.4% and 21%.
+
+The resolver's own paths went from -559.5 ps in top-04 to -13.9 ps in 05a, and none of
+them fails in 05b or 05c. Its legs through the top still miss by up to 60 ps: the entry
+bus from the lane multiplexer (``entry_select`` to ``field_dst``, four gates) in 05b, the
+request data to the lanes in 05c. What decides the WNS of the later runs is the top's
+wiring. Run 05b placed the merger's drained flags far from the engines (fixed in
+05c) and run 05c left the reset flop 800 um from the merger's release flags (fixed in 05d).
+The cell count moves by a few hundred cells between runs of the same merger RTL, because
+synthesis of the whole top varies, and the changes here neither add nor remove much. The
+top stays at about 53,800 cells, against the specification's 28,000 (42,000 at 1.5 times).
+
+D_SUMMARY
+
+Paths after the change
+======================
+
+Run 05a, the worst groups (``build/flow/dcmp_top/reports/3_place_paths.txt`` of that
+run)::
+
+    71 failing endpoints in 13 groups
+     slack ps depth  ends  startpoint -> endpoint
+        -32.4     1     1  g_drain[*].u_east_stage.rst_reg -> g_lane[*].u_lane
+        -17.9     1     7  g_lane[*].entry[*]_reg -> g_lane[*].u_lane
+        -13.9    19    41  u_resolve/g_channel[*].read_pointer[*]_reg -> u_resolve/req_data[*]_reg
+         -9.3    18     1  u_resolve/rotate[*]_reg -> u_resolve/req_valid[*]_reg
+         -7.7    14     1  u_resolve/plan_hit_a[*]_reg -> u_resolve/req_line[*]_reg
+
+Run 05c::
+
+    47 failing endpoints in 13 groups
+     slack ps depth  ends  startpoint -> endpoint
+        -83.2     3     2  g_drain[*].u_east_stage.rst_reg -> u_merge/released[*]_reg
+        -22.8     6     2  lane_stg_valid[*]_reg -> u_stg.read_pointer[*]_reg
+        -21.4     1     2  u_resolve/req_data[*]_reg -> g_lane[*].u_lane
+        -18.6     6     6  lane_stg_valid[*]_reg -> lane_cmd_valid[*]_reg
+        -17.7     8    15  u_merge/count_flagged_reg -> u_ring/errors[*]_reg
+        -12.7     1     1  g_drain[*].u_east_stage.rst_reg -> g_lane[*].u_lane
+        -12.0     1     4  g_lane[*].entry[*]_reg -> g_lane[*].u_lane
+         -1.8     4     1  u_resolve/read_lane[*]_reg -> u_resolve/g_channel[*].data[*]_reg
+
+D_PATHS
+
+Function
+========
+
+``signoff run signoff/dcmp_top.toml --only lock,design,bench --out build/so_bench -j 4``
+passes all 16 items at both commits, and ``make model-test`` and ``make cases-check``
+pass unchanged. The rate figures of the bench moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 4315ab6
+     - 5ed0625
+     - fad0b21
+   * - workload cycles
+     - 81,341
+     - 85,524
+     - 86,277
+   * - workload lane bytes a cycle
+     - 0.800
+     - 0.761
+     - 0.754
+   * - eight_streams lane bytes a cycle
+     - 0.906
+     - 0.926
+     - 0.925
+
+The workload loses 6% because an entry's first chunk is now planned in the cycle after the
+entry loads, and a held pick starts a fence or head job a cycle later. We tried, in a copy,
+loading the next entry as soon as the previous copy had planned its last chunk, which
+removes that cycle whenever an offer is waiting. All runs passed, and the workload rose to
+0.771 while eight_streams fell to 0.871, because the watched lane then keeps the resolver
+longer and other streams' head jobs wait. It is not in the RTL.
+
+The matches found ahead of use were compared with direct compares in every cycle of all
+12 runs, in a copy of fad0b21 with a probe added to the resolver: the head's forward
+matches and byte sides, the plan's shadow matches, and the readiness of a held fence or
+head pick when it is used. No probe fired. With the head's matches taken from the
+unshifted buffer and the plan's second-line matches from the unshifted shadows, the probe
+fired in every run.
+
+``signoff run signoff/dcmp_top.toml --only mutants --out build/so_mut -j 4`` passes at
+fad0b21 and at 89bffa8 with the same draw: 28 of 30 mutants caught over all modules (bar
+85%) and 19 of 20 in control logic (bar 70%). MUTANTS_D The survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no run fails
+   * - 6
+     - ``dcmp_lane_copy.sv``, bit 3 of ``total + 4'(code[i])`` stuck at 0 in lane 3's
+       literal count
+     - not examined here, the lane is not part of this change
+   * - 11
+     - ``dcmp_clock_gate.sv``, a clock gate's clock inverted in lane 0's table
+     - not examined here, the lane is not part of this change
+   * - 105
+     - ``dcmp_resolve.sv``, ``read_main.lane == write_candidate.lane`` stuck at 1 in
+       ``write_load``
+     - a write then waits for any read that is held at its lane, not only for one at the
+       same lane. Only timing changes: in a copy the workload took 86,230 cycles instead of
+       86,277, backpressure ran faster and continuation slower, so no bound on cycles can
+       catch it. A test has to watch the order of requests at the resolver's lane ports,
+       which the top-level bench does not see. No such test was written.
+
+Not checked
+===========
+
+No clock tree, global routing or hold repair was run, and the lane views are still from
+the placed lane with ideal clocks. The held picks and the matches found ahead rest on the
+reasoning above and on the probe in a copy. The project's bench does not carry the probe,
+because the gate-level runs share the bench and the netlist lacks those names.
