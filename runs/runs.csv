@@ -15,3 +15,4 @@ top-04,dcmp_top,rtl/ committed,3_place,-559.5,-380.3,-0.4,placement estimate 10.
 top-05a,dcmp_top,rtl/ committed (5ed0625),3_place,-32.4,-0.4,0.8,placement estimate 1.1% of tiles,not routed,not recorded,76,53849 synthesized,top_05_resolver_pipeline.rst
 top-05b,dcmp_top,rtl/ committed (fad0b21),3_place,-264.6,-4.9,0.6,placement estimate 0.6% of tiles,not routed,not recorded,76,53641 synthesized,top_05_resolver_pipeline.rst
 top-05c,dcmp_top,rtl/ committed (89bffa8),3_place,-83.2,-0.7,0.6,placement estimate 1.4% of tiles,not routed,not recorded,76,53787 synthesized,top_05_resolver_pipeline.rst
+top-05d,dcmp_top,rtl/ committed (c7a5a60),3_place,-98.7,-2.6,0.5,placement estimate 0.8% of tiles,not routed,not recorded,76,53777 synthesized,top_05_resolver_pipeline.rst

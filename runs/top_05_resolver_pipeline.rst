@@ -58,14 +58,17 @@ Drained flags (run 05c)
   reaches the dispatcher no later than its release.
 
 Merger reset (run 05d)
-  Run 05c's worst path ran from the top's reset flop to the merger's release flags, 83 ps
-  short with three gates and 800 um of wire. Synthesis merges every flop that samples the
-  synchronized reset into one (the top's ``rst`` and the lanes' ``lane_reset`` are a
-  single flop, named ``g_drain[*].u_east_stage.rst_reg``), so the reset cannot be split
-  in the top's RTL. The merger is kept as a module, and it now takes the reset through a
-  flop of its own. It enters and leaves reset a cycle after the rest of the top. Nothing
+  Run 05c's worst path ran from the top's reset flop (x = 138 um) east through 420 ps of
+  buffers to the merger's release logic, and from there back west to the release flags at
+  x = 207 to 277 um over a 58 fF wire with a 700 ps slew, 83 ps short. Synthesis merges
+  every flop that samples the synchronized reset into one (the top's ``rst`` and the
+  lanes' ``lane_reset`` are a single flop, named ``g_drain[*].u_east_stage.rst_reg``), so
+  the reset cannot be split in the top's RTL. The merger is kept as a module, and it now
+  takes the reset through a flop of its own, so the reset's trip to the merger's logic
+  starts beside it. It enters and leaves reset a cycle after the rest of the top. Nothing
   reaches it in its first cycle out of reset, because a placement needs an accepted input
-  beat first.
+  beat first. The release flags themselves are pulled west like the drained flags were,
+  and were not moved.
 
 Results
 =======
@@ -84,70 +87,79 @@ Results
      - -32.4
      - -264.6
      - -83.2
-     - D_WNS
+     - -98.7
    * - TNS (ns)
      - -380.3
      - -0.36
      - -4.87
      - -0.65
-     - D_TNS
+     - -2.57
    * - failing endpoints
      - 1,503
      - 71
      - 92
      - 47
-     - D_FAIL
+     - 88
    * - hold at FF, ideal clocks (ps)
      - -0.4
      - +0.8
      - +0.6
      - +0.6
-     - D_HOLD
+     - +0.5
    * - utilization, macros counted
      - 77%
      - 76%
      - 76%
      - 76%
-     - D_UTIL
+     - 76%
    * - SLVT share of cells
      - 12.2%
      - 10.5%
      - 11.3%
      - 9.4%
-     - D_SLVT
+     - 10.3%
    * - overflowed tiles, last and lowest routability pass
      - 10.4%, 4.2%
      - 1.3%, 1.1%
      - 0.8%, 0.6%
      - 19.2%, 1.4%
-     - D_OVER
+     - 32.3%, 0.8%
    * - synthesized cells of the top (``u_resolve``)
      - 53,725 (31,281)
      - 53,849 (31,311)
      - 53,641 (31,202)
      - 53,787 (31,169)
-     - D_CELLS
+     - 53,777 (31,069)
    * - global and detailed placement (s)
      - 440, 324
      - 476, 187
      - 818, 282
      - 552, 189
-     - D_TIME
+     - 744, 302
 
 Global placement keeps the pass with the lowest overflow, so the lowest figure is the one
-that the placement carries. Run 05c's routability passes swung between 1.4% and 21%.
+that the placement carries. The passes of runs 05c and 05d swung as high as 21% and 32%.
 
-The resolver's own paths went from -559.5 ps in top-04 to -13.9 ps in 05a, and none of
-them fails in 05b or 05c. Its legs through the top still miss by up to 60 ps: the entry
+The resolver's own paths went from -559.5 ps in top-04 to -13.9 ps in 05a, none of them
+fails in 05b or 05c, and one fails in 05d (below). Its legs through the top still miss by up to 60 ps: the entry
 bus from the lane multiplexer (``entry_select`` to ``field_dst``, four gates) in 05b, the
 request data to the lanes in 05c. What decides the WNS of the later runs is the top's
-wiring. Run 05b placed the merger's drained flags far from the engines (fixed in
-05c) and run 05c left the reset flop 800 um from the merger's release flags (fixed in 05d).
-The cell count moves by a few hundred cells between runs of the same merger RTL, because
-synthesis of the whole top varies, and the changes here neither add nor remove much. The
+wiring. Run 05b placed the merger's drained flags far from the engines (changed for 05c)
+and run 05c its release flags far from their logic (the reset part changed for 05d). Both
+paths end on a long unbuffered wire into the flag (65 fF with a 895 ps slew in 05b, 58 fF
+with 700 ps in 05c), which no repair step fixed before the report.
+The cell count moves by up to 200 cells between runs even in units whose RTL did not
+change (the dispatcher grew from 3,631 to 3,755 cells in 05d), because synthesis of the
+whole top varies. The changes here neither add nor remove much. The
 top stays at about 53,800 cells, against the specification's 28,000 (42,000 at 1.5 times).
 
-D_SUMMARY
+Run 05d's worst path is the entry bus again (``entry_select`` to ``field_length``,
+-98.7 ps, four gates). Behind it are the merger's ``pred_drained`` flags after the
+engines' return (-72.4 ps) and one resolver issue path to a lane's request flop (-60.5 ps,
+18 levels, of which 130 ps is the wire into the flop). The failing groups change from run
+to run while their logic does not: the merger's drained path passed in 05a and failed by
+265 ps in 05b on the same merger RTL. Only run 05a meets the -47 ps target, and no run
+reaches the +20 ps that the clock tree and routing would need.
 
 Paths after the change
 ======================
@@ -176,14 +188,35 @@ Run 05c::
         -12.0     1     4  g_lane[*].entry[*]_reg -> g_lane[*].u_lane
          -1.8     4     1  u_resolve/read_lane[*]_reg -> u_resolve/g_channel[*].data[*]_reg
 
-D_PATHS
+Run 05d::
+
+    88 failing endpoints in 11 groups
+     slack ps depth  ends  startpoint -> endpoint
+        -98.7     4     7  u_resolve/entry_select[*]_reg -> u_resolve/field_length[*]_reg
+        -72.4    17    12  u_merge/drain_lane[*]_reg -> u_merge/pred_drained[*]_reg
+        -72.0     4     6  u_resolve/entry_select[*]_reg -> u_resolve/field_offset[*]_reg
+        -60.5    18     1  u_resolve/plan_hit_a[*]_reg -> u_resolve/req_valid[*]_reg
+        -46.9     4     8  u_resolve/entry_select[*]_reg -> u_resolve/field_dst[*]_reg
+        -38.7     5    46  u_merge/drain_lane[*]_reg -> west_return_data[*]_reg
+        -28.9     1     1  g_drain[*].u_east_stage.rst_reg -> g_lane[*].u_lane
+        -28.6     5     2  u_merge/drain_lane[*]_reg -> west_return_valid[*]_reg
+        -17.1     1     2  g_lane[*].entry[*]_reg -> g_lane[*].u_lane
+         -1.0    17     2  u_resolve/g_channel[*].read_pointer[*]_reg -> u_resolve/req_data[*]_reg
+         -1.0    13     1  fs_tkeep[*] -> u_dispatch/head[*]_reg
+
+The entry bus is the lanes' entry fields through the top's six-way multiplexer, selected
+by the resolver's ``entry_select``. It failed in top-04 as well (-73.4 ps). The select and
+the fields both cross the spine in one cycle, so a one-hot select from flops, or a register
+after the multiplexer with the watch delayed to match, are the next candidates. The second
+costs a cycle in each entry's offer and take.
 
 Function
 ========
 
 ``signoff run signoff/dcmp_top.toml --only lock,design,bench --out build/so_bench -j 4``
-passes all 16 items at both commits, and ``make model-test`` and ``make cases-check``
-pass unchanged. The rate figures of the bench moved:
+passes all 16 items at each of the four commits, and ``make model-test`` and
+``make cases-check`` pass unchanged. The rate figures of the bench moved, and the two
+merger commits left them as at fad0b21:
 
 .. list-table::
    :header-rows: 1
@@ -220,8 +253,8 @@ unshifted buffer and the plan's second-line matches from the unshifted shadows, 
 fired in every run.
 
 ``signoff run signoff/dcmp_top.toml --only mutants --out build/so_mut -j 4`` passes at
-fad0b21 and at 89bffa8 with the same draw: 28 of 30 mutants caught over all modules (bar
-85%) and 19 of 20 in control logic (bar 70%). MUTANTS_D The survivors:
+fad0b21, 89bffa8 and c7a5a60 with the same draw: 28 of 30 mutants caught over all modules (bar
+85%) and 19 of 20 in control logic (bar 70%). The survivors:
 
 .. list-table::
    :header-rows: 1
@@ -239,8 +272,8 @@ fad0b21 and at 89bffa8 with the same draw: 28 of 30 mutants caught over all modu
    * - 105
      - ``dcmp_resolve.sv``, ``read_main.lane == write_candidate.lane`` stuck at 1 in
        ``write_load``
-     - a write then waits for any read that is held at its lane, not only for one at the
-       same lane. Only timing changes: in a copy the workload took 86,230 cycles instead of
+     - a write then waits whenever a read is held at any lane, not only at its own. Only
+       timing changes: in a copy the workload took 86,230 cycles instead of
        86,277, backpressure ran faster and continuation slower, so no bound on cycles can
        catch it. A test has to watch the order of requests at the resolver's lane ports,
        which the top-level bench does not see. No such test was written.
@@ -249,6 +282,8 @@ Not checked
 ===========
 
 No clock tree, global routing or hold repair was run, and the lane views are still from
-the placed lane with ideal clocks. The held picks and the matches found ahead rest on the
+the placed lane with ideal clocks. We did not find out why the last wires into the
+merger's flags in 05b and 05c were left unbuffered, with slews of 700 to 895 ps, after
+timing repair and detailed placement. The held picks and the matches found ahead rest on the
 reasoning above and on the probe in a copy. The project's bench does not carry the probe,
 because the gate-level runs share the bench and the netlist lacks those names.
