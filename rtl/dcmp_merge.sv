@@ -54,6 +54,14 @@ module dcmp_merge
   output logic                       idle
 );
 
+  // The merger stands at the east end, far from the top's reset flop, so it takes
+  // the reset through a flop of its own and leaves reset a cycle after the rest.
+  logic merge_reset;
+
+  always_ff @(posedge clk) begin
+    merge_reset <= rst;
+  end
+
   localparam int SLOTS = 3;
   localparam int HALVES = 2 * SLOTS;
 
@@ -73,6 +81,8 @@ module dcmp_merge
 
   logic [BANKS-1:0]      eligible;
   logic [BANKS-1:0]      drain_finish;
+  logic [BANKS-1:0]      finish_held;
+  logic [BANKS-1:0]      release_held;
   logic [BANKS-1:0]      release_now;
   logic [BANK_WIDTH-1:0] rotate;
   logic                  pick;
@@ -157,7 +167,7 @@ module dcmp_merge
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (merge_reset) begin
       busy <= '0;
       resolved <= '0;
       sealed <= '0;
@@ -169,16 +179,25 @@ module dcmp_merge
       succ_valid <= '0;
       rotate <= '0;
       start <= 1'b0;
+      finish_held <= '0;
+      release_held <= '0;
       drained <= '0;
       released <= '0;
     end else begin
-      drained <= drain_finish;
-      released <= release_now;
+      // The drained and released flags travel to the dispatcher at the west end, so
+      // they leave from registers fed by registers beside the engines. A bank's
+      // drained flag still arrives no later than its release.
+      finish_held <= drain_finish;
+      release_held <= release_now;
+      drained <= finish_held;
+      released <= release_held;
       busy <= busy & ~release_now;
       done <= done | drain_finish;
       locked <= locked & ~drain_finish;
+      // A successor learns of its predecessor's drain a cycle later, from the held
+      // pulse. A successor placed in the finishing cycle sees it at placement.
       for (int b = 0; b < BANKS; b++) begin
-        if (drain_finish[b] && succ_valid[b]) begin
+        if (finish_held[b] && succ_valid[b]) begin
           pred_drained[succ[b]] <= 1'b1;
         end
       end
@@ -302,7 +321,7 @@ module dcmp_merge
     assign slot_read[e] = read_slot;
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (merge_reset) begin
         active <= 1'b0;
         reserved <= '0;
       end else begin
@@ -393,7 +412,7 @@ module dcmp_merge
 
     // a slot is complete after its high half, or after the segment's last line
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (merge_reset) begin
         full <= '0;
         write_slot <= '0;
         read_slot <= '0;
@@ -422,15 +441,20 @@ module dcmp_merge
   end
 
   // output beat register
+  logic last_taken;
+  logic flagged_taken;
+
   assign output_free = !sf_tvalid || sf_tready;
   assign output_engine = (head_ready[0] && head_ready[1]) ? output_turn : head_ready[1];
   assign output_pick = output_free && head_ready != '0;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (merge_reset) begin
       sf_tvalid <= 1'b0;
       sf_tlast <= 1'b0;
       output_turn <= 1'b0;
+      last_taken <= 1'b0;
+      flagged_taken <= 1'b0;
       count_segment <= 1'b0;
       count_flagged <= 1'b0;
     end else begin
@@ -443,8 +467,12 @@ module dcmp_merge
       if (output_pick) begin
         output_turn <= !output_engine;
       end
-      count_segment <= sf_tvalid && sf_tready && sf_tlast;
-      count_flagged <= sf_tvalid && sf_tready && sf_tlast && sf_tuser[0];
+      // The handshake is registered beside the output port before it travels
+      // to the counters at the west end.
+      last_taken <= sf_tvalid && sf_tready && sf_tlast;
+      flagged_taken <= sf_tvalid && sf_tready && sf_tlast && sf_tuser[0];
+      count_segment <= last_taken;
+      count_flagged <= flagged_taken;
     end
   end
 
@@ -466,6 +494,6 @@ module dcmp_merge
     sf_tuser <= slot_user[output_engine][slot_read[output_engine]];
   end
 
-  assign idle = busy == '0 && engine_active == '0 && slot_full[0] == '0 && slot_full[1] == '0 && !sf_tvalid;
+  assign idle = busy == '0 && engine_active == '0 && slot_full[0] == '0 && slot_full[1] == '0 && !sf_tvalid && !last_taken;
 
 endmodule
