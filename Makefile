@@ -136,12 +136,14 @@ top-route: $(BUILD)/dcmp_top/5_route.odb
 top-final: $(BUILD)/dcmp_top/6_final.odb $(BUILD)/dcmp_top/6_final.gds
 
 # lane views for the top from the routed lane, one session a corner, from an SDC without port drivers
-$(BUILD)/dcmp_lane/.views.stamp: flow/scripts/views.tcl $(BUILD)/dcmp_lane/6_final.odb $(LANE_SDC) $(STAGE_COMMON) FORCE
+# VIEWS_STAGE=5_1_grt lets the top start from the lane's global-routed database.
+VIEWS_STAGE ?= 6_final
+$(BUILD)/dcmp_lane/.views.stamp: flow/scripts/views.tcl $(BUILD)/dcmp_lane/$(VIEWS_STAGE).odb $(LANE_SDC) $(STAGE_COMMON) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(LANE_VIEWS) &: $(BUILD)/dcmp_lane/.views.stamp
 	mkdir -p $(BUILD)/dcmp_lane/views $(BUILD)/dcmp_lane/logs
 	for corner in slow fast typical; do \
-		$(LANE_ENV) FLOW_SETUP=$(FLOW_SETUP) THREADS=$(THREADS) CORNERS=$$corner \
+		$(LANE_ENV) FLOW_SETUP=$(FLOW_SETUP) THREADS=$(THREADS) CORNERS=$$corner VIEWS_STAGE=$(VIEWS_STAGE) \
 		$(TIMED) $(OPENROAD) flow/scripts/views.tcl >$(BUILD)/dcmp_lane/logs/views_$$corner.log 2>&1 \
 		|| { tail -n 30 $(BUILD)/dcmp_lane/logs/views_$$corner.log; exit 1; }; \
 	done

@@ -1,6 +1,7 @@
 # Abstract LEF and one corner's Liberty of a routed level
 source flow/scripts/open.tcl
-read_db $build/6_final.odb
+set stage [expr {[info exists ::env(VIEWS_STAGE)] ? $::env(VIEWS_STAGE) : "6_final"}]
+read_db $build/$stage.odb
 set corner [lindex $corners 0]
 
 # Port drivers stay out of the views, or the clock port's driver would add to every arc.
@@ -8,7 +9,12 @@ set ::views_without_drivers 1
 set ::clock_tree_built 1
 read_level_sdc
 set_level_layers
-read_spef -corner $corner $build/6_final.spef
+# A top that starts before the lane is routed reads views with estimated wires.
+if {$stage eq "6_final"} {
+  read_spef -corner $corner $build/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 set_propagated_clock [all_clocks]
 
 file mkdir $build/views
