@@ -238,6 +238,10 @@ $(BUILD)/%/3_place.png: $(BUILD)/%/3_place.odb flow/scripts/picture.tcl flow/scr
 		$(OPENROAD) flow/scripts/picture.tcl >/dev/null
 	$(PYTHON_EXE) flow/scripts/picture.py $(BUILD)/$*/3_place.boxes $@ --width 600
 
+# picture of a routed level from its GDS
+$(BUILD)/%/6_final.png: $(BUILD)/%/6_final.gds flow/scripts/gds_picture.py
+	$(PYTHON_EXE) flow/scripts/gds_picture.py $< $@ --width 700
+
 clean-flow:
 	rm -rf $(BUILD)/dcmp_lane $(BUILD)/dcmp_top $(BUILD)/orfs
 
