@@ -82,7 +82,6 @@ module dcmp_merge
   logic [BANKS-1:0]      eligible;
   logic [BANKS-1:0]      drain_finish;
   logic [BANKS-1:0]      finish_held;
-  logic [BANKS-1:0]      release_held;
   logic [BANKS-1:0]      release_now;
   logic [BANK_WIDTH-1:0] rotate;
   logic                  pick;
@@ -180,24 +179,20 @@ module dcmp_merge
       rotate <= '0;
       start <= 1'b0;
       finish_held <= '0;
-      release_held <= '0;
       drained <= '0;
       released <= '0;
     end else begin
-      // The drained and released flags travel to the dispatcher at the west end, so
-      // they leave from registers fed by registers beside the engines. A bank's
-      // drained flag still arrives no later than its release.
+      // The drained flags travel to the dispatcher at the west end, so they leave
+      // from a register fed by a register beside the engines. They still arrive no
+      // later than the release of the same bank.
       finish_held <= drain_finish;
-      release_held <= release_now;
       drained <= finish_held;
-      released <= release_held;
+      released <= release_now;
       busy <= busy & ~release_now;
       done <= done | drain_finish;
       locked <= locked & ~drain_finish;
-      // A successor learns of its predecessor's drain a cycle later, from the held
-      // pulse. A successor placed in the finishing cycle sees it at placement.
       for (int b = 0; b < BANKS; b++) begin
-        if (finish_held[b] && succ_valid[b]) begin
+        if (drain_finish[b] && succ_valid[b]) begin
           pred_drained[succ[b]] <= 1'b1;
         end
       end
