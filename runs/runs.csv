@@ -16,3 +16,4 @@ top-05a,dcmp_top,rtl/ committed (5ed0625),3_place,-32.4,-0.4,0.8,placement estim
 top-05b,dcmp_top,rtl/ committed (fad0b21),3_place,-264.6,-4.9,0.6,placement estimate 0.6% of tiles,not routed,not recorded,76,53641 synthesized,top_05_resolver_pipeline.rst
 top-05c,dcmp_top,rtl/ committed (89bffa8),3_place,-83.2,-0.7,0.6,placement estimate 1.4% of tiles,not routed,not recorded,76,53787 synthesized,top_05_resolver_pipeline.rst
 top-05d,dcmp_top,rtl/ committed (c7a5a60),3_place,-98.7,-2.6,0.5,placement estimate 0.8% of tiles,not routed,not recorded,76,53777 synthesized,top_05_resolver_pipeline.rst
+top-05e,dcmp_top,rtl/ committed (69d25c4; reverted in 4384482),3_place,-280.3,-19.2,0.2,placement estimate 0.8% of tiles,not routed,not recorded,76,53796 synthesized,top_05_resolver_pipeline.rst

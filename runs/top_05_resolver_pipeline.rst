@@ -5,12 +5,13 @@ Top run 05: resolver issue and alignment from flops
 The resolver was 560 ps short at placement in run top-04. Its alignment started from the
 op queue's read pointer, and its issue started from the chunk arithmetic. Both now start
 from registers that were loaded a cycle earlier. The chunk path stays at 9 cycles and the
-forward buffer at 144 bytes. The top was synthesized and placed four times with the
+forward buffer at 144 bytes. The top was synthesized and placed five times with the
 views of lane run 09::
 
     make top-place top-paths THREADS=6
 
-Run 05a is at 5ed0625, 05b at fad0b21, 05c at 89bffa8 and 05d at c7a5a60.
+Run 05a is at 5ed0625, 05b at fad0b21, 05c at 89bffa8, 05d at c7a5a60 and 05e at
+69d25c4.
 
 Changes
 =======
@@ -70,6 +71,15 @@ Merger reset (run 05d)
   beat first. The release flags themselves are pulled west like the drained flags were,
   and were not moved.
 
+Release flags (run 05e, reverted)
+  The release flags left the merger as the drained flags do, from a register fed by a
+  register beside the release logic, and a successor's ``pred_drained`` flag (72 ps short
+  in 05d) was set from the held finish pulse a cycle later. The bench passed with the
+  same cycles. Run 05e placed worse, with the resolver's issue path 280 ps short, and the
+  mutants found a survivor on the changed line (``succ_valid`` stuck at 1 in the held
+  update, mutant 9). There was no time for a test that catches it, so 4384482 takes the
+  merger back to c7a5a60. The RTL at the end of this record is that of run 05d.
+
 Results
 =======
 
@@ -82,32 +92,38 @@ Results
      - top-05b
      - top-05c
      - top-05d
+     - top-05e
    * - WNS at SS, ideal clocks (ps)
      - -559.5
      - -32.4
      - -264.6
      - -83.2
      - -98.7
+     - -280.3
    * - TNS (ns)
      - -380.3
      - -0.36
      - -4.87
      - -0.65
      - -2.57
+     - -19.24
    * - failing endpoints
      - 1,503
      - 71
      - 92
      - 47
      - 88
+     - 338
    * - hold at FF, ideal clocks (ps)
      - -0.4
      - +0.8
      - +0.6
      - +0.6
      - +0.5
+     - +0.2
    * - utilization, macros counted
      - 77%
+     - 76%
      - 76%
      - 76%
      - 76%
@@ -118,24 +134,28 @@ Results
      - 11.3%
      - 9.4%
      - 10.3%
+     - 12.6%
    * - overflowed tiles, last and lowest routability pass
      - 10.4%, 4.2%
      - 1.3%, 1.1%
      - 0.8%, 0.6%
      - 19.2%, 1.4%
      - 32.3%, 0.8%
+     - 4.8%, 0.8%
    * - synthesized cells of the top (``u_resolve``)
      - 53,725 (31,281)
      - 53,849 (31,311)
      - 53,641 (31,202)
      - 53,787 (31,169)
      - 53,777 (31,069)
+     - 53,796 (31,104)
    * - global and detailed placement (s)
      - 440, 324
      - 476, 187
      - 818, 282
      - 552, 189
      - 744, 302
+     - 747, 661
 
 Global placement keeps the pass with the lowest overflow, so the lowest figure is the one
 that the placement carries. The passes of runs 05c and 05d swung as high as 21% and 32%.
@@ -160,6 +180,21 @@ engines' return (-72.4 ps) and one resolver issue path to a lane's request flop 
 to run while their logic does not: the merger's drained path passed in 05a and failed by
 265 ps in 05b on the same merger RTL. Only run 05a meets the -47 ps target, and no run
 reaches the +20 ps that the clock tree and routing would need.
+
+Run 05e shows that the resolver's issue path is still placement-sensitive. Its global
+placement ended at 4.8% overflow, repair started from -886 ps, and the worst groups are
+the issue decision from the shadow flags to the read request registers::
+
+    338 failing endpoints in 72 groups
+     slack ps depth  ends  startpoint -> endpoint
+       -280.3    16    12  u_resolve/shadow_valid[*]_reg -> u_resolve/read_main[*]_reg
+       -264.4    18     6  u_resolve/shadow_valid[*]_reg -> u_resolve/req_valid[*]_reg
+       -251.7    15     1  u_resolve/shadow_valid[*]_reg -> u_resolve/read_main_valid_reg
+       -212.2    17     9  u_resolve/head_run[*]_reg -> u_resolve/chunk_remaining[*]_reg
+
+That path (cover, skip, issue choice, read request) is 15 to 18 levels. The next step for
+it is to find the skip in the plan stage, against the shadows' masks as they will stand,
+so that the issue cycle starts from a flop that already says skip or read.
 
 Paths after the change
 ======================
@@ -214,9 +249,10 @@ Function
 ========
 
 ``signoff run signoff/dcmp_top.toml --only lock,design,bench --out build/so_bench -j 4``
-passes all 16 items at each of the four commits, and ``make model-test`` and
-``make cases-check`` pass unchanged. The rate figures of the bench moved, and the two
-merger commits left them as at fad0b21:
+passes all 16 items at each of the five commits, and ``make model-test`` and
+``make cases-check`` pass unchanged. The rate figures of the bench moved as below. The
+merger commits after fad0b21 left them as they were, except eight_streams at 0.926 from
+69d25c4 on:
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +289,7 @@ unshifted buffer and the plan's second-line matches from the unshifted shadows, 
 fired in every run.
 
 ``signoff run signoff/dcmp_top.toml --only mutants --out build/so_mut -j 4`` passes at
-fad0b21, 89bffa8 and c7a5a60 with the same draw: 28 of 30 mutants caught over all modules (bar
+fad0b21, 89bffa8 and c7a5a60 with the same draw, and at 69d25c4 with mutant 9 added as a survivor (above): 28 of 30 mutants caught over all modules (bar
 85%) and 19 of 20 in control logic (bar 70%). The survivors:
 
 .. list-table::
@@ -266,6 +302,13 @@ fad0b21, 89bffa8 and c7a5a60 with the same draw: 28 of 30 mutants caught over al
      - ``dcmp_lane_copy.sv``, bit 3 of ``total + 4'(code[i])`` stuck at 0 in lane 3's
        literal count
      - not examined here, the lane is not part of this change
+   * - 9 (69d25c4 only)
+     - ``dcmp_merge.sv``, ``succ_valid[10]`` stuck at 1 in the held ``pred_drained``
+       update
+     - a bank that drains with no successor then marks its stale successor as drained.
+       That matters only when the stale successor holds a live segment of another stream,
+       which no run produces. The change was reverted, but the same gap is in the
+       original update from ``drain_finish``, which this draw did not pick
    * - 11
      - ``dcmp_clock_gate.sv``, a clock gate's clock inverted in lane 0's table
      - not examined here, the lane is not part of this change
