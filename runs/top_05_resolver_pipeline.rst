@@ -289,8 +289,9 @@ unshifted buffer and the plan's second-line matches from the unshifted shadows, 
 fired in every run.
 
 ``signoff run signoff/dcmp_top.toml --only mutants --out build/so_mut -j 4`` passes at
-fad0b21, 89bffa8 and c7a5a60 with the same draw, and at 69d25c4 with mutant 9 added as a survivor (above): 28 of 30 mutants caught over all modules (bar
-85%) and 19 of 20 in control logic (bar 70%). The survivors:
+fad0b21, 89bffa8 and c7a5a60 with the same draw: 28 of 30 mutants caught over all modules
+(bar 85%) and 19 of 20 in control logic (bar 70%). At 69d25c4 it passed with 27 of 30 and
+19 of 20, mutant 9 being the extra survivor. The survivors:
 
 .. list-table::
    :header-rows: 1
