@@ -40,7 +40,7 @@ function_checks() {
     step cases_regenerate make cases-check
     step top_function signoff_step signoff/dcmp_top.toml --only lock,design,bench,mutants \
         -j "$function_threads" --out build/ci/signoff_top
-    step lane_function signoff_step signoff/dcmp_lane.toml --only lock,design \
+    step lane_function signoff_step signoff/dcmp_lane.toml --only lock,design,coverage \
         -j "$function_threads" --out build/ci/signoff_lane
 }
 

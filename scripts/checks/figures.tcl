@@ -24,12 +24,12 @@ proc finish {} {
   exit 0
 }
 
-# Vt share among cells with transistors that switch: taps and fillers aside
+# Vt share among cells with transistors that switch: taps, fillers and decaps aside
 proc vt_counts {block} {
   set counts {L 0 R 0 SL 0}
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {[regexp {^(TAPCELL|FILLER)} $name]} {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
       continue
     }
     if {[regexp {_ASAP7_75t_(L|R|SL)$} $name -> vt]} {
@@ -45,11 +45,15 @@ if {$part eq "layout"} {
   set dbu [$block getDbUnitsPerMicron]
   puts "check-figures: $level layout from $database"
 
-  # utilization: every cell, taps included, and every macro over the core
+  # utilization: every cell, taps included, and every macro over the core. Fill and decap
+  # cells that the last stage puts in the gaps are not counted.
   set area 0.0
   set lanes {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master getName] eq "dcmp_lane"} {
       lappend lanes $inst
