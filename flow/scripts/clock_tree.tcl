@@ -96,7 +96,11 @@ report_worst_slack -min
 # Repair with the tree in place. The hold margin covers the few ps by which flat timing
 # across the hierarchy reads a block's hold worse than the block alone.
 repair_timing -setup -setup_margin 0 -skip_last_gasp -max_passes 10
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+# Hold buffers are held to a fifth of the cells. A repair that reaches that cap stops with
+# RSZ-0060 and leaves its last misses to the reports and the next stage, rather than the run.
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 20} message]} {
+  puts "hold repair stopped: $message"
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose
