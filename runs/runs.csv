@@ -17,3 +17,4 @@ top-05b,dcmp_top,rtl/ committed (fad0b21),3_place,-264.6,-4.9,0.6,placement esti
 top-05c,dcmp_top,rtl/ committed (89bffa8),3_place,-83.2,-0.7,0.6,placement estimate 1.4% of tiles,not routed,not recorded,76,53787 synthesized,top_05_resolver_pipeline.rst
 top-05d,dcmp_top,rtl/ committed (c7a5a60),3_place,-98.7,-2.6,0.5,placement estimate 0.8% of tiles,not routed,not recorded,76,53777 synthesized,top_05_resolver_pipeline.rst
 top-05e,dcmp_top,rtl/ committed (69d25c4; reverted in 4384482),3_place,-280.3,-19.2,0.2,placement estimate 0.8% of tiles,not routed,not recorded,76,53796 synthesized,top_05_resolver_pipeline.rst
+lane-15,dcmp_lane,rtl/ committed (e6addfd),6_final,-78.4,-16.4,-0.4,0 (global route),0,7088,55,46209 synthesized,lane_06_first_route.rst
