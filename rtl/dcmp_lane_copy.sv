@@ -117,6 +117,7 @@ module dcmp_lane_copy (
   logic [7:0]  ring [32];
   logic [31:0] ring_clk;
   logic [7:0]  tag [2];
+  logic [8:0]  tag_below [2];
   logic [15:0] dirty [2];
   logic [1:0]  clean;
   logic [1:0]  touched;
@@ -234,11 +235,20 @@ module dcmp_lane_copy (
 
   assign queue_count = count;
 
-  // room in the ring: a half can take a new line only once its old line is written
+  // Room in the ring: a half can take a new line only once its old line is written. The
+  // following line is compared as tag - 1 against the current line, which was registered
+  // with the tag, so that no increment sits in front of the byte counts.
+  logic [1:0]  holds_current;
+  logic [1:0]  holds_following;
+
   assign current_line = position[12:4];
   assign current_half = position[4];
-  assign current_open = clean[current_half] | ({1'b0, tag[current_half]} == current_line);
-  assign following_open = clean[~current_half] | ({1'b0, tag[~current_half]} == current_line + 9'd1);
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    assign holds_current[h] = clean[h] | ({1'b0, tag[h]} == current_line);
+    assign holds_following[h] = clean[h] | (tag_below[h] == current_line);
+  end
+  assign current_open = current_half ? holds_current[1] : holds_current[0];
+  assign following_open = current_half ? holds_following[0] : holds_following[1];
 
   // Byte counts of this cycle. Every count is at most 8, so they are formed as 8-bit
   // thermometer codes, where a minimum is a bitwise AND.
@@ -250,13 +260,13 @@ module dcmp_lane_copy (
     return code;
   endfunction
 
+  // Length of a thermometer code, read from where its ones end. An adder tree would be
+  // three levels deeper, and every code here is a thermometer.
   function automatic logic [3:0] count_of(input logic [7:0] code);
-    logic [3:0] total;
-    total = 4'd0;
-    for (int i = 0; i < 8; i++) begin
-      total = total + 4'(code[i]);
-    end
-    return total;
+    return {code[7],
+            code[3] & ~code[7],
+            (code[1] & ~code[3]) | (code[5] & ~code[7]),
+            (code[0] & ~code[1]) | (code[2] & ~code[3]) | (code[4] & ~code[5]) | (code[6] & ~code[7])};
   endfunction
 
   logic [7:0] space_code;
@@ -366,7 +376,7 @@ module dcmp_lane_copy (
     assign literal_slot = match_slot - 5'(match_count);
     assign take_match = match_slot < 5'(match_count);
     assign take_literal = ~take_match & (literal_slot < 5'(literal_count));
-    assign new_write[r] = take_match | take_literal;
+    assign new_write[r] = match_slot < 5'(total_count);
 
     assign load_line_index = load_first + 10'(load_returned);
     assign load_position = {load_line_index, r[3:0]};
@@ -415,11 +425,15 @@ module dcmp_lane_copy (
     end
   end
 
+  // the bytes of a cycle reach the other half when they pass the end of the line
+  logic [4:0] line_room;
+
+  assign line_room = 5'd16 - 5'(position[3:0]);
   always_comb begin
     logic here;
     logic beyond;
-    here = (total_count != 4'd0) | skip_marks;
-    beyond = {1'b0, position[3:0]} + {1'b0, total_count} > 5'd16;
+    here = (match_count != 4'd0) | (literal_count != 4'd0) | skip_marks;
+    beyond = 5'(total_count) > line_room;
     touched = current_half ? {here, beyond} : {beyond, here};
   end
 
@@ -564,8 +578,10 @@ module dcmp_lane_copy (
       write_half <= write_next_half;
     end
     for (int h = 0; h < 2; h++) begin
-      if ((new_write[16*h +: 16] != 16'd0) | ((h == int'(current_half)) & skip_marks)) begin
+      if (touched[h]) begin
         tag[h] <= (h == int'(current_half)) ? current_line[7:0] : 8'(current_line + 9'd1);
+        tag_below[h] <= (h == int'(current_half)) ? {1'b0, current_line[7:0]} - 9'd1 :
+                                                     {1'b0, 8'(current_line + 9'd1)} - 9'd1;
       end
     end
   end

@@ -78,6 +78,8 @@ module dcmp_lane_stage (
   logic         last_action;
   logic         pop;
   logic [4:0]   keep_count;
+  logic [9:0]   beat_quads [4];
+  logic [9:0]   quads_held [4];
   logic [11:0]  beat_sum;
   logic [11:0]  beat_sum_held;
   logic         prefix_complete;
@@ -224,10 +226,10 @@ module dcmp_lane_stage (
   assign pop = beat_valid & action_done & last_action;
   assign beat_ready = pop;
 
-  // prefix record: the masked bytes of a beat summed as a tree
+  // Prefix record: the masked bytes of a beat summed as a tree, registered after the
+  // sums of four bytes, because the whole tree does not fit behind the beat register.
   always_comb begin
     logic [8:0]  pairs [8];
-    logic [9:0]  quads [4];
     logic [10:0] octets [2];
     keep_count = '0;
     for (int k = 0; k < 16; k++) begin
@@ -238,10 +240,10 @@ module dcmp_lane_stage (
                  (sum_mask[2*k+1] ? 9'(beat_data[16*k+8 +: 8]) : 9'd0);
     end
     for (int k = 0; k < 4; k++) begin
-      quads[k] = 10'(pairs[2*k]) + 10'(pairs[2*k+1]);
+      beat_quads[k] = 10'(pairs[2*k]) + 10'(pairs[2*k+1]);
     end
     for (int k = 0; k < 2; k++) begin
-      octets[k] = 11'(quads[2*k]) + 11'(quads[2*k+1]);
+      octets[k] = 11'(quads_held[2*k]) + 11'(quads_held[2*k+1]);
     end
     beat_sum = 12'(octets[0]) + 12'(octets[1]);
   end
@@ -268,8 +270,8 @@ module dcmp_lane_stage (
       error <= prefix_length > packet_length;
       step <= '0;
     end else begin
-      // the record's last sum lands two cycles after its beat, and the pulse also waits
-      // for the prefix's bank writes
+      // the record's last sum lands three cycles after its beat, as the pulse does at the
+      // earliest, and the pulse also waits for the prefix's bank writes
       if (prefix_open & prefix_complete) begin
         sum_pending <= 1'b1;
         sum_settled <= 1'b0;
@@ -323,6 +325,7 @@ module dcmp_lane_stage (
                       (continuation ? (prefix_length > 14'(literal_count) ? prefix_length - 14'(literal_count) : 14'd0) :
                        (prefix_length > 14'd4096 ? prefix_length - 14'd4096 : 14'd0));
       prefix_sum <= '0;
+      quads_held <= '{default: '0};
       beat_sum_held <= '0;
       body_end <= staged ? 15'd4096 : 15'(packet_length);
     end else begin
@@ -346,7 +349,10 @@ module dcmp_lane_stage (
           end
         end
       end
-      beat_sum_held <= pop ? beat_sum : 12'd0;
+      for (int k = 0; k < 4; k++) begin
+        quads_held[k] <= pop ? beat_quads[k] : 10'd0;
+      end
+      beat_sum_held <= beat_sum;
       prefix_sum <= prefix_sum + 24'(beat_sum_held);
       if (pop & beat_last) begin
         short_packet <= packet_until > $signed({11'd0, keep_count});
