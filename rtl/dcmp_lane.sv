@@ -295,6 +295,7 @@ module dcmp_lane
   logic         ahead_read_ready;
   logic         ahead_return;
   logic [14:0]  parse_pointer;
+  logic [3:0]   parse_slot;
   logic [63:0]  parse_window;
   logic [3:0]   parse_available;
   logic         parse_more;
@@ -325,6 +326,7 @@ module dcmp_lane
     .beat_ready        (body_ready),
     .beat_data         (body_data),
     .parse_pointer     (parse_pointer),
+    .parse_slot        (parse_slot),
     .parse_window      (parse_window),
     .parse_available   (parse_available),
     .parse_more        (parse_more),
@@ -361,6 +363,7 @@ module dcmp_lane
     .start_pointer       (body_start),
     .body_end            (body_end),
     .pointer             (parse_pointer),
+    .slot                (parse_slot),
     .window              (parse_window),
     .loaded              (parse_available),
     .more                (parse_more),

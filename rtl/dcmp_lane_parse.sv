@@ -15,6 +15,7 @@ module dcmp_lane_parse (
   input  logic [14:0] body_end,
 
   output logic [14:0] pointer,
+  output logic [3:0]  slot,
   input  logic [63:0] window,
   input  logic [3:0]  loaded,
   input  logic        more,
@@ -92,7 +93,7 @@ module dcmp_lane_parse (
   logic [7:0]  byte2;
   logic [7:0]  byte3;
   logic [7:0]  byte4;
-  logic [3:0]  run_index;
+  logic [7:0]  run_first;
   logic        run_found;
   logic [15:0] left;
   logic        at_end;
@@ -139,19 +140,34 @@ module dcmp_lane_parse (
   assign full_window = (loaded == 4'd8) & ~past_end & (left[15:3] != 13'd0);
 
   always_comb begin
-    run_found = 1'b0;
-    run_index = 4'd8;
-    for (int k = 7; k >= 0; k--) begin
-      if (window[8*k +: 8] != 8'hFF) begin
-        run_found = 1'b1;
-        run_index = 4'(k);
-      end
+    logic all_runs;
+    all_runs = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      run_first[k] = all_runs & (window[8*k +: 8] != 8'hFF);
+      all_runs = all_runs & (window[8*k +: 8] == 8'hFF);
     end
     if (~full_window) begin
-      run_found = (available != 4'd0) & (byte0 != 8'hFF);
-      run_index = 4'd0;
+      run_first = {7'd0, (available != 4'd0) & (byte0 != 8'hFF)};
     end
+    run_found = run_first != 8'd0;
     run_step = full_window ? 4'd8 : ((available != 4'd0) ? 4'd1 : 4'd0);
+  end
+
+  // Pointers and run counts for every place the scan can stop are formed from registers,
+  // and the scan picks one, so no adder follows the window.
+  logic [14:0] found_pointer;
+  logic [13:0] found_count;
+  logic [7:0]  found_final;
+
+  always_comb begin
+    found_pointer = '0;
+    found_count = '0;
+    found_final = '0;
+    for (int k = 0; k < 8; k++) begin
+      found_pointer = found_pointer | ({15{run_first[k]}} & forward(pointer_now, 6'(k + 1)));
+      found_count = found_count | ({14{run_first[k]}} & (run_count + 14'(k)));
+      found_final = found_final | ({8{run_first[k]}} & window[8*k +: 8]);
+    end
   end
 
   // base + 255 x runs + final byte
@@ -220,9 +236,9 @@ module dcmp_lane_parse (
 
       S_LITERAL_EXT: begin
         if (run_found) begin
-          run_count_next = run_count + 14'(run_index);
-          run_final_next = window[8*run_index +: 8];
-          pointer_next = forward(pointer_now, 6'(run_index) + 6'd1);
+          run_count_next = found_count;
+          run_final_next = found_final;
+          pointer_next = found_pointer;
           state_next = S_LITERAL_SUM;
         end else if (run_step != 4'd0) begin
           run_count_next = run_count + 14'(run_step);
@@ -303,9 +319,9 @@ module dcmp_lane_parse (
 
       S_MATCH_EXT: begin
         if (run_found) begin
-          run_count_next = run_count + 14'(run_index);
-          run_final_next = window[8*run_index +: 8];
-          pointer_next = forward(pointer_now, 6'(run_index) + 6'd1);
+          run_count_next = found_count;
+          run_final_next = found_final;
+          pointer_next = found_pointer;
           state_next = S_MATCH_SUM;
         end else if (run_step != 4'd0) begin
           run_count_next = run_count + 14'(run_step);
@@ -463,10 +479,12 @@ module dcmp_lane_parse (
   always_ff @(posedge clk) begin
     if (start) begin
       pointer_now <= start_pointer;
+      slot <= 4'd1 << start_pointer[5:4];
       literal_start <= start_pointer[13:0];
       literal_total <= '0;
     end else begin
       pointer_now <= pointer_next;
+      slot <= 4'd1 << pointer_next[5:4];
       literal_start <= literal_start_next;
       literal_total <= literal_total_next;
     end

@@ -25,6 +25,7 @@ module dcmp_lane_readahead (
   input  logic [127:0] beat_data,
 
   input  logic [14:0]  parse_pointer,
+  input  logic [3:0]   parse_slot,
   output logic [63:0]  parse_window,
   output logic [3:0]   parse_available,
   output logic         parse_more,
@@ -128,8 +129,18 @@ module dcmp_lane_readahead (
     return pair[8*pointer[3:0] +: 64];
   endfunction
 
-  assign parse_window = window(parse_pointer, line_data);
   assign literal_window = window(literal_pointer, line_data);
+
+  // The parser's window takes its line pair from a one-hot copy of the pointer's slot, so
+  // the pointer's loop has no slot decode in front of the byte select.
+  always_comb begin
+    logic [255:0] pair;
+    pair = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      pair = pair | ({256{parse_slot[s]}} & {line_data[(s + 1) % SLOTS], line_data[s]});
+    end
+    parse_window = pair[8*parse_pointer[3:0] +: 64];
+  end
 
   // the parser bounds this by the body end itself
   always_comb begin
