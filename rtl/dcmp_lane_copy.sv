@@ -366,16 +366,17 @@ module dcmp_lane_copy (
   for (genvar r = 0; r < 32; r++) begin : g_ring
     logic [4:0] match_slot;
     logic [4:0] literal_slot;
-    logic       take_match;
-    logic       take_literal;
+    logic       from_match;
     logic       from_load;
     logic [9:0] load_line_index;
     logic [13:0] load_position;
 
+    // A byte's source is chosen from registers alone. Literals of a cycle either fill a
+    // literal run or follow a match that ends in the cycle, whose length is then
+    // match_small, and a byte past the cycle's count is not written anyway.
     assign match_slot = 5'(r) - position[4:0];
-    assign literal_slot = match_slot - 5'(match_count);
-    assign take_match = match_slot < 5'(match_count);
-    assign take_literal = ~take_match & (literal_slot < 5'(literal_count));
+    assign from_match = ~literal_phase & (match_slot < 5'(match_small));
+    assign literal_slot = match_slot - (literal_phase ? 5'd0 : 5'(match_small));
     assign new_write[r] = match_slot < 5'(total_count);
 
     assign load_line_index = load_first + 10'(load_returned);
@@ -387,7 +388,7 @@ module dcmp_lane_copy (
     always_comb begin
       if (from_load) begin
         new_byte[r] = load_data[8*(r % 16) +: 8];
-      end else if (take_match) begin
+      end else if (from_match) begin
         new_byte[r] = match_bytes[8*match_slot[2:0] +: 8];
       end else begin
         new_byte[r] = literal_window[8*literal_slot[2:0] +: 8];

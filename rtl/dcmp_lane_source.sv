@@ -48,6 +48,7 @@ module dcmp_lane_source (
   logic         issue;
 
   logic [1:0]   head_slot;
+  logic [SLOTS-1:0] head_select;
   logic [2:0]   count;
   logic [1:0]   inflight;
   logic [3:0]   byte_pointer;
@@ -104,10 +105,16 @@ module dcmp_lane_source (
   always_ff @(posedge clk) begin
     if (rst | start) begin
       head_slot <= '0;
+      head_select <= 4'b0001;
       count <= '0;
       inflight <= '0;
     end else begin
       head_slot <= head_slot + drop;
+      case (drop)
+        2'd0: head_select <= head_select;
+        2'd1: head_select <= {head_select[2:0], head_select[3]};
+        default: head_select <= {head_select[1:0], head_select[3:2]};
+      endcase
       count <= count + 3'(read_return) - 3'(drop);
       inflight <= inflight + 2'(issue) - 2'(read_return);
     end
@@ -138,7 +145,14 @@ module dcmp_lane_source (
     assign line_data[s] = stored;
   end
 
-  assign pair = {line_data[head_slot + 2'd1], line_data[head_slot]};
+  // The window's line pair is picked by a one-hot copy of the head slot, which saves the
+  // decode and the increment in front of the copy's byte select.
+  always_comb begin
+    pair = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      pair = pair | ({256{head_select[s]}} & {line_data[(s + 1) % SLOTS], line_data[s]});
+    end
+  end
   assign window = pair[8*byte_pointer +: 64];
 
   always_comb begin
