@@ -67,8 +67,10 @@ module dcmp_lane_fifo #(
     .gated_clk (tail_clk)
   );
 
+  // A full queue takes no push, so a full queue's head reloads from the tail; the select
+  // is a register's, which keeps the consumer's ready off the data path.
   always_ff @(posedge head_clk) begin
-    head <= head_from_tail ? tail : in_data;
+    head <= (count == 2'd2) ? tail : in_data;
   end
 
   always_ff @(posedge tail_clk) begin
