@@ -12,3 +12,7 @@ lane-08,dcmp_lane,rtl/ committed,3_place,-56.6,-2.8,0.4,not routed,not routed,no
 top-03,dcmp_top,rtl/ committed,3_place,-650.5,-460.5,-0.2,not recorded,not routed,not recorded,77,53725 synthesized,fanout_limit.rst
 lane-09,dcmp_lane,rtl/ committed,3_place,-56.6,-2.8,0.4,not routed,not routed,6537,52,46162 synthesized,top_02_scan_paths_fixed.rst
 top-04,dcmp_top,rtl/ committed,3_place,-559.5,-380.3,-0.4,placement estimate 10.4% of tiles,not routed,not recorded,77,53725 synthesized,top_02_scan_paths_fixed.rst
+lane-10,dcmp_lane,rtl/ committed,3_place,-7.7,-0.023,1.6,not routed,not routed,6398,50,46195 synthesized,lane_04_copy_and_parse_paths.rst
+lane-11,dcmp_lane,rtl/ committed,3_place,-1.2,-0.005,0.2,not routed,not routed,6323,51,45707 synthesized,lane_04_copy_and_parse_paths.rst
+lane-12,dcmp_lane,rtl/ committed,3_place,-6.0,-0.082,1.4,not routed,not routed,6393,50,45422 synthesized,lane_04_copy_and_parse_paths.rst
+lane-13,dcmp_lane,rtl/ committed,3_place,-1.8,-0.004,2.9,not routed,not routed,6438,51,45276 synthesized,lane_04_copy_and_parse_paths.rst
