@@ -214,6 +214,17 @@ bench passes 12 of 12 runs with the workload at ``FIGURE lane_bytes_per_cycle 0.
     signoff run signoff/dcmp_top.toml --only lock,design,bench --out build/so_bench -j 4
     signoff run signoff/dcmp_lane.toml --only lock,design --out build/so_lane -j 4
 
+On the RTL of run 13 the mutants pass their bars, with 29 of 30 caught over all modules
+and 19 of 20 in control logic (``--only mutants``, 1,278 s at ``-j 4``). Both survivors
+lie in code that these runs did not change:
+
+- Survivor 11 inverts the clock at the clock gate of table slot 16 of lane 0, so the slot
+  loads half a cycle early. A slot is only written while it is free, and every read of a
+  slot in that cycle is masked by ``slot_valid`` or by the offer's presence checks, so we
+  found no input sequence of the RTL that shows it. It stays listed as a survivor.
+- Survivor 105 holds ``read_main.lane == write_candidate.lane`` at 1 in the resolver's
+  ``write_load``. No test was added for it here.
+
 Not checked
 ===========
 
