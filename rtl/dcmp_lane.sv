@@ -300,6 +300,7 @@ module dcmp_lane
   logic [3:0]   parse_available;
   logic         parse_more;
   logic [14:0]  literal_pointer;
+  logic [3:0]   literal_slot;
   logic [63:0]  literal_window;
   logic [9:0]   loaded_line;
   logic [14:0]  free_pointer;
@@ -331,6 +332,7 @@ module dcmp_lane
     .parse_available   (parse_available),
     .parse_more        (parse_more),
     .literal_pointer   (literal_pointer),
+    .literal_slot      (literal_slot),
     .literal_window    (literal_window),
     .loaded_line       (loaded_line),
     .free_pointer      (free_pointer),
@@ -619,6 +621,7 @@ module dcmp_lane
     .in_period           (classed_period),
     .in_last             (classed_last),
     .literal_pointer     (literal_pointer),
+    .literal_slot        (literal_slot),
     .literal_window      (literal_window),
     .loaded_line         (loaded_line),
     .loaded_all          (~parse_more),

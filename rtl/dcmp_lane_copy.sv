@@ -30,6 +30,7 @@ module dcmp_lane_copy (
   input  logic         in_last,
 
   output logic [14:0]  literal_pointer,
+  output logic [3:0]   literal_slot,
   input  logic [63:0]  literal_window,
   input  logic [9:0]   loaded_line,
   input  logic         loaded_all,
@@ -281,6 +282,8 @@ module dcmp_lane_copy (
   logic [7:0] combine_take;
 
   assign literal_pointer = literal_phase ? literal_next : {1'b0, second.literal_start};
+  // the window's slot, decoded from each candidate before the select
+  assign literal_slot = literal_phase ? 4'd1 << literal_next[5:4] : 4'd1 << second.literal_start[5:4];
   assign space_code = ~current_open ? 8'd0 :
                       ((following_open | (position[3:0] <= 4'd8)) ? 8'hFF : thermometer(4'(5'd16 - 5'(position[3:0]))));
   // Literal bytes loaded at a pointer, for the literal run under way and for the next

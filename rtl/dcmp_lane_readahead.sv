@@ -32,6 +32,7 @@ module dcmp_lane_readahead (
   output logic         full,
 
   input  logic [14:0]  literal_pointer,
+  input  logic [3:0]   literal_slot,
   output logic [63:0]  literal_window,
   output logic [9:0]   loaded_line,
 
@@ -120,27 +121,21 @@ module dcmp_lane_readahead (
     assign line_data[s] = stored;
   end
 
-  // byte windows
-  function automatic logic [63:0] window(input logic [14:0] pointer, input logic [127:0] lines [SLOTS]);
-    logic [1:0]   slot;
-    logic [255:0] pair;
-    slot = pointer[5:4];
-    pair = {lines[slot + 2'd1], lines[slot]};
-    return pair[8*pointer[3:0] +: 64];
-  endfunction
-
-  assign literal_window = window(literal_pointer, line_data);
-
-  // The parser's window takes its line pair from a one-hot copy of the pointer's slot, so
-  // the pointer's loop has no slot decode in front of the byte select.
-  always_comb begin
+  // Byte windows. Each takes its line pair by a one-hot slot, the parser's from a copy of
+  // its pointer's slot and the copy's decoded before its pointer select, so that no decode
+  // or increment sits in front of the byte select.
+  function automatic logic [63:0] window(input logic [3:0] pointer, input logic [SLOTS-1:0] slot,
+                                         input logic [127:0] lines [SLOTS]);
     logic [255:0] pair;
     pair = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      pair = pair | ({256{parse_slot[s]}} & {line_data[(s + 1) % SLOTS], line_data[s]});
+      pair = pair | ({256{slot[s]}} & {lines[(s + 1) % SLOTS], lines[s]});
     end
-    parse_window = pair[8*parse_pointer[3:0] +: 64];
-  end
+    return pair[8*pointer +: 64];
+  endfunction
+
+  assign parse_window = window(parse_pointer[3:0], parse_slot, line_data);
+  assign literal_window = window(literal_pointer[3:0], literal_slot, line_data);
 
   // the parser bounds this by the body end itself
   always_comb begin
