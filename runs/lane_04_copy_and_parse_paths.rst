@@ -1,5 +1,5 @@
 ==================================================
-Lane runs 10 to 13: copy, staging and parser paths
+Lane runs 10 to 14: copy, staging and parser paths
 ==================================================
 
 Lane run 09 was placed at -56.6 ps, with four groups of 20 to 21 logic levels behind the
@@ -22,6 +22,8 @@ the lane after each step with the flow of run 09::
      - copy ring byte select from registers, one-hot source head slot
    * - 13
      - input queue head reload selected by the count
+   * - 14
+     - literal window's line pair by a one-hot slot
 
 Figures
 =======
@@ -35,65 +37,76 @@ Figures
      - run 11
      - run 12
      - run 13
+     - run 14
    * - WNS at SS, ideal clocks
      - -56.6 ps
      - -7.7 ps
      - -1.2 ps
      - -6.0 ps
      - -1.8 ps
+     - -2.1 ps
    * - TNS
      - -2,827 ps
      - -22.6 ps
      - -5.0 ps
      - -81.8 ps
      - -3.7 ps
+     - -4.0 ps
    * - failing endpoints
      - 272
      - 15
      - 12
      - 28
      - 4
+     - 5
    * - WNS before setup repair
      - -141.3 ps
      - -99.8 ps
      - -96.0 ps
      - -70.4 ps
      - -133.8 ps
+     - -191.2 ps
    * - endpoints for setup repair
      - 2,126
      - 1,370
      - 982
      - 1,725
      - 1,370
+     - 1,493
    * - cells resized by repair
      - 4,050
      - 1,011
      - 741
      - 970
      - 1,524
+     - 1,276
    * - hold at FF, ideal clocks
      - +0.5 ps
      - +1.6 ps
      - +0.2 ps
      - +1.4 ps
      - +2.9 ps
+     - +2.5 ps
    * - cells synthesized
      - 46,162
      - 46,195
      - 45,707
      - 45,422
      - 45,276
+     - 45,573
    * - cell area, banks aside
      - 6,537 um2
      - 6,398 um2
      - 6,323 um2
      - 6,393 um2
      - 6,438 um2
+     - 6,441 um2
    * - utilization, macros counted
      - 52%
      - 50%
      - 51%
      - 50%
+     - 51%
      - 51%
    * - SLVT share of cells
      - 13.7%
@@ -101,12 +114,14 @@ Figures
      - 13.6%
      - 14.4%
      - 11.5%
+     - 12.4%
 
 WNS before repair is the first row of ``repair_timing`` in ``3_place.log``, after buffering
 of the ports and electrical repair. It moves by tens of picoseconds from one netlist to
-the next, because synthesis and placement change everywhere when any module changes
-(run 13 changed only the input queue and started 63 ps lower than run 12). The placed
-figures are the ones to compare. Run 13 is the RTL on this branch.
+the next, because synthesis and placement change everywhere when any module changes:
+run 13 changed only the input queue and started 63 ps lower than run 12, and run 14
+started at ``prefix_valid``, one gate behind the ``rst`` port. The placed figures are the
+ones to compare. Run 14 is the RTL on this branch.
 
 Causes and fixes
 ================
@@ -144,65 +159,110 @@ Input queue (``dcmp_lane_fifo``). Run 11's worst group went from ``check_source`
 the classifier's ready into the head register's data select. A full queue takes no push,
 so the select is now the registered count, and the ready reaches only the clock enable.
 
+Literal window (``u_copy.g_queue[1].stored`` to the ring, -4.5 ps in run 12). The copy's
+``literal_pointer`` picks between ``literal_next`` and the next command's start, and its
+slot bits then went through fanout buffers, a decode and an increment before the window's
+line pair. The copy now decodes the slot of each candidate and selects the one-hot result
+(``literal_slot``), and the read-ahead's two windows share one function that takes the
+line pair by a one-hot slot.
+
 Worst paths after
 =================
 
-.. list-table:: Run 13, from ``3_place_paths.txt``
+.. list-table:: Run 14, from ``3_place_paths.txt``
    :header-rows: 1
 
    * - slack (ps)
      - logic depth
      - endpoints
      - startpoint -> endpoint
-   * - -1.8
-     - 18
-     - 2
-     - ``loaded_line[*]`` -> ``u_copy.dirty[*][*]``
-   * - -0.8
-     - 20
-     - 1
-     - ``u_copy.position[*]`` -> ``u_copy.literal_left[*]``
-   * - -0.4
+   * - -2.1
      - 19
      - 1
-     - ``segment_length[*]`` -> ``u_place.position[*]``
+     - ``segment_length[*]`` -> ``u_place.a_match_end[*]``
+   * - -1.3
+     - 20
+     - 1
+     - ``u_copy.g_queue[*].stored[*]`` -> ``copy_free_pointer[*]``
+   * - -0.5
+     - 1
+     - 1
+     - ``rst`` -> ``u_parse.state[*]``
+   * - -0.0
+     - 14
+     - 1
+     - ``u_stage.base[*]`` -> bank macro ``stg_data``
+   * - -0.0
+     - 19
+     - 1
+     - ``u_copy.g_queue[*].stored[*]`` -> ``u_copy.literal_next[*]``
 
-.. list-table:: The groups of run 09 in run 13
+.. list-table:: The groups of run 09 in runs 13 and 14, worst path to each
    :header-rows: 1
 
    * - endpoint group
      - run 09 (ps)
      - run 13 (ps)
+     - run 14 (ps)
    * - ``u_copy.tag[*][*]``
      - -56.6
      - +2.1
+     - +7.7
    * - ``u_copy.position[*]``
      - -48.0
      - +2.6
+     - +6.1
    * - ``u_stage.beat_sum_held[*]``
      - -41.9
      - +67.6
+     - +46.6
    * - ``u_stage.quads_held[*]`` (new)
      -
      - +8.0
+     - +32.7
    * - ``parse_pointer[*]``
      - -40.4
      - +2.2
+     - +2.7
    * - ``u_parse.run_count[*]``
      - -20.3
      - +6.0
+     - +5.5
    * - ``copy_free_pointer[*]``
      - -25.2
      - +15.5
+     - -1.3
+   * - ``u_copy.g_ring[*].stored[*]``
+     - -20.6
+     - +5.6
+     - +1.0
 
 Setup repair works to a margin of zero (``repair_timing -setup_margin 0``), so a group
 that starts short ends at or just above zero, and the placed WNS cannot show a margin
 beyond that. The aim of +25 ps at placement was therefore not shown by these runs.
-Before repair the lane still starts 70 to 134 ps short. The deepest remaining logic is
-in the classifier and table (``check_source`` and ``check_source_end`` to ``classed_*``
-and ``queued_*``) and in the literal window, where the copy's ``literal_pointer`` picks
-between ``literal_next`` and the next command's start before the window's slot decode
-(run 12, ``u_copy.g_queue[1].stored`` to the ring at -4.5 ps).
+Before repair the lane still starts 70 to 190 ps short. At the end of global placement
+the worst paths run from the ``rst`` port through one or two gates (-169 ps in run 14),
+and the deepest logic is the same in runs 13 and 14:
+
+.. list-table:: Deepest groups at the end of global placement (``3_place_gpl.odb``)
+   :header-rows: 1
+
+   * - group
+     - levels
+     - run 13 (ps)
+     - run 14 (ps)
+   * - ``u_copy.literal_phase`` -> ``u_copy.g_ring[*].stored[*]``
+     - 20
+     - -68.4
+     - -56.2
+   * - ``parse_slot[*]`` -> ``u_parse.run_count[*]``
+     - 19
+     - -75.7
+     - -55.2
+   * - ``check_source[*]`` -> ``classed_*``
+     - 19
+     - -67.9
+     - -54.3
 
 Function
 ========
@@ -214,8 +274,8 @@ bench passes 12 of 12 runs with the workload at ``FIGURE lane_bytes_per_cycle 0.
     signoff run signoff/dcmp_top.toml --only lock,design,bench --out build/so_bench -j 4
     signoff run signoff/dcmp_lane.toml --only lock,design --out build/so_lane -j 4
 
-Coverage stays at 97.6% of lines and 96.8% of branches (``--only coverage``), and no
-line or branch added here is among the uncovered. On the RTL of run 13 the mutants pass
+On the RTL of run 13, coverage stays at 97.6% of lines and 96.8% of branches (``--only coverage``), and no
+line or branch added here is among the uncovered. On the RTL of run 14 the mutants pass
 their bars, with 29 of 30 caught over all modules
 and 19 of 20 in control logic (``--only mutants``, 1,278 s at ``-j 4``). Both survivors
 lie in code that these runs did not change:
