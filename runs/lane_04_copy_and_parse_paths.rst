@@ -274,7 +274,7 @@ bench passes 12 of 12 runs with the workload at ``FIGURE lane_bytes_per_cycle 0.
     signoff run signoff/dcmp_top.toml --only lock,design,bench --out build/so_bench -j 4
     signoff run signoff/dcmp_lane.toml --only lock,design --out build/so_lane -j 4
 
-On the RTL of run 13, coverage stays at 97.6% of lines and 96.8% of branches (``--only coverage``), and no
+On the RTL of run 14, coverage stays at 97.6% of lines and 96.8% of branches (``--only coverage``), and no
 line or branch added here is among the uncovered. On the RTL of run 14 the mutants pass
 their bars, with 29 of 30 caught over all modules
 and 19 of 20 in control logic (``--only mutants``, 1,278 s at ``-j 4``). Both survivors
