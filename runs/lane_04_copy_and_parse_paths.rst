@@ -277,7 +277,7 @@ bench passes 12 of 12 runs with the workload at ``FIGURE lane_bytes_per_cycle 0.
 On the RTL of run 14, coverage stays at 97.6% of lines and 96.8% of branches (``--only coverage``), and no
 line or branch added here is among the uncovered. On the RTL of run 14 the mutants pass
 their bars, with 29 of 30 caught over all modules
-and 19 of 20 in control logic (``--only mutants``, 1,278 s at ``-j 4``). Both survivors
+and 19 of 20 in control logic (``--only mutants``, 1,295 s at ``-j 4``). Both survivors
 lie in code that these runs did not change:
 
 - Survivor 11 inverts the clock at the clock gate of table slot 16 of lane 0, so the slot
