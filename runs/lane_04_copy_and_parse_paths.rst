@@ -274,11 +274,11 @@ bench passes 12 of 12 runs with the workload at ``FIGURE lane_bytes_per_cycle 0.
     signoff run signoff/dcmp_top.toml --only lock,design,bench --out build/so_bench -j 4
     signoff run signoff/dcmp_lane.toml --only lock,design --out build/so_lane -j 4
 
-On the RTL of run 14, coverage stays at 97.6% of lines and 96.8% of branches (``--only coverage``), and no
-line or branch added here is among the uncovered. On the RTL of run 14 the mutants pass
-their bars, with 29 of 30 caught over all modules
-and 19 of 20 in control logic (``--only mutants``, 1,295 s at ``-j 4``). Both survivors
-lie in code that these runs did not change:
+On the RTL of run 14, coverage stays at 97.6% of lines and 96.8% of branches
+(``--only coverage``), and no line or branch added here is among the uncovered. The
+mutants pass their bars, with 29 of 30 caught over all modules and 19 of 20 in control
+logic (``--only mutants``, 1,295 s at ``-j 4``). Both survivors lie in code that these
+runs did not change:
 
 - Survivor 11 inverts the clock at the clock gate of table slot 16 of lane 0, so the slot
   loads half a cycle early. A slot is only written while it is free, and every read of a
