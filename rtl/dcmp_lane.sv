@@ -115,24 +115,28 @@ module dcmp_lane
 
   logic command_clk;
 
+  // The gate opens on the registered ready alone and the command loads on accept, so the
+  // valid port, which arrives late through its hold buffers, reaches only the data select.
   dcmp_clock_gate u_command_gate (
     .clk       (clk),
-    .enable    (accept),
+    .enable    (seg_cmd_ready),
     .test_mode (test_mode),
     .gated_clk (command_clk)
   );
 
   always_ff @(posedge command_clk) begin
-    bank <= seg_cmd_bank;
-    head_length <= seg_cmd_head;
-    segment_length <= seg_cmd_length;
-    prefix_length <= seg_cmd_prefix;
-    packet_length <= seg_cmd_packet;
-    snappy <= seg_cmd_snappy;
-    first <= seg_cmd_first;
-    staged_asked <= seg_cmd_staged;
-    continuation <= seg_cmd_continue;
-    literal_count <= seg_cmd_literal;
+    if (accept) begin
+      bank <= seg_cmd_bank;
+      head_length <= seg_cmd_head;
+      segment_length <= seg_cmd_length;
+      prefix_length <= seg_cmd_prefix;
+      packet_length <= seg_cmd_packet;
+      snappy <= seg_cmd_snappy;
+      first <= seg_cmd_first;
+      staged_asked <= seg_cmd_staged;
+      continuation <= seg_cmd_continue;
+      literal_count <= seg_cmd_literal;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -156,7 +160,7 @@ module dcmp_lane
   logic [15:0]  stg_out_keep;
   logic         stg_out_last;
 
-  dcmp_lane_fifo #(.WIDTH(145)) u_stg_fifo (
+  dcmp_lane_fifo #(.WIDTH(145), .LATE_READY(1'b1)) u_stg_fifo (
     .clk       (clk),
     .rst       (rst),
     .test_mode (test_mode),

@@ -144,6 +144,7 @@ module dcmp_lane_copy (
   logic [63:0] match_bytes;
   logic [7:0]  new_byte [32];
   logic [31:0] new_write;
+  logic [7:0]  write_code;
 
   logic [1:0]  load_issued;
   logic [1:0]  load_returned;
@@ -206,16 +207,21 @@ module dcmp_lane_copy (
   assign in_ready = (state != S_IDLE) & (count < 3'(DEPTH));
   assign push = in_valid & in_ready;
 
+  // An entry can change only while it is held or is the first free one, so its gate opens
+  // on the count alone and the entry holds on its own load condition. The pop is known too
+  // late in the cycle for the clock gate.
   for (genvar e = 0; e < DEPTH; e++) begin : g_queue
     logic     here;
+    logic     shift;
     logic     gated_clk;
     command_t stored;
 
     assign here = push & (3'(e) == count - 3'(pop));
+    assign shift = pop & (3'(e) + 3'd1 < count);
 
     dcmp_clock_gate u_gate (
       .clk       (clk),
-      .enable    (here | (pop & (3'(e) + 3'd1 < count))),
+      .enable    ((state != S_IDLE) & (3'(e) <= count)),
       .test_mode (test_mode),
       .gated_clk (gated_clk)
     );
@@ -223,7 +229,7 @@ module dcmp_lane_copy (
     always_ff @(posedge gated_clk) begin
       if (here) begin
         stored <= incoming;
-      end else if (e + 1 < DEPTH) begin
+      end else if (shift) begin
         stored <= queue[(e + 1) % DEPTH];
       end
     end
@@ -319,9 +325,11 @@ module dcmp_lane_copy (
     combine = 1'b0;
     skip = 1'b0;
     match_active = 1'b0;
+    write_code = 8'd0;
     if ((state == S_RUN) & loaded & (count != 3'd0)) begin
       if (literal_phase) begin
         literal_count = count_of(literal_take);
+        write_code = literal_take;
         literals_done = (literal_small <= 4'd8) & ((literal_small_code & ~(literal_code & space_code)) == 8'd0);
       end else if (head.kind == KIND_LIST) begin
         skip = 1'b1;
@@ -332,9 +340,11 @@ module dcmp_lane_copy (
         match_active = 1'b1;
         match_count = count_of(match_take);
         match_done = (match_small <= 4'd8) & ((match_small_code & ~(source_code & space_code)) == 8'd0);
+        write_code = match_take;
         if (match_done & (count >= 3'd2) & (second.literal_length != 13'd0)) begin
           combine = 1'b1;
           literal_count = count_of(combine_take);
+          write_code = match_take | 8'(combine_take << match_small);
         end
       end
     end
@@ -380,7 +390,9 @@ module dcmp_lane_copy (
     assign match_slot = 5'(r) - position[4:0];
     assign from_match = ~literal_phase & (match_slot < 5'(match_small));
     assign literal_slot = match_slot - (literal_phase ? 5'd0 : 5'(match_small));
-    assign new_write[r] = match_slot < 5'(total_count);
+    // Every byte written in a cycle lies within 8 of the position, so its write is a bit of
+    // the cycle's thermometer code, and the clock gate does not wait for the counts' sum.
+    assign new_write[r] = (match_slot < 5'd8) & write_code[match_slot[2:0]];
 
     assign load_line_index = load_first + 10'(load_returned);
     assign load_position = {load_line_index, r[3:0]};

@@ -1,6 +1,7 @@
 // Two-entry input queue with a registered ready, so a port takes one transfer a cycle
 module dcmp_lane_fifo #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter bit LATE_READY = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -13,26 +14,14 @@ module dcmp_lane_fifo #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic [1:0]       count;
-  logic             push;
-  logic             pop;
-  logic             load_head;
-  logic             load_tail;
-  logic             head_from_tail;
-  logic             head_clk;
-  logic             tail_clk;
-  logic [WIDTH-1:0] head;
-  logic [WIDTH-1:0] tail;
-  logic [1:0]       count_next;
+  logic [1:0] count;
+  logic [1:0] count_next;
+  logic       push;
+  logic       pop;
 
   assign push = in_valid & in_ready;
   assign pop = out_valid & out_ready;
   assign out_valid = count != 2'd0;
-  assign out_data = head;
-
-  assign head_from_tail = pop & (count == 2'd2);
-  assign load_head = head_from_tail | (push & ((count == 2'd0) | ((count == 2'd1) & pop)));
-  assign load_tail = push & (((count == 2'd1) & ~pop) | ((count == 2'd2) & pop));
 
   always_comb begin
     count_next = count;
@@ -53,28 +42,77 @@ module dcmp_lane_fifo #(
     end
   end
 
-  dcmp_clock_gate u_head_gate (
-    .clk       (clk),
-    .enable    (load_head),
-    .test_mode (test_mode),
-    .gated_clk (head_clk)
-  );
+  if (LATE_READY) begin : g_ring
+    // The consumer's ready moves only the read pointer. An entry's gate opens whenever it
+    // is the free entry at the write pointer, pushed or not, since nothing reads a free entry.
+    logic             write_pointer;
+    logic             read_pointer;
+    logic [1:0]       entry_clk;
+    logic [WIDTH-1:0] entry [2];
 
-  dcmp_clock_gate u_tail_gate (
-    .clk       (clk),
-    .enable    (load_tail),
-    .test_mode (test_mode),
-    .gated_clk (tail_clk)
-  );
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        write_pointer <= 1'b0;
+        read_pointer <= 1'b0;
+      end else begin
+        write_pointer <= write_pointer ^ push;
+        read_pointer <= read_pointer ^ pop;
+      end
+    end
 
-  // A full queue takes no push, so a full queue's head reloads from the tail; the select
-  // is a register's, which keeps the consumer's ready off the data path.
-  always_ff @(posedge head_clk) begin
-    head <= (count == 2'd2) ? tail : in_data;
-  end
+    for (genvar e = 0; e < 2; e++) begin : g_entry
+      dcmp_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (in_ready & (write_pointer == 1'(e))),
+        .test_mode (test_mode),
+        .gated_clk (entry_clk[e])
+      );
 
-  always_ff @(posedge tail_clk) begin
-    tail <= in_data;
+      always_ff @(posedge entry_clk[e]) begin
+        entry[e] <= in_data;
+      end
+    end
+
+    assign out_data = read_pointer ? entry[1] : entry[0];
+  end else begin : g_head
+    // The head stays the output register, for a consumer with deep logic behind it. Both
+    // gates open from the count alone: the tail is read only at a count of two, and the
+    // head holds on its own load condition, so the consumer's ready reaches only the head's
+    // data select and not its clock gate.
+    logic             load_head;
+    logic             head_clk;
+    logic             tail_clk;
+    logic [WIDTH-1:0] head;
+    logic [WIDTH-1:0] tail;
+
+    assign load_head = (pop & (count == 2'd2)) | (push & ((count == 2'd0) | ((count == 2'd1) & pop)));
+
+    dcmp_clock_gate u_head_gate (
+      .clk       (clk),
+      .enable    (in_valid | (count != 2'd0)),
+      .test_mode (test_mode),
+      .gated_clk (head_clk)
+    );
+
+    dcmp_clock_gate u_tail_gate (
+      .clk       (clk),
+      .enable    (count == 2'd1),
+      .test_mode (test_mode),
+      .gated_clk (tail_clk)
+    );
+
+    // a full queue takes no push, so a full queue's head reloads from the tail
+    always_ff @(posedge head_clk) begin
+      if (load_head) begin
+        head <= (count == 2'd2) ? tail : in_data;
+      end
+    end
+
+    always_ff @(posedge tail_clk) begin
+      tail <= in_data;
+    end
+
+    assign out_data = head;
   end
 
 endmodule

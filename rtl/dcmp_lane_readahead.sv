@@ -104,10 +104,13 @@ module dcmp_lane_readahead (
     end
   end
 
+  // A slot loads in every cycle in which it is the free slot at the tail, filled or not, so
+  // the gate waits for neither the body's valid nor the bank's return. The windows count no
+  // byte at or past the tail line.
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     dcmp_clock_gate u_gate (
       .clk       (clk),
-      .enable    (fill & (fill_slot == 2'(s))),
+      .enable    (~full & (fill_slot == 2'(s))),
       .test_mode (test_mode),
       .gated_clk (slot_clk[s])
     );
