@@ -48,7 +48,7 @@ module dcmp_lane_fifo #(
     logic             write_pointer;
     logic             read_pointer;
     logic [1:0]       entry_clk;
-    logic [WIDTH-1:0] entry [2];
+    logic [1:0][WIDTH-1:0] entry;
 
     always_ff @(posedge clk) begin
       if (rst) begin
