@@ -145,6 +145,8 @@ module dcmp_lane_copy (
   logic [7:0]  new_byte [32];
   logic [31:0] new_write;
   logic [7:0]  write_code;
+  logic        running;
+  logic [31:0] running_window;
 
   logic [1:0]  load_issued;
   logic [1:0]  load_returned;
@@ -207,26 +209,19 @@ module dcmp_lane_copy (
   assign in_ready = (state != S_IDLE) & (count < 3'(DEPTH));
   assign push = in_valid & in_ready;
 
-  // An entry can change only while it is held or is the first free one, so its gate opens
-  // on the count alone and the entry holds on its own load condition. The pop is known too
-  // late in the cycle for the clock gate.
+  // The entries are on the core clock and hold on their own load conditions. The pop is
+  // known too late for a clock gate, and a gated branch of an entry's 69 flops came out of
+  // the tree some 30 ps behind the registers that its fields reach through the source unit,
+  // the bank arbiter and the staging unit.
   for (genvar e = 0; e < DEPTH; e++) begin : g_queue
     logic     here;
     logic     shift;
-    logic     gated_clk;
     command_t stored;
 
     assign here = push & (3'(e) == count - 3'(pop));
     assign shift = pop & (3'(e) + 3'd1 < count);
 
-    dcmp_clock_gate u_gate (
-      .clk       (clk),
-      .enable    ((state != S_IDLE) & (3'(e) <= count)),
-      .test_mode (test_mode),
-      .gated_clk (gated_clk)
-    );
-
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge clk) begin
       if (here) begin
         stored <= incoming;
       end else if (shift) begin
@@ -352,6 +347,8 @@ module dcmp_lane_copy (
     combined_count = combine ? literal_count : 4'd0;
   end
 
+  assign running = (state == S_RUN) & loaded & (count != 3'd0);
+
   // a listed copy right after its literals is passed over in the same cycle
   logic jump;
 
@@ -393,6 +390,7 @@ module dcmp_lane_copy (
     // Every byte written in a cycle lies within 8 of the position, so its write is a bit of
     // the cycle's thermometer code, and the clock gate does not wait for the counts' sum.
     assign new_write[r] = (match_slot < 5'd8) & write_code[match_slot[2:0]];
+    assign running_window[r] = running & (match_slot < 5'd8);
 
     assign load_line_index = load_first + 10'(load_returned);
     assign load_position = {load_line_index, r[3:0]};
@@ -410,9 +408,12 @@ module dcmp_lane_copy (
       end
     end
 
+    // The gate opens on every byte within 8 of the position while the head runs, from
+    // registers alone, and a byte in that window that the cycle does not write holds,
+    // because it can still be read as history.
     dcmp_clock_gate u_gate (
       .clk       (clk),
-      .enable    (new_write[r] | from_load),
+      .enable    (running_window[r] | from_load),
       .test_mode (test_mode),
       .gated_clk (ring_clk[r])
     );
@@ -420,7 +421,9 @@ module dcmp_lane_copy (
     logic [7:0] stored;
 
     always_ff @(posedge ring_clk[r]) begin
-      stored <= new_byte[r];
+      if (new_write[r] | from_load) begin
+        stored <= new_byte[r];
+      end
     end
 
     assign ring[r] = stored;
