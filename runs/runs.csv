@@ -18,4 +18,4 @@ lane-12,dcmp_lane,rtl/ committed,3_place,-6.0,-0.082,1.4,not routed,not routed,6
 lane-13,dcmp_lane,rtl/ committed,3_place,-1.8,-0.004,2.9,not routed,not routed,6438,51,45276 synthesized,lane_04_copy_and_parse_paths.rst
 lane-14,dcmp_lane,rtl/ committed,3_place,-2.1,-0.004,2.5,not routed,not routed,6441,51,45573 synthesized,lane_04_copy_and_parse_paths.rst
 lane-16,dcmp_lane,rtl/ committed,4_cts,-70.0,-36.091,6.8,not routed,not routed,7071,54,46317 synthesized,lane_05_gate_enables.rst
-lane-17,dcmp_lane,rtl/ committed,4_cts,-23.4,-0.943,4.9,not routed,not routed,7008,54,46090 synthesized,lane_05_gate_enables.rst
+lane-17,dcmp_lane,rtl/ committed,4_cts,-23.4,-0.943,4.9,not routed,not routed,7008,54,46346 synthesized,lane_05_gate_enables.rst
