@@ -25,12 +25,14 @@ module dcmp_lane_readahead (
   input  logic [127:0] beat_data,
 
   input  logic [14:0]  parse_pointer,
+  input  logic [3:0]   parse_slot,
   output logic [63:0]  parse_window,
   output logic [3:0]   parse_available,
   output logic         parse_more,
   output logic         full,
 
   input  logic [14:0]  literal_pointer,
+  input  logic [3:0]   literal_slot,
   output logic [63:0]  literal_window,
   output logic [9:0]   loaded_line,
 
@@ -102,10 +104,13 @@ module dcmp_lane_readahead (
     end
   end
 
+  // A slot loads in every cycle in which it is the free slot at the tail, filled or not, so
+  // the gate waits for neither the body's valid nor the bank's return. The windows count no
+  // byte at or past the tail line.
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     dcmp_clock_gate u_gate (
       .clk       (clk),
-      .enable    (fill & (fill_slot == 2'(s))),
+      .enable    (~full & (fill_slot == 2'(s))),
       .test_mode (test_mode),
       .gated_clk (slot_clk[s])
     );
@@ -119,17 +124,21 @@ module dcmp_lane_readahead (
     assign line_data[s] = stored;
   end
 
-  // byte windows
-  function automatic logic [63:0] window(input logic [14:0] pointer, input logic [127:0] lines [SLOTS]);
-    logic [1:0]   slot;
+  // Byte windows. Each takes its line pair by a one-hot slot, the parser's from a copy of
+  // its pointer's slot and the copy's decoded before its pointer select, so that no decode
+  // or increment sits in front of the byte select.
+  function automatic logic [63:0] window(input logic [3:0] pointer, input logic [SLOTS-1:0] slot,
+                                         input logic [127:0] lines [SLOTS]);
     logic [255:0] pair;
-    slot = pointer[5:4];
-    pair = {lines[slot + 2'd1], lines[slot]};
-    return pair[8*pointer[3:0] +: 64];
+    pair = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      pair = pair | ({256{slot[s]}} & {lines[(s + 1) % SLOTS], lines[s]});
+    end
+    return pair[8*pointer +: 64];
   endfunction
 
-  assign parse_window = window(parse_pointer, line_data);
-  assign literal_window = window(literal_pointer, line_data);
+  assign parse_window = window(parse_pointer[3:0], parse_slot, line_data);
+  assign literal_window = window(literal_pointer[3:0], literal_slot, line_data);
 
   // the parser bounds this by the body end itself
   always_comb begin
