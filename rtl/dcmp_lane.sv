@@ -115,24 +115,28 @@ module dcmp_lane
 
   logic command_clk;
 
+  // The gate opens on the registered ready alone and the command loads on accept, so the
+  // valid port, which arrives late through its hold buffers, reaches only the data select.
   dcmp_clock_gate u_command_gate (
     .clk       (clk),
-    .enable    (accept),
+    .enable    (seg_cmd_ready),
     .test_mode (test_mode),
     .gated_clk (command_clk)
   );
 
   always_ff @(posedge command_clk) begin
-    bank <= seg_cmd_bank;
-    head_length <= seg_cmd_head;
-    segment_length <= seg_cmd_length;
-    prefix_length <= seg_cmd_prefix;
-    packet_length <= seg_cmd_packet;
-    snappy <= seg_cmd_snappy;
-    first <= seg_cmd_first;
-    staged_asked <= seg_cmd_staged;
-    continuation <= seg_cmd_continue;
-    literal_count <= seg_cmd_literal;
+    if (accept) begin
+      bank <= seg_cmd_bank;
+      head_length <= seg_cmd_head;
+      segment_length <= seg_cmd_length;
+      prefix_length <= seg_cmd_prefix;
+      packet_length <= seg_cmd_packet;
+      snappy <= seg_cmd_snappy;
+      first <= seg_cmd_first;
+      staged_asked <= seg_cmd_staged;
+      continuation <= seg_cmd_continue;
+      literal_count <= seg_cmd_literal;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -156,7 +160,7 @@ module dcmp_lane
   logic [15:0]  stg_out_keep;
   logic         stg_out_last;
 
-  dcmp_lane_fifo #(.WIDTH(145)) u_stg_fifo (
+  dcmp_lane_fifo #(.WIDTH(145), .LATE_READY(1'b1)) u_stg_fifo (
     .clk       (clk),
     .rst       (rst),
     .test_mode (test_mode),
@@ -295,10 +299,12 @@ module dcmp_lane
   logic         ahead_read_ready;
   logic         ahead_return;
   logic [14:0]  parse_pointer;
+  logic [3:0]   parse_slot;
   logic [63:0]  parse_window;
   logic [3:0]   parse_available;
   logic         parse_more;
   logic [14:0]  literal_pointer;
+  logic [3:0]   literal_slot;
   logic [63:0]  literal_window;
   logic [9:0]   loaded_line;
   logic [14:0]  free_pointer;
@@ -325,10 +331,12 @@ module dcmp_lane
     .beat_ready        (body_ready),
     .beat_data         (body_data),
     .parse_pointer     (parse_pointer),
+    .parse_slot        (parse_slot),
     .parse_window      (parse_window),
     .parse_available   (parse_available),
     .parse_more        (parse_more),
     .literal_pointer   (literal_pointer),
+    .literal_slot      (literal_slot),
     .literal_window    (literal_window),
     .loaded_line       (loaded_line),
     .free_pointer      (free_pointer),
@@ -361,6 +369,7 @@ module dcmp_lane
     .start_pointer       (body_start),
     .body_end            (body_end),
     .pointer             (parse_pointer),
+    .slot                (parse_slot),
     .window              (parse_window),
     .loaded              (parse_available),
     .more                (parse_more),
@@ -616,6 +625,7 @@ module dcmp_lane
     .in_period           (classed_period),
     .in_last             (classed_last),
     .literal_pointer     (literal_pointer),
+    .literal_slot        (literal_slot),
     .literal_window      (literal_window),
     .loaded_line         (loaded_line),
     .loaded_all          (~parse_more),

@@ -30,6 +30,7 @@ module dcmp_lane_copy (
   input  logic         in_last,
 
   output logic [14:0]  literal_pointer,
+  output logic [3:0]   literal_slot,
   input  logic [63:0]  literal_window,
   input  logic [9:0]   loaded_line,
   input  logic         loaded_all,
@@ -117,6 +118,7 @@ module dcmp_lane_copy (
   logic [7:0]  ring [32];
   logic [31:0] ring_clk;
   logic [7:0]  tag [2];
+  logic [8:0]  tag_below [2];
   logic [15:0] dirty [2];
   logic [1:0]  clean;
   logic [1:0]  touched;
@@ -142,6 +144,9 @@ module dcmp_lane_copy (
   logic [63:0] match_bytes;
   logic [7:0]  new_byte [32];
   logic [31:0] new_write;
+  logic [7:0]  write_code;
+  logic        running;
+  logic [31:0] running_window;
 
   logic [1:0]  load_issued;
   logic [1:0]  load_returned;
@@ -204,24 +209,22 @@ module dcmp_lane_copy (
   assign in_ready = (state != S_IDLE) & (count < 3'(DEPTH));
   assign push = in_valid & in_ready;
 
+  // The entries are on the core clock and hold on their own load conditions. The pop is
+  // known too late for a clock gate, and a gated branch of an entry's 69 flops came out of
+  // the tree some 30 ps behind the registers that its fields reach through the source unit,
+  // the bank arbiter and the staging unit.
   for (genvar e = 0; e < DEPTH; e++) begin : g_queue
     logic     here;
-    logic     gated_clk;
+    logic     shift;
     command_t stored;
 
     assign here = push & (3'(e) == count - 3'(pop));
+    assign shift = pop & (3'(e) + 3'd1 < count);
 
-    dcmp_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (here | (pop & (3'(e) + 3'd1 < count))),
-      .test_mode (test_mode),
-      .gated_clk (gated_clk)
-    );
-
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge clk) begin
       if (here) begin
         stored <= incoming;
-      end else if (e + 1 < DEPTH) begin
+      end else if (shift) begin
         stored <= queue[(e + 1) % DEPTH];
       end
     end
@@ -234,11 +237,20 @@ module dcmp_lane_copy (
 
   assign queue_count = count;
 
-  // room in the ring: a half can take a new line only once its old line is written
+  // Room in the ring: a half can take a new line only once its old line is written. The
+  // following line is compared as tag - 1 against the current line, which was registered
+  // with the tag, so that no increment sits in front of the byte counts.
+  logic [1:0]  holds_current;
+  logic [1:0]  holds_following;
+
   assign current_line = position[12:4];
   assign current_half = position[4];
-  assign current_open = clean[current_half] | ({1'b0, tag[current_half]} == current_line);
-  assign following_open = clean[~current_half] | ({1'b0, tag[~current_half]} == current_line + 9'd1);
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    assign holds_current[h] = clean[h] | ({1'b0, tag[h]} == current_line);
+    assign holds_following[h] = clean[h] | (tag_below[h] == current_line);
+  end
+  assign current_open = current_half ? holds_current[1] : holds_current[0];
+  assign following_open = current_half ? holds_following[0] : holds_following[1];
 
   // Byte counts of this cycle. Every count is at most 8, so they are formed as 8-bit
   // thermometer codes, where a minimum is a bitwise AND.
@@ -250,13 +262,13 @@ module dcmp_lane_copy (
     return code;
   endfunction
 
+  // Length of a thermometer code, read from where its ones end. An adder tree would be
+  // three levels deeper, and every code here is a thermometer.
   function automatic logic [3:0] count_of(input logic [7:0] code);
-    logic [3:0] total;
-    total = 4'd0;
-    for (int i = 0; i < 8; i++) begin
-      total = total + 4'(code[i]);
-    end
-    return total;
+    return {code[7],
+            code[3] & ~code[7],
+            (code[1] & ~code[3]) | (code[5] & ~code[7]),
+            (code[0] & ~code[1]) | (code[2] & ~code[3]) | (code[4] & ~code[5]) | (code[6] & ~code[7])};
   endfunction
 
   logic [7:0] space_code;
@@ -271,6 +283,8 @@ module dcmp_lane_copy (
   logic [7:0] combine_take;
 
   assign literal_pointer = literal_phase ? literal_next : {1'b0, second.literal_start};
+  // the window's slot, decoded from each candidate before the select
+  assign literal_slot = literal_phase ? 4'd1 << literal_next[5:4] : 4'd1 << second.literal_start[5:4];
   assign space_code = ~current_open ? 8'd0 :
                       ((following_open | (position[3:0] <= 4'd8)) ? 8'hFF : thermometer(4'(5'd16 - 5'(position[3:0]))));
   // Literal bytes loaded at a pointer, for the literal run under way and for the next
@@ -306,9 +320,11 @@ module dcmp_lane_copy (
     combine = 1'b0;
     skip = 1'b0;
     match_active = 1'b0;
+    write_code = 8'd0;
     if ((state == S_RUN) & loaded & (count != 3'd0)) begin
       if (literal_phase) begin
         literal_count = count_of(literal_take);
+        write_code = literal_take;
         literals_done = (literal_small <= 4'd8) & ((literal_small_code & ~(literal_code & space_code)) == 8'd0);
       end else if (head.kind == KIND_LIST) begin
         skip = 1'b1;
@@ -319,15 +335,19 @@ module dcmp_lane_copy (
         match_active = 1'b1;
         match_count = count_of(match_take);
         match_done = (match_small <= 4'd8) & ((match_small_code & ~(source_code & space_code)) == 8'd0);
+        write_code = match_take;
         if (match_done & (count >= 3'd2) & (second.literal_length != 13'd0)) begin
           combine = 1'b1;
           literal_count = count_of(combine_take);
+          write_code = match_take | 8'(combine_take << match_small);
         end
       end
     end
     total_count = match_count + literal_count;
     combined_count = combine ? literal_count : 4'd0;
   end
+
+  assign running = (state == S_RUN) & loaded & (count != 3'd0);
 
   // a listed copy right after its literals is passed over in the same cycle
   logic jump;
@@ -356,17 +376,21 @@ module dcmp_lane_copy (
   for (genvar r = 0; r < 32; r++) begin : g_ring
     logic [4:0] match_slot;
     logic [4:0] literal_slot;
-    logic       take_match;
-    logic       take_literal;
+    logic       from_match;
     logic       from_load;
     logic [9:0] load_line_index;
     logic [13:0] load_position;
 
+    // A byte's source is chosen from registers alone. Literals of a cycle either fill a
+    // literal run or follow a match that ends in the cycle, whose length is then
+    // match_small, and a byte past the cycle's count is not written anyway.
     assign match_slot = 5'(r) - position[4:0];
-    assign literal_slot = match_slot - 5'(match_count);
-    assign take_match = match_slot < 5'(match_count);
-    assign take_literal = ~take_match & (literal_slot < 5'(literal_count));
-    assign new_write[r] = take_match | take_literal;
+    assign from_match = ~literal_phase & (match_slot < 5'(match_small));
+    assign literal_slot = match_slot - (literal_phase ? 5'd0 : 5'(match_small));
+    // Every byte written in a cycle lies within 8 of the position, so its write is a bit of
+    // the cycle's thermometer code, and the clock gate does not wait for the counts' sum.
+    assign new_write[r] = (match_slot < 5'd8) & write_code[match_slot[2:0]];
+    assign running_window[r] = running & (match_slot < 5'd8);
 
     assign load_line_index = load_first + 10'(load_returned);
     assign load_position = {load_line_index, r[3:0]};
@@ -377,16 +401,19 @@ module dcmp_lane_copy (
     always_comb begin
       if (from_load) begin
         new_byte[r] = load_data[8*(r % 16) +: 8];
-      end else if (take_match) begin
+      end else if (from_match) begin
         new_byte[r] = match_bytes[8*match_slot[2:0] +: 8];
       end else begin
         new_byte[r] = literal_window[8*literal_slot[2:0] +: 8];
       end
     end
 
+    // The gate opens on every byte within 8 of the position while the head runs, from
+    // registers alone, and a byte in that window that the cycle does not write holds,
+    // because it can still be read as history.
     dcmp_clock_gate u_gate (
       .clk       (clk),
-      .enable    (new_write[r] | from_load),
+      .enable    (running_window[r] | from_load),
       .test_mode (test_mode),
       .gated_clk (ring_clk[r])
     );
@@ -394,7 +421,9 @@ module dcmp_lane_copy (
     logic [7:0] stored;
 
     always_ff @(posedge ring_clk[r]) begin
-      stored <= new_byte[r];
+      if (new_write[r] | from_load) begin
+        stored <= new_byte[r];
+      end
     end
 
     assign ring[r] = stored;
@@ -415,11 +444,15 @@ module dcmp_lane_copy (
     end
   end
 
+  // the bytes of a cycle reach the other half when they pass the end of the line
+  logic [4:0] line_room;
+
+  assign line_room = 5'd16 - 5'(position[3:0]);
   always_comb begin
     logic here;
     logic beyond;
-    here = (total_count != 4'd0) | skip_marks;
-    beyond = {1'b0, position[3:0]} + {1'b0, total_count} > 5'd16;
+    here = (match_count != 4'd0) | (literal_count != 4'd0) | skip_marks;
+    beyond = 5'(total_count) > line_room;
     touched = current_half ? {here, beyond} : {beyond, here};
   end
 
@@ -564,8 +597,10 @@ module dcmp_lane_copy (
       write_half <= write_next_half;
     end
     for (int h = 0; h < 2; h++) begin
-      if ((new_write[16*h +: 16] != 16'd0) | ((h == int'(current_half)) & skip_marks)) begin
+      if (touched[h]) begin
         tag[h] <= (h == int'(current_half)) ? current_line[7:0] : 8'(current_line + 9'd1);
+        tag_below[h] <= (h == int'(current_half)) ? {1'b0, current_line[7:0]} - 9'd1 :
+                                                     {1'b0, 8'(current_line + 9'd1)} - 9'd1;
       end
     end
   end

@@ -12,9 +12,16 @@ lane-08,dcmp_lane,rtl/ committed,3_place,-56.6,-2.8,0.4,not routed,not routed,no
 top-03,dcmp_top,rtl/ committed,3_place,-650.5,-460.5,-0.2,not recorded,not routed,not recorded,77,53725 synthesized,fanout_limit.rst
 lane-09,dcmp_lane,rtl/ committed,3_place,-56.6,-2.8,0.4,not routed,not routed,6537,52,46162 synthesized,top_02_scan_paths_fixed.rst
 top-04,dcmp_top,rtl/ committed,3_place,-559.5,-380.3,-0.4,placement estimate 10.4% of tiles,not routed,not recorded,77,53725 synthesized,top_02_scan_paths_fixed.rst
+lane-10,dcmp_lane,rtl/ committed,3_place,-7.7,-0.023,1.6,not routed,not routed,6398,50,46195 synthesized,lane_04_copy_and_parse_paths.rst
+lane-11,dcmp_lane,rtl/ committed,3_place,-1.2,-0.005,0.2,not routed,not routed,6323,51,45707 synthesized,lane_04_copy_and_parse_paths.rst
+lane-12,dcmp_lane,rtl/ committed,3_place,-6.0,-0.082,1.4,not routed,not routed,6393,50,45422 synthesized,lane_04_copy_and_parse_paths.rst
+lane-13,dcmp_lane,rtl/ committed,3_place,-1.8,-0.004,2.9,not routed,not routed,6438,51,45276 synthesized,lane_04_copy_and_parse_paths.rst
+lane-14,dcmp_lane,rtl/ committed,3_place,-2.1,-0.004,2.5,not routed,not routed,6441,51,45573 synthesized,lane_04_copy_and_parse_paths.rst
 top-05a,dcmp_top,rtl/ committed (5ed0625),3_place,-32.4,-0.4,0.8,placement estimate 1.1% of tiles,not routed,not recorded,76,53849 synthesized,top_05_resolver_pipeline.rst
 top-05b,dcmp_top,rtl/ committed (fad0b21),3_place,-264.6,-4.9,0.6,placement estimate 0.6% of tiles,not routed,not recorded,76,53641 synthesized,top_05_resolver_pipeline.rst
 top-05c,dcmp_top,rtl/ committed (89bffa8),3_place,-83.2,-0.7,0.6,placement estimate 1.4% of tiles,not routed,not recorded,76,53787 synthesized,top_05_resolver_pipeline.rst
 top-05d,dcmp_top,rtl/ committed (c7a5a60),3_place,-98.7,-2.6,0.5,placement estimate 0.8% of tiles,not routed,not recorded,76,53777 synthesized,top_05_resolver_pipeline.rst
 top-05e,dcmp_top,rtl/ committed (69d25c4; reverted in 4384482),3_place,-280.3,-19.2,0.2,placement estimate 0.8% of tiles,not routed,not recorded,76,53796 synthesized,top_05_resolver_pipeline.rst
 lane-15,dcmp_lane,rtl/ committed (e6addfd),6_final,-78.4,-16.4,-0.4,0 (global route),0,7088,55,46209 synthesized,lane_06_first_route.rst
+lane-16,dcmp_lane,rtl/ committed,4_cts,-70.0,-36.091,6.8,not routed,not routed,7071,54,46317 synthesized,lane_05_gate_enables.rst
+lane-17,dcmp_lane,rtl/ committed,4_cts,-23.4,-0.943,4.9,not routed,not routed,7008,54,46346 synthesized,lane_05_gate_enables.rst
