@@ -12,3 +12,8 @@ figures from the bench's own lines and have no row in the table.
 databases by ``flow/scripts/picture.tcl`` and ``flow/scripts/picture.py``
 (``make build/flow/<level>/3_place.png``). Logic is blue, registers red,
 buffers green, macros grey and pins yellow.
+
+``dcmp_lane_route.png`` is drawn from the routed lane's GDS by
+``flow/scripts/gds_picture.py`` (``make build/flow/dcmp_lane/6_final.png``), with M3 to
+M6 in colour. ``signoff.csv`` holds the figures of the last whole sign-off run of each
+level, written by ``signoff run --record``.
