@@ -1,6 +1,6 @@
-=====================================
+==============================
 Lane run 15: first pass to GDS
-=====================================
+==============================
 
 The lane was taken from synthesis through the clock tree, global and detailed routing,
 fill, extraction and GDS for the first time, at commit ``e6addfd`` (the lane RTL of run

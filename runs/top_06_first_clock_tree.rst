@@ -1,0 +1,82 @@
+==========================================
+Top run 06: the resolver's RTL in the flow
+==========================================
+
+The top was synthesized from the resolver and merger of run top-05d (commit ``8e2dbce``)
+and placed against the views of lane run 15, taken from the lane's global-routed database
+so that the top could start while the lane was detail-routed::
+
+    make top-cts VIEWS_STAGE=5_1_grt THREADS=6
+
+The lane's views therefore carry estimated wires and the lane's built clock tree. Its
+clock pin shows a ``max_clock_tree_path`` of about 260 ps at SS, which the tree builder
+is to take off the top's arm to each lane.
+
+Placement
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-06
+   * - cells synthesized, the top's own
+     - 53,777
+   * - WNS at SS, ideal clocks
+     - -156.1 ps
+   * - TNS
+     - -13.2 ns
+   * - hold at FF, ideal clocks
+     - +0.5 ps
+   * - utilization, lanes counted
+     - 76%
+   * - SLVT share of the top's cells
+     - 10.2%
+   * - global and detailed placement (s)
+     - 767 and 308
+
+The worst groups all start in a lane and end on the resolver's read and request
+registers: ``u_resolve/req_valid`` (-156.1 ps), ``read_spare`` (-143.4 ps, 10 paths),
+``read_main`` (-138.5 ps) and ``req_line`` (-137.1 ps). With ideal clocks at the top, a
+lane's output arcs still hold the lane's own insertion delay, so every lane-to-top leg
+reads that much late until the top's tree delivers the lane's clock early. Run top-05d,
+placed against views of an unbuffered lane clock, read -98.7 ps on the same RTL; the
+difference is the views, not the resolver.
+
+Clock tree
+==========
+
+The stock tree builder was run with the lanes as macros. Before repair the top read
+-499.2 ps of setup and -140.6 ps of hold. Setup repair took it to -242.4 ps in 2,800
+iterations, worst on the merger's gate enables
+(``u_merge/g_engine[0].g_slot[1].u_high_gate.u_icg/ENA``) and the resolver's
+``req_valid``. Hold repair then found 6,264 endpoints, inserted 13,389 buffers and stopped
+at the cap of a fifth of the cells (RSZ-0060) with -57.6 ps still left, worst on the scan
+input of the staging queue's centre registers (``centre_push_entry[*]_reg/SI``)::
+
+    Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+            0 |       0 |       0 |            0 |    +0.0% | -177.196 | -101162.453 | centre_push_entry[82]_reg/SI
+        final |       0 |   13389 |            0 |    +0.8% | -57.561 | -4346.557 | centre_push_entry[22]_reg/SI
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The stage stopped there and wrote no database. The stage now reports such a stop and goes
+on, so that the tree's figures and the remaining misses reach the reports.
+
+Causes and planned fixes
+========================
+
+The merger's gate enables lose the same 200 ps as the lane's did (the record of lane runs 16 and 17): each
+gate's clock pin is ahead of its registers by its own branch, and its enable comes from
+late logic. The fix is the lane's, an enable from registers or a shallow superset of the
+load cycles with the load condition on the data.
+
+Scan paths need 177 ps of hold where consecutive registers of a chain sit on different
+branches of the tree. The top's chains are ordered by location only. The planned fix is to
+order each chain by clock branch as well, with a lockup latch where a chain changes branch,
+as it already has behind each lane.
+
+Not checked
+===========
+
+No global or detailed routing, no GDS and no sign-off run of the top. Flat timing across
+the hierarchy was not run, because the top has no clock-tree database.
