@@ -60,7 +60,69 @@ input of the staging queue's centre registers (``centre_push_entry[*]_reg/SI``):
     [ERROR RSZ-0060] Max buffer count reached.
 
 The stage stopped there and wrote no database. The stage now reports such a stop and goes
-on, so that the tree's figures and the remaining misses reach the reports.
+on, so the tree was built again on the same placement (2,474 s, the same repair to the
+buffer), with the stage's command from ``make -n top-cts``, since the lane's stage stamps
+had moved with the edit of the shared stage script:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure after the tree and repair
+     - top-06
+   * - WNS at SS
+     - -235.6 ps
+   * - TNS
+     - -242.3 ns
+   * - failing endpoints
+     - 3,188 of 38,802
+   * - hold at FF
+     - -56.5 ps
+   * - cell area, lanes counted
+     - 124,896 um2 (77%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack (ps)
+     - endpoints
+     - endpoint group
+   * - -235.6
+     - 6
+     - ``u_merge/g_engine[*].g_slot[*].u_high_gate.u_icg/ENA``
+   * - -222.0
+     - 1
+     - ``u_resolve/u_write_spare_gate.u_icg/ENA``
+   * - -219.0
+     - 1
+     - ``u_merge/u_output_gate.u_icg/ENA``
+   * - -216.6
+     - 6
+     - ``u_merge/g_engine[*].g_slot[*].u_low_gate.u_icg/ENA``
+   * - -194.7
+     - 3
+     - ``u_stg.g_slot[*].u_gate.u_icg/ENA``
+   * - -190.5
+     - 6
+     - ``u_resolve/req_valid[*]_reg/D``
+   * - -190.5
+     - 40
+     - ``u_ring/*_reg/SE`` (the ring's registers from ``scan_en``, flow SDC only)
+   * - -189.3
+     - 744
+     - ``u_merge/g_engine[*].g_slot[*].low[*]_reg/D``
+
+The merger's worst gate shows the cause plainly. Its enable leaves ``drain_lane[0]_reg``
+at a clock latency of 776.6 ps, while the gate's own clock pin is at 449.2 ps, 327 ps
+earlier, and the enable arrives with a slew of 315 ps::
+
+    Startpoint: u_merge/drain_lane[0]_reg
+                          776.6  776.6   clock network delay (propagated)
+                   315.3   89.3 1482.6 ^ u_merge/g_engine[0].g_slot[1].u_high_gate.u_icg/ENA (ICGx1_ASAP7_75t_R)
+                          449.2 1392.2   clock network delay (propagated)
+                                -235.6   slack (VIOLATED)
+
+The top's registers sit at about 780 ps of latency at SS, against the 600 ps that the
+specification's clock budget assumes.
 
 Causes and planned fixes
 ========================
@@ -78,5 +140,7 @@ as it already has behind each lane.
 Not checked
 ===========
 
-No global or detailed routing, no GDS and no sign-off run of the top. Flat timing across
-the hierarchy was not run, because the top has no clock-tree database.
+No global or detailed routing, no GDS and no sign-off run of the top. The ring's
+``scan_en`` paths fail only under the flow's SDC, whose ten-cycle budget counts in core
+cycles; the sign-off modes hold ``scan_en`` by case analysis, and the flow SDC was not
+changed in this run.
