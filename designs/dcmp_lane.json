@@ -35,7 +35,20 @@
     ],
     "inc": [],
     "instance": "dut.g_lane[0].u_lane",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=formats",
+      "+test=review",
+      "+test=continuation",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=reset_min",
+      "+test=eight_streams",
+      "+test=resolver",
+      "+test=review2"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": null,
