@@ -8,6 +8,7 @@ import sys
 from . import columns, writer
 from .casefiles import Case, Stream, input_beats, write_case
 from .directed import Builder
+from .snappy import Wide
 from .writer import LZ4, SEGMENT, SNAPPY
 
 FORMATS = (LZ4, SNAPPY)
@@ -259,6 +260,46 @@ def eight_streams():
     return case
 
 
+# Encodings
+
+def encodings():
+    case = Case("encodings", "Legal encodings that the column writer seldom makes: Snappy "
+                "copies with four-byte offsets, a Snappy literal run whose length takes three "
+                "bytes, an LZ4 literal run longer than the parser's pointer range, and an LZ4 "
+                "stream whose last segment is full and ends in literals.")
+    streams = []
+
+    b = Builder(SNAPPY, 1000)
+    b.filler(2400).literals(3).match(300, [Wide(12)])
+    b.literals(5).match(2000, [Wide(64), Wide(20)])
+    b.literals(2).match(7, [Wide(9)])
+    b.filler(SEGMENT - 30).literals(10).match(1000, [Wide(64)])
+    b.literals(1).match(3, [Wide(6)])
+    b.filler(SEGMENT + 2500, close=False)
+    streams.append(case.add(built_stream(
+        "wide_copies", 0, b, "copies with four-byte offsets, one of offset 7 and one carried "
+        "into segment 1 (H = 44)")))
+
+    b = Builder(SNAPPY, 1001)
+    b.filler(700).literals(66_000).match(3000, 200).filler(70_000, close=False)
+    streams.append(case.add(built_stream(
+        "long_literal_snappy", 1, b, "a 66,000-byte literal run from 700, whose length takes "
+        "three bytes, covers segments 1 to 15")))
+
+    b = Builder(LZ4, 1002)
+    b.filler(400).literals(33_000).match(1200, 300).filler(36_000, close=False)
+    streams.append(case.add(built_stream(
+        "long_literal_lz4", 2, b, "a 33,000-byte literal run from 400: its end lies past "
+        "bank position 32767 as segment 0 sees it")))
+
+    streams.append(case.add(column_stream(
+        "exact_lz4", 3, LZ4, columns.mixed(1003, 2 * SEGMENT), "two full segments, the last "
+        "one ending in the stream's final literals")))
+
+    interleave(case, streams, 5)
+    return case
+
+
 # Resolver
 
 def resolver():
@@ -432,6 +473,93 @@ def errors():
     return case
 
 
+# Truncation
+
+def truncation():
+    case = Case("truncation", "Packets that end inside a token's length fields or between "
+                "tokens while P claims more, a Snappy literal length past any packet, staged "
+                "packets whose P is above the beats, and orphans covered by a carried "
+                "literal. Every stream is sent whole before the next.")
+    streams = []
+
+    def add(name, b, faulty, text, tail=8, send=None):
+        stream = built_stream(name, len(streams), b, text, tail)
+        stream.faulty = set(faulty)
+        streams.append(case.add(stream))
+        stream.send = send
+        return stream
+
+    def cut_packet(stream, cut, packet=None):
+        payload = stream.packets[0].payload
+        stream.packets[0].payload = payload[:cut] if isinstance(cut, int) else cut
+        size = len(stream.packets[0].payload)
+        set_descriptor(stream, 0, packet=size if packet is None else packet, inplace=False)
+
+    for fmt in FORMATS:
+        b = Builder(fmt, 1100 + len(streams))
+        b.filler(2500)
+        stream = add("ends_at_token_%s" % fmt, b, {0}, "the beats end after a whole token "
+                     "and P claims 20 bytes more", tail=0)
+        cut_packet(stream, len(stream.packets[0].payload), stream.packets[0].descriptor.packet + 20)
+
+    b = Builder(LZ4, 1110)
+    b.filler(1500).literals(600).match(500, 8).filler(3000)
+    stream = add("literal_length_cut_lz4", b, {0}, "the packet ends after the first "
+                 "literal-length byte of a 600-byte run")
+    token = next(t for t in writer.CODECS[LZ4].parse(stream.stream) if t.literals == 600)
+    cut_packet(stream, token.start + 2)
+
+    b = Builder(LZ4, 1111)
+    b.filler(1500).literals(3).match(700, 400).filler(3000)
+    stream = add("match_length_cut_lz4", b, {0}, "the packet ends after the first "
+                 "match-length byte of a 400-byte match")
+    token = next(t for t in writer.CODECS[LZ4].parse(stream.stream) if t.length == 400)
+    cut_packet(stream, token.literal_end + 3)
+
+    b = Builder(SNAPPY, 1112)
+    b.filler(1500).literals(600).match(500, 8).filler(3000)
+    stream = add("literal_tag_cut_snappy", b, {0}, "the packet ends inside the two length "
+                 "bytes of a 600-byte literal")
+    token = next(t for t in writer.CODECS[SNAPPY].parse(stream.stream) if t.literals == 600)
+    cut_packet(stream, token.start + 2)
+
+    b = Builder(SNAPPY, 1113)
+    b.filler(2000).literals(100)
+    stream = add("huge_literal_snappy", b, {0}, "the last literal's tag claims 2^32 bytes "
+                 "in four length bytes", tail=0)
+    token = writer.CODECS[SNAPPY].parse(stream.stream)[-1]
+    payload = stream.packets[0].payload
+    start = token.start - (len(stream.stream) - len(payload))
+    literal_start = token.literal_start - (len(stream.stream) - len(payload))
+    cut_packet(stream, payload[:start] + bytes((0xFC, 0xFF, 0xFF, 0xFF, 0xFF)) + payload[literal_start:])
+
+    # A staged body lies at 4096 - P + j, so with P above the beats the last beat can reach
+    # into the next bank line.
+    for fmt in FORMATS:
+        for seed in range(1120, 1200):
+            trial = built_stream("trial", 0, Builder(fmt, seed).filler(2600), "")
+            descriptor = trial.packets[0].descriptor
+            if descriptor.inplace and descriptor.packet % 16 in (0, 13, 14, 15):
+                break
+        else:
+            raise ValueError("no staged packet ends where its last beat crosses a line")
+        b = Builder(fmt, seed).filler(2600)
+        stream = add("staged_long_%s" % fmt, b, {0}, "staged, P = %d against %d bytes in the "
+                     "beats" % (descriptor.packet + 20, descriptor.packet))
+        set_descriptor(stream, 0, packet=descriptor.packet + 20)
+
+    for fmt in FORMATS:
+        b = Builder(fmt, 1130 + len(streams))
+        b.filler(3000).literals(4396 - 3000)
+        add("orphan_covered_%s" % fmt, b, set(), "only the last segment is sent, which a "
+            "carried literal covers (H = L = 300): an orphan whose body is empty", tail=0,
+            send=[1])
+
+    for stream in streams:
+        case.send(stream, stream.send)
+    return case
+
+
 # Second review
 
 def review2():
@@ -531,6 +659,8 @@ CASES = {
     "resolver": resolver,
     "records": records,
     "errors": errors,
+    "encodings": encodings,
+    "truncation": truncation,
     "review2": review2,
 }
 

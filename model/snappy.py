@@ -20,7 +20,15 @@ def literal_tag(count):
     return bytes(((59 + size) << 2,)) + field.to_bytes(size, "little")
 
 
+class Wide(int):
+    """A copy length to be written with a four-byte offset, which encoders keep for far offsets."""
+
+
 def copy_tag(offset, length):
+    if isinstance(length, Wide):
+        if not 1 <= length <= 64:
+            raise ValueError("Snappy copy length %d" % length)
+        return bytes((((length - 1) << 2) | 3,)) + offset.to_bytes(4, "little")
     if 4 <= length <= 11 and offset < 2048:
         return bytes((((offset >> 8) << 5) | ((length - 4) << 2) | 1, offset & 0xFF))
     if not 1 <= length <= 64:

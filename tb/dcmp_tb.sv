@@ -612,6 +612,8 @@ module dcmp_tb;
     start_case("formats");
     flip_open_formats();
     finish_case();
+    between_cases();
+    run_case("encodings");
   endtask
 
   // a format written to an open stream reaches only its next first packet
@@ -692,6 +694,8 @@ module dcmp_tb;
     if (!figures.exists("errors") && counter_errors == 0) begin
       fail("case errors: ERRORS read 0");
     end
+    between_cases();
+    run_case("truncation");
   endtask
 
   task automatic test_backpressure();
