@@ -265,8 +265,9 @@ def eight_streams():
 def encodings():
     case = Case("encodings", "Legal encodings that the column writer seldom makes: Snappy "
                 "copies with four-byte offsets, a Snappy literal run whose length takes three "
-                "bytes, an LZ4 literal run longer than the parser's pointer range, and an LZ4 "
-                "stream whose last segment is full and ends in literals.")
+                "bytes, Snappy literal elements two in a row, an LZ4 literal run longer than "
+                "the parser's pointer range, and an LZ4 stream whose last segment is full and "
+                "ends in literals.")
     streams = []
 
     b = Builder(SNAPPY, 1000)
@@ -291,6 +292,17 @@ def encodings():
     streams.append(case.add(built_stream(
         "long_literal_lz4", 2, b, "a 33,000-byte literal run from 400: its end lies past "
         "bank position 32767 as segment 0 sees it")))
+
+    b = Builder(SNAPPY, 1004)
+    b.filler(600)
+    while b.position < 3 * SEGMENT:
+        b.literals(3, text=True).match(b.rng.randrange(16, 400), [64, 64, 64])
+        b.literals(b.rng.randrange(1, 12), text=True).flush()
+        b.literals(b.rng.randrange(61, 160), text=True).match(b.rng.randrange(1, 600), 12)
+    b.filler(3 * SEGMENT + 1800, close=False)
+    streams.append(case.add(built_stream(
+        "fragments_snappy", 4, b, "a short literal element followed by a long one, as at "
+        "the seams of 64 KB fragments, each after 192 bytes of copies")))
 
     streams.append(case.add(column_stream(
         "exact_lz4", 3, LZ4, columns.mixed(1003, 2 * SEGMENT), "two full segments, the last "
@@ -479,7 +491,7 @@ def truncation():
     case = Case("truncation", "Packets that end inside a token's length fields or between "
                 "tokens while P claims more, a Snappy literal length past any packet, staged "
                 "packets whose P is above the beats, and orphans covered by a carried "
-                "literal. Every stream is sent whole before the next.")
+                "literal, then one plain stream. Every stream is sent whole before the next.")
     streams = []
 
     def add(name, b, faulty, text, tail=8, send=None):
@@ -554,6 +566,11 @@ def truncation():
         add("orphan_covered_%s" % fmt, b, set(), "only the last segment is sent, which a "
             "carried literal covers (H = L = 300): an orphan whose body is empty", tail=0,
             send=[1])
+
+    after = case.add(column_stream("after", len(streams), SNAPPY, columns.mixed(1140, 6000),
+                                   "a plain stream after the faulty ones, checked in full"))
+    after.send = None
+    streams.append(after)
 
     for stream in streams:
         case.send(stream, stream.send)

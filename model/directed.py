@@ -45,6 +45,18 @@ class Builder:
             self.out.append(self.out[source + step])
         return self
 
+    def flush(self):
+        """Close the pending literals as a Snappy literal element of their own.
+
+        The reference encoder does this at the end of each 64 KB fragment, so the next
+        fragment's first literal follows it directly.
+        """
+        if self.fmt != SNAPPY:
+            raise ValueError("an LZ4 token always ends in a match but at the block end")
+        self.sequences.append((bytes(self.pending), None, 0))
+        self.pending = bytearray()
+        return self
+
     def bad_match(self, offset, length):
         """A match with an offset the block rejects; its bytes are taken as zeros."""
         self.sequences.append((bytes(self.pending), offset, length))
