@@ -475,9 +475,9 @@ module lane_tb;
                  tid, k, bank, packet.descriptor[12:0], packet.descriptor[25:13], packet.descriptor[39:26],
                  packet.descriptor[53:40], packet.descriptor[56], first, cycles, done_carry, done_run, done_error);
       end
-      // The dispatcher flags every orphan itself, and the lane flags one only for a reference
-      // before position 0, which the expected output does not show, so an orphan's flag is
-      // not compared.
+      // The dispatcher flags every orphan itself, while the lane flags one only for its own
+      // faults (a reference before position 0, say), which the expected output does not show.
+      // An orphan's flag is therefore not compared.
       if (done_error != segment.flagged && stream_configured[tid] && !(first && !packet.descriptor[54])) begin
         fail($sformatf("tid %0d segment %0d: error flag %0d, expected %0d", tid, k, done_error, segment.flagged));
       end
