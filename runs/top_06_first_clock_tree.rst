@@ -124,6 +124,78 @@ earlier, and the enable arrives with a slew of 315 ps::
 The top's registers sit at about 780 ps of latency at SS, against the 600 ps that the
 specification's clock budget assumes.
 
+Flat timing across the hierarchy
+================================
+
+``make check-flat`` read the top's clock-tree database (placement parasitics) with each
+lane's routed netlist and extracted SPEF of run lane-15, in the sign-off modes. The lanes
+came out early against the spine registers that face them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner, check
+     - top alone (ps)
+     - flat (ps)
+   * - func, SS, setup
+     - -311.5
+     - -106.3
+   * - func, SS, hold
+     - -86.6
+     - -179.0
+   * - func, FF, setup
+     - -25.8
+     - +177.5
+   * - func, FF, hold
+     - -154.6
+     - -120.0
+   * - shift, SS, hold
+     - -60.7
+     - -129.7
+   * - shift, FF, hold
+     - -134.9
+     - -86.9
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - lane flops at SS (ps)
+     - facing registers at SS (ps)
+     - mismatch (allowed 30)
+   * - 0
+     - 370.8
+     - 514.0
+     - -143.2
+   * - 1
+     - 331.1
+     - 515.5
+     - -184.4
+   * - 2
+     - 356.4
+     - 513.4
+     - -157.0
+   * - 3
+     - 422.6
+     - 495.9
+     - -73.3
+   * - 4
+     - 364.4
+     - 493.0
+     - -128.6
+   * - 5
+     - 438.6
+     - 492.8
+     - -54.2
+
+The tree builder brought each lane's clock pin forward by the view's insertion delay and
+more, so the lanes' flops lead the registers they trade with by 54 to 184 ps at SS (21 to
+109 ps at FF), which the hold misses across the boundary show. The specification's plan is
+a lane pin arrival equal to the facing registers' latency less the lane's insertion. The
+planned fix is to build the top's tree with the lanes' pins as ordinary sinks and then
+delay each lane's branch to that target, one lane at a time, checked at SS and FF by this
+check.
+
 Causes and planned fixes
 ========================
 
