@@ -111,6 +111,10 @@ had moved with the edit of the shared stage script:
      - 744
      - ``u_merge/g_engine[*].g_slot[*].low[*]_reg/D``
 
+``dcmp_top_cts.png`` shows the top after the tree (``flow/scripts/picture.tcl`` on
+``4_cts.odb``): the spine is green with buffers, most of them the hold repair's, and the
+resolver's registers and logic (red and blue) sit in the middle.
+
 The merger's worst gate shows the cause plainly. Its enable leaves ``drain_lane[0]_reg``
 at a clock latency of 776.6 ps, while the gate's own clock pin is at 449.2 ps, 327 ps
 earlier, and the enable arrives with a slew of 315 ps::
