@@ -15,8 +15,8 @@ not yet measured, and the views below should be taken as early views.
 Placement and pins
 ==================
 
-The block is a single row of about 960 x 160 um with six lanes (an estimate until the
-top's floorplan run), meant to sit between the hash-join unit to the north and the DMA ring
+The block is a single row of 998.4 x 166.3 um with six lanes (the top's floorplan of
+runs top-01 to top-06, with lanes of 158.5 x 119.9 um), meant to sit between the hash-join unit to the north and the DMA ring
 to the south. Its own logic runs in a 40 um band along the north
 edge, and the top's pins sit within that band on the west and east edges.
 
@@ -56,7 +56,9 @@ Clocks
      - ring clock, asynchronous to ``clk``
 
 The block's own tree has an insertion delay of about 600 ps at SS and 280 ps at FF from the
-``clk`` pin to its registers (estimate until the block's clock tree run). The chip's tree
+``clk`` pin to its registers in the specification's budget. The first clock tree of the
+top (run top-06, not yet routed) came out at about 780 ps at SS, so the figure stays an
+estimate until the block is routed. The chip's tree
 should treat the ``clk`` pin as a sink with that insertion. The fetch stream and scan filter
 ports are timed with 380 ps of external delay on every input and 425 ps on every output,
 ``fs_tready`` and ``sf_tready`` included, counted from the mean clock arrival at the
