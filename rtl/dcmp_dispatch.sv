@@ -182,16 +182,20 @@ module dcmp_dispatch
   logic head_clk;
   logic spare_clk;
 
+  // The head opens whenever it is free, without the input handshake. With
+  // nothing to take it loads a beat that is never read, because head_valid
+  // falls in the same cycle.
   dcmp_clock_gate u_head_gate (
     .clk(clk),
-    .enable((!head_valid || pop) && (spare_valid || take_input)),
+    .enable(!head_valid || pop),
     .test_mode(test_mode),
     .gated_clk(head_clk)
   );
 
+  // The spare opens whenever it is empty, and an empty spare is never read.
   dcmp_clock_gate u_spare_gate (
     .clk(clk),
-    .enable(take_input && head_valid && !pop),
+    .enable(!spare_valid),
     .test_mode(test_mode),
     .gated_clk(spare_clk)
   );
@@ -418,9 +422,11 @@ module dcmp_dispatch
   end
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_context
+    // A context opens in every allocation cycle of its stream and loads only
+    // on the placement (a select on D), so the lane search stays off the gate.
     dcmp_clock_gate u_gate (
       .clk(clk),
-      .enable(place_now && tid == 4'(s)),
+      .enable(state == S_ALLOC && tid == 4'(s)),
       .test_mode(test_mode),
       .gated_clk(context_clk[s])
     );
@@ -429,8 +435,10 @@ module dcmp_dispatch
     logic [BANK_WIDTH-1:0] front_bank;
 
     always_ff @(posedge context_clk[s]) begin
-      snappy <= command[55];
-      front_bank <= target_bank;
+      if (place_now) begin
+        snappy <= command[55];
+        front_bank <= target_bank;
+      end
     end
 
     assign stream_snappy[s] = snappy;
@@ -468,9 +476,11 @@ module dcmp_dispatch
     logic [3:0]  owner;
     logic [12:0] carried;
 
+    // The owner opens in every allocation cycle and loads only when this bank
+    // is placed (a select on D), so the lane search stays off the gate.
     dcmp_clock_gate u_tid_gate (
       .clk(clk),
-      .enable(place_now && target_bank == BANK_WIDTH'(b)),
+      .enable(state == S_ALLOC),
       .test_mode(test_mode),
       .gated_clk(tid_clk)
     );
@@ -483,7 +493,9 @@ module dcmp_dispatch
     );
 
     always_ff @(posedge tid_clk) begin
-      owner <= tid;
+      if (place_now && target_bank == BANK_WIDTH'(b)) begin
+        owner <= tid;
+      end
     end
 
     always_ff @(posedge literal_clk) begin

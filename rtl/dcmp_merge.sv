@@ -353,23 +353,30 @@ module dcmp_merge
       logic low_clk;
       logic high_clk;
       logic low_write;
-      logic high_write;
       logic [127:0] low;
       logic [127:0] high;
 
+      logic low_open;
+      logic high_open;
+
       assign low_write = return_here && !engine_returned[e][0] && slot_write[e] == 2'(s);
-      assign high_write = return_here && engine_returned[e][0] && slot_write[e] == 2'(s);
+
+      // The halves open on the engine's registers alone, without the return
+      // valid. A half at the write slot loads until its line returns, and
+      // nothing reads it before the slot is marked full, which closes the gate.
+      assign low_open = engine_active[e] && !engine_returned[e][0] && slot_write[e] == 2'(s) && !slot_full[e][s];
+      assign high_open = engine_active[e] && engine_returned[e][0] && slot_write[e] == 2'(s) && !slot_full[e][s];
 
       dcmp_clock_gate u_low_gate (
         .clk(clk),
-        .enable(low_write),
+        .enable(low_open),
         .test_mode(test_mode),
         .gated_clk(low_clk)
       );
 
       dcmp_clock_gate u_high_gate (
         .clk(clk),
-        .enable(high_write),
+        .enable(high_open),
         .test_mode(test_mode),
         .gated_clk(high_clk)
       );
@@ -473,20 +480,25 @@ module dcmp_merge
 
   logic output_clk;
 
+  // The beat register opens whenever a head slot is full and takes the beat
+  // only when the port is free (a select on D), so the late sf_tready stays
+  // off the gate's enable.
   dcmp_clock_gate u_output_gate (
     .clk(clk),
-    .enable(output_pick),
+    .enable(head_ready != '0),
     .test_mode(test_mode),
     .gated_clk(output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    sf_tdata <= {slot_high[output_engine][slot_read[output_engine]], slot_low[output_engine][slot_read[output_engine]]};
-    for (int j = 0; j < 32; j++) begin
-      sf_tkeep[j] <= 6'(j) < slot_count[output_engine][slot_read[output_engine]];
+    if (output_free) begin
+      sf_tdata <= {slot_high[output_engine][slot_read[output_engine]], slot_low[output_engine][slot_read[output_engine]]};
+      for (int j = 0; j < 32; j++) begin
+        sf_tkeep[j] <= 6'(j) < slot_count[output_engine][slot_read[output_engine]];
+      end
+      sf_tid <= slot_tid[output_engine][slot_read[output_engine]];
+      sf_tuser <= slot_user[output_engine][slot_read[output_engine]];
     end
-    sf_tid <= slot_tid[output_engine][slot_read[output_engine]];
-    sf_tuser <= slot_user[output_engine][slot_read[output_engine]];
   end
 
   assign idle = busy == '0 && engine_active == '0 && slot_full[0] == '0 && slot_full[1] == '0 && !sf_tvalid && !last_taken;

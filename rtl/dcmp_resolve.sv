@@ -783,22 +783,26 @@ module dcmp_resolve
 
   logic shadow_clk;
 
+  // The shadows open whenever a planned chunk waits and shift only on a copy
+  // step (a select on D), so the chunk's cover and read checks stay off the gate.
   dcmp_clock_gate u_shadow_gate (
     .clk(clk),
-    .enable(shadow_shift),
+    .enable(job_state == J_COPY && plan_valid),
     .test_mode(test_mode),
     .gated_clk(shadow_clk)
   );
 
   always_ff @(posedge shadow_clk) begin
-    for (int e = FORWARD_DEPTH - 1; e > 0; e--) begin
-      shadow_bank[e] <= shadow_bank[e-1];
-      shadow_line[e] <= shadow_line[e-1];
-      shadow_mask[e] <= shadow_mask[e-1];
+    if (shadow_shift) begin
+      for (int e = FORWARD_DEPTH - 1; e > 0; e--) begin
+        shadow_bank[e] <= shadow_bank[e-1];
+        shadow_line[e] <= shadow_line[e-1];
+        shadow_mask[e] <= shadow_mask[e-1];
+      end
+      shadow_bank[0] <= issue_op.dst_bank;
+      shadow_line[0] <= issue_op.dst_line;
+      shadow_mask[0] <= issue_op.mask;
     end
-    shadow_bank[0] <= issue_op.dst_bank;
-    shadow_line[0] <= issue_op.dst_line;
-    shadow_mask[0] <= issue_op.mask;
   end
 
   always_ff @(posedge clk) begin
@@ -1336,9 +1340,12 @@ module dcmp_resolve
     logic slot_clk;
     op_t  op;
 
+    // The slot at the write pointer opens in every cycle the queue is not
+    // full, without the issue. It holds no stored op then, and nothing reads
+    // it before the next stored op writes it and moves the pointer.
     dcmp_clock_gate u_gate (
       .clk(clk),
-      .enable(op_slot_write && op_write_pointer == 3'(i)),
+      .enable(op_write_pointer == 3'(i) && op_fill != 4'(OP_DEPTH)),
       .test_mode(test_mode),
       .gated_clk(slot_clk)
     );
@@ -1485,9 +1492,12 @@ module dcmp_resolve
       logic         slot_clk;
       logic [127:0] line;
 
+      // A slot opens on every returned line at the write pointer. When the
+      // line is consumed at once, the channel is empty and the slot stays
+      // unread until the next stored line writes it again.
       dcmp_clock_gate u_gate (
         .clk(clk),
-        .enable(store && write_pointer == RETURN_POINTER'(i)),
+        .enable(valid && write_pointer == RETURN_POINTER'(i)),
         .test_mode(test_mode),
         .gated_clk(slot_clk)
       );
@@ -1754,22 +1764,28 @@ module dcmp_resolve
   logic write_main_clk;
   logic write_spare_clk;
 
+  // The main request opens whenever a write is on offer and loads only on
+  // write_load (a select on D), so the lanes' late ready stays off the gate.
   dcmp_clock_gate u_write_main_gate (
     .clk(clk),
-    .enable(write_load),
+    .enable(write_spare_valid || (op_head_valid && align_write)),
     .test_mode(test_mode),
     .gated_clk(write_main_clk)
   );
 
+  // The spare opens whenever it is empty, and an empty spare is never read.
+  // A push never meets a full spare, because alignment waits for it to drain.
   dcmp_clock_gate u_write_spare_gate (
     .clk(clk),
-    .enable(write_push && (!write_load || write_spare_valid)),
+    .enable(!write_spare_valid),
     .test_mode(test_mode),
     .gated_clk(write_spare_clk)
   );
 
   always_ff @(posedge write_main_clk) begin
-    write_main <= write_candidate;
+    if (write_load) begin
+      write_main <= write_candidate;
+    end
   end
 
   always_ff @(posedge write_spare_clk) begin

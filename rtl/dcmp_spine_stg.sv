@@ -47,9 +47,12 @@ module dcmp_spine_stg #(
     logic             slot_clk;
     logic [WIDTH-1:0] entry;
 
+    // A slot opens on every push at the write pointer. When a push goes
+    // straight to the head, the queue is empty and the slot stays unread until
+    // the next stored push writes it again.
     dcmp_clock_gate u_gate (
       .clk(clk),
-      .enable(store_push && write_pointer == 2'(s)),
+      .enable(push_valid && write_pointer == 2'(s)),
       .test_mode(test_mode),
       .gated_clk(slot_clk)
     );
@@ -62,16 +65,20 @@ module dcmp_spine_stg #(
   end
 
   // head register
+  // The head opens whenever an entry is waiting and loads only when it is free
+  // (a select on D), so the lanes' late ready stays off the gate's enable.
   dcmp_clock_gate u_head_gate (
     .clk(clk),
-    .enable(load_head),
+    .enable(stored != '0 || push_valid),
     .test_mode(test_mode),
     .gated_clk(head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    head_entry <= next_head;
-    head_keep <= 16'((17'd1 << next_head[132:128]) - 17'd1);
+    if (head_free) begin
+      head_entry <= next_head;
+      head_keep <= 16'((17'd1 << next_head[132:128]) - 17'd1);
+    end
   end
 
   always_ff @(posedge clk) begin
