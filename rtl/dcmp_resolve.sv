@@ -462,7 +462,6 @@ module dcmp_resolve
     logic                  descriptor_clk;
     logic                  prefix_clk;
     logic                  carry_clk;
-    logic                  place_here;
     logic                  prefix_here;
     logic                  done_here;
     logic                  resolver_here;
@@ -483,14 +482,15 @@ module dcmp_resolve
     logic [12:0]           carry_offset;
     logic [3:0]            carry_nibble;
 
-    assign place_here = place_valid && place_bank == BANK_WIDTH'(b);
     assign prefix_here = pfx_valid[LANE] && pfx_bank[LANE] == 1'(b % 2);
     assign done_here = done_valid[LANE] && done_bank[LANE] == 1'(b % 2) && !carry_locked[b];
     assign resolver_here = carry_write && carry_write_bank == BANK_WIDTH'(b);
 
+    // The descriptor opens whenever the record is inactive, because a bank is
+    // placed only while inactive and its descriptor is read only while active.
     dcmp_clock_gate u_descriptor_gate (
       .clk(clk),
-      .enable(place_here),
+      .enable(!active[b]),
       .test_mode(test_mode),
       .gated_clk(descriptor_clk)
     );
