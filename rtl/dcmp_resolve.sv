@@ -462,7 +462,6 @@ module dcmp_resolve
     logic                  descriptor_clk;
     logic                  prefix_clk;
     logic                  carry_clk;
-    logic                  prefix_here;
     logic                  done_here;
     logic                  resolver_here;
 
@@ -482,7 +481,6 @@ module dcmp_resolve
     logic [12:0]           carry_offset;
     logic [3:0]            carry_nibble;
 
-    assign prefix_here = pfx_valid[LANE] && pfx_bank[LANE] == 1'(b % 2);
     assign done_here = done_valid[LANE] && done_bank[LANE] == 1'(b % 2) && !carry_locked[b];
     assign resolver_here = carry_write && carry_write_bank == BANK_WIDTH'(b);
 
@@ -495,9 +493,11 @@ module dcmp_resolve
       .gated_clk(descriptor_clk)
     );
 
+    // The prefix opens until the record has seen its segment's single prefix
+    // pulse, and the head job reads it only after that pulse.
     dcmp_clock_gate u_prefix_gate (
       .clk(clk),
-      .enable(prefix_here),
+      .enable(!active[b] || !pfx_seen[b]),
       .test_mode(test_mode),
       .gated_clk(prefix_clk)
     );
