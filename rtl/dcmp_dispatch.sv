@@ -182,9 +182,8 @@ module dcmp_dispatch
   logic head_clk;
   logic spare_clk;
 
-  // The head opens whenever it is free, without the input handshake. With
-  // nothing to take it loads a beat that is never read, because head_valid
-  // falls in the same cycle.
+  // A free head may load an idle input beat, because head_valid then falls
+  // and nothing reads it.
   dcmp_clock_gate u_head_gate (
     .clk(clk),
     .enable(!head_valid || pop),

@@ -361,9 +361,8 @@ module dcmp_merge
 
       assign low_write = return_here && !engine_returned[e][0] && slot_write[e] == 2'(s);
 
-      // The halves open on the engine's registers alone, without the return
-      // valid. A half at the write slot loads until its line returns, and
-      // nothing reads it before the slot is marked full, which closes the gate.
+      // A half at the write slot may load before its line returns, because
+      // nothing reads it until the slot is full, and a full slot is closed.
       assign low_open = engine_active[e] && !engine_returned[e][0] && slot_write[e] == 2'(s) && !slot_full[e][s];
       assign high_open = engine_active[e] && engine_returned[e][0] && slot_write[e] == 2'(s) && !slot_full[e][s];
 
@@ -480,9 +479,8 @@ module dcmp_merge
 
   logic output_clk;
 
-  // The beat register opens whenever a head slot is full and takes the beat
-  // only when the port is free (a select on D), so the late sf_tready stays
-  // off the gate's enable.
+  // The beat register opens on any full head slot and keeps sf_tready on the
+  // select at D, so it still changes only when the port is free.
   dcmp_clock_gate u_output_gate (
     .clk(clk),
     .enable(head_ready != '0),

@@ -484,8 +484,8 @@ module dcmp_resolve
     assign done_here = done_valid[LANE] && done_bank[LANE] == 1'(b % 2) && !carry_locked[b];
     assign resolver_here = carry_write && carry_write_bank == BANK_WIDTH'(b);
 
-    // The descriptor opens whenever the record is inactive, because a bank is
-    // placed only while inactive and its descriptor is read only while active.
+    // A bank is placed only while its record is inactive and read only while
+    // it is active, so the descriptor may load in every inactive cycle.
     dcmp_clock_gate u_descriptor_gate (
       .clk(clk),
       .enable(!active[b]),
@@ -493,8 +493,8 @@ module dcmp_resolve
       .gated_clk(descriptor_clk)
     );
 
-    // The prefix opens until the record has seen its segment's single prefix
-    // pulse, and the head job reads it only after that pulse.
+    // A segment has one prefix pulse and the head job reads the prefix only
+    // after it, so the gate may stay open until the pulse is seen.
     dcmp_clock_gate u_prefix_gate (
       .clk(clk),
       .enable(!active[b] || !pfx_seen[b]),
@@ -783,8 +783,8 @@ module dcmp_resolve
 
   logic shadow_clk;
 
-  // The shadows open whenever a planned chunk waits and shift only on a copy
-  // step (a select on D), so the chunk's cover and read checks stay off the gate.
+  // The shadows open whenever a planned chunk waits and keep copy_step on the
+  // select at D, so they still shift only on a copy step.
   dcmp_clock_gate u_shadow_gate (
     .clk(clk),
     .enable(job_state == J_COPY && plan_valid),
@@ -1340,9 +1340,8 @@ module dcmp_resolve
     logic slot_clk;
     op_t  op;
 
-    // The slot at the write pointer opens in every cycle the queue is not
-    // full, without the issue. It holds no stored op then, and nothing reads
-    // it before the next stored op writes it and moves the pointer.
+    // The slot at the write pointer of a queue that is not full holds no op,
+    // so it may load in any cycle until a stored op moves the pointer.
     dcmp_clock_gate u_gate (
       .clk(clk),
       .enable(op_write_pointer == 3'(i) && op_fill != 4'(OP_DEPTH)),
@@ -1492,9 +1491,8 @@ module dcmp_resolve
       logic         slot_clk;
       logic [127:0] line;
 
-      // A slot opens on every returned line at the write pointer. When the
-      // line is consumed at once, the channel is empty and the slot stays
-      // unread until the next stored line writes it again.
+      // A line consumed at once may also load the slot at the write pointer,
+      // because the channel is then empty and that slot is unread.
       dcmp_clock_gate u_gate (
         .clk(clk),
         .enable(valid && write_pointer == RETURN_POINTER'(i)),
@@ -1764,8 +1762,8 @@ module dcmp_resolve
   logic write_main_clk;
   logic write_spare_clk;
 
-  // The main request opens whenever a write is on offer and loads only on
-  // write_load (a select on D), so the lanes' late ready stays off the gate.
+  // The main request opens whenever a write is on offer and keeps write_load,
+  // with the lanes' late ready, on the select at D.
   dcmp_clock_gate u_write_main_gate (
     .clk(clk),
     .enable(write_spare_valid || (op_head_valid && align_write)),
@@ -1773,8 +1771,7 @@ module dcmp_resolve
     .gated_clk(write_main_clk)
   );
 
-  // The spare opens whenever it is empty, and an empty spare is never read.
-  // A push never meets a full spare, because alignment waits for it to drain.
+  // An empty spare is never read, and alignment never pushes into a full one.
   dcmp_clock_gate u_write_spare_gate (
     .clk(clk),
     .enable(!write_spare_valid),

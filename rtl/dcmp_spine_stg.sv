@@ -47,9 +47,8 @@ module dcmp_spine_stg #(
     logic             slot_clk;
     logic [WIDTH-1:0] entry;
 
-    // A slot opens on every push at the write pointer. When a push goes
-    // straight to the head, the queue is empty and the slot stays unread until
-    // the next stored push writes it again.
+    // A push that goes straight to the head may also load the slot at the
+    // write pointer, because the queue is then empty and that slot is unread.
     dcmp_clock_gate u_gate (
       .clk(clk),
       .enable(push_valid && write_pointer == 2'(s)),
@@ -65,8 +64,8 @@ module dcmp_spine_stg #(
   end
 
   // head register
-  // The head opens whenever an entry is waiting and loads only when it is free
-  // (a select on D), so the lanes' late ready stays off the gate's enable.
+  // The head opens whenever an entry waits and keeps head_free, with the
+  // lanes' late ready, on the select at D.
   dcmp_clock_gate u_head_gate (
     .clk(clk),
     .enable(stored != '0 || push_valid),
