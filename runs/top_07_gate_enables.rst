@@ -48,7 +48,7 @@ Changes
    * - staging head, ``u_stg.u_head_gate`` (-176.7 ps)
      - the head loaded, with the lanes' ready
      - an entry stored or pushed
-     - the load waits for a free head on D
+     - the load waits for a free head on D, the select that the lane valids already had
    * - dispatcher owners, ``g_bank[*].u_tid_gate`` (-154.8 ps)
      - a placement at this bank, after the lane search
      - the allocation state
@@ -91,12 +91,11 @@ Changes
      - a free head
      - an idle beat loaded into a free head is never read, because ``head_valid`` falls
 
-Every new enable is a function of registers, with at most a pointer
-compare and one or two gates. The worst run-06 path shows what this removes. The merger's
-high half waited for ``drain_lane[0]_reg``, the top's return mux from the lanes, and four
-levels of the merger's logic, and reached the gate at 1482.6 ps with a 315 ps slew. Its
-enable now starts at the engine's ``active``, ``returned[0]``, ``write_slot`` and
-``full`` registers.
+Every new enable is a function of registers through a compare or two and a gate. The
+worst run-06 path shows what this removes. The merger's high half waited for the return
+valid, which the top selects among the lanes by ``drain_lane[0]_reg``, and for four levels
+of the merger's logic, and reached the gate at 1482.6 ps with a 315 ps slew. Its enable now
+starts at the engine's ``active``, ``returned[0]``, ``write_slot`` and ``full`` registers.
 
 Two groups are left as they were. The resolver's forward buffer (``u_forward_gate``,
 -34.6 ps) shifts on every aligned data write, so a wider enable would need a select on D
