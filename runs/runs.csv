@@ -26,3 +26,4 @@ lane-15,dcmp_lane,rtl/ committed (e6addfd),6_final,-78.4,-16.4,-0.4,0 (global ro
 lane-16,dcmp_lane,rtl/ committed,4_cts,-70.0,-36.091,6.8,not routed,not routed,7071,54,46317 synthesized,lane_05_gate_enables.rst
 lane-17,dcmp_lane,rtl/ committed,4_cts,-23.4,-0.943,4.9,not routed,not routed,7008,54,46346 synthesized,lane_05_gate_enables.rst
 top-06,dcmp_top,rtl/ committed (8e2dbce),4_cts (hold repair at its buffer cap),-235.6 (-156.1 placed),-242.3,-56.5,not routed,not routed,not recorded,77,53777 synthesized,top_06_first_clock_tree.rst
+lane-18,dcmp_lane,rtl/ committed (82af9f5),6_final,-49.8,-4.7,-7.5,0 (global route),0,see signoff.csv,54,46346 synthesized,lane_07_second_route.rst
