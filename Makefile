@@ -5,6 +5,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 THREADS ?= 6
+# Detailed routing, and the ECO's, is the one stage that scales with threads.
+ROUTE_THREADS ?= 10
 BUILD := build/flow
 PLATFORM_DIR := $(BUILD)/platform/asap7
 FLOW_SETUP := $(PLATFORM_DIR)/dcmp.tcl
@@ -20,9 +22,9 @@ LANES ?= $(shell sed -n 's/^ *parameter int LANES = \([0-9]*\).*/\1/p' rtl/dcmp_
 TOP_RTL ?= $(shell jq -r '.files[]' designs/dcmp_top.json)
 
 .PHONY: all synth lane-synth top-synth lane-floorplan lane-gpl lane-place lane-views \
-	lane-cts lane-grt lane-route lane-final top-cts top-grt top-route top-final \
+	lane-cts lane-grt lane-route lane-eco lane-final top-cts top-grt top-route top-eco top-final \
 	lane-handoff top-handoff handoff signoff \
-	top-floorplan top-gpl top-place place check-floorplan test-check-floorplan lane-early top-early \
+	top-floorplan top-gpl top-place place lane-impl-views check-floorplan test-check-floorplan lane-early top-early \
 	lane-paths top-paths ci-flow clean-flow FORCE
 all: place
 synth: lane-synth top-synth
@@ -70,11 +72,16 @@ LANE_ENV = LEVEL=dcmp_lane BUILD=$(BUILD)/dcmp_lane SDC=constraints/dcmp_lane/fl
 	MACRO_LIBS_TYPICAL='$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib' \
 	PLACE_DENSITY=0.55
 LANE_VIEWS := $(addprefix $(BUILD)/dcmp_lane/views/,dcmp_lane.lef dcmp_lane_slow.lib dcmp_lane_fast.lib dcmp_lane_typical.lib)
+# The top is laid out against views of the lane's database after its clock tree, so that
+# it runs beside the lane's routing; the hand-off and sign-off use views of the routed lane.
+LANE_IMPL_STAGE ?= 4_cts
+LANE_IMPL := $(BUILD)/dcmp_lane/views_$(LANE_IMPL_STAGE)
+LANE_IMPL_VIEWS := $(addprefix $(LANE_IMPL)/,dcmp_lane.lef dcmp_lane_slow.lib dcmp_lane_fast.lib dcmp_lane_typical.lib)
 TOP_ENV = LEVEL=dcmp_top BUILD=$(BUILD)/dcmp_top SDC=constraints/dcmp_top/flow.sdc \
-	MACRO_LEFS='$(BUILD)/dcmp_lane/views/dcmp_lane.lef' \
-	MACRO_LIBS_SLOW='$(BUILD)/dcmp_lane/views/dcmp_lane_slow.lib' \
-	MACRO_LIBS_FAST='$(BUILD)/dcmp_lane/views/dcmp_lane_fast.lib' \
-	MACRO_LIBS_TYPICAL='$(BUILD)/dcmp_lane/views/dcmp_lane_typical.lib' \
+	MACRO_LEFS='$(LANE_IMPL)/dcmp_lane.lef' \
+	MACRO_LIBS_SLOW='$(LANE_IMPL)/dcmp_lane_slow.lib' \
+	MACRO_LIBS_FAST='$(LANE_IMPL)/dcmp_lane_fast.lib' \
+	MACRO_LIBS_TYPICAL='$(LANE_IMPL)/dcmp_lane_typical.lib' \
 	PLACE_DENSITY=0.35
 STAGE_COMMON := flow/scripts/open.tcl $(FLOW_SETUP)
 LANE_SDC := $(wildcard constraints/dcmp_lane/*.sdc)
@@ -82,12 +89,26 @@ TOP_SDC := $(wildcard constraints/dcmp_top/*.sdc)
 
 define stage
 $(BUILD)/$(1)/.$(2).stamp: $(3) $(4) $(STAGE_COMMON) FORCE
-	@$(STAMP) $$@ $$(filter-out FORCE,$$^) THREADS=$(THREADS) '$$($(5))'
+	@$(STAMP) $$@ $$(filter-out FORCE,$$^) THREADS=$(or $(6),$(THREADS)) '$$($(5))'
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/.$(2).stamp
 	mkdir -p $(BUILD)/$(1)/logs
-	$$($(5)) FLOW_SETUP=$(FLOW_SETUP) THREADS=$(THREADS) \
+	$$($(5)) FLOW_SETUP=$(FLOW_SETUP) THREADS=$(or $(6),$(THREADS)) \
 		$(TIMED) $(OPENROAD) $(3) >$(BUILD)/$(1)/logs/$(2).log 2>&1 \
 		|| { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+endef
+
+# ECO on the routed database: one session extracts, a second repairs against that SPEF
+# and routes the changed nets again (flow/scripts/eco.tcl)
+define eco
+$(BUILD)/$(1)/.5_2_eco.stamp: flow/scripts/eco.tcl $(BUILD)/$(1)/5_route.odb $(3) scripts/checks/endpoint_slacks.tcl $(STAGE_COMMON) FORCE
+	@$(STAMP) $$@ $$(filter-out FORCE,$$^) THREADS=$(ROUTE_THREADS) '$$($(2))'
+$(BUILD)/$(1)/5_2_eco.odb: $(BUILD)/$(1)/.5_2_eco.stamp
+	mkdir -p $(BUILD)/$(1)/logs
+	for part in extract repair; do \
+		$$($(2)) FLOW_SETUP=$(FLOW_SETUP) THREADS=$(ROUTE_THREADS) ECO_PART=$$$$part \
+		$(TIMED) $(OPENROAD) flow/scripts/eco.tcl >$(BUILD)/$(1)/logs/5_2_eco_$$$$part.log 2>&1 \
+		|| { tail -n 30 $(BUILD)/$(1)/logs/5_2_eco_$$$$part.log; exit 1; }; \
+	done
 endef
 
 $(eval $(call stage,dcmp_lane,2_1_floorplan,flow/dcmp_lane/floorplan.tcl,$(BUILD)/dcmp_lane/1_synth.v $(LANE_SDC),LANE_ENV))
@@ -97,22 +118,24 @@ $(eval $(call stage,dcmp_lane,3_place_gpl,flow/scripts/global_place.tcl,$(BUILD)
 $(eval $(call stage,dcmp_lane,3_2_scan,flow/scripts/scan_stitch.tcl,$(BUILD)/dcmp_lane/3_place_gpl.odb,LANE_ENV))
 $(eval $(call stage,dcmp_lane,3_place,flow/scripts/detail_place.tcl,$(BUILD)/dcmp_lane/3_2_scan.odb $(LANE_SDC),LANE_ENV))
 
-$(eval $(call stage,dcmp_lane,4_cts,flow/scripts/clock_tree.tcl,$(BUILD)/dcmp_lane/3_place.odb $(LANE_SDC) scripts/checks/endpoint_slacks.tcl,LANE_ENV))
+$(eval $(call stage,dcmp_lane,4_cts,flow/scripts/clock_tree.tcl,$(BUILD)/dcmp_lane/3_place.odb $(LANE_SDC) scripts/checks/endpoint_slacks.tcl $(wildcard flow/dcmp_lane/clock_tree.tcl),LANE_ENV))
 $(eval $(call stage,dcmp_lane,5_1_grt,flow/scripts/global_route.tcl,$(BUILD)/dcmp_lane/4_cts.odb $(LANE_SDC) scripts/checks/endpoint_slacks.tcl,LANE_ENV))
-$(eval $(call stage,dcmp_lane,5_route,flow/scripts/detail_route.tcl,$(BUILD)/dcmp_lane/5_1_grt.odb $(LANE_SDC),LANE_ENV))
-$(eval $(call stage,dcmp_lane,6_final,flow/scripts/final.tcl,$(BUILD)/dcmp_lane/5_route.odb $(LANE_SDC) scripts/checks/endpoint_slacks.tcl,LANE_ENV))
+$(eval $(call stage,dcmp_lane,5_route,flow/scripts/detail_route.tcl,$(BUILD)/dcmp_lane/5_1_grt.odb $(LANE_SDC),LANE_ENV,$(ROUTE_THREADS)))
+$(eval $(call eco,dcmp_lane,LANE_ENV,$(LANE_SDC)))
+$(eval $(call stage,dcmp_lane,6_final,flow/scripts/final.tcl,$(BUILD)/dcmp_lane/5_2_eco.odb $(LANE_SDC) scripts/checks/endpoint_slacks.tcl,LANE_ENV))
 
-$(eval $(call stage,dcmp_top,2_1_floorplan,flow/dcmp_top/floorplan.tcl,$(BUILD)/dcmp_top/1_synth.v $(LANE_VIEWS) $(TOP_SDC),TOP_ENV))
+$(eval $(call stage,dcmp_top,2_1_floorplan,flow/dcmp_top/floorplan.tcl,$(BUILD)/dcmp_top/1_synth.v $(LANE_IMPL_VIEWS) $(TOP_SDC),TOP_ENV))
 $(eval $(call stage,dcmp_top,2_2_scan,flow/scripts/scan_swap.tcl,$(BUILD)/dcmp_top/2_1_floorplan.odb,TOP_ENV))
 $(eval $(call stage,dcmp_top,2_3_pdn,flow/dcmp_top/pdn.tcl,$(BUILD)/dcmp_top/2_2_scan.odb,TOP_ENV))
 $(eval $(call stage,dcmp_top,3_place_gpl,flow/scripts/global_place.tcl,$(BUILD)/dcmp_top/2_3_pdn.odb $(TOP_SDC),TOP_ENV))
 $(eval $(call stage,dcmp_top,3_2_scan,flow/scripts/scan_stitch.tcl,$(BUILD)/dcmp_top/3_place_gpl.odb,TOP_ENV))
 $(eval $(call stage,dcmp_top,3_place,flow/scripts/detail_place.tcl,$(BUILD)/dcmp_top/3_2_scan.odb $(TOP_SDC),TOP_ENV))
 
-$(eval $(call stage,dcmp_top,4_cts,flow/scripts/clock_tree.tcl,$(BUILD)/dcmp_top/3_place.odb $(TOP_SDC) scripts/checks/endpoint_slacks.tcl,TOP_ENV))
+$(eval $(call stage,dcmp_top,4_cts,flow/scripts/clock_tree.tcl,$(BUILD)/dcmp_top/3_place.odb $(TOP_SDC) scripts/checks/endpoint_slacks.tcl $(wildcard flow/dcmp_top/clock_tree.tcl),TOP_ENV))
 $(eval $(call stage,dcmp_top,5_1_grt,flow/scripts/global_route.tcl,$(BUILD)/dcmp_top/4_cts.odb $(TOP_SDC) scripts/checks/endpoint_slacks.tcl,TOP_ENV))
-$(eval $(call stage,dcmp_top,5_route,flow/scripts/detail_route.tcl,$(BUILD)/dcmp_top/5_1_grt.odb $(TOP_SDC),TOP_ENV))
-$(eval $(call stage,dcmp_top,6_final,flow/scripts/final.tcl,$(BUILD)/dcmp_top/5_route.odb $(TOP_SDC) scripts/checks/endpoint_slacks.tcl,TOP_ENV))
+$(eval $(call stage,dcmp_top,5_route,flow/scripts/detail_route.tcl,$(BUILD)/dcmp_top/5_1_grt.odb $(TOP_SDC),TOP_ENV,$(ROUTE_THREADS)))
+$(eval $(call eco,dcmp_top,TOP_ENV,$(TOP_SDC)))
+$(eval $(call stage,dcmp_top,6_final,flow/scripts/final.tcl,$(BUILD)/dcmp_top/5_2_eco.odb $(TOP_SDC) scripts/checks/endpoint_slacks.tcl,TOP_ENV))
 
 # GDS: the routed DEF with the cells' layouts; the banks have none and stay black boxes
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -129,24 +152,32 @@ $(BUILD)/dcmp_top/6_final.gds: $(BUILD)/dcmp_top/6_final.odb $(BUILD)/dcmp_lane/
 lane-cts: $(BUILD)/dcmp_lane/4_cts.odb
 lane-grt: $(BUILD)/dcmp_lane/5_1_grt.odb
 lane-route: $(BUILD)/dcmp_lane/5_route.odb
+lane-eco: $(BUILD)/dcmp_lane/5_2_eco.odb
 lane-final: $(BUILD)/dcmp_lane/6_final.odb $(BUILD)/dcmp_lane/6_final.gds
 top-cts: $(BUILD)/dcmp_top/4_cts.odb
 top-grt: $(BUILD)/dcmp_top/5_1_grt.odb
 top-route: $(BUILD)/dcmp_top/5_route.odb
+top-eco: $(BUILD)/dcmp_top/5_2_eco.odb
 top-final: $(BUILD)/dcmp_top/6_final.odb $(BUILD)/dcmp_top/6_final.gds
 
-# lane views for the top from the routed lane, one session a corner, from an SDC without port drivers
-# VIEWS_STAGE=5_1_grt lets the top start from the lane's global-routed database.
-VIEWS_STAGE ?= 6_final
-$(BUILD)/dcmp_lane/.views.stamp: flow/scripts/views.tcl $(BUILD)/dcmp_lane/$(VIEWS_STAGE).odb $(LANE_SDC) $(STAGE_COMMON) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^)
-$(LANE_VIEWS) &: $(BUILD)/dcmp_lane/.views.stamp
-	mkdir -p $(BUILD)/dcmp_lane/views $(BUILD)/dcmp_lane/logs
+# lane views, one session a corner, from an SDC without port drivers: those of the routed
+# lane for the hand-off and sign-off, and those of LANE_IMPL_STAGE for the top's layout
+define lane_views
+$(1)/.stamp: flow/scripts/views.tcl $(BUILD)/dcmp_lane/$(2).odb $(LANE_SDC) $(STAGE_COMMON) FORCE
+	@mkdir -p $(1)
+	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
+$(addprefix $(1)/,dcmp_lane.lef dcmp_lane_slow.lib dcmp_lane_fast.lib dcmp_lane_typical.lib) &: $(1)/.stamp
+	mkdir -p $(1) $(BUILD)/dcmp_lane/logs
 	for corner in slow fast typical; do \
-		$(LANE_ENV) FLOW_SETUP=$(FLOW_SETUP) THREADS=$(THREADS) CORNERS=$$corner VIEWS_STAGE=$(VIEWS_STAGE) \
-		$(TIMED) $(OPENROAD) flow/scripts/views.tcl >$(BUILD)/dcmp_lane/logs/views_$$corner.log 2>&1 \
-		|| { tail -n 30 $(BUILD)/dcmp_lane/logs/views_$$corner.log; exit 1; }; \
+		$(LANE_ENV) FLOW_SETUP=$(FLOW_SETUP) THREADS=$(THREADS) CORNERS=$$$$corner VIEWS_STAGE=$(2) VIEWS_DIR=$(1) \
+		$(TIMED) $(OPENROAD) flow/scripts/views.tcl >$(BUILD)/dcmp_lane/logs/views_$(2)_$$$$corner.log 2>&1 \
+		|| { tail -n 30 $(BUILD)/dcmp_lane/logs/views_$(2)_$$$$corner.log; exit 1; }; \
 	done
+endef
+$(eval $(call lane_views,$(BUILD)/dcmp_lane/views,6_final))
+ifneq ($(LANE_IMPL_STAGE),6_final)
+$(eval $(call lane_views,$(LANE_IMPL),$(LANE_IMPL_STAGE)))
+endif
 
 TOP_VIEWS := $(addprefix $(BUILD)/dcmp_top/views/,dcmp_top.lef dcmp_top_slow.lib dcmp_top_fast.lib dcmp_top_typical.lib)
 $(BUILD)/dcmp_top/.views.stamp: flow/scripts/views.tcl $(BUILD)/dcmp_top/6_final.odb $(TOP_SDC) $(STAGE_COMMON) FORCE
@@ -192,6 +223,7 @@ lane-floorplan: $(BUILD)/dcmp_lane/2_3_pdn.odb
 lane-gpl: $(BUILD)/dcmp_lane/3_place_gpl.odb
 lane-place: $(BUILD)/dcmp_lane/3_place.odb
 lane-views: $(LANE_VIEWS)
+lane-impl-views: $(LANE_IMPL_VIEWS)
 top-floorplan: $(BUILD)/dcmp_top/2_3_pdn.odb
 top-gpl: $(BUILD)/dcmp_top/3_place_gpl.odb
 top-place: $(BUILD)/dcmp_top/3_place.odb

@@ -207,6 +207,7 @@ check-rc-selftest:
 	@echo "check-rc-selftest: the lane with every layer capacitance 25% high fails, as it must"
 
 # utilization, channels, SLVT share, insertion delay and skew against the specification
+# (the top reads the routed lane's views, or before the lane is routed those of its layout)
 
 .PHONY: check-figures check-figures-selftest
 FIGURE_STAGES := 6_final 5_route 4_cts 3_place
@@ -215,7 +216,8 @@ FIGURE_LANE_DB = $(call newest_db,dcmp_lane,$(FIGURE_STAGES))
 FIGURE_OUT = $(CHECKS)/$(LEVEL)/figures
 FIGURE_CLOCK_TREE = $(if $(filter %3_place.odb,$(FIGURE_DB)),0,1)
 figure_macro_libs = $(CHECK_PLATFORM)/lib/NLDM/fakeram_256x128.lib \
-	$(if $(filter dcmp_top,$(LEVEL)),$(CHECK_FLOW)/dcmp_lane/views/dcmp_lane_$(1).lib)
+	$(if $(filter dcmp_top,$(LEVEL)),$(firstword $(wildcard $(CHECK_FLOW)/dcmp_lane/views/dcmp_lane_$(1).lib \
+	$(CHECK_FLOW)/dcmp_lane/views_*/dcmp_lane_$(1).lib)))
 # level, log: the session's verdict is its exit status, and the log keeps its figures
 figure_run = FLOW_SETUP=$(FLAT_SETUP) CHECK_LEVEL=$(1) CHECK_LANE_DB=$(FIGURE_LANE_DB) CHECK_OUT=$(dir $(2)) \
 	CHECK_SDC=constraints/$(1)/func.sdc CHECK_CLOCK_TREE=$(FIGURE_CLOCK_TREE) \

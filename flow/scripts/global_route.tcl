@@ -25,9 +25,11 @@ report_worst_slack -min
 # repair from the routed parasitics, then legal placement and the changed nets rerouted
 repair_design
 repair_timing -setup -setup_margin 0 -skip_last_gasp -max_passes 10
-# Hold buffers are held to a fifth of the cells. A repair that reaches that cap stops with
-# RSZ-0060 and leaves its last misses to the reports and the next stage, rather than the run.
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 20} message]} {
+# Hold buffers are held to a fifth of the cells, a third at the top, whose scan chains cross
+# branches of its tree. A repair that reaches that cap stops with RSZ-0060 and leaves its
+# last misses to the reports and the next stage, rather than the run.
+set hold_percent [expr {$level eq "dcmp_top" ? 33 : 20}]
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent $hold_percent} message]} {
   puts "hold repair stopped: $message"
 }
 global_route -start_incremental

@@ -1,0 +1,163 @@
+# The top's own steps around the clock tree, sourced by flow/scripts/clock_tree.tcl.
+#
+# The tree builder would put the lanes on a macro tree of their own and bring each lane's
+# clock pin forward by the insertion delay of its view and more (run top-06: the lanes'
+# flops 54 to 184 ps ahead of the spine registers that face them). So the lanes' clock
+# pins leave the net before the tree, like the banks', and each is fed after it at the
+# arrival that puts the lane's flops level with the registers that face it: the mean
+# arrival of those registers at SS less the lane's insertion delay at SS, which the
+# lane's slow view gives as its clock pin's max_clock_tree_path.
+
+# Balance the levels of gated and free branches, whose spread put up to 177 ps between
+# neighbouring registers of a scan chain in run top-06.
+set ::cts_args {-balance_levels}
+# Hold repair at the top may use a third of the cells in buffers.
+set ::hold_buffer_percent 33
+
+set ::lane_clocks {}
+proc level_before_tree {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] eq "dcmp_lane"} {
+      set pin [$inst findITerm clk]
+      lappend ::lane_clocks [list $inst [$pin getNet]]
+      $pin disconnect
+    }
+  }
+  if {![llength $::lane_clocks]} {
+    error "clock: no lane found at the top"
+  }
+}
+
+# the lane's insertion delay at SS: mean of the values of its clock pin's max_clock_tree_path
+proc lane_insertion {} {
+  set library [lindex $::env(MACRO_LIBS_SLOW) 0]
+  set file [open $library]
+  set text [read $file]
+  close $file
+  if {![regexp {timing_type\s*:\s*"?max_clock_tree_path"?\s*;.*?values\s*\(([^)]*)\)} $text -> values]} {
+    error "clock: $library has no max_clock_tree_path"
+  }
+  set numbers [regexp -all -inline {[-0-9.eE+]+} [string map {\" " " , " " \\ " "} $values]]
+  set sum 0.0
+  foreach number $numbers {
+    set sum [expr {$sum + $number}]
+  }
+  # the view's time unit is the session's (ps)
+  return [expr {$sum / [llength $numbers]}]
+}
+
+proc pin_of {iterm} {
+  return [get_pins [escaped "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+}
+
+# mean clock arrival (max over the loaded corners, so SS) of the top's registers that a lane
+# trades with directly
+proc facing_arrival {inst} {
+  set lane [get_cells [escaped [$inst getName]]]
+  set inputs [get_pins -of_objects $lane -filter "direction == input && name != clk"]
+  set outputs [get_pins -of_objects $lane -filter "direction == output"]
+  set arrivals {}
+  foreach pin [concat [get_fanin -to $inputs -startpoints_only -flat] [get_fanout -from $outputs -endpoints_only -flat]] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {[llength $cell] == 1 && [regexp {^(SDFH|DFF)} [get_property $cell ref_name]]} {
+      set clk [get_pins -of_objects $cell -filter "name == CLK"]
+      dict set arrivals [get_full_name $cell] [get_property $clk arrival_max_rise]
+    }
+  }
+  if {![dict size $arrivals]} {
+    error "clock: no register faces [$inst getName]"
+  }
+  set values [dict values $arrivals]
+  return [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [llength $values]]
+}
+
+# the nets of the tree that a lane may tap, with their drivers' arrivals and locations, once
+# for every lane: taking a tap adds one buffer's load to it
+set ::taps {}
+proc taps {root} {
+  if {[llength $::taps]} {
+    return $::taps
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![fed_from $net $root]} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    lappend ::taps [list $net [get_property [pin_of $driver] arrival_max_rise] $dx $dy]
+  }
+  puts "clock: [llength $::taps] nets of the tree may feed a lane"
+  return $::taps
+}
+
+proc level_after_tree {} {
+  set block [ord::get_db_block]
+  set insertion [lane_insertion]
+  puts [format "clock: lane insertion at SS from its view %.1f ps" $insertion]
+  foreach lane_clock $::lane_clocks {
+    lassign $lane_clock inst root
+    lassign [facing_arrival $inst] facing count
+    set target [expr {$facing - $insertion}]
+    set iterm [$inst findITerm clk]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    # the tap: a net fed from the root through buffers alone, whose driver switches at
+    # least 25 ps before the target, the latest such net within 150 um of the pin, or else
+    # the nearest
+    set reach [expr {150 * [$block getDbUnitsPerMicron]}]
+    set best ""
+    set best_key ""
+    foreach candidate [taps $root] {
+      lassign $candidate net arrival dx dy
+      if {$arrival > $target - 25} {
+        continue
+      }
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      set key [expr {$distance <= $reach ? [list 0 [expr {-$arrival}]] : [list 1 $distance]}]
+      if {$best eq "" || [lindex $key 0] < [lindex $best_key 0]
+          || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+        set best $net
+        set best_key $key
+      }
+    }
+    if {$best eq ""} {
+      error "clock: no tap early enough for [$inst getName] (target [format %.1f $target] ps)"
+    }
+    $iterm connect $best
+    set lane_pin [pin_of $iterm]
+    set location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+    set name [string map {. _ [ _ ] _} [$inst getName]]
+    set cell BUFx8_ASAP7_75t_L
+    set count_buffers 0
+    while {1} {
+      set net [insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects $lane_pin]] \
+        -load_pins $lane_pin -location $location -buffer_name clkdelay_${name}_$count_buffers \
+        -net_name clkdelay_${name}]
+      incr count_buffers
+      set cell BUFx4_ASAP7_75t_L
+      foreach new [$block getNets] {
+        if {[string match clkdelay_${name}* [$new getName]]} {
+          $new setSigType CLOCK
+        }
+      }
+      estimate_parasitics -placement
+      set arrival [get_property $lane_pin arrival_max_rise]
+      if {$arrival >= $target - 8 || $count_buffers >= 40} {
+        break
+      }
+    }
+    puts [format "clock: %s/clk from %s through %d buffers at %.1f ps, target %.1f (%d facing registers at %.1f, insertion %.1f)" \
+      [$inst getName] [$best getName] $count_buffers $arrival $target $count $facing $insertion]
+  }
+}

@@ -1,0 +1,155 @@
+# ECO on the routed database, in two sessions (ECO_PART):
+#   extract  the routed database's parasitics, written as $build/5_2_eco_input.spef; the
+#            session writes no database, since extraction drops the router's patches
+#   repair   against those parasitics: clock drivers sized up where a register's or gate's
+#            clock pin is over the slew limit, gates sized for setup, hold buffers, then the
+#            new and resized cells legalized with every other cell locked, their nets' wires
+#            taken off and routed again
+source flow/scripts/open.tcl
+source scripts/checks/endpoint_slacks.tcl
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+read_level_sdc
+set_level_layers
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+
+if {$::env(ECO_PART) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $build/5_2_eco_input.spef
+  exit 0
+}
+
+foreach pattern $::dont_use_cells {
+  set_dont_use [get_lib_cells -quiet */$pattern]
+}
+foreach corner $corners {
+  read_spef -corner $corner $build/5_2_eco_input.spef
+}
+puts "eco: before"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+global_route -start_incremental
+
+# every cell as it stands, locked so that legalization moves only what the repair adds or
+# resizes
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# Clock pins: 60 ps at the typical corner in sign-off. The session reads slew at SS, about
+# 1.3 times that at TT for these buffers, so 72 ps at SS stands for the limit with margin.
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+proc next_size {master} {
+  set sizes(BUF) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+  set sizes(ICG) {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+  foreach kind {BUF ICG} {
+    set at [lsearch -exact $sizes($kind) $master]
+    if {$at >= 0 && $at + 1 < [llength $sizes($kind)]} {
+      return [lindex $sizes($kind) [expr {$at + 1}]]
+    }
+  }
+  return ""
+}
+set worst_clock 0.0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets [escaped [$net getName]]] -filter "direction == input"] {
+    if {![string match BUF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  set worst_clock [expr {max($worst_clock, $worst)}]
+  if {$driver eq "" || $worst <= 72} {
+    continue
+  }
+  set master [[$driver getMaster] getName]
+  set larger [next_size $master]
+  if {$larger eq ""} {
+    puts [format "eco: %s keeps %s at %.1f ps of clock slew, no larger size" [$net getName] $master $worst]
+    continue
+  }
+  replace_cell [get_cells [escaped [$driver getName]]] [lindex [get_lib_cells */$larger] 0]
+  puts [format "eco: %s from %s to %s, clock pin slew %.1f ps at SS" [$driver getName] $master $larger $worst]
+}
+puts [format "eco: worst clock pin slew at SS before sizing %.1f ps" $worst_clock]
+
+# setup by sizing alone, then hold by buffers
+repair_timing -setup -setup_margin 0 -skip_last_gasp -max_passes 3 \
+  -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+set hold_percent [expr {$level eq "dcmp_top" ? 33 : 20}]
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent $hold_percent} message]} {
+  puts "eco: hold repair stopped: $message"
+}
+
+# new and resized cells are legalized around the locked rest
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before($name)]} {
+    lappend touched $inst
+  } elseif {[lindex $before($name) 0] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+    lappend touched $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)]} {
+    if {[lindex $before($name) 1] ne [$inst getLocation] && $inst ni $touched} {
+      lappend touched $inst
+    }
+    $inst setPlacementStatus [lindex $before($name) 2]
+  }
+}
+check_placement -verbose
+
+# their nets lose their wires and are routed again
+set nets {}
+foreach inst $touched {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+set unwired 0
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unwired
+  }
+}
+puts "eco: [llength $touched] cells new, resized or moved; [dict size $nets] nets to route again, $unwired of them had wires"
+global_route -end_incremental -congestion_report_file $reports/5_2_eco_congestion.rpt
+global_connect
+detailed_route -output_drc $reports/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $reports/5_2_eco_antennas.rpt
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+report_design_area
+write_db $build/5_2_eco.odb
