@@ -29,16 +29,17 @@ proc level_before_tree {} {
   }
 }
 
-# the lane's insertion delay at SS: mean of the values of its clock pin's max_clock_tree_path
+# the lane's insertion delay at SS: the rising value of its clock pin's max_clock_tree_path
 proc lane_insertion {} {
   set library [lindex $::env(MACRO_LIBS_SLOW) 0]
   set file [open $library]
   set text [read $file]
   close $file
-  if {![regexp {timing_type\s*:\s*"?max_clock_tree_path"?\s*;.*?values\s*\(([^)]*)\)} $text -> values]} {
+  set at [string first max_clock_tree_path $text]
+  if {$at < 0 || ![regexp -start $at {values\s*\(\s*"([^"]*)"} $text -> values]} {
     error "clock: $library has no max_clock_tree_path"
   }
-  set numbers [regexp -all -inline {[-0-9.eE+]+} [string map {\" " " , " " \\ " "} $values]]
+  set numbers [regexp -all -inline {[-0-9.eE+]+} [string map {, " " \\ " "} $values]]
   set sum 0.0
   foreach number $numbers {
     set sum [expr {$sum + $number}]
@@ -55,6 +56,9 @@ proc pin_of {iterm} {
 # trades with directly
 proc facing_arrival {inst} {
   set lane [get_cells [escaped [$inst getName]]]
+  if {[llength $lane] != 1} {
+    error "clock: the timer has no instance [$inst getName]"
+  }
   set inputs [get_pins -of_objects $lane -filter "direction == input && name != clk"]
   set outputs [get_pins -of_objects $lane -filter "direction == output"]
   set arrivals {}
@@ -137,7 +141,7 @@ proc level_after_tree {} {
     $iterm connect $best
     set lane_pin [pin_of $iterm]
     set location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
-    set name [string map {. _ [ _ ] _} [$inst getName]]
+    set name [string map {\\ "" . _ [ _ ] _} [$inst getName]]
     set cell BUFx8_ASAP7_75t_L
     set count_buffers 0
     while {1} {

@@ -13,8 +13,10 @@ set block [ord::get_db_block]
 # for the tree builder, and procedures run before the tree and once it is timed.
 set ::cts_args {}
 set ::hold_buffer_percent 20
+# Names from the database may already escape their brackets; the timer's patterns must.
 proc escaped {name} {
-  return [string map {[ \\[ ] \\]} $name]
+  set plain [string map {\\[ [ \\] ]} $name]
+  return [string map {[ \\[ ] \\]} $plain]
 }
 proc level_before_tree {} {}
 proc level_after_tree {} {}

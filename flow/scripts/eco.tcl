@@ -48,8 +48,10 @@ foreach inst [$block getInsts] {
 
 # Clock pins: 60 ps at the typical corner in sign-off. The session reads slew at SS, about
 # 1.3 times that at TT for these buffers, so 72 ps at SS stands for the limit with margin.
+# Names from the database may already escape their brackets; the timer's patterns must.
 proc escaped {name} {
-  return [string map {[ \\[ ] \\]} $name]
+  set plain [string map {\\[ [ \\] ]} $name]
+  return [string map {[ \\[ ] \\]} $plain]
 }
 proc next_size {master} {
   set sizes(BUF) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
