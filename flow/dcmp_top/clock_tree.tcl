@@ -76,8 +76,9 @@ proc facing_arrival {inst} {
   return [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [llength $values]]
 }
 
-# the nets of the tree that a lane may tap, with their drivers' arrivals and locations, once
-# for every lane: taking a tap adds one buffer's load to it
+# The points where a lane may tap the tree: the inputs of the tree's buffers on nets fed
+# from the root through buffers alone, each with its arrival and location. They are found
+# once for every lane, since a tap adds only one buffer's load.
 set ::taps {}
 proc taps {root} {
   if {[llength $::taps]} {
@@ -87,19 +88,16 @@ proc taps {root} {
     if {[$net getSigType] ne "CLOCK" || ![fed_from $net $root]} {
       continue
     }
-    set driver ""
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
       }
+      lassign [$inst getLocation] x y
+      lappend ::taps [list $net [get_property [pin_of $iterm] arrival_max_rise] $x $y]
     }
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    lassign [[$driver getInst] getLocation] dx dy
-    lappend ::taps [list $net [get_property [pin_of $driver] arrival_max_rise] $dx $dy]
   }
-  puts "clock: [llength $::taps] nets of the tree may feed a lane"
+  puts "clock: [llength $::taps] buffer inputs of the tree may feed a lane"
   return $::taps
 }
 
@@ -116,51 +114,73 @@ proc level_after_tree {} {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
 
-    # the tap: a net fed from the root through buffers alone, whose driver switches at
-    # least 25 ps before the target, the latest such net within 150 um of the pin, or else
-    # the nearest
-    set reach [expr {150 * [$block getDbUnitsPerMicron]}]
+    # the tap: the point of the tree whose arrival, with a repeater every 80 um on the way
+    # to the pin (taken as 25 ps a repeater at SS), comes latest without passing the target
+    # less 10 ps
+    set units [$block getDbUnitsPerMicron]
+    set step [expr {80 * $units}]
     set best ""
-    set best_key ""
+    set best_predicted 0
     foreach candidate [taps $root] {
       lassign $candidate net arrival dx dy
-      if {$arrival > $target - 25} {
-        continue
-      }
       set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-      set key [expr {$distance <= $reach ? [list 0 [expr {-$arrival}]] : [list 1 $distance]}]
-      if {$best eq "" || [lindex $key 0] < [lindex $best_key 0]
-          || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
-        set best $net
-        set best_key $key
+      set predicted [expr {$arrival + 25 * (1 + $distance / $step)}]
+      if {$predicted <= $target - 10 && ($best eq "" || $predicted > $best_predicted)} {
+        set best [list $net $dx $dy]
+        set best_predicted $predicted
       }
     }
     if {$best eq ""} {
       error "clock: no tap early enough for [$inst getName] (target [format %.1f $target] ps)"
     }
-    $iterm connect $best
+    lassign $best tap tx ty
+
+    # The connection made in the database leaves the estimate stale, which the buffer
+    # insertion refuses (EST-0104).
+    $iterm connect $tap
+    estimate_parasitics -placement
     set lane_pin [pin_of $iterm]
-    set location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
     set name [string map {\\ "" . _ [ _ ] _} [$inst getName]]
-    set cell BUFx8_ASAP7_75t_L
+
+    # repeaters from the tap along x, then y, to the pin; each insertion goes between the
+    # last buffer and the pin
+    set points {}
+    set length [expr {abs($x - $tx) + abs($y - $ty)}]
+    for {set at 0} {$at < $length} {incr at $step} {
+      set along [expr {min($at, abs($x - $tx))}]
+      set px [expr {$tx + ($x >= $tx ? $along : -$along)}]
+      set rest [expr {$at - $along}]
+      set py [expr {$ty + ($y >= $ty ? $rest : -$rest)}]
+      lappend points [list $px $py BUFx16f_ASAP7_75t_L]
+    }
+    lappend points [list $x $y BUFx8_ASAP7_75t_L]
     set count_buffers 0
+    set arrival 0
     while {1} {
-      set net [insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects $lane_pin]] \
-        -load_pins $lane_pin -location $location -buffer_name clkdelay_${name}_$count_buffers \
-        -net_name clkdelay_${name}]
+      if {$count_buffers < [llength $points]} {
+        lassign [lindex $points $count_buffers] px py cell
+      } else {
+        lassign [list $x $y BUFx4_ASAP7_75t_L] px py cell
+      }
+      insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects $lane_pin]] \
+        -load_pins $lane_pin -location [list [expr {double($px) / $units}] [expr {double($py) / $units}]] \
+        -buffer_name clkdelay_${name}_$count_buffers -net_name clkdelay_${name}
       incr count_buffers
-      set cell BUFx4_ASAP7_75t_L
       foreach new [$block getNets] {
         if {[string match clkdelay_${name}* [$new getName]]} {
           $new setSigType CLOCK
         }
       }
       estimate_parasitics -placement
+      if {$count_buffers < [llength $points]} {
+        continue
+      }
       set arrival [get_property $lane_pin arrival_max_rise]
       if {$arrival >= $target - 8 || $count_buffers >= 40} {
         break
       }
     }
+    set best $tap
     puts [format "clock: %s/clk from %s through %d buffers at %.1f ps, target %.1f (%d facing registers at %.1f, insertion %.1f)" \
       [$inst getName] [$best getName] $count_buffers $arrival $target $count $facing $insertion]
   }

@@ -1,0 +1,103 @@
+==============================================================================
+Top run 08: gate enables from registers, lanes fed by the top's own clock step
+==============================================================================
+
+The top was synthesized from this commit's RTL, with the clock-gate enables of
+``runs/top_07_gate_enables.rst``, and laid out against the lane's views after its clock
+tree (run lane-19, ``views_4_cts``), so that the top ran beside the lane's routing. The run
+was made on a slower machine than runs top-01 to top-07 (2.0 GHz, global placement took
+1,573 s against 767 s in top-06)::
+
+    make top-cts THREADS=6
+
+The clock-tree stage was started three times by its own command line (from
+``make -n top-cts``), since the edits below moved the lane's stage stamps as well.
+
+Placement
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-06
+     - top-08
+   * - cells synthesized, the top's own
+     - 53,777
+     - 54,971
+   * - WNS at SS, ideal clocks
+     - -156.1 ps
+     - -245.8 ps
+   * - TNS
+     - -13.2 ns
+     - -85.1 ns
+   * - hold at FF, ideal clocks
+     - +0.5 ps
+     - -11.5 ps
+   * - utilization, lanes counted
+     - 76%
+     - 78%
+
+The worst paths now run from one lane's command valid to the staging head, across the
+die::
+
+    lane_cmd_valid[5]_reg/QN (SDFHx1_ASAP7_75t_R)                 98.5
+    place29439/Y ... place29436/Y (4 x BUFx12f_ASAP7_75t_SL)    395.0
+    _12066_/Y (AO22x2_ASAP7_75t_SL)                              494.4
+    place26721/Y ... place26718/Y (BUFx16f, 2 x BUFx12f)         818.1
+    _12068_/Y (OR4x1), _12077_/Y (OR3x1), rebuffers              1109.8
+    g_lane[0].entry[123]_reg/D (SDFHx1_ASAP7_75t_R)             1130.8
+    slack (VIOLATED)                                             -245.8
+
+The staging head (``u_stg``) is one register whose entry goes to every lane, and its load
+condition is ``head_free``, which ORs every lane's valid and ready. Run top-07 moved that
+condition from the head's gate enable to a select on the head's 134 data inputs, so the
+OR of six lanes' handshakes now fans out to the whole register, and lane 5's valid at the
+east end reaches registers placed by lane 0 at the west end in the same cycle. The
+placer buffers about 700 um of wire on the way. This is an RTL fault of the staging
+queue, and it calls for a change before RTL freeze: each lane's leg needs its own copy
+of the head, or a registered ready with a one-entry skid per lane, so that no lane's
+handshake crosses the die in one cycle.
+
+Lane clock pins
+===============
+
+``flow/dcmp_top/clock_tree.tcl`` takes the lanes' clock pins off the net before the tree
+and feeds each one afterwards from a buffer input of the tree, through repeaters every
+80 um and a short delay chain, aiming at the mean SS arrival of the registers that face
+the lane less the lane's insertion delay (272.4 ps, the ``max_clock_tree_path`` of the
+lane's slow view). From the stage's log::
+
+    clock: g_lane[0].u_lane/clk from delaynet_74_clk through 7 buffers at 438.2 ps, target 319.0 (1142 facing registers at 591.4, insertion 272.4)
+    clock: g_lane[1].u_lane/clk from delaynet_76_clk through 5 buffers at 387.8 ps, target 320.3 (1138 facing registers at 592.6, insertion 272.4)
+    clock: g_lane[2].u_lane/clk from clknet_1_0_2_clk through 3 buffers at 380.9 ps, target 322.5 (1138 facing registers at 594.9, insertion 272.4)
+    clock: g_lane[3].u_lane/clk from delaynet_33_clk through 2 buffers at 349.3 ps, target 308.8 (2624 facing registers at 581.2, insertion 272.4)
+    clock: g_lane[4].u_lane/clk from delaynet_38_clk through 3 buffers at 352.9 ps, target 309.6 (2624 facing registers at 582.0, insertion 272.4)
+    clock: g_lane[5].u_lane/clk from delaynet_74_clk through 7 buffers at 439.4 ps, target 309.1 (2624 facing registers at 581.5, insertion 272.4)
+
+Every lane now arrives after its target, by 40 to 130 ps, where the stock tree of run
+top-06 put them 54 to 184 ps ahead. The choice of tap took 25 ps for each repeater stage
+at SS. The chains show about 43 ps for 80 um of M5 with a BUFx16f at SS, so the chosen
+taps were too late, and the lanes at the die's ends (0 and 5, about 450 um from the
+root) cannot be reached at 310 to 320 ps from any point of a tree whose own registers sit
+near 590 ps. Two earlier tries of the step are kept in the stage's log folder: the first
+stopped on a name that the timer did not find (the database's names already escape their
+brackets), the second with EST-0104 after a connection made in the database, and a third
+tapped the tree within 60 um of each pin, which left lanes 0 and 1 at 434 and 387 ps.
+
+The fix that follows is the plan's trunk: two equal arms from the root at the middle of
+the north edge, built as an own trunk with a tap at each lane and at each group of spine
+registers, so that a lane and the registers facing it hang from the same point of the
+same arm.
+
+Clock tree and repair
+=====================
+
+Before repair the top read -477.0 ps of setup (the ring's ``scan_en`` paths, flow SDC
+only, as in top-06) and -117.6 ps of hold. The slew step found 11 clock nets whose
+register pins exceed 70 ps at SS behind a BUFx16f already, so it left them.
+
+Not checked
+===========
+
+No global or detailed routing, no GDS, no sign-off run and no flat timing of this run.
