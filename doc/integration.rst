@@ -15,8 +15,9 @@ not yet measured, and the views below should be taken as early views.
 Placement and pins
 ==================
 
-The block is a single row of 998.4 x 166.3 um with six lanes (the top's floorplan of
-runs top-01 to top-06, with lanes of 158.5 x 119.9 um), meant to sit between the hash-join unit to the north and the DMA ring
+The block is a single row of 995.3 x 166.3 um with six lanes of 159.0 x 121.0 um (the
+top's floorplan of run top-08, this RTL; runs top-01 to top-06 gave 998.4 x 166.3 um with
+lanes of 158.5 x 119.9 um), meant to sit between the hash-join unit to the north and the DMA ring
 to the south. Its own logic runs in a 40 um band along the north
 edge, and the top's pins sit within that band on the west and east edges.
 
