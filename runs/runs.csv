@@ -28,4 +28,4 @@ lane-17,dcmp_lane,rtl/ committed,4_cts,-23.4,-0.943,4.9,not routed,not routed,70
 top-06,dcmp_top,rtl/ committed (8e2dbce),4_cts (hold repair at its buffer cap),-235.6 (-156.1 placed),-242.3,-56.5,not routed,not routed,not recorded,77,53777 synthesized,top_06_first_clock_tree.rst
 lane-18,dcmp_lane,rtl/ committed (82af9f5),6_final,-49.8,-4.7,-7.5,0 (global route),0,see signoff.csv,54,46346 synthesized,lane_07_second_route.rst
 lane-19,dcmp_lane,rtl/ committed (lane RTL of lane-18),5_1_grt (detailed route not finished),-46.0,-6.0,-7.4,0 (global route),not routed,9911,54,46346 synthesized,lane_08_rebuild_and_eco.rst
-top-08,dcmp_top,rtl/ committed (2270b73),3_place (clock tree not finished),-245.8,-85.1,-11.5,not routed,not routed,125002,78,54971 synthesized,top_08_lane_clock_feed.rst
+top-08,dcmp_top,rtl/ committed (2270b73),4_cts,-356.8 (-245.8 placed),-316.4,2.5,not routed,not routed,126464,79,54971 synthesized,top_08_lane_clock_feed.rst

@@ -10,7 +10,7 @@ was made on a slower machine than runs top-01 to top-07 (2.0 GHz, global placeme
 
     make top-cts THREADS=6
 
-The clock-tree stage was started three times by its own command line (from
+The clock-tree stage was started five times by its own command line (from
 ``make -n top-cts``), since the edits below moved the lane's stage stamps as well.
 
 Placement
@@ -80,10 +80,13 @@ top-06 put them 54 to 184 ps ahead. The choice of tap took 25 ps for each repeat
 at SS. The chains show about 43 ps for 80 um of M5 with a BUFx16f at SS, so the chosen
 taps were too late, and the lanes at the die's ends (0 and 5, about 450 um from the
 root) cannot be reached at 310 to 320 ps from any point of a tree whose own registers sit
-near 590 ps. Two earlier tries of the step are kept in the stage's log folder: the first
-stopped on a name that the timer did not find (the database's names already escape their
-brackets), the second with EST-0104 after a connection made in the database, and a third
-tapped the tree within 60 um of each pin, which left lanes 0 and 1 at 434 and 387 ps.
+near 590 ps. The four earlier tries are kept in the stage's log folder. The first stopped
+on a name that the timer did not find (the database's names already escape their
+brackets, ``4_cts_crash.log``), the second with EST-0104 after a connection made in the
+database (``4_cts_est0104.log``). The third and fourth fed each lane through one buffer at
+its pin from a net of the tree (``4_cts_first_taps.log``) and from a buffer input within
+60 um (``4_cts_near_taps.log``). Both left lanes 0 and 1 at 434 and 387 ps and were
+stopped at that point.
 
 The fix that follows is the plan's trunk: two equal arms from the root at the middle of
 the north edge, built as an own trunk with a tap at each lane and at each group of spine
@@ -95,9 +98,78 @@ Clock tree and repair
 
 Before repair the top read -477.0 ps of setup (the ring's ``scan_en`` paths, flow SDC
 only, as in top-06) and -117.6 ps of hold. The slew step found 11 clock nets whose
-register pins exceed 70 ps at SS behind a BUFx16f already, so it left them.
+register pins exceed 70 ps at SS behind a BUFx16f already, so it left them. The stage
+took 2,063 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure after the tree and repair
+     - top-06
+     - top-08
+   * - WNS at SS
+     - -235.6 ps
+     - -356.8 ps
+   * - TNS
+     - -242.3 ns
+     - -316.4 ns
+   * - failing endpoints
+     - 3,188
+     - 2,949
+   * - clock-gate enables failing
+     - 79
+     - 8
+   * - hold at FF
+     - -56.5 ps (repair at its cap, 13,389 buffers)
+     - +2.5 ps (11,880 buffers, cap a third of the cells)
+   * - cell area, lanes counted
+     - 124,896 um2 (77%)
+     - 126,464 um2 (79%)
+
+Built with ``-balance_levels`` and a higher cap, hold repair finished: the scan paths that
+stopped run 06 no longer fail. The gate enables of run top-07 hold too, except the
+merger's beat register (``u_merge/u_output_gate``, -241.1 ps) and four of the resolver's
+carry gates (-122.8 to -46.1 ps), which run top-07 left as they were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack (ps)
+     - endpoints
+     - endpoint group
+   * - -356.8
+     - 129
+     - ``g_lane[*].entry[*]_reg/D`` (the staging head)
+   * - -352.8
+     - 16
+     - ``stg_keep[*]_reg/D``
+   * - -344.7
+     - 4
+     - ``u_stg.stored``, ``u_stg.read_pointer``
+   * - -306.8
+     - 124
+     - ``u_resolve/req_mask``, ``req_valid``, ``req_kind``, ``req_line``
+   * - -303.2
+     - 12
+     - ``lane_cmd_valid[*]_reg/D``, ``lane_stg_valid[*]_reg/D``
+   * - -290.6
+     - 128
+     - ``u_resolve/req_data[*]_reg/D``
+
+The worst path now starts in lane 5, whose clock pin is 130 ps late, and its ready takes
+537.6 ps from that pin before it crosses the die to the head::
+
+    g_lane[5].u_lane/clk (dcmp_lane)                             438.0
+    g_lane[5].u_lane/seg_cmd_ready (dcmp_lane)           537.6   975.6
+    _12066_/Y (AO22x2), buffers, _12068_/Y (OR4x1)              1547.6
+    _12077_/Y (OR3x1), _12406_/Y (AND3x4), _13041_/Y (AO221x1)  1755.7
+    g_lane[0].entry[36]_reg/CLK                                  1453.1
+    slack (VIOLATED)                                             -356.8
+
+``dcmp_top_08_cts.png`` shows the top after the tree (``flow/scripts/picture.tcl`` on
+``4_cts.odb``): the spine is green with buffers, most of them the hold repair's.
 
 Not checked
 ===========
 
-No global or detailed routing, no GDS, no sign-off run and no flat timing of this run.
+No global or detailed routing, no GDS and no sign-off run of this run.
