@@ -18,3 +18,8 @@ buffers green, macros grey and pins yellow.
 ``flow/scripts/gds_picture.py`` (``make build/flow/dcmp_lane/6_final.png``), with M3 to
 M6 in colour. ``signoff.csv`` holds the figures of the last whole sign-off run of each
 level, written by ``signoff run --record``.
+
+``dcmp_top_cts.png`` (run top-06) and ``dcmp_top_08_cts.png`` (run top-08) are drawn the
+same way from the top's ``4_cts.odb``, by running ``flow/scripts/picture.tcl`` and
+``flow/scripts/picture.py`` on it directly. ``dcmp_lane_18_route.png`` is run lane-18's
+routed lane, drawn like ``dcmp_lane_route.png``.
