@@ -41,6 +41,10 @@ escape, so the nets behind clock gates, where run 18's three slow pins sit, matc
 nothing and were passed over. Commit ``f497f5e`` fixed the lookup, which moves the lane's
 stage stamps, so the next build of the lane redoes the tree.
 
+The figures of the tree were read from the stage's log before a mistaken ``make`` of the
+top's placement picture started the lane's tree again, which was stopped at once. That
+overwrote the log (``logs/4_cts.log``) but not the database.
+
 Detailed routing ran at 10 threads. The first pass left 14,270 violations and the second
 2,741 (about 30 minutes each on this machine).
 
