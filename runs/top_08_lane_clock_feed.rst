@@ -169,7 +169,86 @@ The worst path now starts in lane 5, whose clock pin is 130 ps late, and its rea
 ``dcmp_top_08_cts.png`` shows the top after the tree (``flow/scripts/picture.tcl`` on
 ``4_cts.odb``): the spine is green with buffers, most of them the hold repair's.
 
+Flat timing across the hierarchy
+================================
+
+``make check-flat FLAT_VIEWS=build/flow/dcmp_lane/views_4_cts`` read the top's
+``4_cts.odb`` and the lane's ``4_cts.odb`` of run lane-19, both with placement parasitics,
+in the sign-off modes (the lane's routed views do not exist yet, hence the override):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner, check
+     - top alone (ps)
+     - flat (ps)
+     - flat, across a lane's pins (ps)
+   * - func, SS, setup
+     - -393.2
+     - -125.2
+     - +68.0
+   * - func, SS, hold
+     - -8.0
+     - -28.4
+     - +4.0
+   * - func, FF, setup
+     - +19.6
+     - +175.4
+     - +219.1
+   * - func, FF, hold
+     - -87.7
+     - -33.3
+     - -31.0
+   * - shift, SS, hold
+     - +11.7
+     - -7.0
+     - +46.2
+   * - shift, FF, hold
+     - -77.9
+     - -9.9
+     - +2.5
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - lane flops at SS / FF (ps)
+     - facing registers at SS / FF (ps)
+     - mismatch at SS / FF (allowed 30 / 15)
+   * - 0
+     - 431.9 / 255.8
+     - 388.1 / 230.9
+     - +43.8 / +24.9
+   * - 1
+     - 433.3 / 256.7
+     - 388.2 / 231.0
+     - +45.1 / +25.7
+   * - 2
+     - 413.5 / 244.7
+     - 386.9 / 230.2
+     - +26.6 / +14.5
+   * - 3
+     - 398.0 / 235.4
+     - 368.3 / 218.0
+     - +29.7 / +17.4
+   * - 4
+     - 396.5 / 234.5
+     - 369.7 / 218.9
+     - +26.8 / +15.6
+   * - 5
+     - 497.6 / 311.0
+     - 369.7 / 218.9
+     - +127.9 / +92.1
+
+The lanes now trail the facing registers, where run top-06 had them 54 to 184 ps ahead.
+Lanes 2 to 4 are within 30 ps at SS, and at FF within 15 ps only lane 2. Flat, the paths
+through the lanes' pins pass setup at SS by 68.0 ps, while the top alone reads them at
+-393.2 ps through the lane's view: the view's arc from the clock pin to ``seg_cmd_ready``
+(537.6 ps at SS) is far slower than the lane's flat path. That arc is the next thing to
+read, since the top's repair works against the view.
+
 Not checked
 ===========
 
-No global or detailed routing, no GDS and no sign-off run of this run.
+No global or detailed routing, no GDS and no sign-off run of this run. The flat check ran
+on placement parasitics, not extracted ones.
