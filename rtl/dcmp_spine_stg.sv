@@ -1,4 +1,10 @@
 // Staging queue in front of the lanes: commands and packet beats in order
+//
+// The queue holds up to DEPTH entries in the middle of the row: three slots and a head.
+// Each lane has its own leg register on its side of the row. The head moves into the
+// leg of its lane when that leg is empty, and the leg offers the entry to the lane. No
+// handshake crosses the row in one cycle: the middle reads only the legs' registered
+// valids, and a lane's ready reaches only its own leg.
 module dcmp_spine_stg #(
   parameter int LANES = 6,
   parameter int DEPTH = 4,
@@ -12,8 +18,8 @@ module dcmp_spine_stg #(
   input  logic [WIDTH-1:0] push_entry,
   output logic             credit,
 
-  output logic [WIDTH-1:0] head_entry,
-  output logic [15:0]      head_keep,
+  output logic [LANES-1:0][133:0] leg_entry,
+  output logic [LANES-1:0][15:0]  leg_keep,
   output logic [LANES-1:0] cmd_valid,
   input  logic [LANES-1:0] cmd_ready,
   output logic [LANES-1:0] stg_valid,
@@ -27,17 +33,24 @@ module dcmp_spine_stg #(
   logic [1:0]       write_pointer;
   logic [1:0]       read_pointer;
   logic [1:0]       stored;
-  logic             pop;
+  logic             head_valid;
+  logic [WIDTH-1:0] head_entry;
+  logic [15:0]      head_keep;
+  logic [LANES-1:0] leg_busy;
+  logic             transfer;
   logic             head_free;
   logic             load_head;
   logic             store_push;
   logic [WIDTH-1:0] next_head;
   logic             head_clk;
 
-  // The head entry and its per-lane valids are flops, so each lane input is
-  // driven straight from a register across its leg.
-  assign pop = (cmd_valid & cmd_ready) != '0 || (stg_valid & stg_ready) != '0;
-  assign head_free = (cmd_valid == '0 && stg_valid == '0) || pop;
+  // A leg is busy while it offers an entry; its lane's ready clears it for the next cycle.
+  assign leg_busy = cmd_valid | stg_valid;
+
+  // The head moves on when the leg of its lane is empty. The lane index is in range:
+  // the dispatcher writes only lane numbers below LANES.
+  assign transfer = head_valid && !leg_busy[head_entry[WIDTH-1:135]];
+  assign head_free = !head_valid || transfer;
   assign load_head = head_free && (stored != '0 || push_valid);
   assign store_push = push_valid && !(head_free && stored == '0);
   assign next_head = (stored != '0) ? slot[read_pointer] : push_entry;
@@ -63,9 +76,7 @@ module dcmp_spine_stg #(
     assign slot[s] = entry;
   end
 
-  // head register
-  // The head opens whenever an entry waits and keeps head_free, with the
-  // lanes' late ready, on the select at D.
+  // head register, in the middle of the row
   dcmp_clock_gate u_head_gate (
     .clk(clk),
     .enable(stored != '0 || push_valid),
@@ -82,12 +93,41 @@ module dcmp_spine_stg #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cmd_valid <= '0;
-      stg_valid <= '0;
+      head_valid <= 1'b0;
     end else if (head_free) begin
-      for (int i = 0; i < LANES; i++) begin
-        cmd_valid[i] <= load_head && next_head[134] && next_head[WIDTH-1:135] == INDEX_WIDTH'(i);
-        stg_valid[i] <= load_head && !next_head[134] && next_head[WIDTH-1:135] == INDEX_WIDTH'(i);
+      head_valid <= load_head;
+    end
+  end
+
+  // one leg for each lane, beside the lane
+  for (genvar l = 0; l < LANES; l++) begin : g_leg
+    logic load;
+    logic leg_clk;
+
+    assign load = head_valid && head_entry[WIDTH-1:135] == INDEX_WIDTH'(l) && !leg_busy[l];
+
+    dcmp_clock_gate u_leg_gate (
+      .clk(clk),
+      .enable(load),
+      .test_mode(test_mode),
+      .gated_clk(leg_clk)
+    );
+
+    always_ff @(posedge leg_clk) begin
+      leg_entry[l] <= head_entry[133:0];
+      leg_keep[l] <= head_keep;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        cmd_valid[l] <= 1'b0;
+        stg_valid[l] <= 1'b0;
+      end else if (load) begin
+        cmd_valid[l] <= head_entry[134];
+        stg_valid[l] <= !head_entry[134];
+      end else begin
+        cmd_valid[l] <= cmd_valid[l] && !cmd_ready[l];
+        stg_valid[l] <= stg_valid[l] && !stg_ready[l];
       end
     end
   end
@@ -107,7 +147,7 @@ module dcmp_spine_stg #(
         read_pointer <= (read_pointer == 2'(STORE - 1)) ? 2'd0 : read_pointer + 1'b1;
       end
       stored <= stored + 2'(store_push) - 2'(head_free && stored != '0);
-      credit <= pop;
+      credit <= transfer;
     end
   end
 

@@ -130,17 +130,17 @@ module dcmp_top
   logic                  centre_push_valid;
   logic [STG_WIDTH-1:0]  centre_push_entry;
   logic                  centre_credit;
-  logic [STG_WIDTH-1:0]  stg_head;
-  logic [15:0]           stg_keep;
+  logic [LANES-1:0][133:0] leg_entry;
+  logic [LANES-1:0][15:0]  leg_keep;
 
   logic [3:0]               chain [LANES+1];
 
   assign chain[0] = scan_in[3:0];
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic [STG_WIDTH-1:0] entry;
+    logic [133:0] entry;
 
-    assign entry = stg_head;
+    assign entry = leg_entry[l];
 
     dcmp_lane u_lane (
       .clk(clk),
@@ -178,7 +178,7 @@ module dcmp_top
       .stg_valid(lane_stg_valid[l]),
       .stg_ready(lane_stg_ready[l]),
       .stg_data(entry[127:0]),
-      .stg_keep(stg_keep),
+      .stg_keep(leg_keep[l]),
       .stg_last(entry[133]),
       .rsv_req_valid(rsv_valid[l]),
       .rsv_req_ready(rsv_ready[l]),
@@ -419,8 +419,8 @@ module dcmp_top
     .push_valid(centre_push_valid),
     .push_entry(centre_push_entry),
     .credit(centre_credit),
-    .head_entry(stg_head),
-    .head_keep(stg_keep),
+    .leg_entry(leg_entry),
+    .leg_keep(leg_keep),
     .cmd_valid(lane_cmd_valid),
     .cmd_ready(lane_cmd_ready),
     .stg_valid(lane_stg_valid),

@@ -115,8 +115,9 @@ proc level_after_tree {} {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
 
     # the tap: the point of the tree whose arrival, with a repeater every 80 um on the way
-    # to the pin (taken as 25 ps a repeater at SS), comes latest without passing the target
-    # less 10 ps
+    # to the pin, comes latest without passing the target less 10 ps. A repeater stage is
+    # taken as 45 ps at SS: run top-08's chains measured about 43 ps for 80 um of wire with
+    # a BUFx16f, and the 25 ps it assumed put every lane 40 to 130 ps after its target.
     set units [$block getDbUnitsPerMicron]
     set step [expr {80 * $units}]
     set best ""
@@ -124,7 +125,7 @@ proc level_after_tree {} {
     foreach candidate [taps $root] {
       lassign $candidate net arrival dx dy
       set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-      set predicted [expr {$arrival + 25 * (1 + $distance / $step)}]
+      set predicted [expr {$arrival + 45 * (1 + double($distance) / $step)}]
       if {$predicted <= $target - 10 && ($best eq "" || $predicted > $best_predicted)} {
         set best [list $net $dx $dy]
         set best_predicted $predicted
