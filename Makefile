@@ -5,6 +5,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 THREADS ?= 6
+# The top's stages run at their own pinned count, since results repeat only at a fixed one.
+TOP_THREADS ?= 4
 # Detailed routing, and the ECO's, is the one stage that scales with threads.
 ROUTE_THREADS ?= 10
 BUILD := build/flow
@@ -83,6 +85,14 @@ TOP_ENV = LEVEL=dcmp_top BUILD=$(BUILD)/dcmp_top SDC=constraints/dcmp_top/flow.s
 	MACRO_LIBS_FAST='$(LANE_IMPL)/dcmp_lane_fast.lib' \
 	MACRO_LIBS_TYPICAL='$(LANE_IMPL)/dcmp_lane_typical.lib' \
 	PLACE_DENSITY=0.35
+# The top's ECO and final stages read the routed lane's views, which the sign-off reads too,
+# so that the last repair at the top sees the lane's extracted arcs.
+TOP_FINAL_ENV = LEVEL=dcmp_top BUILD=$(BUILD)/dcmp_top SDC=constraints/dcmp_top/flow.sdc \
+	MACRO_LEFS='$(BUILD)/dcmp_lane/views/dcmp_lane.lef' \
+	MACRO_LIBS_SLOW='$(BUILD)/dcmp_lane/views/dcmp_lane_slow.lib' \
+	MACRO_LIBS_FAST='$(BUILD)/dcmp_lane/views/dcmp_lane_fast.lib' \
+	MACRO_LIBS_TYPICAL='$(BUILD)/dcmp_lane/views/dcmp_lane_typical.lib' \
+	PLACE_DENSITY=0.35
 STAGE_COMMON := flow/scripts/open.tcl $(FLOW_SETUP)
 LANE_SDC := $(wildcard constraints/dcmp_lane/*.sdc)
 TOP_SDC := $(wildcard constraints/dcmp_top/*.sdc)
@@ -124,18 +134,18 @@ $(eval $(call stage,dcmp_lane,5_route,flow/scripts/detail_route.tcl,$(BUILD)/dcm
 $(eval $(call eco,dcmp_lane,LANE_ENV,$(LANE_SDC)))
 $(eval $(call stage,dcmp_lane,6_final,flow/scripts/final.tcl,$(BUILD)/dcmp_lane/5_2_eco.odb $(LANE_SDC) scripts/checks/endpoint_slacks.tcl,LANE_ENV))
 
-$(eval $(call stage,dcmp_top,2_1_floorplan,flow/dcmp_top/floorplan.tcl,$(BUILD)/dcmp_top/1_synth.v $(LANE_IMPL_VIEWS) $(TOP_SDC),TOP_ENV))
-$(eval $(call stage,dcmp_top,2_2_scan,flow/scripts/scan_swap.tcl,$(BUILD)/dcmp_top/2_1_floorplan.odb,TOP_ENV))
-$(eval $(call stage,dcmp_top,2_3_pdn,flow/dcmp_top/pdn.tcl,$(BUILD)/dcmp_top/2_2_scan.odb,TOP_ENV))
-$(eval $(call stage,dcmp_top,3_place_gpl,flow/scripts/global_place.tcl,$(BUILD)/dcmp_top/2_3_pdn.odb $(TOP_SDC),TOP_ENV))
-$(eval $(call stage,dcmp_top,3_2_scan,flow/scripts/scan_stitch.tcl,$(BUILD)/dcmp_top/3_place_gpl.odb,TOP_ENV))
-$(eval $(call stage,dcmp_top,3_place,flow/scripts/detail_place.tcl,$(BUILD)/dcmp_top/3_2_scan.odb $(TOP_SDC),TOP_ENV))
+$(eval $(call stage,dcmp_top,2_1_floorplan,flow/dcmp_top/floorplan.tcl,$(BUILD)/dcmp_top/1_synth.v $(LANE_IMPL_VIEWS) $(TOP_SDC),TOP_ENV,$(TOP_THREADS)))
+$(eval $(call stage,dcmp_top,2_2_scan,flow/scripts/scan_swap.tcl,$(BUILD)/dcmp_top/2_1_floorplan.odb,TOP_ENV,$(TOP_THREADS)))
+$(eval $(call stage,dcmp_top,2_3_pdn,flow/dcmp_top/pdn.tcl,$(BUILD)/dcmp_top/2_2_scan.odb,TOP_ENV,$(TOP_THREADS)))
+$(eval $(call stage,dcmp_top,3_place_gpl,flow/scripts/global_place.tcl,$(BUILD)/dcmp_top/2_3_pdn.odb $(TOP_SDC),TOP_ENV,$(TOP_THREADS)))
+$(eval $(call stage,dcmp_top,3_2_scan,flow/scripts/scan_stitch.tcl,$(BUILD)/dcmp_top/3_place_gpl.odb,TOP_ENV,$(TOP_THREADS)))
+$(eval $(call stage,dcmp_top,3_place,flow/scripts/detail_place.tcl,$(BUILD)/dcmp_top/3_2_scan.odb $(TOP_SDC),TOP_ENV,$(TOP_THREADS)))
 
-$(eval $(call stage,dcmp_top,4_cts,flow/scripts/clock_tree.tcl,$(BUILD)/dcmp_top/3_place.odb $(TOP_SDC) scripts/checks/endpoint_slacks.tcl $(wildcard flow/dcmp_top/clock_tree.tcl),TOP_ENV))
-$(eval $(call stage,dcmp_top,5_1_grt,flow/scripts/global_route.tcl,$(BUILD)/dcmp_top/4_cts.odb $(TOP_SDC) scripts/checks/endpoint_slacks.tcl,TOP_ENV))
+$(eval $(call stage,dcmp_top,4_cts,flow/scripts/clock_tree.tcl,$(BUILD)/dcmp_top/3_place.odb $(TOP_SDC) scripts/checks/endpoint_slacks.tcl $(wildcard flow/dcmp_top/clock_tree.tcl),TOP_ENV,$(TOP_THREADS)))
+$(eval $(call stage,dcmp_top,5_1_grt,flow/scripts/global_route.tcl,$(BUILD)/dcmp_top/4_cts.odb $(TOP_SDC) scripts/checks/endpoint_slacks.tcl,TOP_ENV,$(TOP_THREADS)))
 $(eval $(call stage,dcmp_top,5_route,flow/scripts/detail_route.tcl,$(BUILD)/dcmp_top/5_1_grt.odb $(TOP_SDC),TOP_ENV,$(ROUTE_THREADS)))
-$(eval $(call eco,dcmp_top,TOP_ENV,$(TOP_SDC)))
-$(eval $(call stage,dcmp_top,6_final,flow/scripts/final.tcl,$(BUILD)/dcmp_top/5_2_eco.odb $(TOP_SDC) scripts/checks/endpoint_slacks.tcl,TOP_ENV))
+$(eval $(call eco,dcmp_top,TOP_FINAL_ENV,$(TOP_SDC) $(LANE_VIEWS)))
+$(eval $(call stage,dcmp_top,6_final,flow/scripts/final.tcl,$(BUILD)/dcmp_top/5_2_eco.odb $(TOP_SDC) $(LANE_VIEWS) scripts/checks/endpoint_slacks.tcl,TOP_FINAL_ENV,$(TOP_THREADS)))
 
 # GDS: the routed DEF with the cells' layouts; the banks have none and stay black boxes
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -185,7 +195,7 @@ $(BUILD)/dcmp_top/.views.stamp: flow/scripts/views.tcl $(BUILD)/dcmp_top/6_final
 $(TOP_VIEWS) &: $(BUILD)/dcmp_top/.views.stamp
 	mkdir -p $(BUILD)/dcmp_top/views $(BUILD)/dcmp_top/logs
 	for corner in slow fast typical; do \
-		$(TOP_ENV) FLOW_SETUP=$(FLOW_SETUP) THREADS=$(THREADS) CORNERS=$$corner \
+		$(TOP_FINAL_ENV) FLOW_SETUP=$(FLOW_SETUP) THREADS=$(THREADS) CORNERS=$$corner \
 		$(TIMED) $(OPENROAD) flow/scripts/views.tcl >$(BUILD)/dcmp_top/logs/views_$$corner.log 2>&1 \
 		|| { tail -n 30 $(BUILD)/dcmp_top/logs/views_$$corner.log; exit 1; }; \
 	done

@@ -120,8 +120,12 @@ proc level_after_tree {} {
     # a BUFx16f, and the 25 ps it assumed put every lane 40 to 130 ps after its target.
     set units [$block getDbUnitsPerMicron]
     set step [expr {80 * $units}]
+    # Where no tap is early enough (a lane at the row's end), the earliest one is taken and
+    # the lane arrives late by what is printed.
     set best ""
     set best_predicted 0
+    set earliest ""
+    set earliest_predicted 0
     foreach candidate [taps $root] {
       lassign $candidate net arrival dx dy
       set distance [expr {abs($dx - $x) + abs($dy - $y)}]
@@ -130,9 +134,15 @@ proc level_after_tree {} {
         set best [list $net $dx $dy]
         set best_predicted $predicted
       }
+      if {$earliest eq "" || $predicted < $earliest_predicted} {
+        set earliest [list $net $dx $dy]
+        set earliest_predicted $predicted
+      }
     }
     if {$best eq ""} {
-      error "clock: no tap early enough for [$inst getName] (target [format %.1f $target] ps)"
+      puts [format "clock: no tap early enough for %s (target %.1f ps); the earliest is predicted at %.1f" \
+        [$inst getName] $target $earliest_predicted]
+      set best $earliest
     }
     lassign $best tap tx ty
 

@@ -23,4 +23,6 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+# ABC_AREA = 1 selects the flow's script that maps for delay
+export ABC_AREA = 1
 export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth/synth.tcl
