@@ -75,12 +75,24 @@ tapcell -distance 25 -tapcell_master $::tap_cell -endcap_master $::tap_cell \
 # The copy resolver stays within 50 um of the die's centre, in the spine. The region is
 # inclusive, so that the spine's other cells and the buses' repeaters may pass through it.
 # A resolver too large for 100 um of spine at 60% density gets a wider region, and the
-# floorplan check reports the miss.
+# floorplan check reports the miss. The staging queue's middle (its slots, head and
+# pointers) joins the region: it trades with a leg beside every lane, so its place is the
+# row's middle, where run top-10 found it spread over 200 um and 250 ps short.
 set resolver {}
 set resolver_area 0.0
 set scan_width [[[ord::get_db] findMaster SDFHx1_ASAP7_75t_R] getWidth]
+set middle {u_resolve/* u_stg.head_* u_stg.g_slot* u_stg.read_pointer* u_stg.write_pointer*
+  u_stg.stored* u_stg.credit* u_stg.u_head_gate*}
+proc in_middle {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
 foreach inst [$block getInsts] {
-  if {[string match u_resolve/* [$inst getName]]} {
+  if {[in_middle [$inst getName] $middle]} {
     lappend resolver $inst
     set master [$inst getMaster]
     set width [expr {[string match DFFHQN* [$master getName]] ? $scan_width : [$master getWidth]}]
@@ -102,7 +114,7 @@ set group [odb::dbGroup_create $region resolver]
 foreach inst $resolver {
   $group addInst $inst
 }
-puts [format "dcmp_top: %d resolver cells (%.0f um2 with scan) held within %.1f um of x = %.1f um" \
+puts [format "dcmp_top: %d resolver and staging-middle cells (%.0f um2 with scan) held within %.1f um of x = %.1f um" \
   [llength $resolver] $resolver_area $reach $centre]
 
 # Pins: the fetch stream, ring, resets, scan inputs and test controls on the west edge,

@@ -46,8 +46,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Clock pins: 60 ps at the typical corner in sign-off. The session reads slew at SS, about
-# 1.3 times that at TT for these buffers, so 72 ps at SS stands for the limit with margin.
+# Clock pins: 60 ps at the typical corner in sign-off. The session reads slew at SS. The
+# first ECO of the lane (run lane-20) read 64.8 ps at SS as its worst clock pin, where
+# sign-off had read 62.4 ps at TT on the same routing (run lane-18), so the two corners
+# differ by a few per cent here, not the 1.3 times assumed before: 55 ps at SS stands for
+# the limit with margin.
 # Names from the database may already escape their brackets; the timer's patterns must.
 proc escaped {name} {
   set plain [string map {\\[ [ \\] ]} $name]
@@ -82,7 +85,7 @@ foreach net [$block getNets] {
     }
   }
   set worst_clock [expr {max($worst_clock, $worst)}]
-  if {$driver eq "" || $worst <= 72} {
+  if {$driver eq "" || $worst <= 55} {
     continue
   }
   set master [[$driver getMaster] getName]

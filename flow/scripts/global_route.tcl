@@ -17,7 +17,15 @@ set kind [expr {$level eq "dcmp_lane" ? "partition" : "top"}]
 set_global_routing_layer_adjustment [join $::signal_layers($kind) -] 0.25
 
 pin_access
-global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
+# The top's first global route (run top-09) spent 13 minutes in 10 rounds against overflow
+# without ending. There the router stops after 30 rounds and leaves what overflows for the
+# congestion report and the detailed router; the lane keeps 100 rounds and fails on any.
+if {$level eq "dcmp_top"} {
+  global_route -congestion_iterations 30 -allow_congestion \
+    -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
+} else {
+  global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
+}
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
