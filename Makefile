@@ -8,7 +8,7 @@ THREADS ?= 6
 # The top's stages run at their own pinned count, since results repeat only at a fixed one.
 TOP_THREADS ?= 4
 # Detailed routing, and the ECO's, is the one stage that scales with threads.
-ROUTE_THREADS ?= 10
+ROUTE_THREADS ?= 8
 BUILD := build/flow
 PLATFORM_DIR := $(BUILD)/platform/asap7
 FLOW_SETUP := $(PLATFORM_DIR)/dcmp.tcl
