@@ -23,3 +23,7 @@ level, written by ``signoff run --record``.
 same way from the top's ``4_cts.odb``, by running ``flow/scripts/picture.tcl`` and
 ``flow/scripts/picture.py`` on it directly. ``dcmp_lane_18_route.png`` is run lane-18's
 routed lane, drawn like ``dcmp_lane_route.png``.
+
+``dcmp_top_10_cts.png`` (run top-10) is drawn the same way from the top's ``4_cts.odb``, and
+``dcmp_lane_20_final.png`` is run lane-20's lane after its ECO, drawn from its GDS like
+``dcmp_lane_route.png``.

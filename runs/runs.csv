@@ -29,3 +29,7 @@ top-06,dcmp_top,rtl/ committed (8e2dbce),4_cts (hold repair at its buffer cap),-
 lane-18,dcmp_lane,rtl/ committed (82af9f5),6_final,-49.8,-4.7,-7.5,0 (global route),0,see signoff.csv,54,46346 synthesized,lane_07_second_route.rst
 lane-19,dcmp_lane,rtl/ committed (lane RTL of lane-18),5_1_grt (detailed route not finished),-46.0,-6.0,-7.4,0 (global route),not routed,9911,54,46346 synthesized,lane_08_rebuild_and_eco.rst
 top-08,dcmp_top,rtl/ committed (2270b73),4_cts,-356.8 (-245.8 placed),-316.4,2.5,not routed,not routed,126464,79,54971 synthesized,top_08_lane_clock_feed.rst
+lane-20,dcmp_lane,rtl/ committed (lane RTL of lane-18),6_final (after the ECO),-33.2 (-49.8 before the ECO),-1.6,5.0,0 (global route),0,7052,54,46346 synthesized,lane_09_route_eco.rst
+top-09,dcmp_top,rtl/ committed (240b1f9),4_cts (global route stopped on overflow),-525.6 (-448.4 placed),-543.6,5.2,not finished,not routed,126725,79,56549 synthesized,top_09_staging_legs.rst
+top-10,dcmp_top,rtl/ committed (240b1f9),4_cts (global route running),-266.0 (-212.4 placed),-70.8,6.3,not finished,not routed,126746,79,55681 synthesized,top_09_staging_legs.rst
+top-11,dcmp_top,rtl/ committed (240b1f9),4_cts,-258.5 (-160.7 placed),-91.4,4.8,not routed,not routed,126770,79,55681 synthesized,top_09_staging_legs.rst

@@ -151,6 +151,52 @@ own database the same output reads 523.1 ps at the port with it and 390.6 ps wit
 (``seg_cmd_ready``, run lane-20). The routed lane's views, with extracted parasitics, take
 their place at the top's ECO stage and in its sign-off run.
 
+Flat timing
+===========
+
+``make check-flat`` read top-10's database after its tree (placement parasitics) with the
+routed and extracted lane of run lane-20 and its views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner, check
+     - top alone (ps)
+     - flat (ps)
+     - flat, across a lane's pins (ps)
+   * - func, SS, setup
+     - -289.3
+     - -34.9
+     - +43.5
+   * - func, SS, hold
+     - -20.6
+     - -67.7
+     - -40.6
+   * - func, FF, setup
+     - +25.6
+     - +226.5
+     - +254.9
+   * - func, FF, hold
+     - -94.6
+     - -48.3
+     - -46.3
+   * - shift, SS, hold
+     - -6.8
+     - -13.5
+     - +13.0
+   * - shift, FF, hold
+     - -94.6
+     - -12.1
+     - -12.1
+
+The check's own estimate of the top's wires differs from the flow's, and under it lane 0's
+flops arrive 86.9 ps before the registers that face it at SS (54.1 at FF) and lane 3's
+44.8 ps after (25.8 at FF); lanes 1, 2, 4 and 5 are within 30 and 15 ps. The clock step
+placed lane 0 3.4 ps early and lane 3 14.5 ps late under the flow's estimate, so the two
+estimates disagree by up to 80 ps on the long feeds from the root; the routed top decides.
+Hold across the lanes' pins misses by about 45 ps: the top's hold repair read the
+post-tree lane views, whose arcs are slow.
+
 Not checked
 ===========
 
