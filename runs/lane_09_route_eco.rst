@@ -103,4 +103,6 @@ Two stay open on their pending rows:
 
 ``record`` failed, since ``runs/signoff.csv`` held run lane-18's figures and the bench
 figures have moved with the staging legs (for example 0.772 decoded bytes a cycle a lane
-against 0.754). A second run with ``--record`` wrote this RTL's figures there.
+against 0.754). A second run, ``signoff run signoff/dcmp_lane.toml --record -j 8``, wrote
+this RTL's figures there and ended ``SIGNOFF OPEN dcmp_lane (not signed off): 25 passed;
+open: slack, clocks``.

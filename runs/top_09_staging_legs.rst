@@ -201,3 +201,9 @@ Not checked
 ===========
 
 No detailed route, GDS or sign-off run of top-09, top-10 or top-11 is in this record.
+Top-10's global route (``logs/5_1_grt.log``) began at about 23:16 on the machine's clock and
+ran 30 rounds against overflow, then took the clock nets' non-default rules off and ran a
+second 30, then a third, and had not ended when this record was written (02:25); the
+router prints no overflow figure between rounds, so the congestion map waits for its end.
+The spine is 45 um high, and every wire along the row must run in it on M2, M4 or M6,
+since the lanes block M1 to M6 and M7 runs north-south.
