@@ -48,7 +48,7 @@ module dcmp_top
 
   logic core_reset;
   logic rst;
-  logic lane_reset;
+  logic [LANES-1:0] lane_reset;
   logic ring_reset;
 
   dcmp_reset_sync u_core_reset (
@@ -69,10 +69,19 @@ module dcmp_top
   assign ring_reset = !ring_released;
 
   // The lanes take the reset one spine leg later, and the top's logic is held
-  // for the same cycle so that both leave reset together.
+  // for the same cycle so that both leave reset together. Each lane has a register of
+  // its own, which placement puts beside the lane; they are kept, since synthesis
+  // merges equal registers into one that would drive all six lanes across the spine.
+  (* keep *)
   always_ff @(posedge clk) begin
     rst <= core_reset;
-    lane_reset <= core_reset;
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      lane_reset[l] <= core_reset;
+    end
   end
 
   // Lane ports
@@ -144,7 +153,7 @@ module dcmp_top
 
     dcmp_lane u_lane (
       .clk(clk),
-      .rst(lane_reset),
+      .rst(lane_reset[l]),
       .scan_en(scan_en),
       .test_mode(test_mode),
       .scan_in(chain[l]),
@@ -524,6 +533,31 @@ module dcmp_top
     end
   end
 
+  // Resolver requests. A lane's request queue has two entries and a registered ready
+  // that falls only when a request fills it. The resolver reads a copy of each lane's
+  // ready registered here, a cycle old, and offers a lane a request only if it gave that
+  // lane none in the cycle before: a ready that was high a cycle ago, with no request
+  // taken since, is high now (specification, Resolver path). The wire from a far lane then
+  // ends at a register rather than in the resolver's issue logic, for a rate of one request
+  // every two cycles to any one lane.
+  logic [LANES-1:0] rsv_issue_valid;
+  logic [LANES-1:0] rsv_issue_ready;
+  logic [LANES-1:0] rsv_ready_seen;
+  logic [LANES-1:0] rsv_taken;
+
+  assign rsv_issue_ready = rsv_ready_seen & ~rsv_taken;
+  assign rsv_valid = rsv_issue_valid & rsv_issue_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rsv_ready_seen <= '0;
+      rsv_taken <= '0;
+    end else begin
+      rsv_ready_seen <= rsv_ready;
+      rsv_taken <= rsv_valid;
+    end
+  end
+
   dcmp_resolve #(
     .LANES(LANES)
   ) u_resolve (
@@ -566,8 +600,8 @@ module dcmp_top
     .entry_length(entry_length[entry_select]),
     .entry_take(entry_take),
     .entry_take_seq(entry_take_seq),
-    .req_valid(rsv_valid),
-    .req_ready(rsv_ready),
+    .req_valid(rsv_issue_valid),
+    .req_ready(rsv_issue_ready),
     .req_kind(rsv_kind),
     .req_bank(rsv_bank),
     .req_line(rsv_line),
