@@ -74,25 +74,20 @@ LANE_ENV = LEVEL=dcmp_lane BUILD=$(BUILD)/dcmp_lane SDC=constraints/dcmp_lane/fl
 	MACRO_LIBS_TYPICAL='$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib' \
 	PLACE_DENSITY=0.55
 LANE_VIEWS := $(addprefix $(BUILD)/dcmp_lane/views/,dcmp_lane.lef dcmp_lane_slow.lib dcmp_lane_fast.lib dcmp_lane_typical.lib)
-# The top is laid out against views of the lane's database after its clock tree, so that
-# it runs beside the lane's routing; the hand-off and sign-off use views of the routed lane.
-LANE_IMPL_STAGE ?= 4_cts
-LANE_IMPL := $(BUILD)/dcmp_lane/views_$(LANE_IMPL_STAGE)
-LANE_IMPL_VIEWS := $(addprefix $(LANE_IMPL)/,dcmp_lane.lef dcmp_lane_slow.lib dcmp_lane_fast.lib dcmp_lane_typical.lib)
+# The top is laid out against views of the routed lane, the views that the hand-off and the
+# sign-off read. Views of the lane after its clock tree (runs top-01 to top-11) let the top
+# start before the lane was routed, but their output arcs came out 110 to 130 ps slower
+# than the routed lane's, so the top's tree and repair were balanced against the wrong
+# arrivals.
+LANE_IMPL := $(BUILD)/dcmp_lane/views
+LANE_IMPL_VIEWS := $(LANE_VIEWS)
 TOP_ENV = LEVEL=dcmp_top BUILD=$(BUILD)/dcmp_top SDC=constraints/dcmp_top/flow.sdc \
 	MACRO_LEFS='$(LANE_IMPL)/dcmp_lane.lef' \
 	MACRO_LIBS_SLOW='$(LANE_IMPL)/dcmp_lane_slow.lib' \
 	MACRO_LIBS_FAST='$(LANE_IMPL)/dcmp_lane_fast.lib' \
 	MACRO_LIBS_TYPICAL='$(LANE_IMPL)/dcmp_lane_typical.lib' \
 	PLACE_DENSITY=0.35
-# The top's ECO and final stages read the routed lane's views, which the sign-off reads too,
-# so that the last repair at the top sees the lane's extracted arcs.
-TOP_FINAL_ENV = LEVEL=dcmp_top BUILD=$(BUILD)/dcmp_top SDC=constraints/dcmp_top/flow.sdc \
-	MACRO_LEFS='$(BUILD)/dcmp_lane/views/dcmp_lane.lef' \
-	MACRO_LIBS_SLOW='$(BUILD)/dcmp_lane/views/dcmp_lane_slow.lib' \
-	MACRO_LIBS_FAST='$(BUILD)/dcmp_lane/views/dcmp_lane_fast.lib' \
-	MACRO_LIBS_TYPICAL='$(BUILD)/dcmp_lane/views/dcmp_lane_typical.lib' \
-	PLACE_DENSITY=0.35
+TOP_FINAL_ENV = $(TOP_ENV)
 STAGE_COMMON := flow/scripts/open.tcl $(FLOW_SETUP)
 LANE_SDC := $(wildcard constraints/dcmp_lane/*.sdc)
 TOP_SDC := $(wildcard constraints/dcmp_top/*.sdc)
@@ -170,8 +165,8 @@ top-route: $(BUILD)/dcmp_top/5_route.odb
 top-eco: $(BUILD)/dcmp_top/5_2_eco.odb
 top-final: $(BUILD)/dcmp_top/6_final.odb $(BUILD)/dcmp_top/6_final.gds
 
-# lane views, one session a corner, from an SDC without port drivers: those of the routed
-# lane for the hand-off and sign-off, and those of LANE_IMPL_STAGE for the top's layout
+# views of the routed lane, one session a corner, from an SDC without port drivers, for the
+# top's layout, the hand-off and the sign-off
 define lane_views
 $(1)/.stamp: flow/scripts/views.tcl $(BUILD)/dcmp_lane/$(2).odb $(LANE_SDC) $(STAGE_COMMON) FORCE
 	@mkdir -p $(1)
@@ -185,9 +180,6 @@ $(addprefix $(1)/,dcmp_lane.lef dcmp_lane_slow.lib dcmp_lane_fast.lib dcmp_lane_
 	done
 endef
 $(eval $(call lane_views,$(BUILD)/dcmp_lane/views,6_final))
-ifneq ($(LANE_IMPL_STAGE),6_final)
-$(eval $(call lane_views,$(LANE_IMPL),$(LANE_IMPL_STAGE)))
-endif
 
 TOP_VIEWS := $(addprefix $(BUILD)/dcmp_top/views/,dcmp_top.lef dcmp_top_slow.lib dcmp_top_fast.lib dcmp_top_typical.lib)
 $(BUILD)/dcmp_top/.views.stamp: flow/scripts/views.tcl $(BUILD)/dcmp_top/6_final.odb $(TOP_SDC) $(STAGE_COMMON) FORCE

@@ -27,11 +27,13 @@ set lane_master [[lindex $lanes 0] getMaster]
 set lane_width [microns [$lane_master getWidth]]
 set lane_height [microns [$lane_master getHeight]]
 
-# Outline: the lanes stand on the south edge under a 40 um spine, which carries about 880
-# long wires on M4 and M6. The width follows from the 6:1 outline, and the channels
+# Outline: the lanes stand on the south edge under the spine, which carries about 880 long
+# wires on M2, M4 and M6 and the resolver's own wiring in its middle. A 41 um spine (runs
+# top-09 to top-11) overflowed 4 to 6% of the horizontal tracks over the middle 250 um in
+# global routing, so it is 52 um. The width follows from the 6:1 outline, and the channels
 # between and beside the lanes take what is left, at most 12 um each. Sizes snap to
 # 0.432 um in x (sites and M5 tracks) and 2.16 um in y (rows and M4 tracks).
-set spine 40.0
+set spine 52.0
 set margin 1.08
 set margin_y 2.16
 set aspect 6.0
@@ -74,8 +76,9 @@ tapcell -distance 25 -tapcell_master $::tap_cell -endcap_master $::tap_cell \
 
 # The copy resolver stays within 50 um of the die's centre, in the spine. The region is
 # inclusive, so that the spine's other cells and the buses' repeaters may pass through it.
-# A resolver too large for 100 um of spine at 60% density gets a wider region, and the
-# floorplan check reports the miss. The staging queue's middle (its slots, head and
+# A resolver too large for 100 um of spine at 50% density gets a wider region, and the
+# floorplan check reports the miss. At 60% (run top-11) its local wiring and the buses
+# through the middle overflowed global routing. The staging queue's middle (its slots, head and
 # pointers) joins the region: it trades with a leg beside every lane, so its place is the
 # row's middle, where run top-10 found it spread over 200 um and 250 ps short.
 set resolver {}
@@ -105,12 +108,12 @@ if {![llength $resolver]} {
 set centre [expr {$die_width / 2}]
 set region_bottom [expr {$lane_top + 0.54}]
 set region_top [expr {$margin_y + $core_height}]
-set reach [expr {max(50.0, $resolver_area / 0.6 / ($region_top - $region_bottom) / 2)}]
+set reach [expr {max(50.0, $resolver_area / 0.5 / ($region_top - $region_bottom) / 2)}]
 set region [odb::dbRegion_create $block resolver]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {round(($centre - $reach) * $dbu)}] [expr {round($region_bottom * $dbu)}] \
   [expr {round(($centre + $reach) * $dbu)}] [expr {round($region_top * $dbu)}]
-set group [odb::dbGroup_create $region resolver]
+set group [odb::dbGroup_create $region u_resolve]
 foreach inst $resolver {
   $group addInst $inst
 }

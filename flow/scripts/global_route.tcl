@@ -16,6 +16,17 @@ file mkdir $reports
 set kind [expr {$level eq "dcmp_lane" ? "partition" : "top"}]
 set_global_routing_layer_adjustment [join $::signal_layers($kind) -] 0.25
 
+# The top's clock nets route without the tree's double-spacing rule. With it, the router's
+# recovery from overflow drops the rule from one net at a time and starts its rounds again
+# (run top-10 went 3.5 hours that way without an end).
+if {$level eq "dcmp_top"} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+}
+
 pin_access
 # The top's first global route (run top-09) spent 13 minutes in 10 rounds against overflow
 # without ending. There the router stops after 30 rounds and leaves what overflows for the
