@@ -10,34 +10,13 @@ foreach pattern $::dont_use_cells {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
-
-# The buffers that timing-driven placement adds inside a region's module join no group, so
-# placement spread the resolver's up to 350 um out of its region and left detours through
-# them (run top-12, -1,058 ps placed). Each joins its module's group here, moved to the
-# nearest point inside the region, and legal placement puts it among the module's cells.
-# A region's group is named after the module instance that it holds.
-foreach region [$block getRegions] {
-  set group [lindex [$region getGroups] 0]
-  set box [lindex [$region getBoundaries] 0]
-  set prefix "[$group getName]/*"
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || ![string match $prefix [$inst getName]]} {
-      continue
-    }
-    set master [$inst getMaster]
-    lassign [$inst getLocation] x y
-    set inside_x [expr {min(max($x, [$box xMin]), [$box xMax] - [$master getWidth])}]
-    set inside_y [expr {min(max($y, [$box yMin]), [$box yMax] - [$master getHeight])}]
-    if {$inside_x != $x || $inside_y != $y} {
-      $inst setLocation $inside_x $inside_y
-      incr moved
-    }
-    $group addInst $inst
-  }
-  puts "region [$region getName]: $moved placement buffers moved into it"
-}
+# At the top, timing-driven placement only weights nets and keeps none of its buffers, and
+# the repair after placement buffers instead. Kept, they joined no region, were spread out
+# of the resolver's and left detours of up to 300 um inside it (run top-12, -1,058 ps
+# placed). Moved into the region, they left 14 times the global-route overflow of a
+# placement without them (runs top-14 and top-13).
+set keep_resize [expr {$level eq "dcmp_top" ? {-keep_resize_below_overflow 0} : {}}]
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) {*}$keep_resize
 global_connect
 write_db $build/3_place_gpl.odb
 

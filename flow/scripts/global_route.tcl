@@ -12,9 +12,17 @@ set_propagated_clock [all_clocks]
 set reports $build/reports
 file mkdir $reports
 
-# Each routing layer keeps a share of its tracks for the detailed router.
+# Each routing layer keeps a share of its tracks for the detailed router. The top's M2 and
+# M3 carry its cells' pins and keep the lane's share; above them the top keeps less, since
+# the spine's middle overflowed its horizontal tracks by 4 to 6% at 0.25 (run top-11).
 set kind [expr {$level eq "dcmp_lane" ? "partition" : "top"}]
-set_global_routing_layer_adjustment [join $::signal_layers($kind) -] 0.25
+if {$level eq "dcmp_top"} {
+  set_global_routing_layer_adjustment M2 0.25
+  set_global_routing_layer_adjustment M3 0.2
+  set_global_routing_layer_adjustment M4-M7 0.1
+} else {
+  set_global_routing_layer_adjustment [join $::signal_layers($kind) -] 0.25
+}
 
 # The top's clock nets route without the tree's double-spacing rule. With it, the router's
 # recovery from overflow drops the rule from one net at a time and starts its rounds again
@@ -28,11 +36,11 @@ if {$level eq "dcmp_top"} {
 }
 
 pin_access
-# The top's first global route (run top-09) spent 13 minutes in 10 rounds against overflow
-# without ending. There the router stops after 30 rounds and leaves what overflows for the
-# congestion report and the detailed router; the lane keeps 100 rounds and fails on any.
+# The top's global route takes two to four minutes a round against overflow (runs top-13
+# and top-14), so it stops after 10 rounds and leaves what overflows for the congestion
+# report and the detailed router. The lane keeps 100 rounds and fails on any.
 if {$level eq "dcmp_top"} {
-  global_route -congestion_iterations 30 -allow_congestion \
+  global_route -congestion_iterations 10 -allow_congestion \
     -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
 } else {
   global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
