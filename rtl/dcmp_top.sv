@@ -558,6 +558,35 @@ module dcmp_top
     end
   end
 
+  // Listed-entry offers, registered beside the resolver. The poll's select then stays
+  // at the resolver and never reaches the lanes. A copy is a cycle old, which is safe
+  // because a lane changes its offer only after a take, and the resolver ignores an offer
+  // whose sequence bit it has taken last from that lane (specification, Resolver path).
+  logic [LANES-1:0]       offer_valid;
+  logic [LANES-1:0]       offer_end;
+  logic [LANES-1:0]       offer_seq;
+  logic [LANES-1:0]       offer_bank;
+  logic [LANES-1:0][12:0] offer_dst;
+  logic [LANES-1:0][12:0] offer_offset;
+  logic [LANES-1:0][12:0] offer_length;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      offer_valid <= '0;
+    end else begin
+      offer_valid <= entry_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    offer_end <= entry_end;
+    offer_seq <= entry_seq;
+    offer_bank <= entry_bank;
+    offer_dst <= entry_dst;
+    offer_offset <= entry_offset;
+    offer_length <= entry_length;
+  end
+
   dcmp_resolve #(
     .LANES(LANES)
   ) u_resolve (
@@ -590,14 +619,14 @@ module dcmp_top
     .done_carry_run(done_carry_run),
     .done_carry_offset(done_carry_offset),
     .done_carry_nibble(done_carry_nibble),
-    .entry_valid(entry_valid),
-    .entry_end(entry_end),
-    .entry_seq(entry_seq),
-    .entry_bank(entry_bank),
+    .entry_valid(offer_valid),
+    .entry_end(offer_end),
+    .entry_seq(offer_seq),
+    .entry_bank(offer_bank),
     .entry_select(entry_select),
-    .entry_dst(entry_dst[entry_select]),
-    .entry_offset(entry_offset[entry_select]),
-    .entry_length(entry_length[entry_select]),
+    .entry_dst(offer_dst[entry_select]),
+    .entry_offset(offer_offset[entry_select]),
+    .entry_length(offer_length[entry_select]),
     .entry_take(entry_take),
     .entry_take_seq(entry_take_seq),
     .req_valid(rsv_issue_valid),
