@@ -765,13 +765,33 @@ module dcmp_top
     logic         east_valid_here;
     logic [127:0] east_data_here;
 
+    // The west half selects with the engine's lane and activity a cycle old, so the
+    // select from the merger ends at a register near the middle instead of crossing to
+    // the west lanes and back in one cycle. An engine changes lane only after its last
+    // return, and a new lane's first return comes five cycles or more after the change
+    // (specification, Drain).
+    logic [LANE_WIDTH-1:0] west_select;
+    logic                  west_active;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        west_active <= 1'b0;
+      end else begin
+        west_active <= drain_active[e];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      west_select <= drain_lane[e];
+    end
+
     always_comb begin
       west_valid_here = 1'b0;
       west_data_here = '0;
       east_valid_here = 1'b0;
       east_data_here = '0;
       for (int l = 0; l < LANES; l++) begin
-        if (l < WEST_LANES && drain_lane[e] == LANE_WIDTH'(l)) begin
+        if (l < WEST_LANES && west_select == LANE_WIDTH'(l)) begin
           west_valid_here = drn_rd_valid[l];
           west_data_here = drn_rd_data[l];
         end
@@ -786,7 +806,7 @@ module dcmp_top
       if (rst) begin
         west_return_valid[e] <= 1'b0;
       end else begin
-        west_return_valid[e] <= drain_active[e] && west_valid_here;
+        west_return_valid[e] <= west_active && west_valid_here;
       end
     end
 
