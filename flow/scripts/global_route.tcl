@@ -49,9 +49,13 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# repair from the routed parasitics, then legal placement and the changed nets rerouted
-repair_design
-repair_timing -setup -setup_margin 0 -skip_last_gasp -max_passes 10
+# repair from the routed parasitics, then legal placement and the changed nets rerouted.
+# At the top, repair_design had not finished its first pass after 35 minutes (run top-13),
+# so the top keeps the tree stage's repair here and repairs setup in the ECO.
+if {$level ne "dcmp_top"} {
+  repair_design
+  repair_timing -setup -setup_margin 0 -skip_last_gasp -max_passes 10
+}
 # Hold buffers are held to a fifth of the cells, a third at the top, whose scan chains cross
 # branches of its tree. A repair that reaches that cap stops with RSZ-0060 and leaves its
 # last misses to the reports and the next stage, rather than the run.
