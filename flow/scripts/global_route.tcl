@@ -50,18 +50,17 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair from the routed parasitics, then legal placement and the changed nets rerouted.
-# At the top, repair_design had not finished its first pass after 35 minutes (run top-13),
-# so the top keeps the tree stage's repair here and repairs setup in the ECO.
+# At the top, repair_design had not finished its first pass after 35 minutes, nor hold
+# repair its first after 12 (run top-13), so the top keeps the tree stage's repair here
+# and repairs setup and hold in the ECO, against extracted parasitics.
 if {$level ne "dcmp_top"} {
   repair_design
   repair_timing -setup -setup_margin 0 -skip_last_gasp -max_passes 10
-}
-# Hold buffers are held to a fifth of the cells, a third at the top, whose scan chains cross
-# branches of its tree. A repair that reaches that cap stops with RSZ-0060 and leaves its
-# last misses to the reports and the next stage, rather than the run.
-set hold_percent [expr {$level eq "dcmp_top" ? 33 : 20}]
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent $hold_percent} message]} {
-  puts "hold repair stopped: $message"
+  # Hold buffers are held to a fifth of the cells. A repair that reaches that cap stops
+  # with RSZ-0060 and leaves its last misses to the reports and the next stage.
+  if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 20} message]} {
+    puts "hold repair stopped: $message"
+  }
 }
 global_route -start_incremental
 detailed_placement
