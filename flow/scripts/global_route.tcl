@@ -53,6 +53,8 @@ report_worst_slack -min
 # At the top, repair_design had not finished its first pass after 35 minutes, nor hold
 # repair its first after 12 (run top-13), so the top keeps the tree stage's repair here
 # and repairs setup and hold in the ECO, against extracted parasitics.
+# The top's antennas are left to the detailed route's repair loop too: its incremental
+# global route, with nothing changed, ran 10 minutes without an end.
 if {$level ne "dcmp_top"} {
   repair_design
   repair_timing -setup -setup_margin 0 -skip_last_gasp -max_passes 10
@@ -61,12 +63,12 @@ if {$level ne "dcmp_top"} {
   if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 20} message]} {
     puts "hold repair stopped: $message"
   }
-}
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repair.rpt
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repair.rpt
 
-repair_antennas -iterations 5
+  repair_antennas -iterations 5
+}
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
