@@ -139,7 +139,16 @@ $(eval $(call stage,dcmp_top,3_place,flow/scripts/detail_place.tcl,$(BUILD)/dcmp
 $(eval $(call stage,dcmp_top,4_cts,flow/scripts/clock_tree.tcl,$(BUILD)/dcmp_top/3_place.odb $(TOP_SDC) scripts/checks/endpoint_slacks.tcl $(wildcard flow/dcmp_top/clock_tree.tcl),TOP_ENV,$(TOP_THREADS)))
 $(eval $(call stage,dcmp_top,5_1_grt,flow/scripts/global_route.tcl,$(BUILD)/dcmp_top/4_cts.odb $(TOP_SDC) scripts/checks/endpoint_slacks.tcl,TOP_ENV,$(TOP_THREADS)))
 $(eval $(call stage,dcmp_top,5_route,flow/scripts/detail_route.tcl,$(BUILD)/dcmp_top/5_1_grt.odb $(TOP_SDC),TOP_ENV,$(ROUTE_THREADS)))
+# The top's ECO reroutes through the incremental global route, which did not end at the
+# top with its overflow (run top-13). Until the ECO routes without it, the top's final stage
+# takes the routed database as it stands (TOP_ECO = 0), and setup and hold stay as routed.
+TOP_ECO ?= 0
+ifeq ($(TOP_ECO),1)
 $(eval $(call eco,dcmp_top,TOP_FINAL_ENV,$(TOP_SDC) $(LANE_VIEWS)))
+else
+$(BUILD)/dcmp_top/5_2_eco.odb: $(BUILD)/dcmp_top/5_route.odb
+	cp $< $@
+endif
 $(eval $(call stage,dcmp_top,6_final,flow/scripts/final.tcl,$(BUILD)/dcmp_top/5_2_eco.odb $(TOP_SDC) $(LANE_VIEWS) scripts/checks/endpoint_slacks.tcl,TOP_FINAL_ENV,$(TOP_THREADS)))
 
 # GDS: the routed DEF with the cells' layouts; the banks have none and stay black boxes
