@@ -124,7 +124,10 @@ and all twelve pass. ``make model`` runs both protocol models with every seeded 
      - A 24 um spine holds 656 usable M4 and M6 tracks, and the buses need about 875 wires.
      - serious
      - Spine about 40 um. At six lanes the buses need about 872 wires, and the die is about
-       960 x 160 um (Spine wires, Floorplan).
+       960 x 160 um (Spine wires, Floorplan). The first global routes of the top at 41 um
+       overflowed where the resolver's own wiring joins the buses (run top-11), so the
+       spine is 52 um; with the entry offers registered at the middle the buses need about
+       954 wires there.
      - global route of the top with no overflow
    * - 13
      - A spine register every 300 um adds up to three cycles to the resolver's path for the

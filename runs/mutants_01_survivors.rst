@@ -197,3 +197,11 @@ No formal proof was written for these mutants. The four equivalent or unreachabl
 on the reasoning above, and the tool's own proof at the top did not finish. Mutants 8 and
 106 have no test, because the specification fixes no cycle figure that they move. They stay
 listed as survivors. Both levels remain within their bars.
+
+Numbering on the frozen RTL
+===========================
+
+On the RTL of commit ``0bba8c1`` the top's mutant run gives 28 of 30 and 19 of 20 again,
+with survivors 8, 11 and 108. Mutant 108 is the same stuck-at on ``write_load`` as 106
+above (the tool numbers mutants by their place in the design, which the later RTL changes
+moved), and 8 and 11 are unchanged.

@@ -33,3 +33,6 @@ lane-20,dcmp_lane,rtl/ committed (lane RTL of lane-18),6_final (after the ECO),-
 top-09,dcmp_top,rtl/ committed (240b1f9),4_cts (global route stopped on overflow),-525.6 (-448.4 placed),-543.6,5.2,not finished,not routed,126725,79,56549 synthesized,top_09_staging_legs.rst
 top-10,dcmp_top,rtl/ committed (240b1f9),4_cts (global route running),-266.0 (-212.4 placed),-70.8,6.3,not finished,not routed,126746,79,55681 synthesized,top_09_staging_legs.rst
 top-11,dcmp_top,rtl/ committed (240b1f9),4_cts,-258.5 (-160.7 placed),-91.4,4.8,not routed,not routed,126770,79,55681 synthesized,top_09_staging_legs.rst
+top-12,dcmp_top,rtl/ committed (4889a04),3_place (41 um spine; the placer's buffers outside the resolver's region),-1058.0,-1692.9,-12.8,not routed,not routed,126876,79,56006 synthesized,top_12_spine_and_route.rst
+top-13,dcmp_top,rtl/ committed (4889a04),4_cts (global route done; detailed route running at this commit),-615.8 (-568.9 placed),-531.1,5.3,7160 (global route; 10 rounds),not routed,127681,70,56006 synthesized,top_12_spine_and_route.rst
+top-14,dcmp_top,rtl/ committed (4889a04),4_cts (global route stopped),-603.6 (-569.7 placed),-865.1,-9.1,414962 (probe of the placed database; 10 rounds),not routed,126446 (placed),70,56006 synthesized,top_12_spine_and_route.rst
