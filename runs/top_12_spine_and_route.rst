@@ -134,3 +134,56 @@ The stage's own repair was taken out for the top. With global-route parasitics
 endpoints, most of them scan inputs, worst -112.1 ps) not its first after 12; setup read
 -1,145.8 ps there, against -615.8 ps with the placement estimate after the tree. Setup and
 hold are repaired in the ECO against extracted parasitics instead.
+
+What overflows is horizontal (7,094 of 7,156 in the congestion report) and lies between
+x = 400 and 525 um, the west end of the resolver's region (x = 424 to 613 um) and the
+approach to it, over the whole height of the spine. Only 367 segments are pushed over the
+lanes, against a third of the overflow with the 41 um spine. The region's west edge is
+where the staging bus from the dispatcher and the west lanes' buses meet the resolver.
+
+Flat timing after the tree (top-13)
+===================================
+
+``make check-flat`` on top-13's ``4_cts.odb`` (placement parasitics, propagated clocks)
+with the routed and extracted lane of run lane-20:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner, check
+     - top alone (ps)
+     - flat (ps)
+     - across the lanes' pins (ps)
+   * - func, SS, setup
+     - -631.8
+     - -78.4
+     - +11.6
+   * - func, SS, hold
+     - -3.9
+     - -101.3
+     - -41.0
+   * - func, FF, setup
+     - -298.6
+     - +191.5
+     - +239.5
+   * - func, FF, hold
+     - -82.5
+     - -74.3
+     - -44.5
+   * - shift, SS, hold
+     - +19.7
+     - -51.0
+     - -8.1
+   * - shift, FF, hold
+     - -53.3
+     - -34.5
+     - -21.4
+
+The lanes' flops against the spine registers that face them miss at lanes 0, 1 and 3 at
+SS (-34.9, -33.4 and +42.5 ps against 30) and at lanes 0, 1, 3 and 5 at FF (at most 15).
+The flat session's setup of -78.4 ps against -631.8 ps for the top alone is not explained
+yet: both read the same placement, and the top's worst path (the entry poll) lies inside
+the top. It is listed as a weakness of the check until its paths are compared.
+
+Not done in these runs: no ECO and no sign-off of the top at this record's commit; the RTL
+of ``0bba8c1`` (both round trips registered) has not been placed.
