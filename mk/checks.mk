@@ -154,6 +154,15 @@ check-flat-selftest: flat-parasitics
 		>$(FLAT_OUT)_missing.log 2>&1
 	grep -q "^FLAT MISSING $(FLAT_OUT)_missing/dcmp_lane/dcmp_lane.spef" $(FLAT_OUT)_missing.log
 	@echo "check-flat-selftest: the flat session stops on the missing lane SPEF, as it must"
+	rm -rf $(FLAT_OUT)_bare
+	mkdir -p $(FLAT_OUT)_bare/dcmp_lane $(FLAT_OUT)_bare/dcmp_top
+	ln -s $(abspath $(FLAT_OUT))/dcmp_lane/* $(FLAT_OUT)_bare/dcmp_lane/
+	ln -s $(abspath $(FLAT_OUT))/dcmp_top/dcmp_top.v $(FLAT_OUT)_bare/dcmp_top/
+	awk '/^\*D_NET/ {nets++} !nets || nets == 1 {print} nets == 1 && /^\*END/ {exit}' \
+		$(FLAT_OUT)/dcmp_top/dcmp_top.spef >$(FLAT_OUT)_bare/dcmp_top/dcmp_top.spef
+	! CHECK_VIEW=flat CHECK_MODE=func $(call flat_sta,$(FLAT_OUT)_bare) >$(FLAT_OUT)_bare.log 2>&1
+	grep -q "^FLAT MISSING parasitics of the top" $(FLAT_OUT)_bare.log
+	@echo "check-flat-selftest: the flat session stops on a top SPEF with one net, as it must"
 
 # stage-margin table and the endpoints that lose setup between the clock tree and routing
 

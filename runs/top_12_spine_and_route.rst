@@ -181,9 +181,20 @@ with the routed and extracted lane of run lane-20:
 
 The lanes' flops against the spine registers that face them miss at lanes 0, 1 and 3 at
 SS (-34.9, -33.4 and +42.5 ps against 30) and at lanes 0, 1, 3 and 5 at FF (at most 15).
-The flat session's setup of -78.4 ps against -631.8 ps for the top alone is not explained
-yet: both read the same placement, and the top's worst path (the entry poll) lies inside
-the top. It is listed as a weakness of the check until its paths are compared.
+The flat figures above are wrong. The flat session read the lanes' SPEFs after the top's,
+and that dropped the top's wires: the entry-poll path read 851.7 ps of arrival flat against
+2,066.3 ps in the top's own view, its long-wire buffers at 18 ps instead of 193 ps. With
+the top's SPEF read last, the flat view reads the same -631.8 ps as the top alone. The
+check now reads it last and stops when the top's clock net has no wire capacitance; it has
+not been rerun on top-13. Every earlier flat figure (top-10) was optimistic in the same way.
 
-Not done in these runs: no ECO and no sign-off of the top at this record's commit; the RTL
-of ``0bba8c1`` (both round trips registered) has not been placed.
+Detailed route (top-13)
+=======================
+
+Started at 8 threads from the global route above; 90,111 violations after the first pass,
+47,677, 47,154 and 30,893 after the next three. It had not ended when this record was
+written, so there is no routed database.
+
+Not done in these runs: the detailed route's end, the ECO (skipped at the top for now),
+GDS and the top's sign-off run; the RTL of ``0bba8c1`` (both round trips registered) was
+being placed in a second build when this record was written, with no result yet.

@@ -38,12 +38,25 @@ if {![llength $lanes]} {
   puts "FLAT MISSING lane instances in $dir/dcmp_top/dcmp_top.v"
   exit 1
 }
+# The lanes' SPEFs go first: read after the top's, they dropped its wires (run top-13, where
+# the flat view read the top's worst path 710 ps short of the top's own view).
 foreach corner $corners {
-  read_spef -corner $corner [need $dir/dcmp_top/dcmp_top.spef]
   if {$view eq "flat"} {
     foreach lane $lanes {
       read_spef -corner $corner -path [get_full_name $lane] [need $dir/dcmp_lane/dcmp_lane.spef]
     }
+  }
+  read_spef -corner $corner [need $dir/dcmp_top/dcmp_top.spef]
+}
+
+# The top's clock input must carry wire capacitance from its SPEF in every corner.
+foreach corner $corners {
+  sta::redirect_string_begin
+  report_net -corner $corner -digits 3 clk
+  set text [sta::redirect_string_end]
+  if {![regexp {Wire capacitance: ([0-9.]+)} $text -> wire] || $wire <= 0.0} {
+    puts "FLAT MISSING parasitics of the top at $corner"
+    exit 1
   }
 }
 
