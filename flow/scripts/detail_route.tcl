@@ -8,8 +8,14 @@ set_propagated_clock [all_clocks]
 set reports $build/reports
 file mkdir $reports
 
-# The level's routing layers come from set_level_layers.
-set route_arguments [list -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1]
+# The level's routing layers come from set_level_layers. A level may cap the router's passes
+# (ROUTE_END_ITER, 64 by default); the routed database then keeps the violations of its last
+# pass, which 5_route_drc.rpt lists and the sign-off's drc judges.
+set end_iter 64
+if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
+  set end_iter $::env(ROUTE_END_ITER)
+}
+set route_arguments [list -output_drc $reports/5_route_drc.rpt -droute_end_iter $end_iter -verbose 1]
 detailed_route {*}$route_arguments
 
 # ASAP7's technology LEF has no antenna rules, so this normally finds nothing.
