@@ -30,10 +30,14 @@ set lane_height [microns [$lane_master getHeight]]
 # Outline: the lanes stand on the south edge under the spine, which carries about 880 long
 # wires on M2, M4 and M6 and the resolver's own wiring in its middle. A 41 um spine (runs
 # top-09 to top-11) overflowed 4 to 6% of the horizontal tracks over the middle 250 um in
-# global routing, so it is 52 um. The width follows from the 6:1 outline, and the channels
+# global routing, so it grew to 52 um (runs top-12 to top-14). There, about 2,000 to 2,700
+# nets crossed each north-south cut of the spine (run top-13's tree, counted by the nets'
+# extent), against about 1,800 tracks of M4 and M6 in 54 um after the global router's
+# adjustments, and the global route still overflowed 7,160 segments at the resolver's west
+# end. So it is 64 um (64.8 after row snapping). The width follows from the 6:1 outline, and the channels
 # between and beside the lanes take what is left, at most 12 um each. Sizes snap to
 # 0.432 um in x (sites and M5 tracks) and 2.16 um in y (rows and M4 tracks).
-set spine 52.0
+set spine 64.0
 set margin 1.08
 set margin_y 2.16
 set aspect 6.0
@@ -80,12 +84,15 @@ tapcell -distance 25 -tapcell_master $::tap_cell -endcap_master $::tap_cell \
 # floorplan check reports the miss. At 60% (run top-11) its local wiring and the buses
 # through the middle overflowed global routing. The staging queue's middle (its slots, head and
 # pointers) joins the region: it trades with a leg beside every lane, so its place is the
-# row's middle, where run top-10 found it spread over 200 um and 250 ps short.
+# row's middle, where run top-10 found it spread over 200 um and 250 ps short. The registered
+# copies of the lanes' entry offers join it too: the resolver's poll selects among them in
+# the same cycle, and placed by their lanes (run top-15's placement) the select went out and
+# back over 500 um of spine (-608.9 ps).
 set resolver {}
 set resolver_area 0.0
 set scan_width [[[ord::get_db] findMaster SDFHx1_ASAP7_75t_R] getWidth]
 set middle {u_resolve/* u_stg.head_* u_stg.g_slot* u_stg.read_pointer* u_stg.write_pointer*
-  u_stg.stored* u_stg.credit* u_stg.u_head_gate*}
+  u_stg.stored* u_stg.credit* u_stg.u_head_gate* offer_*}
 proc in_middle {name patterns} {
   foreach pattern $patterns {
     if {[string match $pattern $name]} {
