@@ -196,3 +196,12 @@ proc level_after_tree {} {
       [$inst getName] [$best getName] $count_buffers $arrival $target $count $facing $insertion]
   }
 }
+
+# Slew and capacitance are repaired again after the setup repair, since the top has no
+# repair at global routing (flow/scripts/global_route.tcl). In run top-15 the setup repair
+# left a 115 fF net from a long-wire buffer to an inverter on the merger's path, whose
+# output slew read 709 ps and its delay 1,128 ps.
+proc level_after_setup_repair {} {
+  repair_design
+  estimate_parasitics -placement
+}

@@ -20,6 +20,7 @@ proc escaped {name} {
 }
 proc level_before_tree {} {}
 proc level_after_tree {} {}
+proc level_after_setup_repair {} {}
 if {[file exists flow/$level/clock_tree.tcl]} {
   source flow/$level/clock_tree.tcl
 }
@@ -178,6 +179,7 @@ report_worst_slack -min
 # Repair with the tree in place. The hold margin covers the few ps by which flat timing
 # across the hierarchy reads a block's hold worse than the block alone.
 repair_timing -setup -setup_margin 0 -skip_last_gasp -max_passes 10
+level_after_setup_repair
 # Hold buffers are held to a fifth of the cells (a level may set its own share). A repair that reaches that cap stops with
 # RSZ-0060 and leaves its last misses to the reports and the next stage, rather than the run.
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent $::hold_buffer_percent} message]} {
