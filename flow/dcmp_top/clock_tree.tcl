@@ -198,7 +198,7 @@ proc level_after_tree {} {
 }
 
 # Slew and capacitance are repaired again after the setup repair, since the top has no
-# repair at global routing (flow/scripts/global_route.tcl). In run top-15 the setup repair
+# repair at global routing (flow/scripts/global_route.tcl). In run top-15 the tree's repairs
 # left a 115 fF net from a long-wire buffer to an inverter on the merger's path, whose
 # output slew read 709 ps and its delay 1,128 ps.
 proc level_after_setup_repair {} {
