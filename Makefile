@@ -138,10 +138,12 @@ $(eval $(call stage,dcmp_top,3_place,flow/scripts/detail_place.tcl,$(BUILD)/dcmp
 
 $(eval $(call stage,dcmp_top,4_cts,flow/scripts/clock_tree.tcl,$(BUILD)/dcmp_top/3_place.odb $(TOP_SDC) scripts/checks/endpoint_slacks.tcl $(wildcard flow/dcmp_top/clock_tree.tcl),TOP_ENV,$(TOP_THREADS)))
 $(eval $(call stage,dcmp_top,5_1_grt,flow/scripts/global_route.tcl,$(BUILD)/dcmp_top/4_cts.odb $(TOP_SDC) scripts/checks/endpoint_slacks.tcl,TOP_ENV,$(TOP_THREADS)))
-# The top's detailed route stops after TOP_ROUTE_ITER passes (see flow/README.rst).
-TOP_ROUTE_ITER ?= 64
+# The top's detailed route stops after TOP_ROUTE_ITER passes, at TOP_ROUTE_THREADS threads
+# (about 30 GB); the routed database keeps the last pass's violations (see flow/README.rst).
+TOP_ROUTE_ITER ?= 8
+TOP_ROUTE_THREADS ?= 12
 TOP_ROUTE_ENV = $(TOP_ENV) ROUTE_END_ITER=$(TOP_ROUTE_ITER)
-$(eval $(call stage,dcmp_top,5_route,flow/scripts/detail_route.tcl,$(BUILD)/dcmp_top/5_1_grt.odb $(TOP_SDC),TOP_ROUTE_ENV,$(ROUTE_THREADS)))
+$(eval $(call stage,dcmp_top,5_route,flow/scripts/detail_route.tcl,$(BUILD)/dcmp_top/5_1_grt.odb $(TOP_SDC),TOP_ROUTE_ENV,$(TOP_ROUTE_THREADS)))
 # The top's ECO reroutes through the incremental global route, which did not end at the
 # top with its overflow (run top-13). Until the ECO routes without it, the top's final stage
 # takes the routed database as it stands (TOP_ECO = 0), and setup and hold stay as routed.
