@@ -11,7 +11,16 @@ module lane_tb;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
-  always #0.5 clk = ~clk;
+  real  half_period_ns = 0.5;
+
+  initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      half_period_ns = period_ns / 2.0;
+    end
+  end
+
+  always #(half_period_ns) clk = ~clk;
 
   // lane ports
   logic         seg_cmd_valid = 1'b0;
