@@ -31,3 +31,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are made in layout: flow/scripts/scan_swap.tcl and scan_stitch.tcl"
+
+# The lane's own bench drives the resolver port back to back, as the lane's port contract
+# allows. Through the top a lane gets at most one request every two cycles, and its request
+# queue never fills far enough for a refused request to matter, so a ready stuck high
+# (mutant 98) shows only here.
+[[extra_bench]]
+top = "lane_tb"
+files = ["tb/lane/lane_tb.sv"]
+plusargs = ["+case=tests/cases/resolver", "+case=tests/cases/review"]
