@@ -33,9 +33,8 @@ stage = "layout"
 reason = "scan flops and chains are made in layout: flow/scripts/scan_swap.tcl and scan_stitch.tcl"
 
 # The lane's own bench drives the resolver port back to back, as the lane's port contract
-# allows. Through the top a lane gets at most one request every two cycles, and its request
-# queue never fills far enough for a refused request to matter, so a ready stuck high
-# (mutant 98) shows only here.
+# allows. Through the top a lane gets at most one request every two cycles and no run sends
+# one to a full request queue, so a ready stuck high (mutant 98) shows only here.
 [[extra_bench]]
 top = "lane_tb"
 files = ["tb/lane/lane_tb.sv"]
