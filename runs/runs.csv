@@ -36,3 +36,5 @@ top-11,dcmp_top,rtl/ committed (240b1f9),4_cts,-258.5 (-160.7 placed),-91.4,4.8,
 top-12,dcmp_top,rtl/ committed (4889a04),3_place (41 um spine; the placer's buffers outside the resolver's region),-1058.0,-1692.9,-12.8,not routed,not routed,126876,79,56006 synthesized,top_12_spine_and_route.rst
 top-13,dcmp_top,rtl/ committed (4889a04),4_cts (global route done; detailed route running at this commit),-615.8 (-568.9 placed),-531.1,5.3,7160 (global route; 10 rounds),not routed,127681,70,56006 synthesized,top_12_spine_and_route.rst
 top-14,dcmp_top,rtl/ committed (4889a04),4_cts (global route stopped),-603.6 (-569.7 placed),-865.1,-9.1,414962 (probe of the placed database; 10 rounds),not routed,126446 (placed),70,56006 synthesized,top_12_spine_and_route.rst
+top-15,dcmp_top,rtl/ committed (0bba8c1),4_cts (detailed route stopped after its first pass: 80505 violations),-870.9 (-608.9 placed),-378.3,3.1,3882 (global route; 10 rounds),not routed,127927,71,56359 synthesized,top_15_taller_spine.rst
+top-16,dcmp_top,rtl/ committed (0bba8c1),6_final (detailed route stopped after 9 iterations; GDS),-1094.6 (-1053.2 after the tree; -919.7 placed),-255.9,-65.0,555 (global route; 10 rounds),2733 (router's last iteration),128002,67,56359 synthesized,top_15_taller_spine.rst

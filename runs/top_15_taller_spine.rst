@@ -114,3 +114,58 @@ leaf of top-15 at x = 148 um hung from a branch at x = 650 um), and 11,406 hold 
 in for 5,134 endpoints, most of them scan inputs between registers of different branches.
 The global route overflowed only at the approach to the resolver's region from the west
 (x = 400 to 450 um), where the dispatcher's staging bus and the west lanes' buses meet it.
+
+Detailed route and GDS (top-16)
+===============================
+
+The router ran 9 iterations at 12 threads in 84 minutes (28.4 GB at its peak) and stopped
+at the stage's cap with 2,733 violations, from 42,580 after the first iteration::
+
+    iteration    0       1       2      3      4      5      6      7      8
+    violations   42,580  11,755  10,123 3,967  3,347  2,983  2,840  2,797  2,733
+
+All but 91 of them lie between x = 425 and 450 um, at the west edge of the resolver's
+region, where the global route overflowed. Shorts (935) and end-of-line keep-outs (1,030),
+mostly on M2 to M4, make up most of them. The final stage then placed fill, extracted the routed
+database and wrote the GDS with the lanes' layouts (``runs/dcmp_top_16_final.png``).
+
+.. list-table:: Setup at SS, top-16
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ns)
+     - failing endpoints
+   * - after the tree
+     - -1,053.2
+     - -51.7
+     - 574
+   * - global route
+     - -1,003.3
+     - -185.3
+     - 2,144
+   * - routed and extracted
+     - -1,094.6
+     - -255.9
+     - 2,447
+
+Hold at FF reads -65.0 ps routed. The top has no ECO yet (``TOP_ECO = 0``), so nothing was
+repaired after the tree. ``make stage-margins`` fails on 1,158 endpoints that pass after
+the tree and lose more than 30 ps by the end. Most are nets that the router took around
+the congested edge, with nothing to keep their slew in check. The worst new one is the
+resolver's request mask to lane 0: a BUFx8 drives 239 fF over six lanes' pins, with
+2,816 ps of slew at lane 0's pin (-488.5 ps). As with lane 5's net, the lanes' views give
+their pins no slew limit, so repair never saw it.
+
+What the next pass needs
+========================
+
+* A slew limit on the lanes' pins at the top (the views or the top's SDC), so that repair
+  buffers the broadcast nets to them.
+* A lower density at the resolver region's west edge, or a wider region, since every
+  violation of the route lies there.
+* The clock tree: a trunk of our own in two equal arms, as the plan asks, in place of the
+  tree builder's H-tree and its delay buffers. Top-16's tree without ``-balance_levels``
+  came out the same (the same arrivals at every lane's facing registers), so those delay
+  buffers come from balancing the gated branches against the free ones.
+* A top ECO that routes without the incremental global route.

@@ -43,3 +43,44 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and the lockup latches behind the lanes are made in layout: flow/scripts/scan_swap.tcl and scan_stitch.tcl"
+
+# Lockup latches behind each lane's scan_out, made in layout
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch behind each lane's scan_out holds the shifted bit for half a period, against the clock skew between the lane and the spine: flow/scripts/scan_stitch.tcl"
+
+[[allow]]
+what = "unread_input"
+names = ["fs_tuser[57]", "fs_tuser[58]", "fs_tuser[59]", "fs_tuser[60]", "fs_tuser[61]", "fs_tuser[62]", "fs_tuser[63]"]
+reason = "bits 63 to 57 of the segment descriptor are reserved and sent as zero (interface, segment descriptor)"
+
+# Ring clock and core clock
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request_reg", "u_ring.acknowledge_reg"]
+reason = "the ring node's request toggle into the core and the core's acknowledge toggle back, two stages each"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.frame_header[*]_reg", "u_ring.frame_data[*]_reg"]
+reason = "the frame the ring node holds until the core acknowledges it; the core loads configuration and counters from it only behind the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.read_data[*]_reg"]
+reason = "read data the core holds until the ring node takes it behind the synchronised acknowledge"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.meta_reg", "u_ring.u_core_reset_sync.meta_reg"]
+reason = "core reset, asserted asynchronously and released through its synchronisers"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_ring_reset.meta_reg"]
+reason = "ring reset, asserted asynchronously and released through its synchroniser"
