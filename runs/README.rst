@@ -27,3 +27,9 @@ routed lane, drawn like ``dcmp_lane_route.png``.
 ``dcmp_top_10_cts.png`` (run top-10) is drawn the same way from the top's ``4_cts.odb``, and
 ``dcmp_lane_20_final.png`` is run lane-20's lane after its ECO, drawn from its GDS like
 ``dcmp_lane_route.png``.
+
+``dcmp_top_16_cts.png`` is run top-16's top after its clock tree, drawn like
+``dcmp_top_10_cts.png``, and ``dcmp_top_16_final.png`` is the routed top of run top-16,
+drawn from its GDS like ``dcmp_lane_route.png``. ``signoff_lane_20_at_freeze.txt`` holds
+the verdict lines of the lane's whole sign-off run at the frozen RTL, and
+``signoff_top_16.txt`` those of the top's.
