@@ -157,6 +157,66 @@ resolver's request mask to lane 0: a BUFx8 drives 239 fF over six lanes' pins, w
 2,816 ps of slew at lane 0's pin (-488.5 ps). As with lane 5's net, the lanes' views give
 their pins no slew limit, so repair never saw it.
 
+Global route congestion (top-16)
+================================
+
+The router's final report, and the overflow of ``5_1_grt_congestion.rpt`` by 50 um of x::
+
+    Layer   Resource   Demand    Usage   Overflow
+    M2      2353842    881149    37.43%    288
+    M3      3012533    527615    17.51%      1
+    M4      2554197    989722    38.75%    185
+    M6      1795471    457258    25.47%     81
+    Total  13976252   3093989    22.14%    555
+
+    x = 400 to 450 um: 550 (horizontal), over y = 120 to 190 um; nowhere else
+
+Flat timing (top-16)
+====================
+
+``make check-flat`` on top-16's routed top and lane-20's routed lane, each extracted by
+the check, the top's netlist linked to six copies of the lane's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner, check
+     - top alone (ps)
+     - flat (ps)
+     - across the lanes' pins (ps)
+   * - func, SS, setup
+     - -1,094.6
+     - -399.2
+     - -399.2
+   * - func, SS, hold
+     - -38.6
+     - -189.3
+     - -189.3
+   * - func, FF, setup
+     - -747.3
+     - -29.3
+     - +6.7
+   * - func, FF, hold
+     - -65.0
+     - -162.7
+     - -162.7
+   * - shift, SS, hold
+     - -16.1
+     - -156.4
+     - -156.4
+   * - shift, FF, hold
+     - -61.6
+     - -139.6
+     - -139.6
+
+Flat, the lanes' flops arrive 62.5 to 125.0 ps before the spine registers that face them
+at SS (30 allowed) and 37.6 to 93.5 ps at FF (15 allowed). The top placed each lane's clock
+pin against the placement estimate of its taps' arrivals, and routing made those branches
+faster. The top alone reads 695 ps worse setup at SS than the flat view. We have not
+traced why; the lane view's model of a pin driven with 3 ns of slew is the first suspect,
+since the flat view follows the same net into the lane's own gates. Shift setup passes in
+both views (+23.7 ps at SS, +236.4 ps at FF).
+
 What the next pass needs
 ========================
 
