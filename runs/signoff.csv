@@ -21,3 +21,26 @@ dcmp_lane,setup_slack_ns,-0.033155
 dcmp_lane,synth_cells,46344
 dcmp_lane,timed_endpoints,26260
 dcmp_lane,wire_length_um,374259
+dcmp_top,bench_continuations,0
+dcmp_top,bench_cycles,92255
+dcmp_top,bench_eight_streams_continuations,1
+dcmp_top,bench_eight_streams_lane_bytes_per_cycle,0.785
+dcmp_top,bench_lane_bytes_per_cycle,0.705
+dcmp_top,bench_lane_stall_cycles,154080
+dcmp_top,bench_resolver_bytes_per_segment,1291.4
+dcmp_top,bench_resolver_case_bytes_per_segment,2186
+dcmp_top,bench_resolver_case_stall_cycles,13517
+dcmp_top,bench_staged_fraction,0.694
+dcmp_top,cell_area_um2,12466.1
+dcmp_top,core_area_um2,192355
+dcmp_top,die_area_um2,197239
+dcmp_top,excepted_endpoints,1322
+dcmp_top,exceptions,12
+dcmp_top,hold_slack_ns,-0.064983
+dcmp_top,max_delays_ns,8.254
+dcmp_top,period_ns,0.943
+dcmp_top,power_mw,23.4914
+dcmp_top,setup_slack_ns,-1.09462
+dcmp_top,synth_cells,56353
+dcmp_top,timed_endpoints,58080
+dcmp_top,wire_length_um,1.78287e+06
