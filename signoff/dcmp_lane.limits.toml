@@ -1,7 +1,10 @@
 # dcmp_lane: one decode lane, hardened once and placed LANES times
 kind = "block"
 kit = "asap7"
-cells = 44000
+# Ceiling on synthesized cells: twice the planned size. The plan estimated 22,000; trial
+# synthesis with LANES at its floor of 6 measured 45,338, so the planned size is corrected to
+# about 46,000 and the ceiling follows.
+cells = 92000
 
 [limits]
 ir_drop_pct = 1.0
@@ -24,3 +27,10 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at the specification's 54% partition utilization: 158.976 x 120.960 um, declared
+# with the RTL freeze. Revised only when a reviewed architecture change moves the lane's
+# cell area.
+[[goal]]
+figure = "die_area_um2"
+max = 19230
