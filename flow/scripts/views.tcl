@@ -33,4 +33,41 @@ file mkdir $dir
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $dir/$level.lef
 }
-write_timing_model -library_name ${level}_$corner -cell_name $level $dir/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $dir/${level}_$corner.raw.lib
+
+# Pin limits
+# The timing model gives the ports no slew or capacitance limit, so a top would never
+# buffer a long net into a level. Each input takes the slew slack of the pins it feeds, each
+# output the capacitance its driver can still take beyond the level's own wire (the slack
+# with the SDC's port load added back).
+# the boundary SDC's set_load on every output
+set port_load 4.0
+set limits [open $dir/${level}_$corner.limits.tsv w]
+foreach port [get_ports *] {
+  set name [get_name $port]
+  set direction [get_property $port direction]
+  if {$name in {clk ring_clk} || $direction ni {input output}} {
+    continue
+  }
+  set net [get_nets -quiet $name]
+  if {$net eq ""} {
+    error "views: no net on port $name"
+  }
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -net $net -verbose
+  set text [sta::redirect_string_end]
+  if {$direction eq "input"} {
+    if {![regexp {max slew\s+Pin.*?Slack +([-0-9.]+) \(} $text -> slack]} {
+      error "views: no slew check on $name"
+    }
+    puts $limits "$name\tmax_transition\t$slack"
+  } else {
+    if {![regexp {max capacitance\s+Pin.*?Slack +([-0-9.]+) \(} $text -> slack]} {
+      error "views: no capacitance check on $name"
+    }
+    puts $limits "$name\tmax_capacitance\t[expr {$slack + $port_load}]"
+  }
+}
+close $limits
+exec python3 flow/scripts/view_limits.py $dir/${level}_$corner.raw.lib \
+  $dir/${level}_$corner.limits.tsv $dir/${level}_$corner.lib
