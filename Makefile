@@ -105,7 +105,7 @@ endef
 # ECO on the routed database: one session extracts, a second repairs against that SPEF
 # and routes the changed nets again (flow/scripts/eco.tcl)
 define eco
-$(BUILD)/$(1)/.5_2_eco.stamp: flow/scripts/eco.tcl $(BUILD)/$(1)/5_route.odb $(3) scripts/checks/endpoint_slacks.tcl $(STAGE_COMMON) FORCE
+$(BUILD)/$(1)/.5_2_eco.stamp: flow/scripts/eco.tcl flow/scripts/clock_leaf.tcl $(BUILD)/$(1)/5_route.odb $(3) scripts/checks/endpoint_slacks.tcl $(STAGE_COMMON) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^) THREADS=$(ROUTE_THREADS) '$$($(2))'
 $(BUILD)/$(1)/5_2_eco.odb: $(BUILD)/$(1)/.5_2_eco.stamp
 	mkdir -p $(BUILD)/$(1)/logs
@@ -123,7 +123,7 @@ $(eval $(call stage,dcmp_lane,3_place_gpl,flow/scripts/global_place.tcl,$(BUILD)
 $(eval $(call stage,dcmp_lane,3_2_scan,flow/scripts/scan_stitch.tcl,$(BUILD)/dcmp_lane/3_place_gpl.odb,LANE_ENV))
 $(eval $(call stage,dcmp_lane,3_place,flow/scripts/detail_place.tcl,$(BUILD)/dcmp_lane/3_2_scan.odb $(LANE_SDC),LANE_ENV))
 
-$(eval $(call stage,dcmp_lane,4_cts,flow/scripts/clock_tree.tcl,$(BUILD)/dcmp_lane/3_place.odb $(LANE_SDC) scripts/checks/endpoint_slacks.tcl $(wildcard flow/dcmp_lane/clock_tree.tcl),LANE_ENV))
+$(eval $(call stage,dcmp_lane,4_cts,flow/scripts/clock_tree.tcl,$(BUILD)/dcmp_lane/3_place.odb $(LANE_SDC) scripts/checks/endpoint_slacks.tcl flow/scripts/clock_leaf.tcl $(wildcard flow/dcmp_lane/clock_tree.tcl),LANE_ENV))
 $(eval $(call stage,dcmp_lane,5_1_grt,flow/scripts/global_route.tcl,$(BUILD)/dcmp_lane/4_cts.odb $(LANE_SDC) scripts/checks/endpoint_slacks.tcl,LANE_ENV))
 $(eval $(call stage,dcmp_lane,5_route,flow/scripts/detail_route.tcl,$(BUILD)/dcmp_lane/5_1_grt.odb $(LANE_SDC),LANE_ENV,$(ROUTE_THREADS)))
 $(eval $(call eco,dcmp_lane,LANE_ENV,$(LANE_SDC)))
@@ -136,7 +136,7 @@ $(eval $(call stage,dcmp_top,3_place_gpl,flow/scripts/global_place.tcl,$(BUILD)/
 $(eval $(call stage,dcmp_top,3_2_scan,flow/scripts/scan_stitch.tcl,$(BUILD)/dcmp_top/3_place_gpl.odb,TOP_ENV,$(TOP_THREADS)))
 $(eval $(call stage,dcmp_top,3_place,flow/scripts/detail_place.tcl,$(BUILD)/dcmp_top/3_2_scan.odb $(TOP_SDC),TOP_ENV,$(TOP_THREADS)))
 
-$(eval $(call stage,dcmp_top,4_cts,flow/scripts/clock_tree.tcl,$(BUILD)/dcmp_top/3_place.odb $(TOP_SDC) scripts/checks/endpoint_slacks.tcl $(wildcard flow/dcmp_top/clock_tree.tcl),TOP_ENV,$(TOP_THREADS)))
+$(eval $(call stage,dcmp_top,4_cts,flow/scripts/clock_tree.tcl,$(BUILD)/dcmp_top/3_place.odb $(TOP_SDC) scripts/checks/endpoint_slacks.tcl flow/scripts/clock_leaf.tcl $(wildcard flow/dcmp_top/clock_tree.tcl),TOP_ENV,$(TOP_THREADS)))
 $(eval $(call stage,dcmp_top,5_1_grt,flow/scripts/global_route.tcl,$(BUILD)/dcmp_top/4_cts.odb $(TOP_SDC) scripts/checks/endpoint_slacks.tcl,TOP_ENV,$(TOP_THREADS)))
 # The top's detailed route stops after TOP_ROUTE_ITER passes, at TOP_ROUTE_THREADS threads
 # (about 30 GB); the routed database keeps the last pass's violations (see flow/README.rst).

@@ -67,6 +67,8 @@ proc next_size {master} {
   }
   return ""
 }
+source flow/scripts/clock_leaf.tcl
+set split_drivers {}
 set worst_clock 0.0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -90,7 +92,12 @@ foreach net [$block getNets] {
   }
   set master [[$driver getMaster] getName]
   set larger [next_size $master]
-  if {$larger eq ""} {
+  if {$larger eq "" && [string match BUF* $master]} {
+    split_leaf $net $driver
+    lappend split_drivers $driver
+    puts [format "eco: %s split at %.1f ps of clock slew, %s is the largest size" [$net getName] $worst $master]
+    continue
+  } elseif {$larger eq ""} {
     puts [format "eco: %s keeps %s at %.1f ps of clock slew, no larger size" [$net getName] $master $worst]
     continue
   }
@@ -118,6 +125,8 @@ foreach inst [$block getInsts] {
     lappend touched $inst
   }
 }
+# a split leaf's driver keeps its place, but its output net lost half its sinks
+lappend touched {*}$split_drivers
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
