@@ -15,10 +15,12 @@ sdc = ["constraints/dcmp_top/func.sdc"]
 name = "shift"
 sdc = ["constraints/dcmp_top/shift.sdc"]
 
-# Chains 0 to 3 end on a lockup latch, which leaves their outputs half a period.
+# In shift mode the tester samples the scan outputs within the 10 ns shift period and
+# takes half of it. In functional mode they keep the stream outputs' budget below.
 [[timing.port]]
 name = "scan_out*"
-output_ns = [0.0, 0.0]
+modes = ["shift"]
+output_ns = [0.0, 5.0]
 
 # Drivers and loads of every port. The stream and ring budgets of functional mode are the
 # specification's; every other port and mode keeps at least the stream budgets.

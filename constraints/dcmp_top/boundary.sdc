@@ -32,14 +32,10 @@ set_output_delay {*}$ring -max 5000 [get_ports {rg_out* rg_out_vld}]
 set_output_delay {*}$ring -min 0 [get_ports {rg_out* rg_out_vld}]
 
 # Scan chains 0 to 3 shift on clk and chain 4 on ring_clk. Their inputs get the stream
-# budget against clk and the ring budget against ring_clk. Chains 0 to 3 end on the lockup
-# latch behind the last lane, which passes data from the falling edge, so their outputs
-# get no outside delay: half a core period is left on the chip, and the tester samples
-# them a shift period later.
+# budget against clk and the ring budget against ring_clk. The outputs of chains 0 to 3
+# are set by mode (func.sdc, shift.sdc).
 set_input_delay {*}$core -max 380 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_output_delay {*}$core -max 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_input_delay {*}$ring -max 5000 [get_ports {scan_in[4]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[4]}]
 set_output_delay {*}$ring -max 5000 [get_ports {scan_out[4]}]

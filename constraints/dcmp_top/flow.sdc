@@ -13,3 +13,7 @@ set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
 set_multicycle_path -hold 9 -from [get_ports {scan_en test_mode}]
+
+# scan outputs as in functional mode
+set_output_delay {*}$core -max 425 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]

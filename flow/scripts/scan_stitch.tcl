@@ -1,7 +1,7 @@
 # Scan stitching by placement. The lane has four chains in vertical strips. At the top,
-# chains 0 to 3 run through the core registers in the spine and then through lane 0 to the
-# last lane, west to east, with a lockup latch behind each lane's scan_out. Chain 4 holds
-# the ring_clk registers. SDFHx1 has only QN, so every chain inverts at each stage.
+# chains 0 to 3 run through the core registers in the spine, then through lane 0 to the
+# last lane, west to east, with a lockup latch behind each lane's scan_out, and end on
+# registers by the east edge. Chain 4 holds the ring_clk registers. SDFHx1 has only QN, so every chain inverts at each stage.
 source flow/scripts/open.tcl
 read_db $build/3_place_gpl.odb
 set block [ord::get_db_block]
@@ -242,9 +242,16 @@ if {$level eq "dcmp_lane"} {
   set lanes [lsort -real -index 0 $lanes]
   set clock_net [[$block findBTerm clk] getNet]
 
+  # Each chain ends on a few of its registers nearest the east edge, behind the last lane's
+  # lockup latch, so that scan_out leaves a register and meets the stream outputs' budget in
+  # functional mode. Ended on the latch, the port would get only the half period that the
+  # latch leaves.
+  set tail_length 4
   set index 0
   foreach share [split_along [dict get $registers clk] y 4] {
-    set elements [as_flops [u_order $share x 0 $band]]
+    set by_x [lsort -command [list apply {{a b} {expr {[centre $a x] - [centre $b x]}}}] $share]
+    set tail [guard_end [lrange $by_x end-[expr {$tail_length - 1}] end]]
+    set elements [as_flops [u_order [lrange $by_x 0 end-$tail_length] x 0 $band]]
     foreach entry $lanes {
       set lane [lindex $entry 1]
       lappend elements [list lane $lane]
@@ -255,6 +262,7 @@ if {$level eq "dcmp_lane"} {
       $latch setPlacementStatus PLACED
       lappend elements [list latch $latch]
     }
+    lappend elements {*}[as_flops $tail]
     stitch $index [scan_in_net $index] $elements [scan_out_port $index]
     incr index
   }
