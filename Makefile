@@ -102,19 +102,21 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/.$(2).stamp
 		|| { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 endef
 
-# ECO on the routed database: one session extracts, a second repairs against that SPEF
-# and routes the changed nets again (flow/scripts/eco.tcl)
-define eco
-$(BUILD)/$(1)/.5_2_eco.stamp: flow/scripts/eco.tcl flow/scripts/clock_leaf.tcl $(BUILD)/$(1)/5_route.odb $(3) scripts/checks/endpoint_slacks.tcl $(STAGE_COMMON) FORCE
-	@$(STAMP) $$@ $$(filter-out FORCE,$$^) THREADS=$(ROUTE_THREADS) '$$($(2))'
-$(BUILD)/$(1)/5_2_eco.odb: $(BUILD)/$(1)/.5_2_eco.stamp
+# ECO stages on the routed database: electrical (clock pins, slew, capacitance, fanout),
+# setup, then hold. Each extracts its input in one session, repairs against that SPEF and
+# routes the changed nets again in a second, and writes its own database (flow/scripts/eco.tcl).
+define eco_stage
+$(BUILD)/$(1)/.$(2).stamp: flow/scripts/eco.tcl flow/scripts/clock_leaf.tcl $(BUILD)/$(1)/$(3).odb $(5) scripts/checks/endpoint_slacks.tcl $(STAGE_COMMON) FORCE
+	@$(STAMP) $$@ $$(filter-out FORCE,$$^) THREADS=$(ROUTE_THREADS) '$$($(4))'
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/.$(2).stamp
 	mkdir -p $(BUILD)/$(1)/logs
 	for part in extract repair; do \
-		$$($(2)) FLOW_SETUP=$(FLOW_SETUP) THREADS=$(ROUTE_THREADS) ECO_PART=$$$$part \
-		$(TIMED) $(OPENROAD) flow/scripts/eco.tcl >$(BUILD)/$(1)/logs/5_2_eco_$$$$part.log 2>&1 \
-		|| { tail -n 30 $(BUILD)/$(1)/logs/5_2_eco_$$$$part.log; exit 1; }; \
+		$$($(4)) FLOW_SETUP=$(FLOW_SETUP) THREADS=$(ROUTE_THREADS) ECO_PART=$$$$part ECO_STAGE=$(2) ECO_IN=$(3) \
+		$(TIMED) $(OPENROAD) flow/scripts/eco.tcl >$(BUILD)/$(1)/logs/$(2)_$$$$part.log 2>&1 \
+		|| { tail -n 30 $(BUILD)/$(1)/logs/$(2)_$$$$part.log; exit 1; }; \
 	done
 endef
+
 
 $(eval $(call stage,dcmp_lane,2_1_floorplan,flow/dcmp_lane/floorplan.tcl,$(BUILD)/dcmp_lane/1_synth.v $(LANE_SDC),LANE_ENV))
 $(eval $(call stage,dcmp_lane,2_2_scan,flow/scripts/scan_swap.tcl,$(BUILD)/dcmp_lane/2_1_floorplan.odb,LANE_ENV))
@@ -126,8 +128,10 @@ $(eval $(call stage,dcmp_lane,3_place,flow/scripts/detail_place.tcl,$(BUILD)/dcm
 $(eval $(call stage,dcmp_lane,4_cts,flow/scripts/clock_tree.tcl,$(BUILD)/dcmp_lane/3_place.odb $(LANE_SDC) scripts/checks/endpoint_slacks.tcl flow/scripts/clock_leaf.tcl $(wildcard flow/dcmp_lane/clock_tree.tcl),LANE_ENV))
 $(eval $(call stage,dcmp_lane,5_1_grt,flow/scripts/global_route.tcl,$(BUILD)/dcmp_lane/4_cts.odb $(LANE_SDC) scripts/checks/endpoint_slacks.tcl,LANE_ENV))
 $(eval $(call stage,dcmp_lane,5_route,flow/scripts/detail_route.tcl,$(BUILD)/dcmp_lane/5_1_grt.odb $(LANE_SDC),LANE_ENV,$(ROUTE_THREADS)))
-$(eval $(call eco,dcmp_lane,LANE_ENV,$(LANE_SDC)))
-$(eval $(call stage,dcmp_lane,6_final,flow/scripts/final.tcl,$(BUILD)/dcmp_lane/5_2_eco.odb $(LANE_SDC) scripts/checks/endpoint_slacks.tcl,LANE_ENV))
+$(eval $(call eco_stage,dcmp_lane,5_2_eco_electrical,5_route,LANE_ENV,$(LANE_SDC)))
+$(eval $(call eco_stage,dcmp_lane,5_3_eco_setup,5_2_eco_electrical,LANE_ENV,$(LANE_SDC)))
+$(eval $(call eco_stage,dcmp_lane,5_4_eco_hold,5_3_eco_setup,LANE_ENV,$(LANE_SDC)))
+$(eval $(call stage,dcmp_lane,6_final,flow/scripts/final.tcl,$(BUILD)/dcmp_lane/5_4_eco_hold.odb $(LANE_SDC) scripts/checks/endpoint_slacks.tcl,LANE_ENV))
 
 $(eval $(call stage,dcmp_top,2_1_floorplan,flow/dcmp_top/floorplan.tcl,$(BUILD)/dcmp_top/1_synth.v $(LANE_IMPL_VIEWS) $(TOP_SDC),TOP_ENV,$(TOP_THREADS)))
 $(eval $(call stage,dcmp_top,2_2_scan,flow/scripts/scan_swap.tcl,$(BUILD)/dcmp_top/2_1_floorplan.odb,TOP_ENV,$(TOP_THREADS)))
@@ -145,16 +149,18 @@ TOP_ROUTE_THREADS ?= 12
 TOP_ROUTE_ENV = $(TOP_ENV) ROUTE_END_ITER=$(TOP_ROUTE_ITER)
 $(eval $(call stage,dcmp_top,5_route,flow/scripts/detail_route.tcl,$(BUILD)/dcmp_top/5_1_grt.odb $(TOP_SDC),TOP_ROUTE_ENV,$(TOP_ROUTE_THREADS)))
 # The top's ECO reroutes through the incremental global route, which did not end at the
-# top with its overflow (run top-13). Until the ECO routes without it, the top's final stage
-# takes the routed database as it stands (TOP_ECO = 0), and setup and hold stay as routed.
-TOP_ECO ?= 0
+# top while its global route overflowed (run top-13). TOP_ECO = 0 takes the routed database
+# to the final stage as it stands.
+TOP_ECO ?= 1
 ifeq ($(TOP_ECO),1)
-$(eval $(call eco,dcmp_top,TOP_FINAL_ENV,$(TOP_SDC) $(LANE_VIEWS)))
+$(eval $(call eco_stage,dcmp_top,5_2_eco_electrical,5_route,TOP_FINAL_ENV,$(TOP_SDC) $(LANE_VIEWS)))
+$(eval $(call eco_stage,dcmp_top,5_3_eco_setup,5_2_eco_electrical,TOP_FINAL_ENV,$(TOP_SDC) $(LANE_VIEWS)))
+$(eval $(call eco_stage,dcmp_top,5_4_eco_hold,5_3_eco_setup,TOP_FINAL_ENV,$(TOP_SDC) $(LANE_VIEWS)))
 else
-$(BUILD)/dcmp_top/5_2_eco.odb: $(BUILD)/dcmp_top/5_route.odb
+$(BUILD)/dcmp_top/5_4_eco_hold.odb: $(BUILD)/dcmp_top/5_route.odb
 	cp $< $@
 endif
-$(eval $(call stage,dcmp_top,6_final,flow/scripts/final.tcl,$(BUILD)/dcmp_top/5_2_eco.odb $(TOP_SDC) $(LANE_VIEWS) scripts/checks/endpoint_slacks.tcl,TOP_FINAL_ENV,$(TOP_THREADS)))
+$(eval $(call stage,dcmp_top,6_final,flow/scripts/final.tcl,$(BUILD)/dcmp_top/5_4_eco_hold.odb $(TOP_SDC) $(LANE_VIEWS) scripts/checks/endpoint_slacks.tcl,TOP_FINAL_ENV,$(TOP_THREADS)))
 
 # GDS: the routed DEF with the cells' layouts; the banks have none and stay black boxes
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -171,12 +177,12 @@ $(BUILD)/dcmp_top/6_final.gds: $(BUILD)/dcmp_top/6_final.odb $(BUILD)/dcmp_lane/
 lane-cts: $(BUILD)/dcmp_lane/4_cts.odb
 lane-grt: $(BUILD)/dcmp_lane/5_1_grt.odb
 lane-route: $(BUILD)/dcmp_lane/5_route.odb
-lane-eco: $(BUILD)/dcmp_lane/5_2_eco.odb
+lane-eco: $(BUILD)/dcmp_lane/5_4_eco_hold.odb
 lane-final: $(BUILD)/dcmp_lane/6_final.odb $(BUILD)/dcmp_lane/6_final.gds
 top-cts: $(BUILD)/dcmp_top/4_cts.odb
 top-grt: $(BUILD)/dcmp_top/5_1_grt.odb
 top-route: $(BUILD)/dcmp_top/5_route.odb
-top-eco: $(BUILD)/dcmp_top/5_2_eco.odb
+top-eco: $(BUILD)/dcmp_top/5_4_eco_hold.odb
 top-final: $(BUILD)/dcmp_top/6_final.odb $(BUILD)/dcmp_top/6_final.gds
 
 # views of the routed lane, one session a corner, from an SDC without port drivers, for the

@@ -5,7 +5,7 @@ import os
 import re
 import sys
 
-STAGES = ["3_place", "4_cts", "5_1_grt", "5_route", "6_final"]
+STAGES = ["3_place", "4_cts", "5_1_grt", "5_route", "5_2_eco_electrical", "5_3_eco_setup", "6_final"]
 TREE_STAGE = "4_cts"
 ROUTED_STAGES = ["6_final", "5_route"]
 ALLOWED_LOSS_PS = 30.0
@@ -47,7 +47,7 @@ def main():
 
     print(f"stage-margins: {args.level}, reports in {args.reports}")
     dumps = {}
-    print(f"{'stage':<8} {'WNS (ps)':>9} {'TNS (ns)':>10} {'failing':>8} {'endpoints':>10}  source")
+    print(f"{'stage':<20} {'WNS (ps)':>9} {'TNS (ns)':>10} {'failing':>8} {'endpoints':>10}  source")
     for stage in STAGES:
         dump = os.path.join(args.reports, f"{stage}_endpoints.tsv")
         report = os.path.join(args.reports, f"{stage}_setup.rpt")
@@ -55,13 +55,13 @@ def main():
             slacks = read_dump(dump)
             dumps[stage] = slacks
             failing = [slack for slack in slacks.values() if slack < 0]
-            print(f"{stage:<8} {min(slacks.values()):>9.1f} {sum(failing) / 1000:>10.3f} {len(failing):>8} {len(slacks):>10}  {dump}")
+            print(f"{stage:<20} {min(slacks.values()):>9.1f} {sum(failing) / 1000:>10.3f} {len(failing):>8} {len(slacks):>10}  {dump}")
         elif os.path.isfile(report):
             wns = report_wns(report)
             text = f"{wns:>9.1f}" if wns is not None else f"{'unread':>9}"
-            print(f"{stage:<8} {text} {'':>10} {'':>8} {'':>10}  {report} (no endpoint dump)")
+            print(f"{stage:<20} {text} {'':>10} {'':>8} {'':>10}  {report} (no endpoint dump)")
         else:
-            print(f"{stage:<8} {'':>9} {'':>10} {'':>8} {'':>10}  not run")
+            print(f"{stage:<20} {'':>9} {'':>10} {'':>8} {'':>10}  not run")
 
     if TREE_STAGE not in dumps:
         print(f"stage-margins: FAIL, {args.level} has no endpoint dump after clock-tree synthesis ({TREE_STAGE}_endpoints.tsv)")
