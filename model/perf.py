@@ -1,0 +1,1569 @@
+# Cycle-level performance model of the block
+#
+# The model steps every unit once a cycle: the dispatcher and the input bus, the staging
+# legs, each lane's parser, copy unit, listed-copy table and two single-port banks, the
+# resolver's issue, legs and in-flight limits, and the merger's two drain engines. It runs
+# on a case folder's own input, so the copies, offsets and listing come from the data.
+import argparse
+import dataclasses
+import sys
+from collections import deque
+
+from .perfcase import case_figures, check, read_packets
+from .writer import SEGMENT
+
+LINE = 16
+NEVER = 1 << 60
+
+
+@dataclasses.dataclass
+class Config:
+    lanes: int = 6
+
+    # lane decode
+    copy_bytes: int = 8
+    copy_commands: int = 1
+    mixed_cycle: bool = False
+    history: int = 32
+    source_cache: int = 0
+    command_queue: int = 4
+    parse_latency: int = 3
+    read_ahead_lines: int = 4
+    source_lines: int = 4
+    flush_idle: bool = True
+    table_entries: int = 32
+    read_latency: int = 2
+
+    # staging and dispatch
+    stage_gap: int = 2
+    stage_credits: int = 4
+    stage_latency: int = 3
+    staging: str = "inplace"
+    dispatch_cycles: int = 3
+
+    # resolver
+    offers: str = "poll"
+    offer_gap: int = 5
+    watch_switch: int = 2
+    offer_queue: int = 6
+    offer_latency: int = 2
+    issue_width: int = 1
+    ops_in_flight: int = 8
+    reads: str = "half"
+    return_depth: int = 4
+    request_gap: int = 2
+    join_writes: bool = False
+    leg: int = 1
+    forward_chunks: int = 9
+    head_overhead: int = 9
+    fence: bool = True
+
+    # merger
+    drain_engines: int = 2
+    drain_latency: int = 4
+
+    # rate and cycle limits
+    max_cycles: int = 2_000_000
+
+
+PRESETS = {
+    # the frozen RTL
+    "rtl": {},
+    # performance run 01's prototypes, on the RTL of that record (offers four cycles apart)
+    "proto_base": {"offer_gap": 4},
+    "proto_fix1": {"offer_gap": 4, "reads": "any"},
+    "proto_fix2": {"offer_gap": 4, "staging": "whole"},
+    "proto_fix12": {"offer_gap": 4, "reads": "any", "staging": "whole"},
+    "proto_fix123": {"offer_gap": 4, "reads": "any", "staging": "whole", "offers": "push",
+                     "offer_queue": 6, "ops_in_flight": 16, "return_depth": 16,
+                     "join_writes": True},
+}
+
+
+def parse_value(text):
+    if text in ("true", "True", "yes"):
+        return True
+    if text in ("false", "False", "no"):
+        return False
+    try:
+        return int(text)
+    except ValueError:
+        return text
+
+
+def make_config(preset="rtl", overrides=()):
+    values = dict(PRESETS[preset]) if preset in PRESETS else dict(REVISION if preset == "revision" else {})
+    if preset not in PRESETS and preset != "revision":
+        raise ValueError("unknown preset %s" % preset)
+    fields = {field.name for field in dataclasses.fields(Config)}
+    for item in overrides:
+        name, _, value = item.partition("=")
+        if name not in fields:
+            raise ValueError("unknown parameter %s" % name)
+        values[name] = parse_value(value)
+    return Config(**values)
+
+
+# Segments and their banks
+
+class Segment:
+    def __init__(self, packet, stream_key):
+        self.packet = packet
+        self.descriptor = packet.descriptor
+        self.stream = stream_key
+        self.index = packet.index
+        self.first = packet.descriptor.first
+        self.last = packet.descriptor.last
+        self.head = min(packet.descriptor.head, packet.descriptor.length)
+        self.length = packet.descriptor.length
+        self.predecessor = None
+        self.successor = None
+        self.lane = None
+        self.bank = None
+        self.body_bank = None
+        self.continuation = False
+        self.staged = False
+        self.placed = NEVER
+        self.decode_start = NEVER
+        self.done = NEVER
+        self.resolved = NEVER
+        self.drained = NEVER
+        self.sealed = False
+        self.head_done = False
+        self.head_started = False
+        self.marker_taken = False
+        self.fence_pending = False
+        self.fence_done = False
+        self.resolver_wrote = False
+        self.prefix_seen = False
+        self.stall_cycles = 0
+        self.decode_cycles = 0
+        self.listed = 0
+        self.pending_release = False
+
+
+class Bank:
+    def __init__(self, lane, number):
+        self.lane = lane
+        self.number = number
+        self.segment = None
+        self.busy = False
+        self.hold = 0
+        self.stage_writes = deque()
+        self.busy_cycles = 0
+
+
+# Requests to a lane from the resolver, performed in order
+
+class Request:
+    __slots__ = ("kind", "bank", "line", "whole", "op", "ready", "retire", "segment")
+
+    def __init__(self, kind, bank, line, whole, op, ready, retire=None, segment=None):
+        self.kind = kind
+        self.bank = bank
+        self.line = line
+        self.whole = whole
+        self.op = op
+        self.ready = ready
+        self.retire = retire
+        self.segment = segment
+
+
+class Item:
+    """A listed copy or an end marker in a lane's table."""
+    __slots__ = ("segment", "marker", "destination", "end", "offset", "length", "taken",
+                 "retired", "ready_at", "pushed")
+
+    def __init__(self, segment, marker, destination=0, end=0, offset=0, length=0):
+        self.segment = segment
+        self.marker = marker
+        self.destination = destination
+        self.end = end
+        self.offset = offset
+        self.length = length
+        self.taken = False
+        self.retired = False
+        self.ready_at = NEVER
+        self.pushed = False
+
+
+class Lane:
+    def __init__(self, model, number):
+        self.model = model
+        self.config = model.config
+        self.number = number
+        self.banks = [Bank(self, 0), Bank(self, 1)]
+        self.busy = False
+        self.requests = deque()
+        self.table = deque()
+        self.offer_index = 0
+        self.last_take = -NEVER
+        self.last_request = -NEVER
+        self.stage_input = deque()
+        self.stage_next = 0
+        self.drain_reads = {0: deque(), 1: deque()}
+        self.decoder = None
+        self.finishing = None
+
+    # placement of a segment
+
+    def start(self, segment, bank_number, now):
+        segment.lane = self
+        segment.bank = bank_number
+        segment.decode_start = now
+        self.busy = True
+        self.decoder = Decoder(self, segment, now)
+
+    def table_count(self):
+        return len(self.table)
+
+    def step(self, now):
+        config = self.config
+        decoder = self.decoder
+        if decoder is not None:
+            decoder.before_port(now)
+
+        # bank ports
+        for bank in self.banks:
+            if bank.hold:
+                bank.hold -= 1
+                bank.busy_cycles += 1
+                continue
+            served = self.serve_resolver(bank, now)
+            if not served and bank.stage_writes:
+                write = bank.stage_writes.popleft()
+                write(now)
+                served = True
+            if not served and self.drain_reads[bank.number]:
+                read = self.drain_reads[bank.number].popleft()
+                read(now)
+                served = True
+            if not served and decoder is not None and decoder.port_bank() is bank:
+                served = decoder.port(now)
+            if served:
+                bank.busy_cycles += 1
+
+        if decoder is not None:
+            decoder.after_port(now)
+
+    def serve_resolver(self, bank, now):
+        if not self.requests:
+            return False
+        request = self.requests[0]
+        if request.ready > now:
+            return False
+        if request.kind == "head_done":
+            self.requests.popleft()
+            request.segment.head_done = True
+            if self.requests and self.requests[0].bank == bank.number and self.requests[0].ready <= now:
+                return self.serve_resolver(bank, now)
+            return False
+        if request.bank != bank.number:
+            return False
+        self.requests.popleft()
+        if request.kind == "read":
+            self.model.resolver.read_returned(request, now + 1 + self.config.leg)
+        else:
+            if not request.whole:
+                bank.hold = 1
+            if request.retire:
+                for item in request.retire:
+                    item.retired = True
+                self.free_items()
+        return True
+
+    def free_items(self):
+        while self.table and self.table[0].taken and (self.table[0].marker or self.table[0].retired):
+            self.table.popleft()
+            self.offer_index -= 1
+
+    # items offered to the resolver
+
+    def offer(self, now):
+        """The oldest item not yet taken, if it may be offered."""
+        if self.offer_index >= len(self.table):
+            return None
+        item = self.table[self.offer_index]
+        if item.ready_at == NEVER:
+            if item.marker or self.ready_item(item):
+                item.ready_at = now
+            else:
+                return None
+        return item
+
+    def ready_item(self, item):
+        decoder = self.decoder
+        if decoder is None or decoder.segment is not item.segment:
+            return True
+        return item.end <= decoder.written
+
+    def take(self, item, now):
+        assert self.table[self.offer_index] is item
+        item.taken = True
+        self.offer_index += 1
+        self.last_take = now
+        self.free_items()
+
+
+class Decoder:
+    """A lane's parser, classifier and copy unit on one segment."""
+
+    def __init__(self, lane, segment, now):
+        self.lane = lane
+        self.model = lane.model
+        self.config = lane.config
+        self.segment = segment
+        packet = segment.packet
+        self.commands = packet.commands
+        self.body_start = packet.descriptor.prefix
+        self.packet_length = len(packet.payload)
+        self.continuation = segment.continuation
+        self.first = segment.first
+        self.bank = lane.banks[segment.bank]
+        self.body_bank = lane.banks[segment.body_bank if segment.body_bank is not None else segment.bank]
+        self.staged = segment.staged
+        self.position = segment.head
+        self.written = segment.head
+        self.dirty = {}
+        self.line_marks = {}
+        self.write_pending = None
+        self.flush = False
+        self.progress_last = True
+        # read-ahead
+        self.loaded = self.body_start
+        self.arrived = self.body_start if not self.staged else 0
+        self.load_pending = deque()
+        self.stage_lines = 0
+        self.beats_in = 0
+        # parser and classifier
+        self.parsed = 0
+        self.parse_ready = now + self.config.parse_latency
+        self.kinds = []
+        self.classified_at = []
+        self.history_floor = segment.head
+        # copy unit
+        self.current = 0
+        self.phase = "start"
+        self.left = 0
+        self.bubble = 0
+        self.literal_pointer = 0
+        # source lines of bank-sourced matches
+        self.source_queue = deque()
+        self.source_cursor = 0
+        self.source_ready = {}
+        self.source_cache = deque()
+        self.source_in_flight = 0
+        self.source_ahead = {}
+        self.state = "load" if self.continuation else "run"
+        self.load_left = 3
+        self.finish_at = NEVER
+        self.stalled = False
+        self.idle_cycles = 0
+
+    def port_bank(self):
+        return self.bank
+
+    # which resources the copy unit has
+
+    def line_of(self, position):
+        return position // LINE
+
+    def oldest_dirty(self):
+        if self.dirty:
+            return min(self.dirty)
+        return None
+
+    def body_line(self, index):
+        """Bank line of packet byte index for a staged body."""
+        return (SEGMENT - self.packet_length + index) // LINE
+
+    def before_port(self, now):
+        segment = self.segment
+        config = self.config
+        if self.state == "load":
+            if segment.head_done:
+                self.state = "run"
+            return
+
+        # parser and classifier: one command a cycle once its bytes are in the read-ahead
+        if (self.parsed < len(self.commands) and now >= self.parse_ready
+                and self.parsed < self.current + config.command_queue + 1):
+            command = self.commands[self.parsed]
+            need = command.need
+            if need - command.literal_start > (self.config.read_ahead_lines - 1) * LINE:
+                # a long literal run is copied while the parser waits for the match bytes
+                need = command.literal_start
+            if need <= self.available_bytes(now):
+                kind = self.classify(command, now)
+                if kind is not None:
+                    self.kinds.append(kind)
+                    self.classified_at.append(now)
+                    self.parsed += 1
+                    self.parse_ready = now + 1
+                    if kind == "bank":
+                        self.queue_source(command, len(self.kinds) - 1)
+
+    def available_bytes(self, now):
+        while self.load_pending and self.load_pending[0][0] <= now:
+            self.arrived = max(self.arrived, self.load_pending.popleft()[1])
+        return self.arrived
+
+    def classify(self, command, now):
+        config = self.config
+        segment = self.segment
+        if not command.length:
+            return "none"
+        source = command.destination - command.offset
+        end = source + min(command.length, command.offset)
+        if self.first:
+            if source < 0:
+                return "zero"
+            return "history" if command.offset <= config.history else "bank"
+        if self.continuation:
+            return "history" if command.offset <= config.history else "bank"
+        listed = False
+        if source < 0:
+            listed = True
+        elif source < segment.head and not segment.head_done:
+            listed = True
+        elif self.live_hit(source, end):
+            listed = True
+        elif command.offset <= config.history:
+            listed = source < self.history_floor
+        if not listed:
+            return "history" if command.offset <= config.history else "bank"
+        lane = self.lane
+        if lane.table_count() >= config.table_entries:
+            self.stalled = True
+            return None
+        self.stalled = False
+        item = Item(segment, False, command.destination, command.destination + command.length,
+                    command.offset, command.length)
+        lane.table.append(item)
+        segment.listed += 1
+        self.model.listed += 1
+        self.history_floor = item.end
+        return "list"
+
+    def live_hit(self, source, end):
+        for item in self.lane.table:
+            if (not item.marker and item.segment is self.segment and not item.retired
+                    and source < item.end and item.destination < end):
+                return True
+        return False
+
+    def queue_source(self, command, number):
+        source = command.destination - command.offset
+        if self.continuation and source < 0:
+            source += SEGMENT
+        first = source // LINE
+        last = (source + command.length - 1) // LINE
+        for line in range(first, last + 1):
+            self.source_queue.append((number, line))
+
+    # port use by the decoder: line write, source read, read-ahead read
+
+    def port(self, now):
+        config = self.config
+        if self.write_pending is not None:
+            line, whole = self.write_pending
+            self.write_pending = None
+            self.dirty.pop(line, None)
+            self.line_marks.pop(line, None)
+            if not whole:
+                self.bank.hold = 1
+            self.update_written()
+            return True
+        if self.source_queue:
+            number, line = self.source_queue[0]
+            ahead = number == self.current or self.source_in_flight < config.source_lines
+            if ahead and self.source_line_written(line):
+                self.source_queue.popleft()
+                if line in self.source_cache:
+                    self.source_ready[(number, line)] = now
+                    return self.port(now)
+                if number != self.current:
+                    self.source_in_flight += 1
+                    self.source_ahead[number] = self.source_ahead.get(number, 0) + 1
+                self.source_ready[(number, line)] = now + config.read_latency
+                if config.source_cache:
+                    self.source_cache.append(line)
+                    while len(self.source_cache) > config.source_cache:
+                        self.source_cache.popleft()
+                return True
+        if self.staged and self.body_bank is self.bank:
+            return self.read_ahead(now)
+        return False
+
+    def read_ahead(self, now):
+        config = self.config
+        if self.loaded >= self.packet_length:
+            return False
+        consumed = self.consumed()
+        if self.loaded - (consumed // LINE) * LINE >= config.read_ahead_lines * LINE:
+            return False
+        line_end = (self.body_line(self.loaded) + 1) * LINE - (SEGMENT - self.packet_length)
+        line_end = min(line_end, self.packet_length)
+        if line_end > self.stage_lines:
+            return False
+        self.loaded = line_end
+        self.load_pending.append((now + config.read_latency, line_end))
+        return True
+
+    def consumed(self):
+        if self.current >= len(self.commands):
+            return self.packet_length
+        if self.phase == "literal":
+            return self.literal_pointer
+        command = self.commands[self.current]
+        if self.phase == "start":
+            return command.literal_start
+        if self.current + 1 < len(self.commands):
+            return self.commands[self.current + 1].literal_start
+        return command.need
+
+    def source_line_written(self, line):
+        if line < 0:
+            return True
+        if self.continuation and line >= self.line_of(self.position) + 1 and line * LINE >= self.segment.head:
+            # a line of the predecessor above the current position
+            return line > self.line_of(self.position) + 1
+        return (line + 1) * LINE <= self.written or line * LINE + LINE <= self.segment.head
+
+    def update_written(self):
+        oldest = self.oldest_dirty()
+        if oldest is None:
+            self.written = self.position
+        else:
+            marks = self.line_marks.get(oldest, 0)
+            self.written = oldest * LINE + first_clear(self.dirty[oldest], marks)
+
+    def after_port(self, now):
+        segment = self.segment
+        config = self.config
+        if self.state == "load":
+            return
+        if self.state == "finish":
+            self.finish(now)
+            return
+        segment.decode_cycles += 1
+        # other-bank read-ahead, and the streamed beats
+        if self.staged and self.body_bank is not self.bank:
+            self.read_ahead_other(now)
+        produced = self.copy(now)
+        if self.stalled and produced == 0:
+            segment.stall_cycles += 1
+            self.model.stall_cycles += 1
+        self.progress_last = produced > 0
+        self.plan_write(now)
+
+    def read_ahead_other(self, now):
+        # the body sits in the other bank, whose port serves the read-ahead ahead of staging
+        bank = self.body_bank
+        if bank.hold:
+            return
+        self.read_ahead(now)
+
+    def copy(self, now):
+        """One cycle of the copy unit; returns the bytes produced."""
+        config = self.config
+        budget = config.copy_bytes
+        commands_left = config.copy_commands
+        produced = 0
+        space_end = self.space_end()
+        while budget > 0 and self.current < len(self.commands):
+            if self.current >= self.parsed:
+                break
+            command = self.commands[self.current]
+            if self.phase == "start":
+                if self.bubble > 0:
+                    self.bubble -= 1
+                    break
+                self.phase = "literal" if command.literals else "match"
+                self.literal_pointer = command.literal_start
+                self.left = command.literals if command.literals else command.length
+            kind = self.kinds[self.current]
+            if self.phase == "literal":
+                available = self.available_bytes(now) - self.literal_pointer
+                room = space_end - self.position
+                take = min(budget, self.left, max(available, 0), max(room, 0))
+                if take <= 0:
+                    break
+                self.put(self.position, take)
+                self.position += take
+                self.literal_pointer += take
+                self.left -= take
+                budget -= take
+                produced += take
+                if self.left:
+                    break
+                self.phase = "match"
+                self.left = command.length
+                if not config.mixed_cycle and kind not in ("list", "none"):
+                    if command.length:
+                        break
+            if self.phase == "match":
+                if kind in ("list", "none") or command.length == 0:
+                    if kind == "list":
+                        self.mark_listed(command)
+                    self.position = command.destination + command.length
+                    self.next_command(now)
+                    if kind == "list" and produced == 0 and not config.mixed_cycle:
+                        produced = -1
+                        break
+                    commands_left -= 1
+                    if commands_left <= 0:
+                        break
+                    continue
+                room = space_end - self.position
+                if kind == "bank":
+                    available = self.source_available(command, now)
+                else:
+                    available = self.left
+                take = min(budget, self.left, max(available, 0), max(room, 0))
+                if take <= 0:
+                    break
+                self.put(self.position, take)
+                self.position += take
+                self.left -= take
+                budget -= take
+                produced += take
+                if self.left:
+                    break
+                self.next_command(now)
+                commands_left -= 1
+                if commands_left <= 0:
+                    break
+                # the next command's literals may fill the rest of this cycle
+                if not config.mixed_cycle:
+                    if self.current < self.parsed and self.commands[self.current].literals:
+                        following = self.commands[self.current]
+                        self.phase = "literal"
+                        self.literal_pointer = following.literal_start
+                        self.left = following.literals
+                        available = self.available_bytes(now) - self.literal_pointer
+                        room = space_end - self.position
+                        take = min(budget, self.left, max(available, 0), max(room, 0))
+                        if take > 0:
+                            self.put(self.position, take)
+                            self.position += take
+                            self.literal_pointer += take
+                            self.left -= take
+                            produced += take
+                            if not self.left:
+                                self.phase = "match"
+                                self.left = following.length
+                    break
+        if self.current >= len(self.commands) and self.phase == "start":
+            self.state = "finish"
+        if produced < 0:
+            return 1
+        return produced
+
+    def next_command(self, now):
+        self.current += 1
+        # lines read ahead for the new head command leave the ring's read-ahead count
+        self.source_in_flight -= self.source_ahead.pop(self.current, 0)
+        self.phase = "start"
+        if self.current >= self.parsed:
+            self.bubble = 1
+
+    def space_end(self):
+        oldest = self.oldest_dirty()
+        current = self.line_of(self.position)
+        if oldest is None or oldest >= current:
+            base = current
+        else:
+            base = oldest
+        end = (base + 2) * LINE
+        if self.write_pending is not None and self.write_pending[0] == base:
+            end = (base + 2) * LINE
+        return end
+
+    def put(self, position, count):
+        while count:
+            line = position // LINE
+            offset = position % LINE
+            run = min(count, LINE - offset)
+            self.dirty[line] = self.dirty.get(line, 0) | (((1 << run) - 1) << offset)
+            position += run
+            count -= run
+
+    def mark_listed(self, command):
+        # the listed bytes of the current line are marked so that the line goes out whole
+        start = command.destination
+        line = start // LINE
+        end = min(command.destination + command.length, (line + 1) * LINE)
+        if end > start and (start % LINE or end < (line + 1) * LINE or True):
+            run = end - start
+            self.line_marks[line] = self.line_marks.get(line, 0) | (((1 << run) - 1) << (start % LINE))
+            self.dirty[line] = self.dirty.get(line, 0) | 0
+
+    def source_available(self, command, now):
+        source = command.destination - command.offset + (command.length - self.left)
+        if self.continuation and source < 0:
+            source += SEGMENT
+        number = self.current
+        available = 0
+        line = source // LINE
+        position = source
+        while available < self.config.copy_bytes:
+            ready = self.source_ready.get((number, line))
+            if ready is None or ready > now:
+                break
+            run = (line + 1) * LINE - position
+            available += run
+            position += run
+            line += 1
+        return available
+
+    def plan_write(self, now):
+        if self.write_pending is not None:
+            return
+        current = self.line_of(self.position)
+        flush = self.state == "finish" or (self.config.flush_idle and not self.progress_last
+                                           and self.waiting_item())
+        candidates = [line for line in self.dirty if line < current or (flush and line == current)]
+        if not candidates:
+            return
+        line = min(candidates)
+        mask = self.dirty[line] | self.line_marks.get(line, 0)
+        whole = mask == 0xFFFF
+        if self.dirty[line] == 0 and not whole:
+            self.dirty.pop(line)
+            self.line_marks.pop(line, None)
+            self.update_written()
+            return
+        self.write_pending = (line, whole)
+        self.model.line_writes += 1
+        if not whole:
+            self.model.masked_writes += 1
+
+    def waiting_item(self):
+        lane = self.lane
+        if lane.offer_index >= len(lane.table):
+            return False
+        item = lane.table[lane.offer_index]
+        return not item.marker and item.segment is self.segment and item.end > self.written
+
+    def finish(self, now):
+        if self.dirty or self.write_pending is not None:
+            self.plan_write(now)
+            return
+        # the end marker joins the table; the done report goes to the top
+        lane = self.lane
+        if lane.table_count() >= self.config.table_entries:
+            self.segment.stall_cycles += 1
+            return
+        self.written = SEGMENT
+        lane.table.append(Item(self.segment, True))
+        self.segment.done = now
+        self.model.segment_done(self.segment, now)
+        lane.decoder = None
+        lane.busy = False
+
+
+def first_clear(dirty, marks):
+    for bit in range(LINE):
+        if not (dirty | marks) >> bit & 1:
+            return bit
+    return LINE
+
+
+class Op:
+    __slots__ = ("reads", "returned", "write", "issued", "aligned", "segment", "retire", "fence",
+                 "head_done")
+
+    def __init__(self, segment):
+        self.reads = []
+        self.returned = 0
+        self.write = None
+        self.issued = NEVER
+        self.aligned = NEVER
+        self.segment = segment
+        self.retire = []
+        self.fence = False
+        self.head_done = False
+
+
+class Job:
+    """A head fill, a listed entry, or a fence, as a list of ops issued in order."""
+
+    def __init__(self, segment, ops, item=None, lane=None, start=0):
+        self.segment = segment
+        self.ops = deque(ops)
+        self.item = item
+        self.lane = lane
+        self.start = start
+
+
+class Resolver:
+    def __init__(self, model):
+        self.model = model
+        self.config = model.config
+        self.jobs = []
+        self.in_flight = deque()
+        self.pending_reads = {0: [], 1: []}
+        self.write_queue = deque()
+        self.forward = deque()
+        self.watch = None
+        self.watch_ready = 0
+        self.pushed = {}
+        self.ops_issued = 0
+        self.chunks = 0
+        self.reads_issued = 0
+        self.idle_cycles = 0
+        self.bytes = 0
+        self.head_queue = deque()
+
+    def channel(self, lane):
+        if self.config.reads == "any":
+            return lane
+        return 0 if lane < (self.config.lanes + 1) // 2 else 1
+
+    def read_ok(self, lane_number):
+        channel = self.channel(lane_number)
+        pending = self.pending_reads.setdefault(channel, [])
+        if len(pending) >= self.config.return_depth:
+            return False
+        return not pending or all(lane == lane_number for lane in pending)
+
+    def read_returned(self, request, when):
+        op = request.op
+        self.model.events.append((when, self.return_read, (request,)))
+
+    def return_read(self, request, now):
+        op = request.op
+        op.returned += 1
+        channel = self.channel(request.segment)
+        pending = self.pending_reads[channel]
+        pending.remove(request.segment)
+
+    # work arriving
+
+    def segment_ready(self, segment):
+        self.head_queue.append(segment)
+
+    def step(self, now):
+        config = self.config
+        model = self.model
+        lanes = model.lanes
+
+        # alignment and write requests, in op order
+        while self.in_flight:
+            op = self.in_flight[0]
+            if op.aligned == NEVER:
+                if op.returned < len(op.reads) or op.issued + 2 > now:
+                    break
+                op.aligned = now
+            if op.aligned + 1 > now:
+                break
+            if op.write is not None and not self.send_write(op, now):
+                break
+            self.in_flight.popleft()
+            if op.fence:
+                model.events.append((now + 2 + 2 * config.leg, self.fence_done, (op.segment,)))
+        self.send_joined(now)
+
+        # new jobs
+        self.start_jobs(now)
+
+        # issue
+        issued = 0
+        for job in list(self.jobs):
+            if issued >= config.issue_width:
+                break
+            if not job.ops or job.start > now:
+                continue
+            op = job.ops[0]
+            if len(self.in_flight) >= config.ops_in_flight:
+                break
+            if not self.can_issue(op, now):
+                continue
+            job.ops.popleft()
+            self.issue(op, now)
+            issued += 1
+            if not job.ops:
+                self.jobs.remove(job)
+        if issued == 0:
+            self.idle_cycles += 1
+
+    def can_issue(self, op, now):
+        lanes = self.model.lanes
+        targets = set()
+        for lane_number, bank, line in op.reads:
+            if not self.read_ok(lane_number):
+                return False
+            lane = lanes[lane_number]
+            if now - lane.last_request < self.config.request_gap or len(lane.requests) >= 2:
+                return False
+            if lane_number in targets:
+                return False
+            targets.add(lane_number)
+        if op.head_done:
+            lane = op.segment.lane
+            if now - lane.last_request < self.config.request_gap:
+                return False
+        return True
+
+    def issue(self, op, now):
+        config = self.config
+        op.issued = now
+        self.ops_issued += 1
+        for lane_number, bank, line in op.reads:
+            lane = self.model.lanes[lane_number]
+            lane.last_request = now
+            lane.requests.append(Request("read", bank, line, True, op, now + config.leg + 1, segment=lane_number))
+            self.pending_reads[self.channel(lane_number)].append(lane_number)
+            self.reads_issued += 1
+        if op.write is not None:
+            self.chunks += 1
+        if op.head_done:
+            lane = op.segment.lane
+            lane.last_request = now
+        self.in_flight.append(op)
+
+    def send_write(self, op, now):
+        config = self.config
+        lane_number, bank, line, whole = op.write
+        lane = self.model.lanes[lane_number]
+        if config.join_writes:
+            for waiting in self.write_queue:
+                if waiting.op.write[:3] == op.write[:3]:
+                    waiting.retire.extend(op.retire)
+                    waiting.whole = waiting.whole or whole
+                    return True
+            if len(self.write_queue) < 2:
+                self.write_queue.append(Request("write", bank, line, whole, op, now, list(op.retire)))
+                return True
+            return False
+        if now - lane.last_request < config.request_gap or len(lane.requests) >= 2:
+            return False
+        lane.last_request = now
+        kind = "head_done" if op.head_done else "write"
+        lane.requests.append(Request(kind, bank, line, whole, op, now + config.leg + 1, list(op.retire),
+                                     op.segment))
+        return True
+
+    def send_joined(self, now):
+        config = self.config
+        if not self.write_queue:
+            return
+        request = self.write_queue[0]
+        lane_number = request.op.write[0]
+        lane = self.model.lanes[lane_number]
+        if now - lane.last_request < config.request_gap or len(lane.requests) >= 2:
+            return
+        self.write_queue.popleft()
+        lane.last_request = now
+        request.kind = "head_done" if request.op.head_done else "write"
+        request.segment = request.op.segment
+        request.ready = now + config.leg + 1
+        lane.requests.append(request)
+
+    def fence_done(self, segment, now):
+        segment.fence_done = True
+        self.model.check_resolved(segment, now)
+
+    # jobs
+
+    def start_jobs(self, now):
+        config = self.config
+        self.jobs = [job for job in self.jobs if job.ops]
+        busy_segments = {job.segment for job in self.jobs}
+        slots = config.issue_width
+        active = [job for job in self.jobs if job.ops]
+        if len(active) >= slots:
+            return
+        # fences of segments whose marker has been taken
+        for segment in list(self.model.fence_wait):
+            if segment in busy_segments:
+                continue
+            self.model.fence_wait.remove(segment)
+            if segment.resolver_wrote and config.fence:
+                op = Op(segment)
+                line = 0
+                op.reads = [(segment.lane.number, segment.bank, line)]
+                op.fence = True
+                self.jobs.append(Job(segment, [op], start=now))
+            else:
+                self.model.events.append((now + 1, self.fence_done, (segment,)))
+            return
+        # entries
+        if config.offers == "poll":
+            job = self.poll_entry(now, busy_segments)
+        else:
+            job = self.pushed_entry(now, busy_segments)
+        if job is not None:
+            if job.ops:
+                self.jobs.append(job)
+            return
+        # heads
+        for segment in list(self.head_queue):
+            if segment in busy_segments:
+                continue
+            if not segment.prefix_seen:
+                continue
+            self.head_queue.remove(segment)
+            self.jobs.append(self.head_job(segment, now))
+            return
+
+    def usable(self, item):
+        segment = item.segment
+        return segment.head_done and segment.head_started and (not item.marker or segment.done <= self.model.now)
+
+    def poll_entry(self, now, busy_segments):
+        config = self.config
+        lanes = self.model.lanes
+        if any(job.item is not None and job.ops for job in self.jobs):
+            return None
+        order = []
+        if self.watch is not None:
+            order.append(self.watch)
+        start = (self.watch or 0) + 1
+        for k in range(config.lanes):
+            number = (start + k) % config.lanes
+            if number != self.watch:
+                order.append(number)
+        for number in order:
+            lane = lanes[number]
+            if now - lane.last_take < config.offer_gap:
+                continue
+            item = lane.offer(now)
+            if item is None or item.ready_at + config.offer_latency > now or not self.usable(item):
+                continue
+            if item.segment in busy_segments and not item.marker:
+                continue
+            if number != self.watch:
+                if self.watch_ready == 0 or self.watch_candidate != number:
+                    self.watch_candidate = number
+                    self.watch_ready = now + config.watch_switch
+                if now < self.watch_ready:
+                    return None
+                self.watch = number
+                self.watch_ready = 0
+            return self.entry_job(lane, item, now)
+        return None
+
+    def pushed_entry(self, now, busy_segments):
+        config = self.config
+        lanes = self.model.lanes
+        for k in range(config.lanes):
+            number = (self.watch_ready + k) % config.lanes
+            lane = lanes[number]
+            queue = self.pushed.setdefault(number, deque())
+            # the lane pushes ready items one a cycle while it has credit
+            item = lane.offer(now)
+            if item is not None and len(queue) < config.offer_queue and not item.pushed:
+                item.pushed = True
+                queue.append((now + config.offer_latency, item))
+                lane.take(item, now)
+            if queue and queue[0][0] <= now and self.usable(queue[0][1]):
+                item = queue[0][1]
+                if item.segment in busy_segments and not item.marker:
+                    continue
+                queue.popleft()
+                self.watch_ready = number + 1
+                return self.entry_job(lane, item, now, taken=True)
+        return None
+
+    def entry_job(self, lane, item, now, taken=False):
+        if not taken:
+            lane.take(item, now)
+        segment = item.segment
+        if item.marker:
+            segment.marker_taken = True
+            self.model.fence_wait.append(segment)
+            return Job(segment, [], item, lane, now + 1)
+        ops = self.copy_ops(segment, item.destination, item.length, item.offset, item)
+        return Job(segment, ops, item, lane, now + 1)
+
+    def head_job(self, segment, now):
+        config = self.config
+        segment.head_started = True
+        ops = []
+        fill_start, fill_length, offset = head_fill(segment)
+        if segment.parse_lines:
+            for line in range(segment.parse_lines):
+                op = Op(segment)
+                op.reads = [(segment.lane.number, segment.bank, line)]
+                ops.append(op)
+        if fill_length > 0:
+            ops += self.copy_ops(segment, fill_start, fill_length, offset, None)
+        done = Op(segment)
+        done.head_done = True
+        done.write = (segment.lane.number, segment.bank, 0, True)
+        ops.append(done)
+        return Job(segment, ops, None, segment.lane, now + config.head_overhead)
+
+    def copy_ops(self, segment, destination, length, offset, item):
+        """16-byte destination chunks, each reading the source lines it needs."""
+        ops = []
+        position = destination
+        end = destination + length
+        recent = deque(maxlen=self.config.forward_chunks)
+        lane_number = segment.lane.number
+        while position < end:
+            line = position // LINE
+            chunk_end = min(end, (line + 1) * LINE)
+            op = Op(segment)
+            source = position - offset
+            source_end = chunk_end - offset
+            reads = []
+            if source < 0 and segment.predecessor is not None and not segment.continuation:
+                pred = segment.predecessor
+                where = (pred.lane.number, pred.bank)
+                source += SEGMENT
+                source_end += SEGMENT
+            else:
+                where = (lane_number, segment.bank)
+            if offset < LINE and position > destination:
+                needed = []
+            else:
+                needed = sorted({source // LINE, (min(source_end, position) - 1) // LINE
+                                 if min(source_end, position) > source else source // LINE})
+            for source_line in needed:
+                key = (where, source_line)
+                if key in recent:
+                    continue
+                reads.append((where[0], where[1], source_line))
+            if len(reads) > 1:
+                # a source that crosses a line takes a prefetch op for its first line
+                prefetch = Op(segment)
+                prefetch.reads = reads[:1]
+                ops.append(prefetch)
+                reads = reads[1:]
+            op.reads = reads
+            whole = position % LINE == 0 and chunk_end - position == LINE
+            op.write = (lane_number, segment.bank, line, whole)
+            recent.append(((lane_number, segment.bank), line))
+            self.bytes += chunk_end - position
+            ops.append(op)
+            position = chunk_end
+        if item is not None and ops:
+            ops[-1].retire = [item]
+        elif item is not None:
+            item.retired = True
+        segment.resolver_wrote = segment.resolver_wrote or bool(ops)
+        return ops
+
+
+def head_fill(segment):
+    """Start, length and offset of the resolver's head fill."""
+    return segment.fill_start, segment.fill_length, max(segment.fill_offset, 1)
+
+
+class Merger:
+    def __init__(self, model):
+        self.model = model
+        self.config = model.config
+        self.engines = [None] * self.config.drain_engines
+        self.rotate = 0
+        self.beats = 0
+
+    def step(self, now):
+        model = self.model
+        for number, engine in enumerate(self.engines):
+            if engine is None:
+                segment = self.pick(now)
+                if segment is None:
+                    continue
+                engine = {"segment": segment, "next": 0, "returned": 0,
+                          "lines": (segment.length + LINE - 1) // LINE, "start": now}
+                segment.draining = True
+                self.engines[number] = engine
+            segment = engine["segment"]
+            lane = segment.lane
+            if engine["next"] < engine["lines"] and engine["start"] + self.config.drain_latency <= now:
+                reads = lane.drain_reads[segment.bank]
+                if not reads:
+                    line = engine["next"]
+                    engine["next"] += 1
+                    reads.append(lambda at, engine=engine: self.returned(engine, at))
+            if engine["returned"] >= engine["lines"]:
+                self.engines[number] = None
+                model.segment_drained(segment, now + self.config.drain_latency)
+
+    def returned(self, engine, now):
+        engine["returned"] += 1
+        self.beats += 0.5
+
+    def pick(self, now):
+        model = self.model
+        streams = model.stream_order
+        for k in range(len(streams)):
+            key = streams[(self.rotate + k) % len(streams)]
+            queue = model.streams[key]
+            if not queue:
+                continue
+            segment = queue[0]
+            if getattr(segment, "draining", False):
+                continue
+            if segment.resolved <= now and (segment.sealed or segment.last):
+                self.rotate = (self.rotate + k + 1) % len(streams)
+                return segment
+        return None
+
+
+class Model:
+    def __init__(self, packets, config):
+        self.config = config
+        self.packets = packets
+        self.lanes = [Lane(self, number) for number in range(config.lanes)]
+        self.resolver = Resolver(self)
+        self.merger = Merger(self)
+        self.events = []
+        self.now = 0
+        self.listed = 0
+        self.stall_cycles = 0
+        self.line_writes = 0
+        self.masked_writes = 0
+        self.fence_wait = []
+        self.streams = {}
+        self.stream_order = []
+        self.newest = {}
+        self.input_index = 0
+        self.input_ready = 0
+        self.first_beat = None
+        self.last_beat = 0
+        self.bus_beats = 0
+        self.bus_wait = 0
+        self.current = None
+        self.stage_credits = config.stage_credits
+        self.lane_pointer = 0
+        self.finished = 0
+        self.decoded = 0
+        self.continuations = 0
+        self.staged_count = 0
+        self.segments = []
+
+    # dispatcher and input bus
+
+    def dispatch(self, now):
+        config = self.config
+        if self.current is None:
+            if self.input_index >= len(self.packets) or now < self.input_ready:
+                return
+            packet = self.packets[self.input_index]
+            if self.first_beat is None:
+                self.first_beat = now
+            key = (packet.tid, self.epoch(packet))
+            # the previous segment of the stream is not its last: it may now be drained
+            previous = self.newest.get(packet.tid)
+            if previous is not None:
+                previous.sealed = True
+            segment = Segment(packet, key)
+            self.prepare(segment)
+            self.current = {"segment": segment, "placed": False, "beats": 0, "since": now}
+            return
+        state = self.current
+        segment = state["segment"]
+        packet = segment.packet
+        if not state["placed"]:
+            if now < state["since"] + config.dispatch_cycles:
+                return
+            if not self.place(segment, now):
+                self.bus_wait += 1
+                return
+            state["placed"] = True
+            state["command_sent"] = False
+            return
+        # beats into the staging path, one a cycle under credit
+        lane = segment.lane
+        if len(lane.stage_input) < config.stage_credits:
+            lane.stage_input.append((now + config.stage_latency, segment, state["beats"]))
+            state["beats"] += 1
+            self.bus_beats += 1
+            self.last_beat = now
+            if state["beats"] >= packet.beats:
+                self.current = None
+                self.input_index += 1
+                self.input_ready = now + 1
+        else:
+            self.bus_wait += 1
+
+    def epoch(self, packet):
+        key = packet.tid
+        if packet.descriptor.first:
+            self.epochs = getattr(self, "epochs", {})
+            self.epochs[key] = self.epochs.get(key, -1) + 1
+        return getattr(self, "epochs", {}).get(key, 0)
+
+    def prepare(self, segment):
+        key = segment.stream
+        if key not in self.streams:
+            self.streams[key] = deque()
+            self.stream_order.append(key)
+        previous = self.newest.get(segment.packet.tid)
+        if previous is not None and not segment.first and previous.stream == key:
+            segment.predecessor = previous
+            previous.successor = segment
+        self.newest[segment.packet.tid] = segment
+        self.streams[key].append(segment)
+        self.segments.append(segment)
+        # head fill: [R, H) from the carried match, after an LZ4 prefix parse
+        packet = segment.packet
+        segment.fill_start = min(packet.literals, segment.head)
+        segment.fill_length = packet.head_fill
+        segment.fill_offset = 1
+        segment.parse_lines = 0
+        predecessor = segment.predecessor
+        if predecessor is not None and segment.fill_length:
+            if predecessor.packet.carry_offset:
+                segment.fill_offset = predecessor.packet.carry_offset
+            elif packet.fmt == "lz4" and len(packet.payload) > packet.literals + 1:
+                literals = packet.literals
+                segment.fill_offset = packet.payload[literals] | (packet.payload[literals + 1] << 8)
+                segment.parse_lines = (packet.descriptor.prefix - 1) // LINE - literals // LINE + 1
+
+    def place(self, segment, now):
+        config = self.config
+        descriptor = segment.descriptor
+        inplace = descriptor.inplace and descriptor.packet <= SEGMENT
+        whole = config.staging in ("whole", "all") and descriptor.packet <= SEGMENT
+        want_both = (config.staging == "whole" and not inplace and whole) or config.staging == "all"
+        for k in range(config.lanes):
+            number = (self.lane_pointer + k) % config.lanes
+            lane = self.lanes[number]
+            if lane.busy:
+                continue
+            free = [bank for bank in lane.banks if not bank.busy]
+            if not free:
+                continue
+            if want_both and len(free) < 2:
+                continue
+            bank = free[0]
+            bank.busy = True
+            bank.segment = segment
+            segment.placed = now
+            segment.staged = inplace or want_both
+            if want_both:
+                body = free[1]
+                body.busy = True
+                body.segment = segment
+                segment.body_bank = body.number
+            if segment.staged:
+                self.staged_count += 1
+            lane.start(segment, bank.number, now + config.stage_latency)
+            self.lane_pointer = (number + 1) % config.lanes
+            self.resolver_place(segment, now)
+            return True
+        # continuation in the predecessor's bank
+        predecessor = segment.predecessor
+        any_free = any(not bank.busy for lane in self.lanes for bank in lane.banks)
+        if (predecessor is not None and not any_free and predecessor.resolved <= now
+                and predecessor.drained <= now and not predecessor.lane.busy):
+            lane = predecessor.lane
+            bank = lane.banks[predecessor.bank]
+            predecessor.pending_release = False
+            predecessor.handed_over = True
+            bank.segment = segment
+            segment.continuation = True
+            segment.staged = False
+            self.continuations += 1
+            lane.start(segment, bank.number, now + config.stage_latency)
+            self.resolver_place(segment, now)
+            return True
+        return False
+
+    def resolver_place(self, segment, now):
+        if segment.first:
+            segment.head_done = True
+            segment.head_started = True
+        elif segment.predecessor is None:
+            segment.head_done = True
+            segment.head_started = True
+        self.check_head(segment)
+
+    def check_head(self, segment):
+        if segment.head_started or segment.lane is None:
+            return
+        predecessor = segment.predecessor
+        if predecessor is None or predecessor.resolved <= self.now:
+            if segment not in self.resolver.head_queue:
+                self.resolver.segment_ready(segment)
+
+    # staging legs
+
+    def stage(self, now):
+        config = self.config
+        for lane in self.lanes:
+            if not lane.stage_input or now < lane.stage_next:
+                continue
+            arrival, segment, beat = lane.stage_input[0]
+            if arrival > now:
+                continue
+            decoder = lane.decoder
+            if decoder is None or decoder.segment is not segment:
+                continue
+            packet = segment.packet
+            start = beat * LINE
+            end = min(start + LINE, len(packet.payload))
+            prefix = segment.descriptor.prefix
+            if segment.staged:
+                bank = lane.banks[segment.body_bank if segment.body_bank is not None else segment.bank]
+                if len(bank.stage_writes) >= 2:
+                    continue
+                bank.stage_writes.append(lambda at, decoder=decoder, end=end: staged_line(decoder, end))
+            else:
+                if end > prefix:
+                    # streamed body beats go to the read-ahead
+                    room = decoder.loaded - (decoder.consumed() // LINE) * LINE
+                    if room >= config.read_ahead_lines * LINE:
+                        continue
+                    decoder.loaded = end
+                    decoder.load_pending.append((now + 1, end))
+                if start < prefix:
+                    bank = lane.banks[segment.bank]
+                    if len(bank.stage_writes) >= 2:
+                        continue
+                    bank.stage_writes.append(lambda at: None)
+            lane.stage_input.popleft()
+            lane.stage_next = now + config.stage_gap
+            if end >= len(packet.payload) or end >= prefix and not segment.prefix_seen:
+                if end >= prefix:
+                    segment.prefix_seen = True
+
+    # resolution, drain and release
+
+    def segment_done(self, segment, now):
+        self.decoded += segment.length
+        if segment.body_bank is not None:
+            bank = segment.lane.banks[segment.body_bank]
+            bank.busy = False
+            bank.segment = None
+        self.check_resolved(segment, now)
+
+    def check_resolved(self, segment, now):
+        if segment.resolved != NEVER:
+            return
+        if not (segment.head_done and segment.done <= now):
+            return
+        if not segment.first and segment.predecessor is not None and not segment.continuation:
+            if not (segment.marker_taken and segment.fence_done):
+                return
+        elif not (segment.marker_taken and segment.fence_done):
+            return
+        segment.resolved = now
+        successor = segment.successor
+        if successor is not None:
+            self.events.append((now + 2, lambda at, s=successor: self.check_head(s), ()))
+        predecessor = segment.predecessor
+        if predecessor is not None:
+            self.check_release(predecessor, now)
+        self.check_release(segment, now)
+
+    def segment_drained(self, segment, now):
+        segment.drained = now
+        self.finished += 1
+        self.last_output = now
+        queue = self.streams[segment.stream]
+        queue.popleft()
+        self.check_release(segment, now)
+
+    def check_release(self, segment, now):
+        if segment.drained > now or getattr(segment, "released", False):
+            return
+        if getattr(segment, "handed_over", False):
+            segment.released = True
+            return
+        successor = segment.successor
+        if segment.last or (successor is not None and successor.resolved <= now and not successor.continuation):
+            segment.released = True
+            bank = segment.lane.banks[segment.bank]
+            if bank.segment is segment:
+                bank.busy = False
+                bank.segment = None
+
+    def run(self):
+        config = self.config
+        total = len(self.packets)
+        now = 0
+        heap = self.events
+        while self.finished < total:
+            self.now = now
+            if heap:
+                due = [event for event in heap if event[0] <= now]
+                if due:
+                    self.events = heap = [event for event in heap if event[0] > now]
+                    for when, action, arguments in due:
+                        action(*arguments, now)
+            self.dispatch(now)
+            self.stage(now)
+            self.resolver.step(now)
+            for lane in self.lanes:
+                lane.step(now)
+                for segment in list(self.resolver.head_queue):
+                    pass
+            for segment in self.segments:
+                if segment.resolved == NEVER and segment.done <= now:
+                    self.check_resolved(segment, now)
+            self.merger.step(now)
+            now += 1
+            if now > config.max_cycles:
+                raise RuntimeError("no progress after %d cycles (%d of %d segments out)" % (
+                    now, self.finished, total))
+        self.cycles = self.last_output - self.first_beat + 1
+        return self
+
+    def figures(self):
+        config = self.config
+        decoded = sum(packet.descriptor.length for packet in self.packets)
+        cycles = self.cycles
+        decode = sum(segment.decode_cycles for segment in self.segments)
+        stalls = sum(segment.stall_cycles for segment in self.segments)
+        busy = [bank.busy_cycles for lane in self.lanes for bank in lane.banks]
+        return {
+            "lane_bytes_per_cycle": decoded / cycles / config.lanes,
+            "cycles": cycles,
+            "stall_cycles": stalls,
+            "listed": self.listed,
+            "continuations": self.continuations,
+            "staged": self.staged_count,
+            "unstalled_decode_rate": decoded / max(decode - stalls, 1),
+            "resolver_ops_per_cycle": self.resolver.ops_issued / cycles,
+            "resolver_chunks": self.resolver.chunks,
+            "resolver_reads": self.resolver.reads_issued,
+            "resolver_bytes": self.resolver.bytes,
+            "line_writes": self.line_writes,
+            "masked_writes": self.masked_writes,
+            "bank_port_load": sum(busy) / (cycles * len(busy)),
+            "bus_beats_per_cycle": self.bus_beats / cycles,
+        }
+
+
+def staged_line(decoder, end):
+    decoder.stage_lines = max(decoder.stage_lines, end)
+
+
+def run_case(folder, config):
+    packets = read_packets(folder)
+    problems = check(packets)
+    if problems:
+        raise ValueError("; ".join(problems[:3]))
+    model = Model(packets, config).run()
+    return model
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Cycle-level performance model")
+    parser.add_argument("cases", nargs="+")
+    parser.add_argument("--preset", default="rtl")
+    parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE")
+    arguments = parser.parse_args(argv)
+    config = make_config(arguments.preset, arguments.set)
+    for folder in arguments.cases:
+        model = run_case(folder, config)
+        name = folder.rstrip("/").split("/")[-1]
+        for key, value in model.figures().items():
+            if isinstance(value, float):
+                print("FIGURE %s %s %.3f" % (name, key, value))
+            else:
+                print("FIGURE %s %s %d" % (name, key, value))
+    return 0
+
+
+REVISION = {}
+
+if __name__ == "__main__":
+    sys.exit(main())
