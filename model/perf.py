@@ -30,6 +30,7 @@ class Config:
     parse_latency: int = 3
     read_ahead_lines: int = 4
     source_lines: int = 4
+    assembly_lines: int = 2
     flush_idle: bool = True
     table_entries: int = 32
     read_latency: int = 2
@@ -53,6 +54,8 @@ class Config:
     return_depth: int = 4
     request_gap: int = 2
     join_writes: bool = False
+    join_depth: int = 2
+    join_wait: int = 0
     leg: int = 1
     forward_chunks: int = 9
     head_overhead: int = 9
@@ -224,24 +227,35 @@ class Lane:
             decoder.before_port(now)
 
         # bank ports
+        use = self.model.port_use
         for bank in self.banks:
+            decoding = decoder is not None and decoder.port_bank() is bank and decoder.state == "run"
             if bank.hold:
                 bank.hold -= 1
                 bank.busy_cycles += 1
+                if decoding:
+                    use["merge"] = use.get("merge", 0) + 1
                 continue
             served = self.serve_resolver(bank, now)
+            what = "resolver"
             if not served and bank.stage_writes:
                 write = bank.stage_writes.popleft()
                 write(now)
                 served = True
+                what = "staging"
             if not served and self.drain_reads[bank.number]:
                 read = self.drain_reads[bank.number].popleft()
                 read(now)
                 served = True
+                what = "drain"
             if not served and decoder is not None and decoder.port_bank() is bank:
                 served = decoder.port(now)
+                what = decoder.port_kind
             if served:
                 bank.busy_cycles += 1
+            if decoding:
+                key = what if served else "idle"
+                use[key] = use.get(key, 0) + 1
 
         if decoder is not None:
             decoder.after_port(now)
@@ -465,6 +479,7 @@ class Decoder:
 
     def port(self, now):
         config = self.config
+        self.port_kind = "write"
         if self.write_pending is not None:
             line, whole = self.write_pending
             self.write_pending = None
@@ -478,6 +493,7 @@ class Decoder:
             number, line = self.source_queue[0]
             ahead = number == self.current or self.source_in_flight < config.source_lines
             if ahead and self.source_line_written(line):
+                self.port_kind = "source"
                 self.source_queue.popleft()
                 if line in self.source_cache:
                     self.source_ready[(number, line)] = now
@@ -492,6 +508,7 @@ class Decoder:
                         self.source_cache.popleft()
                 return True
         if self.staged and self.body_bank is self.bank:
+            self.port_kind = "read_ahead"
             return self.read_ahead(now)
         return False
 
@@ -571,13 +588,16 @@ class Decoder:
         commands_left = config.copy_commands
         produced = 0
         space_end = self.space_end()
+        reason = "done"
         while budget > 0 and self.current < len(self.commands):
             if self.current >= self.parsed:
+                reason = "parse"
                 break
             command = self.commands[self.current]
             if self.phase == "start":
                 if self.bubble > 0:
                     self.bubble -= 1
+                    reason = "bubble"
                     break
                 self.phase = "literal" if command.literals else "match"
                 self.literal_pointer = command.literal_start
@@ -588,6 +608,7 @@ class Decoder:
                 room = space_end - self.position
                 take = min(budget, self.left, max(available, 0), max(room, 0))
                 if take <= 0:
+                    reason = "space" if room <= 0 else "literal"
                     break
                 self.put(self.position, take)
                 self.position += take
@@ -622,6 +643,7 @@ class Decoder:
                     available = self.left
                 take = min(budget, self.left, max(available, 0), max(room, 0))
                 if take <= 0:
+                    reason = "space" if room <= 0 else "source"
                     break
                 self.put(self.position, take)
                 self.position += take
@@ -656,6 +678,10 @@ class Decoder:
                     break
         if self.current >= len(self.commands) and self.phase == "start":
             self.state = "finish"
+        if produced == 0:
+            reasons = self.model.idle_reasons
+            key = "table" if self.stalled else reason
+            reasons[key] = reasons.get(key, 0) + 1
         if produced < 0:
             return 1
         return produced
@@ -675,9 +701,9 @@ class Decoder:
             base = current
         else:
             base = oldest
-        end = (base + 2) * LINE
+        end = (base + self.config.assembly_lines) * LINE
         if self.write_pending is not None and self.write_pending[0] == base:
-            end = (base + 2) * LINE
+            end = (base + self.config.assembly_lines) * LINE
         return end
 
     def put(self, position, count):
@@ -815,6 +841,8 @@ class Resolver:
         self.idle_cycles = 0
         self.bytes = 0
         self.head_queue = deque()
+        self.recent = deque(maxlen=self.config.forward_chunks)
+        self.mirror = None
 
     def channel(self, lane):
         if self.config.reads == "any":
@@ -890,6 +918,8 @@ class Resolver:
 
     def can_issue(self, op, now):
         lanes = self.model.lanes
+        if op.fence and any(waiting.op.segment is op.segment for waiting in self.write_queue):
+            return False
         targets = set()
         for lane_number, bank, line in op.reads:
             if not self.read_ok(lane_number):
@@ -929,11 +959,11 @@ class Resolver:
         lane = self.model.lanes[lane_number]
         if config.join_writes:
             for waiting in self.write_queue:
-                if waiting.op.write[:3] == op.write[:3]:
+                if waiting.op.write[:3] == op.write[:3] and not op.head_done and not waiting.op.head_done:
                     waiting.retire.extend(op.retire)
                     waiting.whole = waiting.whole or whole
                     return True
-            if len(self.write_queue) < 2:
+            if len(self.write_queue) < config.join_depth:
                 self.write_queue.append(Request("write", bank, line, whole, op, now, list(op.retire)))
                 return True
             return False
@@ -950,6 +980,10 @@ class Resolver:
         if not self.write_queue:
             return
         request = self.write_queue[0]
+        # a line is held for later chunks of the same line while the buffer has room
+        if (len(self.write_queue) < config.join_depth and now - request.ready < config.join_wait
+                and not request.op.head_done and not self.segment_closing(request.op.segment)):
+            return
         lane_number = request.op.write[0]
         lane = self.model.lanes[lane_number]
         if now - lane.last_request < config.request_gap or len(lane.requests) >= 2:
@@ -960,6 +994,9 @@ class Resolver:
         request.segment = request.op.segment
         request.ready = now + config.leg + 1
         lane.requests.append(request)
+
+    def segment_closing(self, segment):
+        return segment.marker_taken
 
     def fence_done(self, segment, now):
         segment.fence_done = True
@@ -1025,6 +1062,8 @@ class Resolver:
             number = (start + k) % config.lanes
             if number != self.watch:
                 order.append(number)
+        for lane in lanes:
+            lane.offer(now)
         for number in order:
             lane = lanes[number]
             if now - lane.last_take < config.offer_gap:
@@ -1048,16 +1087,18 @@ class Resolver:
     def pushed_entry(self, now, busy_segments):
         config = self.config
         lanes = self.model.lanes
-        for k in range(config.lanes):
-            number = (self.watch_ready + k) % config.lanes
-            lane = lanes[number]
-            queue = self.pushed.setdefault(number, deque())
-            # the lane pushes ready items one a cycle while it has credit
+        # every lane pushes its next ready item, one a cycle, while it has credit
+        for lane in lanes:
+            queue = self.pushed.setdefault(lane.number, deque())
             item = lane.offer(now)
             if item is not None and len(queue) < config.offer_queue and not item.pushed:
                 item.pushed = True
                 queue.append((now + config.offer_latency, item))
                 lane.take(item, now)
+        for k in range(config.lanes):
+            number = (self.watch_ready + k) % config.lanes
+            lane = lanes[number]
+            queue = self.pushed[number]
             if queue and queue[0][0] <= now and self.usable(queue[0][1]):
                 item = queue[0][1]
                 if item.segment in busy_segments and not item.marker:
@@ -1101,7 +1142,7 @@ class Resolver:
         ops = []
         position = destination
         end = destination + length
-        recent = deque(maxlen=self.config.forward_chunks)
+        recent = self.recent
         lane_number = segment.lane.number
         while position < end:
             line = position // LINE
@@ -1124,9 +1165,10 @@ class Resolver:
                                  if min(source_end, position) > source else source // LINE})
             for source_line in needed:
                 key = (where, source_line)
-                if key in recent:
+                if key in recent or key == self.mirror:
                     continue
                 reads.append((where[0], where[1], source_line))
+                self.mirror = key
             if len(reads) > 1:
                 # a source that crosses a line takes a prefetch op for its first line
                 prefetch = Op(segment)
@@ -1218,6 +1260,8 @@ class Model:
         self.stall_cycles = 0
         self.line_writes = 0
         self.masked_writes = 0
+        self.idle_reasons = {}
+        self.port_use = {}
         self.fence_wait = []
         self.streams = {}
         self.stream_order = []
@@ -1253,6 +1297,7 @@ class Model:
             if previous is not None:
                 previous.sealed = True
             segment = Segment(packet, key)
+            segment.arrived = now
             self.prepare(segment)
             self.current = {"segment": segment, "placed": False, "beats": 0, "since": now}
             return
@@ -1529,7 +1574,24 @@ class Model:
             "masked_writes": self.masked_writes,
             "bank_port_load": sum(busy) / (cycles * len(busy)),
             "bus_beats_per_cycle": self.bus_beats / cycles,
+            "copy_idle": self.idle_reasons,
+            "decoding_bank_port": self.port_use,
+            "median_decode_cycles": median(segment.done - segment.decode_start for segment in self.segments),
+            "median_stall_cycles": median(segment.stall_cycles for segment in self.segments),
+            "median_listed": median(segment.listed for segment in self.segments),
+            "median_resolve_cycles": median(segment.resolved - max(segment.done, segment.predecessor.resolved)
+                                            for segment in self.segments if segment.predecessor),
+            "median_pred_to_resolved": median(segment.resolved - segment.predecessor.resolved
+                                              for segment in self.segments if segment.predecessor),
+            "median_place_wait": median(segment.placed - segment.arrived for segment in self.segments),
         }
+
+
+def median(values):
+    values = sorted(values)
+    if not values:
+        return 0
+    return values[len(values) // 2]
 
 
 def staged_line(decoder, end):
@@ -1556,7 +1618,9 @@ def main(argv=None):
         model = run_case(folder, config)
         name = folder.rstrip("/").split("/")[-1]
         for key, value in model.figures().items():
-            if isinstance(value, float):
+            if isinstance(value, dict):
+                print("FIGURE %s %s %s" % (name, key, " ".join("%s=%d" % item for item in sorted(value.items()))))
+            elif isinstance(value, float):
                 print("FIGURE %s %s %.3f" % (name, key, value))
             else:
                 print("FIGURE %s %s %d" % (name, key, value))
