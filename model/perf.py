@@ -19,14 +19,17 @@ NEVER = 1 << 60
 @dataclasses.dataclass
 class Config:
     lanes: int = 6
+    lane_banks: int = 2
 
     # lane decode
     copy_bytes: int = 8
     copy_commands: int = 1
     mixed_cycle: bool = False
     history: int = 32
+    short_listing: str = "floor"
     source_cache: int = 0
     command_queue: int = 4
+    parse_commands: int = 1
     parse_latency: int = 3
     read_ahead_lines: int = 4
     source_lines: int = 4
@@ -34,6 +37,7 @@ class Config:
     flush_idle: bool = True
     table_entries: int = 32
     read_latency: int = 2
+    free_port: bool = False
 
     # staging and dispatch
     stage_gap: int = 2
@@ -41,6 +45,9 @@ class Config:
     stage_latency: int = 3
     staging: str = "inplace"
     dispatch_cycles: int = 3
+    place: str = "idle"
+    switch: bool = False
+    switch_cycles: int = 8
 
     # resolver
     offers: str = "poll"
@@ -49,6 +56,7 @@ class Config:
     offer_queue: int = 6
     offer_latency: int = 2
     issue_width: int = 1
+    chain_entries: bool = False
     ops_in_flight: int = 8
     reads: str = "half"
     return_depth: int = 4
@@ -75,9 +83,9 @@ PRESETS = {
     # performance run 01's prototypes, on the RTL of that record (offers four cycles apart)
     "proto_base": {"offer_gap": 4},
     "proto_fix1": {"offer_gap": 4, "reads": "any"},
-    "proto_fix2": {"offer_gap": 4, "staging": "whole"},
-    "proto_fix12": {"offer_gap": 4, "reads": "any", "staging": "whole"},
-    "proto_fix123": {"offer_gap": 4, "reads": "any", "staging": "whole", "offers": "push",
+    "proto_fix2": {"offer_gap": 4, "staging": "fifo"},
+    "proto_fix12": {"offer_gap": 4, "reads": "any", "staging": "fifo"},
+    "proto_fix123": {"offer_gap": 4, "reads": "any", "staging": "fifo", "offers": "push",
                      "offer_queue": 6, "ops_in_flight": 16, "return_depth": 16,
                      "join_writes": True},
 }
@@ -143,6 +151,10 @@ class Segment:
         self.decode_cycles = 0
         self.listed = 0
         self.pending_release = False
+        self.decoder = None
+        self.suspended = False
+        self.stage_lines = 0
+        self.fifo = False
 
 
 class Bank:
@@ -195,7 +207,7 @@ class Lane:
         self.model = model
         self.config = model.config
         self.number = number
-        self.banks = [Bank(self, 0), Bank(self, 1)]
+        self.banks = [Bank(self, number) for number in range(self.config.lane_banks)]
         self.busy = False
         self.requests = deque()
         self.table = deque()
@@ -204,24 +216,68 @@ class Lane:
         self.last_request = -NEVER
         self.stage_input = deque()
         self.stage_next = 0
-        self.drain_reads = {0: deque(), 1: deque()}
+        self.drain_reads = {number: deque() for number in range(self.config.lane_banks)}
         self.decoder = None
         self.finishing = None
+        self.pending = deque()
 
     # placement of a segment
 
     def start(self, segment, bank_number, now):
         segment.lane = self
         segment.bank = bank_number
-        segment.decode_start = now
+        if self.busy:
+            self.pending.append(segment)
+            return
+        self.begin(segment, now)
+
+    def begin(self, segment, now):
+        segment.decode_start = min(segment.decode_start, now)
         self.busy = True
-        self.decoder = Decoder(self, segment, now)
+        self.decoder = segment.decoder or Decoder(self, segment, now)
+        segment.decoder = self.decoder
+        self.decoder.resume_at = now + (self.config.switch_cycles if segment.suspended else 0)
+        segment.suspended = False
+
+    def next_segment(self, now):
+        self.decoder = None
+        self.busy = False
+        if self.pending:
+            self.begin(self.pending.popleft(), now)
+
+    def ready_pending(self, now):
+        for segment in self.pending:
+            predecessor = segment.predecessor
+            if segment.first or predecessor is None or predecessor.resolved <= now:
+                return segment
+        return None
+
+    def try_switch(self, now):
+        # a decoder stalled on a full table moves to a held segment that can run
+        decoder = self.decoder
+        if not self.config.switch or decoder is None or not decoder.stalled or not self.pending:
+            return
+        if decoder.state != "run" or decoder.continuation:
+            return
+        ready = self.ready_pending(now)
+        if ready is None:
+            return
+        if decoder.dirty or decoder.write_pending is not None:
+            decoder.switching = True
+            return
+        self.pending.remove(ready)
+        current = decoder.segment
+        current.suspended = True
+        self.pending.appendleft(current)
+        self.model.switches += 1
+        self.begin(ready, now)
 
     def table_count(self):
         return len(self.table)
 
     def step(self, now):
         config = self.config
+        self.try_switch(now)
         decoder = self.decoder
         if decoder is not None:
             decoder.before_port(now)
@@ -248,9 +304,10 @@ class Lane:
                 read(now)
                 served = True
                 what = "drain"
-            if not served and decoder is not None and decoder.port_bank() is bank:
-                served = decoder.port(now)
-                what = decoder.port_kind
+            if decoder is not None and decoder.port_bank() is bank and (not served or config.free_port):
+                if decoder.port(now) and not served:
+                    served = True
+                    what = decoder.port_kind
             if served:
                 bank.busy_cycles += 1
             if decoding:
@@ -335,6 +392,8 @@ class Decoder:
         self.first = segment.first
         self.bank = lane.banks[segment.bank]
         self.body_bank = lane.banks[segment.body_bank if segment.body_bank is not None else segment.bank]
+        if segment.fifo:
+            self.body_bank = None
         self.staged = segment.staged
         self.position = segment.head
         self.written = segment.head
@@ -347,8 +406,10 @@ class Decoder:
         self.loaded = self.body_start
         self.arrived = self.body_start if not self.staged else 0
         self.load_pending = deque()
-        self.stage_lines = 0
         self.beats_in = 0
+        self.resume_at = now
+        self.switching = False
+        self.force_flush = False
         # parser and classifier
         self.parsed = 0
         self.parse_ready = now + self.config.parse_latency
@@ -394,12 +455,20 @@ class Decoder:
     def before_port(self, now):
         segment = self.segment
         config = self.config
+        if now < self.resume_at:
+            return
         if self.state == "load":
             if segment.head_done:
                 self.state = "run"
             return
 
-        # parser and classifier: one command a cycle once its bytes are in the read-ahead
+        # parser and classifier: commands once their bytes are in the read-ahead
+        for _ in range(config.parse_commands):
+            if not self.parse_one(now):
+                break
+
+    def parse_one(self, now):
+        config = self.config
         if (self.parsed < len(self.commands) and now >= self.parse_ready
                 and self.parsed < self.current + config.command_queue + 1):
             command = self.commands[self.parsed]
@@ -413,9 +482,11 @@ class Decoder:
                     self.kinds.append(kind)
                     self.classified_at.append(now)
                     self.parsed += 1
-                    self.parse_ready = now + 1
+                    self.parse_ready = now + (1 if config.parse_commands == 1 else 0)
                     if kind == "bank":
                         self.queue_source(command, len(self.kinds) - 1)
+                    return True
+        return False
 
     def available_bytes(self, now):
         while self.load_pending and self.load_pending[0][0] <= now:
@@ -442,8 +513,14 @@ class Decoder:
             listed = True
         elif self.live_hit(source, end):
             listed = True
-        elif command.offset <= config.history:
+        elif command.offset <= config.history and config.short_listing == "floor":
             listed = source < self.history_floor
+        if not listed and command.offset <= config.history and source < self.history_floor:
+            # bytes of a retired entry are right in the bank, not in the window, unless the
+            # copy overlaps its own output
+            if command.offset >= command.length:
+                return "bank"
+            listed = True
         if not listed:
             return "history" if command.offset <= config.history else "bank"
         lane = self.lane
@@ -473,7 +550,7 @@ class Decoder:
         first = source // LINE
         last = (source + command.length - 1) // LINE
         for line in range(first, last + 1):
-            self.source_queue.append((number, line))
+            self.source_queue.append((number, line, min((line + 1) * LINE, source + command.length)))
 
     # port use by the decoder: line write, source read, read-ahead read
 
@@ -490,9 +567,9 @@ class Decoder:
             self.update_written()
             return True
         if self.source_queue:
-            number, line = self.source_queue[0]
+            number, line, end = self.source_queue[0]
             ahead = number == self.current or self.source_in_flight < config.source_lines
-            if ahead and self.source_line_written(line):
+            if ahead and self.source_line_written(line, end):
                 self.port_kind = "source"
                 self.source_queue.popleft()
                 if line in self.source_cache:
@@ -521,7 +598,7 @@ class Decoder:
             return False
         line_end = (self.body_line(self.loaded) + 1) * LINE - (SEGMENT - self.packet_length)
         line_end = min(line_end, self.packet_length)
-        if line_end > self.stage_lines:
+        if line_end > self.segment.stage_lines:
             return False
         self.loaded = line_end
         self.load_pending.append((now + config.read_latency, line_end))
@@ -539,8 +616,10 @@ class Decoder:
             return self.commands[self.current + 1].literal_start
         return command.need
 
-    def source_line_written(self, line):
+    def source_line_written(self, line, end):
         if line < 0:
+            return True
+        if end <= self.written:
             return True
         if self.continuation and line >= self.line_of(self.position) + 1 and line * LINE >= self.segment.head:
             # a line of the predecessor above the current position
@@ -558,7 +637,12 @@ class Decoder:
     def after_port(self, now):
         segment = self.segment
         config = self.config
-        if self.state == "load":
+        if self.state == "load" or now < self.resume_at:
+            return
+        if self.switching:
+            self.plan_write(now, flush=True)
+            if not self.dirty and self.write_pending is None:
+                self.switching = False
             return
         if self.state == "finish":
             self.finish(now)
@@ -577,7 +661,7 @@ class Decoder:
     def read_ahead_other(self, now):
         # the body sits in the other bank, whose port serves the read-ahead ahead of staging
         bank = self.body_bank
-        if bank.hold:
+        if bank is not None and bank.hold:
             return
         self.read_ahead(now)
 
@@ -644,6 +728,11 @@ class Decoder:
                 take = min(budget, self.left, max(available, 0), max(room, 0))
                 if take <= 0:
                     reason = "space" if room <= 0 else "source"
+                    if kind == "bank":
+                        source = command.destination - command.offset + (command.length - self.left)
+                        if source >= 0 and source // LINE >= self.line_of(self.written):
+                            # the source is still in the assembly: write it out first
+                            self.force_flush = True
                     break
                 self.put(self.position, take)
                 self.position += take
@@ -743,11 +832,14 @@ class Decoder:
             line += 1
         return available
 
-    def plan_write(self, now):
+    def plan_write(self, now, flush=False):
         if self.write_pending is not None:
             return
         current = self.line_of(self.position)
-        flush = self.state == "finish" or (self.config.flush_idle and not self.progress_last
+        if self.force_flush:
+            flush = True
+            self.force_flush = False
+        flush = flush or self.state == "finish" or (self.config.flush_idle and not self.progress_last
                                            and self.waiting_item())
         candidates = [line for line in self.dirty if line < current or (flush and line == current)]
         if not candidates:
@@ -785,8 +877,7 @@ class Decoder:
         lane.table.append(Item(self.segment, True))
         self.segment.done = now
         self.model.segment_done(self.segment, now)
-        lane.decoder = None
-        lane.busy = False
+        lane.next_segment(now)
 
 
 def first_clear(dirty, marks):
@@ -898,9 +989,13 @@ class Resolver:
 
         # issue
         issued = 0
+        waiting = set()
         for job in list(self.jobs):
             if issued >= config.issue_width:
                 break
+            if job.segment in waiting:
+                continue
+            waiting.add(job.segment)
             if not job.ops or job.start > now:
                 continue
             op = job.ops[0]
@@ -1030,7 +1125,9 @@ class Resolver:
         if config.offers == "poll":
             job = self.poll_entry(now, busy_segments)
         else:
-            job = self.pushed_entry(now, busy_segments)
+            # the next entry of a segment may start while the previous one issues its last op
+            chained = {job.segment for job in self.jobs if len(job.ops) > 1 or not config.chain_entries}
+            job = self.pushed_entry(now, chained)
         if job is not None:
             if job.ops:
                 self.jobs.append(job)
@@ -1105,7 +1202,10 @@ class Resolver:
                     continue
                 queue.popleft()
                 self.watch_ready = number + 1
-                return self.entry_job(lane, item, now, taken=True)
+                job = self.entry_job(lane, item, now, taken=True)
+                if config.chain_entries:
+                    job.start = now
+                return job
         return None
 
     def entry_job(self, lane, item, now, taken=False):
@@ -1262,6 +1362,8 @@ class Model:
         self.masked_writes = 0
         self.idle_reasons = {}
         self.port_use = {}
+        self.wait_reasons = {}
+        self.bank_reasons = {}
         self.fence_wait = []
         self.streams = {}
         self.stream_order = []
@@ -1279,6 +1381,7 @@ class Model:
         self.decoded = 0
         self.continuations = 0
         self.staged_count = 0
+        self.switches = 0
         self.segments = []
 
     # dispatcher and input bus
@@ -1309,6 +1412,7 @@ class Model:
                 return
             if not self.place(segment, now):
                 self.bus_wait += 1
+                self.count_wait(now)
                 return
             state["placed"] = True
             state["command_sent"] = False
@@ -1326,6 +1430,30 @@ class Model:
                 self.input_ready = now + 1
         else:
             self.bus_wait += 1
+
+    def count_wait(self, now):
+        # why a packet waits for a lane: every lane decoding, or idle lanes without a free bank
+        idle = [lane for lane in self.lanes if not lane.busy]
+        if not idle:
+            stalled = sum(1 for lane in self.lanes if lane.decoder and lane.decoder.stalled)
+            key = "lanes_busy_%d_stalled" % stalled
+        else:
+            key = "no_free_bank"
+            for lane in idle:
+                for bank in lane.banks:
+                    held = bank.segment
+                    if held is None:
+                        continue
+                    if held.resolved == NEVER:
+                        reason = "bank_unresolved"
+                    elif held.drained == NEVER and not held.sealed and not held.last:
+                        reason = "bank_unsealed"
+                    elif held.drained == NEVER:
+                        reason = "bank_draining"
+                    else:
+                        reason = "bank_successor_unresolved"
+                    self.bank_reasons[reason] = self.bank_reasons.get(reason, 0) + 1
+        self.wait_reasons[key] = self.wait_reasons.get(key, 0) + 1
 
     def epoch(self, packet):
         key = packet.tid
@@ -1366,11 +1494,17 @@ class Model:
         descriptor = segment.descriptor
         inplace = descriptor.inplace and descriptor.packet <= SEGMENT
         whole = config.staging in ("whole", "all") and descriptor.packet <= SEGMENT
+        fifo = config.staging == "fifo" and not inplace and descriptor.packet <= SEGMENT
         want_both = (config.staging == "whole" and not inplace and whole) or config.staging == "all"
-        for k in range(config.lanes):
-            number = (self.lane_pointer + k) % config.lanes
+        order = [(self.lane_pointer + k) % config.lanes for k in range(config.lanes)]
+        if config.place == "queue" and (inplace or want_both):
+            # idle lanes first, then lanes whose decoder is busy but can hold one more segment
+            order = ([n for n in order if not self.lanes[n].busy]
+                     + [n for n in order if self.lanes[n].busy and not self.lanes[n].pending])
+        for number in order:
             lane = self.lanes[number]
-            if lane.busy:
+            if lane.busy and not (config.place == "queue" and (inplace or want_both)
+                                  and not lane.pending):
                 continue
             free = [bank for bank in lane.banks if not bank.busy]
             if not free:
@@ -1381,7 +1515,8 @@ class Model:
             bank.busy = True
             bank.segment = segment
             segment.placed = now
-            segment.staged = inplace or want_both
+            segment.staged = inplace or want_both or fifo
+            segment.fifo = fifo
             if want_both:
                 body = free[1]
                 body.busy = True
@@ -1439,17 +1574,20 @@ class Model:
             if arrival > now:
                 continue
             decoder = lane.decoder
-            if decoder is None or decoder.segment is not segment:
+            if not segment.staged and (decoder is None or decoder.segment is not segment):
                 continue
             packet = segment.packet
             start = beat * LINE
             end = min(start + LINE, len(packet.payload))
             prefix = segment.descriptor.prefix
-            if segment.staged:
+            if segment.fifo:
+                # performance run 01's prototype: the packet waits whole in a queue in the lane
+                staged_line(segment, end)
+            elif segment.staged:
                 bank = lane.banks[segment.body_bank if segment.body_bank is not None else segment.bank]
                 if len(bank.stage_writes) >= 2:
                     continue
-                bank.stage_writes.append(lambda at, decoder=decoder, end=end: staged_line(decoder, end))
+                bank.stage_writes.append(lambda at, segment=segment, end=end: staged_line(segment, end))
             else:
                 if end > prefix:
                     # streamed body beats go to the read-ahead
@@ -1564,6 +1702,7 @@ class Model:
             "stall_cycles": stalls,
             "listed": self.listed,
             "continuations": self.continuations,
+            "switches": self.switches,
             "staged": self.staged_count,
             "unstalled_decode_rate": decoded / max(decode - stalls, 1),
             "resolver_ops_per_cycle": self.resolver.ops_issued / cycles,
@@ -1575,6 +1714,8 @@ class Model:
             "bank_port_load": sum(busy) / (cycles * len(busy)),
             "bus_beats_per_cycle": self.bus_beats / cycles,
             "copy_idle": self.idle_reasons,
+            "placement_wait": self.wait_reasons,
+            "held_banks_at_wait": self.bank_reasons,
             "decoding_bank_port": self.port_use,
             "median_decode_cycles": median(segment.done - segment.decode_start for segment in self.segments),
             "median_stall_cycles": median(segment.stall_cycles for segment in self.segments),
@@ -1594,8 +1735,8 @@ def median(values):
     return values[len(values) // 2]
 
 
-def staged_line(decoder, end):
-    decoder.stage_lines = max(decoder.stage_lines, end)
+def staged_line(segment, end):
+    segment.stage_lines = max(segment.stage_lines, end)
 
 
 def run_case(folder, config):
