@@ -45,9 +45,14 @@ class Config:
     stage_latency: int = 3
     staging: str = "inplace"
     dispatch_cycles: int = 3
+    whole_wait: int = 0
     place: str = "idle"
     switch: bool = False
     switch_cycles: int = 8
+    sibling: bool = False
+    patch_merge: bool = False
+    sibling_streamed: bool = False
+    sibling_early: bool = True
 
     # resolver
     offers: str = "poll"
@@ -57,6 +62,7 @@ class Config:
     offer_latency: int = 2
     issue_width: int = 1
     chain_entries: bool = False
+    segment_issue: int = 1
     ops_in_flight: int = 8
     reads: str = "half"
     return_depth: int = 4
@@ -153,6 +159,7 @@ class Segment:
         self.pending_release = False
         self.decoder = None
         self.suspended = False
+        self.sibling = False
         self.stage_lines = 0
         self.fifo = False
 
@@ -304,6 +311,10 @@ class Lane:
                 read(now)
                 served = True
                 what = "drain"
+            if (not served and decoder is not None and decoder.sibling and decoder.state == "run"
+                    and bank is not decoder.port_bank() and bank.segment is decoder.segment.predecessor):
+                served = decoder.port_other(now)
+                what = "other"
             if decoder is not None and decoder.port_bank() is bank and (not served or config.free_port):
                 if decoder.port(now) and not served:
                     served = True
@@ -332,6 +343,16 @@ class Lane:
         if request.bank != bank.number:
             return False
         self.requests.popleft()
+        decoder = self.decoder
+        if (self.config.patch_merge and request.kind == "write" and decoder is not None
+                and decoder.port_bank() is bank and request.line * LINE >= decoder.written):
+            # the patch joins the line still in the decoder's assembly and costs no port cycle
+            self.model.merged_patches += 1
+            if request.retire:
+                for item in request.retire:
+                    item.retired = True
+                self.free_items()
+            return self.serve_resolver(bank, now)
         if request.kind == "read":
             self.model.resolver.read_returned(request, now + 1 + self.config.leg)
         else:
@@ -363,6 +384,8 @@ class Lane:
         return item
 
     def ready_item(self, item):
+        if self.config.patch_merge:
+            return True
         decoder = self.decoder
         if decoder is None or decoder.segment is not item.segment:
             return True
@@ -389,6 +412,8 @@ class Decoder:
         self.body_start = packet.descriptor.prefix
         self.packet_length = len(packet.payload)
         self.continuation = segment.continuation
+        self.sibling = segment.sibling
+        self.other_queue = deque()
         self.first = segment.first
         self.bank = lane.banks[segment.bank]
         self.body_bank = lane.banks[segment.body_bank if segment.body_bank is not None else segment.bank]
@@ -429,7 +454,7 @@ class Decoder:
         self.source_cache = deque()
         self.source_in_flight = 0
         self.source_ahead = {}
-        self.state = "load" if self.continuation else "run"
+        self.state = "load" if self.continuation or self.sibling else "run"
         self.load_left = 3
         self.finish_at = NEVER
         self.stalled = False
@@ -506,6 +531,11 @@ class Decoder:
             return "history" if command.offset <= config.history else "bank"
         if self.continuation:
             return "history" if command.offset <= config.history else "bank"
+        if self.sibling:
+            # the predecessor is resolved in the lane's other bank and is read from there
+            if source < 0:
+                return "bank"
+            return "history" if command.offset <= config.history else "bank"
         listed = False
         if source < 0:
             listed = True
@@ -550,6 +580,9 @@ class Decoder:
         first = source // LINE
         last = (source + command.length - 1) // LINE
         for line in range(first, last + 1):
+            if self.sibling and line < 0:
+                self.other_queue.append((number, line))
+                continue
             self.source_queue.append((number, line, min((line + 1) * LINE, source + command.length)))
 
     # port use by the decoder: line write, source read, read-ahead read
@@ -588,6 +621,19 @@ class Decoder:
             self.port_kind = "read_ahead"
             return self.read_ahead(now)
         return False
+
+    def port_other(self, now):
+        if not self.other_queue:
+            return False
+        number, line = self.other_queue[0]
+        if number != self.current and self.source_in_flight >= self.config.source_lines:
+            return False
+        self.other_queue.popleft()
+        if number != self.current:
+            self.source_in_flight += 1
+            self.source_ahead[number] = self.source_ahead.get(number, 0) + 1
+        self.source_ready[(number, line)] = now + self.config.read_latency
+        return True
 
     def read_ahead(self, now):
         config = self.config
@@ -989,24 +1035,25 @@ class Resolver:
 
         # issue
         issued = 0
-        waiting = set()
+        blocked = set()
+        per_segment = {}
         for job in list(self.jobs):
-            if issued >= config.issue_width:
-                break
-            if job.segment in waiting:
-                continue
-            waiting.add(job.segment)
-            if not job.ops or job.start > now:
-                continue
-            op = job.ops[0]
-            if len(self.in_flight) >= config.ops_in_flight:
-                break
-            if not self.can_issue(op, now):
-                continue
-            job.ops.popleft()
-            self.issue(op, now)
-            issued += 1
-            if not job.ops:
+            while job.ops and issued < config.issue_width:
+                # a segment's ops issue in order, up to segment_issue of them a cycle
+                if job.segment in blocked or job.start > now:
+                    break
+                if per_segment.get(job.segment, 0) >= config.segment_issue:
+                    break
+                op = job.ops[0]
+                if len(self.in_flight) >= config.ops_in_flight or not self.can_issue(op, now):
+                    break
+                job.ops.popleft()
+                self.issue(op, now)
+                issued += 1
+                per_segment[job.segment] = per_segment.get(job.segment, 0) + 1
+            if job.ops:
+                blocked.add(job.segment)
+            else:
                 self.jobs.remove(job)
         if issued == 0:
             self.idle_cycles += 1
@@ -1382,6 +1429,10 @@ class Model:
         self.continuations = 0
         self.staged_count = 0
         self.switches = 0
+        self.siblings = 0
+        self.merged_patches = 0
+        self.progress_mark = 0
+        self.progress_cycle = 0
         self.segments = []
 
     # dispatcher and input bus
@@ -1496,6 +1547,15 @@ class Model:
         whole = config.staging in ("whole", "all") and descriptor.packet <= SEGMENT
         fifo = config.staging == "fifo" and not inplace and descriptor.packet <= SEGMENT
         want_both = (config.staging == "whole" and not inplace and whole) or config.staging == "all"
+        if want_both and not any(all(not bank.busy for bank in lane.banks) and not lane.busy
+                                 for lane in self.lanes):
+            # With no lane holding two free banks the packet is streamed, since free banks
+            # spread over lanes with every other bank held by a frontier would never pair up.
+            if (any(not bank.busy for lane in self.lanes for bank in lane.banks)
+                    and now - self.current["since"] >= config.whole_wait):
+                want_both = False
+        if config.sibling and self.place_sibling(segment, inplace, now):
+            return True
         order = [(self.lane_pointer + k) % config.lanes for k in range(config.lanes)]
         if config.place == "queue" and (inplace or want_both):
             # idle lanes first, then lanes whose decoder is busy but can hold one more segment
@@ -1545,6 +1605,36 @@ class Model:
             self.resolver_place(segment, now)
             return True
         return False
+
+    def place_sibling(self, segment, inplace, now):
+        # the successor goes to its predecessor's lane, into the other bank, when that is free
+        predecessor = segment.predecessor
+        if predecessor is None or predecessor.lane is None or predecessor.continuation:
+            return False
+        if not inplace and not self.config.sibling_streamed:
+            return False
+        lane = predecessor.lane
+        if lane.pending or predecessor.bank is None:
+            return False
+        if predecessor.resolved == NEVER and not self.config.sibling_early:
+            return False
+        free = [bank for bank in lane.banks if not bank.busy]
+        if not free or lane.banks[predecessor.bank].segment is not predecessor:
+            return False
+        if lane.busy and lane.decoder is not None and lane.decoder.segment is not predecessor:
+            return False
+        bank = free[0]
+        bank.busy = True
+        bank.segment = segment
+        segment.placed = now
+        segment.staged = inplace
+        segment.sibling = True
+        if inplace:
+            self.staged_count += 1
+        self.siblings += 1
+        lane.start(segment, bank.number, now + self.config.stage_latency)
+        self.resolver_place(segment, now)
+        return True
 
     def resolver_place(self, segment, now):
         if segment.first:
@@ -1683,7 +1773,10 @@ class Model:
                     self.check_resolved(segment, now)
             self.merger.step(now)
             now += 1
-            if now > config.max_cycles:
+            if self.finished != self.progress_mark:
+                self.progress_mark = self.finished
+                self.progress_cycle = now
+            if now > config.max_cycles or now - self.progress_cycle > 50_000:
                 raise RuntimeError("no progress after %d cycles (%d of %d segments out)" % (
                     now, self.finished, total))
         self.cycles = self.last_output - self.first_beat + 1
@@ -1703,6 +1796,8 @@ class Model:
             "listed": self.listed,
             "continuations": self.continuations,
             "switches": self.switches,
+            "siblings": self.siblings,
+            "merged_patches": self.merged_patches,
             "staged": self.staged_count,
             "unstalled_decode_rate": decoded / max(decode - stalls, 1),
             "resolver_ops_per_cycle": self.resolver.ops_issued / cycles,
@@ -1768,7 +1863,16 @@ def main(argv=None):
     return 0
 
 
-REVISION = {}
+# the revision as sized in the performance record: the lane, staging and resolver changes
+REVISION = {
+    "copy_bytes": 16, "copy_commands": 2, "mixed_cycle": True, "parse_commands": 2,
+    "command_queue": 8, "history": 128, "short_listing": "valid", "source_cache": 16,
+    "source_lines": 16, "assembly_lines": 4, "flush_idle": False,
+    "staging": "whole", "stage_gap": 1,
+    "offers": "push", "offer_queue": 8, "issue_width": 2, "chain_entries": True,
+    "ops_in_flight": 24, "reads": "any", "return_depth": 16, "request_gap": 1,
+    "join_writes": True, "join_depth": 4, "join_wait": 16, "whole_wait": 256,
+}
 
 if __name__ == "__main__":
     sys.exit(main())
