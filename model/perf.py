@@ -1843,13 +1843,113 @@ def run_case(folder, config):
     return model
 
 
+# one change at a time from the revision, each a step back toward the frozen RTL or beyond
+SENSITIVITY = [
+    ("copy unit 8 bytes and 1 command a cycle", ["copy_bytes=8", "copy_commands=1", "mixed_cycle=false"]),
+    ("copy unit 32 bytes and 4 commands a cycle", ["copy_bytes=32", "copy_commands=4"]),
+    ("parser 1 command a cycle", ["parse_commands=1"]),
+    ("parser 4 commands a cycle", ["parse_commands=4", "command_queue=16"]),
+    ("window 32 bytes", ["history=32"]),
+    ("window 256 bytes", ["history=256"]),
+    ("short offsets listed below the floor", ["short_listing=floor"]),
+    ("no source line cache", ["source_cache=0"]),
+    ("source line cache 32 lines", ["source_cache=32"]),
+    ("assembly 2 lines", ["assembly_lines=2"]),
+    ("assembly 8 lines", ["assembly_lines=8"]),
+    ("flush on every idle cycle", ["flush_idle=true"]),
+    ("streamed packets not staged", ["staging=inplace"]),
+    ("every packet staged in the other bank", ["staging=all"]),
+    ("staging legs one beat in 2 cycles", ["stage_gap=2"]),
+    ("offers polled, 5 cycles apart", ["offers=poll"]),
+    ("offer queue 4", ["offer_queue=4"]),
+    ("offer queue 16", ["offer_queue=16"]),
+    ("one issue slot", ["issue_width=1"]),
+    ("three issue slots", ["issue_width=3"]),
+    ("entries not chained", ["chain_entries=false"]),
+    ("8 ops in flight", ["ops_in_flight=8"]),
+    ("48 ops in flight", ["ops_in_flight=48"]),
+    ("reads one lane a half", ["reads=half", "return_depth=4"]),
+    ("lane requests 2 cycles apart", ["request_gap=2"]),
+    ("no joined writes", ["join_writes=false"]),
+    ("write buffer 8 lines, 32 cycles", ["join_depth=8", "join_wait=32"]),
+    ("spine legs 2 cycles", ["leg=2"]),
+    ("decoder with a port of its own (not buildable)", ["free_port=true"]),
+    ("three banks a lane (not buildable)", ["lane_banks=3"]),
+    ("same-lane successor reads the other bank", ["sibling=true"]),
+]
+
+
+def sensitivity_run(item):
+    label, changes, folders = item
+    config = make_config("revision", changes)
+    figures = []
+    for folder in folders:
+        try:
+            figures.append(run_case(folder, config).figures()["lane_bytes_per_cycle"])
+        except RuntimeError:
+            figures.append(None)
+    return label, changes, figures
+
+
+def sensitivity(folders, jobs):
+    import multiprocessing
+    items = [("revision as sized", [], folders)] + [(label, changes, folders) for label, changes in SENSITIVITY]
+    with multiprocessing.Pool(jobs) as pool:
+        results = pool.map(sensitivity_run, items)
+    base = results[0][2]
+    for label, changes, figures in results:
+        cells = []
+        for value, reference in zip(figures, base):
+            if value is None:
+                cells.append("stuck")
+            else:
+                cells.append("%.3f (%+.0f%%)" % (value, 100 * (value / reference - 1)))
+        print("SENSITIVITY %s | %s | %s" % (label, " ".join(changes) or "-", " | ".join(cells)))
+
+
+# lane bytes a cycle of the frozen RTL, from the testbench (runs/perf_02_performance_model.rst)
+CALIBRATION = {"workload": 0.705, "eight_streams": 0.785}
+TOLERANCE = 0.10
+
+
+def calibration_check(folders, config):
+    failures = 0
+    for folder in folders:
+        name = folder.rstrip("/").split("/")[-1]
+        if name not in CALIBRATION:
+            print("CALIBRATION FAIL %s: no RTL figure for this case" % name)
+            failures += 1
+            continue
+        try:
+            value = run_case(folder, config).figures()["lane_bytes_per_cycle"]
+        except RuntimeError as problem:
+            print("CALIBRATION FAIL %s: %s" % (name, problem))
+            failures += 1
+            continue
+        reference = CALIBRATION[name]
+        error = value / reference - 1
+        verdict = "pass" if abs(error) <= TOLERANCE else "FAIL"
+        failures += verdict != "pass"
+        print("CALIBRATION %s %s: model %.3f, RTL %.3f, %+.1f%% (limit %.0f%%)" % (
+            verdict, name, value, reference, 100 * error, 100 * TOLERANCE))
+    return failures
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Cycle-level performance model")
     parser.add_argument("cases", nargs="+")
     parser.add_argument("--preset", default="rtl")
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE")
+    parser.add_argument("--sensitivity", action="store_true")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--check", action="store_true", help="compare with the RTL's figures")
     arguments = parser.parse_args(argv)
+    if arguments.sensitivity:
+        sensitivity(arguments.cases, arguments.jobs)
+        return 0
     config = make_config(arguments.preset, arguments.set)
+    if arguments.check:
+        return 1 if calibration_check(arguments.cases, config) else 0
     for folder in arguments.cases:
         model = run_case(folder, config)
         name = folder.rstrip("/").split("/")[-1]

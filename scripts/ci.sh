@@ -37,6 +37,7 @@ signoff_step() {
 
 function_checks() {
     step model_tests make model-test
+    step performance_model make perf-short
     step cases_regenerate make cases-check
     step top_function signoff_step signoff/dcmp_top.toml --only lock,design,bench,mutants \
         -j "$function_threads" --out build/ci/signoff_top
