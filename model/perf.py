@@ -51,6 +51,7 @@ class Config:
     switch_cycles: int = 8
     sibling: bool = False
     patch_merge: bool = False
+    patch_free: bool = False
     sibling_streamed: bool = False
     sibling_early: bool = True
 
@@ -63,6 +64,7 @@ class Config:
     issue_width: int = 1
     chain_entries: bool = False
     segment_issue: int = 1
+    job_slots: int = 0
     ops_in_flight: int = 8
     reads: str = "half"
     return_depth: int = 4
@@ -161,6 +163,8 @@ class Segment:
         self.suspended = False
         self.sibling = False
         self.stage_lines = 0
+        self.late_stalls = 0
+        self.head_done_at = NEVER
         self.fifo = False
 
 
@@ -337,6 +341,7 @@ class Lane:
         if request.kind == "head_done":
             self.requests.popleft()
             request.segment.head_done = True
+            request.segment.head_done_at = now
             if self.requests and self.requests[0].bank == bank.number and self.requests[0].ready <= now:
                 return self.serve_resolver(bank, now)
             return False
@@ -344,8 +349,8 @@ class Lane:
             return False
         self.requests.popleft()
         decoder = self.decoder
-        if (self.config.patch_merge and request.kind == "write" and decoder is not None
-                and decoder.port_bank() is bank and request.line * LINE >= decoder.written):
+        if (request.kind == "write" and decoder is not None and decoder.port_bank() is bank
+                and (self.config.patch_free or self.config.patch_merge and request.line * LINE >= decoder.written)):
             # the patch joins the line still in the decoder's assembly and costs no port cycle
             self.model.merged_patches += 1
             if request.retire:
@@ -573,17 +578,29 @@ class Decoder:
                 return True
         return False
 
+    def source_line(self, position):
+        if self.continuation:
+            # a continuation's window wraps: position p below 0 is bank position p + 4096
+            return (position % SEGMENT) // LINE
+        return position // LINE
+
     def queue_source(self, command, number):
         source = command.destination - command.offset
-        if self.continuation and source < 0:
-            source += SEGMENT
-        first = source // LINE
-        last = (source + command.length - 1) // LINE
-        for line in range(first, last + 1):
+        end = source + min(command.length, command.offset)
+        lines = []
+        for position in range(source, end):
+            line = self.source_line(position)
+            # bytes that must be written before the line is read; none for the predecessor's
+            need = max(position + 1, 0)
+            if not lines or lines[-1][0] != line:
+                lines.append([line, need])
+            else:
+                lines[-1][1] = need
+        for line, need in lines:
             if self.sibling and line < 0:
                 self.other_queue.append((number, line))
                 continue
-            self.source_queue.append((number, line, min((line + 1) * LINE, source + command.length)))
+            self.source_queue.append((number, line, need))
 
     # port use by the decoder: line write, source read, read-ahead read
 
@@ -701,6 +718,8 @@ class Decoder:
         if self.stalled and produced == 0:
             segment.stall_cycles += 1
             self.model.stall_cycles += 1
+            if segment.predecessor is not None and segment.predecessor.resolved <= now:
+                segment.late_stalls += 1
         self.progress_last = produced > 0
         self.plan_write(now)
 
@@ -861,21 +880,20 @@ class Decoder:
             self.dirty[line] = self.dirty.get(line, 0) | 0
 
     def source_available(self, command, now):
-        source = command.destination - command.offset + (command.length - self.left)
-        if self.continuation and source < 0:
-            source += SEGMENT
+        done = command.length - self.left
         number = self.current
         available = 0
-        line = source // LINE
-        position = source
-        while available < self.config.copy_bytes:
-            ready = self.source_ready.get((number, line))
+        while available < min(self.config.copy_bytes, self.left):
+            # a copy longer than its offset repeats the bytes it has just written
+            step = (done + available) % command.offset if command.length > command.offset else done + available
+            position = command.destination - command.offset + step
+            if step >= command.offset or (command.length > command.offset and done + available >= command.offset):
+                available += 1
+                continue
+            ready = self.source_ready.get((number, self.source_line(position)))
             if ready is None or ready > now:
                 break
-            run = (line + 1) * LINE - position
-            available += run
-            position += run
-            line += 1
+            available += 1
         return available
 
     def plan_write(self, now, flush=False):
@@ -885,8 +903,10 @@ class Decoder:
         if self.force_flush:
             flush = True
             self.force_flush = False
-        flush = flush or self.state == "finish" or (self.config.flush_idle and not self.progress_last
-                                           and self.waiting_item())
+        # Before a table stall the assembly is written out, so that the entries behind it
+        # can be offered; flush_idle does the same on any cycle without progress.
+        idle = not self.progress_last and (self.config.flush_idle or self.stalled)
+        flush = flush or self.state == "finish" or (idle and self.waiting_item())
         candidates = [line for line in self.dirty if line < current or (flush and line == current)]
         if not candidates:
             return
@@ -1150,7 +1170,7 @@ class Resolver:
         config = self.config
         self.jobs = [job for job in self.jobs if job.ops]
         busy_segments = {job.segment for job in self.jobs}
-        slots = config.issue_width
+        slots = config.job_slots or config.issue_width
         active = [job for job in self.jobs if job.ops]
         if len(active) >= slots:
             return
@@ -1167,6 +1187,8 @@ class Resolver:
                 self.jobs.append(Job(segment, [op], start=now))
             else:
                 self.model.events.append((now + 1, self.fence_done, (segment,)))
+            return
+        if config.offers != "poll" and self.start_head(now, busy_segments):
             return
         # entries
         if config.offers == "poll":
@@ -1188,6 +1210,15 @@ class Resolver:
             self.head_queue.remove(segment)
             self.jobs.append(self.head_job(segment, now))
             return
+
+    def start_head(self, now, busy_segments):
+        for segment in list(self.head_queue):
+            if segment in busy_segments or not segment.prefix_seen:
+                continue
+            self.head_queue.remove(segment)
+            self.jobs.append(self.head_job(segment, now))
+            return True
+        return False
 
     def usable(self, item):
         segment = item.segment
