@@ -52,6 +52,8 @@ class Config:
     sibling: bool = False
     patch_merge: bool = False
     patch_free: bool = False
+    patch_hold: int = 0
+    patch_hold_cycles: int = 64
     sibling_streamed: bool = False
     sibling_early: bool = True
 
@@ -350,7 +352,8 @@ class Lane:
         self.requests.popleft()
         decoder = self.decoder
         if (request.kind == "write" and decoder is not None and decoder.port_bank() is bank
-                and (self.config.patch_free or self.config.patch_merge and request.line * LINE >= decoder.written)):
+                and (self.config.patch_free or request.line in decoder.held
+                     or self.config.patch_merge and request.line * LINE >= decoder.written)):
             # the patch joins the line still in the decoder's assembly and costs no port cycle
             self.model.merged_patches += 1
             if request.retire:
@@ -389,7 +392,7 @@ class Lane:
         return item
 
     def ready_item(self, item):
-        if self.config.patch_merge:
+        if self.config.patch_merge or self.config.patch_hold:
             return True
         decoder = self.decoder
         if decoder is None or decoder.segment is not item.segment:
@@ -440,6 +443,7 @@ class Decoder:
         self.resume_at = now
         self.switching = False
         self.force_flush = False
+        self.held = {}
         # parser and classifier
         self.parsed = 0
         self.parse_ready = now + self.config.parse_latency
@@ -899,6 +903,8 @@ class Decoder:
     def plan_write(self, now, flush=False):
         if self.write_pending is not None:
             return
+        if self.held and self.release_held(now, flush):
+            return
         current = self.line_of(self.position)
         if self.force_flush:
             flush = True
@@ -911,6 +917,13 @@ class Decoder:
         if not candidates:
             return
         line = min(candidates)
+        config = self.config
+        if (config.patch_hold and not flush and self.state == "run" and self.segment.head_done
+                and len(self.held) < config.patch_hold and self.awaits_patch(line)):
+            # the line waits in the side buffer for the resolver's patches, then goes out whole
+            self.held[line] = (now, self.dirty.pop(line), self.line_marks.pop(line, 0))
+            self.update_written()
+            return
         mask = self.dirty[line] | self.line_marks.get(line, 0)
         whole = mask == 0xFFFF
         if self.dirty[line] == 0 and not whole:
@@ -923,6 +936,28 @@ class Decoder:
         if not whole:
             self.model.masked_writes += 1
 
+    def awaits_patch(self, line):
+        start = line * LINE
+        for item in self.lane.table:
+            if (not item.marker and item.segment is self.segment and not item.retired
+                    and item.destination < start + LINE and item.end > start):
+                return True
+        return False
+
+    def release_held(self, now, flush):
+        for line in sorted(self.held):
+            since, dirty, marks = self.held[line]
+            patched = not self.awaits_patch(line)
+            if patched or flush or self.state != "run" or now - since >= self.config.patch_hold_cycles:
+                del self.held[line]
+                whole = patched or (dirty | marks) == 0xFFFF
+                self.write_pending = (line, whole)
+                self.model.line_writes += 1
+                if not whole:
+                    self.model.masked_writes += 1
+                return True
+        return False
+
     def waiting_item(self):
         lane = self.lane
         if lane.offer_index >= len(lane.table):
@@ -931,7 +966,7 @@ class Decoder:
         return not item.marker and item.segment is self.segment and item.end > self.written
 
     def finish(self, now):
-        if self.dirty or self.write_pending is not None:
+        if self.dirty or self.held or self.write_pending is not None:
             self.plan_write(now)
             return
         # the end marker joins the table; the done report goes to the top
@@ -1904,9 +1939,14 @@ SENSITIVITY = [
     ("no joined writes", ["join_writes=false"]),
     ("write buffer 8 lines, 32 cycles", ["join_depth=8", "join_wait=32"]),
     ("spine legs 2 cycles", ["leg=2"]),
+    ("no patch side buffer", ["patch_hold=0"]),
+    ("patch side buffer 8 lines", ["patch_hold=8"]),
+    ("patch side buffer 32 lines, 128 cycles", ["patch_hold=32", "patch_hold_cycles=128"]),
+    ("four job contexts", ["job_slots=4"]),
     ("decoder with a port of its own (not buildable)", ["free_port=true"]),
     ("three banks a lane (not buildable)", ["lane_banks=3"]),
     ("same-lane successor reads the other bank", ["sibling=true"]),
+    ("eight lanes (not buildable)", ["lanes=8"]),
 ]
 
 
@@ -2003,6 +2043,7 @@ REVISION = {
     "offers": "push", "offer_queue": 8, "issue_width": 2, "chain_entries": True,
     "ops_in_flight": 24, "reads": "any", "return_depth": 16, "request_gap": 1,
     "join_writes": True, "join_depth": 4, "join_wait": 16, "whole_wait": 256,
+    "patch_hold": 16, "patch_hold_cycles": 64,
 }
 
 if __name__ == "__main__":
