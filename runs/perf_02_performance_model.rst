@@ -1,0 +1,434 @@
+====================================================
+Performance run 02: a cycle-level model of the block
+====================================================
+
+The frozen RTL reads 0.705 bytes a cycle a lane on ``+test=workload`` against the
+specification's 3.0, and *Performance run 01* showed why. Before the lane and the top are
+revised we needed a model that predicts the lane rate of a proposed design, so that its
+sizes are chosen on numbers. ``model/perf.py`` is that model. It steps the whole block once
+a cycle on a case folder's own input and reports the bench's figure. This record gives its
+calibration against the RTL, the revision it sizes, and what it leaves out.
+
+The model
+=========
+
+The model reads ``ring.hex``, ``input.hex`` and ``segments.txt`` of a case (``model/perfcase.py``)
+and walks every packet's body into the commands a lane's parser hands on: one literal run
+and the match after it, with its decoded position and offset. So the copy, offset and
+listing statistics are the workload's own, and listing is decided as the run goes, by the
+lane's rule, against the table as it stands.
+
+Every cycle it steps these units:
+
+- The dispatcher takes packets in input order, places each on a lane with an idle decoder
+  and a free bank (or the predecessor's bank as a continuation), and pushes the command and
+  beats into the lane's staging leg under credit. A streamed packet holds the input until
+  the lane's read-ahead has taken its last beat.
+- Each lane has a parser and classifier (listing by source before 0, unfilled head, live
+  destination, and short offsets under the history floor), a copy unit with its byte and
+  command limits, a read-ahead, source-line reads, a two-line assembly and the 32-entry
+  table with its stall. Each of the two banks has one port, served in the wrapper's order:
+  second half of a read-modify-write, resolver, staging, drain, decoder (line write, source
+  read, read-ahead read).
+- The resolver keeps one open segment for each stream, runs head jobs (prefix parse, head
+  fill, head done), entries and fences as 16-byte chunks with their source reads, and
+  enforces its in-flight limit, the read return channels, one request to a lane every two
+  cycles and the nine-cycle path (legs of one cycle each). Offers are polled with the
+  frozen RTL's five cycles from a take to the next entry, or pushed under credit.
+- The merger's two engines drain a stream's next resolved and sealed segment at one line a
+  cycle through the bank's drain port. A bank is released after its drain once its
+  successor is resolved.
+
+The lane rate is decoded bytes over the cycles from the first input beat to the last output
+beat, divided by the lane count, as the bench measures it.
+
+Calibration
+===========
+
+We re-measured both cases on the frozen RTL (the RTL of 0bba8c1, unchanged on this branch),
+built as in the design's bench key with Verilator 5.046 in ``build/bench``::
+
+    verilator --binary --timing -j 4 -Wno-fatal -Wno-lint --timescale 1ns/1ps \
+        --top-module dcmp_tb -Mdir obj -o dcmp_tb <the design's files> \
+        tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv <the bench's files>
+    obj/dcmp_tb +test=workload +seed=1 +period_ns=0.943
+    obj/dcmp_tb +test=eight_streams +seed=1 +period_ns=0.943
+
+The bench's own lines::
+
+    case workload counters: ERRORS 0 DROPS 0 CONTINUATIONS 0 STAGED 68 SEGMENTS 98 STALLS 154080 RESOLVED_BYTES 126558 LISTED 15501
+    FIGURE cycles 92255
+    FIGURE lane_bytes_per_cycle 0.705
+    case eight_streams counters: ERRORS 0 DROPS 0 CONTINUATIONS 1 STAGED 39 SEGMENTS 48 STALLS 45656 RESOLVED_BYTES 51098 LISTED 6534
+    FIGURE eight_streams_lane_bytes_per_cycle 0.785
+
+The model at the frozen RTL's settings (``python3 -m model.perf --preset rtl``) and at the
+settings of *Performance run 01*'s prototype builds:
+
+.. list-table:: Lane bytes a cycle, model against RTL
+   :header-rows: 1
+
+   * - build
+     - case
+     - RTL
+     - model
+     - error
+   * - frozen RTL
+     - workload
+     - 0.705
+     - 0.715
+     - +1.4%
+   * - frozen RTL
+     - eight_streams
+     - 0.785
+     - 0.833
+     - +6.1%
+   * - run 01, table offers the next item after a take
+     - workload
+     - 0.800
+     - 0.753
+     - -5.9%
+   * - run 01, with fix 1
+     - workload
+     - 0.913
+     - 0.781
+     - -14%
+   * - run 01, with fix 2
+     - workload
+     - 0.896
+     - 0.814
+     - -9.2%
+   * - run 01, with fixes 1 and 2
+     - workload
+     - 1.197
+     - 0.859
+     - -28%
+   * - run 01, with fixes 1, 2 and 3
+     - workload
+     - 1.408
+     - 1.213
+     - -14%
+
+Both calibration cases are within the 10% we set. The prototypes ran on older RTL, whose
+offers came four cycles apart, and fix 2 held the packet in a 260-beat queue in the lane
+rather than in a bank, and the model takes both as such (``--preset proto_fix12`` and so
+on). It is pessimistic on all of them, most where the resolver sets the rate (fixes 1 and
+2), so its predictions for a resolver-bound design are a lower bound. We did not find the
+cause in the time we had.
+
+.. list-table:: Per-unit figures, run 01's tables (at ab0bdcd, 0.761) against the model at the frozen RTL
+   :header-rows: 1
+
+   * - figure
+     - RTL
+     - model
+   * - decode rate while not stalled, bytes a cycle
+     - 3.7
+     - 3.96
+   * - resolver operations a cycle
+     - 0.30
+     - 0.28
+   * - resolver reads for chunks
+     - 19,774 for 22,389 chunks
+     - 16,340 for 24,303 chunks
+   * - listed copies (``LISTED``)
+     - 15,501
+     - 16,673
+   * - table stall cycles summed over lanes (``STALLS``)
+     - 154,080
+     - 157,563
+   * - median listed entries a segment
+     - 163
+     - 184
+   * - median stall cycles a segment
+     - 1,228
+     - 1,403
+   * - median placement to done report
+     - 2,296
+     - 2,369
+   * - median predecessor resolved to resolved
+     - 1,955
+     - 3,017
+
+The last row is the one that disagrees. The model measures from the predecessor's
+resolution to the segment's, over every segment, and a segment that was placed late counts
+its whole decode there, which the record's median may not have done.
+
+Sizing
+======
+
+We worked from the plan's directions and let the model choose among them. The result is
+the preset ``revision`` (``python3 -m model.perf --preset revision``).
+
+.. list-table:: The revision as sized
+   :header-rows: 1
+
+   * - unit
+     - parameter
+     - frozen RTL
+     - revision
+   * - lane
+     - copy unit: bytes and commands a cycle, literal and match in one cycle
+     - 8, 1, no
+     - 16, 2, yes
+   * - lane
+     - parser commands a cycle, command queue
+     - 1, 4
+     - 2, 8
+   * - lane
+     - recent bytes in flops, served offsets
+     - 32 (listed below the last listed end)
+     - 128, with a valid bit a byte; a short copy over retired listed bytes reads the bank
+   * - lane
+     - source lines read ahead, source line cache
+     - 4, none
+     - 16, 16 lines
+   * - lane
+     - assembly, partial-line writes
+     - 2 lines, on every idle cycle with an entry waiting
+     - 2 lines, only before a table stall, at the end, or for a source still in it
+   * - lane
+     - patch side buffer
+     - none
+     - 16 lines, a line with listed bytes waits up to 64 cycles for its patches and is
+       written whole
+   * - dispatch
+     - staging legs
+     - one beat in 2 cycles
+     - one beat a cycle
+   * - dispatch
+     - packet not in place, P at most 4096
+     - streamed
+     - staged whole into the lane's other bank when a lane has both banks free; streamed
+       after 256 cycles if free banks exist only singly
+   * - resolver
+     - offers
+     - polled, 5 cycles from a take to the next entry
+     - pushed under credit, queue and credits 4 a lane, seen 2 cycles later
+   * - resolver
+     - issue
+     - 1 op a cycle, next entry after the last op issues
+     - 2 ops a cycle, one a segment, next entry chained to the last op
+   * - resolver
+     - in flight
+     - 8 ops; reads from one lane a half, 4 returns
+     - 16 ops; reads from any lane, 16 returns
+   * - resolver
+     - requests to one lane
+     - every 2 cycles
+     - every cycle
+   * - resolver
+     - joined writes
+     - none
+     - 4-line buffer, a line held up to 16 cycles
+   * - spine
+     - legs, path issue to patched write
+     - 1 cycle, 9
+     - 1 cycle, 9
+
+.. list-table:: Predicted figures
+   :header-rows: 1
+
+   * - figure
+     - frozen RTL (model)
+     - revision (model)
+   * - workload lane bytes a cycle
+     - 0.715
+     - 1.964
+   * - eight_streams lane bytes a cycle
+     - 0.833
+     - 1.905
+   * - lane decode rate while not stalled, workload
+     - 3.96
+     - 5.27
+   * - resolver operations a cycle, workload mean
+     - 0.28
+     - 0.63
+   * - table stall cycles summed over lanes, workload
+     - 157,563
+     - 43,095
+   * - median predecessor resolved to resolved
+     - 3,017
+     - 965
+
+.. list-table:: Decoding bank's port, cycles a segment (workload mean over 98 segments)
+   :header-rows: 1
+
+   * - user
+     - frozen RTL (model)
+     - revision
+   * - decoder line writes
+     - 234
+     - 239
+   * - second halves of read-modify-writes
+     - 286
+     - 91
+   * - resolver requests
+     - 295
+     - 106
+   * - decoder source reads
+     - 275
+     - 227
+   * - staging, read-ahead
+     - 84, 84
+     - 84, 84
+   * - idle while decoding
+     - 1,360
+     - 368
+
+The revision predicts 1.96 on the workload, not 3.3. No design we could express reaches
+3.3 in the model. What limits it is the order in which a stream's segments resolve. A
+successor lists about one copy in ten bytes at its start, fills its table after about 300
+bytes and waits for its predecessor, so each stream moves one segment at a time. In the
+revision a step, from the predecessor resolved to the segment resolved, takes a median of
+864 cycles: 35 to the head done, 841 to the done report with 117 of them stalled on the
+table, and 13 to resolve. 3.3 needs about 650 cycles a step with no gap between steps,
+which is about 6.5 bytes a cycle sustained in the system. The decoding bank's port is 70%
+busy at 5.3, and half of its load is source reads and the resolver's patches. Gaps between
+steps come from the input order: a stream's next packet waits behind the packets of other
+streams, which wait for a lane with two free banks.
+
+The what-if rows of the sensitivity table show that this is the structure and not one
+unit: a decoder with a port of its own gains 2%, three banks a lane 7% and 22%, and eight
+lanes lose 18% a lane. With a decoder port of its own, four banks a lane and a four-wide
+resolver together the model reaches 2.16 on the workload and 2.25 on eight_streams, and
+2.62 on the workload when a successor on its predecessor's lane also reads the predecessor
+from the other bank.
+
+Sensitivity
+===========
+
+One change at a time from the revision (``python3 -m model.perf --sensitivity
+tests/cases/workload tests/cases/eight_streams``). Changes of up to about 5% are within
+what a small change of timing moves the figure, as the non-monotonic rows show.
+
+.. list-table:: Lane bytes a cycle, workload and eight_streams
+   :header-rows: 1
+
+   * - change
+     - workload
+     - eight_streams
+   * - revision as sized
+     - 1.964
+     - 1.905
+   * - offers polled, 5 cycles apart
+     - 0.886 (-55%)
+     - 1.023 (-46%)
+   * - no joined writes
+     - 1.642 (-16%)
+     - 1.647 (-14%)
+   * - reads from one lane a half, 4 returns
+     - 1.653 (-16%)
+     - 1.735 (-9%)
+   * - packets not in place streamed
+     - 1.698 (-14%)
+     - 1.895 (0%)
+   * - copy unit 8 bytes and 1 command a cycle
+     - 1.716 (-13%)
+     - 1.751 (-8%)
+   * - one issue slot
+     - 1.743 (-11%)
+     - 1.755 (-8%)
+   * - entries not chained
+     - 1.757 (-11%)
+     - 1.792 (-6%)
+   * - no patch side buffer
+     - 1.740 (-11%)
+     - 1.711 (-10%)
+   * - spine legs of 2 cycles (path 12)
+     - 1.775 (-10%)
+     - 1.771 (-7%)
+   * - short copies listed below the last listed end
+     - 1.809 (-8%)
+     - 1.845 (-3%)
+   * - lane requests 2 cycles apart
+     - 1.879 (-4%)
+     - 1.776 (-7%)
+   * - window of 32 bytes
+     - 1.860 (-5%)
+     - 1.867 (-2%)
+   * - every packet staged in the other bank
+     - 1.947 (-1%)
+     - 1.657 (-13%)
+   * - staging legs one beat in 2 cycles
+     - 1.919 (-2%)
+     - 1.820 (-4%)
+   * - parser 1 command a cycle
+     - 1.931 (-2%)
+     - 1.900 (0%)
+   * - no source line cache
+     - 1.927 (-2%)
+     - 1.863 (-2%)
+   * - window 256, copy unit 32 bytes, parser 4, assembly 4 or 8, cache 32, offer queue 2
+       or 8, 8 or 32 ops in flight, third issue slot, four job contexts, write buffer 8
+       lines, side buffer 8 or 32 lines
+     - -3% to +3%
+     - -2% to +1%
+   * - same-lane successor reads its predecessor from the other bank (not in the plan)
+     - 2.096 (+7%)
+     - 1.992 (+5%)
+   * - decoder with a port of its own (not buildable)
+     - 1.999 (+2%)
+     - 1.888 (-1%)
+   * - three banks a lane (not buildable)
+     - 2.103 (+7%)
+     - 2.320 (+22%)
+   * - eight lanes (not buildable, a lane's share)
+     - 1.603 (-18%)
+     - 1.565 (-18%)
+
+The parameters that matter most are the resolver's: pushed offers, joined writes, reads
+outstanding to several lanes, two issue slots and chained entries. In the lane the patch
+side buffer, the copy unit's width and the treatment of short copies matter, and staging
+whole the packets that are not in place. The window beyond 128 bytes, the cache and the
+queue depths do not.
+
+Two hazards showed up in the model. First, a packet that must be staged whole needs a lane
+with both banks free, and at eight streams the free banks can sit one per lane while every
+other bank holds a frontier. The dispatcher must then stream the packet, or the input stops
+for good, as the model's first runs of eight_streams did. Second, a short copy that reads a
+retired listed destination from the bank can wait on its own line, so the lane must write
+out a line that a source still needs.
+
+The CI step
+===========
+
+``make perf-short`` runs the model at the frozen RTL's settings on both calibration cases
+(8 s) and fails when either is more than 10% from the RTL's figure, which
+``model/perf.py`` holds. ``scripts/ci.sh`` runs it as the step ``performance_model``. Run with
+a wrong offer spacing it fails, as it must::
+
+    $ make perf-short PERF_SET="offer_gap=12"
+    CALIBRATION FAIL workload: model 0.511, RTL 0.705, -27.5% (limit 10%)
+    CALIBRATION FAIL eight_streams: model 0.661, RTL 0.785, -15.9% (limit 10%)
+    make: *** [model/Makefile.inc:23: perf-short] Error 1
+
+``make model-test`` also runs ``model/test_perf.py``: the commands cover every segment of
+both cases, the first segments rebuilt from the commands equal the reference decoder's
+output, and a short run ends at both presets.
+
+What the model leaves out
+=========================
+
+- The lane's parser, placer and classifier are one stage with a fixed latency of three
+  cycles, and the read-ahead's two windows are one count of loaded bytes.
+- A bank-sourced copy longer than its offset takes the repeated bytes as forwarded, where
+  the RTL reads them back from the bank.
+- The resolver's forward buffer and line cache are applied when a job is planned, against
+  the chunks planned before it, not against the chunks written. The prefix parse is one read
+  a line, and the head fill takes the carried offset from ``segments.txt``.
+- The side buffer answers the decoder's and the resolver's reads of the lines it holds, and
+  the model does not charge those reads.
+- The merger, the ring, the segment reports and the release path have latencies of a few
+  cycles and no width limits. The report bus, drain buses and spine registers are not
+  modelled as wires.
+- Errors, orphans, drops and resets are not modelled; both cases have none.
+
+Not checked
+===========
+
+The revision's parameters are not timed or synthesized, and the patch side buffer, the
+pushed offers and the two issue slots are sized only by this model. The pessimism against
+the prototype builds is not explained. The model ran only on the two calibration cases.
+The eight_streams figures of run 01's prototypes were not measured, so that case has one
+calibration point.
