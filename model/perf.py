@@ -2043,7 +2043,7 @@ REVISION = {
     "offers": "push", "offer_queue": 4, "issue_width": 2, "chain_entries": True,
     "ops_in_flight": 16, "reads": "any", "return_depth": 16, "request_gap": 1,
     "join_writes": True, "join_depth": 4, "join_wait": 16, "whole_wait": 256,
-    "patch_hold": 16, "patch_hold_cycles": 64,
+    "patch_hold": 16, "patch_hold_cycles": 64, "forward_chunks": 16,
 }
 
 if __name__ == "__main__":
