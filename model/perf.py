@@ -392,7 +392,9 @@ class Lane:
         return item
 
     def ready_item(self, item):
-        if self.config.patch_merge or self.config.patch_hold:
+        # Lines in the patch side buffer count as written, since the lane answers reads of
+        # them from the buffer; bytes still in the assembly do not.
+        if self.config.patch_merge:
             return True
         decoder = self.decoder
         if decoder is None or decoder.segment is not item.segment:
