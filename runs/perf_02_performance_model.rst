@@ -191,7 +191,7 @@ the preset ``revision`` (``python3 -m model.perf --preset revision``).
      - patch side buffer
      - none
      - 16 lines, a line with listed bytes waits up to 64 cycles for its patches and is
-       written whole
+       written whole; an entry is offered once its lines are in the bank or the buffer
    * - dispatch
      - staging legs
      - one beat in 2 cycles
@@ -221,6 +221,10 @@ the preset ``revision`` (``python3 -m model.perf --preset revision``).
      - joined writes
      - none
      - 4-line buffer, a line held up to 16 cycles
+   * - resolver
+     - forward buffer
+     - last 9 chunks (144 bytes)
+     - last 16 chunks (256 bytes) and the write buffer's lines
    * - spine
      - legs, path issue to patched write
      - 1 cycle, 9
@@ -234,22 +238,22 @@ the preset ``revision`` (``python3 -m model.perf --preset revision``).
      - revision (model)
    * - workload lane bytes a cycle
      - 0.715
-     - 1.964
+     - 1.946
    * - eight_streams lane bytes a cycle
      - 0.833
-     - 1.905
+     - 1.933
    * - lane decode rate while not stalled, workload
      - 3.96
-     - 5.27
+     - 5.33
    * - resolver operations a cycle, workload mean
      - 0.28
      - 0.63
    * - table stall cycles summed over lanes, workload
      - 157,563
-     - 43,095
+     - 38,199
    * - median predecessor resolved to resolved
      - 3,017
-     - 965
+     - 959
 
 .. list-table:: Decoding bank's port, cycles a segment (workload mean over 98 segments)
    :header-rows: 1
@@ -262,10 +266,10 @@ the preset ``revision`` (``python3 -m model.perf --preset revision``).
      - 239
    * - second halves of read-modify-writes
      - 286
-     - 91
+     - 88
    * - resolver requests
      - 295
-     - 106
+     - 97
    * - decoder source reads
      - 275
      - 227
@@ -274,25 +278,28 @@ the preset ``revision`` (``python3 -m model.perf --preset revision``).
      - 84, 84
    * - idle while decoding
      - 1,360
-     - 368
+     - 323
 
-The revision predicts 1.96 on the workload, not 3.3. No design we could express reaches
-3.3 in the model. What limits it is the order in which a stream's segments resolve. A
-successor lists about one copy in ten bytes at its start, fills its table after about 300
-bytes and waits for its predecessor, so each stream moves one segment at a time. In the
-revision a step, from the predecessor resolved to the segment resolved, takes a median of
-864 cycles: 35 to the head done, 841 to the done report with 117 of them stalled on the
-table, and 13 to resolve. 3.3 needs about 650 cycles a step with no gap between steps,
-which is about 6.5 bytes a cycle sustained in the system. The decoding bank's port is 70%
-busy at 5.3, and half of its load is source reads and the resolver's patches. Gaps between
-steps come from the input order: a stream's next packet waits behind the packets of other
-streams, which wait for a lane with two free banks.
+The revision predicts 1.95 on the workload, not 3.3. No design we could express reaches
+3.3 in the model, nor the specification's 3.0. What limits it is the order in which a
+stream's segments resolve. A successor lists about one copy in ten bytes at its start, fills
+its table after about 300 bytes and waits for its predecessor, so each stream moves one
+segment at a time. In the revision a step, from the predecessor resolved to the segment
+resolved, takes a median of 869 cycles: 36 to the head done, 849 to the done report with 121
+of them stalled on the table, and 13 to resolve. Each of the four streams spends 18,500 to
+21,000 cycles in steps and another 9,900 to 12,100 in gaps, where its predecessor is
+resolved but its next segment is not placed. 42,429 of the 43,520 gap cycles summed over the
+streams are time in which the successor's packet has not been read: it is behind other
+streams' packets on the input bus, which moves one beat a cycle and stops while its head
+packet waits for a lane (about 7,100 cycles). 3.0 allows 21,700 cycles for the run. The
+steps are bound by the decoding bank's port, 72% busy at 5.3 bytes a cycle, half of it
+source reads and the resolver's patches.
 
 The what-if rows of the sensitivity table show that this is the structure and not one
-unit: a decoder with a port of its own gains 2%, three banks a lane 7% and 22%, and eight
-lanes lose 18% a lane. With a decoder port of its own, four banks a lane and a four-wide
-resolver together the model reaches 2.16 on the workload and 2.25 on eight_streams, and
-2.62 on the workload when a successor on its predecessor's lane also reads the predecessor
+unit: a decoder with a port of its own gains 5%, three banks a lane 10% and 20%, and eight
+lanes lose 16% a lane. With a decoder port of its own, four banks a lane and a four-wide
+resolver together the model reaches 2.24 on the workload and 2.30 on eight_streams, and
+2.60 on the workload when a successor on its predecessor's lane also reads the predecessor
 from the other bank.
 
 Sensitivity
@@ -309,79 +316,76 @@ what a small change of timing moves the figure, as the non-monotonic rows show.
      - workload
      - eight_streams
    * - revision as sized
-     - 1.964
-     - 1.905
+     - 1.946
+     - 1.933
    * - offers polled, 5 cycles apart
-     - 0.886 (-55%)
-     - 1.023 (-46%)
+     - 0.895 (-54%)
+     - 1.027 (-47%)
    * - no joined writes
-     - 1.642 (-16%)
-     - 1.647 (-14%)
-   * - reads from one lane a half, 4 returns
-     - 1.653 (-16%)
-     - 1.735 (-9%)
+     - 1.660 (-15%)
+     - 1.683 (-13%)
    * - packets not in place streamed
-     - 1.698 (-14%)
-     - 1.895 (0%)
-   * - copy unit 8 bytes and 1 command a cycle
-     - 1.716 (-13%)
-     - 1.751 (-8%)
-   * - one issue slot
-     - 1.743 (-11%)
-     - 1.755 (-8%)
-   * - entries not chained
-     - 1.757 (-11%)
-     - 1.792 (-6%)
-   * - no patch side buffer
-     - 1.740 (-11%)
-     - 1.711 (-10%)
-   * - spine legs of 2 cycles (path 12)
-     - 1.775 (-10%)
-     - 1.771 (-7%)
-   * - short copies listed below the last listed end
-     - 1.809 (-8%)
-     - 1.845 (-3%)
-   * - lane requests 2 cycles apart
-     - 1.879 (-4%)
-     - 1.776 (-7%)
-   * - window of 32 bytes
-     - 1.860 (-5%)
-     - 1.867 (-2%)
+     - 1.738 (-11%)
+     - 1.932 (0%)
    * - every packet staged in the other bank
-     - 1.947 (-1%)
-     - 1.657 (-13%)
+     - 1.863 (-4%)
+     - 1.608 (-17%)
+   * - no patch side buffer
+     - 1.787 (-8%)
+     - 1.729 (-11%)
+   * - copy unit 8 bytes and 1 command a cycle
+     - 1.768 (-9%)
+     - 1.770 (-8%)
+   * - one issue slot
+     - 1.795 (-8%)
+     - 1.781 (-8%)
+   * - entries not chained
+     - 1.799 (-8%)
+     - 1.795 (-7%)
+   * - reads from one lane a half, 4 returns
+     - 1.785 (-8%)
+     - 1.802 (-7%)
+   * - spine legs of 2 cycles (path 12)
+     - 1.829 (-6%)
+     - 1.779 (-8%)
    * - staging legs one beat in 2 cycles
-     - 1.919 (-2%)
-     - 1.820 (-4%)
-   * - parser 1 command a cycle
-     - 1.931 (-2%)
-     - 1.900 (0%)
-   * - no source line cache
-     - 1.927 (-2%)
-     - 1.863 (-2%)
-   * - window 256, copy unit 32 bytes, parser 4, assembly 4 or 8, cache 32, offer queue 2
-       or 8, 8 or 32 ops in flight, third issue slot, four job contexts, write buffer 8
-       lines, side buffer 8 or 32 lines
-     - -3% to +3%
-     - -2% to +1%
+     - 1.953 (0%)
+     - 1.781 (-8%)
+   * - lane requests 2 cycles apart
+     - 1.855 (-5%)
+     - 1.793 (-7%)
+   * - flush on every idle cycle
+     - 1.865 (-4%)
+     - 1.849 (-4%)
+   * - short copies listed below the last listed end
+     - 1.891 (-3%)
+     - 1.886 (-2%)
+   * - window of 32 bytes
+     - 1.885 (-3%)
+     - 1.906 (-1%)
+   * - window 256, copy unit 32 bytes, parser 1 or 4, assembly 4 or 8, no cache or 32
+       lines, offer queue 2 or 8, 8 or 32 ops in flight, third issue slot, four job
+       contexts, write buffer 8 lines, side buffer 8 or 32 lines
+     - -1% to +4%
+     - -2% to +6%
    * - same-lane successor reads its predecessor from the other bank (not in the plan)
-     - 2.096 (+7%)
-     - 1.992 (+5%)
+     - 2.135 (+10%)
+     - 2.010 (+4%)
    * - decoder with a port of its own (not buildable)
-     - 1.999 (+2%)
-     - 1.888 (-1%)
+     - 2.048 (+5%)
+     - 1.960 (+1%)
    * - three banks a lane (not buildable)
-     - 2.103 (+7%)
-     - 2.320 (+22%)
+     - 2.141 (+10%)
+     - 2.328 (+20%)
    * - eight lanes (not buildable, a lane's share)
-     - 1.603 (-18%)
-     - 1.565 (-18%)
+     - 1.643 (-16%)
+     - 1.584 (-18%)
 
 The parameters that matter most are the resolver's: pushed offers, joined writes, reads
 outstanding to several lanes, two issue slots and chained entries. In the lane the patch
-side buffer, the copy unit's width and the treatment of short copies matter, and staging
-whole the packets that are not in place. The window beyond 128 bytes, the cache and the
-queue depths do not.
+side buffer and the copy unit's width matter, and in the dispatcher staging whole the
+packets that are not in place, but only those, with the staging legs at one beat a cycle.
+The window beyond 128 bytes, the caches and the queue depths do not.
 
 Two hazards showed up in the model. First, a packet that must be staged whole needs a lane
 with both banks free, and at eight streams the free banks can sit one per lane while every
