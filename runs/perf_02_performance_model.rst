@@ -411,6 +411,66 @@ a wrong offer spacing it fails, as it must::
 both cases, the first segments rebuilt from the commands equal the reference decoder's
 output, and a short run ends at both presets.
 
+The top's cells by unit
+=======================
+
+The specification accounts for the top's own cells unit by unit, and the flow's synthesis
+keeps only four units as modules. We synthesized the top with every module kept, in Yosys
+0.69 in ``build/synth_top`` (129 s, 3.6 GB peak), with the lane as a black box::
+
+    read_liberty -lib <kit's SEQ RVT SS Liberty>
+    read_liberty -lib fakeram_256x128.lib
+    read_slang --keep-hierarchy --blackboxed-module dcmp_lane --top dcmp_top <the design's files>
+    hierarchy -check -top dcmp_top
+    synth -top dcmp_top
+    dfflibmap -liberty <SEQ RVT SS> -dont_use <the flow's list>
+    abc -D 943 -liberty <AO, INVBUF, OA, SEQ, SIMPLE RVT SS> -dont_use <the flow's list>
+    stat -top dcmp_top
+
+.. list-table:: Cells, counted with submodules
+   :header-rows: 1
+
+   * - module
+     - cells
+     - flops
+     - flow synthesis (run top-16)
+   * - ``dcmp_resolve``
+     - 25,646
+     - 7,025
+     - 32,539
+   * - ``dcmp_merge``
+     - 7,557
+     - 2,432
+     - 8,679
+   * - ``dcmp_dispatch``
+     - 3,286
+     - 893
+     - 4,265
+   * - ``dcmp_ring``
+     - 1,724
+     -
+     - 2,362
+   * - ``dcmp_spine_stg``, ``u_stg_leg``, ``u_place_east``
+     - 3,171, 556, 116
+     - 1,481 in the queue
+     - 8,514 flattened into the top, with the rows below
+   * - four ``dcmp_spine_skid`` drain stages
+     - 528
+     -
+     -
+   * - the top's own registers, glue and reset synchronizers
+     - 2,845
+     - 632
+     -
+   * - ``dcmp_top``
+     - 45,429
+     -
+     - 56,359
+
+The flow's run maps for delay with all three threshold voltages and adds buffers and tie
+cells, so it comes out about 20% larger, unit for unit. The resolver is more than half of
+the top in both.
+
 What the model leaves out
 =========================
 
