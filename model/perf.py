@@ -1037,6 +1037,7 @@ class Resolver:
         self.head_queue = deque()
         self.recent = deque(maxlen=self.config.forward_chunks)
         self.mirror = None
+        self.channel_free = {}
 
     def channel(self, lane):
         if self.config.reads == "any":
@@ -1048,10 +1049,17 @@ class Resolver:
         pending = self.pending_reads.setdefault(channel, [])
         if len(pending) >= self.config.return_depth:
             return False
+        if self.config.reads == "shared":
+            return True
         return not pending or all(lane == lane_number for lane in pending)
 
     def read_returned(self, request, when):
-        op = request.op
+        if self.config.reads == "shared":
+            # lanes of one half share the half's return channel, one line a cycle, and a
+            # lane holds its line until the channel is free
+            channel = self.channel(request.segment)
+            when = max(when, self.channel_free.get(channel, 0))
+            self.channel_free[channel] = when + 1
         self.model.events.append((when, self.return_read, (request,)))
 
     def return_read(self, request, now):
@@ -1937,6 +1945,7 @@ SENSITIVITY = [
     ("8 ops in flight", ["ops_in_flight=8"]),
     ("32 ops in flight", ["ops_in_flight=32"]),
     ("reads one lane a half", ["reads=half", "return_depth=4"]),
+    ("a return channel for every lane", ["reads=any"]),
     ("lane requests 2 cycles apart", ["request_gap=2"]),
     ("no joined writes", ["join_writes=false"]),
     ("write buffer 8 lines, 32 cycles", ["join_depth=8", "join_wait=32"]),
@@ -2043,7 +2052,7 @@ REVISION = {
     "source_lines": 16, "assembly_lines": 2, "flush_idle": False,
     "staging": "whole", "stage_gap": 1,
     "offers": "push", "offer_queue": 4, "issue_width": 2, "chain_entries": True,
-    "ops_in_flight": 16, "reads": "any", "return_depth": 16, "request_gap": 1,
+    "ops_in_flight": 16, "reads": "shared", "return_depth": 16, "request_gap": 1,
     "join_writes": True, "join_depth": 4, "join_wait": 16, "whole_wait": 256,
     "patch_hold": 16, "patch_hold_cycles": 64, "forward_chunks": 16,
 }
