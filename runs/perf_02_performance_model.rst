@@ -212,7 +212,8 @@ the preset ``revision`` (``python3 -m model.perf --preset revision``).
    * - resolver
      - in flight
      - 8 ops; reads from one lane a half, 4 returns
-     - 16 ops; reads from any lane, 16 returns
+     - 16 ops; reads to several lanes of a half outstanding, 16 returns, on the half's one
+       return channel at one line a cycle
    * - resolver
      - requests to one lane
      - every 2 cycles
@@ -238,19 +239,19 @@ the preset ``revision`` (``python3 -m model.perf --preset revision``).
      - revision (model)
    * - workload lane bytes a cycle
      - 0.715
-     - 1.946
+     - 1.992
    * - eight_streams lane bytes a cycle
      - 0.833
-     - 1.933
+     - 1.924
    * - lane decode rate while not stalled, workload
      - 3.96
-     - 5.33
+     - 5.35
    * - resolver operations a cycle, workload mean
      - 0.28
-     - 0.63
+     - 0.64
    * - table stall cycles summed over lanes, workload
      - 157,563
-     - 38,199
+     - 41,820
    * - median predecessor resolved to resolved
      - 3,017
      - 959
@@ -263,13 +264,13 @@ the preset ``revision`` (``python3 -m model.perf --preset revision``).
      - revision
    * - decoder line writes
      - 234
-     - 239
+     - 238
    * - second halves of read-modify-writes
      - 286
-     - 88
+     - 86
    * - resolver requests
      - 295
-     - 97
+     - 96
    * - decoder source reads
      - 275
      - 227
@@ -278,28 +279,28 @@ the preset ``revision`` (``python3 -m model.perf --preset revision``).
      - 84, 84
    * - idle while decoding
      - 1,360
-     - 323
+     - 360
 
-The revision predicts 1.95 on the workload, not 3.3. No design we could express reaches
+The revision predicts 1.99 on the workload, not 3.3. No design we could express reaches
 3.3 in the model, nor the specification's 3.0. What limits it is the order in which a
 stream's segments resolve. A successor lists about one copy in ten bytes at its start, fills
 its table after about 300 bytes and waits for its predecessor, so each stream moves one
 segment at a time. In the revision a step, from the predecessor resolved to the segment
-resolved, takes a median of 869 cycles: 36 to the head done, 849 to the done report with 121
-of them stalled on the table, and 13 to resolve. Each of the four streams spends 18,500 to
-21,000 cycles in steps and another 9,900 to 12,100 in gaps, where its predecessor is
-resolved but its next segment is not placed. 42,429 of the 43,520 gap cycles summed over the
+resolved, takes a median of 857 cycles: 35 to the head done, 830 to the done report with 123
+of them stalled on the table, and 14 to resolve. Each of the four streams spends 18,600 to
+21,200 cycles in steps and another 9,500 to 11,200 in gaps, where its predecessor is
+resolved but its next segment is not placed. 40,189 of the 41,094 gap cycles summed over the
 streams are time in which the successor's packet has not been read: it is behind other
 streams' packets on the input bus, which moves one beat a cycle and stops while its head
-packet waits for a lane (about 7,100 cycles). 3.0 allows 21,700 cycles for the run. The
-steps are bound by the decoding bank's port, 72% busy at 5.3 bytes a cycle, half of it
+packet waits for a lane (about 6,600 cycles). 3.0 allows 21,700 cycles for the run. The
+steps are bound by the decoding bank's port, 69% busy at 5.3 bytes a cycle, half of it
 source reads and the resolver's patches.
 
 The what-if rows of the sensitivity table show that this is the structure and not one
-unit: a decoder with a port of its own gains 5%, three banks a lane 10% and 20%, and eight
-lanes lose 16% a lane. With a decoder port of its own, four banks a lane and a four-wide
-resolver together the model reaches 2.24 on the workload and 2.30 on eight_streams, and
-2.60 on the workload when a successor on its predecessor's lane also reads the predecessor
+unit: a decoder with a port of its own gains 2%, three banks a lane 13% and 21%, and eight
+lanes lose 19% a lane. With a decoder port of its own, four banks a lane and a four-wide
+resolver together the model reaches 2.18 on the workload and 2.29 on eight_streams, and
+2.54 on the workload when a successor on its predecessor's lane also reads the predecessor
 from the other bank.
 
 Sensitivity
@@ -316,73 +317,78 @@ what a small change of timing moves the figure, as the non-monotonic rows show.
      - workload
      - eight_streams
    * - revision as sized
-     - 1.946
-     - 1.933
+     - 1.992
+     - 1.924
    * - offers polled, 5 cycles apart
-     - 0.895 (-54%)
+     - 0.895 (-55%)
      - 1.027 (-47%)
    * - no joined writes
-     - 1.660 (-15%)
-     - 1.683 (-13%)
+     - 1.657 (-17%)
+     - 1.680 (-13%)
    * - packets not in place streamed
-     - 1.738 (-11%)
-     - 1.932 (0%)
-   * - every packet staged in the other bank
-     - 1.863 (-4%)
-     - 1.608 (-17%)
+     - 1.740 (-13%)
+     - 1.934 (+1%)
    * - no patch side buffer
-     - 1.787 (-8%)
-     - 1.729 (-11%)
+     - 1.761 (-12%)
+     - 1.728 (-10%)
    * - copy unit 8 bytes and 1 command a cycle
-     - 1.768 (-9%)
-     - 1.770 (-8%)
-   * - one issue slot
-     - 1.795 (-8%)
-     - 1.781 (-8%)
+     - 1.764 (-11%)
+     - 1.772 (-8%)
    * - entries not chained
-     - 1.799 (-8%)
-     - 1.795 (-7%)
+     - 1.801 (-10%)
+     - 1.794 (-7%)
    * - reads from one lane a half, 4 returns
-     - 1.785 (-8%)
-     - 1.802 (-7%)
-   * - spine legs of 2 cycles (path 12)
-     - 1.829 (-6%)
-     - 1.779 (-8%)
+     - 1.785 (-10%)
+     - 1.802 (-6%)
+   * - one issue slot
+     - 1.860 (-7%)
+     - 1.822 (-5%)
+   * - every packet staged in the other bank
+     - 1.882 (-5%)
+     - 1.610 (-16%)
    * - staging legs one beat in 2 cycles
-     - 1.953 (0%)
-     - 1.781 (-8%)
+     - 1.969 (-1%)
+     - 1.746 (-9%)
+   * - spine legs of 2 cycles (path 12)
+     - 1.896 (-5%)
+     - 1.782 (-7%)
    * - lane requests 2 cycles apart
-     - 1.855 (-5%)
-     - 1.793 (-7%)
+     - 1.890 (-5%)
+     - 1.800 (-6%)
    * - flush on every idle cycle
-     - 1.865 (-4%)
-     - 1.849 (-4%)
-   * - short copies listed below the last listed end
-     - 1.891 (-3%)
-     - 1.886 (-2%)
+     - 1.865 (-6%)
+     - 1.815 (-6%)
    * - window of 32 bytes
-     - 1.885 (-3%)
-     - 1.906 (-1%)
+     - 1.896 (-5%)
+     - 1.901 (-1%)
+   * - short copies listed below the last listed end
+     - 1.907 (-4%)
+     - 1.870 (-3%)
+   * - a return channel for every lane
+     - 1.946 (-2%)
+     - 1.933 (0%)
    * - window 256, copy unit 32 bytes, parser 1 or 4, assembly 4 or 8, no cache or 32
        lines, offer queue 2 or 8, 8 or 32 ops in flight, third issue slot, four job
        contexts, write buffer 8 lines, side buffer 8 or 32 lines
-     - -1% to +4%
+     - -3% to +2%
      - -2% to +6%
    * - same-lane successor reads its predecessor from the other bank (not in the plan)
-     - 2.135 (+10%)
+     - 2.054 (+3%)
      - 2.010 (+4%)
    * - decoder with a port of its own (not buildable)
-     - 2.048 (+5%)
-     - 1.960 (+1%)
+     - 2.037 (+2%)
+     - 1.965 (+2%)
    * - three banks a lane (not buildable)
-     - 2.141 (+10%)
-     - 2.328 (+20%)
+     - 2.245 (+13%)
+     - 2.328 (+21%)
    * - eight lanes (not buildable, a lane's share)
-     - 1.643 (-16%)
-     - 1.584 (-18%)
+     - 1.612 (-19%)
+     - 1.582 (-18%)
 
 The parameters that matter most are the resolver's: pushed offers, joined writes, reads
-outstanding to several lanes, two issue slots and chained entries. In the lane the patch
+outstanding to several lanes, chained entries and two issue slots. A return channel for
+every lane gains nothing over one shared channel a half, so the return wires along the spine
+stay as they are. In the lane the patch
 side buffer and the copy unit's width matter, and in the dispatcher staging whole the
 packets that are not in place, but only those, with the staging legs at one beat a cycle.
 The window beyond 128 bytes, the caches and the queue depths do not.
