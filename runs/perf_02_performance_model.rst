@@ -154,6 +154,15 @@ The last row is the one that disagrees. The model measures from the predecessor'
 resolution to the segment's, over every segment, and a segment that was placed late counts
 its whole decode there, which the record's median may not have done.
 
+The resolver's side points at the cause of the pessimism. Against run 01's tables at
+ab0bdcd (0.761), the model with run 01's offer spacing (``--preset proto_base``, 0.753)
+has a usable offer waiting at more lanes (none 27%, one 32%, two 24%, three or more 17% of
+cycles, against 47%, 31%, 16% and 6%), and its resolver idles for lack of an offer in 21%
+of cycles against 37%. So the model's polled resolver takes entries more slowly than the
+RTL's did, and the lanes then stall longer, which the model makes up for at the frozen RTL's
+settings but not in the prototypes, where the resolver sets the rate. We did not find which
+of its rules is too slow.
+
 Sizing
 ======
 
