@@ -66,6 +66,7 @@ class Config:
     issue_width: int = 1
     chain_entries: bool = False
     segment_issue: int = 1
+    poll_chain: bool = False
     job_slots: int = 0
     ops_in_flight: int = 8
     reads: str = "half"
@@ -1216,7 +1217,8 @@ class Resolver:
         self.jobs = [job for job in self.jobs if job.ops]
         busy_segments = {job.segment for job in self.jobs}
         slots = config.job_slots or config.issue_width
-        active = [job for job in self.jobs if job.ops]
+        chaining = config.poll_chain or config.chain_entries
+        active = [job for job in self.jobs if len(job.ops) > (1 if chaining else 0)]
         if len(active) >= slots:
             return
         # fences of segments whose marker has been taken
@@ -1272,7 +1274,8 @@ class Resolver:
     def poll_entry(self, now, busy_segments):
         config = self.config
         lanes = self.model.lanes
-        if any(job.item is not None and job.ops for job in self.jobs):
+        # The next entry is taken in the cycle in which the current copy issues its last op.
+        if any(job.item is not None and len(job.ops) > (1 if config.poll_chain else 0) for job in self.jobs):
             return None
         order = []
         if self.watch is not None:
