@@ -73,48 +73,59 @@ settings of *Performance run 01*'s prototype builds:
      - RTL
      - model
      - error
+     - model, entry taken with the last op
    * - frozen RTL
      - workload
      - 0.705
      - 0.715
      - +1.4%
+     - 0.829 (+18%)
    * - frozen RTL
      - eight_streams
      - 0.785
      - 0.833
      - +6.1%
+     - 1.022 (+30%)
    * - run 01, table offers the next item after a take
      - workload
      - 0.800
      - 0.753
      - -5.9%
+     - 0.910 (+14%)
    * - run 01, with fix 1
      - workload
      - 0.913
      - 0.781
      - -14%
+     - 0.949 (+3.9%)
    * - run 01, with fix 2
      - workload
      - 0.896
      - 0.814
      - -9.2%
+     - 1.069 (+19%)
    * - run 01, with fixes 1 and 2
      - workload
      - 1.197
      - 0.859
      - -28%
+     - 1.141 (-4.7%)
    * - run 01, with fixes 1, 2 and 3
      - workload
      - 1.408
      - 1.213
      - -14%
+     - 1.562 (+11%)
 
 Both calibration cases are within the 10% we set. The prototypes ran on older RTL, whose
 offers came four cycles apart, and fix 2 held the packet in a 260-beat queue in the lane
 rather than in a bank, and the model takes both as such (``--preset proto_fix12`` and so
 on). It is pessimistic on all of them, most where the resolver sets the rate (fixes 1 and
-2), so its predictions for a resolver-bound design are a lower bound. We did not find the
-cause in the time we had.
+2). The last column takes a polled entry in the cycle in which the previous copy issues its
+last operation, as the RTL's job sequencing reads (``--set poll_chain=true``), instead of a
+cycle later. That makes the model fast by 14% to 30% on the frozen RTL and the first
+prototype and brings fixes 1 and 1+2 within 5%. The RTL lies between the two, so we keep the
+calibrated setting and take the revision's figure as uncertain by about 15% either way.
 
 .. list-table:: Per-unit figures, run 01's tables (at ab0bdcd, 0.761) against the model at the frozen RTL
    :header-rows: 1
@@ -248,22 +259,22 @@ the preset ``revision`` (``python3 -m model.perf --preset revision``).
      - revision (model)
    * - workload lane bytes a cycle
      - 0.715
-     - 1.992
+     - 2.018
    * - eight_streams lane bytes a cycle
      - 0.833
-     - 1.924
+     - 2.006
    * - lane decode rate while not stalled, workload
      - 3.96
-     - 5.35
+     - 5.31
    * - resolver operations a cycle, workload mean
      - 0.28
-     - 0.64
+     - 0.65
    * - table stall cycles summed over lanes, workload
      - 157,563
-     - 41,820
+     - 41,316
    * - median predecessor resolved to resolved
      - 3,017
-     - 959
+     - 1,001
 
 .. list-table:: Decoding bank's port, cycles a segment (workload mean over 98 segments)
    :header-rows: 1
@@ -276,10 +287,10 @@ the preset ``revision`` (``python3 -m model.perf --preset revision``).
      - 238
    * - second halves of read-modify-writes
      - 286
-     - 86
+     - 91
    * - resolver requests
      - 295
-     - 96
+     - 100
    * - decoder source reads
      - 275
      - 227
@@ -288,28 +299,28 @@ the preset ``revision`` (``python3 -m model.perf --preset revision``).
      - 84, 84
    * - idle while decoding
      - 1,360
-     - 360
+     - 351
 
-The revision predicts 1.99 on the workload, not 3.3. No design we could express reaches
+The revision predicts 2.02 on the workload, not 3.3. No design we could express reaches
 3.3 in the model, nor the specification's 3.0. What limits it is the order in which a
 stream's segments resolve. A successor lists about one copy in ten bytes at its start, fills
 its table after about 300 bytes and waits for its predecessor, so each stream moves one
 segment at a time. In the revision a step, from the predecessor resolved to the segment
-resolved, takes a median of 857 cycles: 35 to the head done, 830 to the done report with 123
-of them stalled on the table, and 14 to resolve. Each of the four streams spends 18,600 to
-21,200 cycles in steps and another 9,500 to 11,200 in gaps, where its predecessor is
-resolved but its next segment is not placed. 40,189 of the 41,094 gap cycles summed over the
+resolved, takes a median of 872 cycles: 35 to the head done, 848 to the done report with 124
+of them stalled on the table, and 13 to resolve. Each of the four streams spends 19,100 to
+21,000 cycles in steps and another 8,700 to 10,300 in gaps, where its predecessor is
+resolved but its next segment is not placed. 37,133 of the 38,528 gap cycles summed over the
 streams are time in which the successor's packet has not been read: it is behind other
 streams' packets on the input bus, which moves one beat a cycle and stops while its head
-packet waits for a lane (about 6,600 cycles). 3.0 allows 21,700 cycles for the run. The
-steps are bound by the decoding bank's port, 69% busy at 5.3 bytes a cycle, half of it
+packet waits for a lane (about 7,100 cycles). 3.0 allows 21,700 cycles for the run. The
+steps are bound by the decoding bank's port, 70% busy at 5.3 bytes a cycle, half of it
 source reads and the resolver's patches.
 
 The what-if rows of the sensitivity table show that this is the structure and not one
-unit: a decoder with a port of its own gains 2%, three banks a lane 13% and 21%, and eight
+unit: a decoder with a port of its own gains 1%, three banks a lane 10% and 17%, and eight
 lanes lose 19% a lane. With a decoder port of its own, four banks a lane and a four-wide
-resolver together the model reaches 2.18 on the workload and 2.29 on eight_streams, and
-2.54 on the workload when a successor on its predecessor's lane also reads the predecessor
+resolver together the model reaches 2.21 on the workload and 2.29 on eight_streams, and
+2.58 on the workload when a successor on its predecessor's lane also reads the predecessor
 from the other bank.
 
 Sensitivity
@@ -326,81 +337,85 @@ what a small change of timing moves the figure, as the non-monotonic rows show.
      - workload
      - eight_streams
    * - revision as sized
-     - 1.992
-     - 1.924
+     - 2.018
+     - 2.006
    * - offers polled, 5 cycles apart
-     - 0.895 (-55%)
-     - 1.027 (-47%)
+     - 0.895 (-56%)
+     - 1.027 (-49%)
    * - no joined writes
-     - 1.657 (-17%)
-     - 1.680 (-13%)
-   * - packets not in place streamed
-     - 1.740 (-13%)
-     - 1.934 (+1%)
+     - 1.642 (-19%)
+     - 1.656 (-17%)
    * - no patch side buffer
-     - 1.761 (-12%)
-     - 1.728 (-10%)
+     - 1.706 (-15%)
+     - 1.800 (-10%)
    * - copy unit 8 bytes and 1 command a cycle
-     - 1.764 (-11%)
-     - 1.772 (-8%)
+     - 1.726 (-14%)
+     - 1.711 (-15%)
+   * - packets not in place streamed
+     - 1.734 (-14%)
+     - 1.978 (-1%)
    * - entries not chained
-     - 1.801 (-10%)
-     - 1.794 (-7%)
-   * - reads from one lane a half, 4 returns
-     - 1.785 (-10%)
-     - 1.802 (-6%)
-   * - one issue slot
-     - 1.860 (-7%)
-     - 1.822 (-5%)
-   * - every packet staged in the other bank
-     - 1.882 (-5%)
-     - 1.610 (-16%)
-   * - staging legs one beat in 2 cycles
-     - 1.969 (-1%)
-     - 1.746 (-9%)
-   * - spine legs of 2 cycles (path 12)
-     - 1.896 (-5%)
-     - 1.782 (-7%)
-   * - lane requests 2 cycles apart
-     - 1.890 (-5%)
-     - 1.800 (-6%)
+     - 1.801 (-11%)
+     - 1.794 (-11%)
    * - flush on every idle cycle
-     - 1.865 (-6%)
-     - 1.815 (-6%)
+     - 1.812 (-10%)
+     - 1.800 (-10%)
+   * - every packet staged in the other bank
+     - 1.915 (-5%)
+     - 1.604 (-20%)
+   * - lane requests 2 cycles apart
+     - 1.863 (-8%)
+     - 1.801 (-10%)
+   * - reads from one lane a half, 4 returns
+     - 1.828 (-9%)
+     - 1.915 (-5%)
+   * - spine legs of 2 cycles (path 12)
+     - 1.896 (-6%)
+     - 1.791 (-11%)
    * - window of 32 bytes
-     - 1.896 (-5%)
-     - 1.901 (-1%)
+     - 1.866 (-8%)
+     - 1.965 (-2%)
    * - short copies listed below the last listed end
-     - 1.907 (-4%)
-     - 1.870 (-3%)
+     - 1.903 (-6%)
+     - 1.902 (-5%)
+   * - parser 1 command a cycle
+     - 1.925 (-5%)
+     - 1.915 (-5%)
+   * - staging legs one beat in 2 cycles
+     - 1.931 (-4%)
+     - 1.859 (-7%)
+   * - one issue slot
+     - 1.951 (-3%)
+     - 1.880 (-6%)
    * - a return channel for every lane
-     - 1.946 (-2%)
-     - 1.933 (0%)
-   * - window 256, copy unit 32 bytes, parser 1 or 4, assembly 4 or 8, no cache or 32
-       lines, offer queue 2 or 8, 8 or 32 ops in flight, third issue slot, four job
-       contexts, write buffer 8 lines, side buffer 8 or 32 lines
-     - -3% to +2%
-     - -2% to +6%
+     - 2.017 (0%)
+     - 2.001 (0%)
+   * - window 256, copy unit 32 bytes, parser 4, assembly 4 or 8, no cache or 32 lines, offer
+       queue 2 or 8, 8 or 32 ops in flight, third issue slot, four job contexts, write
+       buffer 8 lines, side buffer 8 or 32 lines
+     - -4% to +1%
+     - -5% to 0%
    * - same-lane successor reads its predecessor from the other bank (not in the plan)
-     - 2.054 (+3%)
-     - 2.010 (+4%)
+     - 2.132 (+6%)
+     - 2.008 (0%)
    * - decoder with a port of its own (not buildable)
-     - 2.037 (+2%)
-     - 1.965 (+2%)
+     - 2.040 (+1%)
+     - 1.978 (-1%)
    * - three banks a lane (not buildable)
-     - 2.245 (+13%)
-     - 2.328 (+21%)
+     - 2.229 (+10%)
+     - 2.341 (+17%)
    * - eight lanes (not buildable, a lane's share)
-     - 1.612 (-19%)
-     - 1.582 (-18%)
+     - 1.632 (-19%)
+     - 1.573 (-22%)
 
-The parameters that matter most are the resolver's: pushed offers, joined writes, reads
-outstanding to several lanes, chained entries and two issue slots. A return channel for
-every lane gains nothing over one shared channel a half, so the return wires along the spine
-stay as they are. In the lane the patch
-side buffer and the copy unit's width matter, and in the dispatcher staging whole the
-packets that are not in place, but only those, with the staging legs at one beat a cycle.
-The window beyond 128 bytes, the caches and the queue depths do not.
+The parameters that matter most are the resolver's: pushed offers, joined writes, chained
+entries, requests to a lane every cycle and reads outstanding to several lanes; a second
+issue slot gains 3% to 6%. A return channel for every lane gains nothing over one shared
+channel a half, so the return wires along the spine stay as they are. In the lane the patch
+side buffer, the copy unit's width and writing partial lines only before a stall matter, and
+in the dispatcher staging whole the packets that are not in place, but only those, with the
+staging legs at one beat a cycle. The window beyond 128 bytes, the caches and the queue
+depths do not.
 
 Two hazards showed up in the model. First, a packet that must be staged whole needs a lane
 with both banks free, and at eight streams the free banks can sit one per lane while every
