@@ -513,6 +513,8 @@ What the model leaves out
   a line, and the head fill takes the carried offset from ``segments.txt``.
 - The side buffer answers the decoder's and the resolver's reads of the lines it holds, and
   the model does not charge those reads.
+- A half's shared return channel takes one line a cycle in the order the lines are ready,
+  with no cost for telling a lane that its turn has come.
 - The merger, the ring, the segment reports and the release path have latencies of a few
   cycles and no width limits. The report bus, drain buses and spine registers are not
   modelled as wires.
