@@ -9,7 +9,7 @@ import dataclasses
 import sys
 from collections import deque
 
-from .perfcase import case_figures, check, read_packets
+from .perfcase import check, read_packets
 from .writer import SEGMENT
 
 LINE = 16
@@ -161,8 +161,10 @@ class Segment:
         self.stall_cycles = 0
         self.decode_cycles = 0
         self.listed = 0
-        self.pending_release = False
         self.decoder = None
+        self.draining = False
+        self.released = False
+        self.handed_over = False
         self.suspended = False
         self.sibling = False
         self.stage_lines = 0
@@ -232,7 +234,6 @@ class Lane:
         self.stage_next = 0
         self.drain_reads = {number: deque() for number in range(self.config.lane_banks)}
         self.decoder = None
-        self.finishing = None
         self.pending = deque()
 
     # placement of a segment
@@ -442,7 +443,6 @@ class Decoder:
         self.loaded = self.body_start
         self.arrived = self.body_start if not self.staged else 0
         self.load_pending = deque()
-        self.beats_in = 0
         self.resume_at = now
         self.switching = False
         self.force_flush = False
@@ -451,7 +451,6 @@ class Decoder:
         self.parsed = 0
         self.parse_ready = now + self.config.parse_latency
         self.kinds = []
-        self.classified_at = []
         self.history_floor = segment.head
         # copy unit
         self.current = 0
@@ -467,10 +466,7 @@ class Decoder:
         self.source_in_flight = 0
         self.source_ahead = {}
         self.state = "load" if self.continuation or self.sibling else "run"
-        self.load_left = 3
-        self.finish_at = NEVER
         self.stalled = False
-        self.idle_cycles = 0
 
     def port_bank(self):
         return self.bank
@@ -517,7 +513,6 @@ class Decoder:
                 kind = self.classify(command, now)
                 if kind is not None:
                     self.kinds.append(kind)
-                    self.classified_at.append(now)
                     self.parsed += 1
                     self.parse_ready = now + (1 if config.parse_commands == 1 else 0)
                     if kind == "bank":
@@ -881,7 +876,7 @@ class Decoder:
         start = command.destination
         line = start // LINE
         end = min(command.destination + command.length, (line + 1) * LINE)
-        if end > start and (start % LINE or end < (line + 1) * LINE or True):
+        if end > start:
             run = end - start
             self.line_marks[line] = self.line_marks.get(line, 0) | (((1 << run) - 1) << (start % LINE))
             self.dirty[line] = self.dirty.get(line, 0) | 0
@@ -1029,6 +1024,7 @@ class Resolver:
         self.forward = deque()
         self.watch = None
         self.watch_ready = 0
+        self.watch_candidate = None
         self.pushed = {}
         self.ops_issued = 0
         self.chunks = 0
@@ -1228,8 +1224,7 @@ class Resolver:
             self.model.fence_wait.remove(segment)
             if segment.resolver_wrote and config.fence:
                 op = Op(segment)
-                line = 0
-                op.reads = [(segment.lane.number, segment.bank, line)]
+                op.reads = [(segment.lane.number, segment.bank, 0)]
                 op.fence = True
                 self.jobs.append(Job(segment, [op], start=now))
             else:
@@ -1465,7 +1460,7 @@ class Merger:
             if not queue:
                 continue
             segment = queue[0]
-            if getattr(segment, "draining", False):
+            if segment.draining:
                 continue
             if segment.resolved <= now and (segment.sealed or segment.last):
                 self.rotate = (self.rotate + k + 1) % len(streams)
@@ -1513,6 +1508,7 @@ class Model:
         self.progress_mark = 0
         self.progress_cycle = 0
         self.segments = []
+        self.epochs = {}
 
     # dispatcher and input bus
 
@@ -1586,11 +1582,10 @@ class Model:
         self.wait_reasons[key] = self.wait_reasons.get(key, 0) + 1
 
     def epoch(self, packet):
-        key = packet.tid
+        # a first packet on a stream number opens a new stream under that number
         if packet.descriptor.first:
-            self.epochs = getattr(self, "epochs", {})
-            self.epochs[key] = self.epochs.get(key, -1) + 1
-        return getattr(self, "epochs", {}).get(key, 0)
+            self.epochs[packet.tid] = self.epochs.get(packet.tid, -1) + 1
+        return self.epochs.get(packet.tid, 0)
 
     def prepare(self, segment):
         key = segment.stream
@@ -1674,7 +1669,6 @@ class Model:
                 and predecessor.drained <= now and not predecessor.lane.busy):
             lane = predecessor.lane
             bank = lane.banks[predecessor.bank]
-            predecessor.pending_release = False
             predecessor.handed_over = True
             bank.segment = segment
             segment.continuation = True
@@ -1814,9 +1808,9 @@ class Model:
         self.check_release(segment, now)
 
     def check_release(self, segment, now):
-        if segment.drained > now or getattr(segment, "released", False):
+        if segment.drained > now or segment.released:
             return
-        if getattr(segment, "handed_over", False):
+        if segment.handed_over:
             segment.released = True
             return
         successor = segment.successor
@@ -1845,8 +1839,6 @@ class Model:
             self.resolver.step(now)
             for lane in self.lanes:
                 lane.step(now)
-                for segment in list(self.resolver.head_queue):
-                    pass
             for segment in self.segments:
                 if segment.resolved == NEVER and segment.done <= now:
                     self.check_resolved(segment, now)

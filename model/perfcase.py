@@ -206,7 +206,8 @@ def commands(packet):
         else:
             walker.snappy()
     except IndexError:
-        pass
+        # a packet cut short keeps the commands read before its end
+        return walker.out
     return walker.out
 
 
@@ -234,5 +235,3 @@ def check(packets):
                 packet.number, position, packet.descriptor.length))
     return problems
 
-
-SEGMENT_BYTES = SEGMENT
