@@ -1021,11 +1021,11 @@ class Resolver:
         self.in_flight = deque()
         self.pending_reads = {0: [], 1: []}
         self.write_queue = deque()
-        self.forward = deque()
         self.watch = None
         self.watch_ready = 0
         self.watch_candidate = None
         self.pushed = {}
+        self.push_rotate = 0
         self.ops_issued = 0
         self.chunks = 0
         self.reads_issued = 0
@@ -1314,7 +1314,7 @@ class Resolver:
                 queue.append((now + config.offer_latency, item))
                 lane.take(item, now)
         for k in range(config.lanes):
-            number = (self.watch_ready + k) % config.lanes
+            number = (self.push_rotate + k) % config.lanes
             lane = lanes[number]
             queue = self.pushed[number]
             if queue and queue[0][0] <= now and self.usable(queue[0][1]):
@@ -1322,7 +1322,7 @@ class Resolver:
                 if item.segment in busy_segments and not item.marker:
                     continue
                 queue.popleft()
-                self.watch_ready = number + 1
+                self.push_rotate = number + 1
                 job = self.entry_job(lane, item, now, taken=True)
                 if config.chain_entries:
                     job.start = now
