@@ -1,9 +1,4 @@
-# Cycle-level performance model of the block
-#
-# The model steps every unit once a cycle: the dispatcher and the input bus, the staging
-# legs, each lane's parser, copy unit, listed-copy table and two single-port banks, the
-# resolver's issue, legs and in-flight limits, and the merger's two drain engines. It runs
-# on a case folder's own input, so the copies, offsets and listing come from the data.
+# Cycle-level performance model of the block, run on a case folder's own input
 import argparse
 import dataclasses
 import sys

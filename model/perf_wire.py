@@ -1,5 +1,4 @@
-# Delay of a repeated spine wire at the slow corner, from the platform's per-layer R and C and
-# the kit's buffer tables
+# Delay of a repeated spine wire at SS from the set-up's per-layer R and C and the kit's buffers
 import argparse
 import gzip
 import re
