@@ -40,6 +40,54 @@ $(BUILD)/.platform.stamp: flow/tech/platform.py FORCE
 $(FLOW_SETUP): $(BUILD)/.platform.stamp
 	python3 flow/tech/platform.py --kit $(KIT) --out $(PLATFORM_DIR) --dont-use 'DFFHQx4_ASAP7_75t_*'
 
+# The set-up must refuse a kit that breaks one of the specification's tightenings. Each case
+# is a run-time copy of the kit, links but for the one file that it edits.
+PLATFORM_TESTS := $(BUILD)/tests/platform
+KIT_INVBUF_SS := lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
+
+# the LVT x4 buffer characterized as weak as the x2
+PLATFORM_EDIT.clock_x4_weak = rm $(KIT_INVBUF_SS) && zcat $(KIT)/$(KIT_INVBUF_SS) \
+	| awk '/cell \(BUFx4_ASAP7_75t_L\)/ {cell = 1} cell && /max_capacitance/ {sub(/[0-9.]+;/, "92.16;"); cell = 0} {print}' \
+	| gzip > $(KIT_INVBUF_SS)
+PLATFORM_REFUSAL.clock_x4_weak = clock buffer BUFx4_ASAP7_75t_L is among the weakest buffers
+
+# an inverter as the kit's hold buffer
+PLATFORM_EDIT.hold_inverter = rm config.mk && sed 's/^export HOLD_BUF_CELL .*/export HOLD_BUF_CELL ?= INVx2_ASAP7_75t_$$(PRIMARY_VT_TAG)/' \
+	$(KIT)/config.mk > config.mk
+PLATFORM_REFUSAL.hold_inverter = hold cell INVx2_ASAP7_75t_L is not a buffer or delay cell
+
+# the kit's routing stopping at M6
+PLATFORM_EDIT.top_at_m6 = rm config.mk && sed 's/^export MAX_ROUTING_LAYER .*/export MAX_ROUTING_LAYER ?= M6/' \
+	$(KIT)/config.mk > config.mk
+PLATFORM_REFUSAL.top_at_m6 = ::signal_layers(top) ends at M6, not M7
+
+define platform_case
+	rm -rf $(PLATFORM_TESTS)/$(1)
+	mkdir -p $(PLATFORM_TESTS)/$(1)
+	cp -rs $(KIT) $(PLATFORM_TESTS)/$(1)/kit
+	cd $(PLATFORM_TESTS)/$(1)/kit && $(PLATFORM_EDIT.$(1))
+	! python3 flow/tech/platform.py --kit $(PLATFORM_TESTS)/$(1)/kit --out $(PLATFORM_TESTS)/$(1)/out \
+		--dont-use 'DFFHQx4_ASAP7_75t_*' >$(PLATFORM_TESTS)/$(1).log 2>&1
+	grep -qF "REFUSED: $(PLATFORM_REFUSAL.$(1))" $(PLATFORM_TESTS)/$(1).log
+	test ! -e $(PLATFORM_TESTS)/$(1)/out/dcmp.tcl
+	@echo "test-platform: $(1) refused"
+endef
+
+.PHONY: test-platform
+test-platform: $(FLOW_SETUP)
+	rm -rf $(PLATFORM_TESTS)/stock
+	mkdir -p $(PLATFORM_TESTS)/stock
+	cp -rs $(KIT) $(PLATFORM_TESTS)/stock/kit
+	python3 flow/tech/platform.py --kit $(PLATFORM_TESTS)/stock/kit --out $(PLATFORM_TESTS)/stock/out \
+		--dont-use 'DFFHQx4_ASAP7_75t_*' >$(PLATFORM_TESTS)/stock.log 2>&1
+	diff <(sed "s|$$(realpath $(PLATFORM_TESTS)/stock/out)|PLATFORM|g" $(PLATFORM_TESTS)/stock/out/dcmp.tcl) \
+		<(sed "s|$$(realpath $(PLATFORM_DIR))|PLATFORM|g" $(FLOW_SETUP))
+	@echo "test-platform: the linked copy of the stock kit gives the flow's own set-up"
+	$(call platform_case,clock_x4_weak)
+	$(call platform_case,hold_inverter)
+	$(call platform_case,top_at_m6)
+	@echo "test-platform: every broken kit is refused, as it must be"
+
 # synthesis in OpenROAD-flow-scripts
 
 # DFFHQx4 has no scan twin. The platform's config.mk sets DONT_USE_CELLS, so only the
