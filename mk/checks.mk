@@ -262,9 +262,10 @@ check-figures-selftest:
 
 # every check, and every check's own test; each goes on after a failure and the list is printed
 CHECK_RUNS := "check-scan LEVEL=dcmp_lane" "check-scan LEVEL=dcmp_top" check-reset check-flat stage-margins \
-	check-rc "check-figures LEVEL=dcmp_lane" "check-figures LEVEL=dcmp_top"
+	check-rc "check-figures LEVEL=dcmp_lane" "check-figures LEVEL=dcmp_top" \
+	"check-handoff HANDOFF_LEVEL=dcmp_lane" "check-handoff HANDOFF_LEVEL=dcmp_top"
 CHECK_SELFTESTS := check-scan-selftest check-reset-selftest check-flat-selftest stage-margins-selftest \
-	check-rc-selftest check-figures-selftest
+	check-rc-selftest check-figures-selftest check-handoff-selftest
 define run_all
 	failed=""; \
 	for run in $(1); do \
@@ -280,3 +281,64 @@ checks:
 
 checks-selftest:
 	$(call run_all,$(CHECK_SELFTESTS),checks-selftest)
+
+# hand-off views against the routed database, one session for each side, mode and corner
+# (the top reads the lane's hand-off views; the lane alone can be checked with HANDOFF_LEVEL)
+
+.PHONY: check-handoff check-handoff-selftest
+HANDOFF_LEVEL ?= dcmp_top
+HANDOFF_MODES ?= func shift
+HANDOFF_CORNERS ?= slow typical fast
+HANDOFF_OUT = $(CHECKS)/handoff/$(HANDOFF_LEVEL)
+# output folder, hand-off folder, modes, corners
+define handoff_timing
+	@test -f $(CHECK_FLOW)/$(HANDOFF_LEVEL)/6_final.odb || { echo "check-handoff: FAIL, no $(CHECK_FLOW)/$(HANDOFF_LEVEL)/6_final.odb"; exit 1; }
+	mkdir -p $(1)
+	for part in reference handoff; do \
+		for mode in $(3); do \
+			for corner in $(4); do \
+				FLOW_SETUP=$(FLAT_SETUP) CHECK_PART=$$part CHECK_LEVEL=$(HANDOFF_LEVEL) CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+				CHECK_OUT=$(1) CHECK_HANDOFF=$(2) CHECK_LANE_HANDOFF=$(CHECK_FLOW)/dcmp_lane/handoff \
+				CHECK_DB=$(CHECK_FLOW)/$(HANDOFF_LEVEL)/6_final.odb CHECK_SPEF=$(CHECK_FLOW)/$(HANDOFF_LEVEL)/6_final.spef \
+				CHECK_LANE_VIEWS=$(CHECK_FLOW)/dcmp_lane/views \
+				$(CHECK_TIMED) $(CHECK_OPENROAD) scripts/checks/handoff_timing.tcl >$(1)/$${part}_$${mode}_$$corner.log 2>&1 \
+				|| { grep -h "HANDOFF FAIL" $(1)/$${part}_$${mode}_$$corner.log || tail -n 5 $(1)/$${part}_$${mode}_$$corner.log; exit 1; }; \
+				grep -h "^HANDOFF $$part" $(1)/$${part}_$${mode}_$$corner.log; \
+			done; \
+		done; \
+	done
+	CHECK_PART=compare CHECK_LEVEL=$(HANDOFF_LEVEL) CHECK_OUT=$(1) CHECK_MODES="$(3)" CHECK_CORNERS="$(4)" \
+		tclsh scripts/checks/handoff_timing.tcl
+endef
+
+check-handoff:
+	$(call handoff_timing,$(HANDOFF_OUT),$(CHECK_FLOW)/$(HANDOFF_LEVEL)/handoff,$(HANDOFF_MODES),$(HANDOFF_CORNERS))
+
+# The check must stop on a hand-off without its slow Liberty, and fail on one whose SPEF has
+# every capacitance 25% high, with its manifest written to match.
+HANDOFF_BAD = $(CHECKS)/handoff/bad_$(HANDOFF_LEVEL)
+check-handoff-selftest:
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)
+	cp -rs $(abspath $(CHECK_FLOW)/$(HANDOFF_LEVEL)/handoff) $(HANDOFF_BAD)/no_slow_lib
+	rm $(HANDOFF_BAD)/no_slow_lib/$(HANDOFF_LEVEL)_slow.lib
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) HANDOFF_LEVEL=$(HANDOFF_LEVEL) \
+		handoff-selftest-run HANDOFF_RUN_OUT=$(HANDOFF_BAD)/no_slow_lib_out HANDOFF_RUN_FROM=$(HANDOFF_BAD)/no_slow_lib \
+		>$(HANDOFF_BAD)/no_slow_lib.log 2>&1
+	grep -q "HANDOFF FAIL missing .*/no_slow_lib/$(HANDOFF_LEVEL)_slow.lib" $(HANDOFF_BAD)/no_slow_lib.log
+	@echo "check-handoff-selftest: the hand-off without its slow Liberty stops, as it must"
+	cp -rs $(abspath $(CHECK_FLOW)/$(HANDOFF_LEVEL)/handoff) $(HANDOFF_BAD)/spef_high
+	rm $(HANDOFF_BAD)/spef_high/$(HANDOFF_LEVEL).spef $(HANDOFF_BAD)/spef_high/manifest.txt
+	awk '/^\*CAP/ {cap = 1} /^\*(RES|END)/ {cap = 0} cap && NF >= 3 && $$1 ~ /^[0-9]+$$/ {$$NF = $$NF * 1.25} {print}' \
+		$(CHECK_FLOW)/$(HANDOFF_LEVEL)/handoff/$(HANDOFF_LEVEL).spef >$(HANDOFF_BAD)/spef_high/$(HANDOFF_LEVEL).spef
+	cd $(HANDOFF_BAD)/spef_high && sha256sum $$(ls | grep -v manifest.txt) >manifest.txt
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) HANDOFF_LEVEL=$(HANDOFF_LEVEL) \
+		handoff-selftest-run HANDOFF_RUN_OUT=$(HANDOFF_BAD)/spef_high_out HANDOFF_RUN_FROM=$(HANDOFF_BAD)/spef_high \
+		>$(HANDOFF_BAD)/spef_high.log 2>&1
+	grep -q "^func .*slow .*setup .* MISS$$" $(HANDOFF_BAD)/spef_high.log
+	grep -q "HANDOFF FAIL $(HANDOFF_LEVEL): .* differences over" $(HANDOFF_BAD)/spef_high.log
+	@echo "check-handoff-selftest: the hand-off with its SPEF 25% high fails, as it must"
+
+.PHONY: handoff-selftest-run
+handoff-selftest-run:
+	$(call handoff_timing,$(HANDOFF_RUN_OUT),$(HANDOFF_RUN_FROM),func,slow)
