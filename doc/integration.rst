@@ -4,38 +4,137 @@ Integration notes
 
 ``dcmp_top`` is the split-stream LZ4 and Snappy decompression engine of the database scan
 offload chip. It takes compressed column segments from the page fetch engine on a 128-bit
-AXI4-Stream and sends decoded bytes to the scan filter on a 256-bit AXI4-Stream. A 16-bit
-register ring on its own clock configures it. It is delivered as one hard block with its
-lanes already inside. The ports, registers and protocols are specified in *dcmp_top port
-interface*, and the design in *chickadee-dcmp design specification*.
+AXI4-Stream and sends decoded bytes to the scan filter on a 256-bit AXI4-Stream, and a
+16-bit register ring on its own clock configures it. It comes to the chip as one hard
+block, a single row with six lanes (``dcmp_lane``, each with two ``fakeram_256x128``
+banks) under a spine of top logic along its north edge. The ports and registers are
+specified in *dcmp_top port interface*, and the design in *chickadee-dcmp design
+specification*.
 
-Until sign-off passes at both levels, figures marked as estimates in the specification are
-not yet measured, and the views below should be taken as early views.
+The block is not signed off. The RTL is now being revised for throughput, so every figure
+below that was measured on a layout comes from the frozen RTL (commit ``0bba8c1``): run
+top-16 for the top and run lane-20 for the lane, marked *frozen* in the tables. The pins,
+budgets, clocks, resets, scan and power plan are not expected to change with the revision;
+the measured figures will, and we will update them from the revised RTL's runs.
 
-Placement and pins
-==================
-
-The block is a single row of 995.3 x 166.3 um with six lanes of 159.0 x 121.0 um (the
-top's floorplan of run top-08, this RTL; runs top-01 to top-06 gave 998.4 x 166.3 um with
-lanes of 158.5 x 119.9 um), meant to sit between the hash-join unit to the north and the DMA ring
-to the south. Its own logic runs in a 40 um band along the north
-edge, and the top's pins sit within that band on the west and east edges.
+Outline and placement
+=====================
 
 .. list-table::
    :header-rows: 1
 
-   * - edge
-     - pins
-   * - west
-     - ``fs_*``, ``rg_*``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_in``, ``scan_en``,
-       ``test_mode``
-   * - east
-     - ``sf_*``, ``scan_out``
-   * - north, at the middle
-     - ``clk``
+   * - item
+     - value
+     - from
+   * - die
+     - 1,037.664 x 190.080 um (5.46:1), the die-area goal of the sign-off limits
+     - run top-16 (frozen)
+   * - core
+     - inset 1.08 um from the west and east edges and 2.16 um from the north and south
+     - ``flow/dcmp_top/floorplan.tcl``
+   * - spine (top logic)
+     - the north 64.8 um of the core, full width
+     - run top-16 (frozen)
+   * - lanes
+     - six of 158.976 x 120.960 um on the south edge at a 170.640 um pitch, R0, with
+       11.664 um plain channels between them and at both ends
+     - runs lane-20 and top-16 (frozen)
 
-The block uses M1 to M7 for signals and M8 and M9 for its power mesh. The chip must not
-route signals over the block.
+The block sits between the hash-join unit to the north and the DMA ring to the south. It
+has no signal pins on its south edge and only ``clk`` on its north edge, so both
+neighbours may abut it at the chip's usual spacing between hard blocks. The block needs no
+keep-out of its own beyond its outline, and it holds no halo inside the outline other
+than the core insets above. Its abstract LEF blocks every layer from M1 to M9 over the
+whole die (``write_abstract_lef -bloat_occupied_layers``), so the chip can't route signals
+over it. The one route that the north neighbour must leave room for is the chip's clock to
+the ``clk`` pin at the middle of the north edge.
+
+Pins
+====
+
+Data enters on the west edge and leaves on the east edge. Every west and east pin lies in
+the spine's band of the edge, from y = 124.12 to 186.92 um (run top-16's floorplan), on M4
+and M6, because a pin beside a lane could not be routed east or west over the lanes. The
+chip should bring the buses to those bands.
+
+.. list-table:: Pins by interface
+   :header-rows: 1
+
+   * - interface
+     - ports (width)
+     - edge
+     - clock
+     - budget outside the block
+   * - fetch stream in
+     - ``fs_tvalid``, ``fs_tdata`` (128), ``fs_tkeep`` (16), ``fs_tlast``, ``fs_tid`` (4),
+       ``fs_tuser`` (64), 214 pins
+     - west
+     - ``clk``
+     - input delay 380 ps max, 0 min
+   * - fetch stream ready
+     - ``fs_tready``
+     - west
+     - ``clk``
+     - output delay 425 ps max, 0 min
+   * - scan filter out
+     - ``sf_tvalid``, ``sf_tdata`` (256), ``sf_tkeep`` (32), ``sf_tlast``, ``sf_tid`` (4),
+       ``sf_tuser`` (2), 296 pins
+     - east
+     - ``clk``
+     - output delay 425 ps max, 0 min
+   * - scan filter ready
+     - ``sf_tready``
+     - east
+     - ``clk``
+     - input delay 380 ps max, 0 min
+   * - register ring
+     - ``rg_in`` (16), ``rg_in_vld`` in; ``rg_out`` (16), ``rg_out_vld`` out
+     - west
+     - ``ring_clk``
+     - 5 ns max, 0 min, both ways
+   * - clocks
+     - ``clk``
+     - north, at the middle (x = 518.8 um), M5
+     -
+     -
+   * -
+     - ``ring_clk``
+     - west
+     -
+     -
+   * - resets
+     - ``rst_n``, ``ring_rst_n``
+     - west
+     - asynchronous
+     - 943 ps to the synchronizers, no hold check (below)
+   * - test control
+     - ``scan_en``, ``test_mode``
+     - west
+     - static
+     - held by case analysis in each sign-off mode
+   * - scan in
+     - ``scan_in[3:0]``; ``scan_in[4]``
+     - west
+     - ``clk``; ``ring_clk``
+     - 380 ps; 5 ns
+   * - scan out
+     - ``scan_out[3:0]``; ``scan_out[4]``
+     - east
+     - ``clk``; ``ring_clk``
+     - 0 ps (half a period is left on the chip, below); 5 ns
+
+The budgets are those of ``constraints/dcmp_top/boundary.sdc``, held by the sign-off
+configuration ``signoff/dcmp_top.toml`` to the specification's figures. They count from
+the mean clock arrival at the block's own port registers, not from the ``clk`` pin, so the
+chip sees them through the block's Liberty views, whose arcs include the block's clock
+insertion. Every input is timed as driven by a ``BUFx4_ASAP7_75t_R`` and every output
+into 4 fF. Setup uncertainty is 28 ps, hold uncertainty 8 ps, and cells and nets carry 5%
+of OCV derate. ``fs_tready`` and ``sf_tready`` take their stream's budgets like every
+other signal of it.
+
+The scan outputs of chains 0 to 3 leave from the lockup latch behind the last lane, which
+passes data on the falling edge. They have no outside delay in the SDC, which leaves half a
+core period on the chip, and the tester samples them a shift period later.
 
 Clocks
 ======
@@ -46,32 +145,70 @@ Clocks
    * - clock
      - ``func``
      - ``shift``
-     - notes
+     - reaches
    * - ``clk``
      - 943 ps (1.06 GHz)
      - 10 ns
-     - core clock, enters at the middle of the north edge
+     - every core register, the lanes and their banks
    * - ``ring_clk``
      - 10 ns
      - 10 ns
-     - ring clock, asynchronous to ``clk``
+     - the ring node at the west end
 
-The block's own tree has an insertion delay of about 600 ps at SS and 280 ps at FF from the
-``clk`` pin to its registers in the specification's budget. The first clock tree of the
-top (run top-06, not yet routed) came out at about 780 ps at SS, so the figure stays an
-estimate until the block is routed. The chip's tree
-should treat the ``clk`` pin as a sink with that insertion. The fetch stream and scan filter
-ports are timed with 380 ps of external delay on every input and 425 ps on every output,
-``fs_tready`` and ``sf_tready`` included, counted from the mean clock arrival at the
-block's port registers. Ring ports are timed with 5 ns on ``ring_clk``. Every signal between
-the two clock domains crosses inside the block through a synchronizer, so the chip needs no
-relation between ``clk`` and ``ring_clk``.
+The two clocks are asynchronous. Every signal between them crosses inside the block through
+a ``dcmp_sync`` handshake, bounded to one core period, so the chip needs no relation
+between them. The chip's tree should take the ``clk`` pin as a sink with the insertion
+that the block's Liberty view gives it (its ``max_clock_tree_path``), not a guessed
+figure.
+
+.. list-table:: Clock insertion and skew
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+     - run
+   * - ``clk`` pin to the top's registers, mean insertion
+     - 630.7 ps
+     - 407.1 ps
+     - top-16 (frozen), ``make check-figures``
+   * - the top's registers against their mean (allowed 30 ps at SS, 15 ps at FF)
+     - within 164.5 ps
+     - within 136.5 ps
+     - top-16 (frozen)
+   * - port registers against their mean (allowed 47.2 ps)
+     - 222.8 ps, 127 of 713 over
+     - 163.6 ps, 10 of 713 over
+     - top-16 (frozen), sign-off ``clocks``
+   * - lane ``clk`` pin to the lane's flops, mean insertion (budget 300 and 140 ps)
+     - 280.4 ps
+     - 171.0 ps
+     - lane-20 (frozen), ``make check-figures``
+   * - the lane's flops against their mean (allowed 30 and 15 ps)
+     - within 28.1 ps
+     - within 24.7 ps
+     - lane-20 (frozen)
+   * - lanes' flops against the spine registers that face them, flat (allowed 30 and 15 ps)
+     - 62.5 to 125.0 ps early
+     - 37.6 to 93.5 ps early
+     - top-16 with lane-20 (frozen), ``make check-flat``
+   * - ``ring_clk`` insertion and skew
+     - not measured
+     - not measured
+     -
+
+The plan's clock is a trunk from the middle of the north edge in two equal arms, with each
+lane's pin fed early by the lane's insertion (*chickadee-dcmp design specification*,
+section Clock insertion). Run top-16 built the tree builder's H-tree instead, which is why
+the skew figures above miss. The revision is to build the trunk by script.
 
 Resets
 ======
 
-Both resets are active low, may be asserted at any time with respect to their clock, and
-are synchronized inside the block. Their clocks must run while they are asserted.
+Both resets are active low. They may assert at any time with respect to their clock and
+are released through their own synchronizers, so the chip needs no timing on them beyond
+the bound in the SDC. Their clocks must run while they are asserted, since each reset is
+seen only on a clock edge.
 
 .. list-table::
    :header-rows: 1
@@ -81,55 +218,39 @@ are synchronized inside the block. Their clocks must run while they are asserted
      - what it does alone
    * - ``rst_n``
      - 40 ns
-     - ends every stream, clears the lanes, banks, counters and the core registers
-       (configuration included), holds ``fs_tready`` and ``sf_tvalid`` low, and sets the
-       sticky bit in ``RING_STATUS``. The ring keeps passing frames.
+     - ends every stream, clears the lanes, banks, counters and core registers
+       (configuration included), holds ``fs_tready`` and ``sf_tvalid`` low and sets the
+       sticky bit in ``RING_STATUS``; the ring keeps passing frames
    * - ``ring_rst_n``
      - 40 ns
-     - clears the ring node and its frame position and drops any frame in it. No core
-       register changes, and decoding carries on.
+     - clears the ring node and its frame position and drops any frame in it; no core
+       register changes and decoding carries on
 
-The two may overlap in any way. After a core reset the first beat that the block takes is
-taken as the start of a packet, so the fetch engine must restart at a packet boundary.
-After a ring reset the first valid word on ``rg_in`` is taken as a header.
+The 40 ns of ``rst_n`` are set by the ring node's request to the core, which must have
+cleared the core's synchronizer before the core leaves reset (32.8 ns, derived in the
+specification's section Reset lengths). The two resets may overlap in any way. After a core
+reset the first beat taken starts a packet, so the fetch engine must restart at a packet
+boundary, and after a ring reset the first valid word on ``rg_in`` is taken as a header.
 
-Ring node
-=========
+Bring-up
+--------
 
-The block is node 1 on the register ring (header bits [13:8]). A frame for another node
-passes through in two ``ring_clk`` cycles, unchanged. The master keeps at most one access to
-this node outstanding and sends a frame again when it comes back with the response bit
-clear, which happens while the core is in reset, within two ``ring_clk`` cycles of its reset
-ending, or when a second access arrives during the first.
-
-Configuration sequence
-======================
-
-After power-up, or after any core reset:
+The block is node 1 on the register ring. After power-up, or after any core reset:
 
 1. Release ``ring_rst_n`` and ``rst_n`` with both clocks running.
-2. Read ``RING_STATUS`` (0xFF) until bit 1, core in reset, is clear. Write 1 to bit 0 to
-   clear the sticky core-reset bit.
+2. Read ``RING_STATUS`` (0xFF) until bit 1 (core in reset) is clear, then write 1 to bit 0
+   to clear the sticky core-reset bit.
 3. Write ``STREAM[n]`` (0x20 + n) for every stream number in use: bit 0 ``configured`` and
    bit 1 ``format`` (0 LZ4 block, 1 Snappy raw).
 4. Write ``CONTROL`` (0x01) with bit 0 ``enable`` set. ``fs_tready`` stays low until then.
 5. Start the fetch stream at a packet boundary.
 
-A stream's format is read when its first packet arrives, so a new format takes effect at
-that stream's next first packet. Software that finds the sticky bit set has seen a core
-reset, must assume that every stream in flight was lost, and repeats steps 3 to 5.
+Software that finds the sticky bit set has seen a core reset and must take every stream in
+flight as lost. The fetch engine should mark every stream's last packet, since the block
+holds a stream's newest segment until it knows whether that segment ends the stream.
 
-The fetch engine should set the ``last`` bit on every stream's last packet. The block sends
-a stream's newest segment only once it knows whether that segment ends the stream, so a
-stream that ends without the bit keeps its last segment, one of the 12 open streams and
-``STATUS.idle`` until its stream number is used again.
-
-The counters (``ERRORS``, ``DROPS``, ``CONTINUATIONS``, ``STAGED``, ``SEGMENTS``,
-``STALLS``, ``RESOLVED_BYTES``, ``LISTED``) can be read at any time. A 32-bit counter is
-read low half first.
-
-Scan
-====
+Scan and test mode
+==================
 
 .. list-table::
    :header-rows: 1
@@ -141,8 +262,8 @@ Scan
    * - 0 to 3
      - 0 to 3
      - ``clk``
-     - the top's core registers, then each lane's chain of the same number, west to east,
-       with a lockup latch at each lane's output
+     - the top's core registers, then chain c of each lane, lane 0 to lane 5, west to east,
+       with a lockup latch behind each lane's ``scan_out``
    * - 4
      - 4
      - ``ring_clk``
@@ -155,81 +276,164 @@ Scan
      - ``scan_en``
      - ``test_mode``
      - clocks
-   * - functional
+   * - ``func``
      - 0
      - 0
      - ``clk`` 943 ps, ``ring_clk`` 10 ns
-   * - scan shift
+   * - ``shift``
      - 1
      - 1
      - both 10 ns
 
-``test_mode`` holds every clock gate open, so every register is on a chain. Shift is signed
-off at 100 MHz. Capture is not a separate sign-off mode, and at-speed capture timing has not
-been checked. The chain lengths are given by the scan insertion run and reported with the
-hand-off.
+``test_mode`` holds every clock gate open, so every register is on a chain. Shift is
+signed off at 100 MHz. Capture is not a sign-off mode, and at-speed capture timing has not
+been checked. The chains shift end to end through the final netlists (``make check-scan``,
+top-16 with lane-20, frozen). Their lengths are written by the stitch to each level's
+``scan_chains.txt`` and are not yet recorded in a run record.
 
 Power
 =====
 
 The block has one supply pair, VDD and VSS. Its grid is a mesh on M8 and M9 over the whole
-die, which must be fed from the chip's bump array over the block. The feed points used for
-sign-off are listed in the block's sign-off configuration.
+die (1.6 um straps at a 21.6 um pitch on both), with its supply pins on M9 for the chip's
+bumps, 48 shapes for each net in run top-16. M7 straps (0.544 um at 10.8 um) take the
+supply down to the lanes' M6 pins and to the spine's rails. M8 and M9 carry nothing else.
 
-The static IR drop limit of 3% per rail is shared between the levels: 1.0% inside a lane,
-from the lane's M6 power pins, and 2.0% in the top, from the bumps to the lanes and the
-spine. The chip's own drop up to the bumps is outside this budget. The 12 SRAM macros are
-assumed at 1.5 mW each, 18 mW in all. The block's total power comes from the sign-off power
-run on the reference workload, once it exists.
-
-Throughput
-==========
-
-The specification asks for 3 decoded bytes a cycle from each lane, 18 bytes a cycle from
-the six lanes, or 19.1 GB/s at 1.06 GHz. The RTL does not reach it yet.
+The specification's static drop limit of 3% per rail is shared between the levels, because
+their drops add. The chip's own drop up to the bumps is outside it.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - target
-     - measured on the RTL
+   * - level
+     - share of the 3%
+     - measured
      - run
-   * - decoded bytes a cycle for each lane
-     - 3.0
-     - 0.62 to 0.80
-     - ``+test=workload``
-   * - decoded output at 1.06 GHz
-     - 19.1 GB/s
-     - 3.9 to 5.1 GB/s
-     - derived from the line above
+   * - lane, from its M6 pins
+     - 1.0%
+     - 0.36%
+     - lane-20 (frozen), sign-off ``ir``
+   * - top, from the M9 pins to the lanes' pins and the spine's rails
+     - 2.0%
+     - passes; the figure was not recorded, and the supplies were ideal at the 48 M9 pin
+       shapes of each net rather than at a bump map
+     - top-16 (frozen), sign-off ``ir``
 
-The lanes wait on full listed-copy tables until the segments before theirs are resolved,
-about a third of their cycles on the reference workload. The chip should plan with the
-measured figure until a run shows more. At most 12 streams can be open at once, and a packet
-of a further stream is dropped and counted in ``DROPS``. Above about five interleaved
-streams, some packets are decoded in their predecessor's bank and hold the input for that
-lane's decode (an estimate from the specification's bank count).
+Each bank (``fakeram_256x128``) is assumed to draw 1.5 mW, 18 mW for the twelve, as the
+lane's sign-off configuration states. The sign-off power runs on the reference workload
+give 18.3 mW for a lane (lane-20, frozen) and 23.5 mW for the top's own logic (top-16,
+frozen, both from ``runs/signoff.csv``). The top's run counts the lanes only by what their
+Liberty views state, if anything, so the block's total of about 133 mW (23.5 + 6 x 18.3) is
+an estimate, and so is the top's drop until it is run with the lanes' currents.
+
+Routing layers
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - used for
+   * - M1 to M6
+     - the lanes' signals (M1 for cell pins only, routing from M2) and clocks (from M4);
+       the lanes' signal pins on M5 and power pins on M6
+   * - M7
+     - the top's signals over the lanes, north-south, and the power straps down to the
+       lanes
+   * - M2 to M7
+     - the top's signals in the spine, east-west on M4 and M6
+   * - M8, M9
+     - the power mesh only, with the block's supply pins on M9
+
+The set-up that holds these limits is described in the flow's notes (``flow/README.rst``,
+section Technology set-up).
 
 Hand-off views
 ==============
 
-The repository's Makefile builds every view from a clean checkout.
+``make handoff`` writes each level's views to ``build/flow/<level>/handoff``, with a
+``manifest.txt`` of their checksums.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - file
      - contents
    * - GDS
-     - the block's layout, lanes included
+     - ``dcmp_top.gds``
+     - the block's layout with the lanes' layouts merged in; the banks stay black boxes
    * - LEF
-     - the block's abstract: outline, pins and routing obstructions on M1 to M9
+     - ``dcmp_top.lef``
+     - outline, pins and obstructions on M1 to M9
    * - Liberty
-     - timing models at SS, TT and FF, one corner per file
+     - ``dcmp_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing models at SS, TT and FF, one session a corner
    * - netlist
-     - the final Verilog netlist with scan inserted
+     - ``dcmp_top.v``
+     - the final Verilog netlist with scan inserted, lanes as instances
    * - SPEF
-     - the block's parasitics, one file for each extraction corner
+     - ``dcmp_top.spef``
+     - the top's parasitics, extracted with the kit's one set of rules for every corner
    * - SDC
-     - the block's constraints for ``func`` and ``shift``
+     - ``func.sdc``, ``shift.sdc``, ``boundary.sdc``
+     - the sign-off constraints by mode
+
+``make check-handoff`` times the netlist, the lane's LEF and Liberty, the SPEF and the SDC
+of each mode together in OpenROAD, one corner a session, and compares setup and hold worst
+slack and total negative slack with the routed database at SS, TT and FF. It fails on a
+missing or altered view and on a difference over 0.5 ps.
+
+Known limits
+============
+
+Each of these stands in ``signoff/pending`` with its figure, or in the README's list of
+weaknesses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - figure
+     - run
+   * - top setup at SS
+     - -1,094.6 ps, 2,337 endpoints, TNS -219.4 ns (a staging net to lane 5, then the
+       resolver's request mask to lane 0)
+     - top-16 (frozen)
+   * - top hold at FF
+     - -65.0 ps, 1,897 endpoints, mostly scan inputs
+     - top-16 (frozen)
+   * - lane setup at SS
+     - -33.2 ps, 137 endpoints, TNS -1.6 ns; hold met
+     - lane-20 (frozen)
+   * - flat timing across the lanes' pins
+     - -399.2 ps setup and -189.3 ps hold at SS, -162.7 ps hold at FF
+     - top-16 with lane-20 (frozen)
+   * - slew and capacitance at the top
+     - 1,243 pins over 320 ps at SS (worst 657.8 ps), 32 drivers over 184.3 fF, because the
+       lanes' views give their pins no slew limit
+     - top-16 (frozen)
+   * - clock-pin slew at TT (at most 60 ps)
+     - top 174.3 ps on 112 pins; lane 62.5 ps on 3 pins
+     - top-16, lane-20 (frozen)
+   * - routing, DRC and LVS of the top
+     - the router stopped with 2,733 violations, 529 DRC markers in rules that stock blocks
+       do not break, 170 shorts traced in the GDS (one between VDD and VSS), all at the
+       resolver region's west edge
+     - top-16 (frozen)
+   * - scan output budget
+     - ``scan_out[3:0]`` have 0 ns of output delay, which the sign-off wants above 0
+     - top-16 (frozen)
+   * - equivalence of the top
+     - 24 lane ``scan_in`` pins differ from the synthesized netlist because of the stitch;
+       2,524 registers could not be paired with the RTL
+     - top-16 (frozen)
+   * - throughput
+     - 0.705 decoded bytes a cycle a lane on the reference workload against 3.0, so the six
+       lanes give 4.2 bytes a cycle, or 4.5 GB/s at 1.06 GHz, against 19.1
+     - ``+test=workload`` on the frozen RTL
+
+The top has no ECO stage yet, so nothing is repaired after its clock tree, and its detailed
+route stops at a fixed number of iterations. The chip should plan with the measured rate
+until a run of the revised RTL shows more, and keep at most 12 streams open, since a packet
+of a further stream is dropped and counted in ``DROPS``.
