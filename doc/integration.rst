@@ -382,7 +382,9 @@ Hand-off views
 ``make check-handoff`` times the netlist, the lane's LEF and Liberty, the SPEF and the SDC
 of each mode together in OpenROAD, one corner a session, and compares setup and hold worst
 slack and total negative slack with the routed database at SS, TT and FF. It fails on a
-missing or altered view and on a difference over 0.5 ps.
+missing or altered view and on a difference over 0.5 ps. It has not yet been run on the
+block's own hand-off views, since no routed database of either level is built at this
+commit's flow; until it is, the views above are unchecked against their databases.
 
 Known limits
 ============
