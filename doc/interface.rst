@@ -194,7 +194,9 @@ Segment descriptor
 
 The packet's beats carry exactly P bytes. Every beat but the last has all 16 bytes
 enabled, and the last has the low P mod 16 bytes (16 when P is a multiple of 16). A packet
-with P = 0 is one beat with ``fs_tkeep`` all zero.
+with P = 0 is one beat with ``fs_tkeep`` all zero. P is at most 16,383, so the writer splits
+a match that would need more length bytes than that into several tokens (in LZ4, a token
+without literals continues the match).
 
 The storage engine's writer sets ``inplace`` when decoding the packet from a copy whose
 last byte is bank position 4095 never overwrites a byte that has not been read. The rule,
@@ -202,9 +204,11 @@ for a packet with P at most 4096: body byte *j* (F <= j < P) is stored at positi
 4096 - P + j, and every decoded byte must lie below the position of the body byte that
 follows the last body byte needed to produce it. A literal byte needs itself, and a match
 byte needs the last byte of its token. A head byte needs no body byte, so the head must
-also end at or below the body's first position (H <= 4096 - P + F). The block stages a packet into a bank only when
-``inplace`` is set and P <= 4096, and streams it through the lane at the lane's pace
-otherwise. Both give the same output.
+also end at or below the body's first position (H <= 4096 - P + F). The block stages a
+packet into a bank only when ``inplace`` is set, P <= 4096 and the head condition holds,
+and streams it through the lane at the lane's pace otherwise. Both give the same output. A
+packet with ``inplace`` set against the body rule, which the block cannot check, gives
+unspecified bytes in its segment, and the segment may go unflagged.
 
 Output
 ------
@@ -217,9 +221,9 @@ is held (``fs_tready`` low) until the older segments have drained. Beats of two 
 interleave, so the scan filter separates them by ``sf_tid``. The block holds ``sf_tvalid``
 and the beat until ``sf_tready`` is high, for any number of cycles.
 
-A stream's newest segment leaves only once its packet had ``last`` set or the descriptor of
-the next packet with the same ``fs_tid`` has been taken, because only then is it known
-whether the segment ends the stream. A stream whose last packet lacks the ``last`` bit
+A stream's newest segment leaves only once its packet had ``last`` set or the first beat of
+the next packet with the same ``fs_tid`` has been presented (``fs_tvalid`` high), whether or
+not it has been taken, because only then is it known whether the segment ends the stream. A stream whose last packet lacks the ``last`` bit
 therefore holds its newest segment, stays open, and keeps ``STATUS.idle`` clear until its
 stream number is used again. If that next packet is a first packet, the held segment leaves
 with ``sf_tuser[1]`` set (see `Errors`_).
@@ -228,8 +232,9 @@ Errors
 ------
 
 A segment with an error is still sent as L bytes with ``sf_tuser[0]`` set, and the error
-counter counts it. Bytes of such a segment after the first faulty token are unspecified.
-Every error below leaves the block running, and the stream goes on with its next segment.
+counter counts it. Bytes of such a segment after the first faulty token are unspecified,
+and so is its carried state. Every error below leaves the block running, and the stream
+goes on with its next segment.
 
 .. list-table::
    :header-rows: 1
@@ -242,7 +247,17 @@ Every error below leaves the block running, and the stream goes on with its next
      - segment flagged, those bytes read as zero
    * - a token running past the packet's end, or output past L
      - segment flagged, writes stop at L
+   * - output ending short of L at the packet's end, with no token crossing into the next
+       segment
+     - segment flagged, bytes from the output's end to L unspecified
    * - H > L, F > P, H not matching the carried token, P not matching the beats
+     - segment flagged
+   * - L of 0 or above 4096
+     - taken as 4096, segment flagged
+   * - L below 4096 on a segment without ``last``
+     - segment flagged
+   * - a head (H > 0), or a copy reaching before position 0, in a segment whose
+       predecessor is flagged
      - segment flagged
    * - packet for a stream that is not configured
      - decoded as LZ4, flagged
@@ -280,13 +295,16 @@ reset is a header.
 A frame for another node, or one with the response bit already set, leaves on ``rg_out``
 two ``ring_clk`` cycles after it arrived, unchanged. A frame for this node is taken off the
 ring and performed. It leaves later, with the response bit set and, for a read, the
-register's value in its data word, in the first two idle output cycles. Frames passing
-through go first, so a response can leave after frames that arrived after its request.
+register's value in its data word, in the first two consecutive cycles in which no passing
+word leaves. The node sees those cycles coming on ``rg_in``, two cycles ahead. Frames
+passing through go first, so a response can leave after frames that arrived after its
+request, and it waits for as long as passing frames leave no two-cycle gap.
 
 The master keeps at most one access to this node outstanding. A second access that
-arrives while one is being performed, and an access to a core register while the core is in
-reset or within two ``ring_clk`` cycles of its reset ending, leave unchanged, with the
-response bit clear. The master sends such a frame again.
+arrives while one is being performed, an access to a core register while the core is in
+reset or within two ``ring_clk`` cycles of its reset ending, and an access that was being
+performed when a core reset asserted, leave unchanged, with the response bit clear. The
+master sends such a frame again.
 
 Registers
 ---------
@@ -342,7 +360,8 @@ high half, which the next read of the high address returns.
      - ``STAGED``
      - counter
      - 0
-     - packets staged in place (the rest are streamed)
+     - packets staged in place (the rest are staged whole into a lane's other bank, or
+       streamed)
    * - 0x10, 0x11
      - ``SEGMENTS``
      - 32-bit counter
@@ -371,8 +390,9 @@ high half, which the next read of the high address returns.
    * - 0xFF
      - ``RING_STATUS``
      - ring
-     - 0
-     - bit 0 core reset seen (sticky, write 1 to clear), bit 1 core in reset
+     - 1
+     - bit 0 core reset seen (sticky, write 1 to clear; a ring reset sets it, since the node
+       cannot tell whether the core was reset meanwhile), bit 1 core in reset
 
 ``RING_STATUS`` lives in the ring node and is answered without the core. A stream's
 ``format`` is taken when its first packet arrives, so a change reaches the stream's next
@@ -383,20 +403,27 @@ Resets
 
 Both resets assert asynchronously and are released synchronously inside the block.
 ``rst_n`` must stay low for at least 40 ns and ``ring_rst_n`` for at least 40 ns. The two
-may overlap in any way.
+may overlap in any way. After scan shift both are applied, at least that long and with both
+clocks running, before functional use, because shift leaves every register holding chain
+data.
 
 A core reset alone ends every stream, clears every lane, bank and counter and the core
-registers, holds ``fs_tready`` and ``sf_tvalid`` low, and sets the sticky bit in
-``RING_STATUS``. The ring keeps moving frames during it. An access that was being
-performed when the core reset asserted leaves unanswered, and a write in it may or may not
-have taken effect. After a core reset, the first beat taken is the first beat of a packet,
-so the fetch engine restarts at a packet boundary.
+registers, and sets the sticky bit in ``RING_STATUS``. ``fs_tready`` and ``sf_tvalid`` fall
+with ``rst_n``, without waiting for a clock edge, and stay low until the block leaves reset,
+so a beat is never taken or sent while ``rst_n`` is low. The ring keeps moving frames
+during the reset. An access that was being performed when the core reset asserted leaves
+unchanged with the response bit clear, and a write in it may or may not have taken effect.
+After a core reset, the first beat taken is the first beat of a packet, so the fetch engine
+restarts at a packet boundary.
 
-A ring reset alone clears the ring node and its frame position, drops any frame in it, and
-changes no core register. A write being performed may or may not take effect. The node is
-released two ``ring_clk`` edges after ``ring_rst_n`` rises, so a frame whose header arrives
-on one of those two edges is lost whole, never in part. ``rg_out_vld`` is low while
-``ring_rst_n`` is low.
+``ring_rst_n`` is a reset of the whole ring, applied to every node and to the master
+together. A node cannot keep its neighbours in step through a reset of its own, because a
+frame that is passing through it when the reset asserts is cut. A ring reset alone clears
+the ring node and its frame position, drops any frame in it, and changes no core register.
+A write being performed may or may not take effect. ``rg_out_vld`` falls with
+``ring_rst_n``. The node is released on the second ``ring_clk`` edge after ``ring_rst_n``
+rises, and the master sends its first word no earlier than the third edge, which is then a
+header.
 
 Order where requests meet
 =========================
@@ -410,8 +437,9 @@ Order where requests meet
      - the write wins
    * - two streams ready at the merger
      - order between streams is free; each stream's segments stay in order
-   * - a lane's decoder and the copy resolver on one bank line
-     - both writes land: each masked write is one read-modify-write that no other access splits
+   * - a lane's decoder, staging and the copy resolver on one bank line
+     - every write lands in any order, because no writer changes a byte that it did not
+       produce and a masked write is one read-modify-write that no other access splits
    * - the drain and the copy resolver on one bank
      - order free; the drain reads only a resolved segment, which the resolver only reads
    * - a reset against a transfer in flight
