@@ -293,144 +293,154 @@ seeded fault.
      - the message-level model (``make model``), and ``+test=errors``: segments 0 and 1,
        then a first packet on the same stream number, with segment 1 sent with the last bit
    * - 42
-     - A decoder whole-line write lands on resolver bytes: the line that holds H after an early
-       head fill (every continuation with H mod 16 other than 0), a line flushed before a stall
-       whose listed bytes are patched before the decoder completes it, and a side-buffer line
-       that leaves unpatched after 64 cycles while its patch is performed first.
+     - A decoder whole-line write lands on resolver bytes: the line that holds H after an
+       early head fill (every continuation with H mod 16 other than 0), a line flushed
+       before a stall whose listed bytes are patched before the decoder completes it, and a
+       side-buffer line that leaves unpatched after 64 cycles while its patch is performed
+       first.
      - serious
-     - No writer changes a byte that it did not produce. The head line, a line completed after a
-       partial write and staging's partial lines are masked writes, and a side-buffer line stays
-       in the buffer, taking patches, until its write is performed (Banks). The reviewers' fix
-       also masked every line leaving the buffer unpatched. Holding the line until it is written
-       costs no port cycle, and the model already writes the other lines masked.
+     - No writer changes a byte that it did not produce. The head line, a line completed
+       after a partial write and staging's partial lines are masked writes, and a
+       side-buffer line stays in the buffer, taking patches, until its write is performed
+       (Banks). The reviewers' fix also masked every line leaving the buffer unpatched.
+       Holding the line until it is written costs no port cycle, and the model already
+       writes the other lines masked.
      - Awaits the lane bench on ``review3`` (a stall between a flush and the line's end, a
-       side-buffer time-out) and ``+test=review3`` (continuations with H mod 16 other than 0).
+       side-buffer time-out) and ``+test=review3`` (continuations with H mod 16 other than
+       0).
    * - 43
-     - Two short listed copies end in one line, their chunks join in the write buffer, and the
-       single ``RSV_WRITE_RETIRE`` retires one entry. Every later retire lands one entry late,
-       and after 32 such joins the table reads full for good.
+     - Two short listed copies end in one line, their chunks join in the write buffer, and
+       the single ``RSV_WRITE_RETIRE`` retires one entry. Every later retire lands one entry
+       late, and after 32 such joins the table reads full for good.
      - serious
-     - A write carries the number of entries it ends (``rsv_req_retire``). The reviewer proposed
-       three bits, but a Snappy copy can be one byte long, so up to 16 entries end in one line and
-       the count has five bits (Resolution).
-     - Awaits ``+test=review3``: record columns with two copies ending in one line, and Snappy
-       one-byte copies.
+     - A write carries the number of entries it ends (``rsv_req_retire``). The reviewer
+       proposed three bits, but a Snappy copy can be one byte long, so up to 16 entries end
+       in one line and the count has five bits (Resolution).
+     - Awaits ``+test=review3``: record columns with two copies ending in one line, and
+       Snappy one-byte copies.
    * - 44
-     - A retire or ``RSV_HEAD_DONE`` sent directly overtakes a line held in the write buffer, so
-       the lane treats bytes as written that are not, and a decoder copy reads them stale from
-       the bank.
+     - A retire or ``RSV_HEAD_DONE`` sent directly overtakes a line held in the write
+       buffer, so the lane treats bytes as written that are not, and a decoder copy reads
+       them stale from the bank.
      - serious
-     - Each segment's requests reach its lane in issue order. A held line leaves before any later
-       request of its segment, and only reads pass it, which the forward buffer covers
+     - Each segment's requests reach its lane in issue order. A held line leaves before any
+       later request of its segment, and only reads pass it, which the forward buffer covers
        (Resolution).
-     - Awaits ``+test=review3``: a held head line followed by
-       ``RSV_HEAD_DONE``, and a whole-line retire after a held partial one.
+     - Awaits ``+test=review3``: a held head line followed by ``RSV_HEAD_DONE``, and a
+       whole-line retire after a held partial one.
    * - 45
-     - Two slots replay entries of both banks of one lane at once, and a one-chunk entry of one
-       bank retires the other bank's long entry, whose side-buffer line is then released
+     - Two slots replay entries of both banks of one lane at once, and a one-chunk entry of
+       one bank retires the other bank's long entry, whose side-buffer line is then released
        unpatched.
      - serious
      - A write retires entries of its own bank only, the oldest first (Lane rules).
      - Awaits ``+test=review3``: a long last entry of one bank beside a short entry of the
        other, both in slots.
    * - 46
-     - Returns from the two halves' channels arrive in any order, so a chunk can be aligned before
-       an older chunk of its segment whose bytes it reads, and takes bank bytes that are not yet
-       written.
+     - Returns from the two halves' channels arrive in any order, so a chunk can be aligned
+       before an older chunk of its segment whose bytes it reads, and takes bank bytes that
+       are not yet written.
      - serious
      - The chunks of one segment are aligned in issue order, and a return that arrives early
        waits in its return line (Resolution, Resolver path).
-     - Awaits ``+test=review3``: a segment whose predecessor is in the other half while another
-       segment loads that half's channel. The cycle-level model should gain the case.
+     - Awaits ``+test=review3``: a segment whose predecessor is in the other half while
+       another segment loads that half's channel. The cycle-level model should gain the
+       case.
    * - 47
-     - The forward buffer kept the last 16 chunks issued. A segment whose partial writes queue
-       at a busy lane can have older chunks unsent beyond that window, and a chunk written to a
-       bank that has since been released and reused can still match a later read.
+     - The forward buffer kept the last 16 chunks issued. A segment whose partial writes
+       queue at a busy lane can have older chunks unsent beyond that window, and a chunk
+       written to a bank that has since been released and reused can still match a later
+       read.
      - serious
-     - A read takes a byte from the buffer only from an older chunk of its own segment whose write
-       was sent after the read. A chunk is held from issue until its write is sent and its
-       segment's younger chunks are aligned, and issue waits while the 16 entries are full
-       (Resolution, Resolver path). Dropping a bank's entries at release, as proposed, would
-       have left the window fault.
-     - Awaits ``+test=review3`` and ``+test=resolver`` with a bank reused between a write and a
-       read of its line.
+     - A read takes a byte from the buffer only from an older chunk of its own segment whose
+       write was sent after the read. A chunk is held from issue until its write is sent and
+       its segment's younger chunks are aligned, and issue waits while the 16 entries are
+       full (Resolution, Resolver path). Dropping a bank's entries at release, as proposed,
+       would have left the window fault.
+     - Awaits ``+test=review3`` and ``+test=resolver`` with a bank reused between a write
+       and a read of its line.
    * - 48
      - The 16 cached source lines are never dropped: a line cached before its head fill or
-       patch, or a predecessor's line cached in a continuation before the decoder overwrites it,
-       is read stale.
+       patch, or a predecessor's line cached in a continuation before the decoder overwrites
+       it, is read stale.
      - serious
-     - A cached line is dropped on any write to it, also while its read is in flight, and every
-       line of a bank at that bank's segment command (Banks).
+     - A cached line is dropped on any write to it, also while its read is in flight, and
+       every line of a bank at that bank's segment command (Banks).
      - Awaits the lane bench on ``review3``, normal and ``+continue=1``.
    * - 49
-     - The history flops serve offsets up to 128 but never see a patch, so a copy over a retired
-       listed destination takes the unwritten bytes. At a segment's start they still hold the
-       previous segment, which can be another stream's.
+     - The history flops serve offsets up to 128 but never see a patch, so a copy over a
+       retired listed destination takes the unwritten bytes. At a segment's start they still
+       hold the previous segment, which can be another stream's.
      - serious
-     - Each history byte has a valid bit, set only for a byte that the decoder produced in this
-       segment and cleared at every segment command. Any other byte is read from the side buffer
-       or the bank (Banks, Lane rules). The frozen rule that listed short copies is gone.
-     - Awaits the lane bench on ``review3``: a copy of offset 100 over a retired destination, and
-       short copies at the start of first segments and continuations.
+     - Each history byte has a valid bit, set only for a byte that the decoder produced in
+       this segment and cleared at every segment command. Any other byte is read from the
+       side buffer or the bank (Banks, Lane rules). The frozen rule that listed short copies
+       is gone.
+     - Awaits the lane bench on ``review3``: a copy of offset 100 over a retired
+       destination, and short copies at the start of first segments and continuations.
    * - 50
      - Side-buffer lines are written at the decoder's priority, after the closing read, the
-       drain and the successor's head fill, so the drain sends stale lines and a late write lands
-       in a bank already reused.
+       drain and the successor's head fill, so the drain sends stale lines and a late write
+       lands in a bank already reused.
      - serious
      - A side-buffer line is written with the patch that completes it, at the resolver's
-       priority, and an end marker is pushed only once every decoded byte of its segment is in
-       the bank (Banks, Lane rules).
+       priority, and an end marker is pushed only once every decoded byte of its segment is
+       in the bank (Banks, Lane rules).
      - Awaits ``+test=review3``: a last entry covering [3840, 4096) at offset 4000.
    * - 51
-     - Both issue slots wait on decoding segments whose items cannot come, because their lanes
-       are stalled behind segments that need a slot themselves, and the block deadlocks.
+     - Both issue slots wait on decoding segments whose items cannot come, because their
+       lanes are stalled behind segments that need a slot themselves, and the block
+       deadlocks.
      - serious
-     - A slot holds a segment only while it has a head job, a queued item or its closing read
-       to issue, and otherwise lets it go (Resolution).
+     - A slot holds a segment only while it has a head job, a queued item or its closing
+       read to issue, and otherwise lets it go (Resolution).
      - Awaits ``+test=review3``: the placement order D0, G0, A0, C0, A1, C1, D1, G1 of the
        limits review. The cycle-level model should gain the rule.
    * - 52
-     - One push order for both banks of a lane makes a segment whose head is done wait behind
-       the other bank's items, which wait for a third stream's predecessor, for a whole decode.
+     - One push order for both banks of a lane makes a segment whose head is done wait
+       behind the other bank's items, which wait for a third stream's predecessor, for a
+       whole decode.
      - moderate
-     - Each bank's items keep their own order, and the resolver takes the oldest queued item of
-       either bank (Listed copies, Resolution).
+     - Each bank's items keep their own order, and the resolver takes the oldest queued item
+       of either bank (Listed copies, Resolution).
      - Awaits ``+test=review3``, the case of row 51, with its ``STALLS`` figure.
    * - 53
-     - The lane port contract still described offer and take with a sequence bit, which gives
-       one item in three cycles, or an item queued three times when the top pushes.
+     - The lane port contract still described offer and take with a sequence bit, which
+       gives one item in three cycles, or an item queued three times when the top pushes.
      - moderate
-     - The entry port pushes under credit (``rsv_entry_credit``), with no take or sequence bit.
-       The spine's entry bus goes from 133 to 129 wires a cut (Lane port contract, Spine wires).
-     - Awaits the lane bench with its resolver model pushing under credit, and ``+test=workload``
-       for the rate.
+     - The entry port pushes under credit (``rsv_entry_credit``), with no take or sequence
+       bit. The spine's entry bus goes from 133 to 129 wires a cut (Lane port contract,
+       Spine wires).
+     - Awaits the lane bench with its resolver model pushing under credit, and
+       ``+test=workload`` for the rate.
    * - 54
-     - The segment command could not say that a packet is staged whole into the other bank, so
-       the body went in place, where the A and B example of row 21 overwrites unread bytes.
+     - The segment command could not say that a packet is staged whole into the other bank,
+       so the body went in place, where the A and B example of row 21 overwrites unread
+       bytes.
      - moderate
      - ``seg_cmd_body`` has two bits: streamed, in place, or into the other bank. The prefix
        always goes to the segment's own bank. The command is 74 bits (Lane port contract,
        Dispatch).
-     - Awaits ``+test=review2`` on the revised RTL (its first example is staged whole) and the
-       lane bench in a mode with the body in the other bank.
+     - Awaits ``+test=review2`` on the revised RTL (its first example is staged whole) and
+       the lane bench in a mode with the body in the other bank.
    * - 55
      - The specification said the frontiers can never hold every bank, which 12 open streams
        do.
      - minor
-     - Wording: they hold every bank only with 12 streams open, and a successor then takes its
-       predecessor's bank as a continuation (Dispatch).
+     - Wording: they hold every bank only with 12 streams open, and a successor then takes
+       its predecessor's bank as a continuation (Dispatch).
      - ``+test=continuation``, whose ``limit`` case opens 12 streams. Wording only.
    * - 56
-     - The port interface held a stream's newest segment until the next descriptor was taken,
-       while a first packet on that number is held until the segment drains, so a testbench
-       written from it predicts a deadlock.
+     - The port interface held a stream's newest segment until the next descriptor was
+       taken, while a first packet on that number is held until the segment drains, so a
+       testbench written from it predicts a deadlock.
      - moderate
      - The interface says presented (``fs_tvalid`` high), taken or not, as the Drain section
        does (*dcmp_top port interface*, Output).
      - ``+test=errors`` sends this case (row 31). Its checker must follow the new wording.
    * - 57
-     - Malformed lengths with no error row: output that ends short of L, L of 0 or above 4096,
-       and L below 4096 without ``last`` send stale bank bytes unflagged.
+     - Malformed lengths with no error row: output that ends short of L, L of 0 or above
+       4096, and L below 4096 without ``last`` send stale bank bytes unflagged.
      - moderate
      - New rows in the interface's errors table flag each case, and L of 0 or above 4096 is
        taken as 4096 (*dcmp_top port interface*, Errors). Bytes past the output's end stay
@@ -441,168 +451,172 @@ seeded fault.
        carry, and is sent unflagged.
      - moderate
      - A segment with a head, or with a copy reaching before position 0, is flagged when its
-       predecessor is. The lane reports the second in continuation (``seg_done_before``) (Errors).
+       predecessor is. The lane reports the second in continuation (``seg_done_before``)
+       (Errors).
      - Awaits ``+test=errors``: a flagged segment followed by one that copies from it, once
        staged and once as a continuation.
    * - 59
      - A ring access cut by a core reset is never answered, and the master, which keeps one
        access outstanding, waits forever.
      - moderate
-     - The node sends the frame on unchanged with the response bit clear, as it does when busy,
-       and the master resends it (Clocks, resets, modes and scan).
+     - The node sends the frame on unchanged with the response bit clear, as it does when
+       busy, and the master resends it (Clocks, resets, modes and scan).
      - Awaits ``+test=core_reset`` with the reset asserted while an access is in the core.
    * - 60
      - The resets act through synchronizers, yet the interface said the handshakes are held
-       low during them. A ring reset of this node alone cuts a passing frame and puts the next
-       node out of step.
+       low during them. A ring reset of this node alone cuts a passing frame and puts the
+       next node out of step.
      - moderate
-     - ``fs_tready``, ``sf_tvalid`` and ``rg_out_vld`` are gated by their pins, as the frozen RTL
-       already does, and the specification now says so. The ring reset is a reset of the whole
-       ring (Clocks, resets, modes and scan).
-     - ``+test=core_reset`` and ``+test=ring_reset`` exercise mid-traffic resets. A beat offered in
-       the cycle the pin falls awaits its case.
+     - ``fs_tready``, ``sf_tvalid`` and ``rg_out_vld`` are gated by their pins, as the
+       frozen RTL already does, and the specification now says so. The ring reset is a reset
+       of the whole ring (Clocks, resets, modes and scan).
+     - ``+test=core_reset`` and ``+test=ring_reset`` exercise mid-traffic resets. A beat
+       offered in the cycle the pin falls awaits its case.
    * - 61
-     - A frame whose header arrives in the ring reset's release window is split: the node takes
-       its data word as a header and misreads every later frame.
+     - A frame whose header arrives in the ring reset's release window is split: the node
+       takes its data word as a header and misreads every later frame.
      - moderate
      - The master sends nothing until the third ``ring_clk`` edge after ``ring_rst_n`` rises
        (*dcmp_top port interface*, Resets).
-     - Awaits ``+test=ring_reset`` with a master that follows the rule and a frame sent inside the
-       window.
+     - Awaits ``+test=ring_reset`` with a master that follows the rule and a frame sent
+       inside the window.
    * - 62
-     - A response sent in the first two idle output cycles that are not adjacent splits around
-       a passing frame.
+     - A response sent in the first two idle output cycles that are not adjacent splits
+       around a passing frame.
      - minor
-     - The response leaves in two consecutive idle cycles, which the node sees two cycles ahead,
-       and waits while passing frames leave no such gap (*dcmp_top port interface*, Configuration
-       and status ring).
+     - The response leaves in two consecutive idle cycles, which the node sees two cycles
+       ahead, and waits while passing frames leave no such gap (*dcmp_top port interface*,
+       Configuration and status ring).
      - Awaits a ring case with passing frames one cycle apart.
    * - 63
      - ``RING_STATUS`` bit 0 after overlapping resets depends on their alignment, though the
        core was reset in both.
      - minor
-     - Its reset value is 1, since a ring reset cannot tell whether the core was reset meanwhile
-       (*dcmp_top port interface*, Registers).
-     - Awaits ``+test=reset_min`` with both orders. ``+test=ring_reset`` expects 0 after a ring
-       reset alone today and must expect 1.
+     - Its reset value is 1, since a ring reset cannot tell whether the core was reset
+       meanwhile (*dcmp_top port interface*, Registers).
+     - Awaits ``+test=reset_min`` with both orders. ``+test=ring_reset`` expects 0 after a
+       ring reset alone today and must expect 1.
    * - 64
-     - Leaving scan shift without a reset leaves chain data in valid bits and the context table,
-       so ``sf_tvalid`` can rise with garbage.
+     - Leaving scan shift without a reset leaves chain data in valid bits and the context
+       table, so ``sf_tvalid`` can rise with garbage.
      - minor
      - Both resets are applied at their minimum length after shift, before functional use
        (*dcmp_top port interface*, Resets).
      - Awaits ``+test=reset_min`` starting from a shifted state.
    * - 65
-     - A run longer than about 4.2 MB in a first LZ4 segment needs more length bytes than the
-       14-bit packet length allows.
+     - A run longer than about 4.2 MB in a first LZ4 segment needs more length bytes than
+       the 14-bit packet length allows.
      - minor
-     - The writer splits such a match into several tokens, and a packet longer than its field is
-       flagged by the existing length row (*dcmp_top port interface*, Segment descriptor).
-     - Awaits the reference model's writer splitting long matches, and ``+test=errors`` with an
-       over-long packet.
+     - The writer splits such a match into several tokens, and a packet longer than its
+       field is flagged by the existing length row (*dcmp_top port interface*, Segment
+       descriptor).
+     - Awaits the reference model's writer splitting long matches, and ``+test=errors`` with
+       an over-long packet.
    * - 66
      - A wrongly set ``inplace`` bit corrupts its segment without a flag, though the head
        condition can be checked from the descriptor.
      - minor
-     - The dispatcher streams a packet that breaks the head condition. The interface states that
-       a bit set against the body rule gives unspecified, possibly unflagged bytes (Dispatch,
-       In-place staging).
+     - The dispatcher streams a packet that breaks the head condition. The interface states
+       that a bit set against the body rule gives unspecified, possibly unflagged bytes
+       (Dispatch, In-place staging).
      - Awaits ``+test=review2`` sending row 26's packet with ``inplace`` set.
    * - 67
-     - The budgets cap four streams at 2.8 bytes a cycle a lane with no gaps and about 2.0 with
-       the model's, while the capacity table read as if the lanes had 43% to spare.
+     - The budgets cap four streams at 2.8 bytes a cycle a lane with no gaps and about 2.0
+       with the model's, while the capacity table read as if the lanes had 43% to spare.
      - serious
-     - The Throughput section derives the cap and adds a row for it, and states that 3.0 needs
-       the port 93% busy through every step with no gaps. No design under the fixed rules reaches
-       3.0, and the specification says so (Throughput).
+     - The Throughput section derives the cap and adds a row for it, and states that 3.0
+       needs the port 93% busy through every step with no gaps. No design under the fixed
+       rules reaches 3.0, and the specification says so (Throughput).
      - ``+test=workload`` on the revised RTL, against the predicted 2.0. Not met.
    * - 68
-     - A staging leg of two entries, with a four-cycle loop to the middle, passes one entry in
-       two cycles, 8 compressed bytes a cycle against the 9 needed.
+     - A staging leg of two entries, with a four-cycle loop to the middle, passes one entry
+       in two cycles, 8 compressed bytes a cycle against the 9 needed.
      - serious
-     - A leg holds four entries under credit, and the queue at least four for the dispatcher's
-       loop, about 1,800 flops more (Spine legs).
-     - Awaits ``+test=workload`` with a check that a lane takes a staged packet's entries every
-       cycle.
+     - A leg holds four entries under credit, and the queue at least four for the
+       dispatcher's loop, about 1,800 flops more (Spine legs).
+     - Awaits ``+test=workload`` with a check that a lane takes a staged packet's entries
+       every cycle.
    * - 69
      - The bank port cannot carry 5.3 bytes a cycle within 845 port cycles at 70% use: the
        decoder's own users take 72% to 83% of the decode proper.
      - moderate
      - Partly not a fault. The 5.3 and the 845 both come from the model, which simulates the
-       port's contention. The text is corrected: 70% is over a decode with its stalls, and the
-       port is close to full while the decoder runs (Banks, Throughput).
+       port's contention. The text is corrected: 70% is over a decode with its stalls, and
+       the port is close to full while the decoder runs (Banks, Throughput).
      - ``+test=workload`` with the decode-rate probe on the revised RTL.
    * - 70
-     - Legs into a lane had a 30 ps multiplexer in the budget, but a lane input may spend 150 ps
-       before its first flop, and the mismatch and the data OCV of the whole path were left out.
-       The 555 um resolver request leg then fails on M4.
+     - Legs into a lane had a 30 ps multiplexer in the budget, but a lane input may spend
+       150 ps before its first flop, and the mismatch and the data OCV of the whole path
+       were left out. The 555 um resolver request leg then fails on M4.
      - moderate
-     - The leg budget has three columns (636, 608 and 488 ps for the wire). Legs with a lane end
-       are 585 um with the spine's full height, and the long legs into a lane run on M6 (Spine
-       legs).
+     - The leg budget has three columns (636, 608 and 488 ps for the wire). Legs with a lane
+       end are 585 um with the spine's full height, and the long legs into a lane run on M6
+       (Spine legs).
      - Awaits placed timing of the revised top's legs, flat across the hierarchy.
    * - 71
      - The measured mismatch between lanes and their facing registers exceeds the 30 ps
        allowance, the SS to FF ratio of the lane's tree differs from the estimate's, and the
        hold margin rested on a wire delay not given.
      - moderate
-     - The padding is matched to the lane's measured insertion at both corners. The mismatch of
-       run top-08 (26.6 to 127.9 ps at SS) is listed as not met, and the hold figures use 160.7 ps
-       (Clock insertion, Estimates and measurements).
+     - The padding is matched to the lane's measured insertion at both corners. The mismatch
+       of run top-08 (26.6 to 127.9 ps at SS) is listed as not met, and the hold figures use
+       160.7 ps (Clock insertion, Estimates and measurements).
      - The top's clock tree run and flat timing at SS and FF. Open.
    * - 72
-     - Staging and the reports double back through the west half, so a cut there carries about
-       1,120 to 1,170 wires, not 954, and three sections gave three spines and dies.
+     - Staging and the reports double back through the west half, so a cut there carries
+       about 1,120 to 1,170 wires, not 954, and three sections gave three spines and dies.
      - moderate
-     - Counted at the busiest cut, 1,167 wires, 83% of the 64 um spine. One spine and die, with
-       the 5.12 um of snapping and margins accounted. The lane script's 40 um spine and its 5.5:1
-       result stay open (Spine wires, Floorplan, Lane area and outline).
-     - Awaits the global route of the revised top. Run top-13 counted 2,000 to 2,700 nets a cut
-       with the resolver's own wiring.
+     - Counted at the busiest cut, 1,167 wires, 83% of the 64 um spine. One spine and die,
+       with the 5.12 um of snapping and margins accounted. The lane script's 40 um spine and
+       its 5.5:1 result stay open (Spine wires, Floorplan, Lane area and outline).
+     - Awaits the global route of the revised top. Run top-13 counted 2,000 to 2,700 nets a
+       cut with the resolver's own wiring.
    * - 73
-     - Banks are 100% used at five streams and 92% at four, before the second bank that a packet
-       staged whole holds.
+     - Banks are 100% used at five streams and 92% at four, before the second bank that a
+       packet staged whole holds.
      - moderate
-     - Banks in use are n + 7 + 6f, so full rate needs n of at most 4 with f below 1/6 (Banks
-       against open streams).
+     - Banks in use are n + 7 + 6f, so full rate needs n of at most 4 with f below 1/6
+       (Banks against open streams).
      - ``+test=eight_streams`` counts continuations. The bench cannot see f.
    * - 74
      - The resolver's size and region were not re-derived for a revision that enlarges its
        largest parts.
      - moderate
-     - About 12,500 flops and a region about 280 um wide, with only its leg registers held to
-       the centre line (Floorplan, Estimates and measurements). Estimate.
+     - About 12,500 flops and a region about 280 um wide, with only its leg registers held
+       to the centre line (Floorplan, Estimates and measurements). Estimate.
      - Awaits synthesis and placement of the revised top.
    * - 75
-     - The lane port had no flow control for a read return that waits for the shared channel,
-       and resolver requests still had a ready, not a credit.
+     - The lane port had no flow control for a read return that waits for the shared
+       channel, and resolver requests still had a ready, not a credit.
      - moderate
      - The middle names the lane for each channel cycle one leg ahead (``rsv_rd_take``),
-       predicting the uncontended return, and renames a lane whose line was late. The proposed
-       grant after the lane's line is ready would add two cycles to every read, past the 9-cycle
-       limit. Requests carry credits (``rsv_req_credit``) (Resolution, Lane port contract).
-     - Awaits ``+test=resolver`` and the lane bench with reads delayed by the decoder's masked
-       writes.
+       predicting the uncontended return, and renames a lane whose line was late. The
+       proposed grant after the lane's line is ready would add two cycles to every read,
+       past the 9-cycle limit. Requests carry credits (``rsv_req_credit``) (Resolution, Lane
+       port contract).
+     - Awaits ``+test=resolver`` and the lane bench with reads delayed by the decoder's
+       masked writes.
    * - 76
      - Queued read-modify-writes stretch the contended path beyond the 11 cycles stated.
      - minor
-     - The bound is restated, up to 7 cycles at each lane. Nothing is sized from it (Resolver
-       path).
+     - The bound is restated, up to 7 cycles at each lane. Nothing is sized from it
+       (Resolver path).
      - Specification change only. No run depends on the bound.
    * - 77
-     - The side buffer fills in about 48 cycles and the write buffer's lines cannot all be held
-       16 cycles at a high issue rate.
+     - The side buffer fills in about 48 cycles and the write buffer's lines cannot all be
+       held 16 cycles at a high issue rate.
      - minor
-     - Not a fault. The holds are upper limits, and the port budget comes from the model, which
-       simulates both buffers and their overflow. The text says so (Banks).
+     - Not a fault. The holds are upper limits, and the port budget comes from the model,
+       which simulates both buffers and their overflow. The text says so (Banks).
      - *Performance run 02*, whose model includes the overflow.
    * - 78
-     - The resolver-bytes limit counted one slot for a whole segment period and a 20-byte copy
-       that the workload does not have.
+     - The resolver-bytes limit counted one slot for a whole segment period and a 20-byte
+       copy that the workload does not have.
      - minor
-     - Restated per slot and per stream period, with the model's 207 chunks and 1,163 bytes a
-       segment (Resolver bytes per segment).
-     - ``+test=workload`` and ``+test=resolver`` report ``RESOLVED_BYTES`` over ``SEGMENTS``.
+     - Restated per slot and per stream period, with the model's 207 chunks and 1,163 bytes
+       a segment (Resolver bytes per segment).
+     - ``+test=workload`` and ``+test=resolver`` report ``RESOLVED_BYTES`` over
+       ``SEGMENTS``.
    * - 79
      - Cell totals disagreed between Units and the estimates, hiding a placed total of about
        341,000 cells, 1.8 times the specification's estimate.
@@ -611,10 +625,10 @@ seeded fault.
      - Flow synthesis and placement of the revised lane and top.
    * - 80
      - Found while fixing the others. Listed copies flushed a partial line whenever an entry
-       waited, against the sized rule in Banks. Lane rules still listed short copies under the
-       old 32-byte history. ``STAGED`` called every other packet streamed. The resolver load
-       read 0.63 for the model's 0.65, and the lane pins 806 for the table's 807.
+       waited, against the sized rule in Banks. Lane rules still listed short copies under
+       the old 32-byte history. ``STAGED`` called every other packet streamed. The resolver
+       load read 0.63 for the model's 0.65, and the lane pins 806 for the table's 807.
      - minor
-     - Each corrected to the sized revision (Listed copies, Lane rules, Resolution, Lane area
-       and outline, and the interface's register table).
+     - Each corrected to the sized revision (Listed copies, Lane rules, Resolution, Lane
+       area and outline, and the interface's register table).
      - Specification change only.

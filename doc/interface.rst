@@ -3,10 +3,10 @@ dcmp_top port interface
 ==========================
 
 The block takes compressed column segments on a 128-bit AXI4-Stream from the page fetch
-engine, decodes them in six lanes (the parameter LANES), and sends the decoded bytes of
-each segment to the scan filter on a 256-bit AXI4-Stream. A 16-bit register ring on its own
-clock configures the streams and reads the counters. This document gives everything that can be seen at the
-ports, fully enough to verify the block from it.
+engine, decodes them in six lanes (the parameter LANES), and sends the decoded bytes of each
+segment to the scan filter on a 256-bit AXI4-Stream. A 16-bit register ring on its own clock
+configures the streams and reads the counters. This document gives everything that can be
+seen at the ports, fully enough to verify the block from it.
 
 Ports
 =====
@@ -223,10 +223,10 @@ and the beat until ``sf_tready`` is high, for any number of cycles.
 
 A stream's newest segment leaves only once its packet had ``last`` set or the first beat of
 the next packet with the same ``fs_tid`` has been presented (``fs_tvalid`` high), whether or
-not it has been taken, because only then is it known whether the segment ends the stream. A stream whose last packet lacks the ``last`` bit
-therefore holds its newest segment, stays open, and keeps ``STATUS.idle`` clear until its
-stream number is used again. If that next packet is a first packet, the held segment leaves
-with ``sf_tuser[1]`` set (see `Errors`_).
+not it has been taken, because only then is it known whether the segment ends the stream. A
+stream whose last packet lacks the ``last`` bit therefore holds its newest segment, stays
+open, and keeps ``STATUS.idle`` clear until its stream number is used again. If that next
+packet is a first packet, the held segment leaves with ``sf_tuser[1]`` set (see `Errors`_).
 
 Errors
 ------
