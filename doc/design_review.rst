@@ -15,13 +15,13 @@ Three reviewers who had no part in the revision were given only the requirements
 revised specification with its port interface, and each hunted one kind of failure:
 ordinary operation; limits, errors and mode changes; budgets. Many of their cases met at
 the same fault, and each row here is one fault with its cases. Row 80 lists contradictions
-found while the others were fixed. None of rows 42 to 80 is covered by a bench run yet,
-because the RTL that implements the revision is still being written. Their fixes are
-specification changes only, and the last column names the run that should cover each,
-where "awaits" marks a run or case that does not exist yet. ``+test=review3`` and the case
-folder ``review3`` are such runs, to be written from these rows for the acceptance
-testbench and for the lane bench (``tb/lane/run.sh``, in its normal, ``+continue=1`` and
-``+streamed=1 +gaps=30`` modes).
+found while the others were fixed, and row 77 is not a fault. No run has checked any of
+these fixes on RTL, because the RTL that implements the revision is still being written, so
+they rest on specification changes alone. The last column names the run that should cover
+each. Where that run or its case does not exist yet the column says "awaits", and
+``+test=review3`` and the case folder ``review3`` are such, to be written from these rows
+for the acceptance testbench and for the lane bench (``tb/lane/run.sh``, in its normal,
+``+continue=1`` and ``+streamed=1 +gaps=30`` modes).
 
 Section names refer to *chickadee-dcmp design specification* unless another document is
 named. Bench runs are the acceptance testbench's ``+test=`` runs, on the RTL at six lanes,
