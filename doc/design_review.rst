@@ -15,7 +15,7 @@ Three reviewers who had no part in the revision were given only the requirements
 revised specification with its port interface, and each hunted one kind of failure:
 ordinary operation; limits, errors and mode changes; budgets. Many of their cases met at
 the same fault, and each row here is one fault with its cases. Row 80 lists contradictions
-found while the others were fixed, and row 77 is not a fault. No run has checked any of
+found while the others were fixed. Row 77 is not a fault, and row 69 only partly. No run has checked any of
 these fixes on RTL, because the RTL that implements the revision is still being written, so
 they rest on specification changes alone. The last column names the run that should cover
 each. Where that run or its case does not exist yet the column says "awaits", and
