@@ -420,11 +420,10 @@ restarts at a packet boundary.
 together. A node cannot keep its neighbours in step through a reset of its own, because a
 frame that is passing through it when the reset asserts is cut. A ring reset alone clears
 the ring node and its frame position, drops any frame in it, sets the sticky bit in
-``RING_STATUS``, and changes no core register.
-A write being performed may or may not take effect. ``rg_out_vld`` falls with
-``ring_rst_n``. The node is released on the second ``ring_clk`` edge after ``ring_rst_n``
-rises, and the master sends its first word no earlier than the third edge, which is then a
-header.
+``RING_STATUS``, and changes no core register. A write being performed may or may not take
+effect. ``rg_out_vld`` falls with ``ring_rst_n``. The node is released on the second
+``ring_clk`` edge after ``ring_rst_n`` rises, and the master sends its first word no earlier
+than the third edge, which is then a header.
 
 Order where requests meet
 =========================
