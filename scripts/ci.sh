@@ -39,6 +39,7 @@ function_checks() {
     step model_tests make model-test
     step performance_model make perf-short
     step cases_regenerate make cases-check
+    step technology_setup make test-platform
     step top_function signoff_step signoff/dcmp_top.toml --only lock,design,bench,mutants \
         -j "$function_threads" --out build/ci/signoff_top
     step lane_function signoff_step signoff/dcmp_lane.toml --only lock,design,coverage \
