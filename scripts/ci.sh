@@ -39,7 +39,6 @@ function_checks() {
     step model_tests make model-test
     step performance_model make perf-short
     step cases_regenerate make cases-check
-    step technology_setup make test-platform
     step top_function signoff_step signoff/dcmp_top.toml --only lock,design,bench,mutants \
         -j "$function_threads" --out build/ci/signoff_top
     step lane_function signoff_step signoff/dcmp_lane.toml --only lock,design,coverage \
@@ -47,6 +46,7 @@ function_checks() {
 }
 
 flow_checks() {
+    step technology_setup make test-platform
     step lane_global_place make lane-gpl THREADS="$flow_threads"
     step lane_early signoff_step signoff/dcmp_lane.toml --early build/flow/dcmp_lane/3_place_gpl.odb \
         -j "$flow_threads" --out build/ci/early_lane
