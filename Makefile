@@ -127,8 +127,13 @@ LANE_VIEWS := $(addprefix $(BUILD)/dcmp_lane/views/,dcmp_lane.lef dcmp_lane_slow
 # start before the lane was routed, but their output arcs came out 110 to 130 ps slower
 # than the routed lane's, so the top's tree and repair were balanced against the wrong
 # arrivals.
-LANE_IMPL := $(BUILD)/dcmp_lane/views
-LANE_IMPL_VIEWS := $(LANE_VIEWS)
+# LANE_IMPL_STAGE = 5_1_grt lays the top out against views of the lane's global route, so
+# that the top can be judged at placement and global route while the lane routes. Its tree
+# then balances against estimated lane arrivals, so the top's final stages wait for the
+# routed views.
+LANE_IMPL_STAGE ?= 6_final
+LANE_IMPL := $(if $(filter 6_final,$(LANE_IMPL_STAGE)),$(BUILD)/dcmp_lane/views,$(BUILD)/dcmp_lane/views_$(LANE_IMPL_STAGE))
+LANE_IMPL_VIEWS := $(addprefix $(LANE_IMPL)/,dcmp_lane.lef dcmp_lane_slow.lib dcmp_lane_fast.lib dcmp_lane_typical.lib)
 TOP_ENV = LEVEL=dcmp_top BUILD=$(BUILD)/dcmp_top SDC=constraints/dcmp_top/flow.sdc \
 	MACRO_LEFS='$(LANE_IMPL)/dcmp_lane.lef' \
 	MACRO_LIBS_SLOW='$(LANE_IMPL)/dcmp_lane_slow.lib' \
@@ -248,6 +253,9 @@ $(addprefix $(1)/,dcmp_lane.lef dcmp_lane_slow.lib dcmp_lane_fast.lib dcmp_lane_
 	done
 endef
 $(eval $(call lane_views,$(BUILD)/dcmp_lane/views,6_final))
+ifneq ($(LANE_IMPL_STAGE),6_final)
+$(eval $(call lane_views,$(LANE_IMPL),$(LANE_IMPL_STAGE)))
+endif
 
 TOP_VIEWS := $(addprefix $(BUILD)/dcmp_top/views/,dcmp_top.lef dcmp_top_slow.lib dcmp_top_fast.lib dcmp_top_typical.lib)
 $(BUILD)/dcmp_top/.views.stamp: flow/scripts/views.tcl $(BUILD)/dcmp_top/6_final.odb $(TOP_SDC) $(STAGE_COMMON) FORCE
