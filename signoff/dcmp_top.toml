@@ -42,7 +42,7 @@ lib = { slow = "build/flow/dcmp_lane/views/dcmp_lane_slow.lib", typical = "build
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chains and the lockup latches behind the lanes are made in layout: flow/scripts/scan_swap.tcl and scan_stitch.tcl"
+reason = "scan flops, the spine's part of each chain and its lockup latch are made in layout (flow/scripts/scan_swap.tcl and scan_stitch.tcl); the lanes' scan pins keep the RTL's chain from scan_in through lane 0 to the last lane"
 
 # Lockup latches behind each lane's scan_out, made in layout
 [[allow]]

@@ -1,7 +1,7 @@
 # Scan stitching by placement. The lane has four chains in vertical strips. At the top,
-# chains 0 to 3 run through the core registers in the spine and then through lane 0 to the
-# last lane, west to east, with a lockup latch behind each lane's scan_out. Chain 4 holds
-# the ring_clk registers. SDFHx1 has only QN, so every chain inverts at each stage.
+# chains 0 to 3 run from scan_in through the lanes as the RTL chains them, then through a
+# lockup latch and the core registers in the spine. Chain 4 holds the ring_clk registers.
+# SDFHx1 has only QN, so every chain inverts at each stage.
 source flow/scripts/open.tcl
 read_db $build/3_place_gpl.odb
 set block [ord::get_db_block]
@@ -233,28 +233,50 @@ if {$level eq "dcmp_lane"} {
       error "[llength [dict get $registers $source]] registers are clocked from '$source'"
     }
   }
-  set lanes {}
+  set lane_count 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "dcmp_lane"} {
-      lappend lanes [list [centre $inst x] $inst]
+      incr lane_count
     }
   }
-  set lanes [lsort -real -index 0 $lanes]
-  set clock_net [[$block findBTerm clk] getNet]
 
+  # The lanes keep the scan nets that the RTL gives them (scan_in into lane 0, each lane's
+  # scan_out into the next), because equivalence checking compares every input of a lane
+  # with the RTL and takes no declaration for a lane's pin. A chain leaves the lanes through
+  # a lockup latch, since their flops are clocked up to 125 ps before the spine's (run
+  # top-16). Between lanes, hold repair after the tree covers the shift paths.
   set index 0
   foreach share [split_along [dict get $registers clk] y 4] {
-    set elements [as_flops [u_order $share x 0 $band]]
-    foreach entry $lanes {
-      set lane [lindex $entry 1]
+    set elements {}
+    set net [scan_in_net $index]
+    while {$net ne "NULL"} {
+      set lane ""
+      foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "dcmp_lane" && [[$iterm getMTerm] getName] eq "scan_in\[$index\]"} {
+          set lane [$iterm getInst]
+        }
+      }
+      if {$lane eq ""} {
+        break
+      }
       lappend elements [list lane $lane]
-      set latch [odb::dbInst_create $block $lockup_master "scan_lockup_[$lane getName]_$index"]
-      [$latch findITerm CLK] connect [[$lane findITerm clk] getNet]
-      set box [$lane getBBox]
-      $latch setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMax] + 2 * $dbu}]
-      $latch setPlacementStatus PLACED
-      lappend elements [list latch $latch]
+      set net [[$lane findITerm "scan_out\[$index\]"] getNet]
     }
+    if {[llength $elements] != $lane_count} {
+      error "chain $index passes [llength $elements] of $lane_count lanes from scan_in\[$index\] in the netlist"
+    }
+
+    set last [lindex $elements end 1]
+    set latch [odb::dbInst_create $block $lockup_master "scan_lockup_[$last getName]_$index"]
+    [$latch findITerm CLK] connect [[$last findITerm clk] getNet]
+    set box [$last getBBox]
+    $latch setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMax] + 2 * $dbu}]
+    $latch setPlacementStatus PLACED
+    lappend elements [list latch $latch]
+
+    # spine registers from the east end, beside the last lane, and back
+    set ordered [guard_end [u_order $share x 1 $band]]
+    set elements [concat $elements [as_flops $ordered]]
     stitch $index [scan_in_net $index] $elements [scan_out_port $index]
     incr index
   }
