@@ -22,7 +22,10 @@ export SYNTH_KEEP_MODULES = dcmp_dispatch dcmp_resolve dcmp_merge dcmp_ring
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# Registers keep the RTL's names and encodings, so that the rtl check pairs them (see
+# flow/synth/synth.tcl). Synthesis then runs its own steps, without fsm and without synth's
+# abc, in place of SYNTH_ARGS = -noabc.
+export SYNTH_KEEP_REGISTERS = 1
 # ABC_AREA = 1 selects the flow's script that maps for delay
 export ABC_AREA = 1
 export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth/synth.tcl

@@ -9,12 +9,48 @@ foreach module [env_var_or_empty SYNTH_KEEP_MODULES] {
   setattr -mod -set keep_hierarchy 1 $module "$module\$*"
 }
 
-# coarse and fine synthesis, flattened below the kept units
-synth -top $::env(DESIGN_NAME) -flatten -run :fine {*}[env_var_or_empty SYNTH_ARGS]
-synth -top $::env(DESIGN_NAME) -run fine: {*}[env_var_or_empty SYNTH_ARGS]
+# Registers as the RTL declares them (SYNTH_KEEP_REGISTERS), so that the rtl check pairs
+# each one with its RTL name. Arrays that the front end leaves as memories become registers
+# first, a word each. Left to synth, memory_share merges the write ports of a loop over the
+# words into wide ports, and the array is widened into one word under the first word's name
+# (the resolver's forward_data[0] held all 1,152 bits).
+set keepdc {}
+if {[env_var_exists_and_non_empty SYNTH_KEEP_REGISTERS]} {
+  set keepdc -keepdc
+  memory -nordff -nowiden
+
+  # synth's coarse and fine steps, with -keepdc on every optimization. Without it, opt_merge
+  # leaves one flop of a pair that the RTL duplicates on purpose (the west and east copies
+  # of the resolver's result) to drive both, and opt_dff turns a register that only ever
+  # loads a constant (the resolver's plan bit 23) into that constant, though the RTL's
+  # register holds anything until its first load. There is no fsm step, so state machines
+  # keep the RTL's encoding, and abc runs below.
+  yosys proc
+  flatten
+  opt_expr -keepdc
+  opt_clean
+  check
+  opt -nodffe -nosdff -keepdc
+  opt -keepdc
+  wreduce -keepdc
+  peepopt
+  opt_clean
+  alumacc
+  share
+  opt -keepdc
+  opt_clean
+  opt -fast -full -keepdc
+  opt -full -keepdc
+  techmap
+  opt -fast -keepdc
+} else {
+  # coarse and fine synthesis, flattened below the kept units
+  synth -top $::env(DESIGN_NAME) -flatten -run :fine {*}[env_var_or_empty SYNTH_ARGS]
+  synth -top $::env(DESIGN_NAME) -run fine: {*}[env_var_or_empty SYNTH_ARGS]
+}
 chformal -remove
 delete t:\$print
-opt -purge
+opt -purge {*}$keepdc
 
 # Registers are named after the RTL signal they drive, bit by bit, so that equivalence
 # checking and the scan script can find them. A net with two drivers would give two
