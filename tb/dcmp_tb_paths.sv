@@ -1,0 +1,335 @@
+// Resolver path bench: the acceptance bench with a probe on every resolver chunk
+//
+// The acceptance bench may not reach inside the design, so the chunk path is timed in this
+// wrapper. The probe reads the lanes' resolver ports and the resolver ports of the banks'
+// wrappers, and of the resolver itself only its issue (u_resolve.issue_valid, issue_op.kind,
+// issue_op.read, issue_op.mask, issue_read) and its reset, since no port shows a chunk issue.
+//
+// A chunk issues with its first read (a prefetch of its first source line, if it has one)
+// and ends when the destination wrapper writes its line. It meets no contention when none of
+// its steps waits for another request: each read is taken by its lane in the cycle after its
+// issue and served by the bank in the next cycle, the write reaches its lane two cycles after
+// the last read data leaves the source lane (after the issue, if it reads nothing), and the
+// destination bank writes it in the next cycle (the one after, for a masked write).
+module dcmp_tb_paths;
+
+  localparam int LANES = 6;
+  localparam int PATH_LIMIT = 9;
+  localparam int KIND_DATA = 0;
+  localparam int KIND_PREFETCH = 1;
+  localparam int KIND_HEAD_DONE = 4;
+  localparam logic [1:0] RSV_READ = 2'd0;
+  localparam logic [1:0] RSV_HEAD_DONE = 2'd3;
+
+  dcmp_tb bench ();
+
+  typedef struct {
+    int          chunk;
+    int          lane;
+    logic        bank;
+    logic [7:0]  line;
+    longint      issued;
+    longint      taken;
+    longint      served;
+    int          late;
+  } read_t;
+
+  typedef struct {
+    longint      issued;
+    bit          bytes;
+    bit          head_done;
+    int          reads;
+    int          first_read;
+    longint      last_return;
+    int          wait_cycles;
+    longint      taken;
+    int          lane;
+    logic        bank;
+    logic [7:0]  line;
+    logic [15:0] mask;
+  } chunk_t;
+
+  typedef struct {
+    bit         is_read;
+    int         index;
+    logic       bank;
+    logic [7:0] line;
+    bit         head_done;
+  } queued_t;
+
+  longint cycle = 0;
+  chunk_t chunks [$];
+  int chunk_base = 0;
+  read_t reads [$];
+  int read_base = 0;
+  int next_write = 0;
+  int next_read = 0;
+  int prefetch_reads [$];
+  longint prefetch_issued = -1;
+  queued_t lane_queue [LANES][$];
+  read_t lane_returns [LANES][$];
+
+  // figures
+  int uncontended = 0;
+  int contended = 0;
+  int longest_uncontended = 0;
+  int longest_contended = 0;
+  int over_limit = 0;
+  int histogram [3][32];
+  int over_prints = 0;
+
+  function automatic void fail(string text);
+    bench.fail({"path probe: ", text});
+  endfunction
+
+  function automatic bit in_reset();
+    return bench.dut.u_resolve.rst;
+  endfunction
+
+  // a chunk is finished when its write has landed
+  task automatic finish_chunk(int index, longint written);
+    chunk_t item;
+    int path;
+    int lane_wait;
+    item = chunks[index - chunk_base];
+    path = int'(written - item.issued + 1);
+    lane_wait = int'(written - item.taken) - ((item.mask == 16'hFFFF) ? 1 : 2);
+    if (item.wait_cycles == 0 && lane_wait == 0) begin
+      uncontended++;
+      histogram[item.reads][path < 31 ? path : 31]++;
+      if (path > longest_uncontended) begin
+        longest_uncontended = path;
+      end
+      if (path > PATH_LIMIT) begin
+        over_limit++;
+        if (over_prints < 10) begin
+          over_prints++;
+          fail($sformatf("chunk %0d to lane %0d bank %0d line %0d took %0d cycles without contention (%0d reads), over %0d",
+                         index, item.lane, item.bank, item.line, path, item.reads, PATH_LIMIT));
+        end
+      end
+    end else begin
+      contended++;
+      if (path > longest_contended) begin
+        longest_contended = path;
+      end
+    end
+  endtask
+
+  always @(posedge bench.clk) begin
+    cycle <= cycle + 1;
+    if (in_reset()) begin
+      chunks.delete();
+      reads.delete();
+      prefetch_reads.delete();
+      chunk_base = 0;
+      read_base = 0;
+      next_write = 0;
+      next_read = 0;
+      prefetch_issued = -1;
+      for (int l = 0; l < LANES; l++) begin
+        lane_queue[l].delete();
+        lane_returns[l].delete();
+      end
+    end else begin
+      issue_step();
+    end
+  end
+
+  // issue: a prefetch opens a chunk that its data op closes
+  task automatic issue_step();
+    int kind;
+    if (!bench.dut.u_resolve.issue_valid) begin
+      return;
+    end
+    kind = int'(bench.dut.u_resolve.issue_op.kind);
+    if (bench.dut.u_resolve.issue_op.read) begin
+      read_t item;
+      item.chunk = -1;
+      item.lane = int'(bench.dut.u_resolve.issue_read.lane);
+      item.bank = bench.dut.u_resolve.issue_read.bank;
+      item.line = bench.dut.u_resolve.issue_read.line;
+      item.issued = cycle;
+      item.taken = -1;
+      item.served = -1;
+      item.late = 0;
+      if (kind == KIND_DATA) begin
+        item.chunk = chunk_base + chunks.size();
+      end else if (kind == KIND_PREFETCH) begin
+        item.chunk = -2;
+        prefetch_reads.push_back(read_base + reads.size());
+        if (prefetch_issued < 0) begin
+          prefetch_issued = cycle;
+        end
+      end
+      reads.push_back(item);
+    end
+    if (kind == KIND_DATA || kind == KIND_HEAD_DONE) begin
+      chunk_t item;
+      item.issued = (kind == KIND_DATA && prefetch_issued >= 0) ? prefetch_issued : cycle;
+      item.bytes = kind == KIND_DATA && bench.dut.u_resolve.issue_op.mask != '0;
+      item.head_done = kind == KIND_HEAD_DONE;
+      item.reads = int'(bench.dut.u_resolve.issue_op.read) + prefetch_reads.size();
+      item.first_read = prefetch_reads.size() > 0 ? prefetch_reads[0] : read_base + reads.size() - 1;
+      item.last_return = -1;
+      item.wait_cycles = 0;
+      item.taken = -1;
+      foreach (prefetch_reads[i]) begin
+        reads[prefetch_reads[i] - read_base].chunk = chunk_base + chunks.size();
+      end
+      prefetch_reads.delete();
+      prefetch_issued = -1;
+      chunks.push_back(item);
+    end
+  endtask
+
+  // per lane: requests taken, bank service, read returns
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+
+    always @(posedge bench.clk) begin
+      if (!in_reset()) begin
+        port_step();
+        for (int b = 0; b < 2; b++) begin
+          bank_step(b);
+        end
+        return_step();
+      end
+    end
+
+    task automatic port_step();
+      queued_t entry;
+      if (!(bench.dut.g_lane[l].u_lane.rsv_req_valid && bench.dut.g_lane[l].u_lane.rsv_req_ready)) begin
+        return;
+      end
+      entry.bank = bench.dut.g_lane[l].u_lane.rsv_req_bank;
+      entry.line = bench.dut.g_lane[l].u_lane.rsv_req_line;
+      entry.head_done = bench.dut.g_lane[l].u_lane.rsv_req_kind == RSV_HEAD_DONE;
+      if (bench.dut.g_lane[l].u_lane.rsv_req_kind == RSV_READ) begin
+        entry.is_read = 1'b1;
+        entry.index = next_read;
+        if (next_read - read_base >= reads.size()) begin
+          fail($sformatf("lane %0d took a read that the resolver never issued", l));
+          return;
+        end
+        if (reads[next_read - read_base].lane != l || reads[next_read - read_base].line != entry.line
+            || reads[next_read - read_base].bank != entry.bank) begin
+          fail($sformatf("lane %0d took read of bank %0d line %0d out of issue order", l, entry.bank,
+                         entry.line));
+        end
+        reads[next_read - read_base].taken = cycle;
+        next_read++;
+      end else begin
+        chunk_t item;
+        entry.is_read = 1'b0;
+        entry.index = next_write;
+        if (next_write - chunk_base >= chunks.size()) begin
+          fail($sformatf("lane %0d took a write that the resolver never issued", l));
+          return;
+        end
+        item = chunks[next_write - chunk_base];
+        item.taken = cycle;
+        item.lane = l;
+        item.bank = entry.bank;
+        item.line = entry.line;
+        item.mask = bench.dut.g_lane[l].u_lane.rsv_req_mask;
+        // The write should reach its lane two cycles after its last read returns, or two
+        // cycles after issue when it reads nothing. Any later is a wait on another access.
+        if (item.reads == 0) begin
+          item.wait_cycles += int'(cycle - item.issued) - 2;
+        end else begin
+          item.wait_cycles += int'(cycle - item.last_return) - 2;
+          for (int r = item.first_read; r < item.first_read + item.reads; r++) begin
+            item.wait_cycles += reads[r - read_base].late;
+          end
+        end
+        chunks[next_write - chunk_base] = item;
+        next_write++;
+      end
+      lane_queue[l].push_back(entry);
+    endtask
+
+    // the wrapper's port is done with the oldest request of the lane
+    task automatic bank_step(int b);
+      queued_t entry;
+      bit done;
+      done = (b == 0) ? (bench.dut.g_lane[l].u_lane.g_bank[0].u_sram.rsv_valid
+                         && bench.dut.g_lane[l].u_lane.g_bank[0].u_sram.rsv_ready)
+                      : (bench.dut.g_lane[l].u_lane.g_bank[1].u_sram.rsv_valid
+                         && bench.dut.g_lane[l].u_lane.g_bank[1].u_sram.rsv_ready);
+      if (!done) begin
+        return;
+      end
+      while (lane_queue[l].size() > 0 && lane_queue[l][0].head_done) begin
+        void'(lane_queue[l].pop_front());
+      end
+      if (lane_queue[l].size() == 0) begin
+        fail($sformatf("lane %0d bank %0d served a resolver request it never took", l, b));
+        return;
+      end
+      entry = lane_queue[l].pop_front();
+      if (entry.bank != 1'(b)) begin
+        fail($sformatf("lane %0d served bank %0d, but its oldest request is for bank %0d", l, b, entry.bank));
+      end
+      if (entry.is_read) begin
+        int k;
+        k = entry.index - read_base;
+        reads[k].served = cycle;
+        // a read waits if it reached its lane late or met a busy bank
+        reads[k].late = int'(reads[k].taken - reads[k].issued - 1) + int'(cycle - reads[k].taken - 1);
+        lane_returns[l].push_back(reads[k]);
+      end else if (chunks[entry.index - chunk_base].bytes) begin
+        finish_chunk(entry.index, cycle);
+      end
+    endtask
+
+    // read data leaves the lane two cycles after the macro read
+    task automatic return_step();
+      read_t item;
+      if (!bench.dut.g_lane[l].u_lane.rsv_rd_valid) begin
+        return;
+      end
+      if (lane_returns[l].size() == 0) begin
+        fail($sformatf("lane %0d returned read data it was never asked for", l));
+        return;
+      end
+      item = lane_returns[l].pop_front();
+      if (cycle != item.served + 2) begin
+        fail($sformatf("lane %0d returned a read %0d cycles after its macro read", l, cycle - item.served));
+      end
+      if (item.chunk >= 0 && item.chunk - chunk_base < chunks.size()) begin
+        chunks[item.chunk - chunk_base].last_return = cycle;
+      end
+    endtask
+
+  end
+
+  // old entries
+  always @(posedge bench.clk) begin
+    if (!in_reset()) begin
+      while (chunks.size() > 64 && chunk_base < next_write - 32) begin
+        void'(chunks.pop_front());
+        chunk_base++;
+      end
+      while (reads.size() > 64 && read_base < next_read - 32) begin
+        void'(reads.pop_front());
+        read_base++;
+      end
+    end
+  end
+
+  final begin
+    $display("path probe: %0d chunks without contention, %0d with; longest %0d and %0d cycles",
+             uncontended, contended, longest_uncontended, longest_contended);
+    for (int r = 0; r < 3; r++) begin
+      for (int p = 0; p < 32; p++) begin
+        if (histogram[r][p] != 0) begin
+          $display("path probe: %0d chunks with %0d source reads took %0d cycles without contention",
+                   histogram[r][p], r, p);
+        end
+      end
+    end
+    $display("FIGURE resolver_path_cycles %0d", longest_uncontended);
+    $display("FIGURE resolver_path_contended_cycles %0d", longest_contended);
+  end
+
+endmodule

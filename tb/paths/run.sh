@@ -1,0 +1,27 @@
+#!/bin/sh
+# Resolver path bench: builds the acceptance bench inside dcmp_tb_paths and runs the tests
+# given (default: those with the most resolver traffic). RTL may name another folder of
+# the same files, for a run on a changed copy.
+set -e
+cd "$(dirname "$0")/../.."
+out=${OUT:-build/paths}
+rtl=${RTL:-rtl}
+tests=${*:-"workload resolver review review2 formats"}
+mkdir -p $out
+verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-INITIALDLY --x-initial unique --x-assign unique -O1 \
+  --top-module dcmp_tb_paths -Mdir $out/obj -o dcmp_tb_paths -I$rtl \
+  tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv \
+  $(jq -r '.files[]' designs/dcmp_top.json | sed "s#^rtl/#$rtl/#") \
+  tb/dcmp_tb_fetch.sv tb/dcmp_tb_filter.sv tb/dcmp_tb_ring.sv tb/dcmp_tb.sv tb/dcmp_tb_paths.sv \
+  > $out/build.log 2>&1 || { tail -n 20 $out/build.log; exit 1; }
+failed=0
+for test in $tests; do
+  log=$out/$test.log
+  timeout 600 $out/obj/dcmp_tb_paths +test=$test +period_ns=0.943 > "$log" 2>&1 || true
+  result=$(grep -o "BENCH PASS\|BENCH FAIL" "$log" | tail -n 1)
+  longest=$(sed -n 's/^FIGURE resolver_path_cycles //p' "$log")
+  printf "%-14s %-4s %s\n" "$test" "${longest:-?}" "${result:-no result}"
+  case "$result" in "BENCH PASS") ;; *) failed=1 ;; esac
+done
+exit $failed
