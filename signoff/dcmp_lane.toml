@@ -34,8 +34,9 @@ reason = "scan flops and chains are made in layout: flow/scripts/scan_swap.tcl a
 
 # The lane's own bench drives the resolver port back to back, as the lane's port contract
 # allows. Through the top a lane gets at most one request every two cycles and no run sends
-# one to a full request queue, so a ready stuck high (mutant 98) shows only here.
+# one to a full request queue, so a ready stuck high (mutant 98) shows only here. The third
+# run resets the lane for two cycles in mid-segment, which the top never does.
 [[extra_bench]]
 top = "lane_tb"
 files = ["tb/lane/lane_tb.sv"]
-plusargs = ["+case=tests/cases/resolver", "+case=tests/cases/review"]
+plusargs = ["+case=tests/cases/resolver", "+case=tests/cases/review", "+case=tests/cases/resolver +short_reset=2"]

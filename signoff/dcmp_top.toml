@@ -84,3 +84,12 @@ modes = ["func"]
 from = ["ring_rst_n"]
 to = ["u_ring_reset.meta_reg"]
 reason = "ring reset, asserted asynchronously and released through its synchroniser"
+
+# Reset runs beyond the twelve of the acceptance bench: each reset of minimum length in
+# mid-traffic with an access at the first chance after it, a reset in each cycle of a
+# register write between the clocks, and the minimum-length runs from a random start state.
+[[extra_bench]]
+top = "dcmp_tb"
+files = ["tb/dcmp_tb_fetch.sv", "tb/dcmp_tb_filter.sv", "tb/dcmp_tb_ring.sv", "tb/dcmp_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=reset_edges", "+test=reset_transfer", "+test=reset_min +verilator+rand+reset+2 +verilator+seed+11"]

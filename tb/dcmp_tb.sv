@@ -1019,6 +1019,243 @@ module dcmp_tb;
     run_case("errors");
   endtask
 
+  // A reset of exactly the minimum length that ends just before a ring edge, so that a frame
+  // sent now has its header taken on the first ring edge after the release.
+  task automatic timed_reset(bit core, bit ring_too, output real delta);
+    @(negedge ring_clk);
+    delta = 5.1 + $urandom_range(480) / 100.0;
+    #(10.0 - delta);
+    if (core) begin
+      rst_n = 1'b0;
+      fetch.ready_allowed = 1'b0;
+    end
+    if (ring_too) begin
+      ring_rst_n = 1'b0;
+    end
+  endtask
+
+  task automatic timed_release(bit core, bit ring_too);
+    #(RESET_MIN_NS);
+    if (core) begin
+      rst_n = 1'b1;
+    end
+    if (ring_too) begin
+      ring_rst_n = 1'b1;
+    end
+  endtask
+
+  // core reset of minimum length in mid-traffic: the next packet waits at the input from the
+  // first cycle after it, and a ring access arrives on the first ring edge after it
+  task automatic core_reset_edge(bit ring_too, string next_case);
+    logic [15:0] value;
+    real delta;
+    int attempts;
+    wait_output_fraction(30);
+    stop_ring_traffic();
+    timed_reset(1'b1, ring_too, delta);
+    fetch.running = 1'b0;
+    filter.armed = 1'b0;
+    $display("%s of %0.0f ns at input beat %0d, %0d output beats missing",
+             ring_too ? "core and ring resets" : "core reset", RESET_MIN_NS, fetch.next, filter.remaining);
+    load_case(next_case);
+    fetch.running = 1'b1;
+    fork
+      timed_release(1'b1, ring_too);
+      begin
+        #(20.0 + delta);
+        ring.access(1'b0, CONTROL, 16'h0, value, attempts);
+      end
+    join
+    if (attempts < 2) begin
+      fail("read of CONTROL on the first ring edge after a core reset was answered at once");
+    end
+    expect_value("CONTROL after a core reset of minimum length", value, 16'h0000);
+    if (!ring_too) begin
+      ring.read(RING_STATUS, value);
+      expect_value("RING_STATUS after a core reset of minimum length", value, 16'h0001);
+    end
+    ring.write(RING_STATUS, 16'h0001);
+    read_counters();
+    if (counter_segments != 0 || counter_stalls != 0 || counter_resolved != 0 || counter_listed != 0) begin
+      fail("counters not cleared by a core reset of minimum length");
+    end
+    filter.armed = 1'b1;
+    configure();
+    finish_case();
+  endtask
+
+  // ring reset of minimum length in mid-traffic, with a write in the node as it asserts and an
+  // access on the first ring edge after it
+  task automatic ring_reset_edge();
+    logic [15:0] value;
+    logic [7:0] address;
+    real delta;
+    int attempts;
+    bit returned;
+    bit answered;
+    start_case("limit");
+    ring.traffic_percent = 25;
+    wait_output_fraction(30);
+    stop_ring_traffic();
+    address = STREAM_BASE;
+    for (int stream = STREAMS - 1; stream >= 0; stream--) begin
+      if (configured(STREAM_BASE + 8'(stream)) != 0) begin
+        address = STREAM_BASE + 8'(stream);
+      end
+    end
+    interrupted_done = 1'b0;
+    interrupted_tag = ring.next_tag;
+    fork
+      begin
+        ring.try_once(1'b1, address, configured(address), returned, answered, value);
+        interrupted_done = 1'b1;
+      end
+    join_none
+    while (ring.sent_tag != interrupted_tag) begin
+      @(posedge ring_clk);
+    end
+    repeat (2) @(posedge ring_clk);
+    timed_reset(1'b0, 1'b1, delta);
+    fork
+      timed_release(1'b0, 1'b1);
+      begin
+        #(20.0 + delta);
+        ring.access(1'b0, ID, 16'h0, value, attempts);
+      end
+    join
+    wait (interrupted_done);
+    expect_value("ID on the first ring edge after a ring reset of minimum length", value[15:4], 16'h0DC0);
+    ring.read(CONTROL, value);
+    expect_value("CONTROL after a ring reset of minimum length", value, configured(CONTROL));
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      ring.read(STREAM_BASE + 8'(stream), value);
+      expect_value($sformatf("STREAM[%0d] after a ring reset of minimum length", stream), value,
+                   configured(STREAM_BASE + 8'(stream)));
+    end
+    finish_case();
+  endtask
+
+  task automatic test_reset_edges();
+    power_on();
+    fetch.gap_percent = 0;
+    filter.ready_mode = READY_RANDOM;
+    filter.ready_percent = 90;
+    start_case("review");
+    ring.traffic_percent = 20;
+    core_reset_edge(1'b0, "resolver");
+    between_cases();
+    ring_reset_edge();
+    between_cases();
+    start_case("records");
+    ring.traffic_percent = 20;
+    core_reset_edge(1'b1, "truncation");
+  endtask
+
+  // A write to a core register with a reset asserted at one point of its transfer. The core
+  // register must read its reset value after a core reset, whatever the write had reached.
+  logic [15:0] swept_value = 16'h0;
+
+  task automatic reset_at(real offset_ns, bit core, bit ring_too);
+    logic [15:0] written;
+    logic [15:0] value;
+    bit returned;
+    bit answered;
+    written = swept_value ^ 16'h0003;
+    @(negedge ring_clk);
+    fork
+      ring.try_once(1'b1, STREAM_BASE + 8'd9, written, returned, answered, value);
+      begin
+        @(posedge ring_clk);
+        #(offset_ns);
+        if (core) begin
+          rst_n = 1'b0;
+          fetch.ready_allowed = 1'b0;
+        end
+        if (ring_too) begin
+          ring_rst_n = 1'b0;
+        end
+        #(RESET_MIN_NS);
+        rst_n = 1'b1;
+        ring_rst_n = 1'b1;
+      end
+    join
+    while (!ring_rst_n || ring.core_release_edges < 6) begin
+      @(negedge ring_clk);
+    end
+    ring.read(STREAM_BASE + 8'd9, value);
+    if (core && value != 16'h0) begin
+      fail($sformatf("%s %0.3f ns after the header of a write of %h: read %h, expected the reset value 0",
+                     ring_too ? "both resets" : "core reset", offset_ns, written, value));
+    end
+    if (!core && value != swept_value && value != written) begin
+      fail($sformatf("ring reset %0.3f ns after the header of a write of %h over %h: read %h", offset_ns,
+                     written, swept_value, value));
+    end
+    swept_value = value;
+  endtask
+
+  // A core reset in each core cycle of a register write between the clocks, from the ring
+  // edge of its header to its answer, and each reset and both together in each ring cycle.
+  task automatic test_reset_transfer();
+    logic [15:0] value;
+    longint first_edge;
+    int ring_cycles;
+    int core_steps;
+    bit returned;
+    bit answered;
+    power_on();
+    @(negedge ring_clk);
+    first_edge = ring.ring_edge;
+    ring.try_once(1'b1, STREAM_BASE + 8'd9, 16'h0001, returned, answered, value);
+    ring_cycles = int'(ring.ring_edge - first_edge);
+    swept_value = 16'h0001;
+    if (!answered) begin
+      fail("write before the reset sweep was not answered");
+    end
+    core_steps = int'($ceil(ring_cycles * RING_PERIOD_NS / period_ns));
+    $display("a register write takes %0d ring cycles from its header to its answer: %0d core cycles swept",
+             ring_cycles, core_steps);
+    for (int step = 0; step < core_steps; step++) begin
+      reset_at(step * period_ns + $urandom_range(99) / 100.0 * period_ns, 1'b1, 1'b0);
+    end
+    for (int step = 0; step < ring_cycles; step++) begin
+      reset_at(step * RING_PERIOD_NS + 0.1 + $urandom_range(9800) / 1000.0, 1'b0, 1'b1);
+      reset_at(step * RING_PERIOD_NS + 0.1 + $urandom_range(9800) / 1000.0, 1'b1, 1'b1);
+    end
+    between_cases();
+    read_lanes();
+    fetch.gap_percent = 5;
+    filter.ready_mode = READY_RANDOM;
+    filter.ready_percent = 80;
+    run_case("truncation");
+  endtask
+
+  // One access on each ring edge from the third to the sixth after a core reset of minimum
+  // length ends. Only the first two edges may leave it unanswered.
+  task automatic test_core_reset_window();
+    logic [15:0] value;
+    real delta;
+    bit returned;
+    bit answered;
+    power_on();
+    ring.write(STREAM_BASE + 8'd3, 16'h0001);
+    for (int edge_number = 3; edge_number <= 6; edge_number++) begin
+      timed_reset(1'b1, 1'b0, delta);
+      timed_release(1'b1, 1'b0);
+      while (ring.core_release_edges < edge_number - 2) begin
+        @(negedge ring_clk);
+      end
+      ring.try_once(1'b0, STREAM_BASE + 8'd3, 16'h0, returned, answered, value);
+      if (!answered) begin
+        fail($sformatf("read whose header arrived on ring edge %0d after a core reset ended was not answered",
+                       edge_number));
+      end else begin
+        expect_value($sformatf("STREAM[3] on ring edge %0d after a core reset", edge_number), value, 16'h0000);
+      end
+      ring.write(STREAM_BASE + 8'd3, 16'h0001);
+    end
+  endtask
+
   task automatic test_eight_streams();
     power_on();
     fetch.gap_percent = 0;
@@ -1088,6 +1325,9 @@ module dcmp_tb;
       "eight_streams": test_eight_streams();
       "resolver": test_resolver();
       "review2": test_review2();
+      "reset_edges": test_reset_edges();
+      "reset_transfer": test_reset_transfer();
+      "core_reset_window": test_core_reset_window();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish();

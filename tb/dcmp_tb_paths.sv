@@ -76,6 +76,12 @@ module dcmp_tb_paths;
   int longest_contended = 0;
   int over_limit = 0;
   int histogram [3][32];
+
+  // request queues of the lanes: cycles full, requests offered while full, requests taken
+  // while two earlier ones were still unfinished
+  longint queue_full_cycles = 0;
+  longint offers_to_full = 0;
+  longint taken_into_full = 0;
   int over_prints = 0;
 
   function automatic void fail(string text);
@@ -198,6 +204,24 @@ module dcmp_tb_paths;
 
     task automatic port_step();
       queued_t entry;
+      int waiting;
+      if (!bench.dut.g_lane[l].u_lane.rsv_req_ready) begin
+        queue_full_cycles++;
+        if (bench.dut.g_lane[l].u_lane.rsv_req_valid) begin
+          offers_to_full++;
+        end
+      end
+      if (bench.dut.g_lane[l].u_lane.rsv_req_valid && bench.dut.g_lane[l].u_lane.rsv_req_ready) begin
+        waiting = 0;
+        foreach (lane_queue[l][i]) begin
+          if (!lane_queue[l][i].head_done || i > 0) begin
+            waiting++;
+          end
+        end
+        if (waiting >= 2) begin
+          taken_into_full++;
+        end
+      end
       if (!(bench.dut.g_lane[l].u_lane.rsv_req_valid && bench.dut.g_lane[l].u_lane.rsv_req_ready)) begin
         return;
       end
@@ -328,7 +352,10 @@ module dcmp_tb_paths;
         end
       end
     end
+    $display("path probe: lane request queues full for %0d lane cycles, %0d requests offered to a full queue, %0d taken behind two unfinished ones",
+             queue_full_cycles, offers_to_full, taken_into_full);
     $display("FIGURE resolver_path_cycles %0d", longest_uncontended);
+    $display("FIGURE lane_requests_into_full_queue %0d", taken_into_full);
     $display("FIGURE resolver_path_contended_cycles %0d", longest_contended);
   end
 

@@ -136,6 +136,8 @@ module lane_tb;
   int  gap_percent = 0;
   bit  verbose = 0;
   bit  check_offer = 1;
+  int  short_reset = 0;
+  int  short_reset_at = 300;
   int  failures = 0;
   int  checked_segments = 0;
   longint decoded_bytes = 0;
@@ -505,6 +507,33 @@ module lane_tb;
     end
   endtask
 
+  // A lane reset of a few cycles, in the middle of a first segment's decode. One cycle is
+  // enough to reset the lane, so whatever the lane held then must not reach the next segment.
+  task automatic interrupt(input int length);
+    int t;
+    t = 0;
+    while (t < 16 && (packets[t].size() == 0 || (only_tid >= 0 && t != only_tid))) begin
+      t++;
+    end
+    if (t == 16) begin
+      return;
+    end
+    fork
+      send(packets[t][0], 1'b0, stream_snappy[t], 1'b1, 1'b0, 0);
+    join_none
+    repeat (short_reset_at) @(negedge clk);
+    disable fork;
+    seg_cmd_valid <= 1'b0;
+    stg_valid <= 1'b0;
+    rsv_req_valid <= 1'b0;
+    drn_req_valid <= 1'b0;
+    rst <= 1'b1;
+    repeat (length) @(negedge clk);
+    rst <= 1'b0;
+    @(negedge clk);
+    $display("lane reset for %0d cycles, %0d cycles into the first segment of tid %0d", length, short_reset_at, t);
+  endtask
+
   initial begin
     string case_path;
     int    tid;
@@ -517,6 +546,8 @@ module lane_tb;
     void'($value$plusargs("gaps=%d", gap_percent));
     void'($value$plusargs("verbose=%d", verbose));
     void'($value$plusargs("check_offer=%d", check_offer));
+    void'($value$plusargs("short_reset=%d", short_reset));
+    void'($value$plusargs("short_reset_at=%d", short_reset_at));
     for (int i = 0; i < INPUT_WORDS; i++) input_words[i] = '0;
     for (int i = 0; i < EXPECT_WORDS; i++) expect_words[i] = '0;
     $readmemh({case_path, "/input.hex"}, input_words);
@@ -565,6 +596,9 @@ module lane_tb;
     repeat (4) @(negedge clk);
     rst <= 1'b0;
     repeat (2) @(negedge clk);
+    if (short_reset > 0) begin
+      interrupt(short_reset);
+    end
 
     for (int t = 0; t < 16; t++) begin
         if (only_tid >= 0 && t != only_tid) continue;
