@@ -9,10 +9,15 @@ A second review of the fixed plan worked five more cases (rows 21 to 25). Row 26
 while deriving the in-place staging margin for the specification. Rows 27 to 31 are the
 faults that the message-level protocol model found in the protocol as first written. The
 cycle-level model found none, and the rules it relies on are stated under Resolution.
+Rows 32 to 34 are faults that the bench's reset and resolver path runs found in the frozen
+RTL, and rows 35 to 41 are the surviving mutants and what answers them (run record
+*Mutants 03*).
 
 Section names refer to *chickadee-dcmp design specification* unless another document is
 named. Bench runs are the acceptance testbench's ``+test=`` runs, on the RTL at six lanes,
-and all twelve pass. ``make model`` runs both protocol models with every seeded fault.
+and all twelve pass, as do the three reset runs of its extra bench (``reset_edges``,
+``reset_transfer`` and ``reset_min`` from a random start). The path bench
+(``tb/paths/run.sh``) wraps the same bench with a probe on the resolver's chunks. ``make model`` runs both protocol models with every seeded fault.
 
 .. list-table::
    :header-rows: 1
@@ -94,8 +99,8 @@ and all twelve pass. ``make model`` runs both protocol models with every seeded 
        as a first segment with zeros before it and flagged. A first packet for an open
        stream closes the old stream with an error. The fetch engine restarts at a packet
        boundary.
-     - ``+test=core_reset`` (reset in mid-traffic), ``+test=errors`` (missing last bit,
-       orphan)
+     - ``+test=core_reset`` (reset in mid-traffic), ``reset_edges`` (a 40 ns core reset in
+       mid-traffic), ``+test=errors`` (missing last bit, orphan)
    * - 9
      - After a core reset alone the core's copy of the configuration is cleared while the
        ring still reads the old values, so the next packet decodes with defaults.
@@ -278,3 +283,80 @@ and all twelve pass. ``make model`` runs both protocol models with every seeded 
        holds its segment, and ``STATUS.idle`` stays clear, until its number is used again.
      - the message-level model (``make model``), and ``+test=errors``: segments 0 and 1,
        then a first packet on the same stream number, with segment 1 sent with the last bit
+   * - 32
+     - A core reset of minimum length ends while the ring node still has its request high
+       at the core's synchronizer, and the core takes it as a new access after the reset,
+       so a register written just before the reset keeps the written value.
+     - serious
+     - The ring node drops its request as soon as it sees the core reset, and the core
+       reset lasts 40 ns, long enough for the dropped request to pass the synchronizer
+       (Reset lengths).
+     - ``reset_transfer`` (extra bench): a core reset in each of the 138 core cycles of a
+       register write, after which the register must read its reset value
+   * - 33
+     - An access whose header arrives on the third ring edge after a core reset ends is
+       refused, where the port interface refuses only within two ring cycles. The node
+       synchronizes the reset in two flops and then waits two more edges.
+     - minor
+     - None yet in the RTL: the master sends the frame again and nothing is lost. The
+       interface or the node's tail must change so that they agree.
+     - ``core_reset_window`` in the path bench fails on the frozen RTL (listed miss)
+   * - 34
+     - A chunk whose source spans two lines that the resolver does not hold issues a
+       prefetch, and its patched write lands 10 cycles after that issue when the lines sit
+       on two lanes and 13 to 15 cycles when they sit on one, against the specification's
+       9 cycles without contention. Output is correct, since the chunks in flight are
+       limited by count.
+     - minor
+     - None yet: the specification counts such a chunk from its second read and says so,
+       or the resolver issues both reads together.
+     - the path bench's probe (``tb/paths/run.sh``): every chunk with one read meets 9
+       cycles, and the assertion fails on 13 of its 15 runs (listed miss)
+   * - 35
+     - Lane mutant 9: the source unit's cursor loads 2 instead of 0 when the copy pops the
+       command under it.
+     - minor
+     - Unreachable by reasoning: the cursor passes every command before its pop. A bounded
+       proof over the copy and source units stops on inputs that the lane never gives, so
+       it stays a survivor.
+     - ``tb/formal/source_cursor.sh`` (fails on environment counterexamples, listed)
+   * - 36
+     - Lane mutant 14: the copy unit's running flag is set in every state and opens the
+       history ring's clock gates in more cycles.
+     - minor
+     - Equivalent: no ring byte is written while the unmutated gate is shut, so an extra
+       opening only reloads a held byte.
+     - ``tb/formal/copy_window.sh``: proved by 4-step induction
+   * - 37
+     - Lane mutant 94: the placement queue is not cleared by the lane's reset.
+     - minor
+     - Not shown by any lane reset of one to three cycles in mid-segment, because the next
+       segment's start clears the queue before it is read. Not proved, so it stays a
+       survivor.
+     - ``+case=tests/cases/resolver +short_reset=2`` in the lane's extra bench, which
+       catches a lane whose ``active`` flag misses its reset
+   * - 38
+     - Lane mutant 98: a lane's request queue takes a request while it holds two.
+     - serious for the lane
+     - The top offers a lane one request every two cycles and only on a ready seen high
+       with no request since (Resolver path), so no top run has reached it.
+     - the lane's own bench (extra bench of the lane); the path probe counts requests taken
+       behind two unfinished ones at every lane, 0 in every run
+   * - 39
+     - Top mutant 8: a listed copy ending on byte 13 or 14 of a line leaves byte 12
+       unmarked, so that line goes out as a masked write.
+     - minor
+     - Changes only when entries are offered, which the specification does not fix.
+     - no test can show it; listed survivor
+   * - 40
+     - Top mutant 11: the clock gate of table slot 16 fires on the falling edge.
+     - minor
+     - Equivalent in a simulation without delays by reasoning only (the slot is never read
+       in the cycle it loads); no proof.
+     - listed survivor
+   * - 41
+     - Top mutant 108: a resolver write waits while a read to any lane is refused.
+     - minor
+     - Changes only the resolver's timing. The path probe counts a write held in the
+       resolver as contention, since no port shows why it waits.
+     - listed survivor

@@ -88,8 +88,11 @@ module dcmp_tb_paths;
     bench.fail({"path probe: ", text});
   endfunction
 
+  // From a random start nothing is judged until the core reset has acted once.
+  bit reset_seen = 1'b0;
+
   function automatic bit in_reset();
-    return bench.dut.u_resolve.rst;
+    return bench.dut.u_resolve.rst || !reset_seen;
   endfunction
 
   // a chunk is finished when its write has landed
@@ -124,6 +127,9 @@ module dcmp_tb_paths;
 
   always @(posedge bench.clk) begin
     cycle <= cycle + 1;
+    if (bench.dut.u_resolve.rst) begin
+      reset_seen <= 1'b1;
+    end
     if (in_reset()) begin
       chunks.delete();
       reads.delete();

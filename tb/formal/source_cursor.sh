@@ -98,6 +98,12 @@ ${ENGINE:-abc pdr}
 [script]
 read_slang --top pair dcmp_pkg.sv dcmp_clock_gate.sv dcmp_lane_copy.sv dcmp_lane_source.sv pair.sv
 prep -top pair
+flatten
+memory_map
+techmap
+opt -fast
+opt_clean
+setundef -anyseq
 
 [files]
 $rtl/dcmp_pkg.sv

@@ -9,7 +9,7 @@ out=${OUT:-build/paths}
 rtl=${RTL:-rtl}
 tests=${*:-"workload resolver review review2 formats core_reset_window"}
 mkdir -p $out
-[ "${BUILD:-1}" = 0 ] || verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+[ "${BUILD:-1}" = 0 ] || verilator --binary --timing -j ${JOBS:-2} --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-INITIALDLY --x-initial unique --x-assign unique -O1 \
   --top-module dcmp_tb_paths -Mdir $out/obj -o dcmp_tb_paths -I$rtl \
   tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv \
