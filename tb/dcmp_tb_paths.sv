@@ -6,11 +6,12 @@
 // issue_op.read, issue_op.mask, issue_read) and its reset, since no port shows a chunk issue.
 //
 // A chunk issues with its first read (a prefetch of its first source line, if it has one)
-// and ends when the destination wrapper writes its line. It meets no contention when none of
-// its steps waits for another request: each read is taken by its lane in the cycle after its
-// issue and served by the bank in the next cycle, the write reaches its lane two cycles after
-// the last read data leaves the source lane (after the issue, if it reads nothing), and the
-// destination bank writes it in the next cycle (the one after, for a masked write).
+// and ends when the destination wrapper writes its line. Every cycle it waits for another
+// request is taken off: a read not taken by its lane in the cycle after its issue or not
+// served by the bank in the next, a write that reaches its lane later than two cycles after
+// its last read data left the source lane (after its issue, if it reads nothing) while a
+// cause shows at the ports, and a write the destination bank is not done with in the next
+// cycle (the one after, for a masked write). What is left must be at most 9 cycles.
 module dcmp_tb_paths;
 
   localparam int LANES = 6;
@@ -40,8 +41,10 @@ module dcmp_tb_paths;
     bit          head_done;
     int          reads;
     int          first_read;
+    int          older_reads;
     longint      last_return;
     int          wait_cycles;
+    int          unexplained;
     longint      taken;
     int          lane;
     logic        bank;
@@ -75,6 +78,9 @@ module dcmp_tb_paths;
   int longest_uncontended = 0;
   int longest_contended = 0;
   int over_limit = 0;
+  int unexplained_chunks = 0;
+  int longest_by_reads [3];
+  int over_by_reads [3];
   int histogram [3][32];
 
   // request queues of the lanes: cycles full, requests offered while full, requests taken
@@ -88,6 +94,43 @@ module dcmp_tb_paths;
     bench.fail({"path probe: ", text});
   endfunction
 
+  // what each lane's request port did in the last 64 cycles, and the last write taken
+  longint took_stamp [LANES][64];
+  longint low_stamp [LANES][64];
+  longint last_write_taken = -1;
+
+  initial begin
+    for (int l = 0; l < LANES; l++) begin
+      for (int c = 0; c < 64; c++) begin
+        took_stamp[l][c] = -1;
+        low_stamp[l][c] = -1;
+      end
+    end
+  end
+
+  // A write that reaches its lane later than its data allows waited for another request in
+  // cycle x only if one of these held: its lane took a request, or was full, in the cycle
+  // before; the write ahead of it in issue order was not yet taken; a read for its lane was
+  // still waiting; or an op issued before it still had its read data to come, so that the
+  // resolver could not align this chunk yet. Any other cycle counts against the chunk.
+  function automatic bit explained(int lane, longint x, int older_reads);
+    if (took_stamp[lane][(x - 1) % 64] == x - 1 || low_stamp[lane][(x - 1) % 64] == x - 1) begin
+      return 1'b1;
+    end
+    if (last_write_taken >= x) begin
+      return 1'b1;
+    end
+    foreach (reads[i]) begin
+      if (reads[i].lane == lane && reads[i].issued <= x - 1 && (reads[i].taken < 0 || reads[i].taken >= x)) begin
+        return 1'b1;
+      end
+      if (read_base + i < older_reads && (reads[i].served < 0 || reads[i].served + 2 >= x - 2)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // From a random start nothing is judged until the core reset has acted once.
   bit reset_seen = 1'b0;
 
@@ -95,32 +138,44 @@ module dcmp_tb_paths;
     return bench.dut.u_resolve.rst || !reset_seen;
   endfunction
 
-  // a chunk is finished when its write has landed
+  // A chunk is finished when its write has landed. Every cycle it waited for another request
+  // is taken off its path, and what is left must be within the bound.
   task automatic finish_chunk(int index, longint written);
     chunk_t item;
     int path;
     int lane_wait;
+    int own;
     item = chunks[index - chunk_base];
     path = int'(written - item.issued + 1);
     lane_wait = int'(written - item.taken) - ((item.mask == 16'hFFFF) ? 1 : 2);
+    own = path - item.wait_cycles - lane_wait;
     if (item.wait_cycles == 0 && lane_wait == 0) begin
       uncontended++;
       histogram[item.reads][path < 31 ? path : 31]++;
-      if (path > longest_uncontended) begin
-        longest_uncontended = path;
-      end
-      if (path > PATH_LIMIT) begin
-        over_limit++;
-        if (over_prints < 10) begin
-          over_prints++;
-          fail($sformatf("chunk %0d to lane %0d bank %0d line %0d took %0d cycles without contention (%0d reads), over %0d",
-                         index, item.lane, item.bank, item.line, path, item.reads, PATH_LIMIT));
-        end
-      end
     end else begin
       contended++;
       if (path > longest_contended) begin
         longest_contended = path;
+      end
+    end
+    if (item.unexplained > 0) begin
+      unexplained_chunks++;
+      $display("path probe: chunk %0d to lane %0d waited %0d cycles with no cause at the ports (%0d reads, %0d cycles less contention)",
+               index, item.lane, item.unexplained, item.reads, own);
+    end
+    if (own > longest_uncontended) begin
+      longest_uncontended = own;
+    end
+    if (own > longest_by_reads[item.reads]) begin
+      longest_by_reads[item.reads] = own;
+    end
+    if (own > PATH_LIMIT) begin
+      over_limit++;
+      over_by_reads[item.reads]++;
+      if (over_prints < 10) begin
+        over_prints++;
+        fail($sformatf("chunk %0d to lane %0d bank %0d line %0d took %0d cycles, %0d of them without contention (%0d reads, %0d cycles waiting with no cause), over %0d",
+                       index, item.lane, item.bank, item.line, path, own, item.reads, item.unexplained, PATH_LIMIT));
       end
     end
   endtask
@@ -183,8 +238,10 @@ module dcmp_tb_paths;
       item.head_done = kind == KIND_HEAD_DONE;
       item.reads = int'(bench.dut.u_resolve.issue_op.read) + prefetch_reads.size();
       item.first_read = prefetch_reads.size() > 0 ? prefetch_reads[0] : read_base + reads.size() - 1;
+      item.older_reads = (item.reads > 0) ? item.first_read : read_base + reads.size();
       item.last_return = -1;
       item.wait_cycles = 0;
+      item.unexplained = 0;
       item.taken = -1;
       foreach (prefetch_reads[i]) begin
         reads[prefetch_reads[i] - read_base].chunk = chunk_base + chunks.size();
@@ -212,6 +269,7 @@ module dcmp_tb_paths;
       queued_t entry;
       int waiting;
       if (!bench.dut.g_lane[l].u_lane.rsv_req_ready) begin
+        low_stamp[l][cycle % 64] = cycle;
         queue_full_cycles++;
         if (bench.dut.g_lane[l].u_lane.rsv_req_valid) begin
           offers_to_full++;
@@ -231,6 +289,7 @@ module dcmp_tb_paths;
       if (!(bench.dut.g_lane[l].u_lane.rsv_req_valid && bench.dut.g_lane[l].u_lane.rsv_req_ready)) begin
         return;
       end
+      took_stamp[l][cycle % 64] = cycle;
       entry.bank = bench.dut.g_lane[l].u_lane.rsv_req_bank;
       entry.line = bench.dut.g_lane[l].u_lane.rsv_req_line;
       entry.head_done = bench.dut.g_lane[l].u_lane.rsv_req_kind == RSV_HEAD_DONE;
@@ -262,16 +321,23 @@ module dcmp_tb_paths;
         item.bank = entry.bank;
         item.line = entry.line;
         item.mask = bench.dut.g_lane[l].u_lane.rsv_req_mask;
-        // The write should reach its lane two cycles after its last read returns, or two
-        // cycles after issue when it reads nothing. Any later is a wait on another access.
-        if (item.reads == 0) begin
-          item.wait_cycles += int'(cycle - item.issued) - 2;
-        end else begin
-          item.wait_cycles += int'(cycle - item.last_return) - 2;
+        // The write can reach its lane two cycles after its last read data leaves the source
+        // lane, or two cycles after issue when it reads nothing.
+        begin
+          longint ready_at;
+          ready_at = (item.reads == 0) ? item.issued + 2 : item.last_return + 2;
+          for (longint x = ready_at; x < cycle; x++) begin
+            if (explained(l, x, item.older_reads)) begin
+              item.wait_cycles++;
+            end else begin
+              item.unexplained++;
+            end
+          end
           for (int r = item.first_read; r < item.first_read + item.reads; r++) begin
             item.wait_cycles += reads[r - read_base].late;
           end
         end
+        last_write_taken = cycle;
         chunks[next_write - chunk_base] = item;
         next_write++;
       end
@@ -348,8 +414,12 @@ module dcmp_tb_paths;
   end
 
   final begin
-    $display("path probe: %0d chunks without contention, %0d with; longest %0d and %0d cycles",
-             uncontended, contended, longest_uncontended, longest_contended);
+    $display("path probe: %0d chunks without contention, %0d with; longest %0d cycles less contention, %0d with it; %0d over %0d; %0d chunks waited with no cause",
+             uncontended, contended, longest_uncontended, longest_contended, over_limit, PATH_LIMIT, unexplained_chunks);
+    for (int r = 0; r < 3; r++) begin
+      $display("path probe: chunks with %0d source reads: longest %0d cycles less contention, %0d over %0d",
+               r, longest_by_reads[r], over_by_reads[r], PATH_LIMIT);
+    end
     for (int r = 0; r < 3; r++) begin
       for (int p = 0; p < 32; p++) begin
         if (histogram[r][p] != 0) begin
