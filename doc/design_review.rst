@@ -357,6 +357,6 @@ and all twelve pass, as do the three reset runs of its extra bench (``reset_edge
    * - 41
      - Top mutant 108: a resolver write waits while a read to any lane is refused.
      - minor
-     - Changes only the resolver's timing. The path probe counts a write held in the
-       resolver as contention, since no port shows why it waits.
-     - listed survivor
+     - Changes only the resolver's timing, so no acceptance run can show it.
+     - the path bench: chunks with one source read take 10 to 11 cycles less contention
+       (916 in ``workload``, none on the frozen RTL); a survivor of the sign-off tool

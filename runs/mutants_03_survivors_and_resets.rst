@@ -109,17 +109,22 @@ We take the definitions as follows.
   take.
 * Its patched write is the cycle in which the destination wrapper is done with the write
   (``rsv_valid`` and ``rsv_ready``), the write half of a masked write.
-* A chunk meets no contention when none of its steps waits for another request: each read
-  is taken by its lane in the cycle after its issue and served by the bank in the next
-  cycle, the write reaches its lane two cycles after the last read data leaves the source
-  lane (two cycles after the issue, when it reads nothing), and the destination bank is
-  done with it in the next cycle, or the one after for a masked write. Every wait counts,
-  for another chunk's request at the lane's port, a write half in the bank, or an earlier
-  op ahead in the resolver's order.
+* Every cycle in which the chunk waits for another request is taken off its path, and what
+  is left must be at most 9 cycles. A read waits when it is not taken by its lane in the
+  cycle after its issue, or not served by the bank in the next cycle. The destination
+  bank's wait is the same, one cycle for a whole-line write and two for a masked one. A
+  write should reach its lane two cycles after the last read data leaves the source lane
+  (two after the issue, if it reads nothing), and each later cycle counts as contention
+  only when a cause shows at the ports: its lane took a request or was full in the cycle
+  before, the write ahead of it in issue order was not yet taken, a read for its lane was
+  still waiting, or an op issued before it still had read data to come, which keeps the
+  resolver from aligning it. Any other cycle stays on the chunk's path, so a delay that the
+  resolver adds on its own is caught rather than taken for contention.
+* A chunk meets no contention at all when nothing is taken off. The specification's bound
+  is stated for those, and the probe also reports them on their own.
 
-The probe asserts 9 cycles on every chunk without contention and prints
-``FIGURE resolver_path_cycles`` (the longest such chunk) and
-``FIGURE resolver_path_contended_cycles``.
+The probe asserts 9 cycles and prints ``FIGURE resolver_path_cycles`` (the longest path
+less contention) and ``FIGURE resolver_path_contended_cycles`` (the longest whole path).
 
 .. list-table:: Chunks without contention on the frozen RTL, path bench, by source reads
    :header-rows: 1
@@ -179,12 +184,118 @@ a queue that holds two. The path probe counts, at the lane ports, every cycle a 
 ``rsv_req_ready`` is low, every request offered while it is low, and every request taken
 while two earlier requests of that lane are still unfinished at its banks.
 
-RESULTS_QUEUE
+The queues do fill: on the frozen RTL the six lanes' ready is low for 764 lane cycles of
+``workload`` and for 35 to 383 in each of the other runs. No run offers a request while it
+is low, and none takes a request behind two unfinished ones, as the specification's rule
+promises (the resolver offers a lane a request only on a ready seen high with no request
+since).
+
+To see whether a legal input can reach the mutant's case at all, we ran the path bench on a
+copy of the RTL with the ready stuck at 1 in all six lanes, which is mutant 98 everywhere
+at once. Nine runs (``workload``, ``resolver``, ``review``, ``review2``, ``formats``,
+``continuation``, ``errors``, ``backpressure`` and ``eight_streams``) took no request
+behind two unfinished ones, and their output and counters were correct; they failed only
+on the path bound above, as on the frozen RTL.
+
+So no run reaches it, and we found no input that does. The reason is the one worked
+through in *Mutants 02*: the top sends a lane at most one request every two cycles, and a
+request holds the bank port for at most three, so the queue can hold two at a push only
+after two three-cycle requests in one unbroken run. A three-cycle request is a masked
+write that meets a write half of the decoder or of staging in the same bank, and the
+resolver's writes change bank only between jobs. This is reasoning, not a proof, and the
+top is far too large for one, so the case stays open. Mutant 98 remains caught by the
+lane's own bench, which drives the port back to back as the lane's port contract allows.
 
 Survivors
 =========
 
-SURVIVORS
+The tool's own equivalence attempt did not finish for any of the six (*Mutants 01*). We
+answered each with a test where the specification gives something to test, and with a
+proof run where the mutant should change nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - answer
+     - result
+   * - lane 9
+     - source cursor loads 2, not 0, when the command under it is popped
+     - proof attempt ``tb/formal/source_cursor.sh``
+     - not proved, survivor
+   * - lane 14
+     - copy unit's ``running`` set in every state
+     - proof ``tb/formal/copy_window.sh``
+     - proved equivalent
+   * - lane 94
+     - placement queue not cleared by the lane's reset
+     - lane bench run with a two-cycle reset in mid-segment
+     - not shown, survivor
+   * - top 8
+     - byte 12 of a listed copy's line left unmarked
+     - none possible
+     - survivor, timing only
+   * - top 11
+     - table slot 16 clocked on the falling edge
+     - none
+     - survivor, by reasoning only
+   * - top 108
+     - resolver write held behind a refused read on any lane
+     - path probe
+     - shown by the path bench only
+
+**Lane 14.** The flag only opens the clock gates of the history ring's 32 bytes. A byte
+loads only when it is written (``new_write``) or loaded for a continuation
+(``from_load``), and the load already opens the unmutated gate. So the mutant is
+equivalent if no byte is written in a cycle where the unmutated gate is shut, that is if
+``new_write[r]`` implies ``running_window[r]``. ``tb/formal/copy_window.sh`` adds that
+assertion to a copy of the unit and proves it with SymbiYosys for every input sequence
+(``successful proof by k-induction``, 4 steps, under a second). The clock gate is taken as
+its enable, which is how ``ICGx1`` behaves: its latch holds the enable through the high
+phase. We did not run a miter of the two whole units, so the equivalence rests on that
+assertion and the gate's behaviour.
+
+**Lane 9.** The branch is taken only if the copy pops the command under the cursor before
+the cursor has passed it. ``tb/formal/source_cursor.sh`` wires the copy and source units
+as in the lane and asserts that this never happens, with the bank answering each granted
+read in the next cycle. Each run stopped on an input that the lane never gives, which we
+then assumed away: a segment start while the decoder is busy, and a bank match of length
+zero. The third counterexample (PDR, 9 steps from reset) starts a segment while a source
+read is still in flight, after the classifier has sent a command past the segment's last.
+Ruling that out needs the classifier and placement in the proof, which is most of the lane,
+so we stopped there. The script stays, failing, and the mutant stays a survivor.
+
+**Lane 94.** The specification's reset-length table gives the lane one cycle of reset at
+each stage, so a lane reset of one to four cycles is legal at the lane's port, and the
+record *Mutants 01* expected it to show the mutant. The lane bench now has a
+``+short_reset=N`` option, which resets the lane for N cycles 300 cycles into a segment's
+decode (``+short_reset_at`` moves it) and then runs the case from the start. On a copy
+with the mutation the queue does hold two stale entries after a one-cycle reset, and the
+classifier takes one while idle, but the next segment's start clears the queue before
+anything reads it. Over 72 runs (``resolver``, ``review`` and ``formats``, resets of 1 to
+3 cycles at 50 to 700 cycles) the mutant passed every one. The run
+``+case=tests/cases/resolver +short_reset=2`` stays in the lane's extra bench, because it
+tests the reset the specification allows and catches a lost reset of the lane's ``active``
+flag (below). The mutant stays a survivor, not proved.
+
+**Top 8.** It changes only when entries are offered. The output, its order within each
+stream and every counter that the specification fixes are unchanged (*Mutants 01*), and
+the specification states no cycle figure that it moves, so no test can show it. It stays a
+survivor.
+
+**Top 108.** It holds a resolver write while a read to any lane is refused. The path probe
+shows it, because such a wait has no cause at the ports and so stays on the chunk's path:
+on a copy with the mutation written by hand, 916 chunks with one source read take 10 or 11
+cycles less contention in ``workload`` (144 in ``review``), where the frozen RTL has none
+over 9. The path bench is not part of the sign-off configuration, which cannot hold a
+bench that reads inside the design, so the tool still counts 108 as a survivor.
+
+**Top 11.** The slot loads the same values half a period early. By the argument in
+*Mutants 01* nothing reads slot 16 in the cycle it loads, except the offer registers in a
+cycle that also clears the offer's valid bit. That is reasoning only: the offer fields at
+the lane's port do change while invalid, so the lane alone is not equivalent, and the top
+is too large for a proof. It stays a survivor.
 
 Checks seen to fail on a bad input
 ==================================
@@ -192,14 +303,115 @@ Checks seen to fail on a bad input
 Each new check was run once on a changed copy of the RTL in the build folder. The copies
 were never committed.
 
-BADINPUTS
+Copy A changes four things at once, each aimed at a different check: the ring node keeps
+its request high through a core reset, it accepts a core access right after the reset, the
+read returns reach the resolver one cycle later (an extra register), and the merger's
+``sf_tvalid`` misses its reset. Copy C is top mutant 108 written by hand, and copy D leaves
+the stream configuration out of the core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - what failed
+   * - path bound, one-read chunks
+     - copy A (return one cycle late)
+     - ``resolver``: 271 chunks over 9, e.g. ``chunk 5 to lane 3 bank 0 line 0 took 10
+       cycles, 10 of them without contention (1 reads, 1 cycles waiting with no cause)``
+   * - path bound, the resolver's own waits
+     - copy C (mutant 108)
+     - ``workload``: 916 one-read chunks over 9 and 1,306 chunks waiting with no cause,
+       against 0 and 1 on the frozen RTL
+   * - path bound, two-read chunks
+     - the frozen RTL
+     - the listed miss above
+   * - ``reset_edges``
+     - copy A
+     - ``access 0101 0000 answered, but it must leave unanswered (ring edge 1 after the
+       core reset ended)``, ``read of CONTROL on the first ring edge after a core reset was
+       answered at once``, and ``beat of stream 3 with no case running`` after the 40 ns
+       core reset
+   * - ``reset_transfer``, register after a core reset
+     - copy D
+     - RESULT_D
+   * - ``reset_transfer`` and ``reset_min``, ring handshake
+     - copy A
+     - the node hangs after the first core reset that meets a request in flight: ``access
+       0129 0000 not returned within 200 ring cycles``, then ``unanswered after 400
+       attempts``
+   * - ``reset_min`` from a random start
+     - copy A
+     - fails, but on the ring handshake and at the same point as from a zero start (seeds
+       11, 12 and 13), so the random start itself was not seen to catch anything here
+   * - ``core_reset_window``
+     - the frozen RTL
+     - the listed miss above
+   * - lane bench, two-cycle reset
+     - lane copy without the reset of ``active``
+     - ``BENCH FAIL segment never finished``; the lane's other two runs pass on that copy
+   * - ``tb/formal/copy_window.sh``
+     - copy of the copy unit whose ``running`` needs two queued commands
+     - ``failed assertion ... step`` in the base case, with a trace
+   * - lane request queue counts
+     - copy B (ready stuck at 1 in all lanes)
+     - counted no request into a full queue, as above, so the count itself was never seen
+       above zero
 
 Sign-off runs
 =============
 
-SIGNOFF
+::
+
+    signoff run signoff/dcmp_top.toml --only bench,mutants -j 4 --out build/signoff/top_mut03
+    signoff run signoff/dcmp_lane.toml --only mutants -j 4 --out build/signoff/lane_mut03
+
+Both ran under the mutant lock and ended ``SIGNOFF PARTIAL``, as ``--only`` leaves the
+other checks out. The top's run rebuilt the extra bench on the flattened design, and its
+three reset runs passed there with no mutant on, from an all-ones start and as given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - bench
+     - all modules
+     - control logic
+     - survivors
+     - time
+   * - ``top_mut03``
+     - 16 of 16, 36.1 s of simulation
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95.0%)
+     - 8, 11, 108
+     - 398 s and 1,795 s
+   * - ``lane_mut03``
+     - not run
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95.0%, 90.0% by the top's bench alone)
+     - 9, 14, 94
+     - 643 s
+
+The figures are those of *Mutants 01* and *Mutants 02*: the new runs catch no mutant of
+these draws that the old ones missed. At the top the tool's equivalence attempt again did
+not finish (``yosys had not finished after 15 minutes``). The acceptance bench's figures
+are unchanged (``bench_cycles`` 92,255, 0.705 bytes a cycle a lane), since its twelve runs
+are the same. The path bench is not part of either configuration.
 
 Not done
 ========
 
-NOTDONE
+* Two checks fail on the frozen RTL and stay in: the resolver path of chunks with two
+  source reads (review row 34) and the ring node's refusal window (row 33). Both are in the
+  path bench, ``tb/paths/run.sh``, which the sign-off configurations do not run; CI does
+  not run it either, so it has to be added there to guard anything.
+* The path probe reads five names inside the resolver (its issue and reset). The
+  resolver's revision will rename them, and the probe must follow.
+* Lane mutants 9 and 94 and top mutant 11 are unproved, and top mutant 8 has no test; all
+  four stay survivors. Top mutant 108 is shown only by the path bench. Lane mutant 14 is
+  proved outside the sign-off command, which still lists it as a survivor.
+* No legal input was found that sends a request into a full lane request queue, and there
+  is no proof that none exists.
+* The random start was not seen to catch a fault that a zero start misses.
+* ``reset_transfer`` sweeps the core reset over the core cycles of a write only. Reads
+  across the clocks, and both resets together, are swept per ring cycle.
