@@ -334,7 +334,8 @@ the stream configuration out of the core reset.
        core reset
    * - ``reset_transfer``, register after a core reset
      - copy D
-     - RESULT_D
+     - ``core reset 0.660 ns after the header of a write of 0002: read 0001, expected the
+       reset value 0``, and the run stopped at 100 errors, all of this kind
    * - ``reset_transfer`` and ``reset_min``, ring handshake
      - copy A
      - the node hangs after the first core reset that meets a request in flight: ``access

@@ -1019,6 +1019,13 @@ module dcmp_tb;
     run_case("errors");
   endtask
 
+  function automatic string reset_name(bit ring_too);
+    if (ring_too) begin
+      return "core and ring resets";
+    end
+    return "core reset";
+  endfunction
+
   // A reset of exactly the minimum length that ends just before a ring edge, so that a frame
   // sent now has its header taken on the first ring edge after the release.
   task automatic timed_reset(bit core, bit ring_too, output real delta);
@@ -1056,7 +1063,7 @@ module dcmp_tb;
     fetch.running = 1'b0;
     filter.armed = 1'b0;
     $display("%s of %0.0f ns at input beat %0d, %0d output beats missing",
-             ring_too ? "core and ring resets" : "core reset", RESET_MIN_NS, fetch.next, filter.remaining);
+             reset_name(ring_too), RESET_MIN_NS, fetch.next, filter.remaining);
     load_case(next_case);
     fetch.running = 1'b1;
     fork
@@ -1185,7 +1192,7 @@ module dcmp_tb;
     ring.read(STREAM_BASE + 8'd9, value);
     if (core && value != 16'h0) begin
       fail($sformatf("%s %0.3f ns after the header of a write of %h: read %h, expected the reset value 0",
-                     ring_too ? "both resets" : "core reset", offset_ns, written, value));
+                     reset_name(ring_too), offset_ns, written, value));
     end
     if (!core && value != swept_value && value != written) begin
       fail($sformatf("ring reset %0.3f ns after the header of a write of %h over %h: read %h", offset_ns,
