@@ -305,13 +305,14 @@ and all twelve pass, as do the three reset runs of its extra bench (``reset_edge
      - A chunk whose source spans two lines that the resolver does not hold issues a
        prefetch, and its patched write lands 10 cycles after that issue when the lines sit
        on two lanes and 13 to 15 cycles when they sit on one, against the specification's
-       9 cycles without contention. Output is correct, since the chunks in flight are
-       limited by count.
+       9 cycles without contention (2,663 of 22,854 chunks of ``workload``). Output is
+       correct, since the chunks in flight are limited by count.
      - minor
      - None yet: the specification counts such a chunk from its second read and says so,
        or the resolver issues both reads together.
      - the path bench's probe (``tb/paths/run.sh``): every chunk with one read meets 9
-       cycles, and the assertion fails on 13 of its 15 runs (listed miss)
+       cycles less contention, and the assertion fails in every run on chunks with two
+       (listed miss)
    * - 35
      - Lane mutant 9: the source unit's cursor loads 2 instead of 0 when the copy pops the
        command under it.

@@ -1,6 +1,6 @@
-==================================================
+===================================================
 Mutants 03: survivors, resets and the resolver path
-==================================================
+===================================================
 
 This record covers three pieces of bench work on the frozen RTL (``0bba8c1``): the reset
 cases that the specification asks for, a timed check of the resolver's 9-cycle path, and
@@ -163,16 +163,62 @@ less contention) and ``FIGURE resolver_path_contended_cycles`` (the longest whol
 Every chunk with one source read meets the bound exactly, as the specification's table
 lays it out (8 cycles for a whole line, which skips the read half). Chunks with two source
 reads miss it. Where both lines sit on one lane the second read waits for the first line
-to reach the resolver's line cache (14 to 15 cycles from the prefetch's issue), and where
-they sit on two lanes it issues a cycle later (10 cycles). These are the first chunks of
-entries and head fills whose source is not aligned to a line, a few in every thousand. The
-output is correct, and the forward buffer still covers every byte in flight, because the
-resolver limits the chunks in flight by count. The assertion stays in, so eleven of the
-fifteen runs of the path bench fail, and the miss is listed in the design review. Either
-the specification counts a two-line chunk from its second read and states it, or the
-resolver issues both reads at once.
+to reach the resolver's line cache (13 to 15 cycles from the prefetch's issue), and where
+they sit on two lanes it issues a cycle later (10 cycles). These are the chunks of entries
+and head fills whose source is not aligned to a line and whose first line the resolver
+does not hold yet.
 
-With contention the longest chunk took 29 cycles (``workload``). The specification's
+Taking contention off every chunk, rather than looking only at chunks that met none, gives
+the same picture over all fourteen runs of the path bench that move data:
+
+.. list-table:: Longest path less contention on the frozen RTL, path bench
+   :header-rows: 1
+
+   * - run
+     - no read
+     - one read
+     - two reads
+     - two-read chunks over 9
+   * - ``workload``
+     - 5
+     - 9
+     - 15
+     - 2,663 of 22,854 chunks
+   * - ``resolver``
+     - 5
+     - 9
+     - 15
+     - 45
+   * - ``review``
+     - 5
+     - 9
+     - 15
+     - 684
+   * - ``eight_streams``
+     - 5
+     - 9
+     - 15
+     - 1,127
+   * - ``formats``
+     - 5
+     - 9
+     - 14
+     - 376
+   * - ``reset_transfer``
+     - 5
+     - 9
+     - 10
+     - 25
+
+The other eight runs agree (one read at most 9, two reads 13 to 15). Only one chunk in all
+runs waited a cycle whose cause does not show at the ports (a two-read chunk in
+``workload``), so the rule for causes holds on this RTL. The output is correct, and the
+forward buffer still covers every byte in flight, because the resolver limits the chunks
+in flight by count. The assertion stays in, so every run of the path bench fails, and the
+miss is listed in the design review (row 34). Either the specification counts a two-line
+chunk from its second read and says so, or the resolver issues both reads together.
+
+With contention the longest chunk took 29 cycles (``workload``, ``eight_streams``). The specification's
 sentence that contention stretches the path to 11 cycles at most speaks only of the waits
 at each lane, and the bench does not assert it.
 
