@@ -230,8 +230,9 @@ a queue that holds two. The path probe counts, at the lane ports, every cycle a 
 ``rsv_req_ready`` is low, every request offered while it is low, and every request taken
 while two earlier requests of that lane are still unfinished at its banks.
 
-The queues do fill: on the frozen RTL the six lanes' ready is low for 764 lane cycles of
-``workload`` and for 35 to 383 in each of the other runs. No run offers a request while it
+The queues do fill: on the frozen RTL the six lanes' ready is low for 758 lane cycles of
+``workload`` and for 29 to 380 in each of the other runs of the path bench (936 in
+``reset_transfer``, almost all of them the first cycle after each of its core resets). No run offers a request while it
 is low, and none takes a request behind two unfinished ones, as the specification's rule
 promises (the resolver offers a lane a request only on a ready seen high with no request
 since).
