@@ -451,8 +451,8 @@ Not done
 
 * Two checks fail on the frozen RTL and stay in: the resolver path of chunks with two
   source reads (review row 34) and the ring node's refusal window (row 33). Both are in the
-  path bench, ``tb/paths/run.sh``, which the sign-off configurations do not run; CI does
-  not run it either, so it has to be added there to guard anything.
+  path bench, ``tb/paths/run.sh``, which the sign-off configurations do not run. CI runs
+  neither it nor the proof scripts in ``tb/formal``, so they guard nothing until CI does.
 * The path probe reads five names inside the resolver (its issue and reset). The
   resolver's revision will rename them, and the probe must follow.
 * Lane mutants 9 and 94 and top mutant 11 are unproved, and top mutant 8 has no test; all
