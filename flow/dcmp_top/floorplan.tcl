@@ -127,6 +127,19 @@ foreach inst $resolver {
 puts [format "dcmp_top: %d resolver and staging-middle cells (%.0f um2 with scan) held within %.1f um of x = %.1f um" \
   [llength $resolver] $resolver_area $reach $centre]
 
+# The placer packs the region's cells against its edges and the cells outside against
+# them, so the buses that enter the region cross a column of pins. With the region at 50%
+# (run top-16) and at 40% (a probe of the frozen RTL), every overflowing segment of the
+# global route lay within 25 um of the region's west edge, wherever that edge stood. A
+# strip on each edge is kept free of cells in global placement: 4.32 um took a probe from
+# 261 overflowing segments to 14, all still at the west edge, where the west lanes'
+# buses and the dispatcher's staging bus come in, so the west strip is 6.48 um.
+foreach {edge strip} [list [expr {$centre - $reach}] 6.48 [expr {$centre + $reach}] 4.32] {
+  set blockage [odb::dbBlockage_create $block [expr {round(($edge - $strip / 2) * $dbu)}] \
+    [expr {round($region_bottom * $dbu)}] [expr {round(($edge + $strip / 2) * $dbu)}] [expr {round($region_top * $dbu)}]]
+  $blockage setSoft
+}
+
 # Pins: the fetch stream, ring, resets, scan inputs and test controls on the west edge,
 # the filter stream and scan outputs on the east edge, all beside the spine, and the core
 # clock at the middle of the north edge.
