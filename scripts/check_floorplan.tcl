@@ -337,9 +337,13 @@ for {set index 0} {$index < $chains} {incr index} {
     if {$lane_names ne [lmap lane $lanes {$lane getName}]} {
       miss "chain $index passes the lanes as {$lane_names}, not west to east"
     }
-    set tail [lrange $kinds [lsearch $kinds lane] end]
-    if {$tail ne [lrepeat [llength $lanes] lane latch]} {
-      miss "chain $index has no lockup latch behind every lane"
+    # the lanes first as the RTL chains them, one lockup latch, then the spine's registers
+    set head [lrange $kinds 0 [llength $lanes]]
+    if {$head ne [concat [lrepeat [llength $lanes] lane] latch]} {
+      miss "chain $index does not start with the lanes and one lockup latch: {$head}"
+    }
+    if {[lindex $kinds end] ne "flop"} {
+      miss "chain $index ends on a [lindex $kinds end], not a register"
     }
   }
   puts "check $level: chain $index holds [llength $flops] registers in [llength $elements] elements"
