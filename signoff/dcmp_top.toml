@@ -46,11 +46,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, the spine's part of each chain and its lockup latch are made in layout (flow/scripts/scan_swap.tcl and scan_stitch.tcl); the lanes' scan pins keep the RTL's chain from scan_in through lane 0 to the last lane"
 
-# Lockup latches behind each lane's scan_out, made in layout
+# Lockup latches behind the last lane of each chain, made in layout
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "a lockup latch behind each lane's scan_out holds the shifted bit for half a period, against the clock skew between the lane and the spine: flow/scripts/scan_stitch.tcl"
+reason = "a lockup latch behind the last lane's scan_out in each of chains 0 to 3 holds the shifted bit for half a period, against the clock skew between the lanes and the spine: flow/scripts/scan_stitch.tcl"
 
 [[allow]]
 what = "unread_input"
