@@ -13,15 +13,15 @@ How the checks were run
 =======================
 
 Each check ran as ``signoff run CONFIG --only equiv,rtl --out build/so-...`` from a copy
-of ``signoff/dcmp_top.toml`` outside the repository, with ``[files]`` on our own netlists
-and the lane's views written from the main flow's placed lane (``3_place``), since its
-routed views were not built yet. The checks read the lane only as a black box with pins.
+of ``signoff/dcmp_top.toml`` outside the repository, with ``[files]`` on our own netlists.
+The lane's routed views were not built in time (the main flow's detailed route of the lane
+was killed at 23:32), so the lane's views were written by ``flow/scripts/views.tcl`` from
+the main flow's lane after placement and, for the placed top, after its clock tree. The
+checks read the lane only as a black box with pins, which are the same in every view.
 The synthesized netlist was made into a database by ``read_verilog`` and ``link_design``.
-The stitched one is ``3_2_scan.odb``, the first stage after the scan stitch: for stock
-synthesis after global placement, and for the committed synthesis stitched straight after
-the power grid, because global placement of that netlist stopped (see the last section).
-The stitch reads only positions, so the chains there are complete but not in a placed
-order.
+The top was then taken through the flow's own stages to ``3_2_scan`` (after the scan
+stitch) and ``3_place`` (port buffers, repair and legal placement). No later stage was
+built.
 
 Scan through the lanes
 ======================
@@ -55,18 +55,18 @@ Registers that could not be paired
 Of the 258, 232 were words of arrays that the front end hands to Yosys as memories
 (``succ`` in the merger and the resolver, the resolver's ``shadow_*`` and ``forward_*``).
 ``memory_share`` merged the write ports of each loop over the words into wide ports, and
-the array was widened into one word under the first word's name, so ``forward_data[0]``
-held all 1,152 bits and ``succ[0][15]`` was bit 3 of word 3. Names such as
-``succ[1][2]`` then exist on both sides with different meanings. The flow now maps the
+the array was widened into fewer, wider words under the first words' names:
+``forward_data[0]`` held all 1,152 bits, and ``succ`` became 3 words of 16 bits. Names
+such as ``succ[1][2]`` then exist on both sides with different meanings. The flow now maps the
 arrays a word each (``memory -nordff -nowiden``) before synthesis. That left 19
-registers unpaired on each side (run ``so-rtl-mem``), with three causes:
+registers unpaired on each side, with three causes:
 
 * ``opt_merge`` had merged registers that the RTL duplicates on purpose, for example
   ``resolved_west_bank`` into ``resolved_east_bank`` (one flop for both ends of the
   spine), and ``place_bank`` and ``beat_lane`` in the dispatcher.
 * ``fsm`` had recoded the resolver's ``job_state``, the dispatcher's and the ring's state
   one-hot, so bits 0 to 3 of ``job_state`` carried the RTL's names with other meanings.
-* Once those were kept (run ``so-rtl-keep``), one was left: ``u_resolve.plan[23]``, which
+* Once those were kept, one was left: ``u_resolve.plan[23]``, which
   is ``plan.a_side[15]`` and only ever loads 1 (``15 >= chunk_shift``). ``opt_dff`` made
   it a constant, though the RTL's register holds anything until its first load, and all
   635 remaining differences came through it.
@@ -86,7 +86,7 @@ Results
    * - netlist
      - ``equiv``
      - ``rtl``
-   * - as run top-16 (stock synthesis, old stitch), ``3_2_scan``
+   * - stock synthesis, old stitch, ``3_2_scan`` (as run top-16)
      - FAIL: 24 lane inputs
      - FAIL: 2,524 of 12,847 registers, 30 lane inputs, 254 and 278 unpaired
    * - stock synthesis, new stitch, ``3_2_scan``
@@ -101,7 +101,10 @@ Results
    * - as committed, synthesized
      - not run
      - PASS (6 of 6)
-   * - as committed, new stitch, ``3_2_scan`` (unplaced)
+   * - as committed, ``3_2_scan``
+     - PASS (6 of 6)
+     - PASS (6 of 6)
+   * - as committed, ``3_place``
      - PASS (6 of 6)
      - PASS (6 of 6)
 
@@ -126,28 +129,38 @@ Results
      - 13,098
 
 The fix costs 296 cells (0.5%) and 18.6 um2 (0.2%) against a ceiling of 112,000 cells.
-Fourteen flops are kept that synthesis had merged or folded, and 20 went with the one-hot
-state codes. The stitch saves 20 lockup latches.
+Fourteen flops are kept that synthesis had merged or folded, and 20 are gone, 16 of them
+bits of one-hot state codes. The stitch saves 20 lockup latches.
 
 What is still open
 ==================
 
-Neither check has judged a placed or routed top with these changes. Global placement of
-the committed netlist, against the placed lane's views, stopped at iteration 4,640 with
-``GPL-0305`` (RePlAce diverged, 49.6% of routability inflation), where stock synthesis had
-finished against the same views. Those views time the lane with an unbuilt clock tree
-(worst slack -318.7 ns in placement), so the run was not judged further. Repair and later
-stages add buffers and resize cells, which ``equiv`` pairs by itself.
+Neither check has judged a routed top with these changes, nor a top laid out against the
+lane's routed views. Global placement of the committed netlist stopped once at iteration
+4,640 with ``GPL-0305`` (RePlAce diverged) against views of the placed lane, which time
+the lane without a clock tree. Against views of the lane after its tree it converged in
+878 s, and ``3_place`` followed in 434 s (worst setup slack -286.9 ps with those views).
+After the tree, hold repair must cover the shift paths between lanes, which had a latch
+before; they were not timed here.
 
-On the stitched, unplaced top, ``structure``, ``size`` (56,649 cells by the check's count)
-and ``crossings`` pass, and ``make check-scan LEVEL=dcmp_top`` shifts all five chains
+On the top stitched before placement, ``structure``, ``size`` (56,649 cells by the
+check's count) and ``crossings`` pass, and ``make check-scan LEVEL=dcmp_top`` shifts all five chains
 (12,524 flops on chains 0 to 3, 82 on chain 4). ``gatesim`` passes all 24 runs on the
 committed synthesized netlist and on that stitched one (818 s).
 
 The scan changes touch files of other owners, which still describe the old chain:
-``scripts/check_floorplan.tcl`` wants a lockup latch behind every lane and will report
-"chain N has no lockup latch behind every lane", ``constraints/dcmp_top/boundary.sdc``
-and the ``scan_out*`` port entry of ``signoff/dcmp_top.toml`` give ``scan_out[0..3]`` no
-outside delay because the chains ended on a latch, which they no longer do, the latch
-entry under ``[[allow]]`` speaks of a latch behind each lane, and ``flow/README.rst``
-describes the old order.
+
+* ``scripts/check_floorplan.tcl`` wants a lockup latch behind every lane. On our
+  ``3_place`` it reports the following for each of chains 0 to 3, while its order of the
+  lanes, west to east, still passes::
+
+      MISS dcmp_top: chain 0 has no lockup latch behind every lane
+
+* ``constraints/dcmp_top/boundary.sdc`` and the ``scan_out*`` port entry of
+  ``signoff/dcmp_top.toml`` give ``scan_out[0]`` to ``scan_out[3]`` no outside delay
+  because the chains ended on a latch. They now end on a spine register.
+* The latch entry under ``[[allow]]`` speaks of a latch behind each lane, and
+  ``flow/README.rst`` describes the old order.
+
+The rows ``dcmp_top:equiv`` and ``dcmp_top:rtl`` in ``signoff/pending`` can go once a
+whole run on the rebuilt top passes both.
