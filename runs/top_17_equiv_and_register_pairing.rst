@@ -144,9 +144,9 @@ After the tree, hold repair must cover the shift paths between lanes, which had 
 before; they were not timed here.
 
 On the top stitched before placement, ``structure``, ``size`` (56,649 cells by the
-check's count) and ``crossings`` pass, and ``make check-scan LEVEL=dcmp_top`` shifts all five chains
-(12,524 flops on chains 0 to 3, 82 on chain 4). ``gatesim`` passes all 24 runs on the
-committed synthesized netlist and on that stitched one (818 s).
+check's count) and ``crossings`` pass, and ``make check-scan LEVEL=dcmp_top`` shifts all
+five chains (12,524 flops on chains 0 to 3, 82 on chain 4). ``gatesim`` passes all 24
+runs on the committed synthesized netlist and on that stitched one (818 s).
 
 The scan changes touch files of other owners, which still describe the old chain:
 
