@@ -12,8 +12,8 @@ foreach module [env_var_or_empty SYNTH_KEEP_MODULES] {
 # Registers as the RTL declares them (SYNTH_KEEP_REGISTERS), so that the rtl check pairs
 # each one with its RTL name. Arrays that the front end leaves as memories become registers
 # first, a word each. Left to synth, memory_share merges the write ports of a loop over the
-# words into wide ports, and the array is widened into one word under the first word's name
-# (the resolver's forward_data[0] held all 1,152 bits).
+# words into wide ports, and the array is widened into fewer words under the first words'
+# names (the resolver's forward_data[0] held all 1,152 bits).
 set keepdc {}
 if {[env_var_exists_and_non_empty SYNTH_KEEP_REGISTERS]} {
   set keepdc -keepdc
