@@ -141,7 +141,9 @@ lane's routed views. Global placement of the committed netlist stopped once at i
 the lane without a clock tree. Against views of the lane after its tree it converged in
 878 s, and ``3_place`` followed in 434 s (worst setup slack -286.9 ps with those views).
 After the tree, hold repair must cover the shift paths between lanes, which had a latch
-before; they were not timed here.
+before. They were not timed here: the top's clock-tree stage was started on our
+``3_place``, but its setup repair had not finished its first pass after 35 minutes
+(-620.6 ps), and we stopped it.
 
 On the top stitched before placement, ``structure``, ``size`` (56,649 cells by the
 check's count) and ``crossings`` pass, and ``make check-scan LEVEL=dcmp_top`` shifts all
