@@ -1,22 +1,79 @@
-# The top's own steps around the clock tree, sourced by flow/scripts/clock_tree.tcl.
-#
-# The tree builder would put the lanes on a macro tree of their own and bring each lane's
-# clock pin forward by the insertion delay of its view and more (run top-06: the lanes'
-# flops 54 to 184 ps ahead of the spine registers that face them). So the lanes' clock
-# pins leave the net before the tree, like the banks', and each is fed after it at the
-# arrival that puts the lane's flops level with the registers that face it: the mean
-# arrival of those registers at SS less the lane's insertion delay at SS, which the
-# lane's slow view gives as its clock pin's max_clock_tree_path.
+# The top's own steps around the clock tree, sourced by flow/scripts/clock_tree.tcl
 
-# Balance the levels of gated and free branches, whose spread put up to 177 ps between
-# neighbouring registers of a scan chain in run top-06.
-set ::cts_args {-balance_levels}
 # Hold repair at the top may use a third of the cells in buffers.
 set ::hold_buffer_percent 33
 
+# Trunk
+# The clock enters at the middle of the north edge and runs along the middle of the spine as
+# a binary tree in x: two equal arms, each halved twice more, ending in eight taps. Every
+# buffer drives one trunk step of wire (a sixteenth of the core's width) or a branch of two
+# steps, so every tap sees the same buffers and wire. The tool's H-tree of runs top-06 to
+# top-16 wandered across the row and spread the registers over 480 ps at SS.
+set ::trunk_buffer BUFx16f_ASAP7_75t_L
+set ::trunk_taps 8
+set ::trunk {}
+set ::taps {}
 set ::lane_clocks {}
+set ::lane_feeds {}
+
+proc new_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc output_net {inst} {
+  return [[$inst findITerm Y] getNet]
+}
+
+proc input_net {inst} {
+  return [[$inst findITerm A] getNet]
+}
+
+# A node at x drives two arms of the given length: repeaters a step apart, then the next node
+# or, at the last level, a tap. A tap's own node drives two buffers side by side: one for the
+# registers and one for the clock gates' clock pins, so that gated and free branches can be
+# padded apart below the padding they share.
+proc trunk_branch {node x y length depth} {
+  foreach side {-1 1} {
+    set net [output_net $node]
+    set level $depth
+    set steps [expr {int(round($length / $::trunk_step))}]
+    for {set k 1} {$k < $steps} {incr k} {
+      set repeater [new_buffer clktrunk_[llength $::trunk] $::trunk_buffer \
+        [expr {$x + $side * $k * $::trunk_step}] $y $net]
+      lappend ::trunk [list $repeater $level]
+      set net [output_net $repeater]
+      incr level
+    }
+    set end [expr {$x + $side * $length}]
+    if {$steps > 1} {
+      set child [new_buffer clktrunk_[llength $::trunk] $::trunk_buffer $end $y $net]
+      lappend ::trunk [list $child $level]
+      trunk_branch $child $end $y [expr {$length / 2}] [expr {$level + 1}]
+    } else {
+      set index [llength $::taps]
+      set node [new_buffer clktap_node_$index $::trunk_buffer $end $y $net]
+      lappend ::trunk [list $node $level]
+      set free [new_buffer clktap_$index $::trunk_buffer $end $y [output_net $node]]
+      set gated [new_buffer clkgate_tap_$index $::trunk_buffer $end $y [output_net $node]]
+      lappend ::taps [list $free $gated $end $node]
+    }
+  }
+}
+
 proc level_before_tree {} {
-  foreach inst [[ord::get_db_block] getInsts] {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+
+  # The lanes' clock pins leave the net, as the banks' do, and are fed from the trunk.
+  foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] && [$master getName] eq "dcmp_lane"} {
       set pin [$inst findITerm clk]
@@ -27,173 +84,679 @@ proc level_before_tree {} {
   if {![llength $::lane_clocks]} {
     error "clock: no lane found at the top"
   }
+
+  # trunk along the middle of the spine
+  set core [$block getCoreArea]
+  set lane_top [$core yMin]
+  foreach lane_clock $::lane_clocks {
+    set lane_top [expr {max($lane_top, [[[lindex $lane_clock 0] getBBox] yMax])}]
+  }
+  set y [expr {($lane_top + [$core yMax]) / 2.0}]
+  set width [expr {double([$core dx])}]
+  set middle [expr {[$core xMin] + $width / 2}]
+  set ::trunk_step [expr {$width / (2 * $::trunk_taps)}]
+  set clock_port [$block findBTerm clk]
+  set port_net [$clock_port getNet]
+  set sinks {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set root [new_buffer clktrunk_root $::trunk_buffer $middle $y $port_net]
+  lappend ::trunk [list $root 0]
+  trunk_branch $root $middle $y [expr {$width / 4}] 1
+  if {[llength $::taps] != $::trunk_taps} {
+    error "clock: the trunk has [llength $::taps] taps, not $::trunk_taps"
+  }
+  puts [format "clock: trunk of %d buffers at y = %.2f um, step %.2f um, taps at x = %s um" \
+    [expr {[llength $::trunk] + 2 * [llength $::taps]}] [expr {$y / $units}] [expr {$::trunk_step / $units}] \
+    [join [lmap tap $::taps {format %.1f [expr {[lindex $tap 2] / $units}]}] ", "]]
+
+  # Each register joins its nearest tap, and each clock gate that tap's gate buffer.
+  set counts {}
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x
+    set nearest ""
+    foreach tap $::taps {
+      set distance [expr {abs($x - [lindex $tap 2])}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $tap
+        set nearest_distance $distance
+      }
+    }
+    set gate [string match ICG* [[$inst getMaster] getName]]
+    set buffer [lindex $nearest $gate]
+    $iterm disconnect
+    $iterm connect [output_net $buffer]
+    dict incr counts "[$buffer getName]"
+  }
+  puts "clock: sinks by tap buffer: $counts"
+
+  # Each lane's pin is fed from the trunk point that reaches it in the fewest stages, with
+  # repeaters up to 1.4 steps apart; among equals the latest point, which needs the least
+  # new wire. The lane's flops come a whole insertion delay after its pin, so the farthest
+  # lanes set the latency of every register at the top.
+  set limit [expr {1.4 * $::trunk_step}]
+  foreach lane_clock $::lane_clocks {
+    set inst [lindex $lane_clock 0]
+    set box [[$inst findITerm clk] getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach candidate $::trunk {
+      lassign $candidate buffer depth
+      lassign [$buffer getLocation] bx by
+      set length [expr {abs($bx - $px) + abs($by - $py)}]
+      set stages [expr {$depth + max(1, int(ceil($length / $limit)))}]
+      if {$best eq "" || $stages < $best_stages || ($stages == $best_stages && $depth > $best_depth)} {
+        set best $buffer
+        set best_stages $stages
+        set best_depth $depth
+      }
+    }
+    lassign [$best getLocation] bx by
+    set dx [expr {abs($px - $bx)}]
+    set length [expr {$dx + abs($py - $by)}]
+    set count [expr {max(1, int(ceil($length / $limit)))}]
+    set net [input_net $best]
+    set name [string map {\\ "" . _ [ _ ] _ / _} [$inst getName]]
+    for {set k 0} {$k < $count} {incr k} {
+      set along [expr {double($length) * $k / $count}]
+      if {$along <= $dx} {
+        set x [expr {$bx + ($px >= $bx ? $along : -$along)}]
+        set y $by
+      } else {
+        set x $px
+        set y [expr {$by + ($py >= $by ? 1 : -1) * ($along - $dx)}]
+      }
+      set repeater [new_buffer clklane_${name}_$k $::trunk_buffer $x $y $net]
+      set net [output_net $repeater]
+    }
+    [$inst findITerm clk] connect $net
+    lappend ::lane_feeds [list $inst [$best getName] $best_stages $count]
+    puts [format "clock: %s/clk fed beside %s, %d stages from the root, %d repeaters over %.1f um" \
+      [$inst getName] [$best getName] $best_stages $count [expr {double($length) / $units}]]
+  }
+
+  # The tree builder grows a tree under each tap buffer, each clock gate and the ring clock,
+  # and leaves the trunk and the lanes' feeds as built.
+  set nets {}
+  foreach tap $::taps {
+    lappend nets [[output_net [lindex $tap 0]] getName] [[output_net [lindex $tap 1]] getName]
+  }
+  lappend nets [[[$block findBTerm ring_clk] getNet] getName]
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set gated [[$inst findITerm GCLK] getNet]
+      if {$gated ne "NULL"} {
+        lappend nets [$gated getName]
+      }
+    }
+  }
+  set ::cts_args [list -clk_nets [join $nets " "]]
+  puts "clock: the tree builder works on [llength $nets] nets"
 }
 
-# the lane's insertion delay at SS: the rising value of its clock pin's max_clock_tree_path
+# Padding
+# After the tree, each group of sinks is padded to one arrival at SS and at FF: a tap's free
+# registers (delay ahead of the tap's register buffer), a clock gate's registers (delay at
+# the gate's clock pin) and a lane's flops, which come the lane's insertion delay after its
+# pin (delay at the pin). The delay cells are BUFx4 in three Vt, whose delays scale from SS
+# to FF by different factors, so a mix can meet both corners. Clock arrivals are read
+# without derates, as the flat timing check reads them.
+set ::pad_cells {L BUFx4_ASAP7_75t_L R BUFx4_ASAP7_75t_R SL BUFx4_ASAP7_75t_SL}
+# delay of each kind at SS and FF into a like cell (ps), from the Liberty tables; the
+# padding measures its own stages after the first round
+array set ::pad_delay {L {27.7 16.8} R {35.2 19.5} SL {23.5 15.3}}
+set ::pad_count 0
+
+# The lane's insertion delay at SS and FF, as flat timing sees it: the mean clock arrival of
+# the lane's flops behind its pins, from the lane's own database next to its views (routed
+# and extracted, or else placed with clock wires on M5), in a session of its own. The views'
+# max_clock_tree_path is the lane's latest flop, 272 ps at SS where its flops average about
+# 250, so a lane balanced to it would come about 20 ps early.
+set ::lane_insertion_script {
+  source $::env(FLOW_SETUP)
+  set database $::env(LANE_DB)
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach library $::cell_libs($corner) {
+      read_liberty -corner $corner $library
+    }
+    read_liberty -corner $corner $::platform_dir/lib/NLDM/fakeram_256x128.lib
+  }
+  read_db $database
+  set ::views_without_drivers 1
+  set ::clock_tree_built 1
+  read_sdc constraints/dcmp_lane/flow.sdc
+  set spef [file rootname $database].spef
+  if {[file exists $spef]} {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    source $::set_rc
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+  }
+  set_propagated_clock [all_clocks]
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  set inputs [get_ports -filter "direction == input && name != clk"]
+  set outputs [get_ports -filter "direction == output"]
+  set found {}
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {[llength $cell] == 1 && [regexp {^(SDFH|DFF)} [get_property $cell ref_name]]} {
+      dict set found [get_full_name $cell] [get_pins -of_objects $cell -filter "name == CLK"]
+    }
+  }
+  set slow 0.0
+  set fast 0.0
+  foreach pin [dict values $found] {
+    set slow [expr {$slow + [get_property $pin arrival_max_rise]}]
+    set fast [expr {$fast + [get_property $pin arrival_min_rise]}]
+  }
+  set count [dict size $found]
+  puts [format "LANE_INSERTION %.3f %.3f %d %s" [expr {$slow / $count}] [expr {$fast / $count}] $count $database]
+}
+
 proc lane_insertion {} {
-  set library [lindex $::env(MACRO_LIBS_SLOW) 0]
-  set file [open $library]
-  set text [read $file]
+  set lane_build [file dirname [file dirname [lindex $::env(MACRO_LEFS) 0]]]
+  set database ""
+  foreach stage {6_final 5_route 4_cts} {
+    if {[file exists $lane_build/$stage.odb]} {
+      set database $lane_build/$stage.odb
+      break
+    }
+  }
+  if {$database eq ""} {
+    error "clock: no lane database beside the views in $lane_build"
+  }
+  set script $::build/lane_insertion.tcl
+  set file [open $script w]
+  puts $file $::lane_insertion_script
   close $file
-  set at [string first max_clock_tree_path $text]
-  if {$at < 0 || ![regexp -start $at {values\s*\(\s*"([^"]*)"} $text -> values]} {
-    error "clock: $library has no max_clock_tree_path"
+  set ::env(LANE_DB) $database
+  set output [exec openroad -exit -no_init -no_splash -threads 1 $script 2>@1]
+  if {![regexp {LANE_INSERTION ([0-9.]+) ([0-9.]+) ([0-9]+)} $output -> slow fast count] || !$count} {
+    error "clock: the lane's insertion could not be measured from $database"
   }
-  set numbers [regexp -all -inline {[-0-9.eE+]+} [string map {, " " \\ " "} $values]]
-  set sum 0.0
-  foreach number $numbers {
-    set sum [expr {$sum + $number}]
-  }
-  # the view's time unit is the session's (ps)
-  return [expr {$sum / [llength $numbers]}]
+  puts [format "clock: lane insertion %.1f ps at SS and %.1f at FF, the mean over %d flops behind its pins in %s" \
+    $slow $fast $count $database]
+  return [list $slow $fast]
 }
 
 proc pin_of {iterm} {
   return [get_pins [escaped "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
 }
 
-# mean clock arrival (max over the loaded corners, so SS) of the top's registers that a lane
-# trades with directly
-proc facing_arrival {inst} {
-  set lane [get_cells [escaped [$inst getName]]]
-  if {[llength $lane] != 1} {
-    error "clock: the timer has no instance [$inst getName]"
+proc is_register {master} {
+  return [regexp {^(SDFH|DFF)} $master]
+}
+
+# register clock pins under a clock net, through buffers
+proc tree_registers {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master]} {
+        set next [output_net [$iterm getInst]]
+        if {$next ne "NULL"} {
+          lappend nets $next
+        }
+      } elseif {[is_register $master]} {
+        lappend pins [pin_of $iterm]
+      }
+    }
   }
+  return $pins
+}
+
+# top registers that trade with a lane directly
+proc facing_registers {inst} {
+  set lane [get_cells [escaped [$inst getName]]]
   set inputs [get_pins -of_objects $lane -filter "direction == input && name != clk"]
   set outputs [get_pins -of_objects $lane -filter "direction == output"]
-  set arrivals {}
+  set found {}
   foreach pin [concat [get_fanin -to $inputs -startpoints_only -flat] [get_fanout -from $outputs -endpoints_only -flat]] {
     set cell [get_cells -quiet -of_objects $pin]
-    if {[llength $cell] == 1 && [regexp {^(SDFH|DFF)} [get_property $cell ref_name]]} {
-      set clk [get_pins -of_objects $cell -filter "name == CLK"]
-      dict set arrivals [get_full_name $cell] [get_property $clk arrival_max_rise]
+    if {[llength $cell] == 1 && [is_register [get_property $cell ref_name]]} {
+      dict set found [get_full_name $cell] [get_pins -of_objects $cell -filter "name == CLK"]
     }
   }
-  if {![dict size $arrivals]} {
+  if {![dict size $found]} {
     error "clock: no register faces [$inst getName]"
   }
-  set values [dict values $arrivals]
-  return [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [llength $values]]
+  return [dict values $found]
 }
 
-# The points where a lane may tap the tree: the inputs of the tree's buffers on nets fed
-# from the root through buffers alone, each with its arrival and location. They are found
-# once for every lane, since a tap adds only one buffer's load.
-set ::taps {}
-proc taps {root} {
-  if {[llength $::taps]} {
-    return $::taps
+# mean clock arrival at SS and FF; with derates off, the latest over the corners is SS and
+# the earliest FF
+proc mean_arrival {pins} {
+  set slow 0.0
+  set fast 0.0
+  foreach pin $pins {
+    set slow [expr {$slow + [get_property $pin arrival_max_rise]}]
+    set fast [expr {$fast + [get_property $pin arrival_min_rise]}]
   }
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK" || ![fed_from $net $root]} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      lappend ::taps [list $net [get_property [pin_of $iterm] arrival_max_rise] $x $y]
-    }
-  }
-  puts "clock: [llength $::taps] buffer inputs of the tree may feed a lane"
-  return $::taps
+  set count [llength $pins]
+  return [list [expr {$slow / $count}] [expr {$fast / $count}]]
 }
 
-proc level_after_tree {} {
-  set block [ord::get_db_block]
-  set insertion [lane_insertion]
-  puts [format "clock: lane insertion at SS from its view %.1f ps" $insertion]
-  foreach lane_clock $::lane_clocks {
-    lassign $lane_clock inst root
-    lassign [facing_arrival $inst] facing count
-    set target [expr {$facing - $insertion}]
-    set iterm [$inst findITerm clk]
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+proc chain_delay {kinds} {
+  set slow 0.0
+  set fast 0.0
+  foreach kind $kinds {
+    lassign $::pad_delay($kind) s f
+    set slow [expr {$slow + $s}]
+    set fast [expr {$fast + $f}]
+  }
+  return [list $slow $fast]
+}
 
-    # the tap: the point of the tree whose arrival, with a repeater every 80 um on the way
-    # to the pin, comes latest without passing the target less 10 ps. A repeater stage is
-    # taken as 45 ps at SS: run top-08's chains measured about 43 ps for 80 um of wire with
-    # a BUFx16f, and the 25 ps it assumed put every lane 40 to 130 ps after its target.
-    set units [$block getDbUnitsPerMicron]
-    set step [expr {80 * $units}]
-    # Where no tap is early enough (a lane at the row's end), the earliest one is taken and
-    # the lane arrives late by what is printed.
-    set best ""
-    set best_predicted 0
-    set earliest ""
-    set earliest_predicted 0
-    foreach candidate [taps $root] {
-      lassign $candidate net arrival dx dy
-      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-      set predicted [expr {$arrival + 45 * (1 + double($distance) / $step)}]
-      if {$predicted <= $target - 10 && ($best eq "" || $predicted > $best_predicted)} {
-        set best [list $net $dx $dy]
-        set best_predicted $predicted
-      }
-      if {$earliest eq "" || $predicted < $earliest_predicted} {
-        set earliest [list $net $dx $dy]
-        set earliest_predicted $predicted
-      }
-    }
-    if {$best eq ""} {
-      puts [format "clock: no tap early enough for %s (target %.1f ps); the earliest is predicted at %.1f" \
-        [$inst getName] $target $earliest_predicted]
-      set best $earliest
-    }
-    lassign $best tap tx ty
-
-    # The connection made in the database leaves the estimate stale, which the buffer
-    # insertion refuses (EST-0104).
-    $iterm connect $tap
-    estimate_parasitics -placement
-    set lane_pin [pin_of $iterm]
-    set name [string map {\\ "" . _ [ _ ] _} [$inst getName]]
-
-    # repeaters from the tap along x, then y, to the pin; each insertion goes between the
-    # last buffer and the pin
-    set points {}
-    set length [expr {abs($x - $tx) + abs($y - $ty)}]
-    for {set at 0} {$at < $length} {incr at $step} {
-      set along [expr {min($at, abs($x - $tx))}]
-      set px [expr {$tx + ($x >= $tx ? $along : -$along)}]
-      set rest [expr {$at - $along}]
-      set py [expr {$ty + ($y >= $ty ? $rest : -$rest)}]
-      lappend points [list $px $py BUFx16f_ASAP7_75t_L]
-    }
-    lappend points [list $x $y BUFx8_ASAP7_75t_L]
-    set count_buffers 0
-    set arrival 0
-    while {1} {
-      if {$count_buffers < [llength $points]} {
-        lassign [lindex $points $count_buffers] px py cell
-      } else {
-        lassign [list $x $y BUFx4_ASAP7_75t_L] px py cell
-      }
-      insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects $lane_pin]] \
-        -load_pins $lane_pin -location [list [expr {double($px) / $units}] [expr {double($py) / $units}]] \
-        -buffer_name clkdelay_${name}_$count_buffers -net_name clkdelay_${name}
-      incr count_buffers
-      foreach new [$block getNets] {
-        if {[string match clkdelay_${name}* [$new getName]]} {
-          $new setSigType CLOCK
+# The mix of delay cells closest to a needed delay at SS and FF, weighed against the allowed
+# mismatch at each corner (30 and 15 ps); among equals the shortest.
+proc choose_chain {need_slow need_fast} {
+  lassign $::pad_delay(L) ls lf
+  lassign $::pad_delay(R) rs rf
+  lassign $::pad_delay(SL) ss sf
+  set best {}
+  set best_cost 1e9
+  for {set r 0} {$r <= 8} {incr r} {
+    for {set s 0} {$s <= 8} {incr s} {
+      for {set l 0} {$l + $r + $s <= 24} {incr l} {
+        set slow [expr {$l * $ls + $r * $rs + $s * $ss}]
+        set fast [expr {$l * $lf + $r * $rf + $s * $sf}]
+        set cost [expr {max(abs($need_slow - $slow) / 30.0, abs($need_fast - $fast) / 15.0) + 0.002 * ($l + $r + $s)}]
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best [list $l $r $s]
+        }
+        if {$slow > $need_slow + 40} {
+          break
         }
       }
-      estimate_parasitics -placement
-      if {$count_buffers < [llength $points]} {
+    }
+  }
+  lassign $best l r s
+  return [concat [lrepeat $l L] [lrepeat $r R] [lrepeat $s SL]]
+}
+
+proc kind_of {inst} {
+  set master [[$inst getMaster] getName]
+  foreach {kind cell} $::pad_cells {
+    if {$cell eq $master} {
+      return $kind
+    }
+  }
+  error "clock: $master is no delay cell"
+}
+
+# Chains are changed in two passes, database edits and then the resizer's insertions,
+# because the resizer refuses a net whose estimate the database edits have left stale
+# (EST-0104). A chain runs from its source to the sink pin, and grows and shrinks at the
+# sink's end.
+proc trim_chain {group kinds} {
+  set chain $::group_chain($group)
+  set sink $::group_sink($group)
+  while {[llength $chain] > [llength $kinds]} {
+    set last [lindex $chain end]
+    set chain [lrange $chain 0 end-1]
+    set before [input_net $last]
+    set after [output_net $last]
+    $sink disconnect
+    $sink connect $before
+    odb::dbInst_destroy $last
+    if {[llength [$after getITerms]] == 0} {
+      odb::dbNet_destroy $after
+    }
+  }
+  set cells [dict create {*}$::pad_cells]
+  set master_db [ord::get_db]
+  for {set k 0} {$k < [llength $chain]} {incr k} {
+    set inst [lindex $chain $k]
+    set kind [lindex $kinds $k]
+    if {[kind_of $inst] ne $kind} {
+      $inst swapMaster [$master_db findMaster [dict get $cells $kind]]
+    }
+  }
+  set ::group_chain($group) $chain
+}
+
+proc grow_chain {group kinds} {
+  set chain $::group_chain($group)
+  set sink $::group_sink($group)
+  set cells [dict create {*}$::pad_cells]
+  lassign $::group_place($group) x y
+  while {[llength $chain] < [llength $kinds]} {
+    set kind [lindex $kinds [llength $chain]]
+    set pin [pin_of $sink]
+    incr ::pad_count
+    insert_buffer -buffer_cell [dict get $cells $kind] -net [get_full_name [get_nets -of_objects $pin]] \
+      -load_pins $pin -location [list $x $y] -buffer_name clkpad_$::pad_count -net_name clkpad_net_$::pad_count
+    set driver [[$sink getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUFx4_* [[[$driver getInst] getMaster] getName]]} {
+      error "clock: no delay cell found ahead of [[$sink getInst] getName]"
+    }
+    [$sink getNet] setSigType CLOCK
+    lappend chain [$driver getInst]
+  }
+  set ::group_chain($group) $chain
+}
+
+proc apply_chains {wanted} {
+  dict for {group kinds} $wanted {
+    trim_chain $group $kinds
+  }
+  estimate_parasitics -placement
+  dict for {group kinds} $wanted {
+    grow_chain $group $kinds
+  }
+  estimate_parasitics -placement
+}
+
+# Arrival of a group: the mean over its registers, or for a lane its pin's arrival plus the
+# insertion delay of its views; and the error against the group's target. A lane's target is
+# the mean of the registers facing it, except in the first round, when those registers are
+# not yet padded and the common target stands in for them.
+set ::lanes_on_target 0
+proc group_error {group} {
+  if {$::group_kind($group) eq "lane"} {
+    set pin [pin_of $::group_sink($group)]
+    set arrival [list [expr {[get_property $pin arrival_max_rise] + $::insertion_slow}] \
+      [expr {[get_property $pin arrival_min_rise] + $::insertion_fast}]]
+    set target [expr {$::lanes_on_target ? $::target : [mean_arrival $::group_registers($group)]}]
+  } else {
+    set arrival [mean_arrival $::group_registers($group)]
+    set target $::target
+  }
+  set ::group_arrival($group) $arrival
+  set ::group_target($group) $target
+  return [list [expr {[lindex $arrival 0] - [lindex $target 0]}] [expr {[lindex $arrival 1] - [lindex $target 1]}]]
+}
+
+# delay of each kind of cell as built: the arrival at the next stage's input less its own
+proc measure_cells {} {
+  foreach kind {L R SL} {
+    set slow($kind) {}
+    set fast($kind) {}
+  }
+  foreach group [array names ::group_chain] {
+    set chain $::group_chain($group)
+    set pins [lmap inst $chain {pin_of [$inst findITerm A]}]
+    lappend pins [pin_of $::group_sink($group)]
+    for {set k 0} {$k < [llength $chain]} {incr k} {
+      set from [lindex $pins $k]
+      set to [lindex $pins [expr {$k + 1}]]
+      set kind [kind_of [lindex $chain $k]]
+      lappend slow($kind) [expr {[get_property $to arrival_max_rise] - [get_property $from arrival_max_rise]}]
+      lappend fast($kind) [expr {[get_property $to arrival_min_rise] - [get_property $from arrival_min_rise]}]
+    }
+  }
+  foreach kind {L R SL} {
+    if {[llength $slow($kind)] >= 3} {
+      set ::pad_delay($kind) [list [expr {[tcl::mathop::+ {*}$slow($kind)] / [llength $slow($kind)]}] \
+        [expr {[tcl::mathop::+ {*}$fast($kind)] / [llength $fast($kind)]}]]
+    }
+    puts [format "clock: delay cell %s at %.1f ps (SS) and %.1f ps (FF) a stage, from %d stages" \
+      $kind {*}$::pad_delay($kind) [llength $slow($kind)]]
+  }
+}
+
+proc report_groups {round} {
+  set worst_slow 0.0
+  set worst_fast 0.0
+  set lines {}
+  foreach group [lsort -dictionary [array names ::group_kind]] {
+    if {$::group_kind($group) eq "share"} {
+      continue
+    }
+    lassign [group_error $group] slow fast
+    set worst_slow [expr {max($worst_slow, abs($slow))}]
+    set worst_fast [expr {max($worst_fast, abs($fast))}]
+    set kinds [lmap inst $::group_chain($group) {kind_of $inst}]
+    lappend lines [format "%-6s %-60s %6d %8.1f %8.1f %8.1f %8.1f %7.1f %7.1f  %s" $::group_kind($group) $group \
+      [llength $::group_registers($group)] {*}$::group_arrival($group) {*}$::group_target($group) $slow $fast \
+      [expr {[llength $kinds] ? [join $kinds ""] : "-"}]]
+  }
+  puts [format "clock: padding round %d, worst group %.1f ps from its target at SS, %.1f at FF" $round $worst_slow $worst_fast]
+  return $lines
+}
+
+proc level_after_clock_drivers {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  lassign [lane_insertion] ::insertion_slow ::insertion_fast
+
+  # groups
+  foreach tap $::taps {
+    lassign $tap free gated
+    set place [lmap value [$free getLocation] {expr {double($value) / $units}}]
+    set registers [tree_registers [output_net $free]]
+    if {[llength $registers]} {
+      set group [$free getName]
+      set ::group_kind($group) tap
+      set ::group_sink($group) [$free findITerm A]
+      set ::group_place($group) $place
+      set ::group_registers($group) $registers
+      set ::group_chain($group) {}
+    }
+    foreach buffer [list $gated [lindex $tap 3]] {
+      set share [$buffer getName]
+      set ::group_kind($share) share
+      set ::group_sink($share) [$buffer findITerm A]
+      set ::group_place($share) $place
+      set ::group_registers($share) {}
+      set ::group_chain($share) {}
+    }
+  }
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+      continue
+    }
+    set registers [tree_registers $gated]
+    if {![llength $registers]} {
+      continue
+    }
+    set group [$inst getName]
+    set ::group_kind($group) gate
+    set ::group_sink($group) [$inst findITerm CLK]
+    set ::group_place($group) [lmap value [$inst getLocation] {expr {double($value) / $units}}]
+    set ::group_registers($group) $registers
+    set ::group_chain($group) {}
+    set ::group_tap($group) [[gate_tap $group] getName]
+    lappend gates $group
+  }
+  foreach feed $::lane_feeds {
+    set inst [lindex $feed 0]
+    set group [$inst getName]
+    set iterm [$inst findITerm clk]
+    set box [$iterm getBBox]
+    set ::group_kind($group) lane
+    set ::group_sink($group) $iterm
+    set ::group_place($group) [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
+      [expr {[$box yMax] / double($units) + 2.0}]]
+    set ::group_registers($group) [facing_registers $inst]
+    set ::group_chain($group) {}
+  }
+
+  # Round 0: the target is the latest group as built, since padding only delays. Its arrival
+  # at FF is the target at FF.
+  set ::target {0.0 0.0}
+  set latest ""
+  foreach group [array names ::group_kind] {
+    switch $::group_kind($group) {
+      share {
         continue
       }
-      set arrival [get_property $lane_pin arrival_max_rise]
-      if {$arrival >= $target - 8 || $count_buffers >= 40} {
-        break
+      lane {
+        set pin [pin_of $::group_sink($group)]
+        set arrival [list [expr {[get_property $pin arrival_max_rise] + $::insertion_slow}] \
+          [expr {[get_property $pin arrival_min_rise] + $::insertion_fast}]]
+      }
+      default {
+        set arrival [mean_arrival $::group_registers($group)]
       }
     }
-    set best $tap
-    puts [format "clock: %s/clk from %s through %d buffers at %.1f ps, target %.1f (%d facing registers at %.1f, insertion %.1f)" \
-      [$inst getName] [$best getName] $count_buffers $arrival $target $count $facing $insertion]
+    set ::group_arrival($group) $arrival
+    if {[lindex $arrival 0] > [lindex $::target 0]} {
+      set ::target $arrival
+      set latest $group
+    }
+  }
+  puts [format "clock: target %.1f ps at SS and %.1f at FF, set by %s" {*}$::target $latest]
+  set lines [report_groups 0]
+
+  # Round 1: each tap is padded ahead of its node as far as both its free registers and its
+  # earliest-needing gate allow, less 20 ps for the gates, so that registers of one tap share
+  # most of their padding. The tap's gates then share a chain ahead of its gate buffer on the
+  # same terms, and each group's own chain makes up the rest.
+  set ::lanes_on_target 1
+  set wanted {}
+  set stage [lindex $::pad_delay(L) 0]
+  foreach tap $::taps {
+    lassign $tap free gated end node
+    set least ""
+    foreach group $gates {
+      if {$::group_tap($group) eq [$gated getName]} {
+        lassign [group_error $group] slow
+        if {$least eq "" || -$slow < $least} {
+          set least [expr {-$slow}]
+        }
+      }
+    }
+    set room [expr {$least eq "" ? 1e9 : $least - 20}]
+    if {[info exists ::group_kind([$free getName])]} {
+      lassign [group_error [$free getName]] slow
+      set room [expr {min($room, -$slow)}]
+    }
+    set common [expr {$room < 1e9 ? max(0, int(floor($room / $stage))) : 0}]
+    set shared [expr {$least eq "" ? 0 : max(0, int(floor(($least - 20) / $stage)) - $common)}]
+    dict set wanted [$node getName] [lrepeat $common L]
+    dict set wanted [$gated getName] [lrepeat $shared L]
+    set ::shared_delay([$free getName]) [chain_delay [lrepeat $common L]]
+    set ::shared_delay([$gated getName]) [chain_delay [lrepeat [expr {$common + $shared}] L]]
+  }
+  foreach group [array names ::group_kind] {
+    switch $::group_kind($group) {
+      share {
+        continue
+      }
+      gate {
+        lassign $::shared_delay($::group_tap($group)) shared_slow shared_fast
+      }
+      tap {
+        lassign $::shared_delay($group) shared_slow shared_fast
+      }
+      default {
+        lassign {0.0 0.0} shared_slow shared_fast
+      }
+    }
+    lassign [group_error $group] slow fast
+    set slow [expr {$slow + $shared_slow}]
+    set fast [expr {$fast + $shared_fast}]
+    dict set wanted $group [choose_chain [expr {-$slow}] [expr {-$fast}]]
+  }
+  set ::lanes_on_target 0
+  apply_chains $wanted
+  measure_cells
+  set lines [report_groups 1]
+
+  # Later rounds correct each group by its remaining error, with the cells' measured
+  # delays. The chains are legalized once before the last rounds.
+  for {set round 2} {$round <= 5} {incr round} {
+    set wanted {}
+    foreach group [array names ::group_kind] {
+      if {$::group_kind($group) eq "share"} {
+        continue
+      }
+      lassign [group_error $group] slow fast
+      set kinds [lmap inst $::group_chain($group) {kind_of $inst}]
+      lassign [chain_delay $kinds] have_slow have_fast
+      set next [choose_chain [expr {$have_slow - $slow}] [expr {$have_fast - $fast}]]
+      if {[lsort $next] ne [lsort $kinds]} {
+        dict set wanted $group $next
+      }
+    }
+    puts "clock: padding round $round changes [dict size $wanted] chains"
+    if {![dict size $wanted]} {
+      break
+    }
+    apply_chains $wanted
+    if {$round == 3} {
+      detailed_placement
+      estimate_parasitics -placement
+    }
+    measure_cells
+    set lines [report_groups $round]
+  }
+
+  # spread of every register at the top, against the mean
+  set registers {}
+  foreach group [array names ::group_kind] {
+    if {$::group_kind($group) in {tap gate}} {
+      lappend registers {*}$::group_registers($group)
+    }
+  }
+  set slow {}
+  set fast {}
+  foreach pin $registers {
+    lappend slow [get_property $pin arrival_max_rise]
+    lappend fast [get_property $pin arrival_min_rise]
+  }
+  set summary {}
+  foreach {corner values} [list SS $slow FF $fast] {
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    lappend summary [format "clock: %d registers at %s from %.1f to %.1f ps, mean %.1f, within %.1f of the mean" \
+      [llength $values] $corner $low $high $mean [expr {max($high - $mean, $mean - $low)}]]
+  }
+  foreach line $summary {
+    puts $line
+  }
+  set reports $::build/reports
+  file mkdir $reports
+  set file [open $reports/4_cts_trunk.rpt w]
+  puts $file "# group arrivals without derates (ps): registers, arrival SS FF, target SS FF, error SS FF, delay cells"
+  puts $file [join $lines \n]
+  puts $file [join $summary \n]
+  close $file
+
+  read_level_sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+
+# the tap whose gate buffer feeds a gate's clock pin, through the tree builder's buffers
+proc gate_tap {group} {
+  set net [$::group_sink($group) getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "clock: $group is not fed from a tap"
+    }
+    set inst [$driver getInst]
+    if {[string match clkgate_tap_* [$inst getName]]} {
+      return $inst
+    }
+    set net [input_net $inst]
   }
 }
 

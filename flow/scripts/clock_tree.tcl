@@ -10,7 +10,8 @@ foreach pattern $::dont_use_cells {
 set block [ord::get_db_block]
 
 # A level may add its own steps around the tree (flow/<level>/clock_tree.tcl): arguments
-# for the tree builder, and procedures run before the tree and once it is timed.
+# for the tree builder, and procedures run before the tree, once it is timed, and once its
+# drivers are sized.
 set ::cts_args {}
 set ::hold_buffer_percent 20
 # Names from the database may already escape their brackets; the timer's patterns must.
@@ -20,6 +21,7 @@ proc escaped {name} {
 }
 proc level_before_tree {} {}
 proc level_after_tree {} {}
+proc level_after_clock_drivers {} {}
 proc level_after_setup_repair {} {}
 if {[file exists flow/$level/clock_tree.tcl]} {
   source flow/$level/clock_tree.tcl
@@ -177,6 +179,7 @@ proc strengthen_clock_drivers {limit} {
   }
 }
 strengthen_clock_drivers 70
+level_after_clock_drivers
 
 detailed_placement
 estimate_parasitics -placement
