@@ -59,13 +59,25 @@ proc trunk_branch {node x y length depth} {
       trunk_branch $child $end $y [expr {$length / 2}] [expr {$level + 1}]
     } else {
       set index [llength $::taps]
-      set node [new_buffer clktap_node_$index $::trunk_buffer $end $y $net]
-      lappend ::trunk [list $node $level]
-      set free [new_buffer clktap_$index $::trunk_buffer $end $y [output_net $node]]
-      set gated [new_buffer clkgate_tap_$index $::trunk_buffer $end $y [output_net $node]]
-      lappend ::taps [list $free $gated $end $node]
+      set tap_node [new_buffer clktap_node_$index $::trunk_buffer $end $y $net]
+      lappend ::trunk [list $tap_node $level]
+      set free [new_buffer clktap_$index $::trunk_buffer $end $y [output_net $tap_node]]
+      set gated [new_buffer clkgate_tap_$index $::trunk_buffer $end $y [output_net $tap_node]]
+      lappend ::taps [list $free $gated $end $tap_node]
     }
   }
+}
+
+proc nearest_tap {x} {
+  set nearest 0
+  set index 0
+  foreach tap $::taps {
+    if {abs($x - [lindex $tap 2]) < abs($x - [lindex $::taps $nearest 2])} {
+      set nearest $index
+    }
+    incr index
+  }
+  return $nearest
 }
 
 proc level_before_tree {} {
@@ -97,12 +109,6 @@ proc level_before_tree {} {
   set ::trunk_step [expr {$width / (2 * $::trunk_taps)}]
   set clock_port [$block findBTerm clk]
   set port_net [$clock_port getNet]
-  set sinks {}
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend sinks $iterm
-    }
-  }
   set root [new_buffer clktrunk_root $::trunk_buffer $middle $y $port_net]
   lappend ::trunk [list $root 0]
   trunk_branch $root $middle $y [expr {$width / 4}] 1
@@ -113,21 +119,72 @@ proc level_before_tree {} {
     [expr {[llength $::trunk] + 2 * [llength $::taps]}] [expr {$y / $units}] [expr {$::trunk_step / $units}] \
     [join [lmap tap $::taps {format %.1f [expr {[lindex $tap 2] / $units}]}] ", "]]
 
-  # Each register joins its nearest tap, and each clock gate that tap's gate buffer.
-  set counts {}
-  foreach iterm $sinks {
-    set inst [$iterm getInst]
-    lassign [$inst getLocation] x
-    set nearest ""
-    foreach tap $::taps {
-      set distance [expr {abs($x - [lindex $tap 2])}]
-      if {$nearest eq "" || $distance < $nearest_distance} {
-        set nearest $tap
-        set nearest_distance $distance
+  # A clock gate whose registers lie nearer to different taps gets a copy for each further
+  # tap, beside those registers and with the same enables, so that every gated tree stays
+  # local. The staging legs' gates spread their registers along the spine, and one of them
+  # reached its registers 340 ps after the others at SS under one tree.
+  set copies 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+      continue
+    }
+    set clusters {}
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isInputSignal]} {
+        dict lappend clusters [nearest_tap [lindex [[$iterm getInst] getLocation] 0]] $iterm
       }
     }
-    set gate [string match ICG* [[$inst getMaster] getName]]
-    set buffer [lindex $nearest $gate]
+    set home [nearest_tap [lindex [$gate getLocation] 0]]
+    if {![dict exists $clusters $home]} {
+      set home [lindex [lsort -integer -decreasing -stride 2 -index 1 \
+        [concat {*}[lmap {tap iterms} $clusters {list $tap [llength $iterms]}]]] 0]
+    }
+    dict for {tap iterms} $clusters {
+      if {$tap == $home} {
+        continue
+      }
+      set name "[$gate getName]_tap$tap"
+      set copy [odb::dbInst_create $block [$gate getMaster] $name]
+      foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set net [odb::dbNet_create $block ${name}_clk]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $copy setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+  }
+  puts "clock: $copies copies of clock gates for registers near another tap"
+
+  # Each register joins its nearest tap, and each clock gate that tap's gate buffer.
+  set counts {}
+  set sinks {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $root} {
+      lappend sinks $iterm
+    }
+  }
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    set tap [lindex $::taps [nearest_tap [lindex [$inst getLocation] 0]]]
+    set buffer [lindex $tap [string match ICG* [[$inst getMaster] getName]]]
     $iterm disconnect
     $iterm connect [output_net $buffer]
     dict incr counts "[$buffer getName]"
@@ -137,7 +194,8 @@ proc level_before_tree {} {
   # Each lane's pin is fed from the trunk point that reaches it in the fewest stages, with
   # repeaters up to 1.4 steps apart; among equals the latest point, which needs the least
   # new wire. The lane's flops come a whole insertion delay after its pin, so the farthest
-  # lanes set the latency of every register at the top.
+  # lanes set the latency of every register at the top. A last buffer sits at the pin: the
+  # pin takes 16.6 fF, and 86 um of M5 ahead of it gave 164 ps of slew at SS.
   set limit [expr {1.4 * $::trunk_step}]
   foreach lane_clock $::lane_clocks {
     set inst [lindex $lane_clock 0]
@@ -174,10 +232,11 @@ proc level_before_tree {} {
       set repeater [new_buffer clklane_${name}_$k $::trunk_buffer $x $y $net]
       set net [output_net $repeater]
     }
-    [$inst findITerm clk] connect $net
+    set driver [new_buffer clklane_${name}_$count $::trunk_buffer $px [expr {$py + 2 * $units}] $net]
+    [$inst findITerm clk] connect [output_net $driver]
     lappend ::lane_feeds [list $inst [$best getName] $best_stages $count]
-    puts [format "clock: %s/clk fed beside %s, %d stages from the root, %d repeaters over %.1f um" \
-      [$inst getName] [$best getName] $best_stages $count [expr {double($length) / $units}]]
+    puts [format "clock: %s/clk fed beside %s, %d stages from the root, %d buffers over %.1f um" \
+      [$inst getName] [$best getName] $best_stages [expr {$count + 1}] [expr {double($length) / $units}]]
   }
 
   # The tree builder grows a tree under each tap buffer, each clock gate and the ring clock,
@@ -580,7 +639,7 @@ proc level_after_clock_drivers {} {
     set ::group_place($group) [lmap value [$inst getLocation] {expr {double($value) / $units}}]
     set ::group_registers($group) $registers
     set ::group_chain($group) {}
-    set ::group_tap($group) [[gate_tap $group] getName]
+    set ::group_tap($group) [gate_tap $group]
     lappend gates $group
   }
   foreach feed $::lane_feeds {
@@ -659,7 +718,10 @@ proc level_after_clock_drivers {} {
         continue
       }
       gate {
-        lassign $::shared_delay($::group_tap($group)) shared_slow shared_fast
+        lassign {0.0 0.0} shared_slow shared_fast
+        if {$::group_tap($group) ne ""} {
+          lassign $::shared_delay($::group_tap($group)) shared_slow shared_fast
+        }
       }
       tap {
         lassign $::shared_delay($group) shared_slow shared_fast
@@ -744,17 +806,25 @@ proc level_after_clock_drivers {} {
   estimate_parasitics -placement
 }
 
-# the tap whose gate buffer feeds a gate's clock pin, through the tree builder's buffers
+# the tap whose gate buffer feeds a gate's clock pin, through the tree builder's buffers; a
+# gate that the tree builder cloned may hang elsewhere, and then has no tap
 proc gate_tap {group} {
   set net [$::group_sink($group) getNet]
+  set path {}
   while {1} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
-      error "clock: $group is not fed from a tap"
+      puts "clock: $group hangs from no tap ([join $path { < }])"
+      return ""
     }
     set inst [$driver getInst]
+    lappend path [$inst getName]
     if {[string match clkgate_tap_* [$inst getName]]} {
-      return $inst
+      return [$inst getName]
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      puts "clock: $group hangs from no tap ([join $path { < }])"
+      return ""
     }
     set net [input_net $inst]
   }
