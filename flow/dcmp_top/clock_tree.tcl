@@ -191,28 +191,64 @@ proc level_before_tree {} {
   }
   puts "clock: sinks by tap buffer: $counts"
 
-  # Each lane's pin is fed from the trunk point that reaches it in the fewest stages, with
-  # repeaters up to 1.4 steps apart; among equals the latest point, which needs the least
-  # new wire. The lane's flops come a whole insertion delay after its pin, so the farthest
-  # lanes set the latency of every register at the top. A last buffer sits at the pin: the
-  # pin takes 16.6 fF, and 86 um of M5 ahead of it gave 164 ps of slew at SS.
+  # The tree builder grows a tree under each tap buffer, each clock gate and the ring clock,
+  # and leaves the trunk and the lanes' feeds as built.
+  set nets {}
+  foreach tap $::taps {
+    lappend nets [[output_net [lindex $tap 0]] getName] [[output_net [lindex $tap 1]] getName]
+  }
+  lappend nets [[[$block findBTerm ring_clk] getNet] getName]
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set gated [[$inst findITerm GCLK] getNet]
+      if {$gated ne "NULL"} {
+        lappend nets [$gated getName]
+      }
+    }
+  }
+  set ::cts_args [list -clk_nets [join $nets " "]]
+  puts "clock: the tree builder works on [llength $nets] nets"
+}
+
+# Each lane's pin is fed from the latest trunk point that still reaches it some 20 ps before
+# its target, the registers' arrival less the lane's insertion, through repeaters up to 1.4
+# steps apart and a last buffer at the pin (the pin takes 16.6 fF, and 86 um of M5 ahead of it
+# gave 164 ps of slew at SS). Fed from the latest point, a lane shares most of its clock path
+# with the registers facing it, so clock derates and wire estimates move both alike. A stage
+# is taken as 47 ps at SS for the repeaters and 30 ps for the last buffer, as the first
+# trials measured. Where no point is early enough, the earliest one is taken, and the lane
+# then sets the target.
+proc feed_lanes {target} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
   set limit [expr {1.4 * $::trunk_step}]
   foreach lane_clock $::lane_clocks {
     set inst [lindex $lane_clock 0]
     set box [[$inst findITerm clk] getBBox]
     set px [expr {([$box xMin] + [$box xMax]) / 2}]
     set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set wanted [expr {$target - $::insertion_slow - 20}]
     set best ""
+    set earliest ""
     foreach candidate $::trunk {
-      lassign $candidate buffer depth
+      set buffer [lindex $candidate 0]
       lassign [$buffer getLocation] bx by
       set length [expr {abs($bx - $px) + abs($by - $py)}]
-      set stages [expr {$depth + max(1, int(ceil($length / $limit)))}]
-      if {$best eq "" || $stages < $best_stages || ($stages == $best_stages && $depth > $best_depth)} {
+      set count [expr {max(1, int(ceil($length / $limit)))}]
+      set arrival [get_property [pin_of [$buffer findITerm A]] arrival_max_rise]
+      set predicted [expr {$arrival + 47 * $count + 30}]
+      if {$predicted <= $wanted && ($best eq "" || $predicted > $best_predicted)} {
         set best $buffer
-        set best_stages $stages
-        set best_depth $depth
+        set best_predicted $predicted
       }
+      if {$earliest eq "" || $predicted < $earliest_predicted} {
+        set earliest $buffer
+        set earliest_predicted $predicted
+      }
+    }
+    if {$best eq ""} {
+      set best $earliest
+      set best_predicted $earliest_predicted
     }
     lassign [$best getLocation] bx by
     set dx [expr {abs($px - $bx)}]
@@ -234,28 +270,11 @@ proc level_before_tree {} {
     }
     set driver [new_buffer clklane_${name}_$count $::trunk_buffer $px [expr {$py + 2 * $units}] $net]
     [$inst findITerm clk] connect [output_net $driver]
-    lappend ::lane_feeds [list $inst [$best getName] $best_stages $count]
-    puts [format "clock: %s/clk fed beside %s, %d stages from the root, %d buffers over %.1f um" \
-      [$inst getName] [$best getName] $best_stages [expr {$count + 1}] [expr {double($length) / $units}]]
+    lappend ::lane_feeds [list $inst [$best getName]]
+    puts [format "clock: %s/clk fed beside %s through %d buffers over %.1f um, predicted at %.1f ps against %.1f at SS" \
+      [$inst getName] [$best getName] [expr {$count + 1}] [expr {double($length) / $units}] $best_predicted $wanted]
   }
-
-  # The tree builder grows a tree under each tap buffer, each clock gate and the ring clock,
-  # and leaves the trunk and the lanes' feeds as built.
-  set nets {}
-  foreach tap $::taps {
-    lappend nets [[output_net [lindex $tap 0]] getName] [[output_net [lindex $tap 1]] getName]
-  }
-  lappend nets [[[$block findBTerm ring_clk] getNet] getName]
-  foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      set gated [[$inst findITerm GCLK] getNet]
-      if {$gated ne "NULL"} {
-        lappend nets [$gated getName]
-      }
-    }
-  }
-  set ::cts_args [list -clk_nets [join $nets " "]]
-  puts "clock: the tree builder works on [llength $nets] nets"
+  estimate_parasitics -placement
 }
 
 # Padding
@@ -289,7 +308,7 @@ set ::lane_insertion_script {
   read_db $database
   set ::views_without_drivers 1
   set ::clock_tree_built 1
-  read_sdc constraints/dcmp_lane/flow.sdc
+  read_sdc constraints/dcmp_lane/func.sdc
   set spef [file rootname $database].spef
   if {[file exists $spef]} {
     foreach corner {slow fast} {
@@ -401,14 +420,16 @@ proc facing_registers {inst} {
 # mean clock arrival at SS and FF; with derates off, the latest over the corners is SS and
 # the earliest FF
 proc mean_arrival {pins} {
-  set slow 0.0
-  set fast 0.0
+  set slow {}
+  set fast {}
   foreach pin $pins {
-    set slow [expr {$slow + [get_property $pin arrival_max_rise]}]
-    set fast [expr {$fast + [get_property $pin arrival_min_rise]}]
+    lappend slow [get_property $pin arrival_max_rise]
+    lappend fast [get_property $pin arrival_min_rise]
   }
   set count [llength $pins]
-  return [list [expr {$slow / $count}] [expr {$fast / $count}]]
+  set ::arrival_range [list [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow] \
+    [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast]]
+  return [list [expr {[tcl::mathop::+ {*}$slow] / $count}] [expr {[tcl::mathop::+ {*}$fast] / $count}]]
 }
 
 proc chain_delay {kinds} {
@@ -501,7 +522,8 @@ proc grow_chain {group kinds} {
     set pin [pin_of $sink]
     incr ::pad_count
     insert_buffer -buffer_cell [dict get $cells $kind] -net [get_full_name [get_nets -of_objects $pin]] \
-      -load_pins $pin -location [list $x $y] -buffer_name clkpad_$::pad_count -net_name clkpad_net_$::pad_count
+      -load_pins $pin -location [list [expr {$x - 0.6 * [llength $chain]}] $y] \
+      -buffer_name clkpad_$::pad_count -net_name clkpad_net_$::pad_count
     set driver [[$sink getNet] getFirstOutput]
     if {$driver eq "NULL" || ![string match BUFx4_* [[[$driver getInst] getMaster] getName]]} {
       error "clock: no delay cell found ahead of [[$sink getInst] getName]"
@@ -583,9 +605,14 @@ proc report_groups {round} {
     set worst_slow [expr {max($worst_slow, abs($slow))}]
     set worst_fast [expr {max($worst_fast, abs($fast))}]
     set kinds [lmap inst $::group_chain($group) {kind_of $inst}]
-    lappend lines [format "%-6s %-60s %6d %8.1f %8.1f %8.1f %8.1f %7.1f %7.1f  %s" $::group_kind($group) $group \
+    if {$::group_kind($group) ne "lane"} {
+      set range [format "%.1f-%.1f %.1f-%.1f" {*}$::arrival_range]
+    } else {
+      set range "-"
+    }
+    lappend lines [format "%-6s %-60s %6d %8.1f %8.1f %8.1f %8.1f %7.1f %7.1f  %-24s %s" $::group_kind($group) $group \
       [llength $::group_registers($group)] {*}$::group_arrival($group) {*}$::group_target($group) $slow $fast \
-      [expr {[llength $kinds] ? [join $kinds ""] : "-"}]]
+      [expr {[llength $kinds] ? [join $kinds ""] : "-"}] $range]
   }
   puts [format "clock: padding round %d, worst group %.1f ps from its target at SS, %.1f at FF" $round $worst_slow $worst_fast]
   return $lines
@@ -642,6 +669,15 @@ proc level_after_clock_drivers {} {
     set ::group_tap($group) [gate_tap $group]
     lappend gates $group
   }
+  # The lanes are fed once the registers' arrival is known: the latest group of the taps and
+  # gates, as built.
+  set latest 0.0
+  foreach group [array names ::group_kind] {
+    if {$::group_kind($group) in {tap gate}} {
+      set latest [expr {max($latest, [lindex [mean_arrival $::group_registers($group)] 0])}]
+    }
+  }
+  feed_lanes $latest
   foreach feed $::lane_feeds {
     set inst [lindex $feed 0]
     set group [$inst getName]
@@ -683,9 +719,11 @@ proc level_after_clock_drivers {} {
   set lines [report_groups 0]
 
   # Round 1: each tap is padded ahead of its node as far as both its free registers and its
-  # earliest-needing gate allow, less 20 ps for the gates, so that registers of one tap share
-  # most of their padding. The tap's gates then share a chain ahead of its gate buffer on the
-  # same terms, and each group's own chain makes up the rest.
+  # earliest-needing gate allow, less 20 ps, so that registers of one tap share most of their
+  # padding. The tap's gates then share a chain ahead of its gate buffer on the same terms,
+  # and each group's own chain makes up the rest. The 20 ps leave every group some padding of
+  # its own, which the later rounds can take back: legalizing the chains moved one shared
+  # cell 50 um in run top-18's second trial and made a tap's gates 15 ps late with nothing left to remove.
   set ::lanes_on_target 1
   set wanted {}
   set stage [lindex $::pad_delay(L) 0]
@@ -703,7 +741,7 @@ proc level_after_clock_drivers {} {
     set room [expr {$least eq "" ? 1e9 : $least - 20}]
     if {[info exists ::group_kind([$free getName])]} {
       lassign [group_error [$free getName]] slow
-      set room [expr {min($room, -$slow)}]
+      set room [expr {min($room, -$slow - 20)}]
     }
     set common [expr {$room < 1e9 ? max(0, int(floor($room / $stage))) : 0}]
     set shared [expr {$least eq "" ? 0 : max(0, int(floor(($least - 20) / $stage)) - $common)}]
@@ -737,11 +775,14 @@ proc level_after_clock_drivers {} {
   }
   set ::lanes_on_target 0
   apply_chains $wanted
+  detailed_placement
+  estimate_parasitics -placement
   measure_cells
   set lines [report_groups 1]
 
   # Later rounds correct each group by its remaining error, with the cells' measured
-  # delays. The chains are legalized once before the last rounds.
+  # delays, where that gains more than a tenth of the allowed mismatch. The chains are
+  # legalized after the first round and again before the last.
   for {set round 2} {$round <= 5} {incr round} {
     set wanted {}
     foreach group [array names ::group_kind] {
@@ -749,11 +790,45 @@ proc level_after_clock_drivers {} {
         continue
       }
       lassign [group_error $group] slow fast
+      set error($group) [list $slow $fast]
       set kinds [lmap inst $::group_chain($group) {kind_of $inst}]
       lassign [chain_delay $kinds] have_slow have_fast
-      set next [choose_chain [expr {$have_slow - $slow}] [expr {$have_fast - $fast}]]
-      if {[lsort $next] ne [lsort $kinds]} {
+      set need_slow [expr {$have_slow - $slow}]
+      set need_fast [expr {$have_fast - $fast}]
+      set next [choose_chain $need_slow $need_fast]
+      lassign [chain_delay $next] next_slow next_fast
+      set now [expr {max(abs($slow) / 30.0, abs($fast) / 15.0)}]
+      set then [expr {max(abs($need_slow - $next_slow) / 30.0, abs($need_fast - $next_fast) / 15.0)}]
+      if {[lsort $next] ne [lsort $kinds] && $then < $now - 0.1} {
         dict set wanted $group $next
+      }
+    }
+    # A shared chain gives up a cell where a group below it is late with no padding of its
+    # own to take back.
+    foreach tap $::taps {
+      lassign $tap free gated end node
+      set late_gate 0
+      set late_free 0
+      foreach group [array names ::group_kind] {
+        if {[llength $::group_chain($group)] || [dict exists $wanted $group]} {
+          continue
+        }
+        if {$::group_kind($group) eq "gate" && $::group_tap($group) eq [$gated getName]} {
+          lassign $error($group) slow fast
+          set late_gate [expr {$late_gate || $slow > 6 || $fast > 4}]
+        } elseif {$group eq [$free getName]} {
+          lassign $error($group) slow fast
+          set late_free [expr {$slow > 6 || $fast > 4}]
+        }
+      }
+      set share ""
+      if {$late_gate && [llength $::group_chain([$gated getName])]} {
+        set share [$gated getName]
+      } elseif {($late_gate || $late_free) && [llength $::group_chain([$node getName])]} {
+        set share [$node getName]
+      }
+      if {$share ne ""} {
+        dict set wanted $share [lrange [lmap inst $::group_chain($share) {kind_of $inst}] 0 end-1]
       }
     }
     puts "clock: padding round $round changes [dict size $wanted] chains"
@@ -761,7 +836,7 @@ proc level_after_clock_drivers {} {
       break
     }
     apply_chains $wanted
-    if {$round == 3} {
+    if {$round == 4} {
       detailed_placement
       estimate_parasitics -placement
     }
@@ -795,8 +870,13 @@ proc level_after_clock_drivers {} {
   }
   set reports $::build/reports
   file mkdir $reports
+  foreach group [lsort -dictionary [array names ::group_kind]] {
+    if {$::group_kind($group) eq "share"} {
+      lappend lines [format "%-6s %-60s %s" share $group [join [lmap inst $::group_chain($group) {kind_of $inst}] ""]]
+    }
+  }
   set file [open $reports/4_cts_trunk.rpt w]
-  puts $file "# group arrivals without derates (ps): registers, arrival SS FF, target SS FF, error SS FF, delay cells"
+  puts $file "# group arrivals without derates (ps): registers, arrival SS FF, target SS FF, error SS FF, delay cells, range SS FF"
   puts $file [join $lines \n]
   puts $file [join $summary \n]
   close $file
