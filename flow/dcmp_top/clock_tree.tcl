@@ -44,16 +44,16 @@ proc trunk_branch {node x y length depth} {
   foreach side {-1 1} {
     set net [output_net $node]
     set level $depth
-    set steps [expr {int(round($length / $::trunk_step))}]
+    set steps [expr {max(1, int(round($length / $::trunk_step)))}]
     for {set k 1} {$k < $steps} {incr k} {
       set repeater [new_buffer clktrunk_[llength $::trunk] $::trunk_buffer \
-        [expr {$x + $side * $k * $::trunk_step}] $y $net]
+        [expr {$x + $side * $length * $k / $steps}] $y $net]
       lappend ::trunk [list $repeater $level]
       set net [output_net $repeater]
       incr level
     }
     set end [expr {$x + $side * $length}]
-    if {$steps > 1} {
+    if {$length > 1.5 * $::tap_reach} {
       set child [new_buffer clktrunk_[llength $::trunk] $::trunk_buffer $end $y $net]
       lappend ::trunk [list $child $level]
       trunk_branch $child $end $y [expr {$length / 2}] [expr {$level + 1}]
@@ -106,7 +106,8 @@ proc level_before_tree {} {
   set y [expr {($lane_top + [$core yMax]) / 2.0}]
   set width [expr {double([$core dx])}]
   set middle [expr {[$core xMin] + $width / 2}]
-  set ::trunk_step [expr {$width / (2 * $::trunk_taps)}]
+  set ::trunk_step [expr {$width / 16}]
+  set ::tap_reach [expr {$width / (2 * $::trunk_taps)}]
   set clock_port [$block findBTerm clk]
   set port_net [$clock_port getNet]
   set root [new_buffer clktrunk_root $::trunk_buffer $middle $y $port_net]
@@ -210,8 +211,8 @@ proc level_before_tree {} {
   puts "clock: the tree builder works on [llength $nets] nets"
 }
 
-# Each lane's pin is fed from the latest trunk point that still reaches it some 20 ps before
-# its target, the registers' arrival less the lane's insertion, through repeaters up to 1.4
+# Each lane's pin is fed from the latest trunk point that still reaches it some 40 ps before
+# its target, which leaves its padding room to meet SS and FF together, the registers' arrival less the lane's insertion, through repeaters up to 1.4
 # steps apart and a last buffer at the pin (the pin takes 16.6 fF, and 86 um of M5 ahead of it
 # gave 164 ps of slew at SS). Fed from the latest point, a lane shares most of its clock path
 # with the registers facing it, so clock derates and wire estimates move both alike. A stage
@@ -227,7 +228,7 @@ proc feed_lanes {target} {
     set box [[$inst findITerm clk] getBBox]
     set px [expr {([$box xMin] + [$box xMax]) / 2}]
     set py [expr {([$box yMin] + [$box yMax]) / 2}]
-    set wanted [expr {$target - $::insertion_slow - 20}]
+    set wanted [expr {$target - $::insertion_slow - 40}]
     set best ""
     set earliest ""
     foreach candidate $::trunk {
