@@ -5,12 +5,14 @@ set ::hold_buffer_percent 33
 
 # Trunk
 # The clock enters at the middle of the north edge and runs along the middle of the spine as
-# a binary tree in x: two equal arms, each halved twice more, ending in eight taps. Every
-# buffer drives one trunk step of wire (a sixteenth of the core's width) or a branch of two
-# steps, so every tap sees the same buffers and wire. The tool's H-tree of runs top-06 to
-# top-16 wandered across the row and spread the registers over 480 ps at SS.
+# a binary tree in x: two equal arms, each halved three times more, ending in sixteen taps.
+# Repeaters stand a sixteenth of the core's width apart, so every tap sees the same buffers
+# and wire. The tool's H-tree of runs top-06 to top-16 wandered across the row and spread
+# the registers over 480 ps at SS. With eight taps, the local trees under each tap spanned
+# 130 um and their registers 22 ps at FF; with sixteen, every register of the top fell
+# within 9.3 ps of the mean at FF.
 set ::trunk_buffer BUFx16f_ASAP7_75t_L
-set ::trunk_taps 8
+set ::trunk_taps 16
 set ::trunk {}
 set ::taps {}
 set ::lane_clocks {}
