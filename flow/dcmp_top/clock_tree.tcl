@@ -213,24 +213,31 @@ proc level_before_tree {} {
   puts "clock: the tree builder works on [llength $nets] nets"
 }
 
-# Each lane's pin is fed from the latest trunk point that still reaches it some 40 ps before
-# its target, which leaves its padding room to meet SS and FF together, the registers' arrival less the lane's insertion, through repeaters up to 1.4
-# steps apart and a last buffer at the pin (the pin takes 16.6 fF, and 86 um of M5 ahead of it
-# gave 164 ps of slew at SS). Fed from the latest point, a lane shares most of its clock path
-# with the registers facing it, so clock derates and wire estimates move both alike. A stage
-# is taken as 47 ps at SS for the repeaters and 30 ps for the last buffer, as the first
-# trials measured. Where no point is early enough, the earliest one is taken, and the lane
-# then sets the target.
+# Each lane's pin is fed from the latest trunk point that still reaches it some 15 ps before
+# its target, the registers' arrival less the lane's insertion, which leaves its padding
+# room to meet SS and FF together. Repeaters stand a trunk step apart, and a last buffer
+# sits at the pin (the pin takes 16.6 fF, and 86 um of M5 ahead of it gave 164 ps of slew at
+# SS). A stage is taken at the trunk's own mean stage delay as built. Fed from the latest
+# point, a lane shares most of its clock path with the registers facing it, so wire
+# estimates and derates move both alike: lanes fed early through long repeater chains read
+# 69 to 95 ps early in flat timing on the platform's clock wire estimate, against 2 to 22 ps
+# on the M5 estimate that the padding used. Where no point is early enough, the earliest one
+# is taken, and the lane then sets the target.
 proc feed_lanes {target} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
-  set limit [expr {1.4 * $::trunk_step}]
+  set limit $::trunk_step
+  set root [lindex $::trunk 0 0]
+  set node [lindex $::taps 0 3]
+  set stage [expr {([get_property [pin_of [$node findITerm A]] arrival_max_rise] \
+    - [get_property [pin_of [$root findITerm A]] arrival_max_rise]) / [lindex [lsearch -index 0 -inline $::trunk $node] 1]}]
+  puts [format "clock: trunk stage %.1f ps at SS" $stage]
   foreach lane_clock $::lane_clocks {
     set inst [lindex $lane_clock 0]
     set box [[$inst findITerm clk] getBBox]
     set px [expr {([$box xMin] + [$box xMax]) / 2}]
     set py [expr {([$box yMin] + [$box yMax]) / 2}]
-    set wanted [expr {$target - $::insertion_slow - 40}]
+    set wanted [expr {$target - $::insertion_slow - 15}]
     set best ""
     set earliest ""
     foreach candidate $::trunk {
@@ -239,7 +246,7 @@ proc feed_lanes {target} {
       set length [expr {abs($bx - $px) + abs($by - $py)}]
       set count [expr {max(1, int(ceil($length / $limit)))}]
       set arrival [get_property [pin_of [$buffer findITerm A]] arrival_max_rise]
-      set predicted [expr {$arrival + 47 * $count + 30}]
+      set predicted [expr {$arrival + $stage * ($count + 0.7)}]
       if {$predicted <= $wanted && ($best eq "" || $predicted > $best_predicted)} {
         set best $buffer
         set best_predicted $predicted
