@@ -213,12 +213,12 @@ proc level_before_tree {} {
   puts "clock: the tree builder works on [llength $nets] nets"
 }
 
-# Each lane's pin is fed from the latest trunk point that still reaches it some 15 ps before
-# its target, the registers' arrival less the lane's insertion, which leaves its padding
-# room to meet SS and FF together. Repeaters stand a trunk step apart, and a last buffer
+# Each lane's pin is fed from the nearest trunk point that reaches it between 15 and 75 ps
+# before its target, the registers' arrival less the lane's insertion, which leaves its
+# padding room to meet SS and FF together. Repeaters stand a trunk step apart, and a last buffer
 # sits at the pin (the pin takes 16.6 fF, and 86 um of M5 ahead of it gave 164 ps of slew at
-# SS). A stage is taken at the trunk's own mean stage delay as built. Fed from the latest
-# point, a lane shares most of its clock path with the registers facing it, so wire
+# SS). A stage is taken at the trunk's own mean stage delay as built. Fed from near its own
+# tap, a lane shares most of its clock path with the registers facing it, so wire
 # estimates and derates move both alike: lanes fed early through long repeater chains read
 # 69 to 95 ps early in flat timing on the platform's clock wire estimate, against 2 to 22 ps
 # on the M5 estimate that the padding used. Where no point is early enough, the earliest one
@@ -247,9 +247,13 @@ proc feed_lanes {target} {
       set count [expr {max(1, int(ceil($length / $limit)))}]
       set arrival [get_property [pin_of [$buffer findITerm A]] arrival_max_rise]
       set predicted [expr {$arrival + $stage * ($count + 0.7)}]
-      if {$predicted <= $wanted && ($best eq "" || $predicted > $best_predicted)} {
+      set near [expr {$predicted >= $wanted - 60}]
+      if {$predicted <= $wanted && ($best eq "" || ($near && !$best_near) || ($near && $length < $best_length)
+          || (!$near && !$best_near && $predicted > $best_predicted))} {
         set best $buffer
         set best_predicted $predicted
+        set best_near $near
+        set best_length $length
       }
       if {$earliest eq "" || $predicted < $earliest_predicted} {
         set earliest $buffer
