@@ -349,7 +349,10 @@ set ::lane_insertion_script {
   set fast 0.0
   foreach pin [dict values $found] {
     set slow [expr {$slow + [get_property $pin arrival_max_rise]}]
-    set fast [expr {$fast + [get_property $pin arrival_min_rise]}]
+    sta::redirect_string_begin
+    report_arrival -scene fast -digits 3 $pin
+    regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} [sta::redirect_string_end] -> value
+    set fast [expr {$fast + $value}]
   }
   set count [dict size $found]
   puts [format "LANE_INSERTION %.3f %.3f %d %s" [expr {$slow / $count}] [expr {$fast / $count}] $count $database]
@@ -431,14 +434,26 @@ proc facing_registers {inst} {
   return [dict values $found]
 }
 
-# mean clock arrival at SS and FF; with derates off, the latest over the corners is SS and
-# the earliest FF
+# Clock arrivals are the latest at each corner, as the flat timing check reads them. With
+# derates off, the latest over both corners is SS's. The FF one comes from the timer's report,
+# since a pin's properties give only the latest and earliest over all corners, and FF's
+# earliest arrival at the registers lies 12 to 17 ps ahead of its latest.
+proc fast_arrival {pin} {
+  sta::redirect_string_begin
+  report_arrival -scene fast -digits 3 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> value]} {
+    error "clock: no rising clock arrival at FF on [get_full_name $pin]"
+  }
+  return $value
+}
+
 proc mean_arrival {pins} {
   set slow {}
   set fast {}
   foreach pin $pins {
     lappend slow [get_property $pin arrival_max_rise]
-    lappend fast [get_property $pin arrival_min_rise]
+    lappend fast [fast_arrival $pin]
   }
   set count [llength $pins]
   set ::arrival_range [list [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow] \
@@ -568,7 +583,7 @@ proc group_error {group} {
   if {$::group_kind($group) eq "lane"} {
     set pin [pin_of $::group_sink($group)]
     set arrival [list [expr {[get_property $pin arrival_max_rise] + $::insertion_slow}] \
-      [expr {[get_property $pin arrival_min_rise] + $::insertion_fast}]]
+      [expr {[fast_arrival $pin] + $::insertion_fast}]]
     set target [expr {$::lanes_on_target ? $::target : [mean_arrival $::group_registers($group)]}]
   } else {
     set arrival [mean_arrival $::group_registers($group)]
@@ -594,7 +609,7 @@ proc measure_cells {} {
       set to [lindex $pins [expr {$k + 1}]]
       set kind [kind_of [lindex $chain $k]]
       lappend slow($kind) [expr {[get_property $to arrival_max_rise] - [get_property $from arrival_max_rise]}]
-      lappend fast($kind) [expr {[get_property $to arrival_min_rise] - [get_property $from arrival_min_rise]}]
+      lappend fast($kind) [expr {[fast_arrival $to] - [fast_arrival $from]}]
     }
   }
   foreach kind {L R SL} {
@@ -717,7 +732,7 @@ proc level_after_clock_drivers {} {
       lane {
         set pin [pin_of $::group_sink($group)]
         set arrival [list [expr {[get_property $pin arrival_max_rise] + $::insertion_slow}] \
-          [expr {[get_property $pin arrival_min_rise] + $::insertion_fast}]]
+          [expr {[fast_arrival $pin] + $::insertion_fast}]]
       }
       default {
         set arrival [mean_arrival $::group_registers($group)]
@@ -796,7 +811,8 @@ proc level_after_clock_drivers {} {
 
   # Later rounds correct each group by its remaining error, with the cells' measured
   # delays, where that gains more than a tenth of the allowed mismatch. The chains are
-  # legalized after the first round and again before the last.
+  # legalized in every round, so that the stage's own legalization after the padding moves
+  # nothing: the cells that it moved after the last round put lanes 6 ps off.
   for {set round 2} {$round <= 5} {incr round} {
     set wanted {}
     foreach group [array names ::group_kind] {
@@ -850,10 +866,8 @@ proc level_after_clock_drivers {} {
       break
     }
     apply_chains $wanted
-    if {$round == 4} {
-      detailed_placement
-      estimate_parasitics -placement
-    }
+    detailed_placement
+    estimate_parasitics -placement
     measure_cells
     set lines [report_groups $round]
   }
@@ -869,7 +883,7 @@ proc level_after_clock_drivers {} {
   set fast {}
   foreach pin $registers {
     lappend slow [get_property $pin arrival_max_rise]
-    lappend fast [get_property $pin arrival_min_rise]
+    lappend fast [fast_arrival $pin]
   }
   set summary {}
   foreach {corner values} [list SS $slow FF $fast] {
