@@ -305,29 +305,28 @@ array set ::pad_delay {L {27.7 16.8} R {35.2 19.5} SL {23.5 15.3}}
 set ::pad_count 0
 
 # The lane's insertion delay at SS and FF, as flat timing sees it: the mean clock arrival of
-# the lane's flops behind its pins, from the lane's own database next to its views (routed
-# and extracted, or else placed with clock wires on M5), in a session of its own. The views'
+# the lane's flops behind its pins in the functional mode, from the lane's own database next
+# to its views (routed and extracted, or else placed with clock wires on M5), in a session
+# for each corner. With both corners in one session, FF's latest arrival came out 8 ps later
+# than with FF alone. The views'
 # max_clock_tree_path is the lane's latest flop, 272 ps at SS where its flops average about
 # 250, so a lane balanced to it would come about 20 ps early.
 set ::lane_insertion_script {
   source $::env(FLOW_SETUP)
   set database $::env(LANE_DB)
-  define_corners slow fast
-  foreach corner {slow fast} {
-    foreach library $::cell_libs($corner) {
-      read_liberty -corner $corner $library
-    }
-    read_liberty -corner $corner $::platform_dir/lib/NLDM/fakeram_256x128.lib
+  set corner $::env(LANE_CORNER)
+  define_corners $corner
+  foreach library $::cell_libs($corner) {
+    read_liberty -corner $corner $library
   }
+  read_liberty -corner $corner $::platform_dir/lib/NLDM/fakeram_256x128.lib
   read_db $database
   set ::views_without_drivers 1
   set ::clock_tree_built 1
   read_sdc constraints/dcmp_lane/func.sdc
   set spef [file rootname $database].spef
   if {[file exists $spef]} {
-    foreach corner {slow fast} {
-      read_spef -corner $corner $spef
-    }
+    read_spef -corner $corner $spef
   } else {
     source $::set_rc
     set_wire_rc -clock -layer M5
@@ -345,17 +344,12 @@ set ::lane_insertion_script {
       dict set found [get_full_name $cell] [get_pins -of_objects $cell -filter "name == CLK"]
     }
   }
-  set slow 0.0
-  set fast 0.0
+  set sum 0.0
   foreach pin [dict values $found] {
-    set slow [expr {$slow + [get_property $pin arrival_max_rise]}]
-    sta::redirect_string_begin
-    report_arrival -scene fast -digits 3 $pin
-    regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} [sta::redirect_string_end] -> value
-    set fast [expr {$fast + $value}]
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
   }
   set count [dict size $found]
-  puts [format "LANE_INSERTION %.3f %.3f %d %s" [expr {$slow / $count}] [expr {$fast / $count}] $count $database]
+  puts [format "LANE_INSERTION %.3f %d %s" [expr {$sum / $count}] $count $database]
 }
 
 proc lane_insertion {} {
@@ -375,9 +369,12 @@ proc lane_insertion {} {
   puts $file $::lane_insertion_script
   close $file
   set ::env(LANE_DB) $database
-  set output [exec openroad -exit -no_init -no_splash -threads 1 $script 2>@1]
-  if {![regexp {LANE_INSERTION ([0-9.]+) ([0-9.]+) ([0-9]+)} $output -> slow fast count] || !$count} {
-    error "clock: the lane's insertion could not be measured from $database"
+  foreach corner {slow fast} {
+    set ::env(LANE_CORNER) $corner
+    set output [exec openroad -exit -no_init -no_splash -threads 1 $script 2>@1]
+    if {![regexp {LANE_INSERTION ([0-9.]+) ([0-9]+)} $output -> $corner count] || !$count} {
+      error "clock: the lane's insertion at $corner could not be measured from $database"
+    }
   }
   puts [format "clock: lane insertion %.1f ps at SS and %.1f at FF, the mean over %d flops behind its pins in %s" \
     $slow $fast $count $database]
