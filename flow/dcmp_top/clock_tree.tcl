@@ -307,8 +307,7 @@ set ::pad_count 0
 # The lane's insertion delay at SS and FF, as flat timing sees it: the mean clock arrival of
 # the lane's flops behind its pins in the functional mode, from the lane's own database next
 # to its views (routed and extracted, or else placed with clock wires on M5), in a session
-# for each corner. With both corners in one session, FF's latest arrival came out 8 ps later
-# than with FF alone. The views'
+# for each corner, as sign-off reads it. The views'
 # max_clock_tree_path is the lane's latest flop, 272 ps at SS where its flops average about
 # 250, so a lane balanced to it would come about 20 ps early.
 set ::lane_insertion_script {
