@@ -295,7 +295,8 @@ proc feed_lanes {target} {
 # After the tree, each group of sinks is padded to one arrival at SS and at FF: a tap's free
 # registers (delay ahead of the tap's register buffer), a clock gate's registers (delay at
 # the gate's clock pin) and a lane's flops, which come the lane's insertion delay after its
-# pin (delay at the pin). The delay cells are BUFx4 in three Vt, whose delays scale from SS
+# pin (delay ahead of the last buffer of its feed, so that a BUFx16f always drives the
+# lane's 16.6 fF pin, and the lane's own tree sees the slew it was measured with). The delay cells are BUFx4 in three Vt, whose delays scale from SS
 # to FF by different factors, so a mix can meet both corners. Clock arrivals are read
 # without derates, as the flat timing check reads them.
 set ::pad_cells {L BUFx4_ASAP7_75t_L R BUFx4_ASAP7_75t_R SL BUFx4_ASAP7_75t_SL}
@@ -577,7 +578,7 @@ proc apply_chains {wanted} {
 set ::lanes_on_target 0
 proc group_error {group} {
   if {$::group_kind($group) eq "lane"} {
-    set pin [pin_of $::group_sink($group)]
+    set pin [pin_of $::group_pin($group)]
     set arrival [list [expr {[get_property $pin arrival_max_rise] + $::insertion_slow}] \
       [expr {[fast_arrival $pin] + $::insertion_fast}]]
     set target [expr {$::lanes_on_target ? $::target : [mean_arrival $::group_registers($group)]}]
@@ -707,11 +708,11 @@ proc level_after_clock_drivers {} {
     set inst [lindex $feed 0]
     set group [$inst getName]
     set iterm [$inst findITerm clk]
-    set box [$iterm getBBox]
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
     set ::group_kind($group) lane
-    set ::group_sink($group) $iterm
-    set ::group_place($group) [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
-      [expr {[$box yMax] / double($units) + 2.0}]]
+    set ::group_pin($group) $iterm
+    set ::group_sink($group) [$driver findITerm A]
+    set ::group_place($group) [lmap value [$driver getLocation] {expr {double($value) / $units}}]
     set ::group_registers($group) [facing_registers $inst]
     set ::group_chain($group) {}
   }
@@ -726,7 +727,7 @@ proc level_after_clock_drivers {} {
         continue
       }
       lane {
-        set pin [pin_of $::group_sink($group)]
+        set pin [pin_of $::group_pin($group)]
         set arrival [list [expr {[get_property $pin arrival_max_rise] + $::insertion_slow}] \
           [expr {[fast_arrival $pin] + $::insertion_fast}]]
       }
