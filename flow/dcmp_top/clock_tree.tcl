@@ -10,7 +10,7 @@ set ::hold_buffer_percent 33
 # and wire. The tool's H-tree of runs top-06 to top-16 wandered across the row and spread
 # the registers over 480 ps at SS. With eight taps, the local trees under each tap spanned
 # 130 um and their registers 22 ps at FF; with sixteen, every register of the top fell
-# within 9.3 ps of the mean at FF.
+# within 10.6 ps of the mean at FF (run top-18).
 set ::trunk_buffer BUFx16f_ASAP7_75t_L
 set ::trunk_taps 16
 set ::trunk {}
@@ -195,7 +195,7 @@ proc level_before_tree {} {
   puts "clock: sinks by tap buffer: $counts"
 
   # The tree builder grows a tree under each tap buffer, each clock gate and the ring clock,
-  # and leaves the trunk and the lanes' feeds as built.
+  # and leaves the trunk as built. The lanes are fed once the tree is timed.
   set nets {}
   foreach tap $::taps {
     lappend nets [[output_net [lindex $tap 0]] getName] [[output_net [lindex $tap 1]] getName]
@@ -749,7 +749,7 @@ proc level_after_clock_drivers {} {
   # padding. The tap's gates then share a chain ahead of its gate buffer on the same terms,
   # and each group's own chain makes up the rest. The 20 ps leave every group some padding of
   # its own, which the later rounds can take back: legalizing the chains moved one shared
-  # cell 50 um in run top-18's second trial and made a tap's gates 15 ps late with nothing left to remove.
+  # cell 50 um in run top-18's third trial and made a tap's gates 15 ps late with nothing left to remove.
   set ::lanes_on_target 1
   set wanted {}
   set stage [lindex $::pad_delay(L) 0]
