@@ -275,6 +275,9 @@ The three columns read the same database three ways, and only the first is the s
   where M5 has 19), which puts the registers facing the lanes at 680 to 685 ps against 588
   to 590. The same fault reads the lanes of run top-16 early, which accounts for part of its
   62.5 to 125.0 ps.
+* A flat session with every wire estimated as the stage does (clock wires on M5) reads the
+  registers facing each lane exactly as the stage does (587.9 to 589.9 ps at SS, 371.7 to
+  373.1 at FF), so the top's side of the stage's figures holds up.
 * The two-session flat column adds, for each lane, the pin's arrival in a flat session with
   only the top's SPEF (M5 clock wires) and the lane's own pin-to-flop delay in a session with
   only that lane's SPEF. The first session leaves the lane's 16.6 fF off its driver, which
@@ -312,7 +315,8 @@ Results
      - 4.3 to 14.1 early (two-session flat); 48.4 to 83.8 early (``check-flat``)
    * - clock-pin slew at TT (limit 60)
      - 174.3 (sign-off, routed)
-     - SLEWTT
+     - 61.6 on one ring clock register (``u_ring/state[5]_reg``), at most 60 on the other
+       13,397 clock pins (scratch session at TT, M5 estimate)
      - not checked
    * - port-register skew (sign-off's limit 47.2 at SS)
      - 222.8
@@ -323,15 +327,15 @@ Results
      - not reached (see below)
      - not reached
 
-Measured so, the plan's targets stand as follows. On the stage's own estimate, which is the
-one it balances against, the top's registers lie within 18.9 ps of their mean at SS and
-10.6 ps at FF, and every lane within 18.9 ps of its facing registers at SS and 7.9 ps at FF:
-all four targets are met. On the project's checks at this stage, with the platform's clock
-wire resistance, the registers lie within 29.5 ps at SS (met) and 31.0 ps at FF (missed),
-and the lanes cannot be judged, because ``make check-flat`` times them without their wires.
-The two-session flat reading puts lane 5 at 32.7 ps early at SS (over 30 by 2.7) and every
-lane within 14.1 ps at FF, as a bound on the early side.
-
+On the stage's own estimate, which is the one it balances against, the top's registers lie
+within 18.9 ps of their mean at SS and 10.6 ps at FF, and every lane within 18.9 ps of its
+facing registers at SS and 7.9 ps at FF, so those four targets are met there. Clock-pin
+slew at TT is met on every pin of ``clk`` and missed by 1.6 ps on one ring clock register.
+On the project's checks at this stage, with the platform's clock wire resistance, the
+registers lie within 29.5 ps at SS (met) and 31.0 ps at FF (missed), and the lanes cannot
+be judged, because ``make check-flat`` times them without their wires. The two-session flat
+reading puts lane 5 at 32.7 ps early at SS (over 30 by 2.7) and every lane within 14.1 ps at
+FF, as a bound on the early side. None of this is routed, and nothing here was signed off.
 
 Trials on the way
 =================
@@ -375,7 +379,7 @@ part, 6 to 14 minutes), and each fixed the cause that the one before showed.
 
 The whole stage was started five times. The first stopped on an error of the script (a
 gate that the tree builder had copied hung from no tap), three were stopped for the changes
-above, and the last (trial 5's code before its last change) was stopped in its setup repair,
+above, and the last (trial 4's code) was stopped in its setup repair,
 which had not reported past its first line after 18 minutes against this placement's
 -729.6 ps.
 
@@ -399,7 +403,9 @@ What failed or went unchecked
   their mean at FF: the local trees' wires weigh more under that estimate, and no run here
   tells which estimate the routed top follows.
 * Clock-pin slew was read in a scratch session at TT on the placement estimate (M5), not by
-  sign-off; port-register skew was not measured.
+  sign-off. One ring clock register reads 61.6 ps, over the limit by 1.6 ps: the stage sizes
+  clock drivers against 70 ps at SS, which lets a pin at TT come just over 60. Port-register
+  skew was not measured.
 * The 122 copies of clock gates have not been through the equivalence check or the scan
   shift check.
 * The lanes' feeds were chosen with a predicted stage of 39.3 ps; lane 0 could not be fed
