@@ -281,10 +281,12 @@ The three columns read the same database three ways, and only the first is the s
 * The two-session flat column adds, for each lane, the pin's arrival in a flat session with
   only the top's SPEF (M5 clock wires) and the lane's own pin-to-flop delay in a session with
   only that lane's SPEF. The first session leaves the lane's 16.6 fF off its driver, which
-  reads each pin about 6 ps early (against the stage's own figure at the pin), so this
-  column is a bound on the early side. The lane's own delay reads 236.0 ps at SS and
-  145.7 ps at FF there, against the 243.5 and 153.9 ps that the stage measured on the lane
-  alone with an ideal clock port, which is the other 7 to 8 ps between the columns.
+  reads each pin about 6 ps early (4 at FF) against the stage's own figure at the pin. The
+  second session measures the lane's delay from its first clock buffers, 236.0 ps at SS and
+  145.7 ps at FF, where the stage measured 243.5 and 153.9 ps from the lane's pin; the
+  difference is most likely the lane's own wire from its pin to those buffers. Both
+  readings leave something out, so this column is a bound on the early side, 13.8 ps below
+  the stage's at SS and 12.2 ps at FF for every lane.
 
 
 Results
