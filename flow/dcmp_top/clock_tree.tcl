@@ -355,7 +355,7 @@ set ::lane_insertion_script {
 proc lane_insertion {} {
   set lane_build [file dirname [file dirname [lindex $::env(MACRO_LEFS) 0]]]
   set database ""
-  foreach stage {6_final 5_route 4_cts} {
+  foreach stage {6_final 5_route 5_1_grt 4_cts} {
     if {[file exists $lane_build/$stage.odb]} {
       set database $lane_build/$stage.odb
       break
