@@ -64,9 +64,8 @@ module dcmp_resolve
   output logic [127:0]                req_data,
   output logic [15:0]                 req_mask,
 
-  output logic [1:0][LANE_WIDTH-1:0]  read_lane,
-  input  logic [1:0]                  read_valid,
-  input  logic [1:0][127:0]           read_data,
+  input  logic [LANES-1:0]            read_valid,
+  input  logic [LANES-1:0][127:0]     read_data,
 
   output logic                        resolved_valid,
   output logic [BANK_WIDTH-1:0]       resolved_bank,
@@ -78,9 +77,8 @@ module dcmp_resolve
 );
 
   localparam int OP_DEPTH = 8;
-  localparam int WEST_LANES = (LANES + 1) / 2;
-  localparam int RETURN_DEPTH = 4;
-  localparam int RETURN_POINTER = $clog2(RETURN_DEPTH);
+  localparam int RETURN_SLOTS = 8;
+  localparam int RETURN_POINTER = $clog2(RETURN_SLOTS);
   localparam int FORWARD_DEPTH = 9;
 
   typedef enum logic [2:0] {
@@ -94,7 +92,6 @@ module dcmp_resolve
   typedef struct packed {
     op_kind_t              kind;
     logic                  read;
-    logic                  channel;
     logic                  a_cached;
     logic [BANK_WIDTH-1:0] a_bank;
     logic [7:0]            a_line;
@@ -305,10 +302,7 @@ module dcmp_resolve
   logic [FORWARD_DEPTH-1:0] head_hit_b;
   logic [15:0]           head_from_a;
 
-  logic [1:0]            channel_available;
-  logic [127:0]          channel_line [2];
-  logic [1:0][3:0]       reads_pending;
-  logic [1:0][3:0]       read_credit_used;
+  logic [RETURN_POINTER:0] return_used;
   logic                  return_available;
   logic [127:0]          return_line;
   logic                  return_consume;
@@ -714,7 +708,7 @@ module dcmp_resolve
 
   // The next chunk is planned into a register while the current one waits to
   // issue, so the copy state runs one chunk ahead of issue and the issue cycle
-  // only checks the planned chunk against the shadows and the read channels.
+  // only checks the planned chunk against the shadows and the return slots.
   // A new job has its first chunk planned in the cycle after it loads.
   chunk_t                plan;
   logic                  plan_valid;
@@ -839,16 +833,10 @@ module dcmp_resolve
   logic        parse_op_last;
 
   assign op_room = in_flight < 4'(OP_DEPTH);
-  // Reads return over two channels, one for each half of the row. Within a
-  // channel only one lane has reads outstanding, so its returns never collide.
-  function automatic logic lane_channel(input logic [LANE_WIDTH-1:0] lane);
-    return int'(lane) >= WEST_LANES;
-  endfunction
-
+  // Every read takes a return slot at issue, so reads to any number of lanes
+  // may be outstanding together.
   function automatic logic read_ok(input logic [LANE_WIDTH-1:0] lane);
-    logic channel;
-    channel = lane_channel(lane);
-    return !read_spare_valid && read_credit_used[channel] < 4'(RETURN_DEPTH) && (reads_pending[channel] == '0 || read_lane[channel] == lane);
+    return !read_spare_valid && return_used < (RETURN_POINTER+1)'(RETURN_SLOTS);
   endfunction
 
   assign parse_base = {1'b0, parse_line, 4'd0};
@@ -989,7 +977,6 @@ module dcmp_resolve
       default: begin
       end
     endcase
-    issue_op.channel = lane_channel(issue_read.lane);
   end
 
   assign read_push = issue_valid && issue_op.read;
@@ -1436,86 +1423,90 @@ module dcmp_resolve
     end
   end
 
-  // Returned lines, taken straight from the spine when nothing waits
-  for (genvar c = 0; c < 2; c++) begin : g_channel
-    logic                      push;
-    logic                      consume;
-    logic                      valid;
-    logic [127:0]              data;
-    logic [127:0]              slot [RETURN_DEPTH];
-    logic [RETURN_POINTER-1:0] write_pointer;
-    logic [RETURN_POINTER-1:0] read_pointer;
-    logic [3:0]                fill;
-    logic                      store;
-    logic                      unload;
-    logic [LANE_WIDTH-1:0]     lane;
-    logic [3:0]                pending;
-    logic [3:0]                used;
+  // Return slots, one for each read, taken in issue order. A lane performs its
+  // reads in order, so each return fills the oldest waiting slot of its lane, and
+  // the slots are the registers at the end of the return legs.
+  logic [RETURN_SLOTS-1:0]   slot_waiting;
+  logic [RETURN_SLOTS-1:0]   slot_filled;
+  logic [LANE_WIDTH-1:0]     slot_lane [RETURN_SLOTS];
+  logic [127:0]              slot_line [RETURN_SLOTS];
+  logic [RETURN_SLOTS-1:0]   slot_land;
+  logic [RETURN_POINTER-1:0] return_write_pointer;
+  logic [RETURN_POINTER-1:0] return_read_pointer;
 
-    assign push = read_push && issue_op.channel == 1'(c);
-    assign consume = return_consume && op_head.channel == 1'(c);
-    assign store = valid && !(fill == '0 && consume);
-    assign unload = fill != '0 && consume;
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        valid <= 1'b0;
-        lane <= LANE_WIDTH'(c * WEST_LANES);
-        pending <= '0;
-        used <= '0;
-        write_pointer <= '0;
-        read_pointer <= '0;
-        fill <= '0;
-      end else begin
-        valid <= read_valid[c] && pending != '0;
-        if (push) begin
-          lane <= issue_read.lane;
+  always_comb begin
+    for (int i = 0; i < RETURN_SLOTS; i++) begin
+      logic older;
+      older = 1'b0;
+      for (int j = 0; j < RETURN_SLOTS; j++) begin
+        logic [RETURN_POINTER-1:0] age_i;
+        logic [RETURN_POINTER-1:0] age_j;
+        age_i = RETURN_POINTER'(i) - return_read_pointer;
+        age_j = RETURN_POINTER'(j) - return_read_pointer;
+        if (j != i && slot_waiting[j] && slot_lane[j] == slot_lane[i] && age_j < age_i) begin
+          older = 1'b1;
         end
-        pending <= pending + 4'(push) - 4'(valid);
-        used <= used + 4'(push) - 4'(consume);
-        if (store) begin
-          write_pointer <= write_pointer + 1'b1;
-        end
-        if (unload) begin
-          read_pointer <= read_pointer + 1'b1;
-        end
-        fill <= fill + 4'(store) - 4'(unload);
       end
+      slot_land[i] = slot_waiting[i] && !older && read_valid[slot_lane[i]];
     end
-
-    always_ff @(posedge clk) begin
-      data <= read_data[c];
-    end
-
-    for (genvar i = 0; i < RETURN_DEPTH; i++) begin : g_slot
-      logic         slot_clk;
-      logic [127:0] line;
-
-      // A line consumed at once may also load the slot at the write pointer,
-      // because the channel is then empty and that slot is unread.
-      dcmp_clock_gate u_gate (
-        .clk(clk),
-        .enable(valid && write_pointer == RETURN_POINTER'(i)),
-        .test_mode(test_mode),
-        .gated_clk(slot_clk)
-      );
-
-      always_ff @(posedge slot_clk) begin
-        line <= data;
-      end
-
-      assign slot[i] = line;
-    end
-
-    assign read_lane[c] = lane;
-    assign reads_pending[c] = pending;
-    assign read_credit_used[c] = used;
-    assign channel_available[c] = fill != '0 || valid;
-    assign channel_line[c] = (fill != '0) ? slot[read_pointer] : data;
   end
 
-  assign return_available = channel_available[op_head.channel];
-  assign return_line = channel_line[op_head.channel];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_waiting <= '0;
+      slot_filled <= '0;
+      return_write_pointer <= '0;
+      return_read_pointer <= '0;
+      return_used <= '0;
+    end else begin
+      for (int i = 0; i < RETURN_SLOTS; i++) begin
+        if (read_push && return_write_pointer == RETURN_POINTER'(i)) begin
+          slot_waiting[i] <= 1'b1;
+        end else if (slot_land[i]) begin
+          slot_waiting[i] <= 1'b0;
+        end
+        if (slot_land[i]) begin
+          slot_filled[i] <= 1'b1;
+        end else if (return_consume && return_read_pointer == RETURN_POINTER'(i)) begin
+          slot_filled[i] <= 1'b0;
+        end
+      end
+      if (read_push) begin
+        return_write_pointer <= return_write_pointer + 1'b1;
+      end
+      if (return_consume) begin
+        return_read_pointer <= return_read_pointer + 1'b1;
+      end
+      return_used <= return_used + (RETURN_POINTER+1)'(read_push) - (RETURN_POINTER+1)'(return_consume);
+    end
+  end
+
+  for (genvar i = 0; i < RETURN_SLOTS; i++) begin : g_return
+    logic slot_clk;
+
+    always_ff @(posedge clk) begin
+      if (read_push && return_write_pointer == RETURN_POINTER'(i)) begin
+        slot_lane[i] <= issue_read.lane;
+      end
+    end
+
+    // A waiting slot opens every cycle and loads only when its lane returns.
+    dcmp_clock_gate u_gate (
+      .clk(clk),
+      .enable(slot_waiting[i]),
+      .test_mode(test_mode),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (slot_land[i]) begin
+        slot_line[i] <= read_data[slot_lane[i]];
+      end
+    end
+  end
+
+  assign return_available = slot_filled[return_read_pointer];
+  assign return_line = slot_line[return_read_pointer];
 
   // Alignment
 

@@ -512,26 +512,6 @@ module dcmp_top
   // Copy resolver
 
   logic [LANE_WIDTH-1:0]      entry_select;
-  logic [1:0][LANE_WIDTH-1:0] read_lane;
-  logic [1:0]                 read_valid;
-  logic [1:0][127:0]          read_data;
-
-  // Read returns come back over one chain in each half of the row, and each
-  // chain passes only the lanes of its half.
-  always_comb begin
-    read_valid = '0;
-    read_data = '0;
-    for (int l = 0; l < LANES; l++) begin
-      if (l < WEST_LANES && read_lane[0] == LANE_WIDTH'(l)) begin
-        read_valid[0] = rsv_rd_valid[l];
-        read_data[0] = rsv_rd_data[l];
-      end
-      if (l >= WEST_LANES && read_lane[1] == LANE_WIDTH'(l)) begin
-        read_valid[1] = rsv_rd_valid[l];
-        read_data[1] = rsv_rd_data[l];
-      end
-    end
-  end
 
   // Resolver requests. A lane's request queue has two entries and a registered ready
   // that falls only when a request fills it. The resolver reads a copy of each lane's
@@ -636,9 +616,8 @@ module dcmp_top
     .req_line(rsv_line),
     .req_data(rsv_data),
     .req_mask(rsv_mask),
-    .read_lane(read_lane),
-    .read_valid(read_valid),
-    .read_data(read_data),
+    .read_valid(rsv_rd_valid),
+    .read_data(rsv_rd_data),
     .resolved_valid(resolved_valid),
     .resolved_bank(resolved_bank),
     .resolved_error(resolved_error),
