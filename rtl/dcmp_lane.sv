@@ -25,6 +25,7 @@ module dcmp_lane
   input  logic         seg_cmd_staged,
   input  logic         seg_cmd_continue,
   input  logic [12:0]  seg_cmd_literal,
+  input  logic         seg_cmd_held,
 
   output logic         seg_pfx_valid,
   output logic         seg_pfx_bank,
@@ -96,6 +97,7 @@ module dcmp_lane
   logic        snappy;
   logic        first;
   logic        staged;
+  logic        held;
   logic        continuation;
   logic [12:0] literal_count;
   logic [12:0] head_clipped;
@@ -110,6 +112,7 @@ module dcmp_lane
   // next cycle, before the units start.
   logic        prepare;
   logic        staged_asked;
+  logic        held_asked;
   logic        zero_head;
   logic [12:0] start_position;
 
@@ -134,6 +137,7 @@ module dcmp_lane
       snappy <= seg_cmd_snappy;
       first <= seg_cmd_first;
       staged_asked <= seg_cmd_staged;
+      held_asked <= seg_cmd_held;
       continuation <= seg_cmd_continue;
       literal_count <= seg_cmd_literal;
     end
@@ -144,9 +148,10 @@ module dcmp_lane
       logic [12:0] clipped;
       logic        in_place;
       clipped = head_length > segment_length ? segment_length : head_length;
-      in_place = staged_asked & ~continuation & (packet_length <= 14'd4096);
+      in_place = (staged_asked | held_asked) & ~continuation & (packet_length <= 14'd4096);
       head_clipped <= clipped;
       staged <= in_place;
+      held <= held_asked & in_place;
       body_start <= in_place ? 15'(14'd4096 - packet_length + prefix_length) : {1'b0, prefix_length};
       zero_head <= first & (clipped != 13'd0);
       start_position <= first ? 13'd0 : clipped;
@@ -250,6 +255,8 @@ module dcmp_lane
   logic [127:0] stage_write_data;
   logic [15:0]  stage_write_mask;
   logic         stage_write_ready;
+  logic         stage_write_body;
+  logic         stage_bank;
   logic         body_valid;
   logic         body_ready;
   logic [127:0] body_data;
@@ -279,6 +286,7 @@ module dcmp_lane
     .write_data    (stage_write_data),
     .write_mask    (stage_write_mask),
     .write_ready   (stage_write_ready),
+    .write_body    (stage_write_body),
     .body_valid    (body_valid),
     .body_ready    (body_ready),
     .body_data     (body_data),
@@ -312,6 +320,7 @@ module dcmp_lane
   logic         ahead_full;
   logic         parse_holding;
   logic [127:0] decoder_read_data;
+  logic [127:0] ahead_read_data;
 
   dcmp_lane_readahead u_readahead (
     .clk               (clk),
@@ -326,7 +335,7 @@ module dcmp_lane
     .read_line         (ahead_read_line),
     .read_ready        (ahead_read_ready),
     .read_return       (ahead_return),
-    .read_data         (decoder_read_data),
+    .read_data         (ahead_read_data),
     .beat_valid        (body_valid),
     .beat_ready        (body_ready),
     .beat_data         (body_data),
@@ -690,6 +699,15 @@ module dcmp_lane
                         copy_free_pointer : parse_pointer;
 
   // decoder port: line writes first, then reads
+  logic [127:0] bank_data [2];
+  logic [1:0]   bank_rsv;
+  logic [1:0]   bank_drn;
+  logic [1:0]   bank_dec;
+  logic [1:0]   bank_stg_ready;
+  logic [1:0]   bank_drn_ready;
+  logic [1:0]   bank_dec_ready;
+  logic [1:0]   bank_dec_grant;
+
   logic         decoder_valid;
   logic         decoder_write;
   logic [7:0]   decoder_line;
@@ -715,35 +733,30 @@ module dcmp_lane
       decoder_source = SOURCE_COPY;
       decoder_line = source_read_line;
     end else begin
-      decoder_valid = ahead_read_valid;
+      decoder_valid = ahead_read_valid & ~held;
     end
   end
 
+  // A held body is read through the other bank's decoder port, beside the decoder's own
+  // accesses, because that bank holds nothing else.
   assign copy_write_ready = decoder_ready & copy_write_valid;
   assign load_ready = decoder_grant & active & ~copy_write_valid & load_valid;
   assign source_read_ready = decoder_grant & active & ~copy_write_valid & ~load_valid & source_read_valid;
-  assign ahead_read_ready = decoder_grant & active & ~copy_write_valid & ~load_valid & ~source_read_valid &
-                            ahead_read_valid;
+  assign ahead_read_ready = held ? (bank_dec_grant[~bank] & active & ahead_read_valid) :
+                            (decoder_grant & active & ~copy_write_valid & ~load_valid & ~source_read_valid &
+                             ahead_read_valid);
 
   always_ff @(posedge clk) begin
-    if (load_ready | source_read_ready | ahead_read_ready) begin
+    if (load_ready | source_read_ready | (ahead_read_ready & ~held)) begin
       decoder_tag <= decoder_source;
     end
   end
 
   assign load_return = decoder_return & (decoder_tag == SOURCE_LOAD);
   assign source_return = decoder_return & (decoder_tag == SOURCE_COPY);
-  assign ahead_return = decoder_return & (decoder_tag == SOURCE_AHEAD);
+  assign ahead_return = held ? bank_dec[~bank] : (decoder_return & (decoder_tag == SOURCE_AHEAD));
 
   // banks
-  logic [127:0] bank_data [2];
-  logic [1:0]   bank_rsv;
-  logic [1:0]   bank_drn;
-  logic [1:0]   bank_dec;
-  logic [1:0]   bank_stg_ready;
-  logic [1:0]   bank_drn_ready;
-  logic [1:0]   bank_dec_ready;
-  logic [1:0]   bank_dec_grant;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     dcmp_sram_256x128 u_sram (
@@ -755,7 +768,7 @@ module dcmp_lane
       .rsv_data  (rsv_out_data),
       .rsv_mask  (rsv_out_mask),
       .rsv_ready (rsv_bank_ready[b]),
-      .stg_valid (stage_write_valid & (bank == 1'(b))),
+      .stg_valid (stage_write_valid & (stage_bank == 1'(b))),
       .stg_line  (stage_write_line),
       .stg_data  (stage_write_data),
       .stg_mask  (stage_write_mask),
@@ -763,9 +776,9 @@ module dcmp_lane
       .drn_valid (drn_out_valid & (drn_out_bank == 1'(b))),
       .drn_line  (drn_out_line),
       .drn_ready (bank_drn_ready[b]),
-      .dec_valid (decoder_valid & active & (bank == 1'(b))),
-      .dec_write (decoder_write),
-      .dec_line  (decoder_line),
+      .dec_valid (bank == 1'(b) ? (decoder_valid & active) : (held & active & ahead_read_valid)),
+      .dec_write (bank == 1'(b) ? decoder_write : 1'b0),
+      .dec_line  (bank == 1'(b) ? decoder_line : ahead_read_line),
       .dec_data  (copy_write_data),
       .dec_mask  (copy_write_mask),
       .dec_ready (bank_dec_ready[b]),
@@ -777,12 +790,14 @@ module dcmp_lane
     );
   end
 
-  assign stage_write_ready = bank_stg_ready[bank];
+  assign stage_bank = bank ^ (held & stage_write_body);
+  assign stage_write_ready = bank_stg_ready[stage_bank];
   assign drn_out_ready = bank_drn_ready[drn_out_bank];
   assign decoder_ready = bank_dec_ready[bank];
   assign decoder_grant = bank_dec_grant[bank];
   assign decoder_return = bank_dec[bank];
   assign decoder_read_data = bank_data[bank];
+  assign ahead_read_data = bank_data[bank ^ held];
 
   // read data out
   always_ff @(posedge clk) begin

@@ -170,6 +170,7 @@ module dcmp_top
       .seg_cmd_staged(entry[57]),
       .seg_cmd_continue(entry[58]),
       .seg_cmd_literal(entry[71:59]),
+      .seg_cmd_held(entry[72]),
       .seg_pfx_valid(pfx_valid[l]),
       .seg_pfx_bank(pfx_bank[l]),
       .seg_pfx_count(pfx_count[l]),

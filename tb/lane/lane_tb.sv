@@ -86,6 +86,7 @@ module lane_tb;
     .seg_cmd_head (seg_cmd_head), .seg_cmd_length (seg_cmd_length), .seg_cmd_prefix (seg_cmd_prefix),
     .seg_cmd_packet (seg_cmd_packet), .seg_cmd_snappy (seg_cmd_snappy), .seg_cmd_first (seg_cmd_first),
     .seg_cmd_staged (seg_cmd_staged), .seg_cmd_continue (seg_cmd_continue), .seg_cmd_literal (seg_cmd_literal),
+    .seg_cmd_held (1'b0),
     .seg_pfx_valid (seg_pfx_valid), .seg_pfx_bank (seg_pfx_bank), .seg_pfx_count (seg_pfx_count),
     .seg_pfx_byte0 (seg_pfx_byte0), .seg_pfx_byte1 (seg_pfx_byte1), .seg_pfx_sum (seg_pfx_sum),
     .seg_done_valid (seg_done_valid), .seg_done_bank (seg_done_bank), .seg_done_error (seg_done_error),
