@@ -145,6 +145,7 @@ module dcmp_dispatch
   logic [LANE_WIDTH-1:0] single_lane;
   logic                  hold_wanted;
   logic                  held;
+  logic                  stream_wait;
   logic [LANE_WIDTH-1:0] chosen_lane;
   logic                  continue_option;
   logic                  place_now;
@@ -277,14 +278,18 @@ module dcmp_dispatch
   end
 
   // A packet that is not in place is held whole in the other bank of a lane whose
-  // banks are both free. Without such a lane it is streamed, since waiting for one
-  // could wait on a frontier whose successor is behind this packet.
+  // banks are both free. Without such a lane it is streamed, and the input then runs
+  // at that lane's pace. A lane whose predecessor is unresolved soon stalls on its
+  // table, so a streamed packet waits until its predecessor is resolved or a pair of
+  // banks frees up. Both come from work already placed, never from a later packet,
+  // whereas a free pair alone could wait on a frontier whose successor is behind us.
   assign hold_wanted = desc_packet <= 14'd4096 && (HOLD_ALL || !desc_inplace);
   assign held = hold_wanted && found_pair;
   assign chosen_lane = held ? pair_lane : (found_single && !hold_wanted) ? single_lane : found_lane;
+  assign stream_wait = !(desc_inplace && desc_packet <= 14'd4096) && !held && successor && !bank_resolved[front];
 
   assign continue_option = successor && !any_free && bank_resolved[front] && bank_drained[front] && !lane_busy[front_lane] && credits != '0;
-  assign place_now = state == S_ALLOC && (found || continue_option);
+  assign place_now = state == S_ALLOC && ((found && !stream_wait) || continue_option);
   assign target_lane = found ? chosen_lane : front_lane;
   assign target_bank = found ? (held ? {chosen_lane, 1'b0} : {chosen_lane, bank_busy[2*chosen_lane]}) : front;
   assign staged = desc_inplace && desc_packet <= 14'd4096 && found && !held;

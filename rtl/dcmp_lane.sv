@@ -61,13 +61,11 @@ module dcmp_lane
 
   output logic         rsv_entry_valid,
   output logic         rsv_entry_end,
-  output logic         rsv_entry_seq,
   output logic         rsv_entry_bank,
   output logic [12:0]  rsv_entry_dst,
   output logic [12:0]  rsv_entry_offset,
   output logic [12:0]  rsv_entry_length,
-  input  logic         rsv_entry_take,
-  input  logic         rsv_entry_take_seq,
+  input  logic         rsv_entry_credit,
 
   input  logic         drn_req_valid,
   output logic         drn_req_ready,
@@ -185,7 +183,9 @@ module dcmp_lane
   logic [127:0] rsv_out_data;
   logic [15:0]  rsv_out_mask;
 
-  dcmp_lane_fifo #(.WIDTH(155)) u_rsv_fifo (
+  // Four entries, with the ready high while at most one is full, so the resolver may send
+  // a request every cycle on a copy of the ready a cycle old.
+  dcmp_lane_fifo #(.WIDTH(155), .DEPTH(4), .ROOM(3)) u_rsv_fifo (
     .clk       (clk),
     .rst       (rst),
     .test_mode (test_mode),
@@ -214,16 +214,14 @@ module dcmp_lane
     .out_data  ({drn_out_bank, drn_out_line})
   );
 
-  logic take;
-  logic take_seq;
+  logic entry_credit;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      take <= 1'b0;
+      entry_credit <= 1'b0;
     end else begin
-      take <= rsv_entry_take;
+      entry_credit <= rsv_entry_credit;
     end
-    take_seq <= rsv_entry_take_seq;
   end
 
   // resolver requests in order; a head-done marker needs no bank access
@@ -574,13 +572,11 @@ module dcmp_lane
     .decoding           (decoding),
     .decoding_bank      (bank),
     .written            (written),
-    .take               (take),
-    .take_seq           (take_seq),
+    .credit             (entry_credit),
     .retire             (retire),
     .waiting            (offer_waiting),
     .offer_valid        (rsv_entry_valid),
     .offer_end          (rsv_entry_end),
-    .offer_seq          (rsv_entry_seq),
     .offer_bank         (rsv_entry_bank),
     .offer_destination  (rsv_entry_dst),
     .offer_offset       (rsv_entry_offset),

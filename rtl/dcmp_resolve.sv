@@ -47,14 +47,11 @@ module dcmp_resolve
 
   input  logic [LANES-1:0]            entry_valid,
   input  logic [LANES-1:0]            entry_end,
-  input  logic [LANES-1:0]            entry_seq,
   input  logic [LANES-1:0]            entry_bank,
-  output logic [LANE_WIDTH-1:0]       entry_select,
-  input  logic [12:0]                 entry_dst,
-  input  logic [12:0]                 entry_offset,
-  input  logic [12:0]                 entry_length,
-  output logic [LANES-1:0]            entry_take,
-  output logic                        entry_take_seq,
+  input  logic [LANES-1:0][12:0]      entry_dst,
+  input  logic [LANES-1:0][12:0]      entry_offset,
+  input  logic [LANES-1:0][12:0]      entry_length,
+  output logic [LANES-1:0]            entry_credit,
 
   output logic [LANES-1:0]            req_valid,
   input  logic [LANES-1:0]            req_ready,
@@ -263,24 +260,18 @@ module dcmp_resolve
   logic [7:0]            mirror_line;
 
   // offers
-  logic [LANES-1:0]      offer_valid;
-  logic [LANES-1:0]      offer_seq;
-  logic [LANES-1:0]      offer_bank;
-  logic [LANES-1:0]      taken_any;
-  logic [LANES-1:0]      taken_seq;
+  logic [LANE_WIDTH-1:0] entry_select;
   logic                  field_valid;
   logic [LANE_WIDTH-1:0] field_lane;
   logic [12:0]           field_dst;
   logic [12:0]           field_offset;
   logic [12:0]           field_length;
   logic                  field_end;
-  logic                  field_seq;
   logic                  field_bank;
   logic [BANK_WIDTH-1:0] watch_bank;
   logic                  watch_usable;
   logic                  start_entry;
   logic                  entry_finishing;
-  logic                  take_seq;
 
   // Pipeline state
 
@@ -320,6 +311,7 @@ module dcmp_resolve
   logic                  write_main_valid;
   logic                  write_spare_valid;
   logic                  write_accept;
+  logic                  write_sent;
   logic                  write_load;
   write_t                write_candidate;
   logic                  write_next_valid;
@@ -332,6 +324,7 @@ module dcmp_resolve
   logic                  read_main_valid;
   logic                  read_spare_valid;
   logic                  read_accept;
+  logic                  read_sent;
   read_t                 read_candidate;
   logic                  read_candidate_valid;
   logic                  read_blocked;
@@ -344,19 +337,68 @@ module dcmp_resolve
   logic [127:0]          aligned;
   logic                  op_done_no_write;
 
-  // Offers and read returns, registered at the end of their spine leg
+  // Listed items pushed by each lane, one queue per lane, under the lane's credits
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      offer_valid <= '0;
-    end else begin
-      offer_valid <= entry_valid;
+  localparam int QUEUE_POINTER = $clog2(OFFER_CREDITS);
+
+  typedef struct packed {
+    logic        end_marker;
+    logic        bank;
+    logic [12:0] dst;
+    logic [12:0] offset;
+    logic [12:0] length;
+  } queue_item_t;
+
+  queue_item_t            queue_head [LANES];
+  queue_item_t            queue_second [LANES];
+  logic [QUEUE_POINTER:0] queue_count [LANES];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_queue
+    queue_item_t              item [OFFER_CREDITS];
+    logic [QUEUE_POINTER-1:0] write_pointer;
+    logic [QUEUE_POINTER-1:0] read_pointer;
+    logic [QUEUE_POINTER-1:0] read_following;
+    logic [QUEUE_POINTER:0]   count;
+    logic                     pop;
+
+    assign pop = start_entry && field_lane == LANE_WIDTH'(l);
+    assign read_following = (read_pointer == QUEUE_POINTER'(OFFER_CREDITS - 1)) ? '0 : read_pointer + 1'b1;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        write_pointer <= '0;
+        read_pointer <= '0;
+        count <= '0;
+      end else begin
+        if (entry_valid[l]) begin
+          write_pointer <= (write_pointer == QUEUE_POINTER'(OFFER_CREDITS - 1)) ? '0 : write_pointer + 1'b1;
+        end
+        if (pop) begin
+          read_pointer <= read_following;
+        end
+        count <= count + (QUEUE_POINTER+1)'(entry_valid[l]) - (QUEUE_POINTER+1)'(pop);
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    offer_seq <= entry_seq;
-    offer_bank <= entry_bank;
+    for (genvar i = 0; i < OFFER_CREDITS; i++) begin : g_item
+      logic item_clk;
+
+      dcmp_clock_gate u_gate (
+        .clk(clk),
+        .enable(entry_valid[l] && write_pointer == QUEUE_POINTER'(i)),
+        .test_mode(test_mode),
+        .gated_clk(item_clk)
+      );
+
+      always_ff @(posedge item_clk) begin
+        item[i] <= '{end_marker: entry_end[l], bank: entry_bank[l], dst: entry_dst[l],
+                     offset: entry_offset[l], length: entry_length[l]};
+      end
+    end
+
+    assign queue_head[l] = item[read_pointer];
+    assign queue_second[l] = item[read_following];
+    assign queue_count[l] = count;
   end
 
   // Record control flags
@@ -562,8 +604,8 @@ module dcmp_resolve
     end
     for (int l = 0; l < LANES; l++) begin
       logic [BANK_WIDTH-1:0] bank;
-      bank = BANK_WIDTH'({l[LANE_WIDTH-1:0], offer_bank[l]});
-      offer_usable[l] = offer_valid[l] && !(taken_any[l] && offer_seq[l] == taken_seq[l]) && active[bank] && head_done[bank] && !marker[bank];
+      bank = BANK_WIDTH'({l[LANE_WIDTH-1:0], queue_head[l].bank});
+      offer_usable[l] = queue_count[l] != '0 && active[bank] && head_done[bank] && !marker[bank];
     end
   end
 
@@ -1082,15 +1124,14 @@ module dcmp_resolve
   always_ff @(posedge clk) begin
     if (rst) begin
       job_state <= J_IDLE;
-      taken_any <= '0;
-      entry_take <= '0;
+      entry_credit <= '0;
       count_listed <= 1'b0;
       head_finish <= 1'b0;
       carry_write <= 1'b0;
       mirror_valid <= 1'b0;
       rotate <= '0;
     end else begin
-      entry_take <= '0;
+      entry_credit <= '0;
       count_listed <= 1'b0;
       head_finish <= 1'b0;
       carry_write <= 1'b0;
@@ -1167,10 +1208,7 @@ module dcmp_resolve
 
       // the next entry starts in the cycle that ends the previous copy
       if (start_entry) begin
-        entry_take[field_lane] <= 1'b1;
-        taken_any[field_lane] <= 1'b1;
-        taken_seq[field_lane] <= field_seq;
-        take_seq <= field_seq;
+        entry_credit[field_lane] <= 1'b1;
         job_state <= field_end ? J_IDLE : J_COPY;
         job_bank <= watch_bank;
         count_listed <= !field_end;
@@ -1186,16 +1224,24 @@ module dcmp_resolve
     end
   end
 
-  assign entry_take_seq = take_seq;
+  // The watched lane's queue head is captured every cycle, as it stands after this
+  // cycle's start, so a started item is never seen again. An item that arrives in
+  // this cycle is seen a cycle later. The watch moves to another lane with work when
+  // the watched one has nothing to give.
+  logic                   select_popped;
+  logic [QUEUE_POINTER:0] select_count;
+  queue_item_t            select_item;
 
-  // The watched lane's offer is captured every cycle. The watch moves to another
-  // lane with work when the watched one has nothing to give.
+  assign select_popped = start_entry && field_lane == entry_select;
+  assign select_count = queue_count[entry_select] - (QUEUE_POINTER+1)'(select_popped);
+  assign select_item = select_popped ? queue_second[entry_select] : queue_head[entry_select];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       field_valid <= 1'b0;
       entry_select <= '0;
     end else begin
-      field_valid <= entry_valid[entry_select];
+      field_valid <= select_count != '0;
       if (!watch_usable && pick_entry) begin
         entry_select <= pick_entry_lane;
       end
@@ -1204,16 +1250,15 @@ module dcmp_resolve
 
   always_ff @(posedge clk) begin
     field_lane <= entry_select;
-    field_end <= entry_end[entry_select];
-    field_seq <= entry_seq[entry_select];
-    field_bank <= entry_bank[entry_select];
-    field_dst <= entry_dst;
-    field_offset <= entry_offset;
-    field_length <= entry_length;
+    field_end <= select_item.end_marker;
+    field_bank <= select_item.bank;
+    field_dst <= select_item.dst;
+    field_offset <= select_item.offset;
+    field_length <= select_item.length;
   end
 
   assign watch_bank = BANK_WIDTH'({field_lane, field_bank});
-  assign watch_usable = field_valid && !(taken_any[field_lane] && field_seq == taken_seq[field_lane]) && active[watch_bank] && head_done[watch_bank] && !marker[watch_bank];
+  assign watch_usable = field_valid && active[watch_bank] && head_done[watch_bank] && !marker[watch_bank];
   assign entry_finishing = job_state == J_COPY && !job_head && (copy_empty_retire || (copy_step && plan.last));
   assign start_entry = watch_usable && ((job_state == J_IDLE && !issue_valid) || entry_finishing);
 
@@ -1387,7 +1432,7 @@ module dcmp_resolve
         op_read_pointer <= op_read_pointer + 1'b1;
       end
       op_fill <= op_fill + 4'(op_slot_write) - 4'(op_head_from_slot);
-      in_flight <= in_flight + 4'(issue_valid) - 4'(op_done_no_write) - 4'(write_accept);
+      in_flight <= in_flight + 4'(issue_valid) - 4'(op_done_no_write) - (write_accept ? 4'(write_main_ops) : 4'd0);
     end
   end
 
@@ -1395,7 +1440,7 @@ module dcmp_resolve
 
   assign read_candidate_valid = read_spare_valid || read_push;
   assign read_candidate = read_spare_valid ? read_spare : issue_read;
-  assign read_accept = read_main_valid && req_ready[read_main.lane];
+  assign read_accept = read_sent;
   assign read_blocked = write_next_valid && write_next_lane == read_candidate.lane;
 
   always_ff @(posedge clk) begin
@@ -1717,8 +1762,31 @@ module dcmp_resolve
 
   // Write requests: data, retire and head done, in op order
 
+  // A chunk write joins the waiting write of the same line when that write has not
+  // been sent, so the destination bank does one read-modify-write for both. Every
+  // earlier op has aligned by then, so the reads still to be sent belong to later
+  // chunks and should see both. At most one of the two may retire an entry.
+  logic       write_join;
+  logic [4:0] write_main_ops;
+  logic [1:0] joined_kind;
+  logic [127:0] joined_data;
+
+  assign write_join = write_push && write_main_valid && !write_accept && !write_spare_valid &&
+                      write_new.lane == write_main.lane && write_new.bank == write_main.bank &&
+                      write_new.line == write_main.line && write_new.kind != RSV_HEAD_DONE &&
+                      write_main.kind != RSV_HEAD_DONE &&
+                      !(write_new.kind == RSV_WRITE_RETIRE && write_main.kind == RSV_WRITE_RETIRE);
+  assign joined_kind = (write_new.kind == RSV_WRITE_RETIRE || write_main.kind == RSV_WRITE_RETIRE) ?
+                       RSV_WRITE_RETIRE : RSV_WRITE;
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      joined_data[8*j +: 8] = write_new.mask[j] ? write_new.data[8*j +: 8] : write_main.data[8*j +: 8];
+    end
+  end
+
   assign write_candidate = write_spare_valid ? write_spare : write_new;
-  assign write_accept = write_main_valid && req_ready[write_main.lane];
+  assign write_accept = write_sent;
   assign write_load = (!write_main_valid || write_accept) && (write_spare_valid || write_push) && !(read_main_valid && !read_accept && read_main.lane == write_candidate.lane);
 
   always_comb begin
@@ -1743,7 +1811,7 @@ module dcmp_resolve
         if (write_accept) begin
           write_main_valid <= 1'b0;
         end
-        if (write_push) begin
+        if (write_push && !write_join) begin
           write_spare_valid <= 1'b1;
         end
       end
@@ -1773,6 +1841,12 @@ module dcmp_resolve
   always_ff @(posedge write_main_clk) begin
     if (write_load) begin
       write_main <= write_candidate;
+      write_main_ops <= 5'd1;
+    end else if (write_join) begin
+      write_main.kind <= joined_kind;
+      write_main.mask <= write_main.mask | write_new.mask;
+      write_main.data <= joined_data;
+      write_main_ops <= write_main_ops + 5'd1;
     end
   end
 
@@ -1796,19 +1870,49 @@ module dcmp_resolve
       read_next_valid = read_main_valid;
       read_next = read_main;
     end
-    write_next_kind = write_load ? write_candidate.kind : write_main.kind;
+    write_next_kind = write_load ? write_candidate.kind : write_join ? joined_kind : write_main.kind;
     write_next_bank = write_load ? write_candidate.bank : write_main.bank;
     write_next_line = write_load ? write_candidate.line : write_main.line;
+  end
+
+  // A lane's request queue has four entries and a registered ready that is high while at
+  // most one is full. Its ready lands in a register here, a cycle old. A ready seen high
+  // leaves room for the requests of the last cycle, this one and the next, so a request is
+  // sent in the next cycle only then, and every request sent is taken. The valid to the
+  // lane is that decision's register, with no logic after it.
+  logic [LANES-1:0] ready_seen;
+  logic [LANES-1:0] ready_next;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_seen <= '0;
+    end else begin
+      ready_seen <= req_ready;
+    end
+  end
+
+  assign ready_next = ready_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_sent <= 1'b0;
+      read_sent <= 1'b0;
+    end else begin
+      write_sent <= write_next_valid && ready_next[write_next_lane];
+      read_sent <= read_next_valid && ready_next[read_next.lane] && !(write_next_valid && write_next_lane == read_next.lane);
+    end
   end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       logic write_here;
+      logic read_here;
       write_here = write_next_valid && write_next_lane == LANE_WIDTH'(l);
+      read_here = read_next_valid && read_next.lane == LANE_WIDTH'(l);
       if (rst) begin
         req_valid[l] <= 1'b0;
       end else begin
-        req_valid[l] <= write_here || (read_next_valid && read_next.lane == LANE_WIDTH'(l));
+        req_valid[l] <= (write_here || read_here) && ready_next[l];
       end
       req_kind[l] <= write_here ? write_next_kind : RSV_READ;
       req_bank[l] <= write_here ? write_next_bank : read_next.bank;

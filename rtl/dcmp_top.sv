@@ -43,6 +43,7 @@ module dcmp_top
   localparam int STG_WIDTH = 135 + LANE_WIDTH;
   localparam int STALL_WIDTH = $clog2(LANES + 1);
   localparam int DRAIN_WIDTH = LANE_WIDTH + 9;
+  localparam int STG_DEPTH = 6;
 
   // Resets
 
@@ -118,13 +119,11 @@ module dcmp_top
 
   logic [LANES-1:0]         entry_valid;
   logic [LANES-1:0]         entry_end;
-  logic [LANES-1:0]         entry_seq;
   logic [LANES-1:0]         entry_bank;
   logic [LANES-1:0][12:0]   entry_dst;
   logic [LANES-1:0][12:0]   entry_offset;
   logic [LANES-1:0][12:0]   entry_length;
-  logic [LANES-1:0]         entry_take;
-  logic                     entry_take_seq;
+  logic [LANES-1:0]         entry_credit;
 
   logic [LANES-1:0]         drn_valid;
   logic [LANES-1:0]         drn_ready;
@@ -201,13 +200,11 @@ module dcmp_top
       .rsv_rd_data(rsv_rd_data[l]),
       .rsv_entry_valid(entry_valid[l]),
       .rsv_entry_end(entry_end[l]),
-      .rsv_entry_seq(entry_seq[l]),
       .rsv_entry_bank(entry_bank[l]),
       .rsv_entry_dst(entry_dst[l]),
       .rsv_entry_offset(entry_offset[l]),
       .rsv_entry_length(entry_length[l]),
-      .rsv_entry_take(entry_take[l]),
-      .rsv_entry_take_seq(entry_take_seq),
+      .rsv_entry_credit(entry_credit[l]),
       .drn_req_valid(drn_valid[l]),
       .drn_req_ready(drn_ready[l]),
       .drn_req_bank(drn_bank[l]),
@@ -354,7 +351,8 @@ module dcmp_top
   logic                  resolved_east_error;
 
   dcmp_dispatch #(
-    .LANES(LANES)
+    .LANES(LANES),
+    .STG_DEPTH(STG_DEPTH)
   ) u_dispatch (
     .clk(clk),
     .rst(rst),
@@ -421,6 +419,7 @@ module dcmp_top
 
   dcmp_spine_stg #(
     .LANES(LANES),
+    .DEPTH(STG_DEPTH),
     .WIDTH(STG_WIDTH)
   ) u_stg (
     .clk(clk),
@@ -512,40 +511,10 @@ module dcmp_top
 
   // Copy resolver
 
-  logic [LANE_WIDTH-1:0]      entry_select;
-
-  // Resolver requests. A lane's request queue has two entries and a registered ready
-  // that falls only when a request fills it. The resolver reads a copy of each lane's
-  // ready registered here, a cycle old, and offers a lane a request only if it gave that
-  // lane none in the cycle before: a ready that was high a cycle ago, with no request
-  // taken since, is high now (specification, Resolver path). The wire from a far lane then
-  // ends at a register rather than in the resolver's issue logic, for a rate of one request
-  // every two cycles to any one lane.
-  logic [LANES-1:0] rsv_issue_valid;
-  logic [LANES-1:0] rsv_issue_ready;
-  logic [LANES-1:0] rsv_ready_seen;
-  logic [LANES-1:0] rsv_taken;
-
-  assign rsv_issue_ready = rsv_ready_seen & ~rsv_taken;
-  assign rsv_valid = rsv_issue_valid & rsv_issue_ready;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      rsv_ready_seen <= '0;
-      rsv_taken <= '0;
-    end else begin
-      rsv_ready_seen <= rsv_ready;
-      rsv_taken <= rsv_valid;
-    end
-  end
-
-  // Listed-entry offers, registered beside the resolver. The poll's select then stays
-  // at the resolver and never reaches the lanes. A copy is a cycle old, which is safe
-  // because a lane changes its offer only after a take, and the resolver ignores an offer
-  // whose sequence bit it has taken last from that lane (specification, Resolver path).
+  // Listed items pushed by the lanes land in registers beside the resolver, which
+  // queues them for each lane.
   logic [LANES-1:0]       offer_valid;
   logic [LANES-1:0]       offer_end;
-  logic [LANES-1:0]       offer_seq;
   logic [LANES-1:0]       offer_bank;
   logic [LANES-1:0][12:0] offer_dst;
   logic [LANES-1:0][12:0] offer_offset;
@@ -561,7 +530,6 @@ module dcmp_top
 
   always_ff @(posedge clk) begin
     offer_end <= entry_end;
-    offer_seq <= entry_seq;
     offer_bank <= entry_bank;
     offer_dst <= entry_dst;
     offer_offset <= entry_offset;
@@ -602,16 +570,13 @@ module dcmp_top
     .done_carry_nibble(done_carry_nibble),
     .entry_valid(offer_valid),
     .entry_end(offer_end),
-    .entry_seq(offer_seq),
     .entry_bank(offer_bank),
-    .entry_select(entry_select),
-    .entry_dst(offer_dst[entry_select]),
-    .entry_offset(offer_offset[entry_select]),
-    .entry_length(offer_length[entry_select]),
-    .entry_take(entry_take),
-    .entry_take_seq(entry_take_seq),
-    .req_valid(rsv_issue_valid),
-    .req_ready(rsv_issue_ready),
+    .entry_dst(offer_dst),
+    .entry_offset(offer_offset),
+    .entry_length(offer_length),
+    .entry_credit(entry_credit),
+    .req_valid(rsv_valid),
+    .req_ready(rsv_ready),
     .req_kind(rsv_kind),
     .req_bank(rsv_bank),
     .req_line(rsv_line),
