@@ -12,7 +12,8 @@ module dcmp_dispatch
   parameter int LANE_WIDTH = (LANES > 1) ? $clog2(LANES) : 1,
   parameter int STG_WIDTH = 135 + LANE_WIDTH,
   parameter int STG_DEPTH = 4,
-  parameter bit HOLD_ALL = 1'b0
+  parameter bit HOLD_ALL = 1'b0,
+  parameter int HOLD_WAIT = 256
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -70,6 +71,7 @@ module dcmp_dispatch
 
   localparam int LIMIT = 2 * LANES;
   localparam int CREDIT_WIDTH = $clog2(STG_DEPTH + 1);
+  localparam int HOLD_TIMER_WIDTH = $clog2(HOLD_WAIT + 1);
 
   typedef enum logic [2:0] {
     S_IDLE,
@@ -146,6 +148,8 @@ module dcmp_dispatch
   logic                  hold_wanted;
   logic                  held;
   logic                  stream_wait;
+  logic [HOLD_TIMER_WIDTH-1:0] hold_timer;
+  logic                  hold_expired;
   logic [LANE_WIDTH-1:0] chosen_lane;
   logic                  continue_option;
   logic                  place_now;
@@ -278,15 +282,24 @@ module dcmp_dispatch
   end
 
   // A packet that is not in place is held whole in the other bank of a lane whose
-  // banks are both free. Without such a lane it is streamed, and the input then runs
-  // at that lane's pace. A lane whose predecessor is unresolved soon stalls on its
-  // table, so a streamed packet waits until its predecessor is resolved or a pair of
-  // banks frees up. Both come from work already placed, never from a later packet,
-  // whereas a free pair alone could wait on a frontier whose successor is behind us.
+  // banks are both free. While no such lane exists but a single free bank does, it
+  // waits up to HOLD_WAIT cycles for one and is then streamed, and the input runs at
+  // that lane's pace. The wait is bounded because free banks spread one to a lane
+  // beside frontiers that are kept for successors behind this packet never pair up.
   assign hold_wanted = desc_packet <= 14'd4096 && (HOLD_ALL || !desc_inplace);
   assign held = hold_wanted && found_pair;
   assign chosen_lane = held ? pair_lane : (found_single && !hold_wanted) ? single_lane : found_lane;
-  assign stream_wait = !(desc_inplace && desc_packet <= 14'd4096) && !held && successor && !bank_resolved[front];
+  assign stream_wait = hold_wanted && !found_pair && !hold_expired;
+
+  always_ff @(posedge clk) begin
+    if (rst || state != S_ALLOC) begin
+      hold_timer <= '0;
+    end else if (found && !hold_expired) begin
+      hold_timer <= hold_timer + 1'b1;
+    end
+  end
+
+  assign hold_expired = hold_timer == HOLD_TIMER_WIDTH'(HOLD_WAIT);
 
   assign continue_option = successor && !any_free && bank_resolved[front] && bank_drained[front] && !lane_busy[front_lane] && credits != '0;
   assign place_now = state == S_ALLOC && ((found && !stream_wait) || continue_option);

@@ -52,6 +52,7 @@ module dcmp_lane
   input  logic         rsv_req_valid,
   output logic         rsv_req_ready,
   input  logic [1:0]   rsv_req_kind,
+  input  logic [1:0]   rsv_req_retires,
   input  logic         rsv_req_bank,
   input  logic [7:0]   rsv_req_line,
   input  logic [127:0] rsv_req_data,
@@ -178,6 +179,7 @@ module dcmp_lane
   logic         rsv_out_valid;
   logic         rsv_out_ready;
   logic [1:0]   rsv_out_kind;
+  logic [1:0]   rsv_out_retires;
   logic         rsv_out_bank;
   logic [7:0]   rsv_out_line;
   logic [127:0] rsv_out_data;
@@ -185,16 +187,16 @@ module dcmp_lane
 
   // Four entries, with the ready high while at most one is full, so the resolver may send
   // a request every cycle on a copy of the ready a cycle old.
-  dcmp_lane_fifo #(.WIDTH(155), .DEPTH(4), .ROOM(3)) u_rsv_fifo (
+  dcmp_lane_fifo #(.WIDTH(157), .DEPTH(4), .ROOM(3)) u_rsv_fifo (
     .clk       (clk),
     .rst       (rst),
     .test_mode (test_mode),
     .in_valid  (rsv_req_valid),
     .in_ready  (rsv_req_ready),
-    .in_data   ({rsv_req_kind, rsv_req_bank, rsv_req_line, rsv_req_mask, rsv_req_data}),
+    .in_data   ({rsv_req_kind, rsv_req_retires, rsv_req_bank, rsv_req_line, rsv_req_mask, rsv_req_data}),
     .out_valid (rsv_out_valid),
     .out_ready (rsv_out_ready),
-    .out_data  ({rsv_out_kind, rsv_out_bank, rsv_out_line, rsv_out_mask, rsv_out_data})
+    .out_data  ({rsv_out_kind, rsv_out_retires, rsv_out_bank, rsv_out_line, rsv_out_mask, rsv_out_data})
   );
 
   logic         drn_out_valid;
@@ -227,11 +229,12 @@ module dcmp_lane
   // resolver requests in order; a head-done marker needs no bank access
   logic       rsv_access;
   logic [1:0] rsv_bank_ready;
-  logic       retire;
+  logic [2:0] retire_count;
 
   assign rsv_access = rsv_out_valid & (rsv_out_kind != RSV_HEAD_DONE);
   assign rsv_out_ready = (rsv_out_kind == RSV_HEAD_DONE) | rsv_bank_ready[rsv_out_bank];
-  assign retire = rsv_out_valid & (rsv_out_kind == RSV_WRITE_RETIRE) & rsv_bank_ready[rsv_out_bank];
+  assign retire_count = (rsv_out_valid & (rsv_out_kind == RSV_WRITE_RETIRE) & rsv_bank_ready[rsv_out_bank]) ?
+                        3'(rsv_out_retires) + 3'd1 : 3'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -573,7 +576,7 @@ module dcmp_lane
     .decoding_bank      (bank),
     .written            (written),
     .credit             (entry_credit),
-    .retire             (retire),
+    .retire_count       (retire_count),
     .waiting            (offer_waiting),
     .offer_valid        (rsv_entry_valid),
     .offer_end          (rsv_entry_end),

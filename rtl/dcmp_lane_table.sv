@@ -30,7 +30,7 @@ module dcmp_lane_table
   input  logic [12:0] written,
 
   input  logic        credit,
-  input  logic        retire,
+  input  logic [2:0]  retire_count,
 
   output logic        waiting,
 
@@ -126,7 +126,7 @@ module dcmp_lane_table
   assign retire_slot = retire_pointer[4:0];
   assign free_marker = (retire_pointer != offer_pointer) & slot_marker[retire_slot];
   assign free_entry = (retire_pointer != offer_pointer) & ~slot_marker[retire_slot] &
-                      ((retire_pending != 6'd0) | retire);
+                      ((retire_pending != 6'd0) | (retire_count != 3'd0));
   assign free_slot = free_marker | free_entry;
 
   always_ff @(posedge clk) begin
@@ -150,7 +150,7 @@ module dcmp_lane_table
       if (free_slot) begin
         retire_pointer <= retire_pointer + 6'd1;
       end
-      retire_pending <= retire_pending + 6'(retire) - 6'(free_entry);
+      retire_pending <= retire_pending + 6'(retire_count) - 6'(free_entry);
       for (int e = 0; e < SLOTS; e++) begin
         if (insert & (write_pointer[4:0] == 5'(e))) begin
           slot_valid[e] <= 1'b1;

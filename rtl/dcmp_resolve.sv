@@ -56,6 +56,7 @@ module dcmp_resolve
   output logic [LANES-1:0]            req_valid,
   input  logic [LANES-1:0]            req_ready,
   output logic [LANES-1:0][1:0]       req_kind,
+  output logic [LANES-1:0][1:0]       req_retires,
   output logic [LANES-1:0]            req_bank,
   output logic [LANES-1:0][7:0]       req_line,
   output logic [127:0]                req_data,
@@ -73,10 +74,11 @@ module dcmp_resolve
   output logic                        idle
 );
 
-  localparam int OP_DEPTH = 8;
-  localparam int RETURN_SLOTS = 8;
+  localparam int OP_DEPTH = 16;
+  localparam int OP_POINTER = $clog2(OP_DEPTH);
+  localparam int RETURN_SLOTS = 16;
   localparam int RETURN_POINTER = $clog2(RETURN_SLOTS);
-  localparam int FORWARD_DEPTH = 9;
+  localparam int FORWARD_DEPTH = OP_DEPTH + 1;
 
   typedef enum logic [2:0] {
     OP_DATA,
@@ -110,6 +112,7 @@ module dcmp_resolve
   typedef struct packed {
     logic [LANE_WIDTH-1:0] lane;
     logic [1:0]            kind;
+    logic [1:0]            retires;
     logic                  bank;
     logic [7:0]            line;
     logic [15:0]           mask;
@@ -264,8 +267,10 @@ module dcmp_resolve
   logic                  field_valid;
   logic [LANE_WIDTH-1:0] field_lane;
   logic [12:0]           field_dst;
-  logic [12:0]           field_offset;
-  logic [12:0]           field_length;
+  logic [12:0]           field_remaining;
+  logic [12:0]           field_eff;
+  logic [13:0]           field_source;
+  logic [BANK_WIDTH-1:0] field_pred;
   logic                  field_end;
   logic                  field_bank;
   logic [BANK_WIDTH-1:0] watch_bank;
@@ -276,10 +281,10 @@ module dcmp_resolve
   // Pipeline state
 
   op_t                   op_slot [OP_DEPTH];
-  logic [2:0]            op_write_pointer;
-  logic [2:0]            op_read_pointer;
-  logic [3:0]            op_fill;
-  logic [3:0]            in_flight;
+  logic [OP_POINTER-1:0] op_write_pointer;
+  logic [OP_POINTER-1:0] op_read_pointer;
+  logic [OP_POINTER:0]   op_fill;
+  logic [OP_POINTER:0]   in_flight;
   op_t                   issue_op;
   logic                  issue_valid;
   read_t                 issue_read;
@@ -320,9 +325,19 @@ module dcmp_resolve
   logic                  write_push;
 
   read_t                 read_main;
-  read_t                 read_spare;
   logic                  read_main_valid;
-  logic                  read_spare_valid;
+  logic                  read_queue_full;
+
+  localparam int READ_QUEUE = 4;
+  localparam int READ_POINTER = $clog2(READ_QUEUE);
+
+  read_t                   read_slot [READ_QUEUE];
+  logic [READ_POINTER-1:0] read_write_pointer;
+  logic [READ_POINTER-1:0] read_read_pointer;
+  logic [READ_POINTER:0]   read_queued;
+  logic                    read_main_free;
+  logic                    read_store;
+  logic                    read_unload;
   logic                  read_accept;
   logic                  read_sent;
   read_t                 read_candidate;
@@ -698,13 +713,32 @@ module dcmp_resolve
   logic                  chunk_last;
   chunk_t                chunk_next;
 
-  assign chunk_room = 5'd16 - 5'(copy_pos[3:0]);
-  assign chunk_remaining = copy_remaining;
+  // An entry's first chunk is planned in the cycle that starts it, from copy values
+  // that the watch has already worked out, so entries follow each other without a
+  // gap at issue.
+  logic [12:0]           pos_now;
+  logic [12:0]           remaining_now;
+  logic [12:0]           eff_now;
+  logic [13:0]           source_now;
+  logic [BANK_WIDTH-1:0] bank_now;
+  logic [BANK_WIDTH-1:0] pred_now;
+  logic                  retire_now;
+
+  assign pos_now = start_entry ? field_dst : copy_pos;
+  assign remaining_now = start_entry ? field_remaining : copy_remaining;
+  assign eff_now = start_entry ? field_eff : copy_eff;
+  assign source_now = start_entry ? field_source : copy_source;
+  assign bank_now = start_entry ? watch_bank : job_bank;
+  assign pred_now = start_entry ? field_pred : job_pred;
+  assign retire_now = start_entry || copy_retire;
+
+  assign chunk_room = 5'd16 - 5'(pos_now[3:0]);
+  assign chunk_remaining = remaining_now;
 
   // the least of room, remaining and offset, with the three compares side by side
   always_comb begin
-    if (copy_eff < 13'(chunk_room) && copy_eff < chunk_remaining) begin
-      chunk_length = copy_eff[4:0];
+    if (eff_now < 13'(chunk_room) && eff_now < chunk_remaining) begin
+      chunk_length = eff_now[4:0];
     end else if (chunk_remaining < 13'(chunk_room)) begin
       chunk_length = chunk_remaining[4:0];
     end else begin
@@ -712,19 +746,19 @@ module dcmp_resolve
     end
   end
 
-  assign chunk_source = copy_source;
+  assign chunk_source = source_now;
   assign chunk_a_line = chunk_source[13:4];
   assign chunk_b_line = chunk_a_line[7:0] + 8'd1;
   assign chunk_cross = 6'(chunk_source[3:0]) + 6'(chunk_length) > 6'd16;
-  assign chunk_a_bank = chunk_a_line[9] ? job_pred : job_bank;
-  assign chunk_b_bank = chunk_a_line[9] && chunk_a_line != 10'h3ff ? job_pred : job_bank;
+  assign chunk_a_bank = chunk_a_line[9] ? pred_now : bank_now;
+  assign chunk_b_bank = chunk_a_line[9] && chunk_a_line != 10'h3ff ? pred_now : bank_now;
   assign chunk_last = 13'(chunk_length) == chunk_remaining;
-  assign chunk_shift = chunk_source[3:0] - copy_pos[3:0];
-  assign chunk_low_only = chunk_source[3:0] < copy_pos[3:0];
+  assign chunk_shift = chunk_source[3:0] - pos_now[3:0];
+  assign chunk_low_only = chunk_source[3:0] < pos_now[3:0];
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
-      chunk_mask[j] = j >= int'(copy_pos[3:0]) && j < int'(copy_pos[3:0]) + int'(chunk_length);
+      chunk_mask[j] = j >= int'(pos_now[3:0]) && j < int'(pos_now[3:0]) + int'(chunk_length);
     end
     for (int i = 0; i < 16; i++) begin
       chunk_a_side[i] = chunk_low_only || i >= int'(chunk_shift);
@@ -737,7 +771,7 @@ module dcmp_resolve
     chunk_next.a_line = chunk_a_line[7:0];
     chunk_next.b_bank = chunk_b_bank;
     chunk_next.b_line = chunk_b_line;
-    chunk_next.dst_line = copy_pos[11:4];
+    chunk_next.dst_line = pos_now[11:4];
     chunk_next.mask = chunk_mask;
     chunk_next.need = source_need;
     chunk_next.a_side = chunk_a_side;
@@ -745,20 +779,21 @@ module dcmp_resolve
     chunk_next.low_only = chunk_low_only;
     chunk_next.crossing = chunk_cross;
     chunk_next.last = chunk_last;
-    chunk_next.retire = copy_retire && chunk_last;
+    chunk_next.retire = retire_now && chunk_last;
   end
 
   // The next chunk is planned into a register while the current one waits to
   // issue, so the copy state runs one chunk ahead of issue and the issue cycle
   // only checks the planned chunk against the shadows and the return slots.
-  // A new job has its first chunk planned in the cycle after it loads.
+  // A head job has its first chunk planned in the cycle after it loads.
   chunk_t                plan;
   logic                  plan_valid;
   logic                  plan_take;
   logic [FORWARD_DEPTH-1:0] plan_hit_a;
   logic [FORWARD_DEPTH-1:0] plan_hit_b;
 
-  assign plan_take = (job_state == J_COPY || job_state == J_HEAD_START) && copy_remaining != '0 && (!plan_valid || copy_step);
+  assign plan_take = ((job_state == J_COPY || job_state == J_HEAD_START) && copy_remaining != '0 && (!plan_valid || copy_step)) ||
+                     (start_entry && !field_end && field_remaining != '0);
 
   // A chunk skips its read when the last nine chunks written hold every source
   // byte it needs, because those chunks are exactly the forward buffer it will meet.
@@ -874,11 +909,11 @@ module dcmp_resolve
   logic [3:0]  parse_op_hi_index;
   logic        parse_op_last;
 
-  assign op_room = in_flight < 4'(OP_DEPTH);
+  assign op_room = in_flight < (OP_POINTER+1)'(OP_DEPTH);
   // Every read takes a return slot at issue, so reads to any number of lanes
   // may be outstanding together.
   function automatic logic read_ok(input logic [LANE_WIDTH-1:0] lane);
-    return !read_spare_valid && return_used < (RETURN_POINTER+1)'(RETURN_SLOTS);
+    return read_queued < (READ_POINTER+1)'(READ_QUEUE) && return_used < (RETURN_POINTER+1)'(RETURN_SLOTS);
   endfunction
 
   assign parse_base = {1'b0, parse_line, 4'd0};
@@ -1249,12 +1284,16 @@ module dcmp_resolve
   end
 
   always_ff @(posedge clk) begin
+    logic [13:0] distance;
+    distance = (select_item.offset == '0 || select_item.offset > 13'd4096) ? 14'd4096 : {1'b0, select_item.offset};
     field_lane <= entry_select;
     field_end <= select_item.end_marker;
     field_bank <= select_item.bank;
     field_dst <= select_item.dst;
-    field_offset <= select_item.offset;
-    field_length <= select_item.length;
+    field_remaining <= (14'(select_item.dst) + 14'(select_item.length) > 14'd4096) ? 13'd4096 - select_item.dst : select_item.length;
+    field_eff <= distance[12:0];
+    field_source <= {1'b0, select_item.dst} - distance;
+    field_pred <= rec_pred[{entry_select, select_item.bank}];
   end
 
   assign watch_bank = BANK_WIDTH'({field_lane, field_bank});
@@ -1332,25 +1371,25 @@ module dcmp_resolve
       default: begin
       end
     endcase
-    if (plan_take) begin
-      copy_pos <= copy_pos + 13'(chunk_length);
-      copy_remaining <= copy_remaining - 13'(chunk_length);
-      // The source stays where it is when the offset doubles, since
-      // p + e - 2e is p - e.
-      if (copy_eff < 13'd16 && 13'(chunk_length) == copy_eff) begin
-        copy_eff <= {copy_eff[11:0], 1'b0};
-      end else begin
-        copy_source <= copy_source + 14'(chunk_length);
-      end
-    end
     if (start_entry) begin
-      job_pred <= rec_pred[watch_bank];
+      job_pred <= field_pred;
       job_head <= 1'b0;
       copy_pos <= field_dst;
-      copy_remaining <= (14'(field_dst) + 14'(field_length) > 14'd4096) ? 13'd4096 - field_dst : field_length;
-      copy_eff <= (field_offset == '0 || field_offset > 13'd4096) ? 13'd4096 : field_offset;
-      copy_source <= {1'b0, field_dst} - ((field_offset == '0 || field_offset > 13'd4096) ? 14'd4096 : {1'b0, field_offset});
+      copy_remaining <= field_remaining;
+      copy_eff <= field_eff;
+      copy_source <= field_source;
       copy_retire <= 1'b1;
+    end
+    if (plan_take) begin
+      copy_pos <= pos_now + 13'(chunk_length);
+      copy_remaining <= remaining_now - 13'(chunk_length);
+      // The source stays where it is when the offset doubles, since
+      // p + e - 2e is p - e.
+      if (eff_now < 13'd16 && 13'(chunk_length) == eff_now) begin
+        copy_eff <= {eff_now[11:0], 1'b0};
+      end else begin
+        copy_source <= source_now + 14'(chunk_length);
+      end
     end
   end
 
@@ -1376,7 +1415,7 @@ module dcmp_resolve
     // so it may load in any cycle until a stored op moves the pointer.
     dcmp_clock_gate u_gate (
       .clk(clk),
-      .enable(op_write_pointer == 3'(i) && op_fill != 4'(OP_DEPTH)),
+      .enable(op_write_pointer == OP_POINTER'(i) && op_fill != (OP_POINTER+1)'(OP_DEPTH)),
       .test_mode(test_mode),
       .gated_clk(slot_clk)
     );
@@ -1431,40 +1470,64 @@ module dcmp_resolve
       if (op_head_from_slot) begin
         op_read_pointer <= op_read_pointer + 1'b1;
       end
-      op_fill <= op_fill + 4'(op_slot_write) - 4'(op_head_from_slot);
-      in_flight <= in_flight + 4'(issue_valid) - 4'(op_done_no_write) - (write_accept ? 4'(write_main_ops) : 4'd0);
+      op_fill <= op_fill + (OP_POINTER+1)'(op_slot_write) - (OP_POINTER+1)'(op_head_from_slot);
+      in_flight <= in_flight + (OP_POINTER+1)'(issue_valid) - (OP_POINTER+1)'(op_done_no_write) -
+                   (write_accept ? (OP_POINTER+1)'(write_main_ops) : '0);
     end
   end
 
-  // Read requests, one lane at a time so that returns never collide
+  // Read requests, in issue order. A read that cannot go yet, because its lane's ready
+  // is low or a write goes to that lane, waits in a short queue behind the request
+  // register, so issue goes on meanwhile.
 
-  assign read_candidate_valid = read_spare_valid || read_push;
-  assign read_candidate = read_spare_valid ? read_spare : issue_read;
+  assign read_candidate_valid = read_queued != '0 || read_push;
+  assign read_candidate = (read_queued != '0) ? read_slot[read_read_pointer] : issue_read;
   assign read_accept = read_sent;
   assign read_blocked = write_next_valid && write_next_lane == read_candidate.lane;
+  assign read_main_free = !read_main_valid || read_accept;
+  assign read_unload = read_main_free && read_queued != '0 && !read_blocked;
+  assign read_store = read_push && !(read_main_free && read_queued == '0 && !read_blocked);
+  assign read_queue_full = read_queued == (READ_POINTER+1)'(READ_QUEUE);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_main_valid <= 1'b0;
-      read_spare_valid <= 1'b0;
+      read_write_pointer <= '0;
+      read_read_pointer <= '0;
+      read_queued <= '0;
     end else begin
-      if (!read_main_valid || read_accept) begin
+      if (read_main_free) begin
         read_main_valid <= read_candidate_valid && !read_blocked;
-        read_spare_valid <= read_candidate_valid && read_blocked;
-      end else if (read_push) begin
-        read_spare_valid <= 1'b1;
       end
+      if (read_store) begin
+        read_write_pointer <= read_write_pointer + 1'b1;
+      end
+      if (read_unload) begin
+        read_read_pointer <= read_read_pointer + 1'b1;
+      end
+      read_queued <= read_queued + (READ_POINTER+1)'(read_store) - (READ_POINTER+1)'(read_unload);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!read_main_valid || read_accept) begin
-      if (read_candidate_valid && !read_blocked) begin
-        read_main <= read_candidate;
-      end
+    if (read_main_free && read_candidate_valid && !read_blocked) begin
+      read_main <= read_candidate;
     end
-    if (read_push && !((!read_main_valid || read_accept) && !read_spare_valid && !read_blocked)) begin
-      read_spare <= issue_read;
+  end
+
+  for (genvar i = 0; i < READ_QUEUE; i++) begin : g_read
+    logic read_clk;
+
+    // The free slot at the write pointer may load in any cycle, since nothing reads it.
+    dcmp_clock_gate u_gate (
+      .clk(clk),
+      .enable(read_write_pointer == READ_POINTER'(i) && !read_queue_full),
+      .test_mode(test_mode),
+      .gated_clk(read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      read_slot[i] <= issue_read;
     end
   end
 
@@ -1599,6 +1662,7 @@ module dcmp_resolve
     write_new.bank = op_head.dst_bank[0];
     write_new.line = op_head.dst_line;
     write_new.mask = (op_head.kind == OP_DATA) ? op_head.mask : 16'd0;
+    write_new.retires = '0;
     write_new.data = aligned;
     if (op_head.kind == OP_HEAD_DONE) begin
       write_new.kind = RSV_HEAD_DONE;
@@ -1765,19 +1829,23 @@ module dcmp_resolve
   // A chunk write joins the waiting write of the same line when that write has not
   // been sent, so the destination bank does one read-modify-write for both. Every
   // earlier op has aligned by then, so the reads still to be sent belong to later
-  // chunks and should see both. At most one of the two may retire an entry.
+  // chunks and should see both. A joined write retires up to four entries, the
+  // retires of its chunks in order, after all of its bytes are written.
   logic       write_join;
   logic [4:0] write_main_ops;
   logic [1:0] joined_kind;
+  logic [1:0] joined_retires;
   logic [127:0] joined_data;
+  logic       both_retire;
 
+  assign both_retire = write_new.kind == RSV_WRITE_RETIRE && write_main.kind == RSV_WRITE_RETIRE;
   assign write_join = write_push && write_main_valid && !write_accept && !write_spare_valid &&
                       write_new.lane == write_main.lane && write_new.bank == write_main.bank &&
                       write_new.line == write_main.line && write_new.kind != RSV_HEAD_DONE &&
-                      write_main.kind != RSV_HEAD_DONE &&
-                      !(write_new.kind == RSV_WRITE_RETIRE && write_main.kind == RSV_WRITE_RETIRE);
+                      write_main.kind != RSV_HEAD_DONE && !(both_retire && write_main.retires == 2'd3);
   assign joined_kind = (write_new.kind == RSV_WRITE_RETIRE || write_main.kind == RSV_WRITE_RETIRE) ?
                        RSV_WRITE_RETIRE : RSV_WRITE;
+  assign joined_retires = both_retire ? write_main.retires + 2'd1 : write_main.retires;
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
@@ -1844,6 +1912,7 @@ module dcmp_resolve
       write_main_ops <= 5'd1;
     end else if (write_join) begin
       write_main.kind <= joined_kind;
+      write_main.retires <= joined_retires;
       write_main.mask <= write_main.mask | write_new.mask;
       write_main.data <= joined_data;
       write_main_ops <= write_main_ops + 5'd1;
@@ -1859,6 +1928,7 @@ module dcmp_resolve
   logic   read_next_valid;
   read_t  read_next;
   logic [1:0] write_next_kind;
+  logic [1:0] write_next_retires;
   logic       write_next_bank;
   logic [7:0] write_next_line;
 
@@ -1871,6 +1941,7 @@ module dcmp_resolve
       read_next = read_main;
     end
     write_next_kind = write_load ? write_candidate.kind : write_join ? joined_kind : write_main.kind;
+    write_next_retires = write_load ? write_candidate.retires : write_join ? joined_retires : write_main.retires;
     write_next_bank = write_load ? write_candidate.bank : write_main.bank;
     write_next_line = write_load ? write_candidate.line : write_main.line;
   end
@@ -1893,12 +1964,34 @@ module dcmp_resolve
 
   assign ready_next = ready_seen;
 
+  // A data write is held back for up to WRITE_HOLD cycles while more ops are in flight
+  // that may join it. It goes as soon as a read for its lane waits behind it, since
+  // the read may not pass it at the lane's single request register.
+  localparam int WRITE_HOLD = 16;
+
+  logic [4:0] write_age;
+  logic       write_hold;
+
+  always_ff @(posedge clk) begin
+    if (rst || write_load) begin
+      write_age <= '0;
+    end else if (write_main_valid && write_age != 5'(WRITE_HOLD)) begin
+      write_age <= write_age + 5'd1;
+    end
+  end
+
+  assign write_hold = write_next_valid && write_next_kind != RSV_HEAD_DONE &&
+                      (write_load || write_age != 5'(WRITE_HOLD)) && !write_spare_valid &&
+                      !(write_push && !write_join && !write_load) &&
+                      in_flight > (write_load ? (OP_POINTER+1)'(1) : (OP_POINTER+1)'(write_main_ops) + (OP_POINTER+1)'(write_join)) &&
+                      !(read_queued != '0 && read_slot[read_read_pointer].lane == write_next_lane);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_sent <= 1'b0;
       read_sent <= 1'b0;
     end else begin
-      write_sent <= write_next_valid && ready_next[write_next_lane];
+      write_sent <= write_next_valid && ready_next[write_next_lane] && !write_hold;
       read_sent <= read_next_valid && ready_next[read_next.lane] && !(write_next_valid && write_next_lane == read_next.lane);
     end
   end
@@ -1912,8 +2005,9 @@ module dcmp_resolve
       if (rst) begin
         req_valid[l] <= 1'b0;
       end else begin
-        req_valid[l] <= (write_here || read_here) && ready_next[l];
+        req_valid[l] <= ((write_here && !write_hold) || (read_here && !write_here)) && ready_next[l];
       end
+      req_retires[l] <= write_next_retires;
       req_kind[l] <= write_here ? write_next_kind : RSV_READ;
       req_bank[l] <= write_here ? write_next_bank : read_next.bank;
       req_line[l] <= write_here ? write_next_line : read_next.line;

@@ -110,6 +110,7 @@ module dcmp_top
   logic [LANES-1:0]         rsv_valid;
   logic [LANES-1:0]         rsv_ready;
   logic [LANES-1:0][1:0]    rsv_kind;
+  logic [LANES-1:0][1:0]    rsv_retires;
   logic [LANES-1:0]         rsv_bank;
   logic [LANES-1:0][7:0]    rsv_line;
   logic [127:0]             rsv_data;
@@ -192,6 +193,7 @@ module dcmp_top
       .rsv_req_valid(rsv_valid[l]),
       .rsv_req_ready(rsv_ready[l]),
       .rsv_req_kind(rsv_kind[l]),
+      .rsv_req_retires(rsv_retires[l]),
       .rsv_req_bank(rsv_bank[l]),
       .rsv_req_line(rsv_line[l]),
       .rsv_req_data(rsv_data),
@@ -578,6 +580,7 @@ module dcmp_top
     .req_valid(rsv_valid),
     .req_ready(rsv_ready),
     .req_kind(rsv_kind),
+    .req_retires(rsv_retires),
     .req_bank(rsv_bank),
     .req_line(rsv_line),
     .req_data(rsv_data),

@@ -93,6 +93,7 @@ module lane_tb;
     .seg_stall (seg_stall),
     .stg_valid (stg_valid), .stg_ready (stg_ready), .stg_data (stg_data), .stg_keep (stg_keep), .stg_last (stg_last),
     .rsv_req_valid (rsv_req_valid), .rsv_req_ready (rsv_req_ready), .rsv_req_kind (rsv_req_kind),
+    .rsv_req_retires (2'd0),
     .rsv_req_bank (rsv_req_bank), .rsv_req_line (rsv_req_line), .rsv_req_data (rsv_req_data),
     .rsv_req_mask (rsv_req_mask), .rsv_rd_valid (rsv_rd_valid), .rsv_rd_data (rsv_rd_data),
     .rsv_entry_valid (rsv_entry_valid), .rsv_entry_end (rsv_entry_end),
