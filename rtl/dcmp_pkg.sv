@@ -8,7 +8,7 @@ package dcmp_pkg;
   localparam int TABLE_ENTRIES = 32;
 
   // listed items a lane may push ahead into the resolver's queue for it
-  localparam int OFFER_CREDITS = 8;
+  localparam int OFFER_CREDITS = 4;
 
   // field widths
   localparam int POSITION_WIDTH = 13;

@@ -239,11 +239,54 @@ module dcmp_top
   logic [STALL_WIDTH-1:0] stall_count;
   logic                   node_out_vld;
 
+  // Segment reports and stall flags land in registers at the end of their legs,
+  // before any logic of the resolver or the counters.
+  logic [LANES-1:0]         pfx_land_valid;
+  logic [LANES-1:0]         pfx_land_bank;
+  logic [LANES-1:0][13:0]   pfx_land_count;
+  logic [LANES-1:0][7:0]    pfx_land_byte0;
+  logic [LANES-1:0][7:0]    pfx_land_byte1;
+  logic [LANES-1:0][23:0]   pfx_land_sum;
+  logic [LANES-1:0]         done_land_valid;
+  logic [LANES-1:0]         done_land_bank;
+  logic [LANES-1:0]         done_land_error;
+  logic [LANES-1:0][1:0]    done_land_carry;
+  logic [LANES-1:0][23:0]   done_land_run;
+  logic [LANES-1:0][12:0]   done_land_offset;
+  logic [LANES-1:0][3:0]    done_land_nibble;
+  logic [LANES-1:0]         stall_land;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pfx_land_valid <= '0;
+      done_land_valid <= '0;
+      stall_land <= '0;
+    end else begin
+      pfx_land_valid <= pfx_valid;
+      done_land_valid <= done_valid;
+      stall_land <= stall;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pfx_land_bank <= pfx_bank;
+    pfx_land_count <= pfx_count;
+    pfx_land_byte0 <= pfx_byte0;
+    pfx_land_byte1 <= pfx_byte1;
+    pfx_land_sum <= pfx_sum;
+    done_land_bank <= done_bank;
+    done_land_error <= done_error;
+    done_land_carry <= done_carry;
+    done_land_run <= done_carry_run;
+    done_land_offset <= done_carry_offset;
+    done_land_nibble <= done_carry_nibble;
+  end
+
   always_ff @(posedge clk) begin
     logic [STALL_WIDTH-1:0] count;
     count = '0;
     for (int l = 0; l < LANES; l++) begin
-      count = count + STALL_WIDTH'(stall[l]);
+      count = count + STALL_WIDTH'(stall_land[l]);
     end
     stall_count <= count;
   end
@@ -557,19 +600,19 @@ module dcmp_top
     .place_pred(place_centre_pred),
     .fault_valid(fault_centre_valid),
     .fault_bank(fault_centre_bank),
-    .pfx_valid(pfx_valid),
-    .pfx_bank(pfx_bank),
-    .pfx_count(pfx_count),
-    .pfx_byte0(pfx_byte0),
-    .pfx_byte1(pfx_byte1),
-    .pfx_sum(pfx_sum),
-    .done_valid(done_valid),
-    .done_bank(done_bank),
-    .done_error(done_error),
-    .done_carry(done_carry),
-    .done_carry_run(done_carry_run),
-    .done_carry_offset(done_carry_offset),
-    .done_carry_nibble(done_carry_nibble),
+    .pfx_valid(pfx_land_valid),
+    .pfx_bank(pfx_land_bank),
+    .pfx_count(pfx_land_count),
+    .pfx_byte0(pfx_land_byte0),
+    .pfx_byte1(pfx_land_byte1),
+    .pfx_sum(pfx_land_sum),
+    .done_valid(done_land_valid),
+    .done_bank(done_land_bank),
+    .done_error(done_land_error),
+    .done_carry(done_land_carry),
+    .done_carry_run(done_land_run),
+    .done_carry_offset(done_land_offset),
+    .done_carry_nibble(done_land_nibble),
     .entry_valid(offer_valid),
     .entry_end(offer_end),
     .entry_bank(offer_bank),
@@ -758,14 +801,27 @@ module dcmp_top
       end
     end
 
-    assign drain_return_valid[e] = west_return_valid[e] || (drain_active[e] && east_valid_here);
+    // The east half's returns land in a register of their own, selected with the
+    // engine's current lane, so the merger's counters see only registers. An engine
+    // changes lane only after its last return has landed.
+    logic         east_return_valid;
+    logic [127:0] east_return_data;
 
-    // The beat slots in the merger are the end of the east leg.
     always_ff @(posedge clk) begin
-      west_return_data[e] <= west_data_here;
+      if (rst) begin
+        east_return_valid <= 1'b0;
+      end else begin
+        east_return_valid <= drain_active[e] && east_valid_here;
+      end
     end
 
-    assign drain_return_data[e] = west_return_valid[e] ? west_return_data[e] : east_data_here;
+    always_ff @(posedge clk) begin
+      west_return_data[e] <= west_data_here;
+      east_return_data <= east_data_here;
+    end
+
+    assign drain_return_valid[e] = west_return_valid[e] || east_return_valid;
+    assign drain_return_data[e] = west_return_valid[e] ? west_return_data[e] : east_return_data;
   end
 
   always_comb begin
