@@ -342,7 +342,6 @@ module dcmp_resolve
   logic                  read_sent;
   read_t                 read_candidate;
   logic                  read_candidate_valid;
-  logic                  read_blocked;
   logic                  read_push;
 
   logic                  align;
@@ -1477,16 +1476,17 @@ module dcmp_resolve
   end
 
   // Read requests, in issue order. A read that cannot go yet, because its lane's ready
-  // is low or a write goes to that lane, waits in a short queue behind the request
-  // register, so issue goes on meanwhile.
+  // is low or a write goes to that lane in the same cycle, waits in a short queue behind
+  // the request register, so issue goes on meanwhile. A read may pass a waiting write of
+  // its lane: its op aligns after the write's, and the write is still in flight when the
+  // read goes, so the forward buffer holds the bytes the read missed.
 
   assign read_candidate_valid = read_queued != '0 || read_push;
   assign read_candidate = (read_queued != '0) ? read_slot[read_read_pointer] : issue_read;
   assign read_accept = read_sent;
-  assign read_blocked = write_next_valid && write_next_lane == read_candidate.lane;
   assign read_main_free = !read_main_valid || read_accept;
-  assign read_unload = read_main_free && read_queued != '0 && !read_blocked;
-  assign read_store = read_push && !(read_main_free && read_queued == '0 && !read_blocked);
+  assign read_unload = read_main_free && read_queued != '0;
+  assign read_store = read_push && !(read_main_free && read_queued == '0);
   assign read_queue_full = read_queued == (READ_POINTER+1)'(READ_QUEUE);
 
   always_ff @(posedge clk) begin
@@ -1497,7 +1497,7 @@ module dcmp_resolve
       read_queued <= '0;
     end else begin
       if (read_main_free) begin
-        read_main_valid <= read_candidate_valid && !read_blocked;
+        read_main_valid <= read_candidate_valid;
       end
       if (read_store) begin
         read_write_pointer <= read_write_pointer + 1'b1;
@@ -1510,7 +1510,7 @@ module dcmp_resolve
   end
 
   always_ff @(posedge clk) begin
-    if (read_main_free && read_candidate_valid && !read_blocked) begin
+    if (read_main_free && read_candidate_valid) begin
       read_main <= read_candidate;
     end
   end
@@ -1855,7 +1855,7 @@ module dcmp_resolve
 
   assign write_candidate = write_spare_valid ? write_spare : write_new;
   assign write_accept = write_sent;
-  assign write_load = (!write_main_valid || write_accept) && (write_spare_valid || write_push) && !(read_main_valid && !read_accept && read_main.lane == write_candidate.lane);
+  assign write_load = (!write_main_valid || write_accept) && (write_spare_valid || write_push);
 
   always_comb begin
     if (write_load) begin
@@ -1934,7 +1934,7 @@ module dcmp_resolve
 
   always_comb begin
     if (!read_main_valid || read_accept) begin
-      read_next_valid = read_candidate_valid && !read_blocked;
+      read_next_valid = read_candidate_valid;
       read_next = read_candidate;
     end else begin
       read_next_valid = read_main_valid;
@@ -1965,8 +1965,7 @@ module dcmp_resolve
   assign ready_next = ready_seen;
 
   // A data write is held back for up to WRITE_HOLD cycles while more ops are in flight
-  // that may join it. It goes as soon as a read for its lane waits behind it, since
-  // the read may not pass it at the lane's single request register.
+  // that may join it. Reads of its lane pass it meanwhile.
   localparam int WRITE_HOLD = 16;
 
   logic [4:0] write_age;
@@ -1983,8 +1982,7 @@ module dcmp_resolve
   assign write_hold = write_next_valid && write_next_kind != RSV_HEAD_DONE &&
                       (write_load || write_age != 5'(WRITE_HOLD)) && !write_spare_valid &&
                       !(write_push && !write_join && !write_load) &&
-                      in_flight > (write_load ? (OP_POINTER+1)'(1) : (OP_POINTER+1)'(write_main_ops) + (OP_POINTER+1)'(write_join)) &&
-                      !(read_queued != '0 && read_slot[read_read_pointer].lane == write_next_lane);
+                      in_flight > (write_load ? (OP_POINTER+1)'(1) : (OP_POINTER+1)'(write_main_ops) + (OP_POINTER+1)'(write_join));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1992,7 +1990,7 @@ module dcmp_resolve
       read_sent <= 1'b0;
     end else begin
       write_sent <= write_next_valid && ready_next[write_next_lane] && !write_hold;
-      read_sent <= read_next_valid && ready_next[read_next.lane] && !(write_next_valid && write_next_lane == read_next.lane);
+      read_sent <= read_next_valid && ready_next[read_next.lane] && !(write_next_valid && !write_hold && write_next_lane == read_next.lane);
     end
   end
 
@@ -2000,12 +1998,12 @@ module dcmp_resolve
     for (int l = 0; l < LANES; l++) begin
       logic write_here;
       logic read_here;
-      write_here = write_next_valid && write_next_lane == LANE_WIDTH'(l);
+      write_here = write_next_valid && !write_hold && write_next_lane == LANE_WIDTH'(l);
       read_here = read_next_valid && read_next.lane == LANE_WIDTH'(l);
       if (rst) begin
         req_valid[l] <= 1'b0;
       end else begin
-        req_valid[l] <= ((write_here && !write_hold) || (read_here && !write_here)) && ready_next[l];
+        req_valid[l] <= (write_here || read_here) && ready_next[l];
       end
       req_retires[l] <= write_next_retires;
       req_kind[l] <= write_here ? write_next_kind : RSV_READ;
