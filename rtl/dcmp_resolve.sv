@@ -1964,12 +1964,18 @@ module dcmp_resolve
 
   assign ready_next = ready_seen;
 
-  // A data write is held back for up to WRITE_HOLD cycles while more ops are in flight
-  // that may join it. Reads of its lane pass it meanwhile.
+  // A data write that does not cover its whole line is held back for up to WRITE_HOLD
+  // cycles while more ops are in flight that may join it. Reads of its lane pass it
+  // meanwhile.
   localparam int WRITE_HOLD = 16;
 
   logic [4:0] write_age;
   logic       write_hold;
+  logic       write_next_whole;
+
+  // a whole line has nothing left to join
+  assign write_next_whole = write_load ? &write_candidate.mask :
+                            &(write_main.mask | (write_join ? write_new.mask : 16'd0));
 
   always_ff @(posedge clk) begin
     if (rst || write_load) begin
@@ -1979,7 +1985,7 @@ module dcmp_resolve
     end
   end
 
-  assign write_hold = write_next_valid && write_next_kind != RSV_HEAD_DONE &&
+  assign write_hold = write_next_valid && write_next_kind != RSV_HEAD_DONE && !write_next_whole &&
                       (write_load || write_age != 5'(WRITE_HOLD)) && !write_spare_valid &&
                       !(write_push && !write_join && !write_load) &&
                       in_flight > (write_load ? (OP_POINTER+1)'(1) : (OP_POINTER+1)'(write_main_ops) + (OP_POINTER+1)'(write_join));
