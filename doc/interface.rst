@@ -203,8 +203,9 @@ for a packet with P at most 4096: body byte *j* (F <= j < P) is stored at positi
 follows the last body byte needed to produce it. A literal byte needs itself, and a match
 byte needs the last byte of its token. A head byte needs no body byte, so the head must
 also end at or below the body's first position (H <= 4096 - P + F). The block stages a packet into a bank only when
-``inplace`` is set and P <= 4096, and streams it through the lane at the lane's pace
-otherwise. Both give the same output.
+``inplace`` is set and P <= 4096. Any other packet of at most 4096 bytes is held whole in a
+second bank of a lane when one is free, and the rest are streamed through the lane at the
+lane's pace. All give the same output.
 
 Output
 ------
@@ -342,7 +343,7 @@ high half, which the next read of the high address returns.
      - ``STAGED``
      - counter
      - 0
-     - packets staged in place (the rest are streamed)
+     - packets staged in place (the rest are held whole in a second bank or streamed)
    * - 0x10, 0x11
      - ``SEGMENTS``
      - 32-bit counter
