@@ -312,6 +312,12 @@ module dcmp_resolve
   logic [127:0]          cache_data;
 
   write_t                write_main;
+  logic                  write_join;
+  logic [4:0]            write_main_ops;
+  logic [1:0]            joined_kind;
+  logic [1:0]            joined_retires;
+  logic [127:0]          joined_data;
+  logic                  both_retire;
   write_t                write_spare;
   logic                  write_main_valid;
   logic                  write_spare_valid;
@@ -1831,12 +1837,6 @@ module dcmp_resolve
   // earlier op has aligned by then, so the reads still to be sent belong to later
   // chunks and should see both. A joined write retires up to four entries, the
   // retires of its chunks in order, after all of its bytes are written.
-  logic       write_join;
-  logic [4:0] write_main_ops;
-  logic [1:0] joined_kind;
-  logic [1:0] joined_retires;
-  logic [127:0] joined_data;
-  logic       both_retire;
 
   assign both_retire = write_new.kind == RSV_WRITE_RETIRE && write_main.kind == RSV_WRITE_RETIRE;
   assign write_join = write_push && write_main_valid && !write_accept && !write_spare_valid &&
