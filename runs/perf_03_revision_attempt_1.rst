@@ -220,11 +220,12 @@ What was not done
 Checks
 ======
 
-The sign-off command ran the bench, coverage and mutants at the RTL of aa74533 (the mutant
-runs under the shared lock, once for each level)::
+The sign-off command ran coverage and mutants at the RTL of aa74533 (under the shared lock,
+once for each level), and the design and bench checks at 5719335, whose RTL differs only in
+where five signals are declared::
 
-    signoff run signoff/dcmp_top.toml --only bench --out <build>/so-bench-top
-    signoff run signoff/dcmp_lane.toml --only bench --out <build>/so-bench-lane
+    signoff run signoff/dcmp_top.toml --only design,bench --out <build>/so-bench-top2
+    signoff run signoff/dcmp_lane.toml --only design,bench --out <build>/so-bench-lane2
     signoff run signoff/dcmp_top.toml --only coverage,mutants --out <build>/so-cm-top
     signoff run signoff/dcmp_lane.toml --only coverage,mutants --out <build>/so-cm-lane
 
@@ -234,9 +235,9 @@ runs under the shared lock, once for each level)::
    * - check
      - dcmp_top
      - dcmp_lane
-   * - bench
-     - PASS, 16 of 16 items (the bench at 20439b8)
-     - PASS, 15 of 15 items (the bench at 20439b8)
+   * - design and bench, at 5719335
+     - PASS, 16 of 16 bench items
+     - PASS, 15 of 15 bench items
    * - coverage, lines and branches
      - 98.8% and 98.2%, PASS
      - 98.8% and 98.5%, PASS
