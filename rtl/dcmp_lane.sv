@@ -25,6 +25,7 @@ module dcmp_lane
   input  logic         seg_cmd_staged,
   input  logic         seg_cmd_continue,
   input  logic [12:0]  seg_cmd_literal,
+  input  logic         seg_cmd_held,
 
   output logic         seg_pfx_valid,
   output logic         seg_pfx_bank,
@@ -51,6 +52,7 @@ module dcmp_lane
   input  logic         rsv_req_valid,
   output logic         rsv_req_ready,
   input  logic [1:0]   rsv_req_kind,
+  input  logic [1:0]   rsv_req_retires,
   input  logic         rsv_req_bank,
   input  logic [7:0]   rsv_req_line,
   input  logic [127:0] rsv_req_data,
@@ -60,13 +62,11 @@ module dcmp_lane
 
   output logic         rsv_entry_valid,
   output logic         rsv_entry_end,
-  output logic         rsv_entry_seq,
   output logic         rsv_entry_bank,
   output logic [12:0]  rsv_entry_dst,
   output logic [12:0]  rsv_entry_offset,
   output logic [12:0]  rsv_entry_length,
-  input  logic         rsv_entry_take,
-  input  logic         rsv_entry_take_seq,
+  input  logic         rsv_entry_credit,
 
   input  logic         drn_req_valid,
   output logic         drn_req_ready,
@@ -96,6 +96,7 @@ module dcmp_lane
   logic        snappy;
   logic        first;
   logic        staged;
+  logic        held;
   logic        continuation;
   logic [12:0] literal_count;
   logic [12:0] head_clipped;
@@ -110,6 +111,7 @@ module dcmp_lane
   // next cycle, before the units start.
   logic        prepare;
   logic        staged_asked;
+  logic        held_asked;
   logic        zero_head;
   logic [12:0] start_position;
 
@@ -134,6 +136,7 @@ module dcmp_lane
       snappy <= seg_cmd_snappy;
       first <= seg_cmd_first;
       staged_asked <= seg_cmd_staged;
+      held_asked <= seg_cmd_held;
       continuation <= seg_cmd_continue;
       literal_count <= seg_cmd_literal;
     end
@@ -144,9 +147,10 @@ module dcmp_lane
       logic [12:0] clipped;
       logic        in_place;
       clipped = head_length > segment_length ? segment_length : head_length;
-      in_place = staged_asked & ~continuation & (packet_length <= 14'd4096);
+      in_place = (staged_asked | held_asked) & ~continuation & (packet_length <= 14'd4096);
       head_clipped <= clipped;
       staged <= in_place;
+      held <= held_asked & in_place;
       body_start <= in_place ? 15'(14'd4096 - packet_length + prefix_length) : {1'b0, prefix_length};
       zero_head <= first & (clipped != 13'd0);
       start_position <= first ? 13'd0 : clipped;
@@ -175,21 +179,24 @@ module dcmp_lane
   logic         rsv_out_valid;
   logic         rsv_out_ready;
   logic [1:0]   rsv_out_kind;
+  logic [1:0]   rsv_out_retires;
   logic         rsv_out_bank;
   logic [7:0]   rsv_out_line;
   logic [127:0] rsv_out_data;
   logic [15:0]  rsv_out_mask;
 
-  dcmp_lane_fifo #(.WIDTH(155)) u_rsv_fifo (
+  // Four entries, with the ready high while at most one is full, so the resolver may send
+  // a request every cycle on a copy of the ready a cycle old.
+  dcmp_lane_fifo #(.WIDTH(157), .DEPTH(4), .ROOM(3)) u_rsv_fifo (
     .clk       (clk),
     .rst       (rst),
     .test_mode (test_mode),
     .in_valid  (rsv_req_valid),
     .in_ready  (rsv_req_ready),
-    .in_data   ({rsv_req_kind, rsv_req_bank, rsv_req_line, rsv_req_mask, rsv_req_data}),
+    .in_data   ({rsv_req_kind, rsv_req_retires, rsv_req_bank, rsv_req_line, rsv_req_mask, rsv_req_data}),
     .out_valid (rsv_out_valid),
     .out_ready (rsv_out_ready),
-    .out_data  ({rsv_out_kind, rsv_out_bank, rsv_out_line, rsv_out_mask, rsv_out_data})
+    .out_data  ({rsv_out_kind, rsv_out_retires, rsv_out_bank, rsv_out_line, rsv_out_mask, rsv_out_data})
   );
 
   logic         drn_out_valid;
@@ -209,26 +216,25 @@ module dcmp_lane
     .out_data  ({drn_out_bank, drn_out_line})
   );
 
-  logic take;
-  logic take_seq;
+  logic entry_credit;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      take <= 1'b0;
+      entry_credit <= 1'b0;
     end else begin
-      take <= rsv_entry_take;
+      entry_credit <= rsv_entry_credit;
     end
-    take_seq <= rsv_entry_take_seq;
   end
 
   // resolver requests in order; a head-done marker needs no bank access
   logic       rsv_access;
   logic [1:0] rsv_bank_ready;
-  logic       retire;
+  logic [2:0] retire_count;
 
   assign rsv_access = rsv_out_valid & (rsv_out_kind != RSV_HEAD_DONE);
   assign rsv_out_ready = (rsv_out_kind == RSV_HEAD_DONE) | rsv_bank_ready[rsv_out_bank];
-  assign retire = rsv_out_valid & (rsv_out_kind == RSV_WRITE_RETIRE) & rsv_bank_ready[rsv_out_bank];
+  assign retire_count = (rsv_out_valid & (rsv_out_kind == RSV_WRITE_RETIRE) & rsv_bank_ready[rsv_out_bank]) ?
+                        3'(rsv_out_retires) + 3'd1 : 3'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -250,6 +256,8 @@ module dcmp_lane
   logic [127:0] stage_write_data;
   logic [15:0]  stage_write_mask;
   logic         stage_write_ready;
+  logic         stage_write_body;
+  logic         stage_bank;
   logic         body_valid;
   logic         body_ready;
   logic [127:0] body_data;
@@ -279,6 +287,7 @@ module dcmp_lane
     .write_data    (stage_write_data),
     .write_mask    (stage_write_mask),
     .write_ready   (stage_write_ready),
+    .write_body    (stage_write_body),
     .body_valid    (body_valid),
     .body_ready    (body_ready),
     .body_data     (body_data),
@@ -312,6 +321,7 @@ module dcmp_lane
   logic         ahead_full;
   logic         parse_holding;
   logic [127:0] decoder_read_data;
+  logic [127:0] ahead_read_data;
 
   dcmp_lane_readahead u_readahead (
     .clk               (clk),
@@ -326,7 +336,7 @@ module dcmp_lane
     .read_line         (ahead_read_line),
     .read_ready        (ahead_read_ready),
     .read_return       (ahead_return),
-    .read_data         (decoder_read_data),
+    .read_data         (ahead_read_data),
     .beat_valid        (body_valid),
     .beat_ready        (body_ready),
     .beat_data         (body_data),
@@ -565,13 +575,11 @@ module dcmp_lane
     .decoding           (decoding),
     .decoding_bank      (bank),
     .written            (written),
-    .take               (take),
-    .take_seq           (take_seq),
-    .retire             (retire),
+    .credit             (entry_credit),
+    .retire_count       (retire_count),
     .waiting            (offer_waiting),
     .offer_valid        (rsv_entry_valid),
     .offer_end          (rsv_entry_end),
-    .offer_seq          (rsv_entry_seq),
     .offer_bank         (rsv_entry_bank),
     .offer_destination  (rsv_entry_dst),
     .offer_offset       (rsv_entry_offset),
@@ -690,6 +698,15 @@ module dcmp_lane
                         copy_free_pointer : parse_pointer;
 
   // decoder port: line writes first, then reads
+  logic [127:0] bank_data [2];
+  logic [1:0]   bank_rsv;
+  logic [1:0]   bank_drn;
+  logic [1:0]   bank_dec;
+  logic [1:0]   bank_stg_ready;
+  logic [1:0]   bank_drn_ready;
+  logic [1:0]   bank_dec_ready;
+  logic [1:0]   bank_dec_grant;
+
   logic         decoder_valid;
   logic         decoder_write;
   logic [7:0]   decoder_line;
@@ -715,35 +732,30 @@ module dcmp_lane
       decoder_source = SOURCE_COPY;
       decoder_line = source_read_line;
     end else begin
-      decoder_valid = ahead_read_valid;
+      decoder_valid = ahead_read_valid & ~held;
     end
   end
 
+  // A held body is read through the other bank's decoder port, beside the decoder's own
+  // accesses, because that bank holds nothing else.
   assign copy_write_ready = decoder_ready & copy_write_valid;
   assign load_ready = decoder_grant & active & ~copy_write_valid & load_valid;
   assign source_read_ready = decoder_grant & active & ~copy_write_valid & ~load_valid & source_read_valid;
-  assign ahead_read_ready = decoder_grant & active & ~copy_write_valid & ~load_valid & ~source_read_valid &
-                            ahead_read_valid;
+  assign ahead_read_ready = held ? (bank_dec_grant[~bank] & active & ahead_read_valid) :
+                            (decoder_grant & active & ~copy_write_valid & ~load_valid & ~source_read_valid &
+                             ahead_read_valid);
 
   always_ff @(posedge clk) begin
-    if (load_ready | source_read_ready | ahead_read_ready) begin
+    if (load_ready | source_read_ready | (ahead_read_ready & ~held)) begin
       decoder_tag <= decoder_source;
     end
   end
 
   assign load_return = decoder_return & (decoder_tag == SOURCE_LOAD);
   assign source_return = decoder_return & (decoder_tag == SOURCE_COPY);
-  assign ahead_return = decoder_return & (decoder_tag == SOURCE_AHEAD);
+  assign ahead_return = held ? bank_dec[~bank] : (decoder_return & (decoder_tag == SOURCE_AHEAD));
 
   // banks
-  logic [127:0] bank_data [2];
-  logic [1:0]   bank_rsv;
-  logic [1:0]   bank_drn;
-  logic [1:0]   bank_dec;
-  logic [1:0]   bank_stg_ready;
-  logic [1:0]   bank_drn_ready;
-  logic [1:0]   bank_dec_ready;
-  logic [1:0]   bank_dec_grant;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     dcmp_sram_256x128 u_sram (
@@ -755,7 +767,7 @@ module dcmp_lane
       .rsv_data  (rsv_out_data),
       .rsv_mask  (rsv_out_mask),
       .rsv_ready (rsv_bank_ready[b]),
-      .stg_valid (stage_write_valid & (bank == 1'(b))),
+      .stg_valid (stage_write_valid & (stage_bank == 1'(b))),
       .stg_line  (stage_write_line),
       .stg_data  (stage_write_data),
       .stg_mask  (stage_write_mask),
@@ -763,9 +775,9 @@ module dcmp_lane
       .drn_valid (drn_out_valid & (drn_out_bank == 1'(b))),
       .drn_line  (drn_out_line),
       .drn_ready (bank_drn_ready[b]),
-      .dec_valid (decoder_valid & active & (bank == 1'(b))),
-      .dec_write (decoder_write),
-      .dec_line  (decoder_line),
+      .dec_valid (bank == 1'(b) ? (decoder_valid & active) : (held & active & ahead_read_valid)),
+      .dec_write (bank == 1'(b) ? decoder_write : 1'b0),
+      .dec_line  (bank == 1'(b) ? decoder_line : ahead_read_line),
       .dec_data  (copy_write_data),
       .dec_mask  (copy_write_mask),
       .dec_ready (bank_dec_ready[b]),
@@ -777,12 +789,14 @@ module dcmp_lane
     );
   end
 
-  assign stage_write_ready = bank_stg_ready[bank];
+  assign stage_bank = bank ^ (held & stage_write_body);
+  assign stage_write_ready = bank_stg_ready[stage_bank];
   assign drn_out_ready = bank_drn_ready[drn_out_bank];
   assign decoder_ready = bank_dec_ready[bank];
   assign decoder_grant = bank_dec_grant[bank];
   assign decoder_return = bank_dec[bank];
   assign decoder_read_data = bank_data[bank];
+  assign ahead_read_data = bank_data[bank ^ held];
 
   // read data out
   always_ff @(posedge clk) begin
