@@ -77,6 +77,9 @@ module dcmp_lane
 );
 
 
+  // lines of the copy's window of recent bytes
+  localparam int WINDOW_LINES = 16;
+
   localparam logic [1:0] SOURCE_LOAD = 2'd1;
   localparam logic [1:0] SOURCE_COPY = 2'd2;
   localparam logic [1:0] SOURCE_AHEAD = 2'd3;
@@ -303,9 +306,8 @@ module dcmp_lane
   logic [63:0]  parse_window;
   logic [3:0]   parse_available;
   logic         parse_more;
-  logic [14:0]  literal_pointer;
   logic [3:0]   literal_slot;
-  logic [63:0]  literal_window;
+  logic [255:0] literal_pair;
   logic [9:0]   loaded_line;
   logic [14:0]  free_pointer;
   logic [14:0]  copy_free_pointer;
@@ -335,9 +337,8 @@ module dcmp_lane
     .parse_window      (parse_window),
     .parse_available   (parse_available),
     .parse_more        (parse_more),
-    .literal_pointer   (literal_pointer),
     .literal_slot      (literal_slot),
-    .literal_window    (literal_window),
+    .literal_pair      (literal_pair),
     .loaded_line       (loaded_line),
     .free_pointer      (free_pointer),
     .full              (ahead_full)
@@ -463,7 +464,7 @@ module dcmp_lane
   logic [2:0]  classed_kind;
   logic [12:0] classed_match_length;
   logic [13:0] classed_source;
-  logic [2:0]  classed_period;
+  logic [3:0]  classed_period;
   logic        classed_last;
   logic        classify_error;
   logic        classify_stall;
@@ -507,7 +508,7 @@ module dcmp_lane
                  queued_match_length, queued_offset, queued_source, queued_source_end, queued_last})
   );
 
-  dcmp_lane_classify u_classify (
+  dcmp_lane_classify #(.WINDOW_LINES(WINDOW_LINES)) u_classify (
     .clk                (clk),
     .rst                (rst),
     .start              (start),
@@ -579,17 +580,18 @@ module dcmp_lane
   );
 
   // match copy and source lines
-  logic [2:0]   queue_count;
-  logic [11:0]  queue_kind;
-  logic [55:0]  queue_source;
-  logic [51:0]  queue_length;
+  logic [3:0]   queue_count;
+  logic [23:0]  queue_kind;
+  logic [111:0] queue_source;
+  logic [103:0] queue_length;
   logic         queue_pop;
   logic         source_begin;
   logic [3:0]   source_begin_offset;
-  logic [3:0]   source_consume;
+  logic [4:0]   source_consume;
   logic         source_finish;
-  logic [63:0]  source_window;
-  logic [3:0]   source_available;
+  logic [255:0] source_pair;
+  logic [3:0]   source_pointer;
+  logic [4:0]   source_available;
   logic         copy_write_valid;
   logic [7:0]   copy_write_line;
   logic [127:0] copy_write_data;
@@ -605,7 +607,7 @@ module dcmp_lane
   logic         source_return;
   logic         finished;
 
-  dcmp_lane_copy u_copy (
+  dcmp_lane_copy #(.LINES(WINDOW_LINES)) u_copy (
     .clk                 (clk),
     .rst                 (rst),
     .test_mode           (test_mode),
@@ -624,9 +626,8 @@ module dcmp_lane
     .in_source           (classed_source),
     .in_period           (classed_period),
     .in_last             (classed_last),
-    .literal_pointer     (literal_pointer),
     .literal_slot        (literal_slot),
-    .literal_window      (literal_window),
+    .literal_pair        (literal_pair),
     .loaded_line         (loaded_line),
     .loaded_all          (~parse_more),
     .free_pointer        (copy_free_pointer),
@@ -639,7 +640,8 @@ module dcmp_lane
     .source_begin_offset (source_begin_offset),
     .source_consume      (source_consume),
     .source_finish       (source_finish),
-    .source_window       (source_window),
+    .source_pair         (source_pair),
+    .source_pointer      (source_pointer),
     .source_available    (source_available),
     .write_valid         (copy_write_valid),
     .write_line          (copy_write_line),
@@ -671,11 +673,16 @@ module dcmp_lane
     .queue_source       (queue_source),
     .queue_length       (queue_length),
     .queue_pop          (queue_pop),
+    .queue_push         (classed_valid & classed_ready),
+    .push_kind          (classed_kind),
+    .push_source        (classed_source),
+    .push_length        (classed_match_length),
     .match_begin        (source_begin),
     .match_begin_offset (source_begin_offset),
     .consume            (source_consume),
     .finish             (source_finish),
-    .window             (source_window),
+    .pair               (source_pair),
+    .pointer            (source_pointer),
     .available          (source_available),
     .read_valid         (source_read_valid),
     .read_line          (source_read_line),
@@ -685,7 +692,7 @@ module dcmp_lane
   );
 
   // Bytes below the parser are released once no command holds literals in them.
-  assign free_pointer = (parsed_valid | place_busy | queued_valid | classed_valid | (queue_count != 3'd0) |
+  assign free_pointer = (parsed_valid | place_busy | queued_valid | classed_valid | (queue_count != 4'd0) |
                          parse_holding) ?
                         copy_free_pointer : parse_pointer;
 
