@@ -602,6 +602,7 @@ module dcmp_lane
   logic         load_ready;
   logic         load_return;
   logic         source_read_valid;
+  logic         source_read_wanted;
   logic [7:0]   source_read_line;
   logic         source_read_ready;
   logic         source_return;
@@ -675,8 +676,6 @@ module dcmp_lane
     .queue_pop          (queue_pop),
     .queue_push         (classed_valid & classed_ready),
     .push_kind          (classed_kind),
-    .push_source        (classed_source),
-    .push_length        (classed_match_length),
     .match_begin        (source_begin),
     .match_begin_offset (source_begin_offset),
     .consume            (source_consume),
@@ -685,6 +684,7 @@ module dcmp_lane
     .pointer            (source_pointer),
     .available          (source_available),
     .read_valid         (source_read_valid),
+    .read_wanted        (source_read_wanted),
     .read_line          (source_read_line),
     .read_ready         (source_read_ready),
     .read_return        (source_return),
@@ -718,9 +718,10 @@ module dcmp_lane
     end else if (load_valid) begin
       decoder_source = SOURCE_LOAD;
       decoder_line = load_line;
-    end else if (source_read_valid) begin
+    end else if (source_read_wanted) begin
       decoder_source = SOURCE_COPY;
       decoder_line = source_read_line;
+      decoder_valid = source_read_valid;
     end else begin
       decoder_valid = ahead_read_valid;
     end
@@ -729,7 +730,7 @@ module dcmp_lane
   assign copy_write_ready = decoder_ready & copy_write_valid;
   assign load_ready = decoder_grant & active & ~copy_write_valid & load_valid;
   assign source_read_ready = decoder_grant & active & ~copy_write_valid & ~load_valid & source_read_valid;
-  assign ahead_read_ready = decoder_grant & active & ~copy_write_valid & ~load_valid & ~source_read_valid &
+  assign ahead_read_ready = decoder_grant & active & ~copy_write_valid & ~load_valid & ~source_read_wanted &
                             ahead_read_valid;
 
   always_ff @(posedge clk) begin

@@ -347,12 +347,23 @@ module dcmp_lane_copy #(
   assign mark_end = (match_left > 13'd16 - 13'(literal_small)) ? 5'd16 : 5'(literal_small + 5'(match_left));
   assign mark_code = skip ? thermometer(mark_end) & ~literal_small_code & space_code : 16'd0;
 
+  // A cycle's match reads either two window lines or two bank lines, so the pair is
+  // chosen once and each column selects from it.
+  logic [255:0] match_pair;
+  logic         match_window;
+  logic         match_bank;
+
+  assign match_window = head.kind == KIND_WINDOW;
+  assign match_bank = head.kind == KIND_BANK;
+  assign match_pair = match_window ? {source_line[1], source_line[0]} : source_pair;
+
   for (genvar k = 0; k < 16; k++) begin : g_column
     logic [3:0] step;
     logic [4:0] literal_index;
     logic [4:0] window_index;
     logic [3:0] bank_step;
     logic [4:0] bank_index;
+    logic [4:0] match_index;
     logic [7:0] literal_byte;
     logic [7:0] match_byte;
 
@@ -361,15 +372,9 @@ module dcmp_lane_copy #(
     assign window_index = {1'b0, source_low[3:0]} + {1'b0, step};
     assign bank_step = step - literal_small[3:0];
     assign bank_index = {1'b0, source_pointer} + {1'b0, bank_step};
+    assign match_index = match_window ? window_index : bank_index;
     assign literal_byte = literal_pair[8*literal_index +: 8];
-
-    always_comb begin
-      case (head.kind)
-        KIND_WINDOW: match_byte = source_line[window_index[4]][8*window_index[3:0] +: 8];
-        KIND_BANK: match_byte = source_pair[8*bank_index +: 8];
-        default: match_byte = 8'd0;
-      endcase
-    end
+    assign match_byte = {8{match_window | match_bank}} & match_pair[8*match_index +: 8];
 
     assign column_byte[k] = ({1'b0, step} < literal_small) ? literal_byte : match_byte;
     assign column_write[k] = write_code[step];

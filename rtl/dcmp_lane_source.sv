@@ -19,8 +19,6 @@ module dcmp_lane_source #(
   input  logic         queue_pop,
   input  logic         queue_push,
   input  logic [2:0]   push_kind,
-  input  logic [13:0]  push_source,
-  input  logic [12:0]  push_length,
 
   input  logic         match_begin,
   input  logic [3:0]   match_begin_offset,
@@ -31,6 +29,7 @@ module dcmp_lane_source #(
   output logic [4:0]   available,
 
   output logic         read_valid,
+  output logic         read_wanted,
   output logic [7:0]   read_line,
   input  logic         read_ready,
   input  logic         read_return,
@@ -43,7 +42,6 @@ module dcmp_lane_source #(
   logic [3:0]   cursor;
   logic         started;
   logic [9:0]   next_line;
-  logic [2:0]   cursor_kind;
   logic [13:0]  cursor_source;
   logic [12:0]  cursor_length;
   logic         cursor_present;
@@ -64,34 +62,61 @@ module dcmp_lane_source #(
   logic [127:0] line_data [SLOTS];
   logic [SLOTS-1:0] slot_clk;
 
-  // Cursor over the copy queue. It moves straight to the next bank-sourced match, since
-  // a walk over the other commands at one a cycle never gets ahead of the copy, and takes
-  // a command that enters the queue in this cycle when no queued one needs a line.
-  logic [3:0] target;
-  logic       queued;
+  // Cursor over the copy queue. It stands on the next bank-sourced match, since a walk
+  // over the other commands at one a cycle never gets ahead of the copy. Its next place is
+  // found from the queue as it will stand after this cycle's push and pop, so that only a
+  // register selects the line to read.
+  logic [DEPTH-1:0] bank_now;
+  logic [DEPTH-1:0] bank_next;
+  logic [3:0]       count_next;
+  logic [3:0]       stay;
+  logic [3:0]       skip;
 
-  always_comb begin
-    target = queue_count;
-    queued = 1'b0;
+  function automatic logic [3:0] first_from(input logic [DEPTH-1:0] mask, input logic [3:0] from,
+                                            input logic [3:0] none);
+    logic [3:0] found;
+    found = none;
     for (int e = DEPTH - 1; e >= 0; e--) begin
-      if ((4'(e) >= cursor) & (4'(e) < queue_count) & (queue_kind[3*e +: 3] == KIND_BANK)) begin
-        target = 4'(e);
-        queued = 1'b1;
+      if (mask[e] & (4'(e) >= from)) begin
+        found = 4'(e);
       end
     end
+    return found;
+  endfunction
+
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      bank_now[e] = (4'(e) < queue_count) & (queue_kind[3*e +: 3] == KIND_BANK);
+    end
+    for (int e = 0; e < DEPTH; e++) begin
+      bank_next[e] = (queue_pop ? ((e + 1 < DEPTH) & bank_now[(e + 1) % DEPTH]) : bank_now[e]) |
+                     (queue_push & (push_kind == KIND_BANK) & (4'(e) == queue_count - 4'(queue_pop)));
+    end
+    count_next = queue_count + 4'(queue_push) - 4'(queue_pop);
+    stay = first_from(bank_next, cursor - 4'(queue_pop & (cursor != 4'd0)), count_next);
+    skip = first_from(bank_next, cursor + 4'd1 - 4'(queue_pop), count_next);
   end
 
-  assign cursor_present = queued | (queue_push & (push_kind == KIND_BANK) & (cursor <= queue_count));
-  assign cursor_kind = queued ? queue_kind[3*target[2:0] +: 3] : push_kind;
-  assign cursor_source = queued ? queue_source[14*target[2:0] +: 14] : push_source;
-  assign cursor_length = queued ? queue_length[13*target[2:0] +: 13] : push_length;
+  assign cursor_present = cursor < queue_count;
+  assign cursor_source = queue_source[14*cursor[2:0] +: 14];
+  assign cursor_length = queue_length[13*cursor[2:0] +: 13];
   assign final_byte = cursor_source + {1'b0, cursor_length} - 14'd1;
   assign final_line = final_byte[13:4];
   assign fetch_line = started ? next_line : cursor_source[13:4];
   assign committed = fetch_line[9] | (fetch_line < {1'b0, written[12:4]});
 
-  assign read_valid = cursor_present & (cursor_kind == KIND_BANK) & committed &
-                      (count + 4'(inflight) < 4'(SLOTS));
+  // The port picks the line from the wanted flag, which takes the line's compare of the
+  // cycle before, and the read goes out once its line is in the bank. A wanted read that
+  // waits on its line gives the port to the read-ahead a cycle later, which the literals
+  // of earlier commands may need before the line can be written.
+  logic committed_last;
+
+  always_ff @(posedge clk) begin
+    committed_last <= committed;
+  end
+
+  assign read_wanted = cursor_present & committed_last & (count + 4'(inflight) < 4'(SLOTS));
+  assign read_valid = read_wanted & committed;
   assign read_line = fetch_line[7:0];
   assign issue = read_valid & read_ready;
   assign advance = issue & (fetch_line == final_line);
@@ -101,11 +126,7 @@ module dcmp_lane_source #(
       cursor <= '0;
       started <= 1'b0;
     end else begin
-      if (queue_pop & (target + 4'(advance) == 4'd0)) begin
-        cursor <= '0;
-      end else begin
-        cursor <= target + 4'(advance) - 4'(queue_pop);
-      end
+      cursor <= advance ? skip : stay;
       if (advance) begin
         started <= 1'b0;
       end else if (issue) begin
