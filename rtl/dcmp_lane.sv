@@ -78,7 +78,7 @@ module dcmp_lane
 
 
   // lines of the copy's window of recent bytes
-  localparam int WINDOW_LINES = 16;
+  localparam int WINDOW_LINES = 8;
 
   localparam logic [1:0] SOURCE_LOAD = 2'd1;
   localparam logic [1:0] SOURCE_COPY = 2'd2;
@@ -405,6 +405,7 @@ module dcmp_lane
   logic [12:0] placed_offset;
   logic [13:0] placed_source;
   logic [12:0] placed_source_end;
+  logic        placed_overlap;
   logic        placed_last;
   logic        place_busy;
   logic        place_error;
@@ -447,6 +448,7 @@ module dcmp_lane
     .out_offset         (placed_offset),
     .out_source         (placed_source),
     .out_source_end     (placed_source_end),
+    .out_overlap        (placed_overlap),
     .out_last           (placed_last),
     .busy               (place_busy),
     .error              (place_error),
@@ -492,20 +494,21 @@ module dcmp_lane
   logic [12:0] queued_offset;
   logic [13:0] queued_source;
   logic [12:0] queued_source_end;
+  logic        queued_overlap;
   logic        queued_last;
 
-  dcmp_lane_fifo #(.WIDTH(109)) u_place_fifo (
+  dcmp_lane_fifo #(.WIDTH(110)) u_place_fifo (
     .clk       (clk),
     .rst       (rst | start),
     .test_mode (test_mode),
     .in_valid  (placed_valid),
     .in_ready  (placed_ready),
     .in_data   ({placed_literal_start, placed_literal_length, placed_match, placed_zero, placed_destination,
-                 placed_match_length, placed_offset, placed_source, placed_source_end, placed_last}),
+                 placed_match_length, placed_offset, placed_source, placed_source_end, placed_overlap, placed_last}),
     .out_valid (queued_valid),
     .out_ready (queued_ready),
     .out_data  ({queued_literal_start, queued_literal_length, queued_match, queued_zero, queued_destination,
-                 queued_match_length, queued_offset, queued_source, queued_source_end, queued_last})
+                 queued_match_length, queued_offset, queued_source, queued_source_end, queued_overlap, queued_last})
   );
 
   dcmp_lane_classify #(.WINDOW_LINES(WINDOW_LINES)) u_classify (
@@ -527,6 +530,7 @@ module dcmp_lane
     .in_offset          (queued_offset),
     .in_source          (queued_source),
     .in_source_end      (queued_source_end),
+    .in_overlap         (queued_overlap),
     .in_last            (queued_last),
     .check_source       (check_source),
     .check_source_end   (check_source_end),
@@ -593,6 +597,7 @@ module dcmp_lane
   logic [3:0]   source_pointer;
   logic [4:0]   source_available;
   logic         copy_write_valid;
+  logic         copy_write_urgent;
   logic [7:0]   copy_write_line;
   logic [127:0] copy_write_data;
   logic [15:0]  copy_write_mask;
@@ -603,6 +608,7 @@ module dcmp_lane
   logic         load_return;
   logic         source_read_valid;
   logic         source_read_wanted;
+  logic         source_waiting;
   logic [7:0]   source_read_line;
   logic         source_read_ready;
   logic         source_return;
@@ -644,7 +650,9 @@ module dcmp_lane
     .source_pair         (source_pair),
     .source_pointer      (source_pointer),
     .source_available    (source_available),
+    .source_waiting      (source_waiting),
     .write_valid         (copy_write_valid),
+    .write_urgent        (copy_write_urgent),
     .write_line          (copy_write_line),
     .write_data          (copy_write_data),
     .write_mask          (copy_write_mask),
@@ -685,6 +693,7 @@ module dcmp_lane
     .available          (source_available),
     .read_valid         (source_read_valid),
     .read_wanted        (source_read_wanted),
+    .waiting            (source_waiting),
     .read_line          (source_read_line),
     .read_ready         (source_read_ready),
     .read_return        (source_return),
@@ -706,12 +715,20 @@ module dcmp_lane
   logic         decoder_grant;
   logic         decoder_return;
 
+  // decoder port: urgent line writes, the history load, bank source reads, other line
+  // writes, then the read-ahead
+  logic write_first;
+  logic write_chosen;
+
+  assign write_first = copy_write_valid & (copy_write_urgent | ~source_read_wanted);
+  assign write_chosen = write_first | (copy_write_valid & ~load_valid & ~source_read_wanted);
+
   always_comb begin
     decoder_valid = 1'b1;
     decoder_write = 1'b0;
     decoder_source = SOURCE_AHEAD;
     decoder_line = ahead_read_line;
-    if (copy_write_valid) begin
+    if (write_first) begin
       decoder_write = 1'b1;
       decoder_source = 2'd0;
       decoder_line = copy_write_line;
@@ -722,14 +739,18 @@ module dcmp_lane
       decoder_source = SOURCE_COPY;
       decoder_line = source_read_line;
       decoder_valid = source_read_valid;
+    end else if (copy_write_valid) begin
+      decoder_write = 1'b1;
+      decoder_source = 2'd0;
+      decoder_line = copy_write_line;
     end else begin
       decoder_valid = ahead_read_valid;
     end
   end
 
-  assign copy_write_ready = decoder_ready & copy_write_valid;
-  assign load_ready = decoder_grant & active & ~copy_write_valid & load_valid;
-  assign source_read_ready = decoder_grant & active & ~copy_write_valid & ~load_valid & source_read_valid;
+  assign copy_write_ready = decoder_ready & write_chosen;
+  assign load_ready = decoder_grant & active & ~write_first & load_valid;
+  assign source_read_ready = decoder_grant & active & ~write_first & ~load_valid & source_read_valid;
   assign ahead_read_ready = decoder_grant & active & ~copy_write_valid & ~load_valid & ~source_read_wanted &
                             ahead_read_valid;
 

@@ -1,8 +1,8 @@
 // Chooses where each match takes its bytes: the copy's window of recent lines, the bank,
 // zeros, or the listed-copy table for the resolver. The window holds only bytes this lane
-// decoded since its last listed copy (or the loaded lines of a continuation). A copy of
-// offset up to 32 whose source is not in the window is listed in a normal segment, since
-// reading it from the bank could wait on its own line.
+// decoded since its last listed copy (or the loaded lines of a continuation). A copy that
+// overlaps its own destination and whose source is not in the window is listed in a normal
+// segment, since its bank source would wait on its own bytes.
 module dcmp_lane_classify #(
   parameter int WINDOW_LINES = 16
 ) (
@@ -26,6 +26,7 @@ module dcmp_lane_classify #(
   input  logic [12:0] in_offset,
   input  logic [13:0] in_source,
   input  logic [12:0] in_source_end,
+  input  logic        in_overlap,
   input  logic        in_last,
 
   output logic [13:0] check_source,
@@ -95,7 +96,7 @@ module dcmp_lane_classify #(
       kind = KIND_LIST;
     end else if (window_offset & (in_source[12:0] >= history_floor)) begin
       kind = KIND_WINDOW;
-    end else if (short_offset) begin
+    end else if (in_overlap) begin
       kind = KIND_LIST;
     end else begin
       kind = KIND_BANK;

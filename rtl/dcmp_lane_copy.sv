@@ -48,8 +48,10 @@ module dcmp_lane_copy #(
   input  logic [255:0] source_pair,
   input  logic [3:0]   source_pointer,
   input  logic [4:0]   source_available,
+  input  logic         source_waiting,
 
   output logic         write_valid,
+  output logic         write_urgent,
   output logic [7:0]   write_line,
   output logic [127:0] write_data,
   output logic [15:0]  write_mask,
@@ -460,12 +462,19 @@ module dcmp_lane_copy #(
   end
 
   // A write is held until it is done, because the bank's arbiter keeps the port for the
-  // second half of a masked write and would take a read in its place.
+  // second half of a masked write and would take a read in its place. The current line
+  // goes out early only when the table is full and an entry waits on it, when a bank
+  // source waits on it, or at the segment's end: a flush on every idle cycle would spend
+  // two port cycles on a line that is soon whole.
   logic write_held;
 
-  assign flush = (state == S_FINISH) | (offer_waiting & ~progress_last);
+  assign flush = (state == S_FINISH) | (offer_waiting & table_full) | source_waiting;
   assign write_valid = (cursor_dirty != 16'd0) & (cursor_behind | flush | write_held);
   assign write_done = write_valid & write_ready;
+
+  // A line behind the position can wait while the window has room, so a bank source read
+  // goes first; a write in progress, an early one, or one that holds up the window cannot.
+  assign write_urgent = write_held | flush | (lag >= 10'(LINES - 6));
   assign write_line = write_cursor[7:0];
   assign write_mask = cursor_dirty;
   for (genvar c = 0; c < 16; c++) begin : g_write_data

@@ -30,6 +30,7 @@ module dcmp_lane_source #(
 
   output logic         read_valid,
   output logic         read_wanted,
+  output logic         waiting,
   output logic [7:0]   read_line,
   input  logic         read_ready,
   input  logic         read_return,
@@ -103,7 +104,16 @@ module dcmp_lane_source #(
   assign final_byte = cursor_source + {1'b0, cursor_length} - 14'd1;
   assign final_line = final_byte[13:4];
   assign fetch_line = started ? next_line : cursor_source[13:4];
-  assign committed = fetch_line[9] | (fetch_line < {1'b0, written[12:4]});
+  // A line is in the bank once the written position has passed it, and the match's last
+  // line once it has passed the match's last byte, since a short copy may read the line
+  // that is being assembled.
+  logic [13:0] written_line;
+
+  assign written_line = {4'd0, written[12:4]};
+  assign committed = fetch_line[9] | (fetch_line < written_line[9:0]) |
+                     ((fetch_line == written_line[9:0]) & (fetch_line == final_line) &
+                      (final_byte[3:0] < written[3:0]));
+  assign waiting = cursor_present & (cursor == 4'd0) & ~committed;
 
   // The port picks the line from the wanted flag, which takes the line's compare of the
   // cycle before, and the read goes out once its line is in the bank. A wanted read that
