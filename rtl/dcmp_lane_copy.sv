@@ -319,17 +319,18 @@ module dcmp_lane_copy #(
   assign source_begin_offset = next_command.source[3:0];
 
   // the two window lines that a window match reads this cycle
-  logic [SLOT_BITS-1:0] source_slot;
-  logic [127:0] source_line [2];
+  // The lines are picked by one-hot copies of the source's line, registered beside it, so
+  // that no decode or increment sits in front of the window's one-cycle forward path.
+  logic [LINES-1:0] source_select;
+  logic [127:0]     source_line [2];
 
-  assign source_slot = source_low[LOW_BITS-1:4];
   always_comb begin
     for (int half = 0; half < 2; half++) begin
       source_line[half] = '0;
       for (int s = 0; s < LINES; s++) begin
-        if (SLOT_BITS'(s) == source_slot + SLOT_BITS'(half)) begin
+        if (source_select[(s + LINES - half) % LINES]) begin
           for (int c = 0; c < 16; c++) begin
-            source_line[half][8*c +: 8] = window[s][c];
+            source_line[half][8*c +: 8] = source_line[half][8*c +: 8] | window[s][c];
           end
         end
       end
@@ -583,6 +584,22 @@ module dcmp_lane_copy #(
 
   assign position_base = skip ? position + match_left : position;
 
+  logic [LOW_BITS-1:0] source_low_next;
+
+  always_comb begin
+    source_low_next = source_low;
+    if (load_command) begin
+      source_low_next = next_command.source_low;
+    end else if (running & ~double) begin
+      source_low_next = source_low + LOW_BITS'(total_count);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    source_low <= source_low_next;
+    source_select <= LINES'(1) << source_low_next[LOW_BITS-1:4];
+  end
+
   always_ff @(posedge clk) begin
     if (start) begin
       position <= start_position;
@@ -606,7 +623,6 @@ module dcmp_lane_copy #(
         free_pointer <= {1'b0, next_command.literal_start};
         match_left <= next_command.match_length;
         match_small <= next_command.match_small;
-        source_low <= next_command.source_low;
         reach <= ((next_command.kind == KIND_WINDOW) & (next_command.period != 4'd0)) ?
                  {1'b0, next_command.period} : 5'd16;
       end else if (running) begin
@@ -618,8 +634,6 @@ module dcmp_lane_copy #(
         match_small <= saturate_step(match_left, match_count);
         if (double) begin
           reach <= {reach[3:0], 1'b0};
-        end else begin
-          source_low <= source_low + LOW_BITS'(total_count);
         end
       end
     end
