@@ -309,6 +309,7 @@ module dcmp_lane
   logic [3:0]   literal_slot;
   logic [255:0] literal_pair;
   logic [9:0]   loaded_line;
+  logic [10:0]  loaded_before;
   logic [14:0]  free_pointer;
   logic [14:0]  copy_free_pointer;
   logic         ahead_full;
@@ -340,6 +341,7 @@ module dcmp_lane
     .literal_slot      (literal_slot),
     .literal_pair      (literal_pair),
     .loaded_line       (loaded_line),
+    .loaded_before     (loaded_before),
     .free_pointer      (free_pointer),
     .full              (ahead_full)
   );
@@ -587,7 +589,7 @@ module dcmp_lane
   logic [3:0]   queue_count;
   logic [23:0]  queue_kind;
   logic [111:0] queue_source;
-  logic [103:0] queue_length;
+  logic [111:0] queue_final;
   logic         queue_pop;
   logic         source_begin;
   logic [3:0]   source_begin_offset;
@@ -636,12 +638,13 @@ module dcmp_lane
     .literal_slot        (literal_slot),
     .literal_pair        (literal_pair),
     .loaded_line         (loaded_line),
+    .loaded_before       (loaded_before),
     .loaded_all          (~parse_more),
     .free_pointer        (copy_free_pointer),
     .queue_count         (queue_count),
     .queue_kind          (queue_kind),
     .queue_source        (queue_source),
-    .queue_length        (queue_length),
+    .queue_final         (queue_final),
     .queue_pop           (queue_pop),
     .source_begin        (source_begin),
     .source_begin_offset (source_begin_offset),
@@ -680,7 +683,7 @@ module dcmp_lane
     .queue_count        (queue_count),
     .queue_kind         (queue_kind),
     .queue_source       (queue_source),
-    .queue_length       (queue_length),
+    .queue_final        (queue_final),
     .queue_pop          (queue_pop),
     .queue_push         (classed_valid & classed_ready),
     .push_kind          (classed_kind),

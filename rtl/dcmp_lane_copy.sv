@@ -33,13 +33,14 @@ module dcmp_lane_copy #(
   output logic [3:0]   literal_slot,
   input  logic [255:0] literal_pair,
   input  logic [9:0]   loaded_line,
+  input  logic [10:0]  loaded_before,
   input  logic         loaded_all,
   output logic [14:0]  free_pointer,
 
   output logic [3:0]   queue_count,
   output logic [3*DEPTH-1:0]  queue_kind,
   output logic [14*DEPTH-1:0] queue_source,
-  output logic [13*DEPTH-1:0] queue_length,
+  output logic [14*DEPTH-1:0] queue_final,
   output logic         queue_pop,
   output logic         source_begin,
   output logic [3:0]   source_begin_offset,
@@ -95,6 +96,7 @@ module dcmp_lane_copy #(
     logic [12:0] match_length;
     logic [4:0]  match_small;
     logic [13:0] source;
+    logic [13:0] source_final;
     logic [LOW_BITS-1:0] source_low;
     logic [3:0]  period;
     logic        last;
@@ -196,6 +198,7 @@ module dcmp_lane_copy #(
   // command queue
   assign incoming = '{in_literal_start, in_literal_length, saturate(in_literal_length), in_kind,
                       in_match_length, saturate(in_match_length), in_source,
+                      14'(in_source + {1'b0, in_match_length} - 14'd1),
                       LOW_BITS'(in_source - {1'b0, in_literal_length}), in_period, in_last};
   assign head = queue[0];
   assign second = queue[1];
@@ -223,7 +226,7 @@ module dcmp_lane_copy #(
     assign queue[e] = stored;
     assign queue_kind[3*e +: 3] = stored.kind;
     assign queue_source[14*e +: 14] = stored.source;
-    assign queue_length[13*e +: 13] = stored.match_length;
+    assign queue_final[14*e +: 14] = stored.source_final;
   end
 
   assign queue_count = count;
@@ -247,7 +250,7 @@ module dcmp_lane_copy #(
   logic [4:0] literal_loaded;
 
   always_comb begin
-    if (loaded_all | (literal_next[13:4] + 10'd1 < loaded_line)) begin
+    if (loaded_all | ($signed({1'b0, literal_next[13:4]}) < $signed(loaded_before))) begin
       literal_loaded = 5'd16;
     end else if (literal_next[13:4] < loaded_line) begin
       literal_loaded = 5'd16 - 5'(literal_next[3:0]);

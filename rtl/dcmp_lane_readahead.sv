@@ -34,6 +34,7 @@ module dcmp_lane_readahead (
   input  logic [3:0]   literal_slot,
   output logic [255:0] literal_pair,
   output logic [9:0]   loaded_line,
+  output logic [10:0]  loaded_before,
 
   input  logic [14:0]  free_pointer
 );
@@ -63,6 +64,9 @@ module dcmp_lane_readahead (
   assign full = count == 3'(SLOTS);
   assign loaded_line = tail_line;
 
+  // The tail less one is kept in its own register, since the copy compares it with its
+  // literal pointer in front of every byte count.
+
   // bank reads for a staged body
   assign read_valid = staged & ~start & (3'(count) + 3'(inflight) < 3'(SLOTS)) &
                       ({request_line, 4'd0} < 14'(body_end)) & (request_line < {1'b0, staged_lines});
@@ -88,16 +92,19 @@ module dcmp_lane_readahead (
     if (rst) begin
       head_line <= '0;
       tail_line <= '0;
+      loaded_before <= '1;
       count <= '0;
       inflight <= '0;
     end else if (start) begin
       head_line <= start_pointer[13:4];
       tail_line <= start_pointer[13:4];
+      loaded_before <= {1'b0, start_pointer[13:4]} - 11'd1;
       count <= '0;
       inflight <= '0;
     end else begin
       head_line <= head_line + 10'(drop);
       tail_line <= tail_line + 10'(fill);
+      loaded_before <= loaded_before + 11'(fill);
       count <= count + 3'(fill) - drop;
       inflight <= inflight + 2'(read_valid & read_ready) - 2'(staged & read_return);
     end

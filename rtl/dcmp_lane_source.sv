@@ -15,7 +15,7 @@ module dcmp_lane_source #(
   input  logic [3:0]   queue_count,
   input  logic [3*DEPTH-1:0]  queue_kind,
   input  logic [14*DEPTH-1:0] queue_source,
-  input  logic [13*DEPTH-1:0] queue_length,
+  input  logic [14*DEPTH-1:0] queue_final,
   input  logic         queue_pop,
   input  logic         queue_push,
   input  logic [2:0]   push_kind,
@@ -44,7 +44,6 @@ module dcmp_lane_source #(
   logic         started;
   logic [9:0]   next_line;
   logic [13:0]  cursor_source;
-  logic [12:0]  cursor_length;
   logic         cursor_present;
   logic [9:0]   fetch_line;
   logic [9:0]   final_line;
@@ -100,8 +99,7 @@ module dcmp_lane_source #(
 
   assign cursor_present = cursor < queue_count;
   assign cursor_source = queue_source[14*cursor[2:0] +: 14];
-  assign cursor_length = queue_length[13*cursor[2:0] +: 13];
-  assign final_byte = cursor_source + {1'b0, cursor_length} - 14'd1;
+  assign final_byte = queue_final[14*cursor[2:0] +: 14];
   assign final_line = final_byte[13:4];
   assign fetch_line = started ? next_line : cursor_source[13:4];
   // A line is in the bank once the written position has passed it, and the match's last
