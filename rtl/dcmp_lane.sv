@@ -718,13 +718,11 @@ module dcmp_lane
   logic         decoder_grant;
   logic         decoder_return;
 
-  // decoder port: urgent line writes, the history load, bank source reads, other line
-  // writes, then the read-ahead
+  // decoder port: line writes, the history load, bank source reads, then the read-ahead;
+  // a line write that can wait lets a wanted source read go first
   logic write_first;
-  logic write_chosen;
 
   assign write_first = copy_write_valid & (copy_write_urgent | ~source_read_wanted);
-  assign write_chosen = write_first | (copy_write_valid & ~load_valid & ~source_read_wanted);
 
   always_comb begin
     decoder_valid = 1'b1;
@@ -742,16 +740,12 @@ module dcmp_lane
       decoder_source = SOURCE_COPY;
       decoder_line = source_read_line;
       decoder_valid = source_read_valid;
-    end else if (copy_write_valid) begin
-      decoder_write = 1'b1;
-      decoder_source = 2'd0;
-      decoder_line = copy_write_line;
     end else begin
       decoder_valid = ahead_read_valid;
     end
   end
 
-  assign copy_write_ready = decoder_ready & write_chosen;
+  assign copy_write_ready = decoder_ready & write_first;
   assign load_ready = decoder_grant & active & ~write_first & load_valid;
   assign source_read_ready = decoder_grant & active & ~write_first & ~load_valid & source_read_valid;
   assign ahead_read_ready = decoder_grant & active & ~copy_write_valid & ~load_valid & ~source_read_wanted &
