@@ -273,6 +273,6 @@ The rate was measured on the workload case only, at one seed. The lane was taken
 global placement, so its slack after repair, routing and sign-off is not known. The
 model's patch side buffer (resolver patches merged into held lines without a bank access,
 -15% in the model without it), its two commands a cycle in the copy and the parser, and
-its source line cache are not built. The specification's lane rules still say that a
-short copy whose source is not in the lane's own history is listed, and its port load
-estimate of 950 cycles a segment rests on the frozen RTL; both need the revision's update.
+its source line cache are not built. The specification's lane rules follow the new
+listing and early-write rules, but its port load estimate of 950 cycles a segment
+(Throughput) still rests on the frozen RTL.
