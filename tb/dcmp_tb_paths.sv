@@ -83,8 +83,10 @@ module dcmp_tb_paths;
   int over_by_reads [3];
   int histogram [3][32];
 
-  // request queues of the lanes: cycles full, requests offered while full, requests taken
-  // while two earlier ones were still unfinished
+  // request queues of the lanes: cycles with the ready low, requests sent while it was low,
+  // requests taken while two earlier ones were still unfinished. The lane takes every
+  // request sent, since the resolver sends on a copy of the ready a cycle old and the queue
+  // keeps room for it.
   longint queue_full_cycles = 0;
   longint offers_to_full = 0;
   longint taken_into_full = 0;
@@ -275,7 +277,7 @@ module dcmp_tb_paths;
           offers_to_full++;
         end
       end
-      if (bench.dut.g_lane[l].u_lane.rsv_req_valid && bench.dut.g_lane[l].u_lane.rsv_req_ready) begin
+      if (bench.dut.g_lane[l].u_lane.rsv_req_valid) begin
         waiting = 0;
         foreach (lane_queue[l][i]) begin
           if (!lane_queue[l][i].head_done || i > 0) begin
@@ -286,7 +288,7 @@ module dcmp_tb_paths;
           taken_into_full++;
         end
       end
-      if (!(bench.dut.g_lane[l].u_lane.rsv_req_valid && bench.dut.g_lane[l].u_lane.rsv_req_ready)) begin
+      if (!bench.dut.g_lane[l].u_lane.rsv_req_valid) begin
         return;
       end
       took_stamp[l][cycle % 64] = cycle;
