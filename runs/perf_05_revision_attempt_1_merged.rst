@@ -1,0 +1,324 @@
+=====================================================
+Performance run 05: revision attempt 1, both halves
+=====================================================
+
+The first revision attempt was made in two halves, each tested against the other half
+frozen. The top's half (*Performance run 03*) returns reads from any lane, stages packets
+that are not in place whole into a lane's other bank, pushes listed items under credit,
+gives each lane a request queue of four and joins chunk writes of one line. The lane's half
+(*Performance run 04*) replaces the copy unit with one that moves 16 bytes a cycle through a
+128-byte window, reads bank sources ahead, and writes partial lines early only when the
+table is full or a bank source waits. This record merges both onto the reviewed
+specification and measures the result.
+
+Merge
+=====
+
+The top's half was merged first (f67c14e), then the lane's (bcdf1f7). Both had changed
+the lane's top module. Their only conflict was the decoder port's grant, where the top's
+half reads a held body through the other bank's port and the lane's half lets a wanted
+source read pass a line write that can wait. The merged port keeps both: the grants of line
+writes, the history load and source reads follow the lane's order, and the read-ahead takes
+the other bank's port while the packet is held and the decoder port's last place otherwise.
+
+In the documents the reviewed text of the specification and the port interface was kept
+wherever a branch's text differed from it, since the branches describe their RTL and the
+reviewed text describes the design that the RTL must reach. The facts that agree with the
+reviewed text were added: the merger's wait for an engine's last beats of a stream, the
+register in which the east half's drain returns land, the read-ahead of a body staged whole
+through the other bank's port with that bank freed at the done report, the preference for
+lanes with one free bank for in-place packets, and the lane's listing of an overlapping copy
+whose source lies below its window. Where the RTL does not follow the reviewed text, the
+difference is listed under Deviations below, and the specification was not changed to
+match it.
+
+The path bench's probe counted a request as taken by a lane when its valid and ready were
+both high. In the merged RTL the resolver sends on a copy of the ready a cycle old, and the
+lane takes every request sent into its queue of four, so the probe now counts a take on the
+valid alone (480e0b2). Its checks are unchanged.
+
+Figures
+=======
+
+Every figure was taken from the acceptance testbench at 943 ps (``+period_ns=0.943``), in
+the sign-off command's bench runs given under Checks.
+
+.. list-table:: Lane bytes a cycle
+   :header-rows: 1
+
+   * - build
+     - workload
+     - eight_streams
+   * - frozen RTL (*Performance run 02*)
+     - 0.705
+     - 0.785
+   * - performance model, revision as sized (*Performance run 02*)
+     - 2.018
+     - 2.006
+   * - top's half with the frozen lane, ceb48c6 (*Performance run 03*); the same at f67c14e
+     - 1.121
+     - 1.142
+   * - lane's half with the frozen top, f9772d0 (*Performance run 04*)
+     - 0.723
+     - not measured
+   * - both halves merged, @MERGED@
+     - 1.237
+     - 1.285
+
+.. list-table:: Bench counters, workload
+   :header-rows: 1
+
+   * - build
+     - cycles
+     - lane stall cycles
+     - resolved bytes a segment
+   * - top's half, f67c14e
+     - 58,063
+     - 84,934
+     - 1,089.7
+   * - merged
+     - 52,634
+     - 82,520
+     - 1,101.6
+
+The path bench (``tb/paths/run.sh``, at 480e0b2) fails every run on the merged RTL. Its
+longest figure, ``FIGURE resolver_path_cycles``, is 512 cycles less contention on the
+workload, where the frozen RTL gave 15:
+
+.. code-block:: text
+
+    workload           path 512 full queue 4159 BENCH FAIL
+    resolver           path 168 full queue 257 BENCH FAIL
+    review             path 1009 full queue 950 BENCH FAIL
+    review2            path 1534 full queue 594 BENCH FAIL
+    formats            path 331 full queue 719 BENCH FAIL
+    core_reset_window  path 0   full queue 0   BENCH FAIL
+
+    path probe: 1 chunks without contention, 14581 with; longest 512 cycles less contention,
+    12872 with it; 6576 over 9; 3431 chunks waited with no cause
+
+These figures do not measure the merged resolver's path. The probe pairs every chunk with
+one write taken by a lane, in issue order, but a joined write now carries several chunks,
+so after the first join every later chunk is paired with a later chunk's write. The probe
+also has no cause for a write that the resolver holds for joins, which the specification
+places between cycles 6 and 7 of the path and outside its 9 cycles (Resolver path). The
+workload's first misses (chunks 5 to 12) are two-read chunks at 10 and 11 cycles, like the
+frozen RTL's listed miss, and a one-read chunk at 10 cycles with one cycle that shows no
+cause at the ports. Whether a join had already shifted the pairing there was not traced.
+``core_reset_window`` fails as on the frozen RTL (a read arriving on ring edge 3 after a
+core reset is not answered). The probe needs the resolver's join and hold to be taught
+before it can judge the 9-cycle bound again, which was not done here.
+
+What limits the rate now
+========================
+
+@LIMITS@
+
+Deviations from the reviewed specification
+==========================================
+
+The merged RTL was read against each row of the third design review (rows 42 to 80 of
+*Design review*). "Implemented" means that the RTL follows the fixed rule, "deviates" that
+it answers the row's fault in another way or keeps a rule that the review replaced, and
+"not implemented" that the fault is still open in the RTL. No row was checked by a run
+made for it: the ``review3`` cases are not written yet, so every status below rests on
+reading the RTL and on the twelve bench runs passing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 80
+
+   * - row
+     - status
+     - merged RTL
+   * - 42
+     - implemented in part
+     - The decoder writes each line with a mask of the bytes that it produced, so it never
+       writes a byte it did not make. There is no patch side buffer, so the side-buffer
+       half of the row has nothing to act on.
+   * - 43
+     - deviates
+     - ``RSV_WRITE_RETIRE`` with a two-bit ``rsv_req_retires`` retires one to four entries,
+       and the resolver joins at most four retiring chunks into one write, so the count is
+       never lost. The port is not the five-bit ``rsv_req_retire`` on ``RSV_WRITE``, and a
+       line in which more than four entries end takes more than one write.
+   * - 44
+     - implemented
+     - ``RSV_HEAD_DONE`` and retiring writes go through the resolver's write queue in op
+       order. A held write is let go as soon as another write or head done queues behind
+       it, and only reads pass it.
+   * - 45
+     - deviates
+     - A retire takes the lane's oldest pushed entries whatever their bank, since both banks
+       share one push order, and the resolver starts and retires a lane's entries in that
+       order. The fault cannot arise while that order holds, but the rule is not the
+       reviewed one (own bank, oldest first), and the row's case was not run.
+   * - 46
+     - implemented
+     - Ops are aligned from the op queue in issue order, and every read takes one of 16
+       return slots at issue, filled per lane in order.
+   * - 47
+     - deviates
+     - The forward buffer keeps the last 17 chunks written, with at most 16 ops between
+       issue and acceptance at the lane (held and unsent writes count), and drops a bank's
+       chunks when a new segment is placed in it. A byte is taken from the newest matching
+       chunk of any segment. The reviewed per-segment rule and release are not built. The
+       in-flight limit answers the window fault by the argument in the top's record, and
+       no run covers a bank reused between a write and a read of its line.
+   * - 48
+     - deviates
+     - The resolver has one cached line, which serves only the op right after its read and
+       is corrected from the forward buffer. There are no 16 cached source lines to drop.
+   * - 49
+     - deviates
+     - The window serves a copy only from bytes that the lane decoded since its last listed
+       copy (a floor, not a valid bit per byte), or from a continuation's loaded lines, and
+       every other source is read from the bank. This answers both cases of the row, but
+       no run made for them exists.
+   * - 50
+     - implemented in part
+     - An end marker is pushed only when every decoded byte is in the bank. There is no side
+       buffer.
+   * - 51
+     - not checked
+     - The resolver runs one job at a time and moves its watch to any lane with a usable
+       head. Whether a segment can hold the resolver while its items cannot come was not
+       traced, and the placement order D0, G0, A0, C0, A1, C1, D1, G1 was not run.
+   * - 52
+     - not implemented
+     - Items of both banks of a lane leave in one push order, so a segment whose head is
+       done can still wait behind the other bank's items.
+   * - 53
+     - implemented
+     - Items are pushed under ``rsv_entry_credit`` with four credits, with no take or
+       sequence bit. The spine's wires were not recounted.
+   * - 54
+     - deviates
+     - The command carries ``seg_cmd_staged`` and ``seg_cmd_held``, one bit each, for the
+       same three cases as the two-bit ``seg_cmd_body``.
+   * - 55
+     - wording
+     - Specification only.
+   * - 56
+     - not checked
+     - The merger's hold of a stream's newest segment was not traced. ``+test=errors``
+       passes.
+   * - 57
+     - implemented in part
+     - The dispatcher flags L of 0 or above 4096 and takes it as 4096. Output that ends short
+       of L and L below 4096 without ``last`` were not traced.
+   * - 58
+     - not implemented
+     - The lane has no ``seg_done_before``, and a clean segment that copies from a flagged
+       predecessor is not flagged.
+   * - 59
+     - implemented
+     - The ring node sends the frame on with the response bit clear when a core reset cuts
+       the access (the frozen node, unchanged).
+   * - 60
+     - implemented
+     - ``fs_tready``, ``sf_tvalid`` and ``rg_out_vld`` are gated by their pins, as in the
+       frozen RTL.
+   * - 61
+     - not RTL
+     - A rule on the ring master. The node is unchanged.
+   * - 62
+     - implemented
+     - The node sends a response only into two idle cycles that it sees ahead.
+   * - 63
+     - not implemented
+     - The ``RING_STATUS`` bit 0 register is reset to 0 by the ring reset, not to 1.
+   * - 64
+     - not RTL
+     - A rule on the reset sequence after shift.
+   * - 65
+     - not RTL
+     - A rule on the writer. The length fault row is the dispatcher's existing one.
+   * - 66
+     - not implemented
+     - The dispatcher stages a packet in place on ``inplace`` and P at most 4096 without
+       checking the head condition H <= 4096 - (P - F).
+   * - 67
+     - not met
+     - Workload 1.237 against the predicted 2.0.
+   * - 68
+     - deviates
+     - Each staging leg is two registers (the offered entry and a spare), and the middle
+       stops sending to a lane while its spare is full. The reviewed leg of four entries
+       under credit is not built. The top's record shows a lane taking a beat every cycle
+       on this leg, which was not checked again here.
+   * - 69 to 73
+     - not RTL
+     - Budgets, timing, clock and floorplan rows, not checked by this record.
+   * - 74
+     - see synthesis
+     - The quick synthesis below gives the resolver's share of the top.
+   * - 75
+     - deviates
+     - There is no ``rsv_rd_take`` or ``rsv_req_credit``. Every lane's read data comes back
+       to the resolver's return slots, and requests are sent on a registered copy of the
+       lane's ``rsv_req_ready``, high while at most one of the four queue entries is full.
+   * - 76, 77, 80
+     - not RTL
+     - Specification only.
+   * - 78
+     - measured
+     - ``RESOLVED_BYTES`` over ``SEGMENTS`` is 1,101.6 on the workload, against the model's
+       1,163.
+   * - 79
+     - not RTL
+     - Cell totals of the flow were not rerun.
+
+Quick synthesis
+===============
+
+Both levels were synthesized with Yosys as in the top's record (``read_slang``,
+``synth -flatten``, ``dfflibmap`` and ``abc`` on the ASAP7 RVT libraries at SS, not the
+flow), from the merged RTL at bcdf1f7. The top's run flattens its six lanes in, so its own
+logic is the whole less six lanes.
+
+.. list-table:: Mapped cells
+   :header-rows: 1
+
+   * - design
+     - frozen RTL
+     - top's half (*Performance run 03*)
+     - merged
+     - ceiling
+   * - lane
+     - 38,006
+     - 38,773
+     - 46,814
+     - 92,000
+   * - whole top with six lanes
+     - 267,916
+     - 296,876
+     - 347,268
+     -
+   * - top less its lanes
+     - about 39,900
+     - about 64,200
+     - about 66,400
+     -
+   * - top less its lanes, scaled to the flow (56,359 synthesized at the frozen RTL)
+     - 56,359
+     - about 91,000
+     - about 93,800
+     - 112,000
+
+The lane grows by 8,041 cells with the new copy unit and its 16-line window and stays at
+half its ceiling. The top's own logic is where the top's half left it, about 84% of its
+ceiling once scaled, which is an estimate until the flow synthesizes it. The resolver's
+share (row 74) was not separated. Both runs warn of logic loops in the lane's parser
+(``dcmp_lane_parse.sv``, lines 198 to 377), a file that neither half changed, and the same
+warnings appear in the top's half's runs of the frozen lane. They were not traced here.
+
+Checks
+======
+
+@CHECKS@
+
+What failed or went unchecked
+=============================
+
+@OPEN@
