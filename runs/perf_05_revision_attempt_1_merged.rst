@@ -61,7 +61,7 @@ the sign-off command's bench runs given under Checks.
    * - lane's half with the frozen top, f9772d0 (*Performance run 04*)
      - 0.723
      - not measured
-   * - both halves merged, @MERGED@
+   * - both halves merged, bcdf1f7
      - 1.237
      - 1.285
 
@@ -112,7 +112,38 @@ before it can judge the 9-cycle bound again, which was not done here.
 What limits the rate now
 ========================
 
-@LIMITS@
+The lane probe of the lane's half (``tb/lane/lane_probe.sv``, bound into every lane as in
+``tb/lane/rate.sh``, summed by ``tb/lane/rate.py``) was run on the merged RTL in a copy of
+the top bench built in the build folder:
+
+.. code-block:: text
+
+    workload: FIGURE lane_bytes_per_cycle 1.237
+      lanes 6, segments 98, bytes 390500, decoding cycles 194631, stalled 82520
+      unstalled rate 3.483 bytes a cycle, rate with stalls 2.006, copy busy 194337, queue empty 108460
+      port cycles a segment: total 1465 (decoding bank while decoding 1054)
+       merge 161, rsv_read 165, rsv_write 149, staging 106, drain 249, dec_write 258, dec_load 0, dec_copy 289, dec_ahead 87
+    eight_streams: FIGURE eight_streams_lane_bytes_per_cycle 1.285
+      lanes 6, segments 48, bytes 180614, decoding cycles 73577, stalled 20129
+      unstalled rate 3.379 bytes a cycle, rate with stalls 2.455
+
+On the workload the six lanes are busy with a segment in 194,631 of their 315,804 cycles
+(62%), and 82,520 of those are stalls on a full listed-copy table, waiting for the
+predecessor to resolve. The lanes are idle the other 38%, waiting for a packet, which the
+top's record traced to the input bus: it stops while a packet waits for a free pair of
+banks, and runs at one lane's pace through every packet that is streamed. So the merged
+design is still limited where the top's half was, by the order in which a stream's segments
+resolve and by the input, and the faster copy unit moves the figure only 10% (1.121 to
+1.237). The model predicts 2.02 for the revision as sized, which needs the parts of the
+reviewed design that the RTL does not have yet (listed under Deviations), among them the
+separate push orders of the two banks and the staging legs of four entries.
+
+The decoding rate between stalls fell from 4.31 bytes a cycle with the frozen top (*Performance
+run 04*) to 3.48 here, and the copy unit found its command queue empty in 108,460 of the
+decoding cycles (stalled cycles may be among them). Staging now takes 106 port cycles a
+segment where it took 84, because bodies staged whole are written into the other bank and
+read back through the read-ahead. Why the unstalled rate fell was not traced in the time
+available.
 
 Deviations from the reviewed specification
 ==========================================
@@ -316,9 +347,72 @@ warnings appear in the top's half's runs of the frozen lane. They were not trace
 Checks
 ======
 
-@CHECKS@
+All runs were made at bcdf1f7 (RTL as merged), the path bench at 480e0b2, with the build
+folder's own output folders::
+
+    signoff run signoff/dcmp_top.toml --only lock,design,bench --out <build>/so-top
+    signoff run signoff/dcmp_lane.toml --only lock,design,bench --out <build>/so-lane
+    tb/lane/run.sh
+    OUT=<build>/paths JOBS=1 tb/paths/run.sh
+    signoff run signoff/dcmp_top.toml --only coverage,mutants -j 3 --out <build>/so-cm-top
+    signoff run signoff/dcmp_lane.toml --only mutants -j 4 --out <build>/so-m-lane
+    signoff run signoff/dcmp_lane.toml --only coverage -j 4 --out <build>/so-c-lane
+
+The sign-off runs of coverage and mutants ran one at a time under the shared lock. The top
+bench was also run on the top's half alone as merged onto the reviewed specification
+(f67c14e), in a detached copy, to have a passing state to fall back to.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - top bench at f67c14e (twelve runs and the three reset runs)
+     - PASS, 16 of 16 items
+   * - top bench at bcdf1f7
+     - PASS, 16 of 16 items
+   * - lane bench at bcdf1f7 (the top bench, the lane judged through it)
+     - PASS, 15 of 15 items
+   * - lane testbench, 12 cases in three modes
+     - PASS, 36 of 36
+   * - path bench, six runs
+     - FAIL, all six (see Figures)
+   * - top coverage, lines and branches
+     - PASS, 98.8% and 98.1%
+   * - top mutants, all and control
+     - PASS, 90.0% and 85.0%
+   * - lane mutants, all and control
+     - @LANE_M@
+   * - lane coverage, lines and branches
+     - @LANE_C@
+
+The top's survivors are 11 (a gate's clock inverted in a lane's request queue), 24 (a bit
+of ``mark_end`` in the lane's new copy unit), 28 (a compare in the staging unit's
+``second_record``), 94 (a reset constant of the read-ahead's ``loaded_before``), 101
+(``state == S_CHECK`` held at 1 for the dispatcher's ``seal_last``, a survivor of the top's
+half too) and 104 (the parser's ``out_free`` held at 1, likewise). 24 and 94 lie in logic
+that the lane's half changed. No test was written for any of them here.
+
+The lane testbench's decoding figures rose over the lane's half on its own (workload
+normal 2.620 to 2.828, streamed 2.899 to 3.166, continuation 5.202 unchanged), because the
+top's half changed the lane's request queue and table.
 
 What failed or went unchecked
 =============================
 
-@OPEN@
+- The path bench fails all six runs. Its pairing of chunks with lane writes breaks on
+  joined writes, and it has no cause for a write held for joins, so its 9-cycle check says
+  nothing about the merged resolver until the probe learns both. The 9-cycle bound on
+  two-read chunks and ``core_reset_window`` remain listed misses, as on the frozen RTL.
+- The RTL deviates from the reviewed specification in the lane port (``seg_cmd_held`` and
+  ``seg_cmd_staged``, ``rsv_req_retires``, ``rsv_req_ready``, no ``rsv_rd_take``,
+  ``rsv_req_credit`` or ``seg_done_before``), in the forward buffer's rule, in one push
+  order for both banks, in the staging legs, and in rows 58, 63 and 66, which are not
+  implemented. The specification was not changed to match the RTL.
+- No ``review3`` case exists, so none of rows 42 to 80 is checked by a run.
+- The six top survivors have no new test.
+- The lane's unstalled decoding rate fell from 4.31 to 3.48 in the merge, not traced.
+- Workload 1.237 against the model's 2.02 and the specification's 3.0. The pending row of
+  the lane rate still gives the frozen RTL's 0.705.
+- Nothing was placed or timed, and the synthesis is the quick one, not the flow's.
+- Only one seed of each bench run was used.
