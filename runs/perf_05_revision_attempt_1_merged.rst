@@ -386,7 +386,7 @@ bench was also run on the top's half alone as merged onto the reviewed specifica
    * - lane coverage, lines and branches
      - @LANE_C@
 
-The top's survivors are 11 (a gate's clock inverted in a lane's request queue), 24 (a bit
+The top's survivors are 11 (the clock of a table slot's gate inverted in lane 0), 24 (a bit
 of ``mark_end`` in the lane's new copy unit), 28 (a compare in the staging unit's
 ``second_record``), 94 (a reset constant of the read-ahead's ``loaded_before``), 101
 (``state == S_CHECK`` held at 1 for the dispatcher's ``seal_last``, a survivor of the top's
