@@ -58,9 +58,10 @@ the sign-off command's bench runs given under Checks.
    * - top's half with the frozen lane, ceb48c6 (*Performance run 03*); the same at f67c14e
      - 1.121
      - 1.142
-   * - lane's half with the frozen top, f9772d0 (*Performance run 04*)
+   * - lane's half with the frozen top, f9772d0 (*Performance run 04*; eight_streams from
+       the branch's own sign-off bench run, which its record does not give)
      - 0.723
-     - not measured
+     - 0.825
    * - both halves merged, bcdf1f7
      - 1.237
      - 1.285
@@ -382,7 +383,7 @@ bench was also run on the top's half alone as merged onto the reviewed specifica
    * - top mutants, all and control
      - PASS, 90.0% and 85.0%
    * - lane mutants, all and control
-     - @LANE_M@
+     - PASS, 90.0% and 90.0%
    * - lane coverage, lines and branches
      - @LANE_C@
 
@@ -391,7 +392,12 @@ of ``mark_end`` in the lane's new copy unit), 28 (a compare in the staging unit'
 ``second_record``), 94 (a reset constant of the read-ahead's ``loaded_before``), 101
 (``state == S_CHECK`` held at 1 for the dispatcher's ``seal_last``, a survivor of the top's
 half too) and 104 (the parser's ``out_free`` held at 1, likewise). 24 and 94 lie in logic
-that the lane's half changed. No test was written for any of them here.
+that the lane's half changed. The lane's survivors are 11 (the clock of a window line's
+gate inverted), 13 (``state == S_RUN`` held at 1 in the copy's ``running``), 27 (a bit of
+the copy's space thermometer held at 1), 93 (the placement queue's ``rst`` held at 0 in
+``rst | start``) and 95 (the parser's ``out_free`` held at 1 for ``pending_next``). 11, 13
+and 93 are the lane's half's own survivors, which its record explains. No test was written
+for any survivor here.
 
 The lane testbench's decoding figures rose over the lane's half on its own (workload
 normal 2.620 to 2.828, streamed 2.899 to 3.166, continuation 5.202 unchanged), because the
