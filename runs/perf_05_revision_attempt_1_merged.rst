@@ -35,7 +35,8 @@ match it.
 The path bench's probe counted a request as taken by a lane when its valid and ready were
 both high. In the merged RTL the resolver sends on a copy of the ready a cycle old, and the
 lane takes every request sent into its queue of four, so the probe now counts a take on the
-valid alone (480e0b2). Its checks are unchanged.
+valid alone (480e0b2), and it pairs a joined write with all of its chunks (3010dd7, under
+Figures). Its checks are unchanged.
 
 Figures
 =======
@@ -82,33 +83,77 @@ the sign-off command's bench runs given under Checks.
      - 82,520
      - 1,101.6
 
-The path bench (``tb/paths/run.sh``, at 480e0b2) fails every run on the merged RTL. Its
-longest figure, ``FIGURE resolver_path_cycles``, is 512 cycles less contention on the
-workload, where the frozen RTL gave 15:
+The path bench (``tb/paths/run.sh``) fails every run on the merged RTL. At 480e0b2, with
+only the take changed, its longest figure was 512 cycles less contention on the workload,
+with 14,581 of 14,582 chunks counted as contended. The probe paired every chunk with one
+write taken by a lane, in issue order, but a joined write carries several chunks, so after
+the first join every chunk was paired with a later chunk's write. From 3010dd7 the probe
+takes the chunk count of each write from the resolver's write queue (``write_push`` and
+``write_join``) and finishes every chunk of a write when its bank performs it. It also
+counts a cycle in which the resolver held a write for joins (``write_hold``, in either of
+the two cycles before) as a cause, since the specification places that hold between cycles
+6 and 7 of the path and outside its 9 cycles (Resolver path). Its checks and the 9-cycle
+bound are unchanged.
 
 .. code-block:: text
 
-    workload           path 512 full queue 4159 BENCH FAIL
-    resolver           path 168 full queue 257 BENCH FAIL
-    review             path 1009 full queue 950 BENCH FAIL
-    review2            path 1534 full queue 594 BENCH FAIL
-    formats            path 331 full queue 719 BENCH FAIL
+    workload           path 15  full queue 4159 BENCH FAIL
+    resolver           path 12  full queue 257 BENCH FAIL
+    review             path 14  full queue 950 BENCH FAIL
+    review2            path 14  full queue 594 BENCH FAIL
+    formats            path 16  full queue 719 BENCH FAIL
     core_reset_window  path 0   full queue 0   BENCH FAIL
 
-    path probe: 1 chunks without contention, 14581 with; longest 512 cycles less contention,
-    12872 with it; 6576 over 9; 3431 chunks waited with no cause
+    path probe: 246 chunks without contention, 19246 with; longest 15 cycles less contention,
+    50 with it; 2118 over 9; 1056 chunks waited with no cause
+    path probe: chunks with 0 source reads: longest 6 cycles less contention, 0 over 9
+    path probe: chunks with 1 source reads: longest 10 cycles less contention, 555 over 9
+    path probe: chunks with 2 source reads: longest 15 cycles less contention, 1563 over 9
 
-These figures do not measure the merged resolver's path. The probe pairs every chunk with
-one write taken by a lane, in issue order, but a joined write now carries several chunks,
-so after the first join every later chunk is paired with a later chunk's write. The probe
-also has no cause for a write that the resolver holds for joins, which the specification
-places between cycles 6 and 7 of the path and outside its 9 cycles (Resolver path). The
-workload's first misses (chunks 5 to 12) are two-read chunks at 10 and 11 cycles, like the
-frozen RTL's listed miss, and a one-read chunk at 10 cycles with one cycle that shows no
-cause at the ports. Whether a join had already shifted the pairing there was not traced.
-``core_reset_window`` fails as on the frozen RTL (a read arriving on ring edge 3 after a
-core reset is not answered). The probe needs the resolver's join and hold to be taught
-before it can judge the 9-cycle bound again, which was not done here.
+.. list-table:: Longest path less contention, path bench at 3010dd7 against the frozen RTL (*Mutants 03*)
+   :header-rows: 1
+
+   * - run
+     - no read
+     - one read
+     - two reads
+     - frozen RTL, one and two reads
+   * - ``workload``
+     - 6
+     - 10
+     - 15
+     - 9, 15
+   * - ``resolver``
+     - 6
+     - 10
+     - 12
+     - 9, 15
+   * - ``review``
+     - 6
+     - 10
+     - 14
+     - 9, 15
+   * - ``formats``
+     - 6
+     - 10
+     - 16
+     - 9, 14
+   * - ``review2``
+     - 6
+     - 10
+     - 14
+     - 9, 13 to 15
+
+Two-read chunks miss the bound as on the frozen RTL, the listed miss. New on the merged
+RTL, one-read chunks reach 10 cycles less contention (4 of the workload's 129 uncontended
+one-read chunks, and 555 once contention is taken off), where the frozen RTL met 9 exactly,
+and 1,056 workload chunks waited cycles that show no cause at the ports, against one on the
+frozen RTL. Either the merged resolver adds a cycle on some one-read chunks, or the probe
+still lacks a cause of the revised protocol (the resolver's read queue of four, or a read
+passing a waiting write). That was not traced in the time available, so the 9-cycle bound
+stands as not met for one-read chunks. The longest figure, ``FIGURE resolver_path_cycles``,
+is 15 on the workload and 16 on ``formats``. ``core_reset_window`` fails as on the frozen
+RTL (a read whose header arrives on ring edge 3 after a core reset is not answered).
 
 What limits the rate now
 ========================
@@ -348,13 +393,13 @@ warnings appear in the top's half's runs of the frozen lane. They were not trace
 Checks
 ======
 
-All runs were made at bcdf1f7 (RTL as merged), the path bench at 480e0b2, with the build
-folder's own output folders::
+All runs were made on the RTL as merged at bcdf1f7, with the build folder's own output
+folders::
 
     signoff run signoff/dcmp_top.toml --only lock,design,bench --out <build>/so-top
     signoff run signoff/dcmp_lane.toml --only lock,design,bench --out <build>/so-lane
     tb/lane/run.sh
-    OUT=<build>/paths JOBS=1 tb/paths/run.sh
+    OUT=<build>/paths JOBS=1 tb/paths/run.sh          (at 480e0b2, and again at 3010dd7)
     signoff run signoff/dcmp_top.toml --only coverage,mutants -j 3 --out <build>/so-cm-top
     signoff run signoff/dcmp_lane.toml --only mutants -j 4 --out <build>/so-m-lane
     signoff run signoff/dcmp_lane.toml --only coverage -j 4 --out <build>/so-c-lane
@@ -376,7 +421,7 @@ bench was also run on the top's half alone as merged onto the reviewed specifica
      - PASS, 15 of 15 items
    * - lane testbench, 12 cases in three modes
      - PASS, 36 of 36
-   * - path bench, six runs
+   * - path bench, six runs, at 3010dd7
      - FAIL, all six (see Figures)
    * - top coverage, lines and branches
      - PASS, 98.8% and 98.1%
@@ -385,7 +430,7 @@ bench was also run on the top's half alone as merged onto the reviewed specifica
    * - lane mutants, all and control
      - PASS, 90.0% and 90.0%
    * - lane coverage, lines and branches
-     - @LANE_C@
+     - PASS, 99.0% and 98.2%
 
 The top's survivors are 11 (the clock of a table slot's gate inverted in lane 0), 24 (a bit
 of ``mark_end`` in the lane's new copy unit), 28 (a compare in the staging unit's
@@ -406,10 +451,9 @@ top's half changed the lane's request queue and table.
 What failed or went unchecked
 =============================
 
-- The path bench fails all six runs. Its pairing of chunks with lane writes breaks on
-  joined writes, and it has no cause for a write held for joins, so its 9-cycle check says
-  nothing about the merged resolver until the probe learns both. The 9-cycle bound on
-  two-read chunks and ``core_reset_window`` remain listed misses, as on the frozen RTL.
+- The path bench fails all six runs. Two-read chunks (up to 16 cycles) and
+  ``core_reset_window`` are the listed misses of the frozen RTL. One-read chunks at 10
+  cycles and 1,056 workload chunks with waits of no visible cause are new, and not traced.
 - The RTL deviates from the reviewed specification in the lane port (``seg_cmd_held`` and
   ``seg_cmd_staged``, ``rsv_req_retires``, ``rsv_req_ready``, no ``rsv_rd_take``,
   ``rsv_req_credit`` or ``seg_done_before``), in the forward buffer's rule, in one push
