@@ -175,8 +175,8 @@ the top bench built in the build folder:
 
 On the workload the six lanes are busy with a segment in 194,631 of their 315,804 cycles
 (62%), and 82,520 of those are stalls on a full listed-copy table, waiting for the
-predecessor to resolve. The lanes are idle the other 38%, waiting for a packet, which the
-top's record traced to the input bus: it stops while a packet waits for a free pair of
+predecessor to resolve. The lanes hold no decoding segment the other 38%, which the top's
+record traced to the input bus: it stops while a packet waits for a free pair of
 banks, and runs at one lane's pace through every packet that is streamed. So the merged
 design is still limited where the top's half was, by the order in which a stream's segments
 resolve and by the input, and the faster copy unit moves the figure only 10% (1.121 to
@@ -402,7 +402,7 @@ folders::
     OUT=<build>/paths JOBS=1 tb/paths/run.sh          (at 480e0b2, and again at 3010dd7)
     signoff run signoff/dcmp_top.toml --only coverage,mutants -j 3 --out <build>/so-cm-top
     signoff run signoff/dcmp_lane.toml --only mutants -j 4 --out <build>/so-m-lane
-    signoff run signoff/dcmp_lane.toml --only coverage -j 4 --out <build>/so-c-lane
+    signoff run signoff/dcmp_lane.toml --only coverage -j 3 --out <build>/so-c-lane
 
 The sign-off runs of coverage and mutants ran one at a time under the shared lock. The top
 bench was also run on the top's half alone as merged onto the reviewed specification
@@ -445,8 +445,9 @@ and 93 are the lane's half's own survivors, which its record explains. No test w
 for any survivor here.
 
 The lane testbench's decoding figures rose over the lane's half on its own (workload
-normal 2.620 to 2.828, streamed 2.899 to 3.166, continuation 5.202 unchanged), because the
-top's half changed the lane's request queue and table.
+normal 2.620 to 2.828, streamed 2.899 to 3.166, continuation 5.202 unchanged) with the top's
+half's changes to the lane's request queue, table and staging. Which change gave it was not
+separated.
 
 What failed or went unchecked
 =============================
