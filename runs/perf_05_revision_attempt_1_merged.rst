@@ -149,8 +149,11 @@ RTL, one-read chunks reach 10 cycles less contention (4 of the workload's 129 un
 one-read chunks, and 555 once contention is taken off), where the frozen RTL met 9 exactly,
 and 1,056 workload chunks waited cycles that show no cause at the ports, against one on the
 frozen RTL. Either the merged resolver adds a cycle on some one-read chunks, or the probe
-still lacks a cause of the revised protocol (the resolver's read queue of four, or a read
-passing a waiting write). That was not traced in the time available, so the 9-cycle bound
+still lacks a cause of the revised protocol. Every one-read chunk printed at 10 cycles has
+exactly one such cycle. One candidate is the lane's ready, a register in the lane that the
+resolver copies once more before it decides, while the probe looks for a low ready only in
+the cycle before the wait; others are the resolver's read queue of four and a read passing
+a waiting write. None of these was traced in the time available, so the 9-cycle bound
 stands as not met for one-read chunks. The longest figure, ``FIGURE resolver_path_cycles``,
 is 15 on the workload and 16 on ``formats``. ``core_reset_window`` fails as on the frozen
 RTL (a read whose header arrives on ring edge 3 after a core reset is not answered).
