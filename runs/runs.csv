@@ -38,3 +38,8 @@ top-13,dcmp_top,rtl/ committed (4889a04),4_cts (global route done; detailed rout
 top-14,dcmp_top,rtl/ committed (4889a04),4_cts (global route stopped),-603.6 (-569.7 placed),-865.1,-9.1,414962 (probe of the placed database; 10 rounds),not routed,126446 (placed),70,56006 synthesized,top_12_spine_and_route.rst
 top-15,dcmp_top,rtl/ committed (0bba8c1),4_cts (detailed route stopped after its first pass: 80505 violations),-870.9 (-608.9 placed),-378.3,3.1,3882 (global route; 10 rounds),not routed,127927,71,56359 synthesized,top_15_taller_spine.rst
 top-16,dcmp_top,rtl/ committed (0bba8c1),6_final (detailed route stopped after 9 iterations; GDS),-1094.6 (-1053.2 after the tree; -919.7 placed),-255.9,-65.0,555 (global route; 10 rounds),2733 (router's last iteration),128002,67,56359 synthesized,top_15_taller_spine.rst
+top-17,dcmp_top,rtl/ committed (0bba8c1),3_place (checks equiv and rtl only),not judged,not judged,not judged,not routed,not routed,not judged,not judged,56655 synthesized,top_17_equiv_and_register_pairing.rst
+top-18,dcmp_top,rtl/ committed (0bba8c1),4_cts (trials of the clock trunk; repair not reached),not judged,not judged,not judged,not routed,not routed,not judged,not judged,56655 synthesized,top_18_clock_trunk.rst
+top-19p,dcmp_top,rtl/ committed (0bba8c1),global-route probes of three placements (region 50% and 40%; 50% with edge strips),-359.0 / -1243.6 / -284.3 (placed),-240.9 / -1283.8 / -22.4,not judged,261 / 184 / 14 (no clock tree),not routed,126829 / 128004 / 126645,66 / 67 / 66,56359 synthesized,top_19_congestion_and_flow_fixes.rst
+top-19,dcmp_top,rtl/ committed (0bba8c1),5_1_grt (against the lane's global-route views),-353.7 (-265.0 after the tree; -329.2 placed),-68.1 (after the tree),-97.3 (+6.3 after the tree),998 (global route; 10 rounds),not routed,127974,67,56655 synthesized,top_19_congestion_and_flow_fixes.rst
+lane-21,dcmp_lane,rtl/ committed (0bba8c1),5_route (ECO stages running),-46.0 (global route; -23.4 after the tree),-6.0 (global route),-7.4 (global route),0,0 (router),not judged,54,46346 synthesized,top_19_congestion_and_flow_fixes.rst

@@ -103,8 +103,82 @@ each ECO stage's figures. The top's ECO is on by default again (``TOP_ECO = 1``)
 still reroutes through the incremental global route, which did not end at the top while
 its global route overflowed (run top-13).
 
+Run top-19
+==========
+
+Top-19 takes the frozen RTL (``0bba8c1``) with every fix above, the register-keeping
+synthesis and the stitch of run top-17, and the clock trunk of run top-18, from synthesis
+through global routing. The flow is that of commit ``ba571ae``. It was laid out against views
+of the lane's global route (``LANE_IMPL_STAGE = 5_1_grt``, run lane-21), since the lane was
+still routing, so its timing is a judgement of the placement and the tree, not a sign-off
+figure::
+
+    make top-grt LANE_IMPL_STAGE=5_1_grt
+
+.. list-table:: Top-16 against top-19 (setup at SS, hold at FF)
+   :header-rows: 1
+
+   * - figure
+     - top-16
+     - top-19
+   * - placed WNS, TNS
+     - -919.7 ps, -33.0 ns
+     - -329.2 ps, -173.9 ns
+   * - after the tree: WNS, TNS, hold
+     - -1,053.2 ps, -51.7 ns, +5.3 ps
+     - -265.0 ps, -68.1 ns, +6.3 ps
+   * - hold buffers
+     - 11,406
+     - 4,231
+   * - register clock arrivals from their mean, the stage's estimate
+     - 164.5 ps (SS, routed)
+     - 14.7 ps (SS), 11.2 ps (FF)
+   * - global route: WNS, hold
+     - -1,003.3 ps
+     - -353.7 ps, -97.3 ps
+   * - global route overflow (router's table; gcells in its report)
+     - 555; 550 at x = 400 to 450 um
+     - 998 (M6 873, M2 75, M4 47); 151 in 138 gcells at x = 433 to 443 um
+   * - global route wire
+     - 1.94 m
+     - 2.27 m
+   * - cell area, utilization after the tree
+     - 128,002 um2, 67%
+     - 127,974 um2, 67%
+
+``runs/dcmp_top_19_cts.png`` shows the top after its tree (registers red, buffers blue,
+logic green): the resolver's region packed full at the middle of the spine, and the two
+strips free of cells along its edges.
+
+Placed, the worst paths are now the dispatcher's own (``u_dispatch/tid`` to the staging
+push, -329.2 ps), and after the tree ``sf_tready``, which takes its 380 ps input budget
+and then fans out to the merger's 256 output data registers (-265.0 ps). Both are RTL
+paths. No net into a lane is among the worst any more. At global route the merger's drain
+bookkeeping (-353.7 ps) and a staging leg into lane 5 (-320.2 ps) lead.
+
+The soft strips left 151 overflowing gcells in the congestion report, against 550, all of
+them inside or beside the west strip (x = 433 to 443 um). The router's own table counts
+998, 873 of them on M6, which its report does not place; we have not traced where they
+lie. Hold at global route reads -97.3 ps between registers of the resolver, which the tree
+stage had met at +6.3 ps on the placement estimate; it was not traced either. Neither the
+overflow nor the hold allows a detailed route, so top-19 stops here.
+
+Lane-21
+=======
+
+Lane-21 rebuilt the lane (frozen RTL, flow of ``ba571ae``) with the views' pin limits and
+the new ECO stages. Its clock tree read -23.4 ps after repair (hold +4.9 ps), its global
+route -46.0 ps (hold -7.4 ps) with no overflow, and its detailed route finished with 0
+violations in 95 minutes (20.6 GB at 8 threads). The first ECO stage found five clock
+leaves over 55 ps at SS behind table slots 12, 13, 15 and 21 and one register leaf, whose
+drivers were already the largest buffer, and split each of them. The ECO stages and the
+final stage were still running when this record was written.
+
 Not checked
 ===========
+
+The lane's first detailed route of this run was stopped by the kernel's out-of-memory
+killer at 19.3 GB (too many runs side by side), and was run again alone.
 
 The probes were placed against views of the lane's placement, whose clock is unbuilt, so
 their timing figures compare with each other and not with sign-off. None of the fixes has
