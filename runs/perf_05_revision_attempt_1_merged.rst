@@ -470,3 +470,26 @@ What failed or went unchecked
   the lane rate still gives the frozen RTL's 0.705.
 - Nothing was placed or timed, and the synthesis is the quick one, not the flow's.
 - Only one seed of each bench run was used.
+
+Not landed
+==========
+
+The flow's synthesis of the top stops on the merged RTL, with or without
+``SYNTH_KEEP_REGISTERS``::
+
+    Warning: Cell dcmp_resolve$dcmp_top.u_resolve.slot_line is an unmapped internal cell of type $mem_v2.
+    Warning: Cell dcmp_resolve$dcmp_top.u_resolve.read_slot is an unmapped internal cell of type $mem_v2.
+    Warning: Cell dcmp_resolve$dcmp_top.u_resolve.g_queue[5].item is an unmapped internal cell of type $mem_v2.
+    ERROR: Found 8 problems in 'check -assert'.
+
+Eight of the resolver's new arrays (the read queue ``read_slot``, the return slots
+``slot_line`` and the six offer queues ``g_queue[*].item``) are written a word each under
+that word's own gated clock, and Yosys collects each array into one memory whose write
+ports have different clocks, which ``memory_map`` refuses ("write clock 1 is incompatible
+with other clocks"). The benches and the sign-off checks above build the RTL with their own
+simulators and never met it. The fix is in the RTL: each word a register of its own in its
+generate block, read through an explicit multiplexer. Until it is made and the benches run
+again, the attempt stays out of the main line: its changes to ``rtl/``, ``tb/`` and ``doc/``
+are kept beside this record as ``runs/perf_05_revision_attempt_1.patch`` (``git apply``
+on the commit that carries this record), and the RTL and its figures above are those of
+the patch.
