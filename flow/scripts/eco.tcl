@@ -120,8 +120,10 @@ if {$stage eq "5_2_eco_electrical"} {
 
   repair_design
 } elseif {$stage eq "5_3_eco_setup"} {
+  # Sizing alone: buffering here builds its trees from the incremental global route, which
+  # holds no route for the untouched nets, and stopped with RSZ-0074 in run lane-21.
   repair_timing -setup -setup_margin 0 -skip_last_gasp -max_passes 3 \
-    -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+    -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 } elseif {$stage eq "5_4_eco_hold"} {
   # repair_timing inserts buffers alone for hold; the set-up bars the delay cells.
   set hold_percent [expr {$level eq "dcmp_top" ? 33 : 20}]
