@@ -171,8 +171,17 @@ the new ECO stages. Its clock tree read -23.4 ps after repair (hold +4.9 ps), it
 route -46.0 ps (hold -7.4 ps) with no overflow, and its detailed route finished with 0
 violations in 95 minutes (20.6 GB at 8 threads). The first ECO stage found five clock
 leaves over 55 ps at SS behind table slots 12, 13, 15 and 21 and one register leaf, whose
-drivers were already the largest buffer, and split each of them. The ECO stages and the
-final stage were still running when this record was written.
+drivers were already the largest buffer, and split each of them; 10 cells and 15 nets were
+routed again, and the stage read -49.8 ps setup (390 endpoints, TNS -4.7 ns) and -4.8 ps
+hold extracted. The setup stage then stopped at once::
+
+    [WARNING RSZ-0075] makeBufferedNet failed for driver place9601/Y
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'parse_pointer\[0\]_reg/QN'
+      and net '_00722_' at grid (43035, 61275): found route to 1 pins, expected 2
+
+Buffering in that stage builds its trees from the incremental global route, which holds
+no route for a net that was not touched. The stage now sizes cells only, as the single ECO
+of run lane-20 did; it has not been run again, so lane-21 has no final database.
 
 Not checked
 ===========
