@@ -1,16 +1,15 @@
--- Resolver pipeline, listed-copy table and one lane bank, cycle by cycle
+-- Resolver pipeline, listed-copy table, side buffer and one lane bank, cycle by cycle
 
 const
   LINE : 2;
   LINES : 3;
   SIZE : 6;
-  WINDOW : 6;
+  WINDOW : 4;
   TABLE : 2;
-  FORWARD : 9;
-  CHUNKS : 6;
+  OFFERS : 2;
   QUEUE : 2;
+  CHUNKS : 2;
   WRITES : 2;
-  RETURN_DELAY : 3;
   MAX_RUN : 2;
 
 type
@@ -21,15 +20,24 @@ type
   offset_t : 1..WINDOW;
   run_t : 1..MAX_RUN;
   value_t : 0..WINDOW+SIZE;
-  age_t : 0..FORWARD;
+  retire_t : 0..TABLE;
   chunk_index_t : 0..CHUNKS-1;
   chunk_count_t : 0..CHUNKS;
+  credit_t : 0..QUEUE;
+  offer_count_t : 0..OFFERS;
+  source_t : enum { PRED, DEST };
 
   entry_t : record
     dst : position_t;
     offset : offset_t;
     length : run_t;
-    taken : boolean;
+  end;
+
+  item_t : record
+    marker : boolean;
+    dst : position_t;
+    offset : offset_t;
+    length : run_t;
   end;
 
   copy_t : record
@@ -40,35 +48,61 @@ type
     offset : offset_t;
   end;
 
-  chunk_state_t : enum { ISSUED, READ_QUEUED, RETURNING, ALIGNED, WRITE_QUEUED, WRITE_HALF };
+  chunk_state_t : enum { C_READ, C_BACK, C_ALIGNED };
 
+  -- a chunk stays here from issue until its write has been sent and every chunk
+  -- issued before that send has been aligned, so this is also the forward buffer
   chunk_t : record
     state : chunk_state_t;
     head : boolean;
-    close : boolean;
+    ends : retire_t;
     line : line_t;
     first : byte_t;
     last : byte_t;
     offset : offset_t;
-    own : boolean;
-    timer : 0..RETURN_DELAY+1;
+    source : source_t;
+    forward : array[byte_t] of boolean;
     got : array[byte_t] of value_t;
     data : array[byte_t] of value_t;
+    sent : boolean;
+    wait : chunk_count_t;
   end;
 
-  request_kind_t : enum { REQ_READ, REQ_WRITE, REQ_HEAD_DONE };
+  -- line held in the write buffer to be joined
+  held_t : record
+    valid : boolean;
+    line : line_t;
+    mask : array[byte_t] of boolean;
+    data : array[byte_t] of value_t;
+    retire : retire_t;
+  end;
+
+  request_kind_t : enum { REQ_READ, REQ_CLOSE, REQ_WRITE, REQ_HEAD_DONE };
 
   request_t : record
     kind : request_kind_t;
-    chunk : chunk_index_t;
+    line : line_t;
+    mask : array[byte_t] of boolean;
+    data : array[byte_t] of value_t;
+    retire : retire_t;
+    sources : array[byte_t] of -WINDOW..SIZE-1;
   end;
 
-  offer_t : record
+  side_t : record
     valid : boolean;
-    seq : boolean;
-    dst : position_t;
-    offset : offset_t;
-    length : run_t;
+    late : boolean;
+    line : line_t;
+    data : array[byte_t] of value_t;
+    listed : array[byte_t] of boolean;
+  end;
+
+  half_t : record
+    valid : boolean;
+    resolver : boolean;
+    line : line_t;
+    data : array[byte_t] of value_t;
+    write : array[byte_t] of boolean;
+    retire : retire_t;
   end;
 
   op_t : enum { OP_WAIT, OP_LITERAL, OP_COPY };
@@ -92,35 +126,48 @@ var
   mine : array[position_t] of boolean;
   made : array[position_t] of value_t;
   pending : array[line_t] of boolean;
+  partial : array[line_t] of boolean;
   writes : array[0..WRITES-1] of line_t;
   write_count : 0..WRITES;
-  decoder_half : boolean;
-  decoder_line : line_t;
-  decoder_buffer : array[byte_t] of value_t;
+  half : half_t;
+  side : side_t;
   held : token_t;
 
-  -- listed-copy table
+  -- listed-copy table, pushed entries first
   table : array[0..TABLE-1] of entry_t;
   entries : 0..TABLE;
-  offer_seq : boolean;
-  offer : offer_t;
-  take : boolean;
-  take_seq : boolean;
+  pushed : 0..TABLE;
+  marker_pushed : boolean;
+  entry_credits : offer_count_t;
+  entry_credit_back : offer_count_t;
+
+  -- lane request queue and read data held for a take
+  queue : array[0..QUEUE-1] of request_t;
+  queued : 0..QUEUE;
+  read_valid : boolean;
+  read_close : boolean;
+  read_data : array[byte_t] of value_t;
+
+  -- predecessor's lane
+  pred_queued : 0..QUEUE;
+  pred_valid : boolean;
 
   -- resolver
   started : boolean;
-  view : offer_t;
-  expect_seq : boolean;
+  offers : array[0..OFFERS-1] of item_t;
+  offered : offer_count_t;
   copy : copy_t;
+  ends : retire_t;
   head_done_due : boolean;
+  marker_taken : boolean;
+  wrote : boolean;
+  close_sent : boolean;
+  resolved : boolean;
   chunk : array[chunk_index_t] of chunk_t;
   chunks : chunk_count_t;
-  forward : array[position_t] of value_t;
-  age : array[position_t] of age_t;
-
-  -- lane request queue
-  queue : array[0..QUEUE-1] of request_t;
-  queued : 0..QUEUE;
+  buffer : held_t;
+  credits : array[source_t] of credit_t;
+  credit_back : array[source_t] of credit_t;
 
   over : boolean;
 
@@ -149,10 +196,10 @@ begin
   return p / LINE;
 end;
 
-function in_live_entry(p : position_t) : boolean;
+function in_entry(p : position_t; from : 0..TABLE) : boolean;
 begin
   for e : 0..TABLE-1 do
-    if e < entries then
+    if e >= from & e < entries then
       if p >= table[e].dst & p < table[e].dst + table[e].length then
         return true;
       end;
@@ -175,7 +222,7 @@ begin
         cover "copy listed for a source in the unfilled head" true;
         return true;
       end;
-      if in_live_entry(s) then
+      if in_entry(s, 0) then
         cover "copy listed for a source in a live entry" true;
         return true;
       end;
@@ -184,11 +231,25 @@ begin
   return false;
 end;
 
--- an entry is offered once every decoded byte before it is in the bank
-function offerable(e : 0..TABLE-1) : boolean;
+function queued_line(l : line_t) : boolean;
 begin
+  return exists i : 0..WRITES-1 do i < write_count & writes[i] = l end;
+end;
+
+-- decoded bytes of line l that are not yet in the bank or the side buffer
+function unwritten(l : line_t) : boolean;
+begin
+  return pending[l] | queued_line(l) | (half.valid & !half.resolver & half.line = l);
+end;
+
+-- an entry is pushed once every decoded byte before its end is in the bank or side buffer
+function pushable() : boolean;
+begin
+  if pushed = entries | !head_done | entry_credits = 0 then
+    return false;
+  end;
   for l : line_t do
-    if pending[l] & l * LINE < table[e].dst then
+    if unwritten(l) & l * LINE < table[pushed].dst then
       cover "entry held until the decoded bytes before it are written" true;
       return false;
     end;
@@ -196,71 +257,69 @@ begin
   return true;
 end;
 
-function oldest_untaken() : 0..TABLE;
+function marker_pushable() : boolean;
 begin
-  for e : 0..TABLE-1 do
-    if e < entries & !table[e].taken then
-      return e;
-    end;
-  end;
-  return TABLE;
-end;
-
-function line_full(line : line_t) : boolean;
-begin
-  return forall b : byte_t do mine[line * LINE + b] end;
+  return !marker_pushed & pos = SIZE & pushed = entries & entry_credits > 0 & head_done
+    & write_count = 0 & !(half.valid & !half.resolver) & !side.valid
+    & (forall l : line_t do !pending[l] end);
 end;
 
 function finished() : boolean;
 begin
-  return !isundefined(pos) & pos = SIZE & entries = 0 & chunks = 0 & queued = 0 & write_count = 0
-    & !decoder_half & !copy.busy & (head = 0 | head_done) & !head_done_due
-    & (forall l : line_t do !pending[l] end);
+  return resolved & entries = 0 & chunks = 0 & queued = 0 & write_count = 0
+    & !half.valid & !side.valid & !buffer.valid & !read_valid & pred_queued = 0 & !pred_valid;
 end;
 
--- decoder
-
-procedure hand_over(line : line_t);
+-- bank byte as the lane answers a read: a side-buffer line is answered from there
+function lane_byte(p : position_t) : value_t;
 begin
-  writes[write_count] := line;
-  write_count := write_count + 1;
-end;
-
-procedure produce(p : position_t; value : value_t);
-begin
-  mine[p] := true;
-  made[p] := value;
-  pending[line_of(p)] := true;
-end;
-
-function queued_line(l : line_t) : boolean;
-begin
-  return exists i : 0..WRITES-1 do i < write_count & writes[i] = l end;
-end;
-
--- lines below the assembly register that still have to be handed over
-function leaving(limit : -1..LINES) : 0..LINES;
-var count : 0..LINES;
-begin
-  count := 0;
-  for l : line_t do
-    if l < limit & pending[l] & !queued_line(l) then
-      count := count + 1;
-    end;
+  if side.valid & side.line = line_of(p) then
+    return side.data[p - side.line * LINE];
   end;
-  return count;
+  return bank[p];
 end;
 
-procedure flush(limit : -1..LINES);
+-- lane
+
+procedure retire(count : retire_t);
 begin
-  for l : line_t do
-    if l < limit & pending[l] & !queued_line(l) & write_count < WRITES then
-      hand_over(l);
+  assert count <= pushed "retire without a pushed entry";
+  for i : 0..TABLE-1 do
+    if i < count then
+      for e : 0..TABLE-1 do
+        if e < TABLE - 1 then
+          table[e] := table[e + 1];
+        end;
+      end;
+      undefine table[TABLE-1];
+      entries := entries - 1;
+      pushed := pushed - 1;
     end;
   end;
 end;
 
--- bank port and request queue
+procedure write_side();
+begin
+  for b : byte_t do
+    bank[side.line * LINE + b] := side.data[b];
+  end;
+  undefine side;
+  side.valid := false;
+end;
+
+procedure write_half();
+begin
+  for b : byte_t do
+    if half.write[b] then
+      bank[half.line * LINE + b] := half.data[b];
+    end;
+  end;
+  if half.resolver then
+    retire(half.retire);
+  end;
+  undefine half;
+  half.valid := false;
+end;
 
 procedure pop_request();
 begin
@@ -271,130 +330,139 @@ begin
   end;
   undefine queue[QUEUE-1];
   queued := queued - 1;
+  credit_back[DEST] := credit_back[DEST] + 1;
 end;
 
-procedure land(c : chunk_index_t);
+-- resolver write at the lane: joins a side-buffer line, or a whole or masked write
+procedure perform_write(r : request_t);
+var whole : boolean;
 begin
-  alias k : chunk[c] do
+  if side.valid & side.line = r.line then
+    cover "patch joins a line in the side buffer" true;
     for b : byte_t do
-      if b >= k.first & b <= k.last then
-        bank[k.line * LINE + b] := k.data[b];
+      if r.mask[b] then
+        side.data[b] := r.data[b];
+        side.listed[b] := false;
+      end;
+    end;
+    retire(r.retire);
+    if forall b : byte_t do !side.listed[b] end then
+      write_side();
+    end;
+    return;
+  end;
+  whole := forall b : byte_t do r.mask[b] end;
+  if whole then
+    for b : byte_t do
+      bank[r.line * LINE + b] := r.data[b];
+    end;
+    retire(r.retire);
+  else
+    half.valid := true;
+    half.resolver := true;
+    half.line := r.line;
+    for b : byte_t do
+      half.write[b] := true;
+      if r.mask[b] then
+        half.data[b] := r.data[b];
       else
-        bank[k.line * LINE + b] := k.got[b];
+        half.data[b] := bank[r.line * LINE + b];
       end;
     end;
-    if k.close & !k.head then
-      assert entries > 0 & table[0].taken "retire without a taken entry";
-      for e : 0..TABLE-1 do
-        if e < TABLE - 1 then
-          table[e] := table[e + 1];
-        end;
-      end;
-      undefine table[TABLE-1];
-      entries := entries - 1;
-    end;
-  end;
-  -- chunks land in issue order
-  assert c = 0 "chunk lands out of order";
-  for i : chunk_index_t do
-    if i < CHUNKS - 1 then
-      chunk[i] := chunk[i + 1];
-    end;
-  end;
-  undefine chunk[CHUNKS-1];
-  chunks := chunks - 1;
-  for i : 0..QUEUE-1 do
-    if i < queued & queue[i].kind != REQ_HEAD_DONE then
-      queue[i].chunk := queue[i].chunk - 1;
-    end;
+    half.retire := r.retire;
   end;
 end;
 
-procedure capture(c : chunk_index_t);
-var s : -WINDOW..SIZE-1;
+-- decoder line write: whole when the decoder holds every byte, masked otherwise
+procedure decoder_write(l : line_t);
+var
+  whole : boolean;
 begin
-  alias k : chunk[c] do
+  whole := forall b : byte_t do mine[l * LINE + b] | in_entry(l * LINE + b, pushed) end
+    & !partial[l] & !(l * LINE < head);
+  if whole then
     for b : byte_t do
-      if b >= k.first & b <= k.last then
-        s := k.line * LINE + b - k.offset;
-        if s >= 0 then
-          k.got[b] := bank[s];
-        end;
+      if mine[l * LINE + b] then
+        bank[l * LINE + b] := made[l * LINE + b];
+      else
+        -- listed bytes of entries not yet pushed, which no patch can have reached
+        cover "line written whole over listed bytes" true;
+        bank[l * LINE + b] := 0;
       end;
     end;
-    k.state := RETURNING;
-    k.timer := RETURN_DELAY;
-  end;
-end;
-
--- the write half puts back the whole line read one cycle earlier
-procedure decoder_write(line : line_t);
-begin
-  for b : byte_t do
-    if mine[line * LINE + b] then
-      bank[line * LINE + b] := made[line * LINE + b];
-    else
-      bank[line * LINE + b] := decoder_buffer[b];
+  else
+    half.valid := true;
+    half.resolver := false;
+    half.line := l;
+    for b : byte_t do
+      half.write[b] := mine[l * LINE + b];
+      if mine[l * LINE + b] then
+        half.data[b] := made[l * LINE + b];
+      end;
     end;
   end;
-  undefine decoder_buffer;
 end;
 
--- one cycle of the bank port: write half, resolver request, decoder write
+-- one cycle of the bank port: write half, resolver request, decoder
 procedure port_cycle();
 var
   granted : boolean;
-  c : chunk_index_t;
-  done : boolean;
+  r : request_t;
+  l : line_t;
 begin
   granted := false;
 
-  -- write half of a read-modify-write
-  if decoder_half then
-    decoder_write(decoder_line);
-    decoder_half := false;
-    undefine decoder_line;
+  if half.valid then
+    write_half();
     granted := true;
-  elsif chunks > 0 then
-    if chunk[0].state = WRITE_HALF then
-      land(0);
-      granted := true;
-    end;
   end;
 
-  -- resolver request
   if !granted & queued > 0 then
-    switch queue[0].kind
+    r := queue[0];
+    switch r.kind
     case REQ_HEAD_DONE:
       head_done := true;
       pop_request();
     case REQ_READ:
-      capture(queue[0].chunk);
-      pop_request();
-      granted := true;
-    case REQ_WRITE:
-      c := queue[0].chunk;
-      pop_request();
-      granted := true;
-      if chunk[c].first = 0 & chunk[c].last = LINE - 1 then
-        land(c);
-      else
+      -- a lane holding read data performs no further resolver read
+      if !read_valid then
         for b : byte_t do
-          chunk[c].got[b] := bank[chunk[c].line * LINE + b];
-        end;
-        if write_count > 0 then
-          if writes[0] = chunk[c].line then
-            cover "resolver and decoder masked writes meet on one line" true;
+          if r.mask[b] then
+            if r.sources[b] >= 0 then
+              read_data[b] := lane_byte(r.sources[b]);
+            end;
           end;
         end;
-        chunk[c].state := WRITE_HALF;
+        read_valid := true;
+        read_close := false;
+        pop_request();
+        granted := true;
+      else
+        cover "read waits in the lane queue for a take" true;
       end;
+    case REQ_CLOSE:
+      if !read_valid then
+        read_valid := true;
+        read_close := true;
+        pop_request();
+        granted := true;
+      end;
+    case REQ_WRITE:
+      perform_write(r);
+      pop_request();
+      granted := true;
     end;
   end;
 
-  -- decoder write, a masked one holds the port for two cycles
+  -- side-buffer line that waited too long, at the decoder's priority
+  if !granted & side.valid & side.late then
+    cover "side-buffer line written after its wait" true;
+    write_side();
+    granted := true;
+  end;
+
   if !granted & write_count > 0 then
-    decoder_line := writes[0];
+    l := writes[0];
     for i : 0..WRITES-1 do
       if i < write_count - 1 then
         writes[i] := writes[i + 1];
@@ -402,20 +470,113 @@ begin
     end;
     undefine writes[WRITES-1];
     write_count := write_count - 1;
-    pending[decoder_line] := false;
+    decoder_write(l);
+  end;
+end;
+
+procedure pred_cycle();
+begin
+  if pred_queued > 0 & !pred_valid then
+    pred_queued := pred_queued - 1;
+    pred_valid := true;
+    credit_back[PRED] := credit_back[PRED] + 1;
+  end;
+end;
+
+-- decoder hand-over of a line that leaves the assembly register
+procedure hand_over(l : line_t);
+var listed : boolean;
+begin
+  pending[l] := false;
+  listed := exists b : byte_t do !mine[l * LINE + b] & in_entry(l * LINE + b, 0) end;
+  -- a line whose patch is between its read and write halves is written masked instead,
+  -- because the write half would land in the bank under a line that is then written whole
+  if head_done & listed & !side.valid & !partial[l] & !(l * LINE < head)
+     & !(half.valid & half.resolver & half.line = l)
+     & (forall b : byte_t do mine[l * LINE + b] | in_entry(l * LINE + b, 0) end) then
+    -- complete line with listed bytes waits in the side buffer
+    cover "line waits in the side buffer" true;
+    side.valid := true;
+    side.late := false;
+    side.line := l;
     for b : byte_t do
-      decoder_buffer[b] := bank[decoder_line * LINE + b];
+      side.listed[b] := !mine[l * LINE + b];
+      if mine[l * LINE + b] then
+        side.data[b] := made[l * LINE + b];
+      else
+        side.data[b] := 0;
+      end;
     end;
-    if line_full(decoder_line) then
-      decoder_write(decoder_line);
-      undefine decoder_line;
-    else
-      decoder_half := true;
+  else
+    writes[write_count] := l;
+    write_count := write_count + 1;
+  end;
+end;
+
+procedure produce(p : position_t; value : value_t);
+begin
+  mine[p] := true;
+  made[p] := value;
+  pending[line_of(p)] := true;
+end;
+
+-- lines below the assembly register that still have to be handed over
+function leaving(limit : -1..LINES) : 0..LINES;
+var count : 0..LINES;
+begin
+  count := 0;
+  for l : line_t do
+    if l < limit & pending[l] then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+procedure flush(limit : -1..LINES);
+begin
+  for l : line_t do
+    if l < limit & pending[l] & write_count < WRITES then
+      hand_over(l);
     end;
   end;
 end;
 
+-- pushes into the resolver's offer queue, one item a cycle under credit
+procedure push_cycle();
+begin
+  if pushable() then
+    assert offered < OFFERS "item pushed into a full offer queue";
+    offers[offered].marker := false;
+    offers[offered].dst := table[pushed].dst;
+    offers[offered].offset := table[pushed].offset;
+    offers[offered].length := table[pushed].length;
+    offered := offered + 1;
+    pushed := pushed + 1;
+    entry_credits := entry_credits - 1;
+  elsif marker_pushable() then
+    assert offered < OFFERS "item pushed into a full offer queue";
+    offers[offered].marker := true;
+    offered := offered + 1;
+    marker_pushed := true;
+    entry_credits := entry_credits - 1;
+  end;
+end;
+
 -- resolver
+
+function chunk_writing(p : position_t) : chunk_count_t;
+begin
+  for c : chunk_index_t do
+    if c < chunks then
+      if chunk[c].line = line_of(p) & p - chunk[c].line * LINE >= chunk[c].first
+         & p - chunk[c].line * LINE <= chunk[c].last then
+        return c;
+      end;
+    end;
+  end;
+  return CHUNKS;
+end;
 
 procedure align(c : chunk_index_t);
 var
@@ -423,6 +584,7 @@ var
   s : -WINDOW..SIZE-1;
   start : position_t;
   v : value_t;
+  w : chunk_count_t;
 begin
   alias k : chunk[c] do
     start := k.line * LINE + k.first;
@@ -433,49 +595,121 @@ begin
         if s < 0 then
           v := predecessor(s);
         elsif s >= start then
-          -- short offset: replicated inside the chunk
           cover "chunk replicates its own bytes" true;
           v := k.data[s - k.line * LINE];
-        elsif age[s] < FORWARD then
-          if k.got[b] != forward[s] then
-            cover "chunk takes a byte still in flight from the forward buffer" true;
-          end;
-          v := forward[s];
         else
           v := k.got[b];
+          if k.forward[b] then
+            w := chunk_writing(s);
+            if w < CHUNKS then
+              if chunk[w].state = C_ALIGNED then
+                if chunk[w].data[s - chunk[w].line * LINE] != k.got[b] then
+                  cover "chunk takes a byte from the forward buffer" true;
+                end;
+                v := chunk[w].data[s - chunk[w].line * LINE];
+              end;
+            end;
+          end;
         end;
         assert v = expect[d] "resolver writes a stale byte";
         k.data[b] := v;
       end;
     end;
-
-    -- forward buffer keeps the last FORWARD chunks
-    for p : position_t do
-      if age[p] < FORWARD then
-        age[p] := age[p] + 1;
-        if age[p] = FORWARD then
-          undefine forward[p];
-        end;
-      end;
-    end;
-    for b : byte_t do
-      if b >= k.first & b <= k.last then
-        forward[k.line * LINE + b] := k.data[b];
-        age[k.line * LINE + b] := 0;
-      end;
-    end;
     undefine k.got;
-    undefine k.timer;
-    k.state := ALIGNED;
+    undefine k.forward;
+    k.state := C_ALIGNED;
+  end;
+  for i : chunk_index_t do
+    if i < chunks then
+      if chunk[i].sent & chunk[i].wait > 0 then
+        chunk[i].wait := chunk[i].wait - 1;
+      end;
+    end;
   end;
 end;
 
-procedure issue();
+function unaligned() : chunk_count_t;
+var n : chunk_count_t;
+begin
+  n := 0;
+  for i : chunk_index_t do
+    if i < chunks then
+      if chunk[i].state != C_ALIGNED then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+-- the held line goes to the lane, and its chunks count as sent
+procedure send_buffer();
+begin
+  assert credits[DEST] > 0 & queued < QUEUE "request sent without room in the lane's queue";
+  alias r : queue[queued] do
+    r.kind := REQ_WRITE;
+    r.line := buffer.line;
+    r.mask := buffer.mask;
+    r.data := buffer.data;
+    r.retire := buffer.retire;
+  end;
+  queued := queued + 1;
+  credits[DEST] := credits[DEST] - 1;
+  for i : chunk_index_t do
+    if i < chunks then
+      if chunk[i].state = C_ALIGNED & !chunk[i].sent & chunk[i].line = buffer.line then
+        chunk[i].sent := true;
+        chunk[i].wait := unaligned();
+      end;
+    end;
+  end;
+  wrote := true;
+  undefine buffer;
+  buffer.valid := false;
+end;
+
+procedure send_plain(kind : request_kind_t);
+begin
+  assert credits[DEST] > 0 & queued < QUEUE "request sent without room in the lane's queue";
+  undefine queue[queued];
+  queue[queued].kind := kind;
+  queued := queued + 1;
+  credits[DEST] := credits[DEST] - 1;
+end;
+
+procedure hold(c : chunk_index_t);
+begin
+  alias k : chunk[c] do
+    if !buffer.valid then
+      buffer.valid := true;
+      buffer.line := k.line;
+      buffer.retire := 0;
+      for b : byte_t do
+        buffer.mask[b] := false;
+      end;
+    else
+      cover "chunk joins a line in the write buffer" true;
+    end;
+    for b : byte_t do
+      if b >= k.first & b <= k.last then
+        buffer.mask[b] := true;
+        buffer.data[b] := k.data[b];
+      end;
+    end;
+    buffer.retire := buffer.retire + k.ends;
+    if buffer.retire > 1 then
+      cover "one write retires two entries" true;
+    end;
+  end;
+end;
+
+procedure issue(used : boolean);
 var
   p : position_t;
   l : line_t;
   stop : cursor_t;
   own : boolean;
+  s : -WINDOW..SIZE-1;
 begin
   p := copy.next;
   l := line_of(p);
@@ -486,23 +720,81 @@ begin
   own := false;
   for i : 0..LINE-1 do
     if p + i < stop then
-      if p + i - copy.offset >= 0 then
+      s := p + i - copy.offset;
+      if s >= 0 & s < p then
         own := true;
       end;
     end;
   end;
+  if own & used then
+    return;
+  end;
+  if own then
+    if credits[DEST] = 0 then
+      return;
+    end;
+  else
+    if credits[PRED] = 0 then
+      return;
+    end;
+  end;
+
   alias k : chunk[chunks] do
-    k.state := ISSUED;
+    k.state := C_READ;
     k.head := copy.head;
-    k.close := (stop = copy.stop);
+    k.ends := (stop = copy.stop & !copy.head ? 1 : 0);
     k.line := l;
     k.first := p - l * LINE;
     k.last := stop - 1 - l * LINE;
     k.offset := copy.offset;
-    k.own := own;
+    k.source := (own ? DEST : PRED);
+    k.sent := false;
+    k.wait := 0;
+    -- a read misses the older chunks whose writes are not sent yet
+    for b : byte_t do
+      k.forward[b] := false;
+      if b >= k.first & b <= k.last then
+        s := l * LINE + b - copy.offset;
+        if s >= 0 & s < p then
+          for c : chunk_index_t do
+            if c < chunks then
+              if !chunk[c].sent & chunk[c].line = line_of(s)
+                 & s - chunk[c].line * LINE >= chunk[c].first
+                 & s - chunk[c].line * LINE <= chunk[c].last then
+                k.forward[b] := true;
+              end;
+            end;
+          end;
+        end;
+      end;
+    end;
   end;
   chunks := chunks + 1;
+
+  if own then
+    alias r : queue[queued] do
+      undefine r;
+      r.kind := REQ_READ;
+      for b : byte_t do
+        r.mask[b] := b >= p - l * LINE & b <= stop - 1 - l * LINE;
+        if r.mask[b] then
+          r.sources[b] := l * LINE + b - copy.offset;
+        end;
+      end;
+    end;
+    assert credits[DEST] > 0 & queued < QUEUE "request sent without room in the lane's queue";
+    queued := queued + 1;
+    credits[DEST] := credits[DEST] - 1;
+  else
+    assert pred_queued < QUEUE "request sent without room in the lane's queue";
+    pred_queued := pred_queued + 1;
+    credits[PRED] := credits[PRED] - 1;
+  end;
+
   if stop = copy.stop then
+    if copy.head then
+      head_done_due := true;
+    end;
     undefine copy;
     copy.busy := false;
   else
@@ -510,133 +802,164 @@ begin
   end;
 end;
 
--- one request a cycle on the lane's resolver channel, oldest first
-procedure send_request();
-var
-  sent : boolean;
+function oldest_read(source : source_t) : chunk_count_t;
 begin
-  sent := false;
-  if queued < QUEUE & head_done_due then
-    queue[queued].kind := REQ_HEAD_DONE;
-    queued := queued + 1;
-    head_done_due := false;
-    sent := true;
-  end;
-  for c : chunk_index_t do
-    if !sent & queued < QUEUE & c < chunks then
-      if chunk[c].state = ALIGNED then
-        queue[queued].kind := REQ_WRITE;
-        queue[queued].chunk := c;
-        queued := queued + 1;
-        chunk[c].state := WRITE_QUEUED;
-        if chunk[c].head & chunk[c].close then
-          head_done_due := true;
-        end;
-        sent := true;
-      elsif chunk[c].state = ISSUED & chunk[c].own then
-        queue[queued].kind := REQ_READ;
-        queue[queued].chunk := c;
-        queued := queued + 1;
-        chunk[c].state := READ_QUEUED;
-        sent := true;
-      end;
-    end;
-  end;
-end;
-
-procedure resolver_cycle();
-var
-  waiting : boolean;
-begin
-  -- predecessor reads go to another lane and return in fixed time
   for c : chunk_index_t do
     if c < chunks then
-      if chunk[c].state = ISSUED & !chunk[c].own then
-        chunk[c].state := RETURNING;
-        chunk[c].timer := RETURN_DELAY + 1;
+      if chunk[c].state = C_READ & chunk[c].source = source then
+        return c;
       end;
     end;
   end;
+  return CHUNKS;
+end;
 
-  send_request();
+-- the middle names one lane for the return channel; its held data goes to its oldest read
+procedure take(source : source_t);
+var
+  c : chunk_count_t;
+  s : -WINDOW..SIZE-1;
+begin
+  if source = PRED then
+    c := oldest_read(PRED);
+    assert c < CHUNKS "read data that no one asked for";
+    chunk[c].state := C_BACK;
+    pred_valid := false;
+    return;
+  end;
+  c := oldest_read(DEST);
+  if c < CHUNKS then
+    assert !read_close "read data that no one asked for";
+    alias k : chunk[c] do
+      for b : byte_t do
+        s := k.line * LINE + b - k.offset;
+        if b >= k.first & b <= k.last & s >= 0 & s < k.line * LINE + k.first then
+          k.got[b] := read_data[b];
+        end;
+      end;
+    end;
+    chunk[c].state := C_BACK;
+  else
+    assert read_close & close_sent "read data that no one asked for";
+    -- the closing read has returned: the segment is resolved and may be drained
+    assert write_count = 0 & !half.valid & !side.valid & queued = 0 & !buffer.valid
+      & (forall p : position_t do bank[p] = expect[p] end)
+      "drain reads a segment before every byte is final";
+    resolved := true;
+  end;
+  undefine read_data;
+  read_valid := false;
+  read_close := false;
+end;
+
+procedure resolver_cycle(named : boolean; late : boolean);
+var
+  used : boolean;
+  c : chunk_count_t;
+begin
+  -- credits come back one leg after the lane performs a request or the resolver starts an item
+  credits[DEST] := credits[DEST] + credit_back[DEST];
+  credits[PRED] := credits[PRED] + credit_back[PRED];
+  credit_back[DEST] := 0;
+  credit_back[PRED] := 0;
+
+  -- the predecessor's lane is named as soon as its line is there, unless the channel
+  -- goes to this lane
+  if named then
+    take(DEST);
+  elsif pred_valid then
+    take(PRED);
+  end;
+
+  -- the held line leaves ahead of any later request of its segment, or after its wait
+  used := false;
+  if buffer.valid & credits[DEST] > 0 then
+    if late | head_done_due | marker_taken
+       | (exists i : chunk_index_t do i < chunks & chunk[i].state = C_BACK & chunk[i].line != buffer.line end) then
+      send_buffer();
+      used := true;
+    end;
+  end;
 
   -- byte alignment in issue order
-  waiting := false;
-  for c : chunk_index_t do
-    if c < chunks & !waiting then
-      if chunk[c].state = ISSUED | chunk[c].state = READ_QUEUED | chunk[c].state = RETURNING then
-        waiting := true;
-        if chunk[c].state = RETURNING then
-          if chunk[c].timer = 0 then
-            align(c);
+  c := CHUNKS;
+  for i : chunk_index_t do
+    if c = CHUNKS & i < chunks then
+      if chunk[i].state != C_ALIGNED then
+        c := i;
+      end;
+    end;
+  end;
+  if c < CHUNKS then
+    if chunk[c].state = C_BACK & (!buffer.valid | buffer.line = chunk[c].line) then
+      align(c);
+      hold(c);
+    end;
+  end;
+
+  -- RSV_HEAD_DONE after the head's last write has been sent
+  if !used & head_done_due & !buffer.valid & credits[DEST] > 0
+     & !(exists i : chunk_index_t do i < chunks & chunk[i].head & chunk[i].state != C_ALIGNED end) then
+    send_plain(REQ_HEAD_DONE);
+    head_done_due := false;
+    used := true;
+  end;
+
+  -- closing read behind every write of the segment
+  if !used & marker_taken & !close_sent & wrote & !buffer.valid & credits[DEST] > 0
+     & !(exists i : chunk_index_t do i < chunks & chunk[i].state != C_ALIGNED end) then
+    send_plain(REQ_CLOSE);
+    close_sent := true;
+    used := true;
+  end;
+  if marker_taken & !wrote & !resolved
+     & !(exists i : chunk_index_t do i < chunks end) then
+    resolved := true;
+  end;
+
+  -- release from the forward buffer
+  for i : chunk_index_t do
+    if i < chunks then
+      if chunk[0].sent & chunk[0].wait = 0 then
+        for j : chunk_index_t do
+          if j < CHUNKS - 1 then
+            chunk[j] := chunk[j + 1];
           end;
         end;
-      end;
-    end;
-  end;
-  for c : chunk_index_t do
-    if c < chunks then
-      if chunk[c].state = RETURNING then
-        if chunk[c].timer > 0 then
-          chunk[c].timer := chunk[c].timer - 1;
-        end;
+        undefine chunk[CHUNKS-1];
+        chunks := chunks - 1;
       end;
     end;
   end;
 
-  -- issue a chunk when the issue stage is free
-  if copy.busy & chunks < CHUNKS
-     & !(exists c : chunk_index_t do c < chunks & chunk[c].state = ISSUED end) then
-    issue();
+  -- issue one chunk of the segment
+  if copy.busy & chunks = CHUNKS then
+    cover "issue waits for the forward buffer" true;
+  end;
+  if copy.busy & chunks < CHUNKS then
+    issue(used);
   end;
 
-  -- take the next listed copy once the head is issued
-  if view.valid & view.seq != expect_seq then
-    cover "resolver still sees the item it took" true;
-  end;
-  if started & !copy.busy & view.valid & view.seq = expect_seq & !take then
-    copy.busy := true;
-    copy.head := false;
-    copy.next := view.dst;
-    copy.stop := view.dst + view.length;
-    copy.offset := view.offset;
-    take := true;
-    take_seq := expect_seq;
-    expect_seq := !expect_seq;
-  end;
-end;
-
-procedure table_cycle();
-var e : 0..TABLE;
-begin
-  -- take from the spine register
-  if take then
-    e := oldest_untaken();
-    if e < TABLE & offer.valid & offer.seq = take_seq then
-      table[e].taken := true;
+  -- next item once the head job is issued
+  if started & !copy.busy & offered > 0 & !marker_taken then
+    if offers[0].marker then
+      marker_taken := true;
+    else
+      copy.busy := true;
+      copy.head := false;
+      copy.next := offers[0].dst;
+      copy.stop := offers[0].dst + offers[0].length;
+      copy.offset := offers[0].offset;
     end;
-    take := false;
-    undefine take_seq;
-  end;
-
-  -- offer register, seen by the resolver one cycle later
-  view := offer;
-  e := oldest_untaken();
-  if e < TABLE then
-    if offerable(e) then
-      if !offer.valid | offer.dst != table[e].dst then
-        offer_seq := !offer_seq;
+    for i : 0..OFFERS-1 do
+      if i < OFFERS - 1 then
+        offers[i] := offers[i + 1];
       end;
-      offer.valid := true;
-      offer.seq := offer_seq;
-      offer.dst := table[e].dst;
-      offer.offset := table[e].offset;
-      offer.length := table[e].length;
-      return;
     end;
+    undefine offers[OFFERS-1];
+    offered := offered - 1;
+    entry_credit_back := entry_credit_back + 1;
   end;
-  undefine offer;
-  offer.valid := false;
 end;
 
 startstate
@@ -646,11 +969,10 @@ begin
     undefine expect[p];
     mine[p] := false;
     undefine made[p];
-    undefine forward[p];
-    age[p] := FORWARD;
   end;
   for l : line_t do
     pending[l] := false;
+    partial[l] := false;
   end;
   undefine head;
   undefine head_offset;
@@ -658,27 +980,42 @@ begin
   undefine pos;
   undefine writes;
   write_count := 0;
-  decoder_half := false;
-  undefine decoder_line;
+  undefine half;
+  half.valid := false;
+  undefine side;
+  side.valid := false;
   undefine held;
   undefine table;
   entries := 0;
-  offer_seq := false;
-  undefine offer;
-  offer.valid := false;
-  take := false;
-  undefine take_seq;
+  pushed := 0;
+  marker_pushed := false;
+  entry_credits := OFFERS;
+  entry_credit_back := 0;
+  undefine queue;
+  queued := 0;
+  read_valid := false;
+  read_close := false;
+  undefine read_data;
+  pred_queued := 0;
+  pred_valid := false;
   started := false;
-  undefine view;
-  view.valid := false;
-  expect_seq := true;
+  undefine offers;
+  offered := 0;
   undefine copy;
   copy.busy := false;
   head_done_due := false;
+  marker_taken := false;
+  wrote := false;
+  close_sent := false;
+  resolved := false;
   undefine chunk;
   chunks := 0;
-  undefine queue;
-  queued := 0;
+  undefine buffer;
+  buffer.valid := false;
+  credits[DEST] := QUEUE;
+  credits[PRED] := QUEUE;
+  credit_back[DEST] := 0;
+  credit_back[PRED] := 0;
   over := false;
 end;
 
@@ -700,13 +1037,15 @@ ruleset h : 0..SIZE; o : offset_t do
   end;
 end;
 
-ruleset op : op_t; o : offset_t; n : run_t; go : boolean do
+ruleset op : op_t; o : offset_t; n : run_t; go : boolean; named : boolean; late : boolean do
   rule "cycle"
     !isundefined(pos)
     & (op = OP_WAIT -> (o = 1 & n = 1))
     & (op = OP_LITERAL -> o = 1)
     & (op != OP_WAIT -> pos + n <= SIZE)
     & (go -> !started)
+    & (named -> read_valid)
+    & (late -> (buffer.valid | side.valid & !side.late))
     -- a stalled decoder retries the same token
     & (!isundefined(held.op) -> (op = OP_WAIT | (op = held.op & o = held.offset & n = held.length)))
   ==>
@@ -716,8 +1055,14 @@ ruleset op : op_t; o : offset_t; n : run_t; go : boolean do
     v : value_t;
   begin
     port_cycle();
-    table_cycle();
-    resolver_cycle();
+    pred_cycle();
+    entry_credits := entry_credits + entry_credit_back;
+    entry_credit_back := 0;
+    resolver_cycle(named, late);
+    push_cycle();
+    if late & side.valid then
+      side.late := true;
+    end;
 
     -- resolver starts once the predecessor is resolved
     if go then
@@ -728,6 +1073,8 @@ ruleset op : op_t; o : offset_t; n : run_t; go : boolean do
         copy.next := 0;
         copy.stop := head;
         copy.offset := head_offset;
+      else
+        head_done_due := true;
       end;
     end;
 
@@ -737,6 +1084,11 @@ ruleset op : op_t; o : offset_t; n : run_t; go : boolean do
       if listed & entries = TABLE then
         -- full table: the assembly register goes to the bank before the stall
         cover "decoder stalls on a full table" true;
+        for l : line_t do
+          if pending[l] & l = line_of(pos) & pos % LINE != 0 then
+            partial[l] := true;
+          end;
+        end;
         flush(LINES);
         held.op := op;
         held.offset := o;
@@ -761,7 +1113,7 @@ ruleset op : op_t; o : offset_t; n : run_t; go : boolean do
                 v := made[s];
               else
                 cover "decoder copies bytes the resolver wrote" true;
-                v := bank[s];
+                v := lane_byte(s);
               end;
               assert v = expect[pos + i] "decoder copies a stale byte";
               produce(pos + i, v);
@@ -772,7 +1124,6 @@ ruleset op : op_t; o : offset_t; n : run_t; go : boolean do
           table[entries].dst := pos;
           table[entries].offset := o;
           table[entries].length := n;
-          table[entries].taken := false;
           entries := entries + 1;
         end;
         pos := pos + n;
