@@ -23,8 +23,9 @@ type
   retire_t : 0..TABLE;
   chunk_index_t : 0..CHUNKS-1;
   chunk_count_t : 0..CHUNKS;
-  credit_t : 0..QUEUE;
+  credit_t : 0..2 * QUEUE;
   offer_count_t : 0..OFFERS;
+  entry_credit_t : 0..2 * OFFERS;
   source_t : enum { PRED, DEST };
 
   entry_t : record
@@ -101,7 +102,6 @@ type
     resolver : boolean;
     line : line_t;
     data : array[byte_t] of value_t;
-    write : array[byte_t] of boolean;
     retire : retire_t;
   end;
 
@@ -138,8 +138,8 @@ var
   entries : 0..TABLE;
   pushed : 0..TABLE;
   marker_pushed : boolean;
-  entry_credits : offer_count_t;
-  entry_credit_back : offer_count_t;
+  entry_credits : entry_credit_t;
+  entry_credit_back : entry_credit_t;
 
   -- lane request queue and read data held for a take
   queue : array[0..QUEUE-1] of request_t;
@@ -310,9 +310,7 @@ end;
 procedure write_half();
 begin
   for b : byte_t do
-    if half.write[b] then
-      bank[half.line * LINE + b] := half.data[b];
-    end;
+    bank[half.line * LINE + b] := half.data[b];
   end;
   if half.resolver then
     retire(half.retire);
@@ -362,7 +360,6 @@ begin
     half.resolver := true;
     half.line := r.line;
     for b : byte_t do
-      half.write[b] := true;
       if r.mask[b] then
         half.data[b] := r.data[b];
       else
@@ -391,13 +388,15 @@ begin
       end;
     end;
   else
+    -- read half: the write half puts back the whole line read here
     half.valid := true;
     half.resolver := false;
     half.line := l;
     for b : byte_t do
-      half.write[b] := mine[l * LINE + b];
       if mine[l * LINE + b] then
         half.data[b] := made[l * LINE + b];
+      else
+        half.data[b] := bank[l * LINE + b];
       end;
     end;
   end;

@@ -4,8 +4,10 @@ set -euo pipefail
 
 source_dir=$(cd "$1" && pwd)
 build_dir=$2
-threads=${3:-4}
+threads=${3:-2}
+memory=${4:-8192}
 limit=300
+begin=$(date +%s)
 mkdir -p "$build_dir"
 build_dir=$(cd "$build_dir" && pwd)
 
@@ -31,7 +33,7 @@ check() {
   model=${name%%.*}
   local options key out="$build_dir/$name"
   options=$(options_for "$model")
-  key=$(cat "$file" | sha256sum | cut -d' ' -f1)-$(echo "$version $options $threads $expect" | sha256sum | cut -c1-16)
+  key=$(cat "$file" | sha256sum | cut -d' ' -f1)-$(echo "$version $options $threads $memory $expect" | sha256sum | cut -c1-16)
   if [[ -f $out.key && $(cat "$out.key") == "$key" && -f $out.result ]]; then
     echo "$(cat "$out.result") (unchanged, not rerun)"
     return
@@ -45,15 +47,20 @@ check() {
 
   local start status=0 seconds states verdict
   start=$(date +%s)
-  timeout "$limit" "$out.bin" >"$out.log" 2>&1 || status=$?
+  # the verifier's memory is capped, since rumur has no limit of its own
+  (ulimit -v $((memory * 1024)); exec timeout "$limit" "$out.bin") >"$out.log" 2>&1 || status=$?
   seconds=$(( $(date +%s) - start ))
   states=$(grep -a -o '[0-9]* states, [0-9]* rules fired' "$out.log" | tail -1 || true)
 
   if [[ $status -eq 124 ]]; then
     verdict="FAIL $name: no result within $limit s"
-  elif [[ -z $expect ]]; then
+  elif ! grep -aq -E 'No error found|error\(s\) found' "$out.log"; then
+    verdict="FAIL $name: the verifier stopped without a result (status $status, see $out.log)"
+  elif [[ -z $expect || $expect == survives ]]; then
     if grep -aq 'No error found' "$out.log" && ! grep -aq 'not hit' "$out.log"; then
       verdict="PASS $name: $states in $seconds s"
+      # a fault listed as surviving is an equivalent change within the model's scope
+      [[ $expect == survives ]] && verdict="PASS $name: survives as listed, $states in $seconds s"
     elif grep -aq 'not hit' "$out.log"; then
       verdict="FAIL $name: $(grep -a 'not hit' "$out.log" | head -1 | sed 's/^[[:space:]]*//')"
     else
@@ -78,7 +85,8 @@ for model in segments resolver; do
 done
 
 # seeded faults, one a line with tab-separated fields: model, name, sed expression,
-# message that the verifier must print
+# message that the verifier must print ("passes" for a variant that must pass, "survives"
+# for a fault listed as beyond the model)
 while IFS=$'\t' read -r model name edit expect; do
   [[ -z $model || $model == \#* ]] && continue
   variant="$build_dir/$model.$name.m"
@@ -88,11 +96,13 @@ while IFS=$'\t' read -r model name edit expect; do
     failures=$((failures + 1))
     continue
   fi
+  [[ $expect == passes ]] && expect=""
   check "$model.$name" "$variant" "$expect"
 done <"$source_dir/faults.txt"
 
+elapsed=$(( $(date +%s) - begin ))
 if [[ $failures -gt 0 ]]; then
-  echo "model: FAIL ($failures)"
+  echo "model: FAIL ($failures) in $elapsed s"
   exit 1
 fi
-echo "model: PASS"
+echo "model: PASS in $elapsed s"

@@ -7,9 +7,11 @@ const
   LIMIT : 4;
   PACKETS : 3;
   ENTRIES : 2;
-  TABLE : 1;
+  TABLE : 2;
+  OFFERS : 1;
   REQUESTS : 2;
-  REPORTS : 2;
+  SLOTS : 2;
+  REPORTS : 1;
 
 type
   lane_t : scalarset(LANES);
@@ -74,14 +76,10 @@ type
 
   resolver_t : record
     phase : phase_t;
+    held : boolean;
     bank : bank_t;
     wrote : boolean;
     entry : entry_t;
-  end;
-
-  reading_t : record
-    busy : boolean;
-    stream : stream_t;
   end;
 
   mode_t : enum { NORMAL, START, CONTINUE };
@@ -105,6 +103,13 @@ type
     kind : item_kind_t;
     slot : slot_t;
     entry : entry_t;
+    pushed : boolean;
+  end;
+
+  -- the resolver's queue of pushed items for one lane
+  offer_t : record
+    items : array[0..OFFERS-1] of item_t;
+    count : 0..OFFERS;
   end;
 
   -- the head's writes and the RSV_HEAD_DONE behind them count as one request
@@ -116,6 +121,7 @@ type
     slot : slot_t;
     tag : tag_t;
     purpose : purpose_t;
+    stream : stream_t;
     entry : entry_t;
   end;
 
@@ -133,7 +139,7 @@ type
     assembly : boolean;
     table : array[0..TABLE-1] of item_t;
     items : 0..TABLE;
-    taken : 0..TABLE;
+    credits : 0..2 * OFFERS;
     requests : array[0..REQUESTS-1] of request_t;
     request_count : 0..REQUESTS;
     reports : array[0..REPORTS-1] of report_t;
@@ -146,8 +152,9 @@ var
   top : array[lane_t] of array[slot_t] of held_t;
   context : array[stream_t] of context_t;
   resolver : array[stream_t] of resolver_t;
-  reading : reading_t;
   lane : array[lane_t] of lane_state_t;
+  offer : array[lane_t] of offer_t;
+  credits : array[lane_t] of 0..2 * REQUESTS;
 
 -- helpers
 
@@ -173,30 +180,105 @@ begin
   return b.decoded & (b.mode = START | b.head_done) & b.written = b.listed;
 end;
 
-function offered(l : lane_t) : boolean;
+function slots_busy() : 0..STREAMS;
+var n : 0..STREAMS;
 begin
-  if lane[l].items = lane[l].taken then
-    return false;
+  n := 0;
+  for s : stream_t do
+    if resolver[s].held then
+      n := n + 1;
+    end;
   end;
-  alias item : lane[l].table[lane[l].taken] do
-    return item.kind = ITEM_MARKER | lane[l].bank[item.slot].flushed > item.entry;
-  end;
+  return n;
 end;
 
-function offered_kind(l : lane_t; k : slot_t; kind : item_kind_t) : boolean;
+-- oldest queued item of bank k, OFFERS when there is none
+function queued(l : lane_t; k : slot_t) : 0..OFFERS;
 begin
-  return offered(l) & lane[l].table[lane[l].taken].slot = k & lane[l].table[lane[l].taken].kind = kind;
+  for i : 0..OFFERS-1 do
+    if i < offer[l].count then
+      if offer[l].items[i].slot = k then
+        return i;
+      end;
+    end;
+  end;
+  return OFFERS;
+end;
+
+function queued_kind(l : lane_t; k : slot_t; kind : item_kind_t) : boolean;
+var i : 0..OFFERS;
+begin
+  i := queued(l, k);
+  if i = OFFERS then
+    return false;
+  end;
+  return offer[l].items[i].kind = kind;
+end;
+
+-- the resolver starts a queued item and hands its credit back
+procedure start_item(l : lane_t; n : 0..OFFERS-1);
+begin
+  for i : 0..OFFERS-1 do
+    if i >= n & i < OFFERS-1 then
+      offer[l].items[i] := offer[l].items[i + 1];
+    end;
+  end;
+  undefine offer[l].items[OFFERS-1];
+  offer[l].count := offer[l].count - 1;
+  lane[l].credits := lane[l].credits + 1;
+end;
+
+-- oldest item of bank k that is not yet pushed, TABLE when there is none
+function unpushed(l : lane_t; k : slot_t) : 0..TABLE;
+begin
+  for i : 0..TABLE-1 do
+    if i < lane[l].items then
+      if lane[l].table[i].slot = k & !lane[l].table[i].pushed then
+        return i;
+      end;
+    end;
+  end;
+  return TABLE;
+end;
+
+-- oldest pushed entry of bank k, which a write retires
+function oldest_pushed(l : lane_t; k : slot_t) : 0..TABLE;
+begin
+  for i : 0..TABLE-1 do
+    if i < lane[l].items then
+      if lane[l].table[i].slot = k & lane[l].table[i].kind = ITEM_ENTRY & lane[l].table[i].pushed then
+        return i;
+      end;
+    end;
+  end;
+  return TABLE;
+end;
+
+function marker_index(l : lane_t; k : slot_t) : 0..TABLE;
+begin
+  for i : 0..TABLE-1 do
+    if i < lane[l].items then
+      if lane[l].table[i].slot = k & lane[l].table[i].kind = ITEM_MARKER then
+        return i;
+      end;
+    end;
+  end;
+  return TABLE;
 end;
 
 procedure push_request(l : lane_t; kind : request_kind_t; k : slot_t; tag : tag_t;
-                       purpose : purpose_t; entry : entry_t);
+                       purpose : purpose_t; stream : stream_t; entry : entry_t);
 begin
+  assert credits[l] > 0 "request sent without a credit";
+  assert lane[l].request_count < REQUESTS "request sent to a full lane queue";
+  credits[l] := credits[l] - 1;
   alias r : lane[l].requests[lane[l].request_count] do
     r.kind := kind;
     r.slot := k;
     r.tag := tag;
     if kind = RSV_READ then
       r.purpose := purpose;
+      r.stream := stream;
     end;
     if kind = RSV_WRITE_RETIRE | (kind = RSV_READ & purpose = FOR_OWN) then
       r.entry := entry;
@@ -222,6 +304,7 @@ begin
     if kind = ITEM_ENTRY then
       item.entry := lane[l].bank[k].listed;
     end;
+    item.pushed := false;
   end;
   lane[l].items := lane[l].items + 1;
 end;
@@ -388,6 +471,16 @@ begin
   end;
   undefine resolver[s];
   resolver[s].phase := R_IDLE;
+  resolver[s].held := false;
+end;
+
+-- a slot keeps a segment only while it has an item queued, and the segment stays open
+procedure let_go(s : stream_t);
+begin
+  if queued(resolver[s].bank.lane, resolver[s].bank.slot) = OFFERS then
+    cover "slot lets an open segment go" true;
+    resolver[s].held := false;
+  end;
 end;
 
 -- the resolver's next step once its read data is back
@@ -395,23 +488,23 @@ procedure read_returns(s : stream_t);
 var b : bank_t;
 begin
   b := resolver[s].bank;
-  undefine reading;
-  reading.busy := false;
   alias h : top[b.lane][b.slot] do
     switch resolver[s].phase
     case R_HEAD:
-      push_request(b.lane, RSV_HEAD_DONE, b.slot, h.tag, FOR_FENCE, 0);
+      push_request(b.lane, RSV_HEAD_DONE, b.slot, h.tag, FOR_FENCE, s, 0);
       if h.covered then
         cover "covered segment takes its carried state from the head fill" true;
         h.carry := top[h.prev.lane][h.prev.slot].carry;
       end;
       resolver[s].wrote := true;
       resolver[s].phase := R_REPLAY;
+      let_go(s);
     case R_ENTRY:
-      push_request(b.lane, RSV_WRITE_RETIRE, b.slot, h.tag, FOR_FENCE, resolver[s].entry);
+      push_request(b.lane, RSV_WRITE_RETIRE, b.slot, h.tag, FOR_FENCE, s, resolver[s].entry);
       undefine resolver[s].entry;
       resolver[s].wrote := true;
       resolver[s].phase := R_REPLAY;
+      let_go(s);
     case R_FENCE:
       resolve(s);
     end;
@@ -422,15 +515,15 @@ end;
 function room_for_return(l : lane_t) : boolean;
 var
   d : lane_t;
-  free : 0..REQUESTS;
+  free : 0..2 * REQUESTS + 1;
 begin
   alias r : lane[l].requests[0] do
     if r.kind != RSV_READ | r.purpose = FOR_FENCE then
       return true;
     end;
   end;
-  d := resolver[reading.stream].bank.lane;
-  free := REQUESTS - lane[d].request_count;
+  d := resolver[lane[l].requests[0].stream].bank.lane;
+  free := credits[d];
   if d = l then
     free := free + 1;
   end;
@@ -439,10 +532,10 @@ end;
 
 function quiescent() : boolean;
 begin
-  return !input.valid & !reading.busy
+  return !input.valid
     & (forall s : stream_t do resolver[s].phase = R_IDLE end)
     & (forall l : lane_t do
-         lane[l].decoder = D_IDLE & lane[l].items = 0
+         lane[l].decoder = D_IDLE & lane[l].items = 0 & offer[l].count = 0
          & lane[l].request_count = 0 & lane[l].report_count = 0
        end)
     & (forall l : lane_t do forall k : slot_t do
@@ -467,6 +560,7 @@ begin
     context[s].drained := 0;
     undefine resolver[s];
     resolver[s].phase := R_IDLE;
+    resolver[s].held := false;
   end;
   for l : lane_t do
     for k : slot_t do
@@ -480,12 +574,13 @@ begin
     lane[l].decoder := D_IDLE;
     lane[l].assembly := false;
     lane[l].items := 0;
-    lane[l].taken := 0;
+    lane[l].credits := OFFERS;
+    undefine offer[l];
+    offer[l].count := 0;
+    credits[l] := REQUESTS;
     lane[l].request_count := 0;
     lane[l].report_count := 0;
   end;
-  undefine reading;
-  reading.busy := false;
 end;
 
 -- fetch stream and descriptors
@@ -535,9 +630,10 @@ ruleset first : boolean; last : boolean; covered : boolean do
   end;
 end;
 
+-- stream 1 is well formed and has a successor, so that malformed streams are stream 0's alone
 ruleset first : boolean; last : boolean do
   rule "fetch sends a packet of stream 1"
-    !input.valid & sent[1] < PACKETS - 1
+    !input.valid & sent[1] < PACKETS - 1 & first = (sent[1] = 0) & (first -> !last)
   ==>
   begin
     arrive(1, first, last, false);
@@ -636,12 +732,33 @@ ruleset l : lane_t do
     undefine lane[l].busy;
   end;
 
+  -- one item a cycle under credit, each bank's items in their own order
+  ruleset k : slot_t do
+    rule "lane pushes an item"
+      lane[l].credits > 0 & unpushed(l, k) < TABLE
+      & (lane[l].bank[k].mode = START | lane[l].bank[k].head_done)
+      & (lane[l].table[unpushed(l, k)].kind = ITEM_MARKER
+         | lane[l].bank[k].flushed > lane[l].table[unpushed(l, k)].entry)
+    ==>
+    var i : 0..TABLE;
+    begin
+      i := unpushed(l, k);
+      assert offer[l].count < OFFERS "item pushed into a full offer queue";
+      offer[l].items[offer[l].count] := lane[l].table[i];
+      offer[l].items[offer[l].count].pushed := true;
+      offer[l].count := offer[l].count + 1;
+      lane[l].table[i].pushed := true;
+      lane[l].credits := lane[l].credits - 1;
+    end;
+  end;
+
   rule "lane performs a resolver request"
     lane[l].request_count > 0 & room_for_return(l)
   ==>
   var
     r : request_t;
     returned : boolean;
+    i : 0..TABLE;
   begin
     returned := false;
     r := lane[l].requests[0];
@@ -665,17 +782,19 @@ ruleset l : lane_t do
         case FOR_FENCE:
           assert b.tag = r.tag "fence reads a bank that holds another segment";
         end;
-        assert reading.busy "read data that no one asked for";
+        assert resolver[r.stream].phase = R_HEAD | resolver[r.stream].phase = R_ENTRY
+          | resolver[r.stream].phase = R_FENCE "read data that no one asked for";
         returned := true;
       case RSV_WRITE_RETIRE:
         assert b.tag = r.tag "resolver patches a bank that holds another segment";
         assert b.written = r.entry "listed copies patched out of order";
         b.written := b.written + 1;
-        assert lane[l].taken > 0 & lane[l].table[0].kind = ITEM_ENTRY
-          & lane[l].table[0].slot = r.slot & lane[l].table[0].entry = r.entry
+        -- a write retires the oldest pushed entry of its own bank
+        i := oldest_pushed(l, r.slot);
+        assert i < TABLE "retire without a pushed entry";
+        assert lane[l].table[i].slot = r.slot & lane[l].table[i].entry = r.entry
           "retire does not match the oldest taken entry";
-        remove_item(l, 0);
-        lane[l].taken := lane[l].taken - 1;
+        remove_item(l, i);
       case RSV_HEAD_DONE:
         assert b.tag = r.tag "resolver writes a bank that holds another segment";
         assert b.mode != START & !b.head_done "unexpected head done";
@@ -690,8 +809,9 @@ ruleset l : lane_t do
     end;
     undefine lane[l].requests[REQUESTS-1];
     lane[l].request_count := lane[l].request_count - 1;
+    credits[l] := credits[l] + 1;
     if returned then
-      read_returns(reading.stream);
+      read_returns(r.stream);
     end;
   end;
 
@@ -718,13 +838,14 @@ ruleset l : lane_t do
   end;
 end;
 
--- resolver
+-- resolver: up to SLOTS segments hold an issue slot, each with one read in flight. A
+-- segment takes a slot when it starts its head job or a queued item.
 
 ruleset s : stream_t do
   rule "resolver opens the oldest unresolved segment"
     resolver[s].phase = R_IDLE & !isundefined(context[s].oldest.lane)
-    & !top[context[s].oldest.lane][context[s].oldest.slot].start & !reading.busy
-    & lane[top[context[s].oldest.lane][context[s].oldest.slot].prev.lane].request_count < REQUESTS
+    & !top[context[s].oldest.lane][context[s].oldest.slot].start & slots_busy() < SLOTS
+    & credits[top[context[s].oldest.lane][context[s].oldest.slot].prev.lane] > 0
   ==>
   var
     b : bank_t;
@@ -734,6 +855,7 @@ ruleset s : stream_t do
     b := context[s].oldest;
     resolver[s].bank := b;
     resolver[s].wrote := false;
+    resolver[s].held := true;
     alias h : top[b.lane][b.slot] do
       p := h.prev;
       tag := h.tag;
@@ -744,61 +866,58 @@ ruleset s : stream_t do
         "head fill before the predecessor's carried state has arrived";
       assert top[p.lane][p.slot].carry.stream = s & top[p.lane][p.slot].carry.index = h.expect
         "head fill uses another segment's carried state";
-      push_request(p.lane, RSV_READ, p.slot, tag, FOR_PREDECESSOR, 0);
-      reading.busy := true;
-      reading.stream := s;
+      push_request(p.lane, RSV_READ, p.slot, tag, FOR_PREDECESSOR, s, 0);
       resolver[s].phase := R_HEAD;
     end;
   end;
 
   ruleset own : boolean do
     rule "resolver takes a listed copy"
-      resolver[s].phase = R_REPLAY & !reading.busy
-      & offered_kind(resolver[s].bank.lane, resolver[s].bank.slot, ITEM_ENTRY)
-      & lane[resolver[s].bank.lane].request_count < REQUESTS
-      & lane[top[resolver[s].bank.lane][resolver[s].bank.slot].prev.lane].request_count < REQUESTS
+      resolver[s].phase = R_REPLAY & (resolver[s].held | slots_busy() < SLOTS)
+      & queued_kind(resolver[s].bank.lane, resolver[s].bank.slot, ITEM_ENTRY)
+      & (own -> credits[resolver[s].bank.lane] > 0)
+      & (!own -> credits[top[resolver[s].bank.lane][resolver[s].bank.slot].prev.lane] > 0)
     ==>
     var
       b : bank_t;
       p : bank_t;
       tag : tag_t;
+      i : 0..OFFERS;
     begin
       b := resolver[s].bank;
-      alias l : b.lane do
-        resolver[s].entry := lane[l].table[lane[l].taken].entry;
-        lane[l].taken := lane[l].taken + 1;
-      end;
+      resolver[s].held := true;
+      i := queued(b.lane, b.slot);
+      resolver[s].entry := offer[b.lane].items[i].entry;
+      start_item(b.lane, i);
       alias h : top[b.lane][b.slot] do
         if own then
-          push_request(b.lane, RSV_READ, b.slot, h.tag, FOR_OWN, resolver[s].entry);
+          push_request(b.lane, RSV_READ, b.slot, h.tag, FOR_OWN, s, resolver[s].entry);
         else
           p := h.prev;
           tag := h.tag;
           tag.index := tag.index - 1;
-          push_request(p.lane, RSV_READ, p.slot, tag, FOR_PREDECESSOR, 0);
+          push_request(p.lane, RSV_READ, p.slot, tag, FOR_PREDECESSOR, s, 0);
         end;
       end;
-      reading.busy := true;
-      reading.stream := s;
       resolver[s].phase := R_ENTRY;
     end;
   end;
 
   rule "resolver takes the end marker"
-    resolver[s].phase = R_REPLAY
-    & offered_kind(resolver[s].bank.lane, resolver[s].bank.slot, ITEM_MARKER)
+    resolver[s].phase = R_REPLAY & (resolver[s].held | slots_busy() < SLOTS)
+    & queued_kind(resolver[s].bank.lane, resolver[s].bank.slot, ITEM_MARKER)
     & top[resolver[s].bank.lane][resolver[s].bank.slot].decoded
-    & !reading.busy & lane[resolver[s].bank.lane].request_count < REQUESTS
+    & credits[resolver[s].bank.lane] > 0
   ==>
   var b : bank_t;
   begin
     b := resolver[s].bank;
-    remove_item(b.lane, lane[b.lane].taken);
+    resolver[s].held := true;
+    start_item(b.lane, queued(b.lane, b.slot));
+    remove_item(b.lane, marker_index(b.lane, b.slot));
     if resolver[s].wrote then
       -- requests are performed in order, so this read returns after the last write has landed
-      push_request(b.lane, RSV_READ, b.slot, top[b.lane][b.slot].tag, FOR_FENCE, 0);
-      reading.busy := true;
-      reading.stream := s;
+      push_request(b.lane, RSV_READ, b.slot, top[b.lane][b.slot].tag, FOR_FENCE, s, 0);
       resolver[s].phase := R_FENCE;
     else
       resolve(s);
@@ -808,12 +927,16 @@ ruleset s : stream_t do
   rule "resolver takes the end marker of a first segment"
     resolver[s].phase = R_IDLE & !isundefined(context[s].oldest.lane)
     & top[context[s].oldest.lane][context[s].oldest.slot].start
-    & offered_kind(context[s].oldest.lane, context[s].oldest.slot, ITEM_MARKER)
+    & queued_kind(context[s].oldest.lane, context[s].oldest.slot, ITEM_MARKER)
     & top[context[s].oldest.lane][context[s].oldest.slot].decoded
+    & slots_busy() < SLOTS
   ==>
+  var b : bank_t;
   begin
-    resolver[s].bank := context[s].oldest;
-    remove_item(resolver[s].bank.lane, lane[resolver[s].bank.lane].taken);
+    b := context[s].oldest;
+    resolver[s].bank := b;
+    start_item(b.lane, queued(b.lane, b.slot));
+    remove_item(b.lane, marker_index(b.lane, b.slot));
     resolve(s);
   end;
 end;
@@ -866,11 +989,14 @@ invariant "every held bank is owned by its segment"
     !top[l][k].used | (lane[l].bank[k].owned & lane[l].bank[k].tag = top[l][k].tag)
   end end;
 
-invariant "lane offers only items of unresolved segments"
-  forall l : lane_t do
-    !offered(l)
-    | (top[l][lane[l].table[lane[l].taken].slot].used
-       & !top[l][lane[l].table[lane[l].taken].slot].resolved
-       & (lane[l].table[lane[l].taken].kind = ITEM_MARKER
-          | lane[l].bank[lane[l].table[lane[l].taken].slot].mode = NORMAL))
-  end;
+invariant "queued items belong to unresolved segments"
+  forall l : lane_t do forall i : 0..OFFERS-1 do
+    i >= offer[l].count
+    | (top[l][offer[l].items[i].slot].used
+       & !top[l][offer[l].items[i].slot].resolved
+       & (offer[l].items[i].kind = ITEM_MARKER
+          | lane[l].bank[offer[l].items[i].slot].mode = NORMAL))
+  end end;
+
+invariant "issue slots within their number"
+  slots_busy() <= SLOTS;
