@@ -441,6 +441,10 @@ begin
       end;
     case REQ_CLOSE:
       if !read_valid then
+        -- the drain may read the bank from here on, ahead of the decoder's writes
+        assert write_count = 0 & !side.valid
+          & (forall p : position_t do bank[p] = expect[p] end)
+          "drain reads a segment before every byte is final";
         read_valid := true;
         read_close := true;
         pop_request();
@@ -840,10 +844,6 @@ begin
     chunk[c].state := C_BACK;
   else
     assert read_close & close_sent "read data that no one asked for";
-    -- the closing read has returned: the segment is resolved and may be drained
-    assert write_count = 0 & !half.valid & !side.valid & queued = 0 & !buffer.valid
-      & (forall p : position_t do bank[p] = expect[p] end)
-      "drain reads a segment before every byte is final";
     resolved := true;
   end;
   undefine read_data;

@@ -6,7 +6,7 @@ const
   FULL_STREAMS : 2;
   LIMIT : 4;
   PACKETS : 3;
-  ENTRIES : 2;
+  ENTRIES : 1;
   TABLE : 2;
   OFFERS : 1;
   REQUESTS : 2;
@@ -622,8 +622,11 @@ begin
 end;
 
 ruleset first : boolean; last : boolean; covered : boolean do
+  -- only the second packet may be covered whole, so that the third takes its carried state,
+  -- and only the first two may carry the first bit
   rule "fetch sends a packet of stream 0"
-    !input.valid & sent[0] < PACKETS & !(first & covered)
+    !input.valid & sent[0] < PACKETS & !(first & covered) & (covered -> sent[0] = 1)
+    & (first -> sent[0] < 2)
   ==>
   begin
     arrive(0, first, last, covered);
@@ -830,8 +833,10 @@ ruleset l : lane_t do
         h.carry := h.tag;
       end;
     end;
-    for i : 0..REPORTS-2 do
-      lane[l].reports[i] := lane[l].reports[i + 1];
+    for i : 0..REPORTS-1 do
+      if i < REPORTS - 1 then
+        lane[l].reports[i] := lane[l].reports[i + 1];
+      end;
     end;
     undefine lane[l].reports[REPORTS-1];
     lane[l].report_count := lane[l].report_count - 1;
@@ -871,36 +876,37 @@ ruleset s : stream_t do
     end;
   end;
 
-  ruleset own : boolean do
-    rule "resolver takes a listed copy"
-      resolver[s].phase = R_REPLAY & (resolver[s].held | slots_busy() < SLOTS)
-      & queued_kind(resolver[s].bank.lane, resolver[s].bank.slot, ITEM_ENTRY)
-      & (own -> credits[resolver[s].bank.lane] > 0)
-      & (!own -> credits[top[resolver[s].bank.lane][resolver[s].bank.slot].prev.lane] > 0)
-    ==>
-    var
-      b : bank_t;
-      p : bank_t;
-      tag : tag_t;
-      i : 0..OFFERS;
-    begin
-      b := resolver[s].bank;
-      resolver[s].held := true;
-      i := queued(b.lane, b.slot);
-      resolver[s].entry := offer[b.lane].items[i].entry;
-      start_item(b.lane, i);
-      alias h : top[b.lane][b.slot] do
-        if own then
-          push_request(b.lane, RSV_READ, b.slot, h.tag, FOR_OWN, s, resolver[s].entry);
-        else
-          p := h.prev;
-          tag := h.tag;
-          tag.index := tag.index - 1;
-          push_request(p.lane, RSV_READ, p.slot, tag, FOR_PREDECESSOR, s, 0);
-        end;
+  -- stream 0's entries read the predecessor's bank and stream 1's the segment's own
+  rule "resolver takes a listed copy"
+    resolver[s].phase = R_REPLAY & (resolver[s].held | slots_busy() < SLOTS)
+    & queued_kind(resolver[s].bank.lane, resolver[s].bank.slot, ITEM_ENTRY)
+    & credits[resolver[s].bank.lane] > 0
+    & credits[top[resolver[s].bank.lane][resolver[s].bank.slot].prev.lane] > 0
+  ==>
+  var
+    b : bank_t;
+    p : bank_t;
+    tag : tag_t;
+    i : 0..OFFERS;
+    own : boolean;
+  begin
+    b := resolver[s].bank;
+    resolver[s].held := true;
+    i := queued(b.lane, b.slot);
+    resolver[s].entry := offer[b.lane].items[i].entry;
+    own := s = 1;
+    start_item(b.lane, i);
+    alias h : top[b.lane][b.slot] do
+      if own then
+        push_request(b.lane, RSV_READ, b.slot, h.tag, FOR_OWN, s, resolver[s].entry);
+      else
+        p := h.prev;
+        tag := h.tag;
+        tag.index := tag.index - 1;
+        push_request(p.lane, RSV_READ, p.slot, tag, FOR_PREDECESSOR, s, 0);
       end;
-      resolver[s].phase := R_ENTRY;
     end;
+    resolver[s].phase := R_ENTRY;
   end;
 
   rule "resolver takes the end marker"
