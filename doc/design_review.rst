@@ -715,3 +715,14 @@ runs both protocol models with every seeded fault.
      - Each corrected to the sized revision (Listed copies, Lane rules, Resolution, Lane
        area and outline, and the interface's register table).
      - Specification change only.
+   * - 81
+     - Found by the cycle-level protocol model on the revised protocol, with no fault
+       seeded. A line enters the patch side buffer between the read half and the write half
+       of a resolver patch to the same line. The write half lands in the bank and retires
+       the entry, but the buffer's copy keeps the unpatched byte, which a later copy then
+       reads and the line's own write puts back over the patch.
+     - serious
+     - A line whose read-modify-write is between its halves does not enter the side buffer
+       and is written masked with the decoder's bytes (Banks).
+     - ``make model``: the cycle-level model with the rule passes, and the seeded fault
+       ``resolver.side-line-during-patch`` without it is caught. No bench run yet.
