@@ -11,7 +11,9 @@ module dcmp_dispatch
   parameter int BANK_WIDTH = $clog2(BANKS),
   parameter int LANE_WIDTH = (LANES > 1) ? $clog2(LANES) : 1,
   parameter int STG_WIDTH = 135 + LANE_WIDTH,
-  parameter int STG_DEPTH = 4
+  parameter int STG_DEPTH = 4,
+  parameter bit HOLD_ALL = 1'b0,
+  parameter int HOLD_WAIT = 256
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -69,6 +71,7 @@ module dcmp_dispatch
 
   localparam int LIMIT = 2 * LANES;
   localparam int CREDIT_WIDTH = $clog2(STG_DEPTH + 1);
+  localparam int HOLD_TIMER_WIDTH = $clog2(HOLD_WAIT + 1);
 
   typedef enum logic [2:0] {
     S_IDLE,
@@ -119,6 +122,7 @@ module dcmp_dispatch
 
   // banks and lanes
   logic [BANKS-1:0]      bank_busy;
+  logic [BANKS-1:0]      bank_held;
   logic [BANKS-1:0]      bank_resolved;
   logic [BANKS-1:0]      bank_drained;
   logic [3:0]            bank_tid [BANKS];
@@ -133,9 +137,20 @@ module dcmp_dispatch
   logic [BANK_WIDTH-1:0] front;
   logic [LANE_WIDTH-1:0] front_lane;
   logic [LANES-1:0]      lane_option;
+  logic [LANES-1:0]      lane_pair;
   logic                  any_free;
   logic                  found;
   logic [LANE_WIDTH-1:0] found_lane;
+  logic                  found_pair;
+  logic [LANE_WIDTH-1:0] pair_lane;
+  logic                  found_single;
+  logic [LANE_WIDTH-1:0] single_lane;
+  logic                  hold_wanted;
+  logic                  held;
+  logic                  stream_wait;
+  logic [HOLD_TIMER_WIDTH-1:0] hold_timer;
+  logic                  hold_expired;
+  logic [LANE_WIDTH-1:0] chosen_lane;
   logic                  continue_option;
   logic                  place_now;
   logic [LANE_WIDTH-1:0] target_lane;
@@ -147,7 +162,7 @@ module dcmp_dispatch
   logic [12:0]           clamped_head;
   logic [13:0]           clamped_prefix;
   logic                  beat_push;
-  logic [71:0]           command;
+  logic [72:0]           command;
 
   // incoming beat
   always_comb begin
@@ -215,7 +230,7 @@ module dcmp_dispatch
   always_comb begin
     resident = 1'b0;
     for (int b = 0; b < BANKS; b++) begin
-      if (bank_busy[b] && bank_tid[b] == tid) begin
+      if (bank_busy[b] && !bank_held[b] && bank_tid[b] == tid) begin
         resident = 1'b1;
       end
     end
@@ -233,13 +248,21 @@ module dcmp_dispatch
     any_free = 1'b0;
     for (int l = 0; l < LANES; l++) begin
       lane_option[l] = !lane_busy[l] && !(bank_busy[2*l] && bank_busy[2*l+1]) && credits != '0;
+      lane_pair[l] = !lane_busy[l] && !bank_busy[2*l] && !bank_busy[2*l+1] && credits != '0;
       any_free = any_free || !bank_busy[2*l] || !bank_busy[2*l+1];
     end
   end
 
+  // Three searches from the same pointer: any lane, a lane with both banks free, and
+  // a lane with one bank free, which an in-place packet takes first to leave the
+  // pairs to packets that must be held whole.
   always_comb begin
     found = 1'b0;
     found_lane = '0;
+    found_pair = 1'b0;
+    pair_lane = '0;
+    found_single = 1'b0;
+    single_lane = '0;
     for (int i = 0; i < LANES; i++) begin
       logic [LANE_WIDTH-1:0] l;
       l = LANE_WIDTH'((int'(lane_pointer) + i) % LANES);
@@ -247,14 +270,42 @@ module dcmp_dispatch
         found = 1'b1;
         found_lane = l;
       end
+      if (!found_pair && lane_pair[l]) begin
+        found_pair = 1'b1;
+        pair_lane = l;
+      end
+      if (!found_single && lane_option[l] && !lane_pair[l]) begin
+        found_single = 1'b1;
+        single_lane = l;
+      end
     end
   end
 
+  // A packet that is not in place is held whole in the other bank of a lane whose
+  // banks are both free. While no such lane exists but a single free bank does, it
+  // waits up to HOLD_WAIT cycles for one and is then streamed, and the input runs at
+  // that lane's pace. The wait is bounded because free banks spread one to a lane
+  // beside frontiers that are kept for successors behind this packet never pair up.
+  assign hold_wanted = desc_packet <= 14'd4096 && (HOLD_ALL || !desc_inplace);
+  assign held = hold_wanted && found_pair;
+  assign chosen_lane = held ? pair_lane : (found_single && !hold_wanted) ? single_lane : found_lane;
+  assign stream_wait = hold_wanted && !found_pair && !hold_expired;
+
+  always_ff @(posedge clk) begin
+    if (rst || state != S_ALLOC) begin
+      hold_timer <= '0;
+    end else if (found && !hold_expired) begin
+      hold_timer <= hold_timer + 1'b1;
+    end
+  end
+
+  assign hold_expired = hold_timer == HOLD_TIMER_WIDTH'(HOLD_WAIT);
+
   assign continue_option = successor && !any_free && bank_resolved[front] && bank_drained[front] && !lane_busy[front_lane] && credits != '0;
-  assign place_now = state == S_ALLOC && (found || continue_option);
-  assign target_lane = found ? found_lane : front_lane;
-  assign target_bank = found ? {found_lane, bank_busy[2*found_lane]} : front;
-  assign staged = desc_inplace && desc_packet <= 14'd4096 && found;
+  assign place_now = state == S_ALLOC && ((found && !stream_wait) || continue_option);
+  assign target_lane = found ? chosen_lane : front_lane;
+  assign target_bank = found ? (held ? {chosen_lane, 1'b0} : {chosen_lane, bank_busy[2*chosen_lane]}) : front;
+  assign staged = desc_inplace && desc_packet <= 14'd4096 && found && !held;
   assign literal = (!found && bank_literal[front] > clamped_head) ? clamped_head : bank_literal[front];
 
   // descriptor clamps
@@ -275,6 +326,7 @@ module dcmp_dispatch
     command[57] = staged;
     command[58] = !found;
     command[71:59] = found ? 13'd0 : literal;
+    command[72] = held;
   end
 
   // beats
@@ -284,7 +336,7 @@ module dcmp_dispatch
   always_comb begin
     stg_push_valid = place_now || beat_push;
     if (place_now) begin
-      stg_push_entry = {target_lane, 1'b1, 1'b0, 5'd0, 56'd0, command};
+      stg_push_entry = {target_lane, 1'b1, 1'b0, 5'd0, 55'd0, command};
     end else begin
       stg_push_entry = {beat_lane, 1'b0, head.last, head.count, head.data};
     end
@@ -388,7 +440,7 @@ module dcmp_dispatch
     end else begin
       place_valid <= place_now;
       count_continue <= place_now && !found;
-      count_staged <= place_now && staged;
+      count_staged <= place_now && found && desc_inplace && desc_packet <= 14'd4096;
     end
   end
 
@@ -448,12 +500,21 @@ module dcmp_dispatch
   always_ff @(posedge clk) begin
     if (rst) begin
       bank_busy <= '0;
+      bank_held <= '0;
       bank_resolved <= '0;
       bank_drained <= '0;
       lane_busy <= '0;
       lane_pointer <= '0;
     end else begin
-      bank_busy <= bank_busy & ~released;
+      // A held packet's body bank is freed by its lane's done report.
+      for (int b = 0; b < BANKS; b++) begin
+        if (bank_held[b] && lane_done[b/2]) begin
+          bank_busy[b] <= 1'b0;
+          bank_held[b] <= 1'b0;
+        end else if (released[b]) begin
+          bank_busy[b] <= 1'b0;
+        end
+      end
       bank_drained <= bank_drained | drained;
       if (resolved_valid) begin
         bank_resolved[resolved_bank] <= 1'b1;
@@ -461,6 +522,10 @@ module dcmp_dispatch
       lane_busy <= lane_busy & ~lane_done;
       if (place_now) begin
         bank_busy[target_bank] <= 1'b1;
+        if (held) begin
+          bank_busy[{target_lane, 1'b1}] <= 1'b1;
+          bank_held[{target_lane, 1'b1}] <= 1'b1;
+        end
         bank_resolved[target_bank] <= 1'b0;
         bank_drained[target_bank] <= 1'b0;
         lane_busy[target_lane] <= 1'b1;

@@ -25,6 +25,7 @@ module dcmp_lane
   input  logic         seg_cmd_staged,
   input  logic         seg_cmd_continue,
   input  logic [12:0]  seg_cmd_literal,
+  input  logic         seg_cmd_held,
 
   output logic         seg_pfx_valid,
   output logic         seg_pfx_bank,
@@ -51,6 +52,7 @@ module dcmp_lane
   input  logic         rsv_req_valid,
   output logic         rsv_req_ready,
   input  logic [1:0]   rsv_req_kind,
+  input  logic [1:0]   rsv_req_retires,
   input  logic         rsv_req_bank,
   input  logic [7:0]   rsv_req_line,
   input  logic [127:0] rsv_req_data,
@@ -60,13 +62,11 @@ module dcmp_lane
 
   output logic         rsv_entry_valid,
   output logic         rsv_entry_end,
-  output logic         rsv_entry_seq,
   output logic         rsv_entry_bank,
   output logic [12:0]  rsv_entry_dst,
   output logic [12:0]  rsv_entry_offset,
   output logic [12:0]  rsv_entry_length,
-  input  logic         rsv_entry_take,
-  input  logic         rsv_entry_take_seq,
+  input  logic         rsv_entry_credit,
 
   input  logic         drn_req_valid,
   output logic         drn_req_ready,
@@ -76,6 +76,9 @@ module dcmp_lane
   output logic [127:0] drn_rd_data
 );
 
+
+  // lines of the copy's window of recent bytes
+  localparam int WINDOW_LINES = 8;
 
   localparam logic [1:0] SOURCE_LOAD = 2'd1;
   localparam logic [1:0] SOURCE_COPY = 2'd2;
@@ -96,6 +99,7 @@ module dcmp_lane
   logic        snappy;
   logic        first;
   logic        staged;
+  logic        held;
   logic        continuation;
   logic [12:0] literal_count;
   logic [12:0] head_clipped;
@@ -110,6 +114,7 @@ module dcmp_lane
   // next cycle, before the units start.
   logic        prepare;
   logic        staged_asked;
+  logic        held_asked;
   logic        zero_head;
   logic [12:0] start_position;
 
@@ -134,6 +139,7 @@ module dcmp_lane
       snappy <= seg_cmd_snappy;
       first <= seg_cmd_first;
       staged_asked <= seg_cmd_staged;
+      held_asked <= seg_cmd_held;
       continuation <= seg_cmd_continue;
       literal_count <= seg_cmd_literal;
     end
@@ -144,9 +150,10 @@ module dcmp_lane
       logic [12:0] clipped;
       logic        in_place;
       clipped = head_length > segment_length ? segment_length : head_length;
-      in_place = staged_asked & ~continuation & (packet_length <= 14'd4096);
+      in_place = (staged_asked | held_asked) & ~continuation & (packet_length <= 14'd4096);
       head_clipped <= clipped;
       staged <= in_place;
+      held <= held_asked & in_place;
       body_start <= in_place ? 15'(14'd4096 - packet_length + prefix_length) : {1'b0, prefix_length};
       zero_head <= first & (clipped != 13'd0);
       start_position <= first ? 13'd0 : clipped;
@@ -175,21 +182,24 @@ module dcmp_lane
   logic         rsv_out_valid;
   logic         rsv_out_ready;
   logic [1:0]   rsv_out_kind;
+  logic [1:0]   rsv_out_retires;
   logic         rsv_out_bank;
   logic [7:0]   rsv_out_line;
   logic [127:0] rsv_out_data;
   logic [15:0]  rsv_out_mask;
 
-  dcmp_lane_fifo #(.WIDTH(155)) u_rsv_fifo (
+  // Four entries, with the ready high while at most one is full, so the resolver may send
+  // a request every cycle on a copy of the ready a cycle old.
+  dcmp_lane_fifo #(.WIDTH(157), .DEPTH(4), .ROOM(3)) u_rsv_fifo (
     .clk       (clk),
     .rst       (rst),
     .test_mode (test_mode),
     .in_valid  (rsv_req_valid),
     .in_ready  (rsv_req_ready),
-    .in_data   ({rsv_req_kind, rsv_req_bank, rsv_req_line, rsv_req_mask, rsv_req_data}),
+    .in_data   ({rsv_req_kind, rsv_req_retires, rsv_req_bank, rsv_req_line, rsv_req_mask, rsv_req_data}),
     .out_valid (rsv_out_valid),
     .out_ready (rsv_out_ready),
-    .out_data  ({rsv_out_kind, rsv_out_bank, rsv_out_line, rsv_out_mask, rsv_out_data})
+    .out_data  ({rsv_out_kind, rsv_out_retires, rsv_out_bank, rsv_out_line, rsv_out_mask, rsv_out_data})
   );
 
   logic         drn_out_valid;
@@ -209,26 +219,25 @@ module dcmp_lane
     .out_data  ({drn_out_bank, drn_out_line})
   );
 
-  logic take;
-  logic take_seq;
+  logic entry_credit;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      take <= 1'b0;
+      entry_credit <= 1'b0;
     end else begin
-      take <= rsv_entry_take;
+      entry_credit <= rsv_entry_credit;
     end
-    take_seq <= rsv_entry_take_seq;
   end
 
   // resolver requests in order; a head-done marker needs no bank access
   logic       rsv_access;
   logic [1:0] rsv_bank_ready;
-  logic       retire;
+  logic [2:0] retire_count;
 
   assign rsv_access = rsv_out_valid & (rsv_out_kind != RSV_HEAD_DONE);
   assign rsv_out_ready = (rsv_out_kind == RSV_HEAD_DONE) | rsv_bank_ready[rsv_out_bank];
-  assign retire = rsv_out_valid & (rsv_out_kind == RSV_WRITE_RETIRE) & rsv_bank_ready[rsv_out_bank];
+  assign retire_count = (rsv_out_valid & (rsv_out_kind == RSV_WRITE_RETIRE) & rsv_bank_ready[rsv_out_bank]) ?
+                        3'(rsv_out_retires) + 3'd1 : 3'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -250,6 +259,8 @@ module dcmp_lane
   logic [127:0] stage_write_data;
   logic [15:0]  stage_write_mask;
   logic         stage_write_ready;
+  logic         stage_write_body;
+  logic         stage_bank;
   logic         body_valid;
   logic         body_ready;
   logic [127:0] body_data;
@@ -279,6 +290,7 @@ module dcmp_lane
     .write_data    (stage_write_data),
     .write_mask    (stage_write_mask),
     .write_ready   (stage_write_ready),
+    .write_body    (stage_write_body),
     .body_valid    (body_valid),
     .body_ready    (body_ready),
     .body_data     (body_data),
@@ -303,15 +315,16 @@ module dcmp_lane
   logic [63:0]  parse_window;
   logic [3:0]   parse_available;
   logic         parse_more;
-  logic [14:0]  literal_pointer;
   logic [3:0]   literal_slot;
-  logic [63:0]  literal_window;
+  logic [255:0] literal_pair;
   logic [9:0]   loaded_line;
+  logic [10:0]  loaded_before;
   logic [14:0]  free_pointer;
   logic [14:0]  copy_free_pointer;
   logic         ahead_full;
   logic         parse_holding;
   logic [127:0] decoder_read_data;
+  logic [127:0] ahead_read_data;
 
   dcmp_lane_readahead u_readahead (
     .clk               (clk),
@@ -326,7 +339,7 @@ module dcmp_lane
     .read_line         (ahead_read_line),
     .read_ready        (ahead_read_ready),
     .read_return       (ahead_return),
-    .read_data         (decoder_read_data),
+    .read_data         (ahead_read_data),
     .beat_valid        (body_valid),
     .beat_ready        (body_ready),
     .beat_data         (body_data),
@@ -335,10 +348,10 @@ module dcmp_lane
     .parse_window      (parse_window),
     .parse_available   (parse_available),
     .parse_more        (parse_more),
-    .literal_pointer   (literal_pointer),
     .literal_slot      (literal_slot),
-    .literal_window    (literal_window),
+    .literal_pair      (literal_pair),
     .loaded_line       (loaded_line),
+    .loaded_before     (loaded_before),
     .free_pointer      (free_pointer),
     .full              (ahead_full)
   );
@@ -404,6 +417,7 @@ module dcmp_lane
   logic [12:0] placed_offset;
   logic [13:0] placed_source;
   logic [12:0] placed_source_end;
+  logic        placed_overlap;
   logic        placed_last;
   logic        place_busy;
   logic        place_error;
@@ -446,6 +460,7 @@ module dcmp_lane
     .out_offset         (placed_offset),
     .out_source         (placed_source),
     .out_source_end     (placed_source_end),
+    .out_overlap        (placed_overlap),
     .out_last           (placed_last),
     .busy               (place_busy),
     .error              (place_error),
@@ -463,7 +478,7 @@ module dcmp_lane
   logic [2:0]  classed_kind;
   logic [12:0] classed_match_length;
   logic [13:0] classed_source;
-  logic [2:0]  classed_period;
+  logic [3:0]  classed_period;
   logic        classed_last;
   logic        classify_error;
   logic        classify_stall;
@@ -491,23 +506,24 @@ module dcmp_lane
   logic [12:0] queued_offset;
   logic [13:0] queued_source;
   logic [12:0] queued_source_end;
+  logic        queued_overlap;
   logic        queued_last;
 
-  dcmp_lane_fifo #(.WIDTH(109)) u_place_fifo (
+  dcmp_lane_fifo #(.WIDTH(110)) u_place_fifo (
     .clk       (clk),
     .rst       (rst | start),
     .test_mode (test_mode),
     .in_valid  (placed_valid),
     .in_ready  (placed_ready),
     .in_data   ({placed_literal_start, placed_literal_length, placed_match, placed_zero, placed_destination,
-                 placed_match_length, placed_offset, placed_source, placed_source_end, placed_last}),
+                 placed_match_length, placed_offset, placed_source, placed_source_end, placed_overlap, placed_last}),
     .out_valid (queued_valid),
     .out_ready (queued_ready),
     .out_data  ({queued_literal_start, queued_literal_length, queued_match, queued_zero, queued_destination,
-                 queued_match_length, queued_offset, queued_source, queued_source_end, queued_last})
+                 queued_match_length, queued_offset, queued_source, queued_source_end, queued_overlap, queued_last})
   );
 
-  dcmp_lane_classify u_classify (
+  dcmp_lane_classify #(.WINDOW_LINES(WINDOW_LINES)) u_classify (
     .clk                (clk),
     .rst                (rst),
     .start              (start),
@@ -526,6 +542,7 @@ module dcmp_lane
     .in_offset          (queued_offset),
     .in_source          (queued_source),
     .in_source_end      (queued_source_end),
+    .in_overlap         (queued_overlap),
     .in_last            (queued_last),
     .check_source       (check_source),
     .check_source_end   (check_source_end),
@@ -565,13 +582,11 @@ module dcmp_lane
     .decoding           (decoding),
     .decoding_bank      (bank),
     .written            (written),
-    .take               (take),
-    .take_seq           (take_seq),
-    .retire             (retire),
+    .credit             (entry_credit),
+    .retire_count       (retire_count),
     .waiting            (offer_waiting),
     .offer_valid        (rsv_entry_valid),
     .offer_end          (rsv_entry_end),
-    .offer_seq          (rsv_entry_seq),
     .offer_bank         (rsv_entry_bank),
     .offer_destination  (rsv_entry_dst),
     .offer_offset       (rsv_entry_offset),
@@ -579,18 +594,20 @@ module dcmp_lane
   );
 
   // match copy and source lines
-  logic [2:0]   queue_count;
-  logic [11:0]  queue_kind;
-  logic [55:0]  queue_source;
-  logic [51:0]  queue_length;
+  logic [3:0]   queue_count;
+  logic [23:0]  queue_kind;
+  logic [111:0] queue_source;
+  logic [111:0] queue_final;
   logic         queue_pop;
   logic         source_begin;
   logic [3:0]   source_begin_offset;
-  logic [3:0]   source_consume;
+  logic [4:0]   source_consume;
   logic         source_finish;
-  logic [63:0]  source_window;
-  logic [3:0]   source_available;
+  logic [255:0] source_pair;
+  logic [3:0]   source_pointer;
+  logic [4:0]   source_available;
   logic         copy_write_valid;
+  logic         copy_write_urgent;
   logic [7:0]   copy_write_line;
   logic [127:0] copy_write_data;
   logic [15:0]  copy_write_mask;
@@ -600,12 +617,14 @@ module dcmp_lane
   logic         load_ready;
   logic         load_return;
   logic         source_read_valid;
+  logic         source_read_wanted;
+  logic         source_waiting;
   logic [7:0]   source_read_line;
   logic         source_read_ready;
   logic         source_return;
   logic         finished;
 
-  dcmp_lane_copy u_copy (
+  dcmp_lane_copy #(.LINES(WINDOW_LINES)) u_copy (
     .clk                 (clk),
     .rst                 (rst),
     .test_mode           (test_mode),
@@ -624,24 +643,27 @@ module dcmp_lane
     .in_source           (classed_source),
     .in_period           (classed_period),
     .in_last             (classed_last),
-    .literal_pointer     (literal_pointer),
     .literal_slot        (literal_slot),
-    .literal_window      (literal_window),
+    .literal_pair        (literal_pair),
     .loaded_line         (loaded_line),
+    .loaded_before       (loaded_before),
     .loaded_all          (~parse_more),
     .free_pointer        (copy_free_pointer),
     .queue_count         (queue_count),
     .queue_kind          (queue_kind),
     .queue_source        (queue_source),
-    .queue_length        (queue_length),
+    .queue_final         (queue_final),
     .queue_pop           (queue_pop),
     .source_begin        (source_begin),
     .source_begin_offset (source_begin_offset),
     .source_consume      (source_consume),
     .source_finish       (source_finish),
-    .source_window       (source_window),
+    .source_pair         (source_pair),
+    .source_pointer      (source_pointer),
     .source_available    (source_available),
+    .source_waiting      (source_waiting),
     .write_valid         (copy_write_valid),
+    .write_urgent        (copy_write_urgent),
     .write_line          (copy_write_line),
     .write_data          (copy_write_data),
     .write_mask          (copy_write_mask),
@@ -669,15 +691,20 @@ module dcmp_lane
     .queue_count        (queue_count),
     .queue_kind         (queue_kind),
     .queue_source       (queue_source),
-    .queue_length       (queue_length),
+    .queue_final        (queue_final),
     .queue_pop          (queue_pop),
+    .queue_push         (classed_valid & classed_ready),
+    .push_kind          (classed_kind),
     .match_begin        (source_begin),
     .match_begin_offset (source_begin_offset),
     .consume            (source_consume),
     .finish             (source_finish),
-    .window             (source_window),
+    .pair               (source_pair),
+    .pointer            (source_pointer),
     .available          (source_available),
     .read_valid         (source_read_valid),
+    .read_wanted        (source_read_wanted),
+    .waiting            (source_waiting),
     .read_line          (source_read_line),
     .read_ready         (source_read_ready),
     .read_return        (source_return),
@@ -685,11 +712,20 @@ module dcmp_lane
   );
 
   // Bytes below the parser are released once no command holds literals in them.
-  assign free_pointer = (parsed_valid | place_busy | queued_valid | classed_valid | (queue_count != 3'd0) |
+  assign free_pointer = (parsed_valid | place_busy | queued_valid | classed_valid | (queue_count != 4'd0) |
                          parse_holding) ?
                         copy_free_pointer : parse_pointer;
 
   // decoder port: line writes first, then reads
+  logic [127:0] bank_data [2];
+  logic [1:0]   bank_rsv;
+  logic [1:0]   bank_drn;
+  logic [1:0]   bank_dec;
+  logic [1:0]   bank_stg_ready;
+  logic [1:0]   bank_drn_ready;
+  logic [1:0]   bank_dec_ready;
+  logic [1:0]   bank_dec_grant;
+
   logic         decoder_valid;
   logic         decoder_write;
   logic [7:0]   decoder_line;
@@ -699,51 +735,53 @@ module dcmp_lane
   logic         decoder_grant;
   logic         decoder_return;
 
+  // decoder port: line writes, the history load, bank source reads, then the read-ahead;
+  // a line write that can wait lets a wanted source read go first
+  logic write_first;
+
+  assign write_first = copy_write_valid & (copy_write_urgent | ~source_read_wanted);
+
   always_comb begin
     decoder_valid = 1'b1;
     decoder_write = 1'b0;
     decoder_source = SOURCE_AHEAD;
     decoder_line = ahead_read_line;
-    if (copy_write_valid) begin
+    if (write_first) begin
       decoder_write = 1'b1;
       decoder_source = 2'd0;
       decoder_line = copy_write_line;
     end else if (load_valid) begin
       decoder_source = SOURCE_LOAD;
       decoder_line = load_line;
-    end else if (source_read_valid) begin
+    end else if (source_read_wanted) begin
       decoder_source = SOURCE_COPY;
       decoder_line = source_read_line;
+      decoder_valid = source_read_valid;
     end else begin
-      decoder_valid = ahead_read_valid;
+      decoder_valid = ahead_read_valid & ~held;
     end
   end
 
-  assign copy_write_ready = decoder_ready & copy_write_valid;
-  assign load_ready = decoder_grant & active & ~copy_write_valid & load_valid;
-  assign source_read_ready = decoder_grant & active & ~copy_write_valid & ~load_valid & source_read_valid;
-  assign ahead_read_ready = decoder_grant & active & ~copy_write_valid & ~load_valid & ~source_read_valid &
-                            ahead_read_valid;
+  // A held body is read through the other bank's decoder port, beside the decoder's own
+  // accesses, because that bank holds nothing else.
+  assign copy_write_ready = decoder_ready & write_first;
+  assign load_ready = decoder_grant & active & ~write_first & load_valid;
+  assign source_read_ready = decoder_grant & active & ~write_first & ~load_valid & source_read_valid;
+  assign ahead_read_ready = held ? (bank_dec_grant[~bank] & active & ahead_read_valid) :
+                            (decoder_grant & active & ~copy_write_valid & ~load_valid & ~source_read_wanted &
+                             ahead_read_valid);
 
   always_ff @(posedge clk) begin
-    if (load_ready | source_read_ready | ahead_read_ready) begin
+    if (load_ready | source_read_ready | (ahead_read_ready & ~held)) begin
       decoder_tag <= decoder_source;
     end
   end
 
   assign load_return = decoder_return & (decoder_tag == SOURCE_LOAD);
   assign source_return = decoder_return & (decoder_tag == SOURCE_COPY);
-  assign ahead_return = decoder_return & (decoder_tag == SOURCE_AHEAD);
+  assign ahead_return = held ? bank_dec[~bank] : (decoder_return & (decoder_tag == SOURCE_AHEAD));
 
   // banks
-  logic [127:0] bank_data [2];
-  logic [1:0]   bank_rsv;
-  logic [1:0]   bank_drn;
-  logic [1:0]   bank_dec;
-  logic [1:0]   bank_stg_ready;
-  logic [1:0]   bank_drn_ready;
-  logic [1:0]   bank_dec_ready;
-  logic [1:0]   bank_dec_grant;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     dcmp_sram_256x128 u_sram (
@@ -755,7 +793,7 @@ module dcmp_lane
       .rsv_data  (rsv_out_data),
       .rsv_mask  (rsv_out_mask),
       .rsv_ready (rsv_bank_ready[b]),
-      .stg_valid (stage_write_valid & (bank == 1'(b))),
+      .stg_valid (stage_write_valid & (stage_bank == 1'(b))),
       .stg_line  (stage_write_line),
       .stg_data  (stage_write_data),
       .stg_mask  (stage_write_mask),
@@ -763,9 +801,9 @@ module dcmp_lane
       .drn_valid (drn_out_valid & (drn_out_bank == 1'(b))),
       .drn_line  (drn_out_line),
       .drn_ready (bank_drn_ready[b]),
-      .dec_valid (decoder_valid & active & (bank == 1'(b))),
-      .dec_write (decoder_write),
-      .dec_line  (decoder_line),
+      .dec_valid (bank == 1'(b) ? (decoder_valid & active) : (held & active & ahead_read_valid)),
+      .dec_write (bank == 1'(b) ? decoder_write : 1'b0),
+      .dec_line  (bank == 1'(b) ? decoder_line : ahead_read_line),
       .dec_data  (copy_write_data),
       .dec_mask  (copy_write_mask),
       .dec_ready (bank_dec_ready[b]),
@@ -777,12 +815,14 @@ module dcmp_lane
     );
   end
 
-  assign stage_write_ready = bank_stg_ready[bank];
+  assign stage_bank = bank ^ (held & stage_write_body);
+  assign stage_write_ready = bank_stg_ready[stage_bank];
   assign drn_out_ready = bank_drn_ready[drn_out_bank];
   assign decoder_ready = bank_dec_ready[bank];
   assign decoder_grant = bank_dec_grant[bank];
   assign decoder_return = bank_dec[bank];
   assign decoder_read_data = bank_data[bank];
+  assign ahead_read_data = bank_data[bank ^ held];
 
   // read data out
   always_ff @(posedge clk) begin

@@ -1,7 +1,10 @@
-// Two-entry input queue with a registered ready, so a port takes one transfer a cycle
+// Input queue with a registered ready, so a port takes one transfer a cycle. The ready
+// is high while at least ROOM entries were free after the last cycle's transfers.
 module dcmp_lane_fifo #(
   parameter int WIDTH = 8,
-  parameter bit LATE_READY = 1'b0
+  parameter bit LATE_READY = 1'b0,
+  parameter int DEPTH = 2,
+  parameter int ROOM = 1
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -14,35 +17,78 @@ module dcmp_lane_fifo #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic [1:0] count;
-  logic [1:0] count_next;
-  logic       push;
-  logic       pop;
+  localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
 
-  assign push = in_valid & in_ready;
+  logic [COUNT_WIDTH-1:0] count;
+  logic [COUNT_WIDTH-1:0] count_next;
+  logic                   push;
+  logic                   pop;
+
+  // A deep queue takes every transfer while it has room, since its sender goes by a ready
+  // seen a cycle late, which leaves room for the transfers in flight.
+  assign push = in_valid & ((DEPTH > 2) ? (count != COUNT_WIDTH'(DEPTH)) : in_ready);
   assign pop = out_valid & out_ready;
-  assign out_valid = count != 2'd0;
+  assign out_valid = count != '0;
 
   always_comb begin
     count_next = count;
     if (push & ~pop) begin
-      count_next = count + 2'd1;
+      count_next = count + 1'b1;
     end else if (pop & ~push) begin
-      count_next = count - 2'd1;
+      count_next = count - 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      count <= 2'd0;
+      count <= '0;
       in_ready <= 1'b0;
     end else begin
       count <= count_next;
-      in_ready <= count_next != 2'd2;
+      in_ready <= count_next <= COUNT_WIDTH'(DEPTH - ROOM);
     end
   end
 
-  if (LATE_READY) begin : g_ring
+  if (DEPTH > 2) begin : g_deep
+    // Deeper queue for a sender that sees the ready late. An entry's gate opens whenever
+    // it is the free entry at the write pointer, pushed or not, since nothing reads a free
+    // entry, so the late valid reaches no gate.
+    localparam int POINTER_WIDTH = $clog2(DEPTH);
+
+    logic [POINTER_WIDTH-1:0] write_pointer;
+    logic [POINTER_WIDTH-1:0] read_pointer;
+    logic [DEPTH-1:0]         entry_clk;
+    logic [DEPTH-1:0][WIDTH-1:0] entry;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        write_pointer <= '0;
+        read_pointer <= '0;
+      end else begin
+        if (push) begin
+          write_pointer <= (write_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+        end
+        if (pop) begin
+          read_pointer <= (read_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+        end
+      end
+    end
+
+    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+      dcmp_clock_gate u_gate (
+        .clk       (clk),
+        .enable    ((count != COUNT_WIDTH'(DEPTH)) & (write_pointer == POINTER_WIDTH'(e))),
+        .test_mode (test_mode),
+        .gated_clk (entry_clk[e])
+      );
+
+      always_ff @(posedge entry_clk[e]) begin
+        entry[e] <= in_data;
+      end
+    end
+
+    assign out_data = entry[read_pointer];
+  end else if (LATE_READY) begin : g_ring
     // The consumer's ready moves only the read pointer. An entry's gate opens whenever it
     // is the free entry at the write pointer, pushed or not, since nothing reads a free entry.
     logic             write_pointer;

@@ -25,6 +25,7 @@ module dcmp_lane_stage (
   output logic [127:0] write_data,
   output logic [15:0]  write_mask,
   input  logic         write_ready,
+  output logic         write_body,
 
   output logic         body_valid,
   input  logic         body_ready,
@@ -174,7 +175,6 @@ module dcmp_lane_stage (
   // into the beat decode.
   logic         write_take;
   logic         write_free;
-  logic         write_body;
 
   assign write_take = beat_valid & ((action == 2'd0) | (staged & ((action == 2'd1) | (action == 2'd2)))) &
                       write_free;

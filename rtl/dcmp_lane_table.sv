@@ -1,9 +1,12 @@
 // Listed-copy table: 32 slots in order of listing, holding copies left for the resolver and
-// the end-of-segment markers. The oldest item not yet taken is offered; a slot is freed when
-// its entry is retired by the resolver, or at once for a taken marker. Every live entry of the
-// decoding bank is compared with the source range of a new copy, so a copy that reads an
-// unresolved destination is listed too.
-module dcmp_lane_table (
+// the end-of-segment markers. Items are pushed to the resolver's queue for this lane, one a
+// cycle while the lane holds a credit, and every item the resolver starts returns one. A slot
+// is freed when its entry is retired by the resolver, or at once for a pushed marker. Every
+// live entry of the decoding bank is compared with the source range of a new copy, so a copy
+// that reads an unresolved destination is listed too.
+module dcmp_lane_table
+  import dcmp_pkg::*;
+(
   input  logic        clk,
   input  logic        rst,
   input  logic        test_mode,
@@ -26,15 +29,13 @@ module dcmp_lane_table (
   input  logic        decoding_bank,
   input  logic [12:0] written,
 
-  input  logic        take,
-  input  logic        take_seq,
-  input  logic        retire,
+  input  logic        credit,
+  input  logic [2:0]  retire_count,
 
   output logic        waiting,
 
   output logic        offer_valid,
   output logic        offer_end,
-  output logic        offer_seq,
   output logic        offer_bank,
   output logic [12:0] offer_destination,
   output logic [12:0] offer_offset,
@@ -42,6 +43,7 @@ module dcmp_lane_table (
 );
 
   localparam int SLOTS = 32;
+  localparam int CREDIT_WIDTH = $clog2(OFFER_CREDITS + 1);
 
   logic [5:0]        write_pointer;
   logic [5:0]        offer_pointer;
@@ -59,6 +61,8 @@ module dcmp_lane_table (
   logic [SLOTS-1:0]  hits;
 
   logic              take_accept;
+  logic [CREDIT_WIDTH-1:0] credits;
+  logic [CREDIT_WIDTH-1:0] credits_next;
   logic [5:0]        offer_following;
   logic [5:0]        offer_next;
   logic [4:0]        offer_slot;
@@ -88,10 +92,12 @@ module dcmp_lane_table (
   assign check_hit = |hits;
 
   // offer
-  // A take moves the offer to the following item in the next cycle. The following item's
-  // pointer has a register of its own, and both candidates are checked side by side, so
-  // the take only selects between results and never starts a slot read.
-  assign take_accept = take & (take_seq == offer_seq) & offer_valid;
+  // An offered item is pushed in the cycle it is offered, and the offer moves to the
+  // following item in the next cycle. The following item's pointer has a register of its
+  // own, and both candidates are checked side by side, so the push only selects between
+  // results and never starts a slot read.
+  assign take_accept = offer_valid;
+  assign credits_next = credits - CREDIT_WIDTH'(offer_valid) + CREDIT_WIDTH'(credit);
   assign offer_next = take_accept ? offer_following : offer_pointer;
   assign offer_slot = offer_next[4:0];
   assign current_slot = offer_pointer[4:0];
@@ -120,7 +126,7 @@ module dcmp_lane_table (
   assign retire_slot = retire_pointer[4:0];
   assign free_marker = (retire_pointer != offer_pointer) & slot_marker[retire_slot];
   assign free_entry = (retire_pointer != offer_pointer) & ~slot_marker[retire_slot] &
-                      ((retire_pending != 6'd0) | retire);
+                      ((retire_pending != 6'd0) | (retire_count != 3'd0));
   assign free_slot = free_marker | free_entry;
 
   always_ff @(posedge clk) begin
@@ -132,7 +138,7 @@ module dcmp_lane_table (
       retire_pending <= '0;
       slot_valid <= '0;
       offer_valid <= 1'b0;
-      offer_seq <= 1'b0;
+      credits <= CREDIT_WIDTH'(OFFER_CREDITS);
     end else begin
       if (insert) begin
         write_pointer <= write_pointer + 6'd1;
@@ -144,7 +150,7 @@ module dcmp_lane_table (
       if (free_slot) begin
         retire_pointer <= retire_pointer + 6'd1;
       end
-      retire_pending <= retire_pending + 6'(retire) - 6'(free_entry);
+      retire_pending <= retire_pending + 6'(retire_count) - 6'(free_entry);
       for (int e = 0; e < SLOTS; e++) begin
         if (insert & (write_pointer[4:0] == 5'(e))) begin
           slot_valid[e] <= 1'b1;
@@ -152,10 +158,9 @@ module dcmp_lane_table (
           slot_valid[e] <= 1'b0;
         end
       end
-      offer_valid <= take_accept ? (following_present & following_ready) : (current_present & current_ready);
-      if (take_accept) begin
-        offer_seq <= ~offer_seq;
-      end
+      credits <= credits_next;
+      offer_valid <= (credits_next != '0) &
+                     (take_accept ? (following_present & following_ready) : (current_present & current_ready));
     end
   end
 

@@ -135,6 +135,11 @@ module dcmp_merge
         if (engine_active[e] && bank_lane(engine_bank[e]) == lane) begin
           eligible[b] = 1'b0;
         end
+        // An engine that has returned its last line may still hold beats of the
+        // stream's previous segment, which must leave first.
+        if ((engine_active[e] || slot_full[e] != '0) && engine_tid[e] == bank_tid[b]) begin
+          eligible[b] = 1'b0;
+        end
       end
       if (start && bank_lane(start_bank) == lane) begin
         eligible[b] = 1'b0;

@@ -7,6 +7,9 @@ package dcmp_pkg;
   localparam int STREAMS = 16;
   localparam int TABLE_ENTRIES = 32;
 
+  // listed items a lane may push ahead into the resolver's queue for it
+  localparam int OFFER_CREDITS = 4;
+
   // field widths
   localparam int POSITION_WIDTH = 13;
   localparam int PACKET_WIDTH = 14;

@@ -47,26 +47,23 @@ module dcmp_resolve
 
   input  logic [LANES-1:0]            entry_valid,
   input  logic [LANES-1:0]            entry_end,
-  input  logic [LANES-1:0]            entry_seq,
   input  logic [LANES-1:0]            entry_bank,
-  output logic [LANE_WIDTH-1:0]       entry_select,
-  input  logic [12:0]                 entry_dst,
-  input  logic [12:0]                 entry_offset,
-  input  logic [12:0]                 entry_length,
-  output logic [LANES-1:0]            entry_take,
-  output logic                        entry_take_seq,
+  input  logic [LANES-1:0][12:0]      entry_dst,
+  input  logic [LANES-1:0][12:0]      entry_offset,
+  input  logic [LANES-1:0][12:0]      entry_length,
+  output logic [LANES-1:0]            entry_credit,
 
   output logic [LANES-1:0]            req_valid,
   input  logic [LANES-1:0]            req_ready,
   output logic [LANES-1:0][1:0]       req_kind,
+  output logic [LANES-1:0][1:0]       req_retires,
   output logic [LANES-1:0]            req_bank,
   output logic [LANES-1:0][7:0]       req_line,
   output logic [127:0]                req_data,
   output logic [15:0]                 req_mask,
 
-  output logic [1:0][LANE_WIDTH-1:0]  read_lane,
-  input  logic [1:0]                  read_valid,
-  input  logic [1:0][127:0]           read_data,
+  input  logic [LANES-1:0]            read_valid,
+  input  logic [LANES-1:0][127:0]     read_data,
 
   output logic                        resolved_valid,
   output logic [BANK_WIDTH-1:0]       resolved_bank,
@@ -77,11 +74,11 @@ module dcmp_resolve
   output logic                        idle
 );
 
-  localparam int OP_DEPTH = 8;
-  localparam int WEST_LANES = (LANES + 1) / 2;
-  localparam int RETURN_DEPTH = 4;
-  localparam int RETURN_POINTER = $clog2(RETURN_DEPTH);
-  localparam int FORWARD_DEPTH = 9;
+  localparam int OP_DEPTH = 16;
+  localparam int OP_POINTER = $clog2(OP_DEPTH);
+  localparam int RETURN_SLOTS = 16;
+  localparam int RETURN_POINTER = $clog2(RETURN_SLOTS);
+  localparam int FORWARD_DEPTH = OP_DEPTH + 1;
 
   typedef enum logic [2:0] {
     OP_DATA,
@@ -94,7 +91,6 @@ module dcmp_resolve
   typedef struct packed {
     op_kind_t              kind;
     logic                  read;
-    logic                  channel;
     logic                  a_cached;
     logic [BANK_WIDTH-1:0] a_bank;
     logic [7:0]            a_line;
@@ -116,6 +112,7 @@ module dcmp_resolve
   typedef struct packed {
     logic [LANE_WIDTH-1:0] lane;
     logic [1:0]            kind;
+    logic [1:0]            retires;
     logic                  bank;
     logic [7:0]            line;
     logic [15:0]           mask;
@@ -266,32 +263,28 @@ module dcmp_resolve
   logic [7:0]            mirror_line;
 
   // offers
-  logic [LANES-1:0]      offer_valid;
-  logic [LANES-1:0]      offer_seq;
-  logic [LANES-1:0]      offer_bank;
-  logic [LANES-1:0]      taken_any;
-  logic [LANES-1:0]      taken_seq;
+  logic [LANE_WIDTH-1:0] entry_select;
   logic                  field_valid;
   logic [LANE_WIDTH-1:0] field_lane;
   logic [12:0]           field_dst;
-  logic [12:0]           field_offset;
-  logic [12:0]           field_length;
+  logic [12:0]           field_remaining;
+  logic [12:0]           field_eff;
+  logic [13:0]           field_source;
+  logic [BANK_WIDTH-1:0] field_pred;
   logic                  field_end;
-  logic                  field_seq;
   logic                  field_bank;
   logic [BANK_WIDTH-1:0] watch_bank;
   logic                  watch_usable;
   logic                  start_entry;
   logic                  entry_finishing;
-  logic                  take_seq;
 
   // Pipeline state
 
   op_t                   op_slot [OP_DEPTH];
-  logic [2:0]            op_write_pointer;
-  logic [2:0]            op_read_pointer;
-  logic [3:0]            op_fill;
-  logic [3:0]            in_flight;
+  logic [OP_POINTER-1:0] op_write_pointer;
+  logic [OP_POINTER-1:0] op_read_pointer;
+  logic [OP_POINTER:0]   op_fill;
+  logic [OP_POINTER:0]   in_flight;
   op_t                   issue_op;
   logic                  issue_valid;
   read_t                 issue_read;
@@ -305,10 +298,7 @@ module dcmp_resolve
   logic [FORWARD_DEPTH-1:0] head_hit_b;
   logic [15:0]           head_from_a;
 
-  logic [1:0]            channel_available;
-  logic [127:0]          channel_line [2];
-  logic [1:0][3:0]       reads_pending;
-  logic [1:0][3:0]       read_credit_used;
+  logic [RETURN_POINTER:0] return_used;
   logic                  return_available;
   logic [127:0]          return_line;
   logic                  return_consume;
@@ -322,10 +312,17 @@ module dcmp_resolve
   logic [127:0]          cache_data;
 
   write_t                write_main;
+  logic                  write_join;
+  logic [4:0]            write_main_ops;
+  logic [1:0]            joined_kind;
+  logic [1:0]            joined_retires;
+  logic [127:0]          joined_data;
+  logic                  both_retire;
   write_t                write_spare;
   logic                  write_main_valid;
   logic                  write_spare_valid;
   logic                  write_accept;
+  logic                  write_sent;
   logic                  write_load;
   write_t                write_candidate;
   logic                  write_next_valid;
@@ -334,13 +331,23 @@ module dcmp_resolve
   logic                  write_push;
 
   read_t                 read_main;
-  read_t                 read_spare;
   logic                  read_main_valid;
-  logic                  read_spare_valid;
+  logic                  read_queue_full;
+
+  localparam int READ_QUEUE = 4;
+  localparam int READ_POINTER = $clog2(READ_QUEUE);
+
+  read_t                   read_slot [READ_QUEUE];  // one register a slot, in g_read
+  logic [READ_POINTER-1:0] read_write_pointer;
+  logic [READ_POINTER-1:0] read_read_pointer;
+  logic [READ_POINTER:0]   read_queued;
+  logic                    read_main_free;
+  logic                    read_store;
+  logic                    read_unload;
   logic                  read_accept;
+  logic                  read_sent;
   read_t                 read_candidate;
   logic                  read_candidate_valid;
-  logic                  read_blocked;
   logic                  read_push;
 
   logic                  align;
@@ -350,19 +357,75 @@ module dcmp_resolve
   logic [127:0]          aligned;
   logic                  op_done_no_write;
 
-  // Offers and read returns, registered at the end of their spine leg
+  // Listed items pushed by each lane, one queue per lane, under the lane's credits
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      offer_valid <= '0;
-    end else begin
-      offer_valid <= entry_valid;
+  localparam int QUEUE_POINTER = $clog2(OFFER_CREDITS);
+
+  typedef struct packed {
+    logic        end_marker;
+    logic        bank;
+    logic [12:0] dst;
+    logic [12:0] offset;
+    logic [12:0] length;
+  } queue_item_t;
+
+  queue_item_t            queue_head [LANES];
+  queue_item_t            queue_second [LANES];
+  logic [QUEUE_POINTER:0] queue_count [LANES];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_queue
+    // One register a word, each under its own gated clock, read through the mux below.
+    // As an array written word by word the front end makes it a memory with a write port
+    // a word, each on its own clock, which synthesis cannot map.
+    queue_item_t              item [OFFER_CREDITS];
+    logic [QUEUE_POINTER-1:0] write_pointer;
+    logic [QUEUE_POINTER-1:0] read_pointer;
+    logic [QUEUE_POINTER-1:0] read_following;
+    logic [QUEUE_POINTER:0]   count;
+    logic                     pop;
+
+    assign pop = start_entry && field_lane == LANE_WIDTH'(l);
+    assign read_following = (read_pointer == QUEUE_POINTER'(OFFER_CREDITS - 1)) ? '0 : read_pointer + 1'b1;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        write_pointer <= '0;
+        read_pointer <= '0;
+        count <= '0;
+      end else begin
+        if (entry_valid[l]) begin
+          write_pointer <= (write_pointer == QUEUE_POINTER'(OFFER_CREDITS - 1)) ? '0 : write_pointer + 1'b1;
+        end
+        if (pop) begin
+          read_pointer <= read_following;
+        end
+        count <= count + (QUEUE_POINTER+1)'(entry_valid[l]) - (QUEUE_POINTER+1)'(pop);
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    offer_seq <= entry_seq;
-    offer_bank <= entry_bank;
+    for (genvar i = 0; i < OFFER_CREDITS; i++) begin : g_item
+      logic item_clk;
+
+      dcmp_clock_gate u_gate (
+        .clk(clk),
+        .enable(entry_valid[l] && write_pointer == QUEUE_POINTER'(i)),
+        .test_mode(test_mode),
+        .gated_clk(item_clk)
+      );
+
+      queue_item_t word;
+
+      always_ff @(posedge item_clk) begin
+        word <= '{end_marker: entry_end[l], bank: entry_bank[l], dst: entry_dst[l],
+                  offset: entry_offset[l], length: entry_length[l]};
+      end
+
+      assign item[i] = word;
+    end
+
+    assign queue_head[l] = item[read_pointer];
+    assign queue_second[l] = item[read_following];
+    assign queue_count[l] = count;
   end
 
   // Record control flags
@@ -568,8 +631,8 @@ module dcmp_resolve
     end
     for (int l = 0; l < LANES; l++) begin
       logic [BANK_WIDTH-1:0] bank;
-      bank = BANK_WIDTH'({l[LANE_WIDTH-1:0], offer_bank[l]});
-      offer_usable[l] = offer_valid[l] && !(taken_any[l] && offer_seq[l] == taken_seq[l]) && active[bank] && head_done[bank] && !marker[bank];
+      bank = BANK_WIDTH'({l[LANE_WIDTH-1:0], queue_head[l].bank});
+      offer_usable[l] = queue_count[l] != '0 && active[bank] && head_done[bank] && !marker[bank];
     end
   end
 
@@ -662,13 +725,32 @@ module dcmp_resolve
   logic                  chunk_last;
   chunk_t                chunk_next;
 
-  assign chunk_room = 5'd16 - 5'(copy_pos[3:0]);
-  assign chunk_remaining = copy_remaining;
+  // An entry's first chunk is planned in the cycle that starts it, from copy values
+  // that the watch has already worked out, so entries follow each other without a
+  // gap at issue.
+  logic [12:0]           pos_now;
+  logic [12:0]           remaining_now;
+  logic [12:0]           eff_now;
+  logic [13:0]           source_now;
+  logic [BANK_WIDTH-1:0] bank_now;
+  logic [BANK_WIDTH-1:0] pred_now;
+  logic                  retire_now;
+
+  assign pos_now = start_entry ? field_dst : copy_pos;
+  assign remaining_now = start_entry ? field_remaining : copy_remaining;
+  assign eff_now = start_entry ? field_eff : copy_eff;
+  assign source_now = start_entry ? field_source : copy_source;
+  assign bank_now = start_entry ? watch_bank : job_bank;
+  assign pred_now = start_entry ? field_pred : job_pred;
+  assign retire_now = start_entry || copy_retire;
+
+  assign chunk_room = 5'd16 - 5'(pos_now[3:0]);
+  assign chunk_remaining = remaining_now;
 
   // the least of room, remaining and offset, with the three compares side by side
   always_comb begin
-    if (copy_eff < 13'(chunk_room) && copy_eff < chunk_remaining) begin
-      chunk_length = copy_eff[4:0];
+    if (eff_now < 13'(chunk_room) && eff_now < chunk_remaining) begin
+      chunk_length = eff_now[4:0];
     end else if (chunk_remaining < 13'(chunk_room)) begin
       chunk_length = chunk_remaining[4:0];
     end else begin
@@ -676,19 +758,19 @@ module dcmp_resolve
     end
   end
 
-  assign chunk_source = copy_source;
+  assign chunk_source = source_now;
   assign chunk_a_line = chunk_source[13:4];
   assign chunk_b_line = chunk_a_line[7:0] + 8'd1;
   assign chunk_cross = 6'(chunk_source[3:0]) + 6'(chunk_length) > 6'd16;
-  assign chunk_a_bank = chunk_a_line[9] ? job_pred : job_bank;
-  assign chunk_b_bank = chunk_a_line[9] && chunk_a_line != 10'h3ff ? job_pred : job_bank;
+  assign chunk_a_bank = chunk_a_line[9] ? pred_now : bank_now;
+  assign chunk_b_bank = chunk_a_line[9] && chunk_a_line != 10'h3ff ? pred_now : bank_now;
   assign chunk_last = 13'(chunk_length) == chunk_remaining;
-  assign chunk_shift = chunk_source[3:0] - copy_pos[3:0];
-  assign chunk_low_only = chunk_source[3:0] < copy_pos[3:0];
+  assign chunk_shift = chunk_source[3:0] - pos_now[3:0];
+  assign chunk_low_only = chunk_source[3:0] < pos_now[3:0];
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
-      chunk_mask[j] = j >= int'(copy_pos[3:0]) && j < int'(copy_pos[3:0]) + int'(chunk_length);
+      chunk_mask[j] = j >= int'(pos_now[3:0]) && j < int'(pos_now[3:0]) + int'(chunk_length);
     end
     for (int i = 0; i < 16; i++) begin
       chunk_a_side[i] = chunk_low_only || i >= int'(chunk_shift);
@@ -701,7 +783,7 @@ module dcmp_resolve
     chunk_next.a_line = chunk_a_line[7:0];
     chunk_next.b_bank = chunk_b_bank;
     chunk_next.b_line = chunk_b_line;
-    chunk_next.dst_line = copy_pos[11:4];
+    chunk_next.dst_line = pos_now[11:4];
     chunk_next.mask = chunk_mask;
     chunk_next.need = source_need;
     chunk_next.a_side = chunk_a_side;
@@ -709,20 +791,21 @@ module dcmp_resolve
     chunk_next.low_only = chunk_low_only;
     chunk_next.crossing = chunk_cross;
     chunk_next.last = chunk_last;
-    chunk_next.retire = copy_retire && chunk_last;
+    chunk_next.retire = retire_now && chunk_last;
   end
 
   // The next chunk is planned into a register while the current one waits to
   // issue, so the copy state runs one chunk ahead of issue and the issue cycle
-  // only checks the planned chunk against the shadows and the read channels.
-  // A new job has its first chunk planned in the cycle after it loads.
+  // only checks the planned chunk against the shadows and the return slots.
+  // A head job has its first chunk planned in the cycle after it loads.
   chunk_t                plan;
   logic                  plan_valid;
   logic                  plan_take;
   logic [FORWARD_DEPTH-1:0] plan_hit_a;
   logic [FORWARD_DEPTH-1:0] plan_hit_b;
 
-  assign plan_take = (job_state == J_COPY || job_state == J_HEAD_START) && copy_remaining != '0 && (!plan_valid || copy_step);
+  assign plan_take = ((job_state == J_COPY || job_state == J_HEAD_START) && copy_remaining != '0 && (!plan_valid || copy_step)) ||
+                     (start_entry && !field_end && field_remaining != '0);
 
   // A chunk skips its read when the last nine chunks written hold every source
   // byte it needs, because those chunks are exactly the forward buffer it will meet.
@@ -838,17 +921,11 @@ module dcmp_resolve
   logic [3:0]  parse_op_hi_index;
   logic        parse_op_last;
 
-  assign op_room = in_flight < 4'(OP_DEPTH);
-  // Reads return over two channels, one for each half of the row. Within a
-  // channel only one lane has reads outstanding, so its returns never collide.
-  function automatic logic lane_channel(input logic [LANE_WIDTH-1:0] lane);
-    return int'(lane) >= WEST_LANES;
-  endfunction
-
+  assign op_room = in_flight < (OP_POINTER+1)'(OP_DEPTH);
+  // Every read takes a return slot at issue, so reads to any number of lanes
+  // may be outstanding together.
   function automatic logic read_ok(input logic [LANE_WIDTH-1:0] lane);
-    logic channel;
-    channel = lane_channel(lane);
-    return !read_spare_valid && read_credit_used[channel] < 4'(RETURN_DEPTH) && (reads_pending[channel] == '0 || read_lane[channel] == lane);
+    return read_queued < (READ_POINTER+1)'(READ_QUEUE) && return_used < (RETURN_POINTER+1)'(RETURN_SLOTS);
   endfunction
 
   assign parse_base = {1'b0, parse_line, 4'd0};
@@ -989,7 +1066,6 @@ module dcmp_resolve
       default: begin
       end
     endcase
-    issue_op.channel = lane_channel(issue_read.lane);
   end
 
   assign read_push = issue_valid && issue_op.read;
@@ -1095,15 +1171,14 @@ module dcmp_resolve
   always_ff @(posedge clk) begin
     if (rst) begin
       job_state <= J_IDLE;
-      taken_any <= '0;
-      entry_take <= '0;
+      entry_credit <= '0;
       count_listed <= 1'b0;
       head_finish <= 1'b0;
       carry_write <= 1'b0;
       mirror_valid <= 1'b0;
       rotate <= '0;
     end else begin
-      entry_take <= '0;
+      entry_credit <= '0;
       count_listed <= 1'b0;
       head_finish <= 1'b0;
       carry_write <= 1'b0;
@@ -1180,10 +1255,7 @@ module dcmp_resolve
 
       // the next entry starts in the cycle that ends the previous copy
       if (start_entry) begin
-        entry_take[field_lane] <= 1'b1;
-        taken_any[field_lane] <= 1'b1;
-        taken_seq[field_lane] <= field_seq;
-        take_seq <= field_seq;
+        entry_credit[field_lane] <= 1'b1;
         job_state <= field_end ? J_IDLE : J_COPY;
         job_bank <= watch_bank;
         count_listed <= !field_end;
@@ -1199,16 +1271,24 @@ module dcmp_resolve
     end
   end
 
-  assign entry_take_seq = take_seq;
+  // The watched lane's queue head is captured every cycle, as it stands after this
+  // cycle's start, so a started item is never seen again. An item that arrives in
+  // this cycle is seen a cycle later. The watch moves to another lane with work when
+  // the watched one has nothing to give.
+  logic                   select_popped;
+  logic [QUEUE_POINTER:0] select_count;
+  queue_item_t            select_item;
 
-  // The watched lane's offer is captured every cycle. The watch moves to another
-  // lane with work when the watched one has nothing to give.
+  assign select_popped = start_entry && field_lane == entry_select;
+  assign select_count = queue_count[entry_select] - (QUEUE_POINTER+1)'(select_popped);
+  assign select_item = select_popped ? queue_second[entry_select] : queue_head[entry_select];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       field_valid <= 1'b0;
       entry_select <= '0;
     end else begin
-      field_valid <= entry_valid[entry_select];
+      field_valid <= select_count != '0;
       if (!watch_usable && pick_entry) begin
         entry_select <= pick_entry_lane;
       end
@@ -1216,17 +1296,20 @@ module dcmp_resolve
   end
 
   always_ff @(posedge clk) begin
+    logic [13:0] distance;
+    distance = (select_item.offset == '0 || select_item.offset > 13'd4096) ? 14'd4096 : {1'b0, select_item.offset};
     field_lane <= entry_select;
-    field_end <= entry_end[entry_select];
-    field_seq <= entry_seq[entry_select];
-    field_bank <= entry_bank[entry_select];
-    field_dst <= entry_dst;
-    field_offset <= entry_offset;
-    field_length <= entry_length;
+    field_end <= select_item.end_marker;
+    field_bank <= select_item.bank;
+    field_dst <= select_item.dst;
+    field_remaining <= (14'(select_item.dst) + 14'(select_item.length) > 14'd4096) ? 13'd4096 - select_item.dst : select_item.length;
+    field_eff <= distance[12:0];
+    field_source <= {1'b0, select_item.dst} - distance;
+    field_pred <= rec_pred[{entry_select, select_item.bank}];
   end
 
   assign watch_bank = BANK_WIDTH'({field_lane, field_bank});
-  assign watch_usable = field_valid && !(taken_any[field_lane] && field_seq == taken_seq[field_lane]) && active[watch_bank] && head_done[watch_bank] && !marker[watch_bank];
+  assign watch_usable = field_valid && active[watch_bank] && head_done[watch_bank] && !marker[watch_bank];
   assign entry_finishing = job_state == J_COPY && !job_head && (copy_empty_retire || (copy_step && plan.last));
   assign start_entry = watch_usable && ((job_state == J_IDLE && !issue_valid) || entry_finishing);
 
@@ -1300,25 +1383,25 @@ module dcmp_resolve
       default: begin
       end
     endcase
-    if (plan_take) begin
-      copy_pos <= copy_pos + 13'(chunk_length);
-      copy_remaining <= copy_remaining - 13'(chunk_length);
-      // The source stays where it is when the offset doubles, since
-      // p + e - 2e is p - e.
-      if (copy_eff < 13'd16 && 13'(chunk_length) == copy_eff) begin
-        copy_eff <= {copy_eff[11:0], 1'b0};
-      end else begin
-        copy_source <= copy_source + 14'(chunk_length);
-      end
-    end
     if (start_entry) begin
-      job_pred <= rec_pred[watch_bank];
+      job_pred <= field_pred;
       job_head <= 1'b0;
       copy_pos <= field_dst;
-      copy_remaining <= (14'(field_dst) + 14'(field_length) > 14'd4096) ? 13'd4096 - field_dst : field_length;
-      copy_eff <= (field_offset == '0 || field_offset > 13'd4096) ? 13'd4096 : field_offset;
-      copy_source <= {1'b0, field_dst} - ((field_offset == '0 || field_offset > 13'd4096) ? 14'd4096 : {1'b0, field_offset});
+      copy_remaining <= field_remaining;
+      copy_eff <= field_eff;
+      copy_source <= field_source;
       copy_retire <= 1'b1;
+    end
+    if (plan_take) begin
+      copy_pos <= pos_now + 13'(chunk_length);
+      copy_remaining <= remaining_now - 13'(chunk_length);
+      // The source stays where it is when the offset doubles, since
+      // p + e - 2e is p - e.
+      if (eff_now < 13'd16 && 13'(chunk_length) == eff_now) begin
+        copy_eff <= {eff_now[11:0], 1'b0};
+      end else begin
+        copy_source <= source_now + 14'(chunk_length);
+      end
     end
   end
 
@@ -1344,7 +1427,7 @@ module dcmp_resolve
     // so it may load in any cycle until a stored op moves the pointer.
     dcmp_clock_gate u_gate (
       .clk(clk),
-      .enable(op_write_pointer == 3'(i) && op_fill != 4'(OP_DEPTH)),
+      .enable(op_write_pointer == OP_POINTER'(i) && op_fill != (OP_POINTER+1)'(OP_DEPTH)),
       .test_mode(test_mode),
       .gated_clk(slot_clk)
     );
@@ -1399,123 +1482,160 @@ module dcmp_resolve
       if (op_head_from_slot) begin
         op_read_pointer <= op_read_pointer + 1'b1;
       end
-      op_fill <= op_fill + 4'(op_slot_write) - 4'(op_head_from_slot);
-      in_flight <= in_flight + 4'(issue_valid) - 4'(op_done_no_write) - 4'(write_accept);
+      op_fill <= op_fill + (OP_POINTER+1)'(op_slot_write) - (OP_POINTER+1)'(op_head_from_slot);
+      in_flight <= in_flight + (OP_POINTER+1)'(issue_valid) - (OP_POINTER+1)'(op_done_no_write) -
+                   (write_accept ? (OP_POINTER+1)'(write_main_ops) : '0);
     end
   end
 
-  // Read requests, one lane at a time so that returns never collide
+  // Read requests, in issue order. A read that cannot go yet, because its lane's ready
+  // is low or a write goes to that lane in the same cycle, waits in a short queue behind
+  // the request register, so issue goes on meanwhile. A read may pass a waiting write of
+  // its lane: its op aligns after the write's, and the write is still in flight when the
+  // read goes, so the forward buffer holds the bytes the read missed.
 
-  assign read_candidate_valid = read_spare_valid || read_push;
-  assign read_candidate = read_spare_valid ? read_spare : issue_read;
-  assign read_accept = read_main_valid && req_ready[read_main.lane];
-  assign read_blocked = write_next_valid && write_next_lane == read_candidate.lane;
+  assign read_candidate_valid = read_queued != '0 || read_push;
+  assign read_candidate = (read_queued != '0) ? read_slot[read_read_pointer] : issue_read;
+  assign read_accept = read_sent;
+  assign read_main_free = !read_main_valid || read_accept;
+  assign read_unload = read_main_free && read_queued != '0;
+  assign read_store = read_push && !(read_main_free && read_queued == '0);
+  assign read_queue_full = read_queued == (READ_POINTER+1)'(READ_QUEUE);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_main_valid <= 1'b0;
-      read_spare_valid <= 1'b0;
+      read_write_pointer <= '0;
+      read_read_pointer <= '0;
+      read_queued <= '0;
     end else begin
-      if (!read_main_valid || read_accept) begin
-        read_main_valid <= read_candidate_valid && !read_blocked;
-        read_spare_valid <= read_candidate_valid && read_blocked;
-      end else if (read_push) begin
-        read_spare_valid <= 1'b1;
+      if (read_main_free) begin
+        read_main_valid <= read_candidate_valid;
       end
+      if (read_store) begin
+        read_write_pointer <= read_write_pointer + 1'b1;
+      end
+      if (read_unload) begin
+        read_read_pointer <= read_read_pointer + 1'b1;
+      end
+      read_queued <= read_queued + (READ_POINTER+1)'(read_store) - (READ_POINTER+1)'(read_unload);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!read_main_valid || read_accept) begin
-      if (read_candidate_valid && !read_blocked) begin
-        read_main <= read_candidate;
-      end
-    end
-    if (read_push && !((!read_main_valid || read_accept) && !read_spare_valid && !read_blocked)) begin
-      read_spare <= issue_read;
+    if (read_main_free && read_candidate_valid) begin
+      read_main <= read_candidate;
     end
   end
 
-  // Returned lines, taken straight from the spine when nothing waits
-  for (genvar c = 0; c < 2; c++) begin : g_channel
-    logic                      push;
-    logic                      consume;
-    logic                      valid;
-    logic [127:0]              data;
-    logic [127:0]              slot [RETURN_DEPTH];
-    logic [RETURN_POINTER-1:0] write_pointer;
-    logic [RETURN_POINTER-1:0] read_pointer;
-    logic [3:0]                fill;
-    logic                      store;
-    logic                      unload;
-    logic [LANE_WIDTH-1:0]     lane;
-    logic [3:0]                pending;
-    logic [3:0]                used;
+  for (genvar i = 0; i < READ_QUEUE; i++) begin : g_read
+    logic read_clk;
 
-    assign push = read_push && issue_op.channel == 1'(c);
-    assign consume = return_consume && op_head.channel == 1'(c);
-    assign store = valid && !(fill == '0 && consume);
-    assign unload = fill != '0 && consume;
+    // The free slot at the write pointer may load in any cycle, since nothing reads it.
+    dcmp_clock_gate u_gate (
+      .clk(clk),
+      .enable(read_write_pointer == READ_POINTER'(i) && !read_queue_full),
+      .test_mode(test_mode),
+      .gated_clk(read_clk)
+    );
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        valid <= 1'b0;
-        lane <= LANE_WIDTH'(c * WEST_LANES);
-        pending <= '0;
-        used <= '0;
-        write_pointer <= '0;
-        read_pointer <= '0;
-        fill <= '0;
-      end else begin
-        valid <= read_valid[c] && pending != '0;
-        if (push) begin
-          lane <= issue_read.lane;
-        end
-        pending <= pending + 4'(push) - 4'(valid);
-        used <= used + 4'(push) - 4'(consume);
-        if (store) begin
-          write_pointer <= write_pointer + 1'b1;
-        end
-        if (unload) begin
-          read_pointer <= read_pointer + 1'b1;
-        end
-        fill <= fill + 4'(store) - 4'(unload);
-      end
+    read_t word;
+
+    always_ff @(posedge read_clk) begin
+      word <= issue_read;
     end
 
-    always_ff @(posedge clk) begin
-      data <= read_data[c];
-    end
-
-    for (genvar i = 0; i < RETURN_DEPTH; i++) begin : g_slot
-      logic         slot_clk;
-      logic [127:0] line;
-
-      // A line consumed at once may also load the slot at the write pointer,
-      // because the channel is then empty and that slot is unread.
-      dcmp_clock_gate u_gate (
-        .clk(clk),
-        .enable(valid && write_pointer == RETURN_POINTER'(i)),
-        .test_mode(test_mode),
-        .gated_clk(slot_clk)
-      );
-
-      always_ff @(posedge slot_clk) begin
-        line <= data;
-      end
-
-      assign slot[i] = line;
-    end
-
-    assign read_lane[c] = lane;
-    assign reads_pending[c] = pending;
-    assign read_credit_used[c] = used;
-    assign channel_available[c] = fill != '0 || valid;
-    assign channel_line[c] = (fill != '0) ? slot[read_pointer] : data;
+    assign read_slot[i] = word;
   end
 
-  assign return_available = channel_available[op_head.channel];
-  assign return_line = channel_line[op_head.channel];
+  // Return slots, one for each read, taken in issue order. A lane performs its
+  // reads in order, so each return fills the oldest waiting slot of its lane, and
+  // the slots are the registers at the end of the return legs.
+  logic [RETURN_SLOTS-1:0]   slot_waiting;
+  logic [RETURN_SLOTS-1:0]   slot_filled;
+  logic [LANE_WIDTH-1:0]     slot_lane [RETURN_SLOTS];
+  logic [127:0]              slot_line [RETURN_SLOTS];  // one register a slot, in g_return
+  logic [RETURN_SLOTS-1:0]   slot_land;
+  logic [RETURN_POINTER-1:0] return_write_pointer;
+  logic [RETURN_POINTER-1:0] return_read_pointer;
+
+  always_comb begin
+    for (int i = 0; i < RETURN_SLOTS; i++) begin
+      logic older;
+      older = 1'b0;
+      for (int j = 0; j < RETURN_SLOTS; j++) begin
+        logic [RETURN_POINTER-1:0] age_i;
+        logic [RETURN_POINTER-1:0] age_j;
+        age_i = RETURN_POINTER'(i) - return_read_pointer;
+        age_j = RETURN_POINTER'(j) - return_read_pointer;
+        if (j != i && slot_waiting[j] && slot_lane[j] == slot_lane[i] && age_j < age_i) begin
+          older = 1'b1;
+        end
+      end
+      slot_land[i] = slot_waiting[i] && !older && read_valid[slot_lane[i]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_waiting <= '0;
+      slot_filled <= '0;
+      return_write_pointer <= '0;
+      return_read_pointer <= '0;
+      return_used <= '0;
+    end else begin
+      for (int i = 0; i < RETURN_SLOTS; i++) begin
+        if (read_push && return_write_pointer == RETURN_POINTER'(i)) begin
+          slot_waiting[i] <= 1'b1;
+        end else if (slot_land[i]) begin
+          slot_waiting[i] <= 1'b0;
+        end
+        if (slot_land[i]) begin
+          slot_filled[i] <= 1'b1;
+        end else if (return_consume && return_read_pointer == RETURN_POINTER'(i)) begin
+          slot_filled[i] <= 1'b0;
+        end
+      end
+      if (read_push) begin
+        return_write_pointer <= return_write_pointer + 1'b1;
+      end
+      if (return_consume) begin
+        return_read_pointer <= return_read_pointer + 1'b1;
+      end
+      return_used <= return_used + (RETURN_POINTER+1)'(read_push) - (RETURN_POINTER+1)'(return_consume);
+    end
+  end
+
+  for (genvar i = 0; i < RETURN_SLOTS; i++) begin : g_return
+    logic slot_clk;
+
+    always_ff @(posedge clk) begin
+      if (read_push && return_write_pointer == RETURN_POINTER'(i)) begin
+        slot_lane[i] <= issue_read.lane;
+      end
+    end
+
+    // A waiting slot opens every cycle and loads only when its lane returns.
+    dcmp_clock_gate u_gate (
+      .clk(clk),
+      .enable(slot_waiting[i]),
+      .test_mode(test_mode),
+      .gated_clk(slot_clk)
+    );
+
+    logic [127:0] line;
+
+    always_ff @(posedge slot_clk) begin
+      if (slot_land[i]) begin
+        line <= read_data[slot_lane[i]];
+      end
+    end
+
+    assign slot_line[i] = line;
+  end
+
+  assign return_available = slot_filled[return_read_pointer];
+  assign return_line = slot_line[return_read_pointer];
 
   // Alignment
 
@@ -1563,6 +1683,7 @@ module dcmp_resolve
     write_new.bank = op_head.dst_bank[0];
     write_new.line = op_head.dst_line;
     write_new.mask = (op_head.kind == OP_DATA) ? op_head.mask : 16'd0;
+    write_new.retires = '0;
     write_new.data = aligned;
     if (op_head.kind == OP_HEAD_DONE) begin
       write_new.kind = RSV_HEAD_DONE;
@@ -1726,9 +1847,30 @@ module dcmp_resolve
 
   // Write requests: data, retire and head done, in op order
 
+  // A chunk write joins the waiting write of the same line when that write has not
+  // been sent, so the destination bank does one read-modify-write for both. Every
+  // earlier op has aligned by then, so the reads still to be sent belong to later
+  // chunks and should see both. A joined write retires up to four entries, the
+  // retires of its chunks in order, after all of its bytes are written.
+
+  assign both_retire = write_new.kind == RSV_WRITE_RETIRE && write_main.kind == RSV_WRITE_RETIRE;
+  assign write_join = write_push && write_main_valid && !write_accept && !write_spare_valid &&
+                      write_new.lane == write_main.lane && write_new.bank == write_main.bank &&
+                      write_new.line == write_main.line && write_new.kind != RSV_HEAD_DONE &&
+                      write_main.kind != RSV_HEAD_DONE && !(both_retire && write_main.retires == 2'd3);
+  assign joined_kind = (write_new.kind == RSV_WRITE_RETIRE || write_main.kind == RSV_WRITE_RETIRE) ?
+                       RSV_WRITE_RETIRE : RSV_WRITE;
+  assign joined_retires = both_retire ? write_main.retires + 2'd1 : write_main.retires;
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      joined_data[8*j +: 8] = write_new.mask[j] ? write_new.data[8*j +: 8] : write_main.data[8*j +: 8];
+    end
+  end
+
   assign write_candidate = write_spare_valid ? write_spare : write_new;
-  assign write_accept = write_main_valid && req_ready[write_main.lane];
-  assign write_load = (!write_main_valid || write_accept) && (write_spare_valid || write_push) && !(read_main_valid && !read_accept && read_main.lane == write_candidate.lane);
+  assign write_accept = write_sent;
+  assign write_load = (!write_main_valid || write_accept) && (write_spare_valid || write_push);
 
   always_comb begin
     if (write_load) begin
@@ -1752,7 +1894,7 @@ module dcmp_resolve
         if (write_accept) begin
           write_main_valid <= 1'b0;
         end
-        if (write_push) begin
+        if (write_push && !write_join) begin
           write_spare_valid <= 1'b1;
         end
       end
@@ -1782,6 +1924,13 @@ module dcmp_resolve
   always_ff @(posedge write_main_clk) begin
     if (write_load) begin
       write_main <= write_candidate;
+      write_main_ops <= 5'd1;
+    end else if (write_join) begin
+      write_main.kind <= joined_kind;
+      write_main.retires <= joined_retires;
+      write_main.mask <= write_main.mask | write_new.mask;
+      write_main.data <= joined_data;
+      write_main_ops <= write_main_ops + 5'd1;
     end
   end
 
@@ -1794,31 +1943,90 @@ module dcmp_resolve
   logic   read_next_valid;
   read_t  read_next;
   logic [1:0] write_next_kind;
+  logic [1:0] write_next_retires;
   logic       write_next_bank;
   logic [7:0] write_next_line;
 
   always_comb begin
     if (!read_main_valid || read_accept) begin
-      read_next_valid = read_candidate_valid && !read_blocked;
+      read_next_valid = read_candidate_valid;
       read_next = read_candidate;
     end else begin
       read_next_valid = read_main_valid;
       read_next = read_main;
     end
-    write_next_kind = write_load ? write_candidate.kind : write_main.kind;
+    write_next_kind = write_load ? write_candidate.kind : write_join ? joined_kind : write_main.kind;
+    write_next_retires = write_load ? write_candidate.retires : write_join ? joined_retires : write_main.retires;
     write_next_bank = write_load ? write_candidate.bank : write_main.bank;
     write_next_line = write_load ? write_candidate.line : write_main.line;
+  end
+
+  // A lane's request queue has four entries and a registered ready that is high while at
+  // most one is full. Its ready lands in a register here, a cycle old. A ready seen high
+  // leaves room for the requests of the last cycle, this one and the next, so a request is
+  // sent in the next cycle only then, and every request sent is taken. The valid to the
+  // lane is that decision's register, with no logic after it.
+  logic [LANES-1:0] ready_seen;
+  logic [LANES-1:0] ready_next;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_seen <= '0;
+    end else begin
+      ready_seen <= req_ready;
+    end
+  end
+
+  assign ready_next = ready_seen;
+
+  // A data write that does not cover its whole line is held back for up to WRITE_HOLD
+  // cycles while more ops are in flight that may join it. Reads of its lane pass it
+  // meanwhile.
+  localparam int WRITE_HOLD = 16;
+
+  logic [4:0] write_age;
+  logic       write_hold;
+  logic       write_next_whole;
+
+  // a whole line has nothing left to join
+  assign write_next_whole = write_load ? &write_candidate.mask :
+                            &(write_main.mask | (write_join ? write_new.mask : 16'd0));
+
+  always_ff @(posedge clk) begin
+    if (rst || write_load) begin
+      write_age <= '0;
+    end else if (write_main_valid && write_age != 5'(WRITE_HOLD)) begin
+      write_age <= write_age + 5'd1;
+    end
+  end
+
+  assign write_hold = write_next_valid && write_next_kind != RSV_HEAD_DONE && !write_next_whole &&
+                      (write_load || write_age != 5'(WRITE_HOLD)) && !write_spare_valid &&
+                      !(write_push && !write_join && !write_load) &&
+                      in_flight > (write_load ? (OP_POINTER+1)'(1) : (OP_POINTER+1)'(write_main_ops) + (OP_POINTER+1)'(write_join));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_sent <= 1'b0;
+      read_sent <= 1'b0;
+    end else begin
+      write_sent <= write_next_valid && ready_next[write_next_lane] && !write_hold;
+      read_sent <= read_next_valid && ready_next[read_next.lane] && !(write_next_valid && !write_hold && write_next_lane == read_next.lane);
+    end
   end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       logic write_here;
-      write_here = write_next_valid && write_next_lane == LANE_WIDTH'(l);
+      logic read_here;
+      write_here = write_next_valid && !write_hold && write_next_lane == LANE_WIDTH'(l);
+      read_here = read_next_valid && read_next.lane == LANE_WIDTH'(l);
       if (rst) begin
         req_valid[l] <= 1'b0;
       end else begin
-        req_valid[l] <= write_here || (read_next_valid && read_next.lane == LANE_WIDTH'(l));
+        req_valid[l] <= (write_here || read_here) && ready_next[l];
       end
+      req_retires[l] <= write_next_retires;
       req_kind[l] <= write_here ? write_next_kind : RSV_READ;
       req_bank[l] <= write_here ? write_next_bank : read_next.bank;
       req_line[l] <= write_here ? write_next_line : read_next.line;

@@ -1,13 +1,14 @@
 // Staging queue in front of the lanes: commands and packet beats in order
 //
-// The queue holds up to DEPTH entries in the middle of the row: three slots and a head.
-// Each lane has its own leg register on its side of the row. The head moves into the
-// leg of its lane when that leg is empty, and the leg offers the entry to the lane. No
-// handshake crosses the row in one cycle: the middle reads only the legs' registered
-// valids, and a lane's ready reaches only its own leg.
+// The queue holds up to DEPTH entries in the middle of the row: DEPTH - 1 slots and a
+// head. Each lane has a leg of two registers on its side of the row, an offer and a spare.
+// The head moves into the leg of its lane while that leg's spare is empty, and the offer
+// goes to the lane, so a lane can take a beat every cycle. No handshake crosses the row in
+// one cycle: the middle reads only the spares' registered valids, and a lane's ready
+// reaches only its own leg.
 module dcmp_spine_stg #(
   parameter int LANES = 6,
-  parameter int DEPTH = 4,
+  parameter int DEPTH = 6,
   parameter int WIDTH = 138
 ) (
   input  logic             clk,
@@ -28,15 +29,18 @@ module dcmp_spine_stg #(
 
   localparam int STORE = DEPTH - 1;
   localparam int INDEX_WIDTH = WIDTH - 135;
+  localparam int POINTER_WIDTH = $clog2(STORE);
+  localparam int COUNT_WIDTH = $clog2(STORE + 1);
 
-  logic [WIDTH-1:0] slot [STORE];
-  logic [1:0]       write_pointer;
-  logic [1:0]       read_pointer;
-  logic [1:0]       stored;
+  logic [WIDTH-1:0]         slot [STORE];
+  logic [POINTER_WIDTH-1:0] write_pointer;
+  logic [POINTER_WIDTH-1:0] read_pointer;
+  logic [COUNT_WIDTH-1:0]   stored;
   logic             head_valid;
   logic [WIDTH-1:0] head_entry;
   logic [15:0]      head_keep;
   logic [LANES-1:0] leg_busy;
+  logic [LANES-1:0] spare_valid;
   logic             transfer;
   logic             head_free;
   logic             load_head;
@@ -44,8 +48,8 @@ module dcmp_spine_stg #(
   logic [WIDTH-1:0] next_head;
   logic             head_clk;
 
-  // A leg is busy while it offers an entry; its lane's ready clears it for the next cycle.
-  assign leg_busy = cmd_valid | stg_valid;
+  // A leg is busy while its spare holds an entry.
+  assign leg_busy = spare_valid;
 
   // The head moves on when the leg of its lane is empty. The lane index is in range:
   // the dispatcher writes only lane numbers below LANES.
@@ -64,7 +68,7 @@ module dcmp_spine_stg #(
     // write pointer, because the queue is then empty and that slot is unread.
     dcmp_clock_gate u_gate (
       .clk(clk),
-      .enable(push_valid && write_pointer == 2'(s)),
+      .enable(push_valid && write_pointer == POINTER_WIDTH'(s)),
       .test_mode(test_mode),
       .gated_clk(slot_clk)
     );
@@ -101,33 +105,58 @@ module dcmp_spine_stg #(
 
   // one leg for each lane, beside the lane
   for (genvar l = 0; l < LANES; l++) begin : g_leg
-    logic load;
-    logic leg_clk;
+    logic         load;
+    logic         offer_free;
+    logic         offer_clk;
+    logic         spare_clk;
+    logic         spare_command;
+    logic [133:0] spare_entry;
+    logic [15:0]  spare_keep;
 
     assign load = head_valid && head_entry[WIDTH-1:135] == INDEX_WIDTH'(l) && !leg_busy[l];
+    assign offer_free = !(cmd_valid[l] || stg_valid[l]) || (cmd_valid[l] && cmd_ready[l]) ||
+                        (stg_valid[l] && stg_ready[l]);
 
-    dcmp_clock_gate u_leg_gate (
+    // The offer opens while the spare or the head has something for this lane, and
+    // loads only when the lane has taken what it offers (a select on D).
+    dcmp_clock_gate u_offer_gate (
+      .clk(clk),
+      .enable(spare_valid[l] || (head_valid && head_entry[WIDTH-1:135] == INDEX_WIDTH'(l))),
+      .test_mode(test_mode),
+      .gated_clk(offer_clk)
+    );
+
+    dcmp_clock_gate u_spare_gate (
       .clk(clk),
       .enable(load),
       .test_mode(test_mode),
-      .gated_clk(leg_clk)
+      .gated_clk(spare_clk)
     );
 
-    always_ff @(posedge leg_clk) begin
-      leg_entry[l] <= head_entry[133:0];
-      leg_keep[l] <= head_keep;
+    always_ff @(posedge offer_clk) begin
+      if (offer_free) begin
+        leg_entry[l] <= spare_valid[l] ? spare_entry : head_entry[133:0];
+        leg_keep[l] <= spare_valid[l] ? spare_keep : head_keep;
+      end
+    end
+
+    always_ff @(posedge spare_clk) begin
+      spare_command <= head_entry[134];
+      spare_entry <= head_entry[133:0];
+      spare_keep <= head_keep;
     end
 
     always_ff @(posedge clk) begin
       if (rst) begin
         cmd_valid[l] <= 1'b0;
         stg_valid[l] <= 1'b0;
+        spare_valid[l] <= 1'b0;
+      end else if (offer_free) begin
+        cmd_valid[l] <= spare_valid[l] ? spare_command : (load && head_entry[134]);
+        stg_valid[l] <= spare_valid[l] ? !spare_command : (load && !head_entry[134]);
+        spare_valid[l] <= 1'b0;
       end else if (load) begin
-        cmd_valid[l] <= head_entry[134];
-        stg_valid[l] <= !head_entry[134];
-      end else begin
-        cmd_valid[l] <= cmd_valid[l] && !cmd_ready[l];
-        stg_valid[l] <= stg_valid[l] && !stg_ready[l];
+        spare_valid[l] <= 1'b1;
       end
     end
   end
@@ -141,12 +170,12 @@ module dcmp_spine_stg #(
       credit <= 1'b0;
     end else begin
       if (store_push) begin
-        write_pointer <= (write_pointer == 2'(STORE - 1)) ? 2'd0 : write_pointer + 1'b1;
+        write_pointer <= (write_pointer == POINTER_WIDTH'(STORE - 1)) ? '0 : write_pointer + 1'b1;
       end
       if (head_free && stored != '0) begin
-        read_pointer <= (read_pointer == 2'(STORE - 1)) ? 2'd0 : read_pointer + 1'b1;
+        read_pointer <= (read_pointer == POINTER_WIDTH'(STORE - 1)) ? '0 : read_pointer + 1'b1;
       end
-      stored <= stored + 2'(store_push) - 2'(head_free && stored != '0);
+      stored <= stored + COUNT_WIDTH'(store_push) - COUNT_WIDTH'(head_free && stored != '0);
       credit <= transfer;
     end
   end

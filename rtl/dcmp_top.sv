@@ -43,6 +43,7 @@ module dcmp_top
   localparam int STG_WIDTH = 135 + LANE_WIDTH;
   localparam int STALL_WIDTH = $clog2(LANES + 1);
   localparam int DRAIN_WIDTH = LANE_WIDTH + 9;
+  localparam int STG_DEPTH = 6;
 
   // Resets
 
@@ -109,6 +110,7 @@ module dcmp_top
   logic [LANES-1:0]         rsv_valid;
   logic [LANES-1:0]         rsv_ready;
   logic [LANES-1:0][1:0]    rsv_kind;
+  logic [LANES-1:0][1:0]    rsv_retires;
   logic [LANES-1:0]         rsv_bank;
   logic [LANES-1:0][7:0]    rsv_line;
   logic [127:0]             rsv_data;
@@ -118,13 +120,11 @@ module dcmp_top
 
   logic [LANES-1:0]         entry_valid;
   logic [LANES-1:0]         entry_end;
-  logic [LANES-1:0]         entry_seq;
   logic [LANES-1:0]         entry_bank;
   logic [LANES-1:0][12:0]   entry_dst;
   logic [LANES-1:0][12:0]   entry_offset;
   logic [LANES-1:0][12:0]   entry_length;
-  logic [LANES-1:0]         entry_take;
-  logic                     entry_take_seq;
+  logic [LANES-1:0]         entry_credit;
 
   logic [LANES-1:0]         drn_valid;
   logic [LANES-1:0]         drn_ready;
@@ -170,6 +170,7 @@ module dcmp_top
       .seg_cmd_staged(entry[57]),
       .seg_cmd_continue(entry[58]),
       .seg_cmd_literal(entry[71:59]),
+      .seg_cmd_held(entry[72]),
       .seg_pfx_valid(pfx_valid[l]),
       .seg_pfx_bank(pfx_bank[l]),
       .seg_pfx_count(pfx_count[l]),
@@ -192,6 +193,7 @@ module dcmp_top
       .rsv_req_valid(rsv_valid[l]),
       .rsv_req_ready(rsv_ready[l]),
       .rsv_req_kind(rsv_kind[l]),
+      .rsv_req_retires(rsv_retires[l]),
       .rsv_req_bank(rsv_bank[l]),
       .rsv_req_line(rsv_line[l]),
       .rsv_req_data(rsv_data),
@@ -200,13 +202,11 @@ module dcmp_top
       .rsv_rd_data(rsv_rd_data[l]),
       .rsv_entry_valid(entry_valid[l]),
       .rsv_entry_end(entry_end[l]),
-      .rsv_entry_seq(entry_seq[l]),
       .rsv_entry_bank(entry_bank[l]),
       .rsv_entry_dst(entry_dst[l]),
       .rsv_entry_offset(entry_offset[l]),
       .rsv_entry_length(entry_length[l]),
-      .rsv_entry_take(entry_take[l]),
-      .rsv_entry_take_seq(entry_take_seq),
+      .rsv_entry_credit(entry_credit[l]),
       .drn_req_valid(drn_valid[l]),
       .drn_req_ready(drn_ready[l]),
       .drn_req_bank(drn_bank[l]),
@@ -239,11 +239,54 @@ module dcmp_top
   logic [STALL_WIDTH-1:0] stall_count;
   logic                   node_out_vld;
 
+  // Segment reports and stall flags land in registers at the end of their legs,
+  // before any logic of the resolver or the counters.
+  logic [LANES-1:0]         pfx_land_valid;
+  logic [LANES-1:0]         pfx_land_bank;
+  logic [LANES-1:0][13:0]   pfx_land_count;
+  logic [LANES-1:0][7:0]    pfx_land_byte0;
+  logic [LANES-1:0][7:0]    pfx_land_byte1;
+  logic [LANES-1:0][23:0]   pfx_land_sum;
+  logic [LANES-1:0]         done_land_valid;
+  logic [LANES-1:0]         done_land_bank;
+  logic [LANES-1:0]         done_land_error;
+  logic [LANES-1:0][1:0]    done_land_carry;
+  logic [LANES-1:0][23:0]   done_land_run;
+  logic [LANES-1:0][12:0]   done_land_offset;
+  logic [LANES-1:0][3:0]    done_land_nibble;
+  logic [LANES-1:0]         stall_land;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pfx_land_valid <= '0;
+      done_land_valid <= '0;
+      stall_land <= '0;
+    end else begin
+      pfx_land_valid <= pfx_valid;
+      done_land_valid <= done_valid;
+      stall_land <= stall;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pfx_land_bank <= pfx_bank;
+    pfx_land_count <= pfx_count;
+    pfx_land_byte0 <= pfx_byte0;
+    pfx_land_byte1 <= pfx_byte1;
+    pfx_land_sum <= pfx_sum;
+    done_land_bank <= done_bank;
+    done_land_error <= done_error;
+    done_land_carry <= done_carry;
+    done_land_run <= done_carry_run;
+    done_land_offset <= done_carry_offset;
+    done_land_nibble <= done_carry_nibble;
+  end
+
   always_ff @(posedge clk) begin
     logic [STALL_WIDTH-1:0] count;
     count = '0;
     for (int l = 0; l < LANES; l++) begin
-      count = count + STALL_WIDTH'(stall[l]);
+      count = count + STALL_WIDTH'(stall_land[l]);
     end
     stall_count <= count;
   end
@@ -353,7 +396,8 @@ module dcmp_top
   logic                  resolved_east_error;
 
   dcmp_dispatch #(
-    .LANES(LANES)
+    .LANES(LANES),
+    .STG_DEPTH(STG_DEPTH)
   ) u_dispatch (
     .clk(clk),
     .rst(rst),
@@ -420,6 +464,7 @@ module dcmp_top
 
   dcmp_spine_stg #(
     .LANES(LANES),
+    .DEPTH(STG_DEPTH),
     .WIDTH(STG_WIDTH)
   ) u_stg (
     .clk(clk),
@@ -511,60 +556,10 @@ module dcmp_top
 
   // Copy resolver
 
-  logic [LANE_WIDTH-1:0]      entry_select;
-  logic [1:0][LANE_WIDTH-1:0] read_lane;
-  logic [1:0]                 read_valid;
-  logic [1:0][127:0]          read_data;
-
-  // Read returns come back over one chain in each half of the row, and each
-  // chain passes only the lanes of its half.
-  always_comb begin
-    read_valid = '0;
-    read_data = '0;
-    for (int l = 0; l < LANES; l++) begin
-      if (l < WEST_LANES && read_lane[0] == LANE_WIDTH'(l)) begin
-        read_valid[0] = rsv_rd_valid[l];
-        read_data[0] = rsv_rd_data[l];
-      end
-      if (l >= WEST_LANES && read_lane[1] == LANE_WIDTH'(l)) begin
-        read_valid[1] = rsv_rd_valid[l];
-        read_data[1] = rsv_rd_data[l];
-      end
-    end
-  end
-
-  // Resolver requests. A lane's request queue has two entries and a registered ready
-  // that falls only when a request fills it. The resolver reads a copy of each lane's
-  // ready registered here, a cycle old, and offers a lane a request only if it gave that
-  // lane none in the cycle before: a ready that was high a cycle ago, with no request
-  // taken since, is high now (specification, Resolver path). The wire from a far lane then
-  // ends at a register rather than in the resolver's issue logic, for a rate of one request
-  // every two cycles to any one lane.
-  logic [LANES-1:0] rsv_issue_valid;
-  logic [LANES-1:0] rsv_issue_ready;
-  logic [LANES-1:0] rsv_ready_seen;
-  logic [LANES-1:0] rsv_taken;
-
-  assign rsv_issue_ready = rsv_ready_seen & ~rsv_taken;
-  assign rsv_valid = rsv_issue_valid & rsv_issue_ready;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      rsv_ready_seen <= '0;
-      rsv_taken <= '0;
-    end else begin
-      rsv_ready_seen <= rsv_ready;
-      rsv_taken <= rsv_valid;
-    end
-  end
-
-  // Listed-entry offers, registered beside the resolver. The poll's select then stays
-  // at the resolver and never reaches the lanes. A copy is a cycle old, which is safe
-  // because a lane changes its offer only after a take, and the resolver ignores an offer
-  // whose sequence bit it has taken last from that lane (specification, Resolver path).
+  // Listed items pushed by the lanes land in registers beside the resolver, which
+  // queues them for each lane.
   logic [LANES-1:0]       offer_valid;
   logic [LANES-1:0]       offer_end;
-  logic [LANES-1:0]       offer_seq;
   logic [LANES-1:0]       offer_bank;
   logic [LANES-1:0][12:0] offer_dst;
   logic [LANES-1:0][12:0] offer_offset;
@@ -580,7 +575,6 @@ module dcmp_top
 
   always_ff @(posedge clk) begin
     offer_end <= entry_end;
-    offer_seq <= entry_seq;
     offer_bank <= entry_bank;
     offer_dst <= entry_dst;
     offer_offset <= entry_offset;
@@ -606,39 +600,36 @@ module dcmp_top
     .place_pred(place_centre_pred),
     .fault_valid(fault_centre_valid),
     .fault_bank(fault_centre_bank),
-    .pfx_valid(pfx_valid),
-    .pfx_bank(pfx_bank),
-    .pfx_count(pfx_count),
-    .pfx_byte0(pfx_byte0),
-    .pfx_byte1(pfx_byte1),
-    .pfx_sum(pfx_sum),
-    .done_valid(done_valid),
-    .done_bank(done_bank),
-    .done_error(done_error),
-    .done_carry(done_carry),
-    .done_carry_run(done_carry_run),
-    .done_carry_offset(done_carry_offset),
-    .done_carry_nibble(done_carry_nibble),
+    .pfx_valid(pfx_land_valid),
+    .pfx_bank(pfx_land_bank),
+    .pfx_count(pfx_land_count),
+    .pfx_byte0(pfx_land_byte0),
+    .pfx_byte1(pfx_land_byte1),
+    .pfx_sum(pfx_land_sum),
+    .done_valid(done_land_valid),
+    .done_bank(done_land_bank),
+    .done_error(done_land_error),
+    .done_carry(done_land_carry),
+    .done_carry_run(done_land_run),
+    .done_carry_offset(done_land_offset),
+    .done_carry_nibble(done_land_nibble),
     .entry_valid(offer_valid),
     .entry_end(offer_end),
-    .entry_seq(offer_seq),
     .entry_bank(offer_bank),
-    .entry_select(entry_select),
-    .entry_dst(offer_dst[entry_select]),
-    .entry_offset(offer_offset[entry_select]),
-    .entry_length(offer_length[entry_select]),
-    .entry_take(entry_take),
-    .entry_take_seq(entry_take_seq),
-    .req_valid(rsv_issue_valid),
-    .req_ready(rsv_issue_ready),
+    .entry_dst(offer_dst),
+    .entry_offset(offer_offset),
+    .entry_length(offer_length),
+    .entry_credit(entry_credit),
+    .req_valid(rsv_valid),
+    .req_ready(rsv_ready),
     .req_kind(rsv_kind),
+    .req_retires(rsv_retires),
     .req_bank(rsv_bank),
     .req_line(rsv_line),
     .req_data(rsv_data),
     .req_mask(rsv_mask),
-    .read_lane(read_lane),
-    .read_valid(read_valid),
-    .read_data(read_data),
+    .read_valid(rsv_rd_valid),
+    .read_data(rsv_rd_data),
     .resolved_valid(resolved_valid),
     .resolved_bank(resolved_bank),
     .resolved_error(resolved_error),
@@ -810,14 +801,27 @@ module dcmp_top
       end
     end
 
-    assign drain_return_valid[e] = west_return_valid[e] || (drain_active[e] && east_valid_here);
+    // The east half's returns land in a register of their own, selected with the
+    // engine's current lane, so the merger's counters see only registers. An engine
+    // changes lane only after its last return has landed.
+    logic         east_return_valid;
+    logic [127:0] east_return_data;
 
-    // The beat slots in the merger are the end of the east leg.
     always_ff @(posedge clk) begin
-      west_return_data[e] <= west_data_here;
+      if (rst) begin
+        east_return_valid <= 1'b0;
+      end else begin
+        east_return_valid <= drain_active[e] && east_valid_here;
+      end
     end
 
-    assign drain_return_data[e] = west_return_valid[e] ? west_return_data[e] : east_data_here;
+    always_ff @(posedge clk) begin
+      west_return_data[e] <= west_data_here;
+      east_return_data <= east_data_here;
+    end
+
+    assign drain_return_valid[e] = west_return_valid[e] || east_return_valid;
+    assign drain_return_data[e] = west_return_valid[e] ? west_return_data[e] : east_return_data;
   end
 
   always_comb begin

@@ -3,7 +3,9 @@
 // The acceptance bench may not reach inside the design, so the chunk path is timed in this
 // wrapper. The probe reads the lanes' resolver ports and the resolver ports of the banks'
 // wrappers, and of the resolver itself only its issue (u_resolve.issue_valid, issue_op.kind,
-// issue_op.read, issue_op.mask, issue_read) and its reset, since no port shows a chunk issue.
+// issue_op.read, issue_op.mask, issue_read), its write queue (write_push, write_join,
+// write_hold) and its reset, since no port shows a chunk issue or which chunks share a
+// joined write. A write held for joins is a cause like any other wait.
 //
 // A chunk issues with its first read (a prefetch of its first source line, if it has one)
 // and ends when the destination wrapper writes its line. Every cycle it waits for another
@@ -58,6 +60,7 @@ module dcmp_tb_paths;
     logic       bank;
     logic [7:0] line;
     bit         head_done;
+    int         count;
   } queued_t;
 
   longint cycle = 0;
@@ -70,6 +73,11 @@ module dcmp_tb_paths;
   int prefetch_reads [$];
   longint prefetch_issued = -1;
   queued_t lane_queue [LANES][$];
+
+  // chunks in each write that the resolver queued, in order; a chunk that joins the
+  // waiting write adds to its count
+  int write_chunks [$];
+  longint hold_stamp [64];
   read_t lane_returns [LANES][$];
 
   // figures
@@ -83,8 +91,10 @@ module dcmp_tb_paths;
   int over_by_reads [3];
   int histogram [3][32];
 
-  // request queues of the lanes: cycles full, requests offered while full, requests taken
-  // while two earlier ones were still unfinished
+  // request queues of the lanes: cycles with the ready low, requests sent while it was low,
+  // requests taken while two earlier ones were still unfinished. The lane takes every
+  // request sent, since the resolver sends on a copy of the ready a cycle old and the queue
+  // keeps room for it.
   longint queue_full_cycles = 0;
   longint offers_to_full = 0;
   longint taken_into_full = 0;
@@ -106,15 +116,22 @@ module dcmp_tb_paths;
         low_stamp[l][c] = -1;
       end
     end
+    for (int c = 0; c < 64; c++) begin
+      hold_stamp[c] = -1;
+    end
   end
 
   // A write that reaches its lane later than its data allows waited for another request in
   // cycle x only if one of these held: its lane took a request, or was full, in the cycle
-  // before; the write ahead of it in issue order was not yet taken; a read for its lane was
-  // still waiting; or an op issued before it still had its read data to come, so that the
-  // resolver could not align this chunk yet. Any other cycle counts against the chunk.
+  // before; the resolver held a write for joins in one of the two cycles before; the write
+  // ahead of it in issue order was not yet taken; a read for its lane was still waiting; or
+  // an op issued before it still had its read data to come, so that the resolver could not
+  // align this chunk yet. Any other cycle counts against the chunk.
   function automatic bit explained(int lane, longint x, int older_reads);
     if (took_stamp[lane][(x - 1) % 64] == x - 1 || low_stamp[lane][(x - 1) % 64] == x - 1) begin
+      return 1'b1;
+    end
+    if (hold_stamp[(x - 1) % 64] == x - 1 || hold_stamp[(x - 2) % 64] == x - 2) begin
       return 1'b1;
     end
     if (last_write_taken >= x) begin
@@ -194,14 +211,31 @@ module dcmp_tb_paths;
       next_write = 0;
       next_read = 0;
       prefetch_issued = -1;
+      write_chunks.delete();
       for (int l = 0; l < LANES; l++) begin
         lane_queue[l].delete();
         lane_returns[l].delete();
       end
     end else begin
       issue_step();
+      write_step();
     end
   end
+
+  // writes queued in the resolver: a chunk either opens a write or joins the waiting one
+  task automatic write_step();
+    if (bench.dut.u_resolve.write_hold) begin
+      hold_stamp[cycle % 64] = cycle;
+    end
+    if (!bench.dut.u_resolve.write_push) begin
+      return;
+    end
+    if (bench.dut.u_resolve.write_join && write_chunks.size() > 0) begin
+      write_chunks[write_chunks.size() - 1]++;
+    end else begin
+      write_chunks.push_back(1);
+    end
+  endtask
 
   // issue: a prefetch opens a chunk that its data op closes
   task automatic issue_step();
@@ -275,7 +309,7 @@ module dcmp_tb_paths;
           offers_to_full++;
         end
       end
-      if (bench.dut.g_lane[l].u_lane.rsv_req_valid && bench.dut.g_lane[l].u_lane.rsv_req_ready) begin
+      if (bench.dut.g_lane[l].u_lane.rsv_req_valid) begin
         waiting = 0;
         foreach (lane_queue[l][i]) begin
           if (!lane_queue[l][i].head_done || i > 0) begin
@@ -286,7 +320,7 @@ module dcmp_tb_paths;
           taken_into_full++;
         end
       end
-      if (!(bench.dut.g_lane[l].u_lane.rsv_req_valid && bench.dut.g_lane[l].u_lane.rsv_req_ready)) begin
+      if (!bench.dut.g_lane[l].u_lane.rsv_req_valid) begin
         return;
       end
       took_stamp[l][cycle % 64] = cycle;
@@ -308,38 +342,47 @@ module dcmp_tb_paths;
         reads[next_read - read_base].taken = cycle;
         next_read++;
       end else begin
-        chunk_t item;
+        int count;
         entry.is_read = 1'b0;
         entry.index = next_write;
-        if (next_write - chunk_base >= chunks.size()) begin
+        if (write_chunks.size() == 0) begin
+          fail($sformatf("lane %0d took a write that the resolver never queued", l));
+          return;
+        end
+        count = write_chunks.pop_front();
+        entry.count = count;
+        if (next_write + count - chunk_base > chunks.size()) begin
           fail($sformatf("lane %0d took a write that the resolver never issued", l));
           return;
         end
-        item = chunks[next_write - chunk_base];
-        item.taken = cycle;
-        item.lane = l;
-        item.bank = entry.bank;
-        item.line = entry.line;
-        item.mask = bench.dut.g_lane[l].u_lane.rsv_req_mask;
-        // The write can reach its lane two cycles after its last read data leaves the source
-        // lane, or two cycles after issue when it reads nothing.
-        begin
-          longint ready_at;
-          ready_at = (item.reads == 0) ? item.issued + 2 : item.last_return + 2;
-          for (longint x = ready_at; x < cycle; x++) begin
-            if (explained(l, x, item.older_reads)) begin
-              item.wait_cycles++;
-            end else begin
-              item.unexplained++;
+        for (int c = 0; c < count; c++) begin
+          chunk_t item;
+          item = chunks[next_write + c - chunk_base];
+          item.taken = cycle;
+          item.lane = l;
+          item.bank = entry.bank;
+          item.line = entry.line;
+          item.mask = bench.dut.g_lane[l].u_lane.rsv_req_mask;
+          // The write can reach its lane two cycles after its last read data leaves the source
+          // lane, or two cycles after issue when it reads nothing.
+          begin
+            longint ready_at;
+            ready_at = (item.reads == 0) ? item.issued + 2 : item.last_return + 2;
+            for (longint x = ready_at; x < cycle; x++) begin
+              if (explained(l, x, item.older_reads)) begin
+                item.wait_cycles++;
+              end else begin
+                item.unexplained++;
+              end
+            end
+            for (int r = item.first_read; r < item.first_read + item.reads; r++) begin
+              item.wait_cycles += reads[r - read_base].late;
             end
           end
-          for (int r = item.first_read; r < item.first_read + item.reads; r++) begin
-            item.wait_cycles += reads[r - read_base].late;
-          end
+          chunks[next_write + c - chunk_base] = item;
         end
         last_write_taken = cycle;
-        chunks[next_write - chunk_base] = item;
-        next_write++;
+        next_write += count;
       end
       lane_queue[l].push_back(entry);
     endtask
@@ -373,8 +416,12 @@ module dcmp_tb_paths;
         // a read waits if it reached its lane late or met a busy bank
         reads[k].late = int'(reads[k].taken - reads[k].issued - 1) + int'(cycle - reads[k].taken - 1);
         lane_returns[l].push_back(reads[k]);
-      end else if (chunks[entry.index - chunk_base].bytes) begin
-        finish_chunk(entry.index, cycle);
+      end else begin
+        for (int c = 0; c < entry.count; c++) begin
+          if (chunks[entry.index + c - chunk_base].bytes) begin
+            finish_chunk(entry.index + c, cycle);
+          end
+        end
       end
     endtask
 

@@ -65,13 +65,11 @@ module lane_tb;
   logic [127:0] rsv_rd_data;
   logic         rsv_entry_valid;
   logic         rsv_entry_end;
-  logic         rsv_entry_seq;
   logic         rsv_entry_bank;
   logic [12:0]  rsv_entry_dst;
   logic [12:0]  rsv_entry_offset;
   logic [12:0]  rsv_entry_length;
-  logic         rsv_entry_take = 1'b0;
-  logic         rsv_entry_take_seq = 1'b0;
+  logic         rsv_entry_credit = 1'b0;
   logic         drn_req_valid = 1'b0;
   logic         drn_req_ready;
   logic         drn_req_bank;
@@ -86,6 +84,7 @@ module lane_tb;
     .seg_cmd_head (seg_cmd_head), .seg_cmd_length (seg_cmd_length), .seg_cmd_prefix (seg_cmd_prefix),
     .seg_cmd_packet (seg_cmd_packet), .seg_cmd_snappy (seg_cmd_snappy), .seg_cmd_first (seg_cmd_first),
     .seg_cmd_staged (seg_cmd_staged), .seg_cmd_continue (seg_cmd_continue), .seg_cmd_literal (seg_cmd_literal),
+    .seg_cmd_held (1'b0),
     .seg_pfx_valid (seg_pfx_valid), .seg_pfx_bank (seg_pfx_bank), .seg_pfx_count (seg_pfx_count),
     .seg_pfx_byte0 (seg_pfx_byte0), .seg_pfx_byte1 (seg_pfx_byte1), .seg_pfx_sum (seg_pfx_sum),
     .seg_done_valid (seg_done_valid), .seg_done_bank (seg_done_bank), .seg_done_error (seg_done_error),
@@ -94,11 +93,12 @@ module lane_tb;
     .seg_stall (seg_stall),
     .stg_valid (stg_valid), .stg_ready (stg_ready), .stg_data (stg_data), .stg_keep (stg_keep), .stg_last (stg_last),
     .rsv_req_valid (rsv_req_valid), .rsv_req_ready (rsv_req_ready), .rsv_req_kind (rsv_req_kind),
+    .rsv_req_retires (2'd0),
     .rsv_req_bank (rsv_req_bank), .rsv_req_line (rsv_req_line), .rsv_req_data (rsv_req_data),
     .rsv_req_mask (rsv_req_mask), .rsv_rd_valid (rsv_rd_valid), .rsv_rd_data (rsv_rd_data),
-    .rsv_entry_valid (rsv_entry_valid), .rsv_entry_end (rsv_entry_end), .rsv_entry_seq (rsv_entry_seq),
+    .rsv_entry_valid (rsv_entry_valid), .rsv_entry_end (rsv_entry_end),
     .rsv_entry_bank (rsv_entry_bank), .rsv_entry_dst (rsv_entry_dst), .rsv_entry_offset (rsv_entry_offset),
-    .rsv_entry_length (rsv_entry_length), .rsv_entry_take (rsv_entry_take), .rsv_entry_take_seq (rsv_entry_take_seq),
+    .rsv_entry_length (rsv_entry_length), .rsv_entry_credit (rsv_entry_credit),
     .drn_req_valid (drn_req_valid), .drn_req_ready (drn_req_ready), .drn_req_bank (drn_req_bank),
     .drn_req_line (drn_req_line), .drn_rd_valid (drn_rd_valid), .drn_rd_data (drn_rd_data)
   );
@@ -164,12 +164,10 @@ module lane_tb;
     end while (!ready);
   endtask
 
+  // The lane takes every request sent, so a request goes out for one cycle once the
+  // ready shows room for it.
   task automatic handshake_rsv();
-    bit ready;
-    do begin
-      ready = rsv_req_ready;
-      @(negedge clk);
-    end while (!ready);
+    @(negedge clk);
   endtask
 
   task automatic handshake_drn();
@@ -181,6 +179,38 @@ module lane_tb;
   endtask
 
   bit prefix_seen;
+
+  // Pushed items wait here as in the resolver's queue. The lane may have at most
+  // OFFER_CREDITS items pushed and not yet started.
+  typedef struct {
+    logic marker;
+    logic bank;
+    int   destination;
+    int   offset;
+    int   length;
+  } item_t;
+
+  item_t pushed [$];
+  int    outstanding = 0;
+
+  always @(negedge clk) begin
+    if (rst) begin
+      pushed.delete();
+      outstanding = 0;
+    end else if (rsv_entry_valid) begin
+      item_t item;
+      item.marker = rsv_entry_end;
+      item.bank = rsv_entry_bank;
+      item.destination = int'(rsv_entry_dst);
+      item.offset = int'(rsv_entry_offset);
+      item.length = int'(rsv_entry_length);
+      pushed.push_back(item);
+      outstanding++;
+      if (outstanding > OFFER_CREDITS) begin
+        fail($sformatf("%0d items pushed without credit", outstanding));
+      end
+    end
+  end
 
   always @(posedge clk) begin
     if (seg_pfx_valid) begin
@@ -229,6 +259,7 @@ module lane_tb;
   // resolver port
   task automatic resolver_request(input logic [1:0] kind, input logic bank, input int line,
                                   input logic [127:0] data, input logic [15:0] mask);
+    while (!rsv_req_ready) @(negedge clk);
     rsv_req_valid <= 1'b1;
     rsv_req_kind <= kind;
     rsv_req_bank <= bank;
@@ -282,25 +313,24 @@ module lane_tb;
     resolver_request(RSV_HEAD_DONE, bank, 0, '0, '0);
     finished = 0;
     while (!finished) begin
-      logic        seq;
+      item_t       item;
       logic        marker;
       logic        entry_bank;
       int          destination;
       int          offset;
       int          length;
       @(negedge clk);
-      if (!rsv_entry_valid) continue;
-      seq = rsv_entry_seq;
-      marker = rsv_entry_end;
-      entry_bank = rsv_entry_bank;
-      destination = int'(rsv_entry_dst);
-      offset = int'(rsv_entry_offset);
-      length = int'(rsv_entry_length);
-      rsv_entry_take <= 1'b1;
-      rsv_entry_take_seq <= seq;
+      if (pushed.size() == 0) continue;
+      item = pushed.pop_front();
+      marker = item.marker;
+      entry_bank = item.bank;
+      destination = item.destination;
+      offset = item.offset;
+      length = item.length;
+      rsv_entry_credit <= 1'b1;
       @(negedge clk);
-      rsv_entry_take <= 1'b0;
-      while (rsv_entry_seq == seq) @(negedge clk);
+      outstanding--;
+      rsv_entry_credit <= 1'b0;
       if (entry_bank != bank) begin
         fail($sformatf("entry of bank %0d while resolving bank %0d", entry_bank, bank));
         continue;
