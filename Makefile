@@ -195,11 +195,9 @@ $(eval $(call stage,dcmp_top,3_place,flow/scripts/detail_place.tcl,$(BUILD)/dcmp
 
 $(eval $(call stage,dcmp_top,4_cts,flow/scripts/clock_tree.tcl,$(BUILD)/dcmp_top/3_place.odb $(TOP_SDC) scripts/checks/endpoint_slacks.tcl flow/scripts/clock_leaf.tcl $(wildcard flow/dcmp_top/clock_tree.tcl),TOP_ENV,$(TOP_THREADS)))
 $(eval $(call stage,dcmp_top,5_1_grt,flow/scripts/global_route.tcl,$(BUILD)/dcmp_top/4_cts.odb $(TOP_SDC) scripts/checks/endpoint_slacks.tcl,TOP_ENV,$(TOP_THREADS)))
-# The top's detailed route stops after TOP_ROUTE_ITER passes, at TOP_ROUTE_THREADS threads
-# (about 30 GB); the routed database keeps the last pass's violations (see flow/README.rst).
-TOP_ROUTE_ITER ?= 8
+# The top's detailed route runs at TOP_ROUTE_THREADS threads (about 30 GB at 12).
 TOP_ROUTE_THREADS ?= 12
-TOP_ROUTE_ENV = $(TOP_ENV) ROUTE_END_ITER=$(TOP_ROUTE_ITER)
+TOP_ROUTE_ENV = $(TOP_ENV)
 $(eval $(call stage,dcmp_top,5_route,flow/scripts/detail_route.tcl,$(BUILD)/dcmp_top/5_1_grt.odb $(TOP_SDC),TOP_ROUTE_ENV,$(TOP_ROUTE_THREADS)))
 # The top's ECO reroutes through the incremental global route, which did not end at the
 # top while its global route overflowed (run top-13). TOP_ECO = 0 takes the routed database

@@ -144,7 +144,7 @@ check-flat: flat-parasitics
 		$(if $(filter 1,$(FLAT_CLOCK_TREE)),$(FLAT_OUT)/clock_slow.log $(FLAT_OUT)/clock_fast.log) || status=1; \
 	exit $$status
 
-# The flat session must stop on a missing lane SPEF rather than time the lanes without wires.
+# The flat session must stop on a missing or bare SPEF rather than time a level without wires.
 check-flat-selftest: flat-parasitics
 	rm -rf $(FLAT_OUT)_missing
 	mkdir -p $(FLAT_OUT)_missing/dcmp_lane $(FLAT_OUT)_missing/dcmp_top
@@ -163,6 +163,15 @@ check-flat-selftest: flat-parasitics
 	! CHECK_VIEW=flat CHECK_MODE=func $(call flat_sta,$(FLAT_OUT)_bare) >$(FLAT_OUT)_bare.log 2>&1
 	grep -q "^FLAT MISSING parasitics of the top" $(FLAT_OUT)_bare.log
 	@echo "check-flat-selftest: the flat session stops on a top SPEF with one net, as it must"
+	rm -rf $(FLAT_OUT)_bare_lane
+	mkdir -p $(FLAT_OUT)_bare_lane/dcmp_lane $(FLAT_OUT)_bare_lane/dcmp_top
+	ln -s $(abspath $(FLAT_OUT))/dcmp_top/* $(FLAT_OUT)_bare_lane/dcmp_top/
+	ln -s $(abspath $(FLAT_OUT))/dcmp_lane/dcmp_lane.v $(FLAT_OUT)_bare_lane/dcmp_lane/
+	awk '/^\*D_NET/ {nets++} !nets || nets == 1 {print} nets == 1 && /^\*END/ {exit}' \
+		$(FLAT_OUT)/dcmp_lane/dcmp_lane.spef >$(FLAT_OUT)_bare_lane/dcmp_lane/dcmp_lane.spef
+	! CHECK_VIEW=flat CHECK_MODE=func $(call flat_sta,$(FLAT_OUT)_bare_lane) >$(FLAT_OUT)_bare_lane.log 2>&1
+	grep -q "^FLAT MISSING parasitics of .*lane.* at " $(FLAT_OUT)_bare_lane.log
+	@echo "check-flat-selftest: the flat session stops on a lane SPEF with one net, as it must"
 
 # stage-margin table and the endpoints that lose setup between the clock tree and routing
 

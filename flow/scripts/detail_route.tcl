@@ -8,14 +8,24 @@ set_propagated_clock [all_clocks]
 set reports $build/reports
 file mkdir $reports
 
-# The level's routing layers come from set_level_layers. A level may cap the router's passes
-# (ROUTE_END_ITER, 64 by default); the routed database then keeps the violations of its last
-# pass, which 5_route_drc.rpt lists and the sign-off's drc judges.
-set end_iter 64
-if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
-  set end_iter $::env(ROUTE_END_ITER)
+# The top's global route may end with overflow, which detailed routing does not converge
+# on (runs top-13 to top-16), so the route starts only from a global route without any.
+set overflow ""
+set log [open $build/logs/5_1_grt.log]
+foreach line [split [read $log] "\n"] {
+  if {[regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> overflow]} {
+    continue
+  }
 }
-set route_arguments [list -output_drc $reports/5_route_drc.rpt -droute_end_iter $end_iter -verbose 1]
+close $log
+if {$overflow eq ""} {
+  error "route: no final congestion report in $build/logs/5_1_grt.log"
+}
+if {$overflow > 0} {
+  error "route: the global route left $overflow overflow"
+}
+
+set route_arguments [list -output_drc $reports/5_route_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
 
 # ASAP7's technology LEF has no antenna rules, so this normally finds nothing.

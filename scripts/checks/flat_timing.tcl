@@ -38,25 +38,40 @@ if {![llength $lanes]} {
   puts "FLAT MISSING lane instances in $dir/dcmp_top/dcmp_top.v"
   exit 1
 }
-# The lanes' SPEFs go first: read after the top's, they dropped its wires (run top-13, where
-# the flat view read the top's worst path 710 ps short of the top's own view).
-foreach corner $corners {
-  if {$view eq "flat"} {
-    foreach lane $lanes {
-      read_spef -corner $corner -path [get_full_name $lane] [need $dir/dcmp_lane/dcmp_lane.spef]
-    }
+# One read of each SPEF serves both corners. With -corner, each read_spef replaced the
+# corner's previous one, so the lanes were timed without their wires (run top-18). The lanes'
+# SPEFs go first: read after the top's, they dropped its wires (run top-13).
+if {$view eq "flat"} {
+  foreach lane $lanes {
+    read_spef -path [get_full_name $lane] [need $dir/dcmp_lane/dcmp_lane.spef]
   }
-  read_spef -corner $corner [need $dir/dcmp_top/dcmp_top.spef]
 }
+read_spef [need $dir/dcmp_top/dcmp_top.spef]
 
-# The top's clock input must carry wire capacitance from its SPEF in every corner.
-foreach corner $corners {
+# Every corner must see the top's wires on its clock input, and in the flat view each
+# lane's wires on the lane's own clock net.
+proc wire_capacitance {corner net} {
   sta::redirect_string_begin
-  report_net -corner $corner -digits 3 clk
+  report_net -corner $corner -digits 3 $net
   set text [sta::redirect_string_end]
-  if {![regexp {Wire capacitance: ([0-9.]+)} $text -> wire] || $wire <= 0.0} {
+  if {![regexp {Wire capacitance: ([0-9.]+)} $text -> wire]} {
+    return 0.0
+  }
+  return $wire
+}
+foreach corner $corners {
+  if {[wire_capacitance $corner clk] <= 0.0} {
     puts "FLAT MISSING parasitics of the top at $corner"
     exit 1
+  }
+  if {$view eq "flat"} {
+    foreach lane $lanes {
+      set net [get_nets -quiet [get_full_name $lane]/clk]
+      if {![llength $net] || [wire_capacitance $corner [get_full_name $net]] <= 0.0} {
+        puts "FLAT MISSING parasitics of [get_full_name $lane] at $corner"
+        exit 1
+      }
+    }
   }
 }
 
