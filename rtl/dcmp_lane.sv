@@ -77,9 +77,6 @@ module dcmp_lane
 );
 
 
-  // lines of the copy's window of recent bytes
-  localparam int WINDOW_LINES = 8;
-
   localparam logic [1:0] SOURCE_LOAD = 2'd1;
   localparam logic [1:0] SOURCE_COPY = 2'd2;
   localparam logic [1:0] SOURCE_AHEAD = 2'd3;
@@ -315,10 +312,10 @@ module dcmp_lane
   logic [63:0]  parse_window;
   logic [3:0]   parse_available;
   logic         parse_more;
+  logic [14:0]  literal_pointer;
   logic [3:0]   literal_slot;
-  logic [255:0] literal_pair;
+  logic [63:0]  literal_window;
   logic [9:0]   loaded_line;
-  logic [10:0]  loaded_before;
   logic [14:0]  free_pointer;
   logic [14:0]  copy_free_pointer;
   logic         ahead_full;
@@ -348,10 +345,10 @@ module dcmp_lane
     .parse_window      (parse_window),
     .parse_available   (parse_available),
     .parse_more        (parse_more),
+    .literal_pointer   (literal_pointer),
     .literal_slot      (literal_slot),
-    .literal_pair      (literal_pair),
+    .literal_window    (literal_window),
     .loaded_line       (loaded_line),
-    .loaded_before     (loaded_before),
     .free_pointer      (free_pointer),
     .full              (ahead_full)
   );
@@ -417,7 +414,6 @@ module dcmp_lane
   logic [12:0] placed_offset;
   logic [13:0] placed_source;
   logic [12:0] placed_source_end;
-  logic        placed_overlap;
   logic        placed_last;
   logic        place_busy;
   logic        place_error;
@@ -460,7 +456,6 @@ module dcmp_lane
     .out_offset         (placed_offset),
     .out_source         (placed_source),
     .out_source_end     (placed_source_end),
-    .out_overlap        (placed_overlap),
     .out_last           (placed_last),
     .busy               (place_busy),
     .error              (place_error),
@@ -478,7 +473,7 @@ module dcmp_lane
   logic [2:0]  classed_kind;
   logic [12:0] classed_match_length;
   logic [13:0] classed_source;
-  logic [3:0]  classed_period;
+  logic [2:0]  classed_period;
   logic        classed_last;
   logic        classify_error;
   logic        classify_stall;
@@ -506,24 +501,23 @@ module dcmp_lane
   logic [12:0] queued_offset;
   logic [13:0] queued_source;
   logic [12:0] queued_source_end;
-  logic        queued_overlap;
   logic        queued_last;
 
-  dcmp_lane_fifo #(.WIDTH(110)) u_place_fifo (
+  dcmp_lane_fifo #(.WIDTH(109)) u_place_fifo (
     .clk       (clk),
     .rst       (rst | start),
     .test_mode (test_mode),
     .in_valid  (placed_valid),
     .in_ready  (placed_ready),
     .in_data   ({placed_literal_start, placed_literal_length, placed_match, placed_zero, placed_destination,
-                 placed_match_length, placed_offset, placed_source, placed_source_end, placed_overlap, placed_last}),
+                 placed_match_length, placed_offset, placed_source, placed_source_end, placed_last}),
     .out_valid (queued_valid),
     .out_ready (queued_ready),
     .out_data  ({queued_literal_start, queued_literal_length, queued_match, queued_zero, queued_destination,
-                 queued_match_length, queued_offset, queued_source, queued_source_end, queued_overlap, queued_last})
+                 queued_match_length, queued_offset, queued_source, queued_source_end, queued_last})
   );
 
-  dcmp_lane_classify #(.WINDOW_LINES(WINDOW_LINES)) u_classify (
+  dcmp_lane_classify u_classify (
     .clk                (clk),
     .rst                (rst),
     .start              (start),
@@ -542,7 +536,6 @@ module dcmp_lane
     .in_offset          (queued_offset),
     .in_source          (queued_source),
     .in_source_end      (queued_source_end),
-    .in_overlap         (queued_overlap),
     .in_last            (queued_last),
     .check_source       (check_source),
     .check_source_end   (check_source_end),
@@ -594,20 +587,18 @@ module dcmp_lane
   );
 
   // match copy and source lines
-  logic [3:0]   queue_count;
-  logic [23:0]  queue_kind;
-  logic [111:0] queue_source;
-  logic [111:0] queue_final;
+  logic [2:0]   queue_count;
+  logic [11:0]  queue_kind;
+  logic [55:0]  queue_source;
+  logic [51:0]  queue_length;
   logic         queue_pop;
   logic         source_begin;
   logic [3:0]   source_begin_offset;
-  logic [4:0]   source_consume;
+  logic [3:0]   source_consume;
   logic         source_finish;
-  logic [255:0] source_pair;
-  logic [3:0]   source_pointer;
-  logic [4:0]   source_available;
+  logic [63:0]  source_window;
+  logic [3:0]   source_available;
   logic         copy_write_valid;
-  logic         copy_write_urgent;
   logic [7:0]   copy_write_line;
   logic [127:0] copy_write_data;
   logic [15:0]  copy_write_mask;
@@ -617,14 +608,12 @@ module dcmp_lane
   logic         load_ready;
   logic         load_return;
   logic         source_read_valid;
-  logic         source_read_wanted;
-  logic         source_waiting;
   logic [7:0]   source_read_line;
   logic         source_read_ready;
   logic         source_return;
   logic         finished;
 
-  dcmp_lane_copy #(.LINES(WINDOW_LINES)) u_copy (
+  dcmp_lane_copy u_copy (
     .clk                 (clk),
     .rst                 (rst),
     .test_mode           (test_mode),
@@ -643,27 +632,24 @@ module dcmp_lane
     .in_source           (classed_source),
     .in_period           (classed_period),
     .in_last             (classed_last),
+    .literal_pointer     (literal_pointer),
     .literal_slot        (literal_slot),
-    .literal_pair        (literal_pair),
+    .literal_window      (literal_window),
     .loaded_line         (loaded_line),
-    .loaded_before       (loaded_before),
     .loaded_all          (~parse_more),
     .free_pointer        (copy_free_pointer),
     .queue_count         (queue_count),
     .queue_kind          (queue_kind),
     .queue_source        (queue_source),
-    .queue_final         (queue_final),
+    .queue_length        (queue_length),
     .queue_pop           (queue_pop),
     .source_begin        (source_begin),
     .source_begin_offset (source_begin_offset),
     .source_consume      (source_consume),
     .source_finish       (source_finish),
-    .source_pair         (source_pair),
-    .source_pointer      (source_pointer),
+    .source_window       (source_window),
     .source_available    (source_available),
-    .source_waiting      (source_waiting),
     .write_valid         (copy_write_valid),
-    .write_urgent        (copy_write_urgent),
     .write_line          (copy_write_line),
     .write_data          (copy_write_data),
     .write_mask          (copy_write_mask),
@@ -691,20 +677,15 @@ module dcmp_lane
     .queue_count        (queue_count),
     .queue_kind         (queue_kind),
     .queue_source       (queue_source),
-    .queue_final        (queue_final),
+    .queue_length       (queue_length),
     .queue_pop          (queue_pop),
-    .queue_push         (classed_valid & classed_ready),
-    .push_kind          (classed_kind),
     .match_begin        (source_begin),
     .match_begin_offset (source_begin_offset),
     .consume            (source_consume),
     .finish             (source_finish),
-    .pair               (source_pair),
-    .pointer            (source_pointer),
+    .window             (source_window),
     .available          (source_available),
     .read_valid         (source_read_valid),
-    .read_wanted        (source_read_wanted),
-    .waiting            (source_waiting),
     .read_line          (source_read_line),
     .read_ready         (source_read_ready),
     .read_return        (source_return),
@@ -712,7 +693,7 @@ module dcmp_lane
   );
 
   // Bytes below the parser are released once no command holds literals in them.
-  assign free_pointer = (parsed_valid | place_busy | queued_valid | classed_valid | (queue_count != 4'd0) |
+  assign free_pointer = (parsed_valid | place_busy | queued_valid | classed_valid | (queue_count != 3'd0) |
                          parse_holding) ?
                         copy_free_pointer : parse_pointer;
 
@@ -735,28 +716,21 @@ module dcmp_lane
   logic         decoder_grant;
   logic         decoder_return;
 
-  // decoder port: line writes, the history load, bank source reads, then the read-ahead;
-  // a line write that can wait lets a wanted source read go first
-  logic write_first;
-
-  assign write_first = copy_write_valid & (copy_write_urgent | ~source_read_wanted);
-
   always_comb begin
     decoder_valid = 1'b1;
     decoder_write = 1'b0;
     decoder_source = SOURCE_AHEAD;
     decoder_line = ahead_read_line;
-    if (write_first) begin
+    if (copy_write_valid) begin
       decoder_write = 1'b1;
       decoder_source = 2'd0;
       decoder_line = copy_write_line;
     end else if (load_valid) begin
       decoder_source = SOURCE_LOAD;
       decoder_line = load_line;
-    end else if (source_read_wanted) begin
+    end else if (source_read_valid) begin
       decoder_source = SOURCE_COPY;
       decoder_line = source_read_line;
-      decoder_valid = source_read_valid;
     end else begin
       decoder_valid = ahead_read_valid & ~held;
     end
@@ -764,11 +738,11 @@ module dcmp_lane
 
   // A held body is read through the other bank's decoder port, beside the decoder's own
   // accesses, because that bank holds nothing else.
-  assign copy_write_ready = decoder_ready & write_first;
-  assign load_ready = decoder_grant & active & ~write_first & load_valid;
-  assign source_read_ready = decoder_grant & active & ~write_first & ~load_valid & source_read_valid;
+  assign copy_write_ready = decoder_ready & copy_write_valid;
+  assign load_ready = decoder_grant & active & ~copy_write_valid & load_valid;
+  assign source_read_ready = decoder_grant & active & ~copy_write_valid & ~load_valid & source_read_valid;
   assign ahead_read_ready = held ? (bank_dec_grant[~bank] & active & ahead_read_valid) :
-                            (decoder_grant & active & ~copy_write_valid & ~load_valid & ~source_read_wanted &
+                            (decoder_grant & active & ~copy_write_valid & ~load_valid & ~source_read_valid &
                              ahead_read_valid);
 
   always_ff @(posedge clk) begin

@@ -1,11 +1,7 @@
-// Chooses where each match takes its bytes: the copy's window of recent lines, the bank,
-// zeros, or the listed-copy table for the resolver. The window holds only bytes this lane
-// decoded since its last listed copy (or the loaded lines of a continuation). A copy that
-// overlaps its own destination and whose source is not in the window is listed in a normal
-// segment, since its bank source would wait on its own bytes.
-module dcmp_lane_classify #(
-  parameter int WINDOW_LINES = 16
-) (
+// Chooses where each match takes its bytes: the 32-byte history, the bank, zeros, or the
+// listed-copy table for the resolver. A short copy whose source is not in the history is
+// listed in a normal segment, since reading it from the bank could wait on its own line.
+module dcmp_lane_classify (
   input  logic        clk,
   input  logic        rst,
 
@@ -26,7 +22,6 @@ module dcmp_lane_classify #(
   input  logic [12:0] in_offset,
   input  logic [13:0] in_source,
   input  logic [12:0] in_source_end,
-  input  logic        in_overlap,
   input  logic        in_last,
 
   output logic [13:0] check_source,
@@ -43,7 +38,7 @@ module dcmp_lane_classify #(
   output logic [2:0]  out_kind,
   output logic [12:0] out_match_length,
   output logic [13:0] out_source,
-  output logic [3:0]  out_period,
+  output logic [2:0]  out_period,
   output logic        out_last,
 
   output logic        error,
@@ -51,19 +46,14 @@ module dcmp_lane_classify #(
 );
 
   localparam logic [2:0] KIND_NONE = 3'd0;
-  localparam logic [2:0] KIND_WINDOW = 3'd1;
+  localparam logic [2:0] KIND_HISTORY = 3'd1;
   localparam logic [2:0] KIND_BANK = 3'd2;
   localparam logic [2:0] KIND_ZERO = 3'd3;
   localparam logic [2:0] KIND_LIST = 3'd4;
 
-  // Of the window's lines, the two at the position are being written.
-  localparam logic [12:0] WINDOW_REACH = 13'(16 * (WINDOW_LINES - 2));
-
   logic [12:0] history_floor;
-  logic [13:0] load_floor;
   logic [2:0]  kind;
   logic        short_offset;
-  logic        window_offset;
   logic        negative;
   logic        zero_error;
   logic        pass;
@@ -71,8 +61,6 @@ module dcmp_lane_classify #(
   assign check_source = in_source;
   assign check_source_end = in_source_end;
   assign short_offset = in_offset <= 13'd32;
-  assign window_offset = in_offset <= WINDOW_REACH;
-  assign load_floor = {1'b0, head_length} - 14'd32;
   assign negative = in_source[13];
 
   always_comb begin
@@ -84,20 +72,16 @@ module dcmp_lane_classify #(
     end else if (negative & first) begin
       kind = KIND_ZERO;
       zero_error = 1'b1;
-    end else if (first) begin
-      kind = window_offset ? KIND_WINDOW : KIND_BANK;
-    end else if (continuation) begin
-      kind = (short_offset | (window_offset & ($signed(in_source) >= $signed(load_floor)))) ? KIND_WINDOW : KIND_BANK;
+    end else if (first | continuation) begin
+      kind = short_offset ? KIND_HISTORY : KIND_BANK;
     end else if (negative) begin
       kind = KIND_LIST;
     end else if ((in_source[12:0] < head_length) & ~head_done) begin
       kind = KIND_LIST;
     end else if (check_hit) begin
       kind = KIND_LIST;
-    end else if (window_offset & (in_source[12:0] >= history_floor)) begin
-      kind = KIND_WINDOW;
-    end else if (in_overlap) begin
-      kind = KIND_LIST;
+    end else if (short_offset) begin
+      kind = in_source[12:0] >= history_floor ? KIND_HISTORY : KIND_LIST;
     end else begin
       kind = KIND_BANK;
     end
@@ -139,7 +123,7 @@ module dcmp_lane_classify #(
       out_kind <= kind;
       out_match_length <= in_match_length;
       out_source <= in_source;
-      out_period <= in_offset < 13'd16 ? in_offset[3:0] : 4'd0;
+      out_period <= in_offset < 13'd8 ? in_offset[2:0] : 3'd0;
       out_last <= in_last;
     end
   end

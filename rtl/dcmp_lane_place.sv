@@ -41,7 +41,6 @@ module dcmp_lane_place
   output logic [12:0] out_offset,
   output logic [13:0] out_source,
   output logic [12:0] out_source_end,
-  output logic        out_overlap,
   output logic        out_last,
   output logic        busy,
 
@@ -234,7 +233,6 @@ module dcmp_lane_place
       out_offset <= a_offset;
       out_source <= a_source;
       out_source_end <= match_length < a_offset ? 13'(a_source) + match_length : a_literal_end;
-      out_overlap <= ~(match_length < a_offset);
       out_last <= a_last;
     end
   end

@@ -1,8 +1,8 @@
 // Read-ahead of the compressed body: four 16-byte lines in a ring, filled from the bank
-// (staged packet) or from the staging beats (streamed packet). The token parser reads an
-// 8-byte window at its own pointer and the literal copy reads the line pair at its pointer,
-// so the parser can run ahead of the literals it has skipped. A line is dropped once every
-// literal in it has been copied.
+// (staged packet) or from the staging beats (streamed packet). Two 8-byte windows look
+// into it, one for the token parser and one for the literal copy, so the parser can run
+// ahead of the literals it has skipped. A line is dropped once every literal in it has
+// been copied.
 module dcmp_lane_readahead (
   input  logic         clk,
   input  logic         rst,
@@ -31,10 +31,10 @@ module dcmp_lane_readahead (
   output logic         parse_more,
   output logic         full,
 
+  input  logic [14:0]  literal_pointer,
   input  logic [3:0]   literal_slot,
-  output logic [255:0] literal_pair,
+  output logic [63:0]  literal_window,
   output logic [9:0]   loaded_line,
-  output logic [10:0]  loaded_before,
 
   input  logic [14:0]  free_pointer
 );
@@ -64,9 +64,6 @@ module dcmp_lane_readahead (
   assign full = count == 3'(SLOTS);
   assign loaded_line = tail_line;
 
-  // The tail less one is kept in its own register, since the copy compares it with its
-  // literal pointer in front of every byte count.
-
   // bank reads for a staged body
   assign read_valid = staged & ~start & (3'(count) + 3'(inflight) < 3'(SLOTS)) &
                       ({request_line, 4'd0} < 14'(body_end)) & (request_line < {1'b0, staged_lines});
@@ -92,19 +89,16 @@ module dcmp_lane_readahead (
     if (rst) begin
       head_line <= '0;
       tail_line <= '0;
-      loaded_before <= '1;
       count <= '0;
       inflight <= '0;
     end else if (start) begin
       head_line <= start_pointer[13:4];
       tail_line <= start_pointer[13:4];
-      loaded_before <= {1'b0, start_pointer[13:4]} - 11'd1;
       count <= '0;
       inflight <= '0;
     end else begin
       head_line <= head_line + 10'(drop);
       tail_line <= tail_line + 10'(fill);
-      loaded_before <= loaded_before + 11'(fill);
       count <= count + 3'(fill) - drop;
       inflight <= inflight + 2'(read_valid & read_ready) - 2'(staged & read_return);
     end
@@ -130,23 +124,21 @@ module dcmp_lane_readahead (
     assign line_data[s] = stored;
   end
 
-  // Line pairs, each taken by a one-hot slot: the parser's from a copy of its pointer's
-  // slot and the copy's decoded from its pointer register, so that no decode or increment
-  // sits in front of the byte select.
-  function automatic logic [255:0] line_pair(input logic [SLOTS-1:0] slot, input logic [127:0] lines [SLOTS]);
+  // Byte windows. Each takes its line pair by a one-hot slot, the parser's from a copy of
+  // its pointer's slot and the copy's decoded before its pointer select, so that no decode
+  // or increment sits in front of the byte select.
+  function automatic logic [63:0] window(input logic [3:0] pointer, input logic [SLOTS-1:0] slot,
+                                         input logic [127:0] lines [SLOTS]);
     logic [255:0] pair;
     pair = '0;
     for (int s = 0; s < SLOTS; s++) begin
       pair = pair | ({256{slot[s]}} & {lines[(s + 1) % SLOTS], lines[s]});
     end
-    return pair;
+    return pair[8*pointer +: 64];
   endfunction
 
-  logic [255:0] parse_pair;
-
-  assign parse_pair = line_pair(parse_slot, line_data);
-  assign parse_window = parse_pair[8*parse_pointer[3:0] +: 64];
-  assign literal_pair = line_pair(literal_slot, line_data);
+  assign parse_window = window(parse_pointer[3:0], parse_slot, line_data);
+  assign literal_window = window(literal_pointer[3:0], literal_slot, line_data);
 
   // the parser bounds this by the body end itself
   always_comb begin
