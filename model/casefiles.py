@@ -88,6 +88,33 @@ def input_beats(tid, packet):
     return beats
 
 
+def output_length(descriptor):
+    """L as the block takes it: 0 and values above 4096 count as 4096."""
+    if descriptor.length == 0 or descriptor.length > SEGMENT:
+        return SEGMENT
+    return descriptor.length
+
+
+def staged_in_place(descriptor):
+    """The dispatcher's own test: inplace set, P at most 4096 and the head condition."""
+    return (descriptor.inplace and descriptor.packet <= SEGMENT
+            and descriptor.head <= SEGMENT - (descriptor.packet - descriptor.prefix))
+
+
+def dispatch_flags(descriptor):
+    """Errors the dispatcher sees in the descriptor alone, beyond the decoder's."""
+    return descriptor.length < SEGMENT and not descriptor.last
+
+
+def inherited_flag(state, descriptor, segment, orphan):
+    """A segment that takes a head, or a copy before position 0, from a flagged predecessor."""
+    if descriptor.first or orphan or not state.predecessor_flagged:
+        return False
+    if descriptor.head > 0:
+        return True
+    return any(entry.destination < entry.offset for entry in segment.entries)
+
+
 class Outcome:
     """What the block must do with a case's input for a given lane count."""
 
@@ -132,10 +159,15 @@ class Outcome:
                 states[id(stream)] = StreamState(LZ4 if not stream.configured else stream.fmt)
             if descriptor.last:
                 del open_streams[tid]
-            segment = states[id(stream)].take(packet, as_first=orphan)
+            state = states[id(stream)]
+            segment = state.take(packet, as_first=orphan)
             flagged = orphan or not stream.configured or k in stream.faulty
-            self.check(stream, k, segment, flagged, orphan)
-            output = Output(tid, stream, k, descriptor.length, descriptor.last, flagged, segment.data)
+            caught = dispatch_flags(descriptor) or inherited_flag(state, descriptor, segment, orphan)
+            self.check(stream, k, segment, flagged, orphan, caught)
+            flagged = flagged or caught
+            state.flagged = flagged
+            output = Output(tid, stream, k, output_length(descriptor), descriptor.last, flagged,
+                            segment.data)
             output.segment = segment
             output.descriptor = descriptor
             newest[tid] = output
@@ -152,10 +184,12 @@ class Outcome:
             else:
                 self.errors += 1
 
-    def check(self, stream, k, segment, flagged, orphan):
+    def check(self, stream, k, segment, flagged, orphan, caught=False):
         where = "%s segment %d" % (stream.name, k)
+        if caught and not flagged:
+            self.problems.append("%s: flagged by the block but not marked faulty" % where)
         if flagged:
-            if k in stream.faulty and not segment.errors:
+            if k in stream.faulty and not segment.errors and not caught:
                 self.problems.append("%s: the model does not flag the injected fault" % where)
             return
         if segment.errors:

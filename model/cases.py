@@ -769,6 +769,9 @@ Figures
        the 33rd, where a lane stalls until the predecessor resolves
    * - ``pause_beat``, ``pause_stream``
      - review2 only: the 0-based line of ``input.hex`` before which the input is paused
+   * - ``staged_max``
+     - review3_flags only: packets that pass the dispatcher's own test (``inplace``, P <= 4096
+       and H <= 4096 - (P - F)), the most that ``STAGED`` may read
    * - ``stalls_min``
      - records only: the least ``STALLS`` may read, because the end marker of a segment
        with 32 listed copies waits while its predecessor is still decoding
@@ -801,6 +804,9 @@ def describe(case, outcome):
 
 
 def main(argv=None):
+    # the third review's cases use the helpers above, so they are added here
+    from .review3 import CASES as review3_cases
+    CASES.update(review3_cases)
     parser = argparse.ArgumentParser(description="Write the block's test cases.")
     parser.add_argument("--out", default=os.path.join("tests", "cases"))
     parser.add_argument("--lanes", type=int, default=8)

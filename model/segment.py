@@ -338,11 +338,14 @@ class StreamState:
         self.fmt = fmt
         self.carry = Carry()
         self.predecessor = None
+        self.flagged = False
+        self.predecessor_flagged = False
 
     def take(self, packet, as_first=False, check_continuation=True):
         """Decode, resolve and (unless first) decode again as a continuation."""
         descriptor = packet.descriptor
         first = descriptor.first or as_first
+        self.predecessor_flagged = self.flagged
         segment = decode_alone(packet.payload, descriptor, self.fmt, first)
         segment.continuation_data = None
         segment.continuation_errors = []

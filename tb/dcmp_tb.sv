@@ -20,6 +20,8 @@ module dcmp_tb;
   localparam real RING_PERIOD_NS = 10.0;
   localparam real RESET_MIN_NS = 40.0;
   localparam int STALL_CYCLES = 20000;
+  localparam logic [7:0] REVIEW3_STREAM = 8'h29;
+  localparam int REVIEW3_SLOT_STALLS = 400;
 
   // sf_tready patterns of the sink
   localparam int READY_ALWAYS = 0;
@@ -60,6 +62,8 @@ module dcmp_tb;
   int errors = 0;
   int lanes = 0;
   real deadline_ns;
+  int error_limit = 100;
+  string wrong_row = "";
 
   // current case: ring configuration and the model's figures
   logic [27:0] ring_words [256];
@@ -180,7 +184,7 @@ module dcmp_tb;
   initial begin
     forever begin
       #(1000.0);
-      if (total_errors() >= 100) begin
+      if (total_errors() >= error_limit) begin
         $display("stopping after %0d errors", total_errors());
         finish();
       end
@@ -448,6 +452,10 @@ module dcmp_tb;
             || counter_staged + counter_continuations < figures["inplace_packets"])) begin
       fail($sformatf("case %s: STAGED read %0d with CONTINUATIONS %0d, but %0d packets may be staged",
                      case_name, counter_staged, counter_continuations, figures["inplace_packets"]));
+    end
+    if (figures.exists("staged_max") && counter_staged > figures["staged_max"]) begin
+      fail($sformatf("case %s: STAGED read %0d, but only %0d packets meet the head condition",
+                     case_name, counter_staged, figures["staged_max"]));
     end
     if (figures.exists("stalls_min") && counter_stalls < figures["stalls_min"]) begin
       fail($sformatf("case %s: STALLS read %0d, but a full table must stall a lane at least %0d cycles",
@@ -1294,6 +1302,254 @@ module dcmp_tb;
     run_case("review2");
   endtask
 
+  // Third review
+
+  // A first packet for a stream number is taken only after every older segment of that number
+  // has left, and the held newest segment leaves while that packet is presented.
+  bit order_check = 1'b0;
+  bit between_packets = 1'b1;
+  int packets_taken [STREAMS];
+  int order_violations = 0;
+
+  always @(posedge clk) begin
+    if (order_check && rst_n && fetch.running && fs_tvalid && fs_tready) begin
+      if (between_packets && fs_tuser[54] && packets_taken[fs_tid] > 0
+          && (filter.segment[fs_tid] < packets_taken[fs_tid] || wrong_row == "56")) begin
+        order_violations++;
+        fail($sformatf("review3 row 56: first packet of stream %0d taken with %0d of its %0d older segments sent",
+                       fs_tid, filter.segment[fs_tid], packets_taken[fs_tid]));
+      end
+      if (fs_tlast) begin
+        packets_taken[fs_tid]++;
+      end
+      between_packets = fs_tlast;
+    end
+  end
+
+  function automatic void review_row(string row, int errors_before, string what);
+    $display("review3 row %s: %s: %s", row, what, total_errors() == errors_before ? "pass" : "FAIL");
+  endfunction
+
+  // Handshakes fall with their reset pins, also for a beat offered in the cycle the pin falls.
+  task automatic pin_fall(string next_case);
+    int errors_before;
+    errors_before = total_errors();
+    wait_output_fraction(30);
+    stop_ring_traffic();
+    while (!(fs_tvalid && fs_tready)) begin
+      @(posedge clk);
+    end
+    @(posedge clk);
+    #(period_ns - 0.020);
+    if (!fs_tvalid) begin
+      fail("review3 row 60: no beat offered in the cycle chosen for the reset");
+    end
+    rst_n = 1'b0;
+    fetch.ready_allowed = 1'b0;
+    #(0.002);
+    if ((fs_tready !== 1'b0 || sf_tvalid !== 1'b0) != (wrong_row == "60")) begin
+      fail($sformatf("review3 row 60: 2 ps after rst_n fell, fs_tready %b and sf_tvalid %b", fs_tready,
+                     sf_tvalid));
+    end
+    fetch.running = 1'b0;
+    fetch.restart();
+    filter.armed = 1'b0;
+    #(RESET_MIN_NS);
+    rst_n = 1'b1;
+    repeat (4) @(negedge ring_clk);
+    ring.write(RING_STATUS, 16'h0001);
+
+    // the ring node's output, cut while it sends an answer
+    fork
+      begin
+        bit returned;
+        bit answered;
+        logic [15:0] value;
+        ring.try_once(1'b0, ID, 16'h0, returned, answered, value);
+      end
+      begin
+        while (!rg_out_vld) begin
+          @(posedge ring_clk);
+        end
+        #(2.0);
+        ring_rst_n = 1'b0;
+        #(0.002);
+        if (rg_out_vld !== 1'b0) begin
+          fail("review3 row 60: rg_out_vld high 2 ps after ring_rst_n fell");
+        end
+        #(RESET_MIN_NS);
+        ring_rst_n = 1'b1;
+      end
+    join
+    repeat (4) @(negedge ring_clk);
+    review_row("60", errors_before, "fs_tready, sf_tvalid and rg_out_vld fall with their pins");
+    run_case(next_case);
+  endtask
+
+  // An access cut by a core reset comes back unanswered, never lost.
+  task automatic core_reset_cuts_access();
+    int errors_before;
+    int bounced;
+    bit returned;
+    bit answered;
+    logic [15:0] value;
+    errors_before = total_errors();
+    bounced = 0;
+    for (int step = 0; step < 40; step++) begin
+      @(negedge ring_clk);
+      fork
+        ring.try_once(1'b1, REVIEW3_STREAM, 16'(step & 3), returned, answered, value);
+        begin
+          @(posedge ring_clk);
+          #(step * 0.75);
+          rst_n = 1'b0;
+          fetch.ready_allowed = 1'b0;
+          #(RESET_MIN_NS);
+          rst_n = 1'b1;
+        end
+      join
+      if (!returned) begin
+        fail($sformatf("review3 row 59: write cut by a core reset %0.2f ns after its header was not returned",
+                       step * 0.75));
+      end else if (!answered) begin
+        bounced++;
+        if (wrong_row == "59") begin
+          fail("review3 row 59: wrong expectation, every cut write answered");
+        end
+      end
+      while (ring.core_release_edges < 6) begin
+        @(negedge ring_clk);
+      end
+    end
+    $display("review3 row 59: %0d of 40 writes cut by a core reset came back unanswered", bounced);
+    if (bounced == 0) begin
+      fail("review3 row 59: no core reset met an access in the core");
+    end
+    ring.write(RING_STATUS, 16'h0001);
+    review_row("59", errors_before, "an access cut by a core reset leaves unanswered and is sent again");
+  endtask
+
+  // After a ring reset the master's first header arrives on the third ring edge.
+  task automatic ring_reset_first_header();
+    int errors_before;
+    bit returned;
+    bit answered;
+    logic [15:0] value;
+    errors_before = total_errors();
+    stop_ring_traffic();
+    for (int trial = 0; trial < 4; trial++) begin
+      @(negedge ring_clk);
+      #($urandom_range(8000) / 1000.0);
+      ring_rst_n = 1'b0;
+      #(RESET_MIN_NS + $urandom_range(9000) / 1000.0);
+      ring_rst_n = 1'b1;
+      while (ring.ring_release_edges < 1) begin
+        @(negedge ring_clk);
+      end
+      @(negedge ring_clk);
+      ring.try_once(1'b0, ID, 16'h0, returned, answered, value);
+      if (!answered || (value[15:4] != 12'hDC0) != (wrong_row == "61")) begin
+        fail($sformatf("review3 row 61: read of ID whose header arrived on ring edge 3 after a ring reset: returned %b answered %b value %h",
+                       returned, answered, value));
+      end
+    end
+    review_row("61", errors_before, "a header on the third ring edge after a ring reset is a header");
+  endtask
+
+  // A response waits for two adjacent free output cycles.
+  task automatic response_between_frames();
+    int errors_before;
+    bit answered;
+    logic [15:0] value;
+    longint last_passing;
+    errors_before = total_errors();
+    stop_ring_traffic();
+    ring.gapped_access(ID, 30, answered, value, last_passing);
+    if (!answered || (value[15:4] != 12'hDC0) != (wrong_row == "62")) begin
+      fail($sformatf("review3 row 62: read of ID among frames one cycle apart: answered %b value %h",
+                     answered, value));
+    end
+    review_row("62", errors_before, "a response among passing frames one cycle apart is sent whole");
+  endtask
+
+  task automatic test_review3();
+    int errors_before;
+    power_on();
+    fetch.gap_percent = 0;
+    filter.ready_mode = READY_RANDOM;
+    filter.ready_percent = 85;
+    errors_before = total_errors();
+    run_case("review3");
+    review_row("42 to 50", errors_before, "case review3");
+
+    between_cases();
+    filter.ready_mode = READY_ALWAYS;
+    errors_before = total_errors();
+    run_case("review3_slots");
+    $display("FIGURE review3_slots_stall_cycles %0d", counter_stalls);
+    review_row("51", errors_before, "case review3_slots completes in order");
+
+    between_cases();
+    filter.ready_mode = READY_RANDOM;
+    filter.ready_percent = 90;
+    errors_before = total_errors();
+    run_case("review3_continue");
+    if (counter_continuations == 0) begin
+      fail("case review3_continue: CONTINUATIONS read 0");
+    end
+    review_row("42, 48, 49", errors_before, "case review3_continue");
+
+    between_cases();
+    start_case("review3");
+    pin_fall("review3_slots");
+    core_reset_cuts_access();
+    ring_reset_first_header();
+    response_between_frames();
+  endtask
+
+  // Rows that this RTL does not follow: each fails here and stays as a listed miss.
+  task automatic test_review3_misses();
+    int errors_before;
+    logic [15:0] value;
+    power_on();
+    fetch.gap_percent = 0;
+    filter.ready_mode = READY_ALWAYS;
+
+    errors_before = total_errors();
+    order_check = 1'b1;
+    foreach (packets_taken[i]) begin
+      packets_taken[i] = 0;
+    end
+    run_case("review3_errors");
+    order_check = 1'b0;
+    review_row("56, 57", errors_before, "case review3_errors");
+
+    between_cases();
+    errors_before = total_errors();
+    run_case("review3_flags");
+    review_row("58, 66", errors_before, "case review3_flags");
+
+    between_cases();
+    errors_before = total_errors();
+    run_case("review3_slots");
+    $display("FIGURE review3_slots_stall_cycles %0d", counter_stalls);
+    if (counter_stalls > (wrong_row == "52" ? -1 : REVIEW3_SLOT_STALLS)) begin
+      fail($sformatf("review3 row 52: STALLS read %0d on review3_slots, above %0d", counter_stalls,
+                     REVIEW3_SLOT_STALLS));
+    end
+    review_row("52", errors_before, "review3_slots stalls");
+
+    errors_before = total_errors();
+    stop_ring_traffic();
+    ring.write(RING_STATUS, 16'h0001);
+    ring_reset(RESET_MIN_NS);
+    repeat (4) @(negedge ring_clk);
+    ring.read(RING_STATUS, value);
+    expect_value("review3 row 63: RING_STATUS after a ring reset alone", value,
+                 wrong_row == "63" ? 16'h0000 : 16'h0001);
+    review_row("63", errors_before, "RING_STATUS bit 0 after a ring reset");
+  endtask
+
   initial begin
     int seed;
     errors = 0;
@@ -1303,6 +1559,8 @@ module dcmp_tb;
     if (!$value$plusargs("cases=%s", cases)) begin
       cases = "tests/cases";
     end
+    void'($value$plusargs("error_limit=%d", error_limit));
+    void'($value$plusargs("wrong=%s", wrong_row));
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
     end
@@ -1316,6 +1574,7 @@ module dcmp_tb;
     $display("test %s, seed %0d, clk period %0.3f ns", test, seed, period_ns);
     case (test)
       "workload", "reset_min", "backpressure", "review2": deadline_ns = 300000.0;
+      "review3", "review3_misses": deadline_ns = 400000.0;
       default: deadline_ns = 150000.0;
     endcase
 
@@ -1335,6 +1594,8 @@ module dcmp_tb;
       "reset_edges": test_reset_edges();
       "reset_transfer": test_reset_transfer();
       "core_reset_window": test_core_reset_window();
+      "review3": test_review3();
+      "review3_misses": test_review3_misses();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish();

@@ -65,9 +65,15 @@ module dcmp_tb_filter (
   bit open_segment [STREAMS];
   logic [1:0] segment_user [STREAMS];
 
+  int print_limit = 40;
+
+  initial begin
+    void'($value$plusargs("print_limit=%d", print_limit));
+  end
+
   function automatic void fail(string text);
     errors++;
-    if (error_prints < 40) begin
+    if (error_prints < print_limit) begin
       error_prints++;
       $display("BENCH ERROR filter @%0t: %s", $realtime, text);
     end

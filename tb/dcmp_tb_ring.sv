@@ -18,6 +18,7 @@ module dcmp_tb_ring (
     logic [15:0] header;
     logic [15:0] data;
     int          tag;
+    bit          idle;
   } frame_t;
 
   typedef struct {
@@ -101,6 +102,10 @@ module dcmp_tb_ring (
       rg_in_vld <= 1'b1;
       rg_in <= sending.data;
       send_position = 0;
+    end else if (send_queue.size() > 0 && send_queue[0].idle) begin
+      sending = send_queue.pop_front();
+      rg_in_vld <= 1'b0;
+      rg_in <= 16'($urandom);
     end else if (send_queue.size() > 0) begin
       sending = send_queue.pop_front();
       rg_in_vld <= 1'b1;
@@ -453,6 +458,40 @@ module dcmp_tb_ring (
     header = {is_write, 1'b0, NODE, address};
     send_frame(header, data, tag);
     wait_return(header, data, sent_resets, returned, answered, value);
+  endtask
+
+  // An access followed at once by frames for another node, each with one idle cycle after it,
+  // so that no two adjacent output cycles are free until the last of them has left.
+  task automatic gapped_access(input logic [7:0] address, input int frames, output bit answered,
+                               output logic [15:0] value, output longint last_passing_edge);
+    frame_t frame;
+    logic [15:0] header;
+    bit returned;
+    int last_tag;
+    header = {1'b0, 1'b0, NODE, address};
+    frame.header = header;
+    frame.data = 16'h0;
+    frame.tag = next_tag;
+    frame.idle = 1'b0;
+    next_tag++;
+    send_queue.push_back(frame);
+    for (int i = 0; i < frames; i++) begin
+      frame.header = {1'b0, 1'b0, 6'd5, 8'(i)};
+      frame.data = 16'(16'hA000 + i);
+      frame.tag = next_tag;
+      frame.idle = 1'b0;
+      last_tag = next_tag;
+      next_tag++;
+      send_queue.push_back(frame);
+      frame.idle = 1'b1;
+      frame.tag = 0;
+      send_queue.push_back(frame);
+    end
+    while (sent_tag != last_tag) begin
+      @(negedge ring_clk);
+    end
+    last_passing_edge = sent_edge;
+    wait_return(header, 16'h0, sent_resets, returned, answered, value);
   endtask
 
   // two accesses back to back; the second arrives while the first is performed
