@@ -127,8 +127,15 @@ module dcmp_tb_paths;
   // ahead of it in issue order was not yet taken; a read for its lane was still waiting; or
   // an op issued before it still had its read data to come, so that the resolver could not
   // align this chunk yet. Any other cycle counts against the chunk.
+  // +ready_two also takes a lane's ready low two cycles before as a cause, since the resolver
+  // decides on a registered copy of the ready and sends from a register after that
+  bit ready_two = 1'b0;
+
   function automatic bit explained(int lane, longint x, int older_reads);
     if (took_stamp[lane][(x - 1) % 64] == x - 1 || low_stamp[lane][(x - 1) % 64] == x - 1) begin
+      return 1'b1;
+    end
+    if (ready_two && low_stamp[lane][(x - 2) % 64] == x - 2) begin
       return 1'b1;
     end
     if (hold_stamp[(x - 1) % 64] == x - 1 || hold_stamp[(x - 2) % 64] == x - 2) begin
@@ -147,6 +154,75 @@ module dcmp_tb_paths;
     end
     return 1'b0;
   endfunction
+
+  // +trace prints the resolver's write stage, cycle by cycle, for the first one-read chunks
+  // that waited a cycle with no cause at the ports
+  typedef struct {
+    bit          write_next_valid;
+    bit          write_hold;
+    bit          write_load;
+    bit          write_push;
+    bit          write_join;
+    bit          write_main_valid;
+    bit          write_spare_valid;
+    bit          write_sent;
+    bit          align;
+    bit          return_available;
+    bit          op_head_valid;
+    bit          op_head_read;
+    logic [LANES-1:0] ready_seen;
+    logic [LANES-1:0] ready;
+    logic [LANES-1:0] valid;
+    int          write_lane;
+    int          read_lane;
+    bit          read_next_valid;
+  } snapshot_t;
+
+  snapshot_t snapshots [64];
+  bit trace = 1'b0;
+  int traced = 0;
+
+  initial begin
+    trace = $test$plusargs("trace");
+    ready_two = $test$plusargs("ready_two");
+  end
+
+  always @(posedge bench.clk) begin
+    snapshot_t item;
+    item.write_next_valid = bench.dut.u_resolve.write_next_valid;
+    item.write_hold = bench.dut.u_resolve.write_hold;
+    item.write_load = bench.dut.u_resolve.write_load;
+    item.write_push = bench.dut.u_resolve.write_push;
+    item.write_join = bench.dut.u_resolve.write_join;
+    item.write_main_valid = bench.dut.u_resolve.write_main_valid;
+    item.write_spare_valid = bench.dut.u_resolve.write_spare_valid;
+    item.write_sent = bench.dut.u_resolve.write_sent;
+    item.align = bench.dut.u_resolve.align;
+    item.return_available = bench.dut.u_resolve.return_available;
+    item.op_head_valid = bench.dut.u_resolve.op_head_valid;
+    item.op_head_read = bench.dut.u_resolve.op_head.read;
+    item.ready_seen = bench.dut.u_resolve.ready_seen;
+    item.ready = bench.dut.u_resolve.req_ready;
+    item.valid = bench.dut.u_resolve.req_valid;
+    item.write_lane = int'(bench.dut.u_resolve.write_next_lane);
+    item.read_lane = int'(bench.dut.u_resolve.read_next.lane);
+    item.read_next_valid = bench.dut.u_resolve.read_next_valid;
+    snapshots[cycle % 64] = item;
+  end
+
+  task automatic print_trace(chunk_t item, longint written);
+    $display("trace: chunk to lane %0d line %0d, issued %0d, last return %0d, write taken %0d, written %0d, mask %h",
+             item.lane, item.line, item.issued, item.last_return, item.taken, written, item.mask);
+    for (longint x = item.issued; x <= written && x > written - 60; x++) begin
+      snapshot_t t;
+      t = snapshots[x % 64];
+      $display("trace:  cycle %0d (+%0d): align %b ret %b op %b/%b push %b join %b load %b main %b spare %b next %b lane %0d hold %b sent %b | read next %b lane %0d | ready %b seen %b valid %b",
+               x, x - item.issued, t.align, t.return_available, t.op_head_valid, t.op_head_read,
+               t.write_push, t.write_join, t.write_load, t.write_main_valid, t.write_spare_valid,
+               t.write_next_valid, t.write_lane, t.write_hold, t.write_sent, t.read_next_valid,
+               t.read_lane, t.ready, t.ready_seen, t.valid);
+    end
+  endtask
 
   // From a random start nothing is judged until the core reset has acted once.
   bit reset_seen = 1'b0;
@@ -174,6 +250,10 @@ module dcmp_tb_paths;
       if (path > longest_contended) begin
         longest_contended = path;
       end
+    end
+    if (trace && item.unexplained > 0 && item.reads == 1 && traced < 6) begin
+      traced++;
+      print_trace(item, written);
     end
     if (item.unexplained > 0) begin
       unexplained_chunks++;
