@@ -18,13 +18,16 @@ Three reviewers who had no part in the revision were given only the requirements
 revised specification with its port interface, and each hunted one kind of failure:
 ordinary operation; limits, errors and mode changes; budgets. Many of their cases met at
 the same fault, and each row here is one fault with its cases. Row 80 lists contradictions
-found while the others were fixed. Row 77 is not a fault, and row 69 only partly. No run has checked any of
-these fixes on RTL, because the RTL that implements the revision is still being written, so
-they rest on specification changes alone. The last column names the run that should cover
-each. Where that run or its case does not exist yet the column says "awaits", and
-``+test=review3`` and the case folder ``review3`` are such, to be written from these rows
-for the acceptance testbench and for the lane bench (``tb/lane/run.sh``, in its normal,
-``+continue=1`` and ``+streamed=1 +gaps=30`` modes).
+found while the others were fixed. Row 77 is not a fault, and row 69 only partly. Row 81
+came later, from the cycle-level protocol model.
+
+The last column names the run that covers each row and its result on the first revision of
+the RTL (record *Verification 01*). ``+test=review3`` holds the rows that this RTL follows
+and is one of the extra bench's runs. ``+test=review3_misses`` holds the rows it does not
+follow, each a listed miss, and runs in ``tb/review3/run.sh`` with the lane-port probe
+(rows 44, 45 and 53), outside the sign-off bench. Both use the case folders ``review3``,
+``review3_slots``, ``review3_continue``, ``review3_errors`` and ``review3_flags``. The lane
+bench cases (``tb/lane/run.sh``) for rows 42, 48 and 49 are not written yet.
 
 Section names refer to *chickadee-dcmp design specification* unless another document is
 named. Bench runs are the acceptance testbench's ``+test=`` runs, on the RTL at six lanes,
@@ -388,9 +391,11 @@ runs both protocol models with every seeded fault.
        (Banks). The reviewers' fix also masked every line leaving the buffer unpatched.
        Holding the line until it is written costs no port cycle, and the model already
        writes the other lines masked.
-     - Awaits the lane bench on ``review3`` (a stall between a flush and the line's end, a
-       side-buffer time-out) and ``+test=review3`` (continuations with H mod 16 other than
-       0).
+     - ``+test=review3``: cases ``review3`` (``joins_lz4``, a table stall after a flushed
+       partial line) and ``review3_continue`` (twelve streams, 15 of their 24 later segments
+       decoded as continuations, H mod 16 from 0 to 15), pass. The side-buffer half has
+       nothing to act on, since this RTL has no side buffer. The lane bench cases are not
+       written.
    * - 43
      - Two short listed copies end in one line, their chunks join in the write buffer, and
        the single ``RSV_WRITE_RETIRE`` retires one entry. Every later retire lands one entry
@@ -399,8 +404,10 @@ runs both protocol models with every seeded fault.
      - A write carries the number of entries it ends (``rsv_req_retire``). The reviewer
        proposed three bits, but a Snappy copy can be one byte long, so up to 16 entries end
        in one line and the count has five bits (Resolution).
-     - Awaits ``+test=review3``: record columns with two copies ending in one line, and
-       Snappy one-byte copies.
+     - ``+test=review3``, case ``review3``: ``joins_lz4`` (80 listed copies in pairs ending
+       in one line) and ``joins_snappy`` (48 one-byte copies in a row), pass, and the lane-
+       port probe of ``tb/review3/run.sh`` found no retire of an entry that does not end in
+       the write's line.
    * - 44
      - A retire or ``RSV_HEAD_DONE`` sent directly overtakes a line held in the write
        buffer, so the lane treats bytes as written that are not, and a decoder copy reads
@@ -409,16 +416,20 @@ runs both protocol models with every seeded fault.
      - Each segment's requests reach its lane in issue order. A held line leaves before any
        later request of its segment, and only reads pass it, which the forward buffer covers
        (Resolution).
-     - Awaits ``+test=review3``: a held head line followed by ``RSV_HEAD_DONE``, and a
-       whole-line retire after a held partial one.
+     - ``+test=review3``, case ``review3``, ``held_head``: H = 37 from a match and from a
+       literal carry, read at once, then a partial and a whole-line listed copy read back
+       later, pass. The probe of ``tb/review3/run.sh`` found no write to a head byte after
+       ``RSV_HEAD_DONE``.
    * - 45
      - Two slots replay entries of both banks of one lane at once, and a one-chunk entry of
        one bank retires the other bank's long entry, whose side-buffer line is then released
        unpatched.
      - serious
      - A write retires entries of its own bank only, the oldest first (Lane rules).
-     - Awaits ``+test=review3``: a long last entry of one bank beside a short entry of the
-       other, both in slots.
+     - ``+test=review3``, case ``review3``, ``long_last_lz4`` and ``long_last_snappy``,
+       pass, and the probe found every retire on the oldest entries of the write's own bank.
+       Whether two banks of one lane were in slots at once is not seen at the ports, and the
+       RTL keeps one push order (deviation).
    * - 46
      - Returns from the two halves' channels arrive in any order, so a chunk can be aligned
        before an older chunk of its segment whose bytes it reads, and takes bank bytes that
@@ -426,9 +437,8 @@ runs both protocol models with every seeded fault.
      - serious
      - The chunks of one segment are aligned in issue order, and a return that arrives early
        waits in its return line (Resolution, Resolver path).
-     - Awaits ``+test=review3``: a segment whose predecessor is in the other half while
-       another segment loads that half's channel. The cycle-level model should gain the
-       case.
+     - No directed case: the ports cannot set which half a predecessor is in while another
+       segment loads that half's channel. Only the data checks of every run cover it. Open.
    * - 47
      - The forward buffer kept the last 16 chunks issued. A segment whose partial writes
        queue at a busy lane can have older chunks unsent beyond that window, and a chunk
@@ -440,8 +450,8 @@ runs both protocol models with every seeded fault.
        its segment's younger chunks are aligned, and issue waits while the 16 entries are
        full (Resolution, Resolver path). Dropping a bank's entries at release, as proposed,
        would have left the window fault.
-     - Awaits ``+test=review3`` and ``+test=resolver`` with a bank reused between a write
-       and a read of its line.
+     - No directed case for a bank reused between a write and a read of its line. Only the
+       data checks of every run cover it. Open.
    * - 48
      - The 16 cached source lines are never dropped: a line cached before its head fill or
        patch, or a predecessor's line cached in a continuation before the decoder overwrites
@@ -449,7 +459,9 @@ runs both protocol models with every seeded fault.
      - serious
      - A cached line is dropped on any write to it, also while its read is in flight, and
        every line of a bank at that bank's segment command (Banks).
-     - Awaits the lane bench on ``review3``, normal and ``+continue=1``.
+     - ``+test=review3``, case ``review3_continue``: a copy from before position 0 reads a
+       predecessor line that the decoder then rewrites, and a later copy of offset 162 reads
+       it, pass. The lane bench case is not written.
    * - 49
      - The history flops serve offsets up to 128 but never see a patch, so a copy over a
        retired listed destination takes the unwritten bytes. At a segment's start they still
@@ -459,8 +471,9 @@ runs both protocol models with every seeded fault.
        this segment and cleared at every segment command. Any other byte is read from the
        side buffer or the bank (Banks, Lane rules). The frozen rule that listed short copies
        is gone.
-     - Awaits the lane bench on ``review3``: a copy of offset 100 over a retired
-       destination, and short copies at the start of first segments and continuations.
+     - ``+test=review3``: ``window`` in case ``review3`` (a copy of offset 91 over a listed
+       destination, short copies at a first segment's start) and the heads of
+       ``review3_continue``, pass. The lane bench case is not written.
    * - 50
      - Side-buffer lines are written at the decoder's priority, after the closing read, the
        drain and the successor's head fill, so the drain sends stale lines and a late write
@@ -469,7 +482,8 @@ runs both protocol models with every seeded fault.
      - A side-buffer line is written with the patch that completes it, at the resolver's
        priority, and an end marker is pushed only once every decoded byte of its segment is
        in the bank (Banks, Lane rules).
-     - Awaits ``+test=review3``: a last entry covering [3840, 4096) at offset 4000.
+     - ``+test=review3``, case ``review3``: ``long_last_lz4`` and ``long_last_snappy`` end
+       on the entry [3840, 4096) at offset 4000, pass. This RTL has no side buffer.
    * - 51
      - Both issue slots wait on decoding segments whose items cannot come, because their
        lanes are stalled behind segments that need a slot themselves, and the block
@@ -477,8 +491,9 @@ runs both protocol models with every seeded fault.
      - serious
      - A slot holds a segment only while it has a head job, a queued item or its closing
        read to issue, and otherwise lets it go (Resolution).
-     - Awaits ``+test=review3``: the placement order D0, G0, A0, C0, A1, C1, D1, G1 of the
-       limits review. The cycle-level model should gain the rule.
+     - ``+test=review3``, case ``review3_slots`` (D0, G0, A0, C0, A1, C1, then E0 and F0,
+       then D1, G1): completes in order, pass. The ports do not show whether D1 and G1
+       shared lanes with A1 and C1.
    * - 52
      - One push order for both banks of a lane makes a segment whose head is done wait
        behind the other bank's items, which wait for a third stream's predecessor, for a
@@ -486,7 +501,9 @@ runs both protocol models with every seeded fault.
      - moderate
      - Each bank's items keep their own order, and the resolver takes the oldest queued item
        of either bank (Listed copies, Resolution).
-     - Awaits ``+test=review3``, the case of row 51, with its ``STALLS`` figure.
+     - ``+test=review3_misses`` (``tb/review3/run.sh``), ``STALLS`` at most 400 on
+       ``review3_slots``: read 0, pass, but the case does not reach the fault (the RTL keeps
+       one push order, row not implemented). Open.
    * - 53
      - The lane port contract still described offer and take with a sequence bit, which
        gives one item in three cycles, or an item queued three times when the top pushes.
@@ -494,8 +511,8 @@ runs both protocol models with every seeded fault.
      - The entry port pushes under credit (``rsv_entry_credit``), with no take or sequence
        bit. The spine's entry bus goes from 133 to 129 wires a cut (Lane port contract,
        Spine wires).
-     - Awaits the lane bench with its resolver model pushing under credit, and
-       ``+test=workload`` for the rate.
+     - The probe of ``tb/review3/run.sh``: no lane ever had more than four items pushed and
+       not started, pass. The workload rate is under ``+test=workload``.
    * - 54
      - The segment command could not say that a packet is staged whole into the other bank,
        so the body went in place, where the A and B example of row 21 overwrites unread
@@ -504,15 +521,16 @@ runs both protocol models with every seeded fault.
      - ``seg_cmd_body`` has two bits: streamed, in place, or into the other bank. The prefix
        always goes to the segment's own bank. The command is 74 bits (Lane port contract,
        Dispatch).
-     - Awaits ``+test=review2`` on the revised RTL (its first example is staged whole) and
-       the lane bench in a mode with the body in the other bank.
+     - Lane port only, not seen at the top's ports. The RTL's ``seg_cmd_staged`` and
+       ``seg_cmd_held`` stand for ``seg_cmd_body`` (deviation). The three placements run in
+       ``+test=workload`` and ``+test=review2``.
    * - 55
      - The specification said the frontiers can never hold every bank, which 12 open streams
        do.
      - minor
      - Wording: they hold every bank only with 12 streams open, and a successor then takes
        its predecessor's bank as a continuation (Dispatch).
-     - ``+test=continuation``, whose ``limit`` case opens 12 streams. Wording only.
+     - Wording only.
    * - 56
      - The port interface held a stream's newest segment until the next descriptor was
        taken, while a first packet on that number is held until the segment drains, so a
@@ -520,7 +538,10 @@ runs both protocol models with every seeded fault.
      - moderate
      - The interface says presented (``fs_tvalid`` high), taken or not, as the Drain section
        does (*dcmp_top port interface*, Output).
-     - ``+test=errors`` sends this case (row 31). Its checker must follow the new wording.
+     - ``+test=review3_misses``, case ``review3_errors`` (``short_not_last``, then a first
+       packet on stream 3): the held segment leaves, but the first packet is taken before it
+       has drained, and twelve reused stream numbers in ``review3_flags`` do the same.
+       Listed miss.
    * - 57
      - Malformed lengths with no error row: output that ends short of L, L of 0 or above
        4096, and L below 4096 without ``last`` send stale bank bytes unflagged.
@@ -528,7 +549,9 @@ runs both protocol models with every seeded fault.
      - New rows in the interface's errors table flag each case, and L of 0 or above 4096 is
        taken as 4096 (*dcmp_top port interface*, Errors). Bytes past the output's end stay
        unspecified rather than zero, which would cost port cycles for flagged segments only.
-     - Awaits ``+test=errors`` with these descriptors in its ``truncation`` case.
+     - ``+test=review3_misses``, case ``review3_errors``: output short of L, L = 0 and L =
+       5000 are flagged and sent as their lengths, pass. L below 4096 without ``last`` is
+       not flagged. Listed miss.
    * - 58
      - A clean segment copies a flagged predecessor's unspecified bytes, or its meaningless
        carry, and is sent unflagged.
@@ -536,15 +559,17 @@ runs both protocol models with every seeded fault.
      - A segment with a head, or with a copy reaching before position 0, is flagged when its
        predecessor is. The lane reports the second in continuation (``seg_done_before``)
        (Errors).
-     - Awaits ``+test=errors``: a flagged segment followed by one that copies from it, once
-       staged and once as a continuation.
+     - ``+test=review3_misses``, case ``review3_flags``: the four segments that take a head
+       or a copy before position 0 from a flagged predecessor, two staged and two
+       continuations, leave unflagged (``ERRORS`` 4 against 8). Listed miss.
    * - 59
      - A ring access cut by a core reset is never answered, and the master, which keeps one
        access outstanding, waits forever.
      - moderate
      - The node sends the frame on unchanged with the response bit clear, as it does when
        busy, and the master resends it (Clocks, resets, modes and scan).
-     - Awaits ``+test=core_reset`` with the reset asserted while an access is in the core.
+     - ``+test=review3``: 40 writes each cut by a core reset at another point all came back
+       unanswered and none was lost, pass.
    * - 60
      - The resets act through synchronizers, yet the interface said the handshakes are held
        low during them. A ring reset of this node alone cuts a passing frame and puts the
@@ -553,16 +578,17 @@ runs both protocol models with every seeded fault.
      - ``fs_tready``, ``sf_tvalid`` and ``rg_out_vld`` are gated by their pins, as the
        frozen RTL already does, and the specification now says so. The ring reset is a reset
        of the whole ring (Clocks, resets, modes and scan).
-     - ``+test=core_reset`` and ``+test=ring_reset`` exercise mid-traffic resets. A beat
-       offered in the cycle the pin falls awaits its case.
+     - ``+test=review3``: 2 ps after ``rst_n`` falls in a cycle with a beat offered,
+       ``fs_tready`` and ``sf_tvalid`` are low, and ``rg_out_vld`` falls with ``ring_rst_n``
+       while the node sends, pass.
    * - 61
      - A frame whose header arrives in the ring reset's release window is split: the node
        takes its data word as a header and misreads every later frame.
      - moderate
      - The master sends nothing until the third ``ring_clk`` edge after ``ring_rst_n`` rises
        (*dcmp_top port interface*, Resets).
-     - Awaits ``+test=ring_reset`` with a master that follows the rule and a frame sent
-       inside the window.
+     - ``+test=review3``: four reads of ``ID`` whose header arrives on the third ring edge
+       after a ring reset are answered, pass.
    * - 62
      - A response sent in the first two idle output cycles that are not adjacent splits
        around a passing frame.
@@ -570,22 +596,24 @@ runs both protocol models with every seeded fault.
      - The response leaves in two consecutive idle cycles, which the node sees two cycles
        ahead, and waits while passing frames leave no such gap (*dcmp_top port interface*,
        Configuration and status ring).
-     - Awaits a ring case with passing frames one cycle apart.
+     - ``+test=review3``: a read of ``ID`` followed by 30 passing frames one idle cycle
+       apart is answered whole after them, pass.
    * - 63
      - ``RING_STATUS`` bit 0 after overlapping resets depends on their alignment, though the
        core was reset in both.
      - minor
      - Its reset value is 1, since a ring reset cannot tell whether the core was reset
        meanwhile (*dcmp_top port interface*, Registers).
-     - Awaits ``+test=reset_min`` with both orders. ``+test=ring_reset`` expects 0 after a
-       ring reset alone today and must expect 1.
+     - ``+test=review3_misses``: ``RING_STATUS`` reads 0 after a ring reset alone, not 1.
+       Listed miss. ``+test=ring_reset`` and ``+test=reset_min`` still expect 0.
    * - 64
      - Leaving scan shift without a reset leaves chain data in valid bits and the context
        table, so ``sf_tvalid`` can rise with garbage.
      - minor
      - Both resets are applied at their minimum length after shift, before functional use
        (*dcmp_top port interface*, Resets).
-     - Awaits ``+test=reset_min`` starting from a shifted state.
+     - Not testable on the RTL, whose scan chains are made in layout, so a shift leaves no
+       chain data there. ``+test=reset_min`` from a random start stands nearest.
    * - 65
      - A run longer than about 4.2 MB in a first LZ4 segment needs more length bytes than
        the 14-bit packet length allows.
@@ -593,8 +621,8 @@ runs both protocol models with every seeded fault.
      - The writer splits such a match into several tokens, and a packet longer than its
        field is flagged by the existing length row (*dcmp_top port interface*, Segment
        descriptor).
-     - Awaits the reference model's writer splitting long matches, and ``+test=errors`` with
-       an over-long packet.
+     - A rule on the writer. The length row it relies on is ``+test=errors``
+       (``packet_short``).
    * - 66
      - A wrongly set ``inplace`` bit corrupts its segment without a flag, though the head
        condition can be checked from the descriptor.
@@ -602,7 +630,10 @@ runs both protocol models with every seeded fault.
      - The dispatcher streams a packet that breaks the head condition. The interface states
        that a bit set against the body rule gives unspecified, possibly unflagged bytes
        (Dispatch, In-place staging).
-     - Awaits ``+test=review2`` sending row 26's packet with ``inplace`` set.
+     - ``+test=review3_misses``, case ``review3_flags``, ``inplace_against_head`` (H = 3500,
+       a body of 600 bytes, ``inplace`` set): output correct and ``STAGED`` within
+       ``staged_max``, so the run does not show whether the packet was staged. The RTL does
+       not check the head condition (row not implemented). Open.
    * - 67
      - The budgets cap four streams at 2.8 bytes a cycle a lane with no gaps and about 2.0
        with the model's, while the capacity table read as if the lanes had 43% to spare.
@@ -610,15 +641,15 @@ runs both protocol models with every seeded fault.
      - The Throughput section derives the cap and adds a row for it, and states that 3.0
        needs the port 93% busy through every step with no gaps. No design under the fixed
        rules reaches 3.0, and the specification says so (Throughput).
-     - ``+test=workload`` on the revised RTL, against the predicted 2.0. Not met.
+     - ``+test=workload``: 1.237 bytes a cycle a lane (*Performance run 05*) against the
+       predicted 2.0. Not met.
    * - 68
      - A staging leg of two entries, with a four-cycle loop to the middle, passes one entry
        in two cycles, 8 compressed bytes a cycle against the 9 needed.
      - serious
      - A leg holds four entries under credit, and the queue at least four for the
        dispatcher's loop, about 1,800 flops more (Spine legs).
-     - Awaits ``+test=workload`` with a check that a lane takes a staged packet's entries
-       every cycle.
+     - No check written for a lane taking a staged packet's entries every cycle. Open.
    * - 69
      - The bank port cannot carry 5.3 bytes a cycle within 845 port cycles at 70% use: the
        decoder's own users take 72% to 83% of the decode proper.
@@ -626,7 +657,7 @@ runs both protocol models with every seeded fault.
      - Partly not a fault. The 5.3 and the 845 both come from the model, which simulates the
        port's contention. The text is corrected: 70% is over a decode with its stalls, and
        the port is close to full while the decoder runs (Banks, Throughput).
-     - ``+test=workload`` with the decode-rate probe on the revised RTL.
+     - Budget only. ``+test=workload`` with the decode-rate probe (*Performance run 05*).
    * - 70
      - Legs into a lane had a 30 ps multiplexer in the budget, but a lane input may spend
        150 ps before its first flop, and the mismatch and the data OCV of the whole path
@@ -635,7 +666,7 @@ runs both protocol models with every seeded fault.
      - The leg budget has three columns (636, 608 and 488 ps for the wire). Legs with a lane
        end are 585 um with the spine's full height, and the long legs into a lane run on M6
        (Spine legs).
-     - Awaits placed timing of the revised top's legs, flat across the hierarchy.
+     - Placed timing, not a bench run. Awaits the revised top's placement.
    * - 71
      - The measured mismatch between lanes and their facing registers exceeds the 30 ps
        allowance, the SS to FF ratio of the lane's tree differs from the estimate's, and the
@@ -652,8 +683,7 @@ runs both protocol models with every seeded fault.
      - Counted at the busiest cut, 1,167 wires, 83% of the 64 um spine. One spine and die,
        with the 5.12 um of snapping and margins accounted. The lane script's 40 um spine and
        its 5.5:1 result stay open (Spine wires, Floorplan, Lane area and outline).
-     - Awaits the global route of the revised top. Run top-13 counted 2,000 to 2,700 nets a
-       cut with the resolver's own wiring.
+     - Global route of the revised top. Open.
    * - 73
      - Banks are 100% used at five streams and 92% at four, before the second bank that a
        packet staged whole holds.
@@ -667,7 +697,7 @@ runs both protocol models with every seeded fault.
      - moderate
      - About 12,500 flops and a region about 280 um wide, with only its leg registers held
        to the centre line (Floorplan, Estimates and measurements). Estimate.
-     - Awaits synthesis and placement of the revised top.
+     - Synthesis and placement of the revised top. Estimate.
    * - 75
      - The lane port had no flow control for a read return that waits for the shared
        channel, and resolver requests still had a ready, not a credit.
@@ -677,14 +707,14 @@ runs both protocol models with every seeded fault.
        proposed grant after the lane's line is ready would add two cycles to every read,
        past the 9-cycle limit. Requests carry credits (``rsv_req_credit``) (Resolution, Lane
        port contract).
-     - Awaits ``+test=resolver`` and the lane bench with reads delayed by the decoder's
-       masked writes.
+     - Not testable on this RTL, which has no ``rsv_rd_take`` or ``rsv_req_credit``
+       (deviation). The path bench (``tb/paths/run.sh``) times its ready-based requests.
    * - 76
      - Queued read-modify-writes stretch the contended path beyond the 11 cycles stated.
      - minor
      - The bound is restated, up to 7 cycles at each lane. Nothing is sized from it
        (Resolver path).
-     - Specification change only. No run depends on the bound.
+     - Specification change only.
    * - 77
      - The side buffer fills in about 48 cycles and the write buffer's lines cannot all be
        held 16 cycles at a high issue rate.
@@ -724,5 +754,4 @@ runs both protocol models with every seeded fault.
      - serious
      - A line whose read-modify-write is between its halves does not enter the side buffer
        and is written masked with the decoder's bytes (Banks).
-     - ``make model``: the cycle-level model with the rule passes, and the seeded fault
-       ``resolver.side-line-during-patch`` without it is caught. No bench run yet.
+     - ``make model``. This RTL has no side buffer, so no bench case applies to it.
