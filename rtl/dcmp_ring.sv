@@ -123,11 +123,11 @@ module dcmp_ring
   assign take = accept || (in_valid && position && (state == R_DATA || drop));
   assign pass = in_valid && !take;
 
-  // core reset as seen from the ring, with two cycles of margin after it ends
+  // core reset as seen from the ring, with one cycle of margin after it ends
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       core_reset_tail <= 2'b11;
-      sticky <= 1'b0;
+      sticky <= 1'b1;
     end else begin
       core_reset_tail <= {core_reset_tail[0], core_reset_ring};
       if (core_reset_ring) begin
@@ -138,7 +138,7 @@ module dcmp_ring
     end
   end
 
-  assign core_ready = !core_reset_ring && core_reset_tail == 2'b00;
+  assign core_ready = !core_reset_ring && !core_reset_tail[0];
 
   // access sequence
   always_ff @(posedge ring_clk) begin

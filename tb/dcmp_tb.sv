@@ -882,7 +882,7 @@ module dcmp_tb;
                    configured(STREAM_BASE + 8'(stream)));
     end
     ring.read(RING_STATUS, value);
-    expect_value("RING_STATUS after the ring reset", value, 16'h0000);
+    expect_value("RING_STATUS after the ring reset", value, 16'h0001);
 
     // a second access while one is performed goes round again
     ring.double_access(ID, CONTROL, value, second_answered);
@@ -1007,7 +1007,7 @@ module dcmp_tb;
     // ring reset alone over random ring words
     resets_from_random(1'b0, 1'b1, 0.0, 0.0);
     ring.read(RING_STATUS, value);
-    expect_value("RING_STATUS after a ring reset alone", value, 16'h0000);
+    expect_value("RING_STATUS after a ring reset alone", value, 16'h0001);
 
     // both, overlapping in three ways
     resets_from_random(1'b1, 1'b1, 0.0, 20.0);
