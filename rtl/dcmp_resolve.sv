@@ -285,6 +285,9 @@ module dcmp_resolve
   logic [OP_POINTER-1:0] op_read_pointer;
   logic [OP_POINTER:0]   op_fill;
   logic [OP_POINTER:0]   in_flight;
+  logic [OP_POINTER:0]   bank_in_flight [BANKS];
+  logic                  fence_go;
+  logic                  closing_ready;
   op_t                   issue_op;
   logic                  issue_valid;
   read_t                 issue_read;
@@ -674,7 +677,7 @@ module dcmp_resolve
       head_held <= 1'b0;
     end else begin
       fence_held <= pick_fence && !fence_begin;
-      head_held <= pick_head && !(job_state == J_IDLE && !issue_valid && !watch_usable && head_held);
+      head_held <= pick_head && !(job_state == J_IDLE && !issue_valid && head_held);
     end
   end
 
@@ -928,6 +931,16 @@ module dcmp_resolve
     return read_queued < (READ_POINTER+1)'(READ_QUEUE) && return_used < (RETURN_POINTER+1)'(RETURN_SLOTS);
   endfunction
 
+  // A segment's closing read may go once every op of that segment has left: its reads
+  // aligned and its writes sent to the lane, which performs them ahead of the read. Ops
+  // of other segments do not hold it back.
+  assign fence_go = fence_held && bank_in_flight[fence_held_bank] == '0 && read_ok(bank_lane(fence_held_bank));
+
+  // Closing reads and head jobs go ahead of entries, because each lets a waiting
+  // successor move, and an entry that starts instead may keep the resolver busy for
+  // many chunks.
+  assign closing_ready = fence_go || head_held;
+
   assign parse_base = {1'b0, parse_line, 4'd0};
 
   always_comb begin
@@ -958,7 +971,7 @@ module dcmp_resolve
     issue_op.a_bank = job_bank;
     case (job_state)
       J_IDLE: begin
-        if (fence_held && in_flight == '0 && read_ok(bank_lane(fence_held_bank))) begin
+        if (fence_go) begin
           issue_valid = 1'b1;
           issue_op.kind = OP_FENCE;
           issue_op.read = 1'b1;
@@ -1187,7 +1200,7 @@ module dcmp_resolve
           mirror_valid <= 1'b0;
           if (issue_valid) begin
             rotate <= rotate + 1'b1;
-          end else if (!watch_usable && head_held) begin
+          end else if (head_held) begin
             job_state <= J_HEAD_LOAD;
             job_bank <= head_held_bank;
             rotate <= head_held_bank + 1'b1;
@@ -1311,7 +1324,7 @@ module dcmp_resolve
   assign watch_bank = BANK_WIDTH'({field_lane, field_bank});
   assign watch_usable = field_valid && active[watch_bank] && head_done[watch_bank] && !marker[watch_bank];
   assign entry_finishing = job_state == J_COPY && !job_head && (copy_empty_retire || (copy_step && plan.last));
-  assign start_entry = watch_usable && ((job_state == J_IDLE && !issue_valid) || entry_finishing);
+  assign start_entry = watch_usable && !closing_ready && ((job_state == J_IDLE && !issue_valid) || entry_finishing);
 
   always_ff @(posedge clk) begin
     if (issue_valid && issue_op.read) begin
@@ -1485,6 +1498,26 @@ module dcmp_resolve
       op_fill <= op_fill + (OP_POINTER+1)'(op_slot_write) - (OP_POINTER+1)'(op_head_from_slot);
       in_flight <= in_flight + (OP_POINTER+1)'(issue_valid) - (OP_POINTER+1)'(op_done_no_write) -
                    (write_accept ? (OP_POINTER+1)'(write_main_ops) : '0);
+    end
+  end
+
+  // ops in flight for each destination bank
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank_flight
+    logic issued;
+    logic left;
+    logic sent;
+
+    assign issued = issue_valid && issue_op.dst_bank == BANK_WIDTH'(b);
+    assign left = op_done_no_write && op_head.dst_bank == BANK_WIDTH'(b);
+    assign sent = write_accept && {write_main.lane, write_main.bank} == BANK_WIDTH'(b);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        bank_in_flight[b] <= '0;
+      end else begin
+        bank_in_flight[b] <= bank_in_flight[b] + (OP_POINTER+1)'(issued) - (OP_POINTER+1)'(left) -
+                             (sent ? (OP_POINTER+1)'(write_main_ops) : '0);
+      end
     end
   end
 
@@ -2000,7 +2033,10 @@ module dcmp_resolve
     end
   end
 
+  // A write of a segment whose end marker has been taken is never held, since its
+  // closing read waits for it and nothing more of the segment comes to join it.
   assign write_hold = write_next_valid && write_next_kind != RSV_HEAD_DONE && !write_next_whole &&
+                      !marker[{write_next_lane, write_next_bank}] &&
                       (write_load || write_age != 5'(WRITE_HOLD)) && !write_spare_valid &&
                       !(write_push && !write_join && !write_load) &&
                       in_flight > (write_load ? (OP_POINTER+1)'(1) : (OP_POINTER+1)'(write_main_ops) + (OP_POINTER+1)'(write_join));
