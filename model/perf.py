@@ -73,6 +73,7 @@ class Config:
     leg: int = 1
     forward_chunks: int = 9
     head_overhead: int = 9
+    head_first: bool = True
     fence: bool = True
 
     # merger
@@ -1225,7 +1226,7 @@ class Resolver:
             else:
                 self.model.events.append((now + 1, self.fence_done, (segment,)))
             return
-        if config.offers != "poll" and self.start_head(now, busy_segments):
+        if config.offers != "poll" and config.head_first and self.start_head(now, busy_segments):
             return
         # entries
         if config.offers == "poll":
