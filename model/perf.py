@@ -74,6 +74,7 @@ class Config:
     forward_chunks: int = 9
     head_overhead: int = 9
     head_first: bool = True
+    fence_idle: bool = False
     fence: bool = True
 
     # merger
@@ -1216,6 +1217,9 @@ class Resolver:
         # fences of segments whose marker has been taken
         for segment in list(self.model.fence_wait):
             if segment in busy_segments:
+                continue
+            # attempt 1's resolver: a closing read only from an idle resolver with nothing in flight
+            if config.fence_idle and (self.jobs or self.in_flight or self.write_queue):
                 continue
             self.model.fence_wait.remove(segment)
             if segment.resolver_wrote and config.fence:
