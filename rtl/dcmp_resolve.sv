@@ -677,7 +677,7 @@ module dcmp_resolve
       head_held <= 1'b0;
     end else begin
       fence_held <= pick_fence && !fence_begin;
-      head_held <= pick_head && !(job_state == J_IDLE && !issue_valid && head_held);
+      head_held <= pick_head && !(job_state == J_IDLE && !issue_valid && !watch_usable && head_held);
     end
   end
 
@@ -936,10 +936,10 @@ module dcmp_resolve
   // of other segments do not hold it back.
   assign fence_go = fence_held && bank_in_flight[fence_held_bank] == '0 && read_ok(bank_lane(fence_held_bank));
 
-  // Closing reads and head jobs go ahead of entries, because each lets a waiting
-  // successor move, and an entry that starts instead may keep the resolver busy for
-  // many chunks.
-  assign closing_ready = fence_go || head_held;
+  // A closing read that may go is issued ahead of the next entry, because it lets a
+  // waiting successor move, and entries that chain from one another would otherwise
+  // keep it back for as long as any lane has one to give.
+  assign closing_ready = fence_go;
 
   assign parse_base = {1'b0, parse_line, 4'd0};
 
@@ -1200,7 +1200,7 @@ module dcmp_resolve
           mirror_valid <= 1'b0;
           if (issue_valid) begin
             rotate <= rotate + 1'b1;
-          end else if (head_held) begin
+          end else if (!watch_usable && head_held) begin
             job_state <= J_HEAD_LOAD;
             job_bank <= head_held_bank;
             rotate <= head_held_bank + 1'b1;
