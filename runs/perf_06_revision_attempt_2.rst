@@ -275,10 +275,37 @@ lane as a black box) passes at 3f8084e. It was run again at e518783 in a separat
 folder for the before column. Cells from ``build/flow/dcmp_top/1_synth_stat.txt``, counted
 with submodules:
 
-SYNTH_TABLE
+.. list-table:: Flow synthesis, cells by unit
+   :header-rows: 1
 
-The 12 counters of ops in flight for each bank and their compares are the growth in the
-resolver. The top stays under its ceiling of 112,000 cells by SYNTH_MARGIN cells, which pays
+   * - unit
+     - e518783
+     - 3f8084e
+   * - ``dcmp_resolve``
+     - 71,276
+     - 71,707
+   * - ``dcmp_merge``
+     - 8,798
+     - 8,892
+   * - ``dcmp_dispatch``
+     - 4,376
+     - 4,297
+   * - ``dcmp_ring``
+     - 2,324
+     - 2,324
+   * - the top's own logic (staging queue, spine stages, reports, counters)
+     - 15,324
+     - 15,324
+   * - ``dcmp_top``
+     - 102,098
+     - 102,544
+
+The merger and the dispatcher did not change, so their differences of about 100 cells are
+the mapping's own variation. The earlier state of this attempt, 49be977, synthesized to
+102,567 with the resolver at 71,878.
+
+The 12 counters of ops in flight for each bank and their compares are the resolver's
+growth of 431 cells. The top stays under its ceiling of 112,000 cells by 9,456 cells, which pays
 for it. Nothing was removed to offset it. The counters sit inside the resolver and feed only
 its issue logic, so every spine leg stays as it was, register to register, with at most a
 multiplexer at the capturing side. Nothing was placed or timed.
@@ -286,7 +313,51 @@ multiplexer at the capturing side. Nothing was placed or timed.
 Checks
 ======
 
-CHECKS_SECTION
+All runs were made at 3f8084e unless named, with their own output folders in the build
+folder::
+
+    signoff run signoff/dcmp_top.toml --only bench -j 3 --out build/so-bench2
+    OUT=build/paths JOBS=2 sh tb/paths/run.sh
+    make top-synth THREADS=3
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - top bench, twelve runs and the reset runs, 49be977
+     - FAIL, 13 of 16 items: ``formats``, ``core_reset`` and ``reset_min`` corrupt 12
+       bytes of stream 2 segment 4 of the formats case
+   * - top bench, 3f8084e
+     - PASS, 16 of 16 items, 328 s
+   * - the formats case alone with each of the two changes of 49be977 (a copy of the bench
+       built from a changed copy of the RTL)
+     - PASS both
+   * - path bench, six runs
+     - FAIL, all six, as at e518783
+   * - flow synthesis of the top
+     - passes, 102,544 cells
+
+.. code-block:: text
+
+    workload           path 15  full queue 3792 BENCH FAIL
+    resolver           path 13  full queue 303 BENCH FAIL
+    review             path 14  full queue 864 BENCH FAIL
+    review2            path 14  full queue 717 BENCH FAIL
+    formats            path 16  full queue 820 BENCH FAIL
+    core_reset_window  path 0   full queue 0   BENCH FAIL
+
+    path probe: 182 chunks without contention, 19153 with; longest 15 cycles less contention,
+    49 with it; 2210 over 9; 1066 chunks waited with no cause
+    path probe: chunks with 0 source reads: longest 6 cycles less contention, 0 over 9
+    path probe: chunks with 1 source reads: longest 10 cycles less contention, 569 over 9
+    path probe: chunks with 2 source reads: longest 15 cycles less contention, 1641 over 9
+
+The path bench reads as it did at e518783 (*Performance run 05*): the longest figure,
+``FIGURE resolver_path_cycles``, is 15 on the workload and 16 on ``formats``, one-read
+chunks reach 10 cycles and two-read chunks 15 and 16 less contention, against the bound
+of 9. The resolver case rose from 12 to 13. ``core_reset_window`` fails as on the frozen
+RTL. These are the listed misses, and nothing here was aimed at them.
 
 Deviations still open
 =====================
@@ -310,4 +381,21 @@ read's rule that the RTL now follows, and the head job's order that it does not.
 What failed or went unchecked
 =============================
 
-FAILED_SECTION
+- Heads ahead of entries, the specification's order, corrupts data together with the
+  closing read's own count (49be977, ``+test=formats``). The cause was not traced. The
+  committed RTL keeps attempt 1's head order, and the corruption is a weakness to find,
+  since it shows that some rule of the resolver holds only by the order in which its jobs
+  happen to run.
+- The workload reads 1.339 and eight_streams 1.306, against the specification's 3.0 and
+  the model's 1.498 and 1.614 at this order.
+- The path bench fails all six runs, the listed misses.
+- Coverage and mutants were not run in the time available, so the 90% coverage figure of
+  *Performance run 05* is not confirmed for this RTL.
+- Each bench run used one seed. The formats case passing with each change alone rests on
+  one seed.
+- The largest cause, streamed packets holding the input, needs a lane change or more banks
+  and was not touched.
+- Nothing was placed or timed. The pending row of the lane rate and the README still give
+  earlier figures.
+- The probes and the model runs stayed in the build folder. The probe files and the
+  model's two new settings are committed.
