@@ -1,6 +1,6 @@
-==============================================
+===============================================
 Performance run 06: revision attempt 2, the top
-==============================================
+===============================================
 
 The first revision attempt, made synthesizable at e518783, reads 1.237 decoded bytes a
 cycle a lane on ``+test=workload`` and 1.285 on ``+test=eight_streams``. This attempt
@@ -17,8 +17,9 @@ lane cycle stalled on a full table it records why the table does not drain, as t
 resolver sees that lane's item queue. For every cycle of a lane without a segment, and
 every cycle of the input, it records what the dispatcher is doing. It also counts the
 cycles in which a picked closing read or head job waits to start. Both probes were built
-into a copy of the top bench in the build folder, as ``tb/lane/rate.sh`` does for the lane
-probe, and run on both cases at 943 ps.
+into a copy of the top bench in the build folder and run on both cases at 943 ps.
+``tb/lane/rate.sh`` now binds the top probe too and prints its lines (``sh tb/lane/rate.sh
+workload top``), which was not run after that edit.
 
 .. list-table:: Stalled lane cycles on the workload at e518783, by what the lane's queue head waits for
    :header-rows: 1

@@ -22,9 +22,11 @@ for mode in "" "+continue=1" "+streamed=1"; do
 done
 [ "$top" = top ] || exit 0
 verilator $flags --timescale 1ns/1ps --top-module dcmp_tb -Mdir $out/top -o dcmp_tb \
-  $models $(jq -r '.files[]' designs/dcmp_top.json) $probe $(jq -r '.bench.files[]' designs/dcmp_top.json) \
+  $models $(jq -r '.files[]' designs/dcmp_top.json) $probe tb/lane/top_probe.sv tb/lane/top_probe_bind.sv \
+  $(jq -r '.bench.files[]' designs/dcmp_top.json) \
   > $out/top_build.log 2>&1
 log=$out/top_$case.log
 $out/top/dcmp_tb +test=$case +period_ns=0.943 > $log 2>&1 || true
 echo "top bench, +test=$case: $(grep -c 'BENCH PASS' $log) pass, $(grep 'FIGURE lane_bytes_per_cycle' $log)"
 python3 tb/lane/rate.py < $log
+grep '^TOPPROBE' $log
