@@ -320,6 +320,7 @@ folder::
     signoff run signoff/dcmp_top.toml --only bench -j 3 --out build/so-bench2
     OUT=build/paths JOBS=2 sh tb/paths/run.sh
     make top-synth THREADS=3
+    signoff run signoff/dcmp_top.toml --only coverage -j 3 --out build/so-cov
 
 .. list-table::
    :header-rows: 1
@@ -338,6 +339,8 @@ folder::
      - FAIL, all six, as at e518783
    * - flow synthesis of the top
      - passes, 102,544 cells
+   * - top coverage, lines and branches
+     - PASS, 98.8% and 98.1%, 580 s
 
 .. code-block:: text
 
@@ -390,8 +393,7 @@ What failed or went unchecked
 - The workload reads 1.339 and eight_streams 1.306, against the specification's 3.0 and
   the model's 1.498 and 1.614 at this order.
 - The path bench fails all six runs, the listed misses.
-- Coverage and mutants were not run in the time available, so the 90% coverage figure of
-  *Performance run 05* is not confirmed for this RTL.
+- Mutants were not run in the time available.
 - Each bench run used one seed. The formats case passing with each change alone rests on
   one seed.
 - The largest cause, streamed packets holding the input, needs a lane change or more banks
