@@ -73,6 +73,8 @@ class Config:
     leg: int = 1
     forward_chunks: int = 9
     head_overhead: int = 9
+    head_first: bool = True
+    fence_idle: bool = False
     fence: bool = True
 
     # merger
@@ -1216,6 +1218,9 @@ class Resolver:
         for segment in list(self.model.fence_wait):
             if segment in busy_segments:
                 continue
+            # attempt 1's resolver: a closing read only from an idle resolver with nothing in flight
+            if config.fence_idle and (self.jobs or self.in_flight or self.write_queue):
+                continue
             self.model.fence_wait.remove(segment)
             if segment.resolver_wrote and config.fence:
                 op = Op(segment)
@@ -1225,7 +1230,7 @@ class Resolver:
             else:
                 self.model.events.append((now + 1, self.fence_done, (segment,)))
             return
-        if config.offers != "poll" and self.start_head(now, busy_segments):
+        if config.offers != "poll" and config.head_first and self.start_head(now, busy_segments):
             return
         # entries
         if config.offers == "poll":
