@@ -87,12 +87,16 @@ tapcell -distance 25 -tapcell_master $::tap_cell -endcap_master $::tap_cell \
 # row's middle, where run top-10 found it spread over 200 um and 250 ps short. The registered
 # copies of the lanes' entry offers join it too: the resolver's poll selects among them in
 # the same cycle, and placed by their lanes (run top-15's placement) the select went out and
-# back over 500 um of spine (-608.9 ps).
+# back over 500 um of spine (-608.9 ps). The drain's west-half select and return registers
+# join it as well: left to the placer, the select stood 90 um east of the middle and the
+# return register by the merger at the east end, so the west lanes' read data went out and
+# back over 1,400 um in one cycle (-1,557.7 ps, a probe of the revision).
 set resolver {}
 set resolver_area 0.0
 set scan_width [[[ord::get_db] findMaster SDFHx1_ASAP7_75t_R] getWidth]
 set middle {u_resolve/* u_stg.head_* u_stg.g_slot* u_stg.read_pointer* u_stg.write_pointer*
-  u_stg.stored* u_stg.credit* u_stg.u_head_gate* offer_*}
+  u_stg.stored* u_stg.credit* u_stg.u_head_gate* offer_* g_drain*west_select* g_drain*west_active*
+  west_return_data* west_return_valid*}
 proc in_middle {name patterns} {
   foreach pattern $patterns {
     if {[string match $pattern $name]} {

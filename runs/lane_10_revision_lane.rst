@@ -1,0 +1,106 @@
+=====================================================
+Lane run 22: the revision's lane, placed and routed
+=====================================================
+
+The first revision attempt changed the lane in two halves (*Performance run 05*). The
+top's half gave the lane a second staging port, pushed offers and a request queue of four.
+The lane's half replaced the copy unit with one that moves 16 bytes a cycle through a
+128-byte window, with a read-ahead of bank sources. Both halves together read 1.237 bytes a
+cycle a lane on the workload, the top's half alone 1.121. Before the layout we placed both
+lanes from the same flow, at 943 ps, to see which one the layout can close.
+
+Placement of the two lanes
+==========================
+
+Run lane-22p is the merged lane of e518783, run lane-22 the top's half's lane (the lane
+files of ceb48c6, with the merged top). Both were synthesized, floorplanned and placed by
+``make lane-place``; lane-22p at 8 threads, lane-22 at 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - synthesized cells
+     - outline (die, um)
+     - placed WNS (ps)
+     - TNS (ns)
+     - failing endpoints
+   * - lane-22p, both halves
+     - 58,444
+     - 171.936 x 133.920
+     - -110.1
+     - -126.1
+     - 3,051 in 183 groups
+   * - lane-22, the top's half
+     - 47,883
+     - 161.136 x 123.120
+     - -3.2
+     - -0.013
+     - 9 in 4 groups
+   * - lane-20, frozen RTL (*Lane run 20*)
+     - 46,346
+     - 158.976 x 120.960
+     - -5.2
+     - -0.035
+     - not listed
+
+The merged lane's worst groups are the parser's pointer loop (``parse_slot`` to
+``parse_slot``, 22 levels, -110.1 ps), the place unit's position from ``head_length``
+(-98.5 ps), the line write into the bank (-97.1 ps) and the copy unit's byte stores from
+its queue and column steps (377 and 353 endpoints, -93.1 and -82.4 ps). The parser did not
+change, but the read-ahead's window mux that feeds it did, and these paths are logic, not
+wire: the worst one has 22 cells of 30 to 60 ps each and no net above 40 fF.
+
+.. code-block:: text
+
+    lane-22p  3051 failing endpoints in 183 groups
+       -110.1    22     4  parse_slot[*]_reg -> parse_slot[*]_reg
+        -98.5    21    13  head_length[*]_reg -> u_place.position[*]_reg
+        -97.1     8    21  copy_write_line[*]_reg -> g_bank[*].u_sram.u_ram
+        -93.1    18   377  queue_kind[*]_reg -> u_copy.g_slot[*].g_byte[*].stored[*]_reg
+    lane-22   9 failing endpoints in 4 groups
+         -3.2    18     5  u_copy.g_queue[*].stored[*]_reg -> u_copy.g_ring[*].stored[*]_reg
+         -0.5    14     2  u_stage.base[*]_reg -> g_bank[*].u_sram.stg_data[*]_reg
+
+The lane half's copy unit would need its own pipeline stages to time, and those are RTL
+work that the measured gain (1.121 to 1.237, 10%) does not repay in this pass. The closure
+therefore goes on with the top's half's lane, and the revision's RTL is that lane with the
+merged top and the second attempt's resolver (*Performance run 06*). Run lane-22p's clock
+tree was stopped at its start. The lane half stays as a branch of its record.
+
+The outline follows the netlist by the floorplan script's rule (54% with the banks after
+15% growth): 161.136 x 123.120 um, 19,839 um2, against the frozen outline's 19,230 um2.
+The top's die follows from it, 1,051.056 x 192.240 um (202,055 um2 against 197,240).
+
+Stages of run lane-22
+=====================
+
+``make lane-final THREADS=4 ROUTE_THREADS=8`` on the RTL of f8cd425.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS / hold (ps)
+     - TNS (ns)
+     - area (um2), utilization
+     - time (s)
+   * - placement, ideal clocks
+     - -3.16 / +0.07
+     - -0.013
+     - 9,590, 51%
+     - 304 and 84
+   * - clock tree, after repair (3,038 hold buffers)
+     - -16.72 / +3.74
+     - -0.454
+     - 10,136, 54%
+     - 1,116
+   * - global route, after repair (357 hold buffers), 0 overflow
+     - -39.54 / -0.92
+     - -4.938
+     - 10,194, 54%
+     - 1,628
+
+The worst paths at global route are the copy unit's ring stores from its command queue
+(``u_copy.g_queue[1].stored[60]`` to ``u_copy.g_ring[8].stored[*]``, -39.5 ps), the group
+that bound the frozen lane after its ECO too (-33.2 ps in run lane-20).
