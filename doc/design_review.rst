@@ -344,7 +344,9 @@ runs both protocol models with every seeded fault.
      - minor
      - Equivalent: no ring byte is written while the unmutated gate is shut, so an extra
        opening only reloads a held byte.
-     - ``tb/formal/copy_window.sh``: proved by 4-step induction
+     - ``tb/formal/copy_window.sh``: proved by 4-step induction on the frozen RTL; on the
+       revised copy unit the script proves lane mutant 13, the same flag, by PDR under one
+       assumption on the classifier (*Mutants 04*)
    * - 37
      - Lane mutant 94: the placement queue is not cleared by the lane's reset.
      - minor

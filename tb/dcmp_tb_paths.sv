@@ -78,6 +78,11 @@ module dcmp_tb_paths;
   // waiting write adds to its count
   int write_chunks [$];
   longint hold_stamp [64];
+
+  // A write is held only to be joined. A chunk that covers its whole line is the last of
+  // its segment on that line, since a segment's lines never go backward, so holding it
+  // only delays it.
+  longint whole_held = 0;
   read_t lane_returns [LANES][$];
 
   // figures
@@ -98,6 +103,14 @@ module dcmp_tb_paths;
   longint queue_full_cycles = 0;
   longint offers_to_full = 0;
   longint taken_into_full = 0;
+
+  // queues holding all four entries, and requests sent to one, which the queue drops
+  localparam int QUEUE_DEPTH = 4;
+  longint queue_four_cycles = 0;
+  longint queue_four_times = 0;
+  longint sent_to_four = 0;
+  bit queue_was_four [LANES];
+  longint queue_depth_cycles [QUEUE_DEPTH + 1];
   int over_prints = 0;
 
   function automatic void fail(string text);
@@ -305,7 +318,17 @@ module dcmp_tb_paths;
   // writes queued in the resolver: a chunk either opens a write or joins the waiting one
   task automatic write_step();
     if (bench.dut.u_resolve.write_hold) begin
+      logic [15:0] held;
       hold_stamp[cycle % 64] = cycle;
+      held = bench.dut.u_resolve.write_load ? bench.dut.u_resolve.write_candidate.mask :
+             bench.dut.u_resolve.write_main.mask | (bench.dut.u_resolve.write_join ? bench.dut.u_resolve.write_new.mask : 16'd0);
+      if (held == 16'hFFFF) begin
+        whole_held++;
+        if (whole_held <= 10) begin
+          fail($sformatf("the resolver held a write of line %0d that covers the whole line", bench.dut.u_resolve.write_load ?
+                         bench.dut.u_resolve.write_candidate.line : bench.dut.u_resolve.write_main.line));
+        end
+      end
     end
     if (!bench.dut.u_resolve.write_push) begin
       return;
@@ -382,6 +405,20 @@ module dcmp_tb_paths;
     task automatic port_step();
       queued_t entry;
       int waiting;
+      bit four;
+      four = int'(bench.dut.g_lane[l].u_lane.u_rsv_fifo.count) == QUEUE_DEPTH;
+      queue_depth_cycles[int'(bench.dut.g_lane[l].u_lane.u_rsv_fifo.count) % (QUEUE_DEPTH + 1)]++;
+      if (four) begin
+        queue_four_cycles++;
+        if (!queue_was_four[l]) begin
+          queue_four_times++;
+        end
+        if (bench.dut.g_lane[l].u_lane.rsv_req_valid) begin
+          sent_to_four++;
+          fail($sformatf("lane %0d was sent a request while its request queue held %0d", l, QUEUE_DEPTH));
+        end
+      end
+      queue_was_four[l] = four;
       if (!bench.dut.g_lane[l].u_lane.rsv_req_ready) begin
         low_stamp[l][cycle % 64] = cycle;
         queue_full_cycles++;
@@ -557,8 +594,17 @@ module dcmp_tb_paths;
     end
     $display("path probe: lane request queues full for %0d lane cycles, %0d requests offered to a full queue, %0d taken behind two unfinished ones",
              queue_full_cycles, offers_to_full, taken_into_full);
+    $display("path probe: lane request queues held %0d entries %0d times, for %0d lane cycles, and were sent %0d requests then",
+             QUEUE_DEPTH, queue_four_times, queue_four_cycles, sent_to_four);
+    for (int d = 1; d <= QUEUE_DEPTH; d++) begin
+      $display("path probe: lane request queues held %0d entries for %0d lane cycles", d, queue_depth_cycles[d]);
+    end
+    $display("path probe: %0d cycles held a write that covers its whole line", whole_held);
     $display("FIGURE resolver_path_cycles %0d", longest_uncontended);
-    $display("FIGURE lane_requests_into_full_queue %0d", taken_into_full);
+    $display("FIGURE resolver_whole_lines_held %0d", whole_held);
+    $display("FIGURE lane_requests_behind_two %0d", taken_into_full);
+    $display("FIGURE lane_request_queue_full_cycles %0d", queue_four_cycles);
+    $display("FIGURE lane_requests_into_full_queue %0d", sent_to_four);
     $display("FIGURE resolver_path_contended_cycles %0d", longest_contended);
   end
 

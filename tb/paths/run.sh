@@ -24,8 +24,9 @@ for spec in $tests; do
   timeout 600 $out/obj/dcmp_tb_paths +test=$test $extra +period_ns=0.943 > "$log" 2>&1 || true
   result=$(grep -o "BENCH PASS\|BENCH FAIL" "$log" | tail -n 1)
   longest=$(sed -n 's/^FIGURE resolver_path_cycles //p' "$log")
-  full=$(sed -n 's/^FIGURE lane_requests_into_full_queue //p' "$log")
-  printf "%-18s path %-3s full queue %-3s %s\n" "$test" "${longest:-?}" "${full:-?}" "${result:-no result}"
+  full=$(sed -n 's/^FIGURE lane_request_queue_full_cycles //p' "$log")
+  into=$(sed -n 's/^FIGURE lane_requests_into_full_queue //p' "$log")
+  printf "%-18s path %-3s full queue %-5s sent to full %-3s %s\n" "$test" "${longest:-?}" "${full:-?}" "${into:-?}" "${result:-no result}"
   case "$result" in "BENCH PASS") ;; *) failed=1 ;; esac
 done
 exit $failed
