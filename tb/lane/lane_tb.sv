@@ -138,6 +138,10 @@ module lane_tb;
   bit  check_offer = 1;
   int  short_reset = 0;
   int  short_reset_at = 300;
+  int  filler_percent = 0;
+  bit  resolver_sending = 0;
+  bit  filler_sending = 0;
+  longint fillers = 0;
   int  failures = 0;
   int  checked_segments = 0;
   longint decoded_bytes = 0;
@@ -259,7 +263,8 @@ module lane_tb;
   // resolver port
   task automatic resolver_request(input logic [1:0] kind, input logic bank, input int line,
                                   input logic [127:0] data, input logic [15:0] mask);
-    while (!rsv_req_ready) @(negedge clk);
+    resolver_sending = 1'b1;
+    while (!rsv_req_ready || filler_sending) @(negedge clk);
     rsv_req_valid <= 1'b1;
     rsv_req_kind <= kind;
     rsv_req_bank <= bank;
@@ -268,7 +273,31 @@ module lane_tb;
     rsv_req_mask <= mask;
     handshake_rsv();
     rsv_req_valid <= 1'b0;
+    resolver_sending = 1'b0;
   endtask
+
+  // Fillers keep the banks' resolver port busy, so the decoder's writes wait and its window
+  // fills. A filler is a write with no byte enabled, a read-modify-write of two port cycles
+  // that changes nothing. It goes out a quarter period after the rising edge, away from the
+  // bench's own requests on the falling edge.
+  always @(posedge clk) begin
+    if (filler_percent > 0 && !rst) begin
+      #(half_period_ns / 2.0);
+      if (filler_sending) begin
+        rsv_req_valid <= 1'b0;
+        filler_sending = 1'b0;
+      end else if (!resolver_sending && rsv_req_ready && $urandom_range(99) < filler_percent) begin
+        filler_sending = 1'b1;
+        fillers++;
+        rsv_req_valid <= 1'b1;
+        rsv_req_kind <= RSV_WRITE;
+        rsv_req_bank <= 1'($urandom_range(1));
+        rsv_req_line <= 8'($urandom_range(255));
+        rsv_req_data <= '0;
+        rsv_req_mask <= '0;
+      end
+    end
+  end
 
   task automatic resolver_read(input logic bank, input int line, output logic [127:0] data);
     resolver_request(RSV_READ, bank, line, '0, '0);
@@ -578,6 +607,7 @@ module lane_tb;
     void'($value$plusargs("check_offer=%d", check_offer));
     void'($value$plusargs("short_reset=%d", short_reset));
     void'($value$plusargs("short_reset_at=%d", short_reset_at));
+    void'($value$plusargs("fillers=%d", filler_percent));
     for (int i = 0; i < INPUT_WORDS; i++) input_words[i] = '0;
     for (int i = 0; i < EXPECT_WORDS; i++) expect_words[i] = '0;
     $readmemh({case_path, "/input.hex"}, input_words);
@@ -644,6 +674,9 @@ module lane_tb;
     $display("FIGURE lane_segments %0d", checked_segments);
     $display("FIGURE lane_listed %0d", listed);
     $display("FIGURE lane_stall_cycles %0d", stall_cycles);
+    if (filler_percent > 0) begin
+      $display("FIGURE lane_resolver_fillers %0d", fillers);
+    end
     if (decode_cycles > 0) begin
       $display("FIGURE lane_decode_bytes_per_cycle %0.3f", real'(decoded_bytes) / real'(decode_cycles));
       $display("FIGURE lane_unstalled_bytes_per_cycle %0.3f", real'(decoded_bytes) / real'(decode_cycles - stall_cycles));
