@@ -35,10 +35,10 @@ reason = "scan flops and chains are made in layout: flow/scripts/scan_swap.tcl a
 # The lane's own bench drives the resolver port back to back, as the lane's port contract
 # allows, where the top sends on a copy of the ready a cycle old. The third run resets the
 # lane for two cycles in mid-segment, which the top never does. The fourth decodes the
-# workload's streams in one lane. The fifth keeps the banks' resolver port busy with writes
+# workload's streams in one lane. The last two keep the banks' resolver port busy with writes
 # that enable no byte, so the decoder's line writes wait and its window fills.
 [[extra_bench]]
 top = "lane_tb"
 files = ["tb/lane/lane_tb.sv"]
 plusargs = ["+case=tests/cases/resolver", "+case=tests/cases/review", "+case=tests/cases/resolver +short_reset=2",
-            "+case=tests/cases/workload", "+case=tests/cases/resolver +fillers=60"]
+            "+case=tests/cases/workload", "+case=tests/cases/resolver +fillers=60", "+case=tests/cases/review +fillers=60"]
