@@ -218,7 +218,9 @@ same run::
 
     BENCH ERROR @3076538: path probe: the resolver held a write of line 11 that covers the whole line
 
-The check was run on ``workload`` alone. It reads ``write_load``, ``write_candidate``,
+The check also passes on the RTL in ``resolver``, ``review``, ``review2``, ``formats``,
+``eight_streams`` and ``continuation``, and the mutant was run in ``workload`` only. It reads
+``write_load``, ``write_candidate``,
 ``write_main`` and ``write_new`` inside the resolver, besides the write queue's names that the
 probe already read.
 
@@ -393,6 +395,26 @@ times in the same run::
 The lane's own bench, whose resolver model sends requests back to back, is still in the
 lane's configuration and covers the mutant at the lane's port too.
 
+The path bench and the proofs were run as follows, the hand copies of the RTL being copies
+of ``rtl/`` in the build folder with one change each, never committed::
+
+    OUT=build/paths JOBS=2 tb/paths/run.sh workload
+    OUT=build/paths BUILD=0 tb/paths/run.sh resolver review review2 formats eight_streams continuation
+    OUT=build/paths_m96 RTL=build/rtl_m96 tb/paths/run.sh resolver
+    OUT=build/paths_m111 RTL=build/rtl_m111 tb/paths/run.sh workload
+    tb/formal/readahead_reset.sh; MUTANT=0 ...; MUTANT=2 ...
+    tb/formal/copy_window.sh; BAD=1 ...
+    tb/formal/space_code.sh; BAD=1 ...
+
+::
+
+    workload           path 15  full queue 0     sent to full 0   BENCH FAIL
+    resolver           path 12  full queue 0     sent to full 0   BENCH FAIL
+    resolver           path 30  full queue 12    sent to full 9   BENCH FAIL   (ready stuck at 1)
+
+The lane bench's hand copies were built like ``tb/lane/run.sh`` builds the lane bench, with
+the copy's files in place of ``rtl/``.
+
 Checks seen to fail on a bad input
 ==================================
 
@@ -517,9 +539,9 @@ What is open
 - No run of the unmutated RTL fills a lane request queue of four, so the full queue is seen
   only with the mutant.
 - The path probe now also reads ``u_rsv_fifo.count`` in each lane and four more names of
-  the resolver's write queue, which must follow any change of the RTL. Its whole-line check
-  was run on ``workload`` only, and the queue depths come from the seven runs in the table
-  above, built before that check was added.
+  the resolver's write queue, which must follow any change of the RTL. The queue depths and
+  the whole-line check were run in the seven runs of the table above, with the final probe,
+  and the hand copies in one run each.
 - The filler writes enable no byte. The port contract does not forbid them, but the top's
   resolver never sends one, so the fifth lane run tests the lane under a load that only its
   own port allows.
