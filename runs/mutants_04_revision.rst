@@ -381,19 +381,21 @@ taken behind two unfinished ones, which the old queue of two needed.
      - 9
 
 The ready is low often (13,843 lane cycles of ``workload``, all but the six right after the
-reset with two entries or more), and queues hold three entries in every run, but no run of the unmutated RTL fills all four.
+reset with two entries or more), and queues hold three entries in every run, but no run of
+the unmutated RTL fills all four.
 That follows from the ready's timing: a request sent in cycle t needs the queue at one entry
 or less in cycle t - 2, so four entries need three requests in a row to one lane while its
 head waits three cycles at the bank, a masked write of its own behind the write half of a
 staging or decoder write. So the queue of four is full only with the mutant, and the top's
 bench catches the mutant: the tool's run of lane mutant 96 hangs in ``+test=resolver``, and
-the hand copy above with the mutation in all six lanes fails the probe's new check nine
-times in the same run::
+the hand copy in the table, with the mutation in all six lanes, fails the probe's new check
+nine times in the same run::
 
     BENCH ERROR @3467883: path probe: lane 0 was sent a request while its request queue held 4
 
-The lane's own bench, whose resolver model sends requests back to back, is still in the
-lane's configuration and covers the mutant at the lane's port too.
+The lane's own bench, whose resolver model sends requests back to back, stays in the lane's
+configuration. The tool stops a mutant at its first failing run, so whether the lane's bench
+alone still catches the revised mutant was not seen.
 
 The path bench and the proofs were run as follows, the hand copies of the RTL being copies
 of ``rtl/`` in the build folder with one change each, never committed::
@@ -529,8 +531,9 @@ What is open
 
 - The top's survivors are unchanged: 11, 24, 28, 94 and 111. The lane's are 11, 13, 27 and
   93, where lane 95 was caught; the review run with fillers catches no mutant of this draw.
-- Top 94 and lane 13 are proved equivalent outside the sign-off command, which still lists
-  them, and lane 13's proof assumes the classifier's order of work. Top 11 and lane 11 are
+- Top 94, lane 13 and lane 27 are proved equivalent outside the sign-off command, which
+  still lists them. Lane 13's proof assumes the classifier's order of work, and lane 27's
+  rests on identifying its column (below). Top 11 and lane 11 are
   equivalent by reasoning only. Top 111 changes timing only and is shown by the path bench
   alone. Top 24, top 28 and lane 93 were not traced to a test.
 - The proofs and the path bench run outside the sign-off command and CI. The path bench
@@ -543,8 +546,8 @@ What is open
   the whole-line check were run in the seven runs of the table above, with the final probe,
   and the hand copies in one run each.
 - The filler writes enable no byte. The port contract does not forbid them, but the top's
-  resolver never sends one, so the fifth lane run tests the lane under a load that only its
-  own port allows.
+  resolver never sends one, so the lane runs with fillers test the lane under a load that
+  only its own port allows.
 - Lane mutant 27 is taken to be column 0 because the tool's mutated bench passes runs that
   every other column's hand copy fails; the tool's line does not name the column.
 - Each check was run with one seed.
