@@ -757,3 +757,78 @@ runs both protocol models with every seeded fault.
      - A line whose read-modify-write is between its halves does not enter the side buffer
        and is written masked with the decoder's bytes (Banks).
      - ``make model``. This RTL has no side buffer, so no bench case applies to it.
+   * - 82
+     - The lane's timing views gave its pins no ``max_transition`` or ``max_capacitance``, so
+       the top's repair never buffered a long net into a lane. Top-16's worst net, from a
+       staging leg to lane 5, ran unbuffered across the spine (-1,094.6 ps routed).
+     - serious
+     - The views carry the lane's pin limits (``flow/scripts/views.tcl`` with
+       ``flow/scripts/view_limits.py``), each corner written in a session of its own, from
+       an SDC without port drivers.
+     - Run top-19: placed WNS -919.7 to -329.2 ps, and no lane net among the worst paths
+       (*Top run 19*).
+   * - 83
+     - The stock tree builder clocked the top's registers over 246.9 ps at SS and left the
+       lanes' pins unbalanced against the spine registers that face them (run top-16).
+     - serious
+     - An own trunk from the middle of the north edge in two arms along the spine, with 16
+       taps found by query and each lane's tap balanced against its insertion delay at SS
+       and FF (``flow/dcmp_top/clock_tree.tcl``).
+     - Run top-19: registers within 14.7 ps at SS and 11.2 ps at FF of the mean on the
+       stage's estimate, 19.5 and 22.5 ps by ``make check-figures`` (FF missed); not
+       routed (*Top run 18*, *Top run 19*).
+   * - 84
+     - ``scan_out`` had an output delay of 0 in both modes, and its limit entry a budget of
+       0 ns, so nothing bounded the chain's last stage.
+     - minor
+     - The chains end on spine registers by the east edge. In ``shift`` the output has 5 ns
+       of the 10 ns shift period, in ``func`` the stream outputs' 425 ps.
+     - Not yet judged by a sign-off run on a routed top.
+   * - 85
+     - ``equiv`` failed on the 24 lane ``scan_in`` pins that the stitch had rewired, and the
+       ``rtl`` check could not pair 2,524 of 12,844 registers that synthesis had merged,
+       widened or recoded (run top-16).
+     - serious
+     - The stitch keeps the RTL's chain through the lanes, and the top's synthesis keeps
+       registers as the RTL declares them (``SYNTH_KEEP_REGISTERS``). Nothing is waived.
+     - ``equiv`` and ``rtl`` pass on the synthesized, stitched and placed top of the frozen
+       RTL (*Top run 17*); not on a routed top.
+   * - 86
+     - The top's detailed route stopped after a cap of nine passes and handed its
+       violations to sign-off (2,733 in run top-16), from a global route that overflowed.
+     - serious
+     - No pass cap, and the detailed route refuses to start from a global route that left
+       overflow (``flow/scripts/detail_route.tcl`` reads the global route's final report).
+     - Seen to stop on top-19's global route (998 overflow); no top has been detail-routed
+       since.
+   * - 87
+     - Surviving mutants of the frozen RTL: lane 9, 14, 94, top 8, 11, 108, and a full lane
+       request queue never reached from the top (lane 98).
+     - minor
+     - Each got a test, a proof or a listed reason (*Mutants 03*, *Mutants 04*). The design
+       was not changed for any of them.
+     - Top mutants at the revision's RTL 90.0% all and 95.0% control (survivors 0, 8, 11,
+       110, run so-mut-int of f8cd425); top 110 fails the path probe's whole-line check.
+   * - 88
+     - The lane half of the first revision attempt (a copy unit of 16 bytes a cycle through
+       a 128-byte window) placed at -110.1 ps with 3,051 failing endpoints, in logic 22
+       cells deep, where the frozen lane placed at -5.2 ps.
+     - serious
+     - The revision keeps the top half's lane, which placed at -3.2 ps, and gives up 10% of
+       the figure (1.237 to 1.121 before the second attempt).
+     - Runs lane-22p and lane-22 (*Lane run 22*).
+   * - 89
+     - The drain's west-half return was placed with its select register east of the middle
+       and its return register by the merger at the east end, so the west lanes' read data
+       went out and back over 1,400 um in one cycle (-1,557.7 ps at placement).
+     - serious
+     - The select and return registers join the middle region of the top's floorplan.
+     - The next top placement of the revision (*Lane run 22* gives the probe).
+   * - 90
+     - ``make check-flat`` read each SPEF with ``-corner``, and each read replaced the
+       corner's previous one, so the lanes were timed without their wires.
+     - serious
+     - Each SPEF is read once for both corners, and the check stops when a lane's clock net
+       has no wire capacitance in either corner.
+     - ``make check-flat-selftest`` (a lane SPEF cut to one net must stop the session); not
+       yet run on a routed revision.

@@ -15,6 +15,18 @@ which catches every form of lane mutant 27 that can change anything. The other a
 three proofs in ``tb/formal`` and two checks in the path bench (``tb/paths/run.sh``), none of
 which the sign-off command runs, so the tool still counts those mutants as survivors.
 
+The revision went on without the lane half of its first attempt (*Lane run 22*), so the
+lane that this record's lane results and three of its proofs rest on is not the lane on
+main. The proofs of top 94 (``readahead_reset.sh``), lane 13 (the rewritten
+``copy_window.sh``) and lane 27 (``space_code.sh``) were written for the lane half's copy
+unit and read-ahead, and stay on the branch of this work; main keeps the frozen copy unit's
+``copy_window.sh``. The lane bench's filler writes, its three new runs and the path probe's
+checks came over. The top's mutants were run again on the RTL of ``f8cd425``: 90.0% all
+and 95.0% control, with survivors 0 (``dcmp_lane_stage.sv:154``, a tail mask bit), 8
+(``dcmp_lane_copy.sv:443``, the skip mask, the old top 8), 11 (the clock gate, the old top 11)
+and 110 (``dcmp_resolve.sv:2025``, ``write_load``, the old top 108), in run so-mut-int. The
+lane's mutants were not run again on that lane in this pass.
+
 Runs
 ====
 
