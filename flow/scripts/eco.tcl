@@ -180,7 +180,48 @@ dict for {name net} $nets {
 puts "eco: [llength $touched] cells new, resized or moved; [dict size $nets] nets to route again, $unwired of them had wires"
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 global_connect
-detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
+
+# The route can stop on a pin without an access point (DRT-1231), on a cell whose nets the
+# repair did not touch (run lane-22's first electrical stage). That cell's nets and its
+# neighbours' lose their wires too, and the route starts again, at most three times.
+for {set attempt 1} {1} {incr attempt} {
+  log_begin $reports/${stage}_route_$attempt.log
+  set failed [catch {detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  log_end
+  if {!$failed} {
+    break
+  }
+  set handle [open $reports/${stage}_route_$attempt.log]
+  set text [read $handle]
+  close $handle
+  if {$attempt > 3 || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
+    error $message
+  }
+  set cell [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  if {$cell eq "NULL"} {
+    error "eco: no cell for the pin $pin without an access point"
+  }
+  set box [$cell getBBox]
+  set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+  global_route -start_incremental
+  set cleared 0
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach ||
+        [$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/${stage}_congestion_$attempt.rpt
+  puts "eco: $pin had no access point; $cleared nets around it lose their wires, route again"
+}
 check_antennas -report_file $reports/${stage}_antennas.rpt
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
