@@ -214,15 +214,30 @@ check-rc:
 	$(call rc_run,$(RC_OUT))
 	status=0; \
 	$(call sources_ok,dcmp_lane) || status=1; \
-	python3 scripts/checks/rc_correlation.py --dir $(RC_OUT) || status=1; \
+	python3 scripts/checks/rc_correlation.py --dir $(RC_OUT) --setup $(FLAT_SETUP) || status=1; \
 	exit $$status
 
-# With every layer's capacitance 25% high, the totals must fall apart.
+# With every layer's capacitance 25% high, the totals must fall apart. With the extracted SPEF
+# read as both sides, the totals agree, and a missing or broken length table alone must fail.
+RC_LENGTHS_OUT := $(RC_OUT)_lengths
 check-rc-selftest:
 	$(call rc_run,$(RC_OUT)_scaled,CHECK_RC_SCALE=1.25)
-	! python3 scripts/checks/rc_correlation.py --dir $(RC_OUT)_scaled >$(RC_OUT)_scaled_check.log 2>&1
+	! python3 scripts/checks/rc_correlation.py --dir $(RC_OUT)_scaled --setup $(FLAT_SETUP) >$(RC_OUT)_scaled_check.log 2>&1
 	grep -q "^all .* MISS$$" $(RC_OUT)_scaled_check.log
 	@echo "check-rc-selftest: the lane with every layer capacitance 25% high fails, as it must"
+	rm -rf $(RC_LENGTHS_OUT)
+	mkdir -p $(RC_LENGTHS_OUT)
+	ln -s $(abspath $(RC_OUT)_scaled)/extracted.spef $(RC_LENGTHS_OUT)/extracted.spef
+	ln -s $(abspath $(RC_OUT)_scaled)/extracted.spef $(RC_LENGTHS_OUT)/estimated.spef
+	ln -s $(abspath $(RC_OUT)_scaled)/clock_nets.txt $(RC_LENGTHS_OUT)/clock_nets.txt
+	! python3 scripts/checks/rc_correlation.py --dir $(RC_LENGTHS_OUT) --setup $(FLAT_SETUP) >$(RC_LENGTHS_OUT)_missing.log 2>&1
+	grep -q "^all .* pass$$" $(RC_LENGTHS_OUT)_missing.log
+	grep -q "^check-rc: FAIL, no layer lengths" $(RC_LENGTHS_OUT)_missing.log
+	@echo "check-rc-selftest: matching totals without the layer lengths fail, as they must"
+	awk -F '\t' -v OFS='\t' 'NR == 1000 {$$NF = "-"} {print}' $(RC_OUT)_scaled/layer_lengths.tsv >$(RC_LENGTHS_OUT)/layer_lengths.tsv
+	! python3 scripts/checks/rc_correlation.py --dir $(RC_LENGTHS_OUT) --setup $(FLAT_SETUP) >$(RC_LENGTHS_OUT)_broken.log 2>&1
+	grep -q "^check-rc: FAIL, .*layer_lengths.tsv: unread line" $(RC_LENGTHS_OUT)_broken.log
+	@echo "check-rc-selftest: matching totals with an unread length line fail, as they must"
 
 # utilization, channels, SLVT share, insertion delay and skew against the specification
 # (the top reads the routed lane's views, or before the lane is routed those of its layout)

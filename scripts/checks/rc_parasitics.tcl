@@ -30,6 +30,53 @@ foreach net [$block getNets] {
 }
 close $file
 
+# Routed length of every signal and clock net on each routing layer, from the centre lines
+# of its wire paths. A path's first point comes with the POINT after PATH or JUNCTION, and a
+# via only changes the layer, so each POINT adds its distance from the point before.
+set layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    lappend layers [$layer getName]
+  }
+}
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+set starts [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+  $odb::dbWireDecoder_VWIRE]
+set points [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
+set decoder [odb::dbWireDecoder]
+set file [open $out/layer_lengths.tsv w]
+puts $file [join [concat net type $layers] "\t"]
+foreach net [$block getNets] {
+  set type [$net getSigType]
+  if {$type in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  array unset length
+  foreach name $layers {
+    set length($name) 0
+  }
+  set previous {}
+  $decoder begin [$net getWire]
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in $starts} {
+      set previous {}
+    } elseif {$opcode in $points} {
+      lassign [$decoder getPoint] x y
+      if {$previous ne {}} {
+        lassign $previous x0 y0
+        incr length([[$decoder getLayer] getName]) [expr {abs($x - $x0) + abs($y - $y0)}]
+      }
+      set previous [list $x $y]
+    }
+  }
+  set row [list [$net getName] [expr {$type eq "CLOCK" ? "clock" : "signal"}]]
+  foreach name $layers {
+    lappend row [format %.3f [expr {$length($name) / $micron}]]
+  }
+  puts $file [join $row "\t"]
+}
+close $file
+
 # The flow's layer RC, with every capacitance scaled when the check's own test asks for it
 set scale [expr {[info exists ::env(CHECK_RC_SCALE)] ? $::env(CHECK_RC_SCALE) : 1.0}]
 set handle [open $::set_rc]
