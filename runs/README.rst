@@ -7,7 +7,8 @@ hold, overflow, DRC count, area and cells, with the record (``.rst``) that expla
 Figures in the records come from the tool's own reports under ``build/flow/<level>/``.
 Records named ``perf_*`` are testbench runs of the throughput figure, and ``mutants_*``
 records are sign-off runs of the mutant check. They take their figures from the bench's
-and the check's own output and have no row in the table.
+and the check's own output and have no row in the table. Records named ``rc_*`` are readings of the
+RC correlation check on a routed lane and have no row either.
 
 ``dcmp_top_place.png`` and ``dcmp_lane_place.png`` are generated from the placed
 databases by ``flow/scripts/picture.tcl`` and ``flow/scripts/picture.py``
