@@ -43,3 +43,5 @@ top-18,dcmp_top,rtl/ committed (0bba8c1),4_cts (trials of the clock trunk; repai
 top-19p,dcmp_top,rtl/ committed (0bba8c1),global-route probes of three placements (region 50% and 40%; 50% with edge strips),-359.0 / -1243.6 / -284.3 (placed),-240.9 / -1283.8 / -22.4,not judged,261 / 184 / 14 (no clock tree),not routed,126829 / 128004 / 126645,66 / 67 / 66,56359 synthesized,top_19_congestion_and_flow_fixes.rst
 top-19,dcmp_top,rtl/ committed (0bba8c1),5_1_grt (against the lane's global-route views),-353.7 (-265.0 after the tree; -329.2 placed),-68.1 (after the tree),-97.3 (+6.3 after the tree),998 (global route; 10 rounds),not routed,127974,67,56655 synthesized,top_19_congestion_and_flow_fixes.rst
 lane-21,dcmp_lane,rtl/ committed (0bba8c1),5_2_eco_electrical (setup ECO stopped on RSZ-0074),-49.8 (after the electrical ECO; -46.0 at global route; -23.4 after the tree),-4.7,-4.8,0,0 (router),not judged,54,46346 synthesized,top_19_congestion_and_flow_fixes.rst
+lane-22p,dcmp_lane,e518783 (revision attempt 1 with both halves),3_place (stopped in the tree),-110.1,-126.1,+3.1,not routed,not routed,11499,52,58444 synthesized,lane_10_revision_lane.rst
+top-20p,dcmp_top,5a7590a (revision lane of the top half; placement probe against the lane's placed views),3_place,-1557.7,-829.5,+8.2,not routed,not routed,137161,70,102098 synthesized,lane_10_revision_lane.rst
