@@ -66,7 +66,8 @@ The lane half's copy unit would need its own pipeline stages to time, and those 
 work that the measured gain (1.121 to 1.237, 10%) does not repay in this pass. The closure
 therefore goes on with the top's half's lane, and the revision's RTL is that lane with the
 merged top and the second attempt's resolver (*Performance run 06*). Run lane-22p's clock
-tree was stopped at its start. The lane half stays as a branch of its record.
+tree was stopped before its repair. The lane half stays in the first attempt's patch
+(``runs/perf_05_revision_attempt_1.patch``).
 
 The outline follows the netlist by the floorplan script's rule (54% with the banks after
 15% growth): 161.136 x 123.120 um, 19,839 um2, against the frozen outline's 19,230 um2.
