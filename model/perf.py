@@ -27,6 +27,7 @@ class Config:
     parse_commands: int = 1
     parse_latency: int = 3
     read_ahead_lines: int = 4
+    body_queue: int = 0
     source_lines: int = 4
     assembly_lines: int = 2
     flush_idle: bool = True
@@ -520,6 +521,9 @@ class Decoder:
     def available_bytes(self, now):
         while self.load_pending and self.load_pending[0][0] <= now:
             self.arrived = max(self.arrived, self.load_pending.popleft()[1])
+        if self.config.body_queue and not self.staged:
+            # the parser sees only the ring; the queue's lines move up as lines free
+            return min(self.arrived, (self.consumed() // LINE) * LINE + self.config.read_ahead_lines * LINE)
         return self.arrived
 
     def classify(self, command, now):
@@ -1754,8 +1758,9 @@ class Model:
             else:
                 if end > prefix:
                     # streamed body beats go to the read-ahead
+                    # a body queue in the lane takes beats past the read-ahead's ring
                     room = decoder.loaded - (decoder.consumed() // LINE) * LINE
-                    if room >= config.read_ahead_lines * LINE:
+                    if room >= (config.read_ahead_lines + config.body_queue) * LINE:
                         continue
                     decoder.loaded = end
                     decoder.load_pending.append((now + 1, end))

@@ -29,7 +29,14 @@ module lane_probe (
   input logic [2:0]  head_kind,
   input logic [4:0]  source_available,
   input logic [15:0] space_code,
-  input logic        pop
+  input logic        pop,
+  input logic        streaming,
+  input logic        beat_offered,
+  input logic        beat_taken,
+  input logic        body_waiting,
+  input logic        prefix_waiting,
+  input logic        ahead_full,
+  input logic        parse_holding
 );
 
   longint segments, length_sum, active_cycles, stall_cycles, run_cycles, byte_sum;
@@ -37,6 +44,9 @@ module lane_probe (
   longint port_total, port_merge, port_resolver_read, port_resolver_write, port_staging, port_drain;
   longint port_decoder_write, port_decoder_load, port_decoder_copy, port_decoder_ahead;
   longint decoding_bank_busy;
+  longint stream_cycles, stream_taken, stream_starved, stream_prefix, stream_other;
+  longint stream_full_stall, stream_full_running, stream_full_source, stream_full_parse, stream_full_other;
+  longint stream_room;
   longint wait_empty, wait_literal, wait_source, wait_space, cycles_pop, cycles_partial;
 
   always @(posedge clk) begin
@@ -58,6 +68,23 @@ module lane_probe (
         else if ((head_kind == 3'd2) & (source_available == 5'd0)) wait_source++;
       end
       if (running & pop) cycles_pop++;
+
+      // streamed packet on the input, by what its next beat waits for
+      if (streaming) begin
+        stream_cycles++;
+        if (beat_taken) stream_taken++;
+        else if (!beat_offered) stream_starved++;
+        else if (prefix_waiting) stream_prefix++;
+        else if (body_waiting & ahead_full) begin
+          if (stall) stream_full_stall++;
+          else if (running & (bytes != 5'd0)) stream_full_running++;
+          else if (running & (head_kind == 3'd2)) stream_full_source++;
+          else if (parse_holding) stream_full_parse++;
+          else stream_full_other++;
+        end
+        else if (body_waiting) stream_room++;
+        else stream_other++;
+      end
       if (running & ~pop & (bytes != 5'd0)) cycles_partial++;
       for (int b = 0; b < 2; b++) begin
         if (access[b]) begin
@@ -84,6 +111,9 @@ module lane_probe (
   end
 
   final begin
+    $display("PROBE %m stream cycles %0d taken %0d starved %0d prefix_write %0d full_stall %0d full_copying %0d full_source %0d full_parse %0d full_other %0d room %0d other %0d",
+             stream_cycles, stream_taken, stream_starved, stream_prefix, stream_full_stall, stream_full_running,
+             stream_full_source, stream_full_parse, stream_full_other, stream_room, stream_other);
     $display("PROBE %m segments %0d bytes %0d active %0d stalled %0d copy_busy %0d copy_queue_empty %0d run %0d copied %0d",
              segments, length_sum, active_cycles, stall_cycles, copy_cycles, idle_queue, run_cycles, byte_sum);
     $display("PROBE %m copy not_loaded %0d wait_space %0d wait_literal %0d wait_source %0d pop_cycles %0d partial_cycles %0d",

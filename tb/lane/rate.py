@@ -7,7 +7,7 @@ lanes = 0
 for line in sys.stdin:
     if not line.startswith("PROBE "):
         continue
-    fields = [f for f in line.split()[2:] if f not in ("ports", "copy")]
+    fields = [f for f in line.split()[2:] if f not in ("ports", "copy", "stream")]
     if fields[0] == "segments":
         lanes += 1
     for name, value in zip(fields[0::2], fields[1::2]):
@@ -31,3 +31,11 @@ uses = ["merge", "rsv_read", "rsv_write", "staging", "drain", "dec_write", "dec_
 print("  port cycles a segment: total %.0f (decoding bank while decoding %.0f)" %
       (totals["total"] / segments, totals["decoding_bank"] / segments))
 print("   " + ", ".join("%s %.0f" % (use, totals[use] / segments) for use in uses))
+if "cycles" in totals:
+    taken = max(totals["taken"], 1)
+    print("  streamed input: %d cycles, %d beats taken (%.1f cycles a beat); next beat waits: not offered %d, prefix write %d,"
+          " read-ahead full while stalled %d, while copying %d, on a source line %d, parser holding %d, other %d;"
+          " room %d, other %d" %
+          (totals["cycles"], totals["taken"], totals["cycles"] / taken, totals["starved"], totals["prefix_write"],
+           totals["full_stall"], totals["full_copying"], totals["full_source"], totals["full_parse"],
+           totals["full_other"], totals["room"], totals["other"]))

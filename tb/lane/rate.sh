@@ -1,10 +1,11 @@
 #!/bin/sh
 # Decode-rate measurement: the lane testbench and the top's workload run, each with the
 # probe bound into every lane. Prints each lane's decoding rate and its bank port cycles.
-# Usage: rate.sh [case] [top|lane], the case a folder of tests/cases and the top bench's test.
+# Usage: rate.sh [case] [top|lane] [more top tests], the case a folder of tests/cases and the top
+# bench's test; OUT names the build folder (build/lane_rate).
 set -e
 cd "$(dirname "$0")/../.."
-out=build/lane_rate
+out=${OUT:-build/lane_rate}
 mkdir -p $out
 probe="tb/lane/lane_probe.sv tb/lane/lane_probe_bind.sv"
 models="tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv"
@@ -25,8 +26,11 @@ verilator $flags --timescale 1ns/1ps --top-module dcmp_tb -Mdir $out/top -o dcmp
   $models $(jq -r '.files[]' designs/dcmp_top.json) $probe tb/lane/top_probe.sv tb/lane/top_probe_bind.sv \
   $(jq -r '.bench.files[]' designs/dcmp_top.json) \
   > $out/top_build.log 2>&1
-log=$out/top_$case.log
-$out/top/dcmp_tb +test=$case +period_ns=0.943 > $log 2>&1 || true
-echo "top bench, +test=$case: $(grep -c 'BENCH PASS' $log) pass, $(grep 'FIGURE lane_bytes_per_cycle' $log)"
-python3 tb/lane/rate.py < $log
-grep '^TOPPROBE' $log
+if [ $# -ge 2 ]; then shift 2; else set --; fi
+for test in $case "$@"; do
+  log=$out/top_$test.log
+  $out/top/dcmp_tb +test=$test +period_ns=0.943 > $log 2>&1 || true
+  echo "top bench, +test=$test: $(grep -c 'BENCH PASS' $log) pass, $(grep 'FIGURE .*lane_bytes_per_cycle' $log)"
+  python3 tb/lane/rate.py < $log
+  grep '^TOPPROBE' $log
+done
