@@ -45,3 +45,5 @@ top-19,dcmp_top,rtl/ committed (0bba8c1),5_1_grt (against the lane's global-rout
 lane-21,dcmp_lane,rtl/ committed (0bba8c1),5_2_eco_electrical (setup ECO stopped on RSZ-0074),-49.8 (after the electrical ECO; -46.0 at global route; -23.4 after the tree),-4.7,-4.8,0,0 (router),not judged,54,46346 synthesized,top_19_congestion_and_flow_fixes.rst
 lane-22p,dcmp_lane,e518783 (revision attempt 1 with both halves),3_place (stopped in the tree),-110.1,-126.1,+3.1,not routed,not routed,11499,52,58444 synthesized,lane_10_revision_lane.rst
 top-20p,dcmp_top,5a7590a (revision lane of the top half; placement probe against the lane's placed views),3_place,-1557.7,-829.5,+8.2,not routed,not routed,137161,70,102098 synthesized,lane_10_revision_lane.rst
+lane-23p,dcmp_lane,f8cd425 with runs/perf_07_revision_attempt_3.patch at 32 lines (1f02107),3_place,-27.4,-0.127,-0.1,not routed,not routed,11979,51,60852 synthesized,perf_07_revision_attempt_3.rst
+lane-24p,dcmp_lane,f8cd425 with runs/perf_07_revision_attempt_3.patch (6f10cc5; body queue of 16 lines),3_place,-9.0,-0.097,3.3,not routed,not routed,10581,50,53053 synthesized,perf_07_revision_attempt_3.rst
