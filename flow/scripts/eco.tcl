@@ -169,6 +169,38 @@ foreach inst $touched {
     }
   }
 }
+# The cells around each new, resized or moved cell lose their wires too. Without that, the
+# route stopped on a neighbour's pin that a new buffer had left without an access point
+# (DRT-1231 on u_stage.body_from[11]_reg/SI, run lane-22's electrical stage, twice).
+set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+set boxes {}
+foreach inst $touched {
+  set box [$inst getBBox]
+  lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {$inst in $touched || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach near $boxes {
+    lassign $near x0 y0 x1 y1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      incr neighbours
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set nets [$net getName] $net
+        }
+      }
+      break
+    }
+  }
+}
+puts "eco: $neighbours cells beside them give their nets up as well"
+
 set unwired 0
 dict for {name net} $nets {
   set wire [$net getWire]
@@ -181,47 +213,7 @@ puts "eco: [llength $touched] cells new, resized or moved; [dict size $nets] net
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 global_connect
 
-# The route can stop on a pin without an access point (DRT-1231), on a cell whose nets the
-# repair did not touch (run lane-22's first electrical stage). That cell's nets and its
-# neighbours' lose their wires too, and the route starts again, at most three times.
-for {set attempt 1} {1} {incr attempt} {
-  log_begin $reports/${stage}_route_$attempt.log
-  set failed [catch {detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1} message]
-  log_end
-  if {!$failed} {
-    break
-  }
-  set handle [open $reports/${stage}_route_$attempt.log]
-  set text [read $handle]
-  close $handle
-  if {$attempt > 3 || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
-    error $message
-  }
-  set cell [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-  if {$cell eq "NULL"} {
-    error "eco: no cell for the pin $pin without an access point"
-  }
-  set box [$cell getBBox]
-  set reach [expr {2 * [$block getDbUnitsPerMicron]}]
-  global_route -start_incremental
-  set cleared 0
-  foreach inst [$block getInsts] {
-    set other [$inst getBBox]
-    if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach ||
-        [$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-  }
-  global_route -end_incremental -congestion_report_file $reports/${stage}_congestion_$attempt.rpt
-  puts "eco: $pin had no access point; $cleared nets around it lose their wires, route again"
-}
+detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $reports/${stage}_antennas.rpt
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
