@@ -823,7 +823,8 @@ runs both protocol models with every seeded fault.
        went out and back over 1,400 um in one cycle (-1,557.7 ps at placement).
      - serious
      - The select and return registers join the middle region of the top's floorplan.
-     - The next top placement of the revision (*Lane run 22* gives the probe).
+     - Runs top-20p and top-20 (*Top run 20*): the top's worst path from -1,557.7 to
+       -418.4 ps; the leg itself reads -307.0 ps and needs a register at its midpoint.
    * - 90
      - ``make check-flat`` read each SPEF with ``-corner``, and each read replaced the
        corner's previous one, so the lanes were timed without their wires.
