@@ -101,7 +101,24 @@ Stages of run lane-22
      - -4.938
      - 10,194, 54%
      - 1,628
+   * - detailed route, 0 violations, extracted at the ECO's start
+     - -31.90 / -1.66
+     - -2.114
+     - 
+     - 3,443
 
 The worst paths at global route are the copy unit's ring stores from its command queue
 (``u_copy.g_queue[1].stored[60]`` to ``u_copy.g_ring[8].stored[*]``, -39.5 ps), the group
 that bound the frozen lane after its ECO too (-33.2 ps in run lane-20).
+
+The route ended with 0 violations and 0 antenna violations in 57 minutes at 8 threads
+(peak 20.4 GB). The routed lane's total wire capacitance is within 4.7% of extraction
+(*RC correlation 01*).
+
+The first electrical ECO split the clock leaf ``clknet_leaf_73_clk_regs`` (62.5 ps of
+clock-pin slew at SS), added three buffers and rerouted nine nets, and its route then
+stopped twice on ``u_stage.body_from[11]_reg/SI`` with DRT-1231, a pin left without an
+access point by a cell placed beside it. A retry that read the router's log found nothing
+to read, since ``log_begin`` caught none of the router's lines. The ECO now has the cells
+within 2 um of every new, resized or moved cell give up their nets' wires before the
+incremental route (520 cells and 864 nets in the third try).
