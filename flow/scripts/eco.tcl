@@ -145,9 +145,20 @@ foreach inst [$block getInsts] {
     lappend touched $inst
   }
 }
+# New and resized cells keep a site free on each side. Placed against a flop, a new buffer
+# left its scan input without an access point, and the route stopped there three times
+# (DRT-1231 on u_stage.body_from[11]_reg/SI, run lane-22's electrical stage), even with the
+# wires around it torn up.
+set padded [lmap inst $touched {$inst getName}]
+if {[llength $padded]} {
+  set_placement_padding -instances $padded -left 1 -right 1
+}
 # a split leaf's driver keeps its place, but its output net lost half its sinks
 lappend touched {*}$split_drivers
 detailed_placement
+if {[llength $padded]} {
+  set_placement_padding -instances $padded -left 0 -right 0
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[info exists before($name)]} {
@@ -169,38 +180,6 @@ foreach inst $touched {
     }
   }
 }
-# The cells around each new, resized or moved cell lose their wires too. Without that, the
-# route stopped on a neighbour's pin that a new buffer had left without an access point
-# (DRT-1231 on u_stage.body_from[11]_reg/SI, run lane-22's electrical stage, twice).
-set reach [expr {2 * [$block getDbUnitsPerMicron]}]
-set boxes {}
-foreach inst $touched {
-  set box [$inst getBBox]
-  lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {$inst in $touched || [[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach near $boxes {
-    lassign $near x0 y0 x1 y1
-    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-      incr neighbours
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          dict set nets [$net getName] $net
-        }
-      }
-      break
-    }
-  }
-}
-puts "eco: $neighbours cells beside them give their nets up as well"
-
 set unwired 0
 dict for {name net} $nets {
   set wire [$net getWire]
