@@ -119,6 +119,8 @@ The first electrical ECO split the clock leaf ``clknet_leaf_73_clk_regs`` (62.5 
 clock-pin slew at SS), added three buffers and rerouted nine nets, and its route then
 stopped twice on ``u_stage.body_from[11]_reg/SI`` with DRT-1231, a pin left without an
 access point by a cell placed beside it. A retry that read the router's log found nothing
-to read, since ``log_begin`` caught none of the router's lines. The ECO now has the cells
-within 2 um of every new, resized or moved cell give up their nets' wires before the
-incremental route (520 cells and 864 nets in the third try).
+to read, since ``log_begin`` caught none of the router's lines. A third try, with the cells
+within 2 um of every new, resized or moved cell giving up their nets' wires (520 cells, 864
+nets), stopped on the same pin, so the pin was blocked by the new cell itself and not by
+wires. The ECO now keeps a site free on each side of every new or resized cell while it is
+legalized. Each try cost about 25 minutes, mostly the incremental route.
