@@ -124,3 +124,20 @@ within 2 um of every new, resized or moved cell giving up their nets' wires (520
 nets), stopped on the same pin, so the pin was blocked by the new cell itself and not by
 wires. The ECO now keeps a site free on each side of every new or resized cell while it is
 legalized. Each try cost about 25 minutes, mostly the incremental route.
+
+Stage margins
+=============
+
+``make stage-margins MARGIN_LEVELS=dcmp_lane`` on the stages that exist::
+
+    stage                 WNS (ps)   TNS (ns)  failing  endpoints
+    3_place                   -3.2                                 (no endpoint dump)
+    4_cts                    -16.7     -0.454       63      20373
+    5_1_grt                  -39.5     -4.939      443      20373
+    5_route                  -31.9     -2.114      243      20373
+    MISS dcmp_lane: offer_waiting_reg/D passes after 4_cts (+13.8 ps) and fails by 31.9 ps after 5_route
+    stage-margins: FAIL, dcmp_lane, 1 misses
+
+One endpoint of 20,310 that pass after the tree loses more than 30 ps by the routed stage:
+the table's offer flag, 45.7 ps, from the table's slot pointers. The ECO stages had not
+run, and the table gives setup only.
