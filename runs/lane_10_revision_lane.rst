@@ -122,8 +122,14 @@ access point by a cell placed beside it. A retry that read the router's log foun
 to read, since ``log_begin`` caught none of the router's lines. A third try, with the cells
 within 2 um of every new, resized or moved cell giving up their nets' wires (520 cells, 864
 nets), stopped on the same pin, so the pin was blocked by the new cell itself and not by
-wires. The ECO now keeps a site free on each side of every new or resized cell while it is
-legalized. Each try cost about 25 minutes, mostly the incremental route.
+wires. A fourth try kept a site free on each side of every new or resized cell while it
+was legalized (the ECO script of this commit), and stopped on the same pin in the router's
+second pass. The cause is not found: the pin's cell was not touched, and neither torn-up
+wires nor padding changed the result. Each try cost about 25 minutes, mostly the
+incremental route, so lane-22 has no ECO database, no final database and no sign-off run.
+The next step is to read the pin's access in a session on the ECO's placement (the cells
+beside ``u_stage.body_from[11]_reg`` and the tracks over its ``SI`` pin) before another
+route.
 
 Stage margins
 =============
