@@ -127,9 +127,12 @@ was legalized (the ECO script of this commit), and stopped on the same pin in th
 second pass. The cause is not found: the pin's cell was not touched, and neither torn-up
 wires nor padding changed the result. Each try cost about 25 minutes, mostly the
 incremental route, so lane-22 has no ECO database, no final database and no sign-off run.
-The next step is to read the pin's access in a session on the ECO's placement (the cells
-beside ``u_stage.body_from[11]_reg`` and the tracks over its ``SI`` pin) before another
-route.
+In the routed database the flop (``SDFHx1_ASAP7_75t_R``, MX, at x = 52.434 um, y =
+112.050 um) has no cell abutting it in its row, and its ``SI`` net (``_00070_``, from
+``packet_length[8]_reg``) has nine pins and was routed. The ECO writes no database when its
+route stops, so the placement in which the pin lost its access was not read. The next step
+is to save the ECO's legal placement before its route and read the cells beside the flop
+and the tracks over its ``SI`` pin there.
 
 Stage margins
 =============
