@@ -85,8 +85,8 @@ check-reset-netlist: $(CHECK_CELLS)
 	$(CHECK_TIMED) python3 scripts/checks/reset_check.py --source netlist --netlist $(RESET_NETLISTS) \
 		--cells $(CHECK_CELLS) --out $(RESET_OUT)/netlist
 
-# The check must fail on a copy of the RTL whose merger output valid has lost its reset.
-RESET_MUTANT := rtl/dcmp_merge.sv:sf_tvalid <= 1'b0;
+# The check must fail on a copy of the RTL whose merger output slice has lost its reset.
+RESET_MUTANT := rtl/dcmp_merge.sv:out_full <= '0;
 check-reset-selftest:
 	mkdir -p $(RESET_OUT)
 	! python3 scripts/checks/reset_check.py --source rtl --mutant "$(RESET_MUTANT)" --out $(RESET_OUT)/mutant \

@@ -446,64 +446,119 @@ module dcmp_merge
     end
   end
 
-  // output beat register
-  logic last_taken;
-  logic flagged_taken;
+  // Output slice. The port shows one of two beat registers by the east edge, and
+  // sf_tready lands only in ready_seen, so the port loads one register. The beat taken in
+  // the last cycle is known from ready_seen and shown, and the select at the port steps
+  // past it. A new beat enters only while a register is free without the shown beat
+  // leaving, which still keeps the port at one beat a cycle.
+  logic       ready_seen;
+  logic       shown;
+  logic       shown_last;
+  logic       shown_flagged;
+  logic       taken;
+  logic       out_pointer;
+  logic       out_head;
+  logic [1:0] out_full;
+  logic [1:0] out_live;
+  logic       out_write;
+  logic       last_taken;
+  logic       flagged_taken;
 
-  assign output_free = !sf_tvalid || sf_tready;
+  logic [255:0] out_data [2];
+  logic [31:0]  out_keep [2];
+  logic         out_last [2];
+  logic [3:0]   out_tid [2];
+  logic [1:0]   out_user [2];
+
+  assign taken = ready_seen && shown;
+  assign out_head = out_pointer ^ taken;
+
+  always_comb begin
+    out_live = out_full;
+    if (taken) begin
+      out_live[out_pointer] = 1'b0;
+    end
+  end
+
+  assign output_free = !(out_live[0] && out_live[1]);
+  assign out_write = out_live[out_head] ? !out_head : out_head;
   assign output_engine = (head_ready[0] && head_ready[1]) ? output_turn : head_ready[1];
   assign output_pick = output_free && head_ready != '0;
 
+  assign sf_tvalid = out_live[out_head];
+  assign sf_tdata = out_data[out_head];
+  assign sf_tlast = out_last[out_head];
+  assign sf_tid = out_tid[out_head];
+  assign sf_tuser = out_user[out_head];
+  assign sf_tkeep = out_keep[out_head];
+
   always_ff @(posedge clk) begin
     if (merge_reset) begin
-      sf_tvalid <= 1'b0;
-      sf_tlast <= 1'b0;
+      ready_seen <= 1'b0;
+      shown <= 1'b0;
+      out_pointer <= 1'b0;
+      out_full <= '0;
       output_turn <= 1'b0;
       last_taken <= 1'b0;
       flagged_taken <= 1'b0;
       count_segment <= 1'b0;
       count_flagged <= 1'b0;
     end else begin
-      if (output_free) begin
-        sf_tvalid <= head_ready != '0;
-      end
+      ready_seen <= sf_tready;
+      shown <= sf_tvalid;
+      out_pointer <= out_head;
+      out_full <= out_live;
       if (output_pick) begin
-        sf_tlast <= slot_last[output_engine][slot_read[output_engine]];
-      end
-      if (output_pick) begin
+        out_full[out_write] <= 1'b1;
         output_turn <= !output_engine;
       end
-      // The handshake is registered beside the output port before it travels
-      // to the counters at the west end.
-      last_taken <= sf_tvalid && sf_tready && sf_tlast;
-      flagged_taken <= sf_tvalid && sf_tready && sf_tlast && sf_tuser[0];
+      // The beats taken are counted beside the port before the counts travel to the
+      // ring at the west end.
+      last_taken <= taken && shown_last;
+      flagged_taken <= taken && shown_flagged;
       count_segment <= last_taken;
       count_flagged <= flagged_taken;
     end
   end
 
-  logic output_clk;
-
-  // The beat register opens on any full head slot and keeps sf_tready on the
-  // select at D, so it still changes only when the port is free.
-  dcmp_clock_gate u_output_gate (
-    .clk(clk),
-    .enable(head_ready != '0),
-    .test_mode(test_mode),
-    .gated_clk(output_clk)
-  );
-
-  always_ff @(posedge output_clk) begin
-    if (output_free) begin
-      sf_tdata <= {slot_high[output_engine][slot_read[output_engine]], slot_low[output_engine][slot_read[output_engine]]};
-      for (int j = 0; j < 32; j++) begin
-        sf_tkeep[j] <= 6'(j) < slot_count[output_engine][slot_read[output_engine]];
-      end
-      sf_tid <= slot_tid[output_engine][slot_read[output_engine]];
-      sf_tuser <= slot_user[output_engine][slot_read[output_engine]];
-    end
+  always_ff @(posedge clk) begin
+    shown_last <= sf_tlast;
+    shown_flagged <= sf_tlast && sf_tuser[0];
   end
 
-  assign idle = busy == '0 && engine_active == '0 && slot_full[0] == '0 && slot_full[1] == '0 && !sf_tvalid && !last_taken;
+  for (genvar r = 0; r < 2; r++) begin : g_out
+    logic         beat_clk;
+    logic [255:0] data;
+    logic [31:0]  keep;
+    logic         beat_last;
+    logic [3:0]   beat_tid;
+    logic [1:0]   beat_user;
+
+    dcmp_clock_gate u_gate (
+      .clk(clk),
+      .enable(output_pick && out_write == 1'(r)),
+      .test_mode(test_mode),
+      .gated_clk(beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      data <= {slot_high[output_engine][slot_read[output_engine]], slot_low[output_engine][slot_read[output_engine]]};
+      for (int j = 0; j < 32; j++) begin
+        keep[j] <= 6'(j) < slot_count[output_engine][slot_read[output_engine]];
+      end
+      beat_last <= slot_last[output_engine][slot_read[output_engine]];
+      beat_tid <= slot_tid[output_engine][slot_read[output_engine]];
+      beat_user <= slot_user[output_engine][slot_read[output_engine]];
+    end
+
+    assign out_data[r] = data;
+    assign out_keep[r] = keep;
+    assign out_last[r] = beat_last;
+    assign out_tid[r] = beat_tid;
+    assign out_user[r] = beat_user;
+  end
+
+  assign idle = busy == '0 && engine_active == '0 && slot_full[0] == '0 && slot_full[1] == '0 && out_live == '0 &&
+                !(taken && shown_last) && !last_taken;
 
 endmodule
