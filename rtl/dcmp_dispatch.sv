@@ -87,13 +87,14 @@ module dcmp_dispatch
     logic [56:0]  user;
     logic [3:0]   tid;
     logic         last;
-    logic [4:0]   count;
+    logic [15:0]  keep;
     logic [127:0] data;
   } beat_t;
 
   beat_t       head;
   beat_t       spare;
   beat_t       incoming;
+  logic [4:0]  head_count;
   logic        head_valid;
   logic        spare_valid;
   logic        input_ready;
@@ -164,16 +165,19 @@ module dcmp_dispatch
   logic                  beat_push;
   logic [72:0]           command;
 
-  // incoming beat
+  // The input beat lands as it comes, and its bytes are counted behind the head
+  // register, because fs_tkeep arrives late in the cycle.
+  assign incoming.data = fs_tdata;
+  assign incoming.keep = fs_tkeep;
+  assign incoming.last = fs_tlast;
+  assign incoming.tid = fs_tid;
+  assign incoming.user = fs_tuser[56:0];
+
   always_comb begin
-    incoming.data = fs_tdata;
-    incoming.count = '0;
+    head_count = '0;
     for (int i = 0; i < 16; i++) begin
-      incoming.count = incoming.count + 5'(fs_tkeep[i]);
+      head_count = head_count + 5'(head.keep[i]);
     end
-    incoming.last = fs_tlast;
-    incoming.tid = fs_tid;
-    incoming.user = fs_tuser[56:0];
   end
 
   assign input_ready = !spare_valid;
@@ -333,12 +337,25 @@ module dcmp_dispatch
   assign beat_push = state == S_BEATS && head_valid && credits != '0;
   assign pop = beat_push || (state == S_DROP && head_valid);
 
-  always_comb begin
-    stg_push_valid = place_now || beat_push;
-    if (place_now) begin
-      stg_push_entry = {target_lane, 1'b1, 1'b0, 5'd0, 55'd0, command};
+  // The push leaves from registers of its own, so the placement decision ends here and
+  // the leg to the staging queue starts at a register.
+  logic push_now;
+
+  assign push_now = place_now || beat_push;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stg_push_valid <= 1'b0;
     end else begin
-      stg_push_entry = {beat_lane, 1'b0, head.last, head.count, head.data};
+      stg_push_valid <= push_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (place_now) begin
+      stg_push_entry <= {target_lane, 1'b1, 1'b0, 5'd0, 55'd0, command};
+    end else begin
+      stg_push_entry <= {beat_lane, 1'b0, head.last, head_count, head.data};
     end
   end
 
@@ -389,7 +406,7 @@ module dcmp_dispatch
         S_BEATS: begin
           if (beat_push && head.last) begin
             state <= S_IDLE;
-            fault_valid <= packet_bytes + 15'(head.count) != 15'(desc_packet);
+            fault_valid <= packet_bytes + 15'(head_count) != 15'(desc_packet);
           end
         end
         S_DROP: begin
@@ -416,7 +433,7 @@ module dcmp_dispatch
       desc_inplace <= head.user[56];
       packet_bytes <= '0;
     end else if (beat_push) begin
-      packet_bytes <= packet_bytes + 15'(head.count);
+      packet_bytes <= packet_bytes + 15'(head_count);
     end
     if (place_now) begin
       beat_lane <= target_lane;
@@ -575,7 +592,7 @@ module dcmp_dispatch
     if (rst) begin
       credits <= CREDIT_WIDTH'(STG_DEPTH);
     end else begin
-      credits <= credits + CREDIT_WIDTH'(stg_credit) - CREDIT_WIDTH'(stg_push_valid);
+      credits <= credits + CREDIT_WIDTH'(stg_credit) - CREDIT_WIDTH'(push_now);
     end
   end
 

@@ -43,7 +43,7 @@ module dcmp_top
   localparam int STG_WIDTH = 135 + LANE_WIDTH;
   localparam int STALL_WIDTH = $clog2(LANES + 1);
   localparam int DRAIN_WIDTH = LANE_WIDTH + 9;
-  localparam int STG_DEPTH = 6;
+  localparam int STG_DEPTH = 8;
 
   // Resets
 
@@ -449,15 +449,29 @@ module dcmp_top
 
   assign fs_tready = dispatch_tready && rst_n;
 
-  // The staging queue sits at the middle of the row, one leg from the
-  // dispatcher and one leg from every lane.
+  // The staging queue sits at the middle of the row, two legs from the dispatcher
+  // and one leg from every lane. The push crosses a register above lane 1.
+  logic                 west_leg_push_valid;
+  logic [STG_WIDTH-1:0] west_leg_push_entry;
+
+  dcmp_spine_pipe #(
+    .WIDTH(STG_WIDTH)
+  ) u_west_leg_push (
+    .clk(clk),
+    .rst(rst),
+    .in_valid(stg_push_valid),
+    .in_data(stg_push_entry),
+    .out_valid(west_leg_push_valid),
+    .out_data(west_leg_push_entry)
+  );
+
   dcmp_spine_pipe #(
     .WIDTH(STG_WIDTH)
   ) u_stg_leg (
     .clk(clk),
     .rst(rst),
-    .in_valid(stg_push_valid),
-    .in_data(stg_push_entry),
+    .in_valid(west_leg_push_valid),
+    .in_data(west_leg_push_entry),
     .out_valid(centre_push_valid),
     .out_data(centre_push_entry)
   );
