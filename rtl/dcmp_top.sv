@@ -44,6 +44,7 @@ module dcmp_top
   localparam int STALL_WIDTH = $clog2(LANES + 1);
   localparam int DRAIN_WIDTH = LANE_WIDTH + 9;
   localparam int STG_DEPTH = 8;
+  localparam int FAR_LANES = WEST_LANES - 1;
 
   // Resets
 
@@ -762,43 +763,51 @@ module dcmp_top
     assign west_lane = west_request[e][DRAIN_WIDTH-1:9];
     assign west_ready[e] = drn_ready[west_lane];
 
-    // Each half's return chain passes only its own lanes. Returns from the west
-    // half cross one more register. An idle engine's lane select is stale and may
-    // point at the other engine's lane, so it takes nothing.
-    logic         west_valid_here;
-    logic [127:0] west_data_here;
+    // Each half's returns pass only its own lanes. The west half's returns land in a
+    // register near the middle, and those of the lanes west of lane 2 first cross a
+    // register above lane 1. An idle engine's lane select is stale and may point at the
+    // other engine's lane, so it takes nothing.
     logic         east_valid_here;
     logic [127:0] east_data_here;
 
-    // The west half selects with the engine's lane and activity a cycle old, so the
-    // select from the merger ends at a register near the middle instead of crossing to
-    // the west lanes and back in one cycle. An engine changes lane only after its last
-    // return, and a new lane's first return comes five cycles or more after the change
-    // (specification, Drain).
+    // The west half selects with copies of the engine's lane and activity, one cycle old
+    // near the middle and two cycles old above lane 1, so no select crosses to the west
+    // lanes and back in one cycle. An engine changes lane only after its last return, and
+    // a new lane's first return comes five cycles or more after the change
+    // (specification, Drain), so copies up to four cycles old pick the right returns.
     logic [LANE_WIDTH-1:0] west_select;
     logic                  west_active;
+    logic [LANE_WIDTH-1:0] west_leg_select;
+    logic                  west_leg_active;
+    logic                  west_leg_valid_here;
+    logic [127:0]          west_leg_data_here;
+    logic                  west_leg_return_valid;
+    logic [127:0]          west_leg_return_data;
 
     always_ff @(posedge clk) begin
       if (rst) begin
         west_active <= 1'b0;
+        west_leg_active <= 1'b0;
       end else begin
         west_active <= drain_active[e];
+        west_leg_active <= west_active;
       end
     end
 
     always_ff @(posedge clk) begin
       west_select <= drain_lane[e];
+      west_leg_select <= west_select;
     end
 
     always_comb begin
-      west_valid_here = 1'b0;
-      west_data_here = '0;
+      west_leg_valid_here = 1'b0;
+      west_leg_data_here = '0;
       east_valid_here = 1'b0;
       east_data_here = '0;
       for (int l = 0; l < LANES; l++) begin
-        if (l < WEST_LANES && west_select == LANE_WIDTH'(l)) begin
-          west_valid_here = drn_rd_valid[l];
-          west_data_here = drn_rd_data[l];
+        if (l < FAR_LANES && west_leg_select == LANE_WIDTH'(l)) begin
+          west_leg_valid_here = drn_rd_valid[l];
+          west_leg_data_here = drn_rd_data[l];
         end
         if (l >= WEST_LANES && drain_lane[e] == LANE_WIDTH'(l)) begin
           east_valid_here = drn_rd_valid[l];
@@ -809,10 +818,29 @@ module dcmp_top
 
     always_ff @(posedge clk) begin
       if (rst) begin
+        west_leg_return_valid <= 1'b0;
+      end else begin
+        west_leg_return_valid <= west_leg_active && west_leg_valid_here;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      west_leg_return_data <= west_leg_data_here;
+    end
+
+    // An engine drains one lane at a time, so a return from above lane 1 and one from
+    // lane 2 never meet.
+    always_ff @(posedge clk) begin
+      if (rst) begin
         west_return_valid[e] <= 1'b0;
       end else begin
-        west_return_valid[e] <= west_active && west_valid_here;
+        west_return_valid[e] <= west_leg_return_valid ||
+                                (west_active && west_select == LANE_WIDTH'(FAR_LANES) && drn_rd_valid[FAR_LANES]);
       end
+    end
+
+    always_ff @(posedge clk) begin
+      west_return_data[e] <= west_leg_return_valid ? west_leg_return_data : drn_rd_data[FAR_LANES];
     end
 
     // The east half's returns land in a register of their own, selected with the
@@ -830,7 +858,6 @@ module dcmp_top
     end
 
     always_ff @(posedge clk) begin
-      west_return_data[e] <= west_data_here;
       east_return_data <= east_data_here;
     end
 
