@@ -10,7 +10,8 @@ module dcmp_resolve
   parameter int LANES = 8,
   parameter int BANKS = 2 * LANES,
   parameter int BANK_WIDTH = $clog2(BANKS),
-  parameter int LANE_WIDTH = (LANES > 1) ? $clog2(LANES) : 1
+  parameter int LANE_WIDTH = (LANES > 1) ? $clog2(LANES) : 1,
+  parameter int REQUEST_STAGES = 0
 ) (
   input  logic                        clk,
   input  logic                        rst,
@@ -2010,7 +2011,27 @@ module dcmp_resolve
     end
   end
 
-  assign ready_next = ready_seen;
+  // Each register on the request leg keeps one more request out of the ready's view.
+  // With one, a lane that was sent a request in each of the last three cycles gets none
+  // in the next, so its queue of four still takes every request sent.
+  if (REQUEST_STAGES == 0) begin : g_ready_direct
+    assign ready_next = ready_seen;
+  end else begin : g_ready_paced
+    logic [LANES-1:0] sent_before;
+    logic [LANES-1:0] sent_earlier;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        sent_before <= '0;
+        sent_earlier <= '0;
+      end else begin
+        sent_before <= req_valid;
+        sent_earlier <= sent_before;
+      end
+    end
+
+    assign ready_next = ready_seen & ~(req_valid & sent_before & sent_earlier);
+  end
 
   // A data write that does not cover its whole line is held back for up to WRITE_HOLD
   // cycles while more ops are in flight that may join it. Reads of its lane pass it
