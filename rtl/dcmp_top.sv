@@ -114,8 +114,8 @@ module dcmp_top
   logic [LANES-1:0][1:0]    rsv_retires;
   logic [LANES-1:0]         rsv_bank;
   logic [LANES-1:0][7:0]    rsv_line;
-  logic [127:0]             rsv_data;
-  logic [15:0]              rsv_mask;
+  logic [LANES-1:0][127:0]  rsv_data;
+  logic [LANES-1:0][15:0]   rsv_mask;
   logic [LANES-1:0]         rsv_rd_valid;
   logic [LANES-1:0][127:0]  rsv_rd_data;
 
@@ -197,8 +197,8 @@ module dcmp_top
       .rsv_req_retires(rsv_retires[l]),
       .rsv_req_bank(rsv_bank[l]),
       .rsv_req_line(rsv_line[l]),
-      .rsv_req_data(rsv_data),
-      .rsv_req_mask(rsv_mask),
+      .rsv_req_data(rsv_data[l]),
+      .rsv_req_mask(rsv_mask[l]),
       .rsv_rd_valid(rsv_rd_valid[l]),
       .rsv_rd_data(rsv_rd_data[l]),
       .rsv_entry_valid(entry_valid[l]),
@@ -596,8 +596,21 @@ module dcmp_top
     offer_length <= entry_length;
   end
 
+  // Requests to the lanes and read data from them
+
+  logic [LANES-1:0]       request_valid;
+  logic [LANES-1:0][1:0]  request_kind;
+  logic [LANES-1:0][1:0]  request_retires;
+  logic [LANES-1:0]       request_bank;
+  logic [LANES-1:0][7:0]  request_line;
+  logic [127:0]           request_data;
+  logic [15:0]            request_mask;
+  logic [LANES-1:0]       return_land_valid;
+  logic [LANES-1:0][127:0] return_land_data;
+
   dcmp_resolve #(
-    .LANES(LANES)
+    .LANES(LANES),
+    .REQUEST_STAGES(1)
   ) u_resolve (
     .clk(clk),
     .rst(rst),
@@ -635,16 +648,16 @@ module dcmp_top
     .entry_offset(offer_offset),
     .entry_length(offer_length),
     .entry_credit(entry_credit),
-    .req_valid(rsv_valid),
+    .req_valid(request_valid),
     .req_ready(rsv_ready),
-    .req_kind(rsv_kind),
-    .req_retires(rsv_retires),
-    .req_bank(rsv_bank),
-    .req_line(rsv_line),
-    .req_data(rsv_data),
-    .req_mask(rsv_mask),
-    .read_valid(rsv_rd_valid),
-    .read_data(rsv_rd_data),
+    .req_kind(request_kind),
+    .req_retires(request_retires),
+    .req_bank(request_bank),
+    .req_line(request_line),
+    .req_data(request_data),
+    .req_mask(request_mask),
+    .read_valid(return_land_valid),
+    .read_data(return_land_data),
     .resolved_valid(resolved_valid),
     .resolved_bank(resolved_bank),
     .resolved_error(resolved_error),
@@ -653,6 +666,72 @@ module dcmp_top
     .count_listed(count_listed),
     .idle(resolve_idle)
   );
+
+  // A request crosses one register on its way out, in a copy for each half of the row
+  // above lane 1 or lane 4, so no leg into a lane is longer than about 300 um. The
+  // resolver sends on a ready that cannot see the extra request in flight, so it takes
+  // REQUEST_STAGES into account.
+  logic [127:0] west_leg_request_data;
+  logic [15:0]  west_leg_request_mask;
+  logic [127:0] east_leg_request_data;
+  logic [15:0]  east_leg_request_mask;
+
+  // The two copies are kept, since synthesis would merge them into one.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    west_leg_request_data <= request_data;
+    west_leg_request_mask <= request_mask;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    east_leg_request_data <= request_data;
+    east_leg_request_mask <= request_mask;
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_request
+    logic       valid;
+    logic [1:0] kind;
+    logic [1:0] retires;
+    logic       bank;
+    logic [7:0] line;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        valid <= 1'b0;
+      end else begin
+        valid <= request_valid[l];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      kind <= request_kind[l];
+      retires <= request_retires[l];
+      bank <= request_bank[l];
+      line <= request_line[l];
+    end
+
+    assign rsv_valid[l] = valid;
+    assign rsv_kind[l] = kind;
+    assign rsv_retires[l] = retires;
+    assign rsv_bank[l] = bank;
+    assign rsv_line[l] = line;
+    assign rsv_data[l] = (l < WEST_LANES) ? west_leg_request_data : east_leg_request_data;
+    assign rsv_mask[l] = (l < WEST_LANES) ? west_leg_request_mask : east_leg_request_mask;
+  end
+
+  // Read data lands in registers beside the resolver before any of its logic.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      return_land_valid <= '0;
+    end else begin
+      return_land_valid <= rsv_rd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_land_data <= rsv_rd_data;
+  end
 
   // Merger and drain buses
 
