@@ -95,8 +95,8 @@ set resolver {}
 set resolver_area 0.0
 set scan_width [[[ord::get_db] findMaster SDFHx1_ASAP7_75t_R] getWidth]
 set middle {u_resolve/* u_stg.head_* u_stg.g_slot* u_stg.read_pointer* u_stg.write_pointer*
-  u_stg.stored* u_stg.credit* u_stg.u_head_gate* offer_* g_drain*west_select* g_drain*west_active*
-  west_return_data* west_return_valid*}
+  u_stg.stored* u_stg.credit* u_stg.u_head_gate* centre_push_* offer_* return_land_*
+  g_drain*west_select* g_drain*west_active* west_return_data* west_return_valid*}
 proc in_middle {name patterns} {
   foreach pattern $patterns {
     if {[string match $pattern $name]} {
@@ -130,6 +130,45 @@ foreach inst $resolver {
 }
 puts [format "dcmp_top: %d resolver and staging-middle cells (%.0f um2 with scan) held within %.1f um of x = %.1f um" \
   [llength $resolver] $resolver_area $reach $centre]
+
+# Leg registers halfway along the long legs, above lane 1 in the west half and above lane
+# 4 in the east half: the staging push, the drain returns of lanes 0 and 1, and the
+# resolver's requests to the lanes of each half. A request register belongs to its lane's
+# half, by the lane number in its name.
+set west_lanes [expr {($count + 1) / 2}]
+foreach {name lane patterns} [list west_leg 1 {*west_leg_*} east_leg [expr {$count - 2}] {*east_leg_*}] {
+  set members {}
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    set member [in_middle $inst_name $patterns]
+    if {[regexp {^(?:g_request\[([0-9]+)\]\.|rsv_(?:valid|kind|retires|bank|line)\[([0-9]+)\])} $inst_name -> first second]} {
+      set request_lane [expr {$first ne "" ? $first : $second}]
+      set member [expr {($request_lane < $west_lanes) == ($name eq "west_leg")}]
+    }
+    if {$member} {
+      lappend members $inst
+      set master [$inst getMaster]
+      set width [expr {[string match DFFHQN* [$master getName]] ? $scan_width : [$master getWidth]}]
+      set area [expr {$area + [microns $width] * [microns [$master getHeight]]}]
+    }
+  }
+  if {![llength $members]} {
+    error "no leg register found for $name"
+  }
+  set x [expr {$margin + $channel + $lane * $pitch + $lane_width / 2}]
+  set leg_reach [expr {max(15.0, $area / 0.5 / ($region_top - $region_bottom) / 2)}]
+  set leg_region [odb::dbRegion_create $block $name]
+  $leg_region setRegionType INCLUSIVE
+  odb::dbBox_create $leg_region [expr {round(($x - $leg_reach) * $dbu)}] [expr {round($region_bottom * $dbu)}] \
+    [expr {round(($x + $leg_reach) * $dbu)}] [expr {round($region_top * $dbu)}]
+  set leg_group [odb::dbGroup_create $leg_region $name]
+  foreach inst $members {
+    $leg_group addInst $inst
+  }
+  puts [format "dcmp_top: %d %s cells (%.0f um2 with scan) held within %.1f um of x = %.1f um" \
+    [llength $members] $name $area $leg_reach $x]
+}
 
 # The placer packs the region's cells against its edges and the cells outside against
 # them, so the buses that enter the region cross a column of pins. With the region at 50%
