@@ -133,17 +133,17 @@ puts [format "dcmp_top: %d resolver and staging-middle cells (%.0f um2 with scan
 
 # Leg registers halfway along the long legs, above lane 1 in the west half and above lane
 # 4 in the east half: the staging push, the drain returns of lanes 0 and 1, and the
-# resolver's requests to the lanes of each half. A request register belongs to its lane's
-# half, by the lane number in its name.
+# resolver's requests to the lanes of each half. Synthesis names the staging push's leg
+# register after the port it drives (u_stg_leg.in_*), and a request register belongs to its
+# lane's half by the lane number in its name.
 set west_lanes [expr {($count + 1) / 2}]
-foreach {name lane patterns} [list west_leg 1 {*west_leg_*} east_leg [expr {$count - 2}] {*east_leg_*}] {
+foreach {name lane patterns} [list west_leg 1 {*west_leg_* u_stg_leg.in_*} east_leg [expr {$count - 2}] {*east_leg_*}] {
   set members {}
   set area 0.0
   foreach inst [$block getInsts] {
     set inst_name [$inst getName]
     set member [in_middle $inst_name $patterns]
-    if {[regexp {^(?:g_request\[([0-9]+)\]\.|rsv_(?:valid|kind|retires|bank|line)\[([0-9]+)\])} $inst_name -> first second]} {
-      set request_lane [expr {$first ne "" ? $first : $second}]
+    if {[regexp {^g_request\[([0-9]+)\]\.} [string map {\\ {}} $inst_name] -> request_lane]} {
       set member [expr {($request_lane < $west_lanes) == ($name eq "west_leg")}]
     }
     if {$member} {
