@@ -487,7 +487,8 @@ module dcmp_merge
 
   assign sf_tvalid = out_live[out_head];
   assign sf_tdata = out_data[out_head];
-  assign sf_tlast = out_last[out_head];
+  // The beat registers have no reset, so the last flag is known only with the valid.
+  assign sf_tlast = sf_tvalid && out_last[out_head];
   assign sf_tid = out_tid[out_head];
   assign sf_tuser = out_user[out_head];
   assign sf_tkeep = out_keep[out_head];
