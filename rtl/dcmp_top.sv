@@ -852,8 +852,8 @@ module dcmp_top
     // The west half selects with copies of the engine's lane and activity, one cycle old
     // near the middle and two cycles old above lane 1, so no select crosses to the west
     // lanes and back in one cycle. An engine changes lane only after its last return, and
-    // a new lane's first return comes five cycles or more after the change
-    // (specification, Drain), so copies up to four cycles old pick the right returns.
+    // a new lane's first return comes five cycles or more after the change, so copies up
+    // to four cycles old pick the right returns.
     logic [LANE_WIDTH-1:0] west_select;
     logic                  west_active;
     logic [LANE_WIDTH-1:0] west_leg_select;
