@@ -168,6 +168,12 @@ ever sent a request while full:
      - 13, 15, 16, 16
      - 11, 15, 14, 15
 
+The mutant check (``--only lock,design,bench,mutants``, 3 threads, 2,664 s) passes at
+``fa1a9ae`` with 93.3% of all mutants and 95.0% in control killed by the bench alone. Its
+survivors are 9 (``dcmp_lane_copy.sv``), 11 (a lane clock gate) and 109
+(``dcmp_resolve.sv``, ``write_next_whole``), none of them in the code of this run, and no
+test was added for them.
+
 With ``tb/review3/run.sh``, ``review3`` passes and ``review3_misses`` fails in its cases
 for rows 56 and 57 and for rows 58 and 66, the listed miss (it was not run on the RTL
 before these changes). The four-state reset simulation
