@@ -49,7 +49,11 @@ module dcmp_top
   // Resets
 
   logic core_reset;
-  logic rst;
+  logic west_reset;
+  logic west_leg_reset;
+  logic middle_reset;
+  logic east_leg_reset;
+  logic east_reset;
   logic [LANES-1:0] lane_reset;
   logic ring_reset;
 
@@ -71,12 +75,33 @@ module dcmp_top
   assign ring_reset = !ring_released;
 
   // The lanes take the reset one spine leg later, and the top's logic is held
-  // for the same cycle so that both leave reset together. Each lane has a register of
-  // its own, which placement puts beside the lane; they are kept, since synthesis
-  // merges equal registers into one that would drive all six lanes across the spine.
+  // for the same cycle so that both leave reset together. Each lane and each region of
+  // the spine has a register of its own, placed among the logic that it resets, so no
+  // reset net runs the length of the row. They are kept, since synthesis merges equal
+  // registers into one.
   (* keep *)
   always_ff @(posedge clk) begin
-    rst <= core_reset;
+    west_reset <= core_reset;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    west_leg_reset <= core_reset;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    middle_reset <= core_reset;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    east_leg_reset <= core_reset;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    east_reset <= core_reset;
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane_reset
@@ -258,7 +283,7 @@ module dcmp_top
   logic [LANES-1:0]         stall_land;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (middle_reset) begin
       pfx_land_valid <= '0;
       done_land_valid <= '0;
       stall_land <= '0;
@@ -303,7 +328,7 @@ module dcmp_top
     .rg_out(rg_out),
     .rg_out_vld(node_out_vld),
     .clk(clk),
-    .rst(rst),
+    .rst(west_reset),
     .cfg_enable(cfg_enable),
     .cfg_configured(cfg_configured),
     .cfg_snappy(cfg_snappy),
@@ -401,7 +426,7 @@ module dcmp_top
     .STG_DEPTH(STG_DEPTH)
   ) u_dispatch (
     .clk(clk),
-    .rst(rst),
+    .rst(west_reset),
     .test_mode(test_mode),
     .fs_tvalid(fs_tvalid),
     .fs_tready(dispatch_tready),
@@ -459,7 +484,7 @@ module dcmp_top
     .WIDTH(STG_WIDTH)
   ) u_west_leg_push (
     .clk(clk),
-    .rst(rst),
+    .rst(west_leg_reset),
     .in_valid(stg_push_valid),
     .in_data(stg_push_entry),
     .out_valid(west_leg_push_valid),
@@ -470,7 +495,7 @@ module dcmp_top
     .WIDTH(STG_WIDTH)
   ) u_stg_leg (
     .clk(clk),
-    .rst(rst),
+    .rst(middle_reset),
     .in_valid(west_leg_push_valid),
     .in_data(west_leg_push_entry),
     .out_valid(centre_push_valid),
@@ -483,7 +508,7 @@ module dcmp_top
     .WIDTH(STG_WIDTH)
   ) u_stg (
     .clk(clk),
-    .rst(rst),
+    .rst(middle_reset),
     .test_mode(test_mode),
     .push_valid(centre_push_valid),
     .push_entry(centre_push_entry),
@@ -497,7 +522,7 @@ module dcmp_top
   );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (middle_reset) begin
       stg_credit <= 1'b0;
     end else begin
       stg_credit <= centre_credit;
@@ -527,7 +552,7 @@ module dcmp_top
     .WIDTH(2 * BANK_WIDTH + 20)
   ) u_place_east (
     .clk(clk),
-    .rst(rst),
+    .rst(east_reset),
     .in_valid(place_centre_valid),
     .in_data({place_centre_bank, place_centre_tid, place_centre_length, place_centre_last, place_centre_error, place_centre_pred_valid, place_centre_pred}),
     .out_valid(place_east_valid),
@@ -535,26 +560,38 @@ module dcmp_top
   );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      seal_centre_valid <= 1'b0;
-      seal_east_valid <= 1'b0;
+    if (west_reset) begin
       resolved_west_valid <= 1'b0;
-      resolved_east_valid <= 1'b0;
-      drained_middle <= '0;
-      released_middle <= '0;
       drained_west <= '0;
       released_west <= '0;
       lane_done_west <= '0;
     end else begin
-      seal_centre_valid <= seal_valid;
-      seal_east_valid <= seal_centre_valid;
       resolved_west_valid <= resolved_valid;
-      resolved_east_valid <= resolved_valid;
-      drained_middle <= drained;
-      released_middle <= released;
       drained_west <= drained_middle;
       released_west <= released_middle;
       lane_done_west <= done_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (middle_reset) begin
+      seal_centre_valid <= 1'b0;
+      drained_middle <= '0;
+      released_middle <= '0;
+    end else begin
+      seal_centre_valid <= seal_valid;
+      drained_middle <= drained;
+      released_middle <= released;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (east_reset) begin
+      seal_east_valid <= 1'b0;
+      resolved_east_valid <= 1'b0;
+    end else begin
+      seal_east_valid <= seal_centre_valid;
+      resolved_east_valid <= resolved_valid;
     end
   end
 
@@ -581,7 +618,7 @@ module dcmp_top
   logic [LANES-1:0][12:0] offer_length;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (middle_reset) begin
       offer_valid <= '0;
     end else begin
       offer_valid <= entry_valid;
@@ -613,7 +650,7 @@ module dcmp_top
     .REQUEST_STAGES(1)
   ) u_resolve (
     .clk(clk),
-    .rst(rst),
+    .rst(middle_reset),
     .test_mode(test_mode),
     .place_valid(place_centre_valid),
     .place_bank(place_centre_bank),
@@ -696,8 +733,12 @@ module dcmp_top
     logic       bank;
     logic [7:0] line;
 
+    logic reset;
+
+    assign reset = (l < WEST_LANES) ? west_leg_reset : east_leg_reset;
+
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (reset) begin
         valid <= 1'b0;
       end else begin
         valid <= request_valid[l];
@@ -722,7 +763,7 @@ module dcmp_top
 
   // Read data lands in registers beside the resolver before any of its logic.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (middle_reset) begin
       return_land_valid <= '0;
     end else begin
       return_land_valid <= rsv_rd_valid;
@@ -749,7 +790,7 @@ module dcmp_top
     .LANES(LANES)
   ) u_merge (
     .clk(clk),
-    .rst(rst),
+    .rst(east_reset),
     .test_mode(test_mode),
     .place_valid(place_east_valid),
     .place_bank(place_east_bank),
@@ -812,7 +853,7 @@ module dcmp_top
       .WIDTH(DRAIN_WIDTH)
     ) u_east_stage (
       .clk(clk),
-      .rst(rst),
+      .rst(east_leg_reset),
       .in_valid(drain_valid[e]),
       .in_ready(drain_ready[e]),
       .in_data({drain_lane[e], drain_bank[e], drain_line[e]}),
@@ -830,7 +871,7 @@ module dcmp_top
       .WIDTH(DRAIN_WIDTH)
     ) u_west_stage (
       .clk(clk),
-      .rst(rst),
+      .rst(west_leg_reset),
       .in_valid(west_in_valid[e]),
       .in_ready(west_in_ready[e]),
       .in_data(east_request[e]),
@@ -864,11 +905,17 @@ module dcmp_top
     logic [127:0]          west_leg_return_data;
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (middle_reset) begin
         west_active <= 1'b0;
-        west_leg_active <= 1'b0;
       end else begin
         west_active <= drain_active[e];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (west_leg_reset) begin
+        west_leg_active <= 1'b0;
+      end else begin
         west_leg_active <= west_active;
       end
     end
@@ -896,7 +943,7 @@ module dcmp_top
     end
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (west_leg_reset) begin
         west_leg_return_valid <= 1'b0;
       end else begin
         west_leg_return_valid <= west_leg_active && west_leg_valid_here;
@@ -910,7 +957,7 @@ module dcmp_top
     // An engine drains one lane at a time, so a return from above lane 1 and one from
     // lane 2 never meet.
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (middle_reset) begin
         west_return_valid[e] <= 1'b0;
       end else begin
         west_return_valid[e] <= west_leg_return_valid ||
@@ -918,8 +965,27 @@ module dcmp_top
       end
     end
 
+    // The data select uses the middle's own lane copy, since the leg register's valid
+    // would cross 250 um to 128 multiplexers. A return from above lane 1 comes while the
+    // copy still names the lane west of lane 2 that it came from.
     always_ff @(posedge clk) begin
-      west_return_data[e] <= west_leg_return_valid ? west_leg_return_data : drn_rd_data[FAR_LANES];
+      west_return_data[e] <= (west_select == LANE_WIDTH'(FAR_LANES)) ? drn_rd_data[FAR_LANES] : west_leg_return_data;
+    end
+
+    // The west half's returns land once more beside the merger before its logic.
+    logic         merge_land_valid;
+    logic [127:0] merge_land_data;
+
+    always_ff @(posedge clk) begin
+      if (east_reset) begin
+        merge_land_valid <= 1'b0;
+      end else begin
+        merge_land_valid <= west_return_valid[e];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      merge_land_data <= west_return_data[e];
     end
 
     // The east half's returns land in a register of their own, selected with the
@@ -929,7 +995,7 @@ module dcmp_top
     logic [127:0] east_return_data;
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (east_reset) begin
         east_return_valid <= 1'b0;
       end else begin
         east_return_valid <= drain_active[e] && east_valid_here;
@@ -940,8 +1006,8 @@ module dcmp_top
       east_return_data <= east_data_here;
     end
 
-    assign drain_return_valid[e] = west_return_valid[e] || east_return_valid;
-    assign drain_return_data[e] = west_return_valid[e] ? west_return_data[e] : east_return_data;
+    assign drain_return_valid[e] = merge_land_valid || east_return_valid;
+    assign drain_return_data[e] = merge_land_valid ? merge_land_data : east_return_data;
   end
 
   always_comb begin
