@@ -91,13 +91,35 @@ tapcell -distance 25 -tapcell_master $::tap_cell -endcap_master $::tap_cell \
 # join it as well: left to the placer, the select stood 90 um east of the middle and the
 # return register by the merger at the east end, so the west lanes' read data went out and
 # back over 1,400 um in one cycle (-1,557.7 ps, a probe of the revision).
-set resolver {}
-set resolver_area 0.0
-set scan_width [[[ord::get_db] findMaster SDFHx1_ASAP7_75t_R] getWidth]
 set middle {u_resolve/* u_stg.head_* u_stg.g_slot* u_stg.read_pointer* u_stg.write_pointer*
   u_stg.stored* u_stg.credit* u_stg.u_head_gate* centre_push_* offer_* return_land_*
   g_drain*west_select* g_drain*west_active* west_return_data* west_return_valid*}
-proc in_middle {name patterns} {
+
+# Leg registers halfway along the long legs, above lane 1 in the west half and above lane
+# 4 in the east half: the staging push, the drain's west request stage, the drain returns
+# of lanes 0 and 1, and the resolver's requests to the lanes of each half. Synthesis names
+# the staging push's leg register after the port it drives (u_stg_leg.in_*), and a request
+# register belongs to its lane's half by the lane number in its name. The drain's east
+# request stage stands above lane 4, one leg from the merger, from lane 3 and lane 5, and
+# from the west stage.
+set west_leg {*west_leg_* u_stg_leg.in_* g_drain*u_west_stage* west_valid* west_request*}
+set east_leg {*east_leg_* g_drain*u_east_stage* east_valid* east_request*}
+
+# The merger and its output slice stand at the east edge beside the filter stream's pins,
+# with the landing registers of the west half's returns, and the dispatcher at the west
+# edge beside the fetch stream's pins. Left to the placer (run top-22), the new leg
+# registers drew the merger to x = 710 to 770 um and the dispatcher out to x = 315 um.
+set merge {u_merge/* g_drain*merge_land_*}
+set dispatch {u_dispatch/*}
+
+set west_lanes [expr {($count + 1) / 2}]
+set centre [expr {$die_width / 2}]
+set region_bottom [expr {$lane_top + 0.54}]
+set region_top [expr {$margin_y + $core_height}]
+set region_height [expr {$region_top - $region_bottom}]
+set scan_width [[[ord::get_db] findMaster SDFHx1_ASAP7_75t_R] getWidth]
+
+proc matches {name patterns} {
   foreach pattern $patterns {
     if {[string match $pattern $name]} {
       return 1
@@ -105,69 +127,177 @@ proc in_middle {name patterns} {
   }
   return 0
 }
-foreach inst [$block getInsts] {
-  if {[in_middle [$inst getName] $middle]} {
-    lappend resolver $inst
-    set master [$inst getMaster]
-    set width [expr {[string match DFFHQN* [$master getName]] ? $scan_width : [$master getWidth]}]
-    set resolver_area [expr {$resolver_area + [microns $width] * [microns [$master getHeight]]}]
+
+# A lane's staging leg (its offer and spare registers) stays over its lane. The legs of
+# lanes 2 and 3 lie under the middle region and join it: run top-22 placed lane 2's leg
+# 110 um west of its lane and spread lane 3's from x = 410 to 1,046 um, and the lane's
+# ready reached them in one cycle (-332.4 ps).
+proc staging_lane {name} {
+  set plain [string map {\\ {}} $name]
+  if {[regexp {^u_stg\.g_leg\[([0-9]+)\]\.} $plain -> lane]} {
+    return $lane
+  }
+  if {[regexp {^leg_entry\[([0-9]+)\]_reg} $plain -> bit]} {
+    return [expr {$bit / 134}]
+  }
+  if {[regexp {^leg_keep\[([0-9]+)\]_reg} $plain -> bit]} {
+    return [expr {$bit / 16}]
+  }
+  if {[regexp {^(cmd|stg)_valid\[([0-9]+)\]_reg} $plain -> kind lane]} {
+    return $lane
+  }
+  return -1
+}
+
+proc lane_centre {lane} {
+  return [expr {$::margin + $::channel + $lane * $::pitch + $::lane_width / 2}]
+}
+
+proc region_of {name} {
+  if {[matches $name $::dispatch]} {
+    return dispatch
+  }
+  if {[matches $name $::merge]} {
+    return merge
+  }
+  if {[matches $name $::middle]} {
+    return middle
+  }
+  set lane [staging_lane $name]
+  if {$lane >= 0 && abs([lane_centre $lane] - $::centre) < $::pitch} {
+    return middle
+  }
+  if {[regexp {^g_request\[([0-9]+)\]\.} [string map {\\ {}} $name] -> lane]} {
+    return [expr {$lane < $::west_lanes ? "west_leg" : "east_leg"}]
+  }
+  if {[matches $name $::west_leg]} {
+    return west_leg
+  }
+  if {[matches $name $::east_leg]} {
+    return east_leg
+  }
+  return ""
+}
+
+# The top's reset copies load core_reset and are found by that net, since synthesis names
+# a register after one of the ports it drives. Each joins the region that holds most of
+# the cells it drives, through at most one inverter or buffer. The lanes' copies drive only
+# their lane and join none.
+proc driven {inst} {
+  set names {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach sink [[$iterm getNet] getITerms] {
+      set cell [$sink getInst]
+      if {$cell eq $inst || [$sink getIoType] ne "INPUT"} {
+        continue
+      }
+      if {[regexp {^(INV|BUF)} [[$cell getMaster] getName]]} {
+        set names [concat $names [driven $cell]]
+      } else {
+        lappend names [$cell getName]
+      }
+    }
+  }
+  return $names
+}
+
+set members [dict create dispatch {} merge {} middle {} west_leg {} east_leg {}]
+set reset_net [$block findNet core_reset]
+if {$reset_net eq "NULL"} {
+  error "no net core_reset found"
+}
+set taken {}
+foreach iterm [$reset_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm getIoType] ne "INPUT" || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set votes [dict create]
+  foreach name [driven $inst] {
+    set region [region_of $name]
+    if {$region ne ""} {
+      dict incr votes $region
+    }
+  }
+  if {![dict size $votes]} {
+    continue
+  }
+  set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+  dict lappend members $best $inst
+  lappend taken [$inst getName]
+  puts [format "dcmp_top: reset copy %s joins %s (%s)" [$inst getName] $best $votes]
+}
+foreach region {dispatch merge middle west_leg east_leg} {
+  if {![llength [dict get $members $region]]} {
+    error "no reset copy drives the $region region"
   }
 }
-if {![llength $resolver]} {
-  error "no instance of u_resolve found"
+set taken [lsort $taken]
+
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set region [region_of $name]
+  if {$region ne "" && [lsearch -sorted $taken $name] < 0} {
+    dict lappend members $region $inst
+  }
 }
-set centre [expr {$die_width / 2}]
-set region_bottom [expr {$lane_top + 0.54}]
-set region_top [expr {$margin_y + $core_height}]
-set reach [expr {max(50.0, $resolver_area / 0.5 / ($region_top - $region_bottom) / 2)}]
-set region [odb::dbRegion_create $block resolver]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round(($centre - $reach) * $dbu)}] [expr {round($region_bottom * $dbu)}] \
-  [expr {round(($centre + $reach) * $dbu)}] [expr {round($region_top * $dbu)}]
-set group [odb::dbGroup_create $region u_resolve]
-foreach inst $resolver {
-  $group addInst $inst
+
+proc cell_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set width [expr {[string match DFFHQN* [$master getName]] ? $::scan_width : [$master getWidth]}]
+    set area [expr {$area + [microns $width] * [microns [$master getHeight]]}]
+  }
+  return $area
 }
+
+proc hold_in_region {name insts left right} {
+  set region [odb::dbRegion_create $::block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($left * $::dbu)}] [expr {round($::region_bottom * $::dbu)}] \
+    [expr {round($right * $::dbu)}] [expr {round($::region_top * $::dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+}
+
+# middle region, named after the resolver
+set resolver [dict get $members middle]
+set resolver_area [cell_area $resolver]
+set reach [expr {max(50.0, $resolver_area / 0.5 / $region_height / 2)}]
+hold_in_region u_resolve $resolver [expr {$centre - $reach}] [expr {$centre + $reach}]
 puts [format "dcmp_top: %d resolver and staging-middle cells (%.0f um2 with scan) held within %.1f um of x = %.1f um" \
   [llength $resolver] $resolver_area $reach $centre]
 
-# Leg registers halfway along the long legs, above lane 1 in the west half and above lane
-# 4 in the east half: the staging push, the drain returns of lanes 0 and 1, and the
-# resolver's requests to the lanes of each half. Synthesis names the staging push's leg
-# register after the port it drives (u_stg_leg.in_*), and a request register belongs to its
-# lane's half by the lane number in its name.
-set west_lanes [expr {($count + 1) / 2}]
-foreach {name lane patterns} [list west_leg 1 {*west_leg_* u_stg_leg.in_*} east_leg [expr {$count - 2}] {*east_leg_*}] {
-  set members {}
-  set area 0.0
-  foreach inst [$block getInsts] {
-    set inst_name [$inst getName]
-    set member [in_middle $inst_name $patterns]
-    if {[regexp {^g_request\[([0-9]+)\]\.} [string map {\\ {}} $inst_name] -> request_lane]} {
-      set member [expr {($request_lane < $west_lanes) == ($name eq "west_leg")}]
-    }
-    if {$member} {
-      lappend members $inst
-      set master [$inst getMaster]
-      set width [expr {[string match DFFHQN* [$master getName]] ? $scan_width : [$master getWidth]}]
-      set area [expr {$area + [microns $width] * [microns [$master getHeight]]}]
-    }
-  }
-  if {![llength $members]} {
-    error "no leg register found for $name"
-  }
-  set x [expr {$margin + $channel + $lane * $pitch + $lane_width / 2}]
-  set leg_reach [expr {max(15.0, $area / 0.5 / ($region_top - $region_bottom) / 2)}]
-  set leg_region [odb::dbRegion_create $block $name]
-  $leg_region setRegionType INCLUSIVE
-  odb::dbBox_create $leg_region [expr {round(($x - $leg_reach) * $dbu)}] [expr {round($region_bottom * $dbu)}] \
-    [expr {round(($x + $leg_reach) * $dbu)}] [expr {round($region_top * $dbu)}]
-  set leg_group [odb::dbGroup_create $leg_region $name]
-  foreach inst $members {
-    $leg_group addInst $inst
-  }
+foreach {name lane} [list west_leg 1 east_leg [expr {$count - 2}]] {
+  set insts [dict get $members $name]
+  set area [cell_area $insts]
+  set x [lane_centre $lane]
+  set leg_reach [expr {max(15.0, $area / 0.5 / $region_height / 2)}]
+  hold_in_region $name $insts [expr {$x - $leg_reach}] [expr {$x + $leg_reach}]
   puts [format "dcmp_top: %d %s cells (%.0f um2 with scan) held within %.1f um of x = %.1f um" \
-    [llength $members] $name $area $leg_reach $x]
+    [llength $insts] $name $area $leg_reach $x]
+}
+
+# The end regions take the core's full height of spine at 50% density.
+set core_left $margin
+set core_right [expr {$margin + $core_width}]
+foreach {name edge} [list dispatch $core_left merge $core_right] {
+  set insts [dict get $members $name]
+  set area [cell_area $insts]
+  set width [expr {max(30.0, $area / 0.5 / $region_height)}]
+  if {$edge == $core_left} {
+    hold_in_region $name $insts $edge [expr {$edge + $width}]
+  } else {
+    hold_in_region $name $insts [expr {$edge - $width}] $edge
+  }
+  puts [format "dcmp_top: %d %s cells (%.0f um2 with scan) held within %.1f um of the %s edge" \
+    [llength $insts] $name $area $width [expr {$edge == $core_left ? "west" : "east"}]]
 }
 
 # The placer packs the region's cells against its edges and the cells outside against
