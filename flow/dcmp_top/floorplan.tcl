@@ -230,6 +230,33 @@ foreach iterm [$reset_net getITerms] {
   lappend taken [$inst getName]
   puts [format "dcmp_top: reset copy %s joins %s (%s)" [$inst getName] $best $votes]
 }
+
+# The core reset's last register, behind at most an inverter or a buffer, stands in the
+# middle, so that no copy is more than half a row away from it.
+proc source_register {net} {
+  set output [$net getFirstOutput]
+  if {$output eq "NULL"} {
+    error "net [$net getName] has no driver"
+  }
+  set inst [$output getInst]
+  if {[[$inst getMaster] isSequential]} {
+    return $inst
+  }
+  if {[regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+    foreach input [$inst getITerms] {
+      if {[$input getIoType] eq "INPUT" && [$input getNet] ne "NULL"} {
+        return [source_register [$input getNet]]
+      }
+    }
+  }
+  error "core_reset is not driven by a register"
+}
+
+set reset_source [source_register $reset_net]
+dict lappend members middle $reset_source
+lappend taken [$reset_source getName]
+puts "dcmp_top: core reset register [$reset_source getName] joins middle"
+
 foreach region {dispatch merge middle west_leg east_leg} {
   if {![llength [dict get $members $region]]} {
     error "no reset copy drives the $region region"
