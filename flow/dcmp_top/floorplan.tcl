@@ -181,9 +181,10 @@ proc region_of {name} {
 
 # The top's reset copies load core_reset and are found by that net, since synthesis names
 # a register after one of the ports it drives. Each joins the region that holds most of
-# the cells it drives, through at most one inverter or buffer. The lanes' copies drive only
-# their lane and join none.
-proc driven {inst} {
+# the cells that it drives within three levels of logic, which takes it through the gates
+# of a synchronous reset to the registers behind them. The lanes' copies drive only their
+# lane and join none.
+proc driven {inst depth} {
   set names {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
@@ -194,10 +195,10 @@ proc driven {inst} {
       if {$cell eq $inst || [$sink getIoType] ne "INPUT"} {
         continue
       }
-      if {[regexp {^(INV|BUF)} [[$cell getMaster] getName]]} {
-        set names [concat $names [driven $cell]]
-      } else {
-        lappend names [$cell getName]
+      lappend names [$cell getName]
+      set master [$cell getMaster]
+      if {$depth > 1 && ![$master isSequential] && ![$master isBlock]} {
+        set names [concat $names [driven $cell [expr {$depth - 1}]]]
       }
     }
   }
@@ -216,7 +217,7 @@ foreach iterm [$reset_net getITerms] {
     continue
   }
   set votes [dict create]
-  foreach name [driven $inst] {
+  foreach name [lsort -unique [driven $inst 3]] {
     set region [region_of $name]
     if {$region ne ""} {
       dict incr votes $region
