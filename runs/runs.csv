@@ -49,3 +49,4 @@ lane-23p,dcmp_lane,f8cd425 with runs/perf_07_revision_attempt_3.patch at 32 line
 lane-24p,dcmp_lane,f8cd425 with runs/perf_07_revision_attempt_3.patch (6f10cc5; body queue of 16 lines),3_place,-9.0,-0.097,3.3,not routed,not routed,10581,50,53053 synthesized,perf_07_revision_attempt_3.rst
 top-20,dcmp_top,f8cd425 (revision; against lane-22's global-route views),3_place,-418.4,-706.8,+4.6,not routed,not routed,137041,70,102562 synthesized,top_20_revision_placement.rst
 top-22,dcmp_top,4f215d0 (spine legs flop to flop; against lane-22's global-route views),3_place,-546.0,-1369.3,+4.1,not routed,not routed,137832,70,107859 synthesized,top_22_spine_leg_registers.rst
+top-23,dcmp_top,4c36854 (end regions and reset copies; floorplan 1f26710; against lane-22's global-route views),3_place_gpl,-494.0,-7656.3,not measured,not routed,not routed,not measured,not measured,109484 synthesized,top_23_leg_regions.rst
