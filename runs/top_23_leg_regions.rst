@@ -193,5 +193,9 @@ No detailed placement, clock tree or route was run on this RTL, so no leg was ti
 legal placement. The full placement probe is to be run on the merged RTL, with the
 resolver's pipelining. The mutant check was not run, because its proofs take 18 GB and a
 22 GB layout shared the machine. ``tb/review3/run.sh``, the four-state reset simulation and
-the equivalence check were not run on this RTL. Lane 1's staging leg needs a region, and
-the east half's drain return registers are still left to the placer.
+the equivalence check were not run on this RTL. The east half's drain return registers are
+still left to the placer.
+
+After this run the staging legs of lanes 1 and 4 joined the leg regions above their lanes
+(``flow/dcmp_top/floorplan.tcl``), which then hold 937 and 532 cells (341 and 194 um2 with
+scan) in the floorplan log. That floorplan was run alone and has not been placed.

@@ -131,7 +131,8 @@ proc matches {name patterns} {
 # A lane's staging leg (its offer and spare registers) stays over its lane. The legs of
 # lanes 2 and 3 lie under the middle region and join it: run top-22 placed lane 2's leg
 # 110 um west of its lane and spread lane 3's from x = 410 to 1,046 um, and the lane's
-# ready reached them in one cycle (-332.4 ps).
+# ready reached them in one cycle (-332.4 ps). The legs of lanes 1 and 4 join the leg
+# regions above them, since run top-23 placed lane 1's leg over lane 0.
 proc staging_lane {name} {
   set plain [string map {\\ {}} $name]
   if {[regexp {^u_stg\.g_leg\[([0-9]+)\]\.} $plain -> lane]} {
@@ -166,6 +167,12 @@ proc region_of {name} {
   set lane [staging_lane $name]
   if {$lane >= 0 && abs([lane_centre $lane] - $::centre) < $::pitch} {
     return middle
+  }
+  if {$lane == 1} {
+    return west_leg
+  }
+  if {$lane == $::count - 2} {
+    return east_leg
   }
   if {[regexp {^g_request\[([0-9]+)\]\.} [string map {\\ {}} $name] -> lane]} {
     return [expr {$lane < $::west_lanes ? "west_leg" : "east_leg"}]
