@@ -211,6 +211,8 @@ module dcmp_resolve
   logic [BANK_WIDTH-1:0] rotate;
 
   job_state_t            job_state;
+  logic [BANKS-1:0]      record_select;
+  logic [BANKS-1:0]      carry_select;
   logic [BANK_WIDTH-1:0] job_bank;
   logic [BANK_WIDTH-1:0] job_pred;
   logic                  job_head;
@@ -245,7 +247,7 @@ module dcmp_resolve
   logic [9:0]            four_sum;
 
   logic [23:0]           head_extension;
-  logic [8:0]            head_extension_bytes;
+  logic [9:0]            head_extension_tail;
   logic [15:0]           head_offset;
   logic                  head_parse_fault;
   logic [12:0]           match_offset;
@@ -257,6 +259,7 @@ module dcmp_resolve
   logic [12:0]           copy_pos;
   logic [12:0]           copy_remaining;
   logic [12:0]           copy_eff;
+  logic [13:0]           copy_source;
   logic                  copy_retire;
   logic                  mirror_valid;
   logic [BANK_WIDTH-1:0] mirror_bank;
@@ -282,10 +285,11 @@ module dcmp_resolve
 
   op_t                   op_slot [OP_DEPTH];
   logic [OP_POINTER-1:0] op_write_pointer;
-  logic [OP_POINTER-1:0] op_read_pointer;
+  logic [OP_DEPTH-1:0]   op_read_select;
   logic [OP_POINTER:0]   op_fill;
   logic [OP_POINTER:0]   in_flight;
   logic [OP_POINTER:0]   bank_in_flight [BANKS];
+  logic [BANKS-1:0]      bank_clear;
   logic                  fence_go;
   logic                  closing_ready;
   op_t                   issue_op;
@@ -330,7 +334,9 @@ module dcmp_resolve
   write_t                write_candidate;
   logic                  write_next_valid;
   logic [LANE_WIDTH-1:0] write_next_lane;
+  write_t                write_aligned;
   write_t                write_new;
+  logic                  write_new_valid;
   logic                  write_push;
 
   read_t                 read_main;
@@ -639,34 +645,54 @@ module dcmp_resolve
     end
   end
 
-  always_comb begin
-    pick_head = 1'b0;
-    pick_head_bank = '0;
-    pick_fence = 1'b0;
-    pick_fence_bank = '0;
-    for (int i = 0; i < BANKS; i++) begin
-      logic [BANK_WIDTH-1:0] b;
-      b = BANK_WIDTH'((int'(rotate) + i) % BANKS);
-      if (!pick_head && head_ready[b]) begin
-        pick_head = 1'b1;
-        pick_head_bank = b;
-      end
-      if (!pick_fence && fence_ready[b]) begin
-        pick_fence = 1'b1;
-        pick_fence_bank = b;
+  // Each pick takes the first ready bank at or after the rotation, wrapping, as two
+  // lowest-bit searches through trees of pairs: among the banks from the rotation on,
+  // and among all of them.
+  localparam int PICK_LEAVES = 16;
+
+  function automatic logic [4:0] lowest_set(input logic [PICK_LEAVES-1:0] bits);
+    logic [PICK_LEAVES-1:0] found;
+    logic [3:0]             index [PICK_LEAVES];
+    found = bits;
+    for (int e = 0; e < PICK_LEAVES; e++) begin
+      index[e] = 4'(e);
+    end
+    for (int width = PICK_LEAVES / 2; width >= 1; width = width / 2) begin
+      for (int k = 0; k < width; k++) begin
+        index[k] = found[2*k] ? index[2*k] : index[2*k+1];
+        found[k] = found[2*k] || found[2*k+1];
       end
     end
-    pick_entry = 1'b0;
-    pick_entry_lane = '0;
-    for (int i = 0; i < LANES; i++) begin
-      logic [LANE_WIDTH-1:0] l;
-      l = LANE_WIDTH'((int'(rotate[BANK_WIDTH-1:1]) + i) % LANES);
-      if (!pick_entry && offer_usable[l]) begin
-        pick_entry = 1'b1;
-        pick_entry_lane = l;
-      end
+    return {found[0], index[0]};
+  endfunction
+
+  function automatic logic [4:0] rotating_pick(input logic [PICK_LEAVES-1:0] ready, input logic [3:0] start);
+    logic [PICK_LEAVES-1:0] onward;
+    logic [4:0]             first_onward;
+    for (int e = 0; e < PICK_LEAVES; e++) begin
+      onward[e] = ready[e] && 4'(e) >= start;
     end
-  end
+    first_onward = lowest_set(onward);
+    return first_onward[4] ? first_onward : lowest_set(ready);
+  endfunction
+
+  logic [3:0] bank_start;
+  logic [3:0] lane_start;
+  logic [4:0] head_choice;
+  logic [4:0] fence_choice;
+  logic [4:0] entry_choice;
+
+  assign bank_start = 4'(int'(rotate) % BANKS);
+  assign lane_start = 4'(int'(rotate[BANK_WIDTH-1:1]) % LANES);
+  assign head_choice = rotating_pick(PICK_LEAVES'(head_ready), bank_start);
+  assign fence_choice = rotating_pick(PICK_LEAVES'(fence_ready), bank_start);
+  assign entry_choice = rotating_pick(PICK_LEAVES'(offer_usable), lane_start);
+  assign pick_head = head_choice[4];
+  assign pick_head_bank = BANK_WIDTH'(head_choice[3:0]);
+  assign pick_fence = fence_choice[4];
+  assign pick_fence_bank = BANK_WIDTH'(fence_choice[3:0]);
+  assign pick_entry = entry_choice[4];
+  assign pick_entry_lane = LANE_WIDTH'(entry_choice[3:0]);
 
   // The fence and head picks are held a cycle, so that an issue or a job start
   // follows a pick made from flops. A bank stays ready until it is fenced or its
@@ -704,165 +730,200 @@ module dcmp_resolve
     logic                  retire;
   } chunk_t;
 
-  logic [4:0]            chunk_room;
-  logic [12:0]           chunk_remaining;
-  logic [4:0]            chunk_length;
-  logic [13:0]           chunk_source;
-  logic [13:0]           copy_source;
-  logic                  copy_step;
-  logic [9:0]            chunk_a_line;
-  logic [7:0]            chunk_b_line;
-  logic                  chunk_cross;
-  logic                  chunk_skip;
-  logic                  chunk_a_cached;
-  logic [15:0]           chunk_mask;
-  logic [15:0]           source_need;
-  logic [15:0]           source_cover;
-  logic [15:0]           chunk_a_side;
-  logic [3:0]            chunk_shift;
-  logic                  chunk_low_only;
-  logic [15:0]           cover_a;
-  logic [15:0]           cover_b;
-  logic [BANK_WIDTH-1:0] chunk_a_bank;
-  logic [BANK_WIDTH-1:0] chunk_b_bank;
-  logic                  chunk_last;
-  chunk_t                chunk_next;
-
-  // An entry's first chunk is planned in the cycle that starts it, from copy values
-  // that the watch has already worked out, so entries follow each other without a
-  // gap at issue.
-  logic [12:0]           pos_now;
-  logic [12:0]           remaining_now;
-  logic [12:0]           eff_now;
-  logic [13:0]           source_now;
-  logic [BANK_WIDTH-1:0] bank_now;
-  logic [BANK_WIDTH-1:0] pred_now;
-  logic                  retire_now;
-
-  assign pos_now = start_entry ? field_dst : copy_pos;
-  assign remaining_now = start_entry ? field_remaining : copy_remaining;
-  assign eff_now = start_entry ? field_eff : copy_eff;
-  assign source_now = start_entry ? field_source : copy_source;
-  assign bank_now = start_entry ? watch_bank : job_bank;
-  assign pred_now = start_entry ? field_pred : job_pred;
-  assign retire_now = start_entry || copy_retire;
-
-  assign chunk_room = 5'd16 - 5'(pos_now[3:0]);
-  assign chunk_remaining = remaining_now;
+  typedef struct packed {
+    logic [12:0] pos;
+    logic [12:0] remaining;
+    logic [12:0] eff;
+    logic [13:0] source;
+  } cursor_t;
 
   // the least of room, remaining and offset, with the three compares side by side
-  always_comb begin
-    if (eff_now < 13'(chunk_room) && eff_now < chunk_remaining) begin
-      chunk_length = eff_now[4:0];
-    end else if (chunk_remaining < 13'(chunk_room)) begin
-      chunk_length = chunk_remaining[4:0];
+  function automatic logic [4:0] chunk_length_of(input cursor_t c);
+    logic [4:0] room;
+    room = 5'd16 - 5'(c.pos[3:0]);
+    if (c.eff < 13'(room) && c.eff < c.remaining) begin
+      return c.eff[4:0];
+    end else if (c.remaining < 13'(room)) begin
+      return c.remaining[4:0];
     end else begin
-      chunk_length = chunk_room;
+      return room;
     end
-  end
+  endfunction
 
-  assign chunk_source = source_now;
-  assign chunk_a_line = chunk_source[13:4];
-  assign chunk_b_line = chunk_a_line[7:0] + 8'd1;
-  assign chunk_cross = 6'(chunk_source[3:0]) + 6'(chunk_length) > 6'd16;
-  assign chunk_a_bank = chunk_a_line[9] ? pred_now : bank_now;
-  assign chunk_b_bank = chunk_a_line[9] && chunk_a_line != 10'h3ff ? pred_now : bank_now;
-  assign chunk_last = 13'(chunk_length) == chunk_remaining;
-  assign chunk_shift = chunk_source[3:0] - pos_now[3:0];
-  assign chunk_low_only = chunk_source[3:0] < pos_now[3:0];
-
-  always_comb begin
+  function automatic chunk_t chunk_of(input cursor_t c, input logic [BANK_WIDTH-1:0] bank,
+                                      input logic [BANK_WIDTH-1:0] pred, input logic retire);
+    chunk_t     chunk;
+    logic [4:0] length;
+    logic [9:0] source_line;
+    length = chunk_length_of(c);
+    source_line = c.source[13:4];
+    chunk.a_bank = source_line[9] ? pred : bank;
+    chunk.a_line = source_line[7:0];
+    chunk.b_bank = source_line[9] && source_line != 10'h3ff ? pred : bank;
+    chunk.b_line = source_line[7:0] + 8'd1;
+    chunk.dst_line = c.pos[11:4];
+    chunk.shift = c.source[3:0] - c.pos[3:0];
+    chunk.low_only = c.source[3:0] < c.pos[3:0];
+    chunk.crossing = 6'(c.source[3:0]) + 6'(length) > 6'd16;
+    chunk.last = 13'(length) == c.remaining;
+    chunk.retire = retire && chunk.last;
+    // The source bytes are the destination bytes turned by the shift, so the
+    // need is the run [source, source + length) taken modulo the line.
     for (int j = 0; j < 16; j++) begin
-      chunk_mask[j] = j >= int'(pos_now[3:0]) && j < int'(pos_now[3:0]) + int'(chunk_length);
+      logic [3:0] after_source;
+      after_source = 4'(j) - c.source[3:0];
+      chunk.mask[j] = 5'(j) >= 5'(c.pos[3:0]) && 5'(j) < 5'(c.pos[3:0]) + length;
+      chunk.need[j] = 5'(after_source) < length;
+      chunk.a_side[j] = chunk.low_only || 4'(j) >= chunk.shift;
     end
-    for (int i = 0; i < 16; i++) begin
-      chunk_a_side[i] = chunk_low_only || i >= int'(chunk_shift);
-      source_need[i] = chunk_mask[(i - int'(chunk_shift)) & 15];
+    return chunk;
+  endfunction
+
+  // The source stays where it is when the offset doubles, since p + e - 2e is p - e.
+  function automatic cursor_t cursor_after(input cursor_t c);
+    cursor_t    next;
+    logic [4:0] length;
+    length = chunk_length_of(c);
+    next = c;
+    next.pos = c.pos + 13'(length);
+    next.remaining = c.remaining - 13'(length);
+    if (c.eff < 13'd16 && 13'(length) == c.eff) begin
+      next.eff = {c.eff[11:0], 1'b0};
+    end else begin
+      next.source = c.source + 14'(length);
     end
-  end
+    return next;
+  endfunction
 
-  always_comb begin
-    chunk_next.a_bank = chunk_a_bank;
-    chunk_next.a_line = chunk_a_line[7:0];
-    chunk_next.b_bank = chunk_b_bank;
-    chunk_next.b_line = chunk_b_line;
-    chunk_next.dst_line = pos_now[11:4];
-    chunk_next.mask = chunk_mask;
-    chunk_next.need = source_need;
-    chunk_next.a_side = chunk_a_side;
-    chunk_next.shift = chunk_shift;
-    chunk_next.low_only = chunk_low_only;
-    chunk_next.crossing = chunk_cross;
-    chunk_next.last = chunk_last;
-    chunk_next.retire = retire_now && chunk_last;
-  end
+  // The copy runs through two registers before issue. The cursor makes the next
+  // chunk's fields into the generated chunk, and the plan stage matches that chunk
+  // against the shadows and decides whether it skips its read. The issue cycle
+  // then only checks the plan against the in-flight limits, and no match, cover
+  // or length is worked out behind the issue decision.
+  cursor_t               copy_cursor;
+  cursor_t               field_cursor;
+  cursor_t               field_after;
+  cursor_t               copy_after;
+  chunk_t                field_chunk;
+  chunk_t                copy_chunk;
+  logic                  copy_step;
+  logic                  chunk_skip;
+  logic                  chunk_a_cached;
 
-  // The next chunk is planned into a register while the current one waits to
-  // issue, so the copy state runs one chunk ahead of issue and the issue cycle
-  // only checks the planned chunk against the shadows and the return slots.
-  // A head job has its first chunk planned in the cycle after it loads.
+  assign copy_cursor = '{pos: copy_pos, remaining: copy_remaining, eff: copy_eff, source: copy_source};
+  assign field_cursor = '{pos: field_dst, remaining: field_remaining, eff: field_eff, source: field_source};
+  assign field_after = cursor_after(field_cursor);
+  assign copy_after = cursor_after(copy_cursor);
+  assign field_chunk = chunk_of(field_cursor, watch_bank, field_pred, 1'b1);
+  assign copy_chunk = chunk_of(copy_cursor, job_bank, job_pred, copy_retire);
+
+  chunk_t                generated;
+  logic                  generated_valid;
+  logic                  generated_move;
+  logic                  generate_copy;
+  logic                  generate_first;
+
   chunk_t                plan;
   logic                  plan_valid;
   logic                  plan_take;
-  logic [FORWARD_DEPTH-1:0] plan_hit_a;
-  logic [FORWARD_DEPTH-1:0] plan_hit_b;
+  logic                  plan_skip;
 
-  assign plan_take = ((job_state == J_COPY || job_state == J_HEAD_START) && copy_remaining != '0 && (!plan_valid || copy_step)) ||
-                     (start_entry && !field_end && field_remaining != '0);
+  // An entry's first chunk is made from the watch's fields in the cycle that starts
+  // it, the others from the cursor.
+  assign generated_move = generated_valid && (!plan_valid || copy_step);
+  assign generate_copy = (job_state == J_COPY || job_state == J_HEAD_START) && copy_remaining != '0 &&
+                         (!generated_valid || generated_move);
+  assign generate_first = start_entry && !field_end && field_remaining != '0;
+  assign plan_take = generated_move;
 
-  // A chunk skips its read when the last nine chunks written hold every source
-  // byte it needs, because those chunks are exactly the forward buffer it will meet.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      generated_valid <= 1'b0;
+      plan_valid <= 1'b0;
+    end else begin
+      generated_valid <= generate_copy || generate_first || (generated_valid && !generated_move);
+      if (plan_take) begin
+        plan_valid <= 1'b1;
+      end else if (copy_step) begin
+        plan_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (generate_first) begin
+      generated <= field_chunk;
+    end else if (generate_copy) begin
+      generated <= copy_chunk;
+    end
+  end
+
+  // A chunk skips its read when the last chunks written hold every source byte it
+  // needs, because those chunks are exactly the forward buffer it will meet.
   logic                  shadow_valid [FORWARD_DEPTH];
   logic [BANK_WIDTH-1:0] shadow_bank [FORWARD_DEPTH];
   logic [7:0]            shadow_line [FORWARD_DEPTH];
   logic [15:0]           shadow_mask [FORWARD_DEPTH];
   logic                  shadow_shift;
 
-  // The shadows move only when a chunk issues, so a planned chunk is matched
-  // against them as they will stand after this cycle's issue.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      plan_valid <= 1'b0;
-    end else if (plan_take) begin
-      plan_valid <= 1'b1;
-    end else if (copy_step) begin
-      plan_valid <= 1'b0;
+  // The shadows move only when the plan issues, so the skip of the chunk that
+  // enters the plan is decided against them as they will stand at its own issue:
+  // shifted, with the issuing plan in front, when the plan issues in this cycle,
+  // and as they are otherwise. A placement clears the decision, since it may take
+  // a shadow away, and a chunk that reads instead of skipping gets the same bytes.
+  logic [15:0] cover_common_a;
+  logic [15:0] cover_common_b;
+  logic [15:0] cover_shift_a;
+  logic [15:0] cover_shift_b;
+  logic [15:0] cover_stay_a;
+  logic [15:0] cover_stay_b;
+  logic        skip_shift;
+  logic        skip_stay;
+
+  always_comb begin
+    logic [FORWARD_DEPTH:0] match_a;
+    logic [FORWARD_DEPTH:0] match_b;
+    logic [15:0]            source_shift;
+    logic [15:0]            source_stay;
+    match_a[0] = job_bank == generated.a_bank && plan.dst_line == generated.a_line;
+    match_b[0] = job_bank == generated.b_bank && plan.dst_line == generated.b_line;
+    for (int e = 0; e < FORWARD_DEPTH; e++) begin
+      match_a[e+1] = shadow_bank[e] == generated.a_bank && shadow_line[e] == generated.a_line;
+      match_b[e+1] = shadow_bank[e] == generated.b_bank && shadow_line[e] == generated.b_line;
     end
+    cover_common_a = '0;
+    cover_common_b = '0;
+    for (int e = 0; e < FORWARD_DEPTH - 1; e++) begin
+      cover_common_a = cover_common_a | ({16{shadow_valid[e] && match_a[e+1]}} & shadow_mask[e]);
+      cover_common_b = cover_common_b | ({16{shadow_valid[e] && match_b[e+1]}} & shadow_mask[e]);
+    end
+    cover_shift_a = cover_common_a | ({16{match_a[0]}} & plan.mask);
+    cover_shift_b = cover_common_b | ({16{match_b[0]}} & plan.mask);
+    cover_stay_a = cover_common_a | ({16{shadow_valid[FORWARD_DEPTH-1] && match_a[FORWARD_DEPTH]}} & shadow_mask[FORWARD_DEPTH-1]);
+    cover_stay_b = cover_common_b | ({16{shadow_valid[FORWARD_DEPTH-1] && match_b[FORWARD_DEPTH]}} & shadow_mask[FORWARD_DEPTH-1]);
+    for (int i = 0; i < 16; i++) begin
+      source_shift[i] = generated.a_side[i] ? cover_shift_a[i] : cover_shift_b[i];
+      source_stay[i] = generated.a_side[i] ? cover_stay_a[i] : cover_stay_b[i];
+    end
+    skip_shift = (generated.need & ~source_shift) == '0;
+    skip_stay = (generated.need & ~source_stay) == '0;
   end
 
   always_ff @(posedge clk) begin
     if (plan_take) begin
-      logic [FORWARD_DEPTH:0] match_a;
-      logic [FORWARD_DEPTH:0] match_b;
-      match_a[0] = job_bank == chunk_next.a_bank && plan.dst_line == chunk_next.a_line;
-      match_b[0] = job_bank == chunk_next.b_bank && plan.dst_line == chunk_next.b_line;
-      for (int e = 0; e < FORWARD_DEPTH; e++) begin
-        match_a[e+1] = shadow_bank[e] == chunk_next.a_bank && shadow_line[e] == chunk_next.a_line;
-        match_b[e+1] = shadow_bank[e] == chunk_next.b_bank && shadow_line[e] == chunk_next.b_line;
-      end
-      plan <= chunk_next;
-      plan_hit_a <= copy_step ? match_a[FORWARD_DEPTH-1:0] : match_a[FORWARD_DEPTH:1];
-      plan_hit_b <= copy_step ? match_b[FORWARD_DEPTH-1:0] : match_b[FORWARD_DEPTH:1];
+      plan <= generated;
     end
   end
 
-  always_comb begin
-    cover_a = '0;
-    cover_b = '0;
-    for (int e = 0; e < FORWARD_DEPTH; e++) begin
-      if (shadow_valid[e] && plan_hit_a[e]) begin
-        cover_a = cover_a | shadow_mask[e];
-      end
-      if (shadow_valid[e] && plan_hit_b[e]) begin
-        cover_b = cover_b | shadow_mask[e];
-      end
-    end
-    for (int i = 0; i < 16; i++) begin
-      source_cover[i] = plan.a_side[i] ? cover_a[i] : cover_b[i];
+  always_ff @(posedge clk) begin
+    if (place_valid) begin
+      plan_skip <= 1'b0;
+    end else if (plan_take) begin
+      plan_skip <= copy_step ? skip_shift : skip_stay;
     end
   end
 
-  assign chunk_skip = (plan.need & ~source_cover) == '0;
+  assign chunk_skip = plan_skip;
   // Only copy steps issue data ops with bytes to write, the same ops that will
   // shift the forward buffer at alignment.
   assign shadow_shift = copy_step;
@@ -910,7 +971,33 @@ module dcmp_resolve
       end
     end
   end
-  assign chunk_a_cached = mirror_valid && mirror_bank == plan.a_bank && mirror_line == plan.a_line;
+  // Whether the cached line is the plan's first source line is kept in a flop, worked
+  // out for each way the cache and the plan can change in this cycle, so that the issue
+  // decision starts from flops alone.
+  logic plan_cached;
+  logic generated_on_plan_a;
+  logic generated_on_plan_b;
+  logic generated_on_mirror;
+
+  assign generated_on_plan_a = generated.a_bank == plan.a_bank && generated.a_line == plan.a_line;
+  assign generated_on_plan_b = generated.a_bank == plan.b_bank && generated.a_line == plan.b_line;
+  assign generated_on_mirror = mirror_valid && generated.a_bank == mirror_bank && generated.a_line == mirror_line;
+
+  always_ff @(posedge clk) begin
+    if (job_state != J_COPY) begin
+      plan_cached <= 1'b0;
+    end else if (issue_valid && !issue_op.read) begin
+      plan_cached <= 1'b0;
+    end else if (issue_valid && issue_op.kind == OP_PREFETCH) begin
+      plan_cached <= 1'b1;
+    end else if (issue_valid) begin
+      plan_cached <= plan.crossing ? generated_on_plan_b : generated_on_plan_a;
+    end else if (plan_take) begin
+      plan_cached <= generated_on_mirror;
+    end
+  end
+
+  assign chunk_a_cached = plan_cached;
   // Issue: one op a cycle from the current job
 
   logic        op_room;
@@ -925,6 +1012,22 @@ module dcmp_resolve
   logic        parse_op_last;
 
   assign op_room = in_flight < (OP_POINTER+1)'(OP_DEPTH);
+
+  // A count that an issue raises and an alignment lowers, with both late in the
+  // cycle, takes one of three sums worked out beforehand.
+  function automatic logic [OP_POINTER:0] flight_step(input logic [OP_POINTER:0] kept, input logic up, input logic down);
+    logic [OP_POINTER:0] raised;
+    logic [OP_POINTER:0] lowered;
+    raised = kept + 1'b1;
+    lowered = kept - 1'b1;
+    if (up && !down) begin
+      return raised;
+    end else if (down && !up) begin
+      return lowered;
+    end else begin
+      return kept;
+    end
+  endfunction
   // Every read takes a return slot at issue, so reads to any number of lanes
   // may be outstanding together.
   function automatic logic read_ok(input logic [LANE_WIDTH-1:0] lane);
@@ -934,7 +1037,7 @@ module dcmp_resolve
   // A segment's closing read may go once every op of that segment has left: its reads
   // aligned and its writes sent to the lane, which performs them ahead of the read. Ops
   // of other segments do not hold it back.
-  assign fence_go = fence_held && bank_in_flight[fence_held_bank] == '0 && read_ok(bank_lane(fence_held_bank));
+  assign fence_go = fence_held && bank_clear[fence_held_bank] && read_ok(bank_lane(fence_held_bank));
 
   // A closing read that may go is issued ahead of the next entry, because it lets a
   // waiting successor move, and entries that chain from one another would otherwise
@@ -1011,7 +1114,7 @@ module dcmp_resolve
         issue_op.retire = plan.retire;
         if (!plan_valid) begin
           // an entry clipped to nothing still has to be retired
-          if (copy_remaining == '0 && copy_retire && op_room) begin
+          if (copy_remaining == '0 && !generated_valid && copy_retire && op_room) begin
             issue_valid = 1'b1;
             issue_op.kind = OP_DATA;
             issue_op.a_cached = 1'b1;
@@ -1090,8 +1193,16 @@ module dcmp_resolve
   logic [7:0]  offset_low;
   logic [7:0]  offset_high;
   logic        parse_fault;
-  logic [24:0] literal_end;
+  logic [12:0] literal_end;
   logic        literal_beyond;
+  logic [23:0] literal_left;
+  logic        run_beyond;
+  logic        prefix_within;
+  logic [23:0] run_left;
+  logic [12:0] run_room;
+  logic        byte_low_taken;
+  logic        byte_high_taken;
+  logic        prefix_short;
   logic [12:0] fill_start;
   logic [12:0] fill_end;
   logic [12:0] fill_offset;
@@ -1119,13 +1230,8 @@ module dcmp_resolve
       offset_low = (head_run[12:0] < 13'd4096) ? parse_lo : head_pbyte0;
       offset_high = (head_run[12:0] < 13'd4095) ? parse_hi : (head_run[12:0] == 13'd4095) ? head_pbyte0 : head_pbyte1;
       extension = parse_sum + head_psum;
-      if (head_run[12:0] <= 13'd4094 && head_pcount >= 14'd1) begin
-        extension_bytes = extension_bytes + 9'(head_pbyte0);
-      end
-      if (head_run[12:0] <= 13'd4095 && head_pcount >= 14'd2) begin
-        extension_bytes = extension_bytes + 9'(head_pbyte1);
-      end
-      parse_fault = {1'b0, head_prefix} < 15'(head_run[12:0]) + 15'd2;
+      extension_bytes = (byte_low_taken ? 9'(head_pbyte0) : 9'd0) + (byte_high_taken ? 9'(head_pbyte1) : 9'd0);
+      parse_fault = prefix_short;
     end
   end
 
@@ -1143,28 +1249,28 @@ module dcmp_resolve
       expect_head = '0;
     end else if (head_kind == CARRY_MATCH) begin
       fill_offset = head_offset_carried;
-      fill_end = (head_run > 24'(head_length_desc)) ? head_length_desc : head_run[12:0];
+      fill_end = run_beyond ? head_length_desc : head_run[12:0];
       expect_head = fill_end;
-      if (head_run > 24'(head_length_desc)) begin
+      if (run_beyond) begin
         carry_out_kind = CARRY_MATCH;
-        carry_out_run = head_run - 24'(head_length_desc);
+        carry_out_run = run_left;
         carry_out_offset = head_offset_carried;
       end
       range_fault = head_offset_carried == '0 || head_offset_carried > 13'd4096;
-    end else if (head_run > 24'(head_length_desc)) begin
+    end else if (run_beyond) begin
       expect_head = head_length_desc;
       carry_out_kind = CARRY_LITERAL;
-      carry_out_run = head_run - 24'(head_length_desc);
-    end else if (head_snappy || 24'(head_prefix) <= head_run) begin
+      carry_out_run = run_left;
+    end else if (head_snappy || prefix_within) begin
       // a Snappy literal, or an LZ4 token whose literals end the block
       expect_head = head_run[12:0];
     end else begin
       fill_start = head_run[12:0];
-      fill_end = literal_beyond ? head_length_desc : literal_end[12:0];
+      fill_end = literal_beyond ? head_length_desc : literal_end;
       expect_head = fill_end;
       if (literal_beyond) begin
         carry_out_kind = CARRY_MATCH;
-        carry_out_run = 24'(literal_end - 25'(head_length_desc));
+        carry_out_run = literal_left;
         carry_out_offset = match_offset;
       end
       range_fault = match_error;
@@ -1203,6 +1309,7 @@ module dcmp_resolve
           end else if (!watch_usable && head_held) begin
             job_state <= J_HEAD_LOAD;
             job_bank <= head_held_bank;
+            record_select <= BANKS'(1) << head_held_bank;
             rotate <= head_held_bank + 1'b1;
           end
         end
@@ -1284,41 +1391,81 @@ module dcmp_resolve
     end
   end
 
-  // The watched lane's queue head is captured every cycle, as it stands after this
-  // cycle's start, so a started item is never seen again. An item that arrives in
-  // this cycle is seen a cycle later. The watch moves to another lane with work when
-  // the watched one has nothing to give.
+  // The watch follows one lane's queue and moves to another lane with work when the
+  // watched one has nothing to give.
+  typedef struct packed {
+    logic                  end_marker;
+    logic                  bank;
+    logic [12:0]           dst;
+    logic [12:0]           remaining;
+    logic [12:0]           eff;
+    logic [13:0]           source;
+    logic [BANK_WIDTH-1:0] pred;
+  } field_t;
+
+  function automatic field_t field_of(input queue_item_t item, input logic [BANK_WIDTH-1:0] pred);
+    field_t      field;
+    logic [13:0] distance;
+    distance = (item.offset == '0 || item.offset > 13'd4096) ? 14'd4096 : {1'b0, item.offset};
+    field.end_marker = item.end_marker;
+    field.bank = item.bank;
+    field.dst = item.dst;
+    field.remaining = (14'(item.dst) + 14'(item.length) > 14'd4096) ? 13'd4096 - item.dst : item.length;
+    field.eff = distance[12:0];
+    field.source = {1'b0, item.dst} - distance;
+    field.pred = pred;
+    return field;
+  endfunction
+
+  // The watch takes two cycles. The queue item is captured first, as it stands after
+  // this cycle's start, and its fields are worked out into the field registers in the
+  // next cycle. The field registers therefore still hold a started item in the cycle
+  // after its start, and are marked empty for that cycle.
   logic                   select_popped;
+  logic                   watch_on_select;
   logic [QUEUE_POINTER:0] select_count;
-  queue_item_t            select_item;
+  queue_item_t            watch_item;
+  logic                   watch_item_valid;
+  logic [LANE_WIDTH-1:0]  watch_item_lane;
+  field_t                 field_next;
 
-  assign select_popped = start_entry && field_lane == entry_select;
+  assign select_popped = start_entry && watch_on_select;
   assign select_count = queue_count[entry_select] - (QUEUE_POINTER+1)'(select_popped);
-  assign select_item = select_popped ? queue_second[entry_select] : queue_head[entry_select];
+  assign field_next = field_of(watch_item, rec_pred[{watch_item_lane, watch_item.bank}]);
 
+  // A flag says whether the field registers hold the selected lane's item, so that
+  // a start need not compare the two lane numbers.
   always_ff @(posedge clk) begin
     if (rst) begin
+      watch_item_valid <= 1'b0;
       field_valid <= 1'b0;
       entry_select <= '0;
+      watch_on_select <= 1'b0;
     end else begin
-      field_valid <= select_count != '0;
+      watch_item_valid <= select_count != '0;
+      field_valid <= watch_item_valid && !start_entry;
+      watch_on_select <= watch_item_lane == entry_select;
       if (!watch_usable && pick_entry) begin
         entry_select <= pick_entry_lane;
+        watch_on_select <= watch_item_lane == pick_entry_lane;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    logic [13:0] distance;
-    distance = (select_item.offset == '0 || select_item.offset > 13'd4096) ? 14'd4096 : {1'b0, select_item.offset};
-    field_lane <= entry_select;
-    field_end <= select_item.end_marker;
-    field_bank <= select_item.bank;
-    field_dst <= select_item.dst;
-    field_remaining <= (14'(select_item.dst) + 14'(select_item.length) > 14'd4096) ? 13'd4096 - select_item.dst : select_item.length;
-    field_eff <= distance[12:0];
-    field_source <= {1'b0, select_item.dst} - distance;
-    field_pred <= rec_pred[{entry_select, select_item.bank}];
+    watch_item <= select_popped ? queue_second[entry_select] : queue_head[entry_select];
+    watch_item_lane <= entry_select;
+  end
+
+  always_ff @(posedge clk) begin
+    field_lane <= watch_item_lane;
+    field_end <= field_next.end_marker;
+    field_bank <= field_next.bank;
+    field_dst <= field_next.dst;
+    field_remaining <= field_next.remaining;
+    field_eff <= field_next.eff;
+    field_source <= field_next.source;
+    field_pred <= field_next.pred;
   end
 
   assign watch_bank = BANK_WIDTH'({field_lane, field_bank});
@@ -1333,30 +1480,83 @@ module dcmp_resolve
     end
   end
 
+  // The head job reads its bank's record and its predecessor's carried state through
+  // one-hot selects held in flops. The records sit by their lanes' ports, up to the
+  // ends of the resolver's region, and a bank number decoded in the same cycle would
+  // cross that region twice.
+  typedef struct packed {
+    logic [BANK_WIDTH-1:0] pred;
+    logic                  first;
+    logic                  continuation;
+    logic                  snappy;
+    logic [12:0]           length;
+    logic [12:0]           head;
+    logic [13:0]           prefix;
+    logic [13:0]           pfx_count;
+    logic [7:0]            pfx_byte0;
+    logic [7:0]            pfx_byte1;
+    logic [23:0]           pfx_sum;
+  } record_t;
+
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [23:0] run;
+    logic [12:0] offset;
+    logic [3:0]  nibble;
+  } carried_t;
+
+  record_t          record;
+  carried_t         carried;
+
+  always_comb begin
+    record = '0;
+    carried = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      record_t  own;
+      carried_t state;
+      own = '{pred: rec_pred[b], first: rec_first[b], continuation: rec_continue[b], snappy: rec_snappy[b],
+              length: rec_length[b], head: rec_head[b], prefix: rec_prefix[b], pfx_count: rec_pfx_count[b],
+              pfx_byte0: rec_pfx_byte0[b], pfx_byte1: rec_pfx_byte1[b], pfx_sum: rec_pfx_sum[b]};
+      state = '{kind: rec_carry[b], run: rec_carry_run[b], offset: rec_carry_offset[b], nibble: rec_carry_nibble[b]};
+      record = record | ({$bits(record_t){record_select[b]}} & own);
+      carried = carried | ({$bits(carried_t){carry_select[b]}} & state);
+    end
+  end
+
   // job registers
   always_ff @(posedge clk) begin
     case (job_state)
       J_HEAD_LOAD: begin
-        job_pred <= rec_pred[job_bank];
+        job_pred <= record.pred;
+        carry_select <= BANKS'(1) << record.pred;
         job_head <= 1'b1;
-        head_first <= rec_first[job_bank];
-        head_continue <= rec_continue[job_bank];
-        head_snappy <= rec_snappy[job_bank];
-        head_length_desc <= rec_length[job_bank];
-        head_h <= rec_head[job_bank];
-        head_prefix <= rec_prefix[job_bank];
-        head_pcount <= rec_pfx_count[job_bank];
-        head_pbyte0 <= rec_pfx_byte0[job_bank];
-        head_pbyte1 <= rec_pfx_byte1[job_bank];
-        head_psum <= rec_pfx_sum[job_bank];
+        head_first <= record.first;
+        head_continue <= record.continuation;
+        head_snappy <= record.snappy;
+        head_length_desc <= record.length;
+        head_h <= record.head;
+        head_prefix <= record.prefix;
+        head_pcount <= record.pfx_count;
+        head_pbyte0 <= record.pfx_byte0;
+        head_pbyte1 <= record.pfx_byte1;
+        head_psum <= record.pfx_sum;
       end
       J_HEAD_CARRY: begin
-        head_kind <= rec_carry[job_pred];
-        head_run <= rec_carry_run[job_pred];
-        head_offset_carried <= rec_carry_offset[job_pred];
-        head_nibble <= rec_carry_nibble[job_pred];
+        head_kind <= carried.kind;
+        head_run <= carried.run;
+        head_offset_carried <= carried.offset;
+        head_nibble <= carried.nibble;
       end
+      // The wide compares and differences of the carried run are registered here,
+      // so that each later state of the head does at most one add or compare.
       J_HEAD_PLAN: begin
+        run_beyond <= head_run > 24'(head_length_desc);
+        prefix_within <= 24'(head_prefix) <= head_run;
+        run_left <= head_run - 24'(head_length_desc);
+        run_room <= head_length_desc - head_run[12:0];
+        byte_low_taken <= head_run[12:0] <= 13'd4094 && head_pcount >= 14'd1;
+        byte_high_taken <= head_run[12:0] <= 13'd4095 && head_pcount >= 14'd2;
+        prefix_short <= {1'b0, head_prefix} < 15'(head_run[12:0]) + 15'd2;
         parse_bank_end <= bank_end;
         parse_line <= head_run[11:4];
         parse_last_line <= 8'((bank_end - 13'd1) >> 4);
@@ -1368,18 +1568,19 @@ module dcmp_resolve
       end
       J_HEAD_EXTEND: begin
         head_extension <= extension;
-        head_extension_bytes <= extension_bytes;
+        head_extension_tail <= 10'(extension_bytes) + 10'd19;
         head_offset <= {offset_high, offset_low};
         head_parse_fault <= parse_fault;
       end
       J_HEAD_OFFSET: begin
         match_offset <= 13'(head_offset);
-        match_length <= 25'd4 + 25'(head_nibble) + ((head_nibble == 4'd15) ? 25'(head_extension) + 25'(head_extension_bytes) : 25'd0);
+        match_length <= (head_nibble == 4'd15) ? 25'(head_extension) + 25'(head_extension_tail) : 25'd4 + 25'(head_nibble);
         match_error <= head_parse_fault || head_offset == 16'd0 || head_offset > 16'd4096;
       end
       J_HEAD_END: begin
-        literal_end <= 25'(head_run) + match_length;
-        literal_beyond <= 25'(head_run) + match_length > 25'(head_length_desc);
+        literal_end <= head_run[12:0] + match_length[12:0];
+        literal_beyond <= match_length > 25'(run_room);
+        literal_left <= 24'(match_length - 25'(run_room));
       end
       J_HEAD_RANGE: begin
         copy_pos <= fill_start;
@@ -1396,25 +1597,21 @@ module dcmp_resolve
       default: begin
       end
     endcase
+    // the entry's first chunk leaves for the generated register as it starts
     if (start_entry) begin
       job_pred <= field_pred;
       job_head <= 1'b0;
-      copy_pos <= field_dst;
-      copy_remaining <= field_remaining;
-      copy_eff <= field_eff;
-      copy_source <= field_source;
+      copy_pos <= field_after.pos;
+      copy_remaining <= field_after.remaining;
+      copy_eff <= field_after.eff;
+      copy_source <= field_after.source;
       copy_retire <= 1'b1;
     end
-    if (plan_take) begin
-      copy_pos <= pos_now + 13'(chunk_length);
-      copy_remaining <= remaining_now - 13'(chunk_length);
-      // The source stays where it is when the offset doubles, since
-      // p + e - 2e is p - e.
-      if (eff_now < 13'd16 && 13'(chunk_length) == eff_now) begin
-        copy_eff <= {eff_now[11:0], 1'b0};
-      end else begin
-        copy_source <= source_now + 14'(chunk_length);
-      end
+    if (generate_copy) begin
+      copy_pos <= copy_after.pos;
+      copy_remaining <= copy_after.remaining;
+      copy_eff <= copy_after.eff;
+      copy_source <= copy_after.source;
     end
   end
 
@@ -1430,7 +1627,15 @@ module dcmp_resolve
   assign op_head_free = !op_head_valid || align;
   assign op_head_from_slot = op_head_free && op_fill != '0;
   assign op_slot_write = issue_valid && !(op_head_free && op_fill == '0);
-  assign op_next = (op_fill != '0) ? op_slot[op_read_pointer] : issue_op;
+  // The oldest slot is read through a one-hot select, an AND-OR rather than a decoded mux.
+  always_comb begin
+    op_t oldest;
+    oldest = '0;
+    for (int i = 0; i < OP_DEPTH; i++) begin
+      oldest = oldest | ({$bits(op_t){op_read_select[i]}} & op_slot[i]);
+    end
+    op_next = (op_fill != '0) ? oldest : issue_op;
+  end
 
   for (genvar i = 0; i < OP_DEPTH; i++) begin : g_op
     logic slot_clk;
@@ -1482,7 +1687,7 @@ module dcmp_resolve
     if (rst) begin
       op_head_valid <= 1'b0;
       op_write_pointer <= '0;
-      op_read_pointer <= '0;
+      op_read_select <= OP_DEPTH'(1);
       op_fill <= '0;
       in_flight <= '0;
     end else begin
@@ -1493,30 +1698,36 @@ module dcmp_resolve
         op_write_pointer <= op_write_pointer + 1'b1;
       end
       if (op_head_from_slot) begin
-        op_read_pointer <= op_read_pointer + 1'b1;
+        op_read_select <= {op_read_select[OP_DEPTH-2:0], op_read_select[OP_DEPTH-1]};
       end
       op_fill <= op_fill + (OP_POINTER+1)'(op_slot_write) - (OP_POINTER+1)'(op_head_from_slot);
-      in_flight <= in_flight + (OP_POINTER+1)'(issue_valid) - (OP_POINTER+1)'(op_done_no_write) -
-                   (write_accept ? (OP_POINTER+1)'(write_main_ops) : '0);
+      in_flight <= flight_step(in_flight - (write_accept ? (OP_POINTER+1)'(write_main_ops) : '0), issue_valid, op_done_no_write);
     end
   end
 
-  // ops in flight for each destination bank
+  // ops in flight for each destination bank, with a flag for an empty count that the
+  // closing read tests
+
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_flight
-    logic issued;
-    logic left;
-    logic sent;
+    logic                issued;
+    logic                left;
+    logic                sent;
+    logic [OP_POINTER:0] kept;
+    logic [OP_POINTER:0] next;
 
     assign issued = issue_valid && issue_op.dst_bank == BANK_WIDTH'(b);
     assign left = op_done_no_write && op_head.dst_bank == BANK_WIDTH'(b);
     assign sent = write_accept && {write_main.lane, write_main.bank} == BANK_WIDTH'(b);
+    assign kept = bank_in_flight[b] - (sent ? (OP_POINTER+1)'(write_main_ops) : '0);
+    assign next = flight_step(kept, issued, left);
 
     always_ff @(posedge clk) begin
       if (rst) begin
         bank_in_flight[b] <= '0;
+        bank_clear[b] <= 1'b1;
       end else begin
-        bank_in_flight[b] <= bank_in_flight[b] + (OP_POINTER+1)'(issued) - (OP_POINTER+1)'(left) -
-                             (sent ? (OP_POINTER+1)'(write_main_ops) : '0);
+        bank_in_flight[b] <= next;
+        bank_clear[b] <= (issued && !left) ? kept == '1 : (left && !issued) ? kept == (OP_POINTER+1)'(1) : kept == '0;
       end
     end
   end
@@ -1590,22 +1801,28 @@ module dcmp_resolve
   logic [127:0]              slot_line [RETURN_SLOTS];  // one register a slot, in g_return
   logic [RETURN_SLOTS-1:0]   slot_land;
   logic [RETURN_POINTER-1:0] return_write_pointer;
-  logic [RETURN_POINTER-1:0] return_read_pointer;
+  logic [RETURN_SLOTS-1:0]   return_read_select;
+
+  // A slot's row marks the slots of its lane that were waiting when it was taken,
+  // so a waiting slot lands when no slot of its row still waits. Taking a slot
+  // clears its column, because a slot taken again is older than no other.
+  logic [RETURN_SLOTS-1:0] slot_behind [RETURN_SLOTS];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < RETURN_SLOTS; i++) begin
+      for (int j = 0; j < RETURN_SLOTS; j++) begin
+        if (read_push && return_write_pointer == RETURN_POINTER'(i)) begin
+          slot_behind[i][j] <= slot_waiting[j] && slot_lane[j] == issue_read.lane;
+        end else if (read_push && return_write_pointer == RETURN_POINTER'(j)) begin
+          slot_behind[i][j] <= 1'b0;
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < RETURN_SLOTS; i++) begin
-      logic older;
-      older = 1'b0;
-      for (int j = 0; j < RETURN_SLOTS; j++) begin
-        logic [RETURN_POINTER-1:0] age_i;
-        logic [RETURN_POINTER-1:0] age_j;
-        age_i = RETURN_POINTER'(i) - return_read_pointer;
-        age_j = RETURN_POINTER'(j) - return_read_pointer;
-        if (j != i && slot_waiting[j] && slot_lane[j] == slot_lane[i] && age_j < age_i) begin
-          older = 1'b1;
-        end
-      end
-      slot_land[i] = slot_waiting[i] && !older && read_valid[slot_lane[i]];
+      slot_land[i] = slot_waiting[i] && (slot_behind[i] & slot_waiting) == '0 && read_valid[slot_lane[i]];
     end
   end
 
@@ -1614,7 +1831,7 @@ module dcmp_resolve
       slot_waiting <= '0;
       slot_filled <= '0;
       return_write_pointer <= '0;
-      return_read_pointer <= '0;
+      return_read_select <= RETURN_SLOTS'(1);
       return_used <= '0;
     end else begin
       for (int i = 0; i < RETURN_SLOTS; i++) begin
@@ -1625,7 +1842,7 @@ module dcmp_resolve
         end
         if (slot_land[i]) begin
           slot_filled[i] <= 1'b1;
-        end else if (return_consume && return_read_pointer == RETURN_POINTER'(i)) begin
+        end else if (return_consume && return_read_select[i]) begin
           slot_filled[i] <= 1'b0;
         end
       end
@@ -1633,7 +1850,7 @@ module dcmp_resolve
         return_write_pointer <= return_write_pointer + 1'b1;
       end
       if (return_consume) begin
-        return_read_pointer <= return_read_pointer + 1'b1;
+        return_read_select <= {return_read_select[RETURN_SLOTS-2:0], return_read_select[RETURN_SLOTS-1]};
       end
       return_used <= return_used + (RETURN_POINTER+1)'(read_push) - (RETURN_POINTER+1)'(return_consume);
     end
@@ -1667,13 +1884,21 @@ module dcmp_resolve
     assign slot_line[i] = line;
   end
 
-  assign return_available = slot_filled[return_read_pointer];
-  assign return_line = slot_line[return_read_pointer];
+  // the oldest slot, through a one-hot select
+  always_comb begin
+    return_line = '0;
+    for (int i = 0; i < RETURN_SLOTS; i++) begin
+      return_line = return_line | ({128{return_read_select[i]}} & slot_line[i]);
+    end
+  end
+
+  assign return_available = (slot_filled & return_read_select) != '0;
 
   // Alignment
 
   assign align_write = op_head.kind == OP_DATA || op_head.kind == OP_HEAD_DONE;
-  assign align = op_head_valid && (!op_head.read || return_available) && (!align_write || !write_spare_valid) && !(op_head.kind == OP_PARSE && parse_busy);
+  assign align = op_head_valid && (!op_head.read || return_available) && (!align_write || !(write_new_valid && write_spare_valid)) &&
+                 !(op_head.kind == OP_PARSE && parse_busy);
   assign return_consume = align && op_head.read;
   assign op_done_no_write = align && !align_write;
 
@@ -1686,25 +1911,31 @@ module dcmp_resolve
   assign a_line = op_head.a_cached ? cache_data : return_line;
   assign b_line = return_line;
 
-  // The newest forward entry that holds a byte wins, picked one-hot per byte.
+  // The newest forward entry that holds a byte wins. Each byte is picked through a
+  // tree of pairs, the newer of a pair winning, so the pick is five muxes deep.
+  localparam int FORWARD_LEAVES = 32;
+
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      logic [FORWARD_DEPTH-1:0] take;
-      logic [FORWARD_DEPTH-1:0] first;
-      logic                     seen;
-      logic [7:0]               forwarded;
+      logic [FORWARD_LEAVES-1:0] take;
+      logic [7:0]                byte_of [FORWARD_LEAVES];
       from_a[i] = head_from_a[i];
-      seen = 1'b0;
-      for (int e = 0; e < FORWARD_DEPTH; e++) begin
-        take[e] = forward_valid[e] && forward_mask[e][i] && (from_a[i] ? head_hit_a[e] : head_hit_b[e]);
-        first[e] = take[e] && !seen;
-        seen = seen || take[e];
+      for (int e = 0; e < FORWARD_LEAVES; e++) begin
+        if (e < FORWARD_DEPTH) begin
+          take[e] = forward_valid[e] && forward_mask[e][i] && (from_a[i] ? head_hit_a[e] : head_hit_b[e]);
+          byte_of[e] = forward_data[e][8*i +: 8];
+        end else begin
+          take[e] = 1'b0;
+          byte_of[e] = '0;
+        end
       end
-      forwarded = '0;
-      for (int e = 0; e < FORWARD_DEPTH; e++) begin
-        forwarded = forwarded | ({8{first[e]}} & forward_data[e][8*i +: 8]);
+      for (int width = FORWARD_LEAVES / 2; width >= 1; width = width / 2) begin
+        for (int k = 0; k < width; k++) begin
+          byte_of[k] = take[2*k] ? byte_of[2*k] : byte_of[2*k+1];
+          take[k] = take[2*k] || take[2*k+1];
+        end
       end
-      merged[8*i +: 8] = (take != '0) ? forwarded : from_a[i] ? a_line[8*i +: 8] : b_line[8*i +: 8];
+      merged[8*i +: 8] = take[0] ? byte_of[0] : from_a[i] ? a_line[8*i +: 8] : b_line[8*i +: 8];
     end
     for (int j = 0; j < 16; j++) begin
       aligned[8*j +: 8] = merged[8*((j + int'(op_head.shift)) % 16) +: 8];
@@ -1712,22 +1943,48 @@ module dcmp_resolve
   end
 
   always_comb begin
-    write_new.lane = bank_lane(op_head.dst_bank);
-    write_new.bank = op_head.dst_bank[0];
-    write_new.line = op_head.dst_line;
-    write_new.mask = (op_head.kind == OP_DATA) ? op_head.mask : 16'd0;
-    write_new.retires = '0;
-    write_new.data = aligned;
+    write_aligned.lane = bank_lane(op_head.dst_bank);
+    write_aligned.bank = op_head.dst_bank[0];
+    write_aligned.line = op_head.dst_line;
+    write_aligned.mask = (op_head.kind == OP_DATA) ? op_head.mask : 16'd0;
+    write_aligned.retires = '0;
+    write_aligned.data = aligned;
     if (op_head.kind == OP_HEAD_DONE) begin
-      write_new.kind = RSV_HEAD_DONE;
+      write_aligned.kind = RSV_HEAD_DONE;
     end else if (op_head.retire) begin
-      write_new.kind = RSV_WRITE_RETIRE;
+      write_aligned.kind = RSV_WRITE_RETIRE;
     end else begin
-      write_new.kind = RSV_WRITE;
+      write_aligned.kind = RSV_WRITE;
     end
   end
 
-  assign write_push = align && align_write;
+  // An aligned write waits a cycle in its own register before it meets the write
+  // buffer, so the join compare and the hold decision start from flops. It leaves
+  // whenever the spare is free, by a join, into the main request or into the spare,
+  // and alignment of the next write waits only while it cannot leave. It still
+  // counts as in flight, so the forward buffer covers it like any unsent write.
+  logic write_new_clk;
+
+  dcmp_clock_gate u_write_new_gate (
+    .clk(clk),
+    .enable(align && align_write),
+    .test_mode(test_mode),
+    .gated_clk(write_new_clk)
+  );
+
+  always_ff @(posedge write_new_clk) begin
+    write_new <= write_aligned;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_new_valid <= 1'b0;
+    end else begin
+      write_new_valid <= (align && align_write) || (write_new_valid && !write_push);
+    end
+  end
+
+  assign write_push = write_new_valid && !write_spare_valid;
 
   logic [4:0] written_bytes;
 
@@ -1763,7 +2020,7 @@ module dcmp_resolve
     end else begin
       fence_done <= align && op_head.kind == OP_FENCE;
       count_bytes <= '0;
-      if (write_push && op_head.kind == OP_DATA) begin
+      if (align && align_write && op_head.kind == OP_DATA) begin
         count_bytes <= written_bytes;
       end
       if (job_state == J_HEAD_PLAN) begin
@@ -1835,7 +2092,7 @@ module dcmp_resolve
 
   logic forward_clk;
 
-  assign forward_shift = write_push && op_head.kind == OP_DATA && op_head.mask != '0;
+  assign forward_shift = align && op_head.kind == OP_DATA && op_head.mask != '0;
 
   dcmp_clock_gate u_forward_gate (
     .clk(clk),
@@ -1941,7 +2198,7 @@ module dcmp_resolve
   // with the lanes' late ready, on the select at D.
   dcmp_clock_gate u_write_main_gate (
     .clk(clk),
-    .enable(write_spare_valid || (op_head_valid && align_write)),
+    .enable(write_spare_valid || write_new_valid),
     .test_mode(test_mode),
     .gated_clk(write_main_clk)
   );
@@ -2019,6 +2276,14 @@ module dcmp_resolve
 
   logic [4:0] write_age;
   logic       write_hold;
+  logic       flight_beyond_one;
+  logic       flight_beyond_main;
+  logic       flight_beyond_joined;
+
+  // more ops in flight than the write would hold, for each way the request loads
+  assign flight_beyond_one = in_flight > (OP_POINTER+1)'(1);
+  assign flight_beyond_main = in_flight > (OP_POINTER+1)'(write_main_ops);
+  assign flight_beyond_joined = in_flight > (OP_POINTER+1)'(write_main_ops) + (OP_POINTER+1)'(1);
   logic       write_next_whole;
 
   // a whole line has nothing left to join
@@ -2039,7 +2304,7 @@ module dcmp_resolve
                       !marker[{write_next_lane, write_next_bank}] &&
                       (write_load || write_age != 5'(WRITE_HOLD)) && !write_spare_valid &&
                       !(write_push && !write_join && !write_load) &&
-                      in_flight > (write_load ? (OP_POINTER+1)'(1) : (OP_POINTER+1)'(write_main_ops) + (OP_POINTER+1)'(write_join));
+                      (write_load ? flight_beyond_one : write_join ? flight_beyond_joined : flight_beyond_main);
 
   always_ff @(posedge clk) begin
     if (rst) begin
