@@ -48,3 +48,4 @@ top-20p,dcmp_top,5a7590a (revision lane of the top half; placement probe against
 lane-23p,dcmp_lane,f8cd425 with runs/perf_07_revision_attempt_3.patch at 32 lines (1f02107),3_place,-27.4,-0.127,-0.1,not routed,not routed,11979,51,60852 synthesized,perf_07_revision_attempt_3.rst
 lane-24p,dcmp_lane,f8cd425 with runs/perf_07_revision_attempt_3.patch (6f10cc5; body queue of 16 lines),3_place,-9.0,-0.097,3.3,not routed,not routed,10581,50,53053 synthesized,perf_07_revision_attempt_3.rst
 top-20,dcmp_top,f8cd425 (revision; against lane-22's global-route views),3_place,-418.4,-706.8,+4.6,not routed,not routed,137041,70,102562 synthesized,top_20_revision_placement.rst
+top-21,dcmp_top,8f88dbf (resolver planning in stages on f8cd425; against lane-22's global-route views),3_place,-395.0,-952.6,+4.8,not routed,not routed,137203,70,103629 synthesized,top_21_resolver_stage.rst
