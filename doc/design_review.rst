@@ -833,3 +833,23 @@ runs both protocol models with every seeded fault.
        has no wire capacitance in either corner.
      - ``make check-flat-selftest`` (a lane SPEF cut to one net must stop the session); not
        yet run on a routed revision.
+   * - 91
+     - Spine legs of one cycle, as the architecture planned them, run 350 to 500 um at the
+       revision's spine and miss by 264 to 418 ps at placement (run top-20), so the
+       requirements' 9-cycle bound from issue to patched write cannot hold with legs that go
+       from flop to flop.
+     - serious
+     - Leg registers on each request and a landing register on each read return, and a
+       register before the resolver's write buffer, make the uncontended path 13 cycles
+       (*Specification*, Resolver path and Spine legs). The 9-cycle bound stays the
+       requirements' and is not met.
+     - ``tb/paths/run.sh`` fails on it as a listed miss (``signoff/pending``, path-bench);
+       runs top-21, top-22, top-23 and top-24.
+   * - 92
+     - The ECO's detailed route stopped with DRT-1231 on untouched scan inputs whose routed
+       wires end on the pin away from the ECO session's access points (run lane-22, two
+       pins in turn).
+     - moderate
+     - Every scan input's net is routed again in each ECO stage, and a stage that still stops
+       so tries again with the named pin's net unwired (``flow/scripts/eco_stage.sh``).
+     - Run lane-22's electrical ECO routed without a stop (``runs/lane_10_revision_lane.rst``).
