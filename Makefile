@@ -159,15 +159,11 @@ endef
 # setup, then hold. Each extracts its input in one session, repairs against that SPEF and
 # routes the changed nets again in a second, and writes its own database (flow/scripts/eco.tcl).
 define eco_stage
-$(BUILD)/$(1)/.$(2).stamp: flow/scripts/eco.tcl flow/scripts/clock_leaf.tcl $(BUILD)/$(1)/$(3).odb $(5) scripts/checks/endpoint_slacks.tcl $(STAGE_COMMON) FORCE
+$(BUILD)/$(1)/.$(2).stamp: flow/scripts/eco.tcl flow/scripts/eco_stage.sh flow/scripts/clock_leaf.tcl $(BUILD)/$(1)/$(3).odb $(5) scripts/checks/endpoint_slacks.tcl $(STAGE_COMMON) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^) THREADS=$(ROUTE_THREADS) '$$($(4))'
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/.$(2).stamp
-	mkdir -p $(BUILD)/$(1)/logs
-	for part in extract repair; do \
-		$$($(4)) FLOW_SETUP=$(FLOW_SETUP) THREADS=$(ROUTE_THREADS) ECO_PART=$$$$part ECO_STAGE=$(2) ECO_IN=$(3) \
-		$(TIMED) $(OPENROAD) flow/scripts/eco.tcl >$(BUILD)/$(1)/logs/$(2)_$$$$part.log 2>&1 \
-		|| { tail -n 30 $(BUILD)/$(1)/logs/$(2)_$$$$part.log; exit 1; }; \
-	done
+	flow/scripts/eco_stage.sh $(BUILD)/$(1) $(2) env $$($(4)) FLOW_SETUP=$(FLOW_SETUP) THREADS=$(ROUTE_THREADS) \
+		ECO_STAGE=$(2) ECO_IN=$(3) $(TIMED) $(OPENROAD) flow/scripts/eco.tcl
 endef
 
 

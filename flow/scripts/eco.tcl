@@ -180,6 +180,24 @@ foreach inst $touched {
     }
   }
 }
+# pins on which an earlier try's route stopped (flow/scripts/eco_stage.sh)
+if {[info exists ::env(ECO_UNWIRE)] && [file exists $::env(ECO_UNWIRE)]} {
+  set listed [open $::env(ECO_UNWIRE)]
+  foreach pin [split [string trim [read $listed]] "\n"] {
+    set cut [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no cell for the listed pin $pin"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: the listed pin $pin has no net"
+    }
+    dict set nets [[$iterm getNet] getName] [$iterm getNet]
+    puts "eco: $pin stopped an earlier route; [[$iterm getNet] getName] loses its wires"
+  }
+  close $listed
+}
 set unwired 0
 dict for {name net} $nets {
   set wire [$net getWire]
@@ -189,6 +207,13 @@ dict for {name net} $nets {
   }
 }
 puts "eco: [llength $touched] cells new, resized or moved; [dict size $nets] nets to route again, $unwired of them had wires"
+# ECO_PLACED_ONLY=1 writes the legalized database before its route and stops, so that
+# the placement can be read
+if {[info exists ::env(ECO_PLACED_ONLY)] && $::env(ECO_PLACED_ONLY) eq "1"} {
+  write_db $build/${stage}_placed.odb
+  puts "eco: wrote $build/${stage}_placed.odb before the route"
+  exit 0
+}
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 global_connect
 
