@@ -159,7 +159,7 @@ endef
 # setup, then hold. Each extracts its input in one session, repairs against that SPEF and
 # routes the changed nets again in a second, and writes its own database (flow/scripts/eco.tcl).
 define eco_stage
-$(BUILD)/$(1)/.$(2).stamp: flow/scripts/eco.tcl flow/scripts/eco_stage.sh flow/scripts/clock_leaf.tcl $(BUILD)/$(1)/$(3).odb $(5) scripts/checks/endpoint_slacks.tcl $(STAGE_COMMON) FORCE
+$(BUILD)/$(1)/.$(2).stamp: flow/scripts/eco.tcl flow/scripts/$(6) flow/scripts/eco_stage.sh flow/scripts/clock_leaf.tcl $(BUILD)/$(1)/$(3).odb $(5) scripts/checks/endpoint_slacks.tcl $(STAGE_COMMON) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^) THREADS=$(ROUTE_THREADS) '$$($(4))'
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/.$(2).stamp
 	flow/scripts/eco_stage.sh $(BUILD)/$(1) $(2) env $$($(4)) FLOW_SETUP=$(FLOW_SETUP) THREADS=$(ROUTE_THREADS) \
@@ -177,9 +177,9 @@ $(eval $(call stage,dcmp_lane,3_place,flow/scripts/detail_place.tcl,$(BUILD)/dcm
 $(eval $(call stage,dcmp_lane,4_cts,flow/scripts/clock_tree.tcl,$(BUILD)/dcmp_lane/3_place.odb $(LANE_SDC) scripts/checks/endpoint_slacks.tcl flow/scripts/clock_leaf.tcl $(wildcard flow/dcmp_lane/clock_tree.tcl),LANE_ENV))
 $(eval $(call stage,dcmp_lane,5_1_grt,flow/scripts/global_route.tcl,$(BUILD)/dcmp_lane/4_cts.odb $(LANE_SDC) scripts/checks/endpoint_slacks.tcl,LANE_ENV))
 $(eval $(call stage,dcmp_lane,5_route,flow/scripts/detail_route.tcl,$(BUILD)/dcmp_lane/5_1_grt.odb $(LANE_SDC),LANE_ENV,$(ROUTE_THREADS)))
-$(eval $(call eco_stage,dcmp_lane,5_2_eco_electrical,5_route,LANE_ENV,$(LANE_SDC)))
-$(eval $(call eco_stage,dcmp_lane,5_3_eco_setup,5_2_eco_electrical,LANE_ENV,$(LANE_SDC)))
-$(eval $(call eco_stage,dcmp_lane,5_4_eco_hold,5_3_eco_setup,LANE_ENV,$(LANE_SDC)))
+$(eval $(call eco_stage,dcmp_lane,5_2_eco_electrical,5_route,LANE_ENV,$(LANE_SDC),eco_electrical.tcl))
+$(eval $(call eco_stage,dcmp_lane,5_3_eco_setup,5_2_eco_electrical,LANE_ENV,$(LANE_SDC),eco_setup.tcl))
+$(eval $(call eco_stage,dcmp_lane,5_4_eco_hold,5_3_eco_setup,LANE_ENV,$(LANE_SDC),eco_hold.tcl))
 $(eval $(call stage,dcmp_lane,6_final,flow/scripts/final.tcl,$(BUILD)/dcmp_lane/5_4_eco_hold.odb $(LANE_SDC) scripts/checks/endpoint_slacks.tcl,LANE_ENV))
 
 $(eval $(call stage,dcmp_top,2_1_floorplan,flow/dcmp_top/floorplan.tcl,$(BUILD)/dcmp_top/1_synth.v $(LANE_IMPL_VIEWS) $(TOP_SDC),TOP_ENV,$(TOP_THREADS)))
@@ -200,9 +200,9 @@ $(eval $(call stage,dcmp_top,5_route,flow/scripts/detail_route.tcl,$(BUILD)/dcmp
 # to the final stage as it stands.
 TOP_ECO ?= 1
 ifeq ($(TOP_ECO),1)
-$(eval $(call eco_stage,dcmp_top,5_2_eco_electrical,5_route,TOP_FINAL_ENV,$(TOP_SDC) $(LANE_VIEWS)))
-$(eval $(call eco_stage,dcmp_top,5_3_eco_setup,5_2_eco_electrical,TOP_FINAL_ENV,$(TOP_SDC) $(LANE_VIEWS)))
-$(eval $(call eco_stage,dcmp_top,5_4_eco_hold,5_3_eco_setup,TOP_FINAL_ENV,$(TOP_SDC) $(LANE_VIEWS)))
+$(eval $(call eco_stage,dcmp_top,5_2_eco_electrical,5_route,TOP_FINAL_ENV,$(TOP_SDC) $(LANE_VIEWS),eco_electrical.tcl))
+$(eval $(call eco_stage,dcmp_top,5_3_eco_setup,5_2_eco_electrical,TOP_FINAL_ENV,$(TOP_SDC) $(LANE_VIEWS),eco_setup.tcl))
+$(eval $(call eco_stage,dcmp_top,5_4_eco_hold,5_3_eco_setup,TOP_FINAL_ENV,$(TOP_SDC) $(LANE_VIEWS),eco_hold.tcl))
 else
 $(BUILD)/dcmp_top/5_4_eco_hold.odb: $(BUILD)/dcmp_top/5_route.odb
 	cp $< $@
