@@ -110,6 +110,21 @@ foreach inst $touched {
     }
   }
 }
+# Every scan input's net loses its wires too. The ECO's router stopped on two scan inputs in
+# turn (DRT-1231 on u_stage.body_from[11]_reg/SI, then stage_error_reg/SI, run lane-22),
+# each an untouched net whose wire ends on the pin away from the session's access points.
+set scan_nets 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set iterm [$inst findITerm SI]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict set nets [[$iterm getNet] getName] [$iterm getNet]
+      incr scan_nets
+    }
+  }
+}
+puts "eco: $scan_nets scan inputs' nets to route again"
+
 # pins on which an earlier try's route stopped (flow/scripts/eco_stage.sh)
 if {[info exists ::env(ECO_UNWIRE)] && [file exists $::env(ECO_UNWIRE)]} {
   set listed [open $::env(ECO_UNWIRE)]
