@@ -155,14 +155,17 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/.$(2).stamp
 		|| { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 endef
 
+# The ECO's router takes about 2 GB a thread on the lane (22 GB at 8).
+ECO_THREADS ?= $(ROUTE_THREADS)
+
 # ECO stages on the routed database: electrical (clock pins, slew, capacitance, fanout),
 # setup, then hold. Each extracts its input in one session, repairs against that SPEF and
 # routes the changed nets again in a second, and writes its own database (flow/scripts/eco.tcl).
 define eco_stage
 $(BUILD)/$(1)/.$(2).stamp: flow/scripts/eco.tcl flow/scripts/$(6) flow/scripts/eco_stage.sh flow/scripts/clock_leaf.tcl $(BUILD)/$(1)/$(3).odb $(5) scripts/checks/endpoint_slacks.tcl $(STAGE_COMMON) FORCE
-	@$(STAMP) $$@ $$(filter-out FORCE,$$^) THREADS=$(ROUTE_THREADS) '$$($(4))'
+	@$(STAMP) $$@ $$(filter-out FORCE,$$^) THREADS=$(ECO_THREADS) '$$($(4))'
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/.$(2).stamp
-	flow/scripts/eco_stage.sh $(BUILD)/$(1) $(2) env $$($(4)) FLOW_SETUP=$(FLOW_SETUP) THREADS=$(ROUTE_THREADS) \
+	flow/scripts/eco_stage.sh $(BUILD)/$(1) $(2) env $$($(4)) FLOW_SETUP=$(FLOW_SETUP) THREADS=$(ECO_THREADS) \
 		ECO_STAGE=$(2) ECO_IN=$(3) $(TIMED) $(OPENROAD) flow/scripts/eco.tcl
 endef
 
