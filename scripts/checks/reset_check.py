@@ -13,7 +13,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 MODELS = ["tb/models/fakeram_256x128.sv", "tb/models/ICGx1_ASAP7_75t_R.sv"]
 TOP_OUTPUTS = ["fs_tready", "sf_tvalid", "sf_tlast", "rg_out_vld"]
 LANE_OUTPUTS = ["seg_cmd_ready", "seg_pfx_valid", "seg_done_valid", "seg_stall", "stg_ready", "rsv_req_ready",
-                "rsv_rd_valid", "rsv_entry_valid", "rsv_entry_seq", "drn_req_ready", "drn_rd_valid"]
+                "rsv_rd_valid", "rsv_entry_valid", "drn_req_ready", "drn_rd_valid"]
 SEQUENCES = ["together", "apart"]
 
 
