@@ -1,5 +1,57 @@
-# Setup ECO by sizing, Vt swap, pin swap and cloning. Buffering here builds its trees from
-# the incremental global route, which holds no route for the untouched nets, and stopped
-# with RSZ-0074 in run lane-21.
+# Setup ECO: useful skew on gated branches, then sizing, Vt swap, pin swap and cloning.
+# Buffering here builds its trees from the incremental global route, which holds no route
+# for the untouched nets, and stopped with RSZ-0074 in run lane-21.
+
+# Useful skew. After sizing alone, the eight stores of a copy-ring entry still missed setup
+# by up to 15 ps (run lane-22), while the paths that leave them kept 38 to 113 ps. A buffer
+# in front of a clock gate whose registers fail on their inputs, and keep enough on their
+# outputs, moves the whole gated branch later. The hold stage repairs what it takes from
+# the paths into the branch.
+set skew_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_R] 0]
+
+# registers clocked from a net, through the tree's buffers
+proc branch_registers {net} {
+  set registers {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match BUF* [get_property $cell ref_name]]} {
+      set out [get_pins -of_objects $cell -filter "direction == output"]
+      lappend registers {*}[branch_registers [get_nets -of_objects $out]]
+    } elseif {[get_property $pin lib_pin_name] eq "CLK"} {
+      lappend registers $cell
+    }
+  }
+  return $registers
+}
+
+set skewed 0
+foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+  set gclk [get_pins -quiet -of_objects $gate -filter "direction == output"]
+  set registers [branch_registers [get_nets -of_objects $gclk]]
+  set worst_in 1e9
+  set worst_out 1e9
+  foreach register $registers {
+    foreach pin [get_pins -quiet -of_objects $register -filter "direction == input && lib_pin_name != CLK"] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack < $worst_in} { set worst_in $slack }
+    }
+    foreach pin [get_pins -quiet -of_objects $register -filter "direction == output"] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack < $worst_out} { set worst_out $slack }
+    }
+  }
+  if {$worst_in >= 0 || $worst_out < 40} {
+    continue
+  }
+  set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+  set at [[sta::sta_to_db_inst $gate] getLocation]
+  set location [list [ord::dbu_to_microns [lindex $at 0]] [ord::dbu_to_microns [lindex $at 1]]]
+  incr skewed
+  insert_buffer -buffer_cell $skew_cell -load_pins $clock_pin -location $location \
+    -buffer_name skew_buffer_$skewed -net_name skew_net_$skewed
+  puts [format "eco: %s delayed, its registers at %.1f ps in and %.1f ps out" [get_full_name $gate] $worst_in $worst_out]
+}
+puts "eco: $skewed clock gates delayed for useful skew"
+
 repair_timing -setup -setup_margin 5 -max_passes 10 -repair_tns 100 \
   -skip_buffering -skip_buffer_removal
