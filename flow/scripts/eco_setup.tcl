@@ -1,4 +1,4 @@
-# Setup ECO: useful skew on gated branches, then sizing, Vt swap, pin swap and cloning.
+# Setup ECO: useful skew on gated branches, then sizing, Vt swap and pin swap.
 # Buffering here builds its trees from the incremental global route, which holds no route
 # for the untouched nets, and stopped with RSZ-0074 in run lane-21.
 
@@ -53,5 +53,8 @@ foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
 }
 puts "eco: $skewed clock gates delayed for useful skew"
 
+# No gate cloning either: a clone that run lane-22's setup ECO hung on a routed net of 66
+# loads was routed 100 ps away, and the stage ended at -83.0 ps extracted against +4.1 ps
+# estimated.
 repair_timing -setup -setup_margin 5 -max_passes 10 -repair_tns 100 \
-  -skip_buffering -skip_buffer_removal
+  -skip_buffering -skip_buffer_removal -skip_gate_cloning
