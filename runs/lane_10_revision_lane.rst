@@ -115,24 +115,60 @@ The route ended with 0 violations and 0 antenna violations in 57 minutes at 8 th
 (peak 20.4 GB). The routed lane's total wire capacitance is within 4.7% of extraction
 (*RC correlation 01*).
 
+ECO stages
+==========
+
 The first electrical ECO split the clock leaf ``clknet_leaf_73_clk_regs`` (62.5 ps of
 clock-pin slew at SS), added three buffers and rerouted nine nets, and its route then
-stopped twice on ``u_stage.body_from[11]_reg/SI`` with DRT-1231, a pin left without an
-access point by a cell placed beside it. A retry that read the router's log found nothing
-to read, since ``log_begin`` caught none of the router's lines. A third try, with the cells
-within 2 um of every new, resized or moved cell giving up their nets' wires (520 cells, 864
-nets), stopped on the same pin, so the pin was blocked by the new cell itself and not by
-wires. A fourth try kept a site free on each side of every new or resized cell while it
-was legalized (the ECO script of this commit), and stopped on the same pin in the router's
-second pass. The cause is not found: the pin's cell was not touched, and neither torn-up
-wires nor padding changed the result. Each try cost about 25 minutes, mostly the
-incremental route, so lane-22 has no ECO database, no final database and no sign-off run.
-In the routed database the flop (``SDFHx1_ASAP7_75t_R``, MX, at x = 52.434 um, y =
-112.050 um) has no cell abutting it in its row, and its ``SI`` net (``_00070_``, from
-``packet_length[8]_reg``) has nine pins and was routed. The ECO writes no database when its
-route stops, so the placement in which the pin lost its access was not read. The next step
-is to save the ECO's legal placement before its route and read the cells beside the flop
-and the tracks over its ``SI`` pin there.
+stopped on ``u_stage.body_from[11]_reg/SI`` with DRT-1231 in four tries of the earlier
+session, with neighbours' wires torn up and with new cells padded.
+
+The ECO's legal placement, written before its route (``ECO_PLACED_ONLY=1``, 82 s), has no
+new or moved cell within 2 um of that flop, so the pin was not blocked. The router raises
+DRT-1231 when a worker's box holds a wire end of the net on the pin but none of the pin's
+access points, and the ECO session computes its access points afresh while the untouched
+nets keep the wires of the first route. With the flop's ``SI`` net unwired the route went
+past that pin and stopped on ``stage_error_reg/SI``, another untouched scan input. Both
+stops were scan inputs, so every ECO stage now routes every scan input's net again (6,506
+nets), and a stage that still stops so tries again with the named pin's net unwired
+(``flow/scripts/eco_stage.sh``). With that, the electrical ECO routed with 0 violations.
+Each ECO route processes the whole lane in its first two passes, about 12 minutes each at
+8 threads and 22 GB, whatever it changes. One try was ended by the kernel's memory killer
+when another job's 18 GB proof shared the machine.
+
+The setup ECO sized cells alone in the earlier pass and reached only -16.9 ps on a probe
+(83 endpoints, the copy ring's stores). Each ring entry's eight stores have their own clock
+gate, and the paths that leave them kept 38 to 113 ps, so the stage now puts a buffer in
+front of each gate whose registers fail on their inputs and keep 40 ps on their outputs
+(useful skew, 25 gates), before it sizes. The probe then ended at +5.0 ps with no failing
+endpoint. The first full stage also cloned gates, and one clone hung on a routed net of 66
+loads was routed 100 ps away: the stage read +4.1 ps before its route and -83.0 ps
+extracted after it, on the bank staging data and the stage's quad registers. Gate cloning
+is off in the ECO since, and the stage was run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS / hold (ps), extracted
+     - TNS (ns)
+     - changes
+     - time (s)
+   * - detailed route
+     - -31.90 / -1.66
+     - -2.114
+     -
+     - 3,443
+   * - electrical ECO
+     - -34.81 / -2.87
+     - -2.145
+     - leaf split, 3 slew buffers; 6,515 nets routed again
+     - 94 and 2,584
+   * - setup ECO with gate cloning (first try)
+     - -83.00 / -3.32
+     - -4.635
+     - 25 skew buffers, 257 resized, 4 clones, 46 pin swaps
+     - 114 and 2,416
 
 Stage margins
 =============
