@@ -169,6 +169,62 @@ is off in the ECO since, and the stage was run again.
      - -4.635
      - 25 skew buffers, 257 resized, 4 clones, 46 pin swaps
      - 114 and 2,416
+   * - setup ECO without cloning
+     - -46.49 / -3.44
+     - -1.992
+     - 25 skew buffers, 320 resized (271 by Vt), 48 pin swaps; +4.1 ps before the route
+     - 83 and 2,460
+   * - hold ECO
+     - 
+     - 
+     - 61 hold buffers; the first try stopped on ``parse_slot[0]_reg/SE`` (DRT-1231), the
+       second routed with 0 violations
+     - 89, 1,656 and 1,991
+   * - final, extracted
+     - -46.44 / +4.20
+     - -1.989
+     - 112 failing endpoints; 10,204 um2, 54%
+     - 98
+
+The setup ECO still reads +4.1 ps before its route and -46.5 ps after it. Its worst paths
+are endpoints that passed before the stage (the bank's staging data and the stage's quad
+registers, -46.5 ps from +37.0 ps): they start at ``u_stg_fifo.g_ring.read_pointer_reg``
+and fan out through ``place8587``, a BUFx10 with 65 loads, whose wire now reaches its far
+load with 297 ps of slew and 98 ps of wire delay. A resized load gives its net back to the
+router, which routes a net of 65 pins afresh, and the repair had priced that net at the
+placement estimate. Of the 320 resized cells 271 changed only their threshold voltage,
+which keeps the footprint and the pins, so their nets need not have lost their wires. The
+next ECO keeps the wires of nets whose cells only change Vt, and routes the scan inputs
+again only in the first ECO stage after the route. The lane's slack stays open in
+``signoff/pending``.
+
+.. image:: dcmp_lane_22_final.png
+   :alt: dcmp_lane after routing and the ECO stages, from its GDS: the two banks at the
+         south corners, the logic between and above them
+
+Project checks on the final database
+====================================
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make check-rc``
+     - PASS: total wire capacitance -4.5% (signal -4.8%, clock +1.2%); by layer M2 -6.6%,
+       M3 -4.7%, M4 +2.1%, M5 +36.8%, M6 +7.8%
+   * - ``make check-figures LEVEL=dcmp_lane``, layout
+     - PASS: utilization 54.0%, SLVT 18.6% (10,215 of 55,065 cells)
+   * - ``make check-figures``, clocks at SS
+     - insertion 280.2 ps (at most 300) passes; flops within 36.4 ps of the mean against 30,
+       a miss that the useful skew of the setup ECO makes; skew 68.7 ps
+   * - ``make check-figures``, clocks at FF
+     - insertion 168.3 ps against 140 and flops within 22.8 ps of the mean against 15: two
+       misses
+   * - ``make stage-margins MARGIN_LEVELS=dcmp_lane``
+     - FAIL: 19 of 20,310 endpoints that pass after the tree lose more than 30 ps by the
+       final stage, the worst ``u_stage.quads_held[38]`` (+39.8 to -46.4 ps), all on the
+       setup ECO's rerouted fanout above
 
 Stage margins
 =============
