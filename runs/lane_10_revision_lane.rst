@@ -229,16 +229,18 @@ Project checks on the final database
 Stage margins
 =============
 
-``make stage-margins MARGIN_LEVELS=dcmp_lane`` on the stages that exist::
+``make stage-margins MARGIN_LEVELS=dcmp_lane`` on the final database::
 
     stage                 WNS (ps)   TNS (ns)  failing  endpoints
     3_place                   -3.2                                 (no endpoint dump)
     4_cts                    -16.7     -0.454       63      20373
     5_1_grt                  -39.5     -4.939      443      20373
     5_route                  -31.9     -2.114      243      20373
-    MISS dcmp_lane: offer_waiting_reg/D passes after 4_cts (+13.8 ps) and fails by 31.9 ps after 5_route
-    stage-margins: FAIL, dcmp_lane, 1 misses
+    5_2_eco_electrical       -34.8     -2.145      240      20373
+    5_3_eco_setup            -46.5     -1.993      112      20373
+    6_final                  -46.4     -1.989      112      20373
+    stage-margins: 20310 endpoints pass after 4_cts; their worst slack after 6_final is -46.4 ps, allowed down to -30 ps
+    stage-margins: FAIL, dcmp_lane, 19 misses
 
-One endpoint of 20,310 that pass after the tree loses more than 30 ps by the routed stage:
-the table's offer flag, 45.7 ps, from the table's slot pointers. The ECO stages had not
-run, and the table gives setup only.
+Before the ECO stages one endpoint lost more than 30 ps (``offer_waiting_reg``, 45.7 ps);
+after them 19 do, all behind the setup ECO's rerouted fanout. The table gives setup only.
