@@ -169,20 +169,78 @@ is off in the ECO since, and the stage was run again.
      - -4.635
      - 25 skew buffers, 257 resized, 4 clones, 46 pin swaps
      - 114 and 2,416
+   * - setup ECO without cloning
+     - -46.49 / -3.44
+     - -1.992
+     - 25 skew buffers, 320 resized (271 by Vt), 48 pin swaps; +4.1 ps before the route
+     - 83 and 2,460
+   * - hold ECO
+     - 
+     - 
+     - 61 hold buffers; the first try stopped on ``parse_slot[0]_reg/SE`` (DRT-1231), the
+       second routed with 0 violations
+     - 89, 1,656 and 1,991
+   * - final, extracted
+     - -46.44 / +4.20
+     - -1.989
+     - 112 failing endpoints; 10,204 um2, 54%
+     - 98
+
+The setup ECO still reads +4.1 ps before its route and -46.5 ps after it. Its worst paths
+are endpoints that passed before the stage (the bank's staging data and the stage's quad
+registers, -46.5 ps from +37.0 ps): they start at ``u_stg_fifo.g_ring.read_pointer_reg``
+and fan out through ``place8587``, a BUFx10 with 65 loads, whose wire now reaches its far
+load with 297 ps of slew and 98 ps of wire delay. A resized load gives its net back to the
+router, which routes a net of 65 pins afresh, and the repair had priced that net at the
+placement estimate. Of the 320 resized cells 271 changed only their threshold voltage,
+which keeps the footprint and the pins, so their nets need not have lost their wires. The
+next ECO keeps the wires of nets whose cells only change Vt, and routes the scan inputs
+again only in the first ECO stage after the route. The lane's slack stays open in
+``signoff/pending``.
+
+.. image:: dcmp_lane_22_final.png
+   :alt: dcmp_lane after routing and the ECO stages, from its GDS: the two banks at the
+         south corners, the logic between and above them
+
+Project checks on the final database
+====================================
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make check-rc``
+     - PASS: total wire capacitance -4.5% (signal -4.8%, clock +1.2%); by layer M2 -6.6%,
+       M3 -4.7%, M4 +2.1%, M5 +36.8%, M6 +7.8%
+   * - ``make check-figures LEVEL=dcmp_lane``, layout
+     - PASS: utilization 54.0%, SLVT 18.6% (10,215 of 55,065 cells)
+   * - ``make check-figures``, clocks at SS
+     - insertion 280.2 ps (at most 300) passes; flops within 36.4 ps of the mean against 30,
+       a miss that the useful skew of the setup ECO makes; skew 68.7 ps
+   * - ``make check-figures``, clocks at FF
+     - insertion 168.3 ps against 140 and flops within 22.8 ps of the mean against 15: two
+       misses
+   * - ``make stage-margins MARGIN_LEVELS=dcmp_lane``
+     - FAIL: 19 of 20,310 endpoints that pass after the tree lose more than 30 ps by the
+       final stage, the worst ``u_stage.quads_held[38]`` (+39.8 to -46.4 ps), all on the
+       setup ECO's rerouted fanout above
 
 Stage margins
 =============
 
-``make stage-margins MARGIN_LEVELS=dcmp_lane`` on the stages that exist::
+``make stage-margins MARGIN_LEVELS=dcmp_lane`` on the final database::
 
     stage                 WNS (ps)   TNS (ns)  failing  endpoints
     3_place                   -3.2                                 (no endpoint dump)
     4_cts                    -16.7     -0.454       63      20373
     5_1_grt                  -39.5     -4.939      443      20373
     5_route                  -31.9     -2.114      243      20373
-    MISS dcmp_lane: offer_waiting_reg/D passes after 4_cts (+13.8 ps) and fails by 31.9 ps after 5_route
-    stage-margins: FAIL, dcmp_lane, 1 misses
+    5_2_eco_electrical       -34.8     -2.145      240      20373
+    5_3_eco_setup            -46.5     -1.993      112      20373
+    6_final                  -46.4     -1.989      112      20373
+    stage-margins: 20310 endpoints pass after 4_cts; their worst slack after 6_final is -46.4 ps, allowed down to -30 ps
+    stage-margins: FAIL, dcmp_lane, 19 misses
 
-One endpoint of 20,310 that pass after the tree loses more than 30 ps by the routed stage:
-the table's offer flag, 45.7 ps, from the table's slot pointers. The ECO stages had not
-run, and the table gives setup only.
+Before the ECO stages one endpoint lost more than 30 ps (``offer_waiting_reg``, 45.7 ps);
+after them 19 do, all behind the setup ECO's rerouted fanout. The table gives setup only.
