@@ -244,3 +244,28 @@ Stage margins
 
 Before the ECO stages one endpoint lost more than 30 ps (``offer_waiting_reg``, 45.7 ps);
 after them 19 do, all behind the setup ECO's rerouted fanout. The table gives setup only.
+
+Sign-off on the final database
+==============================
+
+``signoff run signoff/dcmp_lane.toml --only lock,design,mutants,logic,layout,decks,timing,goals
+-j 6`` on lane-22's final database, 24 minutes. The bench, coverage and gate-level runs were
+left out for time (CI runs the lane's bench and coverage on this RTL), so the run cannot be
+recorded in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+    PASS  placement, grid, size, structure, design, parasitics, corners, lvs, equiv, macros,
+          crossings, exceptions, constrained, sdc, routing, power, rtl, drc, ir, mutants
+    FAIL  electrical   slew/func/SS: 71 pins over; worst _84580_/A 0.3565 ns (at most 0.32)
+    OPEN  slack        setup/func/SS: -0.046445 ns, u_stg_fifo.g_ring.read_pointer_reg/QN to
+                       u_stage.quads_held[38]_reg/D; 112 of 13372 endpoints miss, by 1.989 ns in all
+    FAIL  clocks       10 of 11 items passed: nothing fails under the pending row dcmp_lane:clocks
+    OPEN  goals        die_area_um2: 19839 (at most 19230)
+    figures: power_mw=19.465 setup_slack_ns=-0.046445 hold_slack_ns=0.004199 wire_length_um=3.8808e+05
+
+The clock-pin slew that stood open since lane-20 is closed by the electrical ECO's leaf
+split, so its pending row goes. DRC passes on the 45 windows the deck ran, LVS traces every
+pin, IR drop is 0.47% on VDD and 0.38% on VSS (at most 1.0%), power 19.5 mW at TT on the
+workload, and the lane's mutants read 93.3% and 95.0% in control (survivors 9 and 14, and
+one in control). The new electrical miss comes from the setup ECO's rerouted nets.
