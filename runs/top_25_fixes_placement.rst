@@ -69,9 +69,11 @@ The drain's request stage fell from -795.9 to -406.2 ps, and the west select and
 reset copy are no longer among the worst groups. The staging queue's head, the one item
 not done, now fails at -1,721.0 ps: in its worst path an ``AND2x6`` cell drives the leg's
 valid with 1,944 ps of delay from an input net of 141.6 fF, a net that placement's repair
-left unbuffered. Why that net was left so, and why the head's paths grew from -371.1 ps
-(run top-24), was not found in this pass; the per-leg reset copies of the patch change the
-staging legs' cells and are the first suspect.
+left unbuffered. The cell stands at x = 943 um, by the merger's region, and its input comes
+from a repeater at x = 134 um, so the staging head's per-lane logic for lane 4 is spread
+over 800 um of the die. Why the placer put it there, and why the head's paths grew from
+-371.1 ps (run top-24), was not found in this pass; the per-leg reset copies of the patch
+change the staging legs' cells and are the first suspect.
 
 .. list-table::
    :header-rows: 1
