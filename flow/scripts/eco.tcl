@@ -65,30 +65,34 @@ if {![dict exists $repairs $stage]} {
 source flow/scripts/[dict get $repairs $stage]
 
 # new and resized cells are legalized around the locked rest
+# A cell that only changed its threshold voltage keeps its place and its nets' wires: the
+# kit's L, R and SL cells have the same size and pins. In run lane-22's setup ECO, 271 of
+# 320 resized cells were such swaps, and routing their nets afresh lost 50 ps on a net of
+# 65 loads.
+proc vt_family {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} family
+  return $family
+}
 set touched {}
+set vt_swaps 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  set master [[$inst getMaster] getName]
   if {![info exists before($name)]} {
     lappend touched $inst
-  } elseif {[lindex $before($name) 0] ne [[$inst getMaster] getName]} {
+  } elseif {[lindex $before($name) 0] ne $master} {
+    if {[vt_family [lindex $before($name) 0]] eq [vt_family $master]} {
+      incr vt_swaps
+      continue
+    }
     $inst setPlacementStatus PLACED
     lappend touched $inst
   }
 }
-# New and resized cells keep a site free on each side. Placed against a flop, a new buffer
-# left its scan input without an access point, and the route stopped there three times
-# (DRT-1231 on u_stage.body_from[11]_reg/SI, run lane-22's electrical stage), even with the
-# wires around it torn up.
-set padded [lmap inst $touched {$inst getName}]
-if {[llength $padded]} {
-  set_placement_padding -instances $padded -left 1 -right 1
-}
+puts "eco: $vt_swaps cells changed only their threshold voltage and keep their wires"
 # a split leaf's driver keeps its place, but its output net lost half its sinks
 lappend touched {*}$split_drivers
 detailed_placement
-if {[llength $padded]} {
-  set_placement_padding -instances $padded -left 0 -right 0
-}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[info exists before($name)]} {
@@ -110,11 +114,13 @@ foreach inst $touched {
     }
   }
 }
-# Every scan input's net loses its wires too. The ECO's router stopped on two scan inputs in
-# turn (DRT-1231 on u_stage.body_from[11]_reg/SI, then stage_error_reg/SI, run lane-22),
-# each an untouched net whose wire ends on the pin away from the session's access points.
+# In the first ECO stage after the route every scan input's net loses its wires too. The
+# ECO's router stopped on two scan inputs in turn (DRT-1231 on u_stage.body_from[11]_reg/SI,
+# then stage_error_reg/SI, run lane-22), each an untouched net whose wire ends on the pin
+# away from the session's access points. The later stages route what earlier ECO sessions
+# routed, and retry on a stop (flow/scripts/eco_stage.sh).
 set scan_nets 0
-foreach inst [$block getInsts] {
+foreach inst [expr {$::env(ECO_IN) eq "5_route" ? [$block getInsts] : {}}] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     set iterm [$inst findITerm SI]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
