@@ -194,8 +194,19 @@ load with 297 ps of slew and 98 ps of wire delay. A resized load gives its net b
 router, which routes a net of 65 pins afresh, and the repair had priced that net at the
 placement estimate. Of the 320 resized cells 271 changed only their threshold voltage,
 which keeps the footprint and the pins, so their nets need not have lost their wires. The
-next ECO keeps the wires of nets whose cells only change Vt, and routes the scan inputs
-again only in the first ECO stage after the route. The lane's slack stays open in
+ECO now keeps the wires of cells that only change Vt (the kit's L, R and SL cells share
+size and pins, checked on all 212), and routes the scan inputs again only in the first ECO
+stage after the route.
+
+Probe lane-22e runs that setup stage again, with this commit's ECO scripts, on the same
+electrical-ECO database, outside make (``flow/scripts/eco_stage.sh`` into a build folder of
+its own, 8 threads). The repair is the same (+4.1 ps before the route); 256 cells keep
+their wires as Vt swaps, and 147 nets are routed again in place of 7,342. Extracted, it
+reads -27.5 ps (TNS -0.620 ns, 68 endpoints, worst ``seg_pfx_byte1[7]``), against -46.5 ps
+(TNS -1.992 ns) for the stage above and -34.8 ps at its input, so the setup stage now
+gains 7.3 ps where it lost 11.7. Its route took 37 minutes, with 0 violations. The hold
+stage and the final stage were not run on it in this pass, so the final database and the
+sign-off run below are those of the stage above, and the lane's slack stays open in
 ``signoff/pending``.
 
 .. image:: dcmp_lane_22_final.png

@@ -52,4 +52,6 @@ top-21,dcmp_top,8f88dbf (resolver planning in stages on f8cd425; against lane-22
 top-22,dcmp_top,4f215d0 (spine legs flop to flop; against lane-22's global-route views),3_place,-546.0,-1369.3,+4.1,not routed,not routed,137832,70,107859 synthesized,top_22_spine_leg_registers.rst
 top-23,dcmp_top,4c36854 (end regions and reset copies; floorplan 1f26710; against lane-22's global-route views),3_place_gpl,-494.0,-7656.3,not measured,not routed,not routed,not measured,not measured,109484 synthesized,top_23_leg_regions.rst
 top-24,dcmp_top,8108a5f (resolver stages with the spine legs and regions; against lane-22's global-route views),3_place,-795.9,-633.4,+2.0,not routed,not routed,140411,71,109161 synthesized,top_24_merged_placement.rst
-top-25,dcmp_top,8108a5f with runs/top_25_fixes.patch (drain stage control, reset copies, west select, return head),3_place,-1721.0,-877.8,+2.7,not routed,not routed,140702,71,110163 synthesized,top_25_fixes_placement.rst
+top-25,dcmp_top,8108a5f with runs/top_25_fixes.patch (drain stage control; reset copies; west select; return head),3_place,-1721.0,-877.8,+2.7,not routed,not routed,140702,71,110163 synthesized,top_25_fixes_placement.rst
+lane-22e,dcmp_lane,f8cd425 (probe: the setup ECO with Vt swaps keeping their wires on lane-22's electrical-ECO database),5_3_eco_setup,-27.5,-0.620,-3.4,0 (router),not judged,not measured,54,47883 synthesized,lane_10_revision_lane.rst
+lane-22,dcmp_lane,f8cd425,6_final (after the ECO stages),-46.4 (-31.9 routed before the ECO),-1.989,+4.2,0 (global route),0 (router and sign-off DRC),7340,54,47881 synthesized,lane_10_revision_lane.rst
