@@ -59,12 +59,22 @@ for {set step [expr {int(0.5 * sqrt($core_area) / 0.432)}]} {$step <= int(2.5 * 
     set best [list $miss $trial_width $trial_height [expr {$top_width / $top_height}]]
   }
 }
-lassign $best miss width height top_aspect
-set die_width [expr {$width + 2 * $margin}]
-set die_height [expr {$height + 2 * $margin_y}]
+lassign $best miss rule_width rule_height top_aspect
 puts [format "dcmp_lane: %d lanes give the top %.2f:1" $lanes $top_aspect]
-puts [format "dcmp_lane: scan cells %.0f um2, banks %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $macro_area $width $height $die_width $die_height]
+puts [format "dcmp_lane: scan cells %.0f um2, banks %.0f um2, the rule's die %.3f x %.3f um" \
+  $cell_area $macro_area [expr {$rule_width + 2 * $margin}] [expr {$rule_height + 2 * $margin_y}]]
+
+# The die is held at the frozen outline, because its area is a locked goal of the lane
+# (at most 19,230 um2). The rule's figure above is kept for comparison with the netlist.
+set die_width 158.976
+set die_height 120.960
+set width [expr {$die_width - 2 * $margin}]
+set height [expr {$die_height - 2 * $margin_y}]
+if {$height < $bank_height + 10.8} {
+  error [format "dcmp_lane: core height %.3f um leaves under 10.8 um above the %.3f um banks" $height $bank_height]
+}
+puts [format "dcmp_lane: die %.3f x %.3f um, core %.3f x %.3f um, %.1f%% of the core at the rule's area" \
+  $die_width $die_height $width $height [expr {100.0 * $core_area * $utilization / ($width * $height)}]]
 initialize_floorplan -die_area "0 0 $die_width $die_height" -site $::site \
   -core_area "$margin $margin_y [expr {$margin + $width}] [expr {$margin_y + $height}]"
 source $::make_tracks
