@@ -463,6 +463,9 @@ module dcmp_merge
   logic       out_write;
   logic       last_taken;
   logic       flagged_taken;
+  logic [1:0] next_full;
+  logic       valid_stay;
+  logic       valid_step;
 
   logic [255:0] out_data [2];
   logic [31:0]  out_keep [2];
@@ -485,8 +488,42 @@ module dcmp_merge
   assign output_engine = (head_ready[0] && head_ready[1]) ? output_turn : head_ready[1];
   assign output_pick = output_free && head_ready != '0;
 
-  assign sf_tvalid = out_live[out_head];
-  assign sf_tdata = out_data[out_head];
+  // The port's valid is read from two registers, the valid of the beat at the pointer
+  // and that of the other beat, which the port shows once the pointer's beat is taken.
+  // That keeps it two cells from the registers.
+  always_comb begin
+    next_full = out_live;
+    if (output_pick) begin
+      next_full[out_write] = 1'b1;
+    end
+  end
+
+  assign sf_tvalid = taken ? valid_step : valid_stay;
+  // The data select has a copy of the pointer and of the shown flag for each 32 bits, so
+  // that no select net reaches all 256 multiplexers by the port (run top-26: -99.1 ps).
+  localparam int SELECT_GROUPS = 8;
+
+  logic [SELECT_GROUPS-1:0] pointer_copy;
+  logic [SELECT_GROUPS-1:0] shown_copy;
+
+  for (genvar g = 0; g < SELECT_GROUPS; g++) begin : g_select
+    logic head;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (merge_reset) begin
+        pointer_copy[g] <= 1'b0;
+        shown_copy[g] <= 1'b0;
+      end else begin
+        pointer_copy[g] <= out_head;
+        shown_copy[g] <= sf_tvalid;
+      end
+    end
+
+    assign head = pointer_copy[g] ^ (ready_seen && shown_copy[g]);
+    assign sf_tdata[32*g +: 32] = out_data[head][32*g +: 32];
+  end
+
   // The beat registers have no reset, so the last flag is known only with the valid.
   assign sf_tlast = sf_tvalid && out_last[out_head];
   assign sf_tid = out_tid[out_head];
@@ -499,6 +536,8 @@ module dcmp_merge
       shown <= 1'b0;
       out_pointer <= 1'b0;
       out_full <= '0;
+      valid_stay <= 1'b0;
+      valid_step <= 1'b0;
       output_turn <= 1'b0;
       last_taken <= 1'b0;
       flagged_taken <= 1'b0;
@@ -508,9 +547,10 @@ module dcmp_merge
       ready_seen <= sf_tready;
       shown <= sf_tvalid;
       out_pointer <= out_head;
-      out_full <= out_live;
+      out_full <= next_full;
+      valid_stay <= next_full[out_head];
+      valid_step <= next_full[!out_head];
       if (output_pick) begin
-        out_full[out_write] <= 1'b1;
         output_turn <= !output_engine;
       end
       // The beats taken are counted beside the port before the counts travel to the

@@ -1798,11 +1798,22 @@ module dcmp_resolve
   // the slots are the registers at the end of the return legs.
   logic [RETURN_SLOTS-1:0]   slot_waiting;
   logic [RETURN_SLOTS-1:0]   slot_filled;
-  logic [LANE_WIDTH-1:0]     slot_lane [RETURN_SLOTS];
+  logic [LANES-1:0]          slot_lane [RETURN_SLOTS];  // one-hot
   logic [127:0]              slot_line [RETURN_SLOTS];  // one register a slot, in g_return
   logic [RETURN_SLOTS-1:0]   slot_land;
+  logic [RETURN_SLOTS-1:0]   slot_take;
+  logic [LANES-1:0]          issue_lane;
   logic [RETURN_POINTER-1:0] return_write_pointer;
   logic [RETURN_SLOTS-1:0]   return_read_select;
+
+  always_comb begin
+    for (int i = 0; i < RETURN_SLOTS; i++) begin
+      slot_take[i] = read_push && return_write_pointer == RETURN_POINTER'(i);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      issue_lane[l] = issue_read.lane == LANE_WIDTH'(l);
+    end
+  end
 
   // A slot's row marks the slots of its lane that were waiting when it was taken,
   // so a waiting slot lands when no slot of its row still waits. Taking a slot
@@ -1812,18 +1823,76 @@ module dcmp_resolve
   always_ff @(posedge clk) begin
     for (int i = 0; i < RETURN_SLOTS; i++) begin
       for (int j = 0; j < RETURN_SLOTS; j++) begin
-        if (read_push && return_write_pointer == RETURN_POINTER'(i)) begin
-          slot_behind[i][j] <= slot_waiting[j] && slot_lane[j] == issue_read.lane;
-        end else if (read_push && return_write_pointer == RETURN_POINTER'(j)) begin
+        if (slot_take[i]) begin
+          slot_behind[i][j] <= slot_waiting[j] && (slot_lane[j] & issue_lane) != '0;
+        end else if (slot_take[j]) begin
           slot_behind[i][j] <= 1'b0;
         end
       end
     end
   end
 
+  // Landing heads
+
+  // The matrix decides a slot's turn a cycle ahead, into a head flag, so that a
+  // landing valid meets only an AND-OR of flops on its way to a slot. A slot becomes
+  // its lane's head when the head in front of it lands, and a slot just taken is the
+  // head when nothing else of its lane will still wait.
+  logic [RETURN_SLOTS-1:0] slot_head;
+  logic [RETURN_SLOTS-1:0] slot_second;
+  logic [LANES-1:0]        lane_only_head;
+  logic [LANES-1:0]        lane_empty;
+  logic [LANES-1:0]        lane_clear;
+
   always_comb begin
     for (int i = 0; i < RETURN_SLOTS; i++) begin
-      slot_land[i] = slot_waiting[i] && (slot_behind[i] & slot_waiting) == '0 && read_valid[slot_lane[i]];
+      slot_second[i] = slot_waiting[i] && !slot_head[i] && (slot_behind[i] & slot_waiting & ~slot_head) == '0;
+      slot_land[i] = slot_head[i] && (slot_lane[i] & read_valid) != '0;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      lane_only_head[l] = 1'b1;
+      lane_empty[l] = 1'b1;
+      for (int i = 0; i < RETURN_SLOTS; i++) begin
+        if (slot_waiting[i] && slot_lane[i][l]) begin
+          lane_empty[l] = 1'b0;
+          if (!slot_head[i]) begin
+            lane_only_head[l] = 1'b0;
+          end
+        end
+      end
+      lane_clear[l] = lane_only_head[l] && (lane_empty[l] || read_valid[l]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_head <= '0;
+    end else begin
+      for (int i = 0; i < RETURN_SLOTS; i++) begin
+        if (slot_take[i]) begin
+          slot_head[i] <= (lane_clear & issue_lane) != '0;
+        end else if ((slot_lane[i] & read_valid) != '0) begin
+          slot_head[i] <= slot_second[i];
+        end
+      end
+    end
+  end
+
+  // The checks below hold from the first reset on. A random power-up state breaks them
+  // before it, so they wait for a reset (coverage's random-start runs fired at time 0).
+  logic checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // head flags against the matrix
+  always_ff @(posedge clk) begin
+    if (!rst && checks_armed) begin
+      for (int i = 0; i < RETURN_SLOTS; i++) begin
+        assert (slot_head[i] === (slot_waiting[i] && (slot_behind[i] & slot_waiting) == '0));
+      end
     end
   end
 
@@ -1836,7 +1905,7 @@ module dcmp_resolve
       return_used <= '0;
     end else begin
       for (int i = 0; i < RETURN_SLOTS; i++) begin
-        if (read_push && return_write_pointer == RETURN_POINTER'(i)) begin
+        if (slot_take[i]) begin
           slot_waiting[i] <= 1'b1;
         end else if (slot_land[i]) begin
           slot_waiting[i] <= 1'b0;
@@ -1861,39 +1930,181 @@ module dcmp_resolve
     logic slot_clk;
 
     always_ff @(posedge clk) begin
-      if (read_push && return_write_pointer == RETURN_POINTER'(i)) begin
-        slot_lane[i] <= issue_read.lane;
+      if (slot_take[i]) begin
+        slot_lane[i] <= issue_lane;
       end
     end
 
-    // A waiting slot opens every cycle and loads only when its lane returns.
+    // A slot's clock opens only in the cycle that it lands, so the landing valid
+    // drives one gate enable instead of the load select of 128 flops.
     dcmp_clock_gate u_gate (
       .clk(clk),
-      .enable(slot_waiting[i]),
+      .enable(slot_land[i]),
       .test_mode(test_mode),
       .gated_clk(slot_clk)
     );
 
     logic [127:0] line;
+    logic [127:0] landing;
+
+    always_comb begin
+      landing = '0;
+      for (int l = 0; l < LANES; l++) begin
+        landing = landing | ({128{slot_lane[i][l]}} & read_data[l]);
+      end
+    end
 
     always_ff @(posedge slot_clk) begin
-      if (slot_land[i]) begin
-        line <= read_data[slot_lane[i]];
-      end
+      line <= landing;
     end
 
     assign slot_line[i] = line;
   end
 
-  // the oldest slot, through a one-hot select
-  always_comb begin
-    return_line = '0;
-    for (int i = 0; i < RETURN_SLOTS; i++) begin
-      return_line = return_line | ({128{return_read_select[i]}} & slot_line[i]);
+  // Return head
+
+  // The oldest slot's line is kept in a head register, so that the alignment and the
+  // parse start from flops instead of a select over sixteen slots. A return lands in
+  // the head in the same cycle as in its slot when its slot is the oldest, or the next
+  // oldest while the oldest is used, so the path keeps its cycles. The head loads from
+  // a slot only when the next oldest was already waiting there.
+  logic [127:0]            return_head_line;
+  logic                    return_head_clk;
+  logic                    return_head_load;
+  logic                    head_filled;
+  logic                    next_filled;
+  logic [LANES-1:0]        head_lane;
+  logic [LANES-1:0]        next_lane;
+  logic [RETURN_SLOTS-1:0] return_next_select;
+  logic [RETURN_SLOTS-1:0] return_after_select;
+
+  assign return_next_select = {return_read_select[RETURN_SLOTS-2:0], return_read_select[RETURN_SLOTS-1]};
+  assign return_after_select = {return_next_select[RETURN_SLOTS-2:0], return_next_select[RETURN_SLOTS-1]};
+
+  // flags and lanes of the two oldest slots, for the next cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_filled <= 1'b0;
+      next_filled <= 1'b0;
+      head_lane <= '0;
+      next_lane <= '0;
+    end else begin
+      logic             head_lands;
+      logic             next_lands;
+      logic             after_lands;
+      logic             after_filled;
+      logic [LANES-1:0] head_waits;
+      logic [LANES-1:0] next_waits;
+      logic [LANES-1:0] after_waits;
+      logic [LANES-1:0] after_lane;
+      head_waits = '0;
+      next_waits = '0;
+      after_waits = '0;
+      after_lane = '0;
+      for (int i = 0; i < RETURN_SLOTS; i++) begin
+        head_waits = head_waits | ({LANES{return_read_select[i] && slot_head[i]}} & slot_lane[i]);
+        next_waits = next_waits | ({LANES{return_next_select[i] && slot_head[i]}} & slot_lane[i]);
+        after_waits = after_waits | ({LANES{return_after_select[i] && slot_head[i]}} & slot_lane[i]);
+        after_lane = after_lane | ({LANES{return_after_select[i]}} & slot_lane[i]);
+      end
+
+      // the landing valids last
+      head_lands = (head_waits & read_valid) != '0;
+      next_lands = (next_waits & read_valid) != '0;
+      after_lands = (after_waits & read_valid) != '0;
+      after_filled = (slot_filled & return_after_select) != '0 || after_lands;
+      if ((slot_take & return_after_select) != '0) begin
+        after_lane = issue_lane;
+      end
+      if (return_consume) begin
+        head_filled <= next_filled || next_lands;
+        next_filled <= after_filled;
+        head_lane <= ((slot_take & return_next_select) != '0) ? issue_lane : next_lane;
+        next_lane <= after_lane;
+      end else begin
+        head_filled <= head_filled || head_lands;
+        next_filled <= next_filled || next_lands;
+        if ((slot_take & return_read_select) != '0) begin
+          head_lane <= issue_lane;
+        end
+        if ((slot_take & return_next_select) != '0) begin
+          next_lane <= issue_lane;
+        end
+      end
     end
   end
 
-  assign return_available = (slot_filled & return_read_select) != '0;
+  // Copies of the next oldest slot's select, one for each byte of the head, so that no
+  // select fans out over all 128 flops of its slot on the way to the head.
+  logic [RETURN_SLOTS-1:0] next_pick [16];
+  logic                    next_pick_clk;
+
+  dcmp_clock_gate u_next_pick_gate (
+    .clk(clk),
+    .enable(rst || return_consume),
+    .test_mode(test_mode),
+    .gated_clk(next_pick_clk)
+  );
+
+  (* keep *)
+  always_ff @(posedge next_pick_clk) begin
+    for (int k = 0; k < 16; k++) begin
+      next_pick[k] <= rst ? RETURN_SLOTS'(2) : {next_pick[k][RETURN_SLOTS-2:0], next_pick[k][RETURN_SLOTS-1]};
+    end
+  end
+
+  // An empty head may load whatever lands, since only the oldest slot's own return
+  // makes it full.
+  assign return_head_load = return_consume || (!head_filled && read_valid != '0);
+
+  dcmp_clock_gate u_return_head_gate (
+    .clk(clk),
+    .enable(return_head_load),
+    .test_mode(test_mode),
+    .gated_clk(return_head_clk)
+  );
+
+  always_ff @(posedge return_head_clk) begin
+    logic [127:0]     line;
+    logic [LANES-1:0] lane;
+    line = '0;
+    if (head_filled && next_filled) begin
+      for (int k = 0; k < 16; k++) begin
+        for (int i = 0; i < RETURN_SLOTS; i++) begin
+          line[8*k +: 8] = line[8*k +: 8] | ({8{next_pick[k][i]}} & slot_line[i][8*k +: 8]);
+        end
+      end
+    end else begin
+      lane = head_filled ? next_lane : head_lane;
+      for (int l = 0; l < LANES; l++) begin
+        line = line | ({128{lane[l]}} & read_data[l]);
+      end
+    end
+    return_head_line <= line;
+  end
+
+  assign return_line = return_head_line;
+  assign return_available = head_filled;
+
+  // head register against the slots
+  always_ff @(posedge clk) begin
+    if (!rst && checks_armed) begin
+      for (int k = 0; k < 16; k++) begin
+        assert (next_pick[k] === return_next_select);
+      end
+      for (int i = 0; i < RETURN_SLOTS; i++) begin
+        if (return_read_select[i]) begin
+          assert (head_filled === slot_filled[i]);
+          assert (!slot_filled[i] || return_head_line === slot_line[i]);
+          assert (!(slot_filled[i] || slot_waiting[i]) || head_lane === slot_lane[i]);
+        end
+        if (return_next_select[i]) begin
+          assert (next_filled === slot_filled[i]);
+          assert (!(slot_filled[i] || slot_waiting[i]) || next_lane === slot_lane[i]);
+        end
+      end
+    end
+  end
 
   // Alignment
 
@@ -2068,8 +2279,6 @@ module dcmp_resolve
       fence_done_bank <= op_head.dst_bank;
     end
     if (job_state == J_HEAD_PLAN) begin
-      parse_lo <= '0;
-      parse_hi <= '0;
       parse_sum <= '0;
     end else begin
       if (parse_busy) begin
@@ -2078,13 +2287,34 @@ module dcmp_resolve
       if (parse_busy && parse_step != '0) begin
         parse_sum <= parse_sum + 24'(four_sum);
       end
-      if (align && op_head.kind == OP_PARSE && op_head.lo_valid) begin
-        parse_lo <= return_line[8*op_head.lo_index +: 8];
-      end
-      if (align && op_head.kind == OP_PARSE && op_head.hi_valid) begin
-        parse_hi <= return_line[8*op_head.hi_index +: 8];
-      end
     end
+  end
+
+  // The offset bytes load under clock gates, so the alignment's decision drives two
+  // gate enables and not the load select of 16 flops.
+  logic parse_lo_clk;
+  logic parse_hi_clk;
+
+  dcmp_clock_gate u_parse_lo_gate (
+    .clk(clk),
+    .enable(job_state == J_HEAD_PLAN || (align && op_head.kind == OP_PARSE && op_head.lo_valid)),
+    .test_mode(test_mode),
+    .gated_clk(parse_lo_clk)
+  );
+
+  dcmp_clock_gate u_parse_hi_gate (
+    .clk(clk),
+    .enable(job_state == J_HEAD_PLAN || (align && op_head.kind == OP_PARSE && op_head.hi_valid)),
+    .test_mode(test_mode),
+    .gated_clk(parse_hi_clk)
+  );
+
+  always_ff @(posedge parse_lo_clk) begin
+    parse_lo <= (job_state == J_HEAD_PLAN) ? 8'd0 : return_line[8*op_head.lo_index +: 8];
+  end
+
+  always_ff @(posedge parse_hi_clk) begin
+    parse_hi <= (job_state == J_HEAD_PLAN) ? 8'd0 : return_line[8*op_head.hi_index +: 8];
   end
 
   assign four_bytes = (10'(parse_bytes[7:0]) + 10'(parse_bytes[15:8])) + (10'(parse_bytes[23:16]) + 10'(parse_bytes[31:24]));

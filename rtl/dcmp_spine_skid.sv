@@ -36,18 +36,17 @@ module dcmp_spine_skid #(
     end
   end
 
+  // The data registers load without looking at in_valid, which comes from the far end of
+  // a spine leg: a register loaded with no transfer stays invalid, so its data is never
+  // seen. Only the two valids wait for in_valid.
   always_ff @(posedge clk) begin
     if (!out_valid || out_take) begin
-      if (spare_valid) begin
-        out_data <= spare_data;
-      end else if (in_take) begin
-        out_data <= in_data;
-      end
+      out_data <= spare_valid ? spare_data : in_data;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (in_take && out_valid && !out_take) begin
+    if (!spare_valid && out_valid && !out_take) begin
       spare_data <= in_data;
     end
   end

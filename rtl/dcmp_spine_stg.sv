@@ -1,18 +1,20 @@
 // Staging queue in front of the lanes: commands and packet beats in order
 //
-// The queue holds up to DEPTH entries in the middle of the row: DEPTH - 1 slots and a
-// head. Each lane has a leg of two registers on its side of the row, an offer and a spare.
-// The head moves into the leg of its lane while that leg's spare is empty, and the offer
-// goes to the lane, so a lane can take a beat every cycle. No handshake crosses the row in
-// one cycle: the middle reads only the spares' registered valids, and a lane's ready
-// reaches only its own leg.
+// The queue holds up to DEPTH entries in the middle of the row and sends one a cycle,
+// through a send register, to a leg of LEG_DEPTH entries beside the entry's lane. The
+// middle keeps a credit count for each leg and sends only to a leg with room, and a leg
+// returns a credit each time its lane takes an entry. Every signal between the middle and
+// a leg runs from register to register, and a lane's ready reaches only its own leg's
+// pointers and valids.
 module dcmp_spine_stg #(
   parameter int LANES = 6,
-  parameter int DEPTH = 6,
+  parameter int DEPTH = 8,
+  parameter int LEG_DEPTH = 3,
   parameter int WIDTH = 138
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic [LANES-1:0] leg_rst,
   input  logic             test_mode,
 
   input  logic             push_valid,
@@ -27,45 +29,44 @@ module dcmp_spine_stg #(
   input  logic [LANES-1:0] stg_ready
 );
 
-  localparam int STORE = DEPTH - 1;
   localparam int INDEX_WIDTH = WIDTH - 135;
-  localparam int POINTER_WIDTH = $clog2(STORE);
-  localparam int COUNT_WIDTH = $clog2(STORE + 1);
+  localparam int POINTER_WIDTH = $clog2(DEPTH);
+  localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
+  localparam int LEG_POINTER_WIDTH = (LEG_DEPTH > 1) ? $clog2(LEG_DEPTH) : 1;
+  localparam int LEG_COUNT_WIDTH = $clog2(LEG_DEPTH + 1);
 
-  logic [WIDTH-1:0]         slot [STORE];
+  logic [WIDTH-1:0]         slot [DEPTH];
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [COUNT_WIDTH-1:0]   stored;
-  logic             head_valid;
-  logic [WIDTH-1:0] head_entry;
-  logic [15:0]      head_keep;
-  logic [LANES-1:0] leg_busy;
-  logic [LANES-1:0] spare_valid;
-  logic             transfer;
-  logic             head_free;
-  logic             load_head;
-  logic             store_push;
-  logic [WIDTH-1:0] next_head;
-  logic             head_clk;
+  logic                     next_valid;
+  logic [WIDTH-1:0]         next_entry;
+  logic [INDEX_WIDTH-1:0]   next_lane;
+  logic [LANES-1:0]         has_credit;
+  logic                     send;
+  logic                     store_push;
+  logic                     send_clk;
+  logic [134:0]             send_entry;
+  logic [LANES-1:0][LEG_DEPTH-1:0] send_slot;
+  logic [LANES-1:0]         leg_return;
 
-  // A leg is busy while its spare holds an entry.
-  assign leg_busy = spare_valid;
+  // next entry, from the oldest slot or straight from the push
+  assign next_valid = stored != '0 || push_valid;
+  assign next_entry = (stored != '0) ? slot[read_pointer] : push_entry;
+  assign next_lane = next_entry[WIDTH-1:135];
 
-  // The head moves on when the leg of its lane is empty. The lane index is in range:
-  // the dispatcher writes only lane numbers below LANES.
-  assign transfer = head_valid && !leg_busy[head_entry[WIDTH-1:135]];
-  assign head_free = !head_valid || transfer;
-  assign load_head = head_free && (stored != '0 || push_valid);
-  assign store_push = push_valid && !(head_free && stored == '0);
-  assign next_head = (stored != '0) ? slot[read_pointer] : push_entry;
+  // The entry leaves only when its lane's leg has room. The lane index is in range: the
+  // dispatcher writes only lane numbers below LANES.
+  assign send = next_valid && has_credit[next_lane];
+  assign store_push = push_valid && !(send && stored == '0);
 
-  // storage behind the head
-  for (genvar s = 0; s < STORE; s++) begin : g_slot
+  // storage
+  for (genvar s = 0; s < DEPTH; s++) begin : g_slot
     logic             slot_clk;
     logic [WIDTH-1:0] entry;
 
-    // A push that goes straight to the head may also load the slot at the
-    // write pointer, because the queue is then empty and that slot is unread.
+    // A push that goes straight out may also load the slot at the write pointer, because
+    // the queue is then empty and that slot is unread.
     dcmp_clock_gate u_gate (
       .clk(clk),
       .enable(push_valid && write_pointer == POINTER_WIDTH'(s)),
@@ -80,88 +81,6 @@ module dcmp_spine_stg #(
     assign slot[s] = entry;
   end
 
-  // head register, in the middle of the row
-  dcmp_clock_gate u_head_gate (
-    .clk(clk),
-    .enable(stored != '0 || push_valid),
-    .test_mode(test_mode),
-    .gated_clk(head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    if (head_free) begin
-      head_entry <= next_head;
-      head_keep <= 16'((17'd1 << next_head[132:128]) - 17'd1);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      head_valid <= 1'b0;
-    end else if (head_free) begin
-      head_valid <= load_head;
-    end
-  end
-
-  // one leg for each lane, beside the lane
-  for (genvar l = 0; l < LANES; l++) begin : g_leg
-    logic         load;
-    logic         offer_free;
-    logic         offer_clk;
-    logic         spare_clk;
-    logic         spare_command;
-    logic [133:0] spare_entry;
-    logic [15:0]  spare_keep;
-
-    assign load = head_valid && head_entry[WIDTH-1:135] == INDEX_WIDTH'(l) && !leg_busy[l];
-    assign offer_free = !(cmd_valid[l] || stg_valid[l]) || (cmd_valid[l] && cmd_ready[l]) ||
-                        (stg_valid[l] && stg_ready[l]);
-
-    // The offer opens while the spare or the head has something for this lane, and
-    // loads only when the lane has taken what it offers (a select on D).
-    dcmp_clock_gate u_offer_gate (
-      .clk(clk),
-      .enable(spare_valid[l] || (head_valid && head_entry[WIDTH-1:135] == INDEX_WIDTH'(l))),
-      .test_mode(test_mode),
-      .gated_clk(offer_clk)
-    );
-
-    dcmp_clock_gate u_spare_gate (
-      .clk(clk),
-      .enable(load),
-      .test_mode(test_mode),
-      .gated_clk(spare_clk)
-    );
-
-    always_ff @(posedge offer_clk) begin
-      if (offer_free) begin
-        leg_entry[l] <= spare_valid[l] ? spare_entry : head_entry[133:0];
-        leg_keep[l] <= spare_valid[l] ? spare_keep : head_keep;
-      end
-    end
-
-    always_ff @(posedge spare_clk) begin
-      spare_command <= head_entry[134];
-      spare_entry <= head_entry[133:0];
-      spare_keep <= head_keep;
-    end
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        cmd_valid[l] <= 1'b0;
-        stg_valid[l] <= 1'b0;
-        spare_valid[l] <= 1'b0;
-      end else if (offer_free) begin
-        cmd_valid[l] <= spare_valid[l] ? spare_command : (load && head_entry[134]);
-        stg_valid[l] <= spare_valid[l] ? !spare_command : (load && !head_entry[134]);
-        spare_valid[l] <= 1'b0;
-      end else if (load) begin
-        spare_valid[l] <= 1'b1;
-      end
-    end
-  end
-
-  // pointers and credit return
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
@@ -170,14 +89,131 @@ module dcmp_spine_stg #(
       credit <= 1'b0;
     end else begin
       if (store_push) begin
-        write_pointer <= (write_pointer == POINTER_WIDTH'(STORE - 1)) ? '0 : write_pointer + 1'b1;
+        write_pointer <= (write_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
-      if (head_free && stored != '0) begin
-        read_pointer <= (read_pointer == POINTER_WIDTH'(STORE - 1)) ? '0 : read_pointer + 1'b1;
+      if (send && stored != '0) begin
+        read_pointer <= (read_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
-      stored <= stored + COUNT_WIDTH'(store_push) - COUNT_WIDTH'(head_free && stored != '0);
-      credit <= transfer;
+      stored <= stored + COUNT_WIDTH'(store_push) - COUNT_WIDTH'(send && stored != '0);
+      credit <= send;
     end
+  end
+
+  // The send register loads whenever an entry waits. The legs take it only in the cycle
+  // after a send, through their registered slot selects.
+  dcmp_clock_gate u_send_gate (
+    .clk(clk),
+    .enable(next_valid),
+    .test_mode(test_mode),
+    .gated_clk(send_clk)
+  );
+
+  always_ff @(posedge send_clk) begin
+    send_entry <= next_entry[134:0];
+  end
+
+  // Credits, in the middle
+  // A leg's credit count is its free entries as the middle sees them. A returned credit
+  // lands in a register here and counts at once, so the loop from a send to its credit's
+  // reuse is four cycles, and a leg of three entries passes three entries in four cycles.
+  // Four entries would pass one a cycle, but cost about 1,500 cells against the top's
+  // ceiling and measured slower on the workload bench.
+  for (genvar l = 0; l < LANES; l++) begin : g_credit
+    logic [LEG_COUNT_WIDTH-1:0]   count;
+    logic                         returned;
+    logic [LEG_POINTER_WIDTH-1:0] put_pointer;
+    logic                         sent;
+
+    assign sent = send && next_lane == INDEX_WIDTH'(l);
+    assign has_credit[l] = count != '0 || returned;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        count <= LEG_COUNT_WIDTH'(LEG_DEPTH);
+        returned <= 1'b0;
+        put_pointer <= '0;
+        send_slot[l] <= '0;
+      end else begin
+        count <= count + LEG_COUNT_WIDTH'(returned) - LEG_COUNT_WIDTH'(sent);
+        returned <= leg_return[l];
+        if (sent) begin
+          put_pointer <= (put_pointer == LEG_POINTER_WIDTH'(LEG_DEPTH - 1)) ? '0 : put_pointer + 1'b1;
+        end
+        for (int k = 0; k < LEG_DEPTH; k++) begin
+          send_slot[l][k] <= sent && put_pointer == LEG_POINTER_WIDTH'(k);
+        end
+      end
+    end
+  end
+
+  // one leg for each lane, beside the lane
+  for (genvar l = 0; l < LANES; l++) begin : g_leg
+    logic [LEG_DEPTH-1:0]         full;
+    logic [LEG_DEPTH-1:0]         command;
+    logic [133:0]                 data [LEG_DEPTH];
+    logic [LEG_POINTER_WIDTH-1:0] take_pointer;
+    logic                         offer;
+    logic                         offer_command;
+    logic                         take;
+    logic [133:0]                 offer_data;
+    logic                         returning;
+
+    // entries, written from the send register
+    for (genvar k = 0; k < LEG_DEPTH; k++) begin : g_entry
+      logic entry_clk;
+
+      dcmp_clock_gate u_gate (
+        .clk(clk),
+        .enable(send_slot[l][k]),
+        .test_mode(test_mode),
+        .gated_clk(entry_clk)
+      );
+
+      logic [133:0] value;
+      logic         kind;
+
+      always_ff @(posedge entry_clk) begin
+        value <= send_entry[133:0];
+        kind <= send_entry[134];
+      end
+
+      assign data[k] = value;
+      assign command[k] = kind;
+    end
+
+    // offer to the lane, oldest entry first
+    assign offer = full[take_pointer];
+    assign offer_command = command[take_pointer];
+    assign offer_data = data[take_pointer];
+    assign cmd_valid[l] = offer && offer_command;
+    assign stg_valid[l] = offer && !offer_command;
+    assign take = offer && (offer_command ? cmd_ready[l] : stg_ready[l]);
+    assign leg_entry[l] = offer_data;
+    assign leg_keep[l] = 16'((17'd1 << offer_data[132:128]) - 17'd1);
+
+    // The middle sends only to a free entry, so a write never meets the take of the
+    // same entry.
+    always_ff @(posedge clk) begin
+      if (leg_rst[l]) begin
+        full <= '0;
+        take_pointer <= '0;
+        returning <= 1'b0;
+      end else begin
+        for (int k = 0; k < LEG_DEPTH; k++) begin
+          if (send_slot[l][k]) begin
+            full[k] <= 1'b1;
+          end else if (take && take_pointer == LEG_POINTER_WIDTH'(k)) begin
+            full[k] <= 1'b0;
+          end
+        end
+        if (take) begin
+          take_pointer <= (take_pointer == LEG_POINTER_WIDTH'(LEG_DEPTH - 1)) ? '0 : take_pointer + 1'b1;
+        end
+        returning <= take;
+      end
+    end
+
+    assign leg_return[l] = returning;
   end
 
 endmodule

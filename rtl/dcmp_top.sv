@@ -51,7 +51,11 @@ module dcmp_top
   logic core_reset;
   logic west_reset;
   logic west_leg_reset;
-  logic middle_reset;
+  logic resolve_reset;
+  logic offer_reset;
+  logic return_reset;
+  logic staging_reset;
+  logic [LANES-1:0] staging_leg_reset;
   logic east_leg_reset;
   logic east_reset;
   logic [LANES-1:0] lane_reset;
@@ -89,9 +93,26 @@ module dcmp_top
     west_leg_reset <= core_reset;
   end
 
+  // The middle has a copy for each group of logic that it resets, so that no copy
+  // drives the whole middle region. Each lane's staging leg has its own as well.
   (* keep *)
   always_ff @(posedge clk) begin
-    middle_reset <= core_reset;
+    resolve_reset <= core_reset;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    offer_reset <= core_reset;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    return_reset <= core_reset;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    staging_reset <= core_reset;
   end
 
   (* keep *)
@@ -108,6 +129,11 @@ module dcmp_top
     (* keep *)
     always_ff @(posedge clk) begin
       lane_reset[l] <= core_reset;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      staging_leg_reset[l] <= core_reset;
     end
   end
 
@@ -283,7 +309,7 @@ module dcmp_top
   logic [LANES-1:0]         stall_land;
 
   always_ff @(posedge clk) begin
-    if (middle_reset) begin
+    if (offer_reset) begin
       pfx_land_valid <= '0;
       done_land_valid <= '0;
       stall_land <= '0;
@@ -317,6 +343,53 @@ module dcmp_top
     stall_count <= count;
   end
 
+  // The ring stands at the west end. The merger's counts and idle cross a register in the
+  // middle and one above lane 1 on their way, and the resolver's the one above lane 1, so
+  // that none of them reaches the ring's counters in the same cycle across the row. A count
+  // that arrives a few cycles late is still counted once.
+  logic                   ring_middle_segment;
+  logic                   ring_middle_flagged;
+  logic                   ring_middle_idle;
+  logic                   ring_west_leg_segment;
+  logic                   ring_west_leg_flagged;
+  logic                   ring_west_leg_merge_idle;
+  logic                   ring_west_leg_resolve_idle;
+  logic [4:0]             ring_west_leg_bytes;
+  logic                   ring_west_leg_listed;
+  logic [STALL_WIDTH-1:0] ring_west_leg_stalls;
+
+  always_ff @(posedge clk) begin
+    if (offer_reset) begin
+      ring_middle_segment <= 1'b0;
+      ring_middle_flagged <= 1'b0;
+      ring_middle_idle <= 1'b1;
+    end else begin
+      ring_middle_segment <= count_segment;
+      ring_middle_flagged <= count_flagged;
+      ring_middle_idle <= merge_idle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (west_leg_reset) begin
+      ring_west_leg_segment <= 1'b0;
+      ring_west_leg_flagged <= 1'b0;
+      ring_west_leg_merge_idle <= 1'b1;
+      ring_west_leg_resolve_idle <= 1'b1;
+      ring_west_leg_bytes <= '0;
+      ring_west_leg_listed <= 1'b0;
+      ring_west_leg_stalls <= '0;
+    end else begin
+      ring_west_leg_segment <= ring_middle_segment;
+      ring_west_leg_flagged <= ring_middle_flagged;
+      ring_west_leg_merge_idle <= ring_middle_idle;
+      ring_west_leg_resolve_idle <= resolve_idle;
+      ring_west_leg_bytes <= count_bytes;
+      ring_west_leg_listed <= count_listed;
+      ring_west_leg_stalls <= stall_count;
+    end
+  end
+
   dcmp_ring #(
     .LANES(LANES)
   ) u_ring (
@@ -332,16 +405,16 @@ module dcmp_top
     .cfg_enable(cfg_enable),
     .cfg_configured(cfg_configured),
     .cfg_snappy(cfg_snappy),
-    .status_idle(dispatch_idle && resolve_idle && merge_idle),
+    .status_idle(dispatch_idle && ring_west_leg_resolve_idle && ring_west_leg_merge_idle),
     .status_open(open_streams),
-    .inc_errors(2'(count_flagged) + 2'(count_reopen)),
+    .inc_errors(2'(ring_west_leg_flagged) + 2'(count_reopen)),
     .inc_drops(count_drop),
     .inc_continuations(count_continue),
     .inc_staged(count_staged),
-    .inc_segments(count_segment),
-    .inc_stalls(stall_count),
-    .inc_bytes(count_bytes),
-    .inc_listed(count_listed)
+    .inc_segments(ring_west_leg_segment),
+    .inc_stalls(ring_west_leg_stalls),
+    .inc_bytes(ring_west_leg_bytes),
+    .inc_listed(ring_west_leg_listed)
   );
 
   // No port takes a transfer while the logic behind it is in reset, including
@@ -495,7 +568,7 @@ module dcmp_top
     .WIDTH(STG_WIDTH)
   ) u_stg_leg (
     .clk(clk),
-    .rst(middle_reset),
+    .rst(staging_reset),
     .in_valid(west_leg_push_valid),
     .in_data(west_leg_push_entry),
     .out_valid(centre_push_valid),
@@ -508,7 +581,8 @@ module dcmp_top
     .WIDTH(STG_WIDTH)
   ) u_stg (
     .clk(clk),
-    .rst(middle_reset),
+    .rst(staging_reset),
+    .leg_rst(staging_leg_reset),
     .test_mode(test_mode),
     .push_valid(centre_push_valid),
     .push_entry(centre_push_entry),
@@ -522,7 +596,7 @@ module dcmp_top
   );
 
   always_ff @(posedge clk) begin
-    if (middle_reset) begin
+    if (staging_reset) begin
       stg_credit <= 1'b0;
     end else begin
       stg_credit <= centre_credit;
@@ -531,22 +605,33 @@ module dcmp_top
 
   // Events between the units, one register for each spine leg
 
-  // The dispatcher's event registers reach the resolver in one leg.
-  assign place_centre_valid = place_valid;
-  assign place_centre_bank = place_bank;
-  assign place_centre_tid = place_tid;
-  assign place_centre_head = place_head;
-  assign place_centre_length = place_length;
-  assign place_centre_prefix = place_prefix;
-  assign place_centre_first = place_first;
-  assign place_centre_last = place_last;
-  assign place_centre_snappy = place_snappy;
-  assign place_centre_continue = place_continue;
-  assign place_centre_error = place_error;
-  assign place_centre_pred_valid = place_pred_valid;
-  assign place_centre_pred = place_pred;
-  assign fault_centre_valid = fault_valid;
-  assign fault_centre_bank = fault_bank;
+  // The dispatcher's events land in the middle before the resolver's logic, and cross
+  // one more register by the merger.
+  always_ff @(posedge clk) begin
+    if (offer_reset) begin
+      place_centre_valid <= 1'b0;
+      fault_centre_valid <= 1'b0;
+    end else begin
+      place_centre_valid <= place_valid;
+      fault_centre_valid <= fault_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    place_centre_bank <= place_bank;
+    place_centre_tid <= place_tid;
+    place_centre_head <= place_head;
+    place_centre_length <= place_length;
+    place_centre_prefix <= place_prefix;
+    place_centre_first <= place_first;
+    place_centre_last <= place_last;
+    place_centre_snappy <= place_snappy;
+    place_centre_continue <= place_continue;
+    place_centre_error <= place_error;
+    place_centre_pred_valid <= place_pred_valid;
+    place_centre_pred <= place_pred;
+    fault_centre_bank <= fault_bank;
+  end
 
   dcmp_spine_pipe #(
     .WIDTH(2 * BANK_WIDTH + 20)
@@ -574,7 +659,7 @@ module dcmp_top
   end
 
   always_ff @(posedge clk) begin
-    if (middle_reset) begin
+    if (offer_reset) begin
       seal_centre_valid <= 1'b0;
       drained_middle <= '0;
       released_middle <= '0;
@@ -618,7 +703,7 @@ module dcmp_top
   logic [LANES-1:0][12:0] offer_length;
 
   always_ff @(posedge clk) begin
-    if (middle_reset) begin
+    if (offer_reset) begin
       offer_valid <= '0;
     end else begin
       offer_valid <= entry_valid;
@@ -650,7 +735,7 @@ module dcmp_top
     .REQUEST_STAGES(1)
   ) u_resolve (
     .clk(clk),
-    .rst(middle_reset),
+    .rst(resolve_reset),
     .test_mode(test_mode),
     .place_valid(place_centre_valid),
     .place_bank(place_centre_bank),
@@ -763,7 +848,7 @@ module dcmp_top
 
   // Read data lands in registers beside the resolver before any of its logic.
   always_ff @(posedge clk) begin
-    if (middle_reset) begin
+    if (return_reset) begin
       return_land_valid <= '0;
     end else begin
       return_land_valid <= rsv_rd_valid;
@@ -848,6 +933,8 @@ module dcmp_top
     logic [LANE_WIDTH-1:0] east_lane;
     logic [LANE_WIDTH-1:0] west_lane;
     logic                  east_here;
+    logic                  east_lane_ready;
+    logic                  west_lane_ready;
 
     dcmp_spine_skid #(
       .WIDTH(DRAIN_WIDTH)
@@ -865,7 +952,7 @@ module dcmp_top
     assign east_lane = east_request[e][DRAIN_WIDTH-1:9];
     assign east_here = int'(east_lane) >= WEST_LANES;
     assign west_in_valid[e] = east_valid[e] && !east_here;
-    assign east_ready[e] = east_here ? drn_ready[east_lane] : west_in_ready[e];
+    assign east_ready[e] = east_here ? east_lane_ready : west_in_ready[e];
 
     dcmp_spine_skid #(
       .WIDTH(DRAIN_WIDTH)
@@ -881,7 +968,23 @@ module dcmp_top
     );
 
     assign west_lane = west_request[e][DRAIN_WIDTH-1:9];
-    assign west_ready[e] = drn_ready[west_lane];
+    assign west_ready[e] = west_lane_ready;
+
+    // Each stage's ready selects among its own half's lanes only, since a stage holds
+    // only requests for its half. The stage's control then reads no ready pin of the
+    // other half.
+    always_comb begin
+      west_lane_ready = 1'b0;
+      east_lane_ready = 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        if (l < WEST_LANES && west_lane == LANE_WIDTH'(l)) begin
+          west_lane_ready = drn_ready[l];
+        end
+        if (l >= WEST_LANES && east_lane == LANE_WIDTH'(l)) begin
+          east_lane_ready = drn_ready[l];
+        end
+      end
+    end
 
     // Each half's returns pass only its own lanes. The west half's returns land in a
     // register near the middle, and those of the lanes west of lane 2 first cross a
@@ -896,6 +999,7 @@ module dcmp_top
     // a new lane's first return comes five cycles or more after the change, so copies up
     // to four cycles old pick the right returns.
     logic [LANE_WIDTH-1:0] west_select;
+    logic                  west_near_select;
     logic                  west_active;
     logic [LANE_WIDTH-1:0] west_leg_select;
     logic                  west_leg_active;
@@ -905,7 +1009,7 @@ module dcmp_top
     logic [127:0]          west_leg_return_data;
 
     always_ff @(posedge clk) begin
-      if (middle_reset) begin
+      if (return_reset) begin
         west_active <= 1'b0;
       end else begin
         west_active <= drain_active[e];
@@ -923,6 +1027,13 @@ module dcmp_top
     always_ff @(posedge clk) begin
       west_select <= drain_lane[e];
       west_leg_select <= west_select;
+    end
+
+    // The return register's select is decoded ahead and kept apart from west_select,
+    // which also feeds the leg register above lane 1, so that it stands beside the 128
+    // multiplexers it drives.
+    always_ff @(posedge clk) begin
+      west_near_select <= drain_lane[e] == LANE_WIDTH'(FAR_LANES);
     end
 
     always_comb begin
@@ -957,19 +1068,18 @@ module dcmp_top
     // An engine drains one lane at a time, so a return from above lane 1 and one from
     // lane 2 never meet.
     always_ff @(posedge clk) begin
-      if (middle_reset) begin
+      if (return_reset) begin
         west_return_valid[e] <= 1'b0;
       end else begin
-        west_return_valid[e] <= west_leg_return_valid ||
-                                (west_active && west_select == LANE_WIDTH'(FAR_LANES) && drn_rd_valid[FAR_LANES]);
+        west_return_valid[e] <= west_leg_return_valid || (west_active && west_near_select && drn_rd_valid[FAR_LANES]);
       end
     end
 
-    // The data select uses the middle's own lane copy, since the leg register's valid
-    // would cross 250 um to 128 multiplexers. A return from above lane 1 comes while the
-    // copy still names the lane west of lane 2 that it came from.
+    // The data select uses the middle's own decoded lane copy, since the leg register's
+    // valid would cross 250 um to 128 multiplexers. A return from above lane 1 comes while
+    // the copy still says that the engine drains a lane west of lane 2.
     always_ff @(posedge clk) begin
-      west_return_data[e] <= (west_select == LANE_WIDTH'(FAR_LANES)) ? drn_rd_data[FAR_LANES] : west_leg_return_data;
+      west_return_data[e] <= west_near_select ? drn_rd_data[FAR_LANES] : west_leg_return_data;
     end
 
     // The west half's returns land once more beside the merger before its logic.
