@@ -452,6 +452,18 @@ def errors():
         stream = add(name, b, {0}, "P %+d against the beats" % change)
         set_descriptor(stream, 0, packet=stream.packets[0].descriptor.packet + change)
 
+    # A staged packet: the first P bytes are the whole stream and decode cleanly to L, and 16
+    # more bytes follow in the beats. The lane reads only the P bytes from its bank, so only
+    # the dispatcher's count of the beats against P can find this fault.
+    b = Builder(LZ4, 736)
+    b.filler(2500)
+    stream = add("beats_past_packet", b, {0}, "16 bytes in the beats after P, which holds "
+                 "the whole stream")
+    packet = stream.packets[0]
+    packet.payload = packet.payload + bytes(range(0x40, 0x50))
+    if not packet.descriptor.inplace:
+        raise ValueError("beats_past_packet: the packet must be staged")
+
     b = Builder(LZ4, 740)
     b.filler(2800)
     stream = add("output_past_length", b, {0}, "L 16 below the decoded length")

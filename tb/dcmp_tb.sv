@@ -602,13 +602,28 @@ module dcmp_tb;
     $display("FIGURE %sstaged_fraction %0.3f", prefix, fraction(counter_staged, fetch.packets));
   endtask
 
+  // Performance regression: the workload's cycle count, first input beat to last output
+  // beat, against the count of the RTL it was taken on (run top-28's bench). The run is
+  // deterministic (its seed comes from the test's name), so any change in how the block
+  // schedules its work, faster or slower, moves it. A change beyond the band fails; a
+  // deliberate one updates the reference in the same commit, with the reason.
+  localparam longint WORKLOAD_CYCLES = 55701;
+  localparam real WORKLOAD_BAND = 0.005;
+
   task automatic test_workload();
+    longint cycles;
     power_on();
     fetch.gap_percent = 0;
     filter.ready_mode = READY_ALWAYS;
     run_case("workload");
-    $display("FIGURE cycles %0d", case_cycles());
+    cycles = case_cycles();
+    $display("FIGURE cycles %0d", cycles);
     print_rate_figures("");
+    if (real'(cycles) > real'(WORKLOAD_CYCLES) * (1.0 + WORKLOAD_BAND) ||
+        real'(cycles) < real'(WORKLOAD_CYCLES) * (1.0 - WORKLOAD_BAND)) begin
+      fail($sformatf("workload: %0d cycles, outside %0.1f%% of the reference %0d", cycles,
+                     100.0 * WORKLOAD_BAND, WORKLOAD_CYCLES));
+    end
   endtask
 
   task automatic test_formats();
