@@ -191,7 +191,7 @@ $(eval $(call stage,dcmp_top,2_1_floorplan,flow/dcmp_top/floorplan.tcl,$(BUILD)/
 $(eval $(call stage,dcmp_top,2_2_scan,flow/scripts/scan_swap.tcl,$(BUILD)/dcmp_top/2_1_floorplan.odb,TOP_ENV,$(TOP_THREADS)))
 $(eval $(call stage,dcmp_top,2_3_pdn,flow/dcmp_top/pdn.tcl,$(BUILD)/dcmp_top/2_2_scan.odb,TOP_ENV,$(TOP_THREADS)))
 $(eval $(call stage,dcmp_top,3_place_gpl,flow/scripts/global_place.tcl,$(BUILD)/dcmp_top/2_3_pdn.odb $(TOP_SDC),TOP_ENV,$(TOP_THREADS)))
-$(eval $(call stage,dcmp_top,3_2_scan,flow/scripts/scan_stitch.tcl,$(BUILD)/dcmp_top/3_place_gpl.odb,TOP_ENV,$(TOP_THREADS)))
+$(eval $(call stage,dcmp_top,3_2_scan,flow/dcmp_top/scan_stitch.tcl,$(BUILD)/dcmp_top/3_place_gpl.odb flow/scripts/scan_stitch.tcl,TOP_ENV,$(TOP_THREADS)))
 $(eval $(call stage,dcmp_top,3_place,flow/scripts/detail_place.tcl,$(BUILD)/dcmp_top/3_2_scan.odb $(TOP_SDC),TOP_ENV,$(TOP_THREADS)))
 
 $(eval $(call stage,dcmp_top,4_cts,flow/scripts/clock_tree.tcl,$(BUILD)/dcmp_top/3_place.odb $(TOP_SDC) scripts/checks/endpoint_slacks.tcl flow/scripts/clock_leaf.tcl $(wildcard flow/dcmp_top/clock_tree.tcl),TOP_ENV,$(TOP_THREADS)))

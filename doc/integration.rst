@@ -41,13 +41,15 @@ Outline and placement
      - runs lane-20 and top-16 (frozen)
 
 The block sits between the hash-join unit to the north and the DMA ring to the south. It
-has no signal pins on its south edge and only ``clk`` on its north edge, so both
-neighbours may abut it at the chip's usual spacing between hard blocks. The block needs no
-keep-out of its own beyond its outline, and it holds no halo inside the outline other
-than the core insets above. Its abstract LEF blocks every layer from M1 to M9 over the
-whole die (``write_abstract_lef -bloat_occupied_layers``), so the chip can't route signals
-over it. The one route that the north neighbour must leave room for is the chip's clock to
-the ``clk`` pin at the middle of the north edge.
+has no signal pins on its south edge and only ``clk`` and ``rst_n`` on its north edge, so
+both neighbours may abut it at the chip's usual spacing between hard blocks. The block
+needs no keep-out of its own beyond its outline, and it holds no halo inside the outline
+other than the core insets above. Its abstract LEF blocks every layer from M1 to M9 over
+the whole die (``write_abstract_lef -bloat_occupied_layers``), so the chip can't route
+signals over it. The routes that the north neighbour must leave room for are the chip's
+clock to the ``clk`` pin at the middle of the north edge and the core reset to ``rst_n``
+beside it (from the layout RTL of run top-28 on; the frozen RTL's runs had ``rst_n`` on
+the west edge).
 
 Pins
 ====
@@ -103,8 +105,9 @@ chip should bring the buses to those bands.
      -
      -
    * - resets
-     - ``rst_n``, ``ring_rst_n``
-     - west
+     - ``rst_n``; ``ring_rst_n``
+     - north, 2 to 6 um east of ``clk``, M5 (from run top-28: it gates the stream outputs
+       at both ends within a period); west
      - asynchronous
      - 943 ps to the synchronizers, no hold check (below)
    * - test control

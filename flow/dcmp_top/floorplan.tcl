@@ -82,18 +82,23 @@ tapcell -distance 25 -tapcell_master $::tap_cell -endcap_master $::tap_cell \
 # inclusive, so that the spine's other cells and the buses' repeaters may pass through it.
 # A resolver too large for 100 um of spine at 50% density gets a wider region, and the
 # floorplan check reports the miss. At 60% (run top-11) its local wiring and the buses
-# through the middle overflowed global routing. The staging queue's middle (its slots, head and
-# pointers) joins the region: it trades with a leg beside every lane, so its place is the
-# row's middle, where run top-10 found it spread over 200 um and 250 ps short. The registered
+# through the middle overflowed global routing. The staging queue's middle (its slots, send
+# register, pointers and the legs' credit counts) joins the region: it trades with a leg
+# beside every lane, so its place is the row's middle, where run top-10 found it spread over
+# 200 um and 250 ps short. Synthesis names the queue's registered entry selects after the
+# leg's clock-gate enables that they drive (u_stg.g_leg[*].g_entry[*].u_gate.enable), and
+# run top-26 put them in the legs, so the send decision crossed the row (-50.6 ps). The registered
 # copies of the lanes' entry offers join it too: the resolver's poll selects among them in
 # the same cycle, and placed by their lanes (run top-15's placement) the select went out and
 # back over 500 um of spine (-608.9 ps). The drain's west-half select and return registers
 # join it as well: left to the placer, the select stood 90 um east of the middle and the
 # return register by the merger at the east end, so the west lanes' read data went out and
 # back over 1,400 um in one cycle (-1,557.7 ps, a probe of the revision).
-set middle {u_resolve/* u_stg.head_* u_stg.g_slot* u_stg.read_pointer* u_stg.write_pointer*
-  u_stg.stored* u_stg.credit* u_stg.u_head_gate* centre_push_* offer_* return_land_*
-  g_drain*west_select* g_drain*west_active* west_return_data* west_return_valid*}
+set middle {u_resolve/* u_stg.send_* u_stg.u_send_gate* u_stg.g_credit* u_stg.g_leg*.u_gate.enable_reg u_stg.g_slot*
+  u_stg.read_pointer* u_stg.write_pointer* u_stg.stored* u_stg.credit* centre_push_* offer_* return_land_*
+  g_drain*west_select* g_drain*west_near_select* g_drain*west_active* west_return_data*
+  west_return_valid* place_centre_* fault_centre_* seal_centre_* drained_middle* released_middle*
+  ring_middle_* stall_count* pfx_land_* done_land_* stall_land*}
 
 # Leg registers halfway along the long legs, above lane 1 in the west half and above lane
 # 4 in the east half: the staging push, the drain's west request stage, the drain returns
@@ -106,11 +111,32 @@ set west_leg {*west_leg_* u_stg_leg.in_* g_drain*u_west_stage* west_valid* west_
 set east_leg {*east_leg_* g_drain*u_east_stage* east_valid* east_request*}
 
 # The merger and its output slice stand at the east edge beside the filter stream's pins,
-# with the landing registers of the west half's returns, and the dispatcher at the west
-# edge beside the fetch stream's pins. Left to the placer (run top-22), the new leg
-# registers drew the merger to x = 710 to 770 um and the dispatcher out to x = 315 um.
-set merge {u_merge/* g_drain*merge_land_*}
-set dispatch {u_dispatch/*}
+# with the landing registers of the west half's returns and of the events that the merger
+# takes. The dispatcher and the ring stand at the west edge beside the fetch stream's and
+# the ring's pins. Left to the placer (run top-22), the new leg registers drew the merger
+# to x = 710 to 770 um and the dispatcher out to x = 315 um. In run top-25 the event
+# registers in front of the merger stood 200 um west of it, ahead of 11 cells of its logic
+# (-357.2 ps), and the ring's counters stood 100 to 200 um east of the west end, where the
+# dispatcher's reset copy reached them through 5 cells (-384.5 ps).
+# The staging queue's slots, with the push and send registers, get a region of their own at
+# the middle's west end, at a lower density than the rest: fed by the dispatcher's push
+# from the west, inside the middle region the placer packed them against its west edge at
+# the region's density (56%), and in run top-27 the slots (u_stg.g_slot, 1,056 registers)
+# lay in a strip 17 um wide there. Counted by their pins' extent, 3,274 nets then crossed
+# the cut at x = 360 um, against 2,010 at 340 and 2,426 at 380 and about 2,900 that the
+# spine's horizontal tracks carried before its global route overflowed: 8,172 of its
+# 14,166 overflows lay within 12 um of that edge. The region is sized for 30% of the
+# file's area, and the placer fills it to about 45% (run top-28's placement, with the
+# strip below inside it), where the same cut then read 1,677 nets. The resolver's return
+# slots, the other file of the middle (g_return.line, 1,659 registers, 30 to 70 um inside
+# the east edge in run top-27, 3,134 nets at x = 640 um), stay in it: held apart from
+# their read selects, which feed the resolver's registers, they drew 6,612 nets across the
+# cut between the two regions (run top-28's first placement).
+set stage_file {u_stg.g_slot* u_stg.send_entry* centre_push_entry*}
+set file_density 0.30
+
+set merge {u_merge/* g_drain*merge_land_* place_east_* u_place_east* seal_east_* resolved_east_*}
+set dispatch {u_dispatch/* u_ring/*}
 
 set west_lanes [expr {($count + 1) / 2}]
 set centre [expr {$die_width / 2}]
@@ -128,23 +154,19 @@ proc matches {name patterns} {
   return 0
 }
 
-# A lane's staging leg (its offer and spare registers) stays over its lane. The legs of
-# lanes 2 and 3 lie under the middle region and join it: run top-22 placed lane 2's leg
-# 110 um west of its lane and spread lane 3's from x = 410 to 1,046 um, and the lane's
-# ready reached them in one cycle (-332.4 ps). The legs of lanes 1 and 4 join the leg
-# regions above them, since run top-23 placed lane 1's leg over lane 0.
+# A lane's staging leg (its entries, pointers and the register of its returned credit)
+# stays over its lane. The legs of lanes 2 and 3 lie under the middle region and join it,
+# the legs of lanes 1 and 4 join the leg regions above them, and those of the end lanes get
+# a region each. Synthesis may name the credit's register after the leg's output net
+# (u_stg.leg_return), as it named the old spare valid u_stg.leg_busy. In run top-25 those
+# registers and the legs' valids matched no pattern and joined no region, and the placer
+# put lane 4's leg logic at x = 943 um, 170 um east of its registers (-1,721.0 ps).
 proc staging_lane {name} {
   set plain [string map {\\ {}} $name]
   if {[regexp {^u_stg\.g_leg\[([0-9]+)\]\.} $plain -> lane]} {
     return $lane
   }
-  if {[regexp {^leg_entry\[([0-9]+)\]_reg} $plain -> bit]} {
-    return [expr {$bit / 134}]
-  }
-  if {[regexp {^leg_keep\[([0-9]+)\]_reg} $plain -> bit]} {
-    return [expr {$bit / 16}]
-  }
-  if {[regexp {^(cmd|stg)_valid\[([0-9]+)\]_reg} $plain -> kind lane]} {
+  if {[regexp {^u_stg\.leg_return\[([0-9]+)\]_reg} $plain -> lane]} {
     return $lane
   }
   return -1
@@ -161,6 +183,9 @@ proc region_of {name} {
   if {[matches $name $::merge]} {
     return merge
   }
+  if {[matches $name $::stage_file]} {
+    return stage_file
+  }
   if {[matches $name $::middle]} {
     return middle
   }
@@ -168,11 +193,17 @@ proc region_of {name} {
   if {$lane >= 0 && abs([lane_centre $lane] - $::centre) < $::pitch} {
     return middle
   }
+  if {$lane == 0} {
+    return staging_west
+  }
   if {$lane == 1} {
     return west_leg
   }
   if {$lane == $::count - 2} {
     return east_leg
+  }
+  if {$lane == $::count - 1} {
+    return staging_east
   }
   if {[regexp {^g_request\[([0-9]+)\]\.} [string map {\\ {}} $name] -> lane]} {
     return [expr {$lane < $::west_lanes ? "west_leg" : "east_leg"}]
@@ -212,7 +243,8 @@ proc driven {inst depth} {
   return $names
 }
 
-set members [dict create dispatch {} merge {} middle {} west_leg {} east_leg {}]
+set members [dict create dispatch {} merge {} middle {} west_leg {} east_leg {} staging_west {} staging_east {} \
+  stage_file {}]
 set reset_net [$block findNet core_reset]
 if {$reset_net eq "NULL"} {
   error "no net core_reset found"
@@ -265,7 +297,7 @@ dict lappend members middle $reset_source
 lappend taken [$reset_source getName]
 puts "dcmp_top: core reset register [$reset_source getName] joins middle"
 
-foreach region {dispatch merge middle west_leg east_leg} {
+foreach region {dispatch merge middle west_leg east_leg staging_west staging_east} {
   if {![llength [dict get $members $region]]} {
     error "no reset copy drives the $region region"
   }
@@ -279,6 +311,144 @@ foreach inst [$block getInsts] {
     dict lappend members $region $inst
   }
 }
+
+# Each region also takes its registers' own logic: the cells that feed only its registers,
+# and the cells fed only by them, such as a leg's select to its lane or a drain stage's
+# lane decode. Synthesis leaves the top's glue unnamed, and the placer spread it away from
+# its registers: in run top-24 the drain's west stage had its multiplexers and control at
+# x = 30 to 60 um, 230 um west of its registers, and in run top-25 the west return
+# register's multiplexers stood at x = 22 to 35 um, 470 um from the register, and lane 4's
+# staging leg logic at x = 943 um. Logic shared between regions stays with the placer.
+proc drivers_of {inst} {
+  set cells {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set output [$net getFirstOutput]
+    if {$output ne "NULL"} {
+      lappend cells [$output getInst]
+    }
+  }
+  return $cells
+}
+
+proc feeds_only {inst members} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]]} {
+      return 0
+    }
+    foreach sink [$net getITerms] {
+      if {[$sink getInst] ne $inst && ![dict exists $members [[$sink getInst] getName]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc fed_only {inst members} {
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    if {[llength [$net getBTerms]]} {
+      return 0
+    }
+    set output [$net getFirstOutput]
+    if {$output eq "NULL" || ![dict exists $members [[$output getInst] getName]]} {
+      return 0
+    }
+    incr inputs
+  }
+  return [expr {$inputs > 0}]
+}
+
+proc loads_of {inst} {
+  set cells {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach sink [[$iterm getNet] getITerms] {
+      if {[$sink getInst] ne $inst} {
+        lappend cells [$sink getInst]
+      }
+    }
+  }
+  return $cells
+}
+
+proc own_logic {cells} {
+  set members [dict create]
+  foreach inst $cells {
+    dict set members [$inst getName] $inst
+  }
+  set added {}
+  foreach {neighbours test} {drivers_of feeds_only loads_of fed_only} {
+    set frontier [dict values $members]
+    while {[llength $frontier]} {
+      set next {}
+      foreach inst $frontier {
+        foreach cell [$neighbours $inst] {
+          set master [$cell getMaster]
+          set name [$cell getName]
+          if {[dict exists $members $name] || [dict exists $::claimed $name] || [$master isSequential] || [$master isBlock]} {
+            continue
+          }
+          if {[region_of $name] ne "" || ![$test $cell $members]} {
+            continue
+          }
+          dict set members $name $cell
+          dict set ::claimed $name 1
+          lappend next $cell
+          lappend added $cell
+        }
+      }
+      set frontier $next
+    }
+  }
+  return $added
+}
+
+set claimed [dict create]
+foreach region {staging_west west_leg east_leg staging_east stage_file middle merge dispatch} {
+  set logic [own_logic [dict get $members $region]]
+  foreach cell $logic {
+    dict lappend members $region $cell
+  }
+  puts [format "dcmp_top: %d cells of %s's own logic join it" [llength $logic] $region]
+}
+
+# The filter stream's valid is gated with rst_n outside the merger, and that gate joins the
+# merger: in run top-25 the placer put it at x = 822 um, between the rst_n pin on the west
+# edge and the port, so the valid went out and back over 230 um (-351.7 ps).
+set gates 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {![string match sf_* [$bterm getName]] || $net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set cell [[$net getFirstOutput] getInst]
+  if {[region_of [$cell getName]] eq "" && ![[$cell getMaster] isSequential]} {
+    dict lappend members merge $cell
+    incr gates
+  }
+}
+puts "dcmp_top: $gates cells that drive the filter stream's ports join merge"
 
 proc cell_area {insts} {
   set area 0.0
@@ -304,12 +474,31 @@ proc hold_in_region {name insts left right} {
 # middle region, named after the resolver
 set resolver [dict get $members middle]
 set resolver_area [cell_area $resolver]
-set reach [expr {max(50.0, $resolver_area / 0.5 / $region_height / 2)}]
+# Sized at 50%, the region took 56 to 59% in global placement (the strips, the taps and
+# the placer's pin-density allowance), and the return slots' wiring overflowed the east
+# half's horizontal tracks (run top-27: 4,749 overflows between x = 600 and 700 um, 3,000
+# to 3,130 nets across each cut there). At 42% the region reaches as far as the west leg
+# region allows once the staging file stands beside it, and the placer's density falls by
+# about a sixth.
+set middle_density 0.42
+set reach [expr {max(50.0, $resolver_area / $middle_density / $region_height / 2)}]
 hold_in_region u_resolve $resolver [expr {$centre - $reach}] [expr {$centre + $reach}]
 puts [format "dcmp_top: %d resolver and staging-middle cells (%.0f um2 with scan) held within %.1f um of x = %.1f um" \
   [llength $resolver] $resolver_area $reach $centre]
 
-foreach {name lane} [list west_leg 1 east_leg [expr {$count - 2}]] {
+# the staging queue's file, beside the middle region's west end
+set insts [dict get $members stage_file]
+if {[llength $insts] < 1000} {
+  error "the stage_file region holds only [llength $insts] cells"
+}
+set area [cell_area $insts]
+set file_width [expr {$area / $file_density / $region_height}]
+set file_edge [expr {$centre - $reach - $file_width}]
+hold_in_region stage_file $insts $file_edge [expr {$centre - $reach}]
+puts [format "dcmp_top: %d stage_file cells (%.0f um2 with scan) held in %.1f um west of the middle region" \
+  [llength $insts] $area $file_width]
+
+foreach {name lane} [list west_leg 1 east_leg [expr {$count - 2}] staging_west 0 staging_east [expr {$count - 1}]] {
   set insts [dict get $members $name]
   set area [cell_area $insts]
   set x [lane_centre $lane]
@@ -341,22 +530,26 @@ foreach {name edge} [list dispatch $core_left merge $core_right] {
 # global route lay within 25 um of the region's west edge, wherever that edge stood. A
 # strip on each edge is kept free of cells in global placement: 4.32 um took a probe from
 # 261 overflowing segments to 14, all still at the west edge, where the west lanes'
-# buses and the dispatcher's staging bus come in, so the west strip is 6.48 um.
-foreach {edge strip} [list [expr {$centre - $reach}] 6.48 [expr {$centre + $reach}] 4.32] {
+# buses and the dispatcher's staging bus come in, so the west strip is 6.48 um. The west
+# strip stands at the staging file's west edge, which the buses now enter.
+foreach {edge strip} [list $file_edge 6.48 [expr {$centre + $reach}] 4.32] {
   set blockage [odb::dbBlockage_create $block [expr {round(($edge - $strip / 2) * $dbu)}] \
     [expr {round($region_bottom * $dbu)}] [expr {round(($edge + $strip / 2) * $dbu)}] [expr {round($region_top * $dbu)}]]
   $blockage setSoft
 }
 
-# Pins: the fetch stream, ring, resets, scan inputs and test controls on the west edge,
+# Pins: the fetch stream, ring, ring reset, scan inputs and test controls on the west edge,
 # the filter stream and scan outputs on the east edge, all beside the spine, and the core
-# clock at the middle of the north edge.
+# clock and core reset at the middle of the north edge. The core reset gates the stream
+# outputs at both ends (fs_tready in the west, sf_tvalid and the filter stream in the east)
+# within a period of its pin; from the west edge its path to sf_tvalid crossed the whole
+# row, 1,031 ps against 943 (run top-27's placement).
 set spine_pins [format "%.3f-%.3f" [expr {$lane_top + 1.0}] [expr {$margin_y + $core_height - 1.0}]]
 set west {}
 set east {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND} || $name eq "clk"} {
+  if {[$bterm getSigType] in {POWER GROUND} || $name in {clk rst_n}} {
     continue
   }
   if {[string match sf_* $name] || [string match scan_out* $name]} {
@@ -368,6 +561,7 @@ foreach bterm [$block getBTerms] {
 set_io_pin_constraint -pin_names $west -region left:$spine_pins
 set_io_pin_constraint -pin_names $east -region right:$spine_pins
 set_io_pin_constraint -pin_names clk -region [format "top:%.3f-%.3f" [expr {$centre - 1}] [expr {$centre + 1}]]
+set_io_pin_constraint -pin_names rst_n -region [format "top:%.3f-%.3f" [expr {$centre + 2}] [expr {$centre + 6}]]
 place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 1 -min_distance_in_tracks
 
 write_db $build/2_1_floorplan.odb
