@@ -460,11 +460,19 @@ proc cell_area {insts} {
   return $area
 }
 
+# A region's box reaches 6 um down over the lanes and up to the die's north edge, beyond the
+# spine's rows. The placement stage hands a repair buffer to the region whose box holds
+# it, and the legalizer keeps a buffer of no region out of every region. Repair put the
+# buffers of the lanes' return legs on the lanes' top edge and the core reset's input
+# buffer at its pin, just outside a spine-high box, and the legalizer then moved them to
+# the region's west or east end, up to 230 um away (run top-28's first placement: the
+# return landing leg at -187.0 ps, rst_n to fs_tready at -106.7 ps). No row lies in the
+# added strips, so no cell is placed there.
 proc hold_in_region {name insts left right} {
   set region [odb::dbRegion_create $::block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($left * $::dbu)}] [expr {round($::region_bottom * $::dbu)}] \
-    [expr {round($right * $::dbu)}] [expr {round($::region_top * $::dbu)}]
+  odb::dbBox_create $region [expr {round($left * $::dbu)}] [expr {round(($::region_bottom - 6.0) * $::dbu)}] \
+    [expr {round($right * $::dbu)}] [expr {round(($::region_top + $::margin_y) * $::dbu)}]
   set group [odb::dbGroup_create $region $name]
   foreach inst $insts {
     $group addInst $inst
