@@ -490,9 +490,15 @@ set resolver_area [cell_area $resolver]
 # about a sixth.
 set middle_density 0.42
 set reach [expr {max(50.0, $resolver_area / $middle_density / $region_height / 2)}]
-hold_in_region u_resolve $resolver [expr {$centre - $reach}] [expr {$centre + $reach}]
-puts [format "dcmp_top: %d resolver and staging-middle cells (%.0f um2 with scan) held within %.1f um of x = %.1f um" \
-  [llength $resolver] $resolver_area $reach $centre]
+# The region's east edge goes on to 8 um short of the east leg region, which the spine
+# leaves free: with the region symmetric at 42% (run top-28's first route), 3,850 of the
+# global route's 5,018 overflows lay between x = 600 and 700 um, where the return slots
+# and the long buffered nets to the east lanes and the merger cross (3,000 to 3,090 nets a
+# cut after the tree), while the west half held.
+set middle_east [expr {max($centre + $reach, [lane_centre [expr {$count - 2}]] - 15.0 - 8.0)}]
+hold_in_region u_resolve $resolver [expr {$centre - $reach}] $middle_east
+puts [format "dcmp_top: %d resolver and staging-middle cells (%.0f um2 with scan) held from x = %.1f to %.1f um" \
+  [llength $resolver] $resolver_area [expr {$centre - $reach}] $middle_east]
 
 # the staging queue's file, beside the middle region's west end
 set insts [dict get $members stage_file]
@@ -540,7 +546,7 @@ foreach {name edge} [list dispatch $core_left merge $core_right] {
 # 261 overflowing segments to 14, all still at the west edge, where the west lanes'
 # buses and the dispatcher's staging bus come in, so the west strip is 6.48 um. The west
 # strip stands at the staging file's west edge, which the buses now enter.
-foreach {edge strip} [list $file_edge 6.48 [expr {$centre + $reach}] 4.32] {
+foreach {edge strip} [list $file_edge 6.48 $middle_east 4.32] {
   set blockage [odb::dbBlockage_create $block [expr {round(($edge - $strip / 2) * $dbu)}] \
     [expr {round($region_bottom * $dbu)}] [expr {round(($edge + $strip / 2) * $dbu)}] [expr {round($region_top * $dbu)}]]
   $blockage setSoft
