@@ -853,3 +853,22 @@ runs both protocol models with every seeded fault.
      - Every scan input's net is routed again in each ECO stage, and a stage that still stops
        so tries again with the named pin's net unwired (``flow/scripts/eco_stage.sh``).
      - Run lane-22's electrical ECO routed without a stop (``runs/lane_10_revision_lane.rst``).
+   * - 93
+     - With ``rst_n`` on the west edge, as the plan puts it, the pin's own gate on
+       ``sf_tvalid`` at the east edge is 1,037 um away: 1,031 ps against the 943 ps that
+       the constraints give a reset pin to a stream output (run top-27's placement).
+     - serious
+     - ``rst_n`` stands beside ``clk`` at the middle of the north edge, half a row from the
+       gates on ``fs_tready`` and ``sf_tvalid`` (*Specification*, Floorplan, top pins; the
+       floorplan check follows it).
+     - Run top-29's placement: no reset path among the failing groups
+       (``runs/top_28_congestion_and_scan_order.rst``).
+   * - 94
+     - The top's scan chains ran along the row by location, so neighbouring scan registers
+       hung under different trunk taps or clock gates, and the 5% derates on their unshared
+       clock paths called for 10,116 hold buffers on scan inputs (run top-27).
+     - serious
+     - The top's chains visit one clock group after another (tap and gate), so that only
+       the hops between groups cross branches (``flow/dcmp_top/scan_stitch.tcl``).
+     - Run top-28: 1,528 hold buffers in all after the tree, against 11,123
+       (``runs/top_28_congestion_and_scan_order.rst``); scan shift not yet run on it.

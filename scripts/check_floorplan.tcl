@@ -214,7 +214,7 @@ if {$level eq "dcmp_lane"} {
     miss [format "outline is %.2f:1, not about 6:1" $aspect]
   }
 
-  # pins beside the spine: streams in and ring on the west, filter stream and scan out on the east, clk north in the middle
+  # pins beside the spine: streams in and ring on the west, filter stream and scan out on the east, clk and rst_n north in the middle
   set spine_bottom [um [[[lindex $lanes 0] getBBox] yMax]]
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
@@ -225,6 +225,13 @@ if {$level eq "dcmp_lane"} {
     if {$name eq "clk"} {
       if {$edge ne "north" || abs($x - [um [$die dx]] / 2) > 2.0} {
         miss [format "clk is at %.1f on the %s edge, not the middle of the north edge" $x $edge]
+      }
+      continue
+    }
+    # the core reset beside clk (specification, Floorplan, top pins)
+    if {$name eq "rst_n"} {
+      if {$edge ne "north" || abs($x - [um [$die dx]] / 2) > 8.0} {
+        miss [format "rst_n is at %.1f on the %s edge, not beside clk" $x $edge]
       }
       continue
     }
