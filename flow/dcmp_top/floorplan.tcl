@@ -490,12 +490,14 @@ set resolver_area [cell_area $resolver]
 # about a sixth.
 set middle_density 0.42
 set reach [expr {max(50.0, $resolver_area / $middle_density / $region_height / 2)}]
-# The region's east edge goes on to 8 um short of the east leg region, which the spine
-# leaves free: with the region symmetric at 42% (run top-28's first route), 3,850 of the
-# global route's 5,018 overflows lay between x = 600 and 700 um, where the return slots
-# and the long buffered nets to the east lanes and the merger cross (3,000 to 3,090 nets a
-# cut after the tree), while the west half held.
-set middle_east [expr {max($centre + $reach, [lane_centre [expr {$count - 2}]] - 15.0 - 8.0)}]
+# The region is symmetric. With the region symmetric at 42% (run top-28), 3,850 of the
+# global route's 5,018 overflows lay between x = 600 and 700 um, where the return slots and
+# the long buffered nets to the east lanes and the merger cross (3,000 to 3,090 nets a cut
+# after the tree). Reaching east to 8 um short of the east leg region (run top-29) made it
+# worse: the resolver's return logic moved east with the edge and packed tighter there
+# (3,088 to 3,209 nets a cut from x = 620 to 680 um), and the global route overflowed
+# 22,212 times, 17,685 of them between x = 600 and 700 um.
+set middle_east [expr {$centre + $reach}]
 hold_in_region u_resolve $resolver [expr {$centre - $reach}] $middle_east
 puts [format "dcmp_top: %d resolver and staging-middle cells (%.0f um2 with scan) held from x = %.1f to %.1f um" \
   [llength $resolver] $resolver_area [expr {$centre - $reach}] $middle_east]
