@@ -41,6 +41,13 @@ the verdict lines of the lane's whole sign-off run at the frozen RTL, and
 ``dcmp_lane_24_final.png`` is run lane-24's final lane, drawn from its GDS like
 ``dcmp_lane_route.png``, and ``signoff_lane_24.txt`` holds the verdict lines of its
 recorded sign-off run. ``top_27_fixes.patch`` holds the top RTL, floorplan and
-specification changes of runs top-26 and top-27, which stay out of ``rtl/`` for the reasons
-given in their record; ``dcmp_top_26_place.png`` and ``dcmp_top_27_place.png`` are their
-placed tops, drawn like ``dcmp_top_place.png``.
+specification changes of runs top-26 and top-27; it stayed out of ``rtl/`` for the reasons
+given in their record until ``6ab1ef3`` took it in, and it is kept as the record of what
+those runs placed. ``dcmp_top_26_place.png`` and ``dcmp_top_27_place.png`` are their placed
+tops, drawn like ``dcmp_top_place.png``.
+
+``dcmp_lane_26_final.png`` is run lane-26's final lane at the frozen outline, drawn from its
+GDS by ``$PYTHON_EXE flow/scripts/gds_picture.py build/flow/dcmp_lane/6_final.gds
+runs/dcmp_lane_26_final.png --width 700``, and ``signoff_lane_26.txt`` holds the verdict
+lines of its recorded sign-off run. ``dcmp_top_29_place.png`` is run top-29's placed top,
+made by ``make build/flow/dcmp_top/3_place.png`` like ``dcmp_top_place.png``.
