@@ -70,3 +70,4 @@ top-28,dcmp_top,2df5734 (as above),5_1_grt,-450.5,-423.3,-88.5,5018 (M2 1580; M4
 top-29,dcmp_top,b25eb48 (top-28 with region boxes over the spine's edges and the middle region reaching the east leg region),3_place,-173.4,-73.4,+8.9,not routed,not routed,133996,70,96403 synthesized,top_28_congestion_and_scan_order.rst
 top-29,dcmp_top,b25eb48 (as above),4_cts,-41.2,-0.660,+4.5 (1745 hold buffers),not routed,not routed,135487,70,96403 synthesized,top_28_congestion_and_scan_order.rst
 top-29,dcmp_top,b25eb48 (as above),5_1_grt,-372.6,-148.6,-85.1,22212 (M2 8541; M4 7261; M6 5245),not routed,135487,70,96403 synthesized,top_28_congestion_and_scan_order.rst
+top-30,dcmp_top,0865ec0 (top-29 with the middle region symmetric again; region boxes over the spine's edges kept),3_place,-83.9,-6.321,+7.6,not routed,not routed,133979,70,96403 synthesized,top_28_congestion_and_scan_order.rst

@@ -200,9 +200,25 @@ route the worst endpoints are lane 5's report landing register in the west half
 wires cross that zone.
 
 So the middle region is symmetric again (``0865ec0``), with the boxes over the spine's
-edges kept. That floorplan, run top-30, was started from the floorplan stage before this
-record was written and had not reached global route when it was committed; it is not
-recorded here.
+edges kept: run top-30, started from the floorplan stage with the same command.
+
+Run top-30, placement only
+--------------------------
+
+Placed at -83.9 ps, TNS -6.321 ns over 249 endpoints, hold +7.6 ps, design area 133,979
+um2 (70%), the best placement of the revision's top so far. From ``make top-paths``::
+
+    249 failing endpoints in 10 groups
+     -83.9     4    32  u_merge/ready_seen_reg -> sf_tkeep[*]
+     -82.7     5     2  u_merge/ready_seen_reg -> sf_tuser[*]
+     -76.7     4   199  u_merge/ready_seen_reg -> sf_tdata[*]
+     -74.8     4     4  u_merge/ready_seen_reg -> sf_tid[*]
+     -70.9     5     1  u_merge/ready_seen_reg -> sf_tlast
+     -11.3    16     1  u_resolve/head_hit_a[*]_reg -> u_resolve/forward_data[*][*]_reg
+
+Only the output slice's selects miss by more than 12 ps. The tree stage had not ended when
+this was written (its first timing after the tree read -280.9 ps before repair), and the
+global route had not started, so neither is recorded here.
 
 What is left
 ============
