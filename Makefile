@@ -241,7 +241,7 @@ top-final: $(BUILD)/dcmp_top/6_final.odb $(BUILD)/dcmp_top/6_final.gds
 # views of the routed lane, one session a corner, from an SDC without port drivers, for the
 # top's layout, the hand-off and the sign-off
 define lane_views
-$(1)/.stamp: flow/scripts/views.tcl $(BUILD)/dcmp_lane/$(2).odb $(LANE_SDC) $(STAGE_COMMON) FORCE
+$(1)/.stamp: flow/scripts/views.tcl flow/scripts/abstract_layers.py $(BUILD)/dcmp_lane/$(2).odb $(LANE_SDC) $(STAGE_COMMON) FORCE
 	@mkdir -p $(1)
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
 $(addprefix $(1)/,dcmp_lane.lef dcmp_lane_slow.lib dcmp_lane_fast.lib dcmp_lane_typical.lib) &: $(1)/.stamp

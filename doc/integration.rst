@@ -56,8 +56,7 @@ Pins
 
 Data enters on the west edge and leaves on the east edge. Every west and east pin lies in
 the spine's band of the edge, from y = 124.12 to 186.92 um (run top-16's floorplan), on M4
-and M6, because a pin beside a lane could not be routed east or west over the lanes. The
-chip should bring the buses to those bands.
+and M6, next to the logic they serve. The chip should bring the buses to those bands.
 
 .. list-table:: Pins by interface
    :header-rows: 1
@@ -340,9 +339,9 @@ Routing layers
    * - M1 to M6
      - the lanes' signals (M1 for cell pins only, routing from M2) and clocks (from M4);
        the lanes' signal pins on M5 and power pins on M6
-   * - M7
-     - the top's signals over the lanes, north-south, and the power straps down to the
-       lanes
+   * - M6, M7
+     - the top's signals over the lanes: east-west on M6 between the lanes' own M6 shapes,
+       north-south on M7; M7 also carries the power straps down to the lanes
    * - M2 to M7
      - the top's signals in the spine, east-west on M4 and M6
    * - M8, M9
@@ -433,6 +432,11 @@ weaknesses.
      - 24 lane ``scan_in`` pins differ from the synthesized netlist because of the stitch;
        2,524 registers could not be paired with the RTL
      - top-16 (frozen)
+   * - the top's M6 wires over the lanes
+     - the top routes east-west on M6 between the lanes' own M6 shapes, so a lane ECO that
+       adds M6 wiring must be checked against the top's route; the coupling between the
+       top's wires and the lanes' nets is not timed at either level
+     - from run top-32 on
    * - throughput
      - 0.705 decoded bytes a cycle a lane on the reference workload against 3.0, so the six
        lanes give 4.2 bytes a cycle, or 4.5 GB/s at 1.06 GHz, against 19.1

@@ -30,8 +30,19 @@ set_propagated_clock [all_clocks]
 
 set dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build/views"}]
 file mkdir $dir
+# The routed lane's abstract blocks each of its layers whole, except M6, which it barely
+# uses (about 5% of the tracks): there the top sees the lane's own shapes and may route its
+# east-west wires between them. Before the lane is routed its M6 is blocked whole.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $dir/$level.lef
+  if {$level eq "dcmp_lane" && $stage eq "6_final"} {
+    write_abstract_lef -bloat_occupied_layers $dir/$level.bloated.lef
+    write_abstract_lef $dir/$level.shapes.lef
+    exec python3 flow/scripts/abstract_layers.py $dir/$level.bloated.lef $dir/$level.shapes.lef \
+      $dir/$level.lef M6 >@ stdout
+    file delete $dir/$level.bloated.lef $dir/$level.shapes.lef
+  } else {
+    write_abstract_lef -bloat_occupied_layers $dir/$level.lef
+  }
 }
 write_timing_model -library_name ${level}_$corner -cell_name $level $dir/${level}_$corner.raw.lib
 
