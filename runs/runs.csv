@@ -64,13 +64,13 @@ lane-23,dcmp_lane,f8cd425 (lane-22's route through the ECO stages again: Vt swap
 lane-24,dcmp_lane,f8cd425 (lane-23 with nets near the slew limit split in the hold stage),6_final,+5.2,0.000,+5.0,0 (global route),0 (sign-off DRC),7342,54,47881 synthesized,lane_11_eco_stages.rst
 lane-26,dcmp_lane,ee321b9 (lane RTL of f8cd425; lane-25p at the frozen outline routed and taken through the ECO stages),5_route,-48.6,-2.210,+4.4,0 (global route),0 (detailed route),not read,not read,47881 synthesized,lane_13_frozen_outline.rst
 lane-26,dcmp_lane,ee321b9 (as above),6_final,+5.1,0.000,+4.85,0 (global route),0 (sign-off DRC),7326,55.7,47881 synthesized,lane_13_frozen_outline.rst
-top-28,dcmp_top,2df5734 (layout RTL of top-27; staging slots in their own region; middle region at 42%; scan chains by clock group; rst_n on the north edge; against lane-26's global-route views),3_place,-187.0,-7.070,+8.4,not routed,not routed,133875,70,96403 synthesized,top_30_lane_m6.rst
-top-28,dcmp_top,2df5734 (as above),4_cts,-56.9,-0.128,+5.9 (1528 hold buffers),not routed,not routed,135235,70,96403 synthesized,top_30_lane_m6.rst
-top-28,dcmp_top,2df5734 (as above),5_1_grt,-450.5,-423.3,-88.5,5018 (M2 1580; M4 1569; M6 1792),not routed,135235,70,96403 synthesized,top_30_lane_m6.rst
-top-29,dcmp_top,b25eb48 (top-28 with region boxes over the spine's edges and the middle region reaching the east leg region),3_place,-173.4,-73.4,+8.9,not routed,not routed,133996,70,96403 synthesized,top_30_lane_m6.rst
-top-29,dcmp_top,b25eb48 (as above),4_cts,-41.2,-0.660,+4.5 (1745 hold buffers),not routed,not routed,135487,70,96403 synthesized,top_30_lane_m6.rst
-top-29,dcmp_top,b25eb48 (as above),5_1_grt,-372.6,-148.6,-85.1,22212 (M2 8541; M4 7261; M6 5245),not routed,135487,70,96403 synthesized,top_30_lane_m6.rst
-top-30,dcmp_top,0865ec0 (top-29 with the middle region symmetric again; region boxes over the spine's edges kept),3_place,-83.9,-6.321,+7.6,not routed,not routed,133979,70,96403 synthesized,top_30_lane_m6.rst
+top-28,dcmp_top,2df5734 (layout RTL of top-27; staging slots in their own region; middle region at 42%; scan chains by clock group; rst_n on the north edge; against lane-26's global-route views),3_place,-187.0,-7.070,+8.4,not routed,not routed,133875,70,96403 synthesized,top_28_congestion_and_scan_order.rst
+top-28,dcmp_top,2df5734 (as above),4_cts,-56.9,-0.128,+5.9 (1528 hold buffers),not routed,not routed,135235,70,96403 synthesized,top_28_congestion_and_scan_order.rst
+top-28,dcmp_top,2df5734 (as above),5_1_grt,-450.5,-423.3,-88.5,5018 (M2 1580; M4 1569; M6 1792),not routed,135235,70,96403 synthesized,top_28_congestion_and_scan_order.rst
+top-29,dcmp_top,b25eb48 (top-28 with region boxes over the spine's edges and the middle region reaching the east leg region),3_place,-173.4,-73.4,+8.9,not routed,not routed,133996,70,96403 synthesized,top_28_congestion_and_scan_order.rst
+top-29,dcmp_top,b25eb48 (as above),4_cts,-41.2,-0.660,+4.5 (1745 hold buffers),not routed,not routed,135487,70,96403 synthesized,top_28_congestion_and_scan_order.rst
+top-29,dcmp_top,b25eb48 (as above),5_1_grt,-372.6,-148.6,-85.1,22212 (M2 8541; M4 7261; M6 5245),not routed,135487,70,96403 synthesized,top_28_congestion_and_scan_order.rst
+top-30,dcmp_top,0865ec0 (top-29 with the middle region symmetric again; region boxes over the spine's edges kept),3_place,-83.9,-6.321,+7.6,not routed,not routed,133979,70,96403 synthesized,top_28_congestion_and_scan_order.rst
 top-30,dcmp_top,0865ec0 (as above),4_cts,-29.6,-0.425,+7.0 (495 hold buffers),not routed,not routed,135455,70,96403 synthesized,top_30_lane_m6.rst
 top-30,dcmp_top,0865ec0 (as above),5_1_grt,-492.0,-446.0,-99.0,10429 (M2 3835; M4 3719; M6 2577),not routed,135455,70,96403 synthesized,top_30_lane_m6.rst
 top-31,dcmp_top,5bf1e43 (top-30's floorplan against the lane's routed views of run lane-26),3_place,-114.0,-7.063,+1.0,not routed,not routed,133946,70,96403 synthesized,top_30_lane_m6.rst
