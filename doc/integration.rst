@@ -384,9 +384,9 @@ Hand-off views
 ``make check-handoff`` times the netlist, the lane's LEF and Liberty, the SPEF and the SDC
 of each mode together in OpenROAD, one corner a session, and compares setup and hold worst
 slack and total negative slack with the routed database at SS, TT and FF. It fails on a
-missing or altered view and on a difference over 0.5 ps. It has not yet been run on the
-block's own hand-off views, since no routed database of either level is built at this
-commit's flow; until it is, the views above are unchecked against their databases.
+missing or altered view and on a difference over 0.5 ps. The signed-off lane's views pass
+it in both modes at all three corners, every figure equal to the database's
+(``runs/handoff_01_lane.rst``). The top's views wait for a routed top.
 
 Known limits
 ============
@@ -400,49 +400,32 @@ weaknesses.
    * - limit
      - figure
      - run
-   * - top setup at SS
-     - -1,094.6 ps, 2,337 endpoints, TNS -219.4 ns (a staging net to lane 5, then the
-       resolver's request mask to lane 0)
-     - top-16 (frozen)
-   * - top hold at FF
-     - -65.0 ps, 1,897 endpoints, mostly scan inputs
-     - top-16 (frozen)
-   * - lane setup at SS
-     - -33.2 ps, 137 endpoints, TNS -1.6 ns; hold met
-     - lane-20 (frozen)
+   * - the top is not routed
+     - its global route overflows 4,235 times over lane 3's drain pins, at -399.2 ps setup
+       and -70.1 ps hold; after the tree -59.6 ps and +6.6 ps
+     - top-32
+   * - lane clock skew and insertion
+     - flops within 47.7 ps of the mean at SS against 30 and within 22.3 ps at FF against
+       15 (the setup ECO's useful skew on 28 clock gates); insertion 169.9 ps at FF
+       against 140
+     - lane-26
    * - flat timing across the lanes' pins
-     - -399.2 ps setup and -189.3 ps hold at SS, -162.7 ps hold at FF
-     - top-16 with lane-20 (frozen)
-   * - slew and capacitance at the top
-     - 1,243 pins over 320 ps at SS (worst 657.8 ps), 32 drivers over 184.3 fF, because the
-       lanes' views give their pins no slew limit
-     - top-16 (frozen)
-   * - clock-pin slew at TT (at most 60 ps)
-     - top 174.3 ps on 112 pins; lane 62.5 ps on 3 pins
-     - top-16, lane-20 (frozen)
-   * - routing, DRC and LVS of the top
-     - the router stopped with 2,733 violations, 529 DRC markers in rules that stock blocks
-       do not break, 170 shorts traced in the GDS (one between VDD and VSS), all at the
-       resolver region's west edge
-     - top-16 (frozen)
-   * - scan output budget
-     - ``scan_out[3:0]`` have 0 ns of output delay, which the sign-off wants above 0
-     - top-16 (frozen)
-   * - equivalence of the top
-     - 24 lane ``scan_in`` pins differ from the synthesized netlist because of the stitch;
-       2,524 registers could not be paired with the RTL
-     - top-16 (frozen)
+     - not run on the revision, since the top is not routed
+     - none
+   * - four-state reset on the netlists
+     - every lane's ``rsv_rd_valid`` is X for about 290 ns after release in the netlist run,
+       from the simulation's pessimism about reconvergent X in the copy unit, not from a
+       missing reset
+     - ``runs/verif_02_reset_netlist.rst``
    * - the top's M6 wires over the lanes
      - the top routes east-west on M6 between the lanes' own M6 shapes, so a lane ECO that
        adds M6 wiring must be checked against the top's route; the coupling between the
        top's wires and the lanes' nets is not timed at either level
      - from run top-32 on
    * - throughput
-     - 0.705 decoded bytes a cycle a lane on the reference workload against 3.0, so the six
-       lanes give 4.2 bytes a cycle, or 4.5 GB/s at 1.06 GHz, against 19.1
-     - ``+test=workload`` on the frozen RTL
+     - 1.168 decoded bytes a cycle a lane on the reference workload against 3.0, so the six
+       lanes give 7.0 bytes a cycle, or 7.4 GB/s at 1.06 GHz, against 19.1
+     - ``+test=workload`` on the layout RTL
 
-The top has no ECO stage yet, so nothing is repaired after its clock tree, and its detailed
-route stops at a fixed number of iterations. The chip should plan with the measured rate
-until a run of the revised RTL shows more, and keep at most 12 streams open, since a packet
-of a further stream is dropped and counted in ``DROPS``.
+The chip should plan with the measured rate, and keep at most 12 streams open, since a
+packet of a further stream is dropped and counted in ``DROPS``.
