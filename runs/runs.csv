@@ -77,3 +77,9 @@ top-31,dcmp_top,5bf1e43 (top-30's floorplan against the lane's routed views of r
 top-32,dcmp_top,299e283 (top-31 with the lane's abstract giving its own M6 shapes),3_place,-62.3,-4.911,+1.7,not routed,not routed,134017,70,96403 synthesized,top_30_lane_m6.rst
 top-32,dcmp_top,299e283 (as above),4_cts,-59.6,-9.138,+6.6 (1576 hold buffers),not routed,not routed,135465,70,96403 synthesized,top_30_lane_m6.rst
 top-32,dcmp_top,299e283 (as above),5_1_grt,-399.2,-287.3,-70.1,4235 (M2 806; M4 772; M6 1551; M7 1079),not routed,135465,70,96403 synthesized,top_30_lane_m6.rst
+top-33,dcmp_top,top-32 with region boxes no longer reaching over the lanes (branch probe),3_place,-146.0,-12.733,+2.1,not routed,not routed,133970,70,96403 synthesized,top_30_lane_m6.rst
+top-33,dcmp_top,as above,4_cts,-162.6,-0.565,+8.2 (1653 hold buffers),not routed,not routed,135362,70,96403 synthesized,top_30_lane_m6.rst
+top-33,dcmp_top,as above,5_1_grt,-570.1,-326.9,-93.3,3253 (M2 642; M4 514; M6 1174; M7 882),not routed,135362,70,96403 synthesized,top_30_lane_m6.rst
+top-34,dcmp_top,top-32 with the east lanes' landing registers in the east leg region (branch probe),3_place,-69.7,-3.936,+2.4,not routed,not routed,134042,70,96403 synthesized,top_30_lane_m6.rst
+top-34,dcmp_top,as above,4_cts,-23.6,-0.083,+4.2 (1344 hold buffers),not routed,not routed,135512,70,96403 synthesized,top_30_lane_m6.rst
+top-34,dcmp_top,as above,5_1_grt,-366.1,-204.2,-133.8,5535 (M2 1247; M4 1095; M6 1890; M7 1267),not routed,135512,70,96403 synthesized,top_30_lane_m6.rst

@@ -90,6 +90,58 @@ Run top-32's overflow (M2 806, M4 772, M6 1,551, M7 1,079) still lies at x = 600
 over lane 3, where wires go down to the M6 tracks over the lane. Its timing at global
 route follows from the detours. It was not taken to detailed route.
 
+Probes after run top-32
+=======================
+
+Two placements tried the causes that run top-32 left, each through its tree and global
+route, on branches that were not kept. A third global route of run top-28's tree with M6
+opened ran 40 rounds instead of 10.
+
+Run top-33, region boxes no longer reaching 6 um over the lanes (the change of run top-30
+undone)
+    The repair buffers of the lanes' return legs then leave their regions, as in run
+    top-28: 3,253 overflows, but -162.6 ps after the tree (-59.6 in run top-32) and -570.1
+    ps at global route. Not kept.
+
+Run top-34, the two east lanes' landing registers in the east leg region
+    The return slots' landing logic still packed against the middle region's east edge,
+    now over lane 3's request and read pins (x = 600 to 650 um: 3,154 of the 4,917
+    reported): 5,535 overflows. Its tree read -23.6 ps and +4.2 ps hold. Not kept.
+
+Forty rounds of rerouting
+    Run top-28's tree with the lanes' M6 opened: 1,088 overflows after 40 rounds against
+    2,381 after 10, in about three and a half hours at 4 threads beside other runs. More
+    rounds help but do not reach zero from run top-32's 4,235.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - placed (ps)
+     - after the tree (ps)
+     - global route (ps)
+     - overflow
+   * - top-32
+     - -62.3
+     - -59.6
+     - -399.2
+     - 4,235
+   * - top-33
+     - -146.0
+     - -162.6
+     - -570.1
+     - 3,253
+   * - top-34
+     - -69.7
+     - -23.6
+     - -366.1
+     - 5,535
+
+Every one of these overflows where the return slots' landing logic sits over one of lane
+3's 128-bit buses. The next floorplan gives the return file (slots, landing multiplexers,
+head register, landing registers) a region of its own between lane 3's drain pins and lane
+4's first pins, so that it sits over no bus of the lanes.
+
 What was not done
 =================
 
