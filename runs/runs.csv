@@ -83,3 +83,6 @@ top-33,dcmp_top,as above,5_1_grt,-570.1,-326.9,-93.3,3253 (M2 642; M4 514; M6 11
 top-34,dcmp_top,top-32 with the east lanes' landing registers in the east leg region (branch probe),3_place,-69.7,-3.936,+2.4,not routed,not routed,134042,70,96403 synthesized,top_30_lane_m6.rst
 top-34,dcmp_top,as above,4_cts,-23.6,-0.083,+4.2 (1344 hold buffers),not routed,not routed,135512,70,96403 synthesized,top_30_lane_m6.rst
 top-34,dcmp_top,as above,5_1_grt,-366.1,-204.2,-133.8,5535 (M2 1247; M4 1095; M6 1890; M7 1267),not routed,135512,70,96403 synthesized,top_30_lane_m6.rst
+top-35,dcmp_top,top-32 with the return file (slots, landing multiplexers, head, landing registers) in a region of its own at 45% from x = 663.6 to 750.7 um (branch probe),3_place,-103.9,-5.135,+2.2,not routed,not routed,134041,70,96403 synthesized,top_30_lane_m6.rst
+top-35,dcmp_top,as above,4_cts,-1.0,-0.002,+8.0 (1575 hold buffers),not routed,not routed,135372,70,96403 synthesized,top_30_lane_m6.rst
+top-35,dcmp_top,as above,5_1_grt,-505.9,-135.9,-105.9,20726 (M2 5911; M4 5308; M6 6530; M7 2752),not routed,135372,70,96403 synthesized,top_30_lane_m6.rst

@@ -93,7 +93,7 @@ route follows from the detours. It was not taken to detailed route.
 Probes after run top-32
 =======================
 
-Two placements tried the causes that run top-32 left, each through its tree and global
+Three placements tried the causes that run top-32 left, each through its tree and global
 route, on branches that were not kept. A third global route of run top-28's tree with M6
 opened ran 40 rounds instead of 10.
 
@@ -138,9 +138,34 @@ Forty rounds of rerouting
      - 5,535
 
 Every one of these overflows where the return slots' landing logic sits over one of lane
-3's 128-bit buses. The next floorplan gives the return file (slots, landing multiplexers,
-head register, landing registers) a region of its own between lane 3's drain pins and lane
-4's first pins, so that it sits over no bus of the lanes.
+3's 128-bit buses.
+
+Run top-35, the return file in a region of its own
+    The return file (the 16 slots, their landing multiplexers taken from the middle's
+    cells, the head register with its read selects, and all six landing registers: 15,500
+    cells, 2,517 um2) was held at 45% between lane 3's drain pins and the east leg region,
+    from x = 663.6 to 750.7 um, with the middle region west of it. Its tree was the best
+    of the revision, -1.0 ps and +8.0 ps hold, but its global route overflowed 20,726
+    times, 19,826 of the reported between x = 650 and 750 um, inside the new region
+    (-505.9 ps). Packed at 45% the file's own wiring overflows, wherever it stands; in
+    the middle region it spread to about 0.41 of the area over 120 um. Not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - after the tree (ps)
+     - global route (ps)
+     - overflow
+   * - top-35
+     - -1.0
+     - -505.9
+     - 20,726
+
+So the return file needs more room than the middle region gives it, not less, and a place
+over no bus of the lanes. A region of its own at about 25%, some 160 um wide, fits only if
+the east leg region moves east of lane 4's staging pins; that and a global route with more
+rounds are the next runs.
 
 What was not done
 =================
