@@ -163,9 +163,9 @@ Run top-35, the return file in a region of its own
      - 20,726
 
 So the return file needs more room than the middle region gives it, not less, and a place
-over no bus of the lanes. A region of its own at about 25%, some 160 um wide, fits only if
-the east leg region moves east of lane 4's staging pins; that and a global route with more
-rounds are the next runs.
+over no bus of the lanes. A region of its own at about 25% would be some 160 um wide and
+reach into the east leg region over lane 4; making that room, and a global route with more
+rounds, are the next runs to try.
 
 What was not done
 =================
