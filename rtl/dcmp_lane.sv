@@ -611,6 +611,7 @@ module dcmp_lane
   logic [7:0]   source_read_line;
   logic         source_read_ready;
   logic         source_return;
+  logic         head_filled;
   logic         finished;
 
   dcmp_lane_copy u_copy (
@@ -668,12 +669,23 @@ module dcmp_lane
     .finished            (finished)
   );
 
+  // In a continuation the head lines are the predecessor's until the head fill is done.
+  // A registered copy keeps the head-done select off the source unit's read path.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_filled <= 1'b0;
+    end else begin
+      head_filled <= ~continuation | segment_head_done;
+    end
+  end
+
   dcmp_lane_source u_source (
     .clk                (clk),
     .rst                (rst),
     .test_mode          (test_mode),
     .start              (start),
     .written            (written),
+    .head_filled        (head_filled),
     .queue_count        (queue_count),
     .queue_kind         (queue_kind),
     .queue_source       (queue_source),

@@ -9,6 +9,7 @@ module dcmp_lane_source (
 
   input  logic         start,
   input  logic [12:0]  written,
+  input  logic         head_filled,
 
   input  logic [2:0]   queue_count,
   input  logic [11:0]  queue_kind,
@@ -42,6 +43,7 @@ module dcmp_lane_source (
   logic         cursor_present;
   logic [9:0]   fetch_line;
   logic [9:0]   final_line;
+  logic [8:0]   written_line;
   logic [13:0]  final_byte;
   logic         committed;
   logic         advance;
@@ -66,7 +68,12 @@ module dcmp_lane_source (
   assign final_byte = cursor_source + {1'b0, cursor_length} - 14'd1;
   assign final_line = final_byte[13:4];
   assign fetch_line = started ? next_line : cursor_source[13:4];
-  assign committed = fetch_line[9] | (fetch_line < {1'b0, written[12:4]});
+  // A line below position 0 is the predecessor's and is always whole. Every other line
+  // waits for the head fill too, which a continuation's written position does not cover.
+  // The gate sits on the written side of the compare, which comes from flops, and not
+  // behind the compare, which the queue select already makes late.
+  assign written_line = head_filled ? written[12:4] : 9'd0;
+  assign committed = fetch_line[9] | (fetch_line < {1'b0, written_line});
 
   assign read_valid = cursor_present & (cursor_kind == KIND_BANK) & committed &
                       (count + 3'(inflight) < 3'(SLOTS));
