@@ -41,6 +41,7 @@ module dcmp_lane
   output logic [23:0]  seg_done_carry_run,
   output logic [12:0]  seg_done_carry_offset,
   output logic [3:0]   seg_done_carry_nibble,
+  output logic         seg_done_before,
   output logic         seg_stall,
 
   input  logic         stg_valid,
@@ -476,6 +477,7 @@ module dcmp_lane
   logic [2:0]  classed_period;
   logic        classed_last;
   logic        classify_error;
+  logic        classify_negative;
   logic        classify_stall;
   logic [13:0] check_source;
   logic [12:0] check_source_end;
@@ -553,6 +555,7 @@ module dcmp_lane
     .out_period         (classed_period),
     .out_last           (classed_last),
     .error              (classify_error),
+    .negative_seen      (classify_negative),
     .stall              (classify_stall)
   );
 
@@ -870,6 +873,7 @@ module dcmp_lane
       seg_done_carry_run <= carry_run;
       seg_done_carry_offset <= carry_offset;
       seg_done_carry_nibble <= carry_nibble;
+      seg_done_before <= classify_negative;
     end
     if (start) begin
       seg_pfx_bank <= bank;

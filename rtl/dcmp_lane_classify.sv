@@ -42,6 +42,7 @@ module dcmp_lane_classify (
   output logic        out_last,
 
   output logic        error,
+  output logic        negative_seen,
   output logic        stall
 );
 
@@ -97,13 +98,20 @@ module dcmp_lane_classify (
     if (rst) begin
       out_valid <= 1'b0;
       error <= 1'b0;
+      negative_seen <= 1'b0;
     end else if (start) begin
       out_valid <= 1'b0;
       error <= 1'b0;
+      negative_seen <= 1'b0;
     end else begin
       out_valid <= pass | (out_valid & ~out_ready);
       if (pass & zero_error) begin
         error <= 1'b1;
+      end
+      // Set on the valid command rather than its pass, which waits on the table, because
+      // every command is passed before the segment is done.
+      if (in_valid & in_match & ~in_zero & negative & ~first) begin
+        negative_seen <= 1'b1;
       end
     end
   end

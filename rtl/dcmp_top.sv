@@ -157,6 +157,7 @@ module dcmp_top
   logic [LANES-1:0][23:0]   done_carry_run;
   logic [LANES-1:0][12:0]   done_carry_offset;
   logic [LANES-1:0][3:0]    done_carry_nibble;
+  logic [LANES-1:0]         done_before;
   logic [LANES-1:0]         stall;
 
   logic [LANES-1:0]         rsv_valid;
@@ -236,6 +237,7 @@ module dcmp_top
       .seg_done_carry_run(done_carry_run[l]),
       .seg_done_carry_offset(done_carry_offset[l]),
       .seg_done_carry_nibble(done_carry_nibble[l]),
+      .seg_done_before(done_before[l]),
       .seg_stall(stall[l]),
       .stg_valid(lane_stg_valid[l]),
       .stg_ready(lane_stg_ready[l]),
@@ -306,6 +308,7 @@ module dcmp_top
   logic [LANES-1:0][23:0]   done_land_run;
   logic [LANES-1:0][12:0]   done_land_offset;
   logic [LANES-1:0][3:0]    done_land_nibble;
+  logic [LANES-1:0]         done_land_before;
   logic [LANES-1:0]         stall_land;
 
   always_ff @(posedge clk) begin
@@ -328,6 +331,7 @@ module dcmp_top
     pfx_land_sum <= pfx_sum;
     done_land_bank <= done_bank;
     done_land_error <= done_error;
+    done_land_before <= done_before;
     done_land_carry <= done_carry;
     done_land_run <= done_carry_run;
     done_land_offset <= done_carry_offset;
