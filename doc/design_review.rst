@@ -649,9 +649,10 @@ runs both protocol models with every seeded fault.
      - A staging leg of two entries, with a four-cycle loop to the middle, passes one entry
        in two cycles, 8 compressed bytes a cycle against the 9 needed.
      - serious
-     - A leg holds four entries under credit, and the queue at least four for the
-       dispatcher's loop, about 1,800 flops more (Spine legs).
-     - No check written for a lane taking a staged packet's entries every cycle. Open.
+     - A leg holds three entries under credit, which carry three in four cycles, 12
+       compressed bytes a cycle against the 9 needed, and the queue holds eight for the
+       dispatcher's seven-cycle loop (Spine legs).
+     - No check written for a leg's rate of three entries in four cycles. Open.
    * - 69
      - The bank port cannot carry 5.3 bytes a cycle within 845 port cycles at 70% use: the
        decoder's own users take 72% to 83% of the decode proper.
