@@ -123,7 +123,7 @@ and M6, next to the logic they serve. The chip should bring the buses to those b
      - ``scan_out[3:0]``; ``scan_out[4]``
      - east
      - ``clk``; ``ring_clk``
-     - 0 ps (half a period is left on the chip, below); 5 ns
+     - 5 ns in ``shift``, 425 ps in ``func`` (below); 5 ns
 
 The budgets are those of ``constraints/dcmp_top/boundary.sdc``, held by the sign-off
 configuration ``signoff/dcmp_top.toml`` to the specification's figures. They count from
@@ -134,9 +134,9 @@ into 4 fF. Setup uncertainty is 28 ps, hold uncertainty 8 ps, and cells and nets
 of OCV derate. ``fs_tready`` and ``sf_tready`` take their stream's budgets like every
 other signal of it.
 
-The scan outputs of chains 0 to 3 leave from the lockup latch behind the last lane, which
-passes data on the falling edge. They have no outside delay in the SDC, which leaves half a
-core period on the chip, and the tester samples them a shift period later.
+The scan outputs of chains 0 to 3 leave from a spine register by the east edge. In
+``shift`` they have 5 ns of the 10 ns shift period outside the block, and in ``func``,
+where they carry that register's functional value, the stream outputs' 425 ps.
 
 Clocks
 ======
@@ -264,8 +264,9 @@ Scan and test mode
    * - 0 to 3
      - 0 to 3
      - ``clk``
-     - the top's core registers, then chain c of each lane, lane 0 to lane 5, west to east,
-       with a lockup latch behind each lane's ``scan_out``
+     - from ``scan_in[c]`` through chain c of each lane, lane 0 to lane 5, west to east,
+       then one lockup latch behind lane 5, then a quarter of the spine's registers from
+       the east end, ending on a register by the east edge
    * - 4
      - 4
      - ``ring_clk``
@@ -289,9 +290,11 @@ Scan and test mode
 
 ``test_mode`` holds every clock gate open, so every register is on a chain. Shift is
 signed off at 100 MHz. Capture is not a sign-off mode, and at-speed capture timing has not
-been checked. The chains shift end to end through the final netlists (``make check-scan``,
-top-16 with lane-20, frozen). Their lengths are written by the stitch to each level's
-``scan_chains.txt`` and are not yet recorded in a run record.
+been checked. ``make check-scan`` shifted all five chains end to end through the stitched
+top of run top-17 (12,524 of the top's flops on chains 0 to 3, 82 on chain 4), which had the
+lanes and the latch in this order but not yet the spine's order by clock group. The chains
+of the present stitch have not been shifted on a top netlist. The stitch writes each
+level's chains to its ``scan_chains.txt``.
 
 Power
 =====
