@@ -217,16 +217,20 @@ Each segment is sent as one output packet of L bytes: ceil(L/32) beats, all full
 last, with ``sf_tlast`` on the last. ``sf_tid`` and ``sf_tuser`` hold for every beat of the
 segment. Within a stream, segments leave in order. A stream's segments leave after every
 segment of an earlier stream with the same ``fs_tid``, since a first packet for that number
-is held (``fs_tready`` low) until the older segments have drained. Beats of two streams may
-interleave, so the scan filter separates them by ``sf_tid``. The block holds ``sf_tvalid``
-and the beat until ``sf_tready`` is high, for any number of cycles.
+is held (``fs_tready`` low) until the last beat of every older segment of that number has
+been taken (``sf_tvalid``, ``sf_tready`` and ``sf_tlast`` high). ``fs_tready`` may rise in
+any cycle after that. Beats of two streams may interleave, so the scan filter separates
+them by ``sf_tid``. The block holds ``sf_tvalid`` and the beat until ``sf_tready`` is high,
+for any number of cycles.
 
 A stream's newest segment leaves only once its packet had ``last`` set or the first beat of
 the next packet with the same ``fs_tid`` has been presented (``fs_tvalid`` high), whether or
-not it has been taken, because only then is it known whether the segment ends the stream. A
-stream whose last packet lacks the ``last`` bit therefore holds its newest segment, stays
-open, and keeps ``STATUS.idle`` clear until its stream number is used again. If that next
-packet is a first packet, the held segment leaves with ``sf_tuser[1]`` set (see `Errors`_).
+not it has been taken, because only then is it known whether the segment ends the stream.
+While ``enable`` is clear the block does not look at the fetch stream, so a beat presented
+then releases no held segment. A stream whose last packet lacks the ``last`` bit therefore
+holds its newest segment, stays open, and keeps ``STATUS.idle`` clear until its stream
+number is used again. If that next packet is a first packet, the held segment leaves with
+``sf_tuser[1]`` set (see `Errors`_).
 
 Errors
 ------
@@ -339,7 +343,9 @@ high half, which the next read of the high address returns.
      - RO
      - 1
      - bit 0 ``idle`` (no segment held anywhere, so clear while a stream that lacked its
-       ``last`` bit holds its newest segment), bits [8:4] open streams
+       ``last`` bit holds its newest segment), bits [8:4] open streams, counted from when
+       a stream's first packet is placed on a lane to when its packet with ``last`` is, so
+       during traffic the count can lag the input by about a packet
 
    * - 0x03
      - ``ERRORS``
