@@ -237,8 +237,10 @@ Errors
 
 A segment with an error is still sent as L bytes with ``sf_tuser[0]`` set, and the error
 counter counts it. Bytes of such a segment after the first faulty token are unspecified,
-and so is its carried state. Every error below leaves the block running, and the stream
-goes on with its next segment.
+and so is its carried state. After a flagged segment, a segment with H = 0 may be flagged,
+since the carried state it is checked against is unspecified, and a segment so flagged has
+unspecified bytes. Every error below leaves the block running, and the stream goes on with
+its next segment.
 
 .. list-table::
    :header-rows: 1
@@ -248,7 +250,7 @@ goes on with its next segment.
    * - match offset 0, or above 4096
      - segment flagged
    * - reference before the stream's first byte
-     - segment flagged, those bytes read as zero
+     - segment flagged, every byte of that copy reads as zero
    * - a token running past the packet's end, or output past L
      - segment flagged, writes stop at L
    * - output ending short of L at the packet's end, with no token crossing into the next
@@ -256,6 +258,11 @@ goes on with its next segment.
      - segment flagged, bytes from the output's end to L unspecified
    * - H > L, F > P, H not matching the carried token, P not matching the beats
      - segment flagged
+   * - F not matching the carried token while H matches
+     - bytes unspecified, flagged or not
+   * - a segment with ``last`` and H = L whose carried token has bytes left past L (only a
+       spliced stream makes one)
+     - not flagged, and the head is taken as H gives it
    * - L of 0 or above 4096
      - taken as 4096, segment flagged
    * - L below 4096 on a segment without ``last``
@@ -263,8 +270,9 @@ goes on with its next segment.
    * - a head (H > 0), or a copy reaching before position 0, in a segment whose
        predecessor is flagged
      - segment flagged
-   * - packet for a stream that is not configured
-     - decoded as LZ4, flagged
+   * - packet for a stream whose ``configured`` bit is clear (read at every packet)
+     - flagged, and decoded as LZ4 if it opens a stream, or in the stream's format if the
+       stream is open
    * - non-first packet for a stream that is not open
      - decoded as a first segment with head and earlier references read as zero, flagged
    * - first packet for a stream that is still open
@@ -304,6 +312,16 @@ word leaves. The node sees those cycles coming on ``rg_in``, two cycles ahead. F
 passing through go first, so a response can leave after frames that arrived after its
 request, and it waits for as long as passing frames leave no two-cycle gap.
 
+The access takes a fixed time. With the output free, a response to a core register leaves
+9 ``ring_clk`` cycles after the request's data word arrived, counted as for a passing frame,
+and one to ``RING_STATUS`` 3 cycles after. Any wait for two free cycles comes on top, and a
+core reset that cuts the access does not lengthen it. The node raises its request one edge
+after the data word. Each phase of the handshake crosses into the core through a two-flop
+synchronizer and back within 5.7 ns (four core cycles, one of them for a metastable first
+stage, and two 943 ps crossings), well inside a ring period. So the node drops its request
+on the fourth edge and ends the handshake on the seventh, it loads the response header on
+the eighth, and the next node takes it on the ninth.
+
 The master keeps at most one access to this node outstanding. A second access that
 arrives while one is being performed, an access to a core register while the core is in
 reset or within two ``ring_clk`` cycles of its reset ending, and an access that was being
@@ -315,10 +333,11 @@ Registers
 
 Core registers are held in the ``clk`` domain, and the ring reaches them through a
 request and acknowledge handshake. A core reset returns them to their reset values. A
-write to a read-only register is ignored. Counters saturate at their top value and are
-cleared by any write. A write that meets an increment in the same cycle wins, and the
-increment is lost. A 32-bit counter is read low half first: reading the low half holds the
-high half, which the next read of the high address returns.
+write to a read-only register is ignored. Addresses not listed read 0, and writes to them
+are ignored. Counters saturate at their top value and are cleared by any write. A write
+that meets an increment in the same cycle wins, and the increment is lost. A 32-bit
+counter is read low half first: reading the low half holds the high half, which the next
+read of the high address returns.
 
 .. list-table::
    :header-rows: 1
@@ -402,7 +421,7 @@ high half, which the next read of the high address returns.
 
 ``RING_STATUS`` lives in the ring node and is answered without the core. A stream's
 ``format`` is taken when its first packet arrives, so a change reaches the stream's next
-first packet.
+first packet. ``configured`` is read at every packet (`Errors`_).
 
 Resets
 ======
@@ -428,8 +447,8 @@ frame that is passing through it when the reset asserts is cut. A ring reset alo
 the ring node and its frame position, drops any frame in it, sets the sticky bit in
 ``RING_STATUS``, and changes no core register. A write being performed may or may not take
 effect. ``rg_out_vld`` falls with ``ring_rst_n``. The node is released on the second
-``ring_clk`` edge after ``ring_rst_n`` rises, and the master sends its first word no earlier
-than the third edge, which is then a header.
+``ring_clk`` edge after ``ring_rst_n`` rises. The master's first word, which is then a
+header, may be sampled on the third edge or any later one.
 
 Order where requests meet
 =========================
