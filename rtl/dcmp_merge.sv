@@ -115,6 +115,7 @@ module dcmp_merge
   logic [SLOTS-1:0]      slot_full [2];
   logic [1:0]            slot_write [2];
   logic [1:0]            slot_read [2];
+  logic [15:0]           held;
   logic [1:0]            head_ready;
   logic                  output_free;
   logic                  output_pick;
@@ -125,19 +126,33 @@ module dcmp_merge
     return LANE_WIDTH'(bank >> 1);
   endfunction
 
+  // streams with beats in an engine
+  // An engine goes idle when its last line returns and may then take another stream's
+  // segment while its slots still hold the last beats, so every full slot holds its stream
+  // as well as every active engine, whose lines may be in flight.
+  always_comb begin
+    held = '0;
+    for (int e = 0; e < 2; e++) begin
+      if (engine_active[e]) begin
+        held[engine_tid[e]] = 1'b1;
+      end
+      for (int s = 0; s < SLOTS; s++) begin
+        if (slot_full[e][s]) begin
+          held[slot_tid[e][s]] = 1'b1;
+        end
+      end
+    end
+  end
+
   // drain choice
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       logic [LANE_WIDTH-1:0] lane;
       lane = LANE_WIDTH'(b >> 1);
-      eligible[b] = busy[b] && resolved[b] && sealed[b] && !done[b] && pred_drained[b] && !locked[b];
+      eligible[b] = busy[b] && resolved[b] && sealed[b] && !done[b] && pred_drained[b] && !locked[b] &&
+                    !held[bank_tid[b]];
       for (int e = 0; e < 2; e++) begin
         if (engine_active[e] && bank_lane(engine_bank[e]) == lane) begin
-          eligible[b] = 1'b0;
-        end
-        // An engine that has returned its last line may still hold beats of the
-        // stream's previous segment, which must leave first.
-        if ((engine_active[e] || slot_full[e] != '0) && engine_tid[e] == bank_tid[b]) begin
           eligible[b] = 1'b0;
         end
       end
