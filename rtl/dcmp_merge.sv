@@ -62,8 +62,11 @@ module dcmp_merge
     merge_reset <= rst;
   end
 
-  localparam int SLOTS = 3;
+  // Six beat slots keep an engine at one line a cycle from lanes 0 and 1, whose lines return
+  // eight cycles after the request and free their room two cycles later.
+  localparam int SLOTS = 6;
   localparam int HALVES = 2 * SLOTS;
+  localparam int SLOT_WIDTH = $clog2(SLOTS);
 
   // bank records
   logic [BANKS-1:0]      busy;
@@ -113,8 +116,8 @@ module dcmp_merge
   logic [3:0]            slot_tid [2][SLOTS];
   logic [1:0]            slot_user [2][SLOTS];
   logic [SLOTS-1:0]      slot_full [2];
-  logic [1:0]            slot_write [2];
-  logic [1:0]            slot_read [2];
+  logic [SLOT_WIDTH-1:0] slot_write [2];
+  logic [SLOT_WIDTH-1:0] slot_read [2];
   logic [15:0]           held;
   logic [1:0]            head_ready;
   logic                  output_free;
@@ -319,8 +322,8 @@ module dcmp_merge
     logic [1:0]            user;
     logic [5:0]            tail;
     logic [SLOTS-1:0]      full;
-    logic [1:0]            write_slot;
-    logic [1:0]            read_slot;
+    logic [SLOT_WIDTH-1:0] write_slot;
+    logic [SLOT_WIDTH-1:0] read_slot;
 
     assign engine_active[e] = active;
     assign engine_reserved[e] = reserved;
@@ -379,12 +382,12 @@ module dcmp_merge
       logic low_open;
       logic high_open;
 
-      assign low_write = return_here && !engine_returned[e][0] && slot_write[e] == 2'(s);
+      assign low_write = return_here && !engine_returned[e][0] && slot_write[e] == SLOT_WIDTH'(s);
 
       // A half at the write slot may load before its line returns, because
       // nothing reads it until the slot is full, and a full slot is closed.
-      assign low_open = engine_active[e] && !engine_returned[e][0] && slot_write[e] == 2'(s) && !slot_full[e][s];
-      assign high_open = engine_active[e] && engine_returned[e][0] && slot_write[e] == 2'(s) && !slot_full[e][s];
+      assign low_open = engine_active[e] && !engine_returned[e][0] && slot_write[e] == SLOT_WIDTH'(s) && !slot_full[e][s];
+      assign high_open = engine_active[e] && engine_returned[e][0] && slot_write[e] == SLOT_WIDTH'(s) && !slot_full[e][s];
 
       dcmp_clock_gate u_low_gate (
         .clk(clk),
@@ -440,11 +443,11 @@ module dcmp_merge
       end else begin
         if (return_here && (returned[0] || returned_last)) begin
           full[write_slot] <= 1'b1;
-          write_slot <= (write_slot == 2'(SLOTS - 1)) ? 2'd0 : write_slot + 1'b1;
+          write_slot <= (write_slot == SLOT_WIDTH'(SLOTS - 1)) ? '0 : write_slot + 1'b1;
         end
         if (output_pick && output_engine == 1'(e)) begin
           full[read_slot] <= 1'b0;
-          read_slot <= (read_slot == 2'(SLOTS - 1)) ? 2'd0 : read_slot + 1'b1;
+          read_slot <= (read_slot == SLOT_WIDTH'(SLOTS - 1)) ? '0 : read_slot + 1'b1;
         end
       end
     end
