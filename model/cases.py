@@ -780,7 +780,8 @@ Figures
      - segments decoded alone that list more than 32 copies, and the median position of
        the 33rd, where a lane stalls until the predecessor resolves
    * - ``pause_beat``, ``pause_stream``
-     - review2 only: the 0-based line of ``input.hex`` before which the input is paused
+     - review2 and first_packet_hold: the 0-based line of ``input.hex`` before which the
+       input is paused
    * - ``staged_max``
      - review3_flags only: packets that pass the dispatcher's own test (``inplace``, P <= 4096
        and H <= 4096 - (P - F)), the most that ``STAGED`` may read
@@ -818,7 +819,9 @@ def describe(case, outcome):
 def main(argv=None):
     # the third review's cases use the helpers above, so they are added here
     from .review3 import CASES as review3_cases
+    from .cases_output import CASES as output_cases
     CASES.update(review3_cases)
+    CASES.update(output_cases)
     parser = argparse.ArgumentParser(description="Write the block's test cases.")
     parser.add_argument("--out", default=os.path.join("tests", "cases"))
     parser.add_argument("--lanes", type=int, default=8)

@@ -447,9 +447,11 @@ module dcmp_tb;
       fail($sformatf("case %s: %0d bytes sent, the model gives %0d", case_name, filter.case_bytes,
                      figures["decoded_bytes"]));
     end
+    // a packet with inplace set against the head condition is not staged, so staged_max is the floor
     if (figures.exists("inplace_packets")
         && (counter_staged > figures["inplace_packets"]
-            || counter_staged + counter_continuations < figures["inplace_packets"])) begin
+            || counter_staged + counter_continuations
+               < (figures.exists("staged_max") ? figures["staged_max"] : figures["inplace_packets"]))) begin
       fail($sformatf("case %s: STAGED read %0d with CONTINUATIONS %0d, but %0d packets may be staged",
                      case_name, counter_staged, counter_continuations, figures["inplace_packets"]));
     end
@@ -1565,6 +1567,259 @@ module dcmp_tb;
     review_row("63", errors_before, "RING_STATUS bit 0 after a ring reset");
   endtask
 
+  // Output order, descriptor checks and drain rate
+
+  longint output_cycle = 0;
+  longint output_first [STREAMS];
+  longint output_last [STREAMS];
+  logic [1:0] output_first_user [STREAMS];
+
+  always @(posedge clk) begin
+    output_cycle++;
+    if (rst_n && sf_tvalid && sf_tready) begin
+      if (output_first[sf_tid] < 0) begin
+        output_first[sf_tid] = output_cycle;
+        output_first_user[sf_tid] = sf_tuser;
+      end
+      output_last[sf_tid] = output_cycle;
+    end
+  end
+
+  task automatic clear_output_times();
+    foreach (output_first[i]) begin
+      output_first[i] = -1;
+      output_last[i] = -1;
+      output_first_user[i] = 2'b00;
+    end
+  endtask
+
+  function automatic void verdict(string what, bit ok);
+    if (!ok) begin
+      fail({test, ": ", what});
+    end
+    $display("%s check: %s: %s", test, what, ok ? "pass" : "FAIL");
+  endfunction
+
+  task automatic order_check_on();
+    order_check = 1'b1;
+    between_packets = 1'b1;
+    foreach (packets_taken[i]) begin
+      packets_taken[i] = 0;
+    end
+  endtask
+
+  // The first packet of the new stream waits at the input for 2000 cycles of output stall,
+  // 3000 cycles after the old stream's only packet went in.
+  localparam int HOLD_PAUSE_CYCLES = 3000;
+  localparam int HOLD_STALL_CYCLES = 2000;
+
+  task automatic test_first_packet_hold();
+    int violations;
+    int filter_errors;
+    int waiting;
+    power_on();
+    fetch.gap_percent = 0;
+    fetch.pause_cycles = HOLD_PAUSE_CYCLES;
+    filter.ready_mode = READY_RANDOM;
+    filter.ready_percent = 0;
+    order_check_on();
+    violations = order_violations;
+    filter_errors = filter.errors;
+    start_case("first_packet_hold");
+    while (fetch.next < int'(figures["pause_beat"]) || !fs_tvalid) begin
+      @(posedge clk);
+    end
+    waiting = 0;
+    repeat (HOLD_STALL_CYCLES) begin
+      @(negedge clk);
+      waiting += int'(fs_tvalid && !fs_tready && fetch.next == int'(figures["pause_beat"]));
+    end
+    verdict($sformatf("the new packet's first beat presented while no output beat has left (%0d transfers)",
+                      filter.transfers), filter.transfers == 0);
+    verdict($sformatf("fs_tready low for the new packet's first beat through the output stall (%0d of %0d cycles)",
+                      waiting, HOLD_STALL_CYCLES), waiting == HOLD_STALL_CYCLES);
+    filter.ready_mode = READY_ALWAYS;
+    finish_case();
+    order_check = 1'b0;
+    verdict("first packet on stream 3 taken only after the old segment's 63 beats have left",
+            order_violations == violations);
+    verdict("every beat of both segments as the model gives", filter.errors == filter_errors);
+  endtask
+
+  // L below 4096 without last, released as the stream's last by a first packet
+  task automatic test_short_segment_flag();
+    int filter_errors;
+    power_on();
+    fetch.gap_percent = 0;
+    filter.ready_mode = READY_ALWAYS;
+    clear_output_times();
+    filter_errors = filter.errors;
+    run_case("short_segment_flag");
+    for (int tid = 6; tid <= 7; tid++) begin
+      verdict($sformatf("held segment of stream %0d (L = %0d, last clear) leaves with sf_tuser %b, expected 11",
+                        tid, tid == 6 ? 3000 : 4095, output_first_user[tid]),
+              output_first_user[tid] == 2'b11);
+    end
+    verdict($sformatf("ERRORS reads %0d, expected %0d (two flagged segments, two reused numbers)",
+                      counter_errors, figures["errors"]), counter_errors == figures["errors"]);
+    verdict("every beat as the model gives", filter.errors == filter_errors);
+  endtask
+
+  // inplace set against the head condition: streamed or staged whole, never staged in place
+  task automatic test_inplace_head();
+    int filter_errors;
+    power_on();
+    fetch.gap_percent = 0;
+    filter.ready_mode = READY_ALWAYS;
+    filter_errors = filter.errors;
+    run_case("inplace_head");
+    verdict($sformatf("STAGED reads %0d with CONTINUATIONS %0d, expected the %0d packets that meet the head condition of %0d with inplace set",
+                      counter_staged, counter_continuations, figures["staged_max"],
+                      figures["inplace_packets"]),
+            counter_staged == figures["staged_max"] && counter_continuations == 0);
+    verdict("every beat as the model gives", filter.errors == filter_errors);
+  endtask
+
+  // Output stalls near the end of stream 3's segments, one a segment. In output_stall the
+  // other two streams' packets come in turn with stream 3's. In output_stall_late each short
+  // stream between them waits at the input until a stall has begun, so that it resolves
+  // while an engine still holds stream 3's last beats and the other engine is idle.
+  localparam int STALL_POINTS = 8;
+  localparam int STALL_TID = 3;
+  localparam int STALL_BEATS [STALL_POINTS] = '{124, 112, 125, 118, 123, 127, 126, 121};
+  localparam int STALL_LENGTHS [STALL_POINTS] = '{8000, 50, 3000, 300, 2000, 5000, 1000, 8000};
+  localparam int LATE_HOLD_CYCLES = 1000000;
+
+  // input word layout
+  localparam int INPUT_TLAST_BIT = 144;
+  localparam int INPUT_TID_LSB = 212;
+
+  int late_starts [$];
+
+  task automatic find_late_packets();
+    late_starts.delete();
+    for (int i = 0; i < fetch.count; i++) begin
+      if ((i == 0 || fetch.beats[i - 1][INPUT_TLAST_BIT])
+          && fetch.beats[i][INPUT_TID_LSB +: 4] != 4'(STALL_TID)) begin
+        late_starts.push_back(i);
+      end
+    end
+  endtask
+
+  task automatic stall_near_end(int point, bit release_late);
+    int filter_errors;
+    int beat;
+    filter_errors = filter.errors;
+    @(negedge clk);
+    while (!(sf_tvalid && sf_tid == 4'(STALL_TID)
+             && (filter.segment[STALL_TID] > point
+                 || (filter.segment[STALL_TID] == point
+                     && filter.beat[STALL_TID] >= STALL_BEATS[point])))) begin
+      @(negedge clk);
+    end
+    beat = filter.segment[STALL_TID] == point ? filter.beat[STALL_TID] : -1;
+    filter.ready_mode = READY_RANDOM;
+    filter.ready_percent = 0;
+    filter.sf_tready = 1'b0;
+
+    // the held packet goes in, and the input stops again before the next one
+    if (release_late) begin
+      fetch.pause_beat = point + 1 < late_starts.size() ? late_starts[point + 1] : -1;
+      fetch.pause_left = 0;
+    end
+
+    repeat (STALL_LENGTHS[point]) @(posedge clk);
+    filter.ready_mode = READY_ALWAYS;
+    while (filter.segment[STALL_TID] <= point && filter.remaining > 0) begin
+      @(posedge clk);
+    end
+    verdict($sformatf("case %s: stall of %0d cycles at beat %0d of stream 3's segment %0d: its beats once, in order, sf_tlast right",
+                      case_name, STALL_LENGTHS[point], beat, point),
+            filter.errors == filter_errors && beat == STALL_BEATS[point]);
+  endtask
+
+  task automatic test_output_stall_order();
+    int filter_errors;
+    power_on();
+    fetch.gap_percent = 0;
+    filter.ready_mode = READY_ALWAYS;
+    filter_errors = filter.errors;
+    start_case("output_stall");
+    for (int point = 0; point < STALL_POINTS; point++) begin
+      stall_near_end(point, 1'b0);
+    end
+    finish_case();
+    verdict("case output_stall: every beat as the model gives", filter.errors == filter_errors);
+
+    between_cases();
+    filter_errors = filter.errors;
+    load_case("output_stall_late");
+    find_late_packets();
+    fetch.pause_beat = late_starts[0];
+    fetch.pause_cycles = LATE_HOLD_CYCLES;
+    fetch.running = 1'b1;
+    filter.armed = 1'b1;
+    configure();
+    for (int point = 0; point < STALL_POINTS; point++) begin
+      stall_near_end(point, 1'b1);
+    end
+    finish_case();
+    verdict("case output_stall_late: every beat as the model gives", filter.errors == filter_errors);
+  endtask
+
+  // one full segment, and one each of two streams, resolved while sf_tready is low
+  localparam int DRAIN_STALL_CYCLES = 8000;
+  localparam int DRAIN_SEGMENT_CYCLES = 256;
+
+  task automatic drain_after_stall(string name);
+    longint transfers;
+    clear_output_times();
+    transfers = filter.transfers;
+    filter.ready_mode = READY_RANDOM;
+    filter.ready_percent = 0;
+    start_case(name);
+    repeat (DRAIN_STALL_CYCLES) @(posedge clk);
+    verdict($sformatf("case %s: every packet taken and no beat sent during the stall", name),
+            fetch.done() && filter.transfers == transfers);
+    filter.ready_mode = READY_ALWAYS;
+    finish_case();
+  endtask
+
+  function automatic longint drain_cycles(int first_tid, int last_tid);
+    longint first;
+    longint last;
+    first = output_first[first_tid];
+    last = output_last[first_tid];
+    for (int tid = first_tid; tid <= last_tid; tid++) begin
+      first = output_first[tid] < first ? output_first[tid] : first;
+      last = output_last[tid] > last ? output_last[tid] : last;
+    end
+    return last - first + 1;
+  endfunction
+
+  task automatic test_drain_rate();
+    longint cycles;
+    power_on();
+    fetch.gap_percent = 0;
+    drain_after_stall("drain_single");
+    cycles = drain_cycles(0, 0);
+    $display("FIGURE drain_single_cycles %0d", cycles);
+    verdict($sformatf("one segment's 128 beats in %0d cycles from first to last, at most %0d", cycles,
+                      DRAIN_SEGMENT_CYCLES), cycles <= DRAIN_SEGMENT_CYCLES);
+
+    between_cases();
+    drain_after_stall("drain_pair");
+    for (int tid = 0; tid <= 1; tid++) begin
+      cycles = drain_cycles(tid, tid);
+      verdict($sformatf("stream %0d's 128 beats in %0d cycles, at most %0d", tid, cycles,
+                        DRAIN_SEGMENT_CYCLES), cycles <= DRAIN_SEGMENT_CYCLES);
+    end
+    cycles = drain_cycles(0, 1);
+    $display("FIGURE drain_pair_cycles %0d", cycles);
+    verdict($sformatf("both segments' 256 beats in %0d cycles from the first beat to the last, at most %0d",
+                      cycles, DRAIN_SEGMENT_CYCLES), cycles <= DRAIN_SEGMENT_CYCLES);
+  endtask
+
   initial begin
     int seed;
     errors = 0;
@@ -1611,6 +1866,11 @@ module dcmp_tb;
       "core_reset_window": test_core_reset_window();
       "review3": test_review3();
       "review3_misses": test_review3_misses();
+      "first_packet_hold": test_first_packet_hold();
+      "short_segment_flag": test_short_segment_flag();
+      "inplace_head": test_inplace_head();
+      "output_stall_order": test_output_stall_order();
+      "drain_rate": test_drain_rate();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish();

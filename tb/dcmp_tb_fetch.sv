@@ -26,6 +26,7 @@ module dcmp_tb_fetch (
   int count = 0;
   int packets = 0;
   int pause_beat = 0;
+  int pause_cycles = PAUSE_CYCLES;
   int open_streams = 0;
   int next = 0;
   int accepted = 0;
@@ -171,7 +172,7 @@ module dcmp_tb_fetch (
     end else if (running && !done()) begin
       if (!holding) begin
         if (next == pause_beat) begin
-          pause_left = PAUSE_CYCLES;
+          pause_left = pause_cycles;
           pause_beat = -1;
         end
         if (pause_left > 0) begin
