@@ -783,7 +783,7 @@ Figures
      - review2 and first_packet_hold: the 0-based line of ``input.hex`` before which the
        input is paused
    * - ``staged_max``
-     - review3_flags only: packets that pass the dispatcher's own test (``inplace``, P <= 4096
+     - review3_flags and inplace_head: packets that pass the dispatcher's own test (``inplace``, P <= 4096
        and H <= 4096 - (P - F)), the most that ``STAGED`` may read
    * - ``stalls_min``
      - records only: the least ``STALLS`` may read, because the end marker of a segment

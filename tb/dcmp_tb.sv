@@ -1673,9 +1673,8 @@ module dcmp_tb;
     filter.ready_mode = READY_ALWAYS;
     filter_errors = filter.errors;
     run_case("inplace_head");
-    verdict($sformatf("STAGED reads %0d with CONTINUATIONS %0d, expected the %0d packets that meet the head condition of %0d with inplace set",
-                      counter_staged, counter_continuations, figures["staged_max"],
-                      figures["inplace_packets"]),
+    verdict($sformatf("STAGED reads %0d with CONTINUATIONS %0d, expected the %0d packets with inplace set that meet the head condition",
+                      counter_staged, counter_continuations, figures["staged_max"]),
             counter_staged == figures["staged_max"] && counter_continuations == 0);
     verdict("every beat as the model gives", filter.errors == filter_errors);
   endtask
