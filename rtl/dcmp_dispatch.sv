@@ -444,7 +444,8 @@ module dcmp_dispatch
       // a successor proves it is not the last, a new first packet closes it as the last.
       seal_bank <= front;
       seal_last <= desc_first;
-      desc_error <= desc_head > clamped_length || desc_prefix > desc_packet || desc_length == '0 || desc_length > 13'd4096;
+      desc_error <= desc_head > clamped_length || desc_prefix > desc_packet || desc_length != clamped_length
+                    || (!desc_last && clamped_length != 13'd4096);
     end
   end
 
