@@ -205,10 +205,11 @@ for a packet with P at most 4096: body byte *j* (F <= j < P) is stored at positi
 follows the last body byte needed to produce it. A literal byte needs itself, and a match
 byte needs the last byte of its token. A head byte needs no body byte, so the head must
 also end at or below the body's first position (H <= 4096 - P + F). The block stages a
-packet into a bank only when ``inplace`` is set, P <= 4096 and the head condition holds,
-and streams it through the lane at the lane's pace otherwise. Both give the same output. A
-packet with ``inplace`` set against the body rule, which the block cannot check, gives
-unspecified bytes in its segment, and the segment may go unflagged.
+packet in place only when ``inplace`` is set, P <= 4096 and the head condition holds, and
+otherwise stages it whole into the lane's other bank or streams it through the lane at the
+lane's pace. Each way gives the same output. A packet with ``inplace`` set against the body
+rule, which the block cannot check, gives unspecified bytes in its segment, and the segment
+may go unflagged.
 
 Output
 ------

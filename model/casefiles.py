@@ -174,7 +174,7 @@ class Outcome:
             self.outputs.append(output)
             self.packets += 1
             self.compressed += len(packet.payload)
-            self.inplace += int(descriptor.inplace and descriptor.packet <= SEGMENT)
+            self.inplace += int(staged_in_place(descriptor))
             if not flagged:
                 self.head_fill += segment.head_fill
                 self.listed += len(segment.entries)

@@ -767,8 +767,8 @@ Figures
    * - ``input_beats``, ``output_beats``, ``streams``
      - sizes of the lists
    * - ``inplace_packets``, ``staged_fraction``
-     - packets with ``inplace`` set and P <= 4096, and their share; ``STAGED`` is lower by the
-       continuation packets among them
+     - packets that pass the dispatcher's own test (``inplace``, P <= 4096 and the head
+       condition), and their share; ``STAGED`` is lower by the continuation packets among them
    * - ``head_fill_bytes``
      - head bytes the resolver writes in unflagged segments; ``RESOLVED_BYTES`` is at least this
    * - ``listed_isolated``, ``replayed_isolated``

@@ -112,6 +112,7 @@ module dcmp_dispatch
   logic        desc_first;
   logic        desc_last;
   logic        desc_inplace;
+  logic        desc_in_place;
   logic        desc_error;
   logic [14:0] packet_bytes;
 
@@ -290,7 +291,7 @@ module dcmp_dispatch
   // waits up to HOLD_WAIT cycles for one and is then streamed, and the input runs at
   // that lane's pace. The wait is bounded because free banks spread one to a lane
   // beside frontiers that are kept for successors behind this packet never pair up.
-  assign hold_wanted = desc_packet <= 14'd4096 && (HOLD_ALL || !desc_inplace);
+  assign hold_wanted = desc_packet <= 14'd4096 && (HOLD_ALL || !desc_in_place);
   assign held = hold_wanted && found_pair;
   assign chosen_lane = held ? pair_lane : (found_single && !hold_wanted) ? single_lane : found_lane;
   assign stream_wait = hold_wanted && !found_pair && !hold_expired;
@@ -309,7 +310,7 @@ module dcmp_dispatch
   assign place_now = state == S_ALLOC && ((found && !stream_wait) || continue_option);
   assign target_lane = found ? chosen_lane : front_lane;
   assign target_bank = found ? (held ? {chosen_lane, 1'b0} : {chosen_lane, bank_busy[2*chosen_lane]}) : front;
-  assign staged = desc_inplace && desc_packet <= 14'd4096 && found && !held;
+  assign staged = desc_in_place && found && !held;
   assign literal = (!found && bank_literal[front] > clamped_head) ? clamped_head : bank_literal[front];
 
   // descriptor clamps
@@ -446,6 +447,8 @@ module dcmp_dispatch
       seal_last <= desc_first;
       desc_error <= desc_head > clamped_length || desc_prefix > desc_packet || desc_length != clamped_length
                     || (!desc_last && clamped_length != 13'd4096);
+      desc_in_place <= desc_inplace && desc_packet <= 14'd4096
+                       && 15'(desc_head) + 15'(desc_packet) <= 15'd4096 + 15'(desc_prefix);
     end
   end
 
@@ -458,7 +461,7 @@ module dcmp_dispatch
     end else begin
       place_valid <= place_now;
       count_continue <= place_now && !found;
-      count_staged <= place_now && found && desc_inplace && desc_packet <= 14'd4096;
+      count_staged <= place_now && staged;
     end
   end
 
