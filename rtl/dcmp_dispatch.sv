@@ -1,8 +1,10 @@
 // Packet dispatcher: stream contexts, bank allocation and staging onto the lanes.
-// Each packet's descriptor is checked against the stream's context entry, a lane
-// with an idle decoder and a free bank is chosen (or, with no free bank left, the
-// predecessor's own bank once it is resolved and drained), and the command and
-// beats are pushed, under credit, into the staging queue in front of the lanes.
+// A first packet is held at the port until every older segment of its stream number
+// has left the output. Each packet's descriptor is checked against the stream's
+// context entry, a lane with an idle decoder and a free bank is chosen (or, with no
+// free bank left, the predecessor's own bank once it is resolved and drained), and
+// the command and beats are pushed, under credit, into the staging queue in front of
+// the lanes.
 module dcmp_dispatch
   import dcmp_pkg::*;
 #(
@@ -41,6 +43,8 @@ module dcmp_dispatch
   input  logic [12:0]           resolved_literal,
   input  logic [BANKS-1:0]      drained,
   input  logic [BANKS-1:0]      released,
+  input  logic                  sent_valid,
+  input  logic [3:0]            sent_tid,
 
   output logic                  place_valid,
   output logic [BANK_WIDTH-1:0] place_bank,
@@ -97,9 +101,21 @@ module dcmp_dispatch
   logic [4:0]  head_count;
   logic        head_valid;
   logic        spare_valid;
-  logic        input_ready;
+  logic        spare_next;
   logic        take_input;
   logic        pop;
+
+  // start rule
+  logic                  at_start;
+  logic                  start_next;
+  logic                  ready;
+  logic [STREAMS-1:0]    start_free;
+  logic                  beat_free;
+  logic                  taken_start;
+  logic                  shown_first;
+  logic [3:0]            port_tid;
+  logic                  drop_now;
+  logic                  close_now;
 
   state_t      state;
 
@@ -181,20 +197,55 @@ module dcmp_dispatch
     end
   end
 
-  assign input_ready = !spare_valid;
-  assign fs_tready = input_ready && cfg_enable;
+  // A first packet waits at the port until every older segment of its stream number has
+  // left the output. fs_tready comes from a register, so at a packet boundary it rises only
+  // for a beat that was presented, and not taken, in the cycle before, and whose stream
+  // may start. The first beat of every packet waits at least a cycle for this.
+  assign fs_tready = cfg_enable && ready;
   assign take_input = fs_tvalid && fs_tready;
+  assign spare_next = head_valid && !pop && (spare_valid || take_input);
+  assign start_next = take_input ? fs_tlast : at_start;
+  assign beat_free = !fs_tuser[54] || start_free[fs_tid];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid <= 1'b0;
       spare_valid <= 1'b0;
+      at_start <= 1'b1;
+      taken_start <= 1'b0;
+      shown_first <= 1'b0;
+      ready <= 1'b0;
     end else begin
       if (!head_valid || pop) begin
         head_valid <= spare_valid || take_input;
-        spare_valid <= 1'b0;
-      end else if (take_input) begin
-        spare_valid <= 1'b1;
+      end
+      spare_valid <= spare_next;
+      at_start <= start_next;
+      taken_start <= take_input && at_start;
+      shown_first <= cfg_enable && fs_tvalid && at_start && fs_tuser[54] && !fs_tready;
+      ready <= !spare_next && (!start_next || (cfg_enable && fs_tvalid && !take_input && beat_free));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_tid <= fs_tid;
+  end
+
+  // Packets of each stream number taken and not yet dropped or sent. The count is bounded
+  // by the banks, two packets at the input and the few segments in the merger's beats.
+  for (genvar s = 0; s < STREAMS; s++) begin : g_unsent
+    logic [4:0] unsent;
+    logic [4:0] unsent_next;
+
+    assign unsent_next = unsent + 5'(taken_start && port_tid == 4'(s))
+                         - 5'(sent_valid && sent_tid == 4'(s)) - 5'(drop_now && tid == 4'(s));
+    assign start_free[s] = unsent_next == '0;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        unsent <= '0;
+      end else begin
+        unsent <= unsent_next;
       end
     end
   end
@@ -378,15 +429,13 @@ module dcmp_dispatch
           if (head_valid) begin
             state <= S_CHECK;
           end
+          seal_valid <= close_now;
+          count_reopen <= close_now;
         end
         S_CHECK: begin
-          if (!successor && open_streams >= 5'(LIMIT)) begin
+          if (drop_now) begin
             state <= S_DROP;
             count_drop <= 1'b1;
-          end else if (desc_first && successor) begin
-            state <= S_WAIT;
-            seal_valid <= 1'b1;
-            count_reopen <= 1'b1;
           end else if (!successor && resident) begin
             state <= S_WAIT;
           end else begin
@@ -422,9 +471,16 @@ module dcmp_dispatch
     end
   end
 
+  assign drop_now = state == S_CHECK && !successor && open_streams >= 5'(LIMIT);
+
+  // A first packet held at the port ends its open stream while the dispatcher is empty,
+  // so the newest segment is closed as the last and can drain. The context is looked up
+  // through tid, which follows the held beat while no packet is buffered.
+  assign close_now = state == S_IDLE && !head_valid && shown_first && tid == port_tid && successor;
+
   always_ff @(posedge clk) begin
     if (state == S_IDLE) begin
-      tid <= head.tid;
+      tid <= head_valid ? head.tid : port_tid;
       desc_head <= head.user[12:0];
       desc_length <= head.user[25:13];
       desc_prefix <= head.user[39:26];
@@ -440,11 +496,13 @@ module dcmp_dispatch
       beat_lane <= target_lane;
       fault_bank <= target_bank;
     end
-    if (state == S_CHECK) begin
-      // The frontier's segment may be drained once its stream's next packet is seen:
-      // a successor proves it is not the last, a new first packet closes it as the last.
+    // The frontier's segment may be drained once its stream's next packet is seen:
+    // a successor proves it is not the last, a new first packet closes it as the last.
+    if (state == S_CHECK || close_now) begin
       seal_bank <= front;
-      seal_last <= desc_first;
+      seal_last <= close_now;
+    end
+    if (state == S_CHECK) begin
       desc_error <= desc_head > clamped_length || desc_prefix > desc_packet || desc_length != clamped_length
                     || (!desc_last && clamped_length != 13'd4096);
       desc_in_place <= desc_inplace && desc_packet <= 14'd4096
@@ -486,7 +544,7 @@ module dcmp_dispatch
   always_ff @(posedge clk) begin
     if (rst) begin
       stream_open <= '0;
-    end else if (state == S_CHECK && desc_first && successor) begin
+    end else if (close_now) begin
       stream_open[tid] <= 1'b0;
     end else if (place_now) begin
       stream_open[tid] <= !desc_last;

@@ -350,7 +350,9 @@ module dcmp_top
   logic                   ring_middle_segment;
   logic                   ring_middle_flagged;
   logic                   ring_middle_idle;
+  logic [3:0]             ring_middle_sent_tid;
   logic                   ring_west_leg_segment;
+  logic [3:0]             ring_west_leg_sent_tid;
   logic                   ring_west_leg_flagged;
   logic                   ring_west_leg_merge_idle;
   logic                   ring_west_leg_resolve_idle;
@@ -368,6 +370,21 @@ module dcmp_top
       ring_middle_flagged <= count_flagged;
       ring_middle_idle <= merge_idle;
     end
+  end
+
+  // The dispatcher holds a first packet until its stream's older segments have left, so the
+  // segment count carries the stream number of the segment sent. The merger counts a
+  // segment three cycles after its last beat is taken, and sf_tid is delayed to match.
+  logic [3:0] sent_tid_taken;
+  logic [3:0] sent_tid_seen;
+  logic [3:0] sent_tid_counted;
+
+  always_ff @(posedge clk) begin
+    sent_tid_taken <= sf_tid;
+    sent_tid_seen <= sent_tid_taken;
+    sent_tid_counted <= sent_tid_seen;
+    ring_middle_sent_tid <= sent_tid_counted;
+    ring_west_leg_sent_tid <= ring_middle_sent_tid;
   end
 
   always_ff @(posedge clk) begin
@@ -520,6 +537,8 @@ module dcmp_top
     .resolved_literal(resolved_west_literal),
     .drained(drained_west),
     .released(released_west),
+    .sent_valid(ring_west_leg_segment),
+    .sent_tid(ring_west_leg_sent_tid),
     .place_valid(place_valid),
     .place_bank(place_bank),
     .place_tid(place_tid),
