@@ -1038,12 +1038,13 @@ module dcmp_resolve
   // A segment's closing read may go once every op of that segment has left: its reads
   // aligned and its writes sent to the lane, which performs them ahead of the read. Ops
   // of other segments do not hold it back.
-  assign fence_go = fence_held && bank_clear[fence_held_bank] && read_ok(bank_lane(fence_held_bank));
+  assign closing_ready = fence_held && bank_clear[fence_held_bank] && read_ok(bank_lane(fence_held_bank));
 
-  // A closing read that may go is issued ahead of the next entry, because it lets a
-  // waiting successor move, and entries that chain from one another would otherwise
-  // keep it back for as long as any lane has one to give.
-  assign closing_ready = fence_go;
+  // A closing read that is ready keeps the next entry back, because it lets a waiting
+  // successor move, and entries that chain from one another would otherwise keep it
+  // back for as long as any lane has one to give. It still waits for room among the
+  // ops in flight like any other op, since the op queue has no slot beyond that limit.
+  assign fence_go = closing_ready && op_room;
 
   assign parse_base = {1'b0, parse_line, 4'd0};
 
@@ -1892,6 +1893,18 @@ module dcmp_resolve
     if (!rst && checks_armed) begin
       for (int i = 0; i < RETURN_SLOTS; i++) begin
         assert (slot_head[i] === (slot_waiting[i] && (slot_behind[i] & slot_waiting) == '0));
+      end
+    end
+  end
+
+  // no push into a full queue
+  always_ff @(posedge clk) begin
+    if (!rst && checks_armed) begin
+      assert (!(op_slot_write && op_fill == (OP_POINTER+1)'(OP_DEPTH)));
+      assert (!(read_store && read_queue_full));
+      assert (!(read_push && return_used == (RETURN_POINTER+1)'(RETURN_SLOTS)));
+      for (int l = 0; l < LANES; l++) begin
+        assert (!(entry_valid[l] && queue_count[l] == (QUEUE_POINTER+1)'(OFFER_CREDITS)));
       end
     end
   end
