@@ -41,6 +41,7 @@ module dcmp_lane
   output logic [23:0]  seg_done_carry_run,
   output logic [12:0]  seg_done_carry_offset,
   output logic [3:0]   seg_done_carry_nibble,
+  output logic         seg_done_before,
   output logic         seg_stall,
 
   input  logic         stg_valid,
@@ -476,6 +477,7 @@ module dcmp_lane
   logic [2:0]  classed_period;
   logic        classed_last;
   logic        classify_error;
+  logic        classify_negative;
   logic        classify_stall;
   logic [13:0] check_source;
   logic [12:0] check_source_end;
@@ -553,6 +555,7 @@ module dcmp_lane
     .out_period         (classed_period),
     .out_last           (classed_last),
     .error              (classify_error),
+    .negative_seen      (classify_negative),
     .stall              (classify_stall)
   );
 
@@ -611,6 +614,7 @@ module dcmp_lane
   logic [7:0]   source_read_line;
   logic         source_read_ready;
   logic         source_return;
+  logic         head_filled;
   logic         finished;
 
   dcmp_lane_copy u_copy (
@@ -668,12 +672,23 @@ module dcmp_lane
     .finished            (finished)
   );
 
+  // In a continuation the head lines are the predecessor's until the head fill is done.
+  // A registered copy keeps the head-done select off the source unit's read path.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_filled <= 1'b0;
+    end else begin
+      head_filled <= ~continuation | segment_head_done;
+    end
+  end
+
   dcmp_lane_source u_source (
     .clk                (clk),
     .rst                (rst),
     .test_mode          (test_mode),
     .start              (start),
     .written            (written),
+    .head_filled        (head_filled),
     .queue_count        (queue_count),
     .queue_kind         (queue_kind),
     .queue_source       (queue_source),
@@ -858,6 +873,7 @@ module dcmp_lane
       seg_done_carry_run <= carry_run;
       seg_done_carry_offset <= carry_offset;
       seg_done_carry_nibble <= carry_nibble;
+      seg_done_before <= classify_negative;
     end
     if (start) begin
       seg_pfx_bank <= bank;
