@@ -41,6 +41,7 @@ module dcmp_resolve
   input  logic [LANES-1:0]            done_valid,
   input  logic [LANES-1:0]            done_bank,
   input  logic [LANES-1:0]            done_error,
+  input  logic [LANES-1:0]            done_before,
   input  logic [LANES-1:0][1:0]       done_carry,
   input  logic [LANES-1:0][23:0]      done_carry_run,
   input  logic [LANES-1:0][12:0]      done_carry_offset,
@@ -160,6 +161,8 @@ module dcmp_resolve
   logic [BANKS-1:0]      fenced;
   logic [BANKS-1:0]      carry_locked;
   logic [BANKS-1:0]      error;
+  logic [BANKS-1:0]      pred_error;
+  logic [BANKS-1:0]      takes_pred;
   logic [BANKS-1:0]      succ_valid;
   logic [BANK_WIDTH-1:0] succ [BANKS];
 
@@ -188,6 +191,8 @@ module dcmp_resolve
   logic [3:0]            carry_write_nibble;
   logic                  head_finish;
   logic                  head_finish_error;
+  logic                  entry_before;
+  logic [BANK_WIDTH-1:0] entry_before_bank;
   logic                  head_begin;
   logic                  fence_begin;
   logic                  marker_take;
@@ -453,6 +458,8 @@ module dcmp_resolve
       fenced <= '0;
       carry_locked <= '0;
       error <= '0;
+      pred_error <= '0;
+      takes_pred <= '0;
       succ_valid <= '0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
@@ -466,7 +473,18 @@ module dcmp_resolve
           if (done_error[lane]) begin
             error[b] <= 1'b1;
           end
+          if (done_before[lane]) begin
+            takes_pred[b] <= 1'b1;
+          end
         end
+        // inherited error, set long before the segment's closing read returns
+        if (pred_error[b] && takes_pred[b]) begin
+          error[b] <= 1'b1;
+        end
+      end
+
+      if (entry_before) begin
+        takes_pred[entry_before_bank] <= 1'b1;
       end
 
       if (fault_valid) begin
@@ -497,11 +515,15 @@ module dcmp_resolve
         active[fence_done_bank] <= 1'b0;
         if (succ_valid[fence_done_bank]) begin
           pred_resolved[succ[fence_done_bank]] <= 1'b1;
+          if (error[fence_done_bank]) begin
+            pred_error[succ[fence_done_bank]] <= 1'b1;
+          end
         end
       end
 
       // A placement restarts the bank's record. In continuation the bank is
       // its own predecessor and keeps its carried state until the head job.
+      // A predecessor that is not resolved yet passes its error on when it is.
       if (place_valid) begin
         if (place_pred_valid) begin
           succ_valid[place_pred] <= 1'b1;
@@ -517,6 +539,8 @@ module dcmp_resolve
         fenced[place_bank] <= 1'b0;
         carry_locked[place_bank] <= 1'b0;
         error[place_bank] <= place_error;
+        pred_error[place_bank] <= place_pred_valid && error[place_pred];
+        takes_pred[place_bank] <= place_pred_valid && place_head != '0;
         succ_valid[place_bank] <= 1'b0;
       end
     end
@@ -1468,6 +1492,19 @@ module dcmp_resolve
     field_eff <= field_next.eff;
     field_source <= field_next.source;
     field_pred <= field_next.pred;
+  end
+
+  // an entry that reads before position 0 takes bytes from its predecessor
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_before <= 1'b0;
+    end else begin
+      entry_before <= start_entry && !field_end && field_source[13];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_before_bank <= watch_bank;
   end
 
   assign watch_bank = BANK_WIDTH'({field_lane, field_bank});

@@ -763,6 +763,7 @@ module dcmp_top
     .done_valid(done_land_valid),
     .done_bank(done_land_bank),
     .done_error(done_land_error),
+    .done_before(done_land_before),
     .done_carry(done_land_carry),
     .done_carry_run(done_land_run),
     .done_carry_offset(done_land_offset),
