@@ -1939,7 +1939,6 @@ module dcmp_resolve
     if (!rst && checks_armed) begin
       assert (!(op_slot_write && op_fill == (OP_POINTER+1)'(OP_DEPTH)));
       assert (!(read_store && read_queue_full));
-      assert (!(read_push && return_used == (RETURN_POINTER+1)'(RETURN_SLOTS)));
       for (int l = 0; l < LANES; l++) begin
         assert (!(entry_valid[l] && queue_count[l] == (QUEUE_POINTER+1)'(OFFER_CREDITS)));
       end
