@@ -41,6 +41,7 @@ module dcmp_resolve
   input  logic [LANES-1:0]            done_valid,
   input  logic [LANES-1:0]            done_bank,
   input  logic [LANES-1:0]            done_error,
+  input  logic [LANES-1:0]            done_before,
   input  logic [LANES-1:0][1:0]       done_carry,
   input  logic [LANES-1:0][23:0]      done_carry_run,
   input  logic [LANES-1:0][12:0]      done_carry_offset,
@@ -160,6 +161,8 @@ module dcmp_resolve
   logic [BANKS-1:0]      fenced;
   logic [BANKS-1:0]      carry_locked;
   logic [BANKS-1:0]      error;
+  logic [BANKS-1:0]      pred_error;
+  logic [BANKS-1:0]      takes_pred;
   logic [BANKS-1:0]      succ_valid;
   logic [BANK_WIDTH-1:0] succ [BANKS];
 
@@ -188,6 +191,8 @@ module dcmp_resolve
   logic [3:0]            carry_write_nibble;
   logic                  head_finish;
   logic                  head_finish_error;
+  logic                  entry_before;
+  logic [BANK_WIDTH-1:0] entry_before_bank;
   logic                  head_begin;
   logic                  fence_begin;
   logic                  marker_take;
@@ -453,6 +458,8 @@ module dcmp_resolve
       fenced <= '0;
       carry_locked <= '0;
       error <= '0;
+      pred_error <= '0;
+      takes_pred <= '0;
       succ_valid <= '0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
@@ -466,7 +473,18 @@ module dcmp_resolve
           if (done_error[lane]) begin
             error[b] <= 1'b1;
           end
+          if (done_before[lane]) begin
+            takes_pred[b] <= 1'b1;
+          end
         end
+        // inherited error, set long before the segment's closing read returns
+        if (pred_error[b] && takes_pred[b]) begin
+          error[b] <= 1'b1;
+        end
+      end
+
+      if (entry_before) begin
+        takes_pred[entry_before_bank] <= 1'b1;
       end
 
       if (fault_valid) begin
@@ -497,11 +515,15 @@ module dcmp_resolve
         active[fence_done_bank] <= 1'b0;
         if (succ_valid[fence_done_bank]) begin
           pred_resolved[succ[fence_done_bank]] <= 1'b1;
+          if (error[fence_done_bank]) begin
+            pred_error[succ[fence_done_bank]] <= 1'b1;
+          end
         end
       end
 
       // A placement restarts the bank's record. In continuation the bank is
       // its own predecessor and keeps its carried state until the head job.
+      // A predecessor that is not resolved yet passes its error on when it is.
       if (place_valid) begin
         if (place_pred_valid) begin
           succ_valid[place_pred] <= 1'b1;
@@ -517,6 +539,8 @@ module dcmp_resolve
         fenced[place_bank] <= 1'b0;
         carry_locked[place_bank] <= 1'b0;
         error[place_bank] <= place_error;
+        pred_error[place_bank] <= place_pred_valid && error[place_pred];
+        takes_pred[place_bank] <= place_pred_valid && place_head != '0;
         succ_valid[place_bank] <= 1'b0;
       end
     end
@@ -1038,12 +1062,13 @@ module dcmp_resolve
   // A segment's closing read may go once every op of that segment has left: its reads
   // aligned and its writes sent to the lane, which performs them ahead of the read. Ops
   // of other segments do not hold it back.
-  assign fence_go = fence_held && bank_clear[fence_held_bank] && read_ok(bank_lane(fence_held_bank));
+  assign closing_ready = fence_held && bank_clear[fence_held_bank] && read_ok(bank_lane(fence_held_bank));
 
-  // A closing read that may go is issued ahead of the next entry, because it lets a
-  // waiting successor move, and entries that chain from one another would otherwise
-  // keep it back for as long as any lane has one to give.
-  assign closing_ready = fence_go;
+  // A closing read that is ready keeps the next entry back, because it lets a waiting
+  // successor move, and entries that chain from one another would otherwise keep it
+  // back for as long as any lane has one to give. It still waits for room among the
+  // ops in flight like any other op, since the op queue has no slot beyond that limit.
+  assign fence_go = closing_ready && op_room;
 
   assign parse_base = {1'b0, parse_line, 4'd0};
 
@@ -1469,6 +1494,19 @@ module dcmp_resolve
     field_pred <= field_next.pred;
   end
 
+  // an entry that reads before position 0 takes bytes from its predecessor
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_before <= 1'b0;
+    end else begin
+      entry_before <= start_entry && !field_end && field_source[13];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_before_bank <= watch_bank;
+  end
+
   assign watch_bank = BANK_WIDTH'({field_lane, field_bank});
   assign watch_usable = field_valid && active[watch_bank] && head_done[watch_bank] && !marker[watch_bank];
   assign entry_finishing = job_state == J_COPY && !job_head && (copy_empty_retire || (copy_step && plan.last));
@@ -1892,6 +1930,17 @@ module dcmp_resolve
     if (!rst && checks_armed) begin
       for (int i = 0; i < RETURN_SLOTS; i++) begin
         assert (slot_head[i] === (slot_waiting[i] && (slot_behind[i] & slot_waiting) == '0));
+      end
+    end
+  end
+
+  // no push into a full queue
+  always_ff @(posedge clk) begin
+    if (!rst && checks_armed) begin
+      assert (!(op_slot_write && op_fill == (OP_POINTER+1)'(OP_DEPTH)));
+      assert (!(read_store && read_queue_full));
+      for (int l = 0; l < LANES; l++) begin
+        assert (!(entry_valid[l] && queue_count[l] == (QUEUE_POINTER+1)'(OFFER_CREDITS)));
       end
     end
   end
