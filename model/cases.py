@@ -816,9 +816,11 @@ def describe(case, outcome):
 
 
 def main(argv=None):
-    # the third review's cases use the helpers above, so they are added here
+    # the cases of other modules use the helpers above, so they are added here
     from .review3 import CASES as review3_cases
+    from .cases_resolve import CASES as resolve_cases
     CASES.update(review3_cases)
+    CASES.update(resolve_cases)
     parser = argparse.ArgumentParser(description="Write the block's test cases.")
     parser.add_argument("--out", default=os.path.join("tests", "cases"))
     parser.add_argument("--lanes", type=int, default=8)

@@ -1317,6 +1317,34 @@ module dcmp_tb;
     run_case("review2");
   endtask
 
+  // Resolver: flags along a chain, heads read in a continuation
+
+  // At 6 lanes twelve open streams hold every bank, so successors become continuations.
+  task automatic expect_continuations();
+    if (lanes <= 6 && counter_continuations == 0) begin
+      fail($sformatf("case %s: CONTINUATIONS read 0 with twelve streams open", case_name));
+    end
+  endtask
+
+  task automatic test_error_chain();
+    power_on();
+    fetch.gap_percent = 5;
+    filter.ready_mode = READY_RANDOM;
+    filter.ready_percent = 85;
+    run_case("error_chain");
+    between_cases();
+    run_case("error_chain_continued");
+    expect_continuations();
+  endtask
+
+  task automatic test_continuation_head_copy();
+    power_on();
+    fetch.gap_percent = 0;
+    filter.ready_mode = READY_ALWAYS;
+    run_case("continued_head_copies");
+    expect_continuations();
+  endtask
+
   // Third review
 
   // A first packet for a stream number is taken only after every older segment of that number
@@ -1594,6 +1622,8 @@ module dcmp_tb;
     endcase
 
     case (test)
+      "error_chain": test_error_chain();
+      "continuation_head_copy": test_continuation_head_copy();
       "workload": test_workload();
       "formats": test_formats();
       "review": test_review();
