@@ -1,6 +1,8 @@
-# Cases for flags along a chain of segments and for heads read in a continuation
+# Cases for flags along a chain, heads read in a continuation and the resolver's op limit
+import random
+
 from .casefiles import Case
-from .cases import built_stream, floor_filler, set_descriptor
+from .cases import built_stream, floor_filler, interleave, set_descriptor
 from .directed import Builder
 from .writer import LZ4, SEGMENT
 
@@ -134,8 +136,46 @@ def continued_head_copies():
     return case
 
 
+# The seed and the two shares make two closing reads ready while 16 ops are in flight,
+# which few inputs reach.
+BUSY_SEED = 10120
+LONG_SHARE = 0.02
+PREDECESSOR_SHARE = 0.05
+
+
+def busy_stream(name, tid, seed, size):
+    b = Builder(LZ4, seed)
+    rng = b.rng
+    b.literals(300, text=True)
+    while b.position < size:
+        b.literals(rng.randrange(1, 12), text=True)
+        within = b.position % SEGMENT
+        if rng.random() < LONG_SHARE:
+            b.match(rng.randrange(16, 301), rng.randrange(3000, 9001))
+        elif b.position > SEGMENT and within < SEGMENT - 1 and rng.random() < PREDECESSOR_SHARE:
+            b.match(rng.randrange(within + 1, SEGMENT + 1), rng.choice((4, 5, 6, 8, 11, 16)))
+        else:
+            b.match(rng.randrange(1, min(SEGMENT, b.position) + 1), rng.choice((4, 5, 6, 8, 11, 16)))
+    return built_stream(name, tid, b, "short copies, one in twenty into the predecessor, and "
+                        "long matches (3000 to 9000 bytes, offsets 16 to 300)")
+
+
+def resolver_load():
+    case = Case("resolver_load", "Six LZ4 streams of 25 to 70 KB interleaved at packet "
+                "boundaries: many short copies into the predecessor and long matches of short "
+                "offset across segment ends, so that many heads are whole segments.")
+    rng = random.Random(BUSY_SEED)
+    streams = []
+    for tid in range(6):
+        size = rng.randrange(25_000, 70_000)
+        streams.append(case.add(busy_stream("busy_%d" % tid, tid, BUSY_SEED + tid, size)))
+    interleave(case, streams, BUSY_SEED)
+    return case
+
+
 CASES = {
     "error_chain": error_chain,
     "error_chain_continued": error_chain_continued,
     "continued_head_copies": continued_head_copies,
+    "resolver_load": resolver_load,
 }

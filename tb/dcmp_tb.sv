@@ -1317,7 +1317,7 @@ module dcmp_tb;
     run_case("review2");
   endtask
 
-  // Resolver: flags along a chain, heads read in a continuation
+  // Resolver: flags along a chain, heads read in a continuation, the operation limit
 
   // At 6 lanes twelve open streams hold every bank, so successors become continuations.
   task automatic expect_continuations();
@@ -1343,6 +1343,14 @@ module dcmp_tb;
     filter.ready_mode = READY_ALWAYS;
     run_case("continued_head_copies");
     expect_continuations();
+  endtask
+
+  task automatic test_op_queue_full();
+    power_on();
+    fetch.gap_percent = 0;
+    filter.ready_mode = READY_RANDOM;
+    filter.ready_percent = 80;
+    run_case("resolver_load");
   endtask
 
   // Third review
@@ -1616,6 +1624,7 @@ module dcmp_tb;
     void'($urandom(seed));
     $display("test %s, seed %0d, clk period %0.3f ns", test, seed, period_ns);
     case (test)
+      "op_queue_full": deadline_ns = 300000.0;
       "workload", "reset_min", "backpressure", "review2": deadline_ns = 300000.0;
       "review3", "review3_misses": deadline_ns = 400000.0;
       default: deadline_ns = 150000.0;
@@ -1624,6 +1633,7 @@ module dcmp_tb;
     case (test)
       "error_chain": test_error_chain();
       "continuation_head_copy": test_continuation_head_copy();
+      "op_queue_full": test_op_queue_full();
       "workload": test_workload();
       "formats": test_formats();
       "review": test_review();
