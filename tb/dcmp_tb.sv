@@ -1319,6 +1319,42 @@ module dcmp_tb;
     run_case("review2");
   endtask
 
+  // Resolver: flags along a chain, heads read in a continuation, the operation limit
+
+  // At 6 lanes twelve open streams hold every bank, so successors become continuations.
+  task automatic expect_continuations();
+    if (lanes <= 6 && counter_continuations == 0) begin
+      fail($sformatf("case %s: CONTINUATIONS read 0 with twelve streams open", case_name));
+    end
+  endtask
+
+  task automatic test_error_chain();
+    power_on();
+    fetch.gap_percent = 5;
+    filter.ready_mode = READY_RANDOM;
+    filter.ready_percent = 85;
+    run_case("error_chain");
+    between_cases();
+    run_case("error_chain_continued");
+    expect_continuations();
+  endtask
+
+  task automatic test_continuation_head_copy();
+    power_on();
+    fetch.gap_percent = 0;
+    filter.ready_mode = READY_ALWAYS;
+    run_case("continued_head_copies");
+    expect_continuations();
+  endtask
+
+  task automatic test_op_queue_full();
+    power_on();
+    fetch.gap_percent = 0;
+    filter.ready_mode = READY_RANDOM;
+    filter.ready_percent = 80;
+    run_case("resolver_load");
+  endtask
+
   // Third review
 
   // A first packet for a stream number is taken only after every older segment of that number
@@ -1842,12 +1878,16 @@ module dcmp_tb;
     void'($urandom(seed));
     $display("test %s, seed %0d, clk period %0.3f ns", test, seed, period_ns);
     case (test)
+      "op_queue_full": deadline_ns = 300000.0;
       "workload", "reset_min", "backpressure", "review2": deadline_ns = 300000.0;
       "review3", "review3_misses": deadline_ns = 400000.0;
       default: deadline_ns = 150000.0;
     endcase
 
     case (test)
+      "error_chain": test_error_chain();
+      "continuation_head_copy": test_continuation_head_copy();
+      "op_queue_full": test_op_queue_full();
       "workload": test_workload();
       "formats": test_formats();
       "review": test_review();
