@@ -22,10 +22,11 @@ found while the others were fixed. Row 77 is not a fault, and row 69 only partly
 came later, from the cycle-level protocol model.
 
 The last column names the run that covers each row and its result on the first revision of
-the RTL (record *Verification 01*). ``+test=review3`` holds the rows that this RTL follows
-and is one of the extra bench's runs. ``+test=review3_misses`` holds the rows it does not
-follow, each a listed miss, and runs in ``tb/review3/run.sh`` with the lane-port probe
-(rows 44, 45 and 53), outside the sign-off bench. Both use the case folders ``review3``,
+the RTL (record *Verification 01*), updated where the RTL changed since. ``+test=review3``
+holds the rows that the first revision followed, and ``+test=review3_limits`` the rows on
+limits and errors that it did not (52, 56, 57, 58, 63 and 66). Both are runs of the extra
+bench, and ``tb/review3/run.sh`` runs them again with the lane-port probe (rows 44, 45 and
+53). Both use the case folders ``review3``,
 ``review3_slots``, ``review3_continue``, ``review3_errors`` and ``review3_flags``. The lane
 bench cases (``tb/lane/run.sh``) for rows 42, 48 and 49 are not written yet.
 
@@ -503,7 +504,7 @@ runs both protocol models with every seeded fault.
      - moderate
      - Each bank's items keep their own order, and the resolver takes the oldest queued item
        of either bank (Listed copies, Resolution).
-     - ``+test=review3_misses`` (``tb/review3/run.sh``), ``STALLS`` at most 400 on
+     - ``+test=review3_limits``, ``STALLS`` at most 400 on
        ``review3_slots``: read 0, pass, but the case does not reach the fault (the RTL keeps
        one push order, row not implemented). Open.
    * - 53
@@ -540,10 +541,10 @@ runs both protocol models with every seeded fault.
      - moderate
      - The interface says presented (``fs_tvalid`` high), taken or not, as the Drain section
        does (*dcmp_top port interface*, Output).
-     - ``+test=review3_misses``, case ``review3_errors`` (``short_not_last``, then a first
-       packet on stream 3): the held segment leaves, but the first packet is taken before it
-       has drained, and twelve reused stream numbers in ``review3_flags`` do the same.
-       Listed miss.
+     - ``+test=review3_limits``, case ``review3_errors`` (``short_not_last``, then a first
+       packet on stream 3), and ``+test=first_packet_hold`` (a first packet offered while
+       the old segment's 63 beats wait behind ``sf_tready`` low): the first packet is taken
+       only after the old segment's last beat, pass (record *Verification 03*).
    * - 57
      - Malformed lengths with no error row: output that ends short of L, L of 0 or above
        4096, and L below 4096 without ``last`` send stale bank bytes unflagged.
@@ -551,9 +552,9 @@ runs both protocol models with every seeded fault.
      - New rows in the interface's errors table flag each case, and L of 0 or above 4096 is
        taken as 4096 (*dcmp_top port interface*, Errors). Bytes past the output's end stay
        unspecified rather than zero, which would cost port cycles for flagged segments only.
-     - ``+test=review3_misses``, case ``review3_errors``: output short of L, L = 0 and L =
-       5000 are flagged and sent as their lengths, pass. L below 4096 without ``last`` is
-       not flagged. Listed miss.
+     - ``+test=review3_limits``, case ``review3_errors``: output short of L, L = 0 and L =
+       5000 are flagged and sent as their lengths. ``+test=short_segment_flag``: L = 3000
+       and L = 4095 without ``last`` are flagged and counted in ``ERRORS``. Both pass.
    * - 58
      - A clean segment copies a flagged predecessor's unspecified bytes, or its meaningless
        carry, and is sent unflagged.
@@ -561,9 +562,10 @@ runs both protocol models with every seeded fault.
      - A segment with a head, or with a copy reaching before position 0, is flagged when its
        predecessor is. The lane reports the second in continuation (``seg_done_before``)
        (Errors).
-     - ``+test=review3_misses``, case ``review3_flags``: the four segments that take a head
-       or a copy before position 0 from a flagged predecessor, two staged and two
-       continuations, leave unflagged (``ERRORS`` 4 against 8). Listed miss.
+     - ``+test=review3_limits``, case ``review3_flags`` (``ERRORS`` 8), and
+       ``+test=error_chain``: chains after each kind of flagged predecessor, taking a head
+       or a copy before position 0, as normal segments and as continuations, are flagged
+       to their end, pass.
    * - 59
      - A ring access cut by a core reset is never answered, and the master, which keeps one
        access outstanding, waits forever.
@@ -606,8 +608,7 @@ runs both protocol models with every seeded fault.
      - minor
      - Its reset value is 1, since a ring reset cannot tell whether the core was reset
        meanwhile (*dcmp_top port interface*, Registers).
-     - ``+test=review3_misses``: ``RING_STATUS`` reads 0 after a ring reset alone, not 1.
-       Listed miss. ``+test=ring_reset`` and ``+test=reset_min`` still expect 0.
+     - ``+test=review3_limits``: ``RING_STATUS`` reads 1 after a ring reset alone, pass.
    * - 64
      - Leaving scan shift without a reset leaves chain data in valid bits and the context
        table, so ``sf_tvalid`` can rise with garbage.
@@ -632,10 +633,9 @@ runs both protocol models with every seeded fault.
      - The dispatcher streams a packet that breaks the head condition. The interface states
        that a bit set against the body rule gives unspecified, possibly unflagged bytes
        (Dispatch, In-place staging).
-     - ``+test=review3_misses``, case ``review3_flags``, ``inplace_against_head`` (H = 3500,
-       a body of 600 bytes, ``inplace`` set): output correct and ``STAGED`` within
-       ``staged_max``, so the run does not show whether the packet was staged. The RTL does
-       not check the head condition (row not implemented). Open.
+     - ``+test=inplace_head``: packets with ``inplace`` set against the head condition
+       (among them P = 4037, F = 0, H = 100) are not staged in place, ``STAGED`` counts
+       only the seven that meet it, and the bytes are right, pass.
    * - 67
      - The budgets cap four streams at 2.8 bytes a cycle a lane with no gaps and about 2.0
        with the model's, while the capacity table read as if the lanes had 43% to spare.

@@ -35,10 +35,13 @@ reason = "scan flops and chains are made in layout: flow/scripts/scan_swap.tcl a
 # The lane's own bench drives the resolver port back to back, as the lane's port contract
 # allows, where the top sends on a copy of the ready a cycle old. The third run resets the
 # lane for two cycles in mid-segment, which the top never does. The fourth decodes the
-# workload's streams in one lane. The last two keep the banks' resolver port busy with writes
-# that enable no byte, so the decoder's line writes wait and its window fills.
+# workload's streams in one lane. The next two keep the banks' resolver port busy with writes
+# that enable no byte, so the decoder's line writes wait and its window fills. The last two
+# decode every segment as a continuation with the head fill held back 300 cycles, so that a
+# copy reading the head before its fill would see the predecessor's bytes.
 [[extra_bench]]
 top = "lane_tb"
 files = ["tb/lane/lane_tb.sv"]
 plusargs = ["+case=tests/cases/resolver", "+case=tests/cases/review", "+case=tests/cases/resolver +short_reset=2",
-            "+case=tests/cases/workload", "+case=tests/cases/resolver +fillers=60", "+case=tests/cases/review +fillers=60"]
+            "+case=tests/cases/workload", "+case=tests/cases/resolver +fillers=60", "+case=tests/cases/review +fillers=60",
+            "+case=tests/cases/eight_streams +continue=1 +delay=300", "+case=tests/cases/continued_head_copies +continue=1 +delay=300"]

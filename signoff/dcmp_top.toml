@@ -90,10 +90,13 @@ reason = "ring reset, asserted asynchronously and released through its synchroni
 # Runs beyond the twelve of the acceptance bench: each reset of minimum length in
 # mid-traffic with an access at the first chance after it, a reset in each cycle of a
 # register write between the clocks, the minimum-length runs from a random start state,
-# and the third review's rows that the RTL follows. The rows it does not follow run in
-# tb/review3/run.sh (+test=review3_misses) and stay out of this list.
+# the third review's rows, and the regressions on output order and rate, descriptor
+# checks, error chains, head copies in a continuation and a full resolver op queue.
 [[extra_bench]]
 top = "dcmp_tb"
 files = ["tb/dcmp_tb_fetch.sv", "tb/dcmp_tb_filter.sv", "tb/dcmp_tb_ring.sv", "tb/dcmp_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=reset_edges", "+test=reset_transfer", "+test=reset_min +verilator+rand+reset+2 +verilator+seed+11", "+test=review3"]
+plusargs = ["+test=reset_edges", "+test=reset_transfer", "+test=reset_min +verilator+rand+reset+2 +verilator+seed+11", "+test=review3",
+            "+test=review3_limits", "+test=first_packet_hold", "+test=short_segment_flag", "+test=inplace_head",
+            "+test=output_stall_order", "+test=drain_rate", "+test=error_chain", "+test=continuation_head_copy",
+            "+test=op_queue_full"]

@@ -1560,8 +1560,8 @@ module dcmp_tb;
     response_between_frames();
   endtask
 
-  // Rows that this RTL does not follow: each fails here and stays as a listed miss.
-  task automatic test_review3_misses();
+  // Rows on limits and errors that the first revision of the RTL did not follow
+  task automatic test_review3_limits();
     int errors_before;
     logic [15:0] value;
     power_on();
@@ -1880,7 +1880,7 @@ module dcmp_tb;
     case (test)
       "op_queue_full": deadline_ns = 300000.0;
       "workload", "reset_min", "backpressure", "review2": deadline_ns = 300000.0;
-      "review3", "review3_misses": deadline_ns = 400000.0;
+      "review3", "review3_limits": deadline_ns = 400000.0;
       default: deadline_ns = 150000.0;
     endcase
 
@@ -1904,7 +1904,7 @@ module dcmp_tb;
       "reset_transfer": test_reset_transfer();
       "core_reset_window": test_core_reset_window();
       "review3": test_review3();
-      "review3_misses": test_review3_misses();
+      "review3_limits": test_review3_limits();
       "first_packet_hold": test_first_packet_hold();
       "short_segment_flag": test_short_segment_flag();
       "inplace_head": test_inplace_head();

@@ -1,11 +1,11 @@
 #!/bin/sh
 # Third-review bench: builds the acceptance bench inside dcmp_tb_review3 (the lane-port checks
 # of rows 44, 45 and 53) and runs the tests given, each as TEST or TEST:+plusarg:+plusarg.
-# review3 holds the rows that this RTL follows; review3_misses holds the listed misses.
+# review3_limits holds the rows on limits and errors that the first revision did not follow.
 set -e
 cd "$(dirname "$0")/../.."
 out=${OUT:-build/review3}
-tests=${*:-"review3 review3_misses:+error_limit=100000:+print_limit=100000"}
+tests=${*:-"review3 review3_limits:+error_limit=100000:+print_limit=100000"}
 mkdir -p $out
 [ "${BUILD:-1}" = 0 ] || verilator --binary --timing -j ${JOBS:-2} --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-INITIALDLY --x-initial unique --x-assign unique -O1 \
