@@ -86,3 +86,12 @@ top-34,dcmp_top,as above,5_1_grt,-366.1,-204.2,-133.8,5535 (M2 1247; M4 1095; M6
 top-35,dcmp_top,top-32 with the return file (slots, landing multiplexers, head, landing registers) in a region of its own at 45% from x = 663.6 to 750.7 um (branch probe),3_place,-103.9,-5.135,+2.2,not routed,not routed,134041,70,96403 synthesized,top_30_lane_m6.rst
 top-35,dcmp_top,as above,4_cts,-1.0,-0.002,+8.0 (1575 hold buffers),not routed,not routed,135372,70,96403 synthesized,top_30_lane_m6.rst
 top-35,dcmp_top,as above,5_1_grt,-505.9,-135.9,-105.9,20726 (M2 5911; M4 5308; M6 6530; M7 2752),not routed,135372,70,96403 synthesized,top_30_lane_m6.rst
+lane-27,dcmp_lane,0ee71a6 (run lane-26's RTL and flow on a new machine),3_place,-2.2,-0.009,-0.1,not routed,not routed,not read,not read,47881 synthesized,lane_14_mended_rtl.rst
+lane-27,dcmp_lane,as above,4_cts,-26.0,-1.212,+6.2,not routed,not routed,not read,not read,47881 synthesized,lane_14_mended_rtl.rst
+lane-27,dcmp_lane,as above,5_1_grt,-24.1,-2.617,+2.6,0,not routed,not read,not read,47881 synthesized,lane_14_mended_rtl.rst
+lane-28,dcmp_lane,ef8b968 (the lane RTL of 535ee4f: the source unit waits for the head fill; seg_done_before),3_place,-25.2,-0.208,-0.4,not routed,not routed,9691,53,47457 synthesized,lane_14_mended_rtl.rst
+lane-28,dcmp_lane,as above,4_cts,-21.6,-0.819,+4.4,not routed,not routed,not read,not read,47457 synthesized,lane_14_mended_rtl.rst
+lane-28,dcmp_lane,as above,5_1_grt,-41.9,-7.354,-2.4,0,not routed,not read,not read,47457 synthesized,lane_14_mended_rtl.rst
+lane-28,dcmp_lane,as above,5_route,-42.1,-6.411,-1.4,0 (global route),0 (detailed route),not read,not read,47457 synthesized,lane_14_mended_rtl.rst
+top-36,dcmp_top,0ee71a6 with the return file in a region of its own at 30% between lanes 2 and 3 and the middle region on either side (branch return-file; against lane-27's global-route views),3_place,-1234.6,-515.8,+7.5,not routed,not routed,133926,70,96403 synthesized,top_36_mended_rtl.rst
+top-37,dcmp_top,52c39be (the RTL of 535ee4f; the floorplan on main; against lane-28's global-route views),3_place,-220.1,-43.564,+5.4,not routed,not routed,135055,70,101763 synthesized,top_36_mended_rtl.rst
