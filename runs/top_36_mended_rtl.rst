@@ -65,9 +65,9 @@ Run top-37, the mended RTL
    * - top-37
      - -220.1
      - -43.6
-     - PENDING_CTS
-     - PENDING_GRT
-     - PENDING_OVF
+     - -135.6 (TNS -20.0 ns, hold +7.5)
+     - running
+     - running
 
 What was not done
 =================
