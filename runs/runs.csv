@@ -95,3 +95,5 @@ lane-28,dcmp_lane,as above,5_1_grt,-41.9,-7.354,-2.4,0,not routed,not read,not r
 lane-28,dcmp_lane,as above,5_route,-42.1,-6.411,-1.4,0 (global route),0 (detailed route),not read,not read,47457 synthesized,lane_14_mended_rtl.rst
 top-36,dcmp_top,0ee71a6 with the return file in a region of its own at 30% between lanes 2 and 3 and the middle region on either side (branch return-file; against lane-27's global-route views),3_place,-1234.6,-515.8,+7.5,not routed,not routed,133926,70,96403 synthesized,top_36_mended_rtl.rst
 top-37,dcmp_top,52c39be (the RTL of 535ee4f; the floorplan on main; against lane-28's global-route views),3_place,-220.1,-43.564,+5.4,not routed,not routed,135055,70,101763 synthesized,top_36_mended_rtl.rst
+top-37,dcmp_top,as above,4_cts,-135.6,-19.986,+7.5 (1538 hold buffers),not routed,not routed,136617,71,101763 synthesized,top_36_mended_rtl.rst
+top-37,dcmp_top,as above,5_1_grt,-461.2,-466.2,-128.3,8896 (M2 3223; M4 3113; M6 2408; M3 106; M5 40; M7 6),not routed,136617,71,101763 synthesized,top_36_mended_rtl.rst

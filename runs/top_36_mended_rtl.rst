@@ -66,8 +66,15 @@ Run top-37, the mended RTL
      - -220.1
      - -43.6
      - -135.6 (TNS -20.0 ns, hold +7.5)
-     - running
-     - running
+     - -461.2 (hold -128.3)
+     - 8,896
+
+Top-37's tree added 1,538 hold buffers, and its global route overflowed 8,896 times (M2
+3,223, M4 3,113, M6 2,408), twice run top-32's. By the congestion report's boxes, 5,456 of
+the overflowing cells lie between x = 600 and 700 um, over lane 3's buses as before, and
+236 between 950 and 1,000 um, where the wider merger region now overlaps the east staging
+region. The return file is no smaller, and the merger's wider region pushes the east leg
+and staging logic towards the middle. ``runs/dcmp_top_37_place.png`` is its placement.
 
 What was not done
 =================
