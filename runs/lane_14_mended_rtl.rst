@@ -55,17 +55,27 @@ through 28 cells into the copy ring (``loaded_line[3]_reg`` to
      - stopped after 44 minutes on DRT-1231 (``u_readahead.g_slot[3].stored[109]_reg/D``
        has no access point) and passed when tried again with that pin's net unwired (62
        minutes), 106 minutes in all
-   * - setup, hold and Vt ECO, final
-     - running
+   * - setup ECO, before its route
+     - -16.5
+     - -0.036
+     -
+     - 30 copy-ring clock gates delayed for useful skew (run lane-26: 28), 528 cells
+       resized (392 by Vt alone, 350 keeping their wires), 274 nets to route again; the
+       route was still running when this record was written (run lane-26 read +5.0 ps
+       at the same point)
+   * - hold and Vt ECO, final
+     - not run
      -
      -
-     - not finished when this record was written
+     - 
 
 What was not done
 =================
 
-The setup, hold and Vt ECO stages, the final stage and the lane's sign-off run had not
-finished when this record was written, so the mended lane is not signed off. Run lane-26's
+The setup ECO's route, the hold and Vt ECO stages, the final stage and the lane's sign-off
+run had not finished when this record was written, so the mended lane is not signed off.
+Its setup ECO left 53 endpoints failing, to -16.5 ps, before its route, where run
+lane-26's passed, so the Vt stage will have more to mend than run lane-26's 227 swaps. Run lane-26's
 ``SIGNOFF PASS`` stands for the lane RTL of ``0ee71a6`` only. The lane's global route now
 reads 17.8 ps worse than run lane-26's, with nearly three times the TNS, so its ECO stages
 have more to mend.
