@@ -1,6 +1,6 @@
-===========================================================================
+===============================================================================
 Top runs 36 and 37: the return file between the lanes' pins, and the mended RTL
-===========================================================================
+===============================================================================
 
 Run top-36 tried the next floorplan that run top-35 pointed at, on the layout RTL of
 ``0ee71a6``. Run top-37 lays out the mended RTL of *Verification 03* with the floorplan on
