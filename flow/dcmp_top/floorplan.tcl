@@ -514,23 +514,15 @@ hold_in_region stage_file $insts $file_edge [expr {$centre - $reach}]
 puts [format "dcmp_top: %d stage_file cells (%.0f um2 with scan) held in %.1f um west of the middle region" \
   [llength $insts] $area $file_width]
 
-foreach {name lane} [list west_leg 1 east_leg [expr {$count - 2}] staging_west 0 staging_east [expr {$count - 1}]] {
-  set insts [dict get $members $name]
-  set area [cell_area $insts]
-  set x [lane_centre $lane]
-  set leg_reach [expr {max(15.0, $area / 0.5 / $region_height / 2)}]
-  hold_in_region $name $insts [expr {$x - $leg_reach}] [expr {$x + $leg_reach}]
-  puts [format "dcmp_top: %d %s cells (%.0f um2 with scan) held within %.1f um of x = %.1f um" \
-    [llength $insts] $name $area $leg_reach $x]
-}
-
 # The end regions take the core's full height of spine at 50% density.
 set core_left $margin
 set core_right [expr {$margin + $core_width}]
+set end_width [dict create]
 foreach {name edge} [list dispatch $core_left merge $core_right] {
   set insts [dict get $members $name]
   set area [cell_area $insts]
   set width [expr {max(30.0, $area / 0.5 / $region_height)}]
+  dict set end_width $name $width
   if {$edge == $core_left} {
     hold_in_region $name $insts $edge [expr {$edge + $width}]
   } else {
@@ -538,6 +530,29 @@ foreach {name edge} [list dispatch $core_left merge $core_right] {
   }
   puts [format "dcmp_top: %d %s cells (%.0f um2 with scan) held within %.1f um of the %s edge" \
     [llength $insts] $name $area $width [expr {$edge == $core_left ? "west" : "east"}]]
+}
+set dispatch_east [expr {$core_left + [dict get $end_width dispatch]}]
+set merge_west [expr {$core_right - [dict get $end_width merge]}]
+
+# A leg region stands over its lane, but never inside an end region: with the merger's six
+# beat slots an engine its region grew to 85.7 um, and the east staging region over lane 5
+# reached 9.5 um into it (run top-37, 236 global-route overflows between x = 950 and
+# 1,000 um), so a staging region that would reach into an end region moves inwards to meet
+# its edge.
+foreach {name lane} [list west_leg 1 east_leg [expr {$count - 2}] staging_west 0 staging_east [expr {$count - 1}]] {
+  set insts [dict get $members $name]
+  set area [cell_area $insts]
+  set x [lane_centre $lane]
+  set leg_reach [expr {max(15.0, $area / 0.5 / $region_height / 2)}]
+  if {$x + $leg_reach > $merge_west} {
+    set x [expr {$merge_west - $leg_reach}]
+  }
+  if {$x - $leg_reach < $dispatch_east} {
+    set x [expr {$dispatch_east + $leg_reach}]
+  }
+  hold_in_region $name $insts [expr {$x - $leg_reach}] [expr {$x + $leg_reach}]
+  puts [format "dcmp_top: %d %s cells (%.0f um2 with scan) held within %.1f um of x = %.1f um" \
+    [llength $insts] $name $area $leg_reach $x]
 }
 
 # The placer packs the region's cells against its edges and the cells outside against

@@ -12,8 +12,15 @@ set_level_layers
 # A top that starts before the lane is routed reads views with estimated wires: from the
 # global routes when the stage has them (routed again here, with the stage's settings, since
 # the database keeps no routes), else from placement.
+# A routed stage before the final one (the route and the ECO stages) is extracted here, as
+# the ECO stages extract their inputs, so that a top can start against the lane's real wires
+# and its M6 shapes while the lane's last stages run.
+set routed [regexp {^5_(route|[2-5]_eco_[a-z]+)$} $stage]
 if {$stage eq "6_final"} {
   read_spef -corner $corner $build/6_final.spef
+} elseif {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
 } elseif {$stage eq "5_1_grt"} {
   set_wire_rc -clock -layer M5
   set kind [expr {$level eq "dcmp_lane" ? "partition" : "top"}]
@@ -34,7 +41,7 @@ file mkdir $dir
 # uses (about 5% of the tracks): there the top sees the lane's own shapes and may route its
 # east-west wires between them. Before the lane is routed its M6 is blocked whole.
 if {$corner eq "slow"} {
-  if {$level eq "dcmp_lane" && $stage eq "6_final"} {
+  if {$level eq "dcmp_lane" && ($stage eq "6_final" || $routed)} {
     write_abstract_lef -bloat_occupied_layers $dir/$level.bloated.lef
     write_abstract_lef $dir/$level.shapes.lef
     exec python3 flow/scripts/abstract_layers.py $dir/$level.bloated.lef $dir/$level.shapes.lef \
