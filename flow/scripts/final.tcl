@@ -43,6 +43,11 @@ write_spef $build/6_final.spef
 foreach corner $corners {
   read_spef -corner $corner $build/6_final.spef
 }
+# The SDC's port budgets stand on the register nearest the mean clock arrival, chosen when
+# the SDC is read. Read before the parasitics, as above, that register was chosen on a tree
+# without wires: run lane-29's final database read -9.5 ps on the input rst that way, and
+# +0.1 ps with the boundary read again here, after the parasitics, as sign-off reads it.
+read_sdc [file join [file dirname $::env(SDC)] boundary.sdc]
 
 report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/6_final_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $reports/6_final_hold.rpt
