@@ -34,15 +34,19 @@ proc worst_hold {} {
   return [sta::time_sta_ui [sta::worst_slack_cmd min]]
 }
 
-# cells of the setup paths under the margin, one path an endpoint
+# cells of the setup paths under the margin, one path an endpoint: each driving cell, and
+# the register that captures, whose setup time falls with its threshold voltage. A path
+# from an input port has no other register: in run lane-29 the input rst to
+# rsv_entry_valid_reg missed by 0.4 ps at sign-off with every cell on it already SL.
 proc failing_cells {limit margin} {
   set cells {}
   foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count $limit -endpoint_path_count 1] {
-    foreach pin [[$path_end path] pins] {
-      if {[get_property $pin direction] ne "output"} {
+    set pins [[$path_end path] pins]
+    foreach pin $pins {
+      if {[string first / [get_full_name $pin]] < 0} {
         continue
       }
-      if {[string first / [get_full_name $pin]] < 0} {
+      if {[get_property $pin direction] ne "output" && $pin ne [lindex $pins end]} {
         continue
       }
       set cell [get_cells -of_objects $pin]
@@ -51,6 +55,12 @@ proc failing_cells {limit margin} {
   }
   return $cells
 }
+
+# The session read the SDC before the parasitics, so its port budgets stand on the register
+# that was nearest the mean clock arrival on a tree without wires. They are set again on the
+# extracted tree, as sign-off sets them: in run lane-29 this stage saw the input rst at
+# -9.5 ps where sign-off read -0.4 ps.
+read_sdc [file join [file dirname $::env(SDC)] boundary.sdc]
 
 # The swaps aim 5 ps above zero, as the setup stage does; hold keeps 2 ps.
 set setup_margin 5.0
