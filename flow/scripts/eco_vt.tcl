@@ -41,12 +41,13 @@ proc worst_hold {} {
 proc failing_cells {limit margin} {
   set cells {}
   foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count $limit -endpoint_path_count 1] {
-    set pins [[$path_end path] pins]
-    foreach pin $pins {
+    # the path's pins run from its endpoint back to its clock source
+    set end_pin [[$path_end path] pin]
+    foreach pin [[$path_end path] pins] {
       if {[string first / [get_full_name $pin]] < 0} {
         continue
       }
-      if {[get_property $pin direction] ne "output" && $pin ne [lindex $pins end]} {
+      if {[get_property $pin direction] ne "output" && $pin ne $end_pin} {
         continue
       }
       set cell [get_cells -of_objects $pin]
@@ -69,7 +70,8 @@ set swapped [dict create]
 set frozen [dict create]
 puts [format "eco: Vt stage, worst setup %.1f ps, worst hold %.1f ps" [worst_setup] [worst_hold]]
 
-for {set round 1} {$round <= 8} {incr round} {
+# Run lane-29's stage still gained 3.1 ps in its eighth round, so it may take twelve.
+for {set round 1} {$round <= 12} {incr round} {
   if {[worst_setup] >= $setup_margin} {
     break
   }
