@@ -51,3 +51,13 @@ GDS by ``$PYTHON_EXE flow/scripts/gds_picture.py build/flow/dcmp_lane/6_final.gd
 runs/dcmp_lane_26_final.png --width 700``, and ``signoff_lane_26.txt`` holds the verdict
 lines of its recorded sign-off run. ``dcmp_top_29_place.png`` is run top-29's placed top,
 made by ``make build/flow/dcmp_top/3_place.png`` like ``dcmp_top_place.png``.
+
+``dcmp_lane_29_final.png`` is run lane-29's final mended lane, drawn from its GDS by
+``$PYTHON_EXE flow/scripts/gds_picture.py build/flow/dcmp_lane/6_final.gds
+runs/dcmp_lane_29_final.png --width 700``, and ``signoff_lane_29.txt`` holds the verdict
+lines of its recorded sign-off run. ``dcmp_top_38_grt.png`` is run top-38's top after its
+global route, drawn by running ``flow/scripts/picture.tcl`` on its ``5_1_grt.odb``
+(``PICTURE_DB``, ``PICTURE_BOXES``) and ``flow/scripts/picture.py`` on the boxes, at a width
+of 600.
+``dcmp_top_37_place.png`` is run top-37's placed top, drawn the same way from its
+``3_place.odb``.

@@ -83,7 +83,7 @@ top-33,dcmp_top,as above,5_1_grt,-570.1,-326.9,-93.3,3253 (M2 642; M4 514; M6 11
 top-34,dcmp_top,top-32 with the east lanes' landing registers in the east leg region (branch probe),3_place,-69.7,-3.936,+2.4,not routed,not routed,134042,70,96403 synthesized,top_30_lane_m6.rst
 top-34,dcmp_top,as above,4_cts,-23.6,-0.083,+4.2 (1344 hold buffers),not routed,not routed,135512,70,96403 synthesized,top_30_lane_m6.rst
 top-34,dcmp_top,as above,5_1_grt,-366.1,-204.2,-133.8,5535 (M2 1247; M4 1095; M6 1890; M7 1267),not routed,135512,70,96403 synthesized,top_30_lane_m6.rst
-top-35,dcmp_top,top-32 with the return file (slots, landing multiplexers, head, landing registers) in a region of its own at 45% from x = 663.6 to 750.7 um (branch probe),3_place,-103.9,-5.135,+2.2,not routed,not routed,134041,70,96403 synthesized,top_30_lane_m6.rst
+top-35,dcmp_top,"top-32 with the return file (slots, landing multiplexers, head, landing registers) in a region of its own at 45% from x = 663.6 to 750.7 um (branch probe)",3_place,-103.9,-5.135,+2.2,not routed,not routed,134041,70,96403 synthesized,top_30_lane_m6.rst
 top-35,dcmp_top,as above,4_cts,-1.0,-0.002,+8.0 (1575 hold buffers),not routed,not routed,135372,70,96403 synthesized,top_30_lane_m6.rst
 top-35,dcmp_top,as above,5_1_grt,-505.9,-135.9,-105.9,20726 (M2 5911; M4 5308; M6 6530; M7 2752),not routed,135372,70,96403 synthesized,top_30_lane_m6.rst
 lane-27,dcmp_lane,0ee71a6 (run lane-26's RTL and flow on a new machine),3_place,-2.2,-0.009,-0.1,not routed,not routed,not read,not read,47881 synthesized,lane_14_mended_rtl.rst
@@ -97,3 +97,10 @@ top-36,dcmp_top,0ee71a6 with the return file in a region of its own at 30% betwe
 top-37,dcmp_top,52c39be (the RTL of 535ee4f; the floorplan on main; against lane-28's global-route views),3_place,-220.1,-43.564,+5.4,not routed,not routed,135055,70,101763 synthesized,top_36_mended_rtl.rst
 top-37,dcmp_top,as above,4_cts,-135.6,-19.986,+7.5 (1538 hold buffers),not routed,not routed,136617,71,101763 synthesized,top_36_mended_rtl.rst
 top-37,dcmp_top,as above,5_1_grt,-461.2,-466.2,-128.3,8896 (M2 3223; M4 3113; M6 2408; M3 106; M5 40; M7 6),not routed,136617,71,101763 synthesized,top_36_mended_rtl.rst
+lane-29,dcmp_lane,2b69857 (the lane RTL of 535ee4f; run lane-28's electrical ECO database through the revised setup ECO: budgets set again after the skew buffers and useful skew on single registers),5_3_eco_setup,-29.8 (-2.0 estimated before its route),-0.990,-21.3,0 (global route),0 (detailed route),not read,not read,47457 synthesized,lane_15_eco_port_budgets.rst
+lane-29,dcmp_lane,as above,5_4_eco_hold,-29.8,-0.963,+4.8,0 (global route),0 (detailed route),not read,57,47457 synthesized,lane_15_eco_port_budgets.rst
+lane-29,dcmp_lane,as above (first Vt stage; the final stage's boundary read before the parasitics),6_final,-9.5 (+0.1 with the boundary read after the parasitics; sign-off -0.4 on rst to rsv_entry_valid_reg),-0.132,+4.2,0 (global route),not judged,not read,57,47457 synthesized,lane_15_eco_port_budgets.rst
+lane-29,dcmp_lane,as above (second Vt stage: the capturing register swaps too; twelve rounds),6_final,+1.9,0.000,+2.4,0 (global route),see signoff.csv,not read,56.9,47457 synthesized,lane_15_eco_port_budgets.rst
+top-38,dcmp_top,0225450 (the RTL of 535ee4f; staging regions kept out of the end regions; against views of lane-28's electrical ECO database with M6 open),3_place,-261.4,-50.421,+7.5,not routed,not routed,135028,70,101763 synthesized,top_38_routed_lane_views.rst
+top-38,dcmp_top,as above,4_cts,-165.0,-13.995,+4.8 (3059 hold buffers),not routed,not routed,136669,71,101763 synthesized,top_38_routed_lane_views.rst
+top-38,dcmp_top,as above,5_1_grt,-527.1,-389.9,-116.8,6814 (M2 1682; M4 1702; M6 2298; M7 1090; M3 12; M5 30),not routed,136669,71,101763 synthesized,top_38_routed_lane_views.rst

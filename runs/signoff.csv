@@ -1,26 +1,26 @@
 name,figure,value
 dcmp_lane,bench_continuations,0
-dcmp_lane,bench_cycles,55701
+dcmp_lane,bench_cycles,55550
 dcmp_lane,bench_eight_streams_continuations,0
-dcmp_lane,bench_eight_streams_lane_bytes_per_cycle,1.195
-dcmp_lane,bench_lane_bytes_per_cycle,1.168
-dcmp_lane,bench_lane_stall_cycles,87448
-dcmp_lane,bench_resolver_bytes_per_segment,1155.9
+dcmp_lane,bench_eight_streams_lane_bytes_per_cycle,1.199
+dcmp_lane,bench_lane_bytes_per_cycle,1.172
+dcmp_lane,bench_lane_stall_cycles,87418
+dcmp_lane,bench_resolver_bytes_per_segment,1155.8
 dcmp_lane,bench_resolver_case_bytes_per_segment,2178.8
-dcmp_lane,bench_resolver_case_stall_cycles,9089
+dcmp_lane,bench_resolver_case_stall_cycles,9155
 dcmp_lane,bench_staged_fraction,0.694
-dcmp_lane,cell_area_um2,7325.9
+dcmp_lane,cell_area_um2,7553.56
 dcmp_lane,core_area_um2,18291
 dcmp_lane,die_area_um2,19229.7
 dcmp_lane,excepted_endpoints,0
 dcmp_lane,exceptions,4
-dcmp_lane,hold_slack_ns,0.00485
+dcmp_lane,hold_slack_ns,0.002442
 dcmp_lane,period_ns,0.943
-dcmp_lane,power_mw,19.8239
-dcmp_lane,setup_slack_ns,0.005095
-dcmp_lane,synth_cells,47881
-dcmp_lane,timed_endpoints,27566
-dcmp_lane,wire_length_um,387045
+dcmp_lane,power_mw,19.9198
+dcmp_lane,setup_slack_ns,0.001878
+dcmp_lane,synth_cells,47455
+dcmp_lane,timed_endpoints,27580
+dcmp_lane,wire_length_um,401337
 dcmp_top,bench_continuations,0
 dcmp_top,bench_cycles,92255
 dcmp_top,bench_eight_streams_continuations,1
