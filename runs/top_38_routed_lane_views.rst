@@ -67,7 +67,12 @@ east staging region), the nets that cross each north-south cut rise from about 2
 and fall to 1,550 beyond the region's east edge at 711 um. At x = 660 um, 1,164 of the
 2,940 are the resolver's own nets and 1,139 are repair buffers' nets, with 299
 ``return_land_data`` and 107 ``drn_rd_data`` bits. The return slots' landing logic and the
-buses to the east lanes and the merger still meet over lane 3's pins.
+buses to the east lanes and the merger still meet over lane 3's pins. By the lane's
+abstract, its 128-bit buses leave its north edge at x = 78.0 to 84.1 um (``rsv_req_data``),
+97.2 to 105.4 um (``rsv_rd_data``) and 130.1 to 136.8 um (``drn_rd_data``) from its west
+edge, which puts lane 3's at x = 602.7 to 608.8, 621.9 to 630.1 and 654.8 to 661.5 um:
+the two overflow peaks, 600 to 625 um and 650 to 675 um, stand over lane 3's resolver
+buses and its drain bus, inside the middle region's east end (711.3 um).
 
 Timing
     The worst placed paths are still the output slice's: ``u_merge/ready_seen_reg``
