@@ -389,15 +389,11 @@ runs both protocol models with every seeded fault.
        first.
      - serious
      - No writer changes a byte that it did not produce. The head line, a line completed
-       after a partial write and staging's partial lines are masked writes, and a
-       side-buffer line stays in the buffer, taking patches, until its write is performed
-       (Banks). The reviewers' fix also masked every line leaving the buffer unpatched.
-       Holding the line until it is written costs no port cycle, and the model already
-       writes the other lines masked.
+       after a partial write and staging's partial lines are masked writes (Banks). The lane
+       has no side buffer, so the third case does not arise.
      - ``+test=review3``: cases ``review3`` (``joins_lz4``, a table stall after a flushed
        partial line) and ``review3_continue`` (twelve streams, 15 of their 24 later segments
-       decoded as continuations, H mod 16 from 0 to 15), pass. The side-buffer half has
-       nothing to act on, since this RTL has no side buffer. The lane bench cases are not
+       decoded as continuations, H mod 16 from 0 to 15), pass. The lane bench cases are not
        written.
    * - 43
      - Two short listed copies end in one line, their chunks join in the write buffer, and
@@ -460,8 +456,9 @@ runs both protocol models with every seeded fault.
        patch, or a predecessor's line cached in a continuation before the decoder overwrites
        it, is read stale.
      - serious
-     - A cached line is dropped on any write to it, also while its read is in flight, and
-       every line of a bank at that bank's segment command (Banks).
+     - The lane keeps no cache. Its source unit reads the lines of each copy from the bank
+       once they are written, in a continuation after the head fill, and lets each go when
+       the copy has passed it (Banks).
      - ``+test=review3``, case ``review3_continue``: a copy from before position 0 reads a
        predecessor line that the decoder then rewrites, and a later copy of offset 162 reads
        it, pass. The lane bench case is not written.
@@ -470,10 +467,10 @@ runs both protocol models with every seeded fault.
        retired listed destination takes the unwritten bytes. At a segment's start they still
        hold the previous segment, which can be another stream's.
      - serious
-     - Each history byte has a valid bit, set only for a byte that the decoder produced in
-       this segment and cleared at every segment command. Any other byte is read from the
-       side buffer or the bank (Banks, Lane rules). The frozen rule that listed short copies
-       is gone.
+     - The lane's history is its 32-byte assembly ring. In a normal segment it serves only
+       the decoder's own bytes above a floor that starts at H and moves to the end of each
+       listed copy, and a copy of offset up to 32 whose source is below the floor is listed
+       (Banks, Lane rules). Longer copies read the bank.
      - ``+test=review3``: ``window`` in case ``review3`` (a copy of offset 91 over a listed
        destination, short copies at a first segment's start) and the heads of
        ``review3_continue``, pass. The lane bench case is not written.
@@ -482,11 +479,10 @@ runs both protocol models with every seeded fault.
        drain and the successor's head fill, so the drain sends stale lines and a late write
        lands in a bank already reused.
      - serious
-     - A side-buffer line is written with the patch that completes it, at the resolver's
-       priority, and an end marker is pushed only once every decoded byte of its segment is
-       in the bank (Banks, Lane rules).
+     - The lane has no side buffer, and an end marker joins the table only once every
+       decoded byte of its segment is in the bank (Lane rules).
      - ``+test=review3``, case ``review3``: ``long_last_lz4`` and ``long_last_snappy`` end
-       on the entry [3840, 4096) at offset 4000, pass. This RTL has no side buffer.
+       on the entry [3840, 4096) at offset 4000, pass.
    * - 51
      - Both issue slots wait on decoding segments whose items cannot come, because their
        lanes are stalled behind segments that need a slot themselves, and the block
@@ -723,7 +719,7 @@ runs both protocol models with every seeded fault.
        held 16 cycles at a high issue rate.
      - minor
      - Not a fault. The holds are upper limits, and the port budget comes from the model,
-       which simulates both buffers and their overflow. The text says so (Banks).
+       which simulates both buffers and their overflow. The lane has no side buffer.
      - *Performance run 02*, whose model includes the overflow.
    * - 78
      - The resolver-bytes limit counted one slot for a whole segment period and a 20-byte
@@ -745,8 +741,10 @@ runs both protocol models with every seeded fault.
        the old 32-byte history. ``STAGED`` called every other packet streamed. The resolver
        load read 0.63 for the model's 0.65, and the lane pins 806 for the table's 807.
      - minor
-     - Each corrected to the sized revision (Listed copies, Lane rules, Resolution, Lane
-       area and outline, and the interface's register table).
+     - Each corrected (Listed copies, Lane rules, Resolution, Lane area and outline, and the
+       interface's register table). Banks and Lane rules give the lane as built, which
+       writes a partial line when an entry waits and the decoder is idle, and lists short
+       copies below its 32-byte history's floor.
      - Specification change only.
    * - 81
      - Found by the cycle-level protocol model on the revised protocol, with no fault
@@ -755,9 +753,10 @@ runs both protocol models with every seeded fault.
        the entry, but the buffer's copy keeps the unpatched byte, which a later copy then
        reads and the line's own write puts back over the patch.
      - serious
-     - A line whose read-modify-write is between its halves does not enter the side buffer
-       and is written masked with the decoder's bytes (Banks).
-     - ``make model``. This RTL has no side buffer, so no bench case applies to it.
+     - In the cycle-level model a line whose read-modify-write is between its halves does
+       not enter the side buffer and is written masked with the decoder's bytes. The lane
+       has no side buffer, so the fault does not arise in it.
+     - ``make model``. No bench case applies to the lane.
    * - 82
      - The lane's timing views gave its pins no ``max_transition`` or ``max_capacitance``, so
        the top's repair never buffered a long net into a lane. Top-16's worst net, from a
