@@ -176,7 +176,30 @@ proc lane_centre {lane} {
   return [expr {$::margin + $::channel + $lane * $::pitch + $::lane_width / 2}]
 }
 
+# The resolver's return slots, their head register and the head's per-byte selects stand in
+# bit slices of 32 bits at the middle region's east end, each slice with the selects in
+# front of its registers. Each lane's return bit feeds the same bit of all sixteen slots and
+# of the head, so placed as one block (585 to 701 um in run top-38) the crossbar's nets
+# crossed each north-south cut there 1,200 to 1,400 times, and that is where the global
+# route overflowed. In a slice those nets stay local.
+set slice_count 4
+proc return_slice {name} {
+  set plain [string map {\\ {}} $name]
+  if {[regexp {^u_resolve/g_return\[[0-9]+\]\.line\[([0-9]+)\]_reg$} $plain -> bit]
+      || [regexp {^u_resolve/b_line\[([0-9]+)\]_reg$} $plain -> bit]} {
+    return [expr {$bit * $::slice_count / 128}]
+  }
+  if {[regexp {^u_resolve/next_pick\[([0-9]+)\]\[[0-9]+\]_reg$} $plain -> byte]} {
+    return [expr {$byte * $::slice_count / 16}]
+  }
+  return -1
+}
+
 proc region_of {name} {
+  set slice [return_slice $name]
+  if {$slice >= 0} {
+    return return_slice_$slice
+  }
   if {[matches $name $::dispatch]} {
     return dispatch
   }
@@ -424,7 +447,52 @@ proc own_logic {cells} {
   return $added
 }
 
+# A slice takes the resolver's cells that feed only its registers: the slots' lane selects
+# and the head's slot and lane selects, bit by bit.
 set claimed [dict create]
+set slices {}
+for {set slice 0} {$slice < $slice_count} {incr slice} {
+  set registers [dict get $members return_slice_$slice]
+  if {[llength $registers] != 2048 / $slice_count + 128 / $slice_count + 256 / $slice_count} {
+    error "return slice $slice holds [llength $registers] registers"
+  }
+  set cells [dict create]
+  foreach inst $registers {
+    dict set cells [$inst getName] $inst
+  }
+  set frontier $registers
+  while {[llength $frontier]} {
+    set next {}
+    foreach inst $frontier {
+      foreach cell [drivers_of $inst] {
+        set master [$cell getMaster]
+        set name [$cell getName]
+        if {[dict exists $cells $name] || [dict exists $claimed $name] || [$master isSequential] || [$master isBlock]} {
+          continue
+        }
+        if {[region_of $name] ni {middle ""} || ![feeds_only $cell $cells]} {
+          continue
+        }
+        dict set cells $name $cell
+        dict set claimed $name 1
+        lappend next $cell
+        dict lappend members return_slice_$slice $cell
+      }
+    }
+    set frontier $next
+  }
+  lappend slices return_slice_$slice
+  puts [format "dcmp_top: return slice %d holds %d registers and %d cells of their selects" \
+    $slice [llength $registers] [expr {[dict size $cells] - [llength $registers]}]]
+}
+set kept {}
+foreach inst [dict get $members middle] {
+  if {![dict exists $claimed [$inst getName]]} {
+    lappend kept $inst
+  }
+}
+dict set members middle $kept
+
 foreach region {staging_west west_leg east_leg staging_east stage_file middle merge dispatch} {
   set logic [own_logic [dict get $members $region]]
   foreach cell $logic {
@@ -489,7 +557,6 @@ set resolver_area [cell_area $resolver]
 # region allows once the staging file stands beside it, and the placer's density falls by
 # about a sixth.
 set middle_density 0.42
-set reach [expr {max(50.0, $resolver_area / $middle_density / $region_height / 2)}]
 # The region is symmetric. With the region symmetric at 42% (run top-28), 3,850 of the
 # global route's 5,018 overflows lay between x = 600 and 700 um, where the return slots and
 # the long buffered nets to the east lanes and the merger cross (3,000 to 3,090 nets a cut
@@ -497,10 +564,31 @@ set reach [expr {max(50.0, $resolver_area / $middle_density / $region_height / 2
 # worse: the resolver's return logic moved east with the edge and packed tighter there
 # (3,088 to 3,209 nets a cut from x = 620 to 680 um), and the global route overflowed
 # 22,212 times, 17,685 of them between x = 600 and 700 um.
+
+# The return slices take the region's east end at a lower density, since their selects
+# are mostly wiring. They are 32 bits wide because the global placer counts about 700 um2 of
+# the core's fixed cells against each region as if they stood inside it: slices of 16 bits
+# (907 um2 for 327 um2 of cells) stopped it with GPL-0301 at 159%.
+set slice_density 0.35
+set slice_area 0.0
+foreach region $slices {
+  set slice_area [expr {$slice_area + [cell_area [dict get $members $region]]}]
+}
+set slice_width [expr {0.432 * ceil($slice_area / $slice_density / $region_height / $slice_count / 0.432)}]
+set reach [expr {max(50.0, ($resolver_area / $middle_density / $region_height + $slice_count * $slice_width) / 2)}]
 set middle_east [expr {$centre + $reach}]
-hold_in_region u_resolve $resolver [expr {$centre - $reach}] $middle_east
+set slices_west [expr {$middle_east - $slice_count * $slice_width}]
+hold_in_region u_resolve $resolver [expr {$centre - $reach}] $slices_west
 puts [format "dcmp_top: %d resolver and staging-middle cells (%.0f um2 with scan) held from x = %.1f to %.1f um" \
-  [llength $resolver] $resolver_area [expr {$centre - $reach}] $middle_east]
+  [llength $resolver] $resolver_area [expr {$centre - $reach}] $slices_west]
+set index 0
+foreach region $slices {
+  set left [expr {$slices_west + $index * $slice_width}]
+  hold_in_region $region [dict get $members $region] $left [expr {$left + $slice_width}]
+  incr index
+}
+puts [format "dcmp_top: %d return slices (%.0f um2 with scan) of %.3f um each from x = %.1f to %.1f um" \
+  $slice_count $slice_area $slice_width $slices_west $middle_east]
 
 # the staging queue's file, beside the middle region's west end
 set insts [dict get $members stage_file]
