@@ -7,6 +7,24 @@ read_level_sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Synthesis buffers go before anything is placed, and the placement stage buffers the nets
+# again by where their loads stand. Synthesis had split the return slots' lane selects into
+# trees of up to eight buffers with loads all along the slots, so that 791 nets from the 96
+# select registers crossed the cut at x = 640 um after global placement (run top-39, with the
+# slots sliced: 1,726 crossing nets of the slots in all, against 1,268 unsliced in run top-38).
+proc buffer_count {} {
+  set count 0
+  foreach inst [$::block getInsts] {
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+set buffers [buffer_count]
+remove_buffers
+puts "dcmp_top: [expr {$buffers - [buffer_count]}] of $buffers synthesis buffers removed"
+
 proc microns {value} {
   return [expr {$value / double($::dbu)}]
 }
@@ -176,12 +194,15 @@ proc lane_centre {lane} {
   return [expr {$::margin + $::channel + $lane * $::pitch + $::lane_width / 2}]
 }
 
-# The resolver's return slots, their head register and the head's per-byte selects stand in
-# bit slices of 32 bits at the middle region's east end, each slice with the selects in
-# front of its registers. Each lane's return bit feeds the same bit of all sixteen slots and
-# of the head, so placed as one block (585 to 701 um in run top-38) the crossbar's nets
-# crossed each north-south cut there 1,200 to 1,400 times, and that is where the global
-# route overflowed. In a slice those nets stay local.
+# The resolver's return slots, their head register, the head's per-byte selects and the
+# landing registers of the lanes' returns stand in bit slices of 32 bits at the middle
+# region's east end, each slice with the selects in front of its registers. Each landing
+# bit feeds the same bit of all sixteen slots and of the head, so placed as one block (585
+# to 701 um in run top-38) the crossbar's nets crossed each north-south cut there 1,200 to
+# 1,400 times, and that is where the global route overflowed. In a slice those nets stay
+# local, and each lane's return bus runs straight to the slices. Landing registers left in
+# the middle region stood west of the slices, so that the east lanes' returns crossed the
+# slices twice (607 landing nets and 256 return bits at x = 640 um in run top-39).
 set slice_count 4
 proc return_slice {name} {
   set plain [string map {\\ {}} $name]
@@ -191,6 +212,9 @@ proc return_slice {name} {
   }
   if {[regexp {^u_resolve/next_pick\[([0-9]+)\]\[[0-9]+\]_reg$} $plain -> byte]} {
     return [expr {$byte * $::slice_count / 16}]
+  }
+  if {[regexp {^return_land_data\[([0-9]+)\]_reg$} $plain -> index]} {
+    return [expr {$index % 128 * $::slice_count / 128}]
   }
   return -1
 }
@@ -453,7 +477,7 @@ set claimed [dict create]
 set slices {}
 for {set slice 0} {$slice < $slice_count} {incr slice} {
   set registers [dict get $members return_slice_$slice]
-  if {[llength $registers] != 2048 / $slice_count + 128 / $slice_count + 256 / $slice_count} {
+  if {[llength $registers] != (2048 + 128 + 256 + 768) / $slice_count} {
     error "return slice $slice holds [llength $registers] registers"
   }
   set cells [dict create]
