@@ -517,14 +517,16 @@ module dcmp_merge
   end
 
   assign sf_tvalid = taken ? valid_step : valid_stay;
-  // The data select has a copy of the pointer and of the shown flag for each 32 bits, so
-  // that no select net reaches all 256 multiplexers by the port (run top-26: -99.1 ps).
+  // Each 32 bits of sf_tdata share a copy of the pointer and of the shown flag with their
+  // four bits of sf_tkeep, and sf_tlast, sf_tid and sf_tuser share one more copy, so that no
+  // select net reaches all the multiplexers by the port.
   localparam int SELECT_GROUPS = 8;
+  localparam int SELECT_COPIES = SELECT_GROUPS + 1;
 
-  logic [SELECT_GROUPS-1:0] pointer_copy;
-  logic [SELECT_GROUPS-1:0] shown_copy;
+  logic [SELECT_COPIES-1:0] pointer_copy;
+  logic [SELECT_COPIES-1:0] shown_copy;
 
-  for (genvar g = 0; g < SELECT_GROUPS; g++) begin : g_select
+  for (genvar g = 0; g < SELECT_COPIES; g++) begin : g_select
     logic head;
 
     (* keep *)
@@ -539,14 +541,36 @@ module dcmp_merge
     end
 
     assign head = pointer_copy[g] ^ (ready_seen && shown_copy[g]);
-    assign sf_tdata[32*g +: 32] = out_data[head][32*g +: 32];
+
+    if (g < SELECT_GROUPS) begin : g_data
+      assign sf_tdata[32*g +: 32] = out_data[head][32*g +: 32];
+      assign sf_tkeep[4*g +: 4] = out_keep[head][4*g +: 4];
+    end else begin : g_side
+      // The beat registers have no reset, so the last flag is known only with the valid.
+      assign sf_tlast = sf_tvalid && out_last[head];
+      assign sf_tid = out_tid[head];
+      assign sf_tuser = out_user[head];
+    end
   end
 
-  // The beat registers have no reset, so the last flag is known only with the valid.
-  assign sf_tlast = sf_tvalid && out_last[out_head];
-  assign sf_tid = out_tid[out_head];
-  assign sf_tuser = out_user[out_head];
-  assign sf_tkeep = out_keep[out_head];
+  // The checks below hold from the first reset on, since a random power-up state breaks
+  // them before it.
+  logic checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (merge_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // select copies against the pointer and the shown flag
+  always_ff @(posedge clk) begin
+    if (!merge_reset && checks_armed) begin
+      for (int c = 0; c < SELECT_COPIES; c++) begin
+        assert (pointer_copy[c] === out_pointer);
+        assert (shown_copy[c] === shown);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (merge_reset) begin
