@@ -104,3 +104,10 @@ lane-29,dcmp_lane,as above (second Vt stage: the capturing register swaps too; t
 top-38,dcmp_top,0225450 (the RTL of 535ee4f; staging regions kept out of the end regions; against views of lane-28's electrical ECO database with M6 open),3_place,-261.4,-50.421,+7.5,not routed,not routed,135028,70,101763 synthesized,top_38_routed_lane_views.rst
 top-38,dcmp_top,as above,4_cts,-165.0,-13.995,+4.8 (3059 hold buffers),not routed,not routed,136669,71,101763 synthesized,top_38_routed_lane_views.rst
 top-38,dcmp_top,as above,5_1_grt,-527.1,-389.9,-116.8,6814 (M2 1682; M4 1702; M6 2298; M7 1090; M3 12; M5 30),not routed,136669,71,101763 synthesized,top_38_routed_lane_views.rst
+top-39,dcmp_top,6e73a64 (the RTL of 535ee4f; return slots in four bit slices; against lane-29's final views),3_place_gpl,stopped after global placement,stopped after global placement,not measured,not routed,not routed,not measured,not measured,101763 synthesized,top_39_return_slices_and_buffers.rst
+top-40,dcmp_top,9f08bd8 (the RTL of 535ee4f; return slots and landing registers in four bit slices; 7536 synthesis buffers removed; against lane-29's final views),3_place,-317.0,-60.279,+6.2,not routed,not routed,135353,70,101763 synthesized (94227 after the buffers' removal),top_39_return_slices_and_buffers.rst
+top-40,dcmp_top,as above,4_cts,-55.1,-1.492,+6.3 (1625 hold buffers),not routed,not routed,136932,71,101763 synthesized (94227 after the buffers' removal),top_39_return_slices_and_buffers.rst
+top-40,dcmp_top,as above,5_1_grt,-393.5,-329.7,-87.1,973 (M4 6; M6 921; M7 46),not routed,136932,71,101763 synthesized (94227 after the buffers' removal),top_39_return_slices_and_buffers.rst
+top-41,dcmp_top,probe not on main (the floorplan of 3fbdc2b with 7536 synthesis buffers removed; against lane-29's final views),3_place,-304.7,-114.422,+7.5,not routed,not routed,135192,70,101763 synthesized (94227 after the buffers' removal),top_39_return_slices_and_buffers.rst
+top-41,dcmp_top,as above,4_cts,-97.2,-9.329,+7.7 (1687 hold buffers),not routed,not routed,136734,71,101763 synthesized (94227 after the buffers' removal),top_39_return_slices_and_buffers.rst
+top-41,dcmp_top,as above,5_1_grt,-377.4,-196.6,-64.1,863 (M2 2; M4 13; M6 802; M7 46),not routed,136734,71,101763 synthesized (94227 after the buffers' removal),top_39_return_slices_and_buffers.rst
