@@ -115,12 +115,23 @@ Two probes ask whether the lanes' own M6 wires limit the top:
   1,583 to 927). Taking the obstructions out of the database in place (``odb::dbBox_destroy``)
   changed nothing, since the router kept the master's blockages (105,591 both times).
 
+The same path read with each stage's parasitics (``report_checks -format
+full_clock_expanded`` on top-40's tree and global-route databases, slow corner only): the
+spine's clock trunk buffers drive 11.5 to 25.4 fF after the tree and 21.0 to 47.2 fF at
+global route, 50 to 63 ps a stage against 55 to 85 ps, so the send register's clock arrives
+at 744.8 ps and then 847.1 ps, while the capturing entry's moves by 15 ps. The six data
+repeaters drive 21.5 to 23.0 fF each after the tree and 24.2 to 46.1 fF at global route (90
+to 175 ps a stage), and the entry's pin sees 302.6 ps of slew. The wires of both the trunk
+and the long data legs are about half as long again, or heavier per micron, in the global
+route as the tree stage's estimate has them. The top has no RC correlation check to say which.
+
 What was not done
 =================
 
 No run was detail-routed: top-40's global route still overflows 973 times, and its timing
-at global route is 393.5 ps short, 338 ps worse than after the tree. The clock latency that
-grows between the two stages and the slow repeated wires are not yet traced to a cause
-(the clock nets route without the tree's non-default rule at the top). The merger's select
+at global route is 393.5 ps short, 338 ps worse than after the tree. Why the global route's
+wires come out so much heavier than the estimate is not yet traced (the top's clock nets
+route without the tree's non-default rule, and its routes may detour around the remaining
+M6 overflow). The merger's select
 copies (``ff78281``) and a lane routed on M2 to M5 have not been laid out. The lane's views
 on main are still those of run lane-29, whose M6 carries signal wires.
