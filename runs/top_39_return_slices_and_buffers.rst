@@ -125,6 +125,11 @@ to 175 ps a stage), and the entry's pin sees 302.6 ps of slew. The wires of both
 and the long data legs are about half as long again, or heavier per micron, in the global
 route as the tree stage's estimate has them. The top has no RC correlation check to say which.
 
+A probe routed top-40's tree database again with the global router's
+``-critical_nets_percentage 10 -resistance_aware``: 713 overflows (M6 665, M7 46), -403.1
+ps (TNS -286.6 ns) and hold -58.3 ps, against 973, -393.5 ps (-329.7 ns) and -87.1 ps. M7
+carried 5.7% of its tracks instead of 2.6%. The flow keeps its plain global route.
+
 What was not done
 =================
 
