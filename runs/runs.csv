@@ -111,3 +111,4 @@ top-40,dcmp_top,as above,5_1_grt,-393.5,-329.7,-87.1,973 (M4 6; M6 921; M7 46),n
 top-41,dcmp_top,probe not on main (the floorplan of 3fbdc2b with 7536 synthesis buffers removed; against lane-29's final views),3_place,-304.7,-114.422,+7.5,not routed,not routed,135192,70,101763 synthesized (94227 after the buffers' removal),top_39_return_slices_and_buffers.rst
 top-41,dcmp_top,as above,4_cts,-97.2,-9.329,+7.7 (1687 hold buffers),not routed,not routed,136734,71,101763 synthesized (94227 after the buffers' removal),top_39_return_slices_and_buffers.rst
 top-41,dcmp_top,as above,5_1_grt,-377.4,-196.6,-64.1,863 (M2 2; M4 13; M6 802; M7 46),not routed,136734,71,101763 synthesized (94227 after the buffers' removal),top_39_return_slices_and_buffers.rst
+top-42,dcmp_top,35eb9fe (top-40's floorplan; the merger's select copies of ff78281; against lane-29's final views),3_place,-282.6,-53.858,+5.8,not routed,not routed,135359,70,102969 by the synthesis statistics (102664 on 535ee4f by the same count; 7468 synthesis buffers removed),top_39_return_slices_and_buffers.rst

@@ -1,5 +1,5 @@
 =====================================================================
-Top runs 39 to 41: the return crossbar in bit slices, synthesis buffers
+Top runs 39 to 42: the return crossbar in bit slices, synthesis buffers
 =====================================================================
 
 Run top-38's global route overflowed 6,814 times, every overflow between x = 575 and
@@ -130,6 +130,15 @@ A probe routed top-40's tree database again with the global router's
 ps (TNS -286.6 ns) and hold -58.3 ps, against 973, -393.5 ps (-329.7 ns) and -87.1 ps. M7
 carried 5.7% of its tracks instead of 2.6%. The flow keeps its plain global route.
 
+Run top-42 placed main at ``35eb9fe``: top-40's floorplan with the merger's select copies of
+``ff78281``, which give sf_tkeep, sf_tlast, sf_tid and sf_tuser their own register copies
+of the port select. It places at -282.6 ps (TNS -53.9 ns) against top-40's -317.0 ps (-60.3
+ns). The ports are still the worst endpoints (``u_merge/ready_seen_reg`` to sf_tdata[203],
+and to sf_tkeep[23] at -277.7 ps). Run top-40's worst port path shows why: its last
+multiplexer, an ``AO21x1``, drives 28.2 fF at 443.5 ps of slew to a ``BUFx2`` output
+buffer that drives another 24.3 fF to the pin, so both stand far from the east edge. The
+run stopped after placement.
+
 What was not done
 =================
 
@@ -138,5 +147,6 @@ at global route is 393.5 ps short, 338 ps worse than after the tree. Why the glo
 wires come out so much heavier than the estimate is not yet traced (the top's clock nets
 route without the tree's non-default rule, and its routes may detour around the remaining
 M6 overflow). The merger's select
-copies (``ff78281``) and a lane routed on M2 to M5 have not been laid out. The lane's views
+copies (``ff78281``) have been placed only (top-42), and a lane routed on M2 to M5 has not
+been laid out. The lane's views
 on main are still those of run lane-29, whose M6 carries signal wires.
