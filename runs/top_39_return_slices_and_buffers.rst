@@ -1,6 +1,6 @@
-=====================================================================
+=======================================================================
 Top runs 39 to 42: the return crossbar in bit slices, synthesis buffers
-=====================================================================
+=======================================================================
 
 Run top-38's global route overflowed 6,814 times, every overflow between x = 575 and
 700 um (``runs/top_38_routed_lane_views.rst``). Counted by their pins' extent on its global
